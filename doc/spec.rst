@@ -1,0 +1,445 @@
+Specification
+=============
+
+Alpamayo-VMU is the vector memory unit of our in-order vector processor. It takes
+decoded vector loads and stores (unit-stride, strided and indexed, with 8- to
+64-bit elements) from the sequencer and serves them from a 16 KB virtually tagged
+line buffer. It translates only on a miss, through a 256-entry TLB and the
+SoC MMU behind it, and it goes to the memory fabric over a 256-bit AXI4 port for
+refills and stores. The design is built in ASAP7 at 1.066 GHz as one top
+level, ``vmu``, with four identical hardened bank partitions (``vmu_bank``,
+instances ``u_bank0`` to ``u_bank3``).
+
+What the ports and registers show is specified in the Interface chapter, the bank
+edge in the Bank partition interface chapter, and the ordering, replay and error
+rules in the Ordering chapter. Sizes, areas and timing figures in this chapter are
+estimates until the first synthesis and placement, and they are redone from them.
+
+Addresses
+---------
+
+Virtual addresses are 39 bits (Sv39) and physical addresses are 40 bits. Pages are
+4 KB and the set index lies inside the page offset, so two virtual pages that map
+to one physical page (synonyms) put a line in the same set.
+
+=============  ==================  ============================================
+field          bits                use
+=============  ==================  ============================================
+virtual tag    VA[38:12], 27 bits  compared in the bank
+set            VA[11:6]            one of 64 sets
+bank           VA[5:4]             bank that holds the 16-byte slice
+byte           VA[3:0]             byte within the slice
+physical tag   PA[39:12], 28 bits  alias checker, store drains, pending writes
+=============  ==================  ============================================
+
+For example, VA 0x12_3456_7890 has the virtual tag 0x123_4567, set 34, bank 1 and
+byte 0.
+
+Line buffer
+-----------
+
+The line buffer holds 64-byte lines, 4-way over 64 sets. Each line is cut into
+four 16-byte slices, and bank b holds bytes 16b to 16b+15 of every line in one
+``fakeram_256x128`` addressed by {set, way}. Each bank keeps a full copy of
+the virtual tags in four ``fakeram7_64x28``, one per way, so four elements in
+different banks look up in the same cycle. A tag word is {W, VPN[26:0]}, where W
+records that the page was writable when the line was filled.
+
+Line valid bits are flip-flops (256 in each bank and a copy at the top for victim
+choice), so reset, a flush or the end of a BIST run clears them in one cycle. A
+refill writes data, tag and valid in all four banks in the same cycle, and a retag
+rewrites one way's tag in all four, so the copies cannot drift apart.
+
+The top holds the TLB and the alias checker. The TLB is 64 sets of 4 ways in one
+``fakeram7_64x256``, each way 64 bits wide with VPN[26:6], PPN[27:0], R and W. Its
+256 valid bits are flip-flops beside the macro because macro contents are random
+after power-up. The alias checker keeps PPN[27:0] for each set and way in four
+``fakeram7_64x28`` and uses them to find synonyms at refill.
+
+Stores write through without write allocate. A store hit is merged into its slice
+by a read, merge and write, because the macros have no byte mask, and a store that
+writes all 16 bytes skips the read. A store miss writes nothing in the line
+buffer. It goes to the miss queue for a TLB lookup, a W check and an alias check,
+and reads nothing from the fabric. If the alias check finds the line under another
+virtual tag, that way is retagged and the store completes as a hit. A merge
+buffer entry carries its PPN before it drains.
+
+Macros
+------
+
+The unit has 25 macros, all from the kit's fakeram set. Each has its signal pins
+along its left edge on M4 and its VDD and VSS as M4 stripes across its width. The
+data macro's read data pins are in the lower 37 um of that edge and its address
+and control pins at the top.
+
+=============  ===================  ==============  =====  ===============================
+use            kit macro            size (um)       count  placed in
+=============  ===================  ==============  =====  ===============================
+line data      ``fakeram_256x128``  16.72 x 84.00   4      bank, east side, pins west
+virtual tags   ``fakeram7_64x28``   14.63 x 6.00    16     bank, stacked by the compare
+physical tags  ``fakeram7_64x28``   14.63 x 6.00    4      top, north strip
+TLB            ``fakeram7_64x256``  33.25 x 46.80   1      top, east column, unrotated
+=============  ===================  ==============  =====  ===============================
+
+A bank's macros cover 1,404 + 4 x 88 = 1,756 um2, and the top's cover
+4 x 88 + 1,556 = 1,907 um2.
+
+Units
+-----
+
+==========================  ===================  ==============================================================
+unit                        level and place      job
+==========================  ===================  ==============================================================
+command queue and AGU       top, south strip     element addresses for all three modes, four elements or one 64-byte group per cycle, return order, translated-through index
+crossbar                    top, south strip     load data bank to lane, store data and indices lane to bank, 4 x 4 at 128 bits, registered on both sides
+request queue               bank                 ``REQ_DEPTH`` entries in order, keeps hit data for requests behind a miss
+tag lookup                  bank                 tag read, 27-bit compare and way hit in one cycle
+data access and alignment   bank                 port schedule for reads, store writes, refills and retags, forwarding of slices in flight, byte alignment
+store merge buffer          bank                 4 entries of 16 bytes with byte mask and PPN, drains to the top
+miss queue                  top, north strip     8 entries, merges misses to one line, TLB lookup, alias check, refill
+TLB and MMU port            top, east column     4-way TLB beside the MMU pins
+alias checker               top, north strip     synonym check against the physical tags and the live miss entries
+write path                  top, north strip     merge buffer drains to AW and W, B responses, pending-write table keyed on PA
+register port               top, east column     request/acknowledge port at 250 MHz, control, status, error log, counters
+TAP and BIST                top, west column     IEEE 1149.1 TAP, March C- controller for all 25 macros, status per macro
+==========================  ===================  ==============================================================
+
+Pipeline
+--------
+
+Cycle 0 is the command handshake. The cycle of each step of a load hit and of a
+miss with a TLB hit is given in the Bank partition interface chapter, section
+Cycles at the edge. On an empty unit a load hit is at its lane port in cycle 10
+and a miss with a TLB hit raises ``axi_arvalid`` in cycle 10, against limits of 10
+and 11 cycles from command acceptance.
+
+A macro samples its address at the clock edge and drives its read data about
+240 ps later in the next cycle. The tag macros therefore get their address at the
+end of cycle 3 and are compared in cycle 4, and the data macro gets its address at
+the end of cycle 5 and its output is registered at the end of cycle 6.
+
+Requests behind a miss keep going. A request that hits reads its data at once and
+keeps it in its queue entry, and a request that misses waits for its miss queue
+entry. Nothing from queue select to the miss register stalls. A miss that the miss
+queue refuses stays in its request queue entry, marked unsent, and is looked up
+again. The refill broadcasts its line with its entry number, each waiting request
+takes its bytes from the broadcast, and entries leave the queue in order. The top
+announces each broadcast with ``fill_hold`` ``FILL_LEAD`` cycles ahead, so that
+the banks can free their ports for it and hold back lookups of its set. On a
+synonym the alias checker retags the matching way in all four banks and the
+waiting requests read the data macro again, so no fabric read is made.
+
+Cycle budgets
+-------------
+
+The budgets here are at SS (0.63 V, 100 C) with 28 ps of setup uncertainty and 5%
+OCV on cells and nets. The macro figures come from the kit's views, which have one
+typical condition only. They give 218 ps of clock-to-output and 50 ps of setup and
+hold whatever the slew or load, and we derate them by 10% at both corners. A
+scan flip-flop (``SDFHx1``, RVT) has about 90 ps of clock-to-output and 30 ps of
+setup at SS with a typical load.
+
+The tag cycle (cycle 4) runs from the tag macro's clock pin to the way register:
+
+=============================================  ======
+item                                           ps
+=============================================  ======
+clock period                                   938
+setup uncertainty                              -28
+macro clock-to-output, 218 + 10%               -240
+way register setup                             -30
+left for wire, compare, valid and way select   640
+=============================================  ======
+
+With the 5% late derate, 640 ps hold about 610 ps of library delay. The 27-bit
+compare is one XOR level and an AND tree of three levels, followed by the valid
+bit, the W check and the way encoding, about eight levels in all. We expect that
+near 350 ps at SS, which leaves room for the wire from the macro pins.
+
+Cycle 3 runs from a queue entry through the select and the BIST mux to the tag
+macros' address pins:
+
+=============================================  ======
+item                                           ps
+=============================================  ======
+queue entry clock-to-output                    90
+arbitration, oldest ready entry                140
+17-to-1 select of the set                      120
+BIST mux                                       35
+wire to the tag macros                         30
+macro setup, 50 + 10%                          55
+setup uncertainty                              28
+OCV, 5% of the path                            25
+total, of 938                                  523
+=============================================  ======
+
+The 17 inputs are the 16 queue entries and the input register, through which a
+request on an empty queue goes straight to the lookup. A ``REQ_DEPTH`` of 24 makes
+it a 25-to-1 select, which adds one mux level (about 30 ps) and still fits.
+Cycles 5 and 6 have the same shape for the data macro with less logic. Cycle 5
+picks the owner of the port (read, store write, refill or retag) and passes the
+BIST mux, and cycle 6 takes the read data through at most one forwarding mux to
+its register.
+
+The BIST mux is the only logic between a BIST register and a macro pin, and a
+macro output passes at most the compare or one mux level before a flip-flop. The
+macros' 50 ps hold time applies at FF as well, where a scan flip-flop launches in
+about 45 ps, so we expect hold buffers on the macro input paths at FF.
+
+Throughput
+----------
+
+Load hits sustain 64 bytes per cycle, one 16-byte slice from each bank, or four
+elements per cycle when the four fall in different banks. A strided load with a
+16-byte stride and 8-byte elements is such a case, because bank = VA[5:4] steps
+through all four banks. Two elements in one bank in one cycle take two cycles.
+Hit throughput does not depend on ``REQ_DEPTH``. The number of misses that a bank
+hides does.
+
+Store streams are bounded by write-through. The fabric's W channel carries at most
+32 bytes per cycle, and because each drain is a single-beat write of one 16-byte
+slice, a store stream reaches at most 16 bytes per cycle at the fabric.
+
+Once a stream misses, the miss, translate and refill loop sets the rate. At most
+eight reads are outstanding, so a stream of misses moves about 8 x 64 = 512 bytes
+per fabric round trip. For example, a round trip of 100 cycles gives about 5 bytes
+per cycle.
+
+In the peak-power phase the refills run at the fabric's full rate of one line
+every second cycle, and each broadcast takes a slot in all four banks, so that phase
+delivers at most about 32 bytes per cycle of hits. The throughput figures are
+therefore measured in a phase of hits alone.
+
+Clocks and modes
+----------------
+
+=============  ======================================  ========================================
+clock          period                                  source
+=============  ======================================  ========================================
+``clk``        0.938 ns (1.066 GHz), 10 ns in shift    core and fabric clock, north edge centre
+``reg_clk``    4 ns (250 MHz)                          register port, east edge, asynchronous
+``tck``        20 ns (50 MHz)                          TAP, west edge, asynchronous
+=============  ======================================  ========================================
+
+``clk`` is the LPDDR5X-8533 command clock on which the memory fabric runs, so
+refills cross no clock boundary and 256 bits per cycle matches a x32 channel. The
+clk domain includes the fabric, MMU, lane and sequencer partners. Uncertainty is
+28 ps for setup and 8 ps for hold on all three clocks, with 5% OCV at SS (0.63 V,
+100 C) and FF (0.77 V, 0 C).
+
+=========  ===========  ================================  ============================================
+mode       levels       clocks (ns)                       held
+=========  ===========  ================================  ============================================
+``func``   top, bank    clk 0.938, reg_clk 4, tck 20      test_mode 0, scan_en 0, BIST select 0
+``shift``  top, bank    clk 10, tck 20                    test_mode 1, scan_en 1
+``bist``   top, bank    clk 0.938, reg_clk 4, tck 20      test_mode 0, scan_en 0, BIST select 1
+``tap``    top          clk 0.938, tck 20                 test_mode 1, scan_en 0, TAP access by the tester
+=========  ===========  ================================  ============================================
+
+``tck`` is defined in all modes, so the TAP and its crossings are always timed. In
+test mode the reg_clk domain is clocked from ``clk`` through a clock mux wrapper.
+
+Crossings between ``clk``, ``reg_clk`` and ``tck`` are two-flop synchronisers on a
+request and an acknowledge, with the data held stable while the request is up.
+The data paths are bounded by ``set_max_delay`` of at most 0.938 ns, because the
+receiver reads them only after the request has passed its synchroniser, which
+takes at least two cycles of the receiving clock. A BIST run starts only on a
+rising edge of the synchronised start request.
+
+Port timing
+-----------
+
+Port budgets are external delays against the mean clock arrival at the port
+registers, with 0 ps on the hold side. Inputs are driven by ``BUFx4_ASAP7_75t_R``
+and outputs drive 4 fF.
+
+==============================  ==================================  =====  ===========  =======================
+interface                       ports                               edge   clock        budget, in and out
+==============================  ==================================  =====  ===========  =======================
+memory fabric, AXI4             ``axi_*``                           north  clk          470 ps
+lane ports                      ``lane0_*`` to ``lane3_*``          south  clk          375 ps
+command port and completion     ``cmd_*``                           south  clk          420 ps
+MMU miss port                   ``mmu_*``                           east   clk          470 ps
+register port                   ``reg_*``                           east   reg_clk      1.8 ns
+scan data                       ``scan_in``, ``scan_out``           west   clk, shift   4 ns
+TAP inputs                      ``tms``, ``tdi``, ``trst_n``        west   tck          8 ns
+TAP output                      ``tdo``                             west   tck          5 ns
+==============================  ==================================  =====  ===========  =======================
+
+``tdo`` is launched on the falling edge of ``tck`` and its budget counts to the
+next rising edge. The release of ``trst_n`` is timed as a recovery check.
+``test_mode`` and ``scan_en`` are held constant in each mode and carry no budget.
+The tester changes them only with ``clk`` stopped or at least one 10 ns period
+before the next capture edge.
+
+Resets
+------
+
+What each reset does, its minimum length and the outcome for transfers in flight
+are given in the Interface chapter, section Resets. The ``clk`` and ``reg_clk``
+domains have resets (``rst_n`` and ``reg_rst_n``) that are asserted asynchronously
+and released through a reset synchroniser. Their registers use the synchronised
+reset synchronously, because ASAP7 has no scan flip-flop with an asynchronous
+reset. The ready and valid outputs are also forced low by the raw asynchronous
+reset, so they fall as soon as the reset is asserted. The banks take the top's
+synchronised ``rst_n``.
+
+The TAP is not scanned, and its registers take ``trst_n`` as an asynchronous reset
+(``DFFASRHQNx1``), so the TAP resets without ``tck``. In test mode the reset
+synchronisers pass their input straight through, so scan controls the resets.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle. Data flows from the fabric on the north edge down
+through the banks to the lanes on the south edge, so the four banks sit in a row
+across the middle of the die, lane 0 to lane 3 from west to east, with 8 um
+channels between them. Signals between the strips use the channels and M7 over the
+banks. Partitions route on M1 to M6 and the top on M1 to M7.
+
+===============  =============  ============================================================
+region           size (um)      contents
+===============  =============  ============================================================
+north strip      390 x 22       miss queue, alias checker and its four macros under the AXI pins, refill line register (512 bits), write path
+banks            78 x 128 each  ``u_bank0`` to ``u_bank3``, west to east
+channels         8 wide         between neighbouring banks
+south strip      390 x 45       command queue, AGU, crossbar, under the lane and command pins
+west column      14 x 128       TAP and BIST controller, test pins
+east column      38 x 128       TLB macro with its pins facing west, MMU and register ports
+===============  =============  ============================================================
+
+The refill line register holds the whole line, so that a refill writes all four
+banks in one cycle. The TLB macro stands unrotated, because it is 46.8 um tall and
+a rotation would turn its M4 pins and supply stripes.
+
+Inside a bank the data macro stands at the east side with its pin edge facing west
+into the logic and its read data pins toward the south output path. The four tag
+macros are stacked with their pins facing the compare logic.
+
+The figures below are estimates to be redone after the first synthesis.
+
+Bank outline. At about 0.16 um2 per cell with scan, the 24,000 cells of a bank take
+3,840 um2. With 1,756 um2 of macros, 56% starting utilization needs
+5,596 / 0.56 = 9,990 um2, or about 10,000 um2.
+
+Crossbar cut. The worst cut of the south strip is between banks 1 and 2. All
+four 128-bit load buses from the banks and all four 128-bit store buses from the
+lanes cross it, which is 1,024 wires, and with valids, masks and handshakes about
+1,100. M2, M4 and M6 hold
+about 26, 21 and 16 horizontal tracks per um. We count on a little over 40% of
+them, because cells, rails and straps take the rest, which gives about 27 tracks
+per um. The cut needs 1,100 / 27 = 41 um, so the south strip is 45 um.
+
+Die. The north strip is 22 um, the west column 14 um and the east column 38 um (the
+33.25 um TLB with its halos). A bank of width w and height h gives a die of
+(4w + 3 x 8 + 14 + 38) by (22 + h + 45) um. Setting the width to twice the height
+and w x h to 10,000 um2 gives h = 128 um and w = 78 um, and a die of about
+390 x 195 um. A ``REQ_DEPTH`` of 24 would add about 500 cells per entry, which
+makes a bank about 11,200 um2 (82 x 136 um) and the die about 406 x 203 um. The
+outline is therefore drawn only after the first synthesis has set ``REQ_DEPTH``.
+
+The top's 16,000 cells and 1,907 um2 of macros fill a small share of its
+area, and the spare room holds crossbar wiring and repeaters.
+
+Figures from the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ======================  ======================
+quantity               estimate                first synthesis
+=====================  ======================  ======================
+``REQ_DEPTH``          16
+cells per bank         24,000
+cells at the top       16,000
+bank outline (um)      78 x 128
+die (um)               390 x 195
+=====================  ======================  ======================
+
+Power grid
+----------
+
+==========  =============  ===============================================================
+level       layers         use
+==========  =============  ===============================================================
+bank        M1, M2         rails along the cell rows
+bank        M5, M6         straps, also over the macros to reach their M4 supply stripes
+bank        M6             supply pins
+top         M1, M2         rails in the strips and columns
+top         M7             straps that land on the banks' M6 supply pins
+top         M8, M9         straps fed from the bumps
+==========  =============  ===============================================================
+
+The bumps sit on a 50 um pitch over the block in a checkerboard of VDD and VSS,
+about 32 sites over 390 x 195 um. The IR analysis is fed at the bump locations,
+not along the top straps.
+
+Peak power is a unit-stride load stream hitting all banks while refills run at the
+full fabric rate. The workload run marks that phase with ``FIGURE peak_from_ns``
+and ``FIGURE peak_to_ns``, and the cell activity for power is taken from it. Each
+macro is counted as active in each cycle at 5 mW for a ``fakeram_256x128``, 1 mW for
+a ``fakeram7_64x28`` and 4 mW for the ``fakeram7_64x256``. That is 9 mW in each
+bank and 8 mW at the top.
+
+The limit is 3% per rail at 1.25 times peak power. Static drop scales with current,
+so this is 2.4% at the measured peak, or 15 mV at 0.63 V. A bank's grid hangs from
+the top's M7 straps, so the two drops add. We give 0.7% (4.4 mV) to a bank and
+1.7% (10.7 mV) to the top, because the top carries the current of all four banks
+from the bumps down to M7. Both are analysed at SS.
+
+Test
+----
+
+Each level has eight scan chains, stitched in placement order and balanced within
+2%. Top chain k runs from ``scan_in[k]`` through chain k of bank 0, 1, 2 and 3 and
+then through the top's segment k to ``scan_out[k]``. A lockup latch
+(``DLLx1``) ends each segment that crosses into another clock tree, which is at
+each bank's ``scan_out`` and wherever a top segment changes clock. The lockup
+latches give the half cycle of hold margin that these crossings need at FF in
+shift mode. Clock gates are ``ICGx1`` wrappers whose SE is driven from
+``scan_en``, so gated flip-flops shift. The TAP registers and the reset
+synchronisers are not scanned.
+
+The TAP has a 4-bit instruction register with BYPASS, IDCODE, MBIST_START and
+MBIST_STATUS, whose codes and data registers are in the Interface chapter, section
+Test access port. MBIST_START reaches the BIST controller through a synchroniser.
+The controller runs March C- on all 25 macros in parallel at core speed through
+the macro wrappers, and the 64-word macros take part only for addresses below 64.
+MBIST_STATUS returns a pass bit for each macro and the done, refused and running
+bits.
+
+March C- is {up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}, which
+is 10 operations per word. At N = 256 words and one operation per cycle that is
+2,560 cycles. One ``tck`` period is 20 / 0.938 = 21.3 core cycles. The run, timed
+from the first ``tck`` of the start instruction to the end of the status read, is
+about:
+
+=========================================================  ======  ===========
+step                                                       tck     core cycles
+=========================================================  ======  ===========
+IR scan of MBIST_START and 1-bit DR scan to Update-DR      15      320
+synchroniser, entry with chip enables low                          6
+March C-                                                           2,560
+exit, clearing of valid bits and TLB                               3
+IR scan of MBIST_STATUS and 28-bit DR scan                 43      917
+total                                                              3,806
+=========================================================  ======  ===========
+
+This is under the limit of 5,000 cycles. A host that polls and misses done once
+adds one DR scan of 33 ``tck`` (704 cycles) and is still inside it.
+
+SRAM wrappers and timing views
+------------------------------
+
+Each macro type has a wrapper (``vmu_sram_256x128``, ``vmu_sram_64x28`` and
+``vmu_sram_64x256``). The wrapper holds the BIST mux, the comparator against the
+expected background and a sticky fail flag driven straight from a flip-flop. The
+64-word wrappers hold their chip enable low and skip the compare for BIST addresses
+at or above 64. Clock gates, synchronisers and the test clock mux are wrapped in
+the same way.
+
+The kit's fakeram views are abstract models. The LEF has the outline, the M4 pins
+and the supply stripes, and the Liberty has one typical condition (0.7 V, 25 C)
+with fixed delays. We use the same Liberty at SS and FF with a 10% derate, so any
+timing figure that rests on a macro is an estimate. The kit has no layout for these
+macros, and they stay empty cells in the GDS. The kit's simulation model of
+``fakeram_256x128`` merges a write into the old word and the 64-word models are
+empty, so simulation uses our own behavioural models with the same pins.
