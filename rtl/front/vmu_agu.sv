@@ -1,0 +1,532 @@
+// Address generation and request issue. A command is worked through in aligned
+// groups of four slots, which are four 16-byte slices for unit-stride and four
+// elements for strided and indexed commands. Each cycle the remaining slots of the
+// group are issued in order, at most one per bank, stopping at the first slot whose
+// bank is taken this cycle or not ready, and every issue cycle writes one return record.
+module vmu_agu (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // Command start
+  input  logic             start_valid,
+  output logic             start_take,
+  input  logic [1:0]       start_op,
+  input  logic [1:0]       start_mode,
+  input  logic [1:0]       start_size,
+  input  logic [38:0]      start_base,
+  input  logic [38:0]      start_stride,
+  input  logic [9:0]       start_vl,
+  input  logic [2:0]       start_slot,
+
+  // Store data lanes
+  input  logic [4*128-1:0] lane_head,
+  input  logic [7:0]       lane_count,
+  output logic [7:0]       lane_pop,
+
+  // Index pipeline
+  output logic             index_start,
+  output logic [38:0]      index_base,
+  output logic [1:0]       index_size,
+  output logic [9:0]       index_vl,
+  output logic             index_store,
+  input  logic             w_valid,
+  input  logic [6:0]       w_group,
+  input  logic [4*39-1:0]  w_address,
+  input  logic [3:0]       w_misaligned,
+  input  logic [4*64-1:0]  w_data,
+  input  logic [3:0]       w_exists,
+  input  logic             w_last,
+  output logic             w_take,
+
+  // Return records
+  input  logic             record_room,
+  output logic             record_push,
+  output logic [2:0]       record_slot,
+  output logic             record_store,
+  output logic             record_unit,
+  output logic [1:0]       record_size,
+  output logic [3:0]       record_offset,
+  output logic [6:0]       record_group,
+  output logic             record_last,
+  output logic [3:0]       record_valid,
+  output logic [3:0]       record_local,
+  output logic [7:0]       record_bank,
+  output logic [3:0]       record_complete,
+  output logic [3:0]       record_keep,
+  output logic [3:0]       record_second,
+  output logic [2:0]       store_issued,
+
+  // Bank requests
+  output logic [3:0]       req_valid,
+  input  logic [3:0]       req_ready,
+  output logic [3:0]       req_store,
+  output logic [4*27-1:0]  req_vtag,
+  output logic [4*6-1:0]   req_set,
+  output logic [4*16-1:0]  req_mask,
+  output logic [4*4-1:0]   req_rotate,
+  output logic [4*128-1:0] req_wdata
+);
+
+  import vmu_pkg::*;
+
+  // Current command
+  logic         cur_valid;
+  logic [2:0]   cur_slot;
+  logic         cur_store;
+  logic [1:0]   cur_mode;
+  logic [1:0]   cur_size;
+  logic [3:0]   cur_offset;
+  logic [38:0]  cur_address;
+  logic [38:0]  cur_stride;
+  logic [9:0]   cur_vl;
+  logic         cur_illegal;
+  logic [6:0]   cur_group;
+  logic [3:0]   cur_issued;
+  logic         cur_drain;
+  logic [127:0] cur_saved;
+
+  logic [12:0]  start_length;
+  logic         start_illegal;
+
+  assign start_length = {3'd0, start_vl} << start_size;
+  assign start_illegal = start_op == 2'd3 || start_mode == 2'd3 || start_vl == 10'd0 || start_length > 13'd512;
+
+  logic         unit_mode;
+  logic         indexed_mode;
+  logic [9:0]   length;
+  logic [3:0]   size_bytes;
+  logic [2:0]   size_mask;
+  logic [15:0]  element_bytes;
+
+  assign unit_mode = cur_mode == MODE_UNIT;
+  assign indexed_mode = cur_mode == MODE_INDEXED;
+  assign length = 10'({3'd0, cur_vl} << cur_size);
+  assign size_bytes = 4'd1 << cur_size;
+  assign size_mask = 3'(size_bytes - 4'd1);
+  assign element_bytes = 16'((17'd1 << size_bytes) - 17'd1);
+
+  // Unit-stride slices
+  logic [10:0]  unit_end;
+  logic [32:0]  line_next;
+  logic [12:0]  slice_start [4];
+  logic [12:0]  slice_left [4];
+  logic [3:0]   unit_exists;
+  logic [15:0]  unit_mask [4];
+  logic [1:0]   unit_bank [4];
+  logic [38:0]  unit_address [4];
+  logic [3:0]   unit_complete;
+  logic [3:0]   unit_second;
+  logic [3:0]   unit_local;
+  logic [127:0] unit_wdata [4];
+  logic         unit_last;
+  logic [3:0]   unit_lane_needed;
+  logic         unit_data_ok;
+
+  assign unit_end = {7'd0, cur_offset} + {1'b0, length};
+  assign line_next = cur_address[38:6] + 33'd1;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [127:0] merged;
+      logic [127:0] low_chunk;
+      logic [127:0] high_chunk;
+      logic [3:0]   source;
+
+      slice_start[j] = {cur_group, 2'(j), 4'd0};
+      slice_left[j] = {2'd0, unit_end} - slice_start[j];
+      unit_exists[j] = slice_start[j] < {2'd0, unit_end};
+      for (int t = 0; t < 16; t++) begin
+        unit_mask[j][t] = (cur_group != 7'd0 || j != 0 || t >= cur_offset) && (slice_left[j] >= 13'd16 || t < slice_left[j]);
+      end
+
+      unit_bank[j] = cur_address[5:4] + 2'(j);
+      if ({1'b0, cur_address[5:4]} + 3'(j) >= 3'd4) begin
+        unit_address[j] = {line_next, unit_bank[j], 4'd0};
+      end else begin
+        unit_address[j] = {cur_address[38:6], unit_bank[j], 4'd0};
+      end
+
+      unit_complete[j] = slice_start[j] < {3'd0, length} && (cur_offset == 4'd0 || slice_left[j] <= 13'd16);
+      unit_second[j] = cur_offset != 4'd0 && (cur_group != 7'd0 || j != 0);
+      unit_local[j] = j == 0 && cur_group == 7'd0 && (cur_offset[2:0] & size_mask) != 3'd0;
+
+      // Slice bytes from this chunk and the one before, rotated to slice positions
+      low_chunk = lane_head[128*j +: 128];
+      if (j == 0) begin
+        high_chunk = cur_saved;
+      end else begin
+        high_chunk = lane_head[128*(j-1) +: 128];
+      end
+      for (int q = 0; q < 16; q++) begin
+        if (q < 16 - cur_offset) begin
+          merged[8*q +: 8] = low_chunk[8*q +: 8];
+        end else begin
+          merged[8*q +: 8] = high_chunk[8*q +: 8];
+        end
+      end
+      for (int t = 0; t < 16; t++) begin
+        source = 4'(t) - cur_offset;
+        unit_wdata[j][8*t +: 8] = merged[8*source +: 8];
+      end
+    end
+  end
+
+  assign unit_last = {1'b0, cur_group, 6'd0} + 14'd64 >= {3'd0, unit_end};
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      unit_lane_needed[n] = {cur_group, 6'd0} + 13'(16 * n) < {3'd0, length};
+    end
+  end
+  assign unit_data_ok = &(~unit_lane_needed | {lane_count[6] | lane_count[7], lane_count[4] | lane_count[5], lane_count[2] | lane_count[3], lane_count[0] | lane_count[1]});
+
+  // Strided and indexed elements
+  logic [38:0]  stride_twice;
+  logic [38:0]  strided_address [4];
+  logic [38:0]  strided_next;
+  logic [6:0]   element_group;
+  logic [8:0]   element_index [4];
+  logic [11:0]  element_position [4];
+  logic [3:0]   element_exists;
+  logic [38:0]  element_address [4];
+  logic [3:0]   element_local;
+  logic [3:0]   element_rotate [4];
+  logic [15:0]  element_mask [4];
+  logic [3:0]   element_complete;
+  logic [3:0]   element_keep;
+  logic [127:0] element_wdata [4];
+  logic [4*64-1:0] picked;
+  logic         element_last;
+  logic [1:0]   lane_low;
+  logic [1:0]   lane_high;
+  logic         two_chunks;
+  logic         strided_data_ok;
+  logic         pop_low;
+
+  assign stride_twice = {cur_stride[37:0], 1'b0};
+  assign strided_address[0] = cur_address;
+  assign strided_address[1] = cur_address + cur_stride;
+  assign strided_address[2] = cur_address + stride_twice;
+  assign strided_address[3] = cur_address + cur_stride + stride_twice;
+  assign strided_next = cur_address + {cur_stride[36:0], 2'd0};
+
+  assign element_group = indexed_mode ? w_group : cur_group;
+
+  vmu_element_pick u_pick (
+    .lane_word (lane_head),
+    .size      (cur_size),
+    .group     (cur_group[3:0]),
+    .element   (picked)
+  );
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [63:0] value;
+      logic [2:0]  repeat_byte;
+
+      element_index[j] = {element_group, 2'(j)};
+      element_position[j] = {3'd0, element_index[j]} << cur_size;
+      if (indexed_mode) begin
+        element_exists[j] = w_valid && w_exists[j];
+        element_address[j] = w_address[39*j +: 39];
+        element_local[j] = w_misaligned[j];
+        value = w_data[64*j +: 64];
+      end else begin
+        element_exists[j] = {1'b0, element_index[j]} < cur_vl;
+        element_address[j] = strided_address[j];
+        element_local[j] = (strided_address[j][2:0] & size_mask) != 3'd0;
+        value = picked[64*j +: 64];
+      end
+      element_rotate[j] = element_address[j][3:0] - element_position[j][3:0];
+      element_mask[j] = element_bytes << element_address[j][3:0];
+      element_complete[j] = {1'b0, element_position[j][3:0]} + {1'b0, size_bytes} == 5'd16 || {1'b0, element_index[j]} == cur_vl - 10'd1;
+      element_keep[j] = element_position[j][3:0] != 4'd0;
+
+      // Elements are aligned, so the value repeated across the slice lands under the mask
+      for (int t = 0; t < 16; t++) begin
+        repeat_byte = 3'(t) & size_mask;
+        element_wdata[j][8*t +: 8] = value[8*repeat_byte +: 8];
+      end
+    end
+  end
+
+  assign element_last = indexed_mode ? w_last : ({1'b0, cur_group} + 8'd1) * 4 >= {1'b0, cur_vl};
+
+  // Lanes that hold a strided store group
+  always_comb begin
+    case (cur_size)
+      2'd0: lane_low = cur_group[3:2];
+      2'd1: lane_low = cur_group[2:1];
+      2'd2: lane_low = cur_group[1:0];
+      default: lane_low = {cur_group[0], 1'b0};
+    endcase
+  end
+  assign lane_high = {cur_group[0], 1'b1};
+  assign two_chunks = cur_size == 2'd3 && element_exists[2];
+  assign strided_data_ok = lane_count[2*lane_low +: 2] != 2'd0 && (!two_chunks || lane_count[2*lane_high +: 2] != 2'd0);
+  assign pop_low = cur_size[1] || (cur_size == 2'd1 && cur_group[0]) || (cur_size == 2'd0 && cur_group[1:0] == 2'd3) || element_last;
+
+  // Slot view of the current group
+  logic [3:0]   exists;
+  logic [3:0]   local_fault;
+  logic [1:0]   bank [4];
+  logic [38:0]  address [4];
+  logic [15:0]  mask [4];
+  logic [3:0]   rotate [4];
+  logic [127:0] wdata [4];
+  logic [3:0]   complete;
+  logic [3:0]   keep;
+  logic [3:0]   second;
+  logic         last;
+  logic         data_ok;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      if (unit_mode) begin
+        address[j] = unit_address[j];
+        mask[j] = unit_mask[j];
+        rotate[j] = cur_offset;
+        wdata[j] = unit_wdata[j];
+      end else begin
+        address[j] = element_address[j];
+        mask[j] = element_mask[j];
+        rotate[j] = element_rotate[j];
+        wdata[j] = element_wdata[j];
+      end
+      bank[j] = address[j][5:4];
+    end
+
+    if (cur_illegal) begin
+      exists = 4'b0001;
+      local_fault = 4'b0001;
+      complete = 4'b0000;
+      keep = 4'b0000;
+      second = 4'b0000;
+      last = 1'b1;
+      data_ok = 1'b1;
+    end else if (unit_mode) begin
+      exists = unit_exists;
+      local_fault = unit_local;
+      complete = unit_complete;
+      keep = 4'b0000;
+      second = unit_second;
+      last = unit_last;
+      data_ok = !cur_store || unit_data_ok;
+    end else begin
+      exists = element_exists;
+      local_fault = element_local;
+      complete = element_complete;
+      keep = element_keep;
+      second = 4'b0000;
+      last = element_last;
+      if (indexed_mode) begin
+        data_ok = w_valid;
+      end else begin
+        data_ok = !cur_store || strided_data_ok;
+      end
+    end
+  end
+
+  // Issue in slot order
+  logic [3:0] req_valid_q;
+  logic [3:0] req_free;
+  logic [3:0] pending;
+  logic [3:0] issue;
+  logic       go;
+  logic       local_issue;
+  logic       group_done;
+  logic       need_drain;
+  logic       drain_step;
+  logic       cur_finish;
+  logic       advance;
+  logic       consume;
+
+  assign req_free = ~req_valid_q | req_ready;
+  assign pending = exists & ~cur_issued;
+  assign go = cur_valid && !cur_drain && data_ok && record_room;
+
+  always_comb begin
+    logic chain;
+    logic local_before;
+    logic conflict;
+
+    chain = go;
+    local_before = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      conflict = 1'b0;
+      for (int i = 0; i < j; i++) begin
+        if (pending[i] && bank[i] == bank[j]) begin
+          conflict = 1'b1;
+        end
+      end
+      if (pending[j] && !local_fault[j] && (!req_free[bank[j]] || conflict)) begin
+        chain = 1'b0;
+      end
+      issue[j] = pending[j] && chain && !local_before;
+      if (pending[j] && local_fault[j]) begin
+        local_before = 1'b1;
+      end
+    end
+  end
+
+  assign local_issue = |(issue & local_fault);
+  assign group_done = go && ((pending & ~issue) == 4'b0000);
+  assign need_drain = local_issue && !cur_illegal && (cur_store || indexed_mode);
+  assign drain_step = cur_valid && cur_drain && data_ok;
+  assign cur_finish = (group_done && last && !local_issue) || (local_issue && !need_drain) || (drain_step && last);
+  assign advance = (group_done && !last && !local_issue) || (drain_step && !last);
+  assign consume = (group_done && !local_issue) || drain_step;
+  assign start_take = start_valid && (!cur_valid || cur_finish);
+
+  // Lane beats released with their group
+  always_comb begin
+    lane_pop = '0;
+    if (consume && cur_store && !cur_illegal && !indexed_mode) begin
+      if (unit_mode) begin
+        for (int n = 0; n < 4; n++) begin
+          lane_pop[2*n] = unit_lane_needed[n];
+        end
+      end else begin
+        if (pop_low) begin
+          lane_pop[2*lane_low] = 1'b1;
+        end
+        if (two_chunks) begin
+          lane_pop[2*lane_high] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign w_take = consume && indexed_mode && !cur_illegal;
+
+  // Command state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_valid <= 1'b0;
+      cur_drain <= 1'b0;
+      cur_group <= '0;
+      cur_issued <= '0;
+    end else if (start_take) begin
+      cur_valid <= 1'b1;
+      cur_drain <= 1'b0;
+      cur_group <= '0;
+      cur_issued <= '0;
+    end else if (cur_finish) begin
+      cur_valid <= 1'b0;
+      cur_drain <= 1'b0;
+    end else begin
+      if (need_drain) begin
+        cur_drain <= 1'b1;
+      end
+      if (advance) begin
+        cur_group <= cur_group + 7'd1;
+        cur_issued <= '0;
+      end else begin
+        cur_issued <= cur_issued | issue;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_take) begin
+      cur_slot <= start_slot;
+      cur_store <= start_op == OP_STORE;
+      cur_mode <= start_mode;
+      cur_size <= start_size;
+      cur_offset <= start_base[3:0];
+      cur_stride <= start_stride;
+      cur_vl <= start_vl;
+      cur_illegal <= start_illegal;
+      if (start_mode == MODE_UNIT) begin
+        cur_address <= {start_base[38:4], 4'd0};
+      end else begin
+        cur_address <= start_base;
+      end
+    end else if (advance) begin
+      if (unit_mode) begin
+        cur_address <= {line_next, 6'd0};
+      end else if (!indexed_mode) begin
+        cur_address <= strided_next;
+      end
+    end
+
+    if (consume && unit_mode) begin
+      cur_saved <= lane_head[3*128 +: 128];
+    end
+  end
+
+  assign index_start = start_take && start_mode == MODE_INDEXED && !start_illegal;
+  assign index_base = cur_address;
+  assign index_size = cur_size;
+  assign index_vl = cur_vl;
+  assign index_store = cur_store;
+
+  // Return record
+  always_comb begin
+    logic [2:0] stores;
+
+    record_push = |issue;
+    record_slot = cur_slot;
+    record_store = cur_store;
+    record_unit = unit_mode;
+    record_size = cur_size;
+    record_offset = cur_offset;
+    record_group = element_group;
+    record_last = (group_done && last) || local_issue;
+    record_valid = issue;
+    record_local = issue & local_fault;
+    record_complete = complete;
+    record_keep = keep;
+    record_second = second;
+    stores = 3'd0;
+    for (int j = 0; j < 4; j++) begin
+      record_bank[2*j +: 2] = bank[j];
+      if (issue[j] && !local_fault[j]) begin
+        stores = stores + 3'd1;
+      end
+    end
+    store_issued = cur_store ? stores : 3'd0;
+  end
+
+  // Request registers, one per bank
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (!rst_n) begin
+        req_valid_q[b] <= 1'b0;
+      end else begin
+        req_valid_q[b] <= (req_valid_q[b] && !req_ready[b]);
+        for (int j = 0; j < 4; j++) begin
+          if (issue[j] && !local_fault[j] && bank[j] == 2'(b)) begin
+            req_valid_q[b] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (issue[j] && !local_fault[j] && bank[j] == 2'(b)) begin
+          req_store[b] <= cur_store;
+          req_vtag[27*b +: 27] <= address[j][38:12];
+          req_set[6*b +: 6] <= address[j][11:6];
+          req_mask[16*b +: 16] <= mask[j];
+          req_rotate[4*b +: 4] <= rotate[j];
+          req_wdata[128*b +: 128] <= wdata[j];
+        end
+      end
+    end
+  end
+
+  assign req_valid = req_valid_q;
+
+  // Records only when there is room, and only one slot per bank
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(record_push && !record_room));
+      assert (!(start_take && start_op == OP_FLUSH));
+    end
+  end
+
+endmodule

@@ -1,0 +1,170 @@
+// TLB: 64 sets of 4 ways in one 64x256 macro, valid bits in flip-flops
+module vmu_tlb
+  import vmu_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  // Lookup, address in stage 0 and result registered for stage 2
+  input  logic                      check_valid,
+  input  logic [VTAG_BITS-1:0]      check_vtag,
+  output logic [WAYS-1:0]           hit,
+  output logic [WAYS*PPN_BITS-1:0]  ppn,
+  output logic [WAYS-1:0]           read_ok,
+  output logic [WAYS-1:0]           write_ok,
+  output logic                      free,
+
+  // Fill from the MMU answer
+  input  logic                      fill,
+  input  logic [VTAG_BITS-1:0]      fill_vpn,
+  input  logic [PPN_BITS-1:0]       fill_ppn,
+  input  logic                      fill_read,
+  input  logic                      fill_write,
+  input  logic                      clear,
+
+  // Memory BIST
+  input  logic                      bist_sel,
+  input  logic                      bist_ce,
+  input  logic                      bist_we,
+  input  logic [7:0]                bist_addr,
+  input  logic                      bist_data,
+  input  logic                      bist_check,
+  input  logic                      bist_expect,
+  input  logic                      bist_clear,
+  output logic                      bist_fail
+);
+
+  // Word of one way: {VPN[26:6], PPN, R, W, spare}
+  localparam int WORD = 64;
+  localparam int TAG_LOW = 43;
+  localparam int TAG_BITS = 21;
+  localparam int PPN_LOW = 15;
+  localparam int READ_BIT = 14;
+  localparam int WRITE_BIT = 13;
+
+  logic [SETS*WAYS-1:0] entry_valid;
+  logic [1:0]           replace [0:SETS-1];
+
+  // Fill is a read of the set followed by a write of the whole word
+  logic                 fill_write_cycle;
+  logic [SET_BITS-1:0]  fill_set;
+  logic [1:0]           fill_way;
+  logic [WORD-1:0]      fill_word;
+  logic [WAYS-1:0]      fill_set_valid;
+
+  assign free = ~fill & ~fill_write_cycle;
+
+  always_comb begin
+    fill_set_valid = entry_valid[fill_vpn[SET_BITS-1:0]*WAYS +: WAYS];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_write_cycle <= 1'b0;
+    end else begin
+      fill_write_cycle <= fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill) begin
+      fill_set <= fill_vpn[SET_BITS-1:0];
+      fill_word <= {fill_vpn[VTAG_BITS-1:SET_BITS], fill_ppn, fill_read, fill_write, 13'd0};
+      if (!fill_set_valid[0]) begin
+        fill_way <= 2'd0;
+      end else if (!fill_set_valid[1]) begin
+        fill_way <= 2'd1;
+      end else if (!fill_set_valid[2]) begin
+        fill_way <= 2'd2;
+      end else if (!fill_set_valid[3]) begin
+        fill_way <= 2'd3;
+      end else begin
+        fill_way <= replace[fill_vpn[SET_BITS-1:0]];
+      end
+    end
+  end
+
+  // Macro port
+  logic                 macro_ce;
+  logic                 macro_we;
+  logic [SET_BITS-1:0]  macro_addr;
+  logic [WAYS*WORD-1:0] macro_wdata;
+  logic [WAYS*WORD-1:0] macro_rdata;
+
+  always_comb begin
+    macro_ce = fill | fill_write_cycle | check_valid;
+    macro_we = fill_write_cycle;
+    if (fill_write_cycle) begin
+      macro_addr = fill_set;
+    end else if (fill) begin
+      macro_addr = fill_vpn[SET_BITS-1:0];
+    end else begin
+      macro_addr = check_vtag[SET_BITS-1:0];
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      macro_wdata[w*WORD +: WORD] = (fill_way == 2'(w)) ? fill_word : macro_rdata[w*WORD +: WORD];
+    end
+  end
+
+  vmu_sram_64x256 u_tlb_ram (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ce          (macro_ce),
+    .we          (macro_we),
+    .addr        (macro_addr),
+    .wdata       (macro_wdata),
+    .rdata       (macro_rdata),
+    .bist_sel    (bist_sel),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_clear  (bist_clear),
+    .bist_fail   (bist_fail)
+  );
+
+  // Valid bits and replacement
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else if (clear) begin
+      entry_valid <= '0;
+    end else if (fill_write_cycle) begin
+      entry_valid[{fill_set, fill_way}] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SETS; s++) begin
+        replace[s] <= '0;
+      end
+    end else if (fill_write_cycle) begin
+      replace[fill_set] <= fill_way + 2'd1;
+    end
+  end
+
+  // Stage 1 compare
+  logic [VTAG_BITS-1:0] lookup_vtag;
+  logic [WAYS-1:0]      lookup_valid;
+
+  always_ff @(posedge clk) begin
+    if (check_valid) begin
+      lookup_vtag <= check_vtag;
+    end
+  end
+
+  assign lookup_valid = entry_valid[lookup_vtag[SET_BITS-1:0]*WAYS +: WAYS];
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WAYS; w++) begin
+      hit[w] <= lookup_valid[w] & (macro_rdata[w*WORD+TAG_LOW +: TAG_BITS] == lookup_vtag[VTAG_BITS-1:SET_BITS]);
+      ppn[w*PPN_BITS +: PPN_BITS] <= macro_rdata[w*WORD+PPN_LOW +: PPN_BITS];
+      read_ok[w] <= macro_rdata[w*WORD+READ_BIT];
+      write_ok[w] <= macro_rdata[w*WORD+WRITE_BIT];
+    end
+  end
+
+endmodule

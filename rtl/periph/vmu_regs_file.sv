@@ -1,0 +1,189 @@
+// clk side of the register port: control, status, error log and event counters
+
+module vmu_regs_file (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        xfer_req,
+  input  logic        xfer_write,
+  input  logic [5:0]  xfer_addr,
+  input  logic [31:0] xfer_wdata,
+  output logic        xfer_ack,
+  output logic [31:0] xfer_rdata,
+
+  input  logic        stat_idle,
+  input  logic        stat_bist_active,
+  input  logic        ev_command,
+  input  logic [2:0]  ev_hits,
+  input  logic        ev_miss,
+  input  logic        ev_tlb_miss,
+  input  logic        err_valid,
+  input  logic [39:0] err_addr
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h564D_5501;
+
+  // Word addresses
+  localparam logic [5:0] ID = 6'h00;
+  localparam logic [5:0] CONTROL = 6'h01;
+  localparam logic [5:0] STATUS = 6'h02;
+  localparam logic [5:0] ERROR = 6'h03;
+  localparam logic [5:0] ERROR_ADDR_LO = 6'h04;
+  localparam logic [5:0] ERROR_ADDR_HI = 6'h05;
+  localparam logic [5:0] COMMANDS = 6'h08;
+  localparam logic [5:0] HITS = 6'h09;
+  localparam logic [5:0] MISSES = 6'h0A;
+  localparam logic [5:0] TLB_MISSES = 6'h0B;
+
+  logic        req_sync;
+  logic        ack_q;
+  logic        access;
+  logic        write_strobe;
+  logic [31:0] read_value;
+  logic [31:0] rdata_q;
+
+  logic        stat_idle_q;
+  logic        stat_bist_active_q;
+  logic        ev_command_q;
+  logic [2:0]  ev_hits_q;
+  logic        ev_miss_q;
+  logic        ev_tlb_miss_q;
+  logic        err_valid_q;
+  logic [39:0] err_addr_q;
+
+  logic        count_enable;
+  logic        count_clear;
+  logic [31:0] commands;
+  logic [31:0] hits;
+  logic [31:0] misses;
+  logic [31:0] tlb_misses;
+
+  logic        write_error;
+  logic        overflow;
+  logic [39:0] error_addr;
+  logic        write_error_kept;
+  logic        overflow_kept;
+
+  // Request from reg_clk
+  vmu_sync u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (xfer_req),
+    .q     (req_sync)
+  );
+
+  // Each request is served once, in the cycle in which it is first seen
+  assign access = req_sync & ~ack_q;
+  assign write_strobe = access & xfer_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_q <= 1'b0;
+    end else begin
+      ack_q <= req_sync;
+    end
+  end
+
+  assign xfer_ack = ack_q;
+
+  // Status and event inputs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stat_idle_q <= 1'b0;
+      stat_bist_active_q <= 1'b0;
+      ev_command_q <= 1'b0;
+      ev_hits_q <= 3'd0;
+      ev_miss_q <= 1'b0;
+      ev_tlb_miss_q <= 1'b0;
+      err_valid_q <= 1'b0;
+      err_addr_q <= 40'd0;
+    end else begin
+      stat_idle_q <= stat_idle;
+      stat_bist_active_q <= stat_bist_active;
+      ev_command_q <= ev_command;
+      ev_hits_q <= ev_hits;
+      ev_miss_q <= ev_miss;
+      ev_tlb_miss_q <= ev_tlb_miss;
+      err_valid_q <= err_valid;
+      err_addr_q <= err_addr;
+    end
+  end
+
+  // Control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_enable <= 1'b1;
+    end else if (write_strobe && xfer_addr == CONTROL) begin
+      count_enable <= xfer_wdata[0];
+    end
+  end
+
+  assign count_clear = write_strobe && xfer_addr == CONTROL && xfer_wdata[1];
+
+  // Counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commands <= 32'd0;
+      hits <= 32'd0;
+      misses <= 32'd0;
+      tlb_misses <= 32'd0;
+    end else if (count_clear) begin
+      commands <= 32'd0;
+      hits <= 32'd0;
+      misses <= 32'd0;
+      tlb_misses <= 32'd0;
+    end else if (count_enable) begin
+      commands <= commands + {31'd0, ev_command_q};
+      hits <= hits + {29'd0, ev_hits_q};
+      misses <= misses + {31'd0, ev_miss_q};
+      tlb_misses <= tlb_misses + {31'd0, ev_tlb_miss_q};
+    end
+  end
+
+  // Error log. A clear takes effect before an error in the same cycle, so that
+  // error counts as the first one.
+  assign write_error_kept = write_error & ~(write_strobe && xfer_addr == ERROR && xfer_wdata[0]);
+  assign overflow_kept = overflow & ~(write_strobe && xfer_addr == ERROR && xfer_wdata[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_error <= 1'b0;
+      overflow <= 1'b0;
+      error_addr <= 40'd0;
+    end else begin
+      write_error <= write_error_kept | err_valid_q;
+      overflow <= overflow_kept | (err_valid_q & write_error_kept);
+      if (err_valid_q && !write_error_kept) begin
+        error_addr <= err_addr_q;
+      end
+    end
+  end
+
+  // Read data
+  always_comb begin
+    case (xfer_addr)
+      ID:            read_value = ID_VALUE;
+      CONTROL:       read_value = {31'd0, count_enable};
+      STATUS:        read_value = {30'd0, stat_bist_active_q, stat_idle_q};
+      ERROR:         read_value = {30'd0, overflow, write_error};
+      ERROR_ADDR_LO: read_value = error_addr[31:0];
+      ERROR_ADDR_HI: read_value = {24'd0, error_addr[39:32]};
+      COMMANDS:      read_value = commands;
+      HITS:          read_value = hits;
+      MISSES:        read_value = misses;
+      TLB_MISSES:    read_value = tlb_misses;
+      default:       read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rdata_q <= 32'd0;
+    end else if (access) begin
+      rdata_q <= read_value;
+    end
+  end
+
+  assign xfer_rdata = rdata_q;
+
+endmodule
