@@ -92,17 +92,18 @@ port                    dir   width  meaning
 ``fill_hold``           in    1      a broadcast follows in ``FILL_LEAD`` cycles
 ``fill_hold_set``       in    6      the set that the broadcast writes
 ``prot_ways``           out   4      ways of ``fill_hold_set`` protected by stores
+``prot_miss``           out   1      an undrained store miss to ``fill_hold_set``
 ``fill_valid``          in    1      broadcast, one cycle, no ready
 ``fill_kind``           in    3      see below
 ``fill_entry``          in    3      miss queue entry that the broadcast resolves
 ``fill_set``            in    6      set written
 ``fill_way``            in    2      way written (refill, retag, update)
-``fill_install``        in    1      refill: 1 writes the line, 0 serves waiting requests only
+``fill_install``        in    1      refill: 1 writes the line, 0 serves waiting requests only; store resolve: 1 makes a store hit on ``fill_way``
 ``fill_vtag``           in    27     new virtual tag (refill, retag)
 ``fill_writable``       in    1      W bit of the new tag
 ``fill_ppn``            in    28     store resolve: the store's PPN
-``fill_mask``           in    16     update: bytes written
-``fill_data``           in    128    this bank's slice of the line, or update data
+``fill_mask``           in    16     unused, held at 0
+``fill_data``           in    128    this bank's slice of the line
 ``wr_valid``            out   1      a merge buffer entry drains
 ``wr_ready``            in    1      the top takes it this cycle
 ``wr_hit``              out   1      1: PPN from the physical tag of (``wr_set``, ``wr_way``)
@@ -116,8 +117,7 @@ port                    dir   width  meaning
 ``fill_kind`` codes: 0 refill (with ``fill_install``), 1 retag, 2 store resolve,
 3 fault (page fault for every request waiting on ``fill_entry``), 4 bus error
 (an AXI read error for every request waiting on ``fill_entry``, nothing
-written), 5 update (a store's bytes into a resident line of one bank), 6 clear
-(every valid bit of every set).
+written), 6 clear (every valid bit of every set). Code 5 is not used.
 
 West edge: ``bist_sel``, ``bist_ce``, ``bist_we``, ``bist_addr[7:0]``,
 ``bist_data``, ``bist_check``, ``bist_expect``, ``bist_clear`` in,
@@ -157,9 +157,13 @@ attached to it holds its entry number before the broadcast.
 Two misses to one physical line, under one or two virtual tags, attach to one
 entry. A store miss takes an entry only until it is resolved: the top translates
 it (on the TLB, or the MMU on a TLB miss), checks W and checks for a synonym,
-then sends a store resolve with the PPN, or a fault. A store miss to a line that
-has a live load entry closes that entry to merges, and its refill is sent with
-``fill_install`` low. A store miss is never retagged and never reads the fabric.
+then sends a store resolve with the PPN, or a fault. When the alias check finds
+the store's line resident under any virtual tag, the resolve has
+``fill_install`` high and makes the store a store hit on ``fill_way``, and that
+way stays out of the victim choice until the resolve is written. A store miss to
+a line that has a live load entry closes that entry to merges, and its refill is
+sent with ``fill_install`` low. A store miss is never retagged and never reads
+the fabric.
 
 Broadcasts
 ----------
@@ -172,15 +176,22 @@ are those holding a store hit that has not drained (in the queue or the merge
 buffer). The bank writes a broadcast without a ready signal and without delaying
 a lookup already in its pipeline beyond the plan's latency, and a lookup already
 in its pipeline finishes before the broadcast changes that way.
+``prot_miss`` is valid with ``prot_ways`` and is high while the bank holds a
+store miss to ``fill_hold_set`` that has not drained, counted from its miss
+lookup to its drain.
 
 The top chooses a refill's way: an invalid way first, else the next way in
-round-robin order that no bank protects and that no scheduled retag or alias
-match holds. If every way is held, the refill serves the waiting requests with
-``fill_install`` low. A refill writes data, tag and valid in all four banks at
-once. Every request waiting on ``fill_entry`` takes its bytes from ``fill_data``
+round-robin order that no bank protects and that no scheduled retag, alias
+match or store resolve holds. If every way is held, or any bank asserts
+``prot_miss``, the refill serves the waiting requests with ``fill_install``
+low. A refill writes data, tag and valid in all four banks at
+once. A miss whose alias check matches a live entry that no longer takes
+merges gets its own refill broadcast from the same line register with
+``fill_install`` low, and the register is held, with ``axi_rready`` low, until
+then. Every request waiting on ``fill_entry`` takes its bytes from ``fill_data``
 (or its status from a fault or bus error), whether or not the line is installed.
-A retag rewrites the tag of ``fill_way`` in all four banks, and the waiting
-requests read the data macro again. The alias check at the top compares against
+A retag rewrites the tag of ``fill_way`` in all four banks, and the requests
+waiting on its entry are looked up again with a full tag compare. The alias check at the top compares against
 the physical tags as they will be after every broadcast already scheduled.
 
 Stores
@@ -192,13 +203,14 @@ read, merge and write of the slice (a full 16-byte mask skips the read), and it
 enters the merge buffer with its set and way. At the drain the top reads the PPN
 from the physical tag of that way.
 
-A store miss (no hit, or a hit with W clear) is resolved at the top and enters
-the merge buffer with its PPN when committed. It writes no line in its bank. When
-its drain reaches the top, the top checks the physical tags again: if the line is
-now resident it sends an update broadcast with the store's bytes to that bank,
-and if a load entry for the line is live it closes it so its refill is not
-installed. A refill read waits while a drained store to the same line has not
-had its B response.
+A store miss (no hit, or a hit with W clear) that is resolved without a
+resident line enters the merge buffer with its PPN when committed and writes no
+line in its bank. Until it drains, its bank asserts ``prot_miss`` for its set,
+so no refill of that set is installed in the meantime. When its drain reaches the
+top, every live load entry of its line is closed, up to that entry's
+``fill_valid`` and including one whose ``fill_hold`` has been sent, so that its
+refill is not installed. A refill read waits while a drained store to the same
+line has not had its B response.
 
 The merge buffer drains in order, and a drain whose entry is in the read, merge
 and write pipeline waits for it. The top adds the bank number and forms
