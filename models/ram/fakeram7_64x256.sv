@@ -13,12 +13,7 @@ module fakeram7_64x256 (
   logic [255:0] stuck_mask;
 
   // Stuck-at-0 read bit set by the testbench through vmu_ram_fault_pkg
-  always_comb begin
-    stuck_mask = 256'd0;
-    if (vmu_ram_fault_pkg::tlb_stuck_bit >= 0) begin
-      stuck_mask[vmu_ram_fault_pkg::tlb_stuck_bit[7:0]] = 1'b1;
-    end
-  end
+  assign stuck_mask = (vmu_ram_fault_pkg::tlb_stuck_bit >= 0) ? 256'd1 << vmu_ram_fault_pkg::tlb_stuck_bit : 256'd0;
 
   // A write leaves rd_out as it was, unlike the kit model, which also reads.
   always_ff @(posedge clk) begin

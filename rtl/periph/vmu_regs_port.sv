@@ -1,8 +1,8 @@
 // reg_clk side of the register port. It takes one host request at a time,
 // holds it for the clk domain behind a four-phase handshake and returns reg_ack
-// for one cycle. An acknowledge that the host cannot have seen, because a
-// reset masked it, leaves reg_req high in the cycle after, and we then repeat
-// the access, which is safe because every register access is idempotent.
+// for one cycle. A clk-domain reset masks reg_ack at once. When the synchronised
+// reset state shows that the host sampled a masked acknowledge, we repeat the
+// access, which is safe because every register access is idempotent.
 
 module vmu_regs_port (
   input  logic        reg_clk,
@@ -27,8 +27,9 @@ module vmu_regs_port (
   localparam logic [2:0] IDLE = 3'd0;
   localparam logic [2:0] REQUEST = 3'd1;
   localparam logic [2:0] ACK = 3'd2;
-  localparam logic [2:0] CHECK = 3'd3;
-  localparam logic [2:0] RELEASE = 3'd4;
+  localparam logic [2:0] SETTLE = 3'd3;
+  localparam logic [2:0] CHECK = 3'd4;
+  localparam logic [2:0] RELEASE = 3'd5;
 
   logic [2:0]  state;
   logic        armed;
@@ -86,15 +87,22 @@ module vmu_regs_port (
         end
 
         ACK: begin
-          state <= CHECK;
+          state <= SETTLE;
           ack_q <= 1'b0;
         end
 
-        CHECK: begin
-          state <= RELEASE;
-          repeat_access <= reg_req;
+        SETTLE: begin
+          state <= CHECK;
         end
 
+        // core_ready now shows core_rst_n as it was at the edge where the host
+        // sampled reg_ack, two cycles behind through the synchroniser.
+        CHECK: begin
+          state <= RELEASE;
+          repeat_access <= ~core_ready;
+        end
+
+        // Release
         default: begin
           if (!ack_sync) begin
             state <= repeat_access ? REQUEST : IDLE;
