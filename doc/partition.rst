@@ -49,8 +49,9 @@ cycle  load hit, or miss with a TLB hit, on an empty unit
 10     lane port; ``axi_arvalid``
 =====  ==========================================================================
 
-``ld_ready`` and ``wr_ready`` are the only bank inputs that may drive logic
-before a register, and only the enable of the output register that they pop.
+``ld_ready``, ``ld_drop`` and ``wr_ready`` are the only bank inputs that may
+drive logic before a register, and only the enables of the output registers,
+pointers and counts that they pop.
 
 Ports
 -----

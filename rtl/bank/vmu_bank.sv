@@ -267,6 +267,7 @@ module vmu_bank
   logic [SLOT_BITS-1:0]                 rmw_idx;
   logic [SET_BITS-1:0]                  rmw_set;
   logic [1:0]                           rmw_way;
+  logic                                 rmw_full;
   logic [SLOTS-1:0][15:0]               slot_mask;
   logic [SLOTS-1:0][127:0]              slot_data;
   logic                                 merge_issue;
@@ -283,13 +284,13 @@ module vmu_bank
   logic [WAYS-1:0]                      prot_lookup;
   logic [WAYS-1:0]                      prot_merge;
 
-  // Lookup select blocking. A tag write takes the tag macros, and a merge
-  // gets every data port slot it asks for. Queued refill writes take every
-  // second slot, so a refill costs the lookups one slot.
+  // Lookup select blocking. A tag write takes the tag macros, and merges
+  // (store hits and updates) get every data port slot they ask for. Queued
+  // refill writes take every second slot, so a refill costs one lookup.
   logic look_block;
   logic look_block_q;
 
-  assign look_block = bist_sel_q || tag_write || merge_busy || (write_busy && !look_block_q);
+  assign look_block = bist_sel_q || tag_write || data_update || merge_busy || (write_busy && !look_block_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -436,6 +437,7 @@ module vmu_bank
     .rmw_idx         (rmw_idx),
     .rmw_set         (rmw_set),
     .rmw_way         (rmw_way),
+    .rmw_full        (rmw_full),
     .mb_mask         (slot_mask),
     .mb_data         (slot_data),
     .merge_issue     (merge_issue),
@@ -499,6 +501,7 @@ module vmu_bank
     .rmw_idx         (rmw_idx),
     .rmw_set         (rmw_set),
     .rmw_way         (rmw_way),
+    .rmw_full        (rmw_full),
     .slot_mask       (slot_mask),
     .slot_data       (slot_data),
     .merge_issue     (merge_issue),

@@ -35,6 +35,7 @@ module vmu_bank_data
   input  logic [SLOT_BITS-1:0]            rmw_idx,
   input  logic [SET_BITS-1:0]             rmw_set,
   input  logic [1:0]                      rmw_way,
+  input  logic                            rmw_full,
   input  logic [SLOTS-1:0][15:0]          mb_mask,
   input  logic [SLOTS-1:0][127:0]         mb_data,
   output logic                            merge_issue,
@@ -76,6 +77,7 @@ module vmu_bank_data
   logic                  update_issued;
   logic [1:0]            update_way;
   logic [15:0]           update_mask;
+  logic                  update_full;
   logic [127:0]          update_data;
 
   // Refill write queue
@@ -103,7 +105,7 @@ module vmu_bank_data
   logic                  merge_ready;
   logic                  merge_from_update;
   logic [ADDR_BITS-1:0]  merge_addr;
-  logic [15:0]           merge_mask;
+  logic                  merge_full;
   logic                  slot_merge;
 
   assign slot_read = read_valid;
@@ -113,11 +115,12 @@ module vmu_bank_data
   assign merge_from_update = update_valid && !update_issued;
   assign merge_ready = merge_from_update || rmw_valid;
   assign merge_addr = merge_from_update ? {update_set, update_way} : {rmw_set, rmw_way};
-  assign merge_mask = merge_from_update ? update_mask : mb_mask[rmw_idx];
+  assign merge_full = merge_from_update ? update_full : rmw_full;
 
-  // A merge starts only with the refill queue empty and no refill arriving,
-  // so its write-back is never ordered ahead of an older refill of its way.
-  assign slot_merge = merge_ready && !slot_read && !slot_merge_write && !queue_valid[0] && !fill_write;
+  // A merge starts only with the refill queue empty and no refill of its own
+  // {set, way} arriving, so its write-back never passes an older refill of
+  // that way and it never forwards from a younger one.
+  assign slot_merge = merge_ready && !slot_read && !slot_merge_write && !queue_valid[0] && !(fill_write && {fill_set, fill_way} == merge_addr);
 
   assign merge_issue = slot_merge && !merge_from_update;
   assign merge_issue_idx = rmw_idx;
@@ -129,7 +132,7 @@ module vmu_bank_data
   logic [127:0]          macro_wdata;
   logic [127:0]          macro_rdata;
 
-  assign macro_ce = slot_read || slot_merge_write || slot_queue_write || (slot_merge && merge_mask != 16'hFFFF);
+  assign macro_ce = slot_read || slot_merge_write || slot_queue_write || (slot_merge && !merge_full);
   assign macro_we = slot_merge_write || slot_queue_write;
 
   always_comb begin
@@ -269,6 +272,7 @@ module vmu_bank_data
       update_set <= fill_set;
       update_way <= fill_way;
       update_mask <= fill_mask;
+      update_full <= fill_mask == 16'hFFFF;
       update_data <= fill_data;
     end
   end

@@ -27,6 +27,7 @@ module vmu_bank_merge
   output logic [SLOT_BITS-1:0]                 rmw_idx,
   output logic [SET_BITS-1:0]                  rmw_set,
   output logic [1:0]                           rmw_way,
+  output logic                                 rmw_full,
   output logic [SLOTS-1:0][15:0]               slot_mask,
   output logic [SLOTS-1:0][127:0]              slot_data,
   input  logic                                 merge_issue,
@@ -64,6 +65,7 @@ module vmu_bank_merge
   logic [SLOTS-1:0]      slot_hit;
   logic [SLOTS-1:0]      slot_issued;
   logic [SLOTS-1:0]      slot_merged;
+  logic [SLOTS-1:0]      slot_full;
   logic [SET_BITS-1:0]   slot_set [SLOTS];
   logic [1:0]            slot_way [SLOTS];
   logic [PPN_BITS-1:0]   slot_ppn [SLOTS];
@@ -148,6 +150,7 @@ module vmu_bank_merge
         slot_way[k] <= commit_way;
         slot_ppn[k] <= commit_ppn;
         slot_mask[k] <= commit_mask;
+        slot_full[k] <= commit_mask == 16'hFFFF;
         slot_data[k] <= commit_data;
       end
     end
@@ -173,6 +176,7 @@ module vmu_bank_merge
 
   assign rmw_set = slot_set[rmw_idx];
   assign rmw_way = slot_way[rmw_idx];
+  assign rmw_full = slot_full[rmw_idx];
 
   // Wait sources: hits until their merge starts, misses until drained
   always_comb begin

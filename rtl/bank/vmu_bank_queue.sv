@@ -156,15 +156,23 @@ module vmu_bank_queue
   logic [PPN_BITS-1:0]     out_ppn;
 
   // Held sets
-  function automatic logic set_held(input logic [SET_BITS-1:0] set);
-    logic held;
-    held = 1'b0;
+  logic replay_held;
+  logic next_held;
+  logic in_held;
+
+  always_comb begin
+    replay_held = 1'b0;
+    next_held = 1'b0;
+    in_held = 1'b0;
     for (int k = 0; k < HOLDS; k++) begin
-      if (hold_valid[k] && hold_set[k] == set)
-        held = 1'b1;
+      if (hold_valid[k] && hold_set[k] == replay_set)
+        replay_held = 1'b1;
+      if (hold_valid[k] && hold_set[k] == next_set)
+        next_held = 1'b1;
+      if (hold_valid[k] && hold_set[k] == in_set)
+        in_held = 1'b1;
     end
-    return held;
-  endfunction
+  end
 
   // Older stores that have not merged
   logic next_wait;
@@ -199,9 +207,9 @@ module vmu_bank_queue
   logic next_fire;
   logic in_fire;
 
-  assign replay_go = replay_valid && !look_block && !set_held(replay_set);
-  assign next_go = next_valid && !look_block && !set_held(next_set) && !(!next_store && next_wait);
-  assign in_go = in_valid && !next_valid && !look_block && !set_held(in_set) && !(!in_store && in_wait);
+  assign replay_go = replay_valid && !look_block && !replay_held;
+  assign next_go = next_valid && !look_block && !next_held && !(!next_store && next_wait);
+  assign in_go = in_valid && !next_valid && !look_block && !in_held && !(!in_store && in_wait);
   assign replay_fire = replay_go;
   assign next_fire = next_go && !replay_go;
   assign in_fire = in_go && !replay_go;
