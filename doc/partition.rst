@@ -113,6 +113,7 @@ port                    dir   width  meaning
 ``wr_ppn``              out   28     PPN of a store miss
 ``wr_mask``             out   16     byte enables
 ``wr_data``             out   128    data in slice byte positions
+``wr_busy``             out   1      a committed store has not drained yet
 ======================  ====  =====  ==============================================
 
 ``fill_kind`` codes: 0 refill (with ``fill_install``), 1 retag, 2 store resolve,
@@ -213,6 +214,8 @@ top, every live load entry of its line is closed, up to that entry's
 refill is not installed. A refill read waits while a drained store to the same
 line has not had its B response.
 
-The merge buffer drains in order, and a drain whose entry is in the read, merge
+``wr_busy`` is high from a store's commit until its drain has been taken, so
+that the top can tell when every store has left the banks (a flush waits for
+it). The merge buffer drains in order, and a drain whose entry is in the read, merge
 and write pipeline waits for it. The top adds the bank number and forms
 PA = {PPN, set, bank, 4'b0000}.

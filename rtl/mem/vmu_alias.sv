@@ -7,6 +7,7 @@ module vmu_alias
 
   // Miss check, address in stage 0 and tags registered for stage 2
   input  logic                      check_read,
+  input  logic                      check_valid_in,
   input  logic [SET_BITS-1:0]       check_set,
   input  logic                      check_pending,
   output logic                      check_free,
@@ -107,7 +108,7 @@ module vmu_alias
   logic [SET_BITS-1:0] lookup_set;
 
   always_ff @(posedge clk) begin
-    if (check_read) begin
+    if (check_valid_in) begin
       lookup_set <= check_set;
     end
   end

@@ -93,6 +93,12 @@ module vmu_fill_sched
   logic [2:0] phase;
   logic [1:0] source;
 
+  // The phases below are laid out for these two lead times
+  initial begin
+    assert (FILL_LEAD == 3);
+    assert (PROT_LATENCY == 2);
+  end
+
   // Flush and BIST clear requests
   logic flush_pending;
   logic bist_pending;
@@ -293,7 +299,15 @@ module vmu_fill_sched
   end
 
   // Update data goes to every bank, and only the addressed bank has fill_valid
-  assign fill_data = (source == SOURCE_UPDATE) ? {BANKS{update_data}} : line_data;
+  logic data_from_update;
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      data_from_update <= pick_update;
+    end
+  end
+
+  assign fill_data = data_from_update ? {BANKS{update_data}} : line_data;
 
   // Completion
   logic sending;

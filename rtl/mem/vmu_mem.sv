@@ -114,6 +114,7 @@ module vmu_mem
   logic                        refuse;
   logic                        live;
   logic                        check_valid;
+  logic                        check_read;
   logic [VTAG_BITS-1:0]        check_vtag;
   logic [SET_BITS-1:0]         check_set;
   logic                        check_pending;
@@ -127,7 +128,7 @@ module vmu_mem
   logic [WAYS-1:0]             pt_valid;
   logic [PPN_BITS-1:0]         query_ppn;
   logic [SET_BITS-1:0]         query_set;
-  logic                        query_write_match;
+  logic [9:0]                  query_write_match;
 
   // Scheduler
   logic                        install_active;
@@ -225,6 +226,7 @@ module vmu_mem
     .alloc_event       (ev_miss),
     .live              (live),
     .check_valid       (check_valid),
+    .check_read        (check_read),
     .check_vtag        (check_vtag),
     .check_set         (check_set),
     .check_pending     (check_pending),
@@ -249,7 +251,6 @@ module vmu_mem
     .mmu_vpn           (mmu_vpn),
     .mmu_done          (mmu_done),
     .mmu_done_entry    (mmu_done_entry),
-    .mmu_done_vpn      (mmu_done_vpn),
     .mmu_done_fault    (mmu_done_fault),
     .ar_free           (ar_free),
     .ar_load           (ar_load),
@@ -284,6 +285,7 @@ module vmu_mem
     .clk         (clk),
     .rst_n       (rst_n),
     .check_valid (check_valid),
+    .check_read  (check_read),
     .check_vtag  (check_vtag),
     .hit         (tlb_hit),
     .ppn         (tlb_ppn),
@@ -310,7 +312,8 @@ module vmu_mem
   vmu_alias u_alias (
     .clk             (clk),
     .rst_n           (rst_n),
-    .check_read      (check_valid),
+    .check_read      (check_read),
+    .check_valid_in  (check_valid),
     .check_set       (check_set),
     .check_pending   (check_pending),
     .check_free      (pt_free),
@@ -474,7 +477,6 @@ module vmu_mem
     .tag_valid_set  (tag_valid_set),
     .tag_valid      (tag_valid),
     .install_active (install_active),
-    .install_set    (hold_set),
     .query_ppn      (query_ppn),
     .query_set      (query_set),
     .query_match    (query_write_match),

@@ -27,6 +27,7 @@ module vmu_miss_queue
 
   // Check pipeline, stage 0 addresses
   output logic                         check_valid,
+  output logic                         check_read,
   output logic [VTAG_BITS-1:0]         check_vtag,
   output logic [SET_BITS-1:0]          check_set,
   output logic                         check_pending,
@@ -42,7 +43,7 @@ module vmu_miss_queue
   input  logic [WAYS-1:0]              pt_valid,
   output logic [PPN_BITS-1:0]          query_ppn,
   output logic [SET_BITS-1:0]          query_set,
-  input  logic                         query_write_match,
+  input  logic [9:0]                   query_write_match,
 
   // Events that spoil a check in flight
   input  logic                         install_active,
@@ -57,7 +58,6 @@ module vmu_miss_queue
   output logic [VTAG_BITS-1:0]         mmu_vpn,
   input  logic                         mmu_done,
   input  logic [ENTRY_BITS-1:0]        mmu_done_entry,
-  input  logic [VTAG_BITS-1:0]         mmu_done_vpn,
   input  logic                         mmu_done_fault,
 
   // Read address and read completion
@@ -195,6 +195,12 @@ module vmu_miss_queue
   logic [MISS_ENTRIES-1:0] store_close;
   logic [MISS_ENTRIES-1:0] free_vector;
   logic [MISS_ENTRIES-1:0] recheck_vector;
+  logic [MISS_ENTRIES-1:0] recheck_other;
+  logic                    candidate_valid;
+  logic [ENTRY_BITS-1:0]   candidate_entry;
+  logic                    candidate_store;
+  logic [VTAG_BITS-1:0]    candidate_vtag;
+  logic [SET_BITS-1:0]     candidate_set;
   logic [ENTRY_BITS-1:0]   free_index;
   logic [ENTRY_BITS-1:0]   merge_index;
   logic [ENTRY_BITS-1:0]   recheck_index;
@@ -223,6 +229,7 @@ module vmu_miss_queue
       store_close[e] = line_match[e] & entry_open[e] & ~entry_store[e] & win_store;
       free_vector[e] = (entry_state[e] == ST_FREE);
       recheck_vector[e] = (entry_state[e] == ST_CHECK);
+      recheck_other[e] = recheck_vector[e] & ~(candidate_valid & (candidate_entry == ENTRY_BITS'(e)));
     end
   end
 
@@ -234,7 +241,7 @@ module vmu_miss_queue
       if (free_vector[e]) begin
         free_index = ENTRY_BITS'(e);
       end
-      if (recheck_vector[e]) begin
+      if (recheck_other[e]) begin
         recheck_index = ENTRY_BITS'(e);
       end
     end
@@ -246,7 +253,7 @@ module vmu_miss_queue
   end
 
   assign free_any = |free_vector;
-  assign recheck_any = |recheck_vector;
+  assign recheck_any = |recheck_other;
   assign input_any = |in_valid;
   assign accept = input_any & ~refuse;
   assign take_merge = accept & (|merge_hit);
@@ -254,18 +261,51 @@ module vmu_miss_queue
   assign taken = take_merge | take_new;
   assign taken_entry = take_merge ? merge_index : free_index;
 
+  // Recheck candidate
+  // The next entry to look again is picked a cycle ahead, so its address comes from a register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+    end else if (!candidate_valid || inject_old) begin
+      candidate_valid <= recheck_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!candidate_valid || inject_old) begin
+      candidate_entry <= recheck_index;
+      candidate_store <= entry_store[recheck_index];
+      candidate_vtag <= entry_vtag[recheck_index];
+      candidate_set <= entry_set[recheck_index];
+    end
+  end
+
   // Check injection
   // The macro address follows the new miss whenever one could be allocated, so that
   // the address does not wait for the merge compare. A recheck uses the cycles left.
+  // The macros are read whenever a lookup may start, which costs an unused read after a merge.
   assign new_first = input_any & free_any & ~refuse;
   assign inject_new = take_new & tlb_free & pt_free;
-  assign inject_old = ~new_first & recheck_any & tlb_free & pt_free;
+  assign inject_old = ~new_first & candidate_valid & tlb_free & pt_free;
   assign check_valid = inject_new | inject_old;
-  assign check_vtag = new_first ? win_vtag : entry_vtag[recheck_index];
-  assign check_set = new_first ? win_set : entry_set[recheck_index];
-  assign check_pending = input_any | recheck_any;
+  assign check_read = (new_first | candidate_valid) & tlb_free & pt_free;
+  assign check_vtag = new_first ? win_vtag : candidate_vtag;
+  assign check_set = new_first ? win_set : candidate_set;
+  assign check_pending = input_any | candidate_valid;
+
+  // An open entry never shares its line with another open entry of the same kind
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((merge_hit & (merge_hit - MISS_ENTRIES'(1))) == '0);
+    end
+  end
 
   // Acknowledge
+  // The answer leaves from this register, MISS_ACK_LATENCY cycles after the miss at the pins.
+  initial begin
+    assert (MISS_ACK_LATENCY == 2);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       miss_ack_valid <= '0;
@@ -313,8 +353,8 @@ module vmu_miss_queue
   end
 
   always_ff @(posedge clk) begin
-    stage1_entry <= inject_new ? free_index : recheck_index;
-    stage1_store <= inject_new ? win_store : entry_store[recheck_index];
+    stage1_entry <= new_first ? free_index : candidate_entry;
+    stage1_store <= new_first ? win_store : candidate_store;
     stage1_set <= check_set;
     stage1_stale <= spoiled(check_set);
     stage1_woken <= wake;
@@ -366,6 +406,7 @@ module vmu_miss_queue
   logic                    stage3_write;
   logic [WAYS-1:0]         stage3_tag;
   logic [MISS_ENTRIES-1:0] stage3_live;
+  logic [9:0]              stage3_write_match;
   logic                    stage3_busy_line;
 
   always_comb begin
@@ -417,7 +458,7 @@ module vmu_miss_queue
     stage3_write <= compare_write;
     stage3_tag <= compare_tag;
     stage3_live <= compare_live;
-    stage3_busy_line <= (|compare_live) | query_write_match;
+    stage3_write_match <= query_write_match;
   end
 
   // Decision
@@ -432,7 +473,10 @@ module vmu_miss_queue
   logic                stage3_closed;
   logic                stale_now;
 
-  assign stale_now = stage3_stale | spoiled(stage3_set);
+  // A refill picked during the decision cycle latches its held ways only later, so the
+  // set compare is not needed here.
+  assign stale_now = stage3_stale | tlb_update | clear_active;
+  assign stage3_busy_line = (|stage3_live) | (|stage3_write_match);
   assign stage3_closed = close_valid & (close_ppn == stage3_ppn) & (close_set == stage3_set);
 
   always_comb begin
@@ -597,7 +641,8 @@ module vmu_miss_queue
         end
 
         // translation answered
-        if (tlb_update && entry_state[e] == ST_MMU && entry_vtag[e] == mmu_done_vpn) begin
+        // Every entry waiting for the MMU looks again, so a page is never requested twice.
+        if (tlb_update && entry_state[e] == ST_MMU) begin
           entry_state[e] <= ST_CHECK;
         end
         if (mmu_done && mmu_done_entry == ENTRY_BITS'(e)) begin
@@ -632,7 +677,7 @@ module vmu_miss_queue
         end
 
         // recheck
-        if (inject_old && recheck_index == ENTRY_BITS'(e)) begin
+        if (inject_old && candidate_entry == ENTRY_BITS'(e)) begin
           entry_state[e] <= ST_CHECKING;
         end
 

@@ -106,6 +106,13 @@ module vmu_refill
     end
   end
 
+  // ARLEN 1 gives exactly two beats, and rlast must mark the second
+  always_ff @(posedge clk) begin
+    if (rst_n && beat) begin
+      assert (axi_rlast == second_beat);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (beat && !second_beat) begin
       line_data[255:0] <= axi_rdata;

@@ -7,6 +7,7 @@ module vmu_tlb
 
   // Lookup, address in stage 0 and result registered for stage 2
   input  logic                      check_valid,
+  input  logic                      check_read,
   input  logic [VTAG_BITS-1:0]      check_vtag,
   output logic [WAYS-1:0]           hit,
   output logic [WAYS*PPN_BITS-1:0]  ppn,
@@ -45,24 +46,23 @@ module vmu_tlb
   logic [SETS*WAYS-1:0] entry_valid;
   logic [1:0]           replace [0:SETS-1];
 
-  // Fill is a read of the set followed by a write of the whole word
+  // Fill is a read of the set, a cycle to choose the way, and a write of the whole word
+  logic                 fill_choose;
   logic                 fill_write_cycle;
   logic [SET_BITS-1:0]  fill_set;
   logic [1:0]           fill_way;
+  logic [1:0]           fill_choice;
   logic [WORD-1:0]      fill_word;
-  logic [WAYS-1:0]      fill_set_valid;
 
-  assign free = ~fill & ~fill_write_cycle;
-
-  always_comb begin
-    fill_set_valid = entry_valid[fill_vpn[SET_BITS-1:0]*WAYS +: WAYS];
-  end
+  assign free = ~fill & ~fill_choose & ~fill_write_cycle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fill_choose <= 1'b0;
       fill_write_cycle <= 1'b0;
     end else begin
-      fill_write_cycle <= fill;
+      fill_choose <= fill;
+      fill_write_cycle <= fill_choose;
     end
   end
 
@@ -70,17 +70,34 @@ module vmu_tlb
     if (fill) begin
       fill_set <= fill_vpn[SET_BITS-1:0];
       fill_word <= {fill_vpn[VTAG_BITS-1:SET_BITS], fill_ppn, fill_read, fill_write, 13'd0};
-      if (!fill_set_valid[0]) begin
-        fill_way <= 2'd0;
-      end else if (!fill_set_valid[1]) begin
-        fill_way <= 2'd1;
-      end else if (!fill_set_valid[2]) begin
-        fill_way <= 2'd2;
-      end else if (!fill_set_valid[3]) begin
-        fill_way <= 2'd3;
-      end else begin
-        fill_way <= replace[fill_vpn[SET_BITS-1:0]];
-      end
+    end
+    if (fill_choose) begin
+      fill_way <= fill_choice;
+    end
+  end
+
+  // Valid bits and pointer of one set
+  // No lookup is in stage 1 while a fill chooses its way, so the two share one read.
+  logic [SET_BITS-1:0]  read_set;
+  logic [VTAG_BITS-1:0] lookup_vtag;
+  logic [WAYS-1:0]      set_valid;
+  logic [1:0]           set_replace;
+
+  assign read_set = fill_choose ? fill_set : lookup_vtag[SET_BITS-1:0];
+  assign set_valid = entry_valid[read_set*WAYS +: WAYS];
+  assign set_replace = replace[read_set];
+
+  always_comb begin
+    if (!set_valid[0]) begin
+      fill_choice = 2'd0;
+    end else if (!set_valid[1]) begin
+      fill_choice = 2'd1;
+    end else if (!set_valid[2]) begin
+      fill_choice = 2'd2;
+    end else if (!set_valid[3]) begin
+      fill_choice = 2'd3;
+    end else begin
+      fill_choice = set_replace;
     end
   end
 
@@ -92,7 +109,7 @@ module vmu_tlb
   logic [WAYS*WORD-1:0] macro_rdata;
 
   always_comb begin
-    macro_ce = fill | fill_write_cycle | check_valid;
+    macro_ce = fill | fill_write_cycle | check_read;
     macro_we = fill_write_cycle;
     if (fill_write_cycle) begin
       macro_addr = fill_set;
@@ -147,20 +164,15 @@ module vmu_tlb
   end
 
   // Stage 1 compare
-  logic [VTAG_BITS-1:0] lookup_vtag;
-  logic [WAYS-1:0]      lookup_valid;
-
   always_ff @(posedge clk) begin
     if (check_valid) begin
       lookup_vtag <= check_vtag;
     end
   end
 
-  assign lookup_valid = entry_valid[lookup_vtag[SET_BITS-1:0]*WAYS +: WAYS];
-
   always_ff @(posedge clk) begin
     for (int w = 0; w < WAYS; w++) begin
-      hit[w] <= lookup_valid[w] & (macro_rdata[w*WORD+TAG_LOW +: TAG_BITS] == lookup_vtag[VTAG_BITS-1:SET_BITS]);
+      hit[w] <= set_valid[w] & (macro_rdata[w*WORD+TAG_LOW +: TAG_BITS] == lookup_vtag[VTAG_BITS-1:SET_BITS]);
       ppn[w*PPN_BITS +: PPN_BITS] <= macro_rdata[w*WORD+PPN_LOW +: PPN_BITS];
       read_ok[w] <= macro_rdata[w*WORD+READ_BIT];
       write_ok[w] <= macro_rdata[w*WORD+WRITE_BIT];

@@ -1,5 +1,5 @@
 // Write path from the merge buffer drains to AXI AW, W and B.
-// A drain is held in a four-slot queue while its set is read from the physical
+// A drain is held in a two-slot queue while its set is read from the physical
 // tags: a hit drain takes its PPN from its way, and a miss drain learns whether its
 // line is resident, in which case it sends an update broadcast to its own bank.
 // The head then goes out as one AXI write of a 32-byte beat and stays in the
@@ -28,12 +28,11 @@ module vmu_write_path
   output logic [SET_BITS-1:0]         tag_valid_set,
   input  logic [WAYS-1:0]             tag_valid,
   input  logic                        install_active,
-  input  logic [SET_BITS-1:0]         install_set,
 
   // Pending-write query from the miss check
   input  logic [PPN_BITS-1:0]         query_ppn,
   input  logic [SET_BITS-1:0]         query_set,
-  output logic                        query_match,
+  output logic [9:0]                  query_match,
 
   // Live load entries of the line are closed
   output logic                        close_valid,
@@ -79,7 +78,8 @@ module vmu_write_path
   input  logic [1:0]                  axi_bresp
 );
 
-  localparam int SLOTS = 4;
+  localparam int SLOTS = 2;
+  localparam int SLOT_BITS = 1;
   localparam int PENDING = 8;
 
   // Drain queue
@@ -96,11 +96,11 @@ module vmu_write_path
   logic [1:0]          slot_resident_way [0:SLOTS-1];
   logic [SLOTS-1:0]    slot_used;
 
-  logic [1:0]          slot_tail;
-  logic [1:0]          slot_read;
-  logic [1:0]          slot_head;
-  logic [2:0]          slot_count;
-  logic [2:0]          slot_unread;
+  logic [SLOT_BITS-1:0] slot_tail;
+  logic [SLOT_BITS-1:0] slot_read;
+  logic [SLOT_BITS-1:0] slot_head;
+  logic [SLOT_BITS:0]   slot_count;
+  logic [SLOT_BITS:0]   slot_unread;
 
   // Bank arbitration
   // wr_ready comes from a flip-flop, so the choice is made a cycle ahead from
@@ -111,20 +111,37 @@ module vmu_write_path
   logic [BANKS-1:0]    accept_vector;
   logic                accept;
   logic [1:0]          accept_bank;
+  logic                accept_hit;
+  logic [SET_BITS-1:0] accept_set;
+  logic [1:0]          accept_way;
+  logic [PPN_BITS-1:0] accept_ppn;
+  logic [15:0]         accept_mask;
+  logic [127:0]        accept_data;
   logic                pop;
-  logic [2:0]          count_next;
+  logic [SLOT_BITS:0]  count_next;
   logic [1:0]          candidate;
   logic                found;
 
   assign accept_vector = wr_valid & wr_ready;
   assign accept = |accept_vector;
 
+  // The field select follows the one-hot registered wr_ready, so only the enable waits for wr_valid
   always_comb begin
     accept_bank = '0;
+    accept_hit = 1'b0;
+    accept_set = '0;
+    accept_way = '0;
+    accept_ppn = '0;
+    accept_mask = '0;
+    accept_data = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (accept_vector[b]) begin
-        accept_bank = accept_bank | 2'(b);
-      end
+      accept_bank = accept_bank | ({2{wr_ready[b]}} & 2'(b));
+      accept_hit = accept_hit | (wr_ready[b] & wr_hit[b]);
+      accept_set = accept_set | ({SET_BITS{wr_ready[b]}} & wr_set[b*SET_BITS +: SET_BITS]);
+      accept_way = accept_way | ({2{wr_ready[b]}} & wr_way[b*2 +: 2]);
+      accept_ppn = accept_ppn | ({PPN_BITS{wr_ready[b]}} & wr_ppn[b*PPN_BITS +: PPN_BITS]);
+      accept_mask = accept_mask | ({16{wr_ready[b]}} & wr_mask[b*16 +: 16]);
+      accept_data = accept_data | ({128{wr_ready[b]}} & wr_data[b*128 +: 128]);
     end
   end
 
@@ -142,15 +159,15 @@ module vmu_write_path
     end
   end
 
-  assign count_next = slot_count + 3'(accept) - 3'(pop);
+  assign count_next = slot_count + (SLOT_BITS+1)'(accept) - (SLOT_BITS+1)'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_ready <= '0;
       rotate <= '0;
     end else begin
-      wr_ready <= (count_next < 3'(SLOTS)) ? choice : '0;
-      if (found && count_next < 3'(SLOTS)) begin
+      wr_ready <= (count_next < (SLOT_BITS+1)'(SLOTS)) ? choice : '0;
+      if (found && count_next < (SLOT_BITS+1)'(SLOTS)) begin
         rotate <= choice_index + 2'd1;
       end
     end
@@ -158,11 +175,20 @@ module vmu_write_path
 
   // Physical tag read, held back while a refill of the same set may change the tags
   logic                capture;
-  logic [1:0]          capture_slot;
+  logic [SLOT_BITS-1:0] capture_slot;
 
-  assign tag_read = (slot_unread != 3'd0) & ~(install_active & (install_set == slot_set[slot_read]));
+  // The read waits out any refill broadcast, which keeps the set compare off the macro address.
+  logic [WAYS-1:0]     capture_valid;
+
+  assign tag_read = (slot_unread != '0) & ~install_active;
   assign tag_set = slot_set[slot_read];
-  assign tag_valid_set = slot_set[capture_slot];
+  assign tag_valid_set = slot_set[slot_read];
+
+  always_ff @(posedge clk) begin
+    if (tag_grant) begin
+      capture_valid <= tag_valid;
+    end
+  end
 
   // Tag result
   logic [PPN_BITS-1:0] way_ppn;
@@ -173,7 +199,7 @@ module vmu_write_path
     way_ppn = tag_ppn[slot_way[capture_slot]*PPN_BITS +: PPN_BITS];
     match_way = '0;
     for (int w = 0; w < WAYS; w++) begin
-      tag_match[w] = tag_valid[w] & (tag_ppn[w*PPN_BITS +: PPN_BITS] == slot_ppn[capture_slot]);
+      tag_match[w] = capture_valid[w] & (tag_ppn[w*PPN_BITS +: PPN_BITS] == slot_ppn[capture_slot]);
     end
     for (int w = WAYS - 1; w >= 0; w--) begin
       if (tag_match[w]) begin
@@ -191,8 +217,8 @@ module vmu_write_path
   logic [PA_BITS-1:0]  head_addr;
 
   assign head_update = slot_resident[slot_head] & ~slot_hit[slot_head];
-  assign head_ready = (slot_count != 3'd0) & slot_checked[slot_head];
-  assign pop = head_ready & ~aw_pending & ~w_pending & (pending_count != 4'(PENDING)) & ~(head_update & update_valid);
+  assign head_ready = (slot_count != '0) & slot_checked[slot_head];
+  assign pop = head_ready & ~aw_pending & ~w_pending & (pending_count != 4'(PENDING)) & ~update_valid;
   assign head_addr = {slot_ppn[slot_head], slot_set[slot_head], slot_bank[slot_head], 4'd0};
 
   // Queue pointers
@@ -207,21 +233,21 @@ module vmu_write_path
       capture <= 1'b0;
     end else begin
       slot_count <= count_next;
-      slot_unread <= slot_unread + 3'(accept) - 3'(tag_grant);
+      slot_unread <= slot_unread + (SLOT_BITS+1)'(accept) - (SLOT_BITS+1)'(tag_grant);
       capture <= tag_grant;
       if (accept) begin
-        slot_tail <= slot_tail + 2'd1;
+        slot_tail <= slot_tail + SLOT_BITS'(1);
       end
       if (tag_grant) begin
-        slot_read <= slot_read + 2'd1;
+        slot_read <= slot_read + SLOT_BITS'(1);
       end
       if (pop) begin
-        slot_head <= slot_head + 2'd1;
+        slot_head <= slot_head + SLOT_BITS'(1);
       end
       for (int s = 0; s < SLOTS; s++) begin
-        if (accept && slot_tail == 2'(s)) begin
+        if (accept && slot_tail == SLOT_BITS'(s)) begin
           slot_used[s] <= 1'b1;
-        end else if (pop && slot_head == 2'(s)) begin
+        end else if (pop && slot_head == SLOT_BITS'(s)) begin
           slot_used[s] <= 1'b0;
         end
       end
@@ -237,19 +263,19 @@ module vmu_write_path
   // Queue contents
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (accept && slot_tail == 2'(s)) begin
-        slot_hit[s] <= wr_hit[accept_bank];
+      if (accept && slot_tail == SLOT_BITS'(s)) begin
+        slot_hit[s] <= accept_hit;
         slot_bank[s] <= accept_bank;
-        slot_set[s] <= wr_set[accept_bank*SET_BITS +: SET_BITS];
-        slot_way[s] <= wr_way[accept_bank*2 +: 2];
-        slot_ppn[s] <= wr_ppn[accept_bank*PPN_BITS +: PPN_BITS];
-        slot_mask[s] <= wr_mask[accept_bank*16 +: 16];
-        slot_data[s] <= wr_data[accept_bank*128 +: 128];
-        slot_known[s] <= ~wr_hit[accept_bank];
+        slot_set[s] <= accept_set;
+        slot_way[s] <= accept_way;
+        slot_ppn[s] <= accept_ppn;
+        slot_mask[s] <= accept_mask;
+        slot_data[s] <= accept_data;
+        slot_known[s] <= ~accept_hit;
         slot_checked[s] <= 1'b0;
         slot_resident[s] <= 1'b0;
       end
-      if (capture && capture_slot == 2'(s)) begin
+      if (capture && capture_slot == SLOT_BITS'(s)) begin
         slot_known[s] <= 1'b1;
         slot_checked[s] <= 1'b1;
         if (slot_hit[s]) begin
@@ -306,14 +332,20 @@ module vmu_write_path
     end
   end
 
-  // The slice goes to both halves of the beat, and the strobe picks the half by PA[4]
+  // The slice goes to both halves of the beat, and the strobe picks the half by PA[4].
+  // The same register carries an update broadcast, so no drain leaves while one waits.
+  logic [127:0] write_slice;
+
   always_ff @(posedge clk) begin
     if (pop) begin
       axi_awaddr <= {head_addr[PA_BITS-1:5], 5'd0};
-      axi_wdata <= {slot_data[slot_head], slot_data[slot_head]};
+      write_slice <= slot_data[slot_head];
       axi_wstrb <= head_addr[4] ? {slot_mask[slot_head], 16'd0} : {16'd0, slot_mask[slot_head]};
     end
   end
+
+  assign axi_wdata = {write_slice, write_slice};
+  assign update_data = write_slice;
 
   // Pending-write table, in AW order, which is also B order
   logic [PA_BITS-5:0]  pending_addr [0:PENDING-1];
@@ -361,19 +393,14 @@ module vmu_write_path
     end
   end
 
-  // Pending-write query
+  // Pending-write query, one bit per table entry and queue slot
   // A hit drain whose PPN is not read yet matches on its set alone.
   always_comb begin
-    query_match = 1'b0;
     for (int p = 0; p < PENDING; p++) begin
-      if (pending_used[p] && pending_addr[p][PA_BITS-5:2] == {query_ppn, query_set}) begin
-        query_match = 1'b1;
-      end
+      query_match[p] = pending_used[p] & (pending_addr[p][PA_BITS-5:2] == {query_ppn, query_set});
     end
     for (int s = 0; s < SLOTS; s++) begin
-      if (slot_used[s] && slot_set[s] == query_set && (!slot_known[s] || slot_ppn[s] == query_ppn)) begin
-        query_match = 1'b1;
-      end
+      query_match[PENDING+s] = slot_used[s] & (slot_set[s] == query_set) & (~slot_known[s] | (slot_ppn[s] == query_ppn));
     end
   end
 
@@ -411,10 +438,9 @@ module vmu_write_path
       update_set <= slot_set[slot_head];
       update_way <= slot_resident_way[slot_head];
       update_mask <= slot_mask[slot_head];
-      update_data <= slot_data[slot_head];
     end
   end
 
-  assign idle = (slot_count == 3'd0) & (pending_count == 4'd0) & ~aw_pending & ~w_pending & ~update_valid & ~(|wr_valid);
+  assign idle = (slot_count == '0) & (pending_count == 4'd0) & ~aw_pending & ~w_pending & ~update_valid & ~(|wr_valid);
 
 endmodule
