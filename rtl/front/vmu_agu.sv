@@ -17,6 +17,9 @@ module vmu_agu (
   input  logic [38:0]      start_stride,
   input  logic [9:0]       start_vl,
   input  logic [2:0]       start_slot,
+  input  logic             start_queued,
+  input  logic [38:0]      queued_base,
+  input  logic [38:0]      queued_stride,
 
   // Store data lanes
   input  logic [4*128-1:0] lane_head,
@@ -69,6 +72,29 @@ module vmu_agu (
 
   import vmu_pkg::*;
 
+  // Slices of a unit-stride group: present, lanes with store data, last group
+  function automatic logic [8:0] unit_group(logic [6:0] group, logic [3:0] offset, logic [9:0] length);
+    logic [10:0] last_byte;
+    logic [8:0]  result;
+    last_byte = {7'd0, offset} + {1'b0, length};
+    for (int j = 0; j < 4; j++) begin
+      result[j] = {group, 2'(j), 4'd0} < {2'd0, last_byte};
+      result[4 + j] = {group, 6'd0} + 13'(16 * j) < {3'd0, length};
+    end
+    result[8] = {1'b0, group, 6'd0} + 14'd64 >= {3'd0, last_byte};
+    return result;
+  endfunction
+
+  // Elements of a strided group: present, last group
+  function automatic logic [4:0] strided_group(logic [6:0] group, logic [9:0] vl);
+    logic [4:0] result;
+    for (int j = 0; j < 4; j++) begin
+      result[j] = {1'b0, group, 2'(j)} < vl;
+    end
+    result[4] = ({1'b0, group} + 8'd1) * 4 >= {1'b0, vl};
+    return result;
+  endfunction
+
   // Current command
   logic         cur_valid;
   logic [2:0]   cur_slot;
@@ -83,15 +109,20 @@ module vmu_agu (
   logic [6:0]   cur_group;
   logic [3:0]   cur_issued;
   logic         cur_drain;
+  logic         cur_expand;
   logic [127:0] cur_saved;
 
-  logic [12:0]  start_length;
-  logic         start_illegal;
-
-  assign start_length = {3'd0, start_vl} << start_size;
-  assign start_illegal = start_op == 2'd3 || start_mode == 2'd3 || start_vl == 10'd0 || start_length > 13'd512;
+  // Group controls, registered so that issue starts from flip-flops
+  logic [3:0]   unit_exists_q;
+  logic [3:0]   unit_needed_q;
+  logic         unit_last_q;
+  logic         unit_local_q;
+  logic [38:0]  strided_address_q [4];
+  logic [3:0]   strided_exists_q;
+  logic         strided_last_q;
 
   logic         unit_mode;
+  logic         strided_mode;
   logic         indexed_mode;
   logic [9:0]   length;
   logic [3:0]   size_bytes;
@@ -99,118 +130,157 @@ module vmu_agu (
   logic [15:0]  element_bytes;
 
   assign unit_mode = cur_mode == MODE_UNIT;
+  assign strided_mode = cur_mode == MODE_STRIDED;
   assign indexed_mode = cur_mode == MODE_INDEXED;
   assign length = 10'({3'd0, cur_vl} << cur_size);
   assign size_bytes = 4'd1 << cur_size;
   assign size_mask = 3'(size_bytes - 4'd1);
   assign element_bytes = 16'((17'd1 << size_bytes) - 17'd1);
 
+  // Start of a command
+  logic [12:0]  start_length;
+  logic [2:0]   start_size_mask;
+  logic         start_illegal;
+  logic [8:0]   start_unit;
+  logic [4:0]   start_strided;
+  logic [38:0]  queued_address [4];
+
+  assign start_length = {3'd0, start_vl} << start_size;
+  assign start_size_mask = 3'((4'd1 << start_size) - 4'd1);
+  assign start_illegal = start_op == 2'd3 || start_mode == 2'd3 || start_vl == 10'd0 || start_length > 13'd512;
+  assign start_unit = unit_group(7'd0, start_base[3:0], start_length[9:0]);
+  assign start_strided = strided_group(7'd0, start_vl);
+
+  // A queued command has its four strided addresses formed from the queue entry. For
+  // one taken straight from the port they are formed from the command registers in its
+  // first cycle, to keep adders off the command port inputs.
+  assign queued_address[0] = queued_base;
+  assign queued_address[1] = queued_base + queued_stride;
+  assign queued_address[2] = queued_base + {queued_stride[37:0], 1'b0};
+  assign queued_address[3] = queued_base + queued_stride + {queued_stride[37:0], 1'b0};
+
   // Unit-stride slices
   logic [10:0]  unit_end;
   logic [32:0]  line_next;
   logic [12:0]  slice_start [4];
   logic [12:0]  slice_left [4];
-  logic [3:0]   unit_exists;
   logic [15:0]  unit_mask [4];
-  logic [1:0]   unit_bank [4];
   logic [38:0]  unit_address [4];
   logic [3:0]   unit_complete;
   logic [3:0]   unit_second;
-  logic [3:0]   unit_local;
   logic [127:0] unit_wdata [4];
-  logic         unit_last;
-  logic [3:0]   unit_lane_needed;
   logic         unit_data_ok;
+  logic [8:0]   next_unit;
 
   assign unit_end = {7'd0, cur_offset} + {1'b0, length};
   assign line_next = cur_address[38:6] + 33'd1;
+  assign next_unit = unit_group(cur_group + 7'd1, cur_offset, length);
+
+  // Lane words rotated once to slice byte positions, shared by the four slices
+  logic [127:0] rotated [4];
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      logic [127:0] stage;
+      stage = lane_head[128*n +: 128];
+      if (cur_offset[0]) begin
+        stage = {stage[119:0], stage[127:120]};
+      end
+      if (cur_offset[1]) begin
+        stage = {stage[111:0], stage[127:112]};
+      end
+      if (cur_offset[2]) begin
+        stage = {stage[95:0], stage[127:96]};
+      end
+      if (cur_offset[3]) begin
+        stage = {stage[63:0], stage[127:64]};
+      end
+      rotated[n] = stage;
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic [127:0] merged;
-      logic [127:0] low_chunk;
-      logic [127:0] high_chunk;
-      logic [3:0]   source;
+      logic [15:0] first_bytes;
+      logic [15:0] last_bytes;
+      logic [1:0]  bank;
 
       slice_start[j] = {cur_group, 2'(j), 4'd0};
       slice_left[j] = {2'd0, unit_end} - slice_start[j];
-      unit_exists[j] = slice_start[j] < {2'd0, unit_end};
-      for (int t = 0; t < 16; t++) begin
-        unit_mask[j][t] = (cur_group != 7'd0 || j != 0 || t >= cur_offset) && (slice_left[j] >= 13'd16 || t < slice_left[j]);
-      end
-
-      unit_bank[j] = cur_address[5:4] + 2'(j);
-      if ({1'b0, cur_address[5:4]} + 3'(j) >= 3'd4) begin
-        unit_address[j] = {line_next, unit_bank[j], 4'd0};
+      if (cur_group == 7'd0 && j == 0) begin
+        first_bytes = 16'hffff << cur_offset;
       end else begin
-        unit_address[j] = {cur_address[38:6], unit_bank[j], 4'd0};
+        first_bytes = 16'hffff;
+      end
+      if (slice_left[j] >= 13'd16) begin
+        last_bytes = 16'hffff;
+      end else begin
+        last_bytes = ~(16'hffff << slice_left[j][3:0]);
+      end
+      unit_mask[j] = first_bytes & last_bytes;
+
+      bank = cur_address[5:4] + 2'(j);
+      if ({1'b0, cur_address[5:4]} + 3'(j) >= 3'd4) begin
+        unit_address[j] = {line_next, bank, 4'd0};
+      end else begin
+        unit_address[j] = {cur_address[38:6], bank, 4'd0};
       end
 
       unit_complete[j] = slice_start[j] < {3'd0, length} && (cur_offset == 4'd0 || slice_left[j] <= 13'd16);
       unit_second[j] = cur_offset != 4'd0 && (cur_group != 7'd0 || j != 0);
-      unit_local[j] = j == 0 && cur_group == 7'd0 && (cur_offset[2:0] & size_mask) != 3'd0;
 
-      // Slice bytes from this chunk and the one before, rotated to slice positions
-      low_chunk = lane_head[128*j +: 128];
-      if (j == 0) begin
-        high_chunk = cur_saved;
-      end else begin
-        high_chunk = lane_head[128*(j-1) +: 128];
-      end
-      for (int q = 0; q < 16; q++) begin
-        if (q < 16 - cur_offset) begin
-          merged[8*q +: 8] = low_chunk[8*q +: 8];
+      // Slice bytes at or above the offset come from this chunk, the rest from the one before
+      for (int t = 0; t < 16; t++) begin
+        if (t >= cur_offset) begin
+          unit_wdata[j][8*t +: 8] = rotated[j][8*t +: 8];
+        end else if (j == 0) begin
+          unit_wdata[j][8*t +: 8] = cur_saved[8*t +: 8];
         end else begin
-          merged[8*q +: 8] = high_chunk[8*q +: 8];
+          unit_wdata[j][8*t +: 8] = rotated[j-1][8*t +: 8];
         end
       end
-      for (int t = 0; t < 16; t++) begin
-        source = 4'(t) - cur_offset;
-        unit_wdata[j][8*t +: 8] = merged[8*source +: 8];
-      end
     end
   end
 
-  assign unit_last = {1'b0, cur_group, 6'd0} + 14'd64 >= {3'd0, unit_end};
-
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      unit_lane_needed[n] = {cur_group, 6'd0} + 13'(16 * n) < {3'd0, length};
-    end
-  end
-  assign unit_data_ok = &(~unit_lane_needed | {lane_count[6] | lane_count[7], lane_count[4] | lane_count[5], lane_count[2] | lane_count[3], lane_count[0] | lane_count[1]});
+  assign unit_data_ok = &(~unit_needed_q | {lane_count[6] | lane_count[7], lane_count[4] | lane_count[5], lane_count[2] | lane_count[3], lane_count[0] | lane_count[1]});
 
   // Strided and indexed elements
-  logic [38:0]  stride_twice;
-  logic [38:0]  strided_address [4];
-  logic [38:0]  strided_next;
   logic [6:0]   element_group;
+  logic [38:0]  element_address [4];
   logic [8:0]   element_index [4];
   logic [11:0]  element_position [4];
-  logic [3:0]   element_exists;
-  logic [38:0]  element_address [4];
-  logic [3:0]   element_local;
   logic [3:0]   element_rotate [4];
   logic [15:0]  element_mask [4];
   logic [3:0]   element_complete;
   logic [3:0]   element_keep;
   logic [127:0] element_wdata [4];
   logic [4*64-1:0] picked;
-  logic         element_last;
   logic [1:0]   lane_low;
   logic [1:0]   lane_high;
   logic         two_chunks;
   logic         strided_data_ok;
   logic         pop_low;
-
-  assign stride_twice = {cur_stride[37:0], 1'b0};
-  assign strided_address[0] = cur_address;
-  assign strided_address[1] = cur_address + cur_stride;
-  assign strided_address[2] = cur_address + stride_twice;
-  assign strided_address[3] = cur_address + cur_stride + stride_twice;
-  assign strided_next = cur_address + {cur_stride[36:0], 2'd0};
+  logic [4:0]   next_strided;
 
   assign element_group = indexed_mode ? w_group : cur_group;
+  assign next_strided = strided_group(cur_group + 7'd1, cur_vl);
+
+  // First strided group of a command taken from the port
+  logic [38:0]  stride_twice;
+  logic [38:0]  stride_four;
+  logic [38:0]  expand_address [4];
+  logic [38:0]  expand_next [4];
+
+  assign stride_twice = {cur_stride[37:0], 1'b0};
+  assign stride_four = {cur_stride[36:0], 2'd0};
+  assign expand_address[0] = cur_address;
+  assign expand_address[1] = cur_address + cur_stride;
+  assign expand_address[2] = cur_address + stride_twice;
+  assign expand_address[3] = cur_address + cur_stride + stride_twice;
+  assign expand_next[0] = cur_address + stride_four;
+  assign expand_next[1] = cur_address + cur_stride + stride_four;
+  assign expand_next[2] = cur_address + stride_twice + stride_four;
+  assign expand_next[3] = cur_address + cur_stride + stride_twice + stride_four;
 
   vmu_element_pick u_pick (
     .lane_word (lane_head),
@@ -222,35 +292,31 @@ module vmu_agu (
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic [63:0] value;
-      logic [2:0]  repeat_byte;
 
+      if (indexed_mode) begin
+        element_address[j] = w_address[39*j +: 39];
+      end else if (cur_expand) begin
+        element_address[j] = expand_address[j];
+      end else begin
+        element_address[j] = strided_address_q[j];
+      end
       element_index[j] = {element_group, 2'(j)};
       element_position[j] = {3'd0, element_index[j]} << cur_size;
-      if (indexed_mode) begin
-        element_exists[j] = w_valid && w_exists[j];
-        element_address[j] = w_address[39*j +: 39];
-        element_local[j] = w_misaligned[j];
-        value = w_data[64*j +: 64];
-      end else begin
-        element_exists[j] = {1'b0, element_index[j]} < cur_vl;
-        element_address[j] = strided_address[j];
-        element_local[j] = (strided_address[j][2:0] & size_mask) != 3'd0;
-        value = picked[64*j +: 64];
-      end
       element_rotate[j] = element_address[j][3:0] - element_position[j][3:0];
       element_mask[j] = element_bytes << element_address[j][3:0];
       element_complete[j] = {1'b0, element_position[j][3:0]} + {1'b0, size_bytes} == 5'd16 || {1'b0, element_index[j]} == cur_vl - 10'd1;
       element_keep[j] = element_position[j][3:0] != 4'd0;
 
       // Elements are aligned, so the value repeated across the slice lands under the mask
-      for (int t = 0; t < 16; t++) begin
-        repeat_byte = 3'(t) & size_mask;
-        element_wdata[j][8*t +: 8] = value[8*repeat_byte +: 8];
-      end
+      value = indexed_mode ? w_data[64*j +: 64] : picked[64*j +: 64];
+      case (cur_size)
+        2'd0: element_wdata[j] = {16{value[7:0]}};
+        2'd1: element_wdata[j] = {8{value[15:0]}};
+        2'd2: element_wdata[j] = {4{value[31:0]}};
+        default: element_wdata[j] = {2{value}};
+      endcase
     end
   end
-
-  assign element_last = indexed_mode ? w_last : ({1'b0, cur_group} + 8'd1) * 4 >= {1'b0, cur_vl};
 
   // Lanes that hold a strided store group
   always_comb begin
@@ -262,9 +328,9 @@ module vmu_agu (
     endcase
   end
   assign lane_high = {cur_group[0], 1'b1};
-  assign two_chunks = cur_size == 2'd3 && element_exists[2];
+  assign two_chunks = cur_size == 2'd3 && strided_exists_q[2];
   assign strided_data_ok = lane_count[2*lane_low +: 2] != 2'd0 && (!two_chunks || lane_count[2*lane_high +: 2] != 2'd0);
-  assign pop_low = cur_size[1] || (cur_size == 2'd1 && cur_group[0]) || (cur_size == 2'd0 && cur_group[1:0] == 2'd3) || element_last;
+  assign pop_low = cur_size[1] || (cur_size == 2'd1 && cur_group[0]) || (cur_size == 2'd0 && cur_group[1:0] == 2'd3) || strided_last_q;
 
   // Slot view of the current group
   logic [3:0]   exists;
@@ -287,13 +353,14 @@ module vmu_agu (
         mask[j] = unit_mask[j];
         rotate[j] = cur_offset;
         wdata[j] = unit_wdata[j];
+        bank[j] = cur_address[5:4] + 2'(j);
       end else begin
         address[j] = element_address[j];
         mask[j] = element_mask[j];
         rotate[j] = element_rotate[j];
         wdata[j] = element_wdata[j];
+        bank[j] = element_address[j][5:4];
       end
-      bank[j] = address[j][5:4];
     end
 
     if (cur_illegal) begin
@@ -305,25 +372,31 @@ module vmu_agu (
       last = 1'b1;
       data_ok = 1'b1;
     end else if (unit_mode) begin
-      exists = unit_exists;
-      local_fault = unit_local;
+      exists = unit_exists_q;
+      local_fault = {3'b000, unit_local_q};
       complete = unit_complete;
       keep = 4'b0000;
       second = unit_second;
-      last = unit_last;
+      last = unit_last_q;
       data_ok = !cur_store || unit_data_ok;
-    end else begin
-      exists = element_exists;
-      local_fault = element_local;
+    end else if (strided_mode) begin
+      exists = strided_exists_q;
+      for (int j = 0; j < 4; j++) begin
+        local_fault[j] = (element_address[j][2:0] & size_mask) != 3'd0;
+      end
       complete = element_complete;
       keep = element_keep;
       second = 4'b0000;
-      last = element_last;
-      if (indexed_mode) begin
-        data_ok = w_valid;
-      end else begin
-        data_ok = !cur_store || strided_data_ok;
-      end
+      last = strided_last_q;
+      data_ok = !cur_store || strided_data_ok;
+    end else begin
+      exists = {4{w_valid}} & w_exists;
+      local_fault = w_misaligned;
+      complete = element_complete;
+      keep = element_keep;
+      second = 4'b0000;
+      last = w_last;
+      data_ok = w_valid;
     end
   end
 
@@ -384,7 +457,7 @@ module vmu_agu (
     if (consume && cur_store && !cur_illegal && !indexed_mode) begin
       if (unit_mode) begin
         for (int n = 0; n < 4; n++) begin
-          lane_pop[2*n] = unit_lane_needed[n];
+          lane_pop[2*n] = unit_needed_q[n];
         end
       end else begin
         if (pop_low) begin
@@ -404,17 +477,21 @@ module vmu_agu (
     if (!rst_n) begin
       cur_valid <= 1'b0;
       cur_drain <= 1'b0;
+      cur_expand <= 1'b0;
       cur_group <= '0;
       cur_issued <= '0;
     end else if (start_take) begin
       cur_valid <= 1'b1;
       cur_drain <= 1'b0;
+      cur_expand <= start_mode == MODE_STRIDED && !start_queued;
       cur_group <= '0;
       cur_issued <= '0;
     end else if (cur_finish) begin
       cur_valid <= 1'b0;
       cur_drain <= 1'b0;
+      cur_expand <= 1'b0;
     end else begin
+      cur_expand <= 1'b0;
       if (need_drain) begin
         cur_drain <= 1'b1;
       end
@@ -442,16 +519,45 @@ module vmu_agu (
       end else begin
         cur_address <= start_base;
       end
-    end else if (advance) begin
-      if (unit_mode) begin
-        cur_address <= {line_next, 6'd0};
-      end else if (!indexed_mode) begin
-        cur_address <= strided_next;
-      end
+    end else if (advance && unit_mode) begin
+      cur_address <= {line_next, cur_address[5:4], 4'd0};
     end
 
     if (consume && unit_mode) begin
-      cur_saved <= lane_head[3*128 +: 128];
+      cur_saved <= rotated[3];
+    end
+  end
+
+  // Group controls
+  always_ff @(posedge clk) begin
+    if (start_take) begin
+      unit_exists_q <= start_unit[3:0];
+      unit_needed_q <= start_unit[7:4];
+      unit_last_q <= start_unit[8];
+      unit_local_q <= (start_base[2:0] & start_size_mask) != 3'd0;
+      strided_exists_q <= start_strided[3:0];
+      strided_last_q <= start_strided[4];
+      for (int j = 0; j < 4; j++) begin
+        strided_address_q[j] <= start_queued ? queued_address[j] : start_base;
+      end
+    end else if (advance) begin
+      unit_exists_q <= next_unit[3:0];
+      unit_needed_q <= next_unit[7:4];
+      unit_last_q <= next_unit[8];
+      unit_local_q <= 1'b0;
+      strided_exists_q <= next_strided[3:0];
+      strided_last_q <= next_strided[4];
+      for (int j = 0; j < 4; j++) begin
+        if (cur_expand) begin
+          strided_address_q[j] <= expand_next[j];
+        end else begin
+          strided_address_q[j] <= strided_address_q[j] + stride_four;
+        end
+      end
+    end else if (cur_expand) begin
+      for (int j = 0; j < 4; j++) begin
+        strided_address_q[j] <= expand_address[j];
+      end
     end
   end
 
@@ -471,7 +577,7 @@ module vmu_agu (
     record_unit = unit_mode;
     record_size = cur_size;
     record_offset = cur_offset;
-    record_group = element_group;
+    record_group = (indexed_mode && !cur_illegal) ? w_group : cur_group;
     record_last = (group_done && last) || local_issue;
     record_valid = issue;
     record_local = issue & local_fault;
@@ -521,7 +627,7 @@ module vmu_agu (
 
   assign req_valid = req_valid_q;
 
-  // Records only when there is room, and only one slot per bank
+  // Record room, and no flush in the AGU
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(record_push && !record_room));

@@ -31,6 +31,9 @@ module vmu_cmd_queue (
   output logic [38:0] start_stride,
   output logic [9:0]  start_vl,
   output logic [2:0]  start_slot,
+  output logic        start_queued,
+  output logic [38:0] queued_base,
+  output logic [38:0] queued_stride,
 
   // Return side
   input  logic        finish_valid,
@@ -100,6 +103,10 @@ module vmu_cmd_queue (
       start_slot = tail;
     end
   end
+
+  assign start_queued = waiting != 4'd0;
+  assign queued_base = slot_base[issue];
+  assign queued_stride = slot_stride[issue];
 
   // Oldest command
   assign head_flush = slot_op[head] == OP_FLUSH;

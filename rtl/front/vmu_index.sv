@@ -30,7 +30,7 @@ module vmu_index (
 
   logic            pick_valid;
   logic [6:0]      pick_group;
-  logic [4*64-1:0] pick_index;
+  logic [4*39-1:0] pick_index;
   logic [4*64-1:0] pick_data;
   logic [3:0]      pick_exists;
   logic            pick_last;
@@ -136,7 +136,9 @@ module vmu_index (
   always_ff @(posedge clk) begin
     if (fetch) begin
       pick_group <= fetch_group;
-      pick_index <= index_element;
+      for (int j = 0; j < 4; j++) begin
+        pick_index[39*j +: 39] <= index_element[64*j +: 39];
+      end
       pick_data <= data_element;
       pick_exists <= exists;
       pick_last <= last;
@@ -161,8 +163,8 @@ module vmu_index (
       w_exists <= pick_exists;
       w_last <= pick_last;
       for (int j = 0; j < 4; j++) begin
-        w_address[39*j +: 39] <= base + pick_index[64*j +: 39];
-        w_misaligned[j] <= ((base[2:0] + pick_index[64*j +: 3]) & size_mask) != 3'd0;
+        w_address[39*j +: 39] <= base + pick_index[39*j +: 39];
+        w_misaligned[j] <= ((base[2:0] + pick_index[39*j +: 3]) & size_mask) != 3'd0;
       end
     end
   end

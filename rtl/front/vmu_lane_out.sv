@@ -19,7 +19,7 @@ module vmu_lane_out #(
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  // Entries below count_q are complete; entry count_q is being assembled.
+  // Entries below count_q are complete, and entry count_q is being assembled.
   logic [127:0]          entry [DEPTH];
   logic [2:0]            tag [DEPTH];
   logic [127:0]          shifted [DEPTH];
