@@ -12,10 +12,11 @@ Bank partition interface chapter and take precedence over it where the two
 differ (see `Changes to the bank partition interface`_).
 
 We checked these rules with two Murphi models before the RTL of the miss queue,
-the write path and the request queue was written. The message model is
-described here. The bank pipeline model has not been written yet, so every rule
-that depends on a cycle count (``FILL_LEAD``, ``PROT_LATENCY``,
-``MISS_ACK_LATENCY``) is unchecked.
+the write path and the request queue was written. The message model checks the
+protocol between the banks and the top with no notion of time. The pipeline
+model follows one bank cycle by cycle and checks the rules that depend on a
+cycle count (``FILL_LEAD``, ``PROT_LATENCY``, ``MISS_ACK_LATENCY``) and on the
+single port of the data macro.
 
 Order of requests
 -----------------
@@ -168,15 +169,17 @@ and more than two banks, the W bit, TLB misses and the MMU port, misaligned and
 illegal commands, B errors, flush, BIST and reset. It runs with three requests,
 so no trace needs more than three elements.
 
-``make model`` runs the models. A run of the message model on 4 threads:
+``make model`` runs both models (the pipeline model is described in `The
+pipeline model`_). Runs on 4 threads:
 
 ==========  ==============  ===============  =======  ========
 model       states          rules fired      time     memory
 ==========  ==============  ===============  =======  ========
 messages    20,565,070      57,654,800       110 s    1.7 GB
+pipeline    13,776,553      31,157,503       160 s    1.2 GB
 ==========  ==============  ===============  =======  ========
 
-Each rule of the model can be turned off by a constant. The cases under
+Each rule of either model can be turned off by a constant. The cases under
 ``tests/cases/murphi`` turn off one rule each and must fail with the error named
 in the case, which ``models/murphi/run.sh cases`` checks.
 
@@ -286,6 +289,256 @@ synonym misses                      Indexed load with two elements through two s
                                     read is expected.
 ==================================  ===================================================
 
+The pipeline model
+------------------
+
+The pipeline model (``models/murphi/pipeline.m``) follows one bank cycle by
+cycle. Every state variable is a register of the bank or of the top, and one rule
+firing is one clock cycle. The parameters of that rule are the top's choices in
+the cycle: whether the next element is issued, whether the response and the drain
+are taken, whether the miss queue entry closes to merges, whether a
+``fill_hold`` is sent (for that entry or for the other bank), and which way a
+refill takes when more than one is allowed. Everything else follows from the
+registers, so every timing of the top that the contract allows is explored
+against the one bank pipeline that it describes.
+
+A lookup selected in cycle s goes through these cycles. The alignment and output
+stages after the read data register hold no shared state, so the model folds
+them and a load hit is ready in its queue entry in s+3.
+
+============  ==============================================================
+cycle         step
+============  ==============================================================
+s             queue select, tag macro address
+s+1           tag compare, way register or miss register loaded
+s+2           data macro read of a load hit, ``miss_valid`` at the pins (m)
+m+1           the miss queue takes, merges or refuses the miss
+m+2           ``miss_ack_valid`` at the pins
+m+3           ack in the bank's input register, entry updated
+============  ==============================================================
+
+A broadcast announced by ``fill_hold`` at the pins in cycle h goes through these:
+
+============  ==============================================================
+cycle         step
+============  ==============================================================
+h             ``fill_hold`` at the pins
+h+1           ``fill_hold`` registered, lookups stop, ``prot_ways`` and
+              ``prot_miss`` computed
+h+2           ``prot_ways`` at the pins, the top chooses the way
+h+3           ``fill_valid`` at the pins
+h+4           broadcast in the bank's input register, written at the end
+============  ==============================================================
+
+A committed store hit starts its merge in cycle r by reading its slice, merges
+its bytes in r+1 and writes the slice back in r+2. The data macro has one port,
+and its users take it in this order:
+
+#. the data write of a refill, in h+4,
+#. the read of a load hit, two cycles after its select,
+#. the write-back of a merge, two cycles after its start,
+#. the read that starts a merge.
+
+The first three are fixed when they are scheduled. A merge starts only when its
+own cycle is free and no ``fill_hold`` registered in the previous cycle is
+outstanding, so its write-back cannot meet a refill write. A merge that starts
+takes the cycle from a load select, whose read would meet the write-back.
+
+=========================  ==========================================================
+item                       size in the model
+=========================  ==========================================================
+banks                      1, and a stand-in for the refills of another bank
+sets and ways              1 set of 2 ways
+virtual pages              3, page 1 its own line, a synonym of page 0 or faulting,
+                           page 2 used only by the other bank
+physical lines             3, each with distinct reset contents
+slice                      2 bytes, a store writes byte 0, byte 1 or both
+requests                   3, each a load or a store to page 0 or 1
+commands                   a new command wherever the element kind changes
+start contents             no line, page 0 in way 0, or also page 2 in way 1
+request queue              3 entries, so ``req_ready`` stays high
+merge buffer               2 entries
+miss queue                 1 entry for this bank's misses
+other bank                 at most 1 refill of page 2, with no waiting request here
+=========================  ==========================================================
+
+These properties are checked in every state.
+
+=============  ======================================================================
+property       check
+=============  ======================================================================
+ownership      as in the message model, with the bank's tags equal to the top's
+               once every broadcast is written
+data           a load returns the bytes of the last committed store before it, a
+               merge writes back into its own line, a drain reads its own line's
+               tag, and at the end each valid way equals memory, which holds
+               exactly the committed stores
+order          answers leave in queue order and merges start in commit order (both
+               by construction), and loads wait as the rule above says
+ports          the data macro is used at most once in a cycle
+broadcasts     every broadcast is written without a ready, every ack that names its
+               entry arrives before it, and it serves no request of another page or
+               of a later use of its entry number
+deadlock       no state other than the end is one in which every step leaves the
+               state unchanged
+=============  ======================================================================
+
+The model leaves out more than one set, so a lookup of another set during a
+broadcast is never tried (see `Pipeline decisions`_). It also leaves out more than
+one bank with its own queue, the W bit, bus errors, clear broadcasts, flush, BIST
+and reset. The write path completes a drain at once with its B response, so the
+pending-write check is left to the message model. The top reads the physical tag
+of a store hit in the cycle it takes the drain. With at most one refill from the
+other bank and one miss queue entry, at most two entries of the top are live at a
+time. The deadlock check is rumur's stuttering check, because the clock rule is
+always enabled. It finds every state from which nothing can move, but not a loop
+of replays that never ends. A replay loop needs the miss queue entry to stay
+taken for ever, and the entry always has a way out.
+
+Pipeline findings
+~~~~~~~~~~~~~~~~~
+
+Cycle numbers count from the first cycle of the trace, and every trace is the
+shortest that the model found. Each finding names the case under
+``tests/cases/murphi`` that turns its rule off.
+
+**Store lookup beside fill_hold** (``pipeline_unprotected_lookup``). Way 0 holds
+page 0 and way 1 page 2. Element 0 loads page 1, misses and takes the miss queue
+entry. The top sends ``fill_hold`` for its refill in cycle 10. Element 1, a byte
+store to page 0, is selected in that same cycle, because the bank has not yet
+registered the hold. In cycle 11 the bank registers the hold and computes
+``prot_ways`` from its queue, while element 1 is still in the tag compare stage,
+so way 0 is not protected. The top picks way 0, and the refill writes line 1
+into it in cycle 14. Element 1 commits in cycle 17 and its merge writes its byte
+into line 1 in cycle 20. The fix is that ``prot_ways`` also counts a store hit in
+the tag compare stage, and ``prot_miss`` a store miss in that stage. The case
+turns off both parts.
+
+**Merge write-back meets a refill write** (``pipeline_unreserved_fill_slot``). Way
+0 holds page 0. Element 0, a byte store, hits way 0. The other bank's refill
+sends ``fill_hold`` in cycle 4. Element 0 commits in cycle 5 and starts its merge
+in cycle 6, so its write-back falls in cycle 8, the cycle in which the refill
+writes way 1. The fix is the reservation in the port order above. It is a new
+stall, since the contract says nothing about the port.
+
+**Two byte stores one cycle apart** (``pipeline_no_merge_forwarding``). This is
+case O3 of the design review. Way 0 holds page 0. Elements 1 and 2 are byte
+stores to bytes 0 and 1 of one slice, both hits, and commit in cycles 7 and 8.
+Their merges start in cycles 8 and 9. Element 2 reads the slice before element
+1 has written it back, and its write-back in cycle 11 puts the old byte 0 back.
+The fix is to forward the slice being written back into the merge stage when
+their (set, way) match.
+
+**Entry number reused too early** (``pipeline_early_entry_reuse``). Elements 0 and
+1 load page 0 and both miss. Element 0 takes the entry, and its ``fill_hold`` is
+at the pins in cycle 10, when the miss of element 1 arrives. If the top frees the
+entry when the bank registers the hold, it gives the same entry number to element
+1 in cycle 11. The ack reaches the bank's input register in cycle 13, so element
+1 waits on that number in cycle 14, which is the cycle in which the bank writes
+element 0's broadcast and matches waiting requests by entry number. In this trace
+the pages agree and the data happens to be right. With element 1 on another page
+the load takes the wrong line. The fix is that an ack naming an entry reaches the
+pins no earlier than the ``fill_valid`` of that entry's previous broadcast.
+
+The rules of the contract that the model needs came out as follows.
+
+==================================  ==================================================
+rule                                result
+==================================  ==================================================
+no lookup of a held set             Needed (``pipeline_lookup_in_held_set``). A load
+                                    of page 0 selected when the refill of page 1 into
+                                    way 0 is at ``fill_valid`` compares against the
+                                    old tag in the cycle of the write and then reads
+                                    line 1.
+load waits for an older store       Needed (``pipeline_load_passes_store``). A load
+                                    selected right behind a store hit to its slice
+                                    reads the slice before the merge.
+refused misses replay               Needed (``pipeline_refused_miss_dropped``). With
+                                    one miss queue entry, elements 1 and 2 are refused
+                                    while element 0 holds it and never complete. With
+                                    replay the model passes, every broadcast takes its
+                                    cycle without a ready, and nothing from select to
+                                    the miss register stalls. This is case L1 of the
+                                    design review.
+merges close before the hold        Not needed. The model also passes when the entry
+                                    takes merges until the top reuses its number
+                                    (``CLOSE_BEFORE_HOLD`` off, 13,657,426 states). The
+                                    reuse rule above is the binding one. We keep the
+                                    contract's margin because it costs little.
+drain waits for its merge           Not needed. The model also passes when a drain
+                                    leaves once its merge has started (14,129,602
+                                    states), because a refill announced after the
+                                    drain writes at least four cycles later. The rule
+                                    stays because it is harmless.
+==================================  ==================================================
+
+Two gaps that we expected did not appear. A store resolve that makes a store hit
+is not in ``prot_ways`` in the cycle in which it is written, but the store is
+still waiting then and ``prot_miss`` is high, so the refill is not installed.
+A load never needs the forwarding from a merge, because it waits until every
+older store to its slice has started its merge, and its read then falls after
+the write-back. We checked this by
+replacing the load's forwarding with an assertion that it is never needed, and
+the model passed with the same 13,776,553 states. The RTL therefore needs the
+forwarding only between merges.
+
+Pipeline decisions
+~~~~~~~~~~~~~~~~~~
+
+The contract left these open, and the model takes the choices below.
+
+* The data port order and the reservation above. In the cycle in which the bank
+  writes a broadcast's tag, no lookup of any set starts, because the tag macros
+  are busy. A load of any set is not selected two cycles before a refill's data
+  write. The model has one set, so the held-set rule already covers both, and
+  neither is checked for a second set.
+* A store has merged, for the load-wait rule, once its merge has started.
+* A full-slice store skips the read but still writes back two cycles after it
+  starts, so write-backs stay in commit order.
+* A store miss counts in ``prot_miss`` from its miss lookup to its drain, also
+  while it is refused and waiting to replay.
+* The top answers a miss in the cycle after ``miss_valid``, and chooses the way
+  of a refill in the cycle in which ``prot_ways`` is at its pins.
+
+Pipeline directed tests
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank testbench drives the top's side of the bank directly, so each broadcast
+and ack can be placed in an exact cycle. It runs each of these and checks the
+data, the responses and the drains. These tests are specified here and have not
+been run yet.
+
+==================================  ===================================================
+test                                sequence
+==================================  ===================================================
+store lookup beside fill_hold       Make ways 0 and 1 valid. Offer a store hit to way
+                                    0 so that its queue select falls in each cycle from
+                                    two before to two after a ``fill_hold`` of a refill
+                                    to the same set. ``prot_ways`` must show way 0
+                                    whenever the store is selected no later than the
+                                    hold's cycle at the pins. Repeat with a store miss
+                                    and ``prot_miss``.
+merge beside a refill               Commit a byte store hit so that its merge would
+                                    start in each cycle around a ``fill_hold``. The
+                                    refill and the merge must both land, and the port
+                                    assertion in the data access RTL must hold.
+byte stores back to back            Two byte stores to different bytes of one slice,
+                                    both hits, committed in consecutive cycles, then a
+                                    load of the slice.
+load in a held set                  Offer a load hit to way 0 in each cycle from
+                                    ``fill_hold`` to ``fill_valid`` + 1 of a refill
+                                    that replaces way 0. The load must return the line
+                                    that its tag compare saw.
+entry number reuse                  At the top level, keep all miss queue entries busy
+                                    and time a new miss so that it is answered as an
+                                    entry's ``fill_hold`` goes out. An assertion in
+                                    the miss queue checks that no ack names an entry
+                                    before that entry's ``fill_valid``.
+one free miss entry                 Send indexed loads to more lines than the miss
+                                    queue holds, all in one bank. Every element must
+                                    complete (case L1).
+==================================  ===================================================
+
 Changes to the bank partition interface
 ---------------------------------------
 
@@ -306,3 +559,16 @@ These rules change or add to the Bank partition interface chapter.
    served by its own refill broadcast from the same line register with
    ``fill_install`` low. The register is held, with ``axi_rready`` low, until then.
 #. Requests waiting on a retag are looked up again with a full tag compare.
+#. ``prot_ways`` and ``prot_miss`` also count a store whose lookup is in the tag
+   compare stage in the cycle in which the bank registers ``fill_hold``.
+#. The data macro port is given to a refill's data write, a load hit read, a
+   merge write-back and a merge read, in that order. A merge starts only when no
+   ``fill_hold`` registered in the previous cycle is outstanding, and a load is
+   not selected in a cycle in which a merge starts.
+#. A merge forwards the slice being written back when the (set, way) match. A
+   full-slice store skips the read and writes back at the same point as a merge.
+#. For the load-wait rule, a store hit has merged once its merge has started.
+#. A ``miss_ack_entry`` reaches the bank's pins no earlier than the
+   ``fill_valid`` of the previous broadcast of that entry.
+#. In the cycle in which a bank writes a broadcast's tag, it starts no lookup of
+   any set.

@@ -196,6 +196,26 @@ A retag rewrites the tag of ``fill_way`` in all four banks, and the requests
 waiting on its entry are looked up again with a full tag compare. The alias check at the top compares against
 the physical tags as they will be after every broadcast already scheduled.
 
+Pipeline rules
+--------------
+
+These rules come from the pipeline model in the ordering chapter.
+
+#. ``prot_ways`` and ``prot_miss`` also count a store whose lookup is in the
+   tag compare stage in the cycle that the bank registers ``fill_hold``.
+#. The data macro port is given, in this order, to a refill's data write, a
+   load-hit read, a merge write-back and a merge read. A merge does not start
+   while a ``fill_hold`` registered in the previous cycle is outstanding, and no
+   load is selected in a cycle in which a merge starts.
+#. A merge forwards the slice being written back when set and way match. A
+   full-slice store skips the read but writes back at the same point, so writes
+   stay in commit order.
+#. For the rule that a load waits for an older store to its slice, a store hit
+   counts as merged once its merge has started.
+#. A ``miss_ack_entry`` reaches the bank's pins no earlier than the
+   ``fill_valid`` of that entry's previous broadcast.
+#. In the cycle a bank writes a broadcast's tag, it starts no lookup of any set.
+
 Stores
 ------
 

@@ -4,18 +4,24 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-build="$root/build/murphi"
+build=${MURPHI_BUILD:-$root/build/murphi}
 cases="$root/tests/cases/murphi"
 mkdir -p "$build"
 
 threads=4
 limit=300
 
-# Generate, compile and run one model file, log in $build/NAME.log
+# Generate, compile and run one model file, log in $build/NAME.log. The
+# pipeline model has a clock rule that is always enabled, so its deadlocks are
+# states in which every step leaves the state unchanged.
 check() {
     name=$1
     source=$2
-    rumur --quiet --threads "$threads" --deadlock-detection stuck \
+    case $name in
+        pipeline*) deadlock=stuttering ;;
+        *) deadlock=stuck ;;
+    esac
+    rumur --quiet --threads "$threads" --deadlock-detection "$deadlock" \
         --output "$build/$name.c" "$source" || return 2
     cc -O2 -mcx16 -pthread -o "$build/$name" "$build/$name.c" || return 2
     timeout "$limit" "$build/$name" > "$build/$name.log" 2>&1
@@ -45,7 +51,7 @@ if [ "${1:-}" = cases ]; then
         fi
     done
 else
-    list=${*:-messages}
+    list=${*:-messages pipeline}
     for name in $list; do
         check "$name" "$here/$name.m"
         status=$?
