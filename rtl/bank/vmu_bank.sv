@@ -46,6 +46,7 @@ module vmu_bank
   input  logic                  fill_hold,
   input  logic [SET_BITS-1:0]   fill_hold_set,
   output logic [WAYS-1:0]       prot_ways,
+  output logic                  prot_miss,
   input  logic                  fill_valid,
   input  logic [2:0]            fill_kind,
   input  logic [ENTRY_BITS-1:0] fill_entry,
@@ -67,6 +68,7 @@ module vmu_bank
   output logic [PPN_BITS-1:0]   wr_ppn,
   output logic [15:0]           wr_mask,
   output logic [127:0]          wr_data,
+  output logic                  wr_busy,
 
   // BIST
   input  logic                  bist_sel,
@@ -87,7 +89,6 @@ module vmu_bank
   localparam int SLOTS = MERGE_DEPTH - 1;
   localparam int SLOT_BITS = 2;
   localparam int HOLD_STAGES = FILL_LEAD + 1;
-  localparam int HOLDS = HOLD_STAGES + 1;
 
   // Chains are stitched by the flow
   assign scan_out = '0;
@@ -146,7 +147,6 @@ module vmu_bank
   logic [VTAG_BITS-1:0]  bc_vtag;
   logic                  bc_writable;
   logic [PPN_BITS-1:0]   bc_ppn;
-  logic [15:0]           bc_mask;
   logic [127:0]          bc_data;
 
   always_ff @(posedge clk) begin
@@ -165,18 +165,16 @@ module vmu_bank
     bc_vtag <= fill_vtag;
     bc_writable <= fill_writable;
     bc_ppn <= fill_ppn;
-    bc_mask <= fill_mask;
     bc_data <= fill_data;
   end
 
+  // fill_mask is held at 0 by the top and not used
   logic tag_write;
   logic data_write;
-  logic data_update;
   logic valid_clear;
 
   assign tag_write = bc_valid && ((bc_kind == FILL_REFILL && bc_install) || bc_kind == FILL_RETAG);
   assign data_write = bc_valid && bc_kind == FILL_REFILL && bc_install;
-  assign data_update = bc_valid && bc_kind == FILL_UPDATE;
   assign valid_clear = bc_valid && bc_kind == FILL_CLEAR;
 
   // Hold stages: stage k holds a fill_hold registered k cycles ago, and the
@@ -228,6 +226,7 @@ module vmu_bank
   end
 
   // Unit interconnect
+  logic                                 look_read;
   logic                                 look_fire;
   logic [QIDX_BITS-1:0]                 look_idx;
   logic                                 look_store;
@@ -276,21 +275,22 @@ module vmu_bank
   logic [SLOT_BITS-1:0]                 merge_done_idx;
   logic                                 merge_busy;
   logic                                 write_busy;
-  logic                                 update_valid;
-  logic [SET_BITS-1:0]                  update_set;
   logic [MERGE_DEPTH-1:0]               wait_valid;
   logic [MERGE_DEPTH-1:0][SET_BITS-1:0] wait_set;
   logic [WAYS-1:0]                      prot_queue;
   logic [WAYS-1:0]                      prot_lookup;
   logic [WAYS-1:0]                      prot_merge;
+  logic                                 prot_miss_queue;
+  logic                                 prot_miss_lookup;
+  logic                                 prot_miss_merge;
 
-  // Lookup select blocking. A tag write takes the tag macros, and merges
-  // (store hits and updates) get every data port slot they ask for. Queued
-  // refill writes take every second slot, so a refill costs one lookup.
+  // Lookup select blocking. A tag write takes the tag macros, and store hit
+  // merges get every data port slot they ask for. Queued refill writes take
+  // every second slot, so a refill costs one lookup.
   logic look_block;
   logic look_block_q;
 
-  assign look_block = bist_sel_q || tag_write || data_update || merge_busy || (write_busy && !look_block_q);
+  assign look_block = bist_sel_q || tag_write || merge_busy || (write_busy && !look_block_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -299,17 +299,10 @@ module vmu_bank
       look_block_q <= look_block;
   end
 
-  // Sets held from fill_hold until the broadcast is written
-  logic [HOLDS-1:0]               held_valid;
-  logic [HOLDS-1:0][SET_BITS-1:0] held_set;
-
-  assign held_valid = {update_valid, hold_valid};
-  assign held_set = {update_set, hold_set};
-
   // Request queue
   vmu_bank_queue #(
     .DEPTH (QUEUE_DEPTH),
-    .HOLDS (HOLDS)
+    .HOLDS (HOLD_STAGES)
   ) u_queue (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -322,10 +315,11 @@ module vmu_bank
     .in_wdata        (in_wdata),
     .req_ready       (req_ready),
     .look_block      (look_block),
-    .hold_valid      (held_valid),
-    .hold_set        (held_set),
+    .hold_valid      (hold_valid),
+    .hold_set        (hold_set),
     .mb_wait_valid   (wait_valid),
     .mb_wait_set     (wait_set),
+    .look_read       (look_read),
     .look_fire       (look_fire),
     .look_idx        (look_idx),
     .look_store      (look_store),
@@ -345,6 +339,8 @@ module vmu_bank
     .fill_valid      (bc_valid),
     .fill_kind       (bc_kind),
     .fill_entry      (bc_entry),
+    .fill_way        (bc_way),
+    .fill_install    (bc_install),
     .fill_ppn        (bc_ppn),
     .fill_data       (bc_data),
     .align_valid     (align_valid),
@@ -370,13 +366,15 @@ module vmu_bank
     .commit_mask     (commit_mask),
     .commit_data     (commit_data),
     .prot_set        (hold_set[0]),
-    .prot_queue      (prot_queue)
+    .prot_queue      (prot_queue),
+    .prot_miss_queue (prot_miss_queue)
   );
 
   // Tag lookup
   vmu_bank_tag u_tag (
     .clk                (clk),
     .rst_n              (rst_n),
+    .look_read          (look_read),
     .look_fire          (look_fire),
     .look_idx           (look_idx),
     .look_store         (look_store),
@@ -404,6 +402,7 @@ module vmu_bank
     .miss_qidx          (miss_qidx),
     .prot_set           (hold_set[0]),
     .prot_lookup        (prot_lookup),
+    .prot_miss_lookup   (prot_miss_lookup),
     .bist_sel           (bist_sel_q),
     .bist_ce            (bist_ce_q),
     .bist_we            (bist_we_q),
@@ -428,10 +427,8 @@ module vmu_bank
     .read_idx        (result_idx),
     .read_rotate     (result_rotate),
     .fill_write      (data_write),
-    .fill_update     (data_update),
     .fill_set        (bc_set),
     .fill_way        (bc_way),
-    .fill_mask       (bc_mask),
     .fill_data       (bc_data),
     .rmw_valid       (rmw_valid),
     .rmw_idx         (rmw_idx),
@@ -450,8 +447,6 @@ module vmu_bank
     .stage_data      (stage_data),
     .merge_busy      (merge_busy),
     .write_busy      (write_busy),
-    .update_valid    (update_valid),
-    .update_set      (update_set),
     .bist_sel        (bist_sel_q),
     .bist_ce         (bist_ce_q),
     .bist_we         (bist_we_q),
@@ -516,20 +511,27 @@ module vmu_bank
     .wr_ppn          (wr_ppn),
     .wr_mask         (wr_mask),
     .wr_data         (wr_data),
+    .wr_busy         (wr_busy),
     .wait_valid      (wait_valid),
     .wait_set        (wait_set),
     .prot_set        (hold_set[0]),
-    .prot_merge      (prot_merge)
+    .prot_merge      (prot_merge),
+    .prot_miss_merge (prot_miss_merge)
   );
 
-  // Way protection, answered for the set of the fill_hold registered last cycle
+  // Way protection and undrained store misses, answered for the set of the
+  // fill_hold registered last cycle
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       prot_ways <= '0;
-    else if (hold_valid[0])
+      prot_miss <= 1'b0;
+    end else if (hold_valid[0]) begin
       prot_ways <= prot_queue | prot_lookup | prot_merge;
-    else
+      prot_miss <= prot_miss_queue || prot_miss_lookup || prot_miss_merge;
+    end else begin
       prot_ways <= '0;
+      prot_miss <= 1'b0;
+    end
   end
 
   // Checks

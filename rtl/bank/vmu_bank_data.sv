@@ -1,10 +1,9 @@
 // Data access of one bank. The single port of the data macro is given each
 // cycle to a load hit read, the write of a merged slice, a queued refill write
 // or the read of a new merge, in that order. Every read result is registered
-// with in-flight writes to the same {set, way} forwarded over it, and a merge
-// (store hit or update) replaces its masked bytes in that cycle and is
-// written back two cycles after its read. A merge that covers the whole slice
-// skips the read.
+// with in-flight writes to the same {set, way} forwarded over it, and a store
+// hit merge replaces its masked bytes in that cycle and is written back two
+// cycles after its read. A merge that covers the whole slice skips the read.
 module vmu_bank_data
   import vmu_pkg::*;
 #(
@@ -22,12 +21,10 @@ module vmu_bank_data
   input  logic [QIDX_BITS-1:0]            read_idx,
   input  logic [3:0]                      read_rotate,
 
-  // Broadcast writes
+  // Refill writes
   input  logic                            fill_write,
-  input  logic                            fill_update,
   input  logic [SET_BITS-1:0]             fill_set,
   input  logic [1:0]                      fill_way,
-  input  logic [15:0]                     fill_mask,
   input  logic [127:0]                    fill_data,
 
   // Store hits in the merge buffer
@@ -52,8 +49,6 @@ module vmu_bank_data
   // Port demand
   output logic                            merge_busy,
   output logic                            write_busy,
-  output logic                            update_valid,
-  output logic [SET_BITS-1:0]             update_set,
 
   // BIST
   input  logic                            bist_sel,
@@ -73,13 +68,6 @@ module vmu_bank_data
   localparam logic [1:0] K_LOAD = 2'd1;
   localparam logic [1:0] K_MERGE = 2'd2;
 
-  // Pending update
-  logic                  update_issued;
-  logic [1:0]            update_way;
-  logic [15:0]           update_mask;
-  logic                  update_full;
-  logic [127:0]          update_data;
-
   // Refill write queue
   logic [1:0]            queue_valid;
   logic [ADDR_BITS-1:0]  queue_addr [2];
@@ -90,7 +78,6 @@ module vmu_bank_data
   logic [ADDR_BITS-1:0]  pend_addr;
   logic [QIDX_BITS-1:0]  pend_idx;
   logic [3:0]            pend_rotate;
-  logic                  pend_update;
   logic [SLOT_BITS-1:0]  pend_slot;
 
   // Read result
@@ -102,27 +89,22 @@ module vmu_bank_data
   logic                  slot_read;
   logic                  slot_merge_write;
   logic                  slot_queue_write;
-  logic                  merge_ready;
-  logic                  merge_from_update;
   logic [ADDR_BITS-1:0]  merge_addr;
-  logic                  merge_full;
   logic                  slot_merge;
 
   assign slot_read = read_valid;
   assign slot_merge_write = stage_kind == K_MERGE;
   assign slot_queue_write = queue_valid[0] && !slot_read && !slot_merge_write;
 
-  assign merge_from_update = update_valid && !update_issued;
-  assign merge_ready = merge_from_update || rmw_valid;
-  assign merge_addr = merge_from_update ? {update_set, update_way} : {rmw_set, rmw_way};
-  assign merge_full = merge_from_update ? update_full : rmw_full;
+  assign merge_addr = {rmw_set, rmw_way};
 
-  // A merge starts only with the refill queue empty and no refill of its own
-  // {set, way} arriving, so its write-back never passes an older refill of
-  // that way and it never forwards from a younger one.
-  assign slot_merge = merge_ready && !slot_read && !slot_merge_write && !queue_valid[0] && !(fill_write && {fill_set, fill_way} == merge_addr);
+  // A merge starts only with the refill queue empty, so its write-back never
+  // passes an older refill. No refill can arrive for its own {set, way},
+  // because that way is protected until the store drains, so the enable
+  // carries no address compare (checked below).
+  assign slot_merge = rmw_valid && !slot_read && !slot_merge_write && !queue_valid[0];
 
-  assign merge_issue = slot_merge && !merge_from_update;
+  assign merge_issue = slot_merge;
   assign merge_issue_idx = rmw_idx;
 
   // Data macro
@@ -132,7 +114,7 @@ module vmu_bank_data
   logic [127:0]          macro_wdata;
   logic [127:0]          macro_rdata;
 
-  assign macro_ce = slot_read || slot_merge_write || slot_queue_write || (slot_merge && !merge_full);
+  assign macro_ce = slot_read || slot_merge_write || slot_queue_write || (slot_merge && !rmw_full);
   assign macro_we = slot_merge_write || slot_queue_write;
 
   always_comb begin
@@ -184,7 +166,6 @@ module vmu_bank_data
     pend_addr <= slot_read ? {read_set, read_way} : merge_addr;
     pend_idx <= read_idx;
     pend_rotate <= read_rotate;
-    pend_update <= merge_from_update;
     pend_slot <= rmw_idx;
   end
 
@@ -216,12 +197,8 @@ module vmu_bank_data
   logic [15:0]  take_alternate;
 
   always_comb begin
-    op_mask = '0;
-    op_data = update_data;
-    if (pend_kind == K_MERGE) begin
-      op_mask = pend_update ? update_mask : mb_mask[pend_slot];
-      op_data = pend_update ? update_data : mb_data[pend_slot];
-    end
+    op_mask = pend_kind == K_MERGE ? mb_mask[pend_slot] : '0;
+    op_data = mb_data[pend_slot];
     for (int b = 0; b < 16; b++) begin
       alternate[8*b +: 8] = op_mask[b] ? op_data[8*b +: 8] : forward_data[8*b +: 8];
       take_alternate[b] = op_mask[b] || forward;
@@ -249,33 +226,8 @@ module vmu_bank_data
   assign stage_valid = stage_kind == K_LOAD;
   assign stage_data = stage_q;
 
-  assign merge_done = pend_kind == K_MERGE && !pend_update;
+  assign merge_done = pend_kind == K_MERGE;
   assign merge_done_idx = pend_slot;
-
-  // Pending update
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      update_valid <= 1'b0;
-      update_issued <= 1'b0;
-    end else if (fill_update) begin
-      update_valid <= 1'b1;
-      update_issued <= 1'b0;
-    end else if (pend_kind == K_MERGE && pend_update) begin
-      update_valid <= 1'b0;
-    end else if (slot_merge && merge_from_update) begin
-      update_issued <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fill_update) begin
-      update_set <= fill_set;
-      update_way <= fill_way;
-      update_mask <= fill_mask;
-      update_full <= fill_mask == 16'hFFFF;
-      update_data <= fill_data;
-    end
-  end
 
   // Refill write queue
   logic [1:0] queue_valid_shifted;
@@ -313,7 +265,7 @@ module vmu_bank_data
   end
 
   // Port demand for the lookup select
-  assign merge_busy = merge_ready || pend_kind == K_MERGE || update_valid;
+  assign merge_busy = rmw_valid || pend_kind == K_MERGE;
   assign write_busy = queue_valid[0];
 
   // Checks
@@ -321,7 +273,8 @@ module vmu_bank_data
     if (rst_n) begin
       assert (!(slot_read && slot_merge_write));
       assert (!(fill_write && queue_valid_shifted[1]));
-      assert (!(fill_update && update_valid));
+      assert (!(fill_write && rmw_valid && {fill_set, fill_way} == merge_addr));
+      assert (!(fill_write && pend_kind == K_MERGE && {fill_set, fill_way} == pend_addr));
     end
   end
 

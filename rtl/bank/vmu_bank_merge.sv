@@ -44,6 +44,7 @@ module vmu_bank_merge
   output logic [PPN_BITS-1:0]                  wr_ppn,
   output logic [15:0]                          wr_mask,
   output logic [127:0]                         wr_data,
+  output logic                                 wr_busy,
 
   // Stores that later loads of the same slice wait for
   output logic [MERGE_DEPTH-1:0]               wait_valid,
@@ -51,7 +52,8 @@ module vmu_bank_merge
 
   // Way protection
   input  logic [SET_BITS-1:0]                  prot_set,
-  output logic [WAYS-1:0]                      prot_merge
+  output logic [WAYS-1:0]                      prot_merge,
+  output logic                                 prot_miss_merge
 );
 
   function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);
@@ -156,23 +158,20 @@ module vmu_bank_merge
     end
   end
 
-  // Oldest store hit not yet merged
-  always_comb begin
-    logic [SLOT_BITS-1:0] slot;
-    logic                 found;
-    rmw_valid = 1'b0;
-    rmw_idx = head;
-    found = 1'b0;
-    slot = head;
-    for (int k = 0; k < SLOTS; k++) begin
-      if (!found && slot_valid[slot] && !slot_issued[slot]) begin
-        found = 1'b1;
-        rmw_valid = 1'b1;
-        rmw_idx = slot;
-      end
-      slot = next_slot(slot);
-    end
+  // Merge pointer, the oldest slot not yet issued. It steps over one issued
+  // slot (a store miss) per cycle, so that no search over the slots reaches
+  // the data macro pins.
+  logic [SLOT_BITS-1:0] merge_ptr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      merge_ptr <= '0;
+    else if (slot_valid[merge_ptr] && (slot_issued[merge_ptr] || merge_issue))
+      merge_ptr <= next_slot(merge_ptr);
   end
+
+  assign rmw_valid = slot_valid[merge_ptr] && !slot_issued[merge_ptr];
+  assign rmw_idx = merge_ptr;
 
   assign rmw_set = slot_set[rmw_idx];
   assign rmw_way = slot_way[rmw_idx];
@@ -188,21 +187,40 @@ module vmu_bank_merge
     wait_set[SLOTS] = wr_set;
   end
 
-  // Way protection
+  // Way protection and undrained store misses
   always_comb begin
     prot_merge = '0;
+    prot_miss_merge = 1'b0;
     for (int k = 0; k < SLOTS; k++) begin
-      if (slot_valid[k] && slot_hit[k] && slot_set[k] == prot_set)
-        prot_merge[slot_way[k]] = 1'b1;
+      if (slot_valid[k] && slot_set[k] == prot_set) begin
+        if (slot_hit[k])
+          prot_merge[slot_way[k]] = 1'b1;
+        else
+          prot_miss_merge = 1'b1;
+      end
     end
-    if (wr_valid && wr_hit && wr_set == prot_set)
-      prot_merge[wr_way] = 1'b1;
+    if (wr_valid && wr_set == prot_set) begin
+      if (wr_hit)
+        prot_merge[wr_way] = 1'b1;
+      else
+        prot_miss_merge = 1'b1;
+    end
   end
 
   // Checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(commit_valid && count == (SLOT_BITS + 1)'(SLOTS)));
+      assert (!(merge_issue && merge_issue_idx != merge_ptr));
+    end
+  end
+
+  // Committed stores not yet drained
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_busy <= 1'b0;
+    end else begin
+      wr_busy <= commit_valid | (|slot_valid);
     end
   end
 

@@ -8,7 +8,7 @@ module vmu_bank_queue
   import vmu_pkg::*;
 #(
   parameter int DEPTH = REQ_DEPTH,
-  parameter int HOLDS = FILL_LEAD + 2
+  parameter int HOLDS = FILL_LEAD + 1
 )
 (
   input  logic                                 clk,
@@ -30,6 +30,7 @@ module vmu_bank_queue
   input  logic [HOLDS-1:0][SET_BITS-1:0]       hold_set,
   input  logic [MERGE_DEPTH-1:0]               mb_wait_valid,
   input  logic [MERGE_DEPTH-1:0][SET_BITS-1:0] mb_wait_set,
+  output logic                                 look_read,
   output logic                                 look_fire,
   output logic [QIDX_BITS-1:0]                 look_idx,
   output logic                                 look_store,
@@ -55,6 +56,8 @@ module vmu_bank_queue
   input  logic                                 fill_valid,
   input  logic [2:0]                           fill_kind,
   input  logic [ENTRY_BITS-1:0]                fill_entry,
+  input  logic [1:0]                           fill_way,
+  input  logic                                 fill_install,
   input  logic [PPN_BITS-1:0]                  fill_ppn,
   input  logic [127:0]                         fill_data,
 
@@ -88,7 +91,8 @@ module vmu_bank_queue
 
   // Way protection
   input  logic [SET_BITS-1:0]                  prot_set,
-  output logic [WAYS-1:0]                      prot_queue
+  output logic [WAYS-1:0]                      prot_queue,
+  output logic                                 prot_miss_queue
 );
 
   localparam logic [2:0] S_NEW = 3'd0;
@@ -113,6 +117,7 @@ module vmu_bank_queue
   logic [2:0]              entry_state [DEPTH];
   logic [DEPTH-1:0]        entry_store;
   logic [DEPTH-1:0]        entry_hit;
+  logic [DEPTH-1:0]        entry_open_miss;
   logic [SET_BITS-1:0]     entry_set [DEPTH];
   logic [VTAG_BITS-1:0]    entry_vtag [DEPTH];
   logic [15:0]             entry_mask [DEPTH];
@@ -130,14 +135,13 @@ module vmu_bank_queue
   logic [COUNT_BITS-1:0]   count;
   logic [QIDX_BITS-1:0]    look_next;
 
-  assign look_next = next_index(look_ptr);
-
   // Look-ahead copy of entry look_ptr
   logic                    next_valid;
   logic                    next_store;
   logic [SET_BITS-1:0]     next_set;
   logic [VTAG_BITS-1:0]    next_vtag;
   logic [3:0]              next_rotate;
+  logic                    next_wait;
 
   // Replay register
   logic                    replay_valid;
@@ -174,49 +178,59 @@ module vmu_bank_queue
     end
   end
 
-  // Older stores that have not merged
-  logic next_wait;
-  logic in_wait;
+  // Older stores that have not merged, compared with the input register, the
+  // look-ahead copy and the entry that the look-ahead copy loads next
+  logic [SET_BITS-1:0] ahead_set;
+  logic                in_wait;
+  logic                stay_wait;
+  logic                ahead_wait;
+
+  assign ahead_set = entry_set[look_next];
 
   always_comb begin
-    next_wait = 1'b0;
     in_wait = 1'b0;
+    stay_wait = 1'b0;
+    ahead_wait = 1'b0;
     for (int j = 0; j < DEPTH; j++) begin
       if (entry_valid[j] && entry_store[j] && entry_state[j] != S_NEW) begin
-        if (entry_set[j] == next_set)
-          next_wait = 1'b1;
         if (entry_set[j] == in_set)
           in_wait = 1'b1;
+        if (entry_set[j] == next_set)
+          stay_wait = 1'b1;
+        if (entry_set[j] == ahead_set)
+          ahead_wait = 1'b1;
       end
     end
     for (int m = 0; m < MERGE_DEPTH; m++) begin
       if (mb_wait_valid[m]) begin
-        if (mb_wait_set[m] == next_set)
-          next_wait = 1'b1;
         if (mb_wait_set[m] == in_set)
           in_wait = 1'b1;
+        if (mb_wait_set[m] == next_set)
+          stay_wait = 1'b1;
+        if (mb_wait_set[m] == ahead_set)
+          ahead_wait = 1'b1;
       end
     end
   end
 
-  // Select
-  logic replay_go;
-  logic next_go;
-  logic in_go;
+  // Select. A pending replay goes first and holds back the other two, so
+  // that the tag macro address is picked by flip-flops alone.
   logic replay_fire;
   logic next_fire;
   logic in_fire;
 
-  assign replay_go = replay_valid && !look_block && !replay_held;
-  assign next_go = next_valid && !look_block && !next_held && !(!next_store && next_wait);
-  assign in_go = in_valid && !next_valid && !look_block && !in_held && !(!in_store && in_wait);
-  assign replay_fire = replay_go;
-  assign next_fire = next_go && !replay_go;
-  assign in_fire = in_go && !replay_go;
+  assign replay_fire = replay_valid && !look_block && !replay_held;
+  assign next_fire = next_valid && !replay_valid && !look_block && !next_held && !(!next_store && next_wait);
+  assign in_fire = in_valid && !next_valid && !replay_valid && !look_block && !in_held && !(!in_store && in_wait);
   assign look_fire = replay_fire || next_fire || in_fire;
 
+  // The tag macros are read for any candidate that is not blocked as a
+  // whole, whether it fires or not, to keep the set compares off their
+  // enable. A read that does not fire is ignored.
+  assign look_read = (replay_valid || next_valid || in_valid) && !look_block;
+
   always_comb begin
-    if (replay_fire) begin
+    if (replay_valid) begin
       look_idx = replay_idx;
       look_store = replay_store;
       look_set = replay_set;
@@ -237,14 +251,34 @@ module vmu_bank_queue
     end
   end
 
+  // Look-ahead wait, registered for the request that the look-ahead copy
+  // holds next cycle. A store firing from the copy now is added here, since
+  // it is not yet an entry past S_NEW. A store that merges or drains now is
+  // still counted next cycle, which delays the load by one cycle at most.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      next_wait <= 1'b0;
+    else if (next_fire && look_next != tail)
+      next_wait <= ahead_wait || (next_store && next_set == ahead_set);
+    else if (next_fire)
+      next_wait <= in_wait || (next_store && next_set == in_set);
+    else if (next_valid)
+      next_wait <= stay_wait;
+    else
+      next_wait <= in_wait;
+  end
+
   // Look-ahead update
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       look_ptr <= '0;
+      look_next <= QIDX_BITS'(1);
       next_valid <= 1'b0;
     end else begin
-      if (next_fire || in_fire)
+      if (next_fire || in_fire) begin
         look_ptr <= look_next;
+        look_next <= next_index(look_next);
+      end
 
       if (next_fire) begin
         if (look_next != tail) begin
@@ -396,6 +430,7 @@ module vmu_bank_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
+      entry_open_miss <= '0;
       for (int i = 0; i < DEPTH; i++)
         entry_state[i] <= S_NEW;
     end else begin
@@ -405,6 +440,7 @@ module vmu_bank_queue
 
         if (in_valid && tail == QIDX_BITS'(i)) begin
           entry_valid[i] <= 1'b1;
+          entry_open_miss[i] <= 1'b0;
           entry_state[i] <= in_fire ? S_LOOKUP : S_NEW;
         end
 
@@ -416,6 +452,7 @@ module vmu_bank_queue
 
         // Lookup result
         if (result_valid && result_idx == QIDX_BITS'(i)) begin
+          entry_open_miss[i] <= result_store && !(result_hit && result_writable);
           if (result_store)
             entry_state[i] <= (result_hit && result_writable) ? S_READY : S_SENT;
           else
@@ -438,11 +475,15 @@ module vmu_bank_queue
                 entry_state[i] <= S_UNSENT;
             end
             FILL_RESOLVE: begin
-              if (entry_store[i])
+              if (entry_store[i]) begin
                 entry_state[i] <= S_READY;
+                if (fill_install)
+                  entry_open_miss[i] <= 1'b0;
+              end
             end
             FILL_FAULT: begin
               entry_state[i] <= S_READY;
+              entry_open_miss[i] <= 1'b0;
             end
             FILL_BUS_ERROR: begin
               entry_state[i] <= S_READY;
@@ -487,7 +528,10 @@ module vmu_bank_queue
               entry_data[i] <= fill_data;
           end
           FILL_RESOLVE: begin
-            if (entry_store[i]) begin
+            if (entry_store[i] && fill_install) begin
+              entry_hit[i] <= 1'b1;
+              entry_way[i] <= fill_way;
+            end else if (entry_store[i]) begin
               entry_vtag[i] <= fill_ppn[VTAG_BITS-1:0];
               entry_rotate[i][0] <= fill_ppn[PPN_BITS-1];
             end
@@ -508,18 +552,24 @@ module vmu_bank_queue
     end
   end
 
-  // Way protection
+  // Way protection and undrained store misses
   always_comb begin
     prot_queue = '0;
+    prot_miss_queue = 1'b0;
     for (int j = 0; j < DEPTH; j++) begin
-      if (entry_valid[j] && entry_store[j] && entry_hit[j] && entry_set[j] == prot_set)
-        prot_queue[entry_way[j]] = 1'b1;
+      if (entry_valid[j] && entry_set[j] == prot_set) begin
+        if (entry_store[j] && entry_hit[j])
+          prot_queue[entry_way[j]] = 1'b1;
+        if (entry_open_miss[j])
+          prot_miss_queue = 1'b1;
+      end
     end
   end
 
   // Checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (look_next == next_index(look_ptr));
       assert (!(in_valid && count == COUNT_BITS'(DEPTH)));
       assert (!(result_valid && entry_state[result_idx] != S_LOOKUP));
       assert (!(ack_valid && entry_state[ack_idx] != S_SENT));

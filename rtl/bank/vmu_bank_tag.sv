@@ -10,6 +10,7 @@ module vmu_bank_tag
   input  logic                  rst_n,
 
   // Lookup
+  input  logic                  look_read,
   input  logic                  look_fire,
   input  logic [QIDX_BITS-1:0]  look_idx,
   input  logic                  look_store,
@@ -45,6 +46,7 @@ module vmu_bank_tag
   // Way protection
   input  logic [SET_BITS-1:0]   prot_set,
   output logic [WAYS-1:0]       prot_lookup,
+  output logic                  prot_miss_lookup,
 
   // BIST
   input  logic                  bist_sel,
@@ -88,7 +90,7 @@ module vmu_bank_tag
     vmu_sram_64x28 u_tag (
       .clk         (clk),
       .rst_n       (rst_n),
-      .ce          (look_fire || way_write),
+      .ce          (look_read || way_write),
       .we          (way_write),
       .addr        (tag_addr),
       .wdata       (tag_wdata),
@@ -185,9 +187,16 @@ module vmu_bank_tag
     end
   end
 
+  // A store in the compare stage counts as an undrained store miss whether
+  // it hits or not, to keep the tag compare out of this path. A store hit
+  // there can only make a refill of its set go uninstalled.
+  assign prot_miss_lookup = (probe_valid && probe_store && probe_set == prot_set)
+                         || (result_valid && result_store && !(result_hit && result_writable) && result_set == prot_set);
+
   // Checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (!(look_fire && !look_read));
       assert (!(look_fire && tag_write));
       assert (!(probe_valid && (way_hit & (way_hit - 1'b1)) != '0));
     end

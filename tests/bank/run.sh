@@ -18,7 +18,7 @@ sources=(
   "$root/tests/bank/vmu_bank_tb.sv"
 )
 
-for depth in ${DEPTHS:-16 8 24}; do
+for depth in ${DEPTHS:-16 13 14 8 24}; do
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert \
     --threads 1 -j 4 --top-module vmu_bank_tb -GQUEUE_DEPTH="$depth" \
     -I"$root/tests/bank" --Mdir "$build/obj_$depth" -o vmu_bank_tb \

@@ -12,7 +12,7 @@ task automatic case_latency();
   check(resp_cycle[0] - accept_cycle[0] == 6, $sformatf("load hit took %0d cycles at the pins", resp_cycle[0] - accept_cycle[0]));
   check_load(0, rotated(pattern(27'h1000, 6'd3), 5));
   check(miss_log_cycle[0] - accept_cycle[1] == 3, $sformatf("miss left %0d cycles after the request", miss_log_cycle[0] - accept_cycle[1]));
-  broadcast_at(now + 4, FILL_BUS_ERROR, miss_log_entry[0], 6'd3, 0, 1'b0, '0, 1'b0, '0, '0, '0);
+  broadcast_at(now + 4, FILL_BUS_ERROR, miss_log_entry[0], 6'd3, 0, 1'b0, '0, 1'b0, '0, '0);
   wait_responses(2, 40);
   check(resp_status[1] == STATUS_BUS_ERROR, "bus error status");
   finish_test();
@@ -50,7 +50,7 @@ task automatic case_load_behind_store();
   load(27'h300, 6'd7, 2);
   wait_misses(1, 40);
   check(miss_log_store[0], "store miss flagged on miss_store");
-  broadcast_at(now + 5, FILL_RESOLVE, miss_log_entry[0], 6'd7, 0, 1'b0, '0, 1'b0, 28'hABCDE12, '0, '0);
+  broadcast_at(now + 5, FILL_RESOLVE, miss_log_entry[0], 6'd7, 0, 1'b0, '0, 1'b0, 28'hABCDE12, '0);
   wait_responses(4, 40);
   tick(25);
   check(resp_data.size() == 4, "load answered before the store miss drained");
@@ -100,7 +100,7 @@ task automatic case_protection();
     while (accept_cycle.size() == 0)
       tick(1);
     hold = accept_cycle[0] + offset;
-    broadcast_at(hold + FILL_LEAD, FILL_FAULT, 7, 6'd30, 0, 1'b0, '0, 1'b0, '0, '0, '0);
+    broadcast_at(hold + FILL_LEAD, FILL_FAULT, 7, 6'd30, 0, 1'b0, '0, 1'b0, '0, '0);
     tick(hold + PROT_LATENCY - now + 2);
     seen = 0;
     for (int k = 0; k < prot_cycle.size(); k++) begin
@@ -114,7 +114,7 @@ task automatic case_protection();
 
     // Still protected while its drain waits, then released
     hold = now + 2;
-    broadcast_at(hold + FILL_LEAD, FILL_FAULT, 7, 6'd30, 0, 1'b0, '0, 1'b0, '0, '0, '0);
+    broadcast_at(hold + FILL_LEAD, FILL_FAULT, 7, 6'd30, 0, 1'b0, '0, 1'b0, '0, '0);
     tick(8);
     for (int k = 0; k < prot_cycle.size(); k++) begin
       if (prot_cycle[k] == hold + PROT_LATENCY)
@@ -124,7 +124,7 @@ task automatic case_protection();
     tick(6);
     check(drain_data.size() == 1, "store hit did not drain");
     hold = now + 2;
-    broadcast_at(hold + FILL_LEAD, FILL_FAULT, 7, 6'd30, 0, 1'b0, '0, 1'b0, '0, '0, '0);
+    broadcast_at(hold + FILL_LEAD, FILL_FAULT, 7, 6'd30, 0, 1'b0, '0, 1'b0, '0, '0);
     tick(8);
     for (int k = 0; k < prot_cycle.size(); k++) begin
       if (prot_cycle[k] == hold + PROT_LATENCY)
@@ -170,7 +170,7 @@ task automatic case_refused_miss();
     line = {27'h2100 + k, 6'(41 + k)};
     check(load_entry.exists(line), "miss not accepted");
     if (load_entry.exists(line))
-      broadcast_at(now + 4 + 2 * k, FILL_REFILL, load_entry[line], 6'(41 + k), 0, 1'b0, '0, 1'b0, '0, '0, pattern(27'h2100 + k, 6'(41 + k)));
+      broadcast_at(now + 4 + 2 * k, FILL_REFILL, load_entry[line], 6'(41 + k), 0, 1'b0, '0, 1'b0, '0, pattern(27'h2100 + k, 6'(41 + k)));
   end
   wait_responses(8, 80);
   for (int k = 0; k < 6; k++)
@@ -189,8 +189,8 @@ task automatic case_refill_install();
   load(27'h601, 6'd51, 6);
   wait_misses(3, 40);
   tick(4);
-  broadcast_at(now + 4, FILL_REFILL, load_entry[{27'h600, 6'd50}], 6'd50, 1, 1'b1, 27'h600, 1'b1, '0, '0, pattern(27'h600, 6'd50));
-  broadcast_at(now + 6, FILL_REFILL, load_entry[{27'h601, 6'd51}], 6'd51, 0, 1'b0, 27'h601, 1'b1, '0, '0, pattern(27'h601, 6'd51));
+  broadcast_at(now + 4, FILL_REFILL, load_entry[{27'h600, 6'd50}], 6'd50, 1, 1'b1, 27'h600, 1'b1, '0, pattern(27'h600, 6'd50));
+  broadcast_at(now + 6, FILL_REFILL, load_entry[{27'h601, 6'd51}], 6'd51, 0, 1'b0, 27'h601, 1'b1, '0, pattern(27'h601, 6'd51));
   wait_responses(3, 40);
   check_load(0, rotated(pattern(27'h600, 6'd50), 4));
   check_load(1, rotated(pattern(27'h600, 6'd50), 11));
@@ -205,7 +205,7 @@ task automatic case_refill_install();
   load(27'h601, 6'd51, 0);
   wait_misses(misses + 1, 40);
   tick(4);
-  broadcast_at(now + 4, FILL_REFILL, miss_log_entry[misses], 6'd51, 0, 1'b0, '0, 1'b0, '0, '0, pattern(27'h601, 6'd51));
+  broadcast_at(now + 4, FILL_REFILL, miss_log_entry[misses], 6'd51, 0, 1'b0, '0, 1'b0, '0, pattern(27'h601, 6'd51));
   wait_responses(5, 40);
   check_load(4, pattern(27'h601, 6'd51));
   finish_test();
@@ -221,7 +221,7 @@ task automatic case_retag();
   wait_misses(2, 40);
   tick(4);
   misses = miss_log_line.size();
-  broadcast_at(now + 4, FILL_RETAG, load_entry[{27'h701, 6'd60}], 6'd60, 3, 1'b0, 27'h701, 1'b1, '0, '0, '0);
+  broadcast_at(now + 4, FILL_RETAG, load_entry[{27'h701, 6'd60}], 6'd60, 3, 1'b0, 27'h701, 1'b1, '0, '0);
   wait_responses(2, 40);
   check(miss_log_line.size() == misses, "waiting load missed again after the retag");
   check_load(0, rotated(pattern(27'h700, 6'd60), 3));
@@ -229,7 +229,7 @@ task automatic case_retag();
   load(27'h700, 6'd60, 0);
   wait_misses(misses + 1, 40);
   tick(4);
-  broadcast_at(now + 4, FILL_FAULT, miss_log_entry[misses], 6'd60, 0, 1'b0, '0, 1'b0, '0, '0, '0);
+  broadcast_at(now + 4, FILL_FAULT, miss_log_entry[misses], 6'd60, 0, 1'b0, '0, 1'b0, '0, '0);
   wait_responses(3, 40);
   check(resp_status[2] == STATUS_PAGE_FAULT, "fault status");
   finish_test();
@@ -244,7 +244,7 @@ task automatic case_hold();
   install(6'd13, 0, 27'h800, 1'b1);
   install(6'd14, 0, 27'h801, 1'b1);
   hold = now + 3;
-  broadcast_at(hold + FILL_LEAD, FILL_REFILL, 7, 6'd13, 1, 1'b1, 27'h802, 1'b1, '0, '0, pattern(27'h802, 6'd13));
+  broadcast_at(hold + FILL_LEAD, FILL_REFILL, 7, 6'd13, 1, 1'b1, 27'h802, 1'b1, '0, pattern(27'h802, 6'd13));
   for (int k = 0; k < 6; k++) begin
     load(27'h800, 6'd13, k);
     load(27'h801, 6'd14, k);
@@ -277,7 +277,7 @@ task automatic case_clear();
   install(6'd2, 3, 27'hA01, 1'b1);
   install(6'd63, 1, 27'hA02, 1'b1);
   clear_at = now + 5;
-  broadcast_at(clear_at, FILL_CLEAR, 0, 6'd0, 0, 1'b0, '0, 1'b0, '0, '0, '0);
+  broadcast_at(clear_at, FILL_CLEAR, 0, 6'd0, 0, 1'b0, '0, 1'b0, '0, '0);
   while (now <= clear_at + 1) begin
     @(negedge clk);
     if (now == clear_at + 1)
@@ -290,7 +290,7 @@ task automatic case_clear();
   load(27'hA01, 6'd2, 0);
   wait_misses(misses + 1, 40);
   tick(4);
-  broadcast_at(now + 4, FILL_REFILL, miss_log_entry[misses], 6'd2, 0, 1'b0, '0, 1'b0, '0, '0, pattern(27'hA01, 6'd2));
+  broadcast_at(now + 4, FILL_REFILL, miss_log_entry[misses], 6'd2, 0, 1'b0, '0, 1'b0, '0, pattern(27'hA01, 6'd2));
   wait_responses(1, 40);
   check_load(0, pattern(27'hA01, 6'd2));
   finish_test();
@@ -312,9 +312,9 @@ task automatic case_store_commit();
   check(miss_log_store.size() == 3 && miss_log_store[0] && miss_log_store[1] && miss_log_store[2], "store misses not flagged");
   check(miss_log_line.size() == 3 && miss_log_line[2] == {27'h903, 6'd36}, "hit without W not sent as a store miss");
   tick(4);
-  broadcast_at(now + 4, FILL_RESOLVE, miss_log_entry[0], 6'd34, 0, 1'b0, '0, 1'b0, 28'h1234567, '0, '0);
-  broadcast_at(now + 5, FILL_FAULT, miss_log_entry[1], 6'd35, 0, 1'b0, '0, 1'b0, '0, '0, '0);
-  broadcast_at(now + 6, FILL_RESOLVE, miss_log_entry[2], 6'd36, 0, 1'b0, '0, 1'b0, 28'h7654321, '0, '0);
+  broadcast_at(now + 4, FILL_RESOLVE, miss_log_entry[0], 6'd34, 0, 1'b0, '0, 1'b0, 28'h1234567, '0);
+  broadcast_at(now + 5, FILL_FAULT, miss_log_entry[1], 6'd35, 0, 1'b0, '0, 1'b0, '0, '0);
+  broadcast_at(now + 6, FILL_RESOLVE, miss_log_entry[2], 6'd36, 0, 1'b0, '0, 1'b0, 28'h7654321, '0);
   wait_responses(5, 60);
   check(resp_status[0] == STATUS_DONE && resp_status[1] == STATUS_DONE && resp_status[2] == STATUS_DONE, "store status");
   check(resp_status[3] == STATUS_PAGE_FAULT, "faulted store status");
@@ -356,25 +356,213 @@ task automatic case_stream();
   finish_test();
 endtask
 
-// An update merges a store's bytes into a resident line, and a load of its
-// set that arrives during the hold sees them.
-task automatic case_update();
-  logic [127:0] line;
+// prot_miss for every hold of a set with one store miss: high from the cycle
+// before the miss leaves on miss_ (its tag compare) until its drain
+task automatic check_prot_miss(input logic [SET_BITS-1:0] set, input int miss_at, input int drain_at, output int covered);
   int hold;
-  start("update");
-  install(6'd44, 2, 27'hC00, 1'b1);
-  hold = now + 2;
-  broadcast_at(hold + FILL_LEAD, FILL_UPDATE, 7, 6'd44, 2, 1'b0, '0, 1'b0, '0, 16'h00F0, {16{8'h9A}});
-  tick(hold - now);
-  load(27'hC00, 6'd44, 4);
+  int sample;
+  bit expected;
+  covered = 0;
+  for (int k = 0; k < hold_cycle.size(); k++) begin
+    hold = hold_cycle[k];
+    sample = -1;
+    for (int p = 0; p < prot_cycle.size(); p++) begin
+      if (prot_cycle[p] == hold + PROT_LATENCY)
+        sample = p;
+    end
+    check(sample >= 0, $sformatf("no prot_miss sample for the hold in cycle %0d", hold));
+    if (sample >= 0) begin
+      expected = hold_set_log[k] == int'(set) && hold + 1 >= miss_at - 1 && hold + 1 <= drain_at;
+      if (expected)
+        covered++;
+      check(prot_miss_log[sample] == expected,
+            $sformatf("prot_miss %0d for a hold of set %0d in cycle %0d, miss in %0d, drain in %0d",
+                      prot_miss_log[sample], hold_set_log[k], hold, miss_at, drain_at));
+    end
+  end
+endtask
+
+// The start of the prot_miss window, with the hold one cycle either side of
+// the store's lookup
+task automatic case_prot_miss_start();
+  int covered;
+  int hold;
+  int fault_at;
+  for (int offset = -1; offset <= 2; offset++) begin
+    start($sformatf("store miss protection offset %0d", offset));
+    hold = now + 4;
+    broadcast_at(hold + FILL_LEAD, FILL_FAULT, 7, 6'd24, 0, 1'b0, '0, 1'b0, '0, '0);
+    tick(hold - offset - now);
+    store(27'h1234, 6'd24, 16'h0F00, {16{8'h3C}});
+    wait_misses(1, 40);
+    check(accept_cycle[0] == hold - offset, "store not taken in the cycle it was offered");
+    tick(6);
+    check_prot_miss(6'd24, miss_log_cycle[0], now + 1000, covered);
+    check(covered == (offset >= 1 ? 1 : 0), $sformatf("%0d holds in the window", covered));
+
+    // A faulted store miss never drains and stops counting once the fault is
+    // written, although its response is still held
+    tick(4);
+    ld_ready = 1'b0;
+    fault_at = now + 4;
+    broadcast_at(fault_at, FILL_FAULT, miss_log_entry[0], 6'd24, 0, 1'b0, '0, 1'b0, '0, '0);
+    broadcast_at(fault_at + FILL_LEAD, FILL_FAULT, 7, 6'd24, 0, 1'b0, '0, 1'b0, '0, '0);
+    broadcast_at(fault_at + 1 + FILL_LEAD, FILL_FAULT, 7, 6'd24, 0, 1'b0, '0, 1'b0, '0, '0);
+    tick(fault_at + FILL_LEAD + 4 - now);
+    check(resp_data.size() == 0, "response taken with ld_ready low");
+    ld_ready = 1'b1;
+    wait_responses(1, 40);
+    check(resp_status[0] == STATUS_PAGE_FAULT, "store fault status");
+    check_prot_miss(6'd24, miss_log_cycle[0], fault_at + 1, covered);
+    check(covered == (offset >= 1 ? 3 : 2), $sformatf("%0d holds in the window up to the fault", covered));
+    finish_test();
+  end
+endtask
+
+// A store miss is refused and replayed, resolved, committed and held in the
+// merge buffer, then drains. Holds of its set every six cycles see prot_miss
+// throughout, and holds of another set never do.
+task automatic case_prot_miss_window();
+  int first;
+  int resolve_at;
+  int refused;
+  int covered;
+  int released;
+  start("store miss protection window");
+  wr_ready = 1'b0;
+  refuse_before = now + 45;
+  first = now + 3;
+  for (int k = 0; k < 18; k++)
+    broadcast_at(first + 6 * k + FILL_LEAD, FILL_FAULT, 7, k % 4 == 3 ? 6'd25 : 6'd24, 0, 1'b0, '0, 1'b0, '0, '0);
+  tick(first + 1 - now);
+  store(27'h1234, 6'd24, 16'h0F00, {16{8'h3C}});
+
+  // Resolve once a miss is taken
+  while (!(miss_log_taken.size() > 0 && miss_log_taken[miss_log_taken.size() - 1]) && now < first + 80)
+    tick(1);
+  refused = 0;
+  for (int k = 0; k < miss_log_taken.size(); k++) begin
+    if (!miss_log_taken[k])
+      refused++;
+  end
+  check(refused >= 2, $sformatf("store miss refused %0d times", refused));
+  tick(4);
+  resolve_at = now + 4;
+  while (schedule.exists(resolve_at))
+    resolve_at++;
+  broadcast_at(resolve_at, FILL_RESOLVE, miss_log_entry[miss_log_entry.size() - 1], 6'd24, 0, 1'b0, '0, 1'b0, 28'h0C0FFEE, '0);
   wait_responses(1, 40);
-  line = merged(pattern(27'hC00, 6'd44), 16'h00F0, {16{8'h9A}});
-  check_load(0, rotated(line, 4));
-  tick(10);
-  load(27'hC00, 6'd44, 0);
-  wait_responses(2, 40);
-  check_load(1, line);
+  tick(24);
+  check(drain_data.size() == 0, "drained with wr_ready low");
+  wr_ready = 1'b1;
+  while (drain_data.size() == 0 && now < first + 200)
+    tick(1);
+  check(drain_data.size() == 1, "store miss did not drain");
+  while (now < first + 6 * 18 + FILL_LEAD + 4)
+    tick(1);
+  if (drain_data.size() == 1) begin
+    check(!drain_hit[0] && drain_ppn[0] == 28'h0C0FFEE && drain_set[0] == 6'd24, "store miss drain fields");
+    check_prot_miss(6'd24, miss_log_cycle[0], drain_cycle[0], covered);
+    check(covered >= 10, $sformatf("only %0d holds in the window", covered));
+    released = 0;
+    for (int k = 0; k < hold_cycle.size(); k++) begin
+      if (hold_set_log[k] == 24 && hold_cycle[k] + 1 > drain_cycle[0])
+        released++;
+    end
+    check(released >= 2, $sformatf("only %0d holds after the drain", released));
+  end
   finish_test();
+endtask
+
+// A store through a synonym misses and is resolved with install as a store
+// hit on the resident way. It is protected from then on, merges into that way
+// and drains with wr_hit. A load of the same slice behind it sees its bytes.
+task automatic case_resolve_install();
+  logic [127:0] wdata;
+  logic [127:0] line;
+  int           hold;
+  int           sample;
+  start("resolve with install");
+  install(6'd26, 1, 27'h1500, 1'b1);
+  wdata = {16{8'hC3}};
+  line = merged(pattern(27'h1500, 6'd26), 16'h00F0, wdata);
+  wr_ready = 1'b0;
+  store(27'h1600, 6'd26, 16'h00F0, wdata);
+  load(27'h1500, 6'd26, 6);
+  wait_misses(1, 40);
+  check(miss_log_store[0] && miss_log_line[0] == {27'h1600, 6'd26}, "synonym store not sent as a store miss");
+  tick(4);
+  check(resp_data.size() == 0, "load passed the unresolved store");
+
+  // Open store miss before the resolve
+  hold = now + 2;
+  broadcast_at(hold + FILL_LEAD, FILL_FAULT, 7, 6'd26, 0, 1'b0, '0, 1'b0, '0, '0);
+  broadcast_at(hold + FILL_LEAD + 2, FILL_RESOLVE, miss_log_entry[0], 6'd26, 1, 1'b1, '0, 1'b0, '0, '0);
+  tick(hold + PROT_LATENCY - now + 1);
+  sample = prot_cycle.size() - 1 - (now - 1 - (hold + PROT_LATENCY));
+  check(prot_cycle[sample] == hold + PROT_LATENCY, "prot sample index");
+  check(prot_miss_log[sample] && prot_log[sample] == 4'b0000, $sformatf("before the resolve: prot_miss %0d prot_ways %b", prot_miss_log[sample], prot_log[sample]));
+
+  // Store hit on way 1 after the resolve, committed and merged
+  wait_responses(2, 40);
+  check(resp_status[0] == STATUS_DONE, "store status");
+  check_load(1, rotated(line, 6));
+  tick(6);
+  check(drain_data.size() == 0, "drained with wr_ready low");
+  hold = now + 2;
+  broadcast_at(hold + FILL_LEAD, FILL_FAULT, 7, 6'd26, 0, 1'b0, '0, 1'b0, '0, '0);
+  tick(hold + PROT_LATENCY - now + 1);
+  sample = prot_cycle.size() - 1 - (now - 1 - (hold + PROT_LATENCY));
+  check(!prot_miss_log[sample] && prot_log[sample] == 4'b0010, $sformatf("after the resolve: prot_miss %0d prot_ways %b", prot_miss_log[sample], prot_log[sample]));
+
+  // Drain as a store hit, then the way is free
+  wr_ready = 1'b1;
+  tick(6);
+  check(drain_data.size() == 1, "store did not drain");
+  if (drain_data.size() == 1) begin
+    check(drain_hit[0] && drain_set[0] == 6'd26 && drain_way[0] == 2'd1 && drain_mask[0] == 16'h00F0, "drain fields of the resolved store");
+    check(drain_data[0][63:32] == wdata[63:32], "drain data of the resolved store");
+  end
+  hold = now + 2;
+  broadcast_at(hold + FILL_LEAD, FILL_FAULT, 7, 6'd26, 0, 1'b0, '0, 1'b0, '0, '0);
+  tick(hold + PROT_LATENCY - now + 1);
+  sample = prot_cycle.size() - 1 - (now - 1 - (hold + PROT_LATENCY));
+  check(!prot_miss_log[sample] && prot_log[sample] == 4'b0000, "way still protected after the drain");
+
+  // The bytes are in way 1 of the data macro
+  load(27'h1500, 6'd26, 0);
+  wait_responses(3, 40);
+  check_load(2, line);
+  finish_test();
+endtask
+
+// A store hit fires from the look-ahead copy with a load of its slice right
+// behind it, either queued or still in the input register. A held set in
+// front backs the queue up, and the load follows the store by 0 to 5 cycles.
+task automatic case_lookahead_store();
+  logic [127:0] line;
+  int           hold;
+  for (int gap = 0; gap <= 5; gap++) begin
+    start($sformatf("look-ahead store gap %0d", gap));
+    install(6'd27, 0, 27'h1700, 1'b1);
+    install(6'd28, 2, 27'h1800, 1'b1);
+    line = merged(pattern(27'h1700, 6'd27), 16'h0100, {16{8'h5A}});
+    hold = now + 3;
+    broadcast_at(hold + FILL_LEAD, FILL_FAULT, 7, 6'd28, 0, 1'b0, '0, 1'b0, '0, '0);
+    tick(hold - now);
+    load(27'h1800, 6'd28, 0);
+    store(27'h1700, 6'd27, 16'h0100, {16{8'h5A}});
+    tick(1 + gap);
+    load(27'h1700, 6'd27, 3);
+    load(27'h1700, 6'd27, 0);
+    wait_responses(4, 60);
+    check(look_cycle.size() > 0 && look_cycle[0] > hold + FILL_LEAD, "held load looked up during the hold");
+    check_load(0, pattern(27'h1800, 6'd28));
+    check(resp_status[1] == STATUS_DONE, "store status");
+    check_load(2, rotated(line, 3));
+    check_load(3, line);
+    finish_test();
+  end
 endtask
 
 // Store hits merge and drain while refills with install arrive every second
@@ -391,7 +579,7 @@ task automatic case_refill_stream();
   wait_misses(6, 40);
   tick(4);
   for (int k = 0; k < 6; k++)
-    broadcast_at(now + 4 + 2 * k, FILL_REFILL, load_entry[{27'hD10 + k, 6'(52 + k)}], 6'(52 + k), 1, 1'b1, 27'hD10 + k, 1'b1, '0, '0,
+    broadcast_at(now + 4 + 2 * k, FILL_REFILL, load_entry[{27'hD10 + k, 6'(52 + k)}], 6'(52 + k), 1, 1'b1, 27'hD10 + k, 1'b1, '0,
                  pattern(27'hD10 + k, 6'(52 + k)));
   wait_responses(9, 80);
   for (int k = 0; k < 6; k++)
@@ -477,7 +665,7 @@ task automatic case_reset();
   wait_misses(1, 20);
   check(miss_log_line.size() == 1 && miss_log_line[0] == {27'hF00, 6'd23}, "line still valid after reset");
   tick(4);
-  broadcast_at(now + 4, FILL_REFILL, miss_log_entry[0], 6'd23, 0, 1'b0, '0, 1'b0, '0, '0, pattern(27'hF00, 6'd23));
+  broadcast_at(now + 4, FILL_REFILL, miss_log_entry[0], 6'd23, 0, 1'b0, '0, 1'b0, '0, pattern(27'hF00, 6'd23));
   wait_responses(1, 40);
   check_load(0, pattern(27'hF00, 6'd23));
   check(drain_data.size() == 0, "store drained across reset");
@@ -533,7 +721,10 @@ task automatic run_cases();
   case_clear();
   case_store_commit();
   case_stream();
-  case_update();
+  case_prot_miss_start();
+  case_prot_miss_window();
+  case_resolve_install();
+  case_lookahead_store();
   case_refill_stream();
   case_backpressure();
   case_reset();

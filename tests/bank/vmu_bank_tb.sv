@@ -42,6 +42,7 @@ module vmu_bank_tb
   logic                  fill_hold = 1'b0;
   logic [SET_BITS-1:0]   fill_hold_set = '0;
   logic [WAYS-1:0]       prot_ways;
+  logic                  prot_miss;
   logic                  fill_valid = 1'b0;
   logic [2:0]            fill_kind = '0;
   logic [ENTRY_BITS-1:0] fill_entry = '0;
@@ -51,7 +52,6 @@ module vmu_bank_tb
   logic [VTAG_BITS-1:0]  fill_vtag = '0;
   logic                  fill_writable = 1'b0;
   logic [PPN_BITS-1:0]   fill_ppn = '0;
-  logic [15:0]           fill_mask = '0;
   logic [127:0]          fill_data = '0;
   logic                  wr_valid;
   logic                  wr_ready = 1'b1;
@@ -104,6 +104,7 @@ module vmu_bank_tb
     .fill_hold      (fill_hold),
     .fill_hold_set  (fill_hold_set),
     .prot_ways      (prot_ways),
+    .prot_miss      (prot_miss),
     .fill_valid     (fill_valid),
     .fill_kind      (fill_kind),
     .fill_entry     (fill_entry),
@@ -113,7 +114,7 @@ module vmu_bank_tb
     .fill_vtag      (fill_vtag),
     .fill_writable  (fill_writable),
     .fill_ppn       (fill_ppn),
-    .fill_mask      (fill_mask),
+    .fill_mask      (16'd0),
     .fill_data      (fill_data),
     .wr_valid       (wr_valid),
     .wr_ready       (wr_ready),
@@ -155,7 +156,6 @@ module vmu_bank_tb
     logic [VTAG_BITS-1:0]  vtag;
     logic                  writable;
     logic [PPN_BITS-1:0]   ppn;
-    logic [15:0]           mask;
     logic [127:0]          data;
   } broadcast_t;
 
@@ -181,6 +181,9 @@ module vmu_bank_tb
   int           look_set_log [$];
   int           prot_cycle [$];
   logic [3:0]   prot_log [$];
+  logic         prot_miss_log [$];
+  int           hold_cycle [$];
+  int           hold_set_log [$];
   int           forward_merges = 0;
   int           full_merges = 0;
   int           full_merge_reads = 0;
@@ -226,9 +229,14 @@ module vmu_bank_tb
       end
       prot_cycle.push_back(now);
       prot_log.push_back(prot_ways);
+      prot_miss_log.push_back(prot_miss);
+      if (fill_hold) begin
+        hold_cycle.push_back(now);
+        hold_set_log.push_back(int'(fill_hold_set));
+      end
       if (dut.u_data.forward && dut.u_data.pend_kind == 2'd2 && dut.u_data.stage_kind == 2'd2)
         forward_merges++;
-      if (dut.u_data.slot_merge && dut.u_data.merge_full) begin
+      if (dut.u_data.slot_merge && dut.u_data.rmw_full) begin
         full_merges++;
         if (dut.u_data.macro_ce)
           full_merge_reads++;
@@ -311,7 +319,6 @@ module vmu_bank_tb
       fill_vtag <= schedule[now].vtag;
       fill_writable <= schedule[now].writable;
       fill_ppn <= schedule[now].ppn;
-      fill_mask <= schedule[now].mask;
       fill_data <= schedule[now].data;
       schedule.delete(now);
     end
@@ -379,7 +386,7 @@ module vmu_bank_tb
 
   task automatic broadcast_at(input int cycle, input logic [2:0] kind, input int entry, input logic [SET_BITS-1:0] set, input int way,
                               input bit install, input logic [VTAG_BITS-1:0] vtag, input bit writable, input logic [PPN_BITS-1:0] ppn,
-                              input logic [15:0] mask, input logic [127:0] data);
+                              input logic [127:0] data);
     broadcast_t b;
     b.kind = kind;
     b.entry = ENTRY_BITS'(entry);
@@ -389,7 +396,6 @@ module vmu_bank_tb
     b.vtag = vtag;
     b.writable = writable;
     b.ppn = ppn;
-    b.mask = mask;
     b.data = data;
     check(!schedule.exists(cycle), "two broadcasts scheduled in one cycle");
     schedule[cycle] = b;
@@ -399,7 +405,7 @@ module vmu_bank_tb
   task automatic install(input logic [SET_BITS-1:0] set, input int way, input logic [VTAG_BITS-1:0] vtag, input bit writable);
     int at;
     at = now + FILL_LEAD + 2;
-    broadcast_at(at, FILL_REFILL, 7, set, way, 1'b1, vtag, writable, '0, '0, pattern(vtag, set));
+    broadcast_at(at, FILL_REFILL, 7, set, way, 1'b1, vtag, writable, '0, pattern(vtag, set));
     tick(FILL_LEAD + 8);
   endtask
 
@@ -451,6 +457,9 @@ module vmu_bank_tb
     look_set_log.delete();
     prot_cycle.delete();
     prot_log.delete();
+    prot_miss_log.delete();
+    hold_cycle.delete();
+    hold_set_log.delete();
     schedule.delete();
     ack_due.delete();
     ack_qidx.delete();

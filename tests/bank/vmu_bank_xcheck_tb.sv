@@ -19,6 +19,7 @@ module vmu_bank_xcheck_tb;
   logic [5:0]   miss_set;
   logic [4:0]   miss_qidx;
   logic [3:0]   prot_ways;
+  logic         prot_miss;
   logic         wr_valid;
   logic         wr_hit;
   logic [5:0]   wr_set;
@@ -41,6 +42,7 @@ module vmu_bank_xcheck_tb;
     .miss_valid (miss_valid), .miss_store (miss_store), .miss_vtag (miss_vtag), .miss_set (miss_set),
     .miss_qidx (miss_qidx), .miss_ack_valid (miss_ack_valid), .miss_ack_qidx (5'd0), .miss_ack_taken (1'b0),
     .miss_ack_entry (3'd0), .fill_hold (fill_hold), .fill_hold_set (6'd5), .prot_ways (prot_ways),
+    .prot_miss (prot_miss),
     .fill_valid (fill_valid), .fill_kind (3'd3), .fill_entry (3'd0), .fill_set (6'd5), .fill_way (2'd0),
     .fill_install (1'b0), .fill_vtag (27'd0), .fill_writable (1'b0), .fill_ppn (28'd0), .fill_mask (16'd0),
     .fill_data (128'd0), .wr_valid (wr_valid), .wr_ready (1'b1), .wr_hit (wr_hit), .wr_set (wr_set),
@@ -53,7 +55,7 @@ module vmu_bank_xcheck_tb;
   // Controls sampled every cycle after reset
   always @(posedge clk) begin
     if (rst_n) begin
-      if ($isunknown({req_ready, ld_valid, miss_valid, prot_ways, wr_valid, bist_fail, scan_out}))
+      if ($isunknown({req_ready, ld_valid, miss_valid, prot_ways, prot_miss, wr_valid, bist_fail, scan_out}))
         unknown++;
       if (miss_valid)
         misses++;
