@@ -1,0 +1,267 @@
+Verification
+============
+
+The top-level testbench (``tb/vmu_tb.sv``) drives every port of ``vmu`` from
+agents that play the sequencer, the four lanes, the memory fabric, the MMU, the
+register host and the TAP host. A transaction-level reference model
+(``tb/vmu_ref.sv``) computes what each accepted command must produce, and the
+agents check the unit against it as the transfers happen. The bench was written
+from the Interface chapter alone. It does not look inside ``dut``, so the same
+runs serve the RTL, the synthesised netlist and the final netlist.
+
+Structure
+---------
+
+=========================  ==========================================================
+file                       content
+=========================  ==========================================================
+``tb/vmu_tb.sv``           top: clocks, resets, ``dut``, agents, global checks, run selection
+``tb/vmu_helpers.svh``     partner settings, waits, register and TAP helpers, reset pulses
+``tb/vmu_tests.svh``       the test programs, one task per run
+``tb/vmu_ref.sv``          package ``vmu_ref_pkg``: page table, memory copies, reference model, scoreboard queues
+``tb/vmu_seq_agent.sv``    command source and completion checker
+``tb/vmu_lane_agent.sv``   one lane: load beat sink with random ready, store and index source with random valid
+``tb/vmu_axi_memory.sv``   AXI4 slave memory with one ID, random latencies, error injection and fabric rules
+``tb/vmu_mmu_model.sv``    MMU answering from the page table, one request outstanding
+``tb/vmu_reg_host.sv``     register host on ``reg_clk``
+``tb/vmu_tap_host.sv``     IEEE 1149.1 host on ``tck``
+``tests/xcheck/``          four-state reset check in Icarus
+=========================  ==========================================================
+
+The bench is built by Verilator with ``--binary --timing`` together with the RTL
+and the macro models in ``models/ram/``, and each run is chosen by plusargs
+(``+test=NAME +seed=N``). The clock period comes from ``+period_ns``. ``reg_clk``
+runs at 4 ns and ``tck`` at 20 ns in every run, except while a test stops ``tck``
+on purpose. ``+trace`` prints every transfer at the ports and every store element
+that the model writes, which is the quickest way into a failure.
+
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL``. A mismatch prints an
+``ERROR`` line with the cycle and the command number, and the run stops after 20
+of them. A run also fails when nothing moves at any port for 20,000 cycles, or
+when it passes its time limit (400 us of simulated time unless
+``+time_limit_ns`` says otherwise).
+
+Simulator processes that wait on a clock edge can see the values after that
+edge in Verilator, so every sample of a ``dut`` output is taken in an
+``always`` block, and tasks only post work to those blocks. Helper functions
+live in classes because Verilator compiles them out of line there, which keeps
+the build of the bench to about two minutes.
+
+Reference model
+---------------
+
+The model keeps two copies of physical memory: the expected memory, updated in
+command order when a command is accepted, and the fabric, which only the AXI
+model writes. A line that nobody wrote reads as a hash of its address, so both
+copies start equal without being filled. The page table maps virtual pages to a
+PPN with R and W, and a page not in the table faults.
+
+For each accepted command the model works out, in this order:
+
+1. Illegal commands (the rules of the Commands section) expect status 3 at index
+   0 and no lane beats in either direction. A flush expects status 0.
+2. Each element address, then the lowest element that faults. A misaligned
+   element expects status 3. A load from a page without R, or a store to a page
+   without W, expects status 1, as does any page the MMU does not map. A load
+   element whose line the fabric answers with an error expects status 2. A
+   misaligned element that also meets a page fault or a bus error may report
+   either, because the Interface chapter does not rank them.
+3. Store data and index beats for every lane that takes part, offered from the
+   cycle after acceptance. Indexed stores alternate index beat j and data beat j
+   on each lane. These beats are offered even when the command faults.
+4. For a load, the expected beats of every lane below the faulting element, with
+   the bytes at or above the faulting element and past the vector masked. Data
+   comes from the expected memory as it was before the command.
+5. For a store, the bytes of every element below the faulting one are written to
+   the expected memory in element order, so the higher element wins.
+
+The bench changes the page table or the fabric behind the unit's back only when
+the unit can hold nothing of them: after a flush, a BIST run or ``rst_n``, or for
+pages and lines that were never touched. Lines that answer reads with an error
+are marked before any access and are never installed, so a bus error does not
+depend on timing. A write whose B response carries an error still lands in the
+fabric, so the line buffer and memory agree afterwards.
+
+After ``rst_n`` the stores that were in flight may or may not have reached the
+fabric. The bench then requires that every byte that differs from the expected
+memory was targeted by a store accepted since the last comparison, and takes the
+fabric as the expected memory from there on.
+
+Checks
+------
+
+The agents check these rules in every run.
+
+================================  ============================================================
+check                             rule
+================================  ============================================================
+load beats                        every beat of every lane in order, compared under its mask
+completions                       one per command, in order, status within the allowed set, index
+memory                            fabric equal to the expected memory whenever the unit is idle
+valid stability                   lane load valids, ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid`` and ``mmu_req_valid`` hold with their data until the transfer
+read requests                     ``arid`` 0, ``arlen`` 1, ``arsize`` 5, INCR, ``arcache`` 4'b0011, ``arprot`` 0, line aligned, at most eight outstanding
+write requests                    ``awid`` 0, ``awlen`` 0, ``awsize`` 5, INCR, cache and prot as for reads, 32-byte aligned, ``wlast``, ``wstrb`` inside one 16-byte slice
+read after write                  no AR raised for a line after a write to it was accepted on AW and before its B
+MMU port                          at most one request outstanding
+register port                     ``reg_ack`` one ``reg_clk`` cycle, only for an access in flight
+idle                              ``STATUS.IDLE`` at 1 only when no write waits for B at the fabric
+resets                            every valid and ready output of a domain low while its reset is low, at every edge and 10 ps after the reset falls
+flush                             no write waiting for B when a flush completes (in the runs that enable it)
+counters                          ``COMMANDS`` and ``TLB_MISSES`` against the bench's own counts at the end of every run
+================================  ============================================================
+
+The AXI model returns the line as it was when the AR was accepted. This is the
+harshest legal fabric, because a read that passes an older write then shows
+stale data. It also checks its own R stream for interleaving.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 40 10
+
+   * - run
+     - drives
+     - checks beyond the common ones
+     - review case
+   * - workload
+     - Hot pages loaded, then latency probes, unit-stride and strided hit phases, a peak phase of hits between cold misses, and a sustained random mix.
+     - The figures below.
+     - B3, B4
+   * - loads
+     - Every mode and size, aligned and not, misses then hits, vectors of 512 bytes, six pages on one TLB set, random loads.
+     - Data of every beat across TLB refills.
+     - L2
+   * - stores
+     - Every mode and size as misses and read back, store hits, full and partial slices, byte stores one cycle apart into one slice and then a load (line cached and not), indexed stores hitting one address, slow B responses, a random mix.
+     - Read back through later loads and against the fabric.
+     - O3
+   * - faults
+     - Page faults on loads and stores, a store that starts on an unmapped page or crosses a faulting page into cached lines with a slow MMU, misaligned elements in every mode, illegal commands, SLVERR and DECERR on R and on B, random faults.
+     - Statuses and indexes, no store at or above the fault lands, a line read with an error is not installed (a later load reads the fabric again and gets good data), ERROR, ERROR_ADDR and RW1C.
+     - O5, L4
+   * - synonyms
+     - Three virtual pages on one physical page, one of them read-only: loads through each, stores through one name and loads through another, a store miss to a line cached under another name, indexed loads and stores through two names to cold lines.
+     - Data through every name, a page fault through the read-only name.
+     - O1, O4
+   * - order
+     - Load A misses, store A drains, load A (O2), indexed loads to more lines than the miss queue holds, a load behind a store behind a load miss, store hits to four ways behind a miss to a fifth line, a synonym load beside a refill, a second miss at 16 distances from the refill, random traffic with gaps in R.
+     - Data and memory.
+     - O2, L1
+   * - flush
+     - Flushes after stores, with B held, followed by new memory and by a new mapping, and inside random traffic.
+     - No flush completion while B is held, new data and an MMU request for every page after a flush.
+     - L3
+   * - regs
+     - Every register, address bits 1:0, writes to read-only registers, directed counter cases, counting off, STATUS while busy, write errors, every undefined address.
+     - Values, COUNT_ENABLE, COUNT_CLEAR, IDLE with a translation or a write outstanding, RW1C, undefined addresses read 0.
+     - 
+   * - bist
+     - IDCODE, IR capture, BYPASS on every other code, a measured run, starts refused in five phases of a stream, a run with a stuck bit in the TLB macro, ``trst_n`` and ``rst_n`` during a run.
+     - Pass bits, done, refused, running, STATUS.BIST_ACTIVE, ``cmd_ready`` low during a run, no line or TLB entry after a run, macro 24 alone failing, status kept over ``trst_n`` and cleared by ``rst_n``.
+     - L3, L5
+   * - reset
+     - Random inputs while every reset is low, each reset alone in mid-traffic, ``trst_n`` in Shift-IR and with ``tck`` stopped, ``rst_n`` and ``reg_rst_n`` in every clk cycle of a register access, all three together.
+     - No transfer during a reset, accesses in flight over ``rst_n`` complete, accesses over ``reg_rst_n`` are abandoned, an access on each port in the first cycle after each reset, state cleared by ``rst_n`` and kept over ``reg_rst_n``, a command accepted within 4 cycles of ``rst_n``.
+     - L4, L5
+   * - random
+     - Loads, stores and flushes of every kind with faults, misaligned elements, poisoned lines and random partners. An even seed makes the partners slower.
+     - Everything above.
+     - 
+
+The five phases in which a BIST start must be refused are a miss waiting for the
+MMU, a refill outstanding, a write waiting for B, store data not yet offered by
+the lanes, and load beats held by the lanes. The injected BIST fault sets
+``vmu_ram_fault_pkg::tlb_stuck_bit``, which the macro models in ``models/ram/``
+read.
+
+Figures
+-------
+
+=================================  ====================================================================
+figure                             measured as
+=================================  ====================================================================
+``hit_bytes_per_cycle``            32 unit-stride loads of 512 bytes, 64-byte aligned, on lines already in the line buffer, all lanes ready: lane bytes divided by the cycles from the first to the last beat
+``hit_elements_per_cycle``         32 strided loads of 64 elements of 8 bytes with a 16-byte stride (one element in each bank), on resident lines: elements delivered divided by the same window
+``load_hit_latency_cycles``        the worst of four single-element load hits on an idle unit, from the cycle of the command handshake to the cycle of the first lane beat
+``miss_address_latency_cycles``    the worst of four single-element loads to cold lines of translated pages on an idle unit, from the handshake cycle to the first cycle of ``axi_arvalid``
+``bist_cycles``                    clk cycles from the first ``tck`` edge of the IR scan that loads MBIST_START to the end of the MBIST_STATUS read that shows done. The host waits 2,560 clk cycles (10N for the 256-word macros) before it starts polling
+``peak_from_ns``, ``peak_to_ns``   first and last lane beat of the peak phase in the workload run: 48 unit-stride hit loads of 512 bytes alternating with 48 loads of 512 bytes to cold lines, with a fabric latency of 3 to 5 cycles
+=================================  ====================================================================
+
+Cycles are counted at rising edges of ``clk``, and a handshake seen at edge n
+followed by a beat at edge n+10 is a latency of 10.
+
+Four-state check
+----------------
+
+``tests/xcheck/run.sh`` builds the RTL with the macro models and the kit's
+sequential cell models in Icarus (``iverilog -g2012``) and resets the unit with
+every input at a known value and ``tck`` stopped. From 20 cycles after the
+resets end it checks, at every falling edge of ``clk``, that no valid, ready or
+acknowledge output, no ``cmd_done_*`` output and not ``tdo`` is X or Z, then
+starts ``tck``, and then runs one load through a TLB miss and a line miss with
+minimal partners. While ``axi_arvalid`` or ``mmu_req_valid`` is high their
+address fields must be known as well. The script exits non-zero unless the
+simulation prints ``XCHECK PASS``. ``+unknown_cmd_valid`` (also ``_reg_req``,
+``_tms``, ``_mmu_req_ready``) leaves that input at X to show the check failing.
+``CELL_MODELS`` overrides the list of kit cell models.
+
+Checks seen failing
+-------------------
+
+Every check was seen to fail once on a bad input. Most failed first on real
+faults of the RTL or the bench while the bench was brought up (data, completions,
+memory, STATUS, register acknowledge, watchdog). The others were made to fail
+with a wrapper around ``vmu`` that corrupted one port at a time, in a local
+build that is not kept in the repository:
+
+=================================  ===========================================
+corruption                         check that failed
+=================================  ===========================================
+``arlen`` off by one               read request fields
+``arid`` 1                         read request fields
+``wstrb`` across both slices       write request strobes
+``araddr`` changed while held      valid stability
+``ld_valid`` dropped while held    valid stability
+one load data bit inverted         load beats
+``tdo`` inverted                   IDCODE
+``reg_ack`` two cycles long        register port
+``cmd_ready`` high in reset        resets
+fault index off by one             completions
+second MMU request                 MMU port
+B errors hidden from the unit      ERROR register
+extra completion pulse             completions
+``cmd_ready`` late after reset     first access after ``rst_n``
+=================================  ===========================================
+
+The four-state check fails with ``+unknown_cmd_valid`` because ``cmd_ready``
+becomes X.
+
+What the bench does not check
+-----------------------------
+
+* Scan: ``test_mode`` and ``scan_en`` are held at 0 and ``scan_out`` is not
+  looked at. The scan shift simulation is a separate script.
+* Timing inside the unit beyond the figures: it does not check how many fabric
+  reads a synonym or a merged miss costs, which way a refill replaces, or when a
+  write is issued, only that memory and data come out right.
+* ``REQUESTS`` and ``MISSES`` only on directed commands, and ``REQUESTS`` on the
+  reading that unit-stride requests count slices while strided and indexed
+  requests count elements. The counters are not run to wrap.
+* A register write that ``reg_rst_n`` abandons may or may not have taken
+  effect, so only reads are abandoned on purpose. Reads of ``ID`` are used across
+  ``rst_n`` because their value does not depend on whether the access was
+  served before or after the reset.
+* The ``ERROR_ADDR`` value is taken as the ``awaddr`` of the first failing
+  write. The directed cases use slices at offset 0 and 32 of a line, where
+  ``awaddr`` and the slice address agree, while random runs use any slice.
+* ``refused`` is not checked after a later successful start, and the pass bits
+  of a refused start are not looked at.
+* The AR check counts a write from its AW handshake and a read from the cycle
+  its ``axi_arvalid`` rose, because a younger write may pass a read that the
+  fabric stalls. A read raised while an older store still sits in the unit, or
+  before an AW whose W came first, is left to the data checks.
+* Illegal stores are taken to consume no store beats, because the Interface
+  chapter gives them "no access".
