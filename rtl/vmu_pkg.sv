@@ -1,7 +1,7 @@
 package vmu_pkg;
 
   // Sizes
-  localparam int REQ_DEPTH = 16;
+  localparam int REQ_DEPTH = 9;
   localparam int MERGE_DEPTH = 4;
   localparam int MISS_ENTRIES = 8;
   localparam int BANKS = 4;

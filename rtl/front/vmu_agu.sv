@@ -16,30 +16,14 @@ module vmu_agu (
   input  logic [38:0]      start_base,
   input  logic [38:0]      start_stride,
   input  logic [9:0]       start_vl,
+  input  logic             start_illegal,
   input  logic [2:0]       start_slot,
-  input  logic             start_queued,
-  input  logic [38:0]      queued_base,
-  input  logic [38:0]      queued_stride,
 
-  // Store data lanes
+  // Store data and index lanes
   input  logic [4*128-1:0] lane_head,
+  input  logic [4*128-1:0] lane_second,
   input  logic [7:0]       lane_count,
   output logic [7:0]       lane_pop,
-
-  // Index pipeline
-  output logic             index_start,
-  output logic [38:0]      index_base,
-  output logic [1:0]       index_size,
-  output logic [9:0]       index_vl,
-  output logic             index_store,
-  input  logic             w_valid,
-  input  logic [6:0]       w_group,
-  input  logic [4*39-1:0]  w_address,
-  input  logic [3:0]       w_misaligned,
-  input  logic [4*64-1:0]  w_data,
-  input  logic [3:0]       w_exists,
-  input  logic             w_last,
-  output logic             w_take,
 
   // Return records
   input  logic             record_room,
@@ -109,7 +93,7 @@ module vmu_agu (
   logic [6:0]   cur_group;
   logic [3:0]   cur_issued;
   logic         cur_drain;
-  logic         cur_expand;
+  logic         cur_first;
   logic [127:0] cur_saved;
 
   // Group controls, registered so that issue starts from flip-flops
@@ -117,7 +101,6 @@ module vmu_agu (
   logic [3:0]   unit_needed_q;
   logic         unit_last_q;
   logic         unit_local_q;
-  logic [38:0]  strided_address_q [4];
   logic [3:0]   strided_exists_q;
   logic         strided_last_q;
 
@@ -140,24 +123,13 @@ module vmu_agu (
   // Start of a command
   logic [12:0]  start_length;
   logic [2:0]   start_size_mask;
-  logic         start_illegal;
   logic [8:0]   start_unit;
   logic [4:0]   start_strided;
-  logic [38:0]  queued_address [4];
 
   assign start_length = {3'd0, start_vl} << start_size;
   assign start_size_mask = 3'((4'd1 << start_size) - 4'd1);
-  assign start_illegal = start_op == 2'd3 || start_mode == 2'd3 || start_vl == 10'd0 || start_length > 13'd512;
   assign start_unit = unit_group(7'd0, start_base[3:0], start_length[9:0]);
   assign start_strided = strided_group(7'd0, start_vl);
-
-  // A queued command has its four strided addresses formed from the queue entry. For
-  // one taken straight from the port they are formed from the command registers in its
-  // first cycle, to keep adders off the command port inputs.
-  assign queued_address[0] = queued_base;
-  assign queued_address[1] = queued_base + queued_stride;
-  assign queued_address[2] = queued_base + {queued_stride[37:0], 1'b0};
-  assign queued_address[3] = queued_base + queued_stride + {queued_stride[37:0], 1'b0};
 
   // Unit-stride slices
   logic [10:0]  unit_end;
@@ -254,52 +226,40 @@ module vmu_agu (
   logic [3:0]   element_complete;
   logic [3:0]   element_keep;
   logic [127:0] element_wdata [4];
-  logic [4*64-1:0] picked;
+  logic [4*39-1:0] index_address;
+  logic [4*64-1:0] index_data;
+  logic [38:0]  base_next;
+  logic [1:0]   lane_need;
   logic [1:0]   lane_low;
   logic [1:0]   lane_high;
   logic         two_chunks;
-  logic         strided_data_ok;
+  logic         element_data_ok;
   logic         pop_low;
   logic [4:0]   next_strided;
 
-  assign element_group = indexed_mode ? w_group : cur_group;
+  assign element_group = cur_group;
   assign next_strided = strided_group(cur_group + 7'd1, cur_vl);
 
-  // First strided group of a command taken from the port
-  logic [38:0]  stride_twice;
-  logic [38:0]  stride_four;
-  logic [38:0]  expand_address [4];
-  logic [38:0]  expand_next [4];
-
-  assign stride_twice = {cur_stride[37:0], 1'b0};
-  assign stride_four = {cur_stride[36:0], 2'd0};
-  assign expand_address[0] = cur_address;
-  assign expand_address[1] = cur_address + cur_stride;
-  assign expand_address[2] = cur_address + stride_twice;
-  assign expand_address[3] = cur_address + cur_stride + stride_twice;
-  assign expand_next[0] = cur_address + stride_four;
-  assign expand_next[1] = cur_address + cur_stride + stride_four;
-  assign expand_next[2] = cur_address + stride_twice + stride_four;
-  assign expand_next[3] = cur_address + cur_stride + stride_twice + stride_four;
-
-  vmu_element_pick u_pick (
-    .lane_word (lane_head),
-    .size      (cur_size),
-    .group     (cur_group[3:0]),
-    .element   (picked)
+  vmu_index u_index (
+    .clk         (clk),
+    .indexed     (indexed_mode),
+    .first       (cur_first),
+    .size        (cur_size),
+    .group       (cur_group),
+    .base        (cur_address),
+    .stride      (cur_stride),
+    .lane_head   (lane_head),
+    .lane_second (lane_second),
+    .address     (index_address),
+    .data        (index_data),
+    .base_next   (base_next)
   );
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic [63:0] value;
 
-      if (indexed_mode) begin
-        element_address[j] = w_address[39*j +: 39];
-      end else if (cur_expand) begin
-        element_address[j] = expand_address[j];
-      end else begin
-        element_address[j] = strided_address_q[j];
-      end
+      element_address[j] = index_address[39*j +: 39];
       element_index[j] = {element_group, 2'(j)};
       element_position[j] = {3'd0, element_index[j]} << cur_size;
       element_rotate[j] = element_address[j][3:0] - element_position[j][3:0];
@@ -308,13 +268,20 @@ module vmu_agu (
       element_keep[j] = element_position[j][3:0] != 4'd0;
 
       // Elements are aligned, so the value repeated across the slice lands under the mask
-      value = indexed_mode ? w_data[64*j +: 64] : picked[64*j +: 64];
-      case (cur_size)
-        2'd0: element_wdata[j] = {16{value[7:0]}};
-        2'd1: element_wdata[j] = {8{value[15:0]}};
-        2'd2: element_wdata[j] = {4{value[31:0]}};
-        default: element_wdata[j] = {2{value}};
-      endcase
+      value = index_data[64*j +: 64];
+      if (cur_size != 2'd3) begin
+        value[63:32] = value[31:0];
+      end
+      if (cur_size[1] == 1'b0) begin
+        value[31:16] = value[15:0];
+        value[63:48] = value[47:32];
+      end
+      if (cur_size == 2'd0) begin
+        for (int h = 0; h < 4; h++) begin
+          value[16*h+8 +: 8] = value[16*h +: 8];
+        end
+      end
+      element_wdata[j] = {2{value}};
     end
   end
 
@@ -329,7 +296,8 @@ module vmu_agu (
   end
   assign lane_high = {cur_group[0], 1'b1};
   assign two_chunks = cur_size == 2'd3 && strided_exists_q[2];
-  assign strided_data_ok = lane_count[2*lane_low +: 2] != 2'd0 && (!two_chunks || lane_count[2*lane_high +: 2] != 2'd0);
+  assign lane_need = (indexed_mode && cur_store) ? 2'd2 : 2'd1;
+  assign element_data_ok = lane_count[2*lane_low +: 2] >= lane_need && (!two_chunks || lane_count[2*lane_high +: 2] >= lane_need);
   assign pop_low = cur_size[1] || (cur_size == 2'd1 && cur_group[0]) || (cur_size == 2'd0 && cur_group[1:0] == 2'd3) || strided_last_q;
 
   // Slot view of the current group
@@ -388,15 +356,17 @@ module vmu_agu (
       keep = element_keep;
       second = 4'b0000;
       last = strided_last_q;
-      data_ok = !cur_store || strided_data_ok;
+      data_ok = !cur_store || element_data_ok;
     end else begin
-      exists = {4{w_valid}} & w_exists;
-      local_fault = w_misaligned;
+      exists = strided_exists_q;
+      for (int j = 0; j < 4; j++) begin
+        local_fault[j] = (element_address[j][2:0] & size_mask) != 3'd0;
+      end
       complete = element_complete;
       keep = element_keep;
       second = 4'b0000;
-      last = w_last;
-      data_ok = w_valid;
+      last = strided_last_q;
+      data_ok = element_data_ok;
     end
   end
 
@@ -454,44 +424,39 @@ module vmu_agu (
   // Lane beats released with their group
   always_comb begin
     lane_pop = '0;
-    if (consume && cur_store && !cur_illegal && !indexed_mode) begin
+    if (consume && (cur_store || indexed_mode) && !cur_illegal) begin
       if (unit_mode) begin
         for (int n = 0; n < 4; n++) begin
           lane_pop[2*n] = unit_needed_q[n];
         end
       end else begin
         if (pop_low) begin
-          lane_pop[2*lane_low] = 1'b1;
+          lane_pop[2*lane_low +: 2] = lane_need;
         end
         if (two_chunks) begin
-          lane_pop[2*lane_high] = 1'b1;
+          lane_pop[2*lane_high +: 2] = lane_need;
         end
       end
     end
   end
 
-  assign w_take = consume && indexed_mode && !cur_illegal;
 
   // Command state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cur_valid <= 1'b0;
       cur_drain <= 1'b0;
-      cur_expand <= 1'b0;
       cur_group <= '0;
       cur_issued <= '0;
     end else if (start_take) begin
       cur_valid <= 1'b1;
       cur_drain <= 1'b0;
-      cur_expand <= start_mode == MODE_STRIDED && !start_queued;
       cur_group <= '0;
       cur_issued <= '0;
     end else if (cur_finish) begin
       cur_valid <= 1'b0;
       cur_drain <= 1'b0;
-      cur_expand <= 1'b0;
     end else begin
-      cur_expand <= 1'b0;
       if (need_drain) begin
         cur_drain <= 1'b1;
       end
@@ -521,10 +486,20 @@ module vmu_agu (
       end
     end else if (advance && unit_mode) begin
       cur_address <= {line_next, cur_address[5:4], 4'd0};
+    end else if (advance && strided_mode) begin
+      cur_address <= base_next;
     end
 
     if (consume && unit_mode) begin
       cur_saved <= rotated[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_first <= 1'b0;
+    end else begin
+      cur_first <= start_take;
     end
   end
 
@@ -537,9 +512,6 @@ module vmu_agu (
       unit_local_q <= (start_base[2:0] & start_size_mask) != 3'd0;
       strided_exists_q <= start_strided[3:0];
       strided_last_q <= start_strided[4];
-      for (int j = 0; j < 4; j++) begin
-        strided_address_q[j] <= start_queued ? queued_address[j] : start_base;
-      end
     end else if (advance) begin
       unit_exists_q <= next_unit[3:0];
       unit_needed_q <= next_unit[7:4];
@@ -547,25 +519,9 @@ module vmu_agu (
       unit_local_q <= 1'b0;
       strided_exists_q <= next_strided[3:0];
       strided_last_q <= next_strided[4];
-      for (int j = 0; j < 4; j++) begin
-        if (cur_expand) begin
-          strided_address_q[j] <= expand_next[j];
-        end else begin
-          strided_address_q[j] <= strided_address_q[j] + stride_four;
-        end
-      end
-    end else if (cur_expand) begin
-      for (int j = 0; j < 4; j++) begin
-        strided_address_q[j] <= expand_address[j];
-      end
     end
   end
 
-  assign index_start = start_take && start_mode == MODE_INDEXED && !start_illegal;
-  assign index_base = cur_address;
-  assign index_size = cur_size;
-  assign index_vl = cur_vl;
-  assign index_store = cur_store;
 
   // Return record
   always_comb begin
@@ -577,7 +533,7 @@ module vmu_agu (
     record_unit = unit_mode;
     record_size = cur_size;
     record_offset = cur_offset;
-    record_group = (indexed_mode && !cur_illegal) ? w_group : cur_group;
+    record_group = cur_group;
     record_last = (group_done && last) || local_issue;
     record_valid = issue;
     record_local = issue & local_fault;
@@ -595,32 +551,56 @@ module vmu_agu (
   end
 
   // Request registers, one per bank
-  always_ff @(posedge clk) begin
+  // Only the first pending slot of a bank can issue to it, so the request fields
+  // are selected without waiting for req_ready, which then only loads them.
+  logic [3:0]   bank_load;
+  logic [3:0]   bank_first [4];
+  logic [32:0]  bank_line [4];
+  logic [15:0]  bank_mask [4];
+  logic [3:0]   bank_rotate [4];
+  logic [127:0] bank_wdata [4];
+
+  always_comb begin
     for (int b = 0; b < 4; b++) begin
-      if (!rst_n) begin
-        req_valid_q[b] <= 1'b0;
-      end else begin
-        req_valid_q[b] <= (req_valid_q[b] && !req_ready[b]);
-        for (int j = 0; j < 4; j++) begin
-          if (issue[j] && !local_fault[j] && bank[j] == 2'(b)) begin
-            req_valid_q[b] <= 1'b1;
-          end
+      logic taken;
+
+      taken = 1'b0;
+      bank_load[b] = 1'b0;
+      bank_line[b] = '0;
+      bank_mask[b] = '0;
+      bank_rotate[b] = '0;
+      bank_wdata[b] = '0;
+      for (int j = 0; j < 4; j++) begin
+        bank_first[b][j] = pending[j] && bank[j] == 2'(b) && !taken;
+        if (pending[j] && bank[j] == 2'(b)) begin
+          taken = 1'b1;
         end
+        bank_load[b] = bank_load[b] | (issue[j] && !local_fault[j] && bank[j] == 2'(b));
+        bank_line[b] = bank_line[b] | ({33{bank_first[b][j]}} & address[j][38:6]);
+        bank_mask[b] = bank_mask[b] | ({16{bank_first[b][j]}} & mask[j]);
+        bank_rotate[b] = bank_rotate[b] | ({4{bank_first[b][j]}} & rotate[j]);
+        bank_wdata[b] = bank_wdata[b] | ({128{bank_first[b][j]}} & wdata[j]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid_q <= '0;
+    end else begin
+      req_valid_q <= bank_load | (req_valid_q & ~req_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      for (int j = 0; j < 4; j++) begin
-        if (issue[j] && !local_fault[j] && bank[j] == 2'(b)) begin
-          req_store[b] <= cur_store;
-          req_vtag[27*b +: 27] <= address[j][38:12];
-          req_set[6*b +: 6] <= address[j][11:6];
-          req_mask[16*b +: 16] <= mask[j];
-          req_rotate[4*b +: 4] <= rotate[j];
-          req_wdata[128*b +: 128] <= wdata[j];
-        end
+      if (bank_load[b]) begin
+        req_store[b] <= cur_store;
+        req_vtag[27*b +: 27] <= bank_line[b][32:6];
+        req_set[6*b +: 6] <= bank_line[b][5:0];
+        req_mask[16*b +: 16] <= bank_mask[b];
+        req_rotate[4*b +: 4] <= bank_rotate[b];
+        req_wdata[128*b +: 128] <= bank_wdata[b];
       end
     end
   end

@@ -1,8 +1,9 @@
-// Command queue. Commands hold a slot from acceptance until completion, which is
-// strictly in slot order. The issue pointer hands commands to the AGU, straight
-// from the port when nothing is waiting, and stops at a flush until the flush has
-// completed. A command completes once its last response has been taken and no lane
-// still holds one of its load beats.
+// Command queue. Every accepted command holds one of eight completion slots until
+// it completes, strictly in slot order, but only the commands not yet taken by the
+// AGU keep their fields, in a two-entry buffer. The AGU takes a command straight
+// from the port when nothing is waiting, and issue stops at a flush until the flush
+// has completed. A command completes once its last response has been taken and no
+// lane still holds one of its load beats.
 module vmu_cmd_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,10 +31,8 @@ module vmu_cmd_queue (
   output logic [38:0] start_base,
   output logic [38:0] start_stride,
   output logic [9:0]  start_vl,
+  output logic        start_illegal,
   output logic [2:0]  start_slot,
-  output logic        start_queued,
-  output logic [38:0] queued_base,
-  output logic [38:0] queued_stride,
 
   // Return side
   input  logic        finish_valid,
@@ -52,46 +51,62 @@ module vmu_cmd_queue (
 
   import vmu_pkg::*;
 
-  localparam int DEPTH = 8;
+  localparam int SLOTS = 8;
+  localparam int WAIT_DEPTH = 2;
 
-  logic [1:0]  slot_op [DEPTH];
-  logic [1:0]  slot_mode [DEPTH];
-  logic [1:0]  slot_size [DEPTH];
-  logic [38:0] slot_base [DEPTH];
-  logic [38:0] slot_stride [DEPTH];
-  logic [9:0]  slot_vl [DEPTH];
-  logic [DEPTH-1:0] slot_finished;
-  logic [1:0]  slot_status [DEPTH];
-  logic [8:0]  slot_index [DEPTH];
+  // Completion slots
+  logic [SLOTS-1:0] slot_flush;
+  logic [SLOTS-1:0] slot_finished;
+  logic [1:0]       slot_status [SLOTS];
+  logic [8:0]       slot_index [SLOTS];
+
+  // Commands waiting for the AGU
+  logic [1:0]  wait_op [WAIT_DEPTH];
+  logic [1:0]  wait_mode [WAIT_DEPTH];
+  logic [1:0]  wait_size [WAIT_DEPTH];
+  logic [38:0] wait_base [WAIT_DEPTH];
+  logic [38:0] wait_stride [WAIT_DEPTH];
+  logic [9:0]  wait_vl [WAIT_DEPTH];
+  logic        wait_illegal [WAIT_DEPTH];
 
   logic [2:0]  tail;
   logic [2:0]  issue;
   logic [2:0]  head;
   logic [3:0]  count;
-  logic [3:0]  waiting;
   logic [3:0]  count_next;
+  logic        wait_write;
+  logic        wait_read;
+  logic [1:0]  waiting;
+  logic [1:0]  waiting_next;
   logic        ready_q;
   logic        accept;
+  logic        port_illegal;
+  logic [12:0] port_length;
   logic        head_flush;
   logic        lane_busy;
   logic        complete;
+  logic        issue_step;
   logic        flush_started;
   logic        flush_retire;
   logic        done_valid_q;
 
   assign accept = cmd_valid && cmd_ready;
 
+  // Legality at the port
+  assign port_length = {3'd0, cmd_vl} << cmd_size;
+  assign port_illegal = cmd_op == 2'd3 || cmd_mode == 2'd3 || cmd_vl == 10'd0 || port_length > 13'd512;
+
   // Next command for the AGU, from the port when none is waiting
   always_comb begin
-    if (waiting != 4'd0) begin
-      start_valid = slot_op[issue] != OP_FLUSH;
-      start_op = slot_op[issue];
-      start_mode = slot_mode[issue];
-      start_size = slot_size[issue];
-      start_base = slot_base[issue];
-      start_stride = slot_stride[issue];
-      start_vl = slot_vl[issue];
-      start_slot = issue;
+    if (waiting != 2'd0) begin
+      start_valid = wait_op[wait_read] != OP_FLUSH;
+      start_op = wait_op[wait_read];
+      start_mode = wait_mode[wait_read];
+      start_size = wait_size[wait_read];
+      start_base = wait_base[wait_read];
+      start_stride = wait_stride[wait_read];
+      start_vl = wait_vl[wait_read];
+      start_illegal = wait_illegal[wait_read];
     end else begin
       start_valid = accept && cmd_op != OP_FLUSH;
       start_op = cmd_op;
@@ -100,16 +115,14 @@ module vmu_cmd_queue (
       start_base = cmd_base;
       start_stride = cmd_stride;
       start_vl = cmd_vl;
-      start_slot = tail;
+      start_illegal = port_illegal;
     end
   end
 
-  assign start_queued = waiting != 4'd0;
-  assign queued_base = slot_base[issue];
-  assign queued_stride = slot_stride[issue];
+  assign start_slot = issue;
 
   // Oldest command
-  assign head_flush = slot_op[head] == OP_FLUSH;
+  assign head_flush = slot_flush[head];
 
   always_comb begin
     lane_busy = 1'b0;
@@ -131,8 +144,11 @@ module vmu_cmd_queue (
     end
   end
 
+  // A flush leaves the waiting buffer when it completes
   assign flush_retire = complete && head_flush;
+  assign issue_step = start_take || flush_retire;
   assign count_next = count + {3'd0, accept} - {3'd0, complete};
+  assign waiting_next = waiting + {1'b0, accept} - {1'b0, issue_step};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,6 +157,8 @@ module vmu_cmd_queue (
       head <= '0;
       count <= '0;
       waiting <= '0;
+      wait_write <= 1'b0;
+      wait_read <= 1'b0;
       ready_q <= 1'b0;
       flush_started <= 1'b0;
       flush_start <= 1'b0;
@@ -150,15 +168,21 @@ module vmu_cmd_queue (
       if (accept) begin
         tail <= tail + 3'd1;
       end
-      if (start_take || flush_retire) begin
+      if (issue_step) begin
         issue <= issue + 3'd1;
       end
       if (complete) begin
         head <= head + 3'd1;
       end
       count <= count_next;
-      waiting <= waiting + {3'd0, accept} - {3'd0, start_take || flush_retire};
-      ready_q <= count_next < 4'(DEPTH);
+      waiting <= waiting_next;
+      if (accept && !(waiting == 2'd0 && issue_step)) begin
+        wait_write <= !wait_write;
+      end
+      if (issue_step && waiting != 2'd0) begin
+        wait_read <= !wait_read;
+      end
+      ready_q <= count_next < 4'(SLOTS) && waiting_next < 2'(WAIT_DEPTH);
 
       flush_start <= count != 4'd0 && head_flush && !flush_started;
       if (complete) begin
@@ -169,7 +193,7 @@ module vmu_cmd_queue (
 
       done_valid_q <= complete;
 
-      for (int s = 0; s < DEPTH; s++) begin
+      for (int s = 0; s < SLOTS; s++) begin
         if (accept && tail == 3'(s)) begin
           slot_finished[s] <= 1'b0;
         end else if (finish_valid && finish_slot == 3'(s)) begin
@@ -179,14 +203,19 @@ module vmu_cmd_queue (
     end
   end
 
+  // A command taken by the AGU in its own acceptance cycle is not written
   always_ff @(posedge clk) begin
+    if (accept && !(waiting == 2'd0 && issue_step)) begin
+      wait_op[wait_write] <= cmd_op;
+      wait_mode[wait_write] <= cmd_mode;
+      wait_size[wait_write] <= cmd_size;
+      wait_base[wait_write] <= cmd_base;
+      wait_stride[wait_write] <= cmd_stride;
+      wait_vl[wait_write] <= cmd_vl;
+      wait_illegal[wait_write] <= port_illegal;
+    end
     if (accept) begin
-      slot_op[tail] <= cmd_op;
-      slot_mode[tail] <= cmd_mode;
-      slot_size[tail] <= cmd_size;
-      slot_base[tail] <= cmd_base;
-      slot_stride[tail] <= cmd_stride;
-      slot_vl[tail] <= cmd_vl;
+      slot_flush[tail] <= cmd_op == OP_FLUSH;
     end
     if (finish_valid) begin
       slot_status[finish_slot] <= finish_status;
@@ -213,6 +242,7 @@ module vmu_cmd_queue (
     if (rst_n) begin
       assert (!(finish_valid && slot_finished[finish_slot]));
       assert (!(flush_done && !(flush_started && head_flush && count != 4'd0)));
+      assert (!(accept && waiting == 2'(WAIT_DEPTH)));
     end
   end
 

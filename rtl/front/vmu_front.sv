@@ -1,5 +1,5 @@
-// Command front of the unit: command queue, AGU, index pipeline, lane buffers,
-// receive buffers, crossbar and response order, placed in the south strip.
+// Command front of the unit: command queue, AGU, lane buffers, receive buffers,
+// crossbar and response order, placed in the south strip.
 module vmu_front (
   input  logic           clk,
   input  logic           rst_n,
@@ -91,10 +91,8 @@ module vmu_front (
   logic [38:0] start_base;
   logic [38:0] start_stride;
   logic [9:0]  start_vl;
+  logic        start_illegal;
   logic [2:0]  start_slot;
-  logic        start_queued;
-  logic [38:0] queued_base;
-  logic [38:0] queued_stride;
   logic        finish_valid;
   logic [2:0]  finish_slot;
   logic [1:0]  finish_status;
@@ -125,10 +123,8 @@ module vmu_front (
     .start_base      (start_base),
     .start_stride    (start_stride),
     .start_vl        (start_vl),
+    .start_illegal   (start_illegal),
     .start_slot      (start_slot),
-    .start_queued    (start_queued),
-    .queued_base     (queued_base),
-    .queued_stride   (queued_stride),
     .finish_valid    (finish_valid),
     .finish_slot     (finish_slot),
     .finish_status   (finish_status),
@@ -144,12 +140,8 @@ module vmu_front (
   // Store data and index lanes
   logic [7:0]       lane_count;
   logic [7:0]       lane_pop;
-  logic [7:0]       agu_pop;
-  logic [7:0]       index_pop;
   logic [4*128-1:0] lane_head;
   logic [4*128-1:0] lane_second;
-
-  assign lane_pop = agu_pop | index_pop;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_in
     vmu_lane_in u_lane_in (
@@ -166,19 +158,6 @@ module vmu_front (
   end
 
   // Address generation
-  logic            index_start;
-  logic [38:0]     index_base;
-  logic [1:0]      index_size;
-  logic [9:0]      index_vl;
-  logic            index_store;
-  logic            w_valid;
-  logic [6:0]      w_group;
-  logic [4*39-1:0] w_address;
-  logic [3:0]      w_misaligned;
-  logic [4*64-1:0] w_data;
-  logic [3:0]      w_exists;
-  logic            w_last;
-  logic            w_take;
   logic            record_room;
   logic            record_push;
   logic [2:0]      record_slot;
@@ -207,26 +186,12 @@ module vmu_front (
     .start_base          (start_base),
     .start_stride        (start_stride),
     .start_vl            (start_vl),
+    .start_illegal       (start_illegal),
     .start_slot          (start_slot),
-    .start_queued        (start_queued),
-    .queued_base         (queued_base),
-    .queued_stride       (queued_stride),
     .lane_head           (lane_head),
+    .lane_second         (lane_second),
     .lane_count          (lane_count),
-    .lane_pop            (agu_pop),
-    .index_start         (index_start),
-    .index_base          (index_base),
-    .index_size          (index_size),
-    .index_vl            (index_vl),
-    .index_store         (index_store),
-    .w_valid             (w_valid),
-    .w_group             (w_group),
-    .w_address           (w_address),
-    .w_misaligned        (w_misaligned),
-    .w_data              (w_data),
-    .w_exists            (w_exists),
-    .w_last              (w_last),
-    .w_take              (w_take),
+    .lane_pop            (lane_pop),
     .record_room         (record_room),
     .record_push         (record_push),
     .record_slot         (record_slot),
@@ -251,28 +216,6 @@ module vmu_front (
     .req_mask            (req_mask),
     .req_rotate          (req_rotate),
     .req_wdata           (req_wdata)
-  );
-
-  vmu_index u_index (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .start         (index_start),
-    .base          (index_base),
-    .size          (index_size),
-    .vl            (index_vl),
-    .store         (index_store),
-    .lane_head     (lane_head),
-    .lane_second   (lane_second),
-    .lane_count    (lane_count),
-    .lane_pop      (index_pop),
-    .w_valid       (w_valid),
-    .w_group       (w_group),
-    .w_address     (w_address),
-    .w_misaligned  (w_misaligned),
-    .w_data        (w_data),
-    .w_exists      (w_exists),
-    .w_last        (w_last),
-    .w_take        (w_take)
   );
 
   // Receive buffers

@@ -1,7 +1,5 @@
-// Store data and index beats from one lane
-module vmu_lane_in #(
-  parameter int DEPTH = 2
-) (
+// Store data and index beats from one lane, in a two-entry ring
+module vmu_lane_in (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         st_valid,
@@ -13,36 +11,22 @@ module vmu_lane_in #(
   output logic [127:0] second_data
 );
 
-  logic [127:0] entry [DEPTH];
-  logic [127:0] shifted [DEPTH];
+  // Entries do not move, so a pop only turns the read pointer. This keeps the
+  // AGU's issue decision, which waits for req_ready, off the entry data.
+  logic [127:0] entry [2];
   logic [1:0]   count_q;
-  logic [1:0]   count_after_pop;
   logic [1:0]   count_next;
+  logic         read_pointer;
+  logic         write_pointer;
   logic         ready_q;
   logic         push;
 
   assign push = st_valid && ready_q;
-  assign count_after_pop = count_q - pop_count;
-  assign count_next = count_after_pop + {1'b0, push};
-
-  // Shift out popped beats
-  for (genvar e = 0; e < DEPTH; e++) begin : g_shift
-    if (e + 2 < DEPTH) begin : g_two
-      assign shifted[e] = (pop_count == 2'd2) ? entry[e + 2] : ((pop_count == 2'd1) ? entry[e + 1] : entry[e]);
-    end else if (e + 1 < DEPTH) begin : g_one
-      assign shifted[e] = (pop_count == 2'd1) ? entry[e + 1] : entry[e];
-    end else begin : g_last
-      assign shifted[e] = entry[e];
-    end
-  end
+  assign count_next = count_q - pop_count + {1'b0, push};
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (push && count_after_pop == e[1:0]) begin
-        entry[e] <= st_data;
-      end else begin
-        entry[e] <= shifted[e];
-      end
+    if (push) begin
+      entry[write_pointer] <= st_data;
     end
   end
 
@@ -50,16 +34,22 @@ module vmu_lane_in #(
     if (!rst_n) begin
       count_q <= 2'd0;
       ready_q <= 1'b0;
+      read_pointer <= 1'b0;
+      write_pointer <= 1'b0;
     end else begin
       count_q <= count_next;
-      ready_q <= count_next < DEPTH[1:0];
+      ready_q <= count_next < 2'd2;
+      read_pointer <= read_pointer ^ pop_count[0];
+      if (push) begin
+        write_pointer <= !write_pointer;
+      end
     end
   end
 
   assign st_ready = ready_q && rst_n;
   assign count = count_q;
-  assign head_data = entry[0];
-  assign second_data = entry[1];
+  assign head_data = read_pointer ? entry[1] : entry[0];
+  assign second_data = read_pointer ? entry[0] : entry[1];
 
   // Pops never exceed the beats held
   always_ff @(posedge clk) begin

@@ -11,45 +11,45 @@ module vmu_receive (
   output logic [1:0]   head_status
 );
 
+  // Entries do not move, so a pop only turns the read pointer
   logic [127:0] data_q [2];
   logic [1:0]   status_q [2];
   logic [1:0]   count_q;
-  logic [1:0]   slot;
-
-  assign slot = count_q - {1'b0, pop};
+  logic         read_pointer;
+  logic         write_pointer;
 
   always_ff @(posedge clk) begin
-    if (push && slot == 2'd0) begin
-      data_q[0] <= push_data;
-      status_q[0] <= push_status;
-    end else if (pop) begin
-      data_q[0] <= data_q[1];
-      status_q[0] <= status_q[1];
-    end
-
-    if (push && slot == 2'd1) begin
-      data_q[1] <= push_data;
-      status_q[1] <= push_status;
+    if (push) begin
+      data_q[write_pointer] <= push_data;
+      status_q[write_pointer] <= push_status;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= 2'd0;
+      read_pointer <= 1'b0;
+      write_pointer <= 1'b0;
     end else begin
-      count_q <= slot + {1'b0, push};
+      count_q <= count_q - {1'b0, pop} + {1'b0, push};
+      if (pop) begin
+        read_pointer <= !read_pointer;
+      end
+      if (push) begin
+        write_pointer <= !write_pointer;
+      end
     end
   end
 
   assign count = count_q;
-  assign head_data = data_q[0];
-  assign head_status = status_q[0];
+  assign head_data = read_pointer ? data_q[1] : data_q[0];
+  assign head_status = read_pointer ? status_q[1] : status_q[0];
 
   // Overflow and underflow
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(pop && count_q == 2'd0));
-      assert (!(push && slot == 2'd2));
+      assert (!(push && count_q == 2'd2 && !pop));
     end
   end
 

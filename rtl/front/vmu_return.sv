@@ -4,8 +4,11 @@
 // mask into the lane buffers. Store responses are accepted from the banks in slot
 // order only, with ld_drop decided from the statuses already seen, so that no store
 // at or after a faulting element of its command is committed.
-module vmu_return #(
-  parameter int GROUP_DEPTH = 16
+module vmu_return
+  import vmu_pkg::*;
+#(
+  // One record per issue cycle, so a bank can hold as many requests as its queue
+  parameter int GROUP_DEPTH = REQ_DEPTH
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -92,10 +95,10 @@ module vmu_return #(
       room_q <= 1'b0;
     end else begin
       if (record_push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= (write_pointer == POINTER_BITS'(GROUP_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (head_load) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= (read_pointer == POINTER_BITS'(GROUP_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       fifo_count <= fifo_count_next;
       room_q <= fifo_count_next < GROUP_DEPTH[POINTER_BITS:0];
@@ -194,6 +197,8 @@ module vmu_return #(
   logic       fault_new;
   logic [1:0] fault_new_status;
   logic [8:0] fault_new_index;
+  logic [3:0] load_take;
+  logic [3:0] load_before;
   logic [3:0] primary_write;
   logic [3:0] primary_done;
   logic [3:0] second_write;
@@ -204,29 +209,42 @@ module vmu_return #(
     end
   end
 
+  // Loads and stores are taken by separate chains, so that the lane writes depend
+  // only on registers and never on the late ld_valid and ld_status inputs.
   always_comb begin
-    logic chain;
-    logic seen;
-    logic ready_slot;
+    logic       load_chain;
+    logic       store_chain;
+    logic       load_seen;
+    logic       seen;
+    logic       load_ready;
+    logic       store_ready;
+    logic [1:0] load_status;
 
-    chain = head_valid;
+    load_chain = head_valid && !head_store;
+    store_chain = head_valid && head_store;
+    load_seen = fault_q;
     seen = fault_q;
     fault_new = 1'b0;
     fault_new_status = STATUS_DONE;
     fault_new_index = '0;
     for (int j = 0; j < 4; j++) begin
+      load_ready = (head_local[j] || receive_valid[head_bank[j]]) && lane_room[head_lane_primary[j]]
+                   && (!head_second[j] || lane_room[head_lane_second[j]]);
+      store_ready = head_local[j] || (ld_valid[head_bank[j]] && !ld_ready_q[head_bank[j]]);
+      load_status = head_local[j] ? STATUS_MISALIGNED : receive_status[2*head_bank[j] +: 2];
       if (head_store) begin
-        ready_slot = head_local[j] || (ld_valid[head_bank[j]] && !ld_ready_q[head_bank[j]]);
         status[j] = head_local[j] ? STATUS_MISALIGNED : ld_status[2*head_bank[j] +: 2];
       end else begin
-        ready_slot = (head_local[j] || receive_valid[head_bank[j]]) && lane_room[head_lane_primary[j]]
-                     && (!head_second[j] || lane_room[head_lane_second[j]]);
-        status[j] = head_local[j] ? STATUS_MISALIGNED : receive_status[2*head_bank[j] +: 2];
+        status[j] = load_status;
       end
-      if (head_pending[j] && !ready_slot) begin
-        chain = 1'b0;
+      if (head_pending[j] && !load_ready) begin
+        load_chain = 1'b0;
       end
-      take[j] = head_pending[j] && chain;
+      if (head_pending[j] && !store_ready) begin
+        store_chain = 1'b0;
+      end
+      load_take[j] = head_pending[j] && load_chain;
+      take[j] = load_take[j] || (head_pending[j] && store_chain);
 
       fault_before[j] = seen;
       if (take[j] && status[j] != STATUS_DONE && !seen) begin
@@ -237,9 +255,13 @@ module vmu_return #(
       end
 
       // A faulting element still closes the lane beat that holds earlier elements
-      primary_write[j] = take[j] && !head_store && !fault_before[j] && !head_local[j] && (status[j] == STATUS_DONE || head_keep[j]);
-      primary_done[j] = take[j] && !head_store && !fault_before[j] && (status[j] == STATUS_DONE ? head_complete[j] : head_keep[j]);
-      second_write[j] = take[j] && !head_store && !fault_before[j] && head_second[j];
+      load_before[j] = load_seen;
+      if (load_take[j] && load_status != STATUS_DONE) begin
+        load_seen = 1'b1;
+      end
+      primary_write[j] = load_take[j] && !load_before[j] && !head_local[j] && (load_status == STATUS_DONE || head_keep[j]);
+      primary_done[j] = load_take[j] && !load_before[j] && (load_status == STATUS_DONE ? head_complete[j] : head_keep[j]);
+      second_write[j] = load_take[j] && !load_before[j] && head_second[j];
     end
   end
 
@@ -287,7 +309,7 @@ module vmu_return #(
   always_comb begin
     receive_pop = '0;
     for (int j = 0; j < 4; j++) begin
-      if (take[j] && !head_store && !head_local[j]) begin
+      if (load_take[j] && !head_local[j]) begin
         receive_pop[head_bank[j]] = 1'b1;
       end
     end
@@ -386,7 +408,7 @@ module vmu_return #(
       end
     end
     for (int j = 0; j < 4; j++) begin
-      if (store_mode && head_valid && !head_store && head_pending[j] && !take[j] && !head_local[j]
+      if (store_mode && head_valid && !head_store && head_pending[j] && !load_take[j] && !head_local[j]
           && !receive_valid[head_bank[j]] && !receive_push[head_bank[j]]) begin
         ready_next[head_bank[j]] = 1'b1;
       end

@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Seeds one fault at a time into a copy of the front RTL and expects the unit
+# tests to fail on each. A mutant whose text is not found also fails.
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=${BUILD_DIR:-$root/build/front/mutants}
+mkdir -p "$work"
+
+# name~file~original text~replacement
+mutants=(
+  "no_conflict~vmu_agu.sv~if (pending[i] && bank[i] == bank[j]) begin~if (1'b0) begin"
+  "no_first_select~vmu_agu.sv~bank_first[b][j] = pending[j] && bank[j] == 2'(b) && !taken;~bank_first[b][j] = pending[j] && bank[j] == 2'(b);"
+  "no_saved~vmu_agu.sv~cur_saved <= rotated[3];~cur_saved <= '0;"
+  "no_stride_advance~vmu_agu.sv~cur_address <= base_next;~cur_address <= cur_address;"
+  "no_index_data_beat~vmu_agu.sv~assign lane_need = (indexed_mode && cur_store) ? 2'd2 : 2'd1;~assign lane_need = 2'd1;"
+  "no_carry_save~vmu_index.sv~right[3] = first ? save_carry : stride_three_q;~right[3] = stride_three_q;"
+  "no_wait_limit~vmu_cmd_queue.sv~ready_q <= count_next < 4'(SLOTS) && waiting_next < 2'(WAIT_DEPTH);~ready_q <= count_next < 4'(SLOTS);"
+  "no_drop~vmu_return.sv~drop_next[head_bank[j]] = fault_before[j] || status[j] != STATUS_DONE;~drop_next[head_bank[j]] = status[j] != STATUS_DONE;"
+  "no_keep~vmu_return.sv~(load_status == STATUS_DONE ? head_complete[j] : head_keep[j])~head_complete[j]"
+  "one_write_step~vmu_lane_out.sv~write_select <= after_select;~write_select <= next_select;"
+  "no_lane_turn~vmu_lane_in.sv~read_pointer <= read_pointer ^ pop_count[0];~read_pointer <= read_pointer;"
+  "no_receive_turn~vmu_receive.sv~if (pop) begin\n        read_pointer <= !read_pointer;~if (1'b0) begin\n        read_pointer <= !read_pointer;"
+)
+
+failures=0
+for entry in "${mutants[@]}"; do
+  IFS='~' read -r name file original replacement <<< "$entry"
+  if [ -n "${ONLY:-}" ] && [ "$name" != "$ONLY" ]; then
+    continue
+  fi
+  dir="$work/$name"
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl" "$dir/tests"
+  cp -r "$root/rtl/." "$dir/rtl/"
+  cp -r "$root/tests/front" "$dir/tests/"
+  if ! python3 - "$dir/rtl/front/$file" "$original" "$replacement" <<'PY'
+import sys
+path, original, replacement = sys.argv[1], sys.argv[2], sys.argv[3]
+original = original.replace("\\n", "\n")
+replacement = replacement.replace("\\n", "\n")
+text = open(path).read()
+if text.count(original) != 1:
+    sys.exit(1)
+open(path, "w").write(text.replace(original, replacement))
+PY
+  then
+    echo "MUTANT $name: text not found"
+    failures=$((failures + 1))
+    continue
+  fi
+  if bash "$dir/tests/front/run.sh" "$dir/build" > "$dir/run.log" 2>&1; then
+    echo "MUTANT $name: survived"
+    failures=$((failures + 1))
+  else
+    echo "MUTANT $name: killed ($(grep -m1 -E 'ERROR|Assertion|FAIL' "$dir/run.log" | cut -c1-90))"
+  fi
+done
+
+if [ "$failures" -ne 0 ]; then
+  echo "FAIL front mutants, $failures not killed"
+  exit 1
+fi
+echo "PASS front mutants"
