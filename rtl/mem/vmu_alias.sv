@@ -5,12 +5,9 @@ module vmu_alias
   input  logic                      clk,
   input  logic                      rst_n,
 
-  // Miss check, address in stage 0 and tags registered for stage 2
+  // Miss check, tags read in stage 1 and compared straight from the macros in stage 2
   input  logic                      check_read,
-  input  logic                      check_valid_in,
   input  logic [SET_BITS-1:0]       check_set,
-  input  logic                      check_pending,
-  output logic                      check_free,
   output logic [WAYS*PPN_BITS-1:0]  check_ppn,
   output logic [WAYS-1:0]           check_valid,
 
@@ -18,11 +15,11 @@ module vmu_alias
   input  logic                      write_read,
   input  logic [SET_BITS-1:0]       write_set,
   output logic                      write_grant,
+  output logic                      write_reserve,
   output logic [WAYS*PPN_BITS-1:0]  read_ppn,
-  input  logic [SET_BITS-1:0]       write_valid_set,
-  output logic [WAYS-1:0]           write_valid,
 
   // Broadcast scheduler
+  input  logic                      victim_read,
   input  logic [SET_BITS-1:0]       victim_set,
   output logic [WAYS-1:0]           victim_valid,
   input  logic                      install,
@@ -46,18 +43,22 @@ module vmu_alias
   logic [SETS*WAYS-1:0] line_valid;
 
   // Port arbitration
-  // The write path wins a cycle after it has been refused once, so a stream of
-  // rechecks cannot hold a drain back for long.
-  logic write_turn;
+  // A drain that was refused once reserves the next free cycle, during which the
+  // miss queue starts no check, so a stream of checks cannot hold drains back.
+  assign write_grant = write_read & ~install & ~check_read;
 
-  assign write_grant = write_read & ~install & (write_turn | ~check_pending);
-  assign check_free = ~install & ~write_grant;
+  // The miss queue starts no check that would read in an install cycle
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(install && check_read));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_turn <= 1'b0;
+      write_reserve <= 1'b0;
     end else begin
-      write_turn <= write_read & ~write_grant;
+      write_reserve <= write_read & ~write_grant;
     end
   end
 
@@ -68,10 +69,10 @@ module vmu_alias
   always_comb begin
     if (install) begin
       macro_addr = install_set;
-    end else if (write_grant) begin
-      macro_addr = write_set;
-    end else begin
+    end else if (check_read) begin
       macro_addr = check_set;
+    end else begin
+      macro_addr = write_set;
     end
   end
 
@@ -103,19 +104,26 @@ module vmu_alias
   end
 
   assign read_ppn = macro_rdata;
+  assign check_ppn = macro_rdata;
 
-  // Check result register
-  logic [SET_BITS-1:0] lookup_set;
+  // Valid bits of one set
+  // The victim choice and the check share one read. No check is in stage 1
+  // during the read cycle of a broadcast.
+  logic [SET_BITS-1:0] valid_set;
+  logic [WAYS-1:0]     valid_row;
+
+  assign valid_set = victim_read ? victim_set : check_set;
+  assign valid_row = line_valid[valid_set*WAYS +: WAYS];
+  assign victim_valid = valid_row;
 
   always_ff @(posedge clk) begin
-    if (check_valid_in) begin
-      lookup_set <= check_set;
+    if (rst_n) begin
+      assert (!(victim_read && check_read));
     end
   end
 
   always_ff @(posedge clk) begin
-    check_ppn <= macro_rdata;
-    check_valid <= line_valid[lookup_set*WAYS +: WAYS];
+    check_valid <= valid_row;
   end
 
   // Valid copy
@@ -128,8 +136,5 @@ module vmu_alias
       line_valid[{install_set, install_way}] <= 1'b1;
     end
   end
-
-  assign victim_valid = line_valid[victim_set*WAYS +: WAYS];
-  assign write_valid = line_valid[write_valid_set*WAYS +: WAYS];
 
 endmodule

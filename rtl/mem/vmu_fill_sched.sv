@@ -1,60 +1,68 @@
 // Broadcast scheduler for the banks' north edge.
-// One broadcast runs at a time: fill_hold with its set goes out in the first cycle,
-// the victim is chosen when prot_ways arrives two cycles later, and fill_valid
-// follows three cycles after fill_hold. Clears for a flush or the end of a BIST run
-// go first, then a finished refill, then a store update, then the other entry
-// broadcasts (retag, store resolve, fault).
+// A broadcast sends fill_hold with its set, reads its fields and the set's valid
+// bits, chooses its way when prot_ways arrives, and sends fill_valid three cycles
+// after fill_hold. One can start every second cycle, so two are in flight at once.
+// Lines go first and in line order, then the other entry broadcasts, and a clear
+// for a flush or the end of a BIST run waits until everything has drained.
 module vmu_fill_sched
   import vmu_pkg::*;
 (
   input  logic                        clk,
   input  logic                        rst_n,
 
+  // Lines from the refill unit
+  input  logic                        line_arrive,
+  input  logic [ENTRY_BITS-1:0]       line_entry,
+  input  logic [SET_BITS-1:0]         line_set,
+  input  logic                        line_buffer,
+  input  logic                        expect_upper,
+  input  logic [1:0]                  buffer_error,
+  output logic                        hold_upper,
+  output logic                        release_line,
+  input  logic [1:0]                  unpicked,
+  output logic [1:0]                  eligible,
+
   // Entry broadcasts from the miss queue
   input  logic                        bc_valid,
-  input  logic                        bc_urgent,
   input  logic [ENTRY_BITS-1:0]       bc_entry,
-  input  logic [2:0]                  bc_kind,
   input  logic [SET_BITS-1:0]         bc_set,
-  input  logic [1:0]                  bc_way,
-  input  logic [VTAG_BITS-1:0]        bc_vtag,
-  input  logic                        bc_writable,
-  input  logic [PPN_BITS-1:0]         bc_ppn,
-  input  logic [BANKS-1:0]            bc_banks,
   output logic                        bc_take,
   output logic                        bc_done,
   output logic [ENTRY_BITS-1:0]       bc_done_entry,
-  input  logic [MISS_ENTRIES-1:0]     no_install,
 
-  // Store updates from the write path
-  input  logic                        update_valid,
-  input  logic [1:0]                  update_bank,
-  input  logic [SET_BITS-1:0]         update_set,
-  input  logic [1:0]                  update_way,
-  input  logic [15:0]                 update_mask,
-  input  logic [127:0]                update_data,
-  output logic                        update_done,
+  // Entry fields, read in the cycle after fill_hold
+  output logic                        field_read,
+  output logic [ENTRY_BITS-1:0]       field_entry,
+  input  logic [2:0]                  field_kind,
+  input  logic [1:0]                  field_way,
+  input  logic                        field_install,
+  input  logic [VTAG_BITS-1:0]        field_vtag,
+  input  logic                        field_writable,
+  input  logic [PPN_BITS-1:0]         field_ppn,
+  input  logic                        field_line,
+  input  logic                        field_buffer,
 
-  // Victim choice
+  // Choice of way
   output logic [SET_BITS-1:0]         hold_set,
   input  logic [WAYS-1:0]             entry_hold_ways,
   input  logic [WAYS-1:0]             write_hold_ways,
   input  logic [WAYS-1:0]             victim_valid,
   input  logic [BANKS*WAYS-1:0]       prot_ways,
+  input  logic [BANKS-1:0]            prot_miss,
+  output logic [ENTRY_BITS-1:0]       choose_entry,
+  input  logic                        choose_closed,
+  input  logic [1:0]                  choose_users,
 
   // Physical tag and valid copy updates
   output logic                        install,
   output logic [SET_BITS-1:0]         install_set,
   output logic [1:0]                  install_way,
   output logic [PPN_BITS-1:0]         install_ppn,
-  output logic                        install_active,
+  output logic                        install_next,
+  output logic                        refill_early,
   output logic                        clear_active,
   output logic                        clear_valid,
   output logic                        tlb_clear,
-
-  // Refill line
-  input  logic [BANKS*128-1:0]        line_data,
-  output logic                        line_release,
 
   // Flush and BIST clear
   input  logic                        flush_start,
@@ -76,162 +84,210 @@ module vmu_fill_sched
   output logic [VTAG_BITS-1:0]        fill_vtag,
   output logic                        fill_writable,
   output logic [PPN_BITS-1:0]         fill_ppn,
-  output logic [15:0]                 fill_mask,
-  output logic [BANKS*128-1:0]        fill_data
+  output logic [15:0]                 fill_mask
 );
 
-  localparam logic [2:0] PHASE_IDLE = 3'd0;
-  localparam logic [2:0] PHASE_HOLD = 3'd1;
-  localparam logic [2:0] PHASE_READ = 3'd2;
-  localparam logic [2:0] PHASE_CHOOSE = 3'd3;
-  localparam logic [2:0] PHASE_SEND = 3'd4;
-
-  localparam logic [1:0] SOURCE_ENTRY = 2'd0;
-  localparam logic [1:0] SOURCE_UPDATE = 2'd1;
-  localparam logic [1:0] SOURCE_CLEAR = 2'd2;
-
-  logic [2:0] phase;
-  logic [1:0] source;
-
-  // The phases below are laid out for these two lead times
+  // The stages below are laid out for these two lead times
   initial begin
     assert (FILL_LEAD == 3);
     assert (PROT_LATENCY == 2);
   end
 
+  localparam logic [1:0] SOURCE_LINE = 2'd0;
+  localparam logic [1:0] SOURCE_ENTRY = 2'd1;
+  localparam logic [1:0] SOURCE_CLEAR = 2'd2;
+
+  // Pipeline occupancy: hold, read, choose, send
+  logic read_cycle;
+  logic choose_cycle;
+  logic send_cycle;
+
   // Flush and BIST clear requests
   logic flush_pending;
   logic bist_pending;
-  logic clear_ready;
+  logic pipe_empty;
+  logic line_pending;
 
   assign refuse = flush_pending | bist_pending;
-  assign busy = (phase != PHASE_IDLE);
-  assign clear_ready = (flush_pending | bist_pending) & drained & (phase == PHASE_IDLE);
+  assign pipe_empty = ~fill_hold & ~read_cycle & ~choose_cycle & ~send_cycle;
+  assign busy = ~pipe_empty | line_pending;
 
-  // Pick
-  logic pick_ready;
-  logic pick_clear;
-  logic pick_line;
-  logic pick_update;
-  logic pick_entry;
-  logic pick;
+  // Line order
+  // front is the parity of the oldest line that still has broadcasts to send. A
+  // broadcast of the next line may start once every broadcast of the front line
+  // has started.
+  logic                  front;
+  logic [ENTRY_BITS-1:0] pending_entry;
+  logic [SET_BITS-1:0]   pending_set;
+  logic                  pending_buffer;
+  logic                  front_waiting;
+  logic                  line_parity;
 
-  assign pick_ready = (phase == PHASE_IDLE) | (phase == PHASE_SEND);
-  assign pick_clear = clear_ready;
-  assign pick_line = pick_ready & ~pick_clear & bc_valid & bc_urgent;
-  assign pick_update = pick_ready & ~pick_clear & ~pick_line & update_valid & ~(phase == PHASE_SEND && source == SOURCE_UPDATE);
-  assign pick_entry = pick_ready & ~pick_clear & ~pick_line & ~pick_update & bc_valid;
-  assign pick = pick_clear | pick_line | pick_update | pick_entry;
-  assign bc_take = pick_line | pick_entry;
-
-  // Broadcast fields
-  logic [2:0]            kind;
-  logic [ENTRY_BITS-1:0] entry;
-  logic [SET_BITS-1:0]   set;
-  logic [1:0]            way;
-  logic [VTAG_BITS-1:0]  vtag;
-  logic                  writable;
-  logic [PPN_BITS-1:0]   ppn;
-  logic [BANKS-1:0]      banks;
-  logic [15:0]           mask;
+  assign line_parity = line_pending ? pending_buffer : line_buffer;
+  assign front_waiting = unpicked[front] | (line_pending & (pending_buffer == front));
+  assign eligible[0] = ~front | ~front_waiting;
+  assign eligible[1] = front | ~front_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase <= PHASE_IDLE;
-      flush_pending <= 1'b0;
-      bist_pending <= 1'b0;
-      flush_done <= 1'b0;
+      front <= 1'b0;
+    end else if (release_line) begin
+      front <= ~front;
+    end
+  end
+
+  // Pick
+  // A line that cannot take the slot waits in line_pending, and its upper beat
+  // is held back meanwhile so that no second line queues behind it. An entry
+  // broadcast is not started while an upper beat may arrive, unless it has
+  // already been passed over, so a stream of lines cannot starve it.
+  logic entry_turn;
+  logic line_request;
+  logic line_ready;
+  logic pick_clear;
+  logic pick_entry;
+  logic pick_line;
+  logic pick;
+
+  assign line_request = line_arrive | line_pending;
+  assign line_ready = line_pending & eligible[pending_buffer];
+  assign pick_clear = refuse & drained & pipe_empty & ~line_pending;
+  assign pick_entry = ~fill_hold & ~pick_clear & bc_valid & (line_pending ? ~line_ready : (~expect_upper | entry_turn));
+  assign pick_line = ~fill_hold & ~pick_entry & line_request & eligible[line_parity];
+  assign pick = pick_clear | pick_entry | pick_line;
+  assign bc_take = pick_entry;
+  assign hold_upper = line_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_pending <= 1'b0;
+      entry_turn <= 1'b0;
     end else begin
-      flush_done <= 1'b0;
-      if (flush_start) begin
-        flush_pending <= 1'b1;
-      end
-      if (bist_clear_state) begin
-        bist_pending <= 1'b1;
-      end
-      if (phase == PHASE_SEND && source == SOURCE_CLEAR) begin
-        flush_pending <= 1'b0;
-        bist_pending <= 1'b0;
-        flush_done <= flush_pending;
-      end
-      if (pick) begin
-        phase <= PHASE_HOLD;
-      end else if (phase == PHASE_SEND) begin
-        phase <= PHASE_IDLE;
-      end else if (phase != PHASE_IDLE) begin
-        phase <= phase + 3'd1;
+      line_pending <= line_request & ~pick_line;
+      if (pick_entry) begin
+        entry_turn <= 1'b0;
+      end else if (bc_valid && !fill_hold && !pick_clear && !line_pending) begin
+        entry_turn <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pick_clear) begin
-      source <= SOURCE_CLEAR;
-      kind <= FILL_CLEAR;
-      set <= '0;
-      banks <= '1;
-    end else if (pick_update) begin
-      source <= SOURCE_UPDATE;
-      kind <= FILL_UPDATE;
-      set <= update_set;
-      way <= update_way;
-      mask <= update_mask;
-      banks <= 4'b0001 << update_bank;
-    end else if (bc_take) begin
-      source <= SOURCE_ENTRY;
-      kind <= bc_kind;
-      entry <= bc_entry;
-      set <= bc_set;
-      way <= bc_way;
-      vtag <= bc_vtag;
-      writable <= bc_writable;
-      ppn <= bc_ppn;
-      banks <= (bc_kind == FILL_RESOLVE) ? bc_banks : '1;
+    if (!line_pending) begin
+      pending_entry <= line_entry;
+      pending_set <= line_set;
+      pending_buffer <= line_buffer;
     end
   end
 
-  assign tlb_clear = pick_clear;
-  assign install_active = (phase != PHASE_IDLE) & (source == SOURCE_ENTRY) & (kind == FILL_REFILL);
-  assign clear_active = (phase != PHASE_IDLE) & (source == SOURCE_CLEAR);
+  // Hold and read stage
+  logic [1:0]            hold_source;
+  logic [ENTRY_BITS-1:0] hold_entry;
+  logic                  hold_buffer;
 
-  // Hold
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_hold <= 1'b0;
+      read_cycle <= 1'b0;
+      choose_cycle <= 1'b0;
+      send_cycle <= 1'b0;
     end else begin
       fill_hold <= pick;
+      read_cycle <= fill_hold;
+      choose_cycle <= read_cycle;
+      send_cycle <= choose_cycle;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pick_clear) begin
-      fill_hold_set <= '0;
-    end else if (pick_update) begin
-      fill_hold_set <= update_set;
-    end else begin
-      fill_hold_set <= bc_set;
+    if (pick) begin
+      if (pick_clear) begin
+        hold_source <= SOURCE_CLEAR;
+        fill_hold_set <= '0;
+      end else if (pick_entry) begin
+        hold_source <= SOURCE_ENTRY;
+        hold_entry <= bc_entry;
+        fill_hold_set <= bc_set;
+      end else begin
+        hold_source <= SOURCE_LINE;
+        hold_entry <= line_pending ? pending_entry : line_entry;
+        hold_buffer <= line_pending ? pending_buffer : line_buffer;
+        fill_hold_set <= line_pending ? pending_set : line_set;
+      end
     end
   end
 
-  // Valid ways, replacement pointer and held ways of the set
-  logic [1:0]      replace [0:SETS-1];
-  logic [WAYS-1:0] set_valid;
-  logic [1:0]      set_replace;
+  assign hold_set = fill_hold_set;
+  assign field_entry = hold_entry;
+  assign field_read = read_cycle & (hold_source != SOURCE_CLEAR);
+  assign tlb_clear = pick_clear;
+
+  // A refill that may install changes the physical tags of its set
+  assign refill_early = (fill_hold | read_cycle) & (hold_source == SOURCE_LINE);
+
+  // Ways held from the victim choice, gathered over the hold and read cycles
   logic [WAYS-1:0] set_held;
+  logic [WAYS-1:0] set_valid;
+  logic [WAYS-1:0] install_bypass;
 
-  assign hold_set = set;
-
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_READ) begin
-      set_valid <= victim_valid;
-      set_replace <= replace[set];
-      set_held <= entry_hold_ways;
+  always_comb begin
+    install_bypass = '0;
+    if (install && install_set == fill_hold_set) begin
+      install_bypass[install_way] = 1'b1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (fill_hold) begin
+      set_held <= entry_hold_ways | write_hold_ways;
+    end else if (read_cycle) begin
+      set_held <= set_held | entry_hold_ways | write_hold_ways;
+      set_valid <= victim_valid | install_bypass;
+    end
+  end
+
+  // Choose and send stage registers, loaded at the end of the read cycle
+  logic            choose_line;
+  logic            choose_user;
+  logic            choose_source_clear;
+  logic            send_parity;
+  logic            send_clear;
+  logic            send_install;
+
+  always_ff @(posedge clk) begin
+    if (read_cycle) begin
+      choose_line <= (hold_source == SOURCE_LINE);
+      choose_user <= (hold_source == SOURCE_LINE) | ((hold_source == SOURCE_ENTRY) & field_line);
+      choose_source_clear <= (hold_source == SOURCE_CLEAR);
+      fill_entry <= hold_entry;
+      fill_set <= fill_hold_set;
+      fill_vtag <= field_vtag;
+      fill_writable <= field_writable;
+      fill_ppn <= field_ppn;
+      fill_way <= field_way;
+      fill_install <= field_install & (hold_source == SOURCE_ENTRY);
+      if (hold_source == SOURCE_CLEAR) begin
+        fill_kind <= FILL_CLEAR;
+      end else if (hold_source == SOURCE_LINE) begin
+        fill_kind <= buffer_error[hold_buffer] ? FILL_BUS_ERROR : FILL_REFILL;
+        send_parity <= hold_buffer;
+      end else if (field_line) begin
+        fill_kind <= buffer_error[field_buffer] ? FILL_BUS_ERROR : FILL_REFILL;
+        send_parity <= field_buffer;
+      end else begin
+        fill_kind <= field_kind;
+      end
+    end
+  end
+
+  assign choose_entry = fill_entry;
+  assign install_next = choose_cycle & choose_line;
+  assign fill_mask = '0;
 
   // Victim
-  // prot_ways comes straight from the bank flip-flops, so it meets only an OR and
-  // the round-robin select before the fill_way register.
+  // prot_ways and prot_miss come straight from the bank flip-flops, so they meet
+  // only an OR and the round-robin select before the fill_way register.
+  logic [1:0]      replace;
   logic [WAYS-1:0] protect;
   logic [WAYS-1:0] blocked;
   logic [1:0]      victim;
@@ -243,7 +299,7 @@ module vmu_fill_sched
     for (int b = 0; b < BANKS; b++) begin
       protect = protect | prot_ways[b*WAYS +: WAYS];
     end
-    blocked = protect | set_held | write_hold_ways;
+    blocked = protect | set_held;
   end
 
   always_comb begin
@@ -259,7 +315,7 @@ module vmu_fill_sched
       end
     end else begin
       for (int i = 0; i < WAYS; i++) begin
-        probe = set_replace + 2'(i);
+        probe = replace + 2'(i);
         if (!victim_found && !blocked[probe]) begin
           victim = probe;
           victim_found = 1'b1;
@@ -268,68 +324,80 @@ module vmu_fill_sched
     end
   end
 
-  // Broadcast registers
+  // Send
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid <= '0;
-    end else if (phase == PHASE_CHOOSE) begin
-      fill_valid <= banks;
     end else begin
-      fill_valid <= '0;
+      fill_valid <= {BANKS{choose_cycle}};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase == PHASE_CHOOSE) begin
-      fill_kind <= kind;
-      fill_entry <= entry;
-      fill_set <= set;
-      fill_vtag <= vtag;
-      fill_writable <= writable;
-      fill_ppn <= ppn;
-      fill_mask <= mask;
-      if (source == SOURCE_ENTRY && kind == FILL_REFILL) begin
+    if (choose_cycle) begin
+      send_clear <= choose_source_clear;
+      if (choose_line) begin
         fill_way <= victim;
-        fill_install <= victim_found & ~no_install[entry];
+        send_install <= victim_found & ~choose_closed & ~(|prot_miss) & (fill_kind == FILL_REFILL);
+        fill_install <= victim_found & ~choose_closed & ~(|prot_miss) & (fill_kind == FILL_REFILL);
       end else begin
-        fill_way <= way;
-        fill_install <= 1'b0;
+        send_install <= 1'b0;
       end
     end
   end
 
-  // Update data goes to every bank, and only the addressed bank has fill_valid
-  logic data_from_update;
-
+  // The front register is released with the broadcast of its line's last user
   always_ff @(posedge clk) begin
-    if (pick) begin
-      data_from_update <= pick_update;
+    if (!rst_n) begin
+      release_line <= 1'b0;
+    end else begin
+      release_line <= choose_cycle & choose_user & ~choose_users[send_parity];
     end
   end
 
-  assign fill_data = data_from_update ? {BANKS{update_data}} : line_data;
+  // Lines are sent in order, so only the front line can run out of users
+  always_ff @(posedge clk) begin
+    if (rst_n && choose_cycle && choose_user) begin
+      assert (send_parity == front);
+    end
+  end
 
   // Completion
-  logic sending;
-
-  assign sending = (phase == PHASE_SEND);
-  assign install = sending & fill_install;
+  assign install = send_cycle & send_install;
   assign install_set = fill_set;
   assign install_way = fill_way;
-  assign install_ppn = ppn;
-  assign clear_valid = sending & (source == SOURCE_CLEAR);
-  assign bc_done = sending & (source == SOURCE_ENTRY);
-  assign bc_done_entry = entry;
-  assign update_done = sending & (source == SOURCE_UPDATE);
-  assign line_release = sending & (source == SOURCE_ENTRY) & ((kind == FILL_REFILL) | (kind == FILL_BUS_ERROR));
+  assign install_ppn = fill_ppn;
+  assign clear_active = (fill_hold | read_cycle) & (hold_source == SOURCE_CLEAR) | (choose_cycle | send_cycle) & choose_source_clear;
+  assign clear_valid = send_cycle & send_clear;
+  assign bc_done = send_cycle & ~send_clear;
+  assign bc_done_entry = fill_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int s = 0; s < SETS; s++) begin
-        replace[s] <= '0;
-      end
+      replace <= '0;
     end else if (install) begin
-      replace[fill_set] <= fill_way + 2'd1;
+      replace <= fill_way + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_pending <= 1'b0;
+      bist_pending <= 1'b0;
+      flush_done <= 1'b0;
+    end else begin
+      flush_done <= 1'b0;
+      if (flush_start) begin
+        flush_pending <= 1'b1;
+      end
+      if (bist_clear_state) begin
+        bist_pending <= 1'b1;
+      end
+      if (clear_valid) begin
+        flush_pending <= 1'b0;
+        bist_pending <= 1'b0;
+        flush_done <= flush_pending;
+      end
     end
   end
 

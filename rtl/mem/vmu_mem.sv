@@ -20,6 +20,7 @@ module vmu_mem
   output logic                        fill_hold,
   output logic [SET_BITS-1:0]         fill_hold_set,
   input  logic [BANKS*WAYS-1:0]       prot_ways,
+  input  logic [BANKS-1:0]            prot_miss,
   output logic [BANKS-1:0]            fill_valid,
   output logic [2:0]                  fill_kind,
   output logic [ENTRY_BITS-1:0]       fill_entry,
@@ -41,6 +42,7 @@ module vmu_mem
   input  logic [BANKS*PPN_BITS-1:0]   wr_ppn,
   input  logic [BANKS*16-1:0]         wr_mask,
   input  logic [BANKS*128-1:0]        wr_data,
+  input  logic [BANKS-1:0]            wr_busy,
 
   // AXI4
   output logic                        axi_arvalid,
@@ -116,10 +118,9 @@ module vmu_mem
   logic                        check_valid;
   logic                        check_read;
   logic [VTAG_BITS-1:0]        check_vtag;
-  logic [SET_BITS-1:0]         check_set;
-  logic                        check_pending;
+  logic                        stage1_read;
+  logic [SET_BITS-1:0]         stage1_set;
   logic                        tlb_free;
-  logic                        pt_free;
   logic [WAYS-1:0]             tlb_hit;
   logic [WAYS*PPN_BITS-1:0]    tlb_ppn;
   logic [WAYS-1:0]             tlb_read;
@@ -128,15 +129,16 @@ module vmu_mem
   logic [WAYS-1:0]             pt_valid;
   logic [PPN_BITS-1:0]         query_ppn;
   logic [SET_BITS-1:0]         query_set;
-  logic [9:0]                  query_write_match;
+  logic                        query_write_match;
 
   // Scheduler
-  logic                        install_active;
-  logic                        clear_active;
   logic                        install;
   logic [SET_BITS-1:0]         install_set;
   logic [1:0]                  install_way;
   logic [PPN_BITS-1:0]         install_ppn;
+  logic                        install_next;
+  logic                        refill_early;
+  logic                        clear_active;
   logic                        clear_valid;
   logic                        tlb_clear;
   logic                        sched_busy;
@@ -145,6 +147,9 @@ module vmu_mem
   logic [WAYS-1:0]             entry_hold_ways;
   logic [WAYS-1:0]             write_hold_ways;
   logic [WAYS-1:0]             victim_valid;
+  logic [ENTRY_BITS-1:0]       choose_entry;
+  logic                        choose_closed;
+  logic [1:0]                  choose_users;
 
   // MMU
   logic                        mmu_idle;
@@ -165,49 +170,53 @@ module vmu_mem
   logic [ENTRY_BITS-1:0]       ar_entry;
   logic [PPN_BITS-1:0]         ar_ppn;
   logic [SET_BITS-1:0]         ar_set;
+  logic [ENTRY_BITS-1:0]       head_entry;
+  logic [SET_BITS-1:0]         head_set;
+  logic                        line_start;
+  logic                        line_arrive;
+  logic                        line_buffer;
+  logic                        expect_upper;
   logic                        read_done;
   logic [ENTRY_BITS-1:0]       read_done_entry;
-  logic                        read_done_error;
-  logic [BANKS*128-1:0]        line_data;
-  logic                        line_release;
+  logic                        read_done_buffer;
+  logic [1:0]                  buffer_error;
+  logic                        hold_upper;
+  logic                        release_line;
+  logic [1:0]                  unpicked;
+  logic [1:0]                  eligible;
 
   // Entry broadcasts
   logic                        bc_valid;
-  logic                        bc_urgent;
   logic [ENTRY_BITS-1:0]       bc_entry;
-  logic [2:0]                  bc_kind;
   logic [SET_BITS-1:0]         bc_set;
-  logic [1:0]                  bc_way;
-  logic [VTAG_BITS-1:0]        bc_vtag;
-  logic                        bc_writable;
-  logic [PPN_BITS-1:0]         bc_ppn;
-  logic [BANKS-1:0]            bc_banks;
   logic                        bc_take;
   logic                        bc_done;
   logic [ENTRY_BITS-1:0]       bc_done_entry;
-  logic [MISS_ENTRIES-1:0]     no_install;
+  logic                        field_read;
+  logic [ENTRY_BITS-1:0]       field_entry;
+  logic [2:0]                  field_kind;
+  logic [1:0]                  field_way;
+  logic                        field_install;
+  logic [VTAG_BITS-1:0]        field_vtag;
+  logic                        field_writable;
+  logic [PPN_BITS-1:0]         field_ppn;
+  logic                        field_line;
+  logic                        field_buffer;
 
   // Write path
   logic                        tag_read;
   logic [SET_BITS-1:0]         tag_set;
   logic                        tag_grant;
+  logic                        write_reserve;
   logic [WAYS*PPN_BITS-1:0]    tag_ppn;
-  logic [SET_BITS-1:0]         tag_valid_set;
-  logic [WAYS-1:0]             tag_valid;
   logic                        close_valid;
   logic [PPN_BITS-1:0]         close_ppn;
   logic [SET_BITS-1:0]         close_set;
-  logic                        update_valid;
-  logic [1:0]                  update_bank;
-  logic [SET_BITS-1:0]         update_set;
-  logic [1:0]                  update_way;
-  logic [15:0]                 update_mask;
-  logic [127:0]                update_data;
-  logic                        update_done;
   logic                        write_retired;
   logic                        write_idle;
 
-  assign drained = ~live & write_idle & mmu_idle & ~mmu_done;
+  // A flush also waits for committed stores that have not left their bank
+  assign drained = ~live & write_idle & mmu_idle & ~mmu_done & ~(|wr_busy);
   assign idle = drained & ~sched_busy & ~refuse;
 
   vmu_miss_queue u_miss_queue (
@@ -228,10 +237,12 @@ module vmu_mem
     .check_valid       (check_valid),
     .check_read        (check_read),
     .check_vtag        (check_vtag),
-    .check_set         (check_set),
-    .check_pending     (check_pending),
     .tlb_free          (tlb_free),
-    .pt_free           (pt_free),
+    .install_next      (install_next),
+    .read_next         (fill_hold),
+    .write_reserve     (write_reserve),
+    .stage1_read       (stage1_read),
+    .stage1_set        (stage1_set),
     .tlb_hit           (tlb_hit),
     .tlb_ppn           (tlb_ppn),
     .tlb_read          (tlb_read),
@@ -241,8 +252,7 @@ module vmu_mem
     .query_ppn         (query_ppn),
     .query_set         (query_set),
     .query_write_match (query_write_match),
-    .install_active    (install_active),
-    .install_set       (hold_set),
+    .refill_early      (refill_early),
     .clear_active      (clear_active),
     .write_retired     (write_retired),
     .mmu_idle          (mmu_idle),
@@ -257,28 +267,37 @@ module vmu_mem
     .ar_entry          (ar_entry),
     .ar_ppn            (ar_ppn),
     .ar_set            (ar_set),
+    .head_entry        (head_entry),
+    .head_set          (head_set),
+    .line_start        (line_start),
     .read_done         (read_done),
     .read_done_entry   (read_done_entry),
-    .read_done_error   (read_done_error),
+    .read_done_buffer  (read_done_buffer),
     .close_valid       (close_valid),
     .close_ppn         (close_ppn),
     .close_set         (close_set),
     .bc_valid          (bc_valid),
-    .bc_urgent         (bc_urgent),
     .bc_entry          (bc_entry),
-    .bc_kind           (bc_kind),
     .bc_set            (bc_set),
-    .bc_way            (bc_way),
-    .bc_vtag           (bc_vtag),
-    .bc_writable       (bc_writable),
-    .bc_ppn            (bc_ppn),
-    .bc_banks          (bc_banks),
     .bc_take           (bc_take),
     .bc_done           (bc_done),
     .bc_done_entry     (bc_done_entry),
+    .field_entry       (field_entry),
+    .field_kind        (field_kind),
+    .field_way         (field_way),
+    .field_install     (field_install),
+    .field_vtag        (field_vtag),
+    .field_writable    (field_writable),
+    .field_ppn         (field_ppn),
+    .field_line        (field_line),
+    .field_buffer      (field_buffer),
     .hold_set          (hold_set),
     .hold_ways         (entry_hold_ways),
-    .no_install        (no_install)
+    .choose_entry      (choose_entry),
+    .choose_closed     (choose_closed),
+    .choose_users      (choose_users),
+    .unpicked          (unpicked),
+    .eligible          (eligible)
   );
 
   vmu_tlb u_tlb (
@@ -310,37 +329,34 @@ module vmu_mem
   );
 
   vmu_alias u_alias (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .check_read      (check_read),
-    .check_valid_in  (check_valid),
-    .check_set       (check_set),
-    .check_pending   (check_pending),
-    .check_free      (pt_free),
-    .check_ppn       (pt_ppn),
-    .check_valid     (pt_valid),
-    .write_read      (tag_read),
-    .write_set       (tag_set),
-    .write_grant     (tag_grant),
-    .read_ppn        (tag_ppn),
-    .write_valid_set (tag_valid_set),
-    .write_valid     (tag_valid),
-    .victim_set      (hold_set),
-    .victim_valid    (victim_valid),
-    .install         (install),
-    .install_set     (install_set),
-    .install_way     (install_way),
-    .install_ppn     (install_ppn),
-    .clear           (clear_valid),
-    .bist_sel        (bist_sel),
-    .bist_ce         (bist_ce),
-    .bist_we         (bist_we),
-    .bist_addr       (bist_addr),
-    .bist_data       (bist_data),
-    .bist_check      (bist_check),
-    .bist_expect     (bist_expect),
-    .bist_clear      (bist_clear),
-    .bist_fail       (bist_fail[3:0])
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .check_read    (stage1_read),
+    .check_set     (stage1_set),
+    .check_ppn     (pt_ppn),
+    .check_valid   (pt_valid),
+    .write_read    (tag_read),
+    .write_set     (tag_set),
+    .write_grant   (tag_grant),
+    .write_reserve (write_reserve),
+    .read_ppn      (tag_ppn),
+    .victim_read   (field_read),
+    .victim_set    (hold_set),
+    .victim_valid  (victim_valid),
+    .install       (install),
+    .install_set   (install_set),
+    .install_way   (install_way),
+    .install_ppn   (install_ppn),
+    .clear         (clear_valid),
+    .bist_sel      (bist_sel),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_data     (bist_data),
+    .bist_check    (bist_check),
+    .bist_expect   (bist_expect),
+    .bist_clear    (bist_clear),
+    .bist_fail     (bist_fail[3:0])
   );
 
   vmu_mmu_port u_mmu_port (
@@ -370,74 +386,89 @@ module vmu_mem
   );
 
   vmu_refill u_refill (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .ar_load         (ar_load),
-    .ar_entry        (ar_entry),
-    .ar_ppn          (ar_ppn),
-    .ar_set          (ar_set),
-    .ar_free         (ar_free),
-    .read_done       (read_done),
-    .read_done_entry (read_done_entry),
-    .read_done_error (read_done_error),
-    .line_data       (line_data),
-    .line_release    (line_release),
-    .axi_arvalid     (axi_arvalid),
-    .axi_arready     (axi_arready),
-    .axi_arid        (axi_arid),
-    .axi_araddr      (axi_araddr),
-    .axi_arlen       (axi_arlen),
-    .axi_arsize      (axi_arsize),
-    .axi_arburst     (axi_arburst),
-    .axi_arcache     (axi_arcache),
-    .axi_arprot      (axi_arprot),
-    .axi_rvalid      (axi_rvalid),
-    .axi_rready      (axi_rready),
-    .axi_rid         (axi_rid),
-    .axi_rdata       (axi_rdata),
-    .axi_rresp       (axi_rresp),
-    .axi_rlast       (axi_rlast)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .ar_load          (ar_load),
+    .ar_entry         (ar_entry),
+    .ar_ppn           (ar_ppn),
+    .ar_set           (ar_set),
+    .ar_free          (ar_free),
+    .head_entry       (head_entry),
+    .line_start       (line_start),
+    .line_arrive      (line_arrive),
+    .line_buffer      (line_buffer),
+    .expect_upper     (expect_upper),
+    .read_done        (read_done),
+    .read_done_entry  (read_done_entry),
+    .read_done_buffer (read_done_buffer),
+    .buffer_error     (buffer_error),
+    .hold_upper       (hold_upper),
+    .release_line     (release_line),
+    .line_data        (fill_data),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_arid         (axi_arid),
+    .axi_araddr       (axi_araddr),
+    .axi_arlen        (axi_arlen),
+    .axi_arsize       (axi_arsize),
+    .axi_arburst      (axi_arburst),
+    .axi_arcache      (axi_arcache),
+    .axi_arprot       (axi_arprot),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .axi_rid          (axi_rid),
+    .axi_rdata        (axi_rdata),
+    .axi_rresp        (axi_rresp),
+    .axi_rlast        (axi_rlast)
   );
 
   vmu_fill_sched u_fill_sched (
     .clk              (clk),
     .rst_n            (rst_n),
+    .line_arrive      (line_arrive),
+    .line_entry       (head_entry),
+    .line_set         (head_set),
+    .line_buffer      (line_buffer),
+    .expect_upper     (expect_upper),
+    .buffer_error     (buffer_error),
+    .hold_upper       (hold_upper),
+    .release_line     (release_line),
+    .unpicked         (unpicked),
+    .eligible         (eligible),
     .bc_valid         (bc_valid),
-    .bc_urgent        (bc_urgent),
     .bc_entry         (bc_entry),
-    .bc_kind          (bc_kind),
     .bc_set           (bc_set),
-    .bc_way           (bc_way),
-    .bc_vtag          (bc_vtag),
-    .bc_writable      (bc_writable),
-    .bc_ppn           (bc_ppn),
-    .bc_banks         (bc_banks),
     .bc_take          (bc_take),
     .bc_done          (bc_done),
     .bc_done_entry    (bc_done_entry),
-    .no_install       (no_install),
-    .update_valid     (update_valid),
-    .update_bank      (update_bank),
-    .update_set       (update_set),
-    .update_way       (update_way),
-    .update_mask      (update_mask),
-    .update_data      (update_data),
-    .update_done      (update_done),
+    .field_read       (field_read),
+    .field_entry      (field_entry),
+    .field_kind       (field_kind),
+    .field_way        (field_way),
+    .field_install    (field_install),
+    .field_vtag       (field_vtag),
+    .field_writable   (field_writable),
+    .field_ppn        (field_ppn),
+    .field_line       (field_line),
+    .field_buffer     (field_buffer),
     .hold_set         (hold_set),
     .entry_hold_ways  (entry_hold_ways),
     .write_hold_ways  (write_hold_ways),
     .victim_valid     (victim_valid),
     .prot_ways        (prot_ways),
+    .prot_miss        (prot_miss),
+    .choose_entry     (choose_entry),
+    .choose_closed    (choose_closed),
+    .choose_users     (choose_users),
     .install          (install),
     .install_set      (install_set),
     .install_way      (install_way),
     .install_ppn      (install_ppn),
-    .install_active   (install_active),
+    .install_next     (install_next),
+    .refill_early     (refill_early),
     .clear_active     (clear_active),
     .clear_valid      (clear_valid),
     .tlb_clear        (tlb_clear),
-    .line_data        (line_data),
-    .line_release     (line_release),
     .flush_start      (flush_start),
     .bist_clear_state (bist_clear_state),
     .drained          (drained),
@@ -455,65 +486,54 @@ module vmu_mem
     .fill_vtag        (fill_vtag),
     .fill_writable    (fill_writable),
     .fill_ppn         (fill_ppn),
-    .fill_mask        (fill_mask),
-    .fill_data        (fill_data)
+    .fill_mask        (fill_mask)
   );
 
   vmu_write_path u_write_path (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .wr_valid       (wr_valid),
-    .wr_ready       (wr_ready),
-    .wr_hit         (wr_hit),
-    .wr_set         (wr_set),
-    .wr_way         (wr_way),
-    .wr_ppn         (wr_ppn),
-    .wr_mask        (wr_mask),
-    .wr_data        (wr_data),
-    .tag_read       (tag_read),
-    .tag_set        (tag_set),
-    .tag_grant      (tag_grant),
-    .tag_ppn        (tag_ppn),
-    .tag_valid_set  (tag_valid_set),
-    .tag_valid      (tag_valid),
-    .install_active (install_active),
-    .query_ppn      (query_ppn),
-    .query_set      (query_set),
-    .query_match    (query_write_match),
-    .close_valid    (close_valid),
-    .close_ppn      (close_ppn),
-    .close_set      (close_set),
-    .hold_set       (hold_set),
-    .hold_ways      (write_hold_ways),
-    .update_valid   (update_valid),
-    .update_bank    (update_bank),
-    .update_set     (update_set),
-    .update_way     (update_way),
-    .update_mask    (update_mask),
-    .update_data    (update_data),
-    .update_done    (update_done),
-    .write_retired  (write_retired),
-    .err_valid      (err_valid),
-    .err_addr       (err_addr),
-    .idle           (write_idle),
-    .axi_awvalid    (axi_awvalid),
-    .axi_awready    (axi_awready),
-    .axi_awid       (axi_awid),
-    .axi_awaddr     (axi_awaddr),
-    .axi_awlen      (axi_awlen),
-    .axi_awsize     (axi_awsize),
-    .axi_awburst    (axi_awburst),
-    .axi_awcache    (axi_awcache),
-    .axi_awprot     (axi_awprot),
-    .axi_wvalid     (axi_wvalid),
-    .axi_wready     (axi_wready),
-    .axi_wdata      (axi_wdata),
-    .axi_wstrb      (axi_wstrb),
-    .axi_wlast      (axi_wlast),
-    .axi_bvalid     (axi_bvalid),
-    .axi_bready     (axi_bready),
-    .axi_bid        (axi_bid),
-    .axi_bresp      (axi_bresp)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .wr_valid      (wr_valid),
+    .wr_ready      (wr_ready),
+    .wr_hit        (wr_hit),
+    .wr_set        (wr_set),
+    .wr_way        (wr_way),
+    .wr_ppn        (wr_ppn),
+    .wr_mask       (wr_mask),
+    .wr_data       (wr_data),
+    .tag_read      (tag_read),
+    .tag_set       (tag_set),
+    .tag_grant     (tag_grant),
+    .tag_ppn       (tag_ppn),
+    .query_ppn     (query_ppn),
+    .query_set     (query_set),
+    .query_match   (query_write_match),
+    .close_valid   (close_valid),
+    .close_ppn     (close_ppn),
+    .close_set     (close_set),
+    .hold_set      (hold_set),
+    .hold_ways     (write_hold_ways),
+    .write_retired (write_retired),
+    .err_valid     (err_valid),
+    .err_addr      (err_addr),
+    .idle          (write_idle),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awid      (axi_awid),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awlen     (axi_awlen),
+    .axi_awsize    (axi_awsize),
+    .axi_awburst   (axi_awburst),
+    .axi_awcache   (axi_awcache),
+    .axi_awprot    (axi_awprot),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wlast     (axi_wlast),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bid       (axi_bid),
+    .axi_bresp     (axi_bresp)
   );
 
 endmodule

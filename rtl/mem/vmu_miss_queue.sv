@@ -2,9 +2,11 @@
 // Each cycle we take the misses of the four banks that go to the winner's line
 // (one bank by rotating priority, plus every other bank with the same line), merge
 // them into an open entry or allocate a new one, and answer every bank two cycles
-// after its miss. An entry then runs through a four-stage check (TLB and physical
-// tags read, alias, live-entry and pending-write compare, decision) and ends in a
-// broadcast: a refill after its AXI read, a retag, a store resolve or a fault.
+// after its miss. An entry then runs through a four-stage check (TLB read, TLB
+// compare and physical tag read, alias, live-entry and pending-write compare,
+// decision) and ends in a broadcast: a refill after its AXI read, a follower
+// refill from the line register of a live entry, a retag, a store resolve or a
+// fault.
 module vmu_miss_queue
   import vmu_pkg::*;
 (
@@ -25,16 +27,20 @@ module vmu_miss_queue
   output logic                         alloc_event,
   output logic                         live,
 
-  // Check pipeline, stage 0 addresses
+  // Check pipeline, stage 0 TLB address
   output logic                         check_valid,
   output logic                         check_read,
   output logic [VTAG_BITS-1:0]         check_vtag,
-  output logic [SET_BITS-1:0]          check_set,
-  output logic                         check_pending,
   input  logic                         tlb_free,
-  input  logic                         pt_free,
+  input  logic                         install_next,
+  input  logic                         read_next,
+  input  logic                         write_reserve,
 
-  // Check pipeline, stage 2 results
+  // Stage 1 physical tag read
+  output logic                         stage1_read,
+  output logic [SET_BITS-1:0]          stage1_set,
+
+  // Stage 2 results
   input  logic [WAYS-1:0]              tlb_hit,
   input  logic [WAYS*PPN_BITS-1:0]     tlb_ppn,
   input  logic [WAYS-1:0]              tlb_read,
@@ -43,11 +49,10 @@ module vmu_miss_queue
   input  logic [WAYS-1:0]              pt_valid,
   output logic [PPN_BITS-1:0]          query_ppn,
   output logic [SET_BITS-1:0]          query_set,
-  input  logic [9:0]                   query_write_match,
+  input  logic                         query_write_match,
 
   // Events that spoil a check in flight
-  input  logic                         install_active,
-  input  logic [SET_BITS-1:0]          install_set,
+  input  logic                         refill_early,
   input  logic                         clear_active,
   input  logic                         write_retired,
 
@@ -60,38 +65,47 @@ module vmu_miss_queue
   input  logic [ENTRY_BITS-1:0]        mmu_done_entry,
   input  logic                         mmu_done_fault,
 
-  // Read address and read completion
+  // Read address and line arrival
   input  logic                         ar_free,
   output logic                         ar_load,
   output logic [ENTRY_BITS-1:0]        ar_entry,
   output logic [PPN_BITS-1:0]          ar_ppn,
   output logic [SET_BITS-1:0]          ar_set,
+  input  logic [ENTRY_BITS-1:0]        head_entry,
+  output logic [SET_BITS-1:0]          head_set,
+  input  logic                         line_start,
   input  logic                         read_done,
   input  logic [ENTRY_BITS-1:0]        read_done_entry,
-  input  logic                         read_done_error,
+  input  logic                         read_done_buffer,
 
-  // Line closed by a drained store
+  // Line closed by a drained store miss
   input  logic                         close_valid,
   input  logic [PPN_BITS-1:0]          close_ppn,
   input  logic [SET_BITS-1:0]          close_set,
 
   // Broadcast scheduler
   output logic                         bc_valid,
-  output logic                         bc_urgent,
   output logic [ENTRY_BITS-1:0]        bc_entry,
-  output logic [2:0]                   bc_kind,
   output logic [SET_BITS-1:0]          bc_set,
-  output logic [1:0]                   bc_way,
-  output logic [VTAG_BITS-1:0]         bc_vtag,
-  output logic                         bc_writable,
-  output logic [PPN_BITS-1:0]          bc_ppn,
-  output logic [BANKS-1:0]             bc_banks,
   input  logic                         bc_take,
   input  logic                         bc_done,
   input  logic [ENTRY_BITS-1:0]        bc_done_entry,
+  input  logic [ENTRY_BITS-1:0]        field_entry,
+  output logic [2:0]                   field_kind,
+  output logic [1:0]                   field_way,
+  output logic                         field_install,
+  output logic [VTAG_BITS-1:0]         field_vtag,
+  output logic                         field_writable,
+  output logic [PPN_BITS-1:0]          field_ppn,
+  output logic                         field_line,
+  output logic                         field_buffer,
   input  logic [SET_BITS-1:0]          hold_set,
   output logic [WAYS-1:0]              hold_ways,
-  output logic [MISS_ENTRIES-1:0]      no_install
+  input  logic [ENTRY_BITS-1:0]        choose_entry,
+  output logic                         choose_closed,
+  output logic [1:0]                   choose_users,
+  output logic [1:0]                   unpicked,
+  input  logic [1:0]                   eligible
 );
 
   localparam logic [3:0] ST_FREE = 4'd0;
@@ -100,24 +114,30 @@ module vmu_miss_queue
   localparam logic [3:0] ST_MMU = 4'd3;
   localparam logic [3:0] ST_MMU_WAIT = 4'd4;
   localparam logic [3:0] ST_WAIT = 4'd5;
-  localparam logic [3:0] ST_AR = 4'd6;
-  localparam logic [3:0] ST_READ = 4'd7;
+  localparam logic [3:0] ST_READ = 4'd6;
+  localparam logic [3:0] ST_FOLLOW = 4'd7;
   localparam logic [3:0] ST_BROADCAST = 4'd8;
   localparam logic [3:0] ST_SENDING = 4'd9;
 
   // Entry table
-  logic [3:0]           entry_state [0:MISS_ENTRIES-1];
-  logic                 entry_store [0:MISS_ENTRIES-1];
-  logic [VTAG_BITS-1:0] entry_vtag [0:MISS_ENTRIES-1];
-  logic [SET_BITS-1:0]  entry_set [0:MISS_ENTRIES-1];
-  logic                 entry_open [0:MISS_ENTRIES-1];
-  logic                 entry_closed [0:MISS_ENTRIES-1];
-  logic                 entry_pa_known [0:MISS_ENTRIES-1];
-  logic [PPN_BITS-1:0]  entry_ppn [0:MISS_ENTRIES-1];
-  logic                 entry_writable [0:MISS_ENTRIES-1];
-  logic [1:0]           entry_way [0:MISS_ENTRIES-1];
-  logic [2:0]           entry_kind [0:MISS_ENTRIES-1];
-  logic [BANKS-1:0]     entry_banks [0:MISS_ENTRIES-1];
+  // entry_pa_known marks an entry that reads its line, so later misses to the
+  // same physical line follow it. entry_line marks an entry whose broadcast
+  // takes its data from line register entry_buffer.
+  logic [3:0]            entry_state [0:MISS_ENTRIES-1];
+  logic                  entry_store [0:MISS_ENTRIES-1];
+  logic [VTAG_BITS-1:0]  entry_vtag [0:MISS_ENTRIES-1];
+  logic [SET_BITS-1:0]   entry_set [0:MISS_ENTRIES-1];
+  logic                  entry_open [0:MISS_ENTRIES-1];
+  logic                  entry_closed [0:MISS_ENTRIES-1];
+  logic                  entry_pa_known [0:MISS_ENTRIES-1];
+  logic [PPN_BITS-1:0]   entry_ppn [0:MISS_ENTRIES-1];
+  logic                  entry_writable [0:MISS_ENTRIES-1];
+  logic [1:0]            entry_way [0:MISS_ENTRIES-1];
+  logic                  entry_install [0:MISS_ENTRIES-1];
+  logic [2:0]            entry_kind [0:MISS_ENTRIES-1];
+  logic [ENTRY_BITS-1:0] entry_leader [0:MISS_ENTRIES-1];
+  logic                  entry_line [0:MISS_ENTRIES-1];
+  logic                  entry_buffer [0:MISS_ENTRIES-1];
 
   // Winner at the pins
   logic [1:0]           rotate;
@@ -154,11 +174,20 @@ module vmu_miss_queue
     end
   end
 
+  // Banks that miss on the winner's line
+  logic [BANKS-1:0] pin_group;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      pin_group[b] = miss_valid[b] & (miss_store[b] == pin_winner_store)
+                   & (miss_vtag[b*VTAG_BITS +: VTAG_BITS] == pin_winner_vtag)
+                   & (miss_set[b*SET_BITS +: SET_BITS] == pin_winner_set);
+    end
+  end
+
   // Input register
   logic [BANKS-1:0]     in_valid;
-  logic [BANKS-1:0]     in_store;
-  logic [VTAG_BITS-1:0] in_vtag [0:BANKS-1];
-  logic [SET_BITS-1:0]  in_set [0:BANKS-1];
+  logic [BANKS-1:0]     group;
   logic [QIDX_BITS-1:0] in_qidx [0:BANKS-1];
   logic                 win_store;
   logic [VTAG_BITS-1:0] win_vtag;
@@ -177,10 +206,8 @@ module vmu_miss_queue
   end
 
   always_ff @(posedge clk) begin
-    in_store <= miss_store;
+    group <= pin_group;
     for (int b = 0; b < BANKS; b++) begin
-      in_vtag[b] <= miss_vtag[b*VTAG_BITS +: VTAG_BITS];
-      in_set[b] <= miss_set[b*SET_BITS +: SET_BITS];
       in_qidx[b] <= miss_qidx[b*QIDX_BITS +: QIDX_BITS];
     end
     win_store <= pin_winner_store;
@@ -189,18 +216,12 @@ module vmu_miss_queue
   end
 
   // Merge and allocate
-  logic [BANKS-1:0]        group;
   logic [MISS_ENTRIES-1:0] line_match;
   logic [MISS_ENTRIES-1:0] merge_hit;
-  logic [MISS_ENTRIES-1:0] store_close;
   logic [MISS_ENTRIES-1:0] free_vector;
-  logic [MISS_ENTRIES-1:0] recheck_vector;
   logic [MISS_ENTRIES-1:0] recheck_other;
   logic                    candidate_valid;
   logic [ENTRY_BITS-1:0]   candidate_entry;
-  logic                    candidate_store;
-  logic [VTAG_BITS-1:0]    candidate_vtag;
-  logic [SET_BITS-1:0]     candidate_set;
   logic [ENTRY_BITS-1:0]   free_index;
   logic [ENTRY_BITS-1:0]   merge_index;
   logic [ENTRY_BITS-1:0]   recheck_index;
@@ -213,23 +234,16 @@ module vmu_miss_queue
   logic                    taken;
   logic [ENTRY_BITS-1:0]   taken_entry;
   logic                    new_first;
+  logic                    inject_ok;
   logic                    inject_new;
   logic                    inject_old;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      group[b] = in_valid[b] & (in_store[b] == win_store) & (in_vtag[b] == win_vtag) & (in_set[b] == win_set);
-    end
-  end
 
   always_comb begin
     for (int e = 0; e < MISS_ENTRIES; e++) begin
       line_match[e] = (entry_state[e] != ST_FREE) & (entry_vtag[e] == win_vtag) & (entry_set[e] == win_set);
       merge_hit[e] = line_match[e] & entry_open[e] & (entry_store[e] == win_store);
-      store_close[e] = line_match[e] & entry_open[e] & ~entry_store[e] & win_store;
       free_vector[e] = (entry_state[e] == ST_FREE);
-      recheck_vector[e] = (entry_state[e] == ST_CHECK);
-      recheck_other[e] = recheck_vector[e] & ~(candidate_valid & (candidate_entry == ENTRY_BITS'(e)));
+      recheck_other[e] = (entry_state[e] == ST_CHECK) & ~(candidate_valid & (candidate_entry == ENTRY_BITS'(e)));
     end
   end
 
@@ -262,7 +276,8 @@ module vmu_miss_queue
   assign taken_entry = take_merge ? merge_index : free_index;
 
   // Recheck candidate
-  // The next entry to look again is picked a cycle ahead, so its address comes from a register.
+  // The next entry to look again is picked a cycle ahead, so its set comes from
+  // a register and its tag from one read of the entry table.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
@@ -274,24 +289,50 @@ module vmu_miss_queue
   always_ff @(posedge clk) begin
     if (!candidate_valid || inject_old) begin
       candidate_entry <= recheck_index;
-      candidate_store <= entry_store[recheck_index];
-      candidate_vtag <= entry_vtag[recheck_index];
-      candidate_set <= entry_set[recheck_index];
     end
   end
 
+  // MMU request
+  // The request shares one read of the entry table with the recheck candidate
+  // and takes it first.
+  logic [MISS_ENTRIES-1:0] mmu_vector;
+  logic [ENTRY_BITS-1:0]   mmu_index;
+  logic [ENTRY_BITS-1:0]   table_index;
+  logic [VTAG_BITS-1:0]    table_vtag;
+
+  always_comb begin
+    mmu_index = '0;
+    for (int e = MISS_ENTRIES - 1; e >= 0; e--) begin
+      mmu_vector[e] = (entry_state[e] == ST_MMU);
+      if (mmu_vector[e]) begin
+        mmu_index = ENTRY_BITS'(e);
+      end
+    end
+  end
+
+  assign mmu_issue = mmu_idle & ~mmu_done & (|mmu_vector);
+  assign mmu_entry = mmu_index;
+  assign table_index = mmu_issue ? mmu_index : candidate_entry;
+  assign table_vtag = entry_vtag[table_index];
+  assign mmu_vpn = table_vtag;
+
   // Check injection
-  // The macro address follows the new miss whenever one could be allocated, so that
-  // the address does not wait for the merge compare. A recheck uses the cycles left.
-  // The macros are read whenever a lookup may start, which costs an unused read after a merge.
+  // The TLB address follows the new miss whenever one could be allocated, so that
+  // it does not wait for the merge compare. A recheck uses the cycles left. The
+  // physical tags and valid bits are read a cycle later, so a check starts only
+  // when no install, reserved drain read or broadcast read takes that cycle.
+  logic [SET_BITS-1:0] check_set;
+  logic                check_store;
+
   assign new_first = input_any & free_any & ~refuse;
-  assign inject_new = take_new & tlb_free & pt_free;
-  assign inject_old = ~new_first & candidate_valid & tlb_free & pt_free;
+  assign inject_ok = tlb_free & ~install_next & ~read_next & ~write_reserve;
+  assign inject_new = take_new & inject_ok;
+  assign inject_old = ~new_first & candidate_valid & ~mmu_issue & inject_ok;
   assign check_valid = inject_new | inject_old;
-  assign check_read = (new_first | candidate_valid) & tlb_free & pt_free;
-  assign check_vtag = new_first ? win_vtag : candidate_vtag;
-  assign check_set = new_first ? win_set : candidate_set;
-  assign check_pending = input_any | candidate_valid;
+  assign check_read = (new_first | candidate_valid) & inject_ok;
+  assign check_vtag = new_first ? win_vtag : table_vtag;
+  assign check_set = new_first ? win_set : entry_set[table_index];
+  assign check_store = new_first ? win_store : entry_store[table_index];
 
   // An open entry never shares its line with another open entry of the same kind
   always_ff @(posedge clk) begin
@@ -306,6 +347,8 @@ module vmu_miss_queue
     assert (MISS_ACK_LATENCY == 2);
   end
 
+  logic [ENTRY_BITS-1:0] ack_entry;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       miss_ack_valid <= '0;
@@ -319,13 +362,18 @@ module vmu_miss_queue
   end
 
   always_ff @(posedge clk) begin
+    ack_entry <= taken_entry;
     for (int b = 0; b < BANKS; b++) begin
       miss_ack_qidx[b*QIDX_BITS +: QIDX_BITS] <= in_qidx[b];
-      miss_ack_entry[b*ENTRY_BITS +: ENTRY_BITS] <= taken_entry;
     end
   end
 
+  assign miss_ack_entry = {BANKS{ack_entry}};
+
   // Spoiling events
+  // A check is sent round again when a refill of its set is in its hold or read
+  // cycle. No check starts in the choose cycle of a refill, so none reads the
+  // physical tags of a set between its way choice and its install.
   logic wake;
   logic tlb_update;
 
@@ -333,14 +381,13 @@ module vmu_miss_queue
   assign tlb_update = mmu_done & ~mmu_done_fault;
 
   function automatic logic spoiled(input logic [SET_BITS-1:0] set);
-    spoiled = tlb_update | clear_active | (install_active & (install_set == set));
+    spoiled = tlb_update | clear_active | (refill_early & (hold_set == set));
   endfunction
 
   // Stage 1
   logic                  stage1_valid;
   logic [ENTRY_BITS-1:0] stage1_entry;
   logic                  stage1_store;
-  logic [SET_BITS-1:0]   stage1_set;
   logic                  stage1_stale;
   logic                  stage1_woken;
 
@@ -354,11 +401,13 @@ module vmu_miss_queue
 
   always_ff @(posedge clk) begin
     stage1_entry <= new_first ? free_index : candidate_entry;
-    stage1_store <= new_first ? win_store : candidate_store;
+    stage1_store <= check_store;
     stage1_set <= check_set;
     stage1_stale <= spoiled(check_set);
     stage1_woken <= wake;
   end
+
+  assign stage1_read = stage1_valid;
 
   // Stage 2
   logic                  stage2_valid;
@@ -385,13 +434,20 @@ module vmu_miss_queue
   end
 
   // Stage 2 compares
+  // The entry address compare is shared with the close of a drained store miss.
+  // A close takes it over for a cycle and sends the check in stage 2 round again,
+  // so a run of store miss drains delays load misses while any entry reads a line.
   logic [PPN_BITS-1:0]     compare_ppn;
   logic                    compare_hit;
   logic                    compare_read;
   logic                    compare_write;
   logic [WAYS-1:0]         compare_tag;
+  logic [PPN_BITS-1:0]     search_ppn;
+  logic [SET_BITS-1:0]     search_set;
+  logic [MISS_ENTRIES-1:0] search_hit;
   logic [MISS_ENTRIES-1:0] compare_live;
   logic                    compare_ahead;
+  logic [MISS_ENTRIES-1:0] drain_close;
 
   // Stage 3 registers, declared here for the compare against the entry ahead
   logic                    stage3_valid;
@@ -406,8 +462,7 @@ module vmu_miss_queue
   logic                    stage3_write;
   logic [WAYS-1:0]         stage3_tag;
   logic [MISS_ENTRIES-1:0] stage3_live;
-  logic [9:0]              stage3_write_match;
-  logic                    stage3_busy_line;
+  logic                    stage3_write_match;
 
   always_comb begin
     compare_ppn = '0;
@@ -421,12 +476,26 @@ module vmu_miss_queue
     compare_hit = |tlb_hit;
   end
 
+  logic close_search;
+
+  always_comb begin
+    close_search = 1'b0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      close_search = close_search | (close_valid & entry_pa_known[e]);
+    end
+  end
+
+  assign search_ppn = close_search ? close_ppn : compare_ppn;
+  assign search_set = close_search ? close_set : stage2_set;
+
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       compare_tag[w] = pt_valid[w] & (pt_ppn[w*PPN_BITS +: PPN_BITS] == compare_ppn);
     end
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      compare_live[e] = entry_pa_known[e] & (entry_ppn[e] == compare_ppn) & (entry_set[e] == stage2_set);
+      search_hit[e] = entry_pa_known[e] & (entry_ppn[e] == search_ppn) & (entry_set[e] == search_set);
+      drain_close[e] = close_search & search_hit[e];
+      compare_live[e] = search_hit[e];
       if (stage3_valid && compare_ahead && (stage3_entry == ENTRY_BITS'(e))) begin
         compare_live[e] = 1'b1;
       end
@@ -450,7 +519,7 @@ module vmu_miss_queue
     stage3_entry <= stage2_entry;
     stage3_store <= stage2_store;
     stage3_set <= stage2_set;
-    stage3_stale <= stage2_stale | spoiled(stage2_set);
+    stage3_stale <= stage2_stale | spoiled(stage2_set) | close_search;
     stage3_woken <= stage2_woken | wake;
     stage3_hit <= compare_hit;
     stage3_ppn <= compare_ppn;
@@ -461,22 +530,43 @@ module vmu_miss_queue
     stage3_write_match <= query_write_match;
   end
 
-  // Decision
-  logic                decide_check;
-  logic                decide_mmu;
-  logic                decide_fault;
-  logic                decide_resolve;
-  logic                decide_retag;
-  logic                decide_wait;
-  logic                decide_read;
-  logic [1:0]          retag_way;
-  logic                stage3_closed;
-  logic                stale_now;
+  // Live entries as they are now
+  logic [MISS_ENTRIES-1:0] done_vector;
+  logic [MISS_ENTRIES-1:0] live_leader;
+  logic                    live_closed;
+  logic [ENTRY_BITS-1:0]   leader;
 
-  // A refill picked during the decision cycle latches its held ways only later, so the
-  // set compare is not needed here.
+  always_comb begin
+    live_closed = 1'b0;
+    leader = '0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      done_vector[e] = bc_done & (bc_done_entry == ENTRY_BITS'(e));
+      live_leader[e] = stage3_live[e] & entry_pa_known[e] & ~entry_closed[e] & ~done_vector[e];
+      live_closed = live_closed | (stage3_live[e] & entry_pa_known[e] & entry_closed[e]);
+      if (live_leader[e]) begin
+        leader = leader | ENTRY_BITS'(e);
+      end
+    end
+  end
+
+  // Decision
+  logic       decide_check;
+  logic       decide_mmu;
+  logic       decide_fault;
+  logic       decide_resolve;
+  logic       decide_retag;
+  logic       decide_wait;
+  logic       decide_follow;
+  logic       decide_read;
+  logic [1:0] tag_way;
+  logic       stage3_closed;
+  logic       stale_now;
+  logic       bind_now;
+  logic       bind_buffer;
+
+  // A broadcast picked during the decision cycle gathers its held ways in the
+  // next cycle as well, so the decision cycle needs no set compare of its own.
   assign stale_now = stage3_stale | tlb_update | clear_active;
-  assign stage3_busy_line = (|stage3_live) | (|stage3_write_match);
   assign stage3_closed = close_valid & (close_ppn == stage3_ppn) & (close_set == stage3_set);
 
   always_comb begin
@@ -486,6 +576,7 @@ module vmu_miss_queue
     decide_resolve = 1'b0;
     decide_retag = 1'b0;
     decide_wait = 1'b0;
+    decide_follow = 1'b0;
     decide_read = 1'b0;
     if (stage3_valid) begin
       if (stale_now) begin
@@ -499,9 +590,13 @@ module vmu_miss_queue
         decide_fault = 1'b1;
       end else if (|stage3_tag) begin
         decide_retag = 1'b1;
-      end else if (stage3_busy_line) begin
+      end else if (live_closed || stage3_write_match) begin
         decide_check = stage3_woken | wake;
         decide_wait = ~(stage3_woken | wake);
+      end else if (|live_leader) begin
+        decide_follow = 1'b1;
+      end else if (!ar_free) begin
+        decide_check = 1'b1;
       end else begin
         decide_read = 1'b1;
       end
@@ -509,57 +604,31 @@ module vmu_miss_queue
   end
 
   always_comb begin
-    retag_way = '0;
+    tag_way = '0;
     for (int w = WAYS - 1; w >= 0; w--) begin
       if (stage3_tag[w]) begin
-        retag_way = 2'(w);
+        tag_way = 2'(w);
       end
     end
   end
+
+  // A follower whose leader already has its line, or gets it this cycle, is
+  // bound to that line register at once.
+  assign bind_now = entry_line[leader] | (read_done & (read_done_entry == leader));
+  assign bind_buffer = entry_line[leader] ? entry_buffer[leader] : read_done_buffer;
 
   // Read address
-  logic [MISS_ENTRIES-1:0] ar_vector;
-  logic [ENTRY_BITS-1:0]   ar_index;
-  logic                    ar_fast;
-  logic                    ar_pick;
-
-  always_comb begin
-    ar_index = '0;
-    for (int e = MISS_ENTRIES - 1; e >= 0; e--) begin
-      ar_vector[e] = (entry_state[e] == ST_AR);
-      if (ar_vector[e]) begin
-        ar_index = ENTRY_BITS'(e);
-      end
-    end
-  end
-
-  assign ar_fast = decide_read & ar_free;
-  assign ar_pick = ~ar_fast & ar_free & (|ar_vector);
-  assign ar_load = ar_fast | ar_pick;
-  assign ar_entry = ar_fast ? stage3_entry : ar_index;
-  assign ar_ppn = ar_fast ? stage3_ppn : entry_ppn[ar_index];
-  assign ar_set = ar_fast ? stage3_set : entry_set[ar_index];
-
-  // MMU request
-  logic [MISS_ENTRIES-1:0] mmu_vector;
-  logic [ENTRY_BITS-1:0]   mmu_index;
-
-  always_comb begin
-    mmu_index = '0;
-    for (int e = MISS_ENTRIES - 1; e >= 0; e--) begin
-      mmu_vector[e] = (entry_state[e] == ST_MMU);
-      if (mmu_vector[e]) begin
-        mmu_index = ENTRY_BITS'(e);
-      end
-    end
-  end
-
-  assign mmu_issue = mmu_idle & ~mmu_done & (|mmu_vector);
-  assign mmu_entry = mmu_index;
-  assign mmu_vpn = entry_vtag[mmu_index];
+  // A read that finds the address register still busy is checked again rather
+  // than parked, which keeps a second read port off the entry table.
+  assign ar_load = decide_read;
+  assign ar_entry = stage3_entry;
+  assign ar_ppn = stage3_ppn;
+  assign ar_set = stage3_set;
+  assign head_set = entry_set[head_entry];
 
   // Broadcast request
-  // A finished refill goes first, since the line register holds the read channel.
+  // Followers go first, since they keep a line register and with it the read
+  // channel, and a follower of the next line waits for the front line.
   logic [MISS_ENTRIES-1:0] bc_vector;
   logic [MISS_ENTRIES-1:0] bc_line_vector;
   logic [ENTRY_BITS-1:0]   bc_index;
@@ -568,9 +637,13 @@ module vmu_miss_queue
   always_comb begin
     bc_index = '0;
     bc_line_index = '0;
+    unpicked = '0;
     for (int e = MISS_ENTRIES - 1; e >= 0; e--) begin
-      bc_vector[e] = (entry_state[e] == ST_BROADCAST);
-      bc_line_vector[e] = bc_vector[e] & ((entry_kind[e] == FILL_REFILL) | (entry_kind[e] == FILL_BUS_ERROR));
+      if (entry_state[e] == ST_BROADCAST && entry_line[e]) begin
+        unpicked[entry_buffer[e]] = 1'b1;
+      end
+      bc_vector[e] = (entry_state[e] == ST_BROADCAST) & (~entry_line[e] | eligible[entry_buffer[e]]);
+      bc_line_vector[e] = bc_vector[e] & entry_line[e];
       if (bc_vector[e]) begin
         bc_index = ENTRY_BITS'(e);
       end
@@ -581,45 +654,46 @@ module vmu_miss_queue
   end
 
   assign bc_valid = |bc_vector;
-  assign bc_urgent = |bc_line_vector;
-  assign bc_entry = bc_urgent ? bc_line_index : bc_index;
-  assign bc_kind = entry_kind[bc_entry];
+  assign bc_entry = (|bc_line_vector) ? bc_line_index : bc_index;
   assign bc_set = entry_set[bc_entry];
-  assign bc_way = entry_way[bc_entry];
-  assign bc_vtag = entry_vtag[bc_entry];
-  assign bc_writable = entry_writable[bc_entry];
-  assign bc_ppn = entry_ppn[bc_entry];
-  assign bc_banks = entry_banks[bc_entry];
 
-  // Ways held by scheduled retags
+  // Fields of the broadcast in its read cycle
+  assign field_kind = entry_kind[field_entry];
+  assign field_way = entry_way[field_entry];
+  assign field_install = entry_install[field_entry];
+  assign field_vtag = entry_vtag[field_entry];
+  assign field_writable = entry_writable[field_entry];
+  assign field_ppn = entry_ppn[field_entry];
+  assign field_line = entry_line[field_entry];
+  assign field_buffer = entry_buffer[field_entry];
+
+  // Ways held by scheduled retags and by stores resolved as hits
   always_comb begin
     hold_ways = '0;
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      if ((entry_state[e] == ST_BROADCAST) && (entry_kind[e] == FILL_RETAG) && (entry_set[e] == hold_set)) begin
+      if ((entry_state[e] == ST_BROADCAST || entry_state[e] == ST_SENDING) && entry_set[e] == hold_set
+          && (entry_kind[e] == FILL_RETAG || (entry_kind[e] == FILL_RESOLVE && entry_install[e]))) begin
         hold_ways[entry_way[e]] = 1'b1;
       end
     end
   end
 
+  // Refill being chosen: closed entry and other users of its line register
   always_comb begin
+    choose_users = '0;
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      no_install[e] = entry_closed[e];
+      if (entry_line[e] && choose_entry != ENTRY_BITS'(e)) begin
+        choose_users[entry_buffer[e]] = 1'b1;
+      end
     end
   end
+
+  assign choose_closed = entry_closed[choose_entry] | drain_close[choose_entry];
 
   always_comb begin
     live = 1'b0;
     for (int e = 0; e < MISS_ENTRIES; e++) begin
       live = live | (entry_state[e] != ST_FREE);
-    end
-  end
-
-  // Close by a drained store
-  logic [MISS_ENTRIES-1:0] drain_close;
-
-  always_comb begin
-    for (int e = 0; e < MISS_ENTRIES; e++) begin
-      drain_close[e] = close_valid & entry_pa_known[e] & (entry_ppn[e] == close_ppn) & (entry_set[e] == close_set);
     end
   end
 
@@ -631,6 +705,7 @@ module vmu_miss_queue
         entry_open[e] <= 1'b0;
         entry_closed[e] <= 1'b0;
         entry_pa_known[e] <= 1'b0;
+        entry_line[e] <= 1'b0;
       end
     end else begin
       for (int e = 0; e < MISS_ENTRIES; e++) begin
@@ -656,24 +731,30 @@ module vmu_miss_queue
           entry_state[e] <= ST_MMU_WAIT;
         end
 
-        // read finished
-        if (read_done && read_done_entry == ENTRY_BITS'(e)) begin
-          entry_state[e] <= ST_BROADCAST;
-          entry_kind[e] <= read_done_error ? FILL_BUS_ERROR : FILL_REFILL;
+        // line arrival
+        if (line_start && head_entry == ENTRY_BITS'(e)) begin
           entry_open[e] <= 1'b0;
         end
-        if (ar_pick && ar_index == ENTRY_BITS'(e)) begin
-          entry_state[e] <= ST_READ;
+        if (read_done && read_done_entry == ENTRY_BITS'(e)) begin
+          entry_state[e] <= ST_SENDING;
+          entry_line[e] <= 1'b1;
+          entry_buffer[e] <= read_done_buffer;
+        end
+        if (read_done && entry_state[e] == ST_FOLLOW && entry_leader[e] == read_done_entry) begin
+          entry_state[e] <= ST_BROADCAST;
+          entry_line[e] <= 1'b1;
+          entry_buffer[e] <= read_done_buffer;
         end
 
         // broadcast
         if (bc_take && bc_entry == ENTRY_BITS'(e)) begin
           entry_state[e] <= ST_SENDING;
         end
-        if (bc_done && bc_done_entry == ENTRY_BITS'(e)) begin
+        if (done_vector[e]) begin
           entry_state[e] <= ST_FREE;
           entry_open[e] <= 1'b0;
           entry_pa_known[e] <= 1'b0;
+          entry_line[e] <= 1'b0;
         end
 
         // recheck
@@ -686,11 +767,7 @@ module vmu_miss_queue
           entry_open[e] <= 1'b0;
           entry_closed[e] <= 1'b1;
         end
-        if (accept && store_close[e]) begin
-          entry_open[e] <= 1'b0;
-          entry_closed[e] <= 1'b1;
-        end
-        if (stage3_valid && decide_resolve && stage3_live[e]) begin
+        if (decide_resolve && stage3_live[e]) begin
           entry_open[e] <= 1'b0;
           entry_closed[e] <= 1'b1;
         end
@@ -721,8 +798,15 @@ module vmu_miss_queue
             entry_kind[e] <= FILL_RETAG;
             entry_open[e] <= 1'b0;
           end
+          if (decide_follow) begin
+            entry_state[e] <= bind_now ? ST_BROADCAST : ST_FOLLOW;
+            entry_kind[e] <= FILL_REFILL;
+            entry_open[e] <= 1'b0;
+            entry_line[e] <= bind_now;
+            entry_buffer[e] <= bind_buffer;
+          end
           if (decide_read) begin
-            entry_state[e] <= ar_fast ? ST_READ : ST_AR;
+            entry_state[e] <= ST_READ;
             entry_pa_known[e] <= 1'b1;
             if (stage3_closed) begin
               entry_open[e] <= 1'b0;
@@ -737,6 +821,7 @@ module vmu_miss_queue
           entry_open[e] <= 1'b1;
           entry_closed[e] <= 1'b0;
           entry_pa_known[e] <= 1'b0;
+          entry_line[e] <= 1'b0;
         end
       end
     end
@@ -749,14 +834,13 @@ module vmu_miss_queue
         entry_store[e] <= win_store;
         entry_vtag[e] <= win_vtag;
         entry_set[e] <= win_set;
-        entry_banks[e] <= group;
-      end else if (take_merge && merge_hit[e]) begin
-        entry_banks[e] <= entry_banks[e] | group;
       end
       if (stage3_valid && stage3_entry == ENTRY_BITS'(e) && stage3_hit) begin
         entry_ppn[e] <= stage3_ppn;
         entry_writable[e] <= stage3_write;
-        entry_way[e] <= retag_way;
+        entry_way[e] <= tag_way;
+        entry_install[e] <= stage3_store & (|stage3_tag);
+        entry_leader[e] <= leader;
       end
     end
   end

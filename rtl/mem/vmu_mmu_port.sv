@@ -33,6 +33,9 @@ module vmu_mmu_port
   logic request_pending;
   logic response_pending;
 
+  // One request is outstanding, so the request register still holds its VPN
+  assign done_vpn = mmu_req_vpn;
+
   assign idle = ~request_pending & ~response_pending;
   assign mmu_req_valid = request_pending & rst_n;
   assign mmu_rsp_ready = response_pending & rst_n;
@@ -63,7 +66,6 @@ module vmu_mmu_port
     if (issue) begin
       mmu_req_vpn <= issue_vpn;
       done_entry <= issue_entry;
-      done_vpn <= issue_vpn;
     end
     if (response_pending && mmu_rsp_valid) begin
       done_fault <= mmu_rsp_fault;

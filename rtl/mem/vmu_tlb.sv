@@ -44,7 +44,7 @@ module vmu_tlb
   localparam int WRITE_BIT = 13;
 
   logic [SETS*WAYS-1:0] entry_valid;
-  logic [1:0]           replace [0:SETS-1];
+  logic [1:0]           replace;
 
   // Fill is a read of the set, a cycle to choose the way, and a write of the whole word
   logic                 fill_choose;
@@ -76,16 +76,14 @@ module vmu_tlb
     end
   end
 
-  // Valid bits and pointer of one set
+  // Valid bits of one set
   // No lookup is in stage 1 while a fill chooses its way, so the two share one read.
   logic [SET_BITS-1:0]  read_set;
   logic [VTAG_BITS-1:0] lookup_vtag;
   logic [WAYS-1:0]      set_valid;
-  logic [1:0]           set_replace;
 
   assign read_set = fill_choose ? fill_set : lookup_vtag[SET_BITS-1:0];
   assign set_valid = entry_valid[read_set*WAYS +: WAYS];
-  assign set_replace = replace[read_set];
 
   always_comb begin
     if (!set_valid[0]) begin
@@ -97,7 +95,7 @@ module vmu_tlb
     end else if (!set_valid[3]) begin
       fill_choice = 2'd3;
     end else begin
-      fill_choice = set_replace;
+      fill_choice = replace;
     end
   end
 
@@ -153,13 +151,12 @@ module vmu_tlb
     end
   end
 
+  // One round-robin pointer serves every set
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int s = 0; s < SETS; s++) begin
-        replace[s] <= '0;
-      end
+      replace <= '0;
     end else if (fill_write_cycle) begin
-      replace[fill_set] <= fill_way + 2'd1;
+      replace <= fill_way + 2'd1;
     end
   end
 

@@ -1,9 +1,9 @@
 // Write path from the merge buffer drains to AXI AW, W and B.
-// A drain is held in a two-slot queue while its set is read from the physical
-// tags: a hit drain takes its PPN from its way, and a miss drain learns whether its
-// line is resident, in which case it sends an update broadcast to its own bank.
-// The head then goes out as one AXI write of a 32-byte beat and stays in the
-// pending-write table until its B response, so that no refill read passes it.
+// Drains enter a two-slot queue at one a cycle. A store hit reads its PPN from
+// the physical tag of its way in the cycle it is taken, and a store miss brings
+// its PPN and closes the live load entries of its line. The head leaves as one
+// AXI write of a 32-byte beat and stays in the pending-write table until its B
+// response, so that no refill read passes it.
 module vmu_write_path
   import vmu_pkg::*;
 (
@@ -25,14 +25,11 @@ module vmu_write_path
   output logic [SET_BITS-1:0]         tag_set,
   input  logic                        tag_grant,
   input  logic [WAYS*PPN_BITS-1:0]    tag_ppn,
-  output logic [SET_BITS-1:0]         tag_valid_set,
-  input  logic [WAYS-1:0]             tag_valid,
-  input  logic                        install_active,
 
   // Pending-write query from the miss check
   input  logic [PPN_BITS-1:0]         query_ppn,
   input  logic [SET_BITS-1:0]         query_set,
-  output logic [9:0]                  query_match,
+  output logic                        query_match,
 
   // Live load entries of the line are closed
   output logic                        close_valid,
@@ -42,15 +39,6 @@ module vmu_write_path
   // Ways the broadcast scheduler must not replace
   input  logic [SET_BITS-1:0]         hold_set,
   output logic [WAYS-1:0]             hold_ways,
-
-  // Update broadcast
-  output logic                        update_valid,
-  output logic [1:0]                  update_bank,
-  output logic [SET_BITS-1:0]         update_set,
-  output logic [1:0]                  update_way,
-  output logic [15:0]                 update_mask,
-  output logic [127:0]                update_data,
-  input  logic                        update_done,
 
   output logic                        write_retired,
   output logic                        err_valid,
@@ -78,6 +66,8 @@ module vmu_write_path
   input  logic [1:0]                  axi_bresp
 );
 
+  // wr_ready leaves a flip-flop, so a drain is taken a cycle after the decision,
+  // and the second slot covers the drain taken while the first one leaves.
   localparam int SLOTS = 2;
   localparam int SLOT_BITS = 1;
   localparam int PENDING = 8;
@@ -90,22 +80,20 @@ module vmu_write_path
   logic [PPN_BITS-1:0] slot_ppn [0:SLOTS-1];
   logic [15:0]         slot_mask [0:SLOTS-1];
   logic [127:0]        slot_data [0:SLOTS-1];
-  logic                slot_known [0:SLOTS-1];
-  logic                slot_checked [0:SLOTS-1];
-  logic                slot_resident [0:SLOTS-1];
-  logic [1:0]          slot_resident_way [0:SLOTS-1];
+  logic [SLOTS-1:0]    slot_known;
+  logic [SLOTS-1:0]    slot_reading;
   logic [SLOTS-1:0]    slot_used;
 
   logic [SLOT_BITS-1:0] slot_tail;
-  logic [SLOT_BITS-1:0] slot_read;
   logic [SLOT_BITS-1:0] slot_head;
   logic [SLOT_BITS:0]   slot_count;
-  logic [SLOT_BITS:0]   slot_unread;
 
   // Bank arbitration
-  // wr_ready comes from a flip-flop, so the choice is made a cycle ahead from
-  // wr_valid, which a bank holds until its transfer.
+  // The choice is made a cycle ahead from wr_valid. A bank taken this cycle gets
+  // wr_ready again only when no other bank waits, since its next drain is not
+  // visible yet.
   logic [1:0]          rotate;
+  logic [BANKS-1:0]    waiting;
   logic [BANKS-1:0]    choice;
   logic [1:0]          choice_index;
   logic [BANKS-1:0]    accept_vector;
@@ -124,6 +112,7 @@ module vmu_write_path
 
   assign accept_vector = wr_valid & wr_ready;
   assign accept = |accept_vector;
+  assign waiting = wr_valid & ~accept_vector;
 
   // The field select follows the one-hot registered wr_ready, so only the enable waits for wr_valid
   always_comb begin
@@ -151,11 +140,14 @@ module vmu_write_path
     found = 1'b0;
     for (int i = 0; i < BANKS; i++) begin
       candidate = rotate + 2'(i);
-      if (!found && wr_valid[candidate] && !accept_vector[candidate]) begin
+      if (!found && waiting[candidate]) begin
         choice[candidate] = 1'b1;
         choice_index = candidate;
         found = 1'b1;
       end
+    end
+    if (!found) begin
+      choice = accept_vector;
     end
   end
 
@@ -173,38 +165,33 @@ module vmu_write_path
     end
   end
 
-  // Physical tag read, held back while a refill of the same set may change the tags
-  logic                capture;
+  // Physical tag read for store hits
+  // A store hit reads the tag straight from the pins in the cycle it is taken.
+  // If the port is busy then, the read is made again once the drain is at the head.
+  logic                 capture;
   logic [SLOT_BITS-1:0] capture_slot;
+  logic                 retry_read;
+  logic                 read_slot;
 
-  // The read waits out any refill broadcast, which keeps the set compare off the macro address.
-  logic [WAYS-1:0]     capture_valid;
+  assign retry_read = slot_used[slot_head] & ~slot_known[slot_head] & ~slot_reading[slot_head];
+  assign tag_read = retry_read | (accept & accept_hit);
+  assign tag_set = retry_read ? slot_set[slot_head] : accept_set;
+  assign read_slot = retry_read ? slot_head : slot_tail;
 
-  assign tag_read = (slot_unread != '0) & ~install_active;
-  assign tag_set = slot_set[slot_read];
-  assign tag_valid_set = slot_set[slot_read];
-
-  always_ff @(posedge clk) begin
-    if (tag_grant) begin
-      capture_valid <= tag_valid;
-    end
-  end
-
-  // Tag result
+  // PPN of the head: the captured tag, or the one held in the slot
+  logic [WAYS-1:0]     capture_way;
+  logic                capture_head;
   logic [PPN_BITS-1:0] way_ppn;
-  logic [WAYS-1:0]     tag_match;
-  logic [1:0]          match_way;
+  logic [PPN_BITS-1:0] head_ppn;
 
   always_comb begin
-    way_ppn = tag_ppn[slot_way[capture_slot]*PPN_BITS +: PPN_BITS];
-    match_way = '0;
+    capture_head = capture & (capture_slot == slot_head);
+    way_ppn = '0;
+    head_ppn = capture_head ? '0 : slot_ppn[slot_head];
     for (int w = 0; w < WAYS; w++) begin
-      tag_match[w] = capture_valid[w] & (tag_ppn[w*PPN_BITS +: PPN_BITS] == slot_ppn[capture_slot]);
-    end
-    for (int w = WAYS - 1; w >= 0; w--) begin
-      if (tag_match[w]) begin
-        match_way = 2'(w);
-      end
+      capture_way[w] = (slot_way[capture_slot] == 2'(w));
+      way_ppn = way_ppn | ({PPN_BITS{capture_way[w]}} & tag_ppn[w*PPN_BITS +: PPN_BITS]);
+      head_ppn = head_ppn | ({PPN_BITS{capture_head & capture_way[w]}} & tag_ppn[w*PPN_BITS +: PPN_BITS]);
     end
   end
 
@@ -213,33 +200,25 @@ module vmu_write_path
   logic                w_pending;
   logic [3:0]          pending_count;
   logic                head_ready;
-  logic                head_update;
   logic [PA_BITS-1:0]  head_addr;
 
-  assign head_update = slot_resident[slot_head] & ~slot_hit[slot_head];
-  assign head_ready = (slot_count != '0) & slot_checked[slot_head];
-  assign pop = head_ready & ~aw_pending & ~w_pending & (pending_count != 4'(PENDING)) & ~update_valid;
-  assign head_addr = {slot_ppn[slot_head], slot_set[slot_head], slot_bank[slot_head], 4'd0};
+  assign head_ready = slot_used[slot_head] & (slot_known[slot_head] | capture_head);
+  assign pop = head_ready & (~aw_pending | axi_awready) & (~w_pending | axi_wready) & (pending_count != 4'(PENDING));
+  assign head_addr = {head_ppn, slot_set[slot_head], slot_bank[slot_head], 4'd0};
 
   // Queue pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_tail <= '0;
-      slot_read <= '0;
       slot_head <= '0;
       slot_count <= '0;
-      slot_unread <= '0;
       slot_used <= '0;
       capture <= 1'b0;
     end else begin
       slot_count <= count_next;
-      slot_unread <= slot_unread + (SLOT_BITS+1)'(accept) - (SLOT_BITS+1)'(tag_grant);
       capture <= tag_grant;
       if (accept) begin
         slot_tail <= slot_tail + SLOT_BITS'(1);
-      end
-      if (tag_grant) begin
-        slot_read <= slot_read + SLOT_BITS'(1);
       end
       if (pop) begin
         slot_head <= slot_head + SLOT_BITS'(1);
@@ -256,7 +235,7 @@ module vmu_write_path
 
   always_ff @(posedge clk) begin
     if (tag_grant) begin
-      capture_slot <= slot_read;
+      capture_slot <= read_slot;
     end
   end
 
@@ -272,35 +251,38 @@ module vmu_write_path
         slot_mask[s] <= accept_mask;
         slot_data[s] <= accept_data;
         slot_known[s] <= ~accept_hit;
-        slot_checked[s] <= 1'b0;
-        slot_resident[s] <= 1'b0;
+        slot_reading[s] <= 1'b0;
+      end
+      if (tag_grant && read_slot == SLOT_BITS'(s)) begin
+        slot_reading[s] <= 1'b1;
       end
       if (capture && capture_slot == SLOT_BITS'(s)) begin
         slot_known[s] <= 1'b1;
-        slot_checked[s] <= 1'b1;
-        if (slot_hit[s]) begin
-          slot_ppn[s] <= way_ppn;
-        end else begin
-          slot_resident[s] <= |tag_match;
-          slot_resident_way[s] <= match_way;
-        end
+        slot_reading[s] <= 1'b0;
+        slot_ppn[s] <= way_ppn;
       end
     end
   end
 
-  // Close request, a cycle after the tags are known
+  // Close request for a store miss, the cycle after it is taken
+  logic [SLOT_BITS-1:0] close_slot;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close_valid <= 1'b0;
     end else begin
-      close_valid <= capture;
+      close_valid <= accept & ~accept_hit;
     end
   end
 
   always_ff @(posedge clk) begin
-    close_ppn <= slot_hit[capture_slot] ? way_ppn : slot_ppn[capture_slot];
-    close_set <= slot_set[capture_slot];
+    if (accept) begin
+      close_slot <= slot_tail;
+    end
   end
+
+  assign close_ppn = slot_ppn[close_slot];
+  assign close_set = slot_set[close_slot];
 
   // Write address and data
   assign axi_awvalid = aw_pending & rst_n;
@@ -332,8 +314,7 @@ module vmu_write_path
     end
   end
 
-  // The slice goes to both halves of the beat, and the strobe picks the half by PA[4].
-  // The same register carries an update broadcast, so no drain leaves while one waits.
+  // The slice goes to both halves of the beat, and the strobe picks the half by PA[4]
   logic [127:0] write_slice;
 
   always_ff @(posedge clk) begin
@@ -345,7 +326,6 @@ module vmu_write_path
   end
 
   assign axi_wdata = {write_slice, write_slice};
-  assign update_data = write_slice;
 
   // Pending-write table, in AW order, which is also B order
   logic [PA_BITS-5:0]  pending_addr [0:PENDING-1];
@@ -393,54 +373,28 @@ module vmu_write_path
     end
   end
 
-  // Pending-write query, one bit per table entry and queue slot
-  // A hit drain whose PPN is not read yet matches on its set alone.
+  // Pending-write query against the table and the queue
+  // A store hit whose PPN is not read yet matches on its set alone.
   always_comb begin
+    query_match = 1'b0;
     for (int p = 0; p < PENDING; p++) begin
-      query_match[p] = pending_used[p] & (pending_addr[p][PA_BITS-5:2] == {query_ppn, query_set});
+      query_match = query_match | (pending_used[p] & (pending_addr[p][PA_BITS-5:2] == {query_ppn, query_set}));
     end
     for (int s = 0; s < SLOTS; s++) begin
-      query_match[PENDING+s] = slot_used[s] & (slot_set[s] == query_set) & (~slot_known[s] | (slot_ppn[s] == query_ppn));
+      query_match = query_match | (slot_used[s] & (slot_set[s] == query_set) & (~slot_known[s] | (slot_ppn[s] == query_ppn)));
     end
   end
 
-  // Held ways
+  // Store hits whose PPN is not read yet keep their way
   always_comb begin
     hold_ways = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (slot_used[s] && slot_set[s] == hold_set) begin
-        if (slot_hit[s]) begin
-          hold_ways[slot_way[s]] = 1'b1;
-        end else if (slot_resident[s]) begin
-          hold_ways[slot_resident_way[s]] = 1'b1;
-        end
+      if (slot_used[s] && slot_hit[s] && !slot_known[s] && slot_set[s] == hold_set) begin
+        hold_ways[slot_way[s]] = 1'b1;
       end
     end
-    if (update_valid && update_set == hold_set) begin
-      hold_ways[update_way] = 1'b1;
-    end
   end
 
-  // Update slot
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      update_valid <= 1'b0;
-    end else if (pop && head_update) begin
-      update_valid <= 1'b1;
-    end else if (update_done) begin
-      update_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pop && head_update) begin
-      update_bank <= slot_bank[slot_head];
-      update_set <= slot_set[slot_head];
-      update_way <= slot_resident_way[slot_head];
-      update_mask <= slot_mask[slot_head];
-    end
-  end
-
-  assign idle = (slot_count == '0) & (pending_count == 4'd0) & ~aw_pending & ~w_pending & ~update_valid & ~(|wr_valid);
+  assign idle = (slot_count == '0) & (pending_count == 4'd0) & ~aw_pending & ~w_pending & ~(|wr_valid);
 
 endmodule
