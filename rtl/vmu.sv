@@ -173,6 +173,7 @@ module vmu
   logic                fill_hold;
   logic [5:0]          fill_hold_set;
   logic [4*4-1:0]      prot_ways;
+  logic [3:0]          prot_miss;
   logic [3:0]          fill_valid;
   logic [2:0]          fill_kind;
   logic [2:0]          fill_entry;
@@ -192,11 +193,13 @@ module vmu
   logic [4*28-1:0]     wr_ppn;
   logic [4*16-1:0]     wr_mask;
   logic [4*128-1:0]    wr_data;
+  logic [3:0]          wr_busy;
 
   // Unit control
   logic                front_idle;
   logic                mem_idle;
   logic                core_idle;
+  logic                status_idle;
   logic                flush_start;
   logic                flush_done;
   logic                ev_command;
@@ -340,6 +343,7 @@ module vmu
     .fill_hold      (fill_hold),
     .fill_hold_set  (fill_hold_set),
     .prot_ways      (prot_ways[0*4 +: 4]),
+    .prot_miss      (prot_miss[0]),
     .fill_valid     (fill_valid[0]),
     .fill_kind      (fill_kind),
     .fill_entry     (fill_entry),
@@ -359,6 +363,7 @@ module vmu
     .wr_ppn         (wr_ppn[0*28 +: 28]),
     .wr_mask        (wr_mask[0*16 +: 16]),
     .wr_data        (wr_data[0*128 +: 128]),
+    .wr_busy        (wr_busy[0]),
     .bist_sel       (bist_sel),
     .bist_ce        (bist_ce),
     .bist_we        (bist_we),
@@ -403,6 +408,7 @@ module vmu
     .fill_hold      (fill_hold),
     .fill_hold_set  (fill_hold_set),
     .prot_ways      (prot_ways[1*4 +: 4]),
+    .prot_miss      (prot_miss[1]),
     .fill_valid     (fill_valid[1]),
     .fill_kind      (fill_kind),
     .fill_entry     (fill_entry),
@@ -422,6 +428,7 @@ module vmu
     .wr_ppn         (wr_ppn[1*28 +: 28]),
     .wr_mask        (wr_mask[1*16 +: 16]),
     .wr_data        (wr_data[1*128 +: 128]),
+    .wr_busy        (wr_busy[1]),
     .bist_sel       (bist_sel),
     .bist_ce        (bist_ce),
     .bist_we        (bist_we),
@@ -466,6 +473,7 @@ module vmu
     .fill_hold      (fill_hold),
     .fill_hold_set  (fill_hold_set),
     .prot_ways      (prot_ways[2*4 +: 4]),
+    .prot_miss      (prot_miss[2]),
     .fill_valid     (fill_valid[2]),
     .fill_kind      (fill_kind),
     .fill_entry     (fill_entry),
@@ -485,6 +493,7 @@ module vmu
     .wr_ppn         (wr_ppn[2*28 +: 28]),
     .wr_mask        (wr_mask[2*16 +: 16]),
     .wr_data        (wr_data[2*128 +: 128]),
+    .wr_busy        (wr_busy[2]),
     .bist_sel       (bist_sel),
     .bist_ce        (bist_ce),
     .bist_we        (bist_we),
@@ -529,6 +538,7 @@ module vmu
     .fill_hold      (fill_hold),
     .fill_hold_set  (fill_hold_set),
     .prot_ways      (prot_ways[3*4 +: 4]),
+    .prot_miss      (prot_miss[3]),
     .fill_valid     (fill_valid[3]),
     .fill_kind      (fill_kind),
     .fill_entry     (fill_entry),
@@ -548,6 +558,7 @@ module vmu
     .wr_ppn         (wr_ppn[3*28 +: 28]),
     .wr_mask        (wr_mask[3*16 +: 16]),
     .wr_data        (wr_data[3*128 +: 128]),
+    .wr_busy        (wr_busy[3]),
     .bist_sel       (bist_sel),
     .bist_ce        (bist_ce),
     .bist_we        (bist_we),
@@ -577,6 +588,7 @@ module vmu
     .fill_hold        (fill_hold),
     .fill_hold_set    (fill_hold_set),
     .prot_ways        (prot_ways),
+    .prot_miss        (prot_miss),
     .fill_valid       (fill_valid),
     .fill_kind        (fill_kind),
     .fill_entry       (fill_entry),
@@ -596,6 +608,7 @@ module vmu
     .wr_ppn           (wr_ppn),
     .wr_mask          (wr_mask),
     .wr_data          (wr_data),
+    .wr_busy          (wr_busy),
     .axi_arvalid      (mem_arvalid),
     .axi_arready      (axi_arready),
     .axi_arid         (axi_arid),
@@ -659,6 +672,9 @@ module vmu
 
   assign core_idle = front_idle & mem_idle;
 
+  // STATUS shows a BIST run as busy, although the core itself is drained then
+  assign status_idle = core_idle & ~bist_active;
+
   // Register port
   vmu_regs u_regs (
     .clk              (clk),
@@ -671,7 +687,7 @@ module vmu
     .reg_wdata        (reg_wdata),
     .reg_ack          (regs_ack),
     .reg_rdata        (reg_rdata),
-    .stat_idle        (core_idle),
+    .stat_idle        (status_idle),
     .stat_bist_active (bist_active),
     .ev_command       (ev_command),
     .ev_hits          (ev_requests),

@@ -163,6 +163,8 @@ module vmu_cmd_queue (
       flush_started <= 1'b0;
       flush_start <= 1'b0;
       done_valid_q <= 1'b0;
+      cmd_done_status <= STATUS_DONE;
+      cmd_done_index <= '0;
       slot_finished <= '0;
     end else begin
       if (accept) begin
@@ -192,6 +194,15 @@ module vmu_cmd_queue (
       end
 
       done_valid_q <= complete;
+      if (complete) begin
+        if (head_flush) begin
+          cmd_done_status <= STATUS_DONE;
+          cmd_done_index <= '0;
+        end else begin
+          cmd_done_status <= slot_status[head];
+          cmd_done_index <= slot_index[head];
+        end
+      end
 
       for (int s = 0; s < SLOTS; s++) begin
         if (accept && tail == 3'(s)) begin
@@ -220,15 +231,6 @@ module vmu_cmd_queue (
     if (finish_valid) begin
       slot_status[finish_slot] <= finish_status;
       slot_index[finish_slot] <= finish_index;
-    end
-    if (complete) begin
-      if (head_flush) begin
-        cmd_done_status <= STATUS_DONE;
-        cmd_done_index <= '0;
-      end else begin
-        cmd_done_status <= slot_status[head];
-        cmd_done_index <= slot_index[head];
-      end
     end
   end
 

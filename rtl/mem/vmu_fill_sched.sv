@@ -122,7 +122,12 @@ module vmu_fill_sched
   logic                  pending_buffer;
   logic                  front_waiting;
   logic                  line_parity;
+  logic                  front_q;
 
+  // A line released in this cycle has already handed the front to the other
+  // line. Judging by the registered front would let a new line in the released
+  // register start ahead of the other line's follower broadcasts.
+  assign front = front_q ^ release_line;
   assign line_parity = line_pending ? pending_buffer : line_buffer;
   assign front_waiting = unpicked[front] | (line_pending & (pending_buffer == front));
   assign eligible[0] = ~front | ~front_waiting;
@@ -130,9 +135,9 @@ module vmu_fill_sched
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      front <= 1'b0;
+      front_q <= 1'b0;
     end else if (release_line) begin
-      front <= ~front;
+      front_q <= ~front_q;
     end
   end
 
