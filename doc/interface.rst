@@ -138,7 +138,7 @@ field                  value
 
 At most eight reads are outstanding. A read of a line is not issued while a
 write to that line waits for its B response. A B response other than OKAY sets
-the sticky ERROR register and records the address of the first such write. It
+the sticky ERROR register and records the ``awaddr`` of the first such write. It
 does not change the completion of any command.
 
 MMU port

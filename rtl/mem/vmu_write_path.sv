@@ -369,7 +369,7 @@ module vmu_write_path
       pending_addr[pending_tail] <= head_addr[PA_BITS-1:4];
     end
     if (retire) begin
-      err_addr <= {pending_addr[pending_head], 4'd0};
+      err_addr <= {pending_addr[pending_head][PA_BITS-5:1], 5'd0};
     end
   end
 

@@ -826,7 +826,7 @@ module vmu_mem_tb;
     write_error_slice = {pa[39:5], 1'b1};
     send_drain(1, 1'b0, 6'd51, 2'd0, page_ppn(PAGE_PLAIN), 16'hffff, '1);
     wait_idle("write error");
-    expect_true(err_count == 1 && err_last == pa, "write error address");
+    expect_true(err_count == 1 && err_last == {pa[39:5], 5'd0}, "write error address is the AXI address");
     write_error_slice = '1;
 
     // flush

@@ -9,9 +9,9 @@ module vmu_xcheck_tb;
   logic clk = 0;
   logic reg_clk = 0;
   logic tck = 0;
-  logic rst_n = 0;
-  logic reg_rst_n = 0;
-  logic trst_n = 0;
+  logic rst_n = 1;
+  logic reg_rst_n = 1;
+  logic trst_n = 1;
 
   logic cmd_valid = 0;
   logic cmd_ready;
@@ -177,7 +177,13 @@ module vmu_xcheck_tb;
     if (unknown_tms) tms = 1'bx;
     if (unknown_mmu_req_ready) mmu_req_ready = 1'bx;
 
-    // Resets at their minimum lengths with tck stopped
+    // Resets at their minimum lengths with tck stopped. They fall after time
+    // zero, because a flop with an asynchronous reset acts on the falling edge
+    // in simulation and would not see a reset that is low from the start.
+    #0.1;
+    rst_n = 0;
+    reg_rst_n = 0;
+    trst_n = 0;
     #(0.469 * 40);
     rst_n = 1;
     #(4.0 * 2);
