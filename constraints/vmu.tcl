@@ -1,0 +1,107 @@
+# Top-level constraints, shared by the mode files (ps, fF)
+
+# clocks
+# In shift and tap mode test_mode moves the register port's domain onto clk through the clock mux, and reg_clk stops.
+if {$vmu_mode eq "shift"} {
+  create_clock -name clk -period 10000 [get_ports clk]
+} else {
+  create_clock -name clk -period 938 [get_ports clk]
+}
+if {$vmu_mode ni {shift tap}} {
+  create_clock -name reg_clk -period 4000 [get_ports reg_clk]
+}
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# mode straps
+# The BIST select is a register of the BIST controller with no strap behind it, so func and bist time the same paths
+# here. The banks hold their own copy of it in their views.
+if {$vmu_mode in {func bist flow}} {
+  # Functional use and BIST: the register port runs on reg_clk and the reset synchronisers are in use.
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  # Scan shift and TAP access: the register port's domain runs on clk and the synchronisers pass their reset.
+  set_case_analysis 1 [get_ports test_mode]
+}
+if {$vmu_mode eq "shift"} {
+  # Scan shift: every scan flop takes SI.
+  set_case_analysis 1 [get_ports scan_en]
+} elseif {$vmu_mode ne "flow"} {
+  # Scan is idle outside shift mode. The flow leaves scan_en free, so that shift paths are repaired as well.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# With its domain on clk, the register port is idle in test mode, and its host holds the inputs low.
+if {$vmu_mode in {shift tap}} {
+  set_case_analysis 0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+proc budget {outside delay ports} {
+  set inputs [get_ports -quiet -filter "direction == input" $ports]
+  set outputs [get_ports -quiet -filter "direction == output" $ports]
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max $delay $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max $delay $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+  }
+}
+
+# core clock ports
+budget $outside 470 axi_*
+budget $outside 375 lane*
+budget $outside 420 cmd_*
+budget $outside 470 mmu_*
+
+# register port
+if {$vmu_mode in {shift tap}} {
+  budget $outside 1800 {reg_ack reg_rdata[*]}
+} else {
+  budget [at_mean_arrival reg_clk] 1800 {reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}
+}
+
+# test ports
+# Scan data gets 300 ps each way against clk, which also fits the 938 ps modes. tms, tdi and tdo get 5000 ps against
+# tck (tdo is launched on the falling edge). scan_en is held in every mode and is timed only by the flow, at 300 ps.
+budget $outside 300 {scan_in[*] scan_out[*] scan_en}
+budget [at_mean_arrival tck] 5000 {tms tdi tdo}
+
+# asynchronous inputs
+# rst_n and reg_rst_n assert their domains' resets at once and are released through synchronisers, and trst_n resets
+# the TAP without tck. Each is bounded to one core cycle from the pin, and its hold side is left to the synchronisers.
+set_max_delay 938 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n trst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n trst_n}]
+# A reset also forces its domain's valid and ready outputs low through one gate. That change is asynchronous to the
+# partner's clock by definition, so these paths are cut rather than held to the output budgets.
+set_false_path -from [get_ports {rst_n reg_rst_n trst_n}] -to [all_outputs]
+
+# clock crossings
+# The register port and the TAP meet clk only through two-flop synchronisers on a request and its acknowledge, with
+# the data held stable for the whole handshake. Each crossing is bounded to one core cycle and its hold is not timed.
+if {$vmu_mode ni {shift tap}} {
+  set_max_delay 938 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+  set_max_delay 938 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+}
+set_max_delay 938 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 938 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

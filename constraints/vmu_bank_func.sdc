@@ -1,0 +1,3 @@
+# Bank partition, func mode
+set vmu_mode func
+source constraints/vmu_bank.tcl

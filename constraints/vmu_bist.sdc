@@ -1,0 +1,3 @@
+# Top level, bist mode
+set vmu_mode bist
+source constraints/vmu.tcl

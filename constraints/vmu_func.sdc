@@ -1,0 +1,3 @@
+# Top level, func mode
+set vmu_mode func
+source constraints/vmu.tcl

@@ -1,0 +1,3 @@
+# Top level, shift mode
+set vmu_mode shift
+source constraints/vmu.tcl

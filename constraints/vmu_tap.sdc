@@ -1,0 +1,3 @@
+# Top level, tap mode
+set vmu_mode tap
+source constraints/vmu.tcl

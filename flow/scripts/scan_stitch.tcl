@@ -1,0 +1,214 @@
+# Scan chains in placement order, after global placement
+# Each chain is a horizontal band of flops with equal counts, walked in a serpentine from west to east. A DLLx1 lockup
+# latch, clocked like the flop before it, ends every run of flops that passes into another clock tree and every chain
+# that leaves the level. At the top, chain k runs through chain k of bank 0 to 3 and then the top's own band k.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chains $::env(SCAN_CHAINS)
+set dbu [$block getDbUnitsPerMicron]
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+
+# domains
+set domain {}
+foreach clock [all_clocks] {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set domain [[sta::sta_to_db_inst $cell] getName] [get_name $clock]
+  }
+}
+
+# flops
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+if {[llength $flops] < $chains} {
+  error "scan_stitch: [llength $flops] scan flops for $chains chains"
+}
+
+# bands
+# Each clock domain is cut into one band per chain, of equal counts. Within a band, rows of flops 2 um apart are walked
+# east and west in turn. Chain k takes band k of every domain, so it changes clock tree at most once per domain.
+proc bands_of {flops chains row_pitch} {
+  set flops [lsort -integer -index 2 $flops]
+  set per_chain [expr {double([llength $flops]) / $chains}]
+  set bands {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set band {}
+    foreach flop [lrange $flops [expr {round($chain * $per_chain)}] [expr {round(($chain + 1) * $per_chain) - 1}]] {
+      lappend band [list {*}$flop [expr {[lindex $flop 2] / $row_pitch}]]
+    }
+    set band [lsort -integer -index 3 [lsort -integer -index 1 $band]]
+    set walk {}
+    set row ""
+    set run {}
+    foreach flop $band {
+      if {[lindex $flop 3] ne $row && [llength $run]} {
+        set turn [expr {$row % 2}]
+        lappend walk {*}[expr {$turn ? [lreverse $run] : $run}]
+        set run {}
+      }
+      set row [lindex $flop 3]
+      lappend run [lindex $flop 0]
+    }
+    lappend walk {*}[expr {$row ne "" && $row % 2 ? [lreverse $run] : $run}]
+    lappend bands $walk
+  }
+  return $bands
+}
+
+set by_domain {}
+foreach flop $flops {
+  set name [[lindex $flop 0] getName]
+  dict lappend by_domain [expr {[dict exists $domain $name] ? [dict get $domain $name] : "none"}] $flop
+}
+# The clk domain goes last, so that every chain leaves on clk, the clock of the scan ports.
+set walks [lrepeat $chains {}]
+set order [lsort [dict keys $by_domain]]
+if {"clk" in $order} {
+  set order [concat [lsearch -all -inline -not -exact $order clk] clk]
+}
+foreach name $order {
+  set chain 0
+  foreach band [bands_of [dict get $by_domain $name] $chains [expr {2 * $dbu}]] {
+    lset walks $chain [concat [lindex $walks $chain] $band]
+    incr chain
+  }
+}
+
+proc place_beside {inst anchor} {
+  $inst setLocation {*}[$anchor getLocation]
+  $inst setPlacementStatus PLACED
+}
+
+proc place_at_pin {inst block port} {
+  set box [[$block findBTerm $port] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc new_net {block name} {
+  set net [odb::dbNet_create $block $name]
+  if {$net eq "NULL"} {
+    error "scan_stitch: net $name exists"
+  }
+  return $net
+}
+
+# The net that leaves a port, on a new net, so that the tie cell that the RTL put there is left alone.
+proc port_net {block port} {
+  set bterm [$block findBTerm $port]
+  set net [new_net $block scan_port_$port]
+  $bterm disconnect
+  $bterm connect $net
+  return $net
+}
+
+# stitching
+set lockups 0
+set top_level [expr {[llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] vmu_bank]] > 0}]
+set banks {}
+if {$top_level} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vmu_bank"} {
+      lappend banks [list $inst [lindex [$inst getLocation] 0]]
+    }
+  }
+  set banks [lmap bank [lsort -integer -index 1 $banks] {lindex $bank 0}]
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set walk [lindex $walks $chain]
+
+  # No chain may end on a synchroniser's first stage (vmu_sync's sync_meta), so such a flop trades places with the last
+  # flop before it that is not one.
+  for {set last [expr {[llength $walk] - 1}]} {$last > 0 && [string match *sync_meta* [[lindex $walk $last] getName]]} {incr last -1} {}
+  if {$last < [llength $walk] - 1} {
+    set end [lindex $walk end]
+    lset walk end [lindex $walk $last]
+    lset walk $last $end
+  }
+
+  # input buffer
+  set input [odb::dbInst_create $block $buffer_master scan_in_buf_$chain]
+  place_at_pin $input $block "scan_in\[$chain\]"
+  [$input findITerm A] connect [port_net $block "scan_in\[$chain\]"]
+  set previous [new_net $block scan_chain_${chain}_in]
+  [$input findITerm Y] connect $previous
+
+  # banks, west to east
+  foreach bank $banks {
+    set pin [$bank findITerm "scan_in\[$chain\]"]
+    $pin disconnect
+    $pin connect $previous
+    set previous [new_net $block scan_chain_${chain}_[$bank getName]]
+    set pin [$bank findITerm "scan_out\[$chain\]"]
+    $pin disconnect
+    $pin connect $previous
+  }
+
+  # own flops
+  set count 0
+  set last_domain ""
+  foreach flop $walk {
+    set name [$flop getName]
+    set flop_domain [expr {[dict exists $domain $name] ? [dict get $domain $name] : "none"}]
+    if {$last_domain ne "" && $flop_domain ne $last_domain && $count > 0} {
+      # Placed at the next flop, so that the long hop between the domains' bands is on the latch's D side, which has
+      # half a cycle before the latch opens.
+      set lockup [odb::dbInst_create $block $lockup_master scan_lockup_${chain}_$lockups]
+      place_beside $lockup $flop
+      [$lockup findITerm CLK] connect [[$before findITerm CLK] getNet]
+      [$lockup findITerm D] connect $previous
+      set previous [new_net $block scan_chain_${chain}_lockup_$lockups]
+      [$lockup findITerm Q] connect $previous
+      incr lockups
+    }
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [new_net $block scan_chain_${chain}_$count]
+      [$flop findITerm QN] connect $previous
+    }
+    set last_domain $flop_domain
+    set before $flop
+    incr count
+  }
+
+  # lockup latch and output buffer
+  # The latch opens half a cycle after the last flop launches, so it goes next to the pin and the long wire is on its D side.
+  set lockup [odb::dbInst_create $block $lockup_master scan_lockup_${chain}_out]
+  place_at_pin $lockup $block "scan_out\[$chain\]"
+  [$lockup findITerm CLK] connect [[$before findITerm CLK] getNet]
+  [$lockup findITerm D] connect $previous
+  set previous [new_net $block scan_chain_${chain}_out]
+  [$lockup findITerm Q] connect $previous
+  incr lockups
+  set output [odb::dbInst_create $block $buffer_master scan_out_buf_$chain]
+  place_at_pin $output $block "scan_out\[$chain\]"
+  [$output findITerm A] connect $previous
+  [$output findITerm Y] connect [port_net $block "scan_out\[$chain\]"]
+  puts "scan_stitch: chain $chain has $count flops"
+}
+puts "scan_stitch: $chains chains, [llength $flops] flops, $lockups lockup latches"
+
+# Ties that drove the scan outputs in the RTL, and nets left empty
+foreach net [$block getNets] {
+  set iterms [$net getITerms]
+  if {[llength [$net getBTerms]] || [llength $iterms] > 1} continue
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+}
+
+# Supplies of the new cells, and of the buffers that timing-driven placement added
+global_connect

@@ -1,0 +1,63 @@
+# Top macros: the four banks in a row, the physical tags under the AXI pins, the TLB in the east column
+source $::env(VMU_ROOT)/flow/scripts/top_plan.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc macros_of {block master} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+proc put {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+proc on_grid {value pitch} {
+  return [expr {$pitch * floor($value / $pitch + 1e-9)}]
+}
+
+# banks
+set banks [macros_of $block vmu_bank]
+if {[llength $banks] != 4} {
+  error "expected four vmu_bank, found [llength $banks]"
+}
+foreach bank $banks x $bank_x {
+  put $bank $x $bank_y
+}
+
+# physical tags
+# A row across the middle of the north strip, under the AXI read and write pins. Their pins face west, 6 um apart.
+set tags [macros_of $block fakeram7_64x28]
+if {[llength $tags] != 4} {
+  error "expected four fakeram7_64x28, found [llength $tags]"
+}
+set tag_width [expr {double([[[lindex $tags 0] getMaster] getWidth]) / $dbu}]
+set tag_height [expr {double([[[lindex $tags 0] getMaster] getHeight]) / $dbu}]
+set north_y [expr {$bank_y + $bank_height}]
+set tag_y [on_grid [expr {$north_y + ($top_height - $north_y - $tag_height) / 2}] 2.16]
+set tag_x [expr {$top_width / 2 - 2 * $tag_width - 9}]
+foreach tag $tags {
+  put $tag [on_grid $tag_x 0.432] $tag_y
+  set tag_x [expr {$tag_x + $tag_width + 6}]
+}
+
+# TLB
+# Unrotated, so its M4 pins and supply rails keep their direction, with its pin edge facing west toward the miss logic.
+set tlb [macros_of $block fakeram7_64x256]
+if {[llength $tlb] != 1} {
+  error "expected one fakeram7_64x256, found [llength $tlb]"
+}
+set tlb [lindex $tlb 0]
+set tlb_width [expr {double([[$tlb getMaster] getWidth]) / $dbu}]
+set tlb_height [expr {double([[$tlb getMaster] getHeight]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+put $tlb [on_grid [expr {$core_right - $tlb_width}] 0.432] [on_grid [expr {$north_y - $tlb_height}] 2.16]

@@ -1,0 +1,28 @@
+# Top plan shared by the pin and macro scripts: banks in a row across the middle, lane 0 to 3 west to east
+# Bank origins go on a 0.432 um grid in x and 2.16 um in y, so that the bank's rows, sites and M4 and M5 tracks line
+# up with the top's.
+set bank_width $::env(BANK_WIDTH)
+set bank_height $::env(BANK_HEIGHT)
+set bank_y [expr {2.16 * ceil($::env(SOUTH_STRIP) / 2.16)}]
+set bank_x {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  set x [expr {$::env(WEST_COLUMN) + $bank * ($bank_width + $::env(CHANNEL))}]
+  lappend bank_x [expr {0.432 * round($x / 0.432)}]
+}
+set top_width $::env(TOP_WIDTH)
+set top_height $::env(TOP_HEIGHT)
+
+# Bumps: a 50 um checkerboard of VDD and VSS over the die, 25 um in from its corner. Under each column and row of bumps
+# runs a pair of straps (M9 upright, M8 across), one of each net, 1.6 um wide and 0.8 um apart.
+set bump_pitch 50.0
+set bump_x {}
+for {set x 25.0} {$x < $top_width} {set x [expr {$x + $bump_pitch}]} {
+  lappend bump_x $x
+}
+set bump_y {}
+for {set y 25.0} {$y < $top_height} {set y [expr {$y + $bump_pitch}]} {
+  lappend bump_y $y
+}
+set strap_width 1.6
+set strap_spacing 0.8
+set strap_shift [expr {($strap_width + $strap_spacing) / 2}]

@@ -1,0 +1,71 @@
+# Top level (vmu), with the four banks as macros from the placed bank's views
+VMU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export VMU_ROOT
+include $(VMU_ROOT)/flow/outline.mk
+
+export DESIGN_NAME = vmu
+export DESIGN_NICKNAME = vmu
+export PLATFORM = asap7
+
+# sources and constraints
+TOP_LIST ?= $(VMU_ROOT)/rtl/top.f
+# The banks come in as views, so their sources stay out. Given the bank's SystemVerilog, slang turns its genvars into
+# parameters of the black box, which the top's instances then lack.
+export VERILOG_FILES := $(addprefix $(VMU_ROOT)/,$(filter-out rtl/bank/% %/vmu_bank.sv,$(shell cat $(TOP_LIST))))
+export SDC_FILE = $(VMU_ROOT)/constraints/vmu_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 938
+
+# macros and the bank views
+BANK_RESULTS ?= $(VMU_ROOT)/build/flow-bank/results/asap7/vmu_bank/base
+# The bank RTL among the sources names its data macro, so its view is read too.
+TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                 $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                 $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
+                         $(BANK_RESULTS)/vmu_bank.lef
+export ADDITIONAL_LIBS = $(TOP_MACRO_LIBS) $(BANK_RESULTS)/vmu_bank_slow.lib
+
+# corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(BANK_RESULTS)/vmu_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(BANK_RESULTS)/vmu_bank_fast.lib
+
+# synthesis
+export SYNTH_SCRIPT = $(VMU_ROOT)/flow/scripts/synth.tcl
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = vmu_bank
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+
+# floorplan
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA := $(TOP_MARGIN) $(TOP_MARGIN) \
+  $(shell awk 'BEGIN { print $(TOP_WIDTH) - $(TOP_MARGIN), $(TOP_HEIGHT) - $(TOP_MARGIN) }')
+export FOOTPRINT_TCL = $(VMU_ROOT)/flow/scripts/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(VMU_ROOT)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(VMU_ROOT)/flow/scripts/top_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2.5
+export MACRO_ROWS_HALO_Y = 2.5
+export PDN_TCL = $(VMU_ROOT)/flow/scripts/top_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+# Repair at the floorplan and placement reaches only the worst 5% of failing endpoints, for run time, while the
+# top's first RTL still misses by hundreds of ps.
+export TNS_END_PERCENT = 5
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(VMU_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 8
+
+# clock tree, repair and reports, for the stages after placement
+export HOLD_SLACK_MARGIN = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(VMU_ROOT)/flow/scripts/post_cts.tcl
+export PRE_FINAL_REPORT_TCL = $(VMU_ROOT)/flow/scripts/upper_layer_rc.tcl
+export VMU_SDC = $(SDC_FILE)

@@ -1,0 +1,62 @@
+# Bank partition (vmu_bank), hardened once and placed four times at the top
+VMU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export VMU_ROOT
+
+export DESIGN_NAME = vmu_bank
+export DESIGN_NICKNAME = vmu_bank
+export PLATFORM = asap7
+
+include $(VMU_ROOT)/flow/outline.mk
+
+# sources and constraints
+BANK_LIST ?= $(VMU_ROOT)/rtl/bank.f
+export VERILOG_FILES := $(addprefix $(VMU_ROOT)/,$(shell cat $(BANK_LIST)))
+export SDC_FILE = $(VMU_ROOT)/constraints/vmu_bank_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 938
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# only for the bank's typical view, which signoff needs at the top
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_SCRIPT = $(VMU_ROOT)/flow/scripts/synth.tcl
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+
+# floorplan
+export DIE_AREA = 0 0 $(BANK_WIDTH) $(BANK_HEIGHT)
+export CORE_AREA := $(BANK_MARGIN) $(BANK_MARGIN) \
+  $(shell awk 'BEGIN { print $(BANK_WIDTH) - $(BANK_MARGIN), $(BANK_HEIGHT) - $(BANK_MARGIN) }')
+export FOOTPRINT_TCL = $(VMU_ROOT)/flow/scripts/bank_pins.tcl
+export POST_FLOORPLAN_TCL = $(VMU_ROOT)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(VMU_ROOT)/flow/scripts/bank_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2.5
+export MACRO_ROWS_HALO_Y = 2.5
+export PDN_TCL = $(VMU_ROOT)/flow/scripts/bank_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(VMU_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 8
+
+# clock tree and repair, for the stages after placement
+export HOLD_SLACK_MARGIN = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(VMU_ROOT)/flow/scripts/post_cts.tcl
+export VMU_SDC = $(SDC_FILE)

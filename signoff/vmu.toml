@@ -1,0 +1,47 @@
+include = "signoff/vmu.limits.toml"
+design = "designs/vmu.json"
+
+[files]
+synth = "build/flow-top/results/asap7/vmu/base/1_synth.v"
+odb = "build/flow-top/results/asap7/vmu/base/6_final.odb"
+gds = "build/flow-top/results/asap7/vmu/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vmu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vmu_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/vmu_bist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/vmu_tap.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/ram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/ram/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/ram/vmu_ram_fault_pkg.sv", "models/ram/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "vmu_bank"
+lef = "build/flow-bank/results/asap7/vmu_bank/base/vmu_bank.lef"
+gds = "build/flow-bank/results/asap7/vmu_bank/base/6_final.gds"
+lib = { slow = "build/flow-bank/results/asap7/vmu_bank/base/vmu_bank_slow.lib", fast = "build/flow-bank/results/asap7/vmu_bank/base/vmu_bank_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
