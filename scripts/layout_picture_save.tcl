@@ -1,4 +1,4 @@
-# Placement view, power straps hidden, scaled to about 1,000 pixels across
+# Placement view, power straps hidden, scaled to about 500 pixels across
 set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
 gui::fit
 gui::set_display_controls "*" visible false
@@ -9,4 +9,4 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/Routing/*" visible false
-save_image -resolution [expr {$width / 1000.0}] $::env(VMU_PICTURE)
+save_image -resolution [expr {$width / 500.0}] $::env(VMU_PICTURE)

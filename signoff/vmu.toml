@@ -1,6 +1,9 @@
 include = "signoff/vmu.limits.toml"
 design = "designs/vmu.json"
 
+[vars]
+bank = "build/flow-bank/results/asap7/vmu_bank/base"
+
 [files]
 synth = "build/flow-top/results/asap7/vmu/base/1_synth.v"
 odb = "build/flow-top/results/asap7/vmu/base/6_final.odb"
@@ -36,9 +39,9 @@ model = ["models/ram/vmu_ram_fault_pkg.sv", "models/ram/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "vmu_bank"
-lef = "build/flow-bank/results/asap7/vmu_bank/base/vmu_bank.lef"
-gds = "build/flow-bank/results/asap7/vmu_bank/base/6_final.gds"
-lib = { slow = "build/flow-bank/results/asap7/vmu_bank/base/vmu_bank_slow.lib", fast = "build/flow-bank/results/asap7/vmu_bank/base/vmu_bank_fast.lib" }
+lef = "$bank/vmu_bank.lef"
+gds = "$bank/6_final.gds"
+lib = { slow = "$bank/vmu_bank_slow.lib", typical = "$bank/vmu_bank_typical.lib", fast = "$bank/vmu_bank_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -2,7 +2,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+# CI takes its views from the globally placed bank, a full run from the legalized one.
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # Drivers stay off the clock port, because write_timing_model would count one into every arc.
 set vmu_abstract 1
