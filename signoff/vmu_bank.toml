@@ -6,6 +6,35 @@ synth = "build/flow-bank/results/asap7/vmu_bank/base/1_synth.v"
 odb = "build/flow-bank/results/asap7/vmu_bank/base/6_final.odb"
 gds = "build/flow-bank/results/asap7/vmu_bank/base/6_final.gds"
 
+# Port budgets of the bank edge: of the 910 ps after uncertainty, 500 go to the top's side of the channel
+[[timing.port]]
+name = ["req_*", "ld_*", "miss_*", "fill_*", "prot_*", "wr_*", "bist_*", "rst_n", "scan_en", "test_mode"]
+modes = ["func", "shift", "bist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# A bank chain ends on a lockup latch that opens on the falling edge, so scan_in arrives late and scan_out leaves early
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "shift", "bist"]
+input_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "shift", "bist"]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["clk"]
+modes = ["func", "shift", "bist"]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vmu_bank_func.sdc"]
