@@ -214,7 +214,13 @@ without completion, the line buffer, the TLB and the miss queue are emptied, and
 the registers return to their reset values. The sequencer, the lanes, the fabric
 and the MMU are in the same domain and are reset by the same signal, so the
 transfers in flight on those ports are abandoned on both sides. A register access
-in flight waits and completes after ``rst_n`` ends. A BIST run stops and its
+that the ``clk`` side has not yet served when ``rst_n`` is asserted waits and
+completes after ``rst_n`` ends. One that it has already served completes with the
+value it read, possibly while ``rst_n`` is still low, at most three ``reg_clk``
+cycles and one ``clk`` cycle after the assertion, because the register port sees
+the ``clk`` side only through a synchroniser. A write that ``rst_n`` interrupts
+before the ``clk`` side acknowledges it is served again after the reset, so the
+host must only issue writes that are safe to repeat. A BIST run stops and its
 status clears. The minimum length is 16 ``clk`` cycles, which is more than three
 ``reg_clk`` cycles, so that the register port sees the ``clk`` side return to
 idle.

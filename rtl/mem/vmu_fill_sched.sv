@@ -251,44 +251,6 @@ module vmu_fill_sched
     end
   end
 
-  // Choose and send stage registers, loaded at the end of the read cycle
-  logic            choose_line;
-  logic            choose_user;
-  logic            choose_source_clear;
-  logic            send_parity;
-  logic            send_clear;
-  logic            send_install;
-
-  always_ff @(posedge clk) begin
-    if (read_cycle) begin
-      choose_line <= (hold_source == SOURCE_LINE);
-      choose_user <= (hold_source == SOURCE_LINE) | ((hold_source == SOURCE_ENTRY) & field_line);
-      choose_source_clear <= (hold_source == SOURCE_CLEAR);
-      fill_entry <= hold_entry;
-      fill_set <= fill_hold_set;
-      fill_vtag <= field_vtag;
-      fill_writable <= field_writable;
-      fill_ppn <= field_ppn;
-      fill_way <= field_way;
-      fill_install <= field_install & (hold_source == SOURCE_ENTRY);
-      if (hold_source == SOURCE_CLEAR) begin
-        fill_kind <= FILL_CLEAR;
-      end else if (hold_source == SOURCE_LINE) begin
-        fill_kind <= buffer_error[hold_buffer] ? FILL_BUS_ERROR : FILL_REFILL;
-        send_parity <= hold_buffer;
-      end else if (field_line) begin
-        fill_kind <= buffer_error[field_buffer] ? FILL_BUS_ERROR : FILL_REFILL;
-        send_parity <= field_buffer;
-      end else begin
-        fill_kind <= field_kind;
-      end
-    end
-  end
-
-  assign choose_entry = fill_entry;
-  assign install_next = choose_cycle & choose_line;
-  assign fill_mask = '0;
-
   // Victim
   // prot_ways and prot_miss come straight from the bank flip-flops, so they meet
   // only an OR and the round-robin select before the fill_way register.
@@ -329,16 +291,41 @@ module vmu_fill_sched
     end
   end
 
-  // Send
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_valid <= '0;
-    end else begin
-      fill_valid <= {BANKS{choose_cycle}};
-    end
-  end
+  // Choose and send stage registers, loaded at the end of the read cycle
+  logic            choose_line;
+  logic            choose_user;
+  logic            choose_source_clear;
+  logic            send_parity;
+  logic            send_clear;
+  logic            send_install;
 
   always_ff @(posedge clk) begin
+    if (read_cycle) begin
+      choose_line <= (hold_source == SOURCE_LINE);
+      choose_user <= (hold_source == SOURCE_LINE) | ((hold_source == SOURCE_ENTRY) & field_line);
+      choose_source_clear <= (hold_source == SOURCE_CLEAR);
+      fill_entry <= hold_entry;
+      fill_set <= fill_hold_set;
+      fill_vtag <= field_vtag;
+      fill_writable <= field_writable;
+      fill_ppn <= field_ppn;
+      fill_way <= field_way;
+      fill_install <= field_install & (hold_source == SOURCE_ENTRY);
+      if (hold_source == SOURCE_CLEAR) begin
+        fill_kind <= FILL_CLEAR;
+      end else if (hold_source == SOURCE_LINE) begin
+        fill_kind <= buffer_error[hold_buffer] ? FILL_BUS_ERROR : FILL_REFILL;
+        send_parity <= hold_buffer;
+      end else if (field_line) begin
+        fill_kind <= buffer_error[field_buffer] ? FILL_BUS_ERROR : FILL_REFILL;
+        send_parity <= field_buffer;
+      end else begin
+        fill_kind <= field_kind;
+      end
+    end
+
+    // A line's way and install are decided in its choose cycle, which never
+    // falls in the read cycle of the next broadcast.
     if (choose_cycle) begin
       send_clear <= choose_source_clear;
       if (choose_line) begin
@@ -348,6 +335,19 @@ module vmu_fill_sched
       end else begin
         send_install <= 1'b0;
       end
+    end
+  end
+
+  assign choose_entry = fill_entry;
+  assign install_next = choose_cycle & choose_line;
+  assign fill_mask = '0;
+
+  // Send
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= '0;
+    end else begin
+      fill_valid <= {BANKS{choose_cycle}};
     end
   end
 

@@ -121,10 +121,10 @@ module vmu_mem
   logic                        stage1_read;
   logic [SET_BITS-1:0]         stage1_set;
   logic                        tlb_free;
-  logic [WAYS-1:0]             tlb_hit;
-  logic [WAYS*PPN_BITS-1:0]    tlb_ppn;
-  logic [WAYS-1:0]             tlb_read;
-  logic [WAYS-1:0]             tlb_write;
+  logic                        tlb_hit;
+  logic [PPN_BITS-1:0]         tlb_ppn;
+  logic                        tlb_read;
+  logic                        tlb_write;
   logic [WAYS*PPN_BITS-1:0]    pt_ppn;
   logic [WAYS-1:0]             pt_valid;
   logic [PPN_BITS-1:0]         query_ppn;

@@ -41,10 +41,10 @@ module vmu_miss_queue
   output logic [SET_BITS-1:0]          stage1_set,
 
   // Stage 2 results
-  input  logic [WAYS-1:0]              tlb_hit,
-  input  logic [WAYS*PPN_BITS-1:0]     tlb_ppn,
-  input  logic [WAYS-1:0]              tlb_read,
-  input  logic [WAYS-1:0]              tlb_write,
+  input  logic                         tlb_hit,
+  input  logic [PPN_BITS-1:0]          tlb_ppn,
+  input  logic                         tlb_read,
+  input  logic                         tlb_write,
   input  logic [WAYS*PPN_BITS-1:0]     pt_ppn,
   input  logic [WAYS-1:0]              pt_valid,
   output logic [PPN_BITS-1:0]          query_ppn,
@@ -464,17 +464,10 @@ module vmu_miss_queue
   logic [MISS_ENTRIES-1:0] stage3_live;
   logic                    stage3_write_match;
 
-  always_comb begin
-    compare_ppn = '0;
-    compare_read = 1'b0;
-    compare_write = 1'b0;
-    for (int w = 0; w < WAYS; w++) begin
-      compare_ppn = compare_ppn | ({PPN_BITS{tlb_hit[w]}} & tlb_ppn[w*PPN_BITS +: PPN_BITS]);
-      compare_read = compare_read | (tlb_hit[w] & tlb_read[w]);
-      compare_write = compare_write | (tlb_hit[w] & tlb_write[w]);
-    end
-    compare_hit = |tlb_hit;
-  end
+  assign compare_ppn = tlb_ppn;
+  assign compare_read = tlb_read;
+  assign compare_write = tlb_write;
+  assign compare_hit = tlb_hit;
 
   logic close_search;
 

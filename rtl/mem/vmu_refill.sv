@@ -51,9 +51,15 @@ module vmu_refill
 );
 
   // Read address
-  logic ar_pending;
+  // A second register stands behind the AR register, so that ar_free comes from
+  // a flip-flop and axi_arready reaches no further than the two registers.
+  logic                         ar_pending;
+  logic                         ar_take;
+  logic                         skid_valid;
+  logic [PPN_BITS+SET_BITS-1:0] skid_line;
 
-  assign ar_free = ~ar_pending | axi_arready;
+  assign ar_free = ~skid_valid;
+  assign ar_take = ~ar_pending | axi_arready;
   assign axi_arvalid = ar_pending & rst_n;
   assign axi_arid = 4'd0;
   assign axi_arlen = 8'd1;
@@ -65,16 +71,23 @@ module vmu_refill
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ar_pending <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (ar_take) begin
+      ar_pending <= skid_valid | ar_load;
+      skid_valid <= 1'b0;
     end else if (ar_load) begin
-      ar_pending <= 1'b1;
-    end else if (axi_arready) begin
-      ar_pending <= 1'b0;
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ar_load) begin
+    if (ar_take && skid_valid) begin
+      axi_araddr <= {skid_line, 6'd0};
+    end else if (ar_take && ar_load) begin
       axi_araddr <= {ar_ppn, ar_set, 6'd0};
+    end
+    if (!ar_take && ar_load) begin
+      skid_line <= {ar_ppn, ar_set};
     end
   end
 

@@ -9,10 +9,10 @@ module vmu_tlb
   input  logic                      check_valid,
   input  logic                      check_read,
   input  logic [VTAG_BITS-1:0]      check_vtag,
-  output logic [WAYS-1:0]           hit,
-  output logic [WAYS*PPN_BITS-1:0]  ppn,
-  output logic [WAYS-1:0]           read_ok,
-  output logic [WAYS-1:0]           write_ok,
+  output logic                      hit,
+  output logic [PPN_BITS-1:0]       ppn,
+  output logic                      read_ok,
+  output logic                      write_ok,
   output logic                      free,
 
   // Fill from the MMU answer
@@ -167,13 +167,30 @@ module vmu_tlb
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The hit way is selected here, beside the macro, so that only one
+  // translation travels to the miss queue and its compares start from a flop.
+  logic [WAYS-1:0]     way_hit;
+  logic [PPN_BITS-1:0] hit_ppn;
+  logic                hit_read;
+  logic                hit_write;
+
+  always_comb begin
+    hit_ppn = '0;
+    hit_read = 1'b0;
+    hit_write = 1'b0;
     for (int w = 0; w < WAYS; w++) begin
-      hit[w] <= set_valid[w] & (macro_rdata[w*WORD+TAG_LOW +: TAG_BITS] == lookup_vtag[VTAG_BITS-1:SET_BITS]);
-      ppn[w*PPN_BITS +: PPN_BITS] <= macro_rdata[w*WORD+PPN_LOW +: PPN_BITS];
-      read_ok[w] <= macro_rdata[w*WORD+READ_BIT];
-      write_ok[w] <= macro_rdata[w*WORD+WRITE_BIT];
+      way_hit[w] = set_valid[w] & (macro_rdata[w*WORD+TAG_LOW +: TAG_BITS] == lookup_vtag[VTAG_BITS-1:SET_BITS]);
+      hit_ppn = hit_ppn | ({PPN_BITS{way_hit[w]}} & macro_rdata[w*WORD+PPN_LOW +: PPN_BITS]);
+      hit_read = hit_read | (way_hit[w] & macro_rdata[w*WORD+READ_BIT]);
+      hit_write = hit_write | (way_hit[w] & macro_rdata[w*WORD+WRITE_BIT]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    hit <= |way_hit;
+    ppn <= hit_ppn;
+    read_ok <= hit_read;
+    write_ok <= hit_write;
   end
 
 endmodule

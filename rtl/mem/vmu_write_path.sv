@@ -86,7 +86,6 @@ module vmu_write_path
 
   logic [SLOT_BITS-1:0] slot_tail;
   logic [SLOT_BITS-1:0] slot_head;
-  logic [SLOT_BITS:0]   slot_count;
 
   // Bank arbitration
   // The choice is made a cycle ahead from wr_valid. A bank taken this cycle gets
@@ -106,7 +105,7 @@ module vmu_write_path
   logic [15:0]         accept_mask;
   logic [127:0]        accept_data;
   logic                pop;
-  logic [SLOT_BITS:0]  count_next;
+  logic                room;
   logic [1:0]          candidate;
   logic                found;
 
@@ -151,17 +150,23 @@ module vmu_write_path
     end
   end
 
-  assign count_next = slot_count + (SLOT_BITS+1)'(accept) - (SLOT_BITS+1)'(pop);
+  // Room for one more drain next cycle, from the two slots' used bits. pop
+  // follows axi_awready and axi_wready, so it meets only the last gate, and a pop
+  // always leaves room.
+  logic [1:0] rotate_found;
+
+  assign room = pop | ~(|slot_used) | (~(&slot_used) & ~accept);
+  assign rotate_found = found ? choice_index + 2'd1 : rotate;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_ready <= '0;
       rotate <= '0;
+    end else if (room) begin
+      wr_ready <= choice;
+      rotate <= rotate_found;
     end else begin
-      wr_ready <= (count_next < (SLOT_BITS+1)'(SLOTS)) ? choice : '0;
-      if (found && count_next < (SLOT_BITS+1)'(SLOTS)) begin
-        rotate <= choice_index + 2'd1;
-      end
+      wr_ready <= '0;
     end
   end
 
@@ -198,12 +203,16 @@ module vmu_write_path
   // Head completion
   logic                aw_pending;
   logic                w_pending;
-  logic [3:0]          pending_count;
+  logic [PENDING-1:0]  pending_used;
   logic                head_ready;
+  logic                aw_take;
+  logic                w_take;
   logic [PA_BITS-1:0]  head_addr;
 
-  assign head_ready = slot_used[slot_head] & (slot_known[slot_head] | capture_head);
-  assign pop = head_ready & (~aw_pending | axi_awready) & (~w_pending | axi_wready) & (pending_count != 4'(PENDING));
+  assign head_ready = slot_used[slot_head] & (slot_known[slot_head] | capture_head) & ~(&pending_used);
+  assign aw_take = ~aw_pending | axi_awready;
+  assign w_take = ~w_pending | axi_wready;
+  assign pop = head_ready & aw_take & w_take;
   assign head_addr = {head_ppn, slot_set[slot_head], slot_bank[slot_head], 4'd0};
 
   // Queue pointers
@@ -211,11 +220,9 @@ module vmu_write_path
     if (!rst_n) begin
       slot_tail <= '0;
       slot_head <= '0;
-      slot_count <= '0;
       slot_used <= '0;
       capture <= 1'b0;
     end else begin
-      slot_count <= count_next;
       capture <= tag_grant;
       if (accept) begin
         slot_tail <= slot_tail + SLOT_BITS'(1);
@@ -314,12 +321,16 @@ module vmu_write_path
     end
   end
 
-  // The slice goes to both halves of the beat, and the strobe picks the half by PA[4]
+  // The slice goes to both halves of the beat, and the strobe picks the half by PA[4].
+  // The output registers follow the head whenever they are free, so that the
+  // AXI ready inputs reach their enables through one gate and not through pop.
   logic [127:0] write_slice;
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (aw_take) begin
       axi_awaddr <= {head_addr[PA_BITS-1:5], 5'd0};
+    end
+    if (w_take) begin
       write_slice <= slot_data[slot_head];
       axi_wstrb <= head_addr[4] ? {slot_mask[slot_head], 16'd0} : {16'd0, slot_mask[slot_head]};
     end
@@ -331,21 +342,18 @@ module vmu_write_path
   logic [PA_BITS-5:0]  pending_addr [0:PENDING-1];
   logic [2:0]          pending_tail;
   logic [2:0]          pending_head;
-  logic [PENDING-1:0]  pending_used;
   logic                retire;
 
-  assign retire = axi_bvalid & (pending_count != 4'd0);
+  assign retire = axi_bvalid & (|pending_used);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_tail <= '0;
       pending_head <= '0;
-      pending_count <= '0;
       pending_used <= '0;
       write_retired <= 1'b0;
       err_valid <= 1'b0;
     end else begin
-      pending_count <= pending_count + 4'(pop) - 4'(retire);
       write_retired <= retire;
       err_valid <= retire & (axi_bresp != 2'b00);
       if (pop) begin
@@ -364,8 +372,9 @@ module vmu_write_path
     end
   end
 
+  // The free entry at the tail follows the head in the same way
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (!pending_used[pending_tail]) begin
       pending_addr[pending_tail] <= head_addr[PA_BITS-1:4];
     end
     if (retire) begin
@@ -395,6 +404,6 @@ module vmu_write_path
     end
   end
 
-  assign idle = (slot_count == '0) & (pending_count == 4'd0) & ~aw_pending & ~w_pending & ~(|wr_valid);
+  assign idle = ~(|slot_used) & ~(|pending_used) & ~aw_pending & ~w_pending & ~(|wr_valid);
 
 endmodule

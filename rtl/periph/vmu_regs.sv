@@ -33,7 +33,6 @@ module vmu_regs (
   vmu_regs_port u_port (
     .reg_clk    (reg_clk),
     .reg_rst_n  (reg_rst_n),
-    .core_rst_n (rst_n),
     .reg_req    (reg_req),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),

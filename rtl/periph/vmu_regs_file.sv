@@ -38,6 +38,10 @@ module vmu_regs_file (
   logic        req_sync;
   logic        ack_q;
   logic        access;
+  logic        op_valid;
+  logic        op_write;
+  logic [5:0]  op_addr;
+  logic [1:0]  op_wdata;
   logic        write_strobe;
   logic [31:0] read_value;
   logic [31:0] rdata_q;
@@ -72,18 +76,30 @@ module vmu_regs_file (
     .q     (req_sync)
   );
 
-  // Each request is served once, in the cycle in which it is first seen
-  assign access = req_sync & ~ack_q;
-  assign write_strobe = access & xfer_write;
+  // Each request is taken once, in the first cycle in which it is seen. Its
+  // fields are registered before any decode, so that only flip-flops receive
+  // the reg_clk side's held request, and it is served in the next cycle.
+  assign access = req_sync & ~op_valid & ~ack_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      op_valid <= 1'b0;
       ack_q <= 1'b0;
     end else begin
-      ack_q <= req_sync;
+      op_valid <= access;
+      ack_q <= req_sync & (ack_q | op_valid);
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (access) begin
+      op_write <= xfer_write;
+      op_addr <= xfer_addr;
+      op_wdata <= xfer_wdata[1:0];
+    end
+  end
+
+  assign write_strobe = op_valid & op_write;
   assign xfer_ack = ack_q;
 
   // Status and event inputs
@@ -113,12 +129,12 @@ module vmu_regs_file (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_enable <= 1'b1;
-    end else if (write_strobe && xfer_addr == CONTROL) begin
-      count_enable <= xfer_wdata[0];
+    end else if (write_strobe && op_addr == CONTROL) begin
+      count_enable <= op_wdata[0];
     end
   end
 
-  assign count_clear = write_strobe && xfer_addr == CONTROL && xfer_wdata[1];
+  assign count_clear = write_strobe && op_addr == CONTROL && op_wdata[1];
 
   // Counters
   always_ff @(posedge clk) begin
@@ -142,8 +158,8 @@ module vmu_regs_file (
 
   // Error log. A clear takes effect before an error in the same cycle, so that
   // error counts as the first one.
-  assign write_error_kept = write_error & ~(write_strobe && xfer_addr == ERROR && xfer_wdata[0]);
-  assign overflow_kept = overflow & ~(write_strobe && xfer_addr == ERROR && xfer_wdata[1]);
+  assign write_error_kept = write_error & ~(write_strobe && op_addr == ERROR && op_wdata[0]);
+  assign overflow_kept = overflow & ~(write_strobe && op_addr == ERROR && op_wdata[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -161,7 +177,7 @@ module vmu_regs_file (
 
   // Read data
   always_comb begin
-    case (xfer_addr)
+    case (op_addr)
       ID:            read_value = ID_VALUE;
       CONTROL:       read_value = {31'd0, count_enable};
       STATUS:        read_value = {30'd0, stat_bist_active_q, stat_idle_q};
@@ -176,10 +192,10 @@ module vmu_regs_file (
     endcase
   end
 
+  // No reset here: an access served just before rst_n is still acknowledged
+  // on the reg_clk side, and it must return the value it read.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rdata_q <= 32'd0;
-    end else if (access) begin
+    if (op_valid) begin
       rdata_q <= read_value;
     end
   end

@@ -1,13 +1,12 @@
 // reg_clk side of the register port. It takes one host request at a time,
 // holds it for the clk domain behind a four-phase handshake and returns reg_ack
-// for one cycle. A clk-domain reset masks reg_ack at once. When the synchronised
-// reset state shows that the host sampled a masked acknowledge, we repeat the
-// access, which is safe because every register access is idempotent.
+// for one cycle. reg_ack sees the clk domain only through the synchronised
+// acknowledge. An access that the clk side served before its reset still
+// completes, and any other waits until that reset has ended.
 
 module vmu_regs_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
-  input  logic        core_rst_n,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -24,29 +23,23 @@ module vmu_regs_port (
   input  logic [31:0] xfer_rdata
 );
 
-  localparam logic [2:0] IDLE = 3'd0;
-  localparam logic [2:0] REQUEST = 3'd1;
-  localparam logic [2:0] ACK = 3'd2;
-  localparam logic [2:0] SETTLE = 3'd3;
-  localparam logic [2:0] CHECK = 3'd4;
-  localparam logic [2:0] RELEASE = 3'd5;
+  localparam logic [1:0] IDLE = 2'd0;
+  localparam logic [1:0] REQUEST = 2'd1;
+  localparam logic [1:0] ACK = 2'd2;
+  localparam logic [1:0] RELEASE = 2'd3;
 
-  logic [2:0]  state;
+  logic [1:0]  state;
   logic        armed;
-  logic        repeat_access;
   logic        ack_q;
   logic [31:0] rdata_q;
   logic        ack_sync;
-  logic        core_ready;
 
-  // Acknowledge and clk-domain reset state
-  vmu_sync #(
-    .WIDTH (2)
-  ) u_sync (
+  // Acknowledge from the clk side
+  vmu_sync u_sync (
     .clk   (reg_clk),
     .rst_n (reg_rst_n),
-    .d     ({core_rst_n, xfer_ack}),
-    .q     ({core_ready, ack_sync})
+    .d     (xfer_ack),
+    .q     (ack_sync)
   );
 
   // A new request needs reg_req low first
@@ -61,12 +54,13 @@ module vmu_regs_port (
   end
 
   // Handshake
+  // The clk side holds xfer_rdata from the cycle it raises xfer_ack, through its
+  // own reset, so the data taken here belongs to this request.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       state <= IDLE;
       xfer_req <= 1'b0;
       ack_q <= 1'b0;
-      repeat_access <= 1'b0;
       rdata_q <= 32'd0;
     end else begin
       case (state)
@@ -78,7 +72,7 @@ module vmu_regs_port (
         end
 
         REQUEST: begin
-          if (ack_sync && core_ready) begin
+          if (ack_sync) begin
             state <= ACK;
             xfer_req <= 1'b0;
             ack_q <= 1'b1;
@@ -87,26 +81,14 @@ module vmu_regs_port (
         end
 
         ACK: begin
-          state <= SETTLE;
-          ack_q <= 1'b0;
-        end
-
-        SETTLE: begin
-          state <= CHECK;
-        end
-
-        // core_ready now shows core_rst_n as it was at the edge where the host
-        // sampled reg_ack, two cycles behind through the synchroniser.
-        CHECK: begin
           state <= RELEASE;
-          repeat_access <= ~core_ready;
+          ack_q <= 1'b0;
         end
 
         // Release
         default: begin
           if (!ack_sync) begin
-            state <= repeat_access ? REQUEST : IDLE;
-            xfer_req <= repeat_access;
+            state <= IDLE;
           end
         end
       endcase
@@ -123,8 +105,8 @@ module vmu_regs_port (
     end
   end
 
-  // Either reset forces reg_ack low at once, without waiting for a clock
-  assign reg_ack = ack_q & reg_rst_n & core_rst_n;
+  // The synchronised reg_clk reset forces reg_ack low as soon as it is asserted
+  assign reg_ack = ack_q & reg_rst_n;
   assign reg_rdata = rdata_q;
 
 endmodule

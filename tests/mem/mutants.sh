@@ -41,12 +41,14 @@ mutants=(
   "no_wr_busy@vmu_mem.sv@assign drained = ~live & write_idle & mmu_idle & ~mmu_done & ~(|wr_busy);@assign drained = ~live & write_idle & mmu_idle & ~mmu_done;"
   "no_overlap@vmu_fill_sched.sv@assign pick_line = ~fill_hold & ~pick_entry@assign pick_line = pipe_empty & ~pick_entry"
   "no_entry_turn@vmu_fill_sched.sv@(~expect_upper | entry_turn)@(~expect_upper)"
-  "aw_every_second_cycle@vmu_write_path.sv@(~aw_pending | axi_awready) & (~w_pending | axi_wready)@~aw_pending & ~w_pending"
-  "one_drain_slot@vmu_write_path.sv@wr_ready <= (count_next < (SLOT_BITS+1)'(SLOTS)) ? choice : '0;@wr_ready <= (count_next == '0) ? choice : '0;"
+  "aw_every_second_cycle@vmu_write_path.sv@assign pop = head_ready & aw_take & w_take;@assign pop = head_ready & ~aw_pending & ~w_pending;"
+  "one_drain_slot@vmu_write_path.sv@assign room = pop | ~(|slot_used) | (~(&slot_used) & ~accept);@assign room = ~(|slot_used) & ~accept;"
   "no_retry_read@vmu_write_path.sv@assign retry_read = slot_used[slot_head] & ~slot_known[slot_head] & ~slot_reading[slot_head];@assign retry_read = 1'b0;"
   "capture_way_zero@vmu_write_path.sv@capture_way[w] = (slot_way[capture_slot] == 2'(w));@capture_way[w] = (2'd0 == 2'(w));"
   "check_in_read_cycle@vmu_miss_queue.sv@assign inject_ok = tlb_free & ~install_next & ~read_next & ~write_reserve;@assign inject_ok = tlb_free & ~install_next & ~write_reserve;"
   "check_in_choose_cycle@vmu_miss_queue.sv@assign inject_ok = tlb_free & ~install_next & ~read_next & ~write_reserve;@assign inject_ok = tlb_free & ~read_next & ~write_reserve;"
+  "ar_skid_lost@vmu_refill.sv@      skid_valid <= 1'b1;@      skid_valid <= 1'b0;"
+  "tlb_way0_ppn@vmu_tlb.sv@hit_ppn = hit_ppn | ({PPN_BITS{way_hit[w]}} & macro_rdata[w*WORD+PPN_LOW +: PPN_BITS]);@hit_ppn = macro_rdata[PPN_LOW +: PPN_BITS];"
 )
 
 failures=0

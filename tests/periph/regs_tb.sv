@@ -81,28 +81,33 @@ module regs_tb;
     .err_addr         (err_addr)
   );
 
-  // Acknowledge rules, on the values of each reg_clk cycle
+  // Acknowledge rules, on the values of each reg_clk cycle. An access that the
+  // clk side served before rst_n fell may still be acknowledged while rst_n is
+  // low, at most three reg_clk cycles and one clk cycle after the fall.
   bit      ack_before = 1'b0;
   int      acks = 0;
+  int      acks_in_reset = 0;
   realtime ack_time;
+  realtime rst_n_fall = 0;
+
+  always @(negedge rst_n) rst_n_fall = $realtime;
 
   always @(posedge reg_clk) begin
     #0.1;
     if (reg_ack) acks++;
     check(!(reg_ack && ack_before), "reg_ack high for two cycles");
     check(!(reg_ack && !reg_req), "reg_ack with no request");
-    check(!(reg_ack && (!rst_n || !reg_rst_n)), "reg_ack during a reset");
+    check(!(reg_ack && !reg_rst_n), "reg_ack during a reg_clk reset");
+    if (reg_ack && !rst_n) begin
+      acks_in_reset++;
+      check($realtime - rst_n_fall <= 3 * 4.0 + 0.938 + 0.1, "reg_ack late in a clk reset");
+    end
     ack_before = reg_ack;
   end
 
-  // Accesses repeated after a masked acknowledge
-  int repeats = 0;
-
-  always @(posedge u_regs.u_port.repeat_access) repeats++;
-
-  always @(negedge rst_n or negedge reg_rst_n) begin
+  always @(negedge reg_rst_n) begin
     #0.01;
-    check(!reg_ack, "reg_ack not forced low by a reset");
+    check(!reg_ack, "reg_ack not forced low by a reg_clk reset");
   end
 
   // Host: raises the request just after a reg_clk edge, samples reg_ack at the
@@ -296,11 +301,14 @@ module regs_tb;
         end else if (ack_time > reset_end) begin
           // Acknowledged after the reset, so the write was done after it
           read_check(8'h04, 32'h0000_0000, $sformatf("clk reset at offset %0d: CONTROL", offset));
+        end else if (ack_time > reset_start) begin
+          // Acknowledged during the reset, so the write was done before it
+          read_check(8'h04, 32'h0000_0001, $sformatf("clk reset at offset %0d: CONTROL after an early write", offset));
         end
       end
     end
 
-    check(repeats > 0, "no clk reset fell on an acknowledge");
+    check(acks_in_reset > 0, "no access was acknowledged during a clk reset");
 
     // reg_clk reset in each cycle of an access: abandoned, then the port works
     for (int offset = 0; offset < 28; offset++) begin
@@ -352,7 +360,7 @@ module regs_tb;
     check(acked && value == 32'h564D_5501, "access in the first cycle after both resets");
 
     $display("FIGURE register_accesses %0d", acks);
-    $display("FIGURE repeated_accesses %0d", repeats);
+    $display("FIGURE acks_during_clk_reset %0d", acks_in_reset);
     if (errors != 0) begin
       $display("BENCH FAIL: %0d errors", errors);
       $fatal(1);
