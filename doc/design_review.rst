@@ -1,9 +1,10 @@
 Design review
 =============
 
-Before design work started, the plan was reviewed by reviewers who had no part in
-it, and each finding below was fixed in the plan. Rows S1 to S5 come from a second
-reading of the revised plan.
+The plan's design review gave fifteen findings (O, L and B), and each was fixed in
+the plan before design work started. Rows S1 to S5 come from a second reading of
+the revised plan. The last column names the test or run that covers each finding
+and its result on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,8 @@ reading of the revised plan.
        alias check, and reads nothing. Merge buffer entries carry their PPN and
        pending writes are keyed on PA. A store whose line is resident under
        another virtual tag retags that way and completes as a hit.
-     - protocol model (messages), bench runs stores and synonyms (planned)
+     - protocol model (messages); bench run synonyms (store miss through one
+       name with the line cached under the other, and to a cold line) passes
    * - O2
      - Load A misses, then store A misses and drains, then a second load of A
        merges into the first miss entry. The refill installs the line as it was
@@ -33,7 +35,8 @@ reading of the revised plan.
      - A store to a line with a live miss entry closes that entry to merges. Its
        refill answers only the requests already waiting and is not installed, and
        a later miss to the line takes a new entry behind the store's write.
-     - protocol model (messages), its counterexample in bench run order (planned)
+     - protocol model (messages); its counterexample is the O2 section of bench
+       run order, which passes
    * - O3
      - Two byte stores to one slice, one cycle apart, both read the old slice, and
        the second write loses the first byte. A load right behind a store hit
@@ -43,8 +46,8 @@ reading of the revised plan.
      - Each bank has one port schedule for reads, store writes, refills and
        retags. Slices in flight are forwarded by {set, way}, and a full-slice
        store skips the read.
-     - protocol model (pipeline), bench run stores with back-to-back byte stores
-       then a load (planned)
+     - protocol model (pipeline); bench run stores (sixteen byte stores one
+       cycle apart into one slice, then a load, cached and uncached) passes
    * - O4
      - Two misses through VA1 and VA2 to one physical line are in flight at once.
        Both pass the alias check against the physical tags and fill two ways,
@@ -52,15 +55,15 @@ reading of the revised plan.
      - serious
      - The alias check also compares the PA of the live miss entries, and the
        second miss attaches to the first entry.
-     - protocol model (messages), bench run synonyms with indexed loads through
-       two synonyms (planned)
+     - protocol model (messages); bench run synonyms (one indexed load through
+       both names to cold lines) passes
    * - O5
      - A store that crosses a page boundary hits on the second page and reaches
        memory before the fault on the first page is known.
      - serious
      - The top keeps a translated-through index that advances in element order,
        and a store merges only once that index has passed its element.
-     - bench run faults, a store across a faulting page (planned)
+     - bench run faults (a store across a page whose fault comes late) passes
    * - L1
      - Eight misses fill the miss queue and a ninth stalls its bank. The first
        refill then cannot get its slot in that bank, no entry is freed, and the
@@ -69,16 +72,18 @@ reading of the revised plan.
      - Nothing stalls between queue select and the miss register. A refused miss
        is replayed from its request queue entry, and the top reserves the refill
        slot in all four banks ahead of the broadcast.
-     - protocol model (pipeline) with a one-entry miss queue, bench run order
-       with more missing lines than the miss queue holds (planned)
+     - protocol model (pipeline) with a one-entry miss queue; the L1 section of
+       bench run order (indexed loads to more lines than the miss queue
+       holds) passes
    * - L2
      - TLB valid bits kept in the macro are random after power-up, so a random
        PPN can hit and X reaches ``axi_ar*`` in four-state simulation.
      - critical
      - The 256 TLB valid bits are flip-flops beside the macro, cleared by reset,
        by a flush and at the end of a BIST run.
-     - four-state reset simulation, bench run reset on the netlist from random
-       macro contents (planned)
+     - four-state reset simulation (``tests/xcheck``) passes; the bench on the
+       final netlist from random macro contents waits for the first full
+       layout pass
    * - L3
      - MBIST_START during store traffic lets a drain read March data as its PPN
        and write to a wrong address. The run also leaves valid bits set over
@@ -88,7 +93,7 @@ reading of the revised plan.
        reported in MBIST_STATUS. The run holds ``cmd_ready`` low, switches the
        macro muxes with chip enables low, and clears the valid bits and the TLB
        at its end.
-     - bench run bist, a start in each phase of a stream (planned)
+     - bench run bist (a start refused in every phase of a stream) passes
    * - L4
      - A ready output on a synchronous reset accepts a transfer as reset is
        asserted and then drops it. A read error response leaves bad data
@@ -98,8 +103,8 @@ reading of the revised plan.
        outcome of each reset for transfers in flight is specified. A refill with
        an error is not installed and faults its command, and a write error sets a
        sticky register with its address.
-     - bench run reset in mid-traffic and at minimum length, bench run faults
-       with SLVERR on R and B (planned)
+     - bench run reset (each reset in mid-traffic and at its minimum length)
+       and bench run faults (SLVERR on R and on B) pass
    * - L5
      - With ``tck`` stopped, ``trst_n`` could not reset a TAP built on a
        synchronised reset, so a random instruction could start a BIST run. The
@@ -107,8 +112,9 @@ reading of the revised plan.
      - serious
      - The TAP registers take ``trst_n`` asynchronously, ``tck`` is defined in
        all modes, and BIST starts on a rising edge of the synchronised request.
-     - bench run reset with ``tck`` stopped during ``trst_n``, flow run with
-       timing in all modes (planned)
+     - bench run reset (``trst_n`` with ``tck`` stopped in Shift-DR) passes;
+       the early checks of both levels read the SDC of every mode, and slack
+       in every mode waits for the first full layout pass
    * - B1
      - The crossbar's cut between banks 1 and 2 carries about 1,100 wires, which
        need 40 to 45 um of horizontal tracks, and the south strip was 26 um.
@@ -139,14 +145,15 @@ reading of the revised plan.
      - The 64 bytes per cycle of the requirements apply to load hits. The
        specification states that store streams are bounded by write-through, and
        full-slice stores skip the read.
-     - bench run workload, figures from a load-hit phase and a store-stream
-       figure (planned)
+     - bench run workload gives 64 bytes and 4 elements per cycle from a phase
+       of load hits; a store-stream figure is not printed yet
    * - B5
      - At a ``REQ_DEPTH`` of 24, a bank outline of 10,000 um2 starts at 63%
        utilization.
      - moderate
      - The outline is drawn after the first synthesis has set ``REQ_DEPTH``.
-     - flow run, cell and area count of the first synthesis (planned)
+     - runs r01 and r02: ``REQ_DEPTH`` 9 from the first synthesis, then a
+       bank of 74.736 x 125.28 um at 56.3%
    * - S1
      - A bank's queue holds load P, which misses, then store S to the uncached
        line X, then load L of the same bytes of X. L passes S before S has
@@ -155,7 +162,8 @@ reading of the revised plan.
      - A load waits while an older store to the same slice in its bank has not
        merged, and for a store miss also until that store has drained. A drained
        store holds back the refill read of its line until its B response.
-     - protocol model (messages), bench run order (planned)
+     - protocol model (messages); bench run order (a load behind an older
+       store to the same bytes, the store behind a load miss) passes
    * - S2
      - Store hits to all four ways of one set wait behind a load miss to a fifth
        line of that set. Each protects its way, none can drain before the load
@@ -164,8 +172,8 @@ reading of the revised plan.
      - A store protects its way from its lookup until its drain, and the banks
        report this per set on ``prot_ways``. A refill that finds no free way
        serves its waiting requests without installing the line.
-     - protocol model (pipeline), bench run order with store hits at a 4 KB
-       stride behind a load miss (planned)
+     - protocol model (pipeline); bench run order (store hits to all four ways
+       of a set behind a load miss to a fifth line) passes
    * - S3
      - A refill picks as its victim the way that an alias match is about to
        retag, and the retag then renames the newly filled line.
@@ -173,23 +181,24 @@ reading of the revised plan.
      - The alias check sees the tags as they will be after every scheduled
        broadcast, and a matched way is held against victim choice until its
        retag is written.
-     - protocol model (messages), bench run order with a synonym load during a
-       refill of another line of the set (planned)
+     - protocol model (messages); bench run order (a synonym load while a
+       refill of another line of the set is in flight) passes
    * - S4
      - A miss that merges into an entry just before the refill broadcast receives
        its entry number after the broadcast has passed, and is not woken.
      - critical
      - An entry closes to merges at least ``MISS_ACK_LATENCY + 1`` cycles before
        its broadcast, so each attached request holds its entry number in time.
-     - protocol model (pipeline), bench run order (planned)
+     - protocol model (pipeline); bench run order (a second miss merging at
+       every distance from 0 to 15 cycles before the refill) passes
    * - S5
      - With a separate ARID per entry, the fabric may interleave the beats of two
        read bursts, and the single refill line register would mix two lines.
      - critical
      - Every refill read uses one ARID, and the entry numbers are kept in a FIFO
        in AR order.
-     - protocol model (messages), bench run order with the memory model checking
-       that no burst is interleaved (planned)
+     - protocol model (messages); the bench's memory model fails any AR with an
+       ID other than 0 and any R stream out of AR order, in every run
 
 The reviewers also noted that the peak-power phase cannot deliver 64 bytes per
 cycle, because the refills take a slot in each bank every second cycle. The

@@ -183,6 +183,8 @@ its register.
 
 The BIST mux is the only logic between a BIST register and a macro pin, and a
 macro output passes at most the compare or one mux level before a flip-flop. The
+TLB is the exception: its compare also selects the hit way's translation before
+the register, so that a single translation travels to the miss queue. The
 macros' 50 ps hold time applies at FF as well, where a scan flip-flop launches in
 about 45 ps, so we expect hold buffers on the macro input paths at FF.
 
@@ -342,17 +344,29 @@ The top's 16,000 cells and 1,907 um2 of macros fill a small share of its
 area, and the spare room holds crossbar wiring and repeaters.
 
 Figures from the first synthesis
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the bank (run r01) gives about 1,300 cells per queue
+entry, and a ``REQ_DEPTH`` of 9 comes nearest the planned 24,000 cells. The scan
+swap after the floorplan grows every flop, so the outline is sized on the
+floorplan of that netlist with its scan flops in: 5,030 um2 of cells and macros
+need 8,980 um2 of core at 56%. The height is set by the macro stack on the east
+side, the 84 um data macro and four tag macros at a pitch of 8.64 um, which
+reaches 120.5 um above the core's lower edge. A core of 72.576 x 123.12 um
+(8,936 um2) holds it at 56.3% (run r02), and with the 1.08 um margin the bank
+is 74.736 x 125.28 um.
 
 =====================  ======================  ======================
 quantity               estimate                first synthesis
 =====================  ======================  ======================
-``REQ_DEPTH``          16
-cells per bank         24,000
-cells at the top       16,000
-bank outline (um)      78 x 128
-die (um)               390 x 195
+``REQ_DEPTH``          16                      9
+cells per bank         24,000                  23,482
+bank outline (um)      78 x 128                74.736 x 125.28
+die (um)               390 x 195               374.976 x 194.4
 =====================  ======================  ======================
+
+The die keeps the strips and columns above around the row of banks, rounded up
+to whole placement sites and to multiples of 2.16 um in height.
 
 Power grid
 ----------
