@@ -1,4 +1,4 @@
-# Placement view, power straps hidden, scaled to about 500 pixels across
+# Placement view, power straps hidden, VMU_PICTURE_WIDTH pixels across (800 unless set)
 set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
 gui::fit
 gui::set_display_controls "*" visible false
@@ -9,4 +9,10 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/Routing/*" visible false
-save_image -resolution [expr {$width / 500.0}] $::env(VMU_PICTURE)
+
+# At the top the cells are smaller than a pixel, so the placement density is shown over them.
+if {[info exists ::env(VMU_PICTURE_DENSITY)]} {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
+set pixels [expr {[info exists ::env(VMU_PICTURE_WIDTH)] ? $::env(VMU_PICTURE_WIDTH) : 800}]
+save_image -resolution [expr {$width / double($pixels)}] $::env(VMU_PICTURE)

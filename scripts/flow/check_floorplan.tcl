@@ -184,21 +184,33 @@ if {$level eq "vmu_bank"} {
 
 # scan chains
 # Each chain is traced from its scan_in port through buffers, flops, latches and banks to its scan_out port.
-proc next_stage {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match SDF* $master] && $pin eq "SI"} {
-      return [list flop [[$inst findITerm QN] getNet]]
-    } elseif {[string match DLL* $master] && $pin eq "D"} {
-      return [list latch [[$inst findITerm Q] getNet]]
-    } elseif {[string match BUF* $master]} {
-      return [list buffer [[$inst findITerm Y] getNet]]
-    } elseif {$master eq "vmu_bank" && [regexp {^scan_in\[(\d+)\]$} $pin -> chain]} {
-      return [list bank [[$inst findITerm "scan_out\[$chain\]"] getNet]]
+# A flop's output also feeds its logic, and repair can put buffers on both, so buffers are searched breadth first
+# until a scan input, a lockup latch, a bank or the scan_out port turns up. Repair adds no inverters to a scan path.
+proc next_stage {net finish} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 64 && [llength $frontier]} {incr depth} {
+    set buffers {}
+    foreach net $frontier {
+      if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $finish] >= 0} {
+        return [list port $net]
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDF* $master] && $pin eq "SI"} {
+          return [list flop [[$inst findITerm QN] getNet]]
+        } elseif {[string match DLL* $master] && $pin eq "D"} {
+          return [list latch [[$inst findITerm Q] getNet]]
+        } elseif {$master eq "vmu_bank" && [regexp {^scan_in\[(\d+)\]$} $pin -> chain]} {
+          return [list bank [[$inst findITerm "scan_out\[$chain\]"] getNet]]
+        } elseif {[string match BUF* $master]} {
+          lappend buffers [[$inst findITerm Y] getNet]
+        }
+      }
     }
+    set frontier [lsearch -all -inline -not -exact $buffers NULL]
   }
   return [list end NULL]
 }
@@ -212,11 +224,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set flops 0
   set reached 0
   for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
-    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] [$finish getName]] >= 0} {
+    lassign [next_stage $net [$finish getName]] kind net
+    if {$kind eq "port"} {
       set reached 1
       break
     }
-    lassign [next_stage $net] kind net
     if {$kind eq "flop"} {
       incr flops
     }
