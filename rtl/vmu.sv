@@ -138,6 +138,25 @@ module vmu
     .rst_n_out (core_rst_n)
   );
 
+  // Reset fan-out
+  // Every unit takes the core reset from a flop of its own, which is placed near
+  // it, because one synchroniser output cannot reach every flop of the die in a
+  // cycle. keep stops synthesis from merging the copies.
+  logic       front_rst_n;
+  logic       mem_rst_n;
+  logic [3:0] bank_rst_n;
+  logic       regs_rst_n;
+  logic       bist_rst_n;
+
+  (* keep *) always_ff @(posedge clk) front_rst_n <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) mem_rst_n <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) bank_rst_n[0] <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) bank_rst_n[1] <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) bank_rst_n[2] <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) bank_rst_n[3] <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) regs_rst_n <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) bist_rst_n <= core_rst_n;
+
   vmu_reset_sync u_reg_reset (
     .clk       (reg_clock),
     .rst_n_in  (reg_rst_n),
@@ -255,7 +274,7 @@ module vmu
   // Command front
   vmu_front u_front (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (front_rst_n),
     .cmd_valid       (cmd_valid),
     .cmd_ready       (front_cmd_ready),
     .cmd_op          (cmd_op),
@@ -315,7 +334,7 @@ module vmu
   // Bank 0
   vmu_bank u_bank0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[0]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .req_valid      (req_valid[0]),
@@ -380,7 +399,7 @@ module vmu
   // Bank 1
   vmu_bank u_bank1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[1]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .req_valid      (req_valid[1]),
@@ -445,7 +464,7 @@ module vmu
   // Bank 2
   vmu_bank u_bank2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[2]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .req_valid      (req_valid[2]),
@@ -510,7 +529,7 @@ module vmu
   // Bank 3
   vmu_bank u_bank3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (bank_rst_n[3]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .req_valid      (req_valid[3]),
@@ -575,7 +594,7 @@ module vmu
   // Fabric side
   vmu_mem u_mem (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (mem_rst_n),
     .miss_valid       (miss_valid),
     .miss_store       (miss_store),
     .miss_vtag        (miss_vtag),
@@ -678,7 +697,7 @@ module vmu
   // Register port
   vmu_regs u_regs (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (regs_rst_n),
     .reg_clk          (reg_clock),
     .reg_rst_n        (reg_domain_rst_n),
     .reg_req          (reg_req),
@@ -711,7 +730,7 @@ module vmu
 
   vmu_bist u_bist (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (bist_rst_n),
     .mbist_start      (mbist_start),
     .core_idle        (core_idle),
     .bist_active      (bist_active),
@@ -731,7 +750,7 @@ module vmu
   // The banks register every bist_ input once at their edge, so the top's
   // own wrappers get the same stage to keep one latency for all 25 macros.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!bist_rst_n) begin
       top_bist_sel <= 1'b0;
       top_bist_ce <= 1'b0;
       top_bist_we <= 1'b0;
@@ -767,23 +786,23 @@ module vmu
   assign scan_out = bank_scan_out[3];
 
   // Valid and ready outputs are held low from the moment a reset is asserted
-  assign cmd_ready = front_cmd_ready & core_rst_n;
-  assign cmd_done_valid = front_cmd_done_valid & core_rst_n;
-  assign lane0_ld_valid = front_ld_valid[0] & core_rst_n;
-  assign lane1_ld_valid = front_ld_valid[1] & core_rst_n;
-  assign lane2_ld_valid = front_ld_valid[2] & core_rst_n;
-  assign lane3_ld_valid = front_ld_valid[3] & core_rst_n;
-  assign lane0_st_ready = front_st_ready[0] & core_rst_n;
-  assign lane1_st_ready = front_st_ready[1] & core_rst_n;
-  assign lane2_st_ready = front_st_ready[2] & core_rst_n;
-  assign lane3_st_ready = front_st_ready[3] & core_rst_n;
-  assign axi_arvalid = mem_arvalid & core_rst_n;
-  assign axi_rready = mem_rready & core_rst_n;
-  assign axi_awvalid = mem_awvalid & core_rst_n;
-  assign axi_wvalid = mem_wvalid & core_rst_n;
-  assign axi_bready = mem_bready & core_rst_n;
-  assign mmu_req_valid = mem_req_valid & core_rst_n;
-  assign mmu_rsp_ready = mem_rsp_ready & core_rst_n;
+  assign cmd_ready = front_cmd_ready & core_rst_n & front_rst_n;
+  assign cmd_done_valid = front_cmd_done_valid & core_rst_n & front_rst_n;
+  assign lane0_ld_valid = front_ld_valid[0] & core_rst_n & front_rst_n;
+  assign lane1_ld_valid = front_ld_valid[1] & core_rst_n & front_rst_n;
+  assign lane2_ld_valid = front_ld_valid[2] & core_rst_n & front_rst_n;
+  assign lane3_ld_valid = front_ld_valid[3] & core_rst_n & front_rst_n;
+  assign lane0_st_ready = front_st_ready[0] & core_rst_n & front_rst_n;
+  assign lane1_st_ready = front_st_ready[1] & core_rst_n & front_rst_n;
+  assign lane2_st_ready = front_st_ready[2] & core_rst_n & front_rst_n;
+  assign lane3_st_ready = front_st_ready[3] & core_rst_n & front_rst_n;
+  assign axi_arvalid = mem_arvalid & core_rst_n & mem_rst_n;
+  assign axi_rready = mem_rready & core_rst_n & mem_rst_n;
+  assign axi_awvalid = mem_awvalid & core_rst_n & mem_rst_n;
+  assign axi_wvalid = mem_wvalid & core_rst_n & mem_rst_n;
+  assign axi_bready = mem_bready & core_rst_n & mem_rst_n;
+  assign mmu_req_valid = mem_req_valid & core_rst_n & mem_rst_n;
+  assign mmu_rsp_ready = mem_rsp_ready & core_rst_n & mem_rst_n;
   assign reg_ack = regs_ack & reg_domain_rst_n;
 
 endmodule

@@ -3,6 +3,8 @@
 // elements for strided and indexed commands. Each cycle the remaining slots of the
 // group are issued in order, at most one per bank, stopping at the first slot whose
 // bank is taken this cycle or not ready, and every issue cycle writes one return record.
+// A store issues one slot per cycle, the rate at which write-through drains, so its
+// data comes through one rotator shared by the four banks.
 module vmu_agu (
   input  logic             clk,
   input  logic             rst_n,
@@ -20,8 +22,8 @@ module vmu_agu (
   input  logic [2:0]       start_slot,
 
   // Store data and index lanes
-  input  logic [4*128-1:0] lane_head,
-  input  logic [4*128-1:0] lane_second,
+  input  logic [4*256-1:0] lane_entry,
+  input  logic [3:0]       lane_pointer,
   input  logic [7:0]       lane_count,
   output logic [7:0]       lane_pop,
 
@@ -104,6 +106,21 @@ module vmu_agu (
   logic [3:0]   strided_exists_q;
   logic         strided_last_q;
 
+  // Issue state
+  logic [3:0]   req_valid_q;
+  logic [3:0]   req_free;
+  logic         store_hold;
+  logic [3:0]   pending;
+  logic [3:0]   issue;
+  logic         go;
+  logic         local_issue;
+  logic         group_done;
+  logic         need_drain;
+  logic         drain_step;
+  logic         cur_finish;
+  logic         advance;
+  logic         consume;
+
   logic         unit_mode;
   logic         strided_mode;
   logic         indexed_mode;
@@ -140,36 +157,12 @@ module vmu_agu (
   logic [38:0]  unit_address [4];
   logic [3:0]   unit_complete;
   logic [3:0]   unit_second;
-  logic [127:0] unit_wdata [4];
   logic         unit_data_ok;
   logic [8:0]   next_unit;
 
   assign unit_end = {7'd0, cur_offset} + {1'b0, length};
   assign line_next = cur_address[38:6] + 33'd1;
   assign next_unit = unit_group(cur_group + 7'd1, cur_offset, length);
-
-  // Lane words rotated once to slice byte positions, shared by the four slices
-  logic [127:0] rotated [4];
-
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      logic [127:0] stage;
-      stage = lane_head[128*n +: 128];
-      if (cur_offset[0]) begin
-        stage = {stage[119:0], stage[127:120]};
-      end
-      if (cur_offset[1]) begin
-        stage = {stage[111:0], stage[127:112]};
-      end
-      if (cur_offset[2]) begin
-        stage = {stage[95:0], stage[127:96]};
-      end
-      if (cur_offset[3]) begin
-        stage = {stage[63:0], stage[127:64]};
-      end
-      rotated[n] = stage;
-    end
-  end
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -200,17 +193,6 @@ module vmu_agu (
 
       unit_complete[j] = slice_start[j] < {3'd0, length} && (cur_offset == 4'd0 || slice_left[j] <= 13'd16);
       unit_second[j] = cur_offset != 4'd0 && (cur_group != 7'd0 || j != 0);
-
-      // Slice bytes at or above the offset come from this chunk, the rest from the one before
-      for (int t = 0; t < 16; t++) begin
-        if (t >= cur_offset) begin
-          unit_wdata[j][8*t +: 8] = rotated[j][8*t +: 8];
-        end else if (j == 0) begin
-          unit_wdata[j][8*t +: 8] = cur_saved[8*t +: 8];
-        end else begin
-          unit_wdata[j][8*t +: 8] = rotated[j-1][8*t +: 8];
-        end
-      end
     end
   end
 
@@ -225,9 +207,7 @@ module vmu_agu (
   logic [15:0]  element_mask [4];
   logic [3:0]   element_complete;
   logic [3:0]   element_keep;
-  logic [127:0] element_wdata [4];
   logic [4*39-1:0] index_address;
-  logic [4*64-1:0] index_data;
   logic [38:0]  base_next;
   logic [1:0]   lane_need;
   logic [1:0]   lane_low;
@@ -240,25 +220,58 @@ module vmu_agu (
   assign element_group = cur_group;
   assign next_strided = strided_group(cur_group + 7'd1, cur_vl);
 
+  // Indices are registered a cycle ahead of their group. While a group issues, the
+  // next group's indices are taken from the lane heads, which already hold them,
+  // because a group that ends its lane chunk hands over to another lane.
+  logic         index_hit;
+  logic [3:0]   index_group;
+  logic [1:0]   index_low;
+  logic         index_two;
+  logic         index_lanes_ok;
+  logic         index_load;
+
+  function automatic logic [1:0] group_lane(logic [3:0] group, logic [1:0] size);
+    case (size)
+      2'd0: return group[3:2];
+      2'd1: return group[2:1];
+      2'd2: return group[1:0];
+      default: return {group[0], 1'b0};
+    endcase
+  endfunction
+
+  assign index_group = index_hit ? cur_group[3:0] + 4'd1 : cur_group[3:0];
+  assign index_low = group_lane(index_group, cur_size);
+  assign index_two = cur_size == 2'd3 && (index_hit ? next_strided[2] : strided_exists_q[2]);
+  assign index_lanes_ok = lane_count[2*index_low +: 2] != 2'd0 && (!index_two || lane_count[2*{index_group[0], 1'b1} +: 2] != 2'd0);
+  assign index_load = cur_valid && indexed_mode && (advance || !index_hit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_take) begin
+      index_hit <= 1'b0;
+    end else if (advance) begin
+      index_hit <= index_hit && index_lanes_ok;
+    end else if (!index_hit) begin
+      index_hit <= cur_valid && indexed_mode && index_lanes_ok;
+    end
+  end
+
   vmu_index u_index (
-    .clk         (clk),
-    .indexed     (indexed_mode),
-    .first       (cur_first),
-    .size        (cur_size),
-    .group       (cur_group),
-    .base        (cur_address),
-    .stride      (cur_stride),
-    .lane_head   (lane_head),
-    .lane_second (lane_second),
-    .address     (index_address),
-    .data        (index_data),
-    .base_next   (base_next)
+    .clk          (clk),
+    .indexed      (indexed_mode),
+    .first        (cur_first),
+    .size         (cur_size),
+    .index_group  (index_group),
+    .index_load   (index_load),
+    .base         (cur_address),
+    .stride       (cur_stride),
+    .lane_entry   (lane_entry),
+    .lane_pointer (lane_pointer),
+    .address      (index_address),
+    .base_next    (base_next)
   );
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic [63:0] value;
-
       element_address[j] = index_address[39*j +: 39];
       element_index[j] = {element_group, 2'(j)};
       element_position[j] = {3'd0, element_index[j]} << cur_size;
@@ -266,34 +279,11 @@ module vmu_agu (
       element_mask[j] = element_bytes << element_address[j][3:0];
       element_complete[j] = {1'b0, element_position[j][3:0]} + {1'b0, size_bytes} == 5'd16 || {1'b0, element_index[j]} == cur_vl - 10'd1;
       element_keep[j] = element_position[j][3:0] != 4'd0;
-
-      // Elements are aligned, so the value repeated across the slice lands under the mask
-      value = index_data[64*j +: 64];
-      if (cur_size != 2'd3) begin
-        value[63:32] = value[31:0];
-      end
-      if (cur_size[1] == 1'b0) begin
-        value[31:16] = value[15:0];
-        value[63:48] = value[47:32];
-      end
-      if (cur_size == 2'd0) begin
-        for (int h = 0; h < 4; h++) begin
-          value[16*h+8 +: 8] = value[16*h +: 8];
-        end
-      end
-      element_wdata[j] = {2{value}};
     end
   end
 
   // Lanes that hold a strided store group
-  always_comb begin
-    case (cur_size)
-      2'd0: lane_low = cur_group[3:2];
-      2'd1: lane_low = cur_group[2:1];
-      2'd2: lane_low = cur_group[1:0];
-      default: lane_low = {cur_group[0], 1'b0};
-    endcase
-  end
+  assign lane_low = group_lane(cur_group[3:0], cur_size);
   assign lane_high = {cur_group[0], 1'b1};
   assign two_chunks = cur_size == 2'd3 && strided_exists_q[2];
   assign lane_need = (indexed_mode && cur_store) ? 2'd2 : 2'd1;
@@ -307,7 +297,6 @@ module vmu_agu (
   logic [38:0]  address [4];
   logic [15:0]  mask [4];
   logic [3:0]   rotate [4];
-  logic [127:0] wdata [4];
   logic [3:0]   complete;
   logic [3:0]   keep;
   logic [3:0]   second;
@@ -320,13 +309,11 @@ module vmu_agu (
         address[j] = unit_address[j];
         mask[j] = unit_mask[j];
         rotate[j] = cur_offset;
-        wdata[j] = unit_wdata[j];
         bank[j] = cur_address[5:4] + 2'(j);
       end else begin
         address[j] = element_address[j];
         mask[j] = element_mask[j];
         rotate[j] = element_rotate[j];
-        wdata[j] = element_wdata[j];
         bank[j] = element_address[j][5:4];
       end
     end
@@ -371,30 +358,28 @@ module vmu_agu (
   end
 
   // Issue in slot order
-  logic [3:0] req_valid_q;
-  logic [3:0] req_free;
-  logic [3:0] pending;
-  logic [3:0] issue;
-  logic       go;
-  logic       local_issue;
-  logic       group_done;
-  logic       need_drain;
-  logic       drain_step;
-  logic       cur_finish;
-  logic       advance;
-  logic       consume;
 
   assign req_free = ~req_valid_q | req_ready;
+
+  // The four banks share one store data register, so a store waits while another
+  // bank still has to take the store in it
+  assign store_hold = (req_valid_q & req_store & ~req_ready) != 4'b0000;
   assign pending = exists & ~cur_issued;
-  assign go = cur_valid && !cur_drain && data_ok && record_room;
+  assign go = cur_valid && !cur_drain && data_ok && record_room && (index_hit || !indexed_mode || cur_illegal);
 
+  // The banks that each slot and the slots ahead of it need are known early, so
+  // req_ready, which comes from the banks late in the cycle, meets them in one step.
   always_comb begin
-    logic chain;
-    logic local_before;
-    logic conflict;
+    logic       early;
+    logic       local_before;
+    logic       store_before;
+    logic       conflict;
+    logic [3:0] need;
 
-    chain = go;
+    early = go;
     local_before = 1'b0;
+    store_before = 1'b0;
+    need = 4'b0000;
     for (int j = 0; j < 4; j++) begin
       conflict = 1'b0;
       for (int i = 0; i < j; i++) begin
@@ -402,12 +387,19 @@ module vmu_agu (
           conflict = 1'b1;
         end
       end
-      if (pending[j] && !local_fault[j] && (!req_free[bank[j]] || conflict)) begin
-        chain = 1'b0;
+      if (pending[j] && !local_fault[j]) begin
+        need[bank[j]] = 1'b1;
+        if (conflict) begin
+          early = 1'b0;
+        end
       end
-      issue[j] = pending[j] && chain && !local_before;
+      issue[j] = pending[j] && early && !local_before && !store_before && (need & ~req_free) == 4'b0000
+                 && !(cur_store && store_hold);
       if (pending[j] && local_fault[j]) begin
         local_before = 1'b1;
+      end
+      if (pending[j] && !local_fault[j] && cur_store) begin
+        store_before = 1'b1;
       end
     end
   end
@@ -430,16 +422,86 @@ module vmu_agu (
           lane_pop[2*n] = unit_needed_q[n];
         end
       end else begin
-        if (pop_low) begin
-          lane_pop[2*lane_low +: 2] = lane_need;
-        end
-        if (two_chunks) begin
-          lane_pop[2*lane_high +: 2] = lane_need;
+        // Written per lane with constant selects, because Verilator reads Yosys's
+        // shifted select of a variable position as zero.
+        for (int n = 0; n < 4; n++) begin
+          if ((pop_low && lane_low == 2'(n)) || (two_chunks && lane_high == 2'(n))) begin
+            lane_pop[2*n +: 2] = lane_need;
+          end
         end
       end
     end
   end
 
+
+  // Store data of the first pending slot. A unit-stride slice takes its upper bytes
+  // from its own chunk and the rest from the chunk before, merged ahead of the rotator.
+  // Its slices issue one per cycle in order, so the chunk before is the one that the
+  // last store issue used, kept in cur_saved.
+  logic [1:0]   first_slot;
+  logic [1:0]   store_lane;
+  logic         store_entry;
+  logic [7:0]   chunk_select;
+  logic [127:0] store_chunk;
+  logic [127:0] store_merged;
+  logic [3:0]   store_amount;
+  logic [127:0] store_word;
+  logic [127:0] store_data_q;
+
+  always_comb begin
+    if (pending[0]) begin
+      first_slot = 2'd0;
+    end else if (pending[1]) begin
+      first_slot = 2'd1;
+    end else if (pending[2]) begin
+      first_slot = 2'd2;
+    end else begin
+      first_slot = 2'd3;
+    end
+  end
+
+  // An indexed store has its data beat behind its index beat
+  assign store_lane = unit_mode ? first_slot : element_position[first_slot][5:4];
+  assign store_entry = lane_pointer[store_lane] ^ indexed_mode;
+  assign store_amount = unit_mode ? cur_offset : element_rotate[first_slot];
+
+  always_comb begin
+    chunk_select = '0;
+    chunk_select[{store_lane, store_entry}] = 1'b1;
+    store_chunk = '0;
+    for (int k = 0; k < 8; k++) begin
+      store_chunk = store_chunk | ({128{chunk_select[k]}} & lane_entry[128*k +: 128]);
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 16; q++) begin
+      if (!unit_mode || 5'(q) + {1'b0, cur_offset} < 5'd16) begin
+        store_merged[8*q +: 8] = store_chunk[8*q +: 8];
+      end else begin
+        store_merged[8*q +: 8] = cur_saved[8*q +: 8];
+      end
+    end
+  end
+
+  always_comb begin
+    logic [127:0] stage;
+
+    stage = store_merged;
+    if (store_amount[0]) begin
+      stage = {stage[119:0], stage[127:120]};
+    end
+    if (store_amount[1]) begin
+      stage = {stage[111:0], stage[127:112]};
+    end
+    if (store_amount[2]) begin
+      stage = {stage[95:0], stage[127:96]};
+    end
+    if (store_amount[3]) begin
+      stage = {stage[63:0], stage[127:64]};
+    end
+    store_word = stage;
+  end
 
   // Command state
   always_ff @(posedge clk) begin
@@ -490,8 +552,8 @@ module vmu_agu (
       cur_address <= base_next;
     end
 
-    if (consume && unit_mode) begin
-      cur_saved <= rotated[3];
+    if (cur_store && unit_mode && (issue & ~local_fault) != 4'b0000) begin
+      cur_saved <= store_chunk;
     end
   end
 
@@ -558,7 +620,6 @@ module vmu_agu (
   logic [32:0]  bank_line [4];
   logic [15:0]  bank_mask [4];
   logic [3:0]   bank_rotate [4];
-  logic [127:0] bank_wdata [4];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -569,7 +630,6 @@ module vmu_agu (
       bank_line[b] = '0;
       bank_mask[b] = '0;
       bank_rotate[b] = '0;
-      bank_wdata[b] = '0;
       for (int j = 0; j < 4; j++) begin
         bank_first[b][j] = pending[j] && bank[j] == 2'(b) && !taken;
         if (pending[j] && bank[j] == 2'(b)) begin
@@ -579,7 +639,6 @@ module vmu_agu (
         bank_line[b] = bank_line[b] | ({33{bank_first[b][j]}} & address[j][38:6]);
         bank_mask[b] = bank_mask[b] | ({16{bank_first[b][j]}} & mask[j]);
         bank_rotate[b] = bank_rotate[b] | ({4{bank_first[b][j]}} & rotate[j]);
-        bank_wdata[b] = bank_wdata[b] | ({128{bank_first[b][j]}} & wdata[j]);
       end
     end
   end
@@ -600,12 +659,18 @@ module vmu_agu (
         req_set[6*b +: 6] <= bank_line[b][5:0];
         req_mask[16*b +: 16] <= bank_mask[b];
         req_rotate[4*b +: 4] <= bank_rotate[b];
-        req_wdata[128*b +: 128] <= bank_wdata[b];
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (cur_store && bank_load != 4'b0000) begin
+      store_data_q <= store_word;
+    end
+  end
+
   assign req_valid = req_valid_q;
+  assign req_wdata = {4{store_data_q}};
 
   // Record room, and no flush in the AGU
   always_ff @(posedge clk) begin

@@ -1,12 +1,18 @@
-// Four elements of an aligned group from the lane words, zero-extended
-module vmu_element_pick (
-  input  logic [4*128-1:0] lane_word,
-  input  logic [1:0]       size,
-  input  logic [3:0]       group,
-  output logic [4*64-1:0]  element
+// Four elements of an aligned group from the lane heads, zero-extended and cut to WIDTH bits
+module vmu_element_pick #(
+  parameter int WIDTH = 39
+) (
+  input  logic [4*256-1:0]   lane_entry,
+  input  logic [3:0]         lane_pointer,
+  input  logic [1:0]         size,
+  input  logic [3:0]         group,
+  output logic [4*WIDTH-1:0] element
 );
 
   logic [1:0]   lane_first;
+  logic [1:0]   lane_second;
+  logic [7:0]   first_select;
+  logic [7:0]   second_select;
   logic [127:0] word_first;
   logic [127:0] word_second;
   logic [31:0]  bytes;
@@ -22,26 +28,43 @@ module vmu_element_pick (
     endcase
   end
 
-  assign word_first = lane_word[lane_first*128 +: 128];
-  assign word_second = lane_word[{group[0], 1'b1}*128 +: 128];
+  // Head entries of the two lanes, one-hot over the eight entries
+  assign lane_second = {group[0], 1'b1};
+
+  always_comb begin
+    first_select = '0;
+    second_select = '0;
+    first_select[{lane_first, lane_pointer[lane_first]}] = 1'b1;
+    second_select[{lane_second, lane_pointer[lane_second]}] = 1'b1;
+    word_first = '0;
+    word_second = '0;
+    for (int k = 0; k < 8; k++) begin
+      word_first = word_first | ({128{first_select[k]}} & lane_entry[128*k +: 128]);
+      word_second = word_second | ({128{second_select[k]}} & lane_entry[128*k +: 128]);
+    end
+  end
+
   assign bytes = word_first[32*group[1:0] +: 32];
   assign halves = word_first[64*group[0] +: 64];
 
   always_comb begin
-    element = '0;
     for (int j = 0; j < 4; j++) begin
+      logic [63:0] value;
+
+      value = '0;
       case (size)
-        2'd0: element[64*j +: 8] = bytes[8*j +: 8];
-        2'd1: element[64*j +: 16] = halves[16*j +: 16];
-        2'd2: element[64*j +: 32] = word_first[32*j +: 32];
+        2'd0: value[7:0] = bytes[8*j +: 8];
+        2'd1: value[15:0] = halves[16*j +: 16];
+        2'd2: value[31:0] = word_first[32*j +: 32];
         default: begin
           if (j < 2) begin
-            element[64*j +: 64] = word_first[64*j +: 64];
+            value = word_first[64*j +: 64];
           end else begin
-            element[64*j +: 64] = word_second[64*(j-2) +: 64];
+            value = word_second[64*(j-2) +: 64];
           end
         end
       endcase
+      element[WIDTH*j +: WIDTH] = value[WIDTH-1:0];
     end
   end
 

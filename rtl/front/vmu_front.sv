@@ -140,20 +140,20 @@ module vmu_front (
   // Store data and index lanes
   logic [7:0]       lane_count;
   logic [7:0]       lane_pop;
-  logic [4*128-1:0] lane_head;
-  logic [4*128-1:0] lane_second;
+  logic [4*256-1:0] lane_entry;
+  logic [3:0]       lane_pointer;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_in
     vmu_lane_in u_lane_in (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .st_valid    (lane_st_valid[lane]),
-      .st_ready    (lane_st_ready[lane]),
-      .st_data     (lane_st_data[128*lane +: 128]),
-      .pop_count   (lane_pop[2*lane +: 2]),
-      .count       (lane_count[2*lane +: 2]),
-      .head_data   (lane_head[128*lane +: 128]),
-      .second_data (lane_second[128*lane +: 128])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .st_valid     (lane_st_valid[lane]),
+      .st_ready     (lane_st_ready[lane]),
+      .st_data      (lane_st_data[128*lane +: 128]),
+      .pop_count    (lane_pop[2*lane +: 2]),
+      .count        (lane_count[2*lane +: 2]),
+      .entry_data   (lane_entry[256*lane +: 256]),
+      .read_pointer (lane_pointer[lane])
     );
   end
 
@@ -188,8 +188,8 @@ module vmu_front (
     .start_vl            (start_vl),
     .start_illegal       (start_illegal),
     .start_slot          (start_slot),
-    .lane_head           (lane_head),
-    .lane_second         (lane_second),
+    .lane_entry          (lane_entry),
+    .lane_pointer        (lane_pointer),
     .lane_count          (lane_count),
     .lane_pop            (lane_pop),
     .record_room         (record_room),

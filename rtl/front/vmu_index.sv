@@ -1,41 +1,40 @@
-// Element addresses and store data of a strided or indexed group. The four adders
+// Element addresses of a strided or indexed group. The four adders
 // are shared: a strided group adds multiples of the stride to the running group
-// base, and an indexed group adds the indices picked from the lane heads.
+// base, and an indexed group adds the indices registered from the lane heads.
 module vmu_index (
   input  logic             clk,
   input  logic             indexed,
   input  logic             first,
   input  logic [1:0]       size,
-  input  logic [6:0]       group,
+  input  logic [3:0]       index_group,
+  input  logic             index_load,
   input  logic [38:0]      base,
   input  logic [38:0]      stride,
-  input  logic [4*128-1:0] lane_head,
-  input  logic [4*128-1:0] lane_second,
+  input  logic [4*256-1:0] lane_entry,
+  input  logic [3:0]       lane_pointer,
   output logic [4*39-1:0]  address,
-  output logic [4*64-1:0]  data,
   output logic [38:0]      base_next
 );
 
-  // Elements from the lane heads
-  logic [4*64-1:0] head_element;
-  logic [4*64-1:0] second_element;
+  // Indices from the lane heads, only as wide as an address
+  logic [4*39-1:0] head_index;
+  logic [4*39-1:0] index_q;
 
-  vmu_element_pick u_pick_head (
-    .lane_word (lane_head),
-    .size      (size),
-    .group     (group[3:0]),
-    .element   (head_element)
+  vmu_element_pick #(
+    .WIDTH (39)
+  ) u_pick (
+    .lane_entry   (lane_entry),
+    .lane_pointer (lane_pointer),
+    .size         (size),
+    .group        (index_group),
+    .element      (head_index)
   );
 
-  vmu_element_pick u_pick_second (
-    .lane_word (lane_second),
-    .size      (size),
-    .group     (group[3:0]),
-    .element   (second_element)
-  );
-
-  // An indexed store has its index beat ahead of its data beat
-  assign data = indexed ? second_element : head_element;
+  always_ff @(posedge clk) begin
+    if (index_load) begin
+      index_q <= head_index;
+    end
+  end
 
   // Stride multiples. 3s is registered for every group after the first, which forms
   // element 3 through a carry-save step ahead of its adder instead.
@@ -63,7 +62,7 @@ module vmu_index (
 
     if (indexed) begin
       for (int j = 0; j < 4; j++) begin
-        right[j] = head_element[64*j +: 39];
+        right[j] = index_q[39*j +: 39];
       end
     end else begin
       right[0] = '0;

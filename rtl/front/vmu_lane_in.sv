@@ -7,16 +7,17 @@ module vmu_lane_in (
   input  logic [127:0] st_data,
   input  logic [1:0]   pop_count,
   output logic [1:0]   count,
-  output logic [127:0] head_data,
-  output logic [127:0] second_data
+  output logic [255:0] entry_data,
+  output logic         read_pointer
 );
 
   // Entries do not move, so a pop only turns the read pointer. This keeps the
-  // AGU's issue decision, which waits for req_ready, off the entry data.
+  // AGU's issue decision, which waits for req_ready, off the entry data. Both
+  // entries leave as they are, and the AGU folds the pointer into its own selects.
   logic [127:0] entry [2];
   logic [1:0]   count_q;
   logic [1:0]   count_next;
-  logic         read_pointer;
+  logic         read_q;
   logic         write_pointer;
   logic         ready_q;
   logic         push;
@@ -34,12 +35,12 @@ module vmu_lane_in (
     if (!rst_n) begin
       count_q <= 2'd0;
       ready_q <= 1'b0;
-      read_pointer <= 1'b0;
+      read_q <= 1'b0;
       write_pointer <= 1'b0;
     end else begin
       count_q <= count_next;
       ready_q <= count_next < 2'd2;
-      read_pointer <= read_pointer ^ pop_count[0];
+      read_q <= read_q ^ pop_count[0];
       if (push) begin
         write_pointer <= !write_pointer;
       end
@@ -48,8 +49,8 @@ module vmu_lane_in (
 
   assign st_ready = ready_q && rst_n;
   assign count = count_q;
-  assign head_data = read_pointer ? entry[1] : entry[0];
-  assign second_data = read_pointer ? entry[0] : entry[1];
+  assign entry_data = {entry[1], entry[0]};
+  assign read_pointer = read_q;
 
   // Pops never exceed the beats held
   always_ff @(posedge clk) begin

@@ -1,9 +1,9 @@
 // Response order and lane assembly. Return records wait in a FIFO, one per issue
 // cycle, and the oldest is expanded into per-slot lane and byte masks. Load
-// responses are taken from the receive buffers in slot order and written by byte
-// mask into the lane buffers. Store responses are accepted from the banks in slot
-// order only, with ld_drop decided from the statuses already seen, so that no store
-// at or after a faulting element of its command is committed.
+// responses are taken from the receive buffers in slot order, and the lane buffers
+// count a beat once all of its bytes are taken. Store responses are accepted from
+// the banks in slot order only, with ld_drop decided from the statuses already
+// seen, so that no store at or after a faulting element of its command is committed.
 module vmu_return
   import vmu_pkg::*;
 #(
@@ -121,10 +121,10 @@ module vmu_return
   logic [3:0]  next_complete;
   logic [3:0]  next_keep;
   logic [3:0]  next_second;
-  logic [1:0]  next_lane_primary [4];
+  logic [3:0]  next_bank_select [4];
+  logic [3:0]  next_lane_primary [4];
   logic [15:0] next_mask_primary [4];
-  logic [1:0]  next_lane_second [4];
-  logic [15:0] next_mask_second [4];
+  logic [3:0]  next_lane_second [4];
   logic [8:0]  next_element [4];
 
   assign {next_slot, next_store, next_unit, next_size, next_offset, next_group, next_last,
@@ -143,47 +143,50 @@ module vmu_return
       slice_first = {element, 4'd0} - {9'd0, next_offset};
       size_bytes = 4'd1 << next_size;
       element_bytes = 16'((17'd1 << size_bytes) - 17'd1);
+      next_bank_select[j] = 4'b0001 << next_bank[2*j +: 2];
       if (next_unit) begin
-        next_lane_primary[j] = 2'(j);
+        next_lane_primary[j] = 4'b0001 << j;
         next_mask_primary[j] = 16'hffff >> next_offset;
-        next_lane_second[j] = 2'(j - 1);
-        next_mask_second[j] = next_second[j] ? ~next_mask_primary[j] : 16'h0000;
+        next_lane_second[j] = next_second[j] ? 4'b0001 << ((j + 3) % 4) : 4'b0000;
         if (element == 9'd0) begin
           next_element[j] = 9'd0;
         end else begin
           next_element[j] = 9'(slice_first >> next_size);
         end
       end else begin
-        next_lane_primary[j] = position[5:4];
+        next_lane_primary[j] = 4'b0001 << position[5:4];
         next_mask_primary[j] = element_bytes << position[3:0];
-        next_lane_second[j] = 2'd0;
-        next_mask_second[j] = 16'h0000;
+        next_lane_second[j] = 4'b0000;
         next_element[j] = element;
       end
     end
   end
 
-  // Oldest record
+  // Oldest record, with its banks and lanes one-hot. The second lane of a slot,
+  // when it has one, takes the bytes outside the primary mask.
   logic        head_valid;
   logic [2:0]  head_slot;
   logic        head_store;
   logic        head_last;
   logic [3:0]  head_pending;
   logic [3:0]  head_local;
-  logic [1:0]  head_bank [4];
+  logic [3:0]  head_bank [4];
   logic [3:0]  head_complete;
   logic [3:0]  head_keep;
   logic [3:0]  head_second;
-  logic [1:0]  head_lane_primary [4];
+  logic [3:0]  head_lane_primary [4];
   logic [15:0] head_mask_primary [4];
-  logic [1:0]  head_lane_second [4];
-  logic [15:0] head_mask_second [4];
+  logic [3:0]  head_lane_second [4];
   logic [8:0]  head_element [4];
   logic        head_consumed;
 
   assign head_load = fifo_count != '0 && (!head_valid || head_consumed);
 
   // Take responses in slot order
+  logic [3:0] ld_valid_q;
+  logic [3:0] ld_ready_last;
+  logic [1:0] ld_status_q [4];
+  logic [3:0] store_offered;
   logic [3:0] ld_ready_q;
   logic [3:0] ld_drop_q;
   logic [3:0] ld_store_q;
@@ -199,9 +202,8 @@ module vmu_return
   logic [8:0] fault_new_index;
   logic [3:0] load_take;
   logic [3:0] load_before;
-  logic [3:0] primary_write;
   logic [3:0] primary_done;
-  logic [3:0] second_write;
+  logic [3:0] second_done;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -209,8 +211,30 @@ module vmu_return
     end
   end
 
-  // Loads and stores are taken by separate chains, so that the lane writes depend
-  // only on registers and never on the late ld_valid and ld_status inputs.
+  // A store response is judged from registered copies of ld_valid and ld_status, so
+  // the store decision never waits for the bank inputs. The bank holds a response
+  // until ld_ready, and a copy from a cycle in which ld_ready was high is the
+  // response just taken. Each store response costs three cycles of its bank.
+  assign store_offered = ld_valid_q & ~ld_ready_last & ~ld_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ld_valid_q <= '0;
+      ld_ready_last <= '0;
+    end else begin
+      ld_valid_q <= ld_valid;
+      ld_ready_last <= ld_ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      ld_status_q[b] <= ld_status[2*b +: 2];
+    end
+  end
+
+  // Loads and stores are taken by separate chains, so that the lane counts never
+  // wait for the store handshake.
   always_comb begin
     logic       load_chain;
     logic       store_chain;
@@ -228,12 +252,21 @@ module vmu_return
     fault_new_status = STATUS_DONE;
     fault_new_index = '0;
     for (int j = 0; j < 4; j++) begin
-      load_ready = (head_local[j] || receive_valid[head_bank[j]]) && lane_room[head_lane_primary[j]]
-                   && (!head_second[j] || lane_room[head_lane_second[j]]);
-      store_ready = head_local[j] || (ld_valid[head_bank[j]] && !ld_ready_q[head_bank[j]]);
-      load_status = head_local[j] ? STATUS_MISALIGNED : receive_status[2*head_bank[j] +: 2];
+      logic [1:0] bank_status;
+      logic [1:0] response_status;
+
+      bank_status = '0;
+      response_status = '0;
+      for (int b = 0; b < 4; b++) begin
+        bank_status = bank_status | ({2{head_bank[j][b]}} & receive_status[2*b +: 2]);
+        response_status = response_status | ({2{head_bank[j][b]}} & ld_status_q[b]);
+      end
+      load_ready = (head_local[j] || (head_bank[j] & receive_valid) != 4'b0000)
+                   && (head_lane_primary[j] & ~lane_room) == 4'b0000 && (head_lane_second[j] & ~lane_room) == 4'b0000;
+      store_ready = head_local[j] || (head_bank[j] & store_offered) != 4'b0000;
+      load_status = head_local[j] ? STATUS_MISALIGNED : bank_status;
       if (head_store) begin
-        status[j] = head_local[j] ? STATUS_MISALIGNED : ld_status[2*head_bank[j] +: 2];
+        status[j] = head_local[j] ? STATUS_MISALIGNED : response_status;
       end else begin
         status[j] = load_status;
       end
@@ -259,45 +292,61 @@ module vmu_return
       if (load_take[j] && load_status != STATUS_DONE) begin
         load_seen = 1'b1;
       end
-      primary_write[j] = load_take[j] && !load_before[j] && !head_local[j] && (load_status == STATUS_DONE || head_keep[j]);
       primary_done[j] = load_take[j] && !load_before[j] && (load_status == STATUS_DONE ? head_complete[j] : head_keep[j]);
-      second_write[j] = load_take[j] && !load_before[j] && head_second[j];
+      second_done[j] = load_take[j] && !load_before[j] && head_second[j];
     end
   end
 
   assign head_consumed = head_valid && ((head_pending & ~take) == 4'b0000);
 
-  // Lane writes
+  // Lane writes. Every pending load slot writes its bytes from the receive heads in
+  // every cycle, taken or not, so that the byte enables and the crossbar selects come
+  // from registers alone. A byte written before its response has arrived is written
+  // again in the cycle that takes it, and bytes behind a fault are undefined anyway.
+  // A slot writes into the next entry of a lane when a slot ahead of it completes the
+  // entry at the write pointer.
   always_comb begin
     lane_write = '0;
     lane_next = '0;
     lane_source = '0;
-    lane_complete = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      logic       done_before;
-      logic [1:0] done_count;
-      logic       primary_hit;
-      logic       second_hit;
+      logic open;
+      logic done_before;
+      logic primary_hit;
+      logic second_hit;
 
+      open = head_valid && !head_store && lane_room[lane];
       done_before = 1'b0;
-      done_count = 2'd0;
       for (int j = 0; j < 4; j++) begin
-        primary_hit = primary_write[j] && head_lane_primary[j] == 2'(lane);
-        second_hit = second_write[j] && head_lane_second[j] == 2'(lane);
+        primary_hit = head_pending[j] && head_lane_primary[j][lane];
+        second_hit = head_pending[j] && head_lane_second[j][lane];
         for (int p = 0; p < 16; p++) begin
-          if ((primary_hit && head_mask_primary[j][p]) || (second_hit && head_mask_second[j][p])) begin
-            lane_write[16*lane + p] = 1'b1;
+          if ((primary_hit && head_mask_primary[j][p]) || (second_hit && !head_mask_primary[j][p])) begin
+            lane_write[16*lane + p] = open;
             lane_next[16*lane + p] = done_before;
-            lane_source[64*lane + 4*p + head_bank[j]] = 1'b1;
+            lane_source[64*lane + 4*p +: 4] = lane_source[64*lane + 4*p +: 4] | head_bank[j];
           end
         end
-        if (primary_done[j] && head_lane_primary[j] == 2'(lane)) begin
-          done_count = done_count + 2'd1;
+        if ((primary_hit && head_complete[j]) || second_hit) begin
           done_before = 1'b1;
         end
-        if (second_hit) begin
+      end
+    end
+  end
+
+  // Beats completed
+  always_comb begin
+    lane_complete = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [1:0] done_count;
+
+      done_count = 2'd0;
+      for (int j = 0; j < 4; j++) begin
+        if (primary_done[j] && head_lane_primary[j][lane]) begin
           done_count = done_count + 2'd1;
-          done_before = 1'b1;
+        end
+        if (second_done[j] && head_lane_second[j][lane]) begin
+          done_count = done_count + 2'd1;
         end
       end
       lane_complete[2*lane +: 2] = done_count;
@@ -310,7 +359,7 @@ module vmu_return
     receive_pop = '0;
     for (int j = 0; j < 4; j++) begin
       if (load_take[j] && !head_local[j]) begin
-        receive_pop[head_bank[j]] = 1'b1;
+        receive_pop = receive_pop | head_bank[j];
       end
     end
   end
@@ -376,11 +425,10 @@ module vmu_return
       head_keep <= next_keep;
       head_second <= next_second;
       for (int j = 0; j < 4; j++) begin
-        head_bank[j] <= next_bank[2*j +: 2];
+        head_bank[j] <= next_bank_select[j];
         head_lane_primary[j] <= next_lane_primary[j];
         head_mask_primary[j] <= next_mask_primary[j];
         head_lane_second[j] <= next_lane_second[j];
-        head_mask_second[j] <= next_mask_second[j];
         head_element[j] <= next_element[j];
       end
     end
@@ -409,13 +457,15 @@ module vmu_return
     end
     for (int j = 0; j < 4; j++) begin
       if (store_mode && head_valid && !head_store && head_pending[j] && !load_take[j] && !head_local[j]
-          && !receive_valid[head_bank[j]] && !receive_push[head_bank[j]]) begin
-        ready_next[head_bank[j]] = 1'b1;
+          && (head_bank[j] & (receive_valid | receive_push)) == 4'b0000) begin
+        ready_next = ready_next | head_bank[j];
       end
       if (head_store && take[j] && !head_local[j]) begin
-        ready_next[head_bank[j]] = 1'b1;
-        store_next[head_bank[j]] = 1'b1;
-        drop_next[head_bank[j]] = fault_before[j] || status[j] != STATUS_DONE;
+        ready_next = ready_next | head_bank[j];
+        store_next = store_next | head_bank[j];
+        if (fault_before[j] || status[j] != STATUS_DONE) begin
+          drop_next = drop_next | head_bank[j];
+        end
         stores_taken = stores_taken + 3'd1;
       end
     end
