@@ -200,7 +200,9 @@ hides does.
 
 Store streams are bounded by write-through. The fabric's W channel carries at most
 32 bytes per cycle, and because each drain is a single-beat write of one 16-byte
-slice, a store stream reaches at most 16 bytes per cycle at the fabric.
+slice, a store stream reaches at most 16 bytes per cycle at the fabric. The AGU
+matches this and issues at most one store slice per cycle, through one shared
+rotator and one store data register for the four banks.
 
 Once a stream misses, the miss, translate and refill loop sets the rate. At most
 eight reads are outstanding, so a stream of misses moves about 8 x 64 = 512 bytes
@@ -263,14 +265,18 @@ lane ports                      ``lane0_*`` to ``lane3_*``          south  clk  
 command port and completion     ``cmd_*``                           south  clk          420 ps
 MMU miss port                   ``mmu_*``                           east   clk          470 ps
 register port                   ``reg_*``                           east   reg_clk      1.8 ns
-scan data                       ``scan_in``, ``scan_out``           west   clk, shift   4 ns
-TAP inputs                      ``tms``, ``tdi``, ``trst_n``        west   tck          8 ns
+scan data                       ``scan_in``, ``scan_out``           west   clk          300 ps
+TAP inputs                      ``tms``, ``tdi``                    west   tck          5 ns
 TAP output                      ``tdo``                             west   tck          5 ns
 ==============================  ==================================  =====  ===========  =======================
 
-``tdo`` is launched on the falling edge of ``tck`` and its budget counts to the
-next rising edge. The release of ``trst_n`` is timed as a recovery check.
-``test_mode`` and ``scan_en`` are held constant in each mode and carry no budget.
+The scan budget is set for the 938 ps modes, because the scan inputs stay timed
+there, and it is loose at the 10 ns of shift mode. ``tdo`` is launched on the
+falling edge of ``tck`` and its budget counts to the next rising edge. The three
+resets are asynchronous inputs, each bounded by a ``set_max_delay`` of 938 ps
+from its port to the synchroniser or to the TAP registers. ``test_mode`` and
+``scan_en`` are held constant in each sign-off mode, and the flow times them with
+the 300 ps of the scan ports.
 The tester changes them only with ``clk`` stopped or at least one 10 ns period
 before the next capture edge.
 
@@ -283,8 +289,13 @@ domains have resets (``rst_n`` and ``reg_rst_n``) that are asserted asynchronous
 and released through a reset synchroniser. Their registers use the synchronised
 reset synchronously, because ASAP7 has no scan flip-flop with an asynchronous
 reset. The ready and valid outputs are also forced low by the raw asynchronous
-reset, so they fall as soon as the reset is asserted. The banks take the top's
-synchronised ``rst_n``.
+reset, so they fall as soon as the reset is asserted. The synchronised core reset
+is registered once more for each unit (front, memory side, each bank, register
+port and BIST), so that no single net has to reach every flop of the die in a
+cycle. These copies are kept apart in synthesis, and each unit's ready and valid
+outputs stay low until its own copy is released. A unit therefore leaves reset
+three ``clk`` edges after ``rst_n`` rises, and the banks take their copy from the
+top.
 
 The TAP is not scanned, and its registers take ``trst_n`` as an asynchronous reset
 (``DFFASRHQNx1``), so the TAP resets without ``tck``. In test mode the reset
