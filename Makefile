@@ -45,7 +45,7 @@ early-bank: ci-place
 	signoff run signoff/vmu_bank.toml --early $(CI_BANK_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/ci-bank-early
 
 early-top: ci-top-synth
-	signoff run signoff/vmu.toml --early $(ROOT)/$(CI_TOP)/results/asap7/vmu/base/1_synth.v -D bank=$(CI_BANK)/results/asap7/vmu_bank/base --out $(BUILD)/signoff/ci-top-early
+	signoff run signoff/vmu.toml --early $(ROOT)/$(CI_TOP)/results/asap7/vmu/base/1_2_yosys.v -D bank=$(CI_BANK)/results/asap7/vmu_bank/base --out $(BUILD)/signoff/ci-top-early
 
 unit:
 	tests/periph/run.sh

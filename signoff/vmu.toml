@@ -5,9 +5,32 @@ design = "designs/vmu.json"
 bank = "build/flow-bank/results/asap7/vmu_bank/base"
 
 [files]
-synth = "build/flow-top/results/asap7/vmu/base/1_synth.v"
+synth = "build/flow-top/results/asap7/vmu/base/1_2_yosys.v"
 odb = "build/flow-top/results/asap7/vmu/base/6_final.odb"
 gds = "build/flow-top/results/asap7/vmu/base/6_final.gds"
+
+# Test ports, with budgets of the specification: scan data against clk, the TAP against tck
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func", "shift", "bist", "tap"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["tms", "tdi", "tdo"]
+modes = ["func", "shift", "bist", "tap"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Clocks and asynchronous resets
+[[timing.port]]
+name = ["clk", "reg_clk", "tck", "rst_n", "reg_rst_n", "trst_n"]
+modes = ["func", "shift", "bist", "tap"]
+driver = "BUFx4_ASAP7_75t_R"
 
 [[mode]]
 name = "func"

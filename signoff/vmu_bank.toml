@@ -2,7 +2,7 @@ include = "signoff/vmu_bank.limits.toml"
 design = "designs/vmu_bank.json"
 
 [files]
-synth = "build/flow-bank/results/asap7/vmu_bank/base/1_synth.v"
+synth = "build/flow-bank/results/asap7/vmu_bank/base/1_2_yosys.v"
 odb = "build/flow-bank/results/asap7/vmu_bank/base/6_final.odb"
 gds = "build/flow-bank/results/asap7/vmu_bank/base/6_final.gds"
 

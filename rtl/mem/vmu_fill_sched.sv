@@ -190,17 +190,21 @@ module vmu_fill_sched
   logic [ENTRY_BITS-1:0] hold_entry;
   logic                  hold_buffer;
 
+  // field_read has its own flop, since it selects the set of the alias checker's
+  // valid bit read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_hold <= 1'b0;
       read_cycle <= 1'b0;
       choose_cycle <= 1'b0;
       send_cycle <= 1'b0;
+      field_read <= 1'b0;
     end else begin
       fill_hold <= pick;
       read_cycle <= fill_hold;
       choose_cycle <= read_cycle;
       send_cycle <= choose_cycle;
+      field_read <= fill_hold & (hold_source != SOURCE_CLEAR);
     end
   end
 
@@ -224,7 +228,6 @@ module vmu_fill_sched
 
   assign hold_set = fill_hold_set;
   assign field_entry = hold_entry;
-  assign field_read = read_cycle & (hold_source != SOURCE_CLEAR);
   assign tlb_clear = pick_clear;
 
   // A refill that may install changes the physical tags of its set

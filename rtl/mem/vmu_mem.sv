@@ -215,9 +215,34 @@ module vmu_mem
   logic                        write_retired;
   logic                        write_idle;
 
-  // A flush also waits for committed stores that have not left their bank
-  assign drained = ~live & write_idle & mmu_idle & ~mmu_done & ~(|wr_busy);
-  assign idle = drained & ~sched_busy & ~refuse;
+  // Drained and idle
+  // A flush also waits for committed stores that have not left their bank. The
+  // state terms are registered, so that the many flops behind them reach the
+  // flush clear, the BIST controller and STATUS from one flop. A registered term
+  // may show idle a cycle late but never early: from a drained cycle without a
+  // miss at the input register, only a bank drain can make the next cycle busy,
+  // and the bank terms stay unregistered.
+  logic       misses_in;
+  logic       drained_state;
+  logic       idle_state;
+  logic       bank_quiet;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      misses_in <= 1'b0;
+      drained_state <= 1'b1;
+      idle_state <= 1'b1;
+    end else begin
+      misses_in <= |miss_valid;
+      drained_state <= ~live & write_idle & mmu_idle & ~mmu_done & ~misses_in;
+      idle_state <= ~live & write_idle & mmu_idle & ~mmu_done & ~misses_in & ~sched_busy & ~refuse
+                  & ~flush_start & ~bist_clear_state;
+    end
+  end
+
+  assign bank_quiet = ~(|wr_valid) & ~(|wr_busy);
+  assign drained = drained_state & bank_quiet;
+  assign idle = idle_state & bank_quiet;
 
   vmu_miss_queue u_miss_queue (
     .clk               (clk),

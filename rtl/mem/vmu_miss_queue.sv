@@ -434,17 +434,17 @@ module vmu_miss_queue
   end
 
   // Stage 2 compares
-  // The entry address compare is shared with the close of a drained store miss.
-  // A close takes it over for a cycle and sends the check in stage 2 round again,
-  // so a run of store miss drains delays load misses while any entry reads a line.
+  // A close of a drained store miss sends the check in stage 2 round again, so a
+  // run of store miss drains delays load misses while any entry reads a line. The
+  // close has its own entry address compare, which keeps the TLB's PPN, a long
+  // wire from the east column, off the entry state.
   logic [PPN_BITS-1:0]     compare_ppn;
   logic                    compare_hit;
   logic                    compare_read;
   logic                    compare_write;
   logic [WAYS-1:0]         compare_tag;
-  logic [PPN_BITS-1:0]     search_ppn;
-  logic [SET_BITS-1:0]     search_set;
   logic [MISS_ENTRIES-1:0] search_hit;
+  logic [MISS_ENTRIES-1:0] close_hit;
   logic [MISS_ENTRIES-1:0] compare_live;
   logic                    compare_ahead;
   logic [MISS_ENTRIES-1:0] drain_close;
@@ -478,16 +478,14 @@ module vmu_miss_queue
     end
   end
 
-  assign search_ppn = close_search ? close_ppn : compare_ppn;
-  assign search_set = close_search ? close_set : stage2_set;
-
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       compare_tag[w] = pt_valid[w] & (pt_ppn[w*PPN_BITS +: PPN_BITS] == compare_ppn);
     end
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      search_hit[e] = entry_pa_known[e] & (entry_ppn[e] == search_ppn) & (entry_set[e] == search_set);
-      drain_close[e] = close_search & search_hit[e];
+      search_hit[e] = entry_pa_known[e] & (entry_ppn[e] == compare_ppn) & (entry_set[e] == stage2_set);
+      close_hit[e] = entry_pa_known[e] & (entry_ppn[e] == close_ppn) & (entry_set[e] == close_set);
+      drain_close[e] = close_valid & close_hit[e];
       compare_live[e] = search_hit[e];
       if (stage3_valid && compare_ahead && (stage3_entry == ENTRY_BITS'(e))) begin
         compare_live[e] = 1'b1;

@@ -77,12 +77,21 @@ module vmu_tlb
   end
 
   // Valid bits of one set
-  // No lookup is in stage 1 while a fill chooses its way, so the two share one read.
+  // No lookup is in stage 1 while a fill chooses its way, so the two share one
+  // read. Its set is registered already chosen, since a lookup never starts in
+  // the cycle of a fill.
   logic [SET_BITS-1:0]  read_set;
   logic [VTAG_BITS-1:0] lookup_vtag;
   logic [WAYS-1:0]      set_valid;
 
-  assign read_set = fill_choose ? fill_set : lookup_vtag[SET_BITS-1:0];
+  always_ff @(posedge clk) begin
+    if (fill) begin
+      read_set <= fill_vpn[SET_BITS-1:0];
+    end else if (check_valid) begin
+      read_set <= check_vtag[SET_BITS-1:0];
+    end
+  end
+
   assign set_valid = entry_valid[read_set*WAYS +: WAYS];
 
   always_comb begin
@@ -121,6 +130,15 @@ module vmu_tlb
     end
   end
 
+  // The BIST expect value is registered once more beside the macro, because its
+  // fan-out to the 256-bit compare is too far from the top's register. The
+  // controller holds it for the whole element, so one more cycle does no harm.
+  logic expect_local;
+
+  always_ff @(posedge clk) begin
+    expect_local <= bist_expect;
+  end
+
   vmu_sram_64x256 u_tlb_ram (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -135,16 +153,28 @@ module vmu_tlb
     .bist_addr   (bist_addr),
     .bist_data   (bist_data),
     .bist_check  (bist_check),
-    .bist_expect (bist_expect),
+    .bist_expect (expect_local),
     .bist_clear  (bist_clear),
     .bist_fail   (bist_fail)
   );
 
   // Valid bits and replacement
+  // The clear lands a cycle after the request and fans out from its own flop. No
+  // lookup or fill can fall in between, since the queue is drained for a clear.
+  logic clear_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+    end else begin
+      clear_pending <= clear;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
-    end else if (clear) begin
+    end else if (clear_pending) begin
       entry_valid <= '0;
     end else if (fill_write_cycle) begin
       entry_valid[{fill_set, fill_way}] <= 1'b1;

@@ -352,10 +352,8 @@ module vmu_write_path
       pending_head <= '0;
       pending_used <= '0;
       write_retired <= 1'b0;
-      err_valid <= 1'b0;
     end else begin
       write_retired <= retire;
-      err_valid <= retire & (axi_bresp != 2'b00);
       if (pop) begin
         pending_tail <= pending_tail + 3'd1;
       end
@@ -377,8 +375,30 @@ module vmu_write_path
     if (!pending_used[pending_tail]) begin
       pending_addr[pending_tail] <= head_addr[PA_BITS-1:4];
     end
-    if (retire) begin
-      err_addr <= {pending_addr[pending_head][PA_BITS-5:1], 5'd0};
+  end
+
+  // Error capture
+  // The retired entry is read a cycle after its B response, from a copy of its
+  // index, because the table read behind pending_head is too long for the wires
+  // of the north strip. The entry is free by then but is not written before the
+  // end of that cycle, so it still holds the address.
+  logic       error_pending;
+  logic [2:0] error_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_pending <= 1'b0;
+      err_valid <= 1'b0;
+    end else begin
+      error_pending <= retire & (axi_bresp != 2'b00);
+      err_valid <= error_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_entry <= pending_head;
+    if (error_pending) begin
+      err_addr <= {pending_addr[error_entry][PA_BITS-5:1], 5'd0};
     end
   end
 

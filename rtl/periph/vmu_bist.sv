@@ -185,15 +185,16 @@ module vmu_bist (
     end
   end
 
-  // A read's compare goes out one cycle behind it, with the value that the read
-  // carried on bist_data.
+  // A read's compare goes out one cycle behind it. bist_expect is the read value
+  // of the current element, so it changes only after the write that ends the
+  // element before, and a wrapper may register it once more.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_check <= 1'b0;
       bist_expect <= 1'b0;
     end else begin
       bist_check <= bist_ce & ~bist_we;
-      bist_expect <= bist_data;
+      bist_expect <= (element == 3'd2) || (element == 3'd4);
     end
   end
 
