@@ -157,6 +157,15 @@ module vmu
   (* keep *) always_ff @(posedge clk) regs_rst_n <= core_rst_n;
   (* keep *) always_ff @(posedge clk) bist_rst_n <= core_rst_n;
 
+  // Copies for the output gates of each edge, released in the same cycle as the units
+  logic       south_rst_n;
+  logic       north_rst_n;
+  logic       east_rst_n;
+
+  (* keep *) always_ff @(posedge clk) south_rst_n <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) north_rst_n <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) east_rst_n <= core_rst_n;
+
   vmu_reset_sync u_reg_reset (
     .clk       (reg_clock),
     .rst_n_in  (reg_rst_n),
@@ -786,23 +795,26 @@ module vmu
   assign scan_out = bank_scan_out[3];
 
   // Valid and ready outputs are held low from the moment a reset is asserted
-  assign cmd_ready = front_cmd_ready & core_rst_n & front_rst_n;
-  assign cmd_done_valid = front_cmd_done_valid & core_rst_n & front_rst_n;
-  assign lane0_ld_valid = front_ld_valid[0] & core_rst_n & front_rst_n;
-  assign lane1_ld_valid = front_ld_valid[1] & core_rst_n & front_rst_n;
-  assign lane2_ld_valid = front_ld_valid[2] & core_rst_n & front_rst_n;
-  assign lane3_ld_valid = front_ld_valid[3] & core_rst_n & front_rst_n;
-  assign lane0_st_ready = front_st_ready[0] & core_rst_n & front_rst_n;
-  assign lane1_st_ready = front_st_ready[1] & core_rst_n & front_rst_n;
-  assign lane2_st_ready = front_st_ready[2] & core_rst_n & front_rst_n;
-  assign lane3_st_ready = front_st_ready[3] & core_rst_n & front_rst_n;
-  assign axi_arvalid = mem_arvalid & core_rst_n & mem_rst_n;
-  assign axi_rready = mem_rready & core_rst_n & mem_rst_n;
-  assign axi_awvalid = mem_awvalid & core_rst_n & mem_rst_n;
-  assign axi_wvalid = mem_wvalid & core_rst_n & mem_rst_n;
-  assign axi_bready = mem_bready & core_rst_n & mem_rst_n;
-  assign mmu_req_valid = mem_req_valid & core_rst_n & mem_rst_n;
-  assign mmu_rsp_ready = mem_rsp_ready & core_rst_n & mem_rst_n;
+  // The raw rst_n does this at once, and a reset copy beside each edge holds them
+  // low until the units have left reset. The synchroniser itself sits far from
+  // most of these outputs.
+  assign cmd_ready = front_cmd_ready & rst_n & south_rst_n;
+  assign cmd_done_valid = front_cmd_done_valid & rst_n & south_rst_n;
+  assign lane0_ld_valid = front_ld_valid[0] & rst_n & south_rst_n;
+  assign lane1_ld_valid = front_ld_valid[1] & rst_n & south_rst_n;
+  assign lane2_ld_valid = front_ld_valid[2] & rst_n & south_rst_n;
+  assign lane3_ld_valid = front_ld_valid[3] & rst_n & south_rst_n;
+  assign lane0_st_ready = front_st_ready[0] & rst_n & south_rst_n;
+  assign lane1_st_ready = front_st_ready[1] & rst_n & south_rst_n;
+  assign lane2_st_ready = front_st_ready[2] & rst_n & south_rst_n;
+  assign lane3_st_ready = front_st_ready[3] & rst_n & south_rst_n;
+  assign axi_arvalid = mem_arvalid & rst_n & north_rst_n;
+  assign axi_rready = mem_rready & rst_n & north_rst_n;
+  assign axi_awvalid = mem_awvalid & rst_n & north_rst_n;
+  assign axi_wvalid = mem_wvalid & rst_n & north_rst_n;
+  assign axi_bready = mem_bready & rst_n & north_rst_n;
+  assign mmu_req_valid = mem_req_valid & rst_n & east_rst_n;
+  assign mmu_rsp_ready = mem_rsp_ready & rst_n & east_rst_n;
   assign reg_ack = regs_ack & reg_domain_rst_n;
 
 endmodule

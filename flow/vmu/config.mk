@@ -60,6 +60,9 @@ export MAX_ROUTING_LAYER = M7
 # top's first RTL still misses by hundreds of ps.
 export TNS_END_PERCENT = 5
 export PLACE_DENSITY = 0.45
+# Repair puts repeaters on the Steiner tree of a net, which can lie over a bank. The legalizer must be allowed to move
+# such a cell past half a bank (37 um, 690 sites) into the nearest channel or strip.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 export POST_GLOBAL_PLACE_TCL = $(VMU_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 8
 
