@@ -13,4 +13,5 @@ run    level      stage reached           WNS (ps)    TNS (ps)     hold (ps)   o
 r01    vmu_bank   synthesis, 7 depths     \-          \-           \-          \-        \-     \-
 r02    vmu_bank   detailed placement      -5.9        -157.6       \-          \-        \-     3,263
 r03    vmu        detailed placement      -513.9      -755,670     \-          \-        \-     9,103
+r04    vmu        detailed placement      -435.9      -44,277      \-          \-        \-     7,898
 =====  =========  ======================  ==========  ===========  ==========  ========  =====  ===========
