@@ -1,8 +1,7 @@
 Integration notes
 =================
 
-``vmu`` is a hard block in ASAP7 of about 390 x 195 um (an estimate until the
-first synthesis). It contains the four hardened ``vmu_bank`` partitions and 25
+``vmu`` is a hard block in ASAP7 of 374.976 x 194.4 um. It contains the four hardened ``vmu_bank`` partitions and 25
 fakeram macros, runs on the core clock at 1.066 GHz, and is timed in four modes
 (``func``, ``shift``, ``bist`` and ``tap``) at SS and FF. The ports and registers
 are specified in the Interface chapter, and the block's organisation, floorplan
@@ -11,8 +10,8 @@ and budgets in the Specification chapter.
 Views
 -----
 
-``make handoff`` builds the views below from a clean checkout and places them in
-``build/handoff/``.
+The block will be handed over as the views below. The flow stops at placement
+today, so none of them is built yet, and there is no make target for them.
 
 ==================================  ===============================================================
 file                                content

@@ -313,12 +313,12 @@ banks. Partitions route on M1 to M6 and the top on M1 to M7.
 ===============  =============  ============================================================
 region           size (um)      contents
 ===============  =============  ============================================================
-north strip      390 x 22       miss queue, alias checker and its four macros under the AXI pins, refill line register (512 bits), write path
-banks            78 x 128 each  ``u_bank0`` to ``u_bank3``, west to east
+north strip      375 x 23.8     miss queue, alias checker and its four macros under the AXI pins, refill line register (512 bits), write path
+banks            74.7 x 125.3   ``u_bank0`` to ``u_bank3``, west to east
 channels         8 wide         between neighbouring banks
-south strip      390 x 45       command queue, AGU, crossbar, under the lane and command pins
-west column      14 x 128       TAP and BIST controller, test pins
-east column      38 x 128       TLB macro with its pins facing west, MMU and register ports
+south strip      375 x 45.4     command queue, AGU, crossbar, under the lane and command pins
+west column      14 x 125.3     TAP and BIST controller, test pins
+east column      38 x 125.3     TLB macro with its pins facing west, MMU and register ports
 ===============  =============  ============================================================
 
 The refill line register holds the whole line, so that a refill writes all four
@@ -394,7 +394,7 @@ top         M8, M9         straps fed from the bumps
 ==========  =============  ===============================================================
 
 The bumps sit on a 50 um pitch over the block in a checkerboard of VDD and VSS,
-about 32 sites over 390 x 195 um. The IR analysis is fed at the bump locations,
+about 32 sites over 375 x 194 um. The IR analysis is fed at the bump locations,
 not along the top straps.
 
 Peak power is a unit-stride load stream hitting all banks while refills run at the
