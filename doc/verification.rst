@@ -21,7 +21,7 @@ file                       content
 ``tb/vmu_ref.sv``          package ``vmu_ref_pkg``: page table, memory copies, reference model, scoreboard queues
 ``tb/vmu_seq_agent.sv``    command source and completion checker
 ``tb/vmu_lane_agent.sv``   one lane: load beat sink with random ready, store and index source with random valid
-``tb/vmu_axi_memory.sv``   AXI4 slave memory with one ID, random latencies, error injection and fabric rules
+``tb/vmu_axi_memory.sv``   AXI4 slave memory with one ID, random latencies, error injection, a mode that raises each ready only after its valid, and fabric rules
 ``tb/vmu_mmu_model.sv``    MMU answering from the page table, one request outstanding
 ``tb/vmu_reg_host.sv``     register host on ``reg_clk``
 ``tb/vmu_tap_host.sv``     IEEE 1149.1 host on ``tck``
@@ -134,20 +134,20 @@ Runs
      - Data of every beat across TLB refills.
      - L2
    * - stores
-     - Every mode and size as misses and read back, store hits, full and partial slices, byte stores one cycle apart into one slice and then a load (line cached and not), indexed stores hitting one address, slow B responses, a random mix.
-     - Read back through later loads and against the fabric.
+     - Every mode and size as misses and read back, store hits, full and partial slices, byte stores one cycle apart into one slice and then a load (line cached and not), indexed stores hitting one address, slow B responses, stores behind an undrained store miss to their slice with AW held, a fabric that raises AWREADY, WREADY and ARREADY only after the valid, a random mix.
+     - Read back through later loads and against the fabric. The stores behind the held store miss complete while AW is still held.
      - O3
    * - faults
      - Page faults on loads and stores, a store that starts on an unmapped page or crosses a faulting page into cached lines with a slow MMU, misaligned elements in every mode, illegal commands, SLVERR and DECERR on R and on B, random faults.
      - Statuses and indexes, no store at or above the fault lands, a line read with an error is not installed (a later load reads the fabric again and gets good data), ERROR, ERROR_ADDR and RW1C.
      - O5, L4
    * - synonyms
-     - Three virtual pages on one physical page, one of them read-only: loads through each, stores through one name and loads through another, a store miss to a line cached under another name, indexed loads and stores through two names to cold lines.
-     - Data through every name, a page fault through the read-only name.
+     - Three virtual pages on one physical page, one of them read-only: loads through each, stores through one name and loads through another, a store miss to a line cached under another name, the same with that line in way 1, 2 or 3 behind lines of other pages, indexed loads and stores through two names to cold lines, two synonym misses to each of two cold lines with R held, one line answering with an error.
+     - Data through every name, a page fault through the read-only name, the lines of other pages in the set unchanged, one fabric read for each line of the synonym misses and a bus error for both elements of the failing line.
      - O1, O4
    * - order
-     - Load A misses, store A drains, load A (O2), indexed loads to more lines than the miss queue holds, a load behind a store behind a load miss, store hits to four ways behind a miss to a fifth line, a synonym load beside a refill, a second miss at 16 distances from the refill, random traffic with gaps in R.
-     - Data and memory.
+     - Load A misses, store A drains, load A (O2), indexed loads to more lines than the miss queue holds, a load behind a store behind a load miss, store hits to four ways behind a miss to a fifth line, a synonym load beside a refill, a second miss at 16 distances from the refill, a fifth line loaded into a full set and loaded again, store hits held in each slot of the merge buffer by a held AW while four refills of their set run, a store hit drained with AR held while eight load misses wait for it, random traffic with gaps in R.
+     - Data and memory. The fifth line of a full set with no protected way is installed (no second read). All five writes reach the fabric within 300 cycles of AW being let go while AR is still held.
      - O2, L1
    * - flush
      - Flushes after stores, with B held, followed by new memory and by a new mapping, and inside random traffic.
@@ -158,8 +158,8 @@ Runs
      - Values, COUNT_ENABLE, COUNT_CLEAR, IDLE with a translation or a write outstanding, RW1C, undefined addresses read 0.
      - 
    * - bist
-     - IDCODE, IR capture, BYPASS on every other code, a measured run, starts refused in five phases of a stream, a run with a stuck bit in the TLB macro, ``trst_n`` and ``rst_n`` during a run.
-     - Pass bits, done, refused, running, STATUS.BIST_ACTIVE, ``cmd_ready`` low during a run, no line or TLB entry after a run, macro 24 alone failing, status kept over ``trst_n`` and cleared by ``rst_n``.
+     - IDCODE, IR capture, BYPASS on every other code, a measured run, MBIST_START written with 1 over a stored 1, starts refused in five phases of a stream, a run with a stuck bit in the TLB macro, ``trst_n`` and ``rst_n`` during a run.
+     - Pass bits, done, refused, running, no run from a second 1 without a 0 between, STATUS.BIST_ACTIVE, ``cmd_ready`` low during a run, no line or TLB entry after a run, macro 24 alone failing, status kept over ``trst_n`` and cleared by ``rst_n``.
      - L3, L5
    * - reset
      - Random inputs while every reset is low, each reset alone in mid-traffic, ``trst_n`` in Shift-IR and with ``tck`` stopped, ``rst_n`` and ``reg_rst_n`` in every clk cycle of a register access, all three together.
@@ -244,9 +244,14 @@ What the bench does not check
 
 * Scan: ``test_mode`` and ``scan_en`` are held at 0 and ``scan_out`` is not
   looked at. The scan shift simulation is a separate script.
-* Timing inside the unit beyond the figures: it does not check how many fabric
-  reads a synonym or a merged miss costs, which way a refill replaces, or when a
-  write is issued, only that memory and data come out right.
+* Timing inside the unit beyond the figures and a few directed cases: it checks
+  one fabric read for two synonym misses, a refill into a full set that is
+  installed, and store commands and writes that go on while the fabric holds AW
+  or AR. Otherwise it does not check how many fabric reads a miss costs, which
+  way a refill replaces, or when a write is issued, only that memory and data
+  come out right. A lookup that waits longer than the rules require (for
+  example a replay held back by a broadcast of another set) only costs cycles
+  and is not seen.
 * ``REQUESTS`` and ``MISSES`` only on directed commands, and ``REQUESTS`` on the
   reading that unit-stride requests count slices while strided and indexed
   requests count elements. The counters are not run to wrap.

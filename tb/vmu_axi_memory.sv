@@ -80,6 +80,7 @@ module vmu_axi_memory
   int b_latency_max = 12;
   bit hold_r = 0;
   bit hold_b = 0;
+  bit ready_after_valid = 0;
 
   // State
   read_t reads [$];
@@ -223,7 +224,7 @@ module vmu_axi_memory
       end
       ar_stalled = axi_arvalid && !axi_arready;
       ar_address = axi_araddr;
-      axi_arready <= chance(ar_ready_percent);
+      axi_arready <= chance(ar_ready_percent) && (!ready_after_valid || (axi_arvalid && !axi_arready));
 
       // Read data, both beats of a read together
       if (axi_rvalid && axi_rready) begin
@@ -295,8 +296,8 @@ module vmu_axi_memory
       w_stalled = axi_wvalid && !axi_wready;
       aw_address = axi_awaddr;
       w_word = {axi_wdata, axi_wstrb};
-      axi_awready <= chance(aw_ready_percent);
-      axi_wready <= chance(w_ready_percent);
+      axi_awready <= chance(aw_ready_percent) && (!ready_after_valid || (axi_awvalid && !axi_awready));
+      axi_wready <= chance(w_ready_percent) && (!ready_after_valid || (axi_wvalid && !axi_wready));
 
       // Writes land when address and data have both arrived
       while (write_addresses.size() != 0 && write_data.size() != 0) begin

@@ -149,6 +149,19 @@ task automatic wait_accepted(int limit = 20000);
   @(posedge clk);
 endtask
 
+// Fabric reads of one line
+task automatic wait_read_of(bit [33:0] line, int reads_before, int limit = 2000);
+  int waited = 0;
+  while ((!u_axi.line_reads.exists(line) || u_axi.line_reads[line] == reads_before) && waited < limit) begin
+    @(posedge clk);
+    waited++;
+  end
+endtask
+
+function automatic int reads_of(bit [33:0] line);
+  return u_axi.line_reads.exists(line) ? u_axi.line_reads[line] : 0;
+endfunction
+
 // Registers
 task automatic register_read(bit [7:0] address, output bit [31:0] data);
   u_reg.read(address, data);

@@ -263,6 +263,35 @@ task automatic test_stores();
   random_traffic(40, 80, 0, 1, 0, 0, 2);
   wait_drained("slow B");
 
+  // A store behind an undrained store miss to the same slice is looked up
+  // and completes while AW is held. Four stores fill the write path first,
+  // so that the store miss stays in its bank. A load that waits for a store
+  // hit to another slice sits between them, so that the later stores are
+  // selected from the queue and not straight from the input register.
+  partners_fast();
+  base = window_va(6, 64 * 20 + 16);
+  load(base + 39'd64, 3, 2);
+  quiesce("before AW held");
+  u_axi.aw_ready_percent = 0;
+  for (int k = 0; k < 4; k++) store(window_va(6, 64 * (10 + k)), 3, 2);
+  wait_drained("write path filled");
+  store(base, 3, 1);
+  store(base + 39'd64, 3, 1);
+  load(base + 39'd64, 3, 2);
+  store(base + 39'd8, 3, 1);
+  store(base, 2, 1);
+  for (int waited = 0; waited < 400 && (u_seq.busy() || outstanding()); waited++) @(posedge clk);
+  if (u_seq.busy() || outstanding()) fail("stores behind an undrained store miss to their slice did not complete while AW was held");
+  u_axi.aw_ready_percent = 100;
+  load(base, 3, 1);
+  quiesce("stores behind a held store miss");
+
+  // A fabric that raises each ready only after it has seen the valid
+  u_axi.ready_after_valid = 1;
+  random_traffic(30, 70, 0, 1, 0, 0, 3);
+  quiesce("ready after valid");
+  u_axi.ready_after_valid = 0;
+
   // Random mix
   for (int round = 0; round < 4; round++) begin
     partners_random();
@@ -484,6 +513,49 @@ task automatic test_synonyms();
   load({first_vpn, 12'h100}, 3, 8);
   wait_drained("read-only synonym");
 
+  // A store miss through one name to a line resident under the other name
+  // in way 1, 2 or 3: the resolve makes it a store hit on that way, and the
+  // lines of other pages in the lower ways keep their data
+  partners_fast();
+  for (int others = 1; others < 4; others++) begin
+    bit [11:0] offset = 12'(64 * (55 + others));
+    for (int page = 3; page < 3 + others; page++) load(window_va(page, offset), 3, 8);
+    wait_drained("lower ways");
+    load({second_vpn, offset}, 3, 8);
+    wait_drained("synonym in an upper way");
+    store({first_vpn, offset + 12'h8}, 3, 4);
+    load({second_vpn, offset}, 3, 8);
+    for (int page = 3; page < 3 + others; page++) load(window_va(page, offset), 3, 8);
+    quiesce("store resolved on an upper way");
+  end
+
+  // O4 with the fabric holding R until both synonym misses are in the miss
+  // queue: the second miss of each line follows the first, so each line is
+  // read once. The second line answers with an error, which the follower
+  // also takes from the line register.
+  begin
+    bit [33:0] good_line = line_of({first_vpn, 12'hD00});
+    bit [33:0] bad_line = line_of({first_vpn, 12'hD40});
+    int good_reads = reads_of(good_line);
+    int bad_reads = reads_of(bad_line);
+    read_poison[bad_line] = 1;
+    u_axi.hold_r = 1;
+    command = make(OP_LOAD, MODE_INDEXED, 3, {first_vpn, 12'h000}, 4);
+    command.set_index(0, 64'hD00);
+    command.set_index(1, 64'(distance) + 64'hD10);
+    command.set_index(2, 64'hD60);
+    command.set_index(3, 64'(distance) + 64'hD70);
+    issue(command);
+    wait_cycles(60);
+    u_axi.hold_r = 0;
+    wait_drained("synonym misses");
+    if (reads_of(good_line) != good_reads + 1 || reads_of(bad_line) != bad_reads + 1) begin
+      fail($sformatf("synonym misses read the good line %0d times and the failing line %0d times, expected once each",
+                     reads_of(good_line) - good_reads, reads_of(bad_line) - bad_reads));
+    end
+    read_poison.delete(bad_line);
+  end
+
   // Random traffic on page 0 under all three names
   for (int round = 0; round < 3; round++) begin
     partners_random();
@@ -506,18 +578,6 @@ endtask
 
 // -------------------------------------------------------------------------
 // order: O2, L1 and the pipeline cases
-task automatic wait_read_of(bit [33:0] line, int reads_before, int limit = 2000);
-  int waited = 0;
-  while ((!u_axi.line_reads.exists(line) || u_axi.line_reads[line] == reads_before) && waited < limit) begin
-    @(posedge clk);
-    waited++;
-  end
-endtask
-
-function automatic int reads_of(bit [33:0] line);
-  return u_axi.line_reads.exists(line) ? u_axi.line_reads[line] : 0;
-endfunction
-
 task automatic test_order();
   bit [38:0] line_a;
   bit [38:0] line_b;
@@ -622,6 +682,69 @@ task automatic test_order();
     u_axi.hold_r = 0;
     wait_drained("merge before a refill");
   end
+
+  // A refill into a full set in which no way is protected is installed, so
+  // a second load of its line reads nothing from the fabric
+  u_axi.r_latency_min = 4;
+  u_axi.r_latency_max = 6;
+  flush();
+  for (int page = 0; page < 4; page++) load(window_va(page, 64 * 50), 3, 8);
+  wait_drained("full set");
+  load(window_va(4, 64 * 50), 3, 8);
+  wait_drained("fifth line");
+  reads_before = reads_of(line_of(window_va(4, 64 * 50)));
+  load(window_va(4, 64 * 50 + 16), 3, 4);
+  wait_drained("fifth line again");
+  if (reads_of(line_of(window_va(4, 64 * 50))) != reads_before) fail("a refill into a full set with no protected way was not installed");
+
+  // Store hits held in the merge buffer of bank 3 keep their way while
+  // refills of their set replace the other ways. With AW held, the first
+  // stores fill the write path and the drain register, and the store hit to
+  // set 52 waits in a merge slot between stores to set 53. Seven stores a
+  // round move it on by one of the three slots.
+  for (int round = 0; round < 3; round++) begin
+    flush();
+    for (int page = 0; page < 4; page++) load(window_va(page, 64 * 52), 3, 8);
+    load(window_va(0, 64 * 53 + 48), 3, 2);
+    quiesce("merge slots warm");
+    u_axi.aw_ready_percent = 0;
+    for (int k = 0; k < 7; k++) begin
+      if (k == 5) store(window_va(0, 64 * 52 + 48), 3, 1);
+      else store(window_va(0, 64 * 53 + 48 + 8 * (k % 2)), 3, 1);
+    end
+    wait_drained("merge slots filled");
+    for (int page = 4; page < 8; page++) load(window_va(page, 64 * 52), 3, 1);
+    wait_drained("refills beside the merge slots");
+    u_axi.aw_ready_percent = 100;
+    for (int page = 0; page < 8; page++) load(window_va(page, 64 * 52 + 48), 3, 2);
+    quiesce("merge slots");
+  end
+
+  // Store drains keep the physical tag port while load misses are checked
+  // again every cycle because the fabric holds AR. A store hit waits behind
+  // four store misses with AW held, then AW is let go while AR stays held.
+  flush();
+  load(window_va(1, 64 * 55 + 16), 3, 2);
+  for (int page = 2; page < 4; page++) load(window_va(page, 0), 3, 1);
+  quiesce("drains beside checks warm");
+  writes = u_axi.write_count;
+  u_axi.aw_ready_percent = 0;
+  for (int k = 0; k < 4; k++) store(window_va(5, 64 * (56 + k)), 3, 2);
+  store(window_va(1, 64 * 55 + 16), 3, 2);
+  wait_drained("drains held");
+  u_axi.ar_ready_percent = 0;
+  command = make(OP_LOAD, MODE_INDEXED, 3, window_va(2, 0), 10'(8));
+  for (int i = 0; i < 8; i++) command.set_index(i, 64'(4096 * (i % 2) + 64 * (i + 1) + 16 * (i % 4)));
+  issue(command);
+  wait_cycles(100);
+  u_axi.aw_ready_percent = 100;
+  for (int waited = 0; waited < 300 && u_axi.write_count - writes < 5; waited++) @(posedge clk);
+  if (u_axi.write_count - writes < 5) begin
+    fail($sformatf("%0d of 5 store writes reached the fabric while AR was held", u_axi.write_count - writes));
+  end
+  u_axi.ar_ready_percent = 100;
+  wait_drained("drains beside checks");
+  quiesce("drains beside checks");
 
   // Everything at once, with gaps in the read data
   for (int round = 0; round < 3; round++) begin
@@ -905,6 +1028,12 @@ task automatic test_bist();
   bist_run_checked("BIST", '1, cycles);
   $display("FIGURE bist_cycles %0d", cycles);
   register_expect(REG_STATUS, 32'h3, 32'h1, "STATUS after BIST");
+
+  // A 1 written over the stored 1 is no rising edge, so no run starts
+  bist_write_start(1);
+  u_tap.instruction(u_tap.MBIST_STATUS);
+  bist_status(status);
+  if (status[27:25] != 3'b001) fail($sformatf("MBIST_START written with 1 twice: status %h, expected done alone", status));
 
   // Afterwards no line and no translation is left
   for (int page = 0; page < 2; page++) begin
