@@ -8,6 +8,7 @@ module vmu_alias
   // Miss check, tags read in stage 1 and compared straight from the macros in stage 2
   input  logic                      check_read,
   input  logic [SET_BITS-1:0]       check_set,
+  input  logic [SETS-1:0]           check_select,
   output logic [WAYS*PPN_BITS-1:0]  check_ppn,
   output logic [WAYS-1:0]           check_valid,
 
@@ -107,14 +108,12 @@ module vmu_alias
   assign check_ppn = macro_rdata;
 
   // Valid bits of one set
-  // The victim choice and the check share one read. No check is in stage 1
-  // during the read cycle of a broadcast.
-  logic [SET_BITS-1:0] valid_set;
-  logic [WAYS-1:0]     valid_row;
-
-  assign valid_set = victim_read ? victim_set : check_set;
-  assign valid_row = line_valid[valid_set*WAYS +: WAYS];
-  assign victim_valid = valid_row;
+  // The check and the victim choice each read their own row. Both sets arrive
+  // decoded from registers, so a row is an AND-OR next to the valid bits rather
+  // than a mux tree behind a long select wire. No check is in stage 1 during
+  // the read cycle of a broadcast.
+  logic [SETS-1:0] victim_select;
+  logic [WAYS-1:0] check_row;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -123,7 +122,22 @@ module vmu_alias
   end
 
   always_ff @(posedge clk) begin
-    check_valid <= valid_row;
+    for (int s = 0; s < SETS; s++) begin
+      victim_select[s] <= (victim_set == SET_BITS'(s));
+    end
+  end
+
+  always_comb begin
+    check_row = '0;
+    victim_valid = '0;
+    for (int s = 0; s < SETS; s++) begin
+      check_row = check_row | ({WAYS{check_select[s]}} & line_valid[s*WAYS +: WAYS]);
+      victim_valid = victim_valid | ({WAYS{victim_select[s]}} & line_valid[s*WAYS +: WAYS]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_valid <= check_row;
   end
 
   // Valid copy

@@ -108,7 +108,6 @@ module vmu_fill_sched
   logic pipe_empty;
   logic line_pending;
 
-  assign refuse = flush_pending | bist_pending;
   assign pipe_empty = ~fill_hold & ~read_cycle & ~choose_cycle & ~send_cycle;
   assign busy = ~pipe_empty | line_pending;
 
@@ -190,8 +189,6 @@ module vmu_fill_sched
   logic [ENTRY_BITS-1:0] hold_entry;
   logic                  hold_buffer;
 
-  // field_read has its own flop, since it selects the set of the alias checker's
-  // valid bit read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_hold <= 1'b0;
@@ -208,8 +205,11 @@ module vmu_fill_sched
     end
   end
 
+  // The hold registers follow the pick whenever no broadcast is in its hold
+  // cycle, so their enable is the fill_hold flip-flop and not the pick itself.
+  // Outside a broadcast their contents are not used.
   always_ff @(posedge clk) begin
-    if (pick) begin
+    if (!fill_hold) begin
       if (pick_clear) begin
         hold_source <= SOURCE_CLEAR;
         fill_hold_set <= '0;
@@ -385,6 +385,16 @@ module vmu_fill_sched
       replace <= '0;
     end else if (install) begin
       replace <= fill_way + 2'd1;
+    end
+  end
+
+  // refuse has its own flip-flop with the next value of the two requests, so
+  // the miss queue takes it straight from a register near its own logic.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refuse <= 1'b0;
+    end else begin
+      refuse <= (flush_pending | flush_start | bist_pending | bist_clear_state) & ~clear_valid;
     end
   end
 

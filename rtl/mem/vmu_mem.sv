@@ -120,6 +120,8 @@ module vmu_mem
   logic [VTAG_BITS-1:0]        check_vtag;
   logic                        stage1_read;
   logic [SET_BITS-1:0]         stage1_set;
+  logic [SETS-1:0]             stage1_select;
+  logic                        field_read;
   logic                        tlb_free;
   logic                        tlb_hit;
   logic [PPN_BITS-1:0]         tlb_ppn;
@@ -192,7 +194,6 @@ module vmu_mem
   logic                        bc_take;
   logic                        bc_done;
   logic [ENTRY_BITS-1:0]       bc_done_entry;
-  logic                        field_read;
   logic [ENTRY_BITS-1:0]       field_entry;
   logic [2:0]                  field_kind;
   logic [1:0]                  field_way;
@@ -268,6 +269,7 @@ module vmu_mem
     .write_reserve     (write_reserve),
     .stage1_read       (stage1_read),
     .stage1_set        (stage1_set),
+    .stage1_select     (stage1_select),
     .tlb_hit           (tlb_hit),
     .tlb_ppn           (tlb_ppn),
     .tlb_read          (tlb_read),
@@ -358,6 +360,7 @@ module vmu_mem
     .rst_n         (rst_n),
     .check_read    (stage1_read),
     .check_set     (stage1_set),
+    .check_select  (stage1_select),
     .check_ppn     (pt_ppn),
     .check_valid   (pt_valid),
     .write_read    (tag_read),

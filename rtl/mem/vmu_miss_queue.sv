@@ -39,6 +39,7 @@ module vmu_miss_queue
   // Stage 1 physical tag read
   output logic                         stage1_read,
   output logic [SET_BITS-1:0]          stage1_set,
+  output logic [SETS-1:0]              stage1_select,
 
   // Stage 2 results
   input  logic                         tlb_hit,
@@ -140,26 +141,26 @@ module vmu_miss_queue
   logic                  entry_buffer [0:MISS_ENTRIES-1];
 
   // Winner at the pins
-  logic [1:0]           rotate;
+  // The first bank of the round-robin order is held one-hot, so each bank wins
+  // by a flat AND-OR over the four possible starting banks.
+  logic [BANKS-1:0]     rotate;
   logic [BANKS-1:0]     pin_winner;
-  logic [1:0]           pin_winner_index;
   logic                 pin_winner_store;
   logic [VTAG_BITS-1:0] pin_winner_vtag;
   logic [SET_BITS-1:0]  pin_winner_set;
-  logic [1:0]           candidate;
-  logic                 found;
+  logic                 ahead;
 
   always_comb begin
-    pin_winner = '0;
-    pin_winner_index = '0;
-    found = 1'b0;
-    for (int i = 0; i < BANKS; i++) begin
-      candidate = rotate + 2'(i);
-      if (!found && miss_valid[candidate]) begin
-        pin_winner[candidate] = 1'b1;
-        pin_winner_index = candidate;
-        found = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      pin_winner[b] = 1'b0;
+      for (int r = 0; r < BANKS; r++) begin
+        ahead = 1'b0;
+        for (int k = 0; k < (b - r + BANKS) % BANKS; k++) begin
+          ahead = ahead | miss_valid[(r + k) % BANKS];
+        end
+        pin_winner[b] = pin_winner[b] | (rotate[r] & ~ahead);
       end
+      pin_winner[b] = pin_winner[b] & miss_valid[b];
     end
   end
 
@@ -175,14 +176,27 @@ module vmu_miss_queue
   end
 
   // Banks that miss on the winner's line
+  // Every pair of banks is compared beside the pick, so the rotating priority
+  // selects a row of compare results rather than an address for a compare.
+  logic [BANKS-1:0] same_line [0:BANKS-1];
   logic [BANKS-1:0] pin_group;
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      pin_group[b] = miss_valid[b] & (miss_store[b] == pin_winner_store)
-                   & (miss_vtag[b*VTAG_BITS +: VTAG_BITS] == pin_winner_vtag)
-                   & (miss_set[b*SET_BITS +: SET_BITS] == pin_winner_set);
+    for (int a = 0; a < BANKS; a++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        same_line[a][b] = (miss_store[a] == miss_store[b])
+                        & (miss_vtag[a*VTAG_BITS +: VTAG_BITS] == miss_vtag[b*VTAG_BITS +: VTAG_BITS])
+                        & (miss_set[a*SET_BITS +: SET_BITS] == miss_set[b*SET_BITS +: SET_BITS]);
+      end
     end
+  end
+
+  always_comb begin
+    pin_group = '0;
+    for (int a = 0; a < BANKS; a++) begin
+      pin_group = pin_group | ({BANKS{pin_winner[a]}} & same_line[a]);
+    end
+    pin_group = pin_group & miss_valid;
   end
 
   // Input register
@@ -196,11 +210,11 @@ module vmu_miss_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= '0;
-      rotate <= '0;
+      rotate <= BANKS'(1);
     end else begin
       in_valid <= miss_valid;
       if (|miss_valid) begin
-        rotate <= pin_winner_index + 2'd1;
+        rotate <= {pin_winner[BANKS-2:0], pin_winner[BANKS-1]};
       end
     end
   end
@@ -403,6 +417,9 @@ module vmu_miss_queue
     stage1_entry <= new_first ? free_index : candidate_entry;
     stage1_store <= check_store;
     stage1_set <= check_set;
+    for (int s = 0; s < SETS; s++) begin
+      stage1_select[s] <= (check_set == SET_BITS'(s));
+    end
     stage1_stale <= spoiled(check_set);
     stage1_woken <= wake;
   end
@@ -819,9 +836,11 @@ module vmu_miss_queue
   end
 
   // Entry fields without reset
+  // A free entry follows the input register, so the line of an allocated entry
+  // needs no enable from the merge compare.
   always_ff @(posedge clk) begin
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      if (take_new && free_index == ENTRY_BITS'(e)) begin
+      if (free_vector[e]) begin
         entry_store[e] <= win_store;
         entry_vtag[e] <= win_vtag;
         entry_set[e] <= win_set;

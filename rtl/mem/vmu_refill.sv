@@ -1,9 +1,9 @@
 // AXI read address and read data for line refills.
 // Reads use one ID, so lines return whole and in AR order, and a small FIFO of
-// entry numbers names each line. The lower beat waits in a staging register, the
-// upper beat completes the line in the back register, and the line moves to the
-// front register, which drives fill_data, once the line ahead has been sent. A
-// parity bit that alternates from line to line tells the two lines apart.
+// entry numbers names each line. The two beats wait in staging registers, the
+// line moves to the back register, and from there to the front register, which
+// drives fill_data, once the line ahead has been sent. A parity bit that
+// alternates from line to line tells the two lines apart.
 module vmu_refill
   import vmu_pkg::*;
 (
@@ -51,16 +51,16 @@ module vmu_refill
 );
 
   // Read address
-  // A second register stands behind the AR register, so that ar_free comes from
-  // a flip-flop and axi_arready reaches no further than the two registers.
-  logic                         ar_pending;
-  logic                         ar_take;
-  logic                         skid_valid;
-  logic [PPN_BITS+SET_BITS-1:0] skid_line;
+  // Two address entries are read in order, so that ar_free comes from a
+  // flip-flop and axi_arready only moves the head and clears a valid bit.
+  logic [1:0]                   ar_valid;
+  logic                         ar_tail;
+  logic                         ar_head;
+  logic [PPN_BITS+SET_BITS-1:0] ar_line [0:1];
 
-  assign ar_free = ~skid_valid;
-  assign ar_take = ~ar_pending | axi_arready;
-  assign axi_arvalid = ar_pending & rst_n;
+  assign ar_free = ~ar_valid[ar_tail];
+  assign axi_arvalid = ar_valid[ar_head] & rst_n;
+  assign axi_araddr = {ar_line[ar_head], 6'd0};
   assign axi_arid = 4'd0;
   assign axi_arlen = 8'd1;
   assign axi_arsize = 3'd5;
@@ -70,24 +70,32 @@ module vmu_refill
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ar_pending <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (ar_take) begin
-      ar_pending <= skid_valid | ar_load;
-      skid_valid <= 1'b0;
-    end else if (ar_load) begin
-      skid_valid <= 1'b1;
+      ar_valid <= '0;
+      ar_tail <= 1'b0;
+      ar_head <= 1'b0;
+    end else begin
+      if (ar_load) begin
+        ar_tail <= ~ar_tail;
+      end
+      if (axi_arready && ar_valid[ar_head]) begin
+        ar_head <= ~ar_head;
+      end
+      for (int a = 0; a < 2; a++) begin
+        if (ar_load && ar_tail == 1'(a)) begin
+          ar_valid[a] <= 1'b1;
+        end else if (axi_arready && ar_head == 1'(a)) begin
+          ar_valid[a] <= 1'b0;
+        end
+      end
     end
   end
 
+  // The free entry at the tail follows the miss queue's stage 3 line
   always_ff @(posedge clk) begin
-    if (ar_take && skid_valid) begin
-      axi_araddr <= {skid_line, 6'd0};
-    end else if (ar_take && ar_load) begin
-      axi_araddr <= {ar_ppn, ar_set, 6'd0};
-    end
-    if (!ar_take && ar_load) begin
-      skid_line <= {ar_ppn, ar_set};
+    for (int a = 0; a < 2; a++) begin
+      if (ar_tail == 1'(a) && !ar_valid[a]) begin
+        ar_line[a] <= {ar_ppn, ar_set};
+      end
     end
   end
 
@@ -105,31 +113,48 @@ module vmu_refill
   assign head_entry = order[order_head];
 
   // Read data
-  // The upper beat is taken only when the back register is free or moves to the
-  // front this cycle, and not while a finished line still waits for its
-  // broadcast slot.
-  logic       upper_beat;
+  // Both beats of a line land in staging registers straight from the pins, and
+  // the line is counted when it moves on to the back register. That move waits
+  // until the back register is free or moves to the front this cycle, and not
+  // while a finished line still waits for its broadcast slot. A lower beat is
+  // taken only when the staging registers are free or the line in them moves.
+  logic       accept_upper;
+  logic       line_full;
+  logic       lower_taken;
   logic       back_full;
   logic       front_full;
   logic       move;
   logic       write_buffer;
-  logic       upper_ready;
-  logic       beat;
+  logic       take;
 
   assign move = back_full & (~front_full | release_line);
-  assign upper_ready = (~back_full | move) & ~hold_upper;
-  assign axi_rready = (~upper_beat | upper_ready) & rst_n;
-  assign beat = axi_rvalid & axi_rready;
-  assign line_start = beat & ~upper_beat;
-  assign line_arrive = beat & upper_beat;
+  assign line_arrive = line_full & ~hold_upper & (~back_full | move);
+  assign axi_rready = (~line_full | line_arrive) & rst_n;
+  assign take = axi_rvalid & axi_rready;
+  assign line_start = lower_taken;
   assign line_buffer = write_buffer;
-  assign expect_upper = upper_beat;
+  assign expect_upper = line_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_upper <= 1'b0;
+      lower_taken <= 1'b0;
+      line_full <= 1'b0;
+    end else begin
+      accept_upper <= accept_upper ^ take;
+      lower_taken <= take & ~accept_upper;
+      if (take && accept_upper) begin
+        line_full <= 1'b1;
+      end else if (line_arrive) begin
+        line_full <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_head <= '0;
       order_tail <= '0;
-      upper_beat <= 1'b0;
       write_buffer <= 1'b0;
       back_full <= 1'b0;
       front_full <= 1'b0;
@@ -138,9 +163,6 @@ module vmu_refill
       read_done <= line_arrive;
       if (ar_load) begin
         order_tail <= order_tail + ENTRY_BITS'(1);
-      end
-      if (beat) begin
-        upper_beat <= ~upper_beat;
       end
       if (line_arrive) begin
         order_head <= order_head + ENTRY_BITS'(1);
@@ -161,34 +183,42 @@ module vmu_refill
 
   // ARLEN 1 gives exactly two beats, and rlast must mark the second
   always_ff @(posedge clk) begin
-    if (rst_n && beat) begin
-      assert (axi_rlast == upper_beat);
+    if (rst_n && take) begin
+      assert (axi_rlast == accept_upper);
     end
   end
 
   // Staging and line registers
+  // The upper staging register follows the pins for as long as the upper beat
+  // is expected, so its enable is the accept_upper flip-flop alone.
   logic [255:0] lower_half;
   logic         lower_error;
+  logic [255:0] upper_half;
+  logic         upper_error;
   logic [511:0] line_back;
   logic [511:0] line_front;
 
   always_ff @(posedge clk) begin
-    if (line_start) begin
+    if (!accept_upper && (!line_full || line_arrive)) begin
       lower_half <= axi_rdata;
       lower_error <= (axi_rresp != 2'b00);
+    end
+    if (accept_upper) begin
+      upper_half <= axi_rdata;
+      upper_error <= (axi_rresp != 2'b00);
     end
   end
 
   always_ff @(posedge clk) begin
     if (line_arrive) begin
-      line_back <= {axi_rdata, lower_half};
+      line_back <= {upper_half, lower_half};
     end
     if (move) begin
       line_front <= line_back;
     end
     for (int b = 0; b < 2; b++) begin
       if (line_arrive && write_buffer == 1'(b)) begin
-        buffer_error[b] <= lower_error | (axi_rresp != 2'b00);
+        buffer_error[b] <= lower_error | upper_error;
       end
     end
   end

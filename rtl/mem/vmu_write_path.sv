@@ -201,18 +201,19 @@ module vmu_write_path
   end
 
   // Head completion
-  logic                aw_pending;
-  logic                w_pending;
+  // The head leaves into the free one of two output entries, so pop waits for
+  // flip-flops only and never for axi_awready or axi_wready.
   logic [PENDING-1:0]  pending_used;
   logic                head_ready;
-  logic                aw_take;
-  logic                w_take;
+  logic [1:0]          out_aw_valid;
+  logic [1:0]          out_w_valid;
+  logic                out_tail;
+  logic                out_free;
   logic [PA_BITS-1:0]  head_addr;
 
   assign head_ready = slot_used[slot_head] & (slot_known[slot_head] | capture_head) & ~(&pending_used);
-  assign aw_take = ~aw_pending | axi_awready;
-  assign w_take = ~w_pending | axi_wready;
-  assign pop = head_ready & aw_take & w_take;
+  assign out_free = ~out_aw_valid[out_tail] & ~out_w_valid[out_tail];
+  assign pop = head_ready & out_free;
   assign head_addr = {head_ppn, slot_set[slot_head], slot_bank[slot_head], 4'd0};
 
   // Queue pointers
@@ -292,8 +293,19 @@ module vmu_write_path
   assign close_set = slot_set[close_slot];
 
   // Write address and data
-  assign axi_awvalid = aw_pending & rst_n;
-  assign axi_wvalid = w_pending & rst_n;
+  // Each channel reads the two output entries in order from its own pointer.
+  // The ready inputs only move that pointer and clear a valid bit.
+  logic               aw_head;
+  logic               w_head;
+  logic [PA_BITS-6:0] out_addr [0:1];
+  logic [127:0]       out_slice [0:1];
+  logic [31:0]        out_strb [0:1];
+
+  assign axi_awvalid = out_aw_valid[aw_head] & rst_n;
+  assign axi_wvalid = out_w_valid[w_head] & rst_n;
+  assign axi_awaddr = {out_addr[aw_head], 5'd0};
+  assign axi_wdata = {out_slice[w_head], out_slice[w_head]};
+  assign axi_wstrb = out_strb[w_head];
   assign axi_awid = 4'd0;
   assign axi_awlen = 8'd0;
   assign axi_awsize = 3'd5;
@@ -305,46 +317,71 @@ module vmu_write_path
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      aw_pending <= 1'b0;
-      w_pending <= 1'b0;
+      out_aw_valid <= '0;
+      out_w_valid <= '0;
+      out_tail <= 1'b0;
+      aw_head <= 1'b0;
+      w_head <= 1'b0;
     end else begin
       if (pop) begin
-        aw_pending <= 1'b1;
-      end else if (axi_awready) begin
-        aw_pending <= 1'b0;
+        out_tail <= ~out_tail;
       end
-      if (pop) begin
-        w_pending <= 1'b1;
-      end else if (axi_wready) begin
-        w_pending <= 1'b0;
+      if (axi_awready && out_aw_valid[aw_head]) begin
+        aw_head <= ~aw_head;
+      end
+      if (axi_wready && out_w_valid[w_head]) begin
+        w_head <= ~w_head;
+      end
+      for (int o = 0; o < 2; o++) begin
+        if (pop && out_tail == 1'(o)) begin
+          out_aw_valid[o] <= 1'b1;
+          out_w_valid[o] <= 1'b1;
+        end else begin
+          if (axi_awready && aw_head == 1'(o)) begin
+            out_aw_valid[o] <= 1'b0;
+          end
+          if (axi_wready && w_head == 1'(o)) begin
+            out_w_valid[o] <= 1'b0;
+          end
+        end
       end
     end
   end
 
   // The slice goes to both halves of the beat, and the strobe picks the half by PA[4].
-  // The output registers follow the head whenever they are free, so that the
-  // AXI ready inputs reach their enables through one gate and not through pop.
-  logic [127:0] write_slice;
-
+  // The free entry at the tail follows the head, so its enable comes from flip-flops.
   always_ff @(posedge clk) begin
-    if (aw_take) begin
-      axi_awaddr <= {head_addr[PA_BITS-1:5], 5'd0};
-    end
-    if (w_take) begin
-      write_slice <= slot_data[slot_head];
-      axi_wstrb <= head_addr[4] ? {slot_mask[slot_head], 16'd0} : {16'd0, slot_mask[slot_head]};
+    for (int o = 0; o < 2; o++) begin
+      if (out_tail == 1'(o) && !out_aw_valid[o] && !out_w_valid[o]) begin
+        out_addr[o] <= head_addr[PA_BITS-1:5];
+        out_slice[o] <= slot_data[slot_head];
+        out_strb[o] <= head_addr[4] ? {slot_mask[slot_head], 16'd0} : {16'd0, slot_mask[slot_head]};
+      end
     end
   end
-
-  assign axi_wdata = {write_slice, write_slice};
 
   // Pending-write table, in AW order, which is also B order
   logic [PA_BITS-5:0]  pending_addr [0:PENDING-1];
   logic [2:0]          pending_tail;
   logic [2:0]          pending_head;
   logic                retire;
+  logic                b_valid;
+  logic                b_error;
 
-  assign retire = axi_bvalid & (|pending_used);
+  // The write response is registered before it retires an entry
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+    end else begin
+      b_valid <= axi_bvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_error <= (axi_bresp != 2'b00);
+  end
+
+  assign retire = b_valid & (|pending_used);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -390,7 +427,7 @@ module vmu_write_path
       error_pending <= 1'b0;
       err_valid <= 1'b0;
     end else begin
-      error_pending <= retire & (axi_bresp != 2'b00);
+      error_pending <= retire & b_error;
       err_valid <= error_pending;
     end
   end
@@ -424,6 +461,6 @@ module vmu_write_path
     end
   end
 
-  assign idle = ~(|slot_used) & ~(|pending_used) & ~aw_pending & ~w_pending & ~(|wr_valid);
+  assign idle = ~(|slot_used) & ~(|pending_used) & ~(|out_aw_valid) & ~(|out_w_valid) & ~(|wr_valid);
 
 endmodule

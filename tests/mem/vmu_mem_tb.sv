@@ -695,12 +695,13 @@ module vmu_mem_tb;
     send_miss(2, 1'b0, PAGE_PLAIN, 6'd25, 5'd10);
     send_miss(3, 1'b0, PAGE_PLAIN, 6'd26, 5'd10);
     send_miss(1, 1'b0, PAGE_D, 6'd24, 5'd10);
-    wait_ar(ar_before + 3, "follower stream");
+    send_miss(2, 1'b0, PAGE_PLAIN, 6'd27, 5'd11);
+    wait_ar(ar_before + 4, "follower stream");
     step(10);
     r_block = 1'b0;
     wait_idle("follower stream");
-    expect_true(ar_count == ar_before + 3, "three reads for four misses");
-    expect_true(bc_count == bc_before + 4, "four broadcasts for four misses");
+    expect_true(ar_count == ar_before + 4, "four reads for five misses");
+    expect_true(bc_count == bc_before + 5, "five broadcasts for five misses");
     expect_true(rready_low > 0, "read data held back while the follower waits");
 
     // store miss to a line with a live load entry
