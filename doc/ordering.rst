@@ -57,8 +57,9 @@ by a store. It then does one of these:
 * line resident: the entry becomes a retag of that way.
 * live entry found: the entry follows it. When the leader's line is in the
   refill line register, the follower gets its own refill broadcast from the same
-  register with ``fill_install`` low. The register is released, and ``axi_rready``
-  raised again, only after the last follower has been broadcast.
+  register with ``fill_install`` low. The register is released only after the last
+  follower has been broadcast, and ``axi_rready`` is low while the next line also
+  waits in the staging registers.
 * neither: the entry reads the line from the fabric.
 
 Requests waiting on a retag are looked up again like a replay, with a full tag
@@ -557,7 +558,8 @@ These rules change or add to the Bank partition interface chapter.
    ``fill_valid``, including one whose ``fill_hold`` has been sent.
 #. A miss whose alias check matches a live entry that no longer takes merges is
    served by its own refill broadcast from the same line register with
-   ``fill_install`` low. The register is held, with ``axi_rready`` low, until then.
+   ``fill_install`` low. The register is held until then, and ``axi_rready`` goes
+   low once the next line also waits in the staging registers.
 #. Requests waiting on a retag are looked up again with a full tag compare.
 #. ``prot_ways`` and ``prot_miss`` also count a store whose lookup is in the tag
    compare stage in the cycle in which the bank registers ``fill_hold``.

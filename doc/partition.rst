@@ -189,8 +189,8 @@ match or store resolve holds. If every way is held, or any bank asserts
 low. A refill writes data, tag and valid in all four banks at
 once. A miss whose alias check matches a live entry that no longer takes
 merges gets its own refill broadcast from the same line register with
-``fill_install`` low, and the register is held, with ``axi_rready`` low, until
-then. Every request waiting on ``fill_entry`` takes its bytes from ``fill_data``
+``fill_install`` low. The register is held until then, and ``axi_rready`` goes
+low once the next line also waits in the staging registers. Every request waiting on ``fill_entry`` takes its bytes from ``fill_data``
 (or its status from a fault or bus error), whether or not the line is installed.
 A retag rewrites the tag of ``fill_way`` in all four banks, and the requests
 waiting on its entry are looked up again with a full tag compare. The alias check at the top compares against

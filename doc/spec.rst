@@ -313,7 +313,7 @@ banks. Partitions route on M1 to M6 and the top on M1 to M7.
 ===============  =============  ============================================================
 region           size (um)      contents
 ===============  =============  ============================================================
-north strip      375 x 23.8     miss queue, alias checker and its four macros under the AXI pins, refill line register (512 bits), write path
+north strip      375 x 23.8     miss queue, alias checker and its four macros under the AXI pins, two 256-bit staging registers and two 512-bit line registers (back and front), write path
 banks            74.7 x 125.3   ``u_bank0`` to ``u_bank3``, west to east
 channels         8 wide         between neighbouring banks
 south strip      375 x 45.4     command queue, AGU, crossbar, under the lane and command pins
@@ -321,7 +321,7 @@ west column      14 x 125.3     TAP and BIST controller, test pins
 east column      38 x 125.3     TLB macro with its pins facing west, MMU and register ports
 ===============  =============  ============================================================
 
-The refill line register holds the whole line, so that a refill writes all four
+The front line register holds the whole line, so that a refill writes all four
 banks in one cycle. The TLB macro stands unrotated, because it is 46.8 um tall and
 a rotation would turn its M4 pins and supply stripes.
 
