@@ -15,4 +15,6 @@ r02    vmu_bank   detailed placement      -5.9        -157.6       \-          \
 r03    vmu        detailed placement      -513.9      -755,670     \-          \-        \-     9,103
 r04    vmu        detailed placement      -435.9      -44,277      \-          \-        \-     7,898
 r05    vmu_bank   global route            -33.6       -115.2       0 viol.     0         \-     4,009
+r06    vmu        detailed placement,     -4.8        -17.7        \-          \-        \-     8,195
+                  setup repair
 =====  =========  ======================  ==========  ===========  ==========  ========  =====  ===========

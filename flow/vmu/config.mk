@@ -63,6 +63,8 @@ export PLACE_DENSITY = 0.45
 # Repair puts repeaters on the Steiner tree of a net, which can lie over a bank. The legalizer must be allowed to move
 # such a cell past half a bank (37 um, 690 sites) into the nearest channel or strip.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
+# The flow repairs setup only after the tree; the top repairs it once more at the end of placement.
+export POST_DETAIL_PLACE_TCL = $(VMU_ROOT)/flow/scripts/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(VMU_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 8
 
