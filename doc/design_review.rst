@@ -121,14 +121,16 @@ and its result on the current design.
      - critical
      - The south strip is 45 um, the banks about 78 x 128 um and the die about
        390 x 195 um.
-     - flow run, first placement and global route congestion of the top
-       (planned)
+     - runs r03 to r06 place the top with the 45 um south strip and channels of
+       7.78 to 8.21 um; the top's global route, which shows the crossbar's
+       congestion, is not run yet
    * - B2
      - The TLB macro is 46.8 um tall and did not fit the 35 um north strip
        without a rotation that turns its M4 pins and supply stripes.
      - serious
      - The TLB stands unrotated in the east column beside the MMU pins.
-     - CI floorplan check (planned)
+     - the floorplan check on the top's placement (run r06) finds the TLB
+       unrotated in the east column; CI runs that check on the bank only
    * - B3
      - Cycle 3 both selected from the queue and claimed a path with nothing but a
        flip-flop before the tag macro. Registering the select would make a load
@@ -136,8 +138,9 @@ and its result on the current design.
      - serious
      - Cycle 3 is the queue select, the BIST mux and the wire to the macro,
        budgeted at about 525 ps of 938 at SS.
-     - flow run, placed timing of that path at SS, and the load hit latency from
-       bench run workload (planned)
+     - run r02: every path into the tag macros' address pins, the select
+       among them, has at least +250.6 ps placed at SS; bench run workload
+       gives a load hit latency of 10 cycles
    * - B4
      - A single-port macro with no byte mask, writing through to the fabric,
        cannot carry store hits at 64 bytes per cycle.
