@@ -138,19 +138,19 @@ Runs
      - Read back through later loads and against the fabric. The stores behind the held store miss complete while AW is still held.
      - O3
    * - faults
-     - Page faults on loads and stores, a store that starts on an unmapped page or crosses a faulting page into cached lines with a slow MMU, misaligned elements in every mode, illegal commands, SLVERR and DECERR on R and on B, random faults.
+     - Page faults on loads and stores, a store that starts on an unmapped page or crosses a faulting page into cached lines with a slow MMU, misaligned elements in every mode, illegal commands, SLVERR and DECERR on R and on B, a line answering with an error loaded ten times through all four banks (every request queue entry), random faults.
      - Statuses and indexes, no store at or above the fault lands, a line read with an error is not installed (a later load reads the fabric again and gets good data), ERROR, ERROR_ADDR and RW1C.
      - O5, L4
    * - synonyms
-     - Three virtual pages on one physical page, one of them read-only: loads through each, stores through one name and loads through another, a store miss to a line cached under another name, the same with that line in way 1, 2 or 3 behind lines of other pages, indexed loads and stores through two names to cold lines, two synonym misses to each of two cold lines with R held, one line answering with an error.
+     - Three virtual pages on one physical page, one of them read-only: loads through each, stores through one name and loads through another, a store miss to a line cached under another name, the same with that line in way 1, 2 or 3 behind lines of other pages, indexed loads and stores through two names to cold lines, two synonym misses to each of two cold lines with R held, one line answering with an error, nine rounds of a store resolved as a hit on way 3 and a store hit on way 3 with loads of ways 0 and 1 between them (five requests a bank a round, so every request queue entry takes each store).
      - Data through every name, a page fault through the read-only name, the lines of other pages in the set unchanged, one fabric read for each line of the synonym misses and a bus error for both elements of the failing line.
      - O1, O4
    * - order
-     - Load A misses, store A drains, load A (O2), indexed loads to more lines than the miss queue holds, a load behind a store behind a load miss, store hits to four ways behind a miss to a fifth line, a synonym load beside a refill, a second miss at 16 distances from the refill, a fifth line loaded into a full set and loaded again, store hits held in each slot of the merge buffer by a held AW while four refills of their set run, a store hit drained with AR held while eight load misses wait for it, random traffic with gaps in R.
-     - Data and memory. The fifth line of a full set with no protected way is installed (no second read). All five writes reach the fabric within 300 cycles of AW being let go while AR is still held.
+     - Load A misses, store A drains, load A (O2), indexed loads to more lines than the miss queue holds, a load behind a store behind a load miss, store hits to four ways behind a miss to a fifth line, a synonym load beside a refill, a second miss at 16 distances from the refill, a fifth line loaded into a full set and loaded again, store hits held in each slot of the merge buffer by a held AW while four refills of their set run, a store hit drained with AR held while eight load misses wait for it, a refill into a full set whose other three lines are held by store hits with AW held (nine rounds that move the store hits through every request queue entry of bank 1, then a load of the open line offered at 32 delays from the refill's miss), a store hit in bank 0 held by a load miss with R held while six load misses stream their refills and a load hit in bank 0 is offered at 12 delays into the hold of one of them, with and without gaps in R (96 rounds), random traffic with gaps in R.
+     - Data and memory. The fifth line of a full set with no protected way is installed (no second read), as is a refill with exactly one unprotected way, whichever way that is. All five writes reach the fabric within 300 cycles of AW being let go while AR is still held.
      - O2, L1
    * - flush
-     - Flushes after stores, with B held, followed by new memory and by a new mapping, and inside random traffic.
+     - Flushes after stores, with B held, followed by new memory (under lines of eight sets, then under a whole line in each of the 64 sets) and by a new mapping, and inside random traffic.
      - No flush completion while B is held, new data and an MMU request for every page after a flush.
      - L3
    * - regs
@@ -246,12 +246,17 @@ What the bench does not check
   looked at. The scan shift simulation is a separate script.
 * Timing inside the unit beyond the figures and a few directed cases: it checks
   one fabric read for two synonym misses, a refill into a full set that is
-  installed, and store commands and writes that go on while the fabric holds AW
+  installed, a refill that takes the one way of its set left unprotected, and
+  store commands and writes that go on while the fabric holds AW
   or AR. Otherwise it does not check how many fabric reads a miss costs, which
   way a refill replaces, or when a write is issued, only that memory and data
   come out right. A lookup that waits longer than the rules require (for
-  example a replay held back by a broadcast of another set) only costs cycles
-  and is not seen.
+  example a replay held back by a broadcast of another set, or a load held
+  back by an older store to another slice) only costs cycles and is not seen.
+* The bank's answer to broadcasts that the top never sends. A store miss gets
+  only a store resolve or a fault on its miss queue entry, and a load only a
+  refill, retag, fault or bus error, so the bank's handling of a refill for a
+  store or of a store resolve for a load cannot be reached from the ports.
 * ``REQUESTS`` and ``MISSES`` only on directed commands, and ``REQUESTS`` on the
   reading that unit-stride requests count slices while strided and indexed
   requests count elements. The counters are not run to wrap.

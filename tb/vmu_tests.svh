@@ -398,6 +398,21 @@ task automatic test_faults();
   wait_drained("after SLVERR on R");
   if (u_axi.line_reads[poisoned[0]] == reads_before) fail("a line read with SLVERR was installed");
 
+  // A bus error reaches every request queue entry: a poisoned line on a page
+  // of its own, loaded whole ten times, one request per bank each time
+  begin
+    bit [26:0] error_vpn = window_vpn + 27'd20;
+    bit [33:0] error_line;
+    map_page(error_vpn, fresh_ppn());
+    error_line = line_of({error_vpn, 12'h440});
+    read_poison[error_line] = 1;
+    for (int k = 0; k < 10; k++) begin
+      load({error_vpn, 12'h440}, 3, 8);
+      wait_drained("SLVERR in every queue entry");
+    end
+    read_poison.delete(error_line);
+  end
+
   // SLVERR on B: completion unchanged, ERROR and its address kept, RW1C
   partners_fast();
   write_poison[line_of(window_va(1, 64 * 5))] = 1;
@@ -529,6 +544,26 @@ task automatic test_synonyms();
     quiesce("store resolved on an upper way");
   end
 
+  // A store resolved as a hit on way 3 and a store hit on way 3 in every
+  // request queue entry. A round puts five requests into each bank, so nine
+  // rounds move each of them through all nine entries, and the request
+  // before each store left another way in its entry.
+  flush();
+  for (int page = 3; page < 6; page++) begin
+    load(window_va(page, 64 * 61), 3, 8);
+    wait_drained("ways 0 to 2");
+  end
+  load({second_vpn, 12'(64 * 61)}, 3, 8);
+  wait_drained("way 3");
+  for (int round = 0; round < 9; round++) begin
+    load(window_va(3, 64 * 61), 3, 8);
+    store({first_vpn, 12'(64 * 61)}, 3, 8);
+    load(window_va(4, 64 * 61), 3, 8);
+    store({first_vpn, 12'(64 * 61)}, 2, 16);
+    load({second_vpn, 12'(64 * 61)}, 3, 8);
+  end
+  quiesce("stores on way 3 in every queue entry");
+
   // O4 with the fabric holding R until both synonym misses are in the miss
   // queue: the second miss of each line follows the first, so each line is
   // read once. The second line answers with an error, which the follower
@@ -574,6 +609,50 @@ task automatic test_synonyms();
   partners_fast();
   quiesce("synonyms");
   check_counters("synonyms");
+endtask
+
+// One round of a refill into set 41 with three of its lines held by store
+// hits while AW is held, so that the refill can only take the fourth line's
+// way. With delay below 0 the fresh line is loaded a second time after its
+// refill and must not be read again. Otherwise the fourth line is loaded delay
+// cycles after the fresh one, with no older lookup pending in its banks, so
+// that its lookup falls near the hold of its own set. Set 41 has set bit 3
+// set.
+task automatic protected_ways_round(int open, int store_bank, int delay, int fillers);
+  bit [11:0] offset = 12'(64 * 41);
+  bit [33:0] fresh_line = line_of(window_va(4, offset));
+  int reads_before;
+
+  flush();
+  issue(make(OP_LOAD, MODE_STRIDED, 3, window_va(0, offset), 4, 39'd4096));
+  wait_drained("protected ways warm");
+  reads_before = reads_of(fresh_line);
+
+  // Store misses fill the write path and the merge buffer of the store
+  // hits' bank, so that the store hits wait in their request queue
+  u_axi.aw_ready_percent = 0;
+  for (int k = 0; k < 2; k++) store(window_va(7, 64 * (20 + k)), 3, 8);
+  for (int k = 0; k < fillers; k++) store(window_va(7, 64 * (22 + k) + 16 * store_bank), 3, 2);
+  for (int page = 0; page < 4; page++) begin
+    if (page != open) store(window_va(page, offset + 16 * store_bank), 3, 1);
+  end
+  wait_cycles(40);
+
+  load(window_va(4, offset), 3, 8);
+  if (delay >= 0) begin
+    wait_cycles(delay);
+    load(window_va(open, offset), 3, 8);
+  end else begin
+    wait_cycles(60);
+    load(window_va(4, offset + 32), 3, 2);
+  end
+  wait_cycles(60);
+  u_axi.aw_ready_percent = 100;
+  wait_drained("protected ways");
+  if (delay < 0 && reads_of(fresh_line) != reads_before + 1) begin
+    fail($sformatf("refill of set 41 with line %0d unprotected read the fabric %0d times, expected once",
+                   open, reads_of(fresh_line) - reads_before));
+  end
 endtask
 
 // -------------------------------------------------------------------------
@@ -746,6 +825,53 @@ task automatic test_order();
   wait_drained("drains beside checks");
   quiesce("drains beside checks");
 
+  // A refill into a set whose other three lines are protected takes the
+  // fourth line's way, for each of the four lines, and a load of the fourth
+  // line around the refill's hold reads its own data. In the first nine
+  // rounds bank 1 takes 13 requests a round, so its store hits pass through
+  // every request queue entry, and it takes more fillers than its merge
+  // buffer and the write path hold, so that the store hits wait in the queue.
+  u_axi.r_latency_min = 4;
+  u_axi.r_latency_max = 4;
+  for (int round = 0; round < 9; round++) protected_ways_round(round % 4, 1, -1, 7);
+  for (int delay = 0; delay < 32; delay++) protected_ways_round(delay % 4, (delay / 4) % 4, delay, 3);
+
+  // A refill write of bank 0 that waits behind a load hit read and then a
+  // merge write-back while the next refill arrives. A load miss in bank 1
+  // holds a store hit in bank 0 until R is let go, six load misses in bank 2
+  // stream their refills behind it, and a load hit in bank 0 offered during
+  // the hold of its own set is looked up as soon as that refill is written.
+  // The sweep moves that set along the stream, the length of the first load,
+  // the offer time and, with gaps in R, the phase of the stream, so that the
+  // store commits in the cycle of the load's lookup.
+  u_axi.r_latency_min = 2;
+  u_axi.r_latency_max = 2;
+  for (int target = 0; target < 4; target++) begin
+    for (int slices = 1; slices < 3; slices++) begin
+      for (int delay = 0; delay < 12; delay++) begin
+        u_axi.r_gap_percent = (delay % 3 == 0) ? 0 : 30;
+        flush();
+        load(window_va(0, 64 * (20 + target)), 3, 1);
+        load(window_va(0, 64 * 12), 3, 1);
+        wait_drained("refill queue warm");
+        u_axi.hold_r = 1;
+        load(window_va(1, 64 * 10 + 16), 3, 10'(2 * slices));
+        store(window_va(0, 64 * 12), 3, 1);
+        issue(make(OP_LOAD, MODE_STRIDED, 3, window_va(2, 64 * 20 + 32), 6, 39'd64));
+        wait_cycles(80);
+        u_axi.hold_r = 0;
+        wait_cycles(delay);
+        load(window_va(0, 64 * (20 + target)), 3, 1);
+        wait_drained("refill queue");
+        for (int line = 0; line < 6; line++) load(window_va(2, 64 * (20 + line)), 3, 8);
+        load(window_va(0, 64 * 12), 3, 1);
+        wait_drained("refill queue read back");
+      end
+    end
+  end
+  u_axi.r_gap_percent = 0;
+  partners_fast();
+
   // Everything at once, with gaps in the read data
   for (int round = 0; round < 3; round++) begin
     partners_random();
@@ -798,6 +924,16 @@ task automatic test_flush();
       fail($sformatf("no MMU request for page %0d after a flush", page));
     end
   end
+
+  // A flush clears every set in every bank: a whole line of page 4 in each
+  // of the 64 sets, then new memory under all of them
+  for (int part = 0; part < 8; part++) issue(make(OP_LOAD, MODE_UNIT, 3, window_va(4, 512 * part), 64));
+  quiesce("every set before flush");
+  flush();
+  quiesce("every set flush");
+  for (int line = 0; line < 64; line++) rewrite_line(line_of(window_va(4, 64 * line)));
+  for (int part = 0; part < 8; part++) issue(make(OP_LOAD, MODE_UNIT, 3, window_va(4, 512 * part), 64));
+  wait_drained("every set after flush");
 
   // And a new mapping
   flush();

@@ -51,14 +51,17 @@ module vmu_refill
 );
 
   // Read address
-  // Two address entries are read in order, so that ar_free comes from a
-  // flip-flop and axi_arready only moves the head and clears a valid bit.
+  // Two address entries are read in order, so that ar_free comes from
+  // flip-flops and axi_arready only moves the head and clears a valid bit.
+  // A read is decided only with both entries empty, because a store drain to
+  // its line could otherwise reach AW while the read waits unraised behind
+  // another, and the fabric would then serve the read after that write.
   logic [1:0]                   ar_valid;
   logic                         ar_tail;
   logic                         ar_head;
   logic [PPN_BITS+SET_BITS-1:0] ar_line [0:1];
 
-  assign ar_free = ~ar_valid[ar_tail];
+  assign ar_free = ~|ar_valid;
   assign axi_arvalid = ar_valid[ar_head] & rst_n;
   assign axi_araddr = {ar_line[ar_head], 6'd0};
   assign axi_arid = 4'd0;
