@@ -17,4 +17,6 @@ r04    vmu        detailed placement      -435.9      -44,277      \-          \
 r05    vmu_bank   global route            -33.6       -115.2       0 viol.     0         \-     4,009
 r06    vmu        detailed placement,     -4.8        -17.7        \-          \-        \-     8,195
                   setup repair
+r07    vmu        detailed placement,     -34.2       -38.8        \-          \-        \-     8,104
+                  setup repair
 =====  =========  ======================  ==========  ===========  ==========  ========  =====  ===========

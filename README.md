@@ -9,16 +9,16 @@ write through. It is built in ASAP7 at 1.066 GHz with 25 SRAM macros, scan, an
 IEEE 1149.1 TAP and a March C- memory BIST, as one top level (`vmu`) with four
 identical hardened bank partitions (`vmu_bank`).
 
-![Top level after placement, placement density over the cells (run r06)](runs/pictures/r06_top_placed.png)
+![Top level after placement, placement density over the cells (run r07)](runs/pictures/r07_top_placed.png)
 
 ## Status
 
-The figures below come from commit `79aeb86`, whose RTL is that of commit
-`678b7d7`; the run records name the commit of each run.
+The figures below come from commit `86d5073`; the run records name the commit
+of each run.
 
 Both levels are built at full size through placement and meet their placed
-timing target at SS: the bank with WNS -5.9 ps (run r02) and the top with -4.8 ps
-after a setup repair at the end of placement (run r06). Nothing has been routed
+timing target at SS: the bank with WNS -5.9 ps (run r02) and the top with -34.2
+ps after a setup repair at the end of placement (run r07). Nothing has been routed
 at the top.
 
 Closed:
@@ -33,9 +33,8 @@ Closed:
   with BIST muxes and comparators, and simulation models of the three macro types.
 - The self-checking top-level testbench with its reference model: twelve runs,
   all passing on both levels' configurations, a four-state reset run in Icarus,
-  and the unit benches of bank, memory side, front and peripherals. The top-level
-  mutant draw passes; eight of its ten survivors now fail a directed case, and
-  the other two change nothing the specification lets the bench see.
+  and the unit benches of bank, memory side, front and peripherals. Both levels'
+  mutant draws pass their bars in CI (the bank's catches 29 of 30).
 - Constraints by level and mode, with every exception's reason. The early checks
   of both levels give SIGNOFF PARTIAL with sdc, constrained and exceptions passing.
 - The flow of both levels through placement, with the project's synthesis,
@@ -46,12 +45,13 @@ Closed:
 
 Open:
 
-- Size. The top is 49,408 cells after synthesis, over its bar of 48,000, and
-  56,557 after placement, so both levels together hold about 149,000 placed
+- Size. The top is 49,540 cells after synthesis, over its bar of 48,000, and
+  55,750 after placement, so both levels together hold about 148,000 placed
   instances against the plan's 112,000. The front (24,898 cells) and the memory
   side (about 19,200) are far above the plan's estimates.
-- The bank-level mutant bar: fewer than 26 of 30 drawn mutants are caught
-  (`signoff/pending`).
+- Seven mutants of the top-level draw survive (in the miss queue, alias check,
+  write path, bank queue and command queue; `runs/r07_top_placement.rst` lists
+  them). Each needs a directed case or the reason it cannot be seen.
 - Stores reach 16 bytes per cycle at the fabric, one slice per W beat, and the
   bench prints no store-stream figure.
 - The designed clock trees, routing, GDS, the hand-off views, coverage, the
@@ -63,7 +63,7 @@ Open:
 
 ## Targets and measured results
 
-Bench figures are from commit `79aeb86`. "bench" is
+Bench figures are from commit `86d5073`, whose CI run passed in 14.5 minutes. "bench" is
 `signoff run --only lock,design,bench` on the top, whose figures both levels share.
 
 | target | bar | measured | from |
@@ -76,13 +76,13 @@ Bench figures are from commit `79aeb86`. "bench" is
 | bench runs passing | 12 of 12 | 12 of 12 | bench |
 | cells per bank after synthesis | about 24,000 | 23,482 at `REQ_DEPTH` 9 | r01 |
 | bank starting utilization | 56% | 56.3% | r02 |
-| top cells after synthesis | at most 48,000 | 49,408 (over) | r06 |
-| placed instances, both levels | about 112,000 | about 149,000 (4 x 23,071 + 56,557) | r02, r06 |
-| channels between banks | at most 10 um | 7.78 to 8.21 um | r06 |
-| SLVT share of cells | at most 32% | bank 23.0%, top 10.7% | r02, r06 |
-| scan chains | 8 per level, within 2% | bank 523 to 524 flops, top 1,303 to 1,305 own flops | r02, r06 |
-| placed WNS, func, SS, with scan, gates, 5% OCV, 28 ps | about -47 ps or better | bank -5.9 ps, top -4.8 ps | r02, r06 |
-| mutants caught | 26 of 30 and 14 of 20 | top passes; bank below 26 of 30 | CI |
+| top cells after synthesis | at most 48,000 | 49,540 (over) | r07 |
+| placed instances, both levels | about 112,000 | about 148,000 (4 x 23,071 + 55,750) | r02, r07 |
+| channels between banks | at most 10 um | 7.78 to 8.21 um | r07 |
+| SLVT share of cells | at most 32% | bank 23.0%, top 9.8% | r02, r07 |
+| scan chains | 8 per level, within 2% | bank 523 to 524 flops, top 1,303 to 1,305 own flops | r02, r07 |
+| placed WNS, func, SS, with scan, gates, 5% OCV, 28 ps | about -47 ps or better | bank -5.9 ps, top -34.2 ps | r02, r07 |
+| mutants caught | 26 of 30 and 14 of 20 | both levels pass (bank 29 of 30) | CI |
 | timing in every mode at SS and FF, IR drop, DRC, LVS | as the limits give | not run | |
 
 ## Using the repository
