@@ -165,7 +165,7 @@ exported variables again for each shell. With `:=` a make call takes under a sec
 
 ## Floorplan
 
-The bank is 78.084 x 128.25 um in `flow/outline.mk` until the lead sets it (see the runs below). Macro origins go on a
+The bank was 78.084 x 128.25 um in `flow/outline.mk` until the first synthesis set it (74.736 x 125.28 um, run r02). Macro origins go on a
 0.432 um grid in x and 2.16 um in y, which holds rows, sites and the M4 and M5 tracks, so the SRAMs' M4 pins are on
 track. All macros are R0. In the bank the data macro sits in the south-east corner, flush with the core's east edge,
 its read data pins toward the south and its address pins at its north end, and the four tag macros are stacked right
@@ -280,7 +280,7 @@ Both timing reports use today's constraints.
 | tag macro inputs / data macro inputs | +177 ps / +132 ps | |
 
 The outline in `flow/outline.mk` is now 82.512 x 138.24 um, which gives 57.2% with this RTL. With REQ_DEPTH at 16
-the bank is 38% over the planned cell count, so the lead's choice of REQ_DEPTH will move this again.
+the bank is 38% over the planned cell count, so the choice of REQ_DEPTH moved this again (runs r01 and r02).
 
 Every failing endpoint starts at the input `ld_ready`, which feeds the merge buffer's counters and slot state
 (`u_merge.count`, `u_merge.slot_issued`, `u_merge.slot_merged`) and `u_queue.count` through about 340 ps of logic.
@@ -288,7 +288,7 @@ The bank's rule is that every input is registered once, so `ld_ready` should be.
 (+23.7 ps in the second run): it is a synchronous reset into the queue state and needs a local register or
 replication. scan_in is at +20 ps.
 
-`signoff run --early` with the lead's `signoff/vmu_bank.toml` fails sdc only for want of `[[timing.port]]` entries
+`signoff run --early` with the first `signoff/vmu_bank.toml` fails sdc only for want of `[[timing.port]]` entries
 for the bank's pins (and it failed exceptions until each case analysis had its own comment). With the entries listed
 under Port budgets, in a draft copy of the configuration, it gave SIGNOFF PARTIAL: lock, placement, constrained,
 exceptions and sdc pass. The effective SDC holds `bist_sel_q$_SDFF_PN0_/QN` at 1 in func and 0 in bist. (A first
