@@ -51,7 +51,7 @@ ci-top-synth:
 	$(MAKE) -f flow/Makefile.inc BANK_WORK=$(ROOT)/$(CI_BANK) bank-run RUN_SCRIPT=$(ROOT)/flow/scripts/bank_abstract.tcl ABSTRACT_STAGE=3_3_place_gp CORNERS=slow
 	$(MAKE) -f flow/Makefile.inc BANK_WORK=$(ROOT)/$(CI_BANK) bank-run RUN_SCRIPT=$(ROOT)/flow/scripts/bank_abstract.tcl ABSTRACT_STAGE=3_3_place_gp CORNERS=typical
 	$(MAKE) -f flow/Makefile.inc BANK_WORK=$(ROOT)/$(CI_BANK) bank-run RUN_SCRIPT=$(ROOT)/flow/scripts/bank_abstract.tcl ABSTRACT_STAGE=3_3_place_gp CORNERS=fast
-	$(MAKE) -f flow/Makefile.inc BANK_WORK=$(ROOT)/$(CI_BANK) TOP_WORK=$(ROOT)/$(CI_TOP) top-synth
+	$(MAKE) -f flow/Makefile.inc BANK_WORK=$(ROOT)/$(CI_BANK) TOP_WORK=$(ROOT)/$(CI_TOP) BANK_VIEWS= top-synth
 
 early: early-bank early-top
 

@@ -81,6 +81,11 @@ if {$vmu_mode in {shift tap}} {
 # Scan data gets 300 ps each way against clk, which also fits the 938 ps modes. tms, tdi and tdo get 5000 ps against
 # tck (tdo is launched on the falling edge). scan_en is held in every mode and is timed only by the flow, at 300 ps.
 budget $outside 300 {scan_in[*] scan_out[*] scan_en}
+if {$vmu_mode eq "flow"} {
+  # Every sign-off mode holds scan_en, so the flow repairs only its hold side. At core speed it cannot reach the banks'
+  # scan flops through their own 500 ps budget, and setup repair would only buffer every scan enable.
+  set_false_path -setup -from [get_ports scan_en]
+}
 budget [at_mean_arrival tck] 5000 {tms tdi tdo}
 
 # asynchronous inputs

@@ -2,16 +2,25 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-# CI takes its views from the globally placed bank, a full run from the legalized one.
+# CI takes its views from the globally placed bank, the top's placement from the legalized one, and its clock tree
+# and routing from the routed and extracted bank.
 set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "3_place"}]
 read_db $::env(RESULTS_DIR)/$stage.odb
+if {![string match 3_* $stage]} {
+  set ::clock_tree_built 1
+}
 
 # Drivers stay off the clock port, because write_timing_model would count one into every arc.
 set vmu_abstract 1
 set vmu_mode flow
 source constraints/vmu_bank.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_wire_rc -clock -layer M5
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 set corner [lindex $::env(CORNERS) 0]
 write_timing_model -scene $corner $::env(RESULTS_DIR)/vmu_bank_$corner.lib

@@ -1,5 +1,170 @@
-# Port budgets follow the built tree, so the constraints are read again before repair
+# After the clock tree.
+# 1. Each SRAM clock pin that pre_cts.tcl took off goes back on the leaf net of the register tree whose driver is
+#    nearest the pin, among the leaf nets that the pin's own clock net fans out to through tree buffers (never past a
+#    clock gate), so the macro is clocked with the registers next to it.
+# 2. Port budgets follow the built tree, so the constraints are read again before repair.
+set block [ord::get_db_block]
+
+proc vmu_is_tree_buffer {inst} {
+  return [regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]
+}
+
+# leaf nets below a net: nets that drive at least one register or latch clock pin, reached through tree buffers only
+proc vmu_leaf_nets {net} {
+  set leaves {}
+  set todo [list $net]
+  set seen {}
+  while {[llength $todo]} {
+    set n [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {[dict exists $seen [$n getName]]} continue
+    dict set seen [$n getName] 1
+    set drives_register 0
+    foreach it [$n getITerms] {
+      if {![$it isInputSignal]} continue
+      set inst [$it getInst]
+      if {[vmu_is_tree_buffer $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend todo [$out getNet] }
+        }
+      } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]} {
+        set drives_register 1
+      }
+    }
+    if {$drives_register} { lappend leaves $n }
+  }
+  return $leaves
+}
+
+proc vmu_driver_location {net} {
+  foreach it [$net getITerms] {
+    if {[$it isOutputSignal]} {
+      return [[$it getInst] getLocation]
+    }
+  }
+  return ""
+}
+
+if {[info exists ::vmu_macro_clocks]} {
+  foreach entry $::vmu_macro_clocks {
+    lassign $entry inst_name net_name
+    set inst [$block findInst $inst_name]
+    set root [$block findNet $net_name]
+    if {$inst eq "NULL" || $root eq "NULL"} {
+      error "post_cts: cannot find $inst_name or its clock net $net_name"
+    }
+    set pin_bbox [[$inst findITerm clk] getBBox]
+    set px [expr {([$pin_bbox xMin] + [$pin_bbox xMax]) / 2}]
+    set py [expr {([$pin_bbox yMin] + [$pin_bbox yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf [vmu_leaf_nets $root] {
+      set location [vmu_driver_location $leaf]
+      if {$location eq ""} continue
+      lassign $location lx ly
+      set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "post_cts: no register leaf below $net_name for $inst_name"
+    }
+    [$inst findITerm clk] connect $best
+    puts [format "post_cts: %s clk on %s, driver %.1f um away" $inst_name [$best getName] \
+      [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  }
+}
+
+# Bank feed
+# Each bank's clock arrives through its own tree, about 290 ps at SS, so its pin is fed from the clock port ahead of
+# the register tree: one driver at the port, and one buffer above each bank's pin on a trunk along the banks' north
+# edge. That puts the banks' registers within a few tens of ps of the top's.
+if {[info exists ::vmu_bank_clocks] && [llength $::vmu_bank_clocks]} {
+  set db [ord::get_db]
+  set root_master [$db findMaster BUFx16f_ASAP7_75t_L]
+  set leaf_master [$db findMaster BUFx12_ASAP7_75t_L]
+  set port_net [$block findNet [lindex $::vmu_bank_clocks 0 1]]
+  set port [lindex [$port_net getBTerms] 0]
+  lassign [[lindex [$port getBPins] 0] getBoxes] port_box
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set dbu [$block getDbUnitsPerMicron]
+  set trunk [odb::dbNet_create $block bank_clk_trunk]
+  $trunk setSigType CLOCK
+  set root [odb::dbInst_create $block $root_master bank_clk_root]
+  $root setLocation $port_x [expr {$port_y - 3 * $dbu}]
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $trunk
+  foreach entry $::vmu_bank_clocks {
+    lassign $entry inst_name net_name
+    set bank [$block findInst $inst_name]
+    set pin [$bank findITerm clk]
+    set pin_box [$pin getBBox]
+    set net [odb::dbNet_create $block bank_clk_[string map {. _} $inst_name]]
+    $net setSigType CLOCK
+    set driver [odb::dbInst_create $block $leaf_master bank_clk_drv_[string map {. _} $inst_name]]
+    $driver setLocation [$pin_box xMin] [expr {[$pin_box yMax] + $dbu}]
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect $trunk
+    [$driver findITerm Y] connect $net
+    $pin connect $net
+    puts "post_cts: $inst_name clk fed from the port through [$driver getName]"
+  }
+
+  # The banks' registers sit a view's insertion delay behind the pin. Delay each feed until they meet the median of
+  # the top's registers at the slow corner, one buffer of about 24 ps at a time.
+  set insertion {}
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {![string match *vmu_bank_slow.lib $lib]} continue
+    set text [read [open $lib]]
+    foreach {- value} [regexp -all -inline {clock_tree_path;[^v]*values\("([0-9.]+)"\)} $text] {
+      lappend insertion $value
+    }
+  }
+  if {[llength $insertion] == 0} {
+    error "post_cts: no clock tree path in the bank's slow view"
+  }
+  set insertion [expr {[tcl::mathop::+ {*}$insertion] / [llength $insertion] * 1e-12}]
+  set ::clock_tree_built 1
+  read_sdc $::env(VMU_SDC)
+  estimate_parasitics -placement
+  set top_latencies {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    if {[string match u_bank* [get_full_name $pin]] || ![dict exists $corners slow]} continue
+    lappend top_latencies [dict get $corners slow]
+  }
+  set top_latencies [lsort -real $top_latencies]
+  set median [lindex $top_latencies [expr {[llength $top_latencies] / 2}]]
+  foreach entry $::vmu_bank_clocks {
+    set inst_name [lindex $entry 0]
+    set driver [$block findInst bank_clk_drv_[string map {. _} $inst_name]]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [[sta::find_pin $inst_name/clk] vertices] 0] rise 1] clk slow]
+    set stages [expr {max(0, int(round(($median - $insertion - $arrival) / 24e-12)))}]
+    set feed [[$driver findITerm A] getNet]
+    for {set k 0} {$k < $stages} {incr k} {
+      set delay [odb::dbInst_create $block $leaf_master bank_clk_delay_[string map {. _} $inst_name]_$k]
+      set next [odb::dbNet_create $block bank_clk_delay_[string map {. _} $inst_name]_$k]
+      $next setSigType CLOCK
+      $delay setLocation {*}[$driver getLocation]
+      $delay setPlacementStatus PLACED
+      [$delay findITerm A] connect $feed
+      [$delay findITerm Y] connect $next
+      set feed $next
+    }
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $feed
+    puts [format "post_cts: %s pin at %.0f ps, view insertion %.0f ps, top median %.0f ps: %d delay buffers" \
+      $inst_name [expr {$arrival * 1e12}] [expr {$insertion * 1e12}] [expr {$median * 1e12}] $stages]
+  }
+  global_connect
+  detailed_placement
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(VMU_SDC)
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

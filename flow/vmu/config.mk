@@ -74,3 +74,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VMU_ROOT)/flow/scripts/post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(VMU_ROOT)/flow/scripts/upper_layer_rc.tcl
 export VMU_SDC = $(SDC_FILE)
+# The designed tree, as in the bank: SRAM clock pins on the register tree, clock wires on M5 and above, one strong
+# buffer. The banks stay on the tree builder's macro tree, which balances them by the insertion delay of their views.
+export PRE_CTS_TCL = $(VMU_ROOT)/flow/scripts/pre_cts.tcl
+export MIN_CLK_ROUTING_LAYER = M5
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L

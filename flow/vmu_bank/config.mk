@@ -60,3 +60,8 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VMU_ROOT)/flow/scripts/post_cts.tcl
 export VMU_SDC = $(SDC_FILE)
+# The designed tree (flow/scripts/pre_cts.tcl, post_cts.tcl): SRAM clock pins on the register tree, clock wires on M5
+# and M6, estimated as M5 (19 ohm/um against the platform's 51), and one strong buffer throughout.
+export PRE_CTS_TCL = $(VMU_ROOT)/flow/scripts/pre_cts.tcl
+export MIN_CLK_ROUTING_LAYER = M5
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L

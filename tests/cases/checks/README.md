@@ -1,0 +1,26 @@
+# Bad inputs for the physical targets
+
+Each input below makes one target of `scripts/checks/targets.tcl` fail, and was run once against the databases
+of both levels as they stood (bank at `5_1_grt`, top at `3_place`). The `.tcl` files edit a level's database in
+memory after it is read, and nothing is written back. The other folders hold reports and clock figures that the
+script reads in place of the real ones.
+
+```
+openroad -no_splash -threads 2 -exit scripts/checks/targets.tcl        # with the settings below in the environment
+```
+
+| input | settings | line seen |
+|---|---|---|
+| `wide_channel.tcl` | `TOP_EDIT=tests/cases/checks/wide_channel.tcl` | `TARGET channel_vmu 11.208 <=10.0 FAIL` |
+| `missing_lockup.tcl` | `BANK_EDIT=tests/cases/checks/missing_lockup.tcl` | `TARGET scan_lockups_vmu_bank 1 =0 FAIL` (a flop straight to `scan_out[3]`) |
+| `missing_crossing_lockup.tcl` | `TOP_EDIT=tests/cases/checks/missing_crossing_lockup.tcl` | `TARGET scan_lockups_vmu 1 =0 FAIL` (a flop on the register port's clock mux to one on `clk`) |
+| `long_chain.tcl` | `BANK_EDIT=tests/cases/checks/long_chain.tcl` | `TARGET scan_balance_vmu_bank 2.24 <=2.0 FAIL` (523 to 535 flops) |
+| `slvt_swap.tcl` | `SLVT_STAGE=4_1_cts BANK_EDIT=tests/cases/checks/slvt_swap.tcl` | `TARGET slvt_vmu_bank 40.0 <=32.0 FAIL`, against 19.3 PASS without the edit |
+| `ir/vmu_bank_over.json`, `ir/vmu.json` | `BANK_REPORT`, `TOP_REPORT` and `BANK_FINAL`, `TOP_FINAL=tests/cases/checks/ir/final_stand_in.txt` | `TARGET ir_drop_levels 2.600 <=2.4 FAIL`, against 2.300 PASS with `ir/vmu_bank.json` |
+| `ir/vmu_cut.json` | as above, as `TOP_REPORT` | `TARGET ir_drop_levels none <=2.4 FAIL` (the report is not read) |
+| `latency_skewed/` | `CORNERS=slow LATENCY_DIR=tests/cases/checks/latency_skewed BANK_VIEWS=tests/cases/checks/latency_skewed` | `TARGET clock_levels_slow 80.0 <=47.0 FAIL` and `TARGET bank_view_slow 60.0 <=47.0 FAIL`, against 2.0 and 0.0 PASS with `latency_aligned/` |
+| a missing top | `TOP_RESULTS=build/checks/no_such_folder` | every target of the top `none ... FAIL` |
+
+The IR reports name `ir/final_stand_in.txt` with its SHA-256 as the database that they judged, so the script
+takes them as current. In `latency_skewed/` bank 2's clock pin is 80 ps late and the view's clock tree paths are
+60 ps early.
