@@ -240,7 +240,9 @@ endtask
 // Resets
 int requests_at_reset [bit [26:0]];
 
-task automatic pulse_rst_n(int cycles = 16);
+// rst_n falls at a random point of a clk cycle, and the bench forgets
+// what the clk domain had in flight
+task automatic enter_rst_n();
   @(posedge clk);
   #(period_ns * (0.1 + 0.8 * real'(random_range(0, 100)) / 100.0));
   rst_n = 0;
@@ -251,6 +253,10 @@ task automatic pulse_rst_n(int cycles = 16);
   counters_reset();
   u_axi.write_error = 0;
   u_axi.write_overflow = 0;
+endtask
+
+task automatic pulse_rst_n(int cycles = 16);
+  enter_rst_n();
   #(period_ns * cycles);
   rst_n = 1;
 endtask
@@ -315,3 +321,9 @@ task automatic bist_wait_done(output bit [27:0] status, input int polls = 12);
   if (!status[25]) fail($sformatf("BIST never reported done (status %h)", status));
 endtask
 
+// TMS bits of a path through the TAP state diagram, first edge first
+function automatic bit [63:0] tms_path(string path);
+  bit [63:0] bits = 0;
+  for (int k = 0; k < path.len(); k++) bits[k] = path[k] == "1";
+  return bits;
+endfunction

@@ -45,11 +45,13 @@ module vmu_tap_host
   localparam int JOB_IR = 2;
   localparam int JOB_DR = 3;
   localparam int JOB_IDLE = 4;
+  localparam int JOB_WALK = 5;
 
   bit job_pending = 0;
   int job_kind = 0;
   int job_length = 0;
   bit [63:0] job_in = 0;
+  bit [63:0] job_tms = 0;
   bit [63:0] job_out = 0;
 
   task automatic step(input bit tms_value, input bit tdi_value, output bit tdo_value);
@@ -94,6 +96,13 @@ module vmu_tap_host
         end
         JOB_IR: scan(1, job_length, job_in, job_out);
         JOB_DR: scan(0, job_length, job_in, job_out);
+        JOB_WALK: begin
+          job_out = 0;
+          for (int k = 0; k < job_length; k++) begin
+            step(job_tms[k], job_in[k], value);
+            job_out[k] = value;
+          end
+        end
         default: repeat (job_length) step(0, 0, value);
       endcase
       job_pending = 0;
@@ -134,6 +143,14 @@ module vmu_tap_host
     bit [3:0] captured;
     scan_ir(code, captured);
     if (captured != 4'b0001) fail($sformatf("IR captured %b, expected 0001", captured));
+  endtask
+
+  // Any path through the state diagram: one tck edge for each bit of
+  // tms_bits, with TDO sampled at every edge
+  task automatic walk(input int edges, input bit [63:0] tms_bits, input bit [63:0] tdi_bits,
+                      output bit [63:0] tdo_bits);
+    job_tms = tms_bits;
+    run_job(JOB_WALK, edges, tdi_bits, tdo_bits);
   endtask
 
   task automatic idle(input int edges);

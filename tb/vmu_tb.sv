@@ -106,6 +106,12 @@ module vmu_tb;
     forever #(reg_period_ns / 2.0) reg_clk = !reg_clk;
   end
 
+  // The register host follows clk in test mode, as the register domain does
+  bit host_on_clk = 0;
+  logic host_clk;
+
+  assign host_clk = host_on_clk ? clk : reg_clk;
+
   always @(posedge clk) cycle <= cycle + 1;
 
   vmu dut (
@@ -256,7 +262,7 @@ module vmu_tb;
     .mmu_rsp_ppn(mmu_rsp_ppn), .mmu_rsp_r(mmu_rsp_r), .mmu_rsp_w(mmu_rsp_w));
 
   vmu_reg_host u_reg (
-    .reg_clk(reg_clk), .reg_rst_n(reg_rst_n), .reg_req(reg_req), .reg_write(reg_write),
+    .reg_clk(host_clk), .reg_rst_n(reg_rst_n), .reg_req(reg_req), .reg_write(reg_write),
     .reg_addr(reg_addr), .reg_wdata(reg_wdata), .reg_ack(reg_ack), .reg_rdata(reg_rdata));
 
   vmu_tap_host u_tap (.tck(tck), .tms(tms), .tdi(tdi), .tdo(tdo));
@@ -298,7 +304,7 @@ module vmu_tb;
     if (checks_on && !rst_n) check_reset_outputs("just after rst_n fell");
   end
 
-  always @(posedge reg_clk) begin
+  always @(posedge host_clk) begin
     if (checks_on && !reg_rst_n && reg_ack) fail("reg_ack high while reg_rst_n is low");
   end
 

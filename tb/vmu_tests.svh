@@ -264,27 +264,43 @@ task automatic test_stores();
   wait_drained("slow B");
 
   // A store behind an undrained store miss to the same slice is looked up
-  // and completes while AW is held. Four stores fill the write path first,
-  // so that the store miss stays in its bank. A load that waits for a store
-  // hit to another slice sits between them, so that the later stores are
-  // selected from the queue and not straight from the input register.
+  // and completes while AW is held, in each bank. Four stores fill the write
+  // path first, so that the store miss stays in its bank. A load that waits
+  // for a store hit to another slice sits between them, so that the later
+  // stores are selected from the queue and not straight from the input
+  // register.
   partners_fast();
-  base = window_va(6, 64 * 20 + 16);
-  load(base + 39'd64, 3, 2);
-  quiesce("before AW held");
+  for (int bank = 0; bank < 4; bank++) begin
+    base = window_va(6, 64 * (20 + 2 * bank) + 16 * bank);
+    load(base + 39'd64, 3, 2);
+    quiesce("before AW held");
+    u_axi.aw_ready_percent = 0;
+    for (int k = 0; k < 4; k++) store(window_va(6, 64 * (10 + k)), 3, 2);
+    wait_drained("write path filled");
+    store(base, 3, 1);
+    store(base + 39'd64, 3, 1);
+    load(base + 39'd64, 3, 2);
+    store(base + 39'd8, 3, 1);
+    store(base, 2, 1);
+    for (int waited = 0; waited < 400 && (u_seq.busy() || outstanding()); waited++) @(posedge clk);
+    if (u_seq.busy() || outstanding()) begin
+      fail($sformatf("stores behind an undrained store miss to their slice in bank %0d did not complete while AW was held", bank));
+    end
+    u_axi.aw_ready_percent = 100;
+    load(base, 3, 1);
+    quiesce("stores behind a held store miss");
+  end
+
+  // Load misses to lines whose store misses wait in the write path with AW
+  // held, two in the pending-write table and two in the drain queue. Each
+  // load must wait for its store's write.
   u_axi.aw_ready_percent = 0;
-  for (int k = 0; k < 4; k++) store(window_va(6, 64 * (10 + k)), 3, 2);
-  wait_drained("write path filled");
-  store(base, 3, 1);
-  store(base + 39'd64, 3, 1);
-  load(base + 39'd64, 3, 2);
-  store(base + 39'd8, 3, 1);
-  store(base, 2, 1);
-  for (int waited = 0; waited < 400 && (u_seq.busy() || outstanding()); waited++) @(posedge clk);
-  if (u_seq.busy() || outstanding()) fail("stores behind an undrained store miss to their slice did not complete while AW was held");
+  for (int k = 0; k < 4; k++) store(window_va(6, 64 * (30 + k)), 3, 2);
+  wait_drained("write path held");
+  for (int k = 0; k < 4; k++) load(window_va(6, 64 * (30 + k)), 3, 2);
+  wait_cycles(100);
   u_axi.aw_ready_percent = 100;
-  load(base, 3, 1);
-  quiesce("stores behind a held store miss");
+  quiesce("loads behind drained store misses");
 
   // A fabric that raises each ready only after it has seen the valid
   u_axi.ready_after_valid = 1;
@@ -530,10 +546,12 @@ task automatic test_synonyms();
 
   // A store miss through one name to a line resident under the other name
   // in way 1, 2 or 3: the resolve makes it a store hit on that way, and the
-  // lines of other pages in the lower ways keep their data
+  // lines of other pages in the lower ways keep their data. It runs in sets
+  // below and above 32.
   partners_fast();
-  for (int others = 1; others < 4; others++) begin
-    bit [11:0] offset = 12'(64 * (55 + others));
+  for (int round = 0; round < 6; round++) begin
+    int others = 1 + round % 3;
+    bit [11:0] offset = 12'(64 * ((round < 3 ? 20 : 55) + others));
     for (int page = 3; page < 3 + others; page++) load(window_va(page, offset), 3, 8);
     wait_drained("lower ways");
     load({second_vpn, offset}, 3, 8);
@@ -589,6 +607,44 @@ task automatic test_synonyms();
                      reads_of(good_line) - good_reads, reads_of(bad_line) - bad_reads));
     end
     read_poison.delete(bad_line);
+  end
+
+  // Synonym followers at chosen miss queue entries, with R held. Every
+  // element goes to bank 0, so the misses take the entries in element order,
+  // and each later load is offered once the misses before it have decided to
+  // read. Three cold lines take entries 0 to 2 and the failing line's read
+  // entry 3. A good line is read in entry 4 and followed through the other
+  // name in entry 5, and entry 6 follows entry 3. Each line is read once.
+  begin
+    bit [33:0] lines [5];
+    int reads_before [5];
+    quiesce("before entry followers");
+    for (int k = 0; k < 5; k++) begin
+      lines[k] = line_of({first_vpn, 12'(12'h200 + 64 * k)});
+      reads_before[k] = reads_of(lines[k]);
+    end
+    read_poison[lines[3]] = 1;
+    u_axi.hold_r = 1;
+    command = make(OP_LOAD, MODE_INDEXED, 3, {first_vpn, 12'h000}, 4);
+    for (int i = 0; i < 4; i++) command.set_index(i, 64'(12'h200 + 64 * i));
+    issue(command);
+    wait_cycles(40);
+    load({first_vpn, 12'h300}, 3, 1);
+    wait_cycles(30);
+    command = make(OP_LOAD, MODE_INDEXED, 3, {first_vpn, 12'h000}, 2);
+    command.set_index(0, 64'(distance) + 64'h300);
+    command.set_index(1, 64'(distance) + 64'h2C0);
+    issue(command);
+    wait_cycles(40);
+    u_axi.hold_r = 0;
+    wait_drained("entry followers");
+    for (int k = 0; k < 5; k++) begin
+      if (reads_of(lines[k]) != reads_before[k] + 1) begin
+        fail($sformatf("line %0d of the entry followers was read %0d times, expected once", k,
+                       reads_of(lines[k]) - reads_before[k]));
+      end
+    end
+    read_poison.delete(lines[3]);
   end
 
   // Random traffic on page 0 under all three names
@@ -1156,6 +1212,19 @@ task automatic test_bist();
     if (data[8:0] != {pattern[7:0], 1'b0}) fail($sformatf("code %b is not BYPASS: %b", code, data[8:0]));
   end
 
+  // Scans through Pause and Exit2. The IR scan leaves Capture-IR straight to
+  // Exit1-IR, pauses before and after its four bits and loads IDCODE. The DR
+  // scan pauses before its first bit and after bit 15.
+  begin
+    bit [63:0] tdo_bits;
+    bit [31:0] idcode;
+    u_tap.walk(16, tms_path("1101001000010110"), {48'd0, 4'b0001, 8'd0}, tdo_bits);
+    if (tdo_bits[11:8] != 4'b0001) fail($sformatf("IR captured %b in a scan with pauses", tdo_bits[11:8]));
+    u_tap.walk(44, tms_path({"1010010", "0000000000000001", "010", "0000000000000001", "10"}), 0, tdo_bits);
+    idcode = {tdo_bits[41:26], tdo_bits[22:7]};
+    if (idcode != IDCODE_VALUE) fail($sformatf("IDCODE read with pauses reads %h", idcode));
+  end
+
   // Lines and TLB entries that the run must clear
   for (int page = 0; page < 2; page++) issue(make(OP_LOAD, MODE_UNIT, 3, window_va(page, 0), 64));
   quiesce("before BIST");
@@ -1245,6 +1314,28 @@ task automatic test_bist();
   bist_wait_done(status);
   if (status[24:0] != '1) fail($sformatf("second run status %h", status));
   wait_drained("command after BIST");
+
+  // A command offered so that its handshake falls in the clk cycle in which
+  // the start request leaves its two-flop synchroniser. Either the start is
+  // refused, or the run waits for the command. The command completes, and no
+  // run is left going with a failing macro.
+  bist_write_start(0);
+  bist_write_start(1);
+  @(posedge clk);
+  #(period_ns / 4.0);
+  load(window_va(1, 64 * 11));
+  wait_drained("command in the start cycle");
+  u_tap.instruction(u_tap.MBIST_STATUS);
+  begin
+    int polls = 0;
+    do begin
+      bist_status(status);
+      polls++;
+    end while (status[27] && polls < 12);
+  end
+  if (status[27] || !status[25] || status[24:0] != '1) begin
+    fail($sformatf("status after a start beside a command: %h, expected done with every pass bit", status));
+  end
 
   // rst_n stops a run and clears its status; cmd_ready comes back at once
   bist_write_start(0);
@@ -1507,6 +1598,33 @@ task automatic test_reset();
   wait_drained("all resets");
   quiesce("all resets");
   check_after_rst_n("all resets");
+
+  // Test mode without scan: the register domain runs on clk and the reset
+  // synchronisers pass their inputs straight through. test_mode changes only
+  // while rst_n and reg_rst_n are low, more than 10 ns before they rise.
+  for (int mode = 1; mode >= 0; mode--) begin
+    enter_rst_n();
+    reg_rst_n = 0;
+    #(period_ns * 4);
+    test_mode = 1'(mode);
+    host_on_clk = 1'(mode);
+    #(period_ns * 16);
+    @(posedge clk);
+    rst_n <= 1;
+    reg_rst_n <= 1;
+    released = cycle;
+    load(window_va(2, 64 * random_range(0, 63)), 3, 8);
+    wait_accepted();
+    if (u_seq.accept_cycle - released > 4) fail($sformatf("command after rst_n accepted %0d cycles late (test_mode %0d)", u_seq.accept_cycle - released, mode));
+    wait_drained("first command after test_mode changed");
+    register_expect(REG_ID, '1, ID_VALUE, $sformatf("ID with test_mode %0d", mode));
+    set_count_enable(0);
+    register_expect(REG_CONTROL, 32'h3, 32'h0, $sformatf("CONTROL with test_mode %0d", mode));
+    set_count_enable(1);
+    random_traffic(10, 40);
+    quiesce($sformatf("test_mode %0d", mode));
+    check_counters($sformatf("test_mode %0d", mode));
+  end
 
   random_traffic(30, 40);
   quiesce("reset");
