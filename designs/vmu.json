@@ -20,6 +20,7 @@
     "rtl/front/vmu_return.sv",
     "rtl/lib/vmu_clock_gate.sv",
     "rtl/lib/vmu_clock_mux.sv",
+    "rtl/lib/vmu_reset_copy.sv",
     "rtl/lib/vmu_reset_sync.sv",
     "rtl/lib/vmu_sram_256x128.sv",
     "rtl/lib/vmu_sram_64x256.sv",

@@ -141,30 +141,31 @@ module vmu
   // Reset fan-out
   // Every unit takes the core reset from a flop of its own, which is placed near
   // it, because one synchroniser output cannot reach every flop of the die in a
-  // cycle. keep stops synthesis from merging the copies.
+  // cycle. The copies assert with the synchroniser, so no unit runs a cycle on
+  // its power-up state, and they release one cycle after it. They are not
+  // scanned.
   logic       front_rst_n;
   logic       mem_rst_n;
   logic [3:0] bank_rst_n;
   logic       regs_rst_n;
   logic       bist_rst_n;
 
-  (* keep *) always_ff @(posedge clk) front_rst_n <= core_rst_n;
-  (* keep *) always_ff @(posedge clk) mem_rst_n <= core_rst_n;
-  (* keep *) always_ff @(posedge clk) bank_rst_n[0] <= core_rst_n;
-  (* keep *) always_ff @(posedge clk) bank_rst_n[1] <= core_rst_n;
-  (* keep *) always_ff @(posedge clk) bank_rst_n[2] <= core_rst_n;
-  (* keep *) always_ff @(posedge clk) bank_rst_n[3] <= core_rst_n;
-  (* keep *) always_ff @(posedge clk) regs_rst_n <= core_rst_n;
-  (* keep *) always_ff @(posedge clk) bist_rst_n <= core_rst_n;
-
   // Copies for the output gates of each edge, released in the same cycle as the units
   logic       south_rst_n;
   logic       north_rst_n;
   logic       east_rst_n;
 
-  (* keep *) always_ff @(posedge clk) south_rst_n <= core_rst_n;
-  (* keep *) always_ff @(posedge clk) north_rst_n <= core_rst_n;
-  (* keep *) always_ff @(posedge clk) east_rst_n <= core_rst_n;
+  vmu_reset_copy u_front_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(front_rst_n));
+  vmu_reset_copy u_mem_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(mem_rst_n));
+  vmu_reset_copy u_bank0_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(bank_rst_n[0]));
+  vmu_reset_copy u_bank1_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(bank_rst_n[1]));
+  vmu_reset_copy u_bank2_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(bank_rst_n[2]));
+  vmu_reset_copy u_bank3_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(bank_rst_n[3]));
+  vmu_reset_copy u_regs_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(regs_rst_n));
+  vmu_reset_copy u_bist_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(bist_rst_n));
+  vmu_reset_copy u_south_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(south_rst_n));
+  vmu_reset_copy u_north_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(north_rst_n));
+  vmu_reset_copy u_east_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(east_rst_n));
 
   vmu_reset_sync u_reg_reset (
     .clk       (reg_clock),
