@@ -6,7 +6,7 @@ BUILD := build
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all ci ci-function ci-flow bench mutants early early-bank early-top ci-place ci-top-synth lock unit xcheck model docs signoff clean
+.PHONY: all ci ci-function ci-flow bench coverage mutants early early-bank early-top ci-place ci-top-synth lock unit xcheck model docs signoff own-checks clean
 
 all: ci
 
@@ -19,6 +19,7 @@ ci: ci-function ci-flow
 ci-function:
 	$(MAKE) lock
 	$(MAKE) bench
+	$(MAKE) coverage
 	$(MAKE) mutants
 	$(MAKE) unit
 	$(MAKE) xcheck
@@ -33,6 +34,10 @@ lock:
 bench:
 	signoff run signoff/vmu_bank.toml --only lock,design,bench --out $(BUILD)/signoff/ci-bank
 	signoff run signoff/vmu.toml --only lock,design,bench --out $(BUILD)/signoff/ci-top
+
+coverage:
+	signoff run signoff/vmu_bank.toml --only coverage --out $(BUILD)/signoff/ci-bank-coverage
+	signoff run signoff/vmu.toml --only coverage --out $(BUILD)/signoff/ci-top-coverage
 
 mutants:
 	signoff run signoff/vmu_bank.toml --only mutants -j $(MUTANT_CORES) --out $(BUILD)/signoff/ci-bank-mutants
@@ -75,6 +80,30 @@ model:
 	models/murphi/run.sh
 
 -include flow/Makefile.inc
+-include tests/netlist/netlist.mk
+
+# Both levels from a clean checkout to GDS, the whole sign-off of each, and the project's own checks on the final
+# netlists. Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_STATUS = $(BUILD)/signoff/status
+BANK_FINAL_NETLIST = $(BANK_RESULTS)/6_eco.v
+TOP_FINAL_NETLIST = $(TOP_RESULTS)/6_eco.v
+
+signoff:
+	mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) bank-eco bank-abstract
+	$(MAKE) top-eco
+	signoff run signoff/vmu_bank.toml --out $(BUILD)/signoff/vmu_bank; echo $$? > $(SIGNOFF_STATUS)/vmu_bank
+	signoff run signoff/vmu.toml --out $(BUILD)/signoff/vmu; echo $$? > $(SIGNOFF_STATUS)/vmu
+	$(MAKE) own-checks; echo $$? > $(SIGNOFF_STATUS)/own-checks
+	grep -H . $(SIGNOFF_STATUS)/*
+	! grep -qv '^0$$' $(SIGNOFF_STATUS)/*
+
+own-checks:
+	mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) netlist-scan BANK_NETLIST=$(BANK_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST); echo $$? > $(SIGNOFF_STATUS)/netlist-scan
+	$(MAKE) netlist-xcheck BANK_NETLIST=$(BANK_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST); echo $$? > $(SIGNOFF_STATUS)/netlist-xcheck
+	scripts/checks/targets.sh; echo $$? > $(SIGNOFF_STATUS)/targets
+	! grep -qv '^0$$' $(SIGNOFF_STATUS)/netlist-scan $(SIGNOFF_STATUS)/netlist-xcheck $(SIGNOFF_STATUS)/targets
 
 clean:
 	rm -rf $(BUILD)/*

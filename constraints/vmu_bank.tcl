@@ -82,3 +82,11 @@ set_input_delay {*}$outside -max 650 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# flow only
+# Every sign-off mode holds scan_en, so the flow repairs only its hold side. The fanout bound makes placement
+# buffer the wide nets (rst_n, scan_en and the queue selects) before the tree, when there is room for it.
+if {$vmu_mode eq "flow" && ![info exists vmu_abstract]} {
+  set_false_path -setup -from [get_ports scan_en]
+  set_max_fanout 32 [current_design]
+}

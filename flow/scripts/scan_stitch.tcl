@@ -101,11 +101,17 @@ proc new_net {block name} {
   return $net
 }
 
-# The net that leaves a port, on a new net, so that the tie cell that the RTL put there is left alone.
+# The net that leaves a port, on a new net, so that the tie cell that the RTL put there is left alone. The new net
+# takes the port's name and the old one gives it up, because write_verilog leaves a port unconnected whose net is
+# named otherwise.
 proc port_net {block port} {
   set bterm [$block findBTerm $port]
-  set net [new_net $block scan_port_$port]
+  set old [$bterm getNet]
   $bterm disconnect
+  if {$old ne "NULL"} {
+    $old rename scan_rtl_$port
+  }
+  set net [new_net $block $port]
   $bterm connect $net
   return $net
 }
@@ -198,16 +204,40 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 puts "scan_stitch: $chains chains, [llength $flops] flops, $lockups lockup latches"
 
-# Ties that drove the scan outputs in the RTL, and nets left empty
-foreach net [$block getNets] {
-  set iterms [$net getITerms]
-  if {[llength [$net getBTerms]] || [llength $iterms] > 1} continue
-  if {[llength $iterms] == 1} {
-    set inst [[lindex $iterms 0] getInst]
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
-    odb::dbInst_destroy $inst
+# Cells that the RTL's ties and the port buffers on the scan ports leave without a use: a tie or buffer whose output
+# reaches nothing, or whose input nothing drives, until none is left, and then the empty nets
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} continue
+    set dead 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+          set dead 1
+        }
+      } elseif {[$iterm isInputSignal]} {
+        set driven [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driven 1 }
+          }
+        }
+        if {!$driven} { set dead 1 }
+      }
+    }
+    if {$dead} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
   }
-  odb::dbNet_destroy $net
+}
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
 }
 
 # Supplies of the new cells, and of the buffers that timing-driven placement added

@@ -56,7 +56,9 @@ export POST_GLOBAL_PLACE_TCL = $(VMU_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 8
 
 # clock tree and repair, for the stages after placement
-export HOLD_SLACK_MARGIN = 10
+# Hold at sign-off came out up to 8 ps below the flow's, and slews up to 9% over the limit.
+export HOLD_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VMU_ROOT)/flow/scripts/post_cts.tcl
 export VMU_SDC = $(SDC_FILE)

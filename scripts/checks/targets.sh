@@ -18,7 +18,7 @@ for corner in $CORNERS; do
     name=$([ $level = bank ] && echo vmu_bank || echo vmu)
     file=$LATENCY_DIR/latency_${name}_$corner.txt
     rm -f "$file"
-    if ! make -f flow/Makefile.inc $level-run NUM_CORES=2 CORNERS=$corner BANK_WORK="$BANK_WORK" TOP_WORK="$TOP_WORK" \
+    if ! make -f flow/Makefile.inc $level-run BANK_VIEWS= NUM_CORES=2 CORNERS=$corner BANK_WORK="$BANK_WORK" TOP_WORK="$TOP_WORK" \
         LATENCY_FILE="$file" RUN_SCRIPT=$PWD/scripts/checks/latency.tcl > "$LATENCY_DIR/latency_${name}_$corner.log" 2>&1; then
       echo "latency session $name $corner failed, see $LATENCY_DIR/latency_${name}_$corner.log"
       rm -f "$file"

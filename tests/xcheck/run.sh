@@ -9,7 +9,7 @@ cells=${CELL_MODELS:-/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_
 mkdir -p "$build"
 cd "$root"
 
-iverilog -g2012 -o "$build/xcheck.vvp" -s vmu_xcheck_tb \
+iverilog -g2012 -I tests/xcheck -o "$build/xcheck.vvp" -s vmu_xcheck_tb \
   models/ram/vmu_ram_fault_pkg.sv $(cat rtl/top.f) \
   $(ls models/ram/*.sv | grep -v vmu_ram_fault_pkg) \
   $cells tests/xcheck/vmu_xcheck_tb.sv
