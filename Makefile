@@ -102,8 +102,9 @@ own-checks:
 	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) netlist-scan BANK_NETLIST=$(BANK_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST); echo $$? > $(SIGNOFF_STATUS)/netlist-scan
 	$(MAKE) netlist-xcheck BANK_NETLIST=$(BANK_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST); echo $$? > $(SIGNOFF_STATUS)/netlist-xcheck
+	scripts/checks/flat_sta.sh --top-netlist $(TOP_FINAL_NETLIST) --bank-netlist $(BANK_FINAL_NETLIST) --out $(BUILD)/flat-sta; echo $$? > $(SIGNOFF_STATUS)/flat-sta
 	scripts/checks/targets.sh; echo $$? > $(SIGNOFF_STATUS)/targets
-	! grep -qv '^0$$' $(SIGNOFF_STATUS)/netlist-scan $(SIGNOFF_STATUS)/netlist-xcheck $(SIGNOFF_STATUS)/targets
+	! grep -qv '^0$$' $(SIGNOFF_STATUS)/netlist-scan $(SIGNOFF_STATUS)/netlist-xcheck $(SIGNOFF_STATUS)/flat-sta $(SIGNOFF_STATUS)/targets
 
 clean:
 	rm -rf $(BUILD)/*

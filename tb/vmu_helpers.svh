@@ -92,6 +92,8 @@ endtask
 task automatic start_up();
   setup_world();
   partners_fast();
+  // The resets fall just after power-up, so that every flop with an asynchronous reset sees the edge.
+  #(0.05);
   rst_n = 0;
   reg_rst_n = 0;
   trst_n = 0;

@@ -7,9 +7,9 @@ module vmu_tb;
   // Clocks and resets
   logic clk = 0;
   logic reg_clk = 0;
-  logic rst_n = 0;
-  logic reg_rst_n = 0;
-  logic trst_n = 0;
+  logic rst_n = 1;
+  logic reg_rst_n = 1;
+  logic trst_n = 1;
   realtime period_ns = 0.938;
   realtime reg_period_ns = 4.0;
 

@@ -79,3 +79,6 @@ export VMU_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(VMU_ROOT)/flow/scripts/pre_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Leaf clusters as in the bank
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 25

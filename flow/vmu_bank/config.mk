@@ -67,3 +67,6 @@ export VMU_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(VMU_ROOT)/flow/scripts/pre_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Leaf clusters of at most 16 sinks within 25 um: with the defaults three leaves reached 64 ps of slew at TT (limit 60).
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 25
