@@ -6,7 +6,7 @@ bank = "build/flow-bank/results/asap7/vmu_bank/base"
 
 [files]
 synth = "build/flow-top/results/asap7/vmu/base/1_2_yosys.v"
-odb = "build/flow-top/results/asap7/vmu/base/6_final.odb"
+odb = "build/flow-top/results/asap7/vmu/base/6_eco.odb"
 gds = "build/flow-top/results/asap7/vmu/base/6_final.gds"
 
 # Test ports, with budgets of the specification: scan data against clk, the TAP against tck
@@ -71,3 +71,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent while the clock is low, where a chain changes clock tree"
+
+# Bump feed points of the checkerboard at 50 um pitch, written by flow/scripts/bump_sources.tcl from the top's
+# floorplan (make -f flow/Makefile.inc top-bumps)
+[power.sources]
+VDD = [["M9", 25.400, 19.000], ["M9", 25.400, 25.000], ["M9", 25.400, 31.000], ["M9", 25.400, 119.000], ["M9", 25.400, 125.000], ["M9", 25.400, 131.000], ["M9", 75.400, 69.000], ["M9", 75.400, 75.000], ["M9", 75.400, 81.000], ["M9", 75.400, 169.000], ["M9", 75.400, 175.000], ["M9", 75.400, 181.000], ["M9", 125.400, 19.000], ["M9", 125.400, 25.000], ["M9", 125.400, 31.000], ["M9", 125.400, 119.000], ["M9", 125.400, 125.000], ["M9", 125.400, 131.000], ["M9", 175.400, 69.000], ["M9", 175.400, 75.000], ["M9", 175.400, 81.000], ["M9", 175.400, 169.000], ["M9", 175.400, 175.000], ["M9", 175.400, 181.000], ["M9", 225.400, 19.000], ["M9", 225.400, 25.000], ["M9", 225.400, 31.000], ["M9", 225.400, 119.000], ["M9", 225.400, 125.000], ["M9", 225.400, 131.000], ["M9", 275.400, 69.000], ["M9", 275.400, 75.000], ["M9", 275.400, 81.000], ["M9", 275.400, 169.000], ["M9", 275.400, 175.000], ["M9", 275.400, 181.000], ["M9", 325.400, 19.000], ["M9", 325.400, 25.000], ["M9", 325.400, 31.000], ["M9", 325.400, 119.000], ["M9", 325.400, 125.000], ["M9", 325.400, 131.000]]
+VSS = [["M9", 23.000, 69.000], ["M9", 23.000, 75.000], ["M9", 23.000, 81.000], ["M9", 23.000, 169.000], ["M9", 23.000, 175.000], ["M9", 23.000, 181.000], ["M9", 73.000, 19.000], ["M9", 73.000, 25.000], ["M9", 73.000, 31.000], ["M9", 73.000, 119.000], ["M9", 73.000, 125.000], ["M9", 73.000, 131.000], ["M9", 123.000, 69.000], ["M9", 123.000, 75.000], ["M9", 123.000, 81.000], ["M9", 123.000, 169.000], ["M9", 123.000, 175.000], ["M9", 123.000, 181.000], ["M9", 173.000, 19.000], ["M9", 173.000, 25.000], ["M9", 173.000, 31.000], ["M9", 173.000, 119.000], ["M9", 173.000, 125.000], ["M9", 173.000, 131.000], ["M9", 223.000, 69.000], ["M9", 223.000, 75.000], ["M9", 223.000, 81.000], ["M9", 223.000, 169.000], ["M9", 223.000, 175.000], ["M9", 223.000, 181.000], ["M9", 273.000, 19.000], ["M9", 273.000, 25.000], ["M9", 273.000, 31.000], ["M9", 273.000, 119.000], ["M9", 273.000, 125.000], ["M9", 273.000, 131.000], ["M9", 323.000, 69.000], ["M9", 323.000, 75.000], ["M9", 323.000, 81.000], ["M9", 323.000, 169.000], ["M9", 323.000, 175.000], ["M9", 323.000, 181.000]]

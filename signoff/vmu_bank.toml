@@ -3,7 +3,7 @@ design = "designs/vmu_bank.json"
 
 [files]
 synth = "build/flow-bank/results/asap7/vmu_bank/base/1_2_yosys.v"
-odb = "build/flow-bank/results/asap7/vmu_bank/base/6_final.odb"
+odb = "build/flow-bank/results/asap7/vmu_bank/base/6_eco.odb"
 gds = "build/flow-bank/results/asap7/vmu_bank/base/6_final.gds"
 
 # Port budgets of the bank edge: of the 910 ps after uncertainty, 500 go to the top's side of the channel
@@ -60,3 +60,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent while the clock is low, one where each chain leaves the bank"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_mask", "test_mode"]
+reason = "fill_mask is held at 0 by the top and unused (partition contract), and the bank has no test clocking of its own, so test_mode only stands in the contract for a later use"
