@@ -280,6 +280,30 @@ the 300 ps of the scan ports.
 The tester changes them only with ``clk`` stopped or at least one 10 ns period
 before the next capture edge.
 
+Clock trees
+-----------
+
+Each level has its own tree, built by the flow's tree builder from one strong
+buffer (``BUFx12_ASAP7_75t_L``) with its wires on M5 and above, where the
+resistance per micron is about a third of the lower layers'. Leaf clusters hold at
+most 16 sinks within 25 um. The SRAM macros are taken off the tree while it is
+built and then hang on the register leaf nearest their clock pin, so they are
+clocked with the registers around them instead of on a separate, earlier macro
+tree.
+
+At the top the four banks are also taken off the tree. Their registers sit one
+bank tree behind the bank's clock pin (about 260 ps at SS in the bank's view), so
+each bank pin is fed from the clock port through a driver at the port, a trunk
+along the banks' north edge and a buffer above the pin. The flow then adds delay
+buffers to each feed until the bank's registers meet the median of the top's
+registers at SS. For example, in run r10 the bank pins arrived at 151 to 177 ps,
+and 5 or 6 buffers of about 24 ps brought the banks' registers to the top's
+median of 550 ps.
+
+The clock gates are left to the tree builder, which balances each gated branch
+against the free ones with delay buffers. That is coarse at the top, where about
+300 gates each drive 30 registers on average: the run records give the spread.
+
 Resets
 ------
 
@@ -293,7 +317,10 @@ reset, so they fall as soon as the reset is asserted. The synchronised core rese
 is registered once more for each unit (front, memory side, each bank, register
 port and BIST), so that no single net has to reach every flop of the die in a
 cycle. These copies are kept apart in synthesis, and each unit's ready and valid
-outputs stay low until its own copy is released. A unit therefore leaves reset
+outputs stay low until its own copy is released. A copy takes the synchronised
+reset on its asynchronous reset pin, so it falls together with it and no unit
+runs a clock edge on its power-up state, and it rises one edge after it. The
+copies are not scanned. A unit therefore leaves reset
 three ``clk`` edges after ``rst_n`` rises, and the banks take their copy from the
 top.
 

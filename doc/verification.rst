@@ -158,11 +158,11 @@ Runs
      - Values, COUNT_ENABLE, COUNT_CLEAR, IDLE with a translation or a write outstanding, RW1C, undefined addresses read 0.
      - 
    * - bist
-     - IDCODE, IR capture, BYPASS on every other code, a measured run, MBIST_START written with 1 over a stored 1, starts refused in five phases of a stream, a run with a stuck bit in the TLB macro, ``trst_n`` and ``rst_n`` during a run.
+     - IDCODE and IR scans through Pause-DR and Pause-IR, a command handshake in the cycle the start request reaches the controller, IR capture, BYPASS on every other code, a measured run, MBIST_START written with 1 over a stored 1, starts refused in five phases of a stream, a run with a stuck bit in the TLB macro, ``trst_n`` and ``rst_n`` during a run.
      - Pass bits, done, refused, running, no run from a second 1 without a 0 between, STATUS.BIST_ACTIVE, ``cmd_ready`` low during a run, no line or TLB entry after a run, macro 24 alone failing, status kept over ``trst_n`` and cleared by ``rst_n``.
      - L3, L5
    * - reset
-     - Random inputs while every reset is low, each reset alone in mid-traffic, ``trst_n`` in Shift-IR and with ``tck`` stopped, ``rst_n`` and ``reg_rst_n`` in every clk cycle of a register access, all three together.
+     - A test-mode section (``test_mode`` changed only while ``rst_n`` and ``reg_rst_n`` are low, register accesses and commands with the register host on ``clk``), random inputs while every reset is low, each reset alone in mid-traffic, ``trst_n`` in Shift-IR and with ``tck`` stopped, ``rst_n`` and ``reg_rst_n`` in every clk cycle of a register access, all three together.
      - No transfer during a reset, accesses in flight over ``rst_n`` complete, accesses over ``reg_rst_n`` are abandoned, an access on each port in the first cycle after each reset, state cleared by ``rst_n`` and kept over ``reg_rst_n``, a command accepted within 4 cycles of ``rst_n``.
      - L4, L5
    * - random
@@ -208,6 +208,36 @@ simulation prints ``XCHECK PASS``. ``+unknown_cmd_valid`` (also ``_reg_req``,
 ``_tms``, ``_mmu_req_ready``) leaves that input at X to show the check failing.
 ``CELL_MODELS`` overrides the list of kit cell models.
 
+Resets at power-up
+------------------
+
+Every run starts with the resets released and lowers them 50 ps in, before the
+first clock edge. The flops with an asynchronous reset (the reset synchronisers
+and the units' reset copies) then see an edge, so from a random or all-ones
+start no unit runs a clock edge on its power-up state. Gate-level runs from
+such starts are how the sign-off tool checks the netlists, and with ``rst_n``
+low from time 0 they failed on RTL assertions at the first edge.
+
+Netlist checks
+--------------
+
+The sign-off tool runs every bench run on the synthesized and the final netlist
+of each level, and measures coverage (90% of lines and branches, run in CI).
+The project adds two checks on the final netlists, under ``tests/netlist/``
+(``make netlist-scan``, ``make netlist-xcheck``, and ``make netlist-cases`` for
+the bad inputs in ``tests/cases/netlist/``):
+
+* Scan shift. The chains are traced in the netlists themselves (scan_in to
+  scan_out through SI and QN, buffers, inverters and lockup latches), every scan
+  flop must lie on exactly one chain, and Icarus shifts a marker through every
+  chain of the bank alone and of the top with its four banks, which must come
+  out after exactly the traced length with the traced polarity.
+* Four-state reset. The top with its banks, every flop starting at X, reset at
+  the minimum lengths with ``tck`` stopped: no control output (valid, ready,
+  acknowledge, last, ``cmd_done_*``, ``tdo``) and no flop behind one may be X
+  from 4 cycles after reset, and one load through a TLB miss and a line miss
+  completes. Data outputs fed by flops without reset stay X and are listed.
+
 Checks seen failing
 -------------------
 
@@ -242,8 +272,10 @@ becomes X.
 What the bench does not check
 -----------------------------
 
-* Scan: ``test_mode`` and ``scan_en`` are held at 0 and ``scan_out`` is not
-  looked at. The scan shift simulation is a separate script.
+* Scan: ``scan_en`` is held at 0 and ``scan_out`` is not looked at. ``test_mode``
+  is 1 only in the reset run's test-mode section, which changes it while the
+  resets are low and runs the register host on ``clk``. Shifting is checked on
+  the netlists by a separate script (below).
 * Timing inside the unit beyond the figures and a few directed cases: it checks
   one fabric read for two synonym misses, a refill into a full set that is
   installed, a refill that takes the one way of its set left unprotected, and

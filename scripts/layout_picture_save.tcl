@@ -14,5 +14,18 @@ gui::set_display_controls "Shape Types/Routing/*" visible false
 if {[info exists ::env(VMU_PICTURE_DENSITY)]} {
   gui::set_display_controls "Heat Maps/Placement Density" visible true
 }
+
+# The congestion map needs the global routes of this session (layout_picture.tcl routes them).
+if {[info exists ::env(VMU_PICTURE_CONGESTION)]} {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+}
+
+# VMU_PICTURE_AREA crops to "x0 y0 x1 y1" in um.
 set pixels [expr {[info exists ::env(VMU_PICTURE_WIDTH)] ? $::env(VMU_PICTURE_WIDTH) : 800}]
-save_image -resolution [expr {$width / double($pixels)}] $::env(VMU_PICTURE)
+if {[info exists ::env(VMU_PICTURE_AREA)]} {
+  lassign $::env(VMU_PICTURE_AREA) x0 y0 x1 y1
+  save_image -area [list $x0 $y0 $x1 $y1] -resolution [expr {($x1 - $x0) / double($pixels)}] $::env(VMU_PICTURE)
+} else {
+  save_image -resolution [expr {$width / double($pixels)}] $::env(VMU_PICTURE)
+}

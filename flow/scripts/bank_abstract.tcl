@@ -4,8 +4,15 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # CI takes its views from the globally placed bank, the top's placement from the legalized one, and its clock tree
 # and routing from the routed and extracted bank.
+# "eco" names the final database of the ECO variant.
 set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "3_place"}]
-read_db $::env(RESULTS_DIR)/$stage.odb
+if {$stage eq "eco"} {
+  set source_dir [file join [file dirname $::env(RESULTS_DIR)] eco]
+  read_db $source_dir/6_final.odb
+} else {
+  set source_dir $::env(RESULTS_DIR)
+  read_db $source_dir/$stage.odb
+}
 if {![string match 3_* $stage]} {
   set ::clock_tree_built 1
 }
@@ -16,8 +23,8 @@ set vmu_mode flow
 source constraints/vmu_bank.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-if {$stage eq "6_final"} {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+if {$stage in {6_final eco}} {
+  read_spef $source_dir/6_final.spef
 } else {
   estimate_parasitics -placement
 }

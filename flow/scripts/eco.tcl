@@ -1,11 +1,21 @@
-# ECO on the routed database, written as a stage of its own (6_eco.odb and its netlist)
+# ECO on the routed database. It reads the base variant's 6_final, and writes 6_1_fill.odb and .sdc of the variant
+# named by ECO_RESULTS_DIR, from which the flow's own report and GDS steps make that variant's 6_final.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
+set eco_dir $::env(ECO_RESULTS_DIR)
+file mkdir $eco_dir
+
+# The extracted parasitics of the routed database, one corner at a time, as sign-off reads them. They are read
+# before any net is renamed.
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 
 # port names
 # A port whose net has another name is left unconnected by write_verilog. Such nets take the port's name; only names
-# change, so the layout and the GDS stay as they are.
+# change, so the layout stays as it is.
 set renamed 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -19,5 +29,45 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $renamed port nets renamed"
 
-orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
-write_verilog $::env(RESULTS_DIR)/6_eco.v -remove_cells [find_physical_only_masters]
+# hold
+set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+set before [sta::worst_slack_cmd min]
+puts [format "eco: worst hold slack %.1f ps, margin %s ps" [expr {$before * 1e12}] $margin]
+if {$before < $margin * 1e-12} {
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $margin -verbose
+  detailed_placement
+  check_placement
+
+  # The router redoes every net whose pins were added, resized or moved.
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq $master} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr touched
+      }
+    }
+  }
+  puts "eco: wires of $touched nets removed for rerouting"
+  global_route -end_incremental
+  detailed_route -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  puts [format "eco: worst hold slack %.1f ps after repair (placement parasitics of the new wires)" \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+orfs_write_db $eco_dir/6_1_fill.odb
+write_sdc -no_timestamp $eco_dir/6_1_fill.sdc

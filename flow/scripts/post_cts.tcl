@@ -166,5 +166,5 @@ if {[info exists ::vmu_bank_clocks] && [llength $::vmu_bank_clocks]} {
 set ::clock_tree_built 1
 read_sdc $::env(VMU_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper {*}[expr {[info exists ::env(VMU_CTS_REPAIR)] ? $::env(VMU_CTS_REPAIR) : ""}]
 detailed_placement

@@ -12,8 +12,10 @@ renames -wire
 opt -purge
 
 # clock gates
-# SE is tied low here and joined to scan_en by the scan script after the floorplan.
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+# SE is tied low here and joined to scan_en by the scan script after the floorplan. An enable gets a gate only if it
+# holds SYNTH_GATE_MIN registers or more (4 unless set).
+set gate_min [expr {[info exists ::env(SYNTH_GATE_MIN)] ? $::env(SYNTH_GATE_MIN) : 4}]
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $gate_min
 tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:ICGx1_ASAP7_75t_R
 
 # flops and latches

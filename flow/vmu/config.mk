@@ -40,6 +40,10 @@ export SYNTH_BLACKBOXES = vmu_bank
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
+# With a gate on every enable of 4 registers or more the top had 300 gates over 8,749 registers, and the tree builder
+# left 170 ps between gated branches (hold misses on 8,369 scan and data endpoints). From 16 registers up there are 81
+# gates over 7,017 registers, about the bank's count, and 1,732 registers take their enable through a mux.
+export SYNTH_GATE_MIN = 16
 
 # floorplan
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
@@ -79,6 +83,8 @@ export VMU_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(VMU_ROOT)/flow/scripts/pre_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# Leaf clusters as in the bank
-export CTS_CLUSTER_SIZE = 16
-export CTS_CLUSTER_DIAMETER = 25
+# While the RTL misses by 200 to 440 ps after placement, setup repair after the tree ran for 14 minutes without moving
+# the worst slack (bank 3's outputs into the memory side), so the top repairs only hold after the tree, and nothing at
+# global route.
+export VMU_CTS_REPAIR = -hold
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -56,8 +56,9 @@ export POST_GLOBAL_PLACE_TCL = $(VMU_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 8
 
 # clock tree and repair, for the stages after placement
-# Hold at sign-off came out up to 8 ps below the flow's, and slews up to 9% over the limit.
-export HOLD_SLACK_MARGIN = 20
+# Slews came out up to 9% over the limit at sign-off. A hold margin of 20 ps took the repair past its buffer limit
+# (RSZ-0060, 5,098 buffers), so the few ps that sign-off finds below the flow's hold are left to the ECO stage.
+export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VMU_ROOT)/flow/scripts/post_cts.tcl
@@ -67,6 +68,3 @@ export VMU_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(VMU_ROOT)/flow/scripts/pre_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# Leaf clusters of at most 16 sinks within 25 um: with the defaults three leaves reached 64 ps of slew at TT (limit 60).
-export CTS_CLUSTER_SIZE = 16
-export CTS_CLUSTER_DIAMETER = 25
