@@ -85,8 +85,8 @@ model:
 # Both levels from a clean checkout to GDS, the whole sign-off of each, and the project's own checks on the final
 # netlists. Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_STATUS = $(BUILD)/signoff/status
-BANK_FINAL_NETLIST = $(BANK_RESULTS)/6_eco.v
-TOP_FINAL_NETLIST = $(TOP_RESULTS)/6_eco.v
+BANK_FINAL_NETLIST = $(BANK_ECO)/6_final.v
+TOP_FINAL_NETLIST = $(TOP_ECO)/6_final.v
 
 signoff:
 	mkdir -p $(SIGNOFF_STATUS)
@@ -102,8 +102,8 @@ own-checks:
 	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) netlist-scan BANK_NETLIST=$(BANK_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST); echo $$? > $(SIGNOFF_STATUS)/netlist-scan
 	$(MAKE) netlist-xcheck BANK_NETLIST=$(BANK_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST); echo $$? > $(SIGNOFF_STATUS)/netlist-xcheck
-	scripts/checks/flat_sta.sh --top-netlist $(TOP_FINAL_NETLIST) --bank-netlist $(BANK_FINAL_NETLIST) --out $(BUILD)/flat-sta; echo $$? > $(SIGNOFF_STATUS)/flat-sta
-	scripts/checks/targets.sh; echo $$? > $(SIGNOFF_STATUS)/targets
+	scripts/checks/flat_sta.sh --top-netlist $(TOP_FINAL_NETLIST) --bank-netlist $(BANK_FINAL_NETLIST) --top-spef $(TOP_ECO)/6_final.spef --bank-spef $(BANK_ECO)/6_final.spef --out $(BUILD)/flat-sta; echo $$? > $(SIGNOFF_STATUS)/flat-sta
+	BANK_FINAL=$(BANK_ECO)/6_final.odb TOP_FINAL=$(TOP_ECO)/6_final.odb scripts/checks/targets.sh; echo $$? > $(SIGNOFF_STATUS)/targets
 	! grep -qv '^0$$' $(SIGNOFF_STATUS)/netlist-scan $(SIGNOFF_STATUS)/netlist-xcheck $(SIGNOFF_STATUS)/flat-sta $(SIGNOFF_STATUS)/targets
 
 clean:

@@ -10,8 +10,9 @@ and budgets in the Specification chapter.
 Views
 -----
 
-The block will be handed over as the views below. The flow stops at placement
-today, so none of them is built yet, and there is no make target for them.
+The block will be handed over as the views below. The bank is built to GDS
+today, but the top stops at global routing, so none of them is built yet, and
+there is no make target for them.
 
 ==================================  ===============================================================
 file                                content

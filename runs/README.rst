@@ -3,7 +3,10 @@ Runs
 
 Every run below was made on this project's machine with 8 threads unless its
 record says otherwise. Timing is at the slow corner in func mode with 28 ps of
-setup uncertainty and 5% OCV. Before the clock tree, clocks are ideal and the
+setup uncertainty and 5% OCV, from the sign-off run where there is one (r08,
+r09; hold there is the worst over corners) and from the flow's own reports
+otherwise (r10: after placement; its hold is after the tree, without repair, and
+its overflow after 10 of the router's extra iterations). Before the clock tree, clocks are ideal and the
 parasitics are estimated from placement, so those figures are estimates. Hold
 is shown once clocks are built. Area is the standard-cell area without macros.
 
@@ -19,4 +22,7 @@ r06    vmu        detailed placement,     -4.8        -17.7        \-          \
                   setup repair
 r07    vmu        detailed placement,     -34.2       -38.8        \-          \-        \-     8,104
                   setup repair
+r08    vmu_bank   GDS, sign-off run       -34.4       -1,279       -8.0        0         0      3,828
+r09    vmu_bank   GDS, ECO, sign-off run  -76.8       -161         -4.5        0         0      3,815
+r10    vmu        global route, stopped   -444.9      -67,247      -199        24,446    \-     8,917
 =====  =========  ======================  ==========  ===========  ==========  ========  =====  ===========

@@ -6,8 +6,8 @@ bank = "build/flow-bank/results/asap7/vmu_bank/base"
 
 [files]
 synth = "build/flow-top/results/asap7/vmu/base/1_2_yosys.v"
-odb = "build/flow-top/results/asap7/vmu/base/6_eco.odb"
-gds = "build/flow-top/results/asap7/vmu/base/6_final.gds"
+odb = "build/flow-top/results/asap7/vmu/eco/6_final.odb"
+gds = "build/flow-top/results/asap7/vmu/eco/6_final.gds"
 
 # Test ports, with budgets of the specification: scan data against clk, the TAP against tck
 [[timing.port]]
@@ -63,7 +63,7 @@ model = ["models/ram/vmu_ram_fault_pkg.sv", "models/ram/fakeram7_64x256.sv"]
 [[macro]]
 name = "vmu_bank"
 lef = "$bank/vmu_bank.lef"
-gds = "$bank/6_final.gds"
+gds = "build/flow-bank/results/asap7/vmu_bank/eco/6_final.gds"
 lib = { slow = "$bank/vmu_bank_slow.lib", typical = "$bank/vmu_bank_typical.lib", fast = "$bank/vmu_bank_fast.lib" }
 
 [[inserted]]

@@ -3,8 +3,8 @@ design = "designs/vmu_bank.json"
 
 [files]
 synth = "build/flow-bank/results/asap7/vmu_bank/base/1_2_yosys.v"
-odb = "build/flow-bank/results/asap7/vmu_bank/base/6_eco.odb"
-gds = "build/flow-bank/results/asap7/vmu_bank/base/6_final.gds"
+odb = "build/flow-bank/results/asap7/vmu_bank/eco/6_final.odb"
+gds = "build/flow-bank/results/asap7/vmu_bank/eco/6_final.gds"
 
 # Port budgets of the bank edge: of the 910 ps after uncertainty, 500 go to the top's side of the channel
 [[timing.port]]

@@ -41,15 +41,43 @@ if {$before < $margin * 1e-12} {
   remove_fillers
   global_route -start_incremental
   repair_timing -hold -hold_margin $margin -verbose
+
+  # What the repair leaves (an input port straight into a chain's first SI, for example) gets a buffer on the pin.
+  set patched 0
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[string first / [get_full_name $pin]] < 0} continue
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -load_pins $pin -buffer_name eco_hold_$patched \
+      -net_name eco_hold_net_$patched
+    incr patched
+  }
+  puts "eco: $patched hold endpoints buffered by hand"
+
+  # Only new and resized cells may move in legalisation.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement
 
   # The router redoes every net whose pins were added, resized or moved.
+  set changed 0
   set touched 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq $master} continue
+    incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
@@ -60,9 +88,11 @@ if {$before < $margin * 1e-12} {
       }
     }
   }
-  puts "eco: wires of $touched nets removed for rerouting"
+  puts "eco: $changed cells added or resized, wires of $touched nets removed for rerouting"
   global_route -end_incremental
-  detailed_route -droute_end_iter 64 -verbose 1
+  if {$changed > 0} {
+    detailed_route -droute_end_iter 64 -verbose 1
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   puts [format "eco: worst hold slack %.1f ps after repair (placement parasitics of the new wires)" \
@@ -70,4 +100,4 @@ if {$before < $margin * 1e-12} {
 }
 
 orfs_write_db $eco_dir/6_1_fill.odb
-write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
+orfs_write_sdc $eco_dir/6_1_fill.sdc

@@ -166,5 +166,9 @@ if {[info exists ::vmu_bank_clocks] && [llength $::vmu_bank_clocks]} {
 set ::clock_tree_built 1
 read_sdc $::env(VMU_SDC)
 estimate_parasitics -placement
-repair_timing_helper {*}[expr {[info exists ::env(VMU_CTS_REPAIR)] ? $::env(VMU_CTS_REPAIR) : ""}]
-detailed_placement
+# VMU_CTS_REPAIR gives repair_timing's extra arguments, or "none" to leave timing as the tree left it.
+set repair [expr {[info exists ::env(VMU_CTS_REPAIR)] ? $::env(VMU_CTS_REPAIR) : ""}]
+if {$repair ne "none"} {
+  repair_timing_helper {*}$repair
+  detailed_placement
+}

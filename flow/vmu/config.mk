@@ -84,7 +84,8 @@ export PRE_CTS_TCL = $(VMU_ROOT)/flow/scripts/pre_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # While the RTL misses by 200 to 440 ps after placement, setup repair after the tree ran for 14 minutes without moving
-# the worst slack (bank 3's outputs into the memory side), so the top repairs only hold after the tree, and nothing at
-# global route.
-export VMU_CTS_REPAIR = -hold
+# the worst slack (bank 3's outputs into the memory side). The tree leaves 460 to 670 ps between the top's registers,
+# and hold repair then stops at its buffer limit (RSZ-0060, 8,200 endpoints). The top is therefore routed without
+# repair after the tree or at global route, and its timing is the next work.
+export VMU_CTS_REPAIR = none
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -9,17 +9,22 @@ write through. It is built in ASAP7 at 1.066 GHz with 25 SRAM macros, scan, an
 IEEE 1149.1 TAP and a March C- memory BIST, as one top level (`vmu`) with four
 identical hardened bank partitions (`vmu_bank`).
 
-![Top level after placement, placement density over the cells (run r07)](runs/pictures/r07_top_placed.png)
+![The bank after routing, run r09](runs/pictures/r09_bank_routed.png)
 
 ## Status
 
-The figures below come from commit `86d5073`; the run records name the commit
-of each run.
+The layout figures below come from the flow of commit `bae77fc` on the RTL of
+commit `94e9983` (runs r09 and r10), and the bench figures from commit `94e9983`.
+The run records in `runs/` name the commit of each run.
 
-Both levels are built at full size through placement and meet their placed
-timing target at SS: the bank with WNS -5.9 ps (run r02) and the top with -34.2
-ps after a setup repair at the end of placement (run r07). Nothing has been routed
-at the top.
+The bank (`vmu_bank`) has been taken through the designed clock tree, routing,
+an ECO stage and GDS, and the whole sign-off run passes every check but one:
+three clock-gate enables driven from the `ld_ready` input miss setup by 76.8 ps
+at SS, and two scan inputs miss hold at FF by up to 4.5 ps (run r09). The top
+(`vmu`) was placed and its tree built, but global routing did not converge and
+its timing misses by 445 ps after placement, so it was not routed in detail
+(run r10). RTL freeze is not declared, because the top's timing needs RTL
+changes.
 
 Closed:
 
@@ -27,44 +32,57 @@ Closed:
   design review table and integration notes in `doc/`.
 - Two Murphi models (messages between the units, and the bank pipeline cycle by
   cycle), whose findings are in the specification and whose counterexamples are
-  bench cases. `make model` passes (20.6 million and 13.8 million states, 88 s
-  and 121 s), and each broken variant in `tests/cases/murphi/` fails.
+  bench cases. `make model` passes, and each broken variant in
+  `tests/cases/murphi/` fails.
 - The whole RTL at full size, `REQ_DEPTH` 9, with all 25 macros behind wrappers
   with BIST muxes and comparators, and simulation models of the three macro types.
-- The self-checking top-level testbench with its reference model: twelve runs,
-  all passing on both levels' configurations, a four-state reset run in Icarus,
-  and the unit benches of bank, memory side, front and peripherals. Both levels'
-  mutant draws pass their bars in CI (the bank's catches 29 of 30).
-- Constraints by level and mode, with every exception's reason. The early checks
-  of both levels give SIGNOFF PARTIAL with sdc, constrained and exceptions passing.
-- The flow of both levels through placement, with the project's synthesis,
-  floorplan, macro, pin, power grid, scan swap and stitch, and placement repair
-  scripts, and the CI checks of floorplan, supply and constraints, each seen to
-  fail on a bad input in `tests/cases/`.
+- The self-checking top-level testbench with its reference model, twelve runs,
+  passing on both levels' configurations and, through the sign-off tool, on the
+  synthesized netlists of both levels and the final netlist of the bank from
+  random and all-ones starts. Coverage is 99.7% of lines and 99.2% of branches at
+  the top and 98.7% and 97.1% in the bank, checked in CI against 90%. The top's
+  mutant draw catches 30 of 30 and 18 of 20 in control logic, the bank's 29 of 30
+  and 16 of 20.
+- Constraints by level and mode, with every exception's reason.
+- The designed clock trees (clock wires on M5 and above, the SRAMs on the
+  register tree, the banks fed from the clock port at the top), the ECO stage,
+  and the bank's own power grid, which meets its IR drop limit (0.69% of 0.7%).
+- The project's own checks: scan shift through every chain and the four-state
+  reset run on the final netlists (`tests/netlist/`), flat timing across the
+  hierarchy (`scripts/checks/flat_sta.sh`) and the targets that the sign-off
+  tool does not measure (`scripts/checks/targets.sh`), each seen to fail on the
+  bad inputs in `tests/cases/`. On the bank's final netlist the scan shift passes
+  (8 chains of 523 to 524 flops, every scan flop on one chain).
 - The cases of the second review of the plan (S1 to S5 in `doc/design_review.rst`).
 
 Open:
 
-- Size. The top is 49,540 cells after synthesis, over its bar of 48,000, and
-  55,750 after placement, so both levels together hold about 148,000 placed
-  instances against the plan's 112,000. The front (24,898 cells) and the memory
-  side (about 19,200) are far above the plan's estimates.
-- Seven mutants of the top-level draw survive (in the miss queue, alias check,
-  write path, bank queue and command queue; `runs/r07_top_placement.rst` lists
-  them). Each needs a directed case or the reason it cannot be seen.
-- Stores reach 16 bytes per cycle at the fabric, one slice per W beat, and the
-  bench prints no store-stream figure.
-- The designed clock trees, routing, GDS, the hand-off views, coverage, the
-  netlist simulations and the whole sign-off run. Run r05 shows the bank with the
-  stock tree only (213 ps of skew).
-- `reg_clk` is defined in shift and tap mode by the limits, while the register
-  port runs on `clk` there through the test clock mux. The early checks pass;
-  the whole run's clock checks have not been run.
+- The top's timing. After placement it misses by 445 ps at SS (717 endpoints):
+  bank 3's outputs run across the die into some 20 gates of the miss queue, the
+  fill scheduler and the write path, and the AGU and the miss queue have long
+  paths of their own. These need RTL changes.
+- The top's clock tree. The tree builder leaves 460 to 673 ps between the top's
+  registers, and 8,200 hold misses down to -199 ps, so no repair was run on it.
+- The top's routing. Global routing overflowed (24,446 after 10 iterations,
+  mostly horizontal over the banks, whose views block M1 to M6, and in the north
+  strip over banks 1 and 2). Detailed routing, GDS, the ECO stage and the
+  whole sign-off run of the top, flat timing, the top's netlist checks and the
+  hand-off views are not run.
+- The bank's three clock gates whose enables come from `ld_ready`, and two hold
+  misses on scan inputs (r09), listed in `signoff/pending`.
+- Size. The top is 50,048 cells after synthesis (buffers and ties aside) against
+  its bar of 48,000, and 60,496 after placement. With 29,338 cells a bank, both
+  levels hold about 178,000 placed cells against the plan's 112,000.
+- Two mutants of the top-level draw survive with a written reason each
+  (`runs/r07_top_placement.rst`), and five of the bank's.
+- Stores reach 16 bytes per cycle at the fabric, and the bench prints no
+  store-stream figure.
+- The limits give `reg_clk` and the `reg_` port budgets in shift and tap mode,
+  where the plan runs the register port on `clk` through the test clock mux
+  (test_mode is 1 in both). The top's whole sign-off run, which would judge it,
+  has not been made.
 
 ## Targets and measured results
-
-Bench figures are from commit `86d5073`, whose CI run passed in 14.5 minutes. "bench" is
-`signoff run --only lock,design,bench` on the top, whose figures both levels share.
 
 | target | bar | measured | from |
 |---|---|---|---|
@@ -72,33 +90,40 @@ Bench figures are from commit `86d5073`, whose CI run passed in 14.5 minutes. "b
 | hit elements per cycle, no bank conflicts | at least 4 | 4 | bench, run workload |
 | load hit latency, command to lane | at most 10 cycles | 10 | bench, run workload |
 | miss with a TLB hit, command to AR | at most 11 cycles | 10 | bench, run workload |
-| March C- from the TAP, every macro reported | under 5,000 cycles | 3,603 | bench, run bist |
-| bench runs passing | 12 of 12 | 12 of 12 | bench |
-| cells per bank after synthesis | about 24,000 | 23,482 at `REQ_DEPTH` 9 | r01 |
+| March C- from the TAP, every macro reported | under 5,000 cycles | 3,604 | bench, run bist |
+| bench runs passing | 12 of 12 | 12 of 12, and on the synthesized netlists | bench, gatesim |
+| coverage of lines and branches | 90% | top 99.7% and 99.2%, bank 98.7% and 97.1% | coverage |
+| cells per bank after synthesis | about 24,000 | 23,477 at `REQ_DEPTH` 9 | r09 |
 | bank starting utilization | 56% | 56.3% | r02 |
-| top cells after synthesis | at most 48,000 | 49,540 (over) | r07 |
-| placed instances, both levels | about 112,000 | about 148,000 (4 x 23,071 + 55,750) | r02, r07 |
+| top cells after synthesis | at most 48,000 | 50,048 (over) | r10 |
+| placed cells, both levels | about 112,000 | about 178,000 (4 x 29,338 + 60,496) | r09, r10 |
 | channels between banks | at most 10 um | 7.78 to 8.21 um | r07 |
-| SLVT share of cells | at most 32% | bank 23.0%, top 9.8% | r02, r07 |
-| scan chains | 8 per level, within 2% | bank 523 to 524 flops, top 1,303 to 1,305 own flops | r02, r07 |
-| placed WNS, func, SS, with scan, gates, 5% OCV, 28 ps | about -47 ps or better | bank -5.9 ps, top -34.2 ps | r02, r07 |
-| mutants caught | 26 of 30 and 14 of 20 | both levels pass (bank 29 of 30) | CI |
-| timing in every mode at SS and FF, IR drop, DRC, LVS | as the limits give | not run | |
+| SLVT share of cells | at most 32% | bank 18.9%, top 8.0% after the tree | r09, r10 |
+| scan chains | 8 per level, within 2% | bank 523 to 524 flops (0.19%), top 1,302 to 1,303 own flops | r09, r10 |
+| bank timing, SS and FF, every mode | 0 ps | setup -76.8 ps (3 endpoints), hold -4.5 ps (2) | r09 |
+| bank clock skew, port skew, latency at SS | as the limits give | 71, 44, 291 ps | r09 |
+| bank IR drop | at most 0.7% | 0.69% | r09 |
+| top placed WNS, func, SS | about -47 ps or better | -444.9 ps | r10 |
+| DRC, LVS, routing of the bank | no violation | none | r09 |
+| top routing, IR drop, DRC, LVS, timing | as the limits give | not run (global routing overflowed) | r10 |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
 | `.ci/run` | the CI test command: `make -j2 ci` |
-| `make ci` | locked limits (`signoff lock`); design, testbench and mutants of both levels (`signoff run --only lock,design,bench` and `--only mutants`); the unit benches of bank, memory side, front and peripherals; the four-state reset run; the bank from synthesis through global placement with its floorplan, supply and constraint checks (`flow/ci_place.sh`); and `signoff run --early` on the placed bank and on the top's netlist |
+| `make ci` | locked limits (`signoff lock`); design, testbench, coverage and mutants of both levels (`signoff run --only`); the unit benches of bank, memory side, front and peripherals; the four-state reset run; the bank from synthesis through global placement with its floorplan, supply and constraint checks (`flow/ci_place.sh`); and `signoff run --early` on the placed bank and on the top's netlist |
+| `make signoff` | both levels from a clean checkout to GDS with their ECO stages, the whole sign-off run of each, and the project's own checks (netlist scan and reset runs, flat timing, targets); it fails at the end if any step failed |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
-| `make bank-place`, `make bank-abstract`, `make top-place` | the flow of each level through placement, and the bank's views for the top |
-| `make bank-cts`, `make bank-grt` | the bank's clock tree and global route (stock settings, not yet the project's own) |
+| `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-finish`, `bank-eco`, `bank-abstract` | the bank's flow by stage, its ECO stage and its views for the top |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-finish`, `top-eco` | the top's flow by stage |
+| `make netlist-scan`, `netlist-xcheck`, `netlist-cases` | the netlist checks, and their bad inputs |
+| `scripts/congestion_map.py` | an overflow map from a global routing congestion report |
 
 The tools the project needs are the installed `signoff` command, which is the
-project's sign-off; OpenROAD-flow-scripts with OpenROAD and Yosys (with
-`read_slang`); Verilator; Icarus Verilog; and rumur for the protocol models.
-`build/` holds every result and starts empty.
+project's sign-off; OpenROAD-flow-scripts with OpenROAD, OpenSTA and Yosys (with
+`read_slang`); KLayout; Verilator; Icarus Verilog; ImageMagick for the pictures;
+and rumur for the protocol models. `build/` holds every result and starts empty.
 
 ## Documents
 
