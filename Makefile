@@ -90,9 +90,9 @@ TOP_FINAL_NETLIST = $(TOP_ECO)/6_final.v
 
 signoff:
 	mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) bank-eco bank-abstract
-	$(MAKE) top-eco
+	$(MAKE) bank-eco bank-abstract; echo $$? > $(SIGNOFF_STATUS)/bank-flow
 	signoff run signoff/vmu_bank.toml --out $(BUILD)/signoff/vmu_bank; echo $$? > $(SIGNOFF_STATUS)/vmu_bank
+	$(MAKE) top-eco; echo $$? > $(SIGNOFF_STATUS)/top-flow
 	signoff run signoff/vmu.toml --out $(BUILD)/signoff/vmu; echo $$? > $(SIGNOFF_STATUS)/vmu
 	$(MAKE) own-checks; echo $$? > $(SIGNOFF_STATUS)/own-checks
 	grep -H . $(SIGNOFF_STATUS)/*

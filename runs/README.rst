@@ -23,6 +23,6 @@ r06    vmu        detailed placement,     -4.8        -17.7        \-          \
 r07    vmu        detailed placement,     -34.2       -38.8        \-          \-        \-     8,104
                   setup repair
 r08    vmu_bank   GDS, sign-off run       -34.4       -1,279       -8.0        0         0      3,828
-r09    vmu_bank   GDS, ECO, sign-off run  -76.8       -161         -4.5        0         0      3,815
+r09    vmu_bank   GDS, ECO, sign-off run  -77.9       -166         +5.4        0         0      3,815
 r10    vmu        global route, stopped   -444.9      -67,247      -199        24,446    \-     8,917
 =====  =========  ======================  ==========  ===========  ==========  ========  =====  ===========

@@ -94,6 +94,39 @@ South strip:
 .. image:: pictures/r10_south_strip_congestion.png
    :width: 600
 
+To see whether the banks' views cause the tiles of no capacity, the M6
+obstruction of the bank view was removed in a copy of the top's database after
+the tree and global routing was run again with the same settings: after 5 extra
+iterations the overflow was 65,598 against 65,250, and 12,708 entries lay on
+tiles of no capacity against 12,671. So the obstruction on M6 is not the cause,
+and the zero-capacity tiles are still to be found.
+
+Target checks
+-------------
+
+``scripts/checks/targets.sh`` was run on the bank's final database and the top
+after the tree (``TARGETS FAIL``, as the top has no final stage):
+
+=========================================  ======================================  =======
+target                                     measured                                result
+=========================================  ======================================  =======
+bank starting utilization, 56%             56.3%                                   pass
+channels, at most 10 um                    7.78 to 8.21 um                         pass
+SLVT share, at most 32%                    bank 18.9%, top 8.0%, whole 15.1%       fail
+cells at all levels, about 112,000         180,160 (4 x 29,338 + 62,808)           fail
+chains per level, within 2%                8 and 8, 0.19% and 0.08% apart          pass
+a lockup at each change of clock tree      bank 0, top 5 flagged                   fail
+banks' registers against the top's, 47 ps  47.6 ps at SS, 19.3 ps at FF            fail
+IR drop of both levels, at most 2.4%       bank 0.69%, top not run                 fail
+=========================================  ======================================  =======
+
+The SLVT target fails only because the top has no final stage; every share is
+under 32%. The five lockup flags are latches clocked by a clock gate that the tree builder
+cloned (``clone_1__91615_``) after a flop on the original gate, which the check
+takes for another tree; whether that is a real crossing was not looked at. The
+bank's view gives 228 to 299 ps of clock tree at SS where its tree measures 246
+to 349 ps.
+
 Not run
 -------
 

@@ -14,13 +14,15 @@ identical hardened bank partitions (`vmu_bank`).
 ## Status
 
 The layout figures below come from the flow of commit `bae77fc` on the RTL of
-commit `94e9983` (runs r09 and r10), and the bench figures from commit `94e9983`.
+commit `94e9983` (runs r09 and r10, the bank's ECO stage from commit `cac24ed`),
+and the bench figures from commit `94e9983`.
 The run records in `runs/` name the commit of each run.
 
 The bank (`vmu_bank`) has been taken through the designed clock tree, routing,
-an ECO stage and GDS, and the whole sign-off run passes every check but one:
-three clock-gate enables driven from the `ld_ready` input miss setup by 76.8 ps
-at SS, and two scan inputs miss hold at FF by up to 4.5 ps (run r09). The top
+an ECO stage and GDS, and its whole sign-off run ends `SIGNOFF OPEN`: every
+check passes but setup at SS, where three clock-gate enables driven from the
+`ld_ready` input miss by up to 77.9 ps and two more paths by under 1 ps, all
+listed in `signoff/pending` (run r09). The top
 (`vmu`) was placed and its tree built, but global routing did not converge and
 its timing misses by 445 ps after placement, so it was not routed in detail
 (run r10). RTL freeze is not declared, because the top's timing needs RTL
@@ -68,10 +70,11 @@ Open:
   strip over banks 1 and 2). Detailed routing, GDS, the ECO stage and the
   whole sign-off run of the top, flat timing, the top's netlist checks and the
   hand-off views are not run.
-- The bank's three clock gates whose enables come from `ld_ready`, and two hold
-  misses on scan inputs (r09), listed in `signoff/pending`.
+- The bank's three clock gates whose enables come from `ld_ready` (r09, listed in
+  `signoff/pending`). A gate on an enable straight from a port cannot meet the
+  bank edge's budget, so the enable needs a register or its registers no gate.
 - Size. The top is 50,048 cells after synthesis (buffers and ties aside) against
-  its bar of 48,000, and 60,496 after placement. With 29,338 cells a bank, both
+  its bar of 48,000, and 60,496 after placement. With 29,340 cells a bank, both
   levels hold about 178,000 placed cells against the plan's 112,000.
 - Two mutants of the top-level draw survive with a written reason each
   (`runs/r07_top_placement.rst`), and five of the bank's.
@@ -96,12 +99,12 @@ Open:
 | cells per bank after synthesis | about 24,000 | 23,477 at `REQ_DEPTH` 9 | r09 |
 | bank starting utilization | 56% | 56.3% | r02 |
 | top cells after synthesis | at most 48,000 | 50,048 (over) | r10 |
-| placed cells, both levels | about 112,000 | about 178,000 (4 x 29,338 + 60,496) | r09, r10 |
+| placed cells, both levels | about 112,000 | about 178,000 (4 x 29,340 + 60,496) | r09, r10 |
 | channels between banks | at most 10 um | 7.78 to 8.21 um | r07 |
 | SLVT share of cells | at most 32% | bank 18.9%, top 8.0% after the tree | r09, r10 |
 | scan chains | 8 per level, within 2% | bank 523 to 524 flops (0.19%), top 1,302 to 1,303 own flops | r09, r10 |
-| bank timing, SS and FF, every mode | 0 ps | setup -76.8 ps (3 endpoints), hold -4.5 ps (2) | r09 |
-| bank clock skew, port skew, latency at SS | as the limits give | 71, 44, 291 ps | r09 |
+| bank timing, SS and FF, every mode | 0 ps | setup -77.9 ps (5 endpoints), hold +5.4 ps | r09 |
+| bank clock skew, port skew, latency at SS | as the limits give | 71, 44, 292 ps | r09 |
 | bank IR drop | at most 0.7% | 0.69% | r09 |
 | top placed WNS, func, SS | about -47 ps or better | -444.9 ps | r10 |
 | DRC, LVS, routing of the bank | no violation | none | r09 |
