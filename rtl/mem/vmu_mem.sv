@@ -217,12 +217,13 @@ module vmu_mem
   logic                        write_idle;
 
   // Drained and idle
-  // A flush also waits for committed stores that have not left their bank. The
-  // state terms are registered, so that the many flops behind them reach the
-  // flush clear, the BIST controller and STATUS from one flop. A registered term
-  // may show idle a cycle late but never early: from a drained cycle without a
-  // miss at the input register, only a bank drain can make the next cycle busy,
-  // and the bank terms stay unregistered.
+  // A flush also waits for committed stores that have not left their bank. All
+  // terms are registered, so that the many flops behind them, and the bank pins
+  // across the die, reach the flush clear, the BIST controller and STATUS from
+  // one flop. The state terms may show idle a cycle late but never early. The
+  // bank terms may show quiet one cycle early, after the top takes a store's
+  // answer and before wr_busy rises, but the front is not idle and no flush has
+  // been requested until that command completes, which is later.
   logic       misses_in;
   logic       drained_state;
   logic       idle_state;
@@ -233,15 +234,16 @@ module vmu_mem
       misses_in <= 1'b0;
       drained_state <= 1'b1;
       idle_state <= 1'b1;
+      bank_quiet <= 1'b1;
     end else begin
       misses_in <= |miss_valid;
       drained_state <= ~live & write_idle & mmu_idle & ~mmu_done & ~misses_in;
       idle_state <= ~live & write_idle & mmu_idle & ~mmu_done & ~misses_in & ~sched_busy & ~refuse
                   & ~flush_start & ~bist_clear_state;
+      bank_quiet <= ~(|wr_valid) & ~(|wr_busy);
     end
   end
 
-  assign bank_quiet = ~(|wr_valid) & ~(|wr_busy);
   assign drained = drained_state & bank_quiet;
   assign idle = idle_state & bank_quiet;
 

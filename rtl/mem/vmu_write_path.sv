@@ -1,9 +1,10 @@
 // Write path from the merge buffer drains to AXI AW, W and B.
-// Drains enter a two-slot queue at one a cycle. A store hit reads its PPN from
-// the physical tag of its way in the cycle it is taken, and a store miss brings
-// its PPN and closes the live load entries of its line. The head leaves as one
-// AXI write of a 32-byte beat and stays in the pending-write table until its B
-// response, so that no refill read passes it.
+// Drains enter a three-slot queue at one a cycle, straight from the bank pins
+// into the free slot at the tail. A store hit reads its PPN from the physical
+// tag of its way in the cycle after it is taken, and a store miss brings its PPN
+// and closes the live load entries of its line. The head leaves as one AXI write
+// of a 32-byte beat and stays in the pending-write table until its B response,
+// so that no refill read passes it.
 module vmu_write_path
   import vmu_pkg::*;
 (
@@ -66,11 +67,17 @@ module vmu_write_path
   input  logic [1:0]                  axi_bresp
 );
 
-  // wr_ready leaves a flip-flop, so a drain is taken a cycle after the decision,
-  // and the second slot covers the drain taken while the first one leaves.
-  localparam int SLOTS = 2;
-  localparam int SLOT_BITS = 1;
+  // The bank pins feed only flip-flops and the grant. wr_ready leaves a
+  // flip-flop, so a drain is taken a cycle after the grant, and a store hit
+  // reads its tag a cycle after that. The third slot covers those two cycles,
+  // so that drains still enter at one a cycle.
+  localparam int SLOTS = 3;
+  localparam int SLOT_BITS = 2;
   localparam int PENDING = 8;
+
+  function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);
+    return (slot == SLOT_BITS'(SLOTS - 1)) ? '0 : slot + SLOT_BITS'(1);
+  endfunction
 
   // Drain queue
   logic                slot_hit [0:SLOTS-1];
@@ -86,15 +93,17 @@ module vmu_write_path
 
   logic [SLOT_BITS-1:0] slot_tail;
   logic [SLOT_BITS-1:0] slot_head;
+  logic [1:0]           used_count;
 
   // Bank arbitration
   // The choice is made a cycle ahead from wr_valid. A bank taken this cycle gets
   // wr_ready again only when no other bank waits, since its next drain is not
-  // visible yet.
-  logic [1:0]          rotate;
+  // visible yet. first is one-hot on the bank that leads the round-robin order,
+  // so each bank wins by a flat AND-OR over the four possible leaders.
+  logic [BANKS-1:0]    first;
   logic [BANKS-1:0]    waiting;
+  logic [BANKS-1:0]    pick;
   logic [BANKS-1:0]    choice;
-  logic [1:0]          choice_index;
   logic [BANKS-1:0]    accept_vector;
   logic                accept;
   logic [1:0]          accept_bank;
@@ -106,12 +115,12 @@ module vmu_write_path
   logic [127:0]        accept_data;
   logic                pop;
   logic                room;
-  logic [1:0]          candidate;
   logic                found;
+  logic                ahead;
 
   assign accept_vector = wr_valid & wr_ready;
   assign accept = |accept_vector;
-  assign waiting = wr_valid & ~accept_vector;
+  assign waiting = wr_valid & ~wr_ready;
 
   // The field select follows the one-hot registered wr_ready, so only the enable waits for wr_valid
   always_comb begin
@@ -134,54 +143,70 @@ module vmu_write_path
   end
 
   always_comb begin
-    choice = '0;
-    choice_index = '0;
-    found = 1'b0;
-    for (int i = 0; i < BANKS; i++) begin
-      candidate = rotate + 2'(i);
-      if (!found && waiting[candidate]) begin
-        choice[candidate] = 1'b1;
-        choice_index = candidate;
-        found = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      pick[b] = 1'b0;
+      for (int r = 0; r < BANKS; r++) begin
+        ahead = 1'b0;
+        for (int k = 0; k < (b - r + BANKS) % BANKS; k++) begin
+          ahead = ahead | waiting[(r + k) % BANKS];
+        end
+        pick[b] = pick[b] | (first[r] & ~ahead);
       end
-    end
-    if (!found) begin
-      choice = accept_vector;
+      pick[b] = pick[b] & waiting[b];
     end
   end
 
-  // Room for one more drain next cycle, from the two slots' used bits. pop
-  // follows axi_awready and axi_wready, so it meets only the last gate, and a pop
-  // always leaves room.
-  logic [1:0] rotate_found;
+  assign found = |waiting;
+  assign choice = found ? pick : accept_vector;
 
-  assign room = pop | ~(|slot_used) | (~(&slot_used) & ~accept);
-  assign rotate_found = found ? choice_index + 2'd1 : rotate;
+  // Room for a drain taken next cycle. The grant is counted as a drain, whether
+  // or not its bank has one, so room comes from flip-flops and the pop alone.
+  // pop waits for flip-flops only, and a pop always frees a slot.
+  assign used_count = 2'(slot_used[0]) + 2'(slot_used[1]) + 2'(slot_used[2]);
+  assign room = (used_count == 2'd0) | (used_count == 2'd1)
+              | ((used_count == 2'd2) & (pop | ~(|wr_ready)))
+              | ((used_count == 2'd3) & pop & ~(|wr_ready));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_ready <= '0;
-      rotate <= '0;
+      first <= BANKS'(1);
     end else if (room) begin
       wr_ready <= choice;
-      rotate <= rotate_found;
+      if (found) begin
+        first <= {pick[BANKS-2:0], pick[BANKS-1]};
+      end
     end else begin
       wr_ready <= '0;
     end
   end
 
   // Physical tag read for store hits
-  // A store hit reads the tag straight from the pins in the cycle it is taken.
-  // If the port is busy then, the read is made again once the drain is at the head.
+  // A store hit reads its tag from its slot in the cycle after it is taken. If
+  // the port is busy then, the read is made again once the drain is at the head.
   logic                 capture;
   logic [SLOT_BITS-1:0] capture_slot;
+  logic                 fresh;
+  logic [SLOT_BITS-1:0] fresh_slot;
   logic                 retry_read;
-  logic                 read_slot;
+  logic [SLOT_BITS-1:0] read_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+    end else begin
+      fresh <= accept & accept_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fresh_slot <= slot_tail;
+  end
 
   assign retry_read = slot_used[slot_head] & ~slot_known[slot_head] & ~slot_reading[slot_head];
-  assign tag_read = retry_read | (accept & accept_hit);
-  assign tag_set = retry_read ? slot_set[slot_head] : accept_set;
-  assign read_slot = retry_read ? slot_head : slot_tail;
+  assign tag_read = retry_read | fresh;
+  assign read_slot = retry_read ? slot_head : fresh_slot;
+  assign tag_set = slot_set[read_slot];
 
   // PPN of the head: the captured tag, or the one held in the slot
   logic [WAYS-1:0]     capture_way;
@@ -226,10 +251,10 @@ module vmu_write_path
     end else begin
       capture <= tag_grant;
       if (accept) begin
-        slot_tail <= slot_tail + SLOT_BITS'(1);
+        slot_tail <= next_slot(slot_tail);
       end
       if (pop) begin
-        slot_head <= slot_head + SLOT_BITS'(1);
+        slot_head <= next_slot(slot_head);
       end
       for (int s = 0; s < SLOTS; s++) begin
         if (accept && slot_tail == SLOT_BITS'(s)) begin
@@ -248,9 +273,12 @@ module vmu_write_path
   end
 
   // Queue contents
+  // The free slot at the tail follows the selected bank's pins, so a drain is
+  // written by the cycle it is taken in without an enable from wr_valid. The
+  // room rule keeps the tail slot free whenever a drain can be taken.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (accept && slot_tail == SLOT_BITS'(s)) begin
+      if (!slot_used[s] && slot_tail == SLOT_BITS'(s)) begin
         slot_hit[s] <= accept_hit;
         slot_bank[s] <= accept_bank;
         slot_set[s] <= accept_set;
@@ -272,6 +300,13 @@ module vmu_write_path
     end
   end
 
+  // A drain is never taken into a used slot
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(accept && slot_used[slot_tail]));
+    end
+  end
+
   // Close request for a store miss, the cycle after it is taken
   logic [SLOT_BITS-1:0] close_slot;
 
@@ -284,9 +319,7 @@ module vmu_write_path
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      close_slot <= slot_tail;
-    end
+    close_slot <= slot_tail;
   end
 
   assign close_ppn = slot_ppn[close_slot];
@@ -461,6 +494,6 @@ module vmu_write_path
     end
   end
 
-  assign idle = ~(|slot_used) & ~(|pending_used) & ~(|out_aw_valid) & ~(|out_w_valid) & ~(|wr_valid);
+  assign idle = ~(|slot_used) & ~(|pending_used) & ~(|out_aw_valid) & ~(|out_w_valid);
 
 endmodule
