@@ -255,42 +255,51 @@ module vmu_fill_sched
   end
 
   // Victim
-  // prot_ways and prot_miss come straight from the bank flip-flops, so they meet
-  // only an OR and the round-robin select before the fill_way register.
-  logic [1:0]      replace;
+  // prot_ways and prot_miss come straight from the bank flip-flops across the
+  // die, so everything else is settled before them. The ways probed ahead of
+  // each way follow replace, and a free way wins by one AND-OR over them.
   logic [WAYS-1:0] protect;
-  logic [WAYS-1:0] blocked;
+  logic [WAYS-1:0] free_way;
+  logic [WAYS-1:0] ahead [0:WAYS-1];
+  logic [WAYS-1:0] first_free;
+  logic [WAYS-1:0] first_invalid;
+  logic            all_valid;
+  logic [1:0]      replace;
   logic [1:0]      victim;
   logic            victim_found;
-  logic [1:0]      probe;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      for (int v = 0; v < WAYS; v++) begin
+        ahead[w][v] = 2'(v - int'(replace)) < 2'(w - int'(replace));
+      end
+      first_invalid[w] = ~set_valid[w];
+      for (int v = 0; v < w; v++) begin
+        first_invalid[w] = first_invalid[w] & set_valid[v];
+      end
+    end
+  end
+
+  assign all_valid = &set_valid;
 
   always_comb begin
     protect = '0;
     for (int b = 0; b < BANKS; b++) begin
       protect = protect | prot_ways[b*WAYS +: WAYS];
     end
-    blocked = protect | set_held;
+    free_way = ~protect & ~set_held;
+    for (int w = 0; w < WAYS; w++) begin
+      first_free[w] = free_way[w] & ~(|(free_way & ahead[w]));
+    end
   end
 
   always_comb begin
-    victim = '0;
-    victim_found = 1'b0;
-    probe = '0;
-    if (!(&set_valid)) begin
-      victim_found = 1'b1;
-      for (int w = WAYS - 1; w >= 0; w--) begin
-        if (!set_valid[w]) begin
-          victim = 2'(w);
-        end
-      end
+    if (all_valid) begin
+      victim = {first_free[3] | first_free[2], first_free[3] | first_free[1]};
+      victim_found = |free_way;
     end else begin
-      for (int i = 0; i < WAYS; i++) begin
-        probe = replace + 2'(i);
-        if (!victim_found && !blocked[probe]) begin
-          victim = probe;
-          victim_found = 1'b1;
-        end
-      end
+      victim = {first_invalid[3] | first_invalid[2], first_invalid[3] | first_invalid[1]};
+      victim_found = 1'b1;
     end
   end
 
