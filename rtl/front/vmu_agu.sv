@@ -71,6 +71,25 @@ module vmu_agu (
     return result;
   endfunction
 
+  // Slices of the first unit-stride group, from the command port's fields. The
+  // command reaches here in its acceptance cycle, late, so only the low six bits
+  // of the length are added to the offset, and any longer vector fills the group.
+  function automatic logic [8:0] first_group(logic [3:0] offset, logic [9:0] vl, logic [1:0] size);
+    logic [12:0] shifted;
+    logic        long_vector;
+    logic [6:0]  low_end;
+    logic [8:0]  result;
+    shifted = {3'd0, vl} << size;
+    long_vector = |shifted[9:6];
+    low_end = {1'b0, shifted[5:0]} + {3'd0, offset};
+    for (int j = 0; j < 4; j++) begin
+      result[j] = long_vector | (low_end > 7'(16 * j));
+      result[4 + j] = long_vector | (shifted[5:0] > 6'(16 * j));
+    end
+    result[8] = (~long_vector & (low_end <= 7'd64)) | (shifted[9:0] == 10'd64 && offset == 4'd0);
+    return result;
+  endfunction
+
   // Elements of a strided group: present, last group
   function automatic logic [4:0] strided_group(logic [6:0] group, logic [9:0] vl);
     logic [4:0] result;
@@ -138,14 +157,12 @@ module vmu_agu (
   assign element_bytes = 16'((17'd1 << size_bytes) - 17'd1);
 
   // Start of a command
-  logic [12:0]  start_length;
   logic [2:0]   start_size_mask;
   logic [8:0]   start_unit;
   logic [4:0]   start_strided;
 
-  assign start_length = {3'd0, start_vl} << start_size;
   assign start_size_mask = 3'((4'd1 << start_size) - 4'd1);
-  assign start_unit = unit_group(7'd0, start_base[3:0], start_length[9:0]);
+  assign start_unit = first_group(start_base[3:0], start_vl, start_size);
   assign start_strided = strided_group(7'd0, start_vl);
 
   // Unit-stride slices
