@@ -436,14 +436,18 @@ module vmu_return
 
   // Bank handshake. While any store is outstanding, responses are accepted only for
   // the oldest record, so that a store is never accepted ahead of an earlier element.
+  // The stores issued in a cycle are counted from the next one, because the
+  // issue waits for req_ready. No response of theirs can reach the banks' pins
+  // sooner than six cycles later.
   logic [6:0] store_count;
+  logic [2:0] store_issued_q;
   logic [2:0] stores_taken;
   logic       store_mode;
   logic [3:0] ready_next;
   logic [3:0] drop_next;
   logic [3:0] store_next;
 
-  assign store_mode = store_count != 7'd0 || store_issued != 3'd0;
+  assign store_mode = store_count != 7'd0 || store_issued_q != 3'd0;
 
   always_comb begin
     stores_taken = 3'd0;
@@ -477,12 +481,14 @@ module vmu_return
       ld_drop_q <= '0;
       ld_store_q <= '0;
       store_count <= '0;
+      store_issued_q <= '0;
       responses <= '0;
     end else begin
       ld_ready_q <= ready_next;
       ld_drop_q <= drop_next;
       ld_store_q <= store_next;
-      store_count <= store_count + {4'd0, store_issued} - {4'd0, stores_taken};
+      store_issued_q <= store_issued;
+      store_count <= store_count + {4'd0, store_issued_q} - {4'd0, stores_taken};
       responses <= 3'(ld_valid[0] && ld_ready_q[0]) + 3'(ld_valid[1] && ld_ready_q[1])
                  + 3'(ld_valid[2] && ld_ready_q[2]) + 3'(ld_valid[3] && ld_ready_q[3]);
     end
