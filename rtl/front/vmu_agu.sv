@@ -112,6 +112,7 @@ module vmu_agu (
   logic [9:0]   cur_vl;
   logic         cur_illegal;
   logic [6:0]   cur_group;
+  logic [6:0]   cur_group_next;
   logic [3:0]   cur_issued;
   logic         cur_drain;
   logic         cur_first;
@@ -179,7 +180,7 @@ module vmu_agu (
 
   assign unit_end = {7'd0, cur_offset} + {1'b0, length};
   assign line_next = cur_address[38:6] + 33'd1;
-  assign next_unit = unit_group(cur_group + 7'd1, cur_offset, length);
+  assign next_unit = unit_group(cur_group_next, cur_offset, length);
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -227,7 +228,8 @@ module vmu_agu (
   logic [4*39-1:0] index_address;
   logic [38:0]  base_next;
   logic [1:0]   lane_need;
-  logic [1:0]   lane_low;
+  logic [3:0]   lane_low_hit;
+  logic [3:0]   lane_count_ok;
   logic [1:0]   lane_high;
   logic         two_chunks;
   logic         element_data_ok;
@@ -235,7 +237,7 @@ module vmu_agu (
   logic [4:0]   next_strided;
 
   assign element_group = cur_group;
-  assign next_strided = strided_group(cur_group + 7'd1, cur_vl);
+  assign next_strided = strided_group(cur_group_next, cur_vl);
 
   // Indices are registered a cycle ahead of their group. While a group issues, the
   // next group's indices are taken from the lane heads, which already hold them,
@@ -256,7 +258,7 @@ module vmu_agu (
     endcase
   endfunction
 
-  assign index_group = index_hit ? cur_group[3:0] + 4'd1 : cur_group[3:0];
+  assign index_group = index_hit ? cur_group_next[3:0] : cur_group[3:0];
   assign index_low = group_lane(index_group, cur_size);
   assign index_two = cur_size == 2'd3 && (index_hit ? next_strided[2] : strided_exists_q[2]);
   assign index_lanes_ok = lane_count[2*index_low +: 2] != 2'd0 && (!index_two || lane_count[2*{index_group[0], 1'b1} +: 2] != 2'd0);
@@ -300,11 +302,27 @@ module vmu_agu (
   end
 
   // Lanes that hold a strided store group
-  assign lane_low = group_lane(cur_group[3:0], cur_size);
+  // The lane of the current group's first chunk is held one-hot beside
+  // cur_group, so the lane counts meet it in one AND-OR.
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_take) begin
+      lane_low_hit <= 4'b0001;
+    end else if (advance) begin
+      lane_low_hit <= 4'b0001 << group_lane(cur_group_next[3:0], cur_size);
+    end
+  end
+
   assign lane_high = {cur_group[0], 1'b1};
   assign two_chunks = cur_size == 2'd3 && strided_exists_q[2];
   assign lane_need = (indexed_mode && cur_store) ? 2'd2 : 2'd1;
-  assign element_data_ok = lane_count[2*lane_low +: 2] >= lane_need && (!two_chunks || lane_count[2*lane_high +: 2] >= lane_need);
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      lane_count_ok[n] = lane_count[2*n +: 2] >= lane_need;
+    end
+  end
+
+  assign element_data_ok = (|(lane_low_hit & lane_count_ok)) && (!two_chunks || lane_count_ok[lane_high]);
   assign pop_low = cur_size[1] || (cur_size == 2'd1 && cur_group[0]) || (cur_size == 2'd0 && cur_group[1:0] == 2'd3) || strided_last_q;
 
   // Slot view of the current group
@@ -442,7 +460,7 @@ module vmu_agu (
         // Written per lane with constant selects, because Verilator reads Yosys's
         // shifted select of a variable position as zero.
         for (int n = 0; n < 4; n++) begin
-          if ((pop_low && lane_low == 2'(n)) || (two_chunks && lane_high == 2'(n))) begin
+          if ((pop_low && lane_low_hit[n]) || (two_chunks && lane_high == 2'(n))) begin
             lane_pop[2*n +: 2] = lane_need;
           end
         end
@@ -521,16 +539,20 @@ module vmu_agu (
   end
 
   // Command state
+  // cur_group_next is cur_group + 1, held in flip-flops so that the next group's
+  // controls and the index selects do not wait for an incrementer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cur_valid <= 1'b0;
       cur_drain <= 1'b0;
       cur_group <= '0;
+      cur_group_next <= 7'd1;
       cur_issued <= '0;
     end else if (start_take) begin
       cur_valid <= 1'b1;
       cur_drain <= 1'b0;
       cur_group <= '0;
+      cur_group_next <= 7'd1;
       cur_issued <= '0;
     end else if (cur_finish) begin
       cur_valid <= 1'b0;
@@ -540,7 +562,8 @@ module vmu_agu (
         cur_drain <= 1'b1;
       end
       if (advance) begin
-        cur_group <= cur_group + 7'd1;
+        cur_group <= cur_group_next;
+        cur_group_next <= cur_group_next + 7'd1;
         cur_issued <= '0;
       end else begin
         cur_issued <= cur_issued | issue;

@@ -31,11 +31,15 @@ module vmu_element_pick #(
   // Head entries of the two lanes, one-hot over the eight entries
   assign lane_second = {group[0], 1'b1};
 
+  // Each entry is picked by its lane's compare and its own read pointer, so the
+  // pointers do not pass through a lane mux first.
   always_comb begin
-    first_select = '0;
-    second_select = '0;
-    first_select[{lane_first, lane_pointer[lane_first]}] = 1'b1;
-    second_select[{lane_second, lane_pointer[lane_second]}] = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      first_select[2*lane] = (lane_first == 2'(lane)) & ~lane_pointer[lane];
+      first_select[2*lane + 1] = (lane_first == 2'(lane)) & lane_pointer[lane];
+      second_select[2*lane] = (lane_second == 2'(lane)) & ~lane_pointer[lane];
+      second_select[2*lane + 1] = (lane_second == 2'(lane)) & lane_pointer[lane];
+    end
     word_first = '0;
     word_second = '0;
     for (int k = 0; k < 8; k++) begin
