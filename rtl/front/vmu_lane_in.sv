@@ -22,8 +22,22 @@ module vmu_lane_in (
   logic         ready_q;
   logic         push;
 
+  // The pops come late from the AGU's issue decision, so the room for each pop
+  // count is formed first and the pops only pick one.
+  logic [2:0] count_pushed;
+  logic       room_next;
+
   assign push = st_valid && ready_q;
   assign count_next = count_q - pop_count + {1'b0, push};
+  assign count_pushed = {1'b0, count_q} + {2'd0, push};
+
+  always_comb begin
+    case (pop_count)
+      2'd0: room_next = count_pushed < 3'd2;
+      2'd1: room_next = count_pushed < 3'd3;
+      default: room_next = 1'b1;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -39,7 +53,7 @@ module vmu_lane_in (
       write_pointer <= 1'b0;
     end else begin
       count_q <= count_next;
-      ready_q <= count_next < 2'd2;
+      ready_q <= room_next;
       read_q <= read_q ^ pop_count[0];
       if (push) begin
         write_pointer <= !write_pointer;
