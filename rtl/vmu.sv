@@ -605,6 +605,7 @@ module vmu
   vmu_mem u_mem (
     .clk              (clk),
     .rst_n            (mem_rst_n),
+    .axi_rst_n        (north_rst_n),
     .miss_valid       (miss_valid),
     .miss_store       (miss_store),
     .miss_vtag        (miss_vtag),

@@ -4,6 +4,7 @@ module vmu_mem
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        axi_rst_n,
 
   // Bank north edge, misses
   input  logic [BANKS-1:0]            miss_valid,
@@ -215,6 +216,22 @@ module vmu_mem
   logic [SET_BITS-1:0]         close_set;
   logic                        write_retired;
   logic                        write_idle;
+
+  // AXI handshake outputs
+  // They are held low in reset by their own reset copy, which the top keeps
+  // beside the AXI pins, rather than by rst_n, whose flop sits among the
+  // memory side's thousands of loads far from most of the pins.
+  logic refill_arvalid;
+  logic refill_rready;
+  logic write_awvalid;
+  logic write_wvalid;
+  logic write_bready;
+
+  assign axi_arvalid = refill_arvalid & axi_rst_n;
+  assign axi_rready = refill_rready & axi_rst_n;
+  assign axi_awvalid = write_awvalid & axi_rst_n;
+  assign axi_wvalid = write_wvalid & axi_rst_n;
+  assign axi_bready = write_bready & axi_rst_n;
 
   // Drained and idle
   // A flush also waits for committed stores that have not left their bank. All
@@ -435,7 +452,7 @@ module vmu_mem
     .hold_upper       (hold_upper),
     .release_line     (release_line),
     .line_data        (fill_data),
-    .axi_arvalid      (axi_arvalid),
+    .axi_arvalid      (refill_arvalid),
     .axi_arready      (axi_arready),
     .axi_arid         (axi_arid),
     .axi_araddr       (axi_araddr),
@@ -445,7 +462,7 @@ module vmu_mem
     .axi_arcache      (axi_arcache),
     .axi_arprot       (axi_arprot),
     .axi_rvalid       (axi_rvalid),
-    .axi_rready       (axi_rready),
+    .axi_rready       (refill_rready),
     .axi_rid          (axi_rid),
     .axi_rdata        (axi_rdata),
     .axi_rresp        (axi_rresp),
@@ -546,7 +563,7 @@ module vmu_mem
     .err_valid     (err_valid),
     .err_addr      (err_addr),
     .idle          (write_idle),
-    .axi_awvalid   (axi_awvalid),
+    .axi_awvalid   (write_awvalid),
     .axi_awready   (axi_awready),
     .axi_awid      (axi_awid),
     .axi_awaddr    (axi_awaddr),
@@ -555,13 +572,13 @@ module vmu_mem
     .axi_awburst   (axi_awburst),
     .axi_awcache   (axi_awcache),
     .axi_awprot    (axi_awprot),
-    .axi_wvalid    (axi_wvalid),
+    .axi_wvalid    (write_wvalid),
     .axi_wready    (axi_wready),
     .axi_wdata     (axi_wdata),
     .axi_wstrb     (axi_wstrb),
     .axi_wlast     (axi_wlast),
     .axi_bvalid    (axi_bvalid),
-    .axi_bready    (axi_bready),
+    .axi_bready    (write_bready),
     .axi_bid       (axi_bid),
     .axi_bresp     (axi_bresp)
   );

@@ -62,7 +62,7 @@ module vmu_refill
   logic [PPN_BITS+SET_BITS-1:0] ar_line [0:1];
 
   assign ar_free = ~|ar_valid;
-  assign axi_arvalid = ar_valid[ar_head] & rst_n;
+  assign axi_arvalid = ar_valid[ar_head];
   assign axi_araddr = {ar_line[ar_head], 6'd0};
   assign axi_arid = 4'd0;
   assign axi_arlen = 8'd1;
@@ -132,7 +132,7 @@ module vmu_refill
 
   assign move = back_full & (~front_full | release_line);
   assign line_arrive = line_full & ~hold_upper & (~back_full | move);
-  assign axi_rready = (~line_full | line_arrive) & rst_n;
+  assign axi_rready = ~line_full | line_arrive;
   assign take = axi_rvalid & axi_rready;
   assign line_start = lower_taken;
   assign line_buffer = write_buffer;

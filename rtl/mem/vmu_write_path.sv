@@ -334,8 +334,8 @@ module vmu_write_path
   logic [127:0]       out_slice [0:1];
   logic [31:0]        out_strb [0:1];
 
-  assign axi_awvalid = out_aw_valid[aw_head] & rst_n;
-  assign axi_wvalid = out_w_valid[w_head] & rst_n;
+  assign axi_awvalid = out_aw_valid[aw_head];
+  assign axi_wvalid = out_w_valid[w_head];
   assign axi_awaddr = {out_addr[aw_head], 5'd0};
   assign axi_wdata = {out_slice[w_head], out_slice[w_head]};
   assign axi_wstrb = out_strb[w_head];
@@ -346,7 +346,7 @@ module vmu_write_path
   assign axi_awcache = 4'b0011;
   assign axi_awprot = 3'b000;
   assign axi_wlast = 1'b1;
-  assign axi_bready = rst_n;
+  assign axi_bready = 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
