@@ -93,7 +93,6 @@ module vmu_write_path
 
   logic [SLOT_BITS-1:0] slot_tail;
   logic [SLOT_BITS-1:0] slot_head;
-  logic [1:0]           used_count;
 
   // Bank arbitration
   // The choice is made a cycle ahead from wr_valid. A bank taken this cycle gets
@@ -161,11 +160,12 @@ module vmu_write_path
 
   // Room for a drain taken next cycle. The grant is counted as a drain, whether
   // or not its bank has one, so room comes from flip-flops and the pop alone.
-  // pop waits for flip-flops only, and a pop always frees a slot.
-  assign used_count = 2'(slot_used[0]) + 2'(slot_used[1]) + 2'(slot_used[2]);
-  assign room = (used_count == 2'd0) | (used_count == 2'd1)
-              | ((used_count == 2'd2) & (pop | ~(|wr_ready)))
-              | ((used_count == 2'd3) & pop & ~(|wr_ready));
+  // pop waits for flip-flops only, and a pop always frees a slot. All three
+  // slots are used only in a cycle without a grant.
+  logic two_used;
+
+  assign two_used = (slot_used[0] & slot_used[1]) | (slot_used[0] & slot_used[2]) | (slot_used[1] & slot_used[2]);
+  assign room = pop | ~two_used | (~(&slot_used) & ~(|wr_ready));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

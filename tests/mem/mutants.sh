@@ -42,7 +42,7 @@ mutants=(
   "no_overlap@vmu_fill_sched.sv@assign pick_line = ~fill_hold & ~pick_entry@assign pick_line = pipe_empty & ~pick_entry"
   "no_entry_turn@vmu_fill_sched.sv@(~expect_upper | entry_turn)@(~expect_upper)"
   "aw_every_second_cycle@vmu_write_path.sv@assign pop = head_ready & out_free;@assign pop = head_ready & ~(|out_aw_valid) & ~(|out_w_valid);"
-  "two_drain_slots@vmu_write_path.sv@              | ((used_count == 2'd2) & (pop | ~(|wr_ready)))\n              | ((used_count == 2'd3) & pop & ~(|wr_ready));@              | ((used_count == 2'd2) & pop & ~(|wr_ready));"
+  "two_drain_slots@vmu_write_path.sv@assign room = pop | ~two_used | (~(&slot_used) & ~(|wr_ready));@assign room = pop | ~(|slot_used) | (~two_used & ~(|wr_ready));"
   "no_retry_read@vmu_write_path.sv@assign retry_read = slot_used[slot_head] & ~slot_known[slot_head] & ~slot_reading[slot_head];@assign retry_read = 1'b0;"
   "capture_way_zero@vmu_write_path.sv@capture_way[w] = (slot_way[capture_slot] == 2'(w));@capture_way[w] = (2'd0 == 2'(w));"
   "check_in_read_cycle@vmu_miss_queue.sv@assign inject_ok = tlb_free & ~install_next & ~read_next & ~write_reserve;@assign inject_ok = tlb_free & ~install_next & ~write_reserve;"
