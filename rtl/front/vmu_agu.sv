@@ -703,8 +703,10 @@ module vmu_agu (
     end
   end
 
+  // The store data register follows the rotator whenever no bank still has to
+  // take a store from it, so its enable waits for req_ready but not for the issue.
   always_ff @(posedge clk) begin
-    if (cur_store && bank_load != 4'b0000) begin
+    if (cur_store && !store_hold) begin
       store_data_q <= store_word;
     end
   end

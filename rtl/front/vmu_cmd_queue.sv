@@ -214,9 +214,11 @@ module vmu_cmd_queue (
     end
   end
 
-  // A command taken by the AGU in its own acceptance cycle is not written
+  // The free entry at wait_write follows the port, so its enable comes from
+  // flip-flops rather than from the AGU's finish. A command that the AGU takes
+  // in its own acceptance cycle is written too, but wait_write stays on it.
   always_ff @(posedge clk) begin
-    if (accept && !(waiting == 2'd0 && issue_step)) begin
+    if (waiting != 2'(WAIT_DEPTH)) begin
       wait_op[wait_write] <= cmd_op;
       wait_mode[wait_write] <= cmd_mode;
       wait_size[wait_write] <= cmd_size;

@@ -79,8 +79,10 @@ module vmu_return
                       record_valid, record_local, record_bank, record_complete, record_keep, record_second};
   assign record_out = fifo[read_pointer];
 
+  // The free entry at write_pointer follows the issue stage, so its enable
+  // comes from room_q rather than from the issue decision.
   always_ff @(posedge clk) begin
-    if (record_push) begin
+    if (room_q) begin
       fifo[write_pointer] <= record_in;
     end
   end
