@@ -229,22 +229,6 @@ module vmu_miss_queue
     win_set <= pin_winner_set;
   end
 
-  // A second copy of the winner's line feeds only the merge compare, which
-  // decides the answer two cycles after the miss. The entry table's other
-  // loads on the first copy would otherwise slow it down. The copy loads only
-  // with a miss at the pins, which also keeps synthesis from merging the two.
-  logic                 match_store;
-  logic [VTAG_BITS-1:0] match_vtag;
-  logic [SET_BITS-1:0]  match_set;
-
-  always_ff @(posedge clk) begin
-    if (|miss_valid) begin
-      match_store <= pin_winner_store;
-      match_vtag <= pin_winner_vtag;
-      match_set <= pin_winner_set;
-    end
-  end
-
   // Merge and allocate
   logic [MISS_ENTRIES-1:0] line_match;
   logic [MISS_ENTRIES-1:0] merge_hit;
@@ -270,8 +254,8 @@ module vmu_miss_queue
 
   always_comb begin
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      line_match[e] = (entry_state[e] != ST_FREE) & (entry_vtag[e] == match_vtag) & (entry_set[e] == match_set);
-      merge_hit[e] = line_match[e] & entry_open[e] & (entry_store[e] == match_store);
+      line_match[e] = (entry_state[e] != ST_FREE) & (entry_vtag[e] == win_vtag) & (entry_set[e] == win_set);
+      merge_hit[e] = line_match[e] & entry_open[e] & (entry_store[e] == win_store);
       free_vector[e] = (entry_state[e] == ST_FREE);
       recheck_other[e] = (entry_state[e] == ST_CHECK) & ~(candidate_valid & (candidate_entry == ENTRY_BITS'(e)));
     end
