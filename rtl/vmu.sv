@@ -150,9 +150,11 @@ module vmu
   logic       regs_rst_n;
   logic       bist_rst_n;
 
-  // Copies for the output gates of each edge, released in the same cycle as the units
+  // Copies for the output gates of each edge, released in the same cycle as the
+  // units. The AXI pins spread over the whole north edge, so each AXI handshake
+  // output has a copy of its own (arvalid, rready, awvalid, wvalid, bready).
   logic       south_rst_n;
-  logic       north_rst_n;
+  logic [4:0] axi_rst_n;
   logic       east_rst_n;
 
   vmu_reset_copy u_front_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(front_rst_n));
@@ -164,7 +166,11 @@ module vmu
   vmu_reset_copy u_regs_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(regs_rst_n));
   vmu_reset_copy u_bist_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(bist_rst_n));
   vmu_reset_copy u_south_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(south_rst_n));
-  vmu_reset_copy u_north_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(north_rst_n));
+  vmu_reset_copy u_arvalid_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(axi_rst_n[0]));
+  vmu_reset_copy u_rready_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(axi_rst_n[1]));
+  vmu_reset_copy u_awvalid_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(axi_rst_n[2]));
+  vmu_reset_copy u_wvalid_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(axi_rst_n[3]));
+  vmu_reset_copy u_bready_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(axi_rst_n[4]));
   vmu_reset_copy u_east_reset (.clk, .rst_n_in(core_rst_n), .rst_n_out(east_rst_n));
 
   vmu_reset_sync u_reg_reset (
@@ -605,7 +611,7 @@ module vmu
   vmu_mem u_mem (
     .clk              (clk),
     .rst_n            (mem_rst_n),
-    .axi_rst_n        (north_rst_n),
+    .axi_rst_n        (axi_rst_n),
     .miss_valid       (miss_valid),
     .miss_store       (miss_store),
     .miss_vtag        (miss_vtag),
@@ -810,11 +816,11 @@ module vmu
   assign lane1_st_ready = front_st_ready[1] & rst_n & south_rst_n;
   assign lane2_st_ready = front_st_ready[2] & rst_n & south_rst_n;
   assign lane3_st_ready = front_st_ready[3] & rst_n & south_rst_n;
-  assign axi_arvalid = mem_arvalid & rst_n & north_rst_n;
-  assign axi_rready = mem_rready & rst_n & north_rst_n;
-  assign axi_awvalid = mem_awvalid & rst_n & north_rst_n;
-  assign axi_wvalid = mem_wvalid & rst_n & north_rst_n;
-  assign axi_bready = mem_bready & rst_n & north_rst_n;
+  assign axi_arvalid = mem_arvalid & rst_n & axi_rst_n[0];
+  assign axi_rready = mem_rready & rst_n & axi_rst_n[1];
+  assign axi_awvalid = mem_awvalid & rst_n & axi_rst_n[2];
+  assign axi_wvalid = mem_wvalid & rst_n & axi_rst_n[3];
+  assign axi_bready = mem_bready & rst_n & axi_rst_n[4];
   assign mmu_req_valid = mem_req_valid & rst_n & east_rst_n;
   assign mmu_rsp_ready = mem_rsp_ready & rst_n & east_rst_n;
   assign reg_ack = regs_ack & reg_domain_rst_n;

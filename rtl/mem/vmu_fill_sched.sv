@@ -18,7 +18,9 @@ module vmu_fill_sched
   input  logic                        expect_upper,
   input  logic [1:0]                  buffer_error,
   output logic                        hold_upper,
+  output logic                        hold_upper_next,
   output logic                        release_line,
+  output logic                        release_line_next,
   input  logic [1:0]                  unpicked,
   output logic [1:0]                  eligible,
 
@@ -161,13 +163,14 @@ module vmu_fill_sched
   assign pick = pick_clear | pick_entry | pick_line;
   assign bc_take = pick_entry;
   assign hold_upper = line_pending;
+  assign hold_upper_next = line_request & ~pick_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_pending <= 1'b0;
       entry_turn <= 1'b0;
     end else begin
-      line_pending <= line_request & ~pick_line;
+      line_pending <= hold_upper_next;
       if (pick_entry) begin
         entry_turn <= 1'b0;
       end else if (bc_valid && !fill_hold && !pick_clear && !line_pending) begin
@@ -364,11 +367,13 @@ module vmu_fill_sched
   end
 
   // The front register is released with the broadcast of its line's last user
+  assign release_line_next = choose_cycle & choose_user & ~choose_users[send_parity];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_line <= 1'b0;
     end else begin
-      release_line <= choose_cycle & choose_user & ~choose_users[send_parity];
+      release_line <= release_line_next;
     end
   end
 

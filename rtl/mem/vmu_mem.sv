@@ -4,7 +4,7 @@ module vmu_mem
 (
   input  logic                        clk,
   input  logic                        rst_n,
-  input  logic                        axi_rst_n,
+  input  logic [4:0]                  axi_rst_n,
 
   // Bank north edge, misses
   input  logic [BANKS-1:0]            miss_valid,
@@ -184,7 +184,9 @@ module vmu_mem
   logic                        read_done_buffer;
   logic [1:0]                  buffer_error;
   logic                        hold_upper;
+  logic                        hold_upper_next;
   logic                        release_line;
+  logic                        release_line_next;
   logic [1:0]                  unpicked;
   logic [1:0]                  eligible;
 
@@ -218,20 +220,21 @@ module vmu_mem
   logic                        write_idle;
 
   // AXI handshake outputs
-  // They are held low in reset by their own reset copy, which the top keeps
-  // beside the AXI pins, rather than by rst_n, whose flop sits among the
-  // memory side's thousands of loads far from most of the pins.
+  // Each is held low in reset by a reset copy of its own, which the top keeps
+  // beside its pin, rather than by rst_n, whose flop sits among the memory
+  // side's thousands of loads far from most of the pins. The copies are in
+  // the order arvalid, rready, awvalid, wvalid, bready.
   logic refill_arvalid;
   logic refill_rready;
   logic write_awvalid;
   logic write_wvalid;
   logic write_bready;
 
-  assign axi_arvalid = refill_arvalid & axi_rst_n;
-  assign axi_rready = refill_rready & axi_rst_n;
-  assign axi_awvalid = write_awvalid & axi_rst_n;
-  assign axi_wvalid = write_wvalid & axi_rst_n;
-  assign axi_bready = write_bready & axi_rst_n;
+  assign axi_arvalid = refill_arvalid & axi_rst_n[0];
+  assign axi_rready = refill_rready & axi_rst_n[1];
+  assign axi_awvalid = write_awvalid & axi_rst_n[2];
+  assign axi_wvalid = write_wvalid & axi_rst_n[3];
+  assign axi_bready = write_bready & axi_rst_n[4];
 
   // Drained and idle
   // A flush also waits for committed stores that have not left their bank. All
@@ -450,7 +453,9 @@ module vmu_mem
     .read_done_buffer (read_done_buffer),
     .buffer_error     (buffer_error),
     .hold_upper       (hold_upper),
+    .hold_upper_next  (hold_upper_next),
     .release_line     (release_line),
+    .release_line_next (release_line_next),
     .line_data        (fill_data),
     .axi_arvalid      (refill_arvalid),
     .axi_arready      (axi_arready),
@@ -479,7 +484,9 @@ module vmu_mem
     .expect_upper     (expect_upper),
     .buffer_error     (buffer_error),
     .hold_upper       (hold_upper),
+    .hold_upper_next  (hold_upper_next),
     .release_line     (release_line),
+    .release_line_next (release_line_next),
     .unpicked         (unpicked),
     .eligible         (eligible),
     .bc_valid         (bc_valid),

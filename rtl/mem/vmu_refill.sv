@@ -30,7 +30,9 @@ module vmu_refill
 
   // Line registers
   input  logic                        hold_upper,
+  input  logic                        hold_upper_next,
   input  logic                        release_line,
+  input  logic                        release_line_next,
   output logic [BANKS*128-1:0]        line_data,
 
   output logic                        axi_arvalid,
@@ -132,7 +134,6 @@ module vmu_refill
 
   assign move = back_full & (~front_full | release_line);
   assign line_arrive = line_full & ~hold_upper & (~back_full | move);
-  assign axi_rready = ~line_full | line_arrive;
   assign take = axi_rvalid & axi_rready;
   assign line_start = lower_taken;
   assign line_buffer = write_buffer;
@@ -181,6 +182,32 @@ module vmu_refill
       end else if (release_line) begin
         front_full <= 1'b0;
       end
+    end
+  end
+
+  // Read data ready
+  // axi_rready is ~line_full | line_arrive, formed a cycle ahead from the next
+  // values of the same flip-flops, so that the output leaves a flip-flop of its
+  // own rather than the line registers' state in the middle of the strip.
+  logic line_full_next;
+  logic back_full_next;
+  logic front_full_next;
+
+  assign line_full_next = (take & accept_upper) | (line_full & ~line_arrive);
+  assign back_full_next = line_arrive | (back_full & ~move);
+  assign front_full_next = move | (front_full & ~release_line);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_rready <= 1'b1;
+    end else begin
+      axi_rready <= ~line_full_next | (~hold_upper_next & (~back_full_next | ~front_full_next | release_line_next));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (axi_rready == (~line_full | line_arrive));
     end
   end
 

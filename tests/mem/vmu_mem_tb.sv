@@ -4,10 +4,10 @@ module vmu_mem_tb;
 
   logic clk = 1'b0;
   logic rst_n;
-  logic axi_rst_n;
+  logic [4:0] axi_rst_n;
 
-  // The top drives the AXI output gates from a copy of the same reset
-  assign axi_rst_n = rst_n;
+  // The top drives the AXI output gates from copies of the same reset
+  assign axi_rst_n = {5{rst_n}};
   int   cycle = 0;
   int   errors = 0;
 
