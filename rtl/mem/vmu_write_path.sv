@@ -1,10 +1,10 @@
 // Write path from the merge buffer drains to AXI AW, W and B.
-// Drains enter a three-slot queue at one a cycle, straight from the bank pins
-// into the free slot at the tail. A store hit reads its PPN from the physical
-// tag of its way in the cycle after it is taken, and a store miss brings its PPN
-// and closes the live load entries of its line. The head leaves as one AXI write
-// of a 32-byte beat and stays in the pending-write table until its B response,
-// so that no refill read passes it.
+// Drains enter a two-slot queue at one a cycle, straight from the bank pins into
+// the free slot at the tail. A store hit reads its PPN from the physical tag of
+// its way in the cycle it is taken, with the set fetched at the grant, and a
+// store miss brings its PPN and closes the live load entries of its line. The
+// head leaves as one AXI write of a 32-byte beat and stays in the pending-write
+// table until its B response, so that no refill read passes it.
 module vmu_write_path
   import vmu_pkg::*;
 (
@@ -68,16 +68,11 @@ module vmu_write_path
 );
 
   // The bank pins feed only flip-flops and the grant. wr_ready leaves a
-  // flip-flop, so a drain is taken a cycle after the grant, and a store hit
-  // reads its tag a cycle after that. The third slot covers those two cycles,
-  // so that drains still enter at one a cycle.
-  localparam int SLOTS = 3;
-  localparam int SLOT_BITS = 2;
+  // flip-flop, so a drain is taken a cycle after the grant, and the second slot
+  // covers the drain taken while the first one leaves.
+  localparam int SLOTS = 2;
+  localparam int SLOT_BITS = 1;
   localparam int PENDING = 8;
-
-  function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);
-    return (slot == SLOT_BITS'(SLOTS - 1)) ? '0 : slot + SLOT_BITS'(1);
-  endfunction
 
   // Drain queue
   logic                slot_hit [0:SLOTS-1];
@@ -160,12 +155,9 @@ module vmu_write_path
 
   // Room for a drain taken next cycle. The grant is counted as a drain, whether
   // or not its bank has one, so room comes from flip-flops and the pop alone.
-  // pop waits for flip-flops only, and a pop always frees a slot. All three
-  // slots are used only in a cycle without a grant.
-  logic two_used;
-
-  assign two_used = (slot_used[0] & slot_used[1]) | (slot_used[0] & slot_used[2]) | (slot_used[1] & slot_used[2]);
-  assign room = pop | ~two_used | (~(&slot_used) & ~(|wr_ready));
+  // pop waits for flip-flops only, and a pop always frees a slot. Both slots are
+  // used only in a cycle without a grant.
+  assign room = pop | ~(|slot_used) | (~(&slot_used) & ~(|wr_ready));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,31 +174,52 @@ module vmu_write_path
   end
 
   // Physical tag read for store hits
-  // A store hit reads its tag from its slot in the cycle after it is taken. If
-  // the port is busy then, the read is made again once the drain is at the head.
+  // A bank granted from waiting still shows the same drain when it is taken a
+  // cycle later, so its set and hit bit are fetched with the grant, and a store
+  // hit reads its tag in the cycle it is taken, from flip-flops. A drain taken
+  // on a bank's repeated grant, or one whose read finds the port busy, reads
+  // once it is at the head.
   logic                 capture;
   logic [SLOT_BITS-1:0] capture_slot;
-  logic                 fresh;
-  logic [SLOT_BITS-1:0] fresh_slot;
+  logic                 fetch_read;
+  logic [SET_BITS-1:0]  fetch_set;
   logic                 retry_read;
   logic [SLOT_BITS-1:0] read_slot;
+  logic                 fetch_hit;
+  logic [SET_BITS-1:0]  pick_set;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fresh <= 1'b0;
-    end else begin
-      fresh <= accept & accept_hit;
+  always_comb begin
+    fetch_hit = 1'b0;
+    pick_set = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      fetch_hit = fetch_hit | (pick[b] & wr_hit[b]);
+      pick_set = pick_set | ({SET_BITS{pick[b]}} & wr_set[b*SET_BITS +: SET_BITS]);
     end
   end
 
   always_ff @(posedge clk) begin
-    fresh_slot <= slot_tail;
+    if (!rst_n) begin
+      fetch_read <= 1'b0;
+    end else begin
+      fetch_read <= room & found & fetch_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_set <= pick_set;
+  end
+
+  // A fetched grant is always taken
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(fetch_read && !(accept && accept_hit)));
+    end
   end
 
   assign retry_read = slot_used[slot_head] & ~slot_known[slot_head] & ~slot_reading[slot_head];
-  assign tag_read = retry_read | fresh;
-  assign read_slot = retry_read ? slot_head : fresh_slot;
-  assign tag_set = slot_set[read_slot];
+  assign tag_read = retry_read | fetch_read;
+  assign read_slot = retry_read ? slot_head : slot_tail;
+  assign tag_set = retry_read ? slot_set[slot_head] : fetch_set;
 
   // PPN of the head: the captured tag, or the one held in the slot
   logic [WAYS-1:0]     capture_way;
@@ -251,10 +264,10 @@ module vmu_write_path
     end else begin
       capture <= tag_grant;
       if (accept) begin
-        slot_tail <= next_slot(slot_tail);
+        slot_tail <= slot_tail + SLOT_BITS'(1);
       end
       if (pop) begin
-        slot_head <= next_slot(slot_head);
+        slot_head <= slot_head + SLOT_BITS'(1);
       end
       for (int s = 0; s < SLOTS; s++) begin
         if (accept && slot_tail == SLOT_BITS'(s)) begin
@@ -275,7 +288,8 @@ module vmu_write_path
   // Queue contents
   // The free slot at the tail follows the selected bank's pins, so a drain is
   // written by the cycle it is taken in without an enable from wr_valid. The
-  // room rule keeps the tail slot free whenever a drain can be taken.
+  // room rule keeps the tail slot free whenever a drain can be taken, and a read
+  // of the tail slot in that cycle marks it as reading after the write.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (!slot_used[s] && slot_tail == SLOT_BITS'(s)) begin
