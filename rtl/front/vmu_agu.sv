@@ -404,6 +404,16 @@ module vmu_agu (
 
   // The banks that each slot and the slots ahead of it need are known early, so
   // req_ready, which comes from the banks late in the cycle, meets them in one step.
+  // The group's completion and a local fault's issue are formed the same way
+  // from the whole group, rather than from the four issue bits, because the
+  // command state, the lane pops and the command queue all wait for them.
+  logic [3:0] slot_ok;
+  logic [3:0] need_all;
+  logic [3:0] need_fault;
+  logic       fault_ok;
+  logic       all_ok;
+  logic       store_ok;
+
   always_comb begin
     logic       early;
     logic       local_before;
@@ -415,6 +425,8 @@ module vmu_agu (
     local_before = 1'b0;
     store_before = 1'b0;
     need = 4'b0000;
+    need_fault = 4'b0000;
+    fault_ok = 1'b0;
     for (int j = 0; j < 4; j++) begin
       conflict = 1'b0;
       for (int i = 0; i < j; i++) begin
@@ -428,8 +440,12 @@ module vmu_agu (
           early = 1'b0;
         end
       end
-      issue[j] = pending[j] && early && !local_before && !store_before && (need & ~req_free) == 4'b0000
-                 && !(cur_store && store_hold);
+      slot_ok[j] = pending[j] && early && !local_before && !store_before;
+      issue[j] = slot_ok[j] && (need & ~req_free) == 4'b0000 && !(cur_store && store_hold);
+      if (slot_ok[j] && local_fault[j]) begin
+        fault_ok = 1'b1;
+        need_fault = need;
+      end
       if (pending[j] && local_fault[j]) begin
         local_before = 1'b1;
       end
@@ -437,10 +453,21 @@ module vmu_agu (
         store_before = 1'b1;
       end
     end
+    need_all = need;
   end
 
-  assign local_issue = |(issue & local_fault);
-  assign group_done = go && ((pending & ~issue) == 4'b0000);
+  assign all_ok = go && ((pending & ~slot_ok) == 4'b0000);
+  assign store_ok = !(cur_store && store_hold) || pending == 4'b0000;
+  assign local_issue = fault_ok && (need_fault & ~req_free) == 4'b0000 && store_ok;
+  assign group_done = all_ok && (need_all & ~req_free) == 4'b0000 && store_ok;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (local_issue == |(issue & local_fault));
+      assert (group_done == (go && ((pending & ~issue) == 4'b0000)));
+    end
+  end
+
   assign need_drain = local_issue && !cur_illegal && (cur_store || indexed_mode);
   assign drain_step = cur_valid && cur_drain && data_ok;
   assign cur_finish = (group_done && last && !local_issue) || (local_issue && !need_drain) || (drain_step && last);
