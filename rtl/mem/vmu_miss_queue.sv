@@ -175,34 +175,16 @@ module vmu_miss_queue
     end
   end
 
-  // Banks that miss on the winner's line
-  // Every pair of banks is compared beside the pick, so the rotating priority
-  // selects a row of compare results rather than an address for a compare.
-  logic [BANKS-1:0] same_line [0:BANKS-1];
-  logic [BANKS-1:0] pin_group;
-
-  always_comb begin
-    for (int a = 0; a < BANKS; a++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        same_line[a][b] = (miss_store[a] == miss_store[b])
-                        & (miss_vtag[a*VTAG_BITS +: VTAG_BITS] == miss_vtag[b*VTAG_BITS +: VTAG_BITS])
-                        & (miss_set[a*SET_BITS +: SET_BITS] == miss_set[b*SET_BITS +: SET_BITS]);
-      end
-    end
-  end
-
-  always_comb begin
-    pin_group = '0;
-    for (int a = 0; a < BANKS; a++) begin
-      pin_group = pin_group | ({BANKS{pin_winner[a]}} & same_line[a]);
-    end
-    pin_group = pin_group & miss_valid;
-  end
-
   // Input register
+  // Each bank's line is registered as it is, and the banks that miss on the
+  // winner's line are found in the next cycle beside the merge compare, so no
+  // compare waits for the bank pins across the die.
   logic [BANKS-1:0]     in_valid;
   logic [BANKS-1:0]     group;
   logic [QIDX_BITS-1:0] in_qidx [0:BANKS-1];
+  logic                 in_store [0:BANKS-1];
+  logic [VTAG_BITS-1:0] in_vtag [0:BANKS-1];
+  logic [SET_BITS-1:0]  in_set [0:BANKS-1];
   logic                 win_store;
   logic [VTAG_BITS-1:0] win_vtag;
   logic [SET_BITS-1:0]  win_set;
@@ -220,13 +202,22 @@ module vmu_miss_queue
   end
 
   always_ff @(posedge clk) begin
-    group <= pin_group;
     for (int b = 0; b < BANKS; b++) begin
       in_qidx[b] <= miss_qidx[b*QIDX_BITS +: QIDX_BITS];
+      in_store[b] <= miss_store[b];
+      in_vtag[b] <= miss_vtag[b*VTAG_BITS +: VTAG_BITS];
+      in_set[b] <= miss_set[b*SET_BITS +: SET_BITS];
     end
     win_store <= pin_winner_store;
     win_vtag <= pin_winner_vtag;
     win_set <= pin_winner_set;
+  end
+
+  // Banks that miss on the winner's line
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      group[b] = in_valid[b] & (in_store[b] == win_store) & (in_vtag[b] == win_vtag) & (in_set[b] == win_set);
+    end
   end
 
   // Merge and allocate

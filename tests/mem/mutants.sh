@@ -12,7 +12,7 @@ mutants=(
   "no_ack@vmu_miss_queue.sv@miss_ack_valid <= in_valid;@miss_ack_valid <= '0;"
   "ack_refused_taken@vmu_miss_queue.sv@miss_ack_taken <= group & {BANKS{taken}};@miss_ack_taken <= group;"
   "no_merge@vmu_miss_queue.sv@merge_hit[e] = line_match[e] & entry_open[e] & (entry_store[e] == win_store);@merge_hit[e] = 1'b0;"
-  "no_group@vmu_miss_queue.sv@group <= pin_group;@group <= pin_winner;"
+  "no_group@vmu_miss_queue.sv@group[b] = in_valid[b] & (in_store[b] == win_store)@group[b] = (in_valid == (BANKS'(1) << b)) & (in_store[b] == win_store)"
   "retag_wrong_way@vmu_miss_queue.sv@entry_way[e] <= tag_way;@entry_way[e] <= 2'd3;"
   "no_write_fault@vmu_miss_queue.sv@        decide_fault = ~stage3_write;@        decide_fault = 1'b0;"
   "no_recheck_skip@vmu_miss_queue.sv@recheck_other[e] = (entry_state[e] == ST_CHECK) & ~(candidate_valid & (candidate_entry == ENTRY_BITS'(e)));@recheck_other[e] = (entry_state[e] == ST_CHECK);"
