@@ -32,7 +32,7 @@ mutants=(
   "no_decide_close@vmu_miss_queue.sv@if (stage3_closed) begin@if (1'b0) begin"
   "no_follow@vmu_miss_queue.sv@end else if (|live_leader) begin@end else if (1'b0) begin"
   "follower_installs@vmu_fill_sched.sv@fill_install <= field_install & (hold_source == SOURCE_ENTRY);@fill_install <= (field_install | field_line) & (hold_source == SOURCE_ENTRY);"
-  "release_with_users@vmu_fill_sched.sv@release_line <= choose_cycle & choose_user & ~choose_users[send_parity];@release_line <= choose_cycle & choose_user;"
+  "release_with_users@vmu_fill_sched.sv@assign release_line_next = choose_cycle & choose_user & ~choose_users[send_parity];@assign release_line_next = choose_cycle & choose_user;"
   "no_line_order@vmu_fill_sched.sv@assign eligible[0] = ~front | ~front_waiting;\n  assign eligible[1] = front | ~front_waiting;@assign eligible[0] = 1'b1;\n  assign eligible[1] = 1'b1;"
   "no_hold_upper@vmu_refill.sv@assign line_arrive = line_full & ~hold_upper & (~back_full | move);@assign line_arrive = line_full & (~back_full | move);"
   "open_after_lower_beat@vmu_miss_queue.sv@if (line_start && head_entry == ENTRY_BITS'(e)) begin@if (1'b0) begin"
