@@ -354,7 +354,22 @@ module vmu_fill_sched
   end
 
   assign choose_entry = fill_entry;
-  assign install_next = choose_cycle & choose_line;
+
+  // install_next is choose_cycle & choose_line, held in a flip-flop of its own
+  // beside the miss queue's check injection, which waits for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      install_next <= 1'b0;
+    end else begin
+      install_next <= read_cycle & (hold_source == SOURCE_LINE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (install_next == (choose_cycle & choose_line));
+    end
+  end
   assign fill_mask = '0;
 
   // Send
