@@ -291,19 +291,24 @@ module vmu_miss_queue
     end
   end
 
+  // The candidate's line is registered with its number. An entry that waits
+  // for a recheck keeps its line, so the copy stays exact until it is used.
+  logic                 candidate_store;
+  logic [VTAG_BITS-1:0] candidate_vtag;
+  logic [SET_BITS-1:0]  candidate_set;
+
   always_ff @(posedge clk) begin
     if (!candidate_valid || inject_old) begin
       candidate_entry <= recheck_index;
+      candidate_store <= entry_store[recheck_index];
+      candidate_vtag <= entry_vtag[recheck_index];
+      candidate_set <= entry_set[recheck_index];
     end
   end
 
   // MMU request
-  // The request shares one read of the entry table with the recheck candidate
-  // and takes it first.
   logic [MISS_ENTRIES-1:0] mmu_vector;
   logic [ENTRY_BITS-1:0]   mmu_index;
-  logic [ENTRY_BITS-1:0]   table_index;
-  logic [VTAG_BITS-1:0]    table_vtag;
 
   always_comb begin
     mmu_index = '0;
@@ -317,9 +322,7 @@ module vmu_miss_queue
 
   assign mmu_issue = mmu_idle & ~mmu_done & (|mmu_vector);
   assign mmu_entry = mmu_index;
-  assign table_index = mmu_issue ? mmu_index : candidate_entry;
-  assign table_vtag = entry_vtag[table_index];
-  assign mmu_vpn = table_vtag;
+  assign mmu_vpn = entry_vtag[mmu_index];
 
   // Check injection
   // The TLB address follows the new miss whenever one could be allocated, so that
@@ -335,9 +338,9 @@ module vmu_miss_queue
   assign inject_old = ~new_first & candidate_valid & ~mmu_issue & inject_ok;
   assign check_valid = inject_new | inject_old;
   assign check_read = (new_first | candidate_valid) & inject_ok;
-  assign check_vtag = new_first ? win_vtag : table_vtag;
-  assign check_set = new_first ? win_set : entry_set[table_index];
-  assign check_store = new_first ? win_store : entry_store[table_index];
+  assign check_vtag = new_first ? win_vtag : candidate_vtag;
+  assign check_set = new_first ? win_set : candidate_set;
+  assign check_store = new_first ? win_store : candidate_store;
 
   // An open entry never shares its line with another open entry of the same kind
   always_ff @(posedge clk) begin
