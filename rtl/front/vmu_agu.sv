@@ -71,6 +71,25 @@ module vmu_agu (
     return result;
   endfunction
 
+  // Slices of the first unit-stride group, from the command port's fields. The
+  // command reaches here in its acceptance cycle, late, so only the low six bits
+  // of the length are added to the offset, and any longer vector fills the group.
+  function automatic logic [8:0] first_group(logic [3:0] offset, logic [9:0] vl, logic [1:0] size);
+    logic [12:0] shifted;
+    logic        long_vector;
+    logic [6:0]  low_end;
+    logic [8:0]  result;
+    shifted = {3'd0, vl} << size;
+    long_vector = |shifted[9:6];
+    low_end = {1'b0, shifted[5:0]} + {3'd0, offset};
+    for (int j = 0; j < 4; j++) begin
+      result[j] = long_vector | (low_end > 7'(16 * j));
+      result[4 + j] = long_vector | (shifted[5:0] > 6'(16 * j));
+    end
+    result[8] = (~long_vector & (low_end <= 7'd64)) | (shifted[9:0] == 10'd64 && offset == 4'd0);
+    return result;
+  endfunction
+
   // Elements of a strided group: present, last group
   function automatic logic [4:0] strided_group(logic [6:0] group, logic [9:0] vl);
     logic [4:0] result;
@@ -93,6 +112,7 @@ module vmu_agu (
   logic [9:0]   cur_vl;
   logic         cur_illegal;
   logic [6:0]   cur_group;
+  logic [6:0]   cur_group_next;
   logic [3:0]   cur_issued;
   logic         cur_drain;
   logic         cur_first;
@@ -138,14 +158,12 @@ module vmu_agu (
   assign element_bytes = 16'((17'd1 << size_bytes) - 17'd1);
 
   // Start of a command
-  logic [12:0]  start_length;
   logic [2:0]   start_size_mask;
   logic [8:0]   start_unit;
   logic [4:0]   start_strided;
 
-  assign start_length = {3'd0, start_vl} << start_size;
   assign start_size_mask = 3'((4'd1 << start_size) - 4'd1);
-  assign start_unit = unit_group(7'd0, start_base[3:0], start_length[9:0]);
+  assign start_unit = first_group(start_base[3:0], start_vl, start_size);
   assign start_strided = strided_group(7'd0, start_vl);
 
   // Unit-stride slices
@@ -162,7 +180,7 @@ module vmu_agu (
 
   assign unit_end = {7'd0, cur_offset} + {1'b0, length};
   assign line_next = cur_address[38:6] + 33'd1;
-  assign next_unit = unit_group(cur_group + 7'd1, cur_offset, length);
+  assign next_unit = unit_group(cur_group_next, cur_offset, length);
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -210,7 +228,8 @@ module vmu_agu (
   logic [4*39-1:0] index_address;
   logic [38:0]  base_next;
   logic [1:0]   lane_need;
-  logic [1:0]   lane_low;
+  logic [3:0]   lane_low_hit;
+  logic [3:0]   lane_count_ok;
   logic [1:0]   lane_high;
   logic         two_chunks;
   logic         element_data_ok;
@@ -218,7 +237,7 @@ module vmu_agu (
   logic [4:0]   next_strided;
 
   assign element_group = cur_group;
-  assign next_strided = strided_group(cur_group + 7'd1, cur_vl);
+  assign next_strided = strided_group(cur_group_next, cur_vl);
 
   // Indices are registered a cycle ahead of their group. While a group issues, the
   // next group's indices are taken from the lane heads, which already hold them,
@@ -239,7 +258,7 @@ module vmu_agu (
     endcase
   endfunction
 
-  assign index_group = index_hit ? cur_group[3:0] + 4'd1 : cur_group[3:0];
+  assign index_group = index_hit ? cur_group_next[3:0] : cur_group[3:0];
   assign index_low = group_lane(index_group, cur_size);
   assign index_two = cur_size == 2'd3 && (index_hit ? next_strided[2] : strided_exists_q[2]);
   assign index_lanes_ok = lane_count[2*index_low +: 2] != 2'd0 && (!index_two || lane_count[2*{index_group[0], 1'b1} +: 2] != 2'd0);
@@ -283,11 +302,27 @@ module vmu_agu (
   end
 
   // Lanes that hold a strided store group
-  assign lane_low = group_lane(cur_group[3:0], cur_size);
+  // The lane of the current group's first chunk is held one-hot beside
+  // cur_group, so the lane counts meet it in one AND-OR.
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_take) begin
+      lane_low_hit <= 4'b0001;
+    end else if (advance) begin
+      lane_low_hit <= 4'b0001 << group_lane(cur_group_next[3:0], cur_size);
+    end
+  end
+
   assign lane_high = {cur_group[0], 1'b1};
   assign two_chunks = cur_size == 2'd3 && strided_exists_q[2];
   assign lane_need = (indexed_mode && cur_store) ? 2'd2 : 2'd1;
-  assign element_data_ok = lane_count[2*lane_low +: 2] >= lane_need && (!two_chunks || lane_count[2*lane_high +: 2] >= lane_need);
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      lane_count_ok[n] = lane_count[2*n +: 2] >= lane_need;
+    end
+  end
+
+  assign element_data_ok = (|(lane_low_hit & lane_count_ok)) && (!two_chunks || lane_count_ok[lane_high]);
   assign pop_low = cur_size[1] || (cur_size == 2'd1 && cur_group[0]) || (cur_size == 2'd0 && cur_group[1:0] == 2'd3) || strided_last_q;
 
   // Slot view of the current group
@@ -369,6 +404,16 @@ module vmu_agu (
 
   // The banks that each slot and the slots ahead of it need are known early, so
   // req_ready, which comes from the banks late in the cycle, meets them in one step.
+  // The group's completion and a local fault's issue are formed the same way
+  // from the whole group, rather than from the four issue bits, because the
+  // command state, the lane pops and the command queue all wait for them.
+  logic [3:0] slot_ok;
+  logic [3:0] need_all;
+  logic [3:0] need_fault;
+  logic       fault_ok;
+  logic       all_ok;
+  logic       store_ok;
+
   always_comb begin
     logic       early;
     logic       local_before;
@@ -380,6 +425,8 @@ module vmu_agu (
     local_before = 1'b0;
     store_before = 1'b0;
     need = 4'b0000;
+    need_fault = 4'b0000;
+    fault_ok = 1'b0;
     for (int j = 0; j < 4; j++) begin
       conflict = 1'b0;
       for (int i = 0; i < j; i++) begin
@@ -393,8 +440,12 @@ module vmu_agu (
           early = 1'b0;
         end
       end
-      issue[j] = pending[j] && early && !local_before && !store_before && (need & ~req_free) == 4'b0000
-                 && !(cur_store && store_hold);
+      slot_ok[j] = pending[j] && early && !local_before && !store_before;
+      issue[j] = slot_ok[j] && (need & ~req_free) == 4'b0000 && !(cur_store && store_hold);
+      if (slot_ok[j] && local_fault[j]) begin
+        fault_ok = 1'b1;
+        need_fault = need;
+      end
       if (pending[j] && local_fault[j]) begin
         local_before = 1'b1;
       end
@@ -402,10 +453,21 @@ module vmu_agu (
         store_before = 1'b1;
       end
     end
+    need_all = need;
   end
 
-  assign local_issue = |(issue & local_fault);
-  assign group_done = go && ((pending & ~issue) == 4'b0000);
+  assign all_ok = go && ((pending & ~slot_ok) == 4'b0000);
+  assign store_ok = !(cur_store && store_hold) || pending == 4'b0000;
+  assign local_issue = fault_ok && (need_fault & ~req_free) == 4'b0000 && store_ok;
+  assign group_done = all_ok && (need_all & ~req_free) == 4'b0000 && store_ok;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (local_issue == |(issue & local_fault));
+      assert (group_done == (go && ((pending & ~issue) == 4'b0000)));
+    end
+  end
+
   assign need_drain = local_issue && !cur_illegal && (cur_store || indexed_mode);
   assign drain_step = cur_valid && cur_drain && data_ok;
   assign cur_finish = (group_done && last && !local_issue) || (local_issue && !need_drain) || (drain_step && last);
@@ -425,7 +487,7 @@ module vmu_agu (
         // Written per lane with constant selects, because Verilator reads Yosys's
         // shifted select of a variable position as zero.
         for (int n = 0; n < 4; n++) begin
-          if ((pop_low && lane_low == 2'(n)) || (two_chunks && lane_high == 2'(n))) begin
+          if ((pop_low && lane_low_hit[n]) || (two_chunks && lane_high == 2'(n))) begin
             lane_pop[2*n +: 2] = lane_need;
           end
         end
@@ -504,16 +566,20 @@ module vmu_agu (
   end
 
   // Command state
+  // cur_group_next is cur_group + 1, held in flip-flops so that the next group's
+  // controls and the index selects do not wait for an incrementer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cur_valid <= 1'b0;
       cur_drain <= 1'b0;
       cur_group <= '0;
+      cur_group_next <= 7'd1;
       cur_issued <= '0;
     end else if (start_take) begin
       cur_valid <= 1'b1;
       cur_drain <= 1'b0;
       cur_group <= '0;
+      cur_group_next <= 7'd1;
       cur_issued <= '0;
     end else if (cur_finish) begin
       cur_valid <= 1'b0;
@@ -523,7 +589,8 @@ module vmu_agu (
         cur_drain <= 1'b1;
       end
       if (advance) begin
-        cur_group <= cur_group + 7'd1;
+        cur_group <= cur_group_next;
+        cur_group_next <= cur_group_next + 7'd1;
         cur_issued <= '0;
       end else begin
         cur_issued <= cur_issued | issue;
@@ -663,8 +730,10 @@ module vmu_agu (
     end
   end
 
+  // The store data register follows the rotator whenever no bank still has to
+  // take a store from it, so its enable waits for req_ready but not for the issue.
   always_ff @(posedge clk) begin
-    if (cur_store && bank_load != 4'b0000) begin
+    if (cur_store && !store_hold) begin
       store_data_q <= store_word;
     end
   end

@@ -18,7 +18,9 @@ module vmu_fill_sched
   input  logic                        expect_upper,
   input  logic [1:0]                  buffer_error,
   output logic                        hold_upper,
+  output logic                        hold_upper_next,
   output logic                        release_line,
+  output logic                        release_line_next,
   input  logic [1:0]                  unpicked,
   output logic [1:0]                  eligible,
 
@@ -161,13 +163,14 @@ module vmu_fill_sched
   assign pick = pick_clear | pick_entry | pick_line;
   assign bc_take = pick_entry;
   assign hold_upper = line_pending;
+  assign hold_upper_next = line_request & ~pick_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_pending <= 1'b0;
       entry_turn <= 1'b0;
     end else begin
-      line_pending <= line_request & ~pick_line;
+      line_pending <= hold_upper_next;
       if (pick_entry) begin
         entry_turn <= 1'b0;
       end else if (bc_valid && !fill_hold && !pick_clear && !line_pending) begin
@@ -255,42 +258,51 @@ module vmu_fill_sched
   end
 
   // Victim
-  // prot_ways and prot_miss come straight from the bank flip-flops, so they meet
-  // only an OR and the round-robin select before the fill_way register.
-  logic [1:0]      replace;
+  // prot_ways and prot_miss come straight from the bank flip-flops across the
+  // die, so everything else is settled before them. The ways probed ahead of
+  // each way follow replace, and a free way wins by one AND-OR over them.
   logic [WAYS-1:0] protect;
-  logic [WAYS-1:0] blocked;
+  logic [WAYS-1:0] free_way;
+  logic [WAYS-1:0] ahead [0:WAYS-1];
+  logic [WAYS-1:0] first_free;
+  logic [WAYS-1:0] first_invalid;
+  logic            all_valid;
+  logic [1:0]      replace;
   logic [1:0]      victim;
   logic            victim_found;
-  logic [1:0]      probe;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      for (int v = 0; v < WAYS; v++) begin
+        ahead[w][v] = 2'(v - int'(replace)) < 2'(w - int'(replace));
+      end
+      first_invalid[w] = ~set_valid[w];
+      for (int v = 0; v < w; v++) begin
+        first_invalid[w] = first_invalid[w] & set_valid[v];
+      end
+    end
+  end
+
+  assign all_valid = &set_valid;
 
   always_comb begin
     protect = '0;
     for (int b = 0; b < BANKS; b++) begin
       protect = protect | prot_ways[b*WAYS +: WAYS];
     end
-    blocked = protect | set_held;
+    free_way = ~protect & ~set_held;
+    for (int w = 0; w < WAYS; w++) begin
+      first_free[w] = free_way[w] & ~(|(free_way & ahead[w]));
+    end
   end
 
   always_comb begin
-    victim = '0;
-    victim_found = 1'b0;
-    probe = '0;
-    if (!(&set_valid)) begin
-      victim_found = 1'b1;
-      for (int w = WAYS - 1; w >= 0; w--) begin
-        if (!set_valid[w]) begin
-          victim = 2'(w);
-        end
-      end
+    if (all_valid) begin
+      victim = {first_free[3] | first_free[2], first_free[3] | first_free[1]};
+      victim_found = |free_way;
     end else begin
-      for (int i = 0; i < WAYS; i++) begin
-        probe = replace + 2'(i);
-        if (!victim_found && !blocked[probe]) begin
-          victim = probe;
-          victim_found = 1'b1;
-        end
-      end
+      victim = {first_invalid[3] | first_invalid[2], first_invalid[3] | first_invalid[1]};
+      victim_found = 1'b1;
     end
   end
 
@@ -342,7 +354,22 @@ module vmu_fill_sched
   end
 
   assign choose_entry = fill_entry;
-  assign install_next = choose_cycle & choose_line;
+
+  // install_next is choose_cycle & choose_line, held in a flip-flop of its own
+  // beside the miss queue's check injection, which waits for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      install_next <= 1'b0;
+    end else begin
+      install_next <= read_cycle & (hold_source == SOURCE_LINE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (install_next == (choose_cycle & choose_line));
+    end
+  end
   assign fill_mask = '0;
 
   // Send
@@ -355,11 +382,13 @@ module vmu_fill_sched
   end
 
   // The front register is released with the broadcast of its line's last user
+  assign release_line_next = choose_cycle & choose_user & ~choose_users[send_parity];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_line <= 1'b0;
     end else begin
-      release_line <= choose_cycle & choose_user & ~choose_users[send_parity];
+      release_line <= release_line_next;
     end
   end
 

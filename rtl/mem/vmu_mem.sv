@@ -4,6 +4,7 @@ module vmu_mem
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic [4:0]                  axi_rst_n,
 
   // Bank north edge, misses
   input  logic [BANKS-1:0]            miss_valid,
@@ -183,7 +184,9 @@ module vmu_mem
   logic                        read_done_buffer;
   logic [1:0]                  buffer_error;
   logic                        hold_upper;
+  logic                        hold_upper_next;
   logic                        release_line;
+  logic                        release_line_next;
   logic [1:0]                  unpicked;
   logic [1:0]                  eligible;
 
@@ -216,13 +219,31 @@ module vmu_mem
   logic                        write_retired;
   logic                        write_idle;
 
+  // AXI handshake outputs
+  // Each is held low in reset by a reset copy of its own, which the top keeps
+  // beside its pin, rather than by rst_n, whose flop sits among the memory
+  // side's thousands of loads far from most of the pins. The copies are in
+  // the order arvalid, rready, awvalid, wvalid, bready.
+  logic refill_arvalid;
+  logic refill_rready;
+  logic write_awvalid;
+  logic write_wvalid;
+  logic write_bready;
+
+  assign axi_arvalid = refill_arvalid & axi_rst_n[0];
+  assign axi_rready = refill_rready & axi_rst_n[1];
+  assign axi_awvalid = write_awvalid & axi_rst_n[2];
+  assign axi_wvalid = write_wvalid & axi_rst_n[3];
+  assign axi_bready = write_bready & axi_rst_n[4];
+
   // Drained and idle
-  // A flush also waits for committed stores that have not left their bank. The
-  // state terms are registered, so that the many flops behind them reach the
-  // flush clear, the BIST controller and STATUS from one flop. A registered term
-  // may show idle a cycle late but never early: from a drained cycle without a
-  // miss at the input register, only a bank drain can make the next cycle busy,
-  // and the bank terms stay unregistered.
+  // A flush also waits for committed stores that have not left their bank. All
+  // terms are registered, so that the many flops behind them, and the bank pins
+  // across the die, reach the flush clear, the BIST controller and STATUS from
+  // one flop. The state terms may show idle a cycle late but never early. The
+  // bank terms may show quiet one cycle early, after the top takes a store's
+  // answer and before wr_busy rises, but the front is not idle and no flush has
+  // been requested until that command completes, which is later.
   logic       misses_in;
   logic       drained_state;
   logic       idle_state;
@@ -233,15 +254,16 @@ module vmu_mem
       misses_in <= 1'b0;
       drained_state <= 1'b1;
       idle_state <= 1'b1;
+      bank_quiet <= 1'b1;
     end else begin
       misses_in <= |miss_valid;
       drained_state <= ~live & write_idle & mmu_idle & ~mmu_done & ~misses_in;
       idle_state <= ~live & write_idle & mmu_idle & ~mmu_done & ~misses_in & ~sched_busy & ~refuse
                   & ~flush_start & ~bist_clear_state;
+      bank_quiet <= ~(|wr_valid) & ~(|wr_busy);
     end
   end
 
-  assign bank_quiet = ~(|wr_valid) & ~(|wr_busy);
   assign drained = drained_state & bank_quiet;
   assign idle = idle_state & bank_quiet;
 
@@ -431,9 +453,11 @@ module vmu_mem
     .read_done_buffer (read_done_buffer),
     .buffer_error     (buffer_error),
     .hold_upper       (hold_upper),
+    .hold_upper_next  (hold_upper_next),
     .release_line     (release_line),
+    .release_line_next (release_line_next),
     .line_data        (fill_data),
-    .axi_arvalid      (axi_arvalid),
+    .axi_arvalid      (refill_arvalid),
     .axi_arready      (axi_arready),
     .axi_arid         (axi_arid),
     .axi_araddr       (axi_araddr),
@@ -443,7 +467,7 @@ module vmu_mem
     .axi_arcache      (axi_arcache),
     .axi_arprot       (axi_arprot),
     .axi_rvalid       (axi_rvalid),
-    .axi_rready       (axi_rready),
+    .axi_rready       (refill_rready),
     .axi_rid          (axi_rid),
     .axi_rdata        (axi_rdata),
     .axi_rresp        (axi_rresp),
@@ -460,7 +484,9 @@ module vmu_mem
     .expect_upper     (expect_upper),
     .buffer_error     (buffer_error),
     .hold_upper       (hold_upper),
+    .hold_upper_next  (hold_upper_next),
     .release_line     (release_line),
+    .release_line_next (release_line_next),
     .unpicked         (unpicked),
     .eligible         (eligible),
     .bc_valid         (bc_valid),
@@ -544,7 +570,7 @@ module vmu_mem
     .err_valid     (err_valid),
     .err_addr      (err_addr),
     .idle          (write_idle),
-    .axi_awvalid   (axi_awvalid),
+    .axi_awvalid   (write_awvalid),
     .axi_awready   (axi_awready),
     .axi_awid      (axi_awid),
     .axi_awaddr    (axi_awaddr),
@@ -553,13 +579,13 @@ module vmu_mem
     .axi_awburst   (axi_awburst),
     .axi_awcache   (axi_awcache),
     .axi_awprot    (axi_awprot),
-    .axi_wvalid    (axi_wvalid),
+    .axi_wvalid    (write_wvalid),
     .axi_wready    (axi_wready),
     .axi_wdata     (axi_wdata),
     .axi_wstrb     (axi_wstrb),
     .axi_wlast     (axi_wlast),
     .axi_bvalid    (axi_bvalid),
-    .axi_bready    (axi_bready),
+    .axi_bready    (write_bready),
     .axi_bid       (axi_bid),
     .axi_bresp     (axi_bresp)
   );

@@ -175,34 +175,16 @@ module vmu_miss_queue
     end
   end
 
-  // Banks that miss on the winner's line
-  // Every pair of banks is compared beside the pick, so the rotating priority
-  // selects a row of compare results rather than an address for a compare.
-  logic [BANKS-1:0] same_line [0:BANKS-1];
-  logic [BANKS-1:0] pin_group;
-
-  always_comb begin
-    for (int a = 0; a < BANKS; a++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        same_line[a][b] = (miss_store[a] == miss_store[b])
-                        & (miss_vtag[a*VTAG_BITS +: VTAG_BITS] == miss_vtag[b*VTAG_BITS +: VTAG_BITS])
-                        & (miss_set[a*SET_BITS +: SET_BITS] == miss_set[b*SET_BITS +: SET_BITS]);
-      end
-    end
-  end
-
-  always_comb begin
-    pin_group = '0;
-    for (int a = 0; a < BANKS; a++) begin
-      pin_group = pin_group | ({BANKS{pin_winner[a]}} & same_line[a]);
-    end
-    pin_group = pin_group & miss_valid;
-  end
-
   // Input register
+  // Each bank's line is registered as it is, and the banks that miss on the
+  // winner's line are found in the next cycle beside the merge compare, so no
+  // compare waits for the bank pins across the die.
   logic [BANKS-1:0]     in_valid;
   logic [BANKS-1:0]     group;
   logic [QIDX_BITS-1:0] in_qidx [0:BANKS-1];
+  logic                 in_store [0:BANKS-1];
+  logic [VTAG_BITS-1:0] in_vtag [0:BANKS-1];
+  logic [SET_BITS-1:0]  in_set [0:BANKS-1];
   logic                 win_store;
   logic [VTAG_BITS-1:0] win_vtag;
   logic [SET_BITS-1:0]  win_set;
@@ -220,13 +202,22 @@ module vmu_miss_queue
   end
 
   always_ff @(posedge clk) begin
-    group <= pin_group;
     for (int b = 0; b < BANKS; b++) begin
       in_qidx[b] <= miss_qidx[b*QIDX_BITS +: QIDX_BITS];
+      in_store[b] <= miss_store[b];
+      in_vtag[b] <= miss_vtag[b*VTAG_BITS +: VTAG_BITS];
+      in_set[b] <= miss_set[b*SET_BITS +: SET_BITS];
     end
     win_store <= pin_winner_store;
     win_vtag <= pin_winner_vtag;
     win_set <= pin_winner_set;
+  end
+
+  // Banks that miss on the winner's line
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      group[b] = in_valid[b] & (in_store[b] == win_store) & (in_vtag[b] == win_vtag) & (in_set[b] == win_set);
+    end
   end
 
   // Merge and allocate
@@ -300,19 +291,24 @@ module vmu_miss_queue
     end
   end
 
+  // The candidate's line is registered with its number. An entry that waits
+  // for a recheck keeps its line, so the copy stays exact until it is used.
+  logic                 candidate_store;
+  logic [VTAG_BITS-1:0] candidate_vtag;
+  logic [SET_BITS-1:0]  candidate_set;
+
   always_ff @(posedge clk) begin
     if (!candidate_valid || inject_old) begin
       candidate_entry <= recheck_index;
+      candidate_store <= entry_store[recheck_index];
+      candidate_vtag <= entry_vtag[recheck_index];
+      candidate_set <= entry_set[recheck_index];
     end
   end
 
   // MMU request
-  // The request shares one read of the entry table with the recheck candidate
-  // and takes it first.
   logic [MISS_ENTRIES-1:0] mmu_vector;
   logic [ENTRY_BITS-1:0]   mmu_index;
-  logic [ENTRY_BITS-1:0]   table_index;
-  logic [VTAG_BITS-1:0]    table_vtag;
 
   always_comb begin
     mmu_index = '0;
@@ -326,9 +322,7 @@ module vmu_miss_queue
 
   assign mmu_issue = mmu_idle & ~mmu_done & (|mmu_vector);
   assign mmu_entry = mmu_index;
-  assign table_index = mmu_issue ? mmu_index : candidate_entry;
-  assign table_vtag = entry_vtag[table_index];
-  assign mmu_vpn = table_vtag;
+  assign mmu_vpn = entry_vtag[mmu_index];
 
   // Check injection
   // The TLB address follows the new miss whenever one could be allocated, so that
@@ -344,9 +338,9 @@ module vmu_miss_queue
   assign inject_old = ~new_first & candidate_valid & ~mmu_issue & inject_ok;
   assign check_valid = inject_new | inject_old;
   assign check_read = (new_first | candidate_valid) & inject_ok;
-  assign check_vtag = new_first ? win_vtag : table_vtag;
-  assign check_set = new_first ? win_set : entry_set[table_index];
-  assign check_store = new_first ? win_store : entry_store[table_index];
+  assign check_vtag = new_first ? win_vtag : candidate_vtag;
+  assign check_set = new_first ? win_set : candidate_set;
+  assign check_store = new_first ? win_store : candidate_store;
 
   // An open entry never shares its line with another open entry of the same kind
   always_ff @(posedge clk) begin
