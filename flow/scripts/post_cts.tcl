@@ -2,7 +2,9 @@
 # 1. Each SRAM clock pin that pre_cts.tcl took off goes back on the leaf net of the register tree whose driver is
 #    nearest the pin, among the leaf nets that the pin's own clock net fans out to through tree buffers (never past a
 #    clock gate), so the macro is clocked with the registers next to it.
-# 2. Port budgets follow the built tree, so the constraints are read again before repair.
+# 2. Every branch whose registers arrive early is delayed (clock_balance.tcl), where VMU_CLOCK_BALANCE is set.
+# 3. At the top, the banks are fed from the clock port with delay buffers to the median of the top's registers.
+# 4. Port budgets follow the built tree, so the constraints are read again before repair.
 set block [ord::get_db_block]
 
 proc vmu_is_tree_buffer {inst} {
@@ -77,6 +79,21 @@ if {[info exists ::vmu_macro_clocks]} {
   }
 }
 
+# Balance
+# VMU_CLOCK_BALANCE gives the percentile of register arrivals that every earlier branch is delayed to (clock_balance.tcl).
+source $::env(VMU_ROOT)/flow/scripts/clock_balance.tcl
+if {[info exists ::env(VMU_CLOCK_BALANCE)] && $::env(VMU_CLOCK_BALANCE) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(VMU_SDC)
+  estimate_parasitics -placement
+  set root [[[$block findBTerm clk] getNet] getName]
+  if {[vmu_balance_clock $root $::env(VMU_CLOCK_BALANCE) BUFx12_ASAP7_75t_L 24] > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+    puts "clock_balance: after, [vmu_arrival_summary [vmu_register_arrivals]]"
+  }
+}
+
 # Bank feed
 # Each bank's clock arrives through its own tree, about 290 ps at SS, so its pin is fed from the clock port ahead of
 # the register tree: one driver at the port, and one buffer above each bank's pin on a trunk along the banks' north
@@ -143,17 +160,8 @@ if {[info exists ::vmu_bank_clocks] && [llength $::vmu_bank_clocks]} {
     set driver [$block findInst bank_clk_drv_[string map {. _} $inst_name]]
     set arrival [dict get [::clock_arrival::at_vertex [lindex [[sta::find_pin $inst_name/clk] vertices] 0] rise 1] clk slow]
     set stages [expr {max(0, int(round(($median - $insertion - $arrival) / 24e-12)))}]
-    set feed [[$driver findITerm A] getNet]
-    for {set k 0} {$k < $stages} {incr k} {
-      set delay [odb::dbInst_create $block $leaf_master bank_clk_delay_[string map {. _} $inst_name]_$k]
-      set next [odb::dbNet_create $block bank_clk_delay_[string map {. _} $inst_name]_$k]
-      $next setSigType CLOCK
-      $delay setLocation {*}[$driver getLocation]
-      $delay setPlacementStatus PLACED
-      [$delay findITerm A] connect $feed
-      [$delay findITerm Y] connect $next
-      set feed $next
-    }
+    set feed [vmu_delay_chain [[$driver findITerm A] getNet] $stages $leaf_master [$driver getLocation] \
+      bank_clk_delay_[string map {. _} $inst_name]]
     [$driver findITerm A] disconnect
     [$driver findITerm A] connect $feed
     puts [format "post_cts: %s pin at %.0f ps, view insertion %.0f ps, top median %.0f ps: %d delay buffers" \

@@ -32,7 +32,46 @@ if {[llength $flops] < $chains} {
 # bands
 # Each clock domain is cut into one band per chain, of equal counts. Within a band, rows of flops 2 um apart are walked
 # east and west in turn. Chain k takes band k of every domain, so it changes clock tree at most once per domain.
-proc bands_of {flops chains row_pitch} {
+# With SCAN_REGION_GAP (um) set, a band is first cut where its flops leave a gap that wide in x, as over the top's
+# banks, and each region is walked on its own, west to east; otherwise every row hop would cross the gap.
+proc walk_rows {flops} {
+  set flops [lsort -integer -index 3 [lsort -integer -index 1 $flops]]
+  set walk {}
+  set row ""
+  set run {}
+  foreach flop $flops {
+    if {[lindex $flop 3] ne $row && [llength $run]} {
+      set turn [expr {$row % 2}]
+      lappend walk {*}[expr {$turn ? [lreverse $run] : $run}]
+      set run {}
+    }
+    set row [lindex $flop 3]
+    lappend run [lindex $flop 0]
+  }
+  lappend walk {*}[expr {$row ne "" && $row % 2 ? [lreverse $run] : $run}]
+  return $walk
+}
+
+proc regions_of {flops gap} {
+  if {$gap <= 0} {
+    return [list $flops]
+  }
+  set regions {}
+  set region {}
+  set last ""
+  foreach flop [lsort -integer -index 1 $flops] {
+    if {$last ne "" && [lindex $flop 1] - $last > $gap} {
+      lappend regions $region
+      set region {}
+    }
+    lappend region $flop
+    set last [lindex $flop 1]
+  }
+  if {[llength $region]} { lappend regions $region }
+  return $regions
+}
+
+proc bands_of {flops chains row_pitch gap} {
   set flops [lsort -integer -index 2 $flops]
   set per_chain [expr {double([llength $flops]) / $chains}]
   set bands {}
@@ -41,24 +80,17 @@ proc bands_of {flops chains row_pitch} {
     foreach flop [lrange $flops [expr {round($chain * $per_chain)}] [expr {round(($chain + 1) * $per_chain) - 1}]] {
       lappend band [list {*}$flop [expr {[lindex $flop 2] / $row_pitch}]]
     }
-    set band [lsort -integer -index 3 [lsort -integer -index 1 $band]]
     set walk {}
-    set row ""
-    set run {}
-    foreach flop $band {
-      if {[lindex $flop 3] ne $row && [llength $run]} {
-        set turn [expr {$row % 2}]
-        lappend walk {*}[expr {$turn ? [lreverse $run] : $run}]
-        set run {}
-      }
-      set row [lindex $flop 3]
-      lappend run [lindex $flop 0]
+    foreach region [regions_of $band $gap] {
+      lappend walk {*}[walk_rows $region]
     }
-    lappend walk {*}[expr {$row ne "" && $row % 2 ? [lreverse $run] : $run}]
     lappend bands $walk
   }
   return $bands
 }
+
+set region_gap [expr {[info exists ::env(SCAN_REGION_GAP)] && $::env(SCAN_REGION_GAP) ne "" ? \
+  round($::env(SCAN_REGION_GAP) * $dbu) : 0}]
 
 set by_domain {}
 foreach flop $flops {
@@ -73,7 +105,7 @@ if {"clk" in $order} {
 }
 foreach name $order {
   set chain 0
-  foreach band [bands_of [dict get $by_domain $name] $chains [expr {2 * $dbu}]] {
+  foreach band [bands_of [dict get $by_domain $name] $chains [expr {2 * $dbu}] $region_gap] {
     lset walks $chain [concat [lindex $walks $chain] $band]
     incr chain
   }

@@ -83,9 +83,14 @@ export VMU_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(VMU_ROOT)/flow/scripts/pre_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# While the RTL misses by 200 to 440 ps after placement, setup repair after the tree ran for 14 minutes without moving
-# the worst slack (bank 3's outputs into the memory side). The tree leaves 460 to 670 ps between the top's registers,
-# and hold repair then stops at its buffer limit (RSZ-0060, 8,200 endpoints). The top is therefore routed without
-# repair after the tree or at global route, and its timing is the next work.
-export VMU_CTS_REPAIR = none
+# In r10 (RTL 200 to 440 ps short after placement, registers 460 to 670 ps apart after the tree) setup repair after
+# the tree ran 14 minutes without moving the worst slack, and hold repair stopped at its buffer limit (RSZ-0060, 8,200
+# endpoints). With the RTL's timing changes and the balanced tree, repair after the tree is back on; global routing
+# still skips it, and the ECO stage repairs hold on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Branches that arrive early are delayed to the latest register (flow/scripts/clock_balance.tcl): on the tree of r10
+# the registers' spread at SS after placement was 472-673 ps, and 266 buffers to the 98th percentile took it to
+# 555-673 ps.
+export VMU_CLOCK_BALANCE = 100
+# Scan chains are walked region by region where a band's flops leave a gap of 20 um, as over the banks.
+export SCAN_REGION_GAP = 20

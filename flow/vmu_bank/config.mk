@@ -60,6 +60,11 @@ export SCAN_CHAINS = 8
 # (RSZ-0060, 5,098 buffers), so the few ps that sign-off finds below the flow's hold are left to the ECO stage.
 export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
+# Two paths ended within 1 ps of the clock at sign-off (run r09), so setup repair keeps 10 ps in hand.
+export SETUP_SLACK_MARGIN = 10
+# Branches that arrive early are delayed to the latest register (flow/scripts/clock_balance.tcl): on the tree of r09,
+# 103 buffers took the registers' spread at SS from 281-352 ps to 309-351 ps after placement.
+export VMU_CLOCK_BALANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VMU_ROOT)/flow/scripts/post_cts.tcl
 export VMU_SDC = $(SDC_FILE)

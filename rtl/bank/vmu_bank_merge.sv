@@ -144,9 +144,13 @@ module vmu_bank_merge
     end
   end
 
+  // A free slot at the tail follows the commit port every cycle, and stops when the commit that fills it sets its
+  // valid flag. Its load enable is thus decided by flip-flops alone: with commit_valid in it, ld_ready reached the
+  // slots' clock-gate enables, which sample it a subtree's insertion delay before the registers' clock (run r09,
+  // clock-gating setup at SS, -77.9 ps). The payload of a slot that is not valid is read nowhere.
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLOTS; k++) begin
-      if (commit_valid && tail == SLOT_BITS'(k)) begin
+      if (tail == SLOT_BITS'(k) && !slot_valid[k]) begin
         slot_hit[k] <= commit_hit;
         slot_set[k] <= commit_set;
         slot_way[k] <= commit_way;

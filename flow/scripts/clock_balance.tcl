@@ -1,0 +1,140 @@
+# Clock balancing after the tree, sourced by post_cts.tcl.
+# The tree builder puts the clock gates on a tree of their own and balances the free branches against the gated ones
+# coarsely, so whole branches reach their registers early. Each branch whose registers all arrive more than one delay
+# step before the target (a high percentile of all register arrivals at the slow corner) gets delay buffers in front
+# of its buffer or clock gate, as high in the tree as the branch allows, so that a gated branch that arrives early
+# has its delay in front of its gate.
+#
+# vmu_balance_clock ROOT_NET PERCENTILE MASTER STEP_PS: returns the number of buffers inserted.
+# Also sourced for vmu_delay_chain alone.
+
+# A chain of COUNT buffers of MASTER at LOCATION, fed from net FEED, named PREFIX_k; returns the last net.
+proc vmu_delay_chain {feed count master location prefix} {
+  set block [ord::get_db_block]
+  for {set k 0} {$k < $count} {incr k} {
+    set buffer [odb::dbInst_create $block $master ${prefix}_$k]
+    set next [odb::dbNet_create $block ${prefix}_$k]
+    $next setSigType CLOCK
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $next
+    set feed $next
+  }
+  return $feed
+}
+
+proc vmu_clock_node_out {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  if {[regexp {^(BUF|CKINV|INV)} $master]} {
+    foreach it [$inst getITerms] {
+      if {[$it isOutputSignal]} { return [$it getNet] }
+    }
+  }
+  return ""
+}
+
+proc vmu_is_register {inst} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]
+}
+
+# The latest register arrival below a net, through tree buffers and clock gates, or "" where no register hangs.
+proc vmu_subtree_latest {net} {
+  global vmu_latest vmu_arrival
+  set name [$net getName]
+  if {[dict exists $vmu_latest $name]} {
+    return [dict get $vmu_latest $name]
+  }
+  set latest ""
+  foreach it [$net getITerms] {
+    if {![$it isInputSignal]} continue
+    set inst [$it getInst]
+    if {[vmu_is_register $inst]} {
+      set key [$inst getName]/[[$it getMTerm] getName]
+      if {[dict exists $vmu_arrival $key]} {
+        set value [dict get $vmu_arrival $key]
+        if {$latest eq "" || $value > $latest} { set latest $value }
+      }
+      continue
+    }
+    set out [vmu_clock_node_out $inst]
+    if {$out eq "" || $out eq "NULL"} continue
+    set below [vmu_subtree_latest $out]
+    if {$below ne "" && ($latest eq "" || $below > $latest)} { set latest $below }
+  }
+  dict set vmu_latest $name $latest
+  return $latest
+}
+
+proc vmu_balance_net {net inserted} {
+  global vmu_balance
+  set block [ord::get_db_block]
+  foreach it [$net getITerms] {
+    if {![$it isInputSignal]} continue
+    set inst [$it getInst]
+    set out [vmu_clock_node_out $inst]
+    if {$out eq "" || $out eq "NULL"} continue
+    set latest [vmu_subtree_latest $out]
+    if {$latest eq ""} continue
+    set count [expr {int(floor(([dict get $vmu_balance target] - $latest - $inserted) / [dict get $vmu_balance step]))}]
+    if {$count > 0} {
+      $it disconnect
+      set n [dict get $vmu_balance count]
+      $it connect [vmu_delay_chain $net $count [dict get $vmu_balance master] [$inst getLocation] clkbal_$n]
+      dict incr vmu_balance count $count
+    }
+    vmu_balance_net $out [expr {$inserted + max(0, $count) * [dict get $vmu_balance step]}]
+  }
+}
+
+# Register clock pin arrivals at the slow corner, in seconds, by odb name
+proc vmu_register_arrivals {} {
+  set arrival {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    if {![dict exists $corners slow]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    if {![vmu_is_register [$iterm getInst]]} continue
+    dict set arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [dict get $corners slow]
+  }
+  return $arrival
+}
+
+proc vmu_arrival_summary {arrival} {
+  set values [lsort -real [dict values $arrival]]
+  set n [llength $values]
+  if {$n == 0} {
+    error "clock_balance: no register arrivals"
+  }
+  return [format "%d registers, %.0f / %.0f / %.0f / %.0f ps (min / median / 98%% / max)" $n \
+    [expr {[lindex $values 0] * 1e12}] [expr {[lindex $values [expr {$n / 2}]] * 1e12}] \
+    [expr {[lindex $values [expr {int(0.98 * ($n - 1))}]] * 1e12}] [expr {[lindex $values end] * 1e12}]]
+}
+
+proc vmu_balance_clock {root_name percentile master_name step_ps} {
+  global vmu_latest vmu_arrival vmu_balance
+  set block [ord::get_db_block]
+  set root [$block findNet $root_name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$root eq "NULL" || $master eq "NULL"} {
+    error "clock_balance: no net $root_name or cell $master_name"
+  }
+  set vmu_arrival [vmu_register_arrivals]
+  set values [lsort -real [dict values $vmu_arrival]]
+  if {[llength $values] == 0} {
+    error "clock_balance: no register arrivals below $root_name"
+  }
+  set target [lindex $values [expr {int($percentile / 100.0 * ([llength $values] - 1))}]]
+  puts "clock_balance: before, [vmu_arrival_summary $vmu_arrival]"
+  set vmu_latest {}
+  set vmu_balance [dict create target $target step [expr {$step_ps * 1e-12}] master $master count 0]
+  vmu_balance_net $root 0.0
+  set count [dict get $vmu_balance count]
+  puts [format "clock_balance: target %.0f ps (%s%% of registers), %d buffers of %s inserted" \
+    [expr {$target * 1e12}] $percentile $count $master_name]
+  return $count
+}
+
