@@ -8,12 +8,14 @@
 # vmu_balance_clock ROOT_NET PERCENTILE MASTER STEP_PS: returns the number of buffers inserted.
 # Also sourced for vmu_delay_chain alone.
 
-# A chain of COUNT buffers of MASTER at LOCATION, fed from net FEED, named PREFIX_k; returns the last net.
+# A chain of COUNT buffers of MASTER at LOCATION, fed from net FEED, named PREFIX_k and their output nets PREFIX_net_k;
+# returns the last net. A net named like an instance breaks the SPEF's name map, whose readers then drop the net's
+# parasitics.
 proc vmu_delay_chain {feed count master location prefix} {
   set block [ord::get_db_block]
   for {set k 0} {$k < $count} {incr k} {
     set buffer [odb::dbInst_create $block $master ${prefix}_$k]
-    set next [odb::dbNet_create $block ${prefix}_$k]
+    set next [odb::dbNet_create $block ${prefix}_net_$k]
     $next setSigType CLOCK
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED

@@ -34,6 +34,16 @@ foreach bank $banks x $bank_x {
   put $bank $x $bank_y
 }
 
+# The channels between the banks carry routing between the strips and hold no cells. Placed there, repeaters and
+# logic joined each other across the banks, where the top has no horizontal layer (run r11: 146,710 of global-route
+# overflow, most of it from nets between channels).
+for {set bank 0} {$bank < 3} {incr bank} {
+  set x0 [expr {[lindex $bank_x $bank] + $bank_width}]
+  set x1 [lindex $bank_x [expr {$bank + 1}]]
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($bank_y * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round(($bank_y + $bank_height) * $dbu)}]
+}
+
 # physical tags
 # A row across the middle of the north strip, under the AXI read and write pins. Their pins face west, 6 um apart.
 set tags [macros_of $block fakeram7_64x28]
@@ -52,6 +62,8 @@ foreach tag $tags {
 
 # TLB
 # Unrotated, so its M4 pins and supply rails keep their direction, with its pin edge facing west toward the miss logic.
+# It sits in the die's north-east corner, so that most of its pin edge faces the north strip: beside bank 3 its 530
+# pins had a gap of 4 um to leave by (run r11).
 set tlb [macros_of $block fakeram7_64x256]
 if {[llength $tlb] != 1} {
   error "expected one fakeram7_64x256, found [llength $tlb]"
@@ -60,4 +72,5 @@ set tlb [lindex $tlb 0]
 set tlb_width [expr {double([[$tlb getMaster] getWidth]) / $dbu}]
 set tlb_height [expr {double([[$tlb getMaster] getHeight]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
-put $tlb [on_grid [expr {$core_right - $tlb_width}] 0.432] [on_grid [expr {$north_y - $tlb_height}] 2.16]
+set core_top [expr {double([$core yMax]) / $dbu}]
+put $tlb [on_grid [expr {$core_right - $tlb_width}] 0.432] [on_grid [expr {$core_top - $tlb_height}] 2.16]
