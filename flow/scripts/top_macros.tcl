@@ -34,16 +34,6 @@ foreach bank $banks x $bank_x {
   put $bank $x $bank_y
 }
 
-# The channels between the banks carry routing between the strips and hold no cells. Placed there, repeaters and
-# logic joined each other across the banks, where the top has no horizontal layer (run r11: 146,710 of global-route
-# overflow, most of it from nets between channels).
-for {set bank 0} {$bank < 3} {incr bank} {
-  set x0 [expr {[lindex $bank_x $bank] + $bank_width}]
-  set x1 [lindex $bank_x [expr {$bank + 1}]]
-  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($bank_y * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round(($bank_y + $bank_height) * $dbu)}]
-}
-
 # physical tags
 # A row across the middle of the north strip, under the AXI read and write pins. Their pins face west, 6 um apart.
 set tags [macros_of $block fakeram7_64x28]

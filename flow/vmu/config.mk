@@ -53,7 +53,10 @@ export FOOTPRINT_TCL = $(VMU_ROOT)/flow/scripts/top_pins.tcl
 export POST_FLOORPLAN_TCL = $(VMU_ROOT)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(VMU_ROOT)/flow/scripts/top_macros.tcl
 export MACRO_PLACE_HALO = 2 2
-export MACRO_ROWS_HALO_X = 2.5
+# No rows in the 8 um channels between the banks: they carry routing between the strips. With rows there, the placer put
+# logic and repeaters in the channels and joined them across the banks, where the top has no horizontal layer (run
+# r11's first placement: 146,710 of global-route overflow, most of it from nets between channels).
+export MACRO_ROWS_HALO_X = 4.5
 export MACRO_ROWS_HALO_Y = 2.5
 export PDN_TCL = $(VMU_ROOT)/flow/scripts/top_pdn.tcl
 export MIN_ROUTING_LAYER = M2
