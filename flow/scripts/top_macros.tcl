@@ -34,6 +34,18 @@ foreach bank $banks x $bank_x {
   put $bank $x $bank_y
 }
 
+# The channels between the banks carry routing between the strips. Soft blockages keep the global placer's logic out
+# of them and leave their rows to the clock tree and to repair. With logic there, nets between channels crossed the
+# banks, where the top has no horizontal layer (run r12: 146,710 of global-route overflow); with no rows there, the
+# tree's buffers went round the banks, the registers' clock came 160 ps later and hold repair ran out of buffers.
+for {set bank 0} {$bank < 3} {incr bank} {
+  set x0 [expr {[lindex $bank_x $bank] + $bank_width}]
+  set x1 [lindex $bank_x [expr {$bank + 1}]]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($bank_y * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round(($bank_y + $bank_height) * $dbu)}]]
+  $blockage setSoft
+}
+
 # physical tags
 # A row across the middle of the north strip, under the AXI read and write pins. Their pins face west, 6 um apart.
 set tags [macros_of $block fakeram7_64x28]

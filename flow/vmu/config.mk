@@ -53,10 +53,7 @@ export FOOTPRINT_TCL = $(VMU_ROOT)/flow/scripts/top_pins.tcl
 export POST_FLOORPLAN_TCL = $(VMU_ROOT)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(VMU_ROOT)/flow/scripts/top_macros.tcl
 export MACRO_PLACE_HALO = 2 2
-# No rows in the 8 um channels between the banks: they carry routing between the strips. With rows there, the placer put
-# logic and repeaters in the channels and joined them across the banks, where the top has no horizontal layer (run
-# r11's first placement: 146,710 of global-route overflow, most of it from nets between channels).
-export MACRO_ROWS_HALO_X = 4.5
+export MACRO_ROWS_HALO_X = 2.5
 export MACRO_ROWS_HALO_Y = 2.5
 export PDN_TCL = $(VMU_ROOT)/flow/scripts/top_pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -95,5 +92,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # the registers' spread at SS after placement was 472-673 ps, and 266 buffers to the 98th percentile took it to
 # 555-673 ps.
 export VMU_CLOCK_BALANCE = 100
+# Hold repair after the tree stopped at its limit of 20% of the instances in one placement (RSZ-0060, 13,282
+# buffers, -70 ps left); the ECO stage takes what is left.
+export VMU_CTS_REPAIR = -max_buffer_percent 30
 # Scan chains are walked region by region where a band's flops leave a gap of 20 um, as over the banks.
 export SCAN_REGION_GAP = 20
