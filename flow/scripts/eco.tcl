@@ -29,6 +29,21 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $renamed port nets renamed"
 
+# The wires of an instance's signal nets are removed, for the router to redo; returns how many.
+proc vmu_unroute {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
 # hold
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set before [sta::worst_slack_cmd min]
@@ -78,20 +93,45 @@ if {$before < $margin * 1e-12} {
     set master [[$inst getMaster] getName]
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq $master} continue
     incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr touched
+    incr touched [vmu_unroute $inst]
+  }
+  # Cells beside a new or resized one can lose their pins' access points (DRT-1231 on an untouched net's pin, r11), so
+  # the nets of every cell within 1 um of one are routed again too.
+  set near 0
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
+    set box [$inst getBBox]
+    set pad [$block getDbUnitsPerMicron]
+    lappend boxes [list [expr {[$box xMin] - $pad}] [expr {[$box yMin] - $pad}] [expr {[$box xMax] + $pad}] \
+      [expr {[$box yMax] + $pad}]]
+  }
+  if {[llength $boxes]} {
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+        incr near [vmu_unroute $inst]
+        break
       }
     }
   }
-  puts "eco: $changed cells added or resized, wires of $touched nets removed for rerouting"
+  puts "eco: $changed cells added or resized, wires of $touched nets removed for rerouting, and of $near nets beside them"
   global_route -end_incremental
   if {$changed > 0} {
-    detailed_route -droute_end_iter 64 -verbose 1
+    # Should the router still find a pin without access, every signal wire is removed and the whole block routed
+    # again from the global routes.
+    if {[catch {detailed_route -droute_end_iter 64 -verbose 1} message]} {
+      puts "eco: detailed routing stopped ($message); routing every signal net again"
+      foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      }
+      detailed_route -droute_end_iter 64 -verbose 1
+    }
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
