@@ -84,6 +84,9 @@ if {$before < $margin * 1e-12} {
     $inst setPlacementStatus PLACED
   }
   check_placement
+  # New cells take their supplies before routing: with their rails on no net, the router found 123 M1 and 209 M2
+  # spacing violations that no pass removed, and a flop beside one lost its pin's access points (r11).
+  global_connect
 
   # The router redoes every net whose pins were added, resized or moved.
   set changed 0
