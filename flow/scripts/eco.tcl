@@ -48,7 +48,12 @@ proc vmu_unroute {inst} {
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set before [sta::worst_slack_cmd min]
 puts [format "eco: worst hold slack %.1f ps, margin %s ps" [expr {$before * 1e12}] $margin]
-if {$before < $margin * 1e-12} {
+# VMU_ECO_REPAIR = 0 leaves the routed database as it is.
+set repair_on [expr {![info exists ::env(VMU_ECO_REPAIR)] || $::env(VMU_ECO_REPAIR) ne "0"}]
+if {!$repair_on} {
+  puts "eco: repair off (VMU_ECO_REPAIR = 0)"
+}
+if {$repair_on && $before < $margin * 1e-12} {
   set masters_before [dict create]
   foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -126,14 +131,16 @@ if {$before < $margin * 1e-12} {
   if {$changed > 0} {
     # Should the router still find a pin without access, every signal wire is removed and the whole block routed
     # again from the global routes.
-    if {[catch {detailed_route -droute_end_iter 64 -verbose 1} message]} {
+    # In r11 the count of violations stood still from the second pass on, and each pass over the block took 6 minutes.
+    set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 2}]
+    if {[catch {detailed_route -droute_end_iter $passes -verbose 1} message]} {
       puts "eco: detailed routing stopped ($message); routing every signal net again"
       foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
       }
-      detailed_route -droute_end_iter 64 -verbose 1
+      detailed_route -droute_end_iter $passes -verbose 1
     }
   }
   filler_placement $::env(FILL_CELLS)

@@ -73,3 +73,9 @@ export VMU_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(VMU_ROOT)/flow/scripts/pre_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# ECO stage
+# Rerouting the bank's final database found 332 M1 and M2 spacing violations that no pass removed, with no cell
+# changed at all, and twice stopped on a pin without access points (run r11); the final database itself passes DRC.
+# Until that is understood the ECO stage changes nothing here, and its hold repair is left undone.
+export VMU_ECO_REPAIR = 0
