@@ -340,12 +340,12 @@ banks. Partitions route on M1 to M6 and the top on M1 to M7.
 ===============  =============  ============================================================
 region           size (um)      contents
 ===============  =============  ============================================================
-north strip      375 x 23.8     miss queue, alias checker and its four macros under the AXI pins, two 256-bit staging registers and two 512-bit line registers (back and front), write path
+north strip      375 x 37.8     miss queue, alias checker and its four macros under the AXI pins, two 256-bit staging registers and two 512-bit line registers (back and front), write path
 banks            74.7 x 125.3   ``u_bank0`` to ``u_bank3``, west to east
 channels         8 wide         between neighbouring banks
 south strip      375 x 45.4     command queue, AGU, crossbar, under the lane and command pins
 west column      14 x 125.3     TAP and BIST controller, test pins
-east column      38 x 125.3     TLB macro with its pins facing west, MMU and register ports
+east column      38 x 125.3     MMU and register ports, under the TLB macro in the north-east corner with its pins facing west
 ===============  =============  ============================================================
 
 The front line register holds the whole line, so that a refill writes all four
@@ -405,6 +405,15 @@ die (um)               390 x 195               374.976 x 194.4
 
 The die keeps the strips and columns above around the row of banks, rounded up
 to whole placement sites and to multiples of 2.16 um in height.
+
+Changes from layout runs. The 22 um north strip overflowed at global routing
+(run r10): the fill broadcast runs along the banks' north edges to all four
+banks, beside the drains, misses and the memory side's own wiring. It is 36 um,
+and the die 374.976 x 207.36 um, so the outline is no longer 2:1. Beside bank 3,
+the TLB's 523 pins had a gap of 3.5 um to leave by, so the TLB sits in the die's
+north-east corner with most of its pin edge facing the north strip. The channels
+keep their rows for the clock tree and repair under soft placement blockages,
+which keep logic out of them (run r12).
 
 Power grid
 ----------

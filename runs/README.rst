@@ -6,7 +6,8 @@ record says otherwise. Timing is at the slow corner in func mode with 28 ps of
 setup uncertainty and 5% OCV, from the sign-off run where there is one (r08,
 r09; hold there is the worst over corners) and from the flow's own reports
 otherwise (r10: after placement; its hold is after the tree, without repair, and
-its overflow after 10 of the router's extra iterations). Before the clock tree, clocks are ideal and the
+its overflow after 10 of the router's extra iterations; r12: after the tree and
+its repair, with the overflow after 25 iterations). Before the clock tree, clocks are ideal and the
 parasitics are estimated from placement, so those figures are estimates. Hold
 is shown once clocks are built. Area is the standard-cell area without macros.
 
@@ -25,4 +26,6 @@ r07    vmu        detailed placement,     -34.2       -38.8        \-          \
 r08    vmu_bank   GDS, sign-off run       -34.4       -1,279       -8.0        0         0      3,828
 r09    vmu_bank   GDS, ECO, sign-off run  -77.9       -166         +5.4        0         0      3,815
 r10    vmu        global route, stopped   -444.9      -67,247      -199        24,446    \-     8,917
+r11    vmu_bank   GDS, sign-off run       +6.8        0            -6.7        0         0      3,870
+r12    vmu        global route, stopped   -107.5      -3,755       -42.4       20,951    \-     9,064
 =====  =========  ======================  ==========  ===========  ==========  ========  =====  ===========

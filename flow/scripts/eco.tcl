@@ -48,8 +48,10 @@ proc vmu_unroute {inst} {
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set before [sta::worst_slack_cmd min]
 puts [format "eco: worst hold slack %.1f ps, margin %s ps" [expr {$before * 1e12}] $margin]
-# VMU_ECO_REPAIR = 0 leaves the routed database as it is.
-set repair_on [expr {![info exists ::env(VMU_ECO_REPAIR)] || $::env(VMU_ECO_REPAIR) ne "0"}]
+# VMU_ECO_REPAIR = 0 leaves the routed database as it is, and "patch" skips the hold repair and only buffers the
+# endpoints by hand.
+set repair_mode [expr {[info exists ::env(VMU_ECO_REPAIR)] ? $::env(VMU_ECO_REPAIR) : "1"}]
+set repair_on [expr {$repair_mode ne "0"}]
 if {!$repair_on} {
   puts "eco: repair off (VMU_ECO_REPAIR = 0)"
 }
@@ -60,7 +62,9 @@ if {$repair_on && $before < $margin * 1e-12} {
   }
   remove_fillers
   global_route -start_incremental
-  repair_timing -hold -hold_margin $margin -verbose
+  if {$repair_mode ne "patch"} {
+    repair_timing -hold -hold_margin $margin -verbose
+  }
 
   # What the repair leaves (an input port straight into a chain's first SI, for example) gets a buffer on the pin.
   set patched 0

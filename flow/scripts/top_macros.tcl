@@ -64,8 +64,8 @@ foreach tag $tags {
 
 # TLB
 # Unrotated, so its M4 pins and supply rails keep their direction, with its pin edge facing west toward the miss logic.
-# It sits in the die's north-east corner, so that most of its pin edge faces the north strip: beside bank 3 its 530
-# pins had a gap of 4 um to leave by (run r11).
+# It sits in the die's north-east corner, so that most of its pin edge faces the north strip: beside bank 3 its 523
+# pins had a gap of 3.5 um to leave by (run r12).
 set tlb [macros_of $block fakeram7_64x256]
 if {[llength $tlb] != 1} {
   error "expected one fakeram7_64x256, found [llength $tlb]"
