@@ -97,7 +97,7 @@ Open:
   (test_mode is 1 in both). The top's whole sign-off run, which would judge it,
   has not been made.
 - The top's north strip is 36 um, not the plan's 22 um, and the die is
-  374.5 x 209.5 um, after r10's overflow in the north strip.
+  374.976 x 207.36 um, after r10's overflow in the north strip.
 
 ## Targets and measured results
 
