@@ -14,7 +14,7 @@ identical hardened bank partitions (`vmu_bank`).
 ## Status
 
 The bank's figures below come from run r11 (RTL of commit `4ed0f93`, flow of
-commit `27f2efa`), the top's from run r12 (RTL of commit `0fc996e`, flow of
+commit `6adee29`), the top's from run r12 (RTL of commit `0fc996e`, flow of
 commit `11f72fb`), and the bench figures from commit `4ed0f93`. The run records
 in `runs/` name the commit of each run.
 
