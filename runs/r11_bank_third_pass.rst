@@ -2,7 +2,7 @@ r11: the bank's third pass
 ===========================
 
 The bank was rebuilt from synthesis on commit ``4ed0f93`` and its flow changes up
-to ``27f2efa``: the merge buffer's free slot at the tail follows the commit port
+to ``6adee29``: the merge buffer's free slot at the tail follows the commit port
 every cycle, so that ``ld_ready`` no longer reaches the slots' clock-gate enables
 (r09's three worst setup misses); clock branches that arrive early are delayed to
 the latest register after the tree (``flow/scripts/clock_balance.tcl``); setup
