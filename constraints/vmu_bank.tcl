@@ -89,4 +89,9 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 if {$vmu_mode eq "flow" && ![info exists vmu_abstract]} {
   set_false_path -setup -from [get_ports scan_en]
   set_max_fanout 32 [current_design]
+  # The ports' reference is the register nearest the mean clock arrival, found anew each time the constraints are
+  # read; on the routed bank sign-off took another register than the flow had, and hold from scan_in[1] and two
+  # fill_data inputs missed by up to 6.7 ps at FF (run r11). The flow repairs hold from the inputs with 10 ps more.
+  set_input_delay {*}$outside -min -10 $bank_inputs
+  set_input_delay {*}$outside -min -10 [get_ports scan_in*]
 }

@@ -32,5 +32,56 @@ if {$stage in {6_final eco}} {
 set corner [lindex $::env(CORNERS) 0]
 write_timing_model -scene $corner $::env(RESULTS_DIR)/vmu_bank_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/vmu_bank.lef
+  set lef_file $::env(RESULTS_DIR)/vmu_bank.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # M6 is left to the top. The bank routes on M2 to M5 (MAX_ROUTING_LAYER), and its only M6 shapes are its supply
+  # straps, which the view already gives as the VDD and VSS pins; the bloated obstruction would block the whole layer
+  # over the bank, and the top's nets would cross the banks on M7 alone. A bank with any signal wire on M6 keeps it.
+  set open_layer M6
+  set block [ord::get_db_block]
+  set on_layer 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getName] eq $open_layer} {
+        incr on_layer
+        break
+      }
+    }
+  }
+  if {$on_layer > 0} {
+    puts "bank_abstract: $on_layer signal nets have wires on $open_layer, so the view blocks all of it"
+  } else {
+    set in [open $lef_file]
+    set lines [split [read $in] "\n"]
+    close $in
+    set kept {}
+    set in_obs 0
+    set skipping 0
+    set removed 0
+    foreach line $lines {
+      if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+      if {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+        set skipping [expr {$name eq $open_layer}]
+        if {$skipping} { incr removed }
+      } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+        set skipping 0
+        set in_obs 0
+      }
+      if {!$skipping} { lappend kept $line }
+    }
+    if {$removed != 1} {
+      error "bank_abstract: expected one $open_layer obstruction in $lef_file, found $removed"
+    }
+    set out [open $lef_file w]
+    puts -nonewline $out [join $kept "\n"]
+    close $out
+    puts "bank_abstract: no signal wire on $open_layer, its obstruction taken out of the view"
+  }
 }

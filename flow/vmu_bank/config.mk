@@ -48,7 +48,10 @@ export MACRO_ROWS_HALO_X = 2.5
 export MACRO_ROWS_HALO_Y = 2.5
 export PDN_TCL = $(VMU_ROOT)/flow/scripts/bank_pdn.tcl
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+# Signals and the clock stay on M2 to M5, so that the bank's view leaves M6 to the top but for the bank's supply straps.
+# With M6 blocked the top's global routing crossed the banks only on M7 and overflowed (run r12); the bank's own M6
+# carried 3.8% of its routing demand (r11).
+export MAX_ROUTING_LAYER = M5
 
 # placement
 export PLACE_DENSITY = 0.62
@@ -68,10 +71,11 @@ export VMU_CLOCK_BALANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VMU_ROOT)/flow/scripts/post_cts.tcl
 export VMU_SDC = $(SDC_FILE)
-# The designed tree (flow/scripts/pre_cts.tcl, post_cts.tcl): SRAM clock pins on the register tree, clock wires on M5
-# and M6, estimated as M5 (19 ohm/um against the platform's 51), and one strong buffer throughout.
+# The designed tree (flow/scripts/pre_cts.tcl, post_cts.tcl): SRAM clock pins on the register tree, clock wires on M4
+# and M5 (a layer of each direction below the top's M6), estimated as M5 (19 ohm/um against the platform's 51), and
+# one strong buffer throughout.
 export PRE_CTS_TCL = $(VMU_ROOT)/flow/scripts/pre_cts.tcl
-export MIN_CLK_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
 # ECO stage
