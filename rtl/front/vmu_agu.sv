@@ -274,6 +274,10 @@ module vmu_agu (
     end
   end
 
+  logic [5:0]   element_low [4];
+  logic [5:0]   stride_ahead [4];
+  logic [4*6-1:0] head_low;
+
   vmu_index u_index (
     .clk          (clk),
     .indexed      (indexed_mode),
@@ -286,16 +290,35 @@ module vmu_agu (
     .lane_entry   (lane_entry),
     .lane_pointer (lane_pointer),
     .address      (index_address),
+    .head_low     (head_low),
     .base_next    (base_next)
   );
+
+  // The low six bits of each element's address (its bank, alignment and byte lanes) are held in flip-flops, so
+  // that the issue choice and the enables behind it do not wait for the address adders. For a strided group they
+  // are the group base plus j strides: set from the command port at the start, and from cur_address plus 4 + j
+  // strides (multiples taken at the start) when the group advances. For an indexed group they are the base plus the
+  // index, set when index_load takes the indices. element_address keeps the full sums for the line address.
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (start_take) begin
+        element_low[j] <= start_base[5:0] + 6'(j) * start_stride[5:0];
+        stride_ahead[j] <= 6'(4 + j) * start_stride[5:0];
+      end else if (advance && strided_mode) begin
+        element_low[j] <= cur_address[5:0] + stride_ahead[j];
+      end else if (index_load) begin
+        element_low[j] <= cur_address[5:0] + head_low[6*j +: 6];
+      end
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       element_address[j] = index_address[39*j +: 39];
       element_index[j] = {element_group, 2'(j)};
       element_position[j] = {3'd0, element_index[j]} << cur_size;
-      element_rotate[j] = element_address[j][3:0] - element_position[j][3:0];
-      element_mask[j] = element_bytes << element_address[j][3:0];
+      element_rotate[j] = element_low[j][3:0] - element_position[j][3:0];
+      element_mask[j] = element_bytes << element_low[j][3:0];
       element_complete[j] = {1'b0, element_position[j][3:0]} + {1'b0, size_bytes} == 5'd16 || {1'b0, element_index[j]} == cur_vl - 10'd1;
       element_keep[j] = element_position[j][3:0] != 4'd0;
     end
@@ -349,7 +372,7 @@ module vmu_agu (
         address[j] = element_address[j];
         mask[j] = element_mask[j];
         rotate[j] = element_rotate[j];
-        bank[j] = element_address[j][5:4];
+        bank[j] = element_low[j][5:4];
       end
     end
 
@@ -372,7 +395,7 @@ module vmu_agu (
     end else if (strided_mode) begin
       exists = strided_exists_q;
       for (int j = 0; j < 4; j++) begin
-        local_fault[j] = (element_address[j][2:0] & size_mask) != 3'd0;
+        local_fault[j] = (element_low[j][2:0] & size_mask) != 3'd0;
       end
       complete = element_complete;
       keep = element_keep;
@@ -382,7 +405,7 @@ module vmu_agu (
     end else begin
       exists = strided_exists_q;
       for (int j = 0; j < 4; j++) begin
-        local_fault[j] = (element_address[j][2:0] & size_mask) != 3'd0;
+        local_fault[j] = (element_low[j][2:0] & size_mask) != 3'd0;
       end
       complete = element_complete;
       keep = element_keep;
@@ -463,6 +486,9 @@ module vmu_agu (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      for (int j = 0; j < 4; j++) begin
+        assert (!(go && !unit_mode && !cur_illegal) || element_low[j] == element_address[j][5:0]);
+      end
       assert (local_issue == |(issue & local_fault));
       assert (group_done == (go && ((pending & ~issue) == 4'b0000)));
     end

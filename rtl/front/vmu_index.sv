@@ -13,6 +13,7 @@ module vmu_index (
   input  logic [4*256-1:0] lane_entry,
   input  logic [3:0]       lane_pointer,
   output logic [4*39-1:0]  address,
+  output logic [4*6-1:0]   head_low,
   output logic [38:0]      base_next
 );
 
@@ -33,6 +34,13 @@ module vmu_index (
   always_ff @(posedge clk) begin
     if (index_load) begin
       index_q <= head_index;
+    end
+  end
+
+  // The low six bits of the indices that index_load takes, for the AGU's registered element offsets
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      head_low[6*j +: 6] = head_index[39*j +: 6];
     end
   end
 
