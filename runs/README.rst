@@ -4,7 +4,7 @@ Runs
 Every run below was made on this project's machine with 8 threads unless its
 record says otherwise. Timing is at the slow corner in func mode with 28 ps of
 setup uncertainty and 5% OCV, from the sign-off run where there is one (r08,
-r09; hold there is the worst over corners) and from the flow's own reports
+r09, r11, r13; hold there is the worst over corners) and from the flow's own reports
 otherwise (r10: after placement; its hold is after the tree, without repair, and
 its overflow after 10 of the router's extra iterations; r12: after the tree and
 its repair, with the overflow after 25 iterations). Before the clock tree, clocks are ideal and the
@@ -28,4 +28,5 @@ r09    vmu_bank   GDS, ECO, sign-off run  -77.9       -166         +5.4        0
 r10    vmu        global route, stopped   -444.9      -67,247      -199        24,446    \-     8,917
 r11    vmu_bank   GDS, sign-off run       +6.8        0            -6.7        0         0      3,870
 r12    vmu        global route, stopped   -107.5      -3,755       -42.4       20,951    \-     9,064
+r13    vmu_bank   GDS, sign-off run       +0.09       0            +6.2        0         0      3,861
 =====  =========  ======================  ==========  ===========  ==========  ========  =====  ===========

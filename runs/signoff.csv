@@ -6,15 +6,15 @@ vmu_bank,bench_load_hit_latency_cycles,10
 vmu_bank,bench_miss_address_latency_cycles,10
 vmu_bank,bench_peak_from_ns,1673.9
 vmu_bank,bench_peak_to_ns,3952.3
-vmu_bank,cell_area_um2,3870.14
+vmu_bank,cell_area_um2,3861.47
 vmu_bank,core_area_um2,8935.56
 vmu_bank,die_area_um2,9362.93
 vmu_bank,excepted_endpoints,0
 vmu_bank,exceptions,10
-vmu_bank,hold_slack_ns,-0.006679
+vmu_bank,hold_slack_ns,0.006226
 vmu_bank,period_ns,0.938
-vmu_bank,power_mw,31.2162
-vmu_bank,setup_slack_ns,0.0068
+vmu_bank,power_mw,31.2091
+vmu_bank,setup_slack_ns,8.7e-05
 vmu_bank,synth_cells,23316
 vmu_bank,timed_endpoints,27280
-vmu_bank,wire_length_um,196011
+vmu_bank,wire_length_um,199310
