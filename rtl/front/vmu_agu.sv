@@ -140,6 +140,7 @@ module vmu_agu (
   logic         cur_finish;
   logic         advance;
   logic         consume;
+  logic         start_load;
 
   logic         unit_mode;
   logic         strided_mode;
@@ -301,7 +302,7 @@ module vmu_agu (
   // index, set when index_load takes the indices. element_address keeps the full sums for the line address.
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      if (start_take) begin
+      if (start_load) begin
         element_low[j] <= start_base[5:0] + 6'(j) * start_stride[5:0];
         stride_ahead[j] <= 6'(4 + j) * start_stride[5:0];
       end else if (advance && strided_mode) begin
@@ -499,7 +500,11 @@ module vmu_agu (
   assign cur_finish = (group_done && last && !local_issue) || (local_issue && !need_drain) || (drain_step && last);
   assign advance = (group_done && !last && !local_issue) || (drain_step && !last);
   assign consume = (group_done && !local_issue) || drain_step;
-  assign start_take = start_valid && (!cur_valid || cur_finish);
+  // The command registers load whenever the AGU is free to take a command, whether one comes or not, so that their
+  // enables do not wait for the command port (whose command reaches here in its acceptance cycle); cur_valid and
+  // the state with a reset follow start_take alone, and nothing reads the command registers while cur_valid is low.
+  assign start_load = !cur_valid || cur_finish;
+  assign start_take = start_valid && start_load;
 
   // Lane beats released with their group
   always_comb begin
@@ -625,7 +630,7 @@ module vmu_agu (
   end
 
   always_ff @(posedge clk) begin
-    if (start_take) begin
+    if (start_load) begin
       cur_slot <= start_slot;
       cur_store <= start_op == OP_STORE;
       cur_mode <= start_mode;
@@ -660,7 +665,7 @@ module vmu_agu (
 
   // Group controls
   always_ff @(posedge clk) begin
-    if (start_take) begin
+    if (start_load) begin
       unit_exists_q <= start_unit[3:0];
       unit_needed_q <= start_unit[7:4];
       unit_last_q <= start_unit[8];
