@@ -88,6 +88,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # endpoints). With the RTL's timing changes and the balanced tree, repair after the tree is back on; global routing
 # still skips it, and the ECO stage repairs hold on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing keeps back less of M4 to M7 than the platform's quarter (flow/scripts/top_grt_layers.tcl). With the
+# banks' M6 open, the overflow that the router's extra iterations left was horizontal, in the strips beside the
+# central channel (run r14: 9,809 after 25 iterations at 0.25); at 0.15 on M4-M7 it was 5,016 after 15.
+export PRE_GLOBAL_ROUTE_TCL = $(VMU_ROOT)/flow/scripts/top_grt_layers.tcl
+export VMU_UPPER_LAYER_ADJUSTMENT = 0.10
 # Branches that arrive early are delayed to the latest register (flow/scripts/clock_balance.tcl): on the tree of r10
 # the registers' spread at SS after placement was 472-673 ps, and 266 buffers to the 98th percentile took it to
 # 555-673 ps.

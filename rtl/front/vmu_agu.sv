@@ -749,9 +749,11 @@ module vmu_agu (
     end
   end
 
+  // A bank's request fields load whenever its request register is free, issued or not, so that their enables wait
+  // for req_ready but not for the issue choice behind it; req_valid_q says whether they hold a request.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (bank_load[b]) begin
+      if (req_free[b]) begin
         req_store[b] <= cur_store;
         req_vtag[27*b +: 27] <= bank_line[b][32:6];
         req_set[6*b +: 6] <= bank_line[b][5:0];
