@@ -714,6 +714,9 @@ endtask
 // -------------------------------------------------------------------------
 // order: O2, L1 and the pipeline cases
 task automatic test_order();
+  longint latency;
+  longint same_latency = 0;
+  longint other_latency = -1;
   bit [38:0] line_a;
   bit [38:0] line_b;
   bit [38:0] line_c;
@@ -927,6 +930,32 @@ task automatic test_order();
   end
   u_axi.r_gap_percent = 0;
   partners_fast();
+
+  // A load hit right behind a store hit in its bank, to another set: a load
+  // waits only for stores to its own slice, so its first beat comes as soon
+  // as after a store to another bank.
+  for (int k = 0; k < 8; k++) begin
+    line_b = window_va(4, 64 * (40 + k) + 16 * (k % 4));
+    line_c = window_va(0, 64 * (50 + k) + 16 * ((k + k / 4) % 4));
+    load(line_b, 3, 1);
+    load(line_c, 3, 1);
+    wait_drained("load behind a store warm");
+    store(line_b, 3, 1);
+    first_beat_cycle = -1;
+    watch_beat = 1;
+    load(line_c, 3, 1);
+    wait_drained("load behind a store");
+    watch_beat = 0;
+    latency = first_beat_cycle - u_seq.accept_cycle;
+    $display("BENCH load behind a store %0d (%s bank): first beat %0d cycles after the command", k,
+             k < 4 ? "same" : "other", latency);
+    if (first_beat_cycle < 0) fail("load behind a store: no beat seen");
+    if (k < 4 && latency > same_latency) same_latency = latency;
+    if (k >= 4 && (other_latency < 0 || latency < other_latency)) other_latency = latency;
+  end
+  if (same_latency > other_latency)
+    fail($sformatf("a load behind a store to another set of its bank took %0d cycles, %0d behind one to another bank",
+                   same_latency, other_latency));
 
   // Everything at once, with gaps in the read data
   for (int round = 0; round < 3; round++) begin
