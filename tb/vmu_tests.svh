@@ -933,10 +933,11 @@ task automatic test_order();
 
   // A load hit right behind a store hit in its bank, to another set: a load
   // waits only for stores to its own slice, so its first beat comes as soon
-  // as after a store to another bank.
-  for (int k = 0; k < 8; k++) begin
-    line_b = window_va(4, 64 * (40 + k) + 16 * (k % 4));
-    line_c = window_va(0, 64 * (50 + k) + 16 * ((k + k / 4) % 4));
+  // as after a store to another bank. Each of the first nine rounds takes
+  // four entries of bank 1's queue, so the store sits in every entry once.
+  for (int k = 0; k < 18; k++) begin
+    line_b = window_va(4, 64 * (20 + k) + 16);
+    line_c = window_va(0, 64 * (40 + k) + (k < 9 ? 16 : 32));
     load(line_b, 3, 1);
     load(line_c, 3, 1);
     wait_drained("load behind a store warm");
@@ -948,10 +949,10 @@ task automatic test_order();
     watch_beat = 0;
     latency = first_beat_cycle - u_seq.accept_cycle;
     $display("BENCH load behind a store %0d (%s bank): first beat %0d cycles after the command", k,
-             k < 4 ? "same" : "other", latency);
+             k < 9 ? "same" : "other", latency);
     if (first_beat_cycle < 0) fail("load behind a store: no beat seen");
-    if (k < 4 && latency > same_latency) same_latency = latency;
-    if (k >= 4 && (other_latency < 0 || latency < other_latency)) other_latency = latency;
+    if (k < 9 && latency > same_latency) same_latency = latency;
+    if (k >= 9 && (other_latency < 0 || latency < other_latency)) other_latency = latency;
   end
   if (same_latency > other_latency)
     fail($sformatf("a load behind a store to another set of its bank took %0d cycles, %0d behind one to another bank",
