@@ -334,8 +334,12 @@ Floorplan
 The outline is a 2:1 rectangle. Data flows from the fabric on the north edge down
 through the banks to the lanes on the south edge, so the four banks sit in a row
 across the middle of the die, lane 0 to lane 3 from west to east, with 8 um
-channels between them. Signals between the strips use the channels and M7 over the
-banks. Partitions route on M1 to M6 and the top on M1 to M7.
+channels between them. Signals between the strips use the channels, and M6 and M7
+over the banks. Partitions route signals on M1 to M5 and carry only their supply
+straps and pins on M6, so that the top routes on M1 to M7 and crosses the banks
+on M6 and M7. The plan gave the partitions M1 to M6; with the banks' M6 blocked,
+the top's global routing could cross them on M7 alone, which runs upright, and
+overflowed (run r12).
 
 ===============  =============  ============================================================
 region           size (um)      contents

@@ -153,7 +153,8 @@ verdict "pin sides" [expr {[llength $wrong] == 0 && $count == $signals}] \
 
 # routing layers
 set top_layer $::env(MAX_ROUTING_LAYER)
-set wanted [expr {$level eq "vmu_bank" ? "M6" : "M7"}]
+# The bank routes signals up to M5 and leaves M6 to its supply straps and to the top (specification, Floorplan).
+set wanted [expr {$level eq "vmu_bank" ? "M5" : "M7"}]
 set above {}
 set top_level [[[$block getTech] findLayer $top_layer] getRoutingLevel]
 foreach bterm [$block getBTerms] {
