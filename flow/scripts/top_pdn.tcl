@@ -13,6 +13,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cells and straps
 # The M8 and M9 pairs sit under the bump rows and columns, so their offsets count from the core's corner.
+# The banks' views leave M6 open to the top's signals, but the banks hold their own M6 supply straps, so the top's
+# M6 straps must stop at the banks' edges. Each bank is an M6 obstruction while the grid is built; top_post_pdn.tcl
+# removes them again and checks that no top strap crosses a bank.
+set m6 [[$block getTech] findLayer M6]
+set ::vmu_bank_m6_obstructions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "vmu_bank"} continue
+  set box [$inst getBBox]
+  lappend ::vmu_bank_m6_obstructions \
+    [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {[llength $::vmu_bank_m6_obstructions] != 4} {
+  error "top_pdn: expected four banks, found [llength $::vmu_bank_m6_obstructions]"
+}
+
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
