@@ -73,7 +73,8 @@ meet the banks' own M6 supply straps, of the other net in places, and they take
 M6 tracks over the banks. ``flow/scripts/top_pdn.tcl`` now makes each bank an M6
 obstruction while the grid is built, and ``flow/scripts/top_post_pdn.tcl``
 (``POST_PDN_TCL``) removes the obstructions and fails if a top M6 strap lies over
-a bank. Run r16's floorplan passed it.
+a bank. On r15's floorplan the check fails (184 pieces over the four banks);
+run r16's floorplan passes it.
 
 Mutants and bench
 -----------------
