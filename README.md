@@ -9,30 +9,30 @@ write through. It is built in ASAP7 at 1.066 GHz with 25 SRAM macros, scan, an
 IEEE 1149.1 TAP and a March C- memory BIST, as one top level (`vmu`) with four
 identical hardened bank partitions (`vmu_bank`).
 
-![The bank after routing, run r11](runs/pictures/r11_bank_routed.png)
+![The bank after routing, run r13](runs/pictures/r13_bank_routed.png)
 
 ## Status
 
-The bank's figures below come from run r11 (RTL of commit `4ed0f93`, flow of
-commit `6adee29`), the top's from run r12 (RTL of commit `0fc996e`, flow of
-commit `11f72fb`), and the bench figures from commit `4ed0f93`. The run records
-in `runs/` name the commit of each run.
+The bank's figures below come from run r13 (RTL of commit `4ed0f93`, flow of
+commit `6c9571f`, sign-off on commit `99a8bdb`), the top's from runs r14 (RTL of
+commit `9f5b1bf`) and r15 (RTL and flow of commit `f6bc3d8`), and the bench
+figures from commit `7312475`. The run records in `runs/` name the commit of each
+run.
 
-The bank (`vmu_bank`) was rebuilt with the merge buffer's change and the
-balanced clock tree and taken through routing and GDS (run r11). Its whole
-sign-off run ends `SIGNOFF OPEN`: 26 checks pass, setup passes in every mode and
-corner (+6.8 ps at SS), and hold misses by 6.7 ps at FF on two endpoints, the
-first scan input of chain 1 fed straight from `scan_in[1]`, listed in
-`signoff/pending`. The ECO stage that would buffer them is off for the bank,
-because rerouting its final database stops on a pin without access points.
+The bank (`vmu_bank`) is signed off: routed on M2 to M5 so that its view leaves
+M6 to the top but for its supply pins, with hold from its input ports repaired 10
+ps deeper, its whole sign-off run ends `SIGNOFF PASS` (run r13, recorded in
+`runs/signoff.csv`): 27 checks pass, setup +0.09 ps and hold +6.2 ps at the
+worst mode and corner, IR drop 0.69%, DRC, LVS and routing clean, 24 of 24
+gate-level runs.
 
-The top (`vmu`) was synthesized from the RTL with its timing changes and placed
-three times (run r12): every placement met setup after the placement repair, but
-after the clock tree the AGU's and the MMU port's clock-gate enables miss by up
-to 107.5 ps, and global routing still overflowed (20,951 after 25 iterations),
-so the top was not routed in detail. A global-routing probe with M6 free over the
-banks took the nets that now cannot cross them. RTL freeze is not declared,
-because the AGU's enables need RTL changes.
+The top (`vmu`) was taken through global routing twice more (runs r14 and r15)
+and not routed in detail: global routing still leaves overflow, now in the north
+and south strips beside the central channel instead of over the banks, and setup
+after the clock tree misses by about 107 ps on clock-gate enables. Two AGU
+changes took the worst enables off the element address adders and the command
+port; the remaining ones come from the command port, the banks' `req_ready` and
+the miss queue. RTL freeze is not declared.
 
 Closed:
 
@@ -47,49 +47,57 @@ Closed:
 - The self-checking top-level testbench with its reference model, twelve runs,
   passing on both levels' configurations and, through the sign-off tool, on the
   synthesized netlists. Coverage is 99.7% of lines and 99.2% of branches at the
-  top (commit `94e9983`) and 98.7% and 97.1% in the bank (r11), checked in CI
-  against 90%.
-  The top's mutant draw catches 30 of 30 and 18 of 20 in control logic, the
-  bank's 29 of 30 and 15 of 20 (commit `4ed0f93`).
+  top (commit `f6bc3d8`) and 98.7% and 97.1% in the bank (r13's sign-off run),
+  checked in CI against 90%.
+  The top's mutant draw catches 29 of 30 and 18 of 20 in control logic (commit
+  `f6bc3d8`), the bank's 29 of 30 and 16 of 20 (commit `7312475`, after a new
+  directed case in run `order` caught the queue's `in_wait` survivor).
 - Constraints by level and mode, with every exception's reason.
-- The designed clock trees (clock wires on M5 and above, the SRAMs on the
-  register tree, early branches delayed to the latest register, the banks fed
-  from the clock port at the top), the ECO stage, and the bank's own power grid.
+- The designed clock trees (clock wires on M4 and M5 in the bank and on M5 and
+  above at the top, the SRAMs on the register tree, early branches delayed to the
+  latest register, the banks fed from the clock port at the top), the ECO stage,
+  and the bank's own power grid.
+- The bank partition, signed off (run r13): `SIGNOFF PASS`, its views for the
+  top written one corner a session with M6 left open, and the scan shift through
+  its eight chains passing on its final netlist (548 shifts).
 - The project's own checks: scan shift through every chain and the four-state
   reset run on the final netlists (`tests/netlist/`), flat timing across the
   hierarchy (`scripts/checks/flat_sta.sh`) and the targets that the sign-off
   tool does not measure (`scripts/checks/targets.sh`), each seen to fail on the
-  bad inputs in `tests/cases/`.
+  bad inputs in `tests/cases/`. Only the bank's scan shift has run on final data;
+  the rest need the top's final netlist.
 - The cases of the second review of the plan (S1 to S5 in `doc/design_review.rst`).
 
 Open:
 
-- The top's clock-gate enables. After the tree, the gates on the AGU's address,
-  request, saved-state and index registers and on the MMU port's answer register
-  miss setup by up to 107.5 ps (r12): each gate's clock comes one subtree before
-  its registers, and each enable is decided late, from the banks' `req_ready`
-  through the AGU's issue choice or from the MMU port's input. They need RTL
-  changes (the registers loaded a cycle later, or without a gate).
-- The top's hold after the tree: 14,230 hold buffers, -42.4 ps left, the worst
-  on a scan input (r12).
-- The top's routing. Over the banks the top has M7 alone, which runs upright,
-  since the banks route on M2 to M6 and their views block those layers. Global
-  routing stood at 20,951 after 25 iterations (r12), and nets that join buffers in
-  different channels cannot cross. With the bank view's M6 obstruction removed,
-  no net crossed the banks at a tile of no capacity (r12). The next pass routes
-  the bank on M2 to M5 and leaves M6 to the top but for the bank's straps.
+- The top's setup after the tree: -107.5 ps on 310 endpoints after the tree's
+  repair (r15, the flow's estimate). The worst is one clone of the TLB's lookup
+  gate, which the tree builder made for a scan lockup latch; behind it come the
+  AGU's first-group controls (`unit_exists_q`, `unit_needed_q`, `unit_last_q`,
+  up to -76 ps), which are computed from the command port in its acceptance
+  cycle, and paths inside the AGU (about -45 ps). The load-hit latency of 10
+  cycles, which is the limit, needs the command in the AGU in that cycle, so
+  these need a shorter first-group computation rather than a register stage.
+- The top's hold after the tree: -27.8 ps left after repair, the worst on a scan
+  input (r15).
+- The top's routing. With the banks' M6 open the overflow left the banks and
+  sits, horizontal, in the north and south strips beside the central channel:
+  9,809 after 25 iterations at the platform's adjustment (r14), 3,370 with 0.15
+  of M4 to M7 kept back (r14), and R15OVF with 0.10 (r15). Detailed routing was
+  not started, since neither overflow nor setup is near zero.
 - Detailed routing, GDS, the ECO stage and the whole sign-off run of the top,
   flat timing, the top's netlist checks and the hand-off views: not run.
-- Size. The top is 50,396 cells after synthesis (buffers and ties aside, r12)
-  against its bar of 48,000, and 69,070 after the tree with its hold buffers;
-  with 30,813 a bank, both levels hold about 192,000 cells (the flow's counts,
-  tap cells included) against the plan's 112,000.
-- The bank's hold: two endpoints miss by up to 6.7 ps at FF (r11, listed in
-  `signoff/pending`), and the ECO stage is off for the bank: rerouting its final
-  database, even with no cell changed, leaves 332 spacing violations that the
-  database itself does not have, and stops on a pin without access points.
-- Mutant survivors without a directed case: two of the top's draw and six of the
-  bank's (listed in `runs/r11_bank_third_pass.rst`).
+- Size. The top is 50,824 cells after synthesis (buffers and ties aside, r15)
+  against its bar of 48,000 (`signoff/pending`); both levels hold about 187,000
+  placed cells against the plan's 112,000.
+- The bank's ECO stage stays off (`VMU_ECO_REPAIR = 0`): rerouting r11's final
+  database with no cell changed left 332 spacing violations that the database
+  itself does not have. r13 needed no ECO, so this was not looked at again.
+- Mutant survivors without a directed case: three of the top's draw and five of
+  the bank's (listed in `runs/r15_top_fourth_pass.rst`). A first attempt at the
+  queue's wait survivors, a load hit behind a store held at B, was wrong by the
+  ordering rules (answers are taken in command order, so the hit waits for the
+  store's answer) and was not kept; the kept case catches `in_wait` only.
 - Stores reach 16 bytes per cycle at the fabric, and the bench prints no
   store-stream figure.
 - The limits give `reg_clk` and the `reg_` port budgets in shift and tap mode,
@@ -109,22 +117,22 @@ Open:
 | miss with a TLB hit, command to AR | at most 11 cycles | 10 | bench, run workload |
 | March C- from the TAP, every macro reported | under 5,000 cycles | 3,604 | bench, run bist |
 | bench runs passing | 12 of 12 | 12 of 12, and on the synthesized netlists | bench, gatesim |
-| coverage of lines and branches | 90% | top 99.7% and 99.2% (commit `94e9983`), bank 98.7% and 97.1% | coverage, r11 |
-| cells per bank after synthesis | about 24,000 | 23,321 at `REQ_DEPTH` 9 | r11 |
+| coverage of lines and branches | 90% | top 99.7% and 99.2% (commit `f6bc3d8`), bank 98.7% and 97.1% | coverage, r13 |
+| cells per bank after synthesis | about 24,000 | 23,316 in Yosys's count, 21,062 in sign-off's, at `REQ_DEPTH` 9 | r13 |
 | bank starting utilization | 56% | 56.3% | r02 |
-| top cells after synthesis | at most 48,000 | 50,396 (over) | r12 |
-| placed cells, both levels | about 112,000 | about 192,000 (4 x 30,813 + 69,070 after the tree, tap cells included) | r11, r12 |
+| top cells after synthesis | at most 48,000 | 50,824 (over) | r15 |
+| placed cells, both levels | about 112,000 | about 187,000 (4 x 29,217 placed in the bank, 70,104 at the top after the tree, tap cells included) | r13, r15 |
 | channels between banks | at most 10 um | 7.78 to 8.21 um | r07 |
 | SLVT share of cells | at most 32% | bank 18.9%, top 8.0% after the tree | r09, r10 |
-| scan chains | 8 per level, within 2% | bank 523 to 524 flops (0.19%), top 1,329 to 1,330 own flops (0.08%) | r09, r12 |
-| bank timing, SS and FF, every mode | 0 ps | setup +6.8 ps, hold -6.7 ps (2 endpoints) | r11 |
-| bank registers' clock at SS after the tree | as the limits give (clocks check) | 323 to 372 ps after balancing, clocks check passes | r11 |
-| bank IR drop | at most 0.7% | 0.69% | r11 |
-| DRC, LVS, routing of the bank | no violation | none | r11 |
-| top placed WNS, func, SS | about -47 ps or better | 0 ps after the placement repair (ideal clocks) | r12 |
-| top setup after the tree, func, SS | 0 ps | -107.5 ps (147 endpoints, flow's estimate) | r12 |
-| top global routing overflow | 0 | 20,951 after 25 iterations | r12 |
-| top routing, IR drop, DRC, LVS, timing | as the limits give | not run (global routing overflowed) | r12 |
+| scan chains | 8 per level, within 2% | bank 523 to 524 flops (0.19%), top 1,333 to 1,335 own flops (0.15%) | r13, r15 |
+| bank timing, SS and FF, every mode | 0 ps | setup +0.09 ps, hold +6.2 ps | r13 |
+| bank registers' clock at SS after the tree | as the limits give (clocks check) | 296 to 345 ps after balancing, clocks check passes | r13 |
+| bank IR drop | at most 0.7% | 0.69% | r13 |
+| DRC, LVS, routing of the bank | no violation | none; `SIGNOFF PASS` | r13 |
+| top placed WNS, func, SS | about -47 ps or better | -188.6 ps before and 0 ps after the placement repair (ideal clocks) | r15 |
+| top setup after the tree, func, SS | 0 ps | -107.5 ps (310 endpoints, flow's estimate; -76 ps but for one gate clone) | r15 |
+| top global routing overflow | 0 | R15OVF | r15 |
+| top routing, IR drop, DRC, LVS, timing | as the limits give | not run (global routing overflowed, setup after the tree short) | r15 |
 
 ## Using the repository
 
