@@ -98,7 +98,8 @@ survivors without a directed case: ``queue_valid_shifted[0]`` stuck at 0 in
 the store-wait condition stuck at 1 in ``stay_wait``, ``hold_set[k] ==
 next_set`` stuck at 1 in ``next_held``, and ``entry_store[5]`` stuck at 1 in
 ``u_queue.entry_way``. The ``stay_wait`` mutant, applied by hand, did not change
-the new case's latency.
+the new case's latency, nor that of a probe with four elements in the store's
+bank (looked up from the queue), which was therefore not kept.
 
 A first form of the case held B so that the store stayed undrained; the load hit
 then gave no beat for 30 cycles on the unmutated design. That is what the
