@@ -15,8 +15,8 @@ identical hardened bank partitions (`vmu_bank`).
 
 The bank's figures below come from run r13 (RTL of commit `4ed0f93`, flow of
 commit `6c9571f`, sign-off on commit `99a8bdb`), the top's from runs r14 (RTL of
-commit `9f5b1bf`) and r15 (RTL and flow of commit `f6bc3d8`), and the bench
-figures from commit `7312475`. The run records in `runs/` name the commit of each
+commit `9f5b1bf`), r15 (RTL and flow of commit `f6bc3d8`) and r16 (RTL of
+`f6bc3d8`, flow of `eb8ac99`), and the bench figures from commit `7312475`. The run records in `runs/` name the commit of each
 run.
 
 The bank (`vmu_bank`) is signed off: routed on M2 to M5 so that its view leaves
@@ -26,13 +26,13 @@ ps deeper, its whole sign-off run ends `SIGNOFF PASS` (run r13, recorded in
 worst mode and corner, IR drop 0.69%, DRC, LVS and routing clean, 24 of 24
 gate-level runs.
 
-The top (`vmu`) was taken through global routing twice more (runs r14 and r15)
-and not routed in detail: global routing still leaves overflow, now in the north
-and south strips beside the central channel instead of over the banks, and setup
-after the clock tree misses by about 107 ps on clock-gate enables. Two AGU
-changes took the worst enables off the element address adders and the command
-port; the remaining ones come from the command port, the banks' `req_ready` and
-the miss queue. RTL freeze is not declared.
+The top (`vmu`) was taken through global routing three more times (runs r14,
+r15 and r16) and not routed in detail. With the banks' M6 open and two AGU
+changes, setup after the clock tree is -35.2 ps on 95 endpoints (r16, the flow's
+estimate), the worst on the AGU's first-group controls computed from the
+command port, and global routing leaves 2,757 of overflow after 20 iterations,
+in the north strip between the banks' top edges and the alias checker's tag
+macros. RTL freeze is not declared.
 
 Closed:
 
@@ -70,21 +70,22 @@ Closed:
 
 Open:
 
-- The top's setup after the tree: -107.5 ps on 310 endpoints after the tree's
-  repair (r15, the flow's estimate). The worst is one clone of the TLB's lookup
-  gate, which the tree builder made for a scan lockup latch; behind it come the
-  AGU's first-group controls (`unit_exists_q`, `unit_needed_q`, `unit_last_q`,
-  up to -76 ps), which are computed from the command port in its acceptance
-  cycle, and paths inside the AGU (about -45 ps). The load-hit latency of 10
-  cycles, which is the limit, needs the command in the AGU in that cycle, so
-  these need a shorter first-group computation rather than a register stage.
-- The top's hold after the tree: -27.8 ps left after repair, the worst on a scan
-  input (r15).
-- The top's routing. With the banks' M6 open the overflow left the banks and
-  sits, horizontal, in the north and south strips beside the central channel:
+- The top's setup after the tree: -35.2 ps on 95 endpoints after the tree's
+  repair (r16, the flow's estimate; r15 had -107.5 ps, its worst at a clone of
+  the TLB's lookup gate that the tree builder made for a scan lockup latch). The
+  worst are the AGU's first-group controls (`unit_exists_q`, `unit_needed_q`,
+  `unit_last_q`, `strided_exists_q`, up to -46 ps), computed from the command
+  port in its acceptance cycle. The load-hit latency of 10 cycles, which is the
+  limit, needs the command in the AGU in that cycle, so these need a shorter
+  first-group computation rather than a register stage.
+- The top's hold after the tree: -23.8 ps left after repair, the worst on a scan
+  input (r16).
+- The top's routing. With the banks' M6 open the overflow left the banks:
   9,809 after 25 iterations at the platform's adjustment (r14), 3,370 with 0.15
-  of M4 to M7 kept back (r14), and R15OVF with 0.10 (r15). Detailed routing was
-  not started, since neither overflow nor setup is near zero.
+  of M4 to M7 kept back (r14), 2,590 and 2,757 after 20 iterations with 0.10
+  (r15, r16). It sits, horizontal, in the 15 um of the north strip between the
+  banks' top edges and the alias checker's tag macros at the central channel's
+  mouth. Detailed routing was not started, since the overflow is not zero.
 - Detailed routing, GDS, the ECO stage and the whole sign-off run of the top,
   flat timing, the top's netlist checks and the hand-off views: not run.
 - Size. The top is 50,824 cells after synthesis (buffers and ties aside, r15)
@@ -121,7 +122,7 @@ Open:
 | cells per bank after synthesis | about 24,000 | 23,316 in Yosys's count, 21,062 in sign-off's, at `REQ_DEPTH` 9 | r13 |
 | bank starting utilization | 56% | 56.3% | r02 |
 | top cells after synthesis | at most 48,000 | 50,824 (over) | r15 |
-| placed cells, both levels | about 112,000 | about 187,000 (4 x 29,217 placed in the bank, 70,104 at the top after the tree, tap cells included) | r13, r15 |
+| placed cells, both levels | about 112,000 | about 187,000 (4 x 29,217 placed in the bank, 70,078 at the top after the tree, tap cells included) | r13, r16 |
 | channels between banks | at most 10 um | 7.78 to 8.21 um | r07 |
 | SLVT share of cells | at most 32% | bank 18.9%, top 8.0% after the tree | r09, r10 |
 | scan chains | 8 per level, within 2% | bank 523 to 524 flops (0.19%), top 1,333 to 1,335 own flops (0.15%) | r13, r15 |
@@ -129,10 +130,10 @@ Open:
 | bank registers' clock at SS after the tree | as the limits give (clocks check) | 296 to 345 ps after balancing, clocks check passes | r13 |
 | bank IR drop | at most 0.7% | 0.69% | r13 |
 | DRC, LVS, routing of the bank | no violation | none; `SIGNOFF PASS` | r13 |
-| top placed WNS, func, SS | about -47 ps or better | -188.6 ps before and 0 ps after the placement repair (ideal clocks) | r15 |
-| top setup after the tree, func, SS | 0 ps | -107.5 ps (310 endpoints, flow's estimate; -76 ps but for one gate clone) | r15 |
-| top global routing overflow | 0 | R15OVF | r15 |
-| top routing, IR drop, DRC, LVS, timing | as the limits give | not run (global routing overflowed, setup after the tree short) | r15 |
+| top placed WNS, func, SS | about -47 ps or better | -164.0 ps before and -0.3 ps after the placement repair (ideal clocks) | r16 |
+| top setup after the tree, func, SS | 0 ps | -35.2 ps (95 endpoints, flow's estimate) | r16 |
+| top global routing overflow | 0 | 2,757 after 20 iterations | r16 |
+| top routing, IR drop, DRC, LVS, timing | as the limits give | not run (global routing overflowed, setup after the tree short) | r16 |
 
 ## Using the repository
 
