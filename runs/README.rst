@@ -7,7 +7,7 @@ setup uncertainty and 5% OCV, from the sign-off run where there is one (r08,
 r09, r11, r13; hold there is the worst over corners) and from the flow's own reports
 otherwise (r10: after placement; its hold is after the tree, without repair, and
 its overflow after 10 of the router's extra iterations; r12 and r14: after the tree and
-its repair, with the overflow after 25 iterations; r15 and r16: the same with the overflow after 20). Before the clock tree, clocks are ideal and the
+its repair, with the overflow after 25 iterations; r15 to r17: the same with the overflow after 20). Before the clock tree, clocks are ideal and the
 parasitics are estimated from placement, so those figures are estimates. Hold
 is shown once clocks are built. Area is the standard-cell area without macros.
 
@@ -32,4 +32,5 @@ r13    vmu_bank   GDS, sign-off run       +0.09       0            +6.2        0
 r14    vmu        global route, stopped   -124.0      -16,318      -52.7       9,809     \-     9,195
 r15    vmu        global route, stopped   -107.5      -6,977       -27.8       2,590     \-     9,183
 r16    vmu        global route, stopped   -35.2       -631         -23.8       2,757     \-     9,172
+r17    vmu        global route, stopped   -133.2      -9,032       +9.2        1,872     \-     9,098
 =====  =========  ======================  ==========  ===========  ==========  ========  =====  ===========

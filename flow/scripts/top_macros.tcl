@@ -47,15 +47,17 @@ for {set bank 0} {$bank < 3} {incr bank} {
 }
 
 # physical tags
-# A row across the middle of the north strip, under the AXI read and write pins. Their pins face west, 6 um apart.
+# A row along the core's north edge, under the AXI read and write pins, their pins facing west, 6 um apart. In the
+# middle of the strip (r12 to r16) they cut it into two 15 um bands, and the lower one, between the banks' top edges
+# and the tags, held the overflow that global routing left at the central channel's mouth (r16: 2,757 after 20
+# iterations, at most 376 in a 2.5 um tile).
 set tags [macros_of $block fakeram7_64x28]
 if {[llength $tags] != 4} {
   error "expected four fakeram7_64x28, found [llength $tags]"
 }
 set tag_width [expr {double([[[lindex $tags 0] getMaster] getWidth]) / $dbu}]
 set tag_height [expr {double([[[lindex $tags 0] getMaster] getHeight]) / $dbu}]
-set north_y [expr {$bank_y + $bank_height}]
-set tag_y [on_grid [expr {$north_y + ($top_height - $north_y - $tag_height) / 2}] 2.16]
+set tag_y [on_grid [expr {double([$core yMax]) / $dbu - $tag_height}] 2.16]
 set tag_x [expr {$top_width / 2 - 2 * $tag_width - 9}]
 foreach tag $tags {
   put $tag [on_grid $tag_x 0.432] $tag_y

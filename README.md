@@ -16,7 +16,8 @@ identical hardened bank partitions (`vmu_bank`).
 The bank's figures below come from run r13 (RTL of commit `4ed0f93`, flow of
 commit `6c9571f`, sign-off on commit `99a8bdb`), the top's from runs r14 (RTL of
 commit `9f5b1bf`), r15 (RTL and flow of commit `f6bc3d8`) and r16 (RTL of
-`f6bc3d8`, flow of `eb8ac99`), and the bench figures from commit `7312475`. The run records in `runs/` name the commit of each
+`f6bc3d8`, flow of `eb8ac99`) and r17 (r16 with the tag macros moved, flow of
+the commit that adds its record), and the bench figures from commit `7312475`. The run records in `runs/` name the commit of each
 run.
 
 The bank (`vmu_bank`) is signed off: routed on M2 to M5 so that its view leaves
@@ -83,9 +84,14 @@ Open:
 - The top's routing. With the banks' M6 open the overflow left the banks:
   9,809 after 25 iterations at the platform's adjustment (r14), 3,370 with 0.15
   of M4 to M7 kept back (r14), 2,590 and 2,757 after 20 iterations with 0.10
-  (r15, r16). It sits, horizontal, in the 15 um of the north strip between the
-  banks' top edges and the alias checker's tag macros at the central channel's
-  mouth. Detailed routing was not started, since the overflow is not zero.
+  (r15, r16), in the 15 um of the north strip between the banks' top edges and
+  the alias checker's tag macros. With the tags moved to the north edge it fell
+  to 1,872 after 20 iterations (r17), most of it in two tiles above bank 1, 20 um
+  west of the central channel. Detailed routing was not started, since the
+  overflow is not zero.
+- Run-to-run spread of the top's setup after the tree: the same RTL gave -107.5
+  (r15), -35.2 (r16) and -133.2 ps (r17); in r17 the worst is `element_low`'s
+  clock gate, whose enable waits for the issue choice behind `req_ready`.
 - Detailed routing, GDS, the ECO stage and the whole sign-off run of the top,
   flat timing, the top's netlist checks and the hand-off views: not run.
 - Size. The top is 50,824 cells after synthesis (buffers and ties aside, r15)
@@ -132,7 +138,7 @@ Open:
 | DRC, LVS, routing of the bank | no violation | none; `SIGNOFF PASS` | r13 |
 | top placed WNS, func, SS | about -47 ps or better | -164.0 ps before and -0.3 ps after the placement repair (ideal clocks) | r16 |
 | top setup after the tree, func, SS | 0 ps | -35.2 ps (95 endpoints, flow's estimate) | r16 |
-| top global routing overflow | 0 | 2,757 after 20 iterations | r16 |
+| top global routing overflow | 0 | 1,872 after 20 iterations (tags on the north edge) | r17 |
 | top routing, IR drop, DRC, LVS, timing | as the limits give | not run (global routing overflowed, setup after the tree short) | r16 |
 
 ## Using the repository
