@@ -17,7 +17,7 @@ The bank's figures below come from run r13 (RTL of commit `4ed0f93`, flow of
 commit `6c9571f`, sign-off on commit `99a8bdb`), the top's from runs r14 (RTL of
 commit `9f5b1bf`), r15 (RTL and flow of commit `f6bc3d8`) and r16 (RTL of
 `f6bc3d8`, flow of `eb8ac99`) and r17 (r16 with the tag macros moved, flow of
-the commit that adds its record), and the bench figures from commit `7312475`. The run records in `runs/` name the commit of each
+`806bdda`), and the bench figures from commit `7312475`. The run records in `runs/` name the commit of each
 run.
 
 The bank (`vmu_bank`) is signed off: routed on M2 to M5 so that its view leaves
