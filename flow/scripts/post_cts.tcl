@@ -171,6 +171,24 @@ if {[info exists ::vmu_bank_clocks] && [llength $::vmu_bank_clocks]} {
   detailed_placement
 }
 
+# The tree stays as built and balanced. Repair after the tree swapped 21 of r17's tree buffers (clkbal, clkbuf,
+# delaybuf) above the AGU's clock gates to SLVT, which took the gated registers 40 to 70 ps ahead of the balance
+# (element_low at 484 ps at SS against the balance's 526 to 575) and made paths from the register tree into them the
+# worst after the tree (-96 ps). Tree buffers, delay buffers and clock gates are dont_touch from here on.
+set tree_cells 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach it [$net getITerms] {
+    if {![$it isOutputSignal]} continue
+    set inst [$it getInst]
+    if {[regexp {^(BUF|CKINV|INV|ICG)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr tree_cells
+    }
+  }
+}
+puts "post_cts: $tree_cells tree cells set dont_touch"
+
 set ::clock_tree_built 1
 read_sdc $::env(VMU_SDC)
 estimate_parasitics -placement

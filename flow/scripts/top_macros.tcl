@@ -1,4 +1,4 @@
-# Top macros: the four banks in a row, the physical tags under the AXI pins, the TLB in the east column
+# Top macros: the four banks in a row, the physical tags on the north edge's west part, the TLB in the north-east corner
 source $::env(VMU_ROOT)/flow/scripts/top_plan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,10 +47,11 @@ for {set bank 0} {$bank < 3} {incr bank} {
 }
 
 # physical tags
-# A row along the core's north edge, under the AXI read and write pins, their pins facing west, 6 um apart. In the
-# middle of the strip (r12 to r16) they cut it into two 15 um bands, and the lower one, between the banks' top edges
-# and the tags, held the overflow that global routing left at the central channel's mouth (r16: 2,757 after 20
-# iterations, at most 376 in a 2.5 um tile).
+# A row along the core's north edge, their pins facing west, 8 um apart, starting 16 um in from the west column: over
+# the north strip's west part, where the alias checker's logic was placed in r15, r16 and r17 (x 40 to 95 um) wherever
+# its tags stood. In the middle of the strip (r12 to r16) and at x 149 to 226 um on the north edge (r17) their wires
+# crossed the strip: the column under the first tag's pin edge (x 140 to 165 um) held 962 of r17's 1,872 overflow
+# after 20 iterations.
 set tags [macros_of $block fakeram7_64x28]
 if {[llength $tags] != 4} {
   error "expected four fakeram7_64x28, found [llength $tags]"
@@ -58,10 +59,10 @@ if {[llength $tags] != 4} {
 set tag_width [expr {double([[[lindex $tags 0] getMaster] getWidth]) / $dbu}]
 set tag_height [expr {double([[[lindex $tags 0] getMaster] getHeight]) / $dbu}]
 set tag_y [on_grid [expr {double([$core yMax]) / $dbu - $tag_height}] 2.16]
-set tag_x [expr {$top_width / 2 - 2 * $tag_width - 9}]
+set tag_x [expr {$::env(WEST_COLUMN) + 16}]
 foreach tag $tags {
   put $tag [on_grid $tag_x 0.432] $tag_y
-  set tag_x [expr {$tag_x + $tag_width + 6}]
+  set tag_x [expr {$tag_x + $tag_width + 8}]
 }
 
 # TLB

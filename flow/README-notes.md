@@ -177,8 +177,9 @@ scan_in, test_mode and scan_en west, scan_out east above the tag macros. Top pin
 the centre, each lane's pins under its own bank, cmd_ south at the west end, mmu_ and reg_ east, test and TAP west.
 
 Top: banks in a row from x = 14 um (west column), 8 um channels, bottom edge on 45.36 um (south strip), the four
-physical-tag macros in a row in the middle of the north strip, 6 um apart, and the TLB at the top of the east column,
-its pins facing west. The top outline follows from the bank size and the strips; with a 78.084 x 128.25 um bank it is
+physical-tag macros in a row on the core's north edge from x = 30 um, 8 um apart, above the alias checker's logic (in
+the middle of the strip, and then at x 149 to 226 um on the north edge, their wires crossed the strip: runs r16, r17),
+and the TLB in the north-east corner, its pins facing west. The top outline follows from the bank size and the strips; with a 78.084 x 128.25 um bank it is
 388.368 x 196.56 um.
 
 ## Power grid
