@@ -57,6 +57,8 @@ export MACRO_ROWS_HALO_X = 2.5
 export MACRO_ROWS_HALO_Y = 2.5
 export PDN_TCL = $(VMU_ROOT)/flow/scripts/top_pdn.tcl
 export POST_PDN_TCL = $(VMU_ROOT)/flow/scripts/top_post_pdn.tcl
+# The banks' GDS comes from their own run, merged by sign-off as a macro's, like the SRAMs'.
+export GDS_ALLOW_EMPTY = fakeram.*|vmu_bank
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -94,10 +96,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # central channel (run r14: 9,809 after 25 iterations at 0.25); at 0.15 on M4-M7 it was 5,016 after 15.
 export PRE_GLOBAL_ROUTE_TCL = $(VMU_ROOT)/flow/scripts/top_grt_layers.tcl
 export VMU_UPPER_LAYER_ADJUSTMENT = 0.10
-# Branches that arrive early are delayed to the latest register (flow/scripts/clock_balance.tcl): on the tree of r10
-# the registers' spread at SS after placement was 472-673 ps, and 266 buffers to the 98th percentile took it to
-# 555-673 ps.
-export VMU_CLOCK_BALANCE = 100
+# Branches that arrive early are delayed to the 98th percentile of the registers' arrivals
+# (flow/scripts/clock_balance.tcl). On the tree of r10 the registers' spread at SS after placement was 472-673 ps,
+# and 266 buffers to the 98th percentile took it to 555-673 ps. Balanced to the latest register (r16 to r18), the
+# register file's flops in the east column, 140 um of clock wire from their tap (733 ps against 660 at the 98th
+# percentile in r18), took every register 100 ps later, the banks' feeds to 11 delay buffers and the ports' budgets
+# 5% of that in derate.
+export VMU_CLOCK_BALANCE = 98
 # Hold repair after the tree stopped at its limit of 20% of the instances in one placement (RSZ-0060, 13,282
 # buffers, -70 ps left); the ECO stage takes what is left.
 export VMU_CTS_REPAIR = -max_buffer_percent 30
