@@ -1,4 +1,5 @@
 # After the clock tree.
+# 0. Clock gates that the tree builder cloned are merged back into their originals.
 # 1. Each SRAM clock pin that pre_cts.tcl took off goes back on the leaf net of the register tree whose driver is
 #    nearest the pin, among the leaf nets that the pin's own clock net fans out to through tree buffers (never past a
 #    clock gate), so the macro is clocked with the registers next to it.
@@ -46,6 +47,93 @@ proc vmu_driver_location {net} {
   }
   return ""
 }
+
+# Gate clones
+# The tree builder clones a clock gate for sinks that lie far from the rest of its registers, typically a chain's
+# scan lockup latch, and puts the clone beside them, far from the logic of its enable: in r18 two such clones were
+# the worst endpoints after the tree (-284.9 and -130.7 ps), and the nearest register of one's original gate was 349
+# um from its latch. The clone and its buffers are removed. A lockup latch goes on the nearest leaf of the ungated
+# register tree, since it only passes a chain's data on to the next scan input and holds it while the clock is high,
+# which needs no gate; any other sink goes back on the nearest leaf of the original gate's tree.
+proc vmu_subtree_cells {net} {
+  set cells {}
+  set nets [list $net]
+  set todo [list $net]
+  while {[llength $todo]} {
+    set n [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach it [$n getITerms] {
+      if {![$it isInputSignal]} continue
+      set inst [$it getInst]
+      if {![vmu_is_tree_buffer $inst]} continue
+      lappend cells $inst
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+          lappend todo [$out getNet]
+        }
+      }
+    }
+  }
+  return [list $cells $nets]
+}
+
+set merged 0
+set free_leaves [vmu_leaf_nets [[$block findBTerm clk] getNet]]
+foreach clone [$block getInsts] {
+  if {![string match clone* [$clone getName]] || ![string match ICG* [[$clone getMaster] getName]]} continue
+  set enable [[$clone findITerm ENA] getNet]
+  set original ""
+  foreach it [$enable getITerms] {
+    set inst [$it getInst]
+    if {$inst ne $clone && [[$it getMTerm] getName] eq "ENA" && [string match ICG* [[$inst getMaster] getName]] &&
+        ![string match clone* [$inst getName]]} {
+      set original $inst
+    }
+  }
+  if {$original eq ""} {
+    error "post_cts: no original gate for [$clone getName]"
+  }
+  set leaves [vmu_leaf_nets [[$original findITerm GCLK] getNet]]
+  if {[llength $leaves] == 0} {
+    error "post_cts: [$original getName] clocks no register"
+  }
+  lassign [vmu_subtree_cells [[$clone findITerm GCLK] getNet]] cells nets
+  set sinks {}
+  foreach net $nets {
+    foreach it [$net getITerms] {
+      if {[$it isInputSignal] && ![vmu_is_tree_buffer [$it getInst]]} { lappend sinks $it }
+    }
+  }
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] sx sy
+    set best ""
+    set candidates [expr {[string match DLL* [[[$sink getInst] getMaster] getName]] ? $free_leaves : $leaves}]
+    foreach leaf $candidates {
+      lassign [vmu_driver_location $leaf] lx ly
+      set distance [expr {abs($lx - $sx) + abs($ly - $sy)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $sink disconnect
+    $sink connect $best
+    puts [format "post_cts: %s/%s from %s onto %s, driver %.1f um away" [[$sink getInst] getName] \
+      [[$sink getMTerm] getName] [$clone getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  }
+  foreach cell $cells {
+    odb::dbInst_destroy $cell
+  }
+  set clone_name [$clone getName]
+  odb::dbInst_destroy $clone
+  foreach net $nets {
+    if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+  }
+  puts "post_cts: gate clone $clone_name of [$original getName] removed, [llength $sinks] sinks moved"
+  incr merged
+}
+puts "post_cts: $merged gate clones removed"
 
 if {[info exists ::vmu_macro_clocks]} {
   foreach entry $::vmu_macro_clocks {
