@@ -717,6 +717,7 @@ task automatic test_order();
   longint latency;
   longint same_latency = 0;
   longint other_latency = -1;
+  int stream_page = 2;
   bit [38:0] line_a;
   bit [38:0] line_b;
   bit [38:0] line_c;
@@ -890,9 +891,12 @@ task automatic test_order();
   // rounds bank 1 takes 13 requests a round, so its store hits pass through
   // every request queue entry, and it takes more fillers than its merge
   // buffer and the write path hold, so that the store hits wait in the queue.
+  // Four more rounds leave way 3 open and put the store hits in each bank in
+  // turn.
   u_axi.r_latency_min = 4;
   u_axi.r_latency_max = 4;
   for (int round = 0; round < 9; round++) protected_ways_round(round % 4, 1, -1, 7);
+  for (int round = 0; round < 4; round++) protected_ways_round(3, round, -1, 7);
   for (int delay = 0; delay < 32; delay++) protected_ways_round(delay % 4, (delay / 4) % 4, delay, 3);
 
   // A refill write of bank 0 that waits behind a load hit read and then a
@@ -902,12 +906,16 @@ task automatic test_order();
   // the hold of its own set is looked up as soon as that refill is written.
   // The sweep moves that set along the stream, the length of the first load,
   // the offer time and, with gaps in R, the phase of the stream, so that the
-  // store commits in the cycle of the load's lookup.
+  // store commits in the cycle of the load's lookup. The stream moves to
+  // another page every round, because the data macro keeps its contents over
+  // a flush: a refill slice written to the wrong place would otherwise leave
+  // the same line's data from an earlier round behind.
   u_axi.r_latency_min = 2;
   u_axi.r_latency_max = 2;
   for (int target = 0; target < 4; target++) begin
     for (int slices = 1; slices < 3; slices++) begin
       for (int delay = 0; delay < 12; delay++) begin
+        stream_page = 2 + (stream_page - 1) % 6;
         u_axi.r_gap_percent = (delay % 3 == 0) ? 0 : 30;
         flush();
         load(window_va(0, 64 * (20 + target)), 3, 1);
@@ -916,13 +924,13 @@ task automatic test_order();
         u_axi.hold_r = 1;
         load(window_va(1, 64 * 10 + 16), 3, 10'(2 * slices));
         store(window_va(0, 64 * 12), 3, 1);
-        issue(make(OP_LOAD, MODE_STRIDED, 3, window_va(2, 64 * 20 + 32), 6, 39'd64));
+        issue(make(OP_LOAD, MODE_STRIDED, 3, window_va(stream_page, 64 * 20 + 32), 6, 39'd64));
         wait_cycles(80);
         u_axi.hold_r = 0;
         wait_cycles(delay);
         load(window_va(0, 64 * (20 + target)), 3, 1);
         wait_drained("refill queue");
-        for (int line = 0; line < 6; line++) load(window_va(2, 64 * (20 + line)), 3, 8);
+        for (int line = 0; line < 6; line++) load(window_va(stream_page, 64 * (20 + line)), 3, 8);
         load(window_va(0, 64 * 12), 3, 1);
         wait_drained("refill queue read back");
       end
