@@ -718,6 +718,8 @@ task automatic test_order();
   longint same_latency = 0;
   longint other_latency = -1;
   int stream_page = 2;
+  longint accepted;
+  longint bank_latency [2];
   bit [38:0] line_a;
   bit [38:0] line_b;
   bit [38:0] line_c;
@@ -965,6 +967,76 @@ task automatic test_order();
   if (same_latency > other_latency)
     fail($sformatf("a load behind a store to another set of its bank took %0d cycles, %0d behind one to another bank",
                    same_latency, other_latency));
+
+  // A load behind a store hit to its own slice and a store miss to another
+  // set, with the store miss waiting for a slow translation. The load looks
+  // up once the store hit has merged and comes right behind the store miss,
+  // so it must come as soon as with the store miss in another bank. Each of
+  // the first nine rounds takes four entries of bank 1's queue, so the store
+  // miss sits in every entry once.
+  same_latency = 0;
+  other_latency = -1;
+  u_mmu.latency_min = 40;
+  u_mmu.latency_max = 40;
+  u_axi.b_latency_min = 4;
+  u_axi.b_latency_max = 4;
+  for (int k = 0; k < 18; k++) begin
+    line_a = window_va(0, 64 * 30 + 16);
+    line_b = window_va(3, 64 * 33 + (k < 9 ? 16 : 32));
+    flush();
+    load(line_a, 3, 1);
+    wait_drained("load behind a store miss warm");
+    store(line_a, 3, 1);
+    store(line_b, 3, 1);
+    first_beat_cycle = -1;
+    watch_beat = 1;
+    load(line_a, 3, 1);
+    wait_drained("load behind a store miss");
+    watch_beat = 0;
+    latency = first_beat_cycle - u_seq.accept_cycle;
+    $display("BENCH load behind a store miss %0d (%s bank): first beat %0d cycles after the command", k,
+             k < 9 ? "same" : "other", latency);
+    if (first_beat_cycle < 0) fail("load behind a store miss: no beat seen");
+    if (k < 9 && latency > same_latency) same_latency = latency;
+    if (k >= 9 && (other_latency < 0 || latency < other_latency)) other_latency = latency;
+  end
+  if (same_latency > other_latency)
+    fail($sformatf("a load behind a store miss to another set of its bank took %0d cycles, %0d behind one in another bank",
+                   same_latency, other_latency));
+  partners_fast();
+
+  // A load through a synonym of a resident line is retagged after its
+  // translation and looked up again, while the refill of a line of another
+  // set follows at sixteen distances. The banks are identical, so the same
+  // rounds in bank 1 and in bank 2 take the same number of cycles.
+  map_page(window_vpn + 320, pages[window_vpn + 5].ppn);
+  u_axi.r_latency_min = 2;
+  u_axi.r_latency_max = 2;
+  for (int distance = 0; distance < 16; distance++) begin
+    for (int bank = 1; bank < 3; bank++) begin
+      flush();
+      load(window_va(5, 64 * 44 + 16 * bank), 3, 1);
+      load(window_va(6, 64 * 46 + 16 * bank), 3, 1);
+      wait_drained("retag beside a refill warm");
+      first_beat_cycle = -1;
+      watch_beat = 1;
+      load({window_vpn + 27'd320, 12'(64 * 44 + 16 * bank)}, 3, 1);
+      wait_accepted();
+      accepted = u_seq.accept_cycle;
+      wait_cycles(distance);
+      load(window_va(6, 64 * 50 + 16 * bank), 3, 1);
+      wait_drained("retag beside a refill");
+      watch_beat = 0;
+      if (first_beat_cycle < 0) fail("retag beside a refill: no beat seen");
+      bank_latency[bank - 1] = first_beat_cycle - accepted;
+    end
+    $display("BENCH retag beside a refill at %0d: first beat %0d cycles after the command in bank 1, %0d in bank 2",
+             distance, bank_latency[0], bank_latency[1]);
+    if (bank_latency[0] != bank_latency[1])
+      fail($sformatf("a retagged load with a refill %0d cycles behind took %0d cycles in bank 1 and %0d in bank 2",
+                     distance, bank_latency[0], bank_latency[1]));
+  end
+  partners_fast();
 
   // Everything at once, with gaps in the read data
   for (int round = 0; round < 3; round++) begin
