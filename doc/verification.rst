@@ -146,8 +146,8 @@ Runs
      - Data through every name, a page fault through the read-only name, the lines of other pages in the set unchanged, one fabric read for each line of the synonym misses and a bus error for both elements of the failing line.
      - O1, O4
    * - order
-     - Load A misses, store A drains, load A (O2), indexed loads to more lines than the miss queue holds, a load behind a store behind a load miss, store hits to four ways behind a miss to a fifth line, a synonym load beside a refill, a second miss at 16 distances from the refill, a fifth line loaded into a full set and loaded again, store hits held in each slot of the merge buffer by a held AW while four refills of their set run, a store hit drained with AR held while eight load misses wait for it, a refill into a full set whose other three lines are held by store hits with AW held (nine rounds that move the store hits through every request queue entry of bank 1, four with way 3 open and the store hits in each bank, then a load of the open line offered at 32 delays from the refill's miss), a store hit in bank 0 held by a load miss with R held while six load misses stream their refills and a load hit in bank 0 is offered at 12 delays into the hold of one of them, with and without gaps in R (96 rounds, the six misses on another page each round), a load hit right behind a store hit to another set of its bank and to another bank (nine rounds each, so that the store takes every request queue entry of bank 1), a load behind a store hit to its slice and a store miss to another set that waits 40 cycles for the MMU (nine rounds with the store miss in bank 1, so that it takes every request queue entry, and nine in bank 2), a load through a synonym, retagged while the refill of another set follows at 16 distances, in bank 1 and in bank 2, random traffic with gaps in R.
-     - Data and memory. A load behind a store to another set of its bank comes no later than one behind a store to another bank, with the store a hit or a miss waiting for translation. A retagged load takes the same number of cycles in bank 1 and in bank 2. The fifth line of a full set with no protected way is installed (no second read), as is a refill with exactly one unprotected way, whichever way that is. All five writes reach the fabric within 300 cycles of AW being let go while AR is still held.
+     - Load A misses, store A drains, load A (O2), indexed loads to more lines than the miss queue holds, a load behind a store behind a load miss, store hits to four ways behind a miss to a fifth line, a synonym load beside a refill, a second miss at 16 distances from the refill, a fifth line loaded into a full set and loaded again, store hits held in each slot of the merge buffer by a held AW while four refills of their set run, a store hit drained with AR held while eight load misses wait for it, a refill into a full set whose other three lines are held by store hits with AW held (nine rounds that move the store hits through every request queue entry of bank 1, four with way 3 open and the store hits in each bank, then a load of the open line offered at 32 delays from the refill's miss), a store hit in bank 0 held by a load miss with R held while six load misses stream their refills and a load hit in bank 0 is offered at 12 delays into the hold of one of them, with and without gaps in R (96 rounds, the six misses on another page each round), a load hit right behind a store hit to another set of its bank and to another bank (nine rounds each, so that the store takes every request queue entry of bank 1), a load behind a store hit to its slice and a store miss to another set that waits 40 cycles for the MMU (nine rounds with the store miss in bank 1, so that it takes every request queue entry, and nine in bank 2), a load through a synonym, retagged while the refill of another set follows at 16 distances, in bank 1 and in bank 2, a load in bank 1 held by a store hit to its slice while a later store miss in bank 2 is resolved at 12 MMU latencies, random traffic with gaps in R.
+     - Data and memory. A load behind a store to another set of its bank comes no later than one behind a store to another bank, with the store a hit or a miss waiting for translation. A retagged load takes the same number of cycles in bank 1 and in bank 2. The held load's beat comes at the same cycle whatever the MMU's latency for the later store miss. The fifth line of a full set with no protected way is installed (no second read), as is a refill with exactly one unprotected way, whichever way that is. All five writes reach the fabric within 300 cycles of AW being let go while AR is still held.
      - O2, L1
    * - flush
      - Flushes after stores, with B held, followed by new memory (under lines of eight sets, then under a whole line in each of the 64 sets) and by a new mapping, and inside random traffic.

@@ -1038,6 +1038,39 @@ task automatic test_order();
   end
   partners_fast();
 
+  // A load in bank 1 waits for a store hit to its slice, which commits once
+  // a load miss has its refill. A store miss in bank 2 follows the load, and
+  // the MMU's latency moves its store resolve along the load's lookup. A
+  // store resolve writes nothing in the banks, so the load's beat comes at
+  // the same cycle at every latency.
+  u_axi.r_latency_min = 10;
+  u_axi.r_latency_max = 10;
+  for (int delay = 0; delay < 12; delay++) begin
+    u_mmu.latency_min = delay;
+    u_mmu.latency_max = delay;
+    flush();
+    load(window_va(0, 64 * 30 + 16), 3, 1);
+    load(window_va(2, 64 * 20), 3, 1);
+    wait_drained("load beside a store resolve warm");
+    measure_last = -1;
+    measure = 1;
+    load(window_va(2, 64 * 12), 3, 1);
+    store(window_va(0, 64 * 30 + 16), 3, 1);
+    load(window_va(0, 64 * 30 + 16), 3, 1);
+    wait_accepted();
+    accepted = u_seq.accept_cycle;
+    store(window_va(3, 64 * 40 + 32), 3, 1);
+    wait_drained("load beside a store resolve");
+    measure = 0;
+    $display("BENCH load beside a store resolve, MMU latency %0d: beat %0d cycles after the command",
+             delay, measure_last - accepted);
+    if (delay == 0) latency = measure_last - accepted;
+    if (measure_last - accepted != latency)
+      fail($sformatf("a load beside a store resolve with an MMU latency of %0d took %0d cycles, %0d with 0",
+                     delay, measure_last - accepted, latency));
+  end
+  partners_fast();
+
   // Everything at once, with gaps in the read data
   for (int round = 0; round < 3; round++) begin
     partners_random();
