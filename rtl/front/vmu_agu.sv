@@ -71,9 +71,8 @@ module vmu_agu (
     return result;
   endfunction
 
-  // Slices of the first unit-stride group, from the command port's fields. The
-  // command reaches here in its acceptance cycle, late, so only the low six bits
-  // of the length are added to the offset, and any longer vector fills the group.
+  // Slices of the first unit-stride group. Only the low six bits of the length
+  // are added to the offset, and any longer vector fills the group.
   function automatic logic [8:0] first_group(logic [3:0] offset, logic [9:0] vl, logic [1:0] size);
     logic [12:0] shifted;
     logic        long_vector;
@@ -118,7 +117,8 @@ module vmu_agu (
   logic         cur_first;
   logic [127:0] cur_saved;
 
-  // Group controls, registered so that issue starts from flip-flops
+  // Group controls, registered so that issue starts from flip-flops after the
+  // first group
   logic [3:0]   unit_exists_q;
   logic [3:0]   unit_needed_q;
   logic         unit_last_q;
@@ -158,14 +158,29 @@ module vmu_agu (
   assign size_mask = 3'(size_bytes - 4'd1);
   assign element_bytes = 16'((17'd1 << size_bytes) - 17'd1);
 
-  // Start of a command
-  logic [2:0]   start_size_mask;
-  logic [8:0]   start_unit;
-  logic [4:0]   start_strided;
+  // First group
+  // A command reaches the AGU in its acceptance cycle, late, so its first group's
+  // controls are formed from the command registers in the cycle after, while
+  // cur_first is set, and held in the group registers from then on.
+  logic [8:0]   first_unit;
+  logic [4:0]   first_strided;
+  logic         first_local;
+  logic [3:0]   unit_exists;
+  logic [3:0]   unit_needed;
+  logic         unit_last;
+  logic         unit_local;
+  logic [3:0]   strided_exists;
+  logic         strided_last;
 
-  assign start_size_mask = 3'((4'd1 << start_size) - 4'd1);
-  assign start_unit = first_group(start_base[3:0], start_vl, start_size);
-  assign start_strided = strided_group(7'd0, start_vl);
+  assign first_unit = first_group(cur_offset, cur_vl, cur_size);
+  assign first_strided = strided_group(7'd0, cur_vl);
+  assign first_local = (cur_offset[2:0] & size_mask) != 3'd0;
+  assign unit_exists = cur_first ? first_unit[3:0] : unit_exists_q;
+  assign unit_needed = cur_first ? first_unit[7:4] : unit_needed_q;
+  assign unit_last = cur_first ? first_unit[8] : unit_last_q;
+  assign unit_local = cur_first ? first_local : unit_local_q;
+  assign strided_exists = cur_first ? first_strided[3:0] : strided_exists_q;
+  assign strided_last = cur_first ? first_strided[4] : strided_last_q;
 
   // Unit-stride slices
   logic [10:0]  unit_end;
@@ -215,7 +230,7 @@ module vmu_agu (
     end
   end
 
-  assign unit_data_ok = &(~unit_needed_q | {lane_count[6] | lane_count[7], lane_count[4] | lane_count[5], lane_count[2] | lane_count[3], lane_count[0] | lane_count[1]});
+  assign unit_data_ok = &(~unit_needed | {lane_count[6] | lane_count[7], lane_count[4] | lane_count[5], lane_count[2] | lane_count[3], lane_count[0] | lane_count[1]});
 
   // Strided and indexed elements
   logic [6:0]   element_group;
@@ -261,7 +276,7 @@ module vmu_agu (
 
   assign index_group = index_hit ? cur_group_next[3:0] : cur_group[3:0];
   assign index_low = group_lane(index_group, cur_size);
-  assign index_two = cur_size == 2'd3 && (index_hit ? next_strided[2] : strided_exists_q[2]);
+  assign index_two = cur_size == 2'd3 && (index_hit ? next_strided[2] : strided_exists[2]);
   assign index_lanes_ok = lane_count[2*index_low +: 2] != 2'd0 && (!index_two || lane_count[2*{index_group[0], 1'b1} +: 2] != 2'd0);
   assign index_load = cur_valid && indexed_mode && (advance || !index_hit);
 
@@ -277,6 +292,8 @@ module vmu_agu (
 
   logic [5:0]   element_low [4];
   logic [5:0]   stride_ahead [4];
+  logic [5:0]   low [4];
+  logic [5:0]   ahead [4];
   logic [4*6-1:0] head_low;
 
   vmu_index u_index (
@@ -297,18 +314,27 @@ module vmu_agu (
 
   // The low six bits of each element's address (its bank, alignment and byte lanes) are held in flip-flops, so
   // that the issue choice and the enables behind it do not wait for the address adders. For a strided group they
-  // are the group base plus j strides: set from the command port at the start, and from cur_address plus 4 + j
-  // strides (multiples taken at the start) when the group advances. For an indexed group they are the base plus the
-  // index, set when index_load takes the indices. element_address keeps the full sums for the line address.
+  // are the group base plus j strides, and cur_address plus 4 + j strides when the group advances; in the first
+  // group's cycle both come from the command registers. For an indexed group they are the base plus the index, set
+  // when index_load takes the indices. element_address keeps the full sums for the line address.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      low[j] = cur_first ? cur_address[5:0] + 6'(j) * cur_stride[5:0] : element_low[j];
+      ahead[j] = cur_first ? 6'(4 + j) * cur_stride[5:0] : stride_ahead[j];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      if (start_load) begin
-        element_low[j] <= start_base[5:0] + 6'(j) * start_stride[5:0];
-        stride_ahead[j] <= 6'(4 + j) * start_stride[5:0];
-      end else if (advance && strided_mode) begin
-        element_low[j] <= cur_address[5:0] + stride_ahead[j];
+      if (advance && strided_mode) begin
+        element_low[j] <= cur_address[5:0] + ahead[j];
       end else if (index_load) begin
         element_low[j] <= cur_address[5:0] + head_low[6*j +: 6];
+      end else if (cur_first) begin
+        element_low[j] <= low[j];
+      end
+      if (cur_first) begin
+        stride_ahead[j] <= ahead[j];
       end
     end
   end
@@ -318,8 +344,8 @@ module vmu_agu (
       element_address[j] = index_address[39*j +: 39];
       element_index[j] = {element_group, 2'(j)};
       element_position[j] = {3'd0, element_index[j]} << cur_size;
-      element_rotate[j] = element_low[j][3:0] - element_position[j][3:0];
-      element_mask[j] = element_bytes << element_low[j][3:0];
+      element_rotate[j] = low[j][3:0] - element_position[j][3:0];
+      element_mask[j] = element_bytes << low[j][3:0];
       element_complete[j] = {1'b0, element_position[j][3:0]} + {1'b0, size_bytes} == 5'd16 || {1'b0, element_index[j]} == cur_vl - 10'd1;
       element_keep[j] = element_position[j][3:0] != 4'd0;
     end
@@ -337,7 +363,7 @@ module vmu_agu (
   end
 
   assign lane_high = {cur_group[0], 1'b1};
-  assign two_chunks = cur_size == 2'd3 && strided_exists_q[2];
+  assign two_chunks = cur_size == 2'd3 && strided_exists[2];
   assign lane_need = (indexed_mode && cur_store) ? 2'd2 : 2'd1;
 
   always_comb begin
@@ -347,7 +373,7 @@ module vmu_agu (
   end
 
   assign element_data_ok = (|(lane_low_hit & lane_count_ok)) && (!two_chunks || lane_count_ok[lane_high]);
-  assign pop_low = cur_size[1] || (cur_size == 2'd1 && cur_group[0]) || (cur_size == 2'd0 && cur_group[1:0] == 2'd3) || strided_last_q;
+  assign pop_low = cur_size[1] || (cur_size == 2'd1 && cur_group[0]) || (cur_size == 2'd0 && cur_group[1:0] == 2'd3) || strided_last;
 
   // Slot view of the current group
   logic [3:0]   exists;
@@ -373,7 +399,7 @@ module vmu_agu (
         address[j] = element_address[j];
         mask[j] = element_mask[j];
         rotate[j] = element_rotate[j];
-        bank[j] = element_low[j][5:4];
+        bank[j] = low[j][5:4];
       end
     end
 
@@ -386,32 +412,32 @@ module vmu_agu (
       last = 1'b1;
       data_ok = 1'b1;
     end else if (unit_mode) begin
-      exists = unit_exists_q;
-      local_fault = {3'b000, unit_local_q};
+      exists = unit_exists;
+      local_fault = {3'b000, unit_local};
       complete = unit_complete;
       keep = 4'b0000;
       second = unit_second;
-      last = unit_last_q;
+      last = unit_last;
       data_ok = !cur_store || unit_data_ok;
     end else if (strided_mode) begin
-      exists = strided_exists_q;
+      exists = strided_exists;
       for (int j = 0; j < 4; j++) begin
-        local_fault[j] = (element_low[j][2:0] & size_mask) != 3'd0;
+        local_fault[j] = (low[j][2:0] & size_mask) != 3'd0;
       end
       complete = element_complete;
       keep = element_keep;
       second = 4'b0000;
-      last = strided_last_q;
+      last = strided_last;
       data_ok = !cur_store || element_data_ok;
     end else begin
-      exists = strided_exists_q;
+      exists = strided_exists;
       for (int j = 0; j < 4; j++) begin
-        local_fault[j] = (element_low[j][2:0] & size_mask) != 3'd0;
+        local_fault[j] = (low[j][2:0] & size_mask) != 3'd0;
       end
       complete = element_complete;
       keep = element_keep;
       second = 4'b0000;
-      last = strided_last_q;
+      last = strided_last;
       data_ok = element_data_ok;
     end
   end
@@ -488,7 +514,7 @@ module vmu_agu (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int j = 0; j < 4; j++) begin
-        assert (!(go && !unit_mode && !cur_illegal) || element_low[j] == element_address[j][5:0]);
+        assert (!(go && !unit_mode && !cur_illegal) || low[j] == element_address[j][5:0]);
       end
       assert (local_issue == |(issue & local_fault));
       assert (group_done == (go && ((pending & ~issue) == 4'b0000)));
@@ -512,7 +538,7 @@ module vmu_agu (
     if (consume && (cur_store || indexed_mode) && !cur_illegal) begin
       if (unit_mode) begin
         for (int n = 0; n < 4; n++) begin
-          lane_pop[2*n] = unit_needed_q[n];
+          lane_pop[2*n] = unit_needed[n];
         end
       end else begin
         // Written per lane with constant selects, because Verilator reads Yosys's
@@ -665,20 +691,20 @@ module vmu_agu (
 
   // Group controls
   always_ff @(posedge clk) begin
-    if (start_load) begin
-      unit_exists_q <= start_unit[3:0];
-      unit_needed_q <= start_unit[7:4];
-      unit_last_q <= start_unit[8];
-      unit_local_q <= (start_base[2:0] & start_size_mask) != 3'd0;
-      strided_exists_q <= start_strided[3:0];
-      strided_last_q <= start_strided[4];
-    end else if (advance) begin
+    if (advance) begin
       unit_exists_q <= next_unit[3:0];
       unit_needed_q <= next_unit[7:4];
       unit_last_q <= next_unit[8];
       unit_local_q <= 1'b0;
       strided_exists_q <= next_strided[3:0];
       strided_last_q <= next_strided[4];
+    end else if (cur_first) begin
+      unit_exists_q <= first_unit[3:0];
+      unit_needed_q <= first_unit[7:4];
+      unit_last_q <= first_unit[8];
+      unit_local_q <= first_local;
+      strided_exists_q <= first_strided[3:0];
+      strided_last_q <= first_strided[4];
     end
   end
 
