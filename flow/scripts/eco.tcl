@@ -61,6 +61,8 @@ if {$repair_on && $before < $margin * 1e-12} {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
   remove_fillers
+  # The incremental route keeps to the level's own routing capacity, which its global-route hook sets.
+  source_step_tcl PRE GLOBAL_ROUTE
   global_route -start_incremental
   if {$repair_mode ne "patch"} {
     repair_timing -hold -hold_margin $margin -verbose
