@@ -79,6 +79,61 @@ reason = "lockup latches of the scan chains, transparent while the clock is low,
 
 # Bump feed points of the checkerboard at 50 um pitch, written by flow/scripts/bump_sources.tcl from the top's
 # floorplan (make -f flow/Makefile.inc top-bumps)
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_arid[*]", "axi_awid[*]", "axi_arlen[*]", "axi_awlen[*]", "axi_arsize[*]", "axi_awsize[*]", "axi_arburst[*]", "axi_awburst[*]", "axi_arcache[*]", "axi_awcache[*]", "axi_arprot[*]", "axi_awprot[*]", "axi_wlast"]
+reason = "fixed AXI fields of the interface: line-aligned reads and 32-byte-aligned writes, ID 0, two 32-byte read beats and one write beat, INCR, cache 4'b0011, prot 3'b000"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid[*]", "axi_bid[*]", "axi_rlast", "reg_addr[0]", "reg_addr[1]", "reg_wdata[*]"]
+reason = "every AXI ID is 0 and responses come in order, so IDs are not compared, and the two read beats are counted; the register port ignores address bits 1:0, and only CONTROL bits 1:0 are writable"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.done", "u_bist.refused", "u_bist.running", "u_tap.mbist_start", "u_regs.u_port.xfer_req", "u_regs.u_file.xfer_ack"]
+reason = "two-flop synchronisers: the BIST status into tck, the TAP's start into clk, and the register port's request into clk and its acknowledge into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.xfer_write", "u_regs.u_port.xfer_wdata", "u_regs.u_port.xfer_addr"]
+reason = "held by the register port from the rise of xfer_req until the acknowledge; the clk side takes them on its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_file.xfer_rdata"]
+reason = "held by the clk side from the cycle it raises xfer_ack; the register port takes it on its synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.pass"]
+reason = "the BIST results settle before done rises and are held through the next run; the TAP takes them only while its synchronised done bit is high"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.dr_shift", "u_tap.instruction", "u_tap.ir_shift", "u_tap.mbist_start", "u_tap.state", "u_tap.tdo"]
+reason = "the TAP's registers take trst_n as an asynchronous reset, so the TAP resets with tck stopped (IEEE 1149.1)"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+reason = "the TAP's status synchroniser takes trst_n as its reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "each reset is released through the synchroniser of its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["tap", "shift"]
+reason = "with test_mode at 1 the reset synchronisers pass their input straight through, so scan controls the resets"
+
 [power.sources]
 VDD = [["M9", 25.400, 19.000], ["M9", 25.400, 25.000], ["M9", 25.400, 31.000], ["M9", 25.400, 119.000], ["M9", 25.400, 125.000], ["M9", 25.400, 131.000], ["M9", 75.400, 69.000], ["M9", 75.400, 75.000], ["M9", 75.400, 81.000], ["M9", 75.400, 169.000], ["M9", 75.400, 175.000], ["M9", 75.400, 181.000], ["M9", 125.400, 19.000], ["M9", 125.400, 25.000], ["M9", 125.400, 31.000], ["M9", 125.400, 119.000], ["M9", 125.400, 125.000], ["M9", 125.400, 131.000], ["M9", 175.400, 69.000], ["M9", 175.400, 75.000], ["M9", 175.400, 81.000], ["M9", 175.400, 169.000], ["M9", 175.400, 175.000], ["M9", 175.400, 181.000], ["M9", 225.400, 19.000], ["M9", 225.400, 25.000], ["M9", 225.400, 31.000], ["M9", 225.400, 119.000], ["M9", 225.400, 125.000], ["M9", 225.400, 131.000], ["M9", 275.400, 69.000], ["M9", 275.400, 75.000], ["M9", 275.400, 81.000], ["M9", 275.400, 169.000], ["M9", 275.400, 175.000], ["M9", 275.400, 181.000], ["M9", 325.400, 19.000], ["M9", 325.400, 25.000], ["M9", 325.400, 31.000], ["M9", 325.400, 119.000], ["M9", 325.400, 125.000], ["M9", 325.400, 131.000]]
 VSS = [["M9", 23.000, 69.000], ["M9", 23.000, 75.000], ["M9", 23.000, 81.000], ["M9", 23.000, 169.000], ["M9", 23.000, 175.000], ["M9", 23.000, 181.000], ["M9", 73.000, 19.000], ["M9", 73.000, 25.000], ["M9", 73.000, 31.000], ["M9", 73.000, 119.000], ["M9", 73.000, 125.000], ["M9", 73.000, 131.000], ["M9", 123.000, 69.000], ["M9", 123.000, 75.000], ["M9", 123.000, 81.000], ["M9", 123.000, 169.000], ["M9", 123.000, 175.000], ["M9", 123.000, 181.000], ["M9", 173.000, 19.000], ["M9", 173.000, 25.000], ["M9", 173.000, 31.000], ["M9", 173.000, 119.000], ["M9", 173.000, 125.000], ["M9", 173.000, 131.000], ["M9", 223.000, 69.000], ["M9", 223.000, 75.000], ["M9", 223.000, 81.000], ["M9", 223.000, 169.000], ["M9", 223.000, 175.000], ["M9", 223.000, 181.000], ["M9", 273.000, 19.000], ["M9", 273.000, 25.000], ["M9", 273.000, 31.000], ["M9", 273.000, 119.000], ["M9", 273.000, 125.000], ["M9", 273.000, 131.000], ["M9", 323.000, 69.000], ["M9", 323.000, 75.000], ["M9", 323.000, 81.000], ["M9", 323.000, 169.000], ["M9", 323.000, 175.000], ["M9", 323.000, 181.000]]

@@ -57,8 +57,8 @@ export MACRO_ROWS_HALO_X = 2.5
 export MACRO_ROWS_HALO_Y = 2.5
 export PDN_TCL = $(VMU_ROOT)/flow/scripts/top_pdn.tcl
 export POST_PDN_TCL = $(VMU_ROOT)/flow/scripts/top_post_pdn.tcl
-# The banks' GDS comes from their own run, merged by sign-off as a macro's, like the SRAMs'.
-export GDS_ALLOW_EMPTY = fakeram.*|vmu_bank
+# The banks are drawn from their own run's GDS; the SRAMs stay black boxes.
+export ADDITIONAL_GDS = $(dir $(BANK_RESULTS))eco/6_final.gds
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
