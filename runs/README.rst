@@ -4,7 +4,7 @@ Runs
 Every run below was made on this project's machine with 8 threads unless its
 record says otherwise. Timing is at the slow corner in func mode with 28 ps of
 setup uncertainty and 5% OCV, from the sign-off run where there is one (r08,
-r09, r11, r13; hold there is the worst over corners) and from the flow's own reports
+r09, r11, r13, r19; hold there is the worst over corners and modes) and from the flow's own reports
 otherwise (r10: after placement; its hold is after the tree, without repair, and
 its overflow after 10 of the router's extra iterations; r12 and r14: after the tree and
 its repair, with the overflow after 25 iterations; r15 to r17: the same with the overflow after 20; r18 and r20: the same with the overflow at the end of global routing). Before the clock tree, clocks are ideal and the
@@ -34,5 +34,6 @@ r15    vmu        global route, stopped   -107.5      -6,977       -27.8       2
 r16    vmu        global route, stopped   -35.2       -631         -23.8       2,757     \-     9,172
 r17    vmu        global route, stopped   -133.2      -9,032       +9.2        1,872     \-     9,098
 r18    vmu        global route, stopped   -284.9      -4,631       -54.1       0         \-     9,053
+r19    vmu        GDS, sign-off run       -141.2      -68,260      -750        0         747    9,859
 r20    vmu        global route, stopped   -22.9       -1,561       -30.9       0         \-     8,996
 =====  =========  ======================  ==========  ===========  ==========  ========  =====  ===========

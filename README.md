@@ -9,31 +9,36 @@ write through. It is built in ASAP7 at 1.066 GHz with 25 SRAM macros, scan, an
 IEEE 1149.1 TAP and a March C- memory BIST, as one top level (`vmu`) with four
 identical hardened bank partitions (`vmu_bank`).
 
-![The bank after routing, run r13](runs/pictures/r13_bank_routed.png)
+![The top after routing, run r19](runs/pictures/r19_top_routed.png)
 
 ## Status
 
-The bank's figures below come from run r13 (RTL of commit `4ed0f93`, flow of
-commit `6c9571f`, sign-off on commit `99a8bdb`), the top's from runs r14 (RTL of
-commit `9f5b1bf`), r15 (RTL and flow of commit `f6bc3d8`) and r16 (RTL of
-`f6bc3d8`, flow of `eb8ac99`) and r17 (r16 with the tag macros moved, flow of
-`806bdda`), and the bench figures from commit `7312475`. The run records in `runs/` name the commit of each
-run.
+The bank's figures come from run r13 (RTL of commit `4ed0f93`, flow of commit
+`6c9571f`) and its whole sign-off run again on commit `4278cb9`; the top's from
+run r19 (RTL of commit `f6bc3d8`, flow of commit `391f1b4`, sign-off on commit
+`4278cb9`, the own checks on commit `867ec3e`) and run r20 (RTL of commit
+`4f6ee15`, through global routing). The bench figures come from commit
+`4f6ee15`. The run records in `runs/` name the commit of each run.
 
 The bank (`vmu_bank`) is signed off: routed on M2 to M5 so that its view leaves
-M6 to the top but for its supply pins, with hold from its input ports repaired 10
-ps deeper, its whole sign-off run ends `SIGNOFF PASS` (run r13, recorded in
-`runs/signoff.csv`): 27 checks pass, setup +0.09 ps and hold +6.2 ps at the
-worst mode and corner, IR drop 0.69%, DRC, LVS and routing clean, 24 of 24
-gate-level runs.
+M6 to the top but for its supply pins, its whole sign-off run ends
+`SIGNOFF PASS` (run r13): setup +0.09 ps and hold +6.2 ps at the worst mode and
+corner, IR drop 0.69%, DRC, LVS and routing clean, 24 of 24 gate-level runs.
 
-The top (`vmu`) was taken through global routing three more times (runs r14,
-r15 and r16) and not routed in detail. With the banks' M6 open and two AGU
-changes, setup after the clock tree is -35.2 ps on 95 endpoints (r16, the flow's
-estimate), the worst on the AGU's first-group controls computed from the
-command port, and global routing leaves 2,757 of overflow after 20 iterations,
-in the north strip between the banks' top edges and the alias checker's tag
-macros. RTL freeze is not declared.
+The top (`vmu`) went through detailed routing, streaming and a whole sign-off run
+for the first time (run r19). Global routing leaves no overflow since the alias
+checker's tag macros sit above its logic and the clock nets route without the
+tree builder's non-default rule (r18). Detailed routing ends with no violation.
+The whole sign-off run (on commit `4278cb9`) ends `SIGNOFF FAIL` on DRC alone:
+747 markers of rule M4.W.3 where the top's wiring meets the banks' M4 pins on
+their south edge, now listed in `signoff/pending`. Everything else that fails is
+listed there too: setup at SS (-141.2 ps on 1,428 endpoints, long wires
+between the lanes' units, since the flow does not repair after global routing),
+hold (-56.0 ps in func mode, since the ECO stage's reroute stopped, and -750 ps
+in shift and tap mode behind the test clock mux), clock skew and slew, slew on
+the unbuffered `test_mode` net, IR drop (15.8%), one scan lockup latch on a
+synchroniser's first stage, and the size. RTL freeze is not declared, since the
+size bar needs structural cuts.
 
 Closed:
 
@@ -47,70 +52,74 @@ Closed:
   with BIST muxes and comparators, and simulation models of the three macro types.
 - The self-checking top-level testbench with its reference model, twelve runs,
   passing on both levels' configurations and, through the sign-off tool, on the
-  synthesized netlists. Coverage is 99.7% of lines and 99.2% of branches at the
-  top (commit `f6bc3d8`) and 98.7% and 97.1% in the bank (r13's sign-off run),
-  checked in CI against 90%.
-  The top's mutant draw catches 29 of 30 and 18 of 20 in control logic (commit
-  `f6bc3d8`), the bank's 29 of 30 and 16 of 20 (commit `7312475`, after a new
-  directed case in run `order` caught the queue's `in_wait` survivor).
+  synthesized and final netlists (24 of 24 at the top in r19's run). Coverage is
+  checked in CI against 90%. The top's mutant draw catches 30 of 30 and 19 of 20
+  in control logic, the bank's 30 of 30 and 18 of 20, after directed cases in run
+  `order` for five survivors of r15's draws. The three left are argued to be
+  equivalent in `runs/r19_top_first_routed.rst`, from the RTL and not by proof.
 - Constraints by level and mode, with every exception's reason.
 - The designed clock trees (clock wires on M4 and M5 in the bank and on M5 and
   above at the top, the SRAMs on the register tree, early branches delayed to the
-  latest register, the banks fed from the clock port at the top), the ECO stage,
-  and the bank's own power grid.
-- The bank partition, signed off (run r13): `SIGNOFF PASS`, its views for the
-  top written one corner a session with M6 left open, and the scan shift through
-  its eight chains passing on its final netlist (548 shifts).
-- The project's own checks: scan shift through every chain and the four-state
-  reset run on the final netlists (`tests/netlist/`), flat timing across the
-  hierarchy (`scripts/checks/flat_sta.sh`) and the targets that the sign-off
-  tool does not measure (`scripts/checks/targets.sh`), each seen to fail on the
-  bad inputs in `tests/cases/`. Only the bank's scan shift has run on final data;
-  the rest need the top's final netlist.
-- The cases of the second review of the plan (S1 to S5 in `doc/design_review.rst`).
+  98th percentile of the registers, the tree builder's gate clones merged back,
+  the banks fed from the clock port at the top), the ECO stage, and the bank's
+  own power grid.
+- The bank partition, signed off (run r13), its views for the top written one
+  corner a session with M6 left open.
+- The top through global routing without overflow (r18, r19, r20), detailed
+  routing without violations and a GDS with the banks drawn from their own (r19).
+  LVS, routing, grid, placement, macros, structure, equivalence, RTL match,
+  power, coverage, mutants, bench, gate-level runs, constraints, exceptions and
+  levels pass in its whole run (22 checks).
+- The project's own checks on both levels' final netlists (r19): the scan shift
+  through the eight chains of each level passes (top 27,431 scan flops, 3,455
+  shifts), and so does the four-state reset run. Flat timing and the targets
+  that the sign-off tool does not measure ran and fail, as listed below.
+- The AGU's first group formed from the command registers (commit `4f6ee15`):
+  no path from the command port fails after the tree in r20 (worst -22.9 ps).
 
 Open:
 
-- The top's setup after the tree: -35.2 ps on 95 endpoints after the tree's
-  repair (r16, the flow's estimate; r15 had -107.5 ps, its worst at a clone of
-  the TLB's lookup gate that the tree builder made for a scan lockup latch). The
-  worst are the AGU's first-group controls (`unit_exists_q`, `unit_needed_q`,
-  `unit_last_q`, `strided_exists_q`, up to -46 ps), computed from the command
-  port in its acceptance cycle. The load-hit latency of 10 cycles, which is the
-  limit, needs the command in the AGU in that cycle, so these need a shorter
-  first-group computation rather than a register stage.
-- The top's hold after the tree: -23.8 ps left after repair, the worst on a scan
-  input (r16).
-- The top's routing. With the banks' M6 open the overflow left the banks:
-  9,809 after 25 iterations at the platform's adjustment (r14), 3,370 with 0.15
-  of M4 to M7 kept back (r14), 2,590 and 2,757 after 20 iterations with 0.10
-  (r15, r16), in the 15 um of the north strip between the banks' top edges and
-  the alias checker's tag macros. With the tags moved to the north edge it fell
-  to 1,872 after 20 iterations (r17), most of it in two tiles above bank 1, 20 um
-  west of the central channel. Detailed routing was not started, since the
-  overflow is not zero.
-- Run-to-run spread of the top's setup after the tree: the same RTL gave -107.5
-  (r15), -35.2 (r16) and -133.2 ps (r17); in r17 the worst is `element_low`'s
-  clock gate, whose enable waits for the issue choice behind `req_ready`.
-- Detailed routing, GDS, the ECO stage and the whole sign-off run of the top,
-  flat timing, the top's netlist checks and the hand-off views: not run.
-- Size. The top is 50,824 cells after synthesis (buffers and ties aside, r15)
-  against its bar of 48,000 (`signoff/pending`); both levels hold about 187,000
-  placed cells against the plan's 112,000.
+- Top setup after routing: -141.2 ps at SS on 1,428 endpoints (r19's sign-off
+  run), mostly long wires between the lanes' receive, return and lane units. The
+  flow skips repair after global routing (r20b, with it on, stopped with
+  RSZ-3006 on the clock gates' `dont_touch`), and the ECO stage repairs hold only.
+- Top hold: -56.0 ps in func mode on the register file's scan inputs; the ECO
+  stage's incremental global route stopped with GRT-0116 on r19. A try that
+  rerouted only the changed cells' nets passed it with congestion allowed.
+- Test modes: with `test_mode` at 1 the register port's domain is clocked from
+  `clk` through the test clock mux, whose branch arrives about 0.7 ns late, so
+  hold fails by 750 ps in shift and tap mode and port skew by 0.69 ns. The tree
+  builder also cloned the mux cell, and the target check finds five chain
+  crossings onto the clone without a lockup latch.
+- The limits give `reg_clk` and the `reg_` port budgets in shift and tap mode,
+  where the plan runs the register port on `clk` (test_mode at 1). In tap mode
+  `reg_rdata` misses its 1.8 ns budget against `clk` by 1.93 ns; the row in
+  `signoff/pending` says so.
+- `test_mode` runs unbuffered across the die (1.19 ns of slew), because the
+  flow's constraints hold it constant.
+- IR drop at the top: 15.8% (VSS) and 13.2% (VDD) at the tag macros, 3 to 8%
+  over the north strip, fed at the bumps; the grid was not analysed yet.
+- Scan lockup latch `scan_lockup_7_14` sits on the first stage of the register
+  port's acknowledge synchroniser; the stitch needs to avoid it.
+- Flat timing across the levels (own check, r19): func SS setup -148.7 ps and
+  hold -56.0 ps, tap SS setup -1.91 ns. The banks' registers are 46 to 86 ps
+  later than the top's registers on their pins at SS (bar 47 ps), and the bank's
+  view differs from its tree by 48.3 ps at SS (bar 47 ps).
+- DRC at the top: 747 markers of M4.W.3 (an M4 vertical width that is an even
+  multiple of the minimum) at the banks' south pin edge, in the top cell; not
+  yet examined.
+- The ECO stage, hand-off views and the whole sign-off run of the top with the
+  AGU change (r20 reached global routing only). `main`'s RTL differs from r19's
+  layout in `rtl/front/vmu_agu.sv`, so a whole run of `main`'s top fails
+  equivalence, the RTL match and levels until the top is rebuilt.
+- Size. The top is 50,824 cells after synthesis (buffers and ties aside, r15's
+  RTL) against its bar of 48,000 (`signoff/pending`); both levels hold 192,024
+  placed cells (own target check, r19) against the plan's 112,000.
 - The bank's ECO stage stays off (`VMU_ECO_REPAIR = 0`): rerouting r11's final
   database with no cell changed left 332 spacing violations that the database
   itself does not have. r13 needed no ECO, so this was not looked at again.
-- Mutant survivors without a directed case: three of the top's draw and five of
-  the bank's (listed in `runs/r15_top_fourth_pass.rst`). A first attempt at the
-  queue's wait survivors, a load hit behind a store held at B, was wrong by the
-  ordering rules (answers are taken in command order, so the hit waits for the
-  store's answer) and was not kept; the kept case catches `in_wait` only.
 - Stores reach 16 bytes per cycle at the fabric, and the bench prints no
   store-stream figure.
-- The limits give `reg_clk` and the `reg_` port budgets in shift and tap mode,
-  where the plan runs the register port on `clk` through the test clock mux
-  (test_mode is 1 in both). The top's whole sign-off run, which would judge it,
-  has not been made.
 - The top's north strip is 36 um, not the plan's 22 um, and the die is
   374.976 x 207.36 um, after r10's overflow in the north strip.
 
@@ -123,23 +132,28 @@ Open:
 | load hit latency, command to lane | at most 10 cycles | 10 | bench, run workload |
 | miss with a TLB hit, command to AR | at most 11 cycles | 10 | bench, run workload |
 | March C- from the TAP, every macro reported | under 5,000 cycles | 3,604 | bench, run bist |
-| bench runs passing | 12 of 12 | 12 of 12, and on the synthesized netlists | bench, gatesim |
-| coverage of lines and branches | 90% | top 99.7% and 99.2% (commit `f6bc3d8`), bank 98.7% and 97.1% | coverage, r13 |
+| bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists | bench, gatesim (r13, r19) |
+| coverage of lines and branches | 90% | top 99.7% and 99.2%, bank 98.7% and 97.1% | coverage, sign-off runs on `4278cb9` |
 | cells per bank after synthesis | about 24,000 | 23,316 in Yosys's count, 21,062 in sign-off's, at `REQ_DEPTH` 9 | r13 |
-| bank starting utilization | 56% | 56.3% | r02 |
-| top cells after synthesis | at most 48,000 | 50,824 (over) | r15 |
-| placed cells, both levels | about 112,000 | about 187,000 (4 x 29,217 placed in the bank, 70,078 at the top after the tree, tap cells included) | r13, r16 |
-| channels between banks | at most 10 um | 7.78 to 8.21 um | r07 |
-| SLVT share of cells | at most 32% | bank 18.9%, top 8.0% after the tree | r09, r10 |
-| scan chains | 8 per level, within 2% | bank 523 to 524 flops (0.19%), top 1,333 to 1,335 own flops (0.15%) | r13, r15 |
+| bank starting utilization | 56% | 56.4% | own targets, r19 |
+| top cells after synthesis | at most 48,000 | 50,824 (over) | r15, r19 |
+| placed cells, both levels | about 112,000 | 192,024 (over) | own targets, r19 |
+| channels between banks | at most 10 um | 8.21 um | own targets, r19 |
+| SLVT share of cells | at most 32% | bank 16.6%, top 9.3%, both 13.7% | own targets, r19 |
+| scan chains | 8 per level, within 2% | bank 523 to 524 flops (0.19%), top 1,333 to 1,335 own flops (0.15%) | own targets, r19 |
+| lockup latches where a chain changes clock tree | every such place | bank all; top 5 places on the cloned test clock mux without one | own targets, r19 |
 | bank timing, SS and FF, every mode | 0 ps | setup +0.09 ps, hold +6.2 ps | r13 |
-| bank registers' clock at SS after the tree | as the limits give (clocks check) | 296 to 345 ps after balancing, clocks check passes | r13 |
 | bank IR drop | at most 0.7% | 0.69% | r13 |
 | DRC, LVS, routing of the bank | no violation | none; `SIGNOFF PASS` | r13 |
-| top placed WNS, func, SS | about -47 ps or better | -164.0 ps before and -0.3 ps after the placement repair (ideal clocks) | r16 |
-| top setup after the tree, func, SS | 0 ps | -35.2 ps (95 endpoints, flow's estimate) | r16 |
-| top global routing overflow | 0 | 1,872 after 20 iterations (tags on the north edge) | r17 |
-| top routing, IR drop, DRC, LVS, timing | as the limits give | not run (global routing overflowed, setup after the tree short) | r16 |
+| top global routing overflow | 0 | 0 | r18, r19, r20 |
+| top detailed routing | no violation | 0 after 8 passes, 53 min on 8 threads | r19 |
+| top setup, func, SS | 0 ps | -141.2 ps, 1,428 of 23,623 endpoints | r19 sign-off |
+| top hold, every mode and corner | 0 ps | -56.0 ps in func, -750 ps in shift and tap | r19 sign-off |
+| top IR drop | IR of both levels at most 2.4% together | 15.8% at the top alone | r19 sign-off |
+| top DRC, LVS, routing | no violation | DRC 747 markers of M4.W.3 at the banks' south pins; LVS and routing pass | r19 sign-off |
+| registers on the banks' pins against the banks' port registers, SS | at most 47 ps apart | 46 to 86 ps | own targets, r19 |
+| flat timing across the levels, func, SS | 0 ps | setup -148.7 ps, hold -56.0 ps | own flat timing, r19 |
+| scan shift through every chain of the final netlists | passes | bank 548 shifts, top 3,455 shifts, both pass | own netlist checks, r19 |
 
 ## Using the repository
 
