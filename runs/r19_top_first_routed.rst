@@ -63,8 +63,8 @@ The bank's whole run on that commit passes again (its inputs include the AGU,
 which had changed since r13's run).
 
 The whole run on ``4278cb9`` ends ``SIGNOFF FAIL`` on DRC alone: 747 markers of
-M4.W.3 in the top cell at the banks' south pin edge, a rule that stock blocks do
-not break. Setup misses by 141.2 ps at SS on 1,428 endpoints, mostly over long
+M4.W.3 in the top cell near the banks' south edge, a rule that stock blocks do
+not break. They were not examined. Setup misses by 141.2 ps at SS on 1,428 endpoints, mostly over long
 wires between the lanes' receive, return and lane units (the flow does not
 repair after global routing). Shift and tap mode fail hold and port skew behind
 the test clock mux, whose branch arrives about 0.7 ns late with ``test_mode`` at

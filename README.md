@@ -30,8 +30,8 @@ for the first time (run r19). Global routing leaves no overflow since the alias
 checker's tag macros sit above its logic and the clock nets route without the
 tree builder's non-default rule (r18). Detailed routing ends with no violation.
 The whole sign-off run (on commit `4278cb9`) ends `SIGNOFF FAIL` on DRC alone:
-747 markers of rule M4.W.3 where the top's wiring meets the banks' M4 pins on
-their south edge, now listed in `signoff/pending`. Everything else that fails is
+747 markers of rule M4.W.3 in the top cell near the banks' south edge (for
+example 2.2 um inside bank 1), now listed in `signoff/pending`. Everything else that fails is
 listed there too: setup at SS (-141.2 ps on 1,428 endpoints, long wires
 between the lanes' units, since the flow does not repair after global routing),
 hold (-56.0 ps in func mode, since the ECO stage's reroute stopped, and -750 ps
@@ -106,8 +106,8 @@ Open:
   later than the top's registers on their pins at SS (bar 47 ps), and the bank's
   view differs from its tree by 48.3 ps at SS (bar 47 ps).
 - DRC at the top: 747 markers of M4.W.3 (an M4 vertical width that is an even
-  multiple of the minimum) at the banks' south pin edge, in the top cell; not
-  yet examined.
+  multiple of the minimum) in the top cell near the banks' south edge; not yet
+  examined.
 - The ECO stage, hand-off views and the whole sign-off run of the top with the
   AGU change (r20 reached global routing only). `main`'s RTL differs from r19's
   layout in `rtl/front/vmu_agu.sv`, so a whole run of `main`'s top fails
@@ -150,7 +150,7 @@ Open:
 | top setup, func, SS | 0 ps | -141.2 ps, 1,428 of 23,623 endpoints | r19 sign-off |
 | top hold, every mode and corner | 0 ps | -56.0 ps in func, -750 ps in shift and tap | r19 sign-off |
 | top IR drop | IR of both levels at most 2.4% together | 15.8% at the top alone | r19 sign-off |
-| top DRC, LVS, routing | no violation | DRC 747 markers of M4.W.3 at the banks' south pins; LVS and routing pass | r19 sign-off |
+| top DRC, LVS, routing | no violation | DRC 747 markers of M4.W.3 near the banks' south edge; LVS and routing pass | r19 sign-off |
 | registers on the banks' pins against the banks' port registers, SS | at most 47 ps apart | 46 to 86 ps | own targets, r19 |
 | flat timing across the levels, func, SS | 0 ps | setup -148.7 ps, hold -56.0 ps | own flat timing, r19 |
 | scan shift through every chain of the final netlists | passes | bank 548 shifts, top 3,455 shifts, both pass | own netlist checks, r19 |
