@@ -48,9 +48,11 @@ sdc = ["constraints/vmu_bist.sdc"]
 name = "tap"
 sdc = ["constraints/vmu_tap.sdc"]
 
+# The banks' data macros lie inside the bank's GDS as empty cells; their pins come from the kit's view.
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/ram/fakeram_256x128.sv"]
+lef = "/opt/orfs/flow/platforms/asap7/lef/fakeram_256x128.lef"
 
 [[macro]]
 name = "fakeram7_64x28"
@@ -77,8 +79,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, transparent while the clock is low, where a chain changes clock tree"
 
-# Bump feed points of the checkerboard at 50 um pitch, written by flow/scripts/bump_sources.tcl from the top's
-# floorplan (make -f flow/Makefile.inc top-bumps)
 [[allow]]
 what = "constant_output"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_arid[*]", "axi_awid[*]", "axi_arlen[*]", "axi_awlen[*]", "axi_arsize[*]", "axi_awsize[*]", "axi_arburst[*]", "axi_awburst[*]", "axi_arcache[*]", "axi_awcache[*]", "axi_arprot[*]", "axi_awprot[*]", "axi_wlast"]
@@ -134,6 +134,8 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["tap", "shift"]
 reason = "with test_mode at 1 the reset synchronisers pass their input straight through, so scan controls the resets"
 
+# Bump feed points of the checkerboard at 50 um pitch, written by flow/scripts/bump_sources.tcl from the top's
+# floorplan (make -f flow/Makefile.inc top-bumps)
 [power.sources]
-VDD = [["M9", 25.400, 19.000], ["M9", 25.400, 25.000], ["M9", 25.400, 31.000], ["M9", 25.400, 119.000], ["M9", 25.400, 125.000], ["M9", 25.400, 131.000], ["M9", 75.400, 69.000], ["M9", 75.400, 75.000], ["M9", 75.400, 81.000], ["M9", 75.400, 169.000], ["M9", 75.400, 175.000], ["M9", 75.400, 181.000], ["M9", 125.400, 19.000], ["M9", 125.400, 25.000], ["M9", 125.400, 31.000], ["M9", 125.400, 119.000], ["M9", 125.400, 125.000], ["M9", 125.400, 131.000], ["M9", 175.400, 69.000], ["M9", 175.400, 75.000], ["M9", 175.400, 81.000], ["M9", 175.400, 169.000], ["M9", 175.400, 175.000], ["M9", 175.400, 181.000], ["M9", 225.400, 19.000], ["M9", 225.400, 25.000], ["M9", 225.400, 31.000], ["M9", 225.400, 119.000], ["M9", 225.400, 125.000], ["M9", 225.400, 131.000], ["M9", 275.400, 69.000], ["M9", 275.400, 75.000], ["M9", 275.400, 81.000], ["M9", 275.400, 169.000], ["M9", 275.400, 175.000], ["M9", 275.400, 181.000], ["M9", 325.400, 19.000], ["M9", 325.400, 25.000], ["M9", 325.400, 31.000], ["M9", 325.400, 119.000], ["M9", 325.400, 125.000], ["M9", 325.400, 131.000]]
-VSS = [["M9", 23.000, 69.000], ["M9", 23.000, 75.000], ["M9", 23.000, 81.000], ["M9", 23.000, 169.000], ["M9", 23.000, 175.000], ["M9", 23.000, 181.000], ["M9", 73.000, 19.000], ["M9", 73.000, 25.000], ["M9", 73.000, 31.000], ["M9", 73.000, 119.000], ["M9", 73.000, 125.000], ["M9", 73.000, 131.000], ["M9", 123.000, 69.000], ["M9", 123.000, 75.000], ["M9", 123.000, 81.000], ["M9", 123.000, 169.000], ["M9", 123.000, 175.000], ["M9", 123.000, 181.000], ["M9", 173.000, 19.000], ["M9", 173.000, 25.000], ["M9", 173.000, 31.000], ["M9", 173.000, 119.000], ["M9", 173.000, 125.000], ["M9", 173.000, 131.000], ["M9", 223.000, 69.000], ["M9", 223.000, 75.000], ["M9", 223.000, 81.000], ["M9", 223.000, 169.000], ["M9", 223.000, 175.000], ["M9", 223.000, 181.000], ["M9", 273.000, 19.000], ["M9", 273.000, 25.000], ["M9", 273.000, 31.000], ["M9", 273.000, 119.000], ["M9", 273.000, 125.000], ["M9", 273.000, 131.000], ["M9", 323.000, 69.000], ["M9", 323.000, 75.000], ["M9", 323.000, 81.000], ["M9", 323.000, 169.000], ["M9", 323.000, 175.000], ["M9", 323.000, 181.000]]
+VDD = [["M9", 20.500, 19.000], ["M9", 20.500, 25.000], ["M9", 20.500, 31.000], ["M9", 25.500, 19.000], ["M9", 25.500, 25.000], ["M9", 25.500, 31.000], ["M9", 30.500, 19.000], ["M9", 30.500, 25.000], ["M9", 30.500, 31.000], ["M9", 20.500, 119.000], ["M9", 20.500, 125.000], ["M9", 20.500, 131.000], ["M9", 25.500, 119.000], ["M9", 25.500, 125.000], ["M9", 25.500, 131.000], ["M9", 30.500, 119.000], ["M9", 30.500, 125.000], ["M9", 30.500, 131.000], ["M9", 70.500, 69.000], ["M9", 70.500, 75.000], ["M9", 70.500, 81.000], ["M9", 75.500, 69.000], ["M9", 75.500, 75.000], ["M9", 75.500, 81.000], ["M9", 80.500, 69.000], ["M9", 80.500, 75.000], ["M9", 80.500, 81.000], ["M9", 70.500, 169.000], ["M9", 70.500, 175.000], ["M9", 70.500, 181.000], ["M9", 75.500, 169.000], ["M9", 75.500, 175.000], ["M9", 75.500, 181.000], ["M9", 80.500, 169.000], ["M9", 80.500, 175.000], ["M9", 80.500, 181.000], ["M9", 120.500, 19.000], ["M9", 120.500, 25.000], ["M9", 120.500, 31.000], ["M9", 125.500, 19.000], ["M9", 125.500, 25.000], ["M9", 125.500, 31.000], ["M9", 130.500, 19.000], ["M9", 130.500, 25.000], ["M9", 130.500, 31.000], ["M9", 120.500, 119.000], ["M9", 120.500, 125.000], ["M9", 120.500, 131.000], ["M9", 125.500, 119.000], ["M9", 125.500, 125.000], ["M9", 125.500, 131.000], ["M9", 130.500, 119.000], ["M9", 130.500, 125.000], ["M9", 130.500, 131.000], ["M9", 170.500, 69.000], ["M9", 170.500, 75.000], ["M9", 170.500, 81.000], ["M9", 175.500, 69.000], ["M9", 175.500, 75.000], ["M9", 175.500, 81.000], ["M9", 180.500, 69.000], ["M9", 180.500, 75.000], ["M9", 180.500, 81.000], ["M9", 170.500, 169.000], ["M9", 170.500, 175.000], ["M9", 170.500, 181.000], ["M9", 175.500, 169.000], ["M9", 175.500, 175.000], ["M9", 175.500, 181.000], ["M9", 180.500, 169.000], ["M9", 180.500, 175.000], ["M9", 180.500, 181.000], ["M9", 220.500, 19.000], ["M9", 220.500, 25.000], ["M9", 220.500, 31.000], ["M9", 225.500, 19.000], ["M9", 225.500, 25.000], ["M9", 225.500, 31.000], ["M9", 230.500, 19.000], ["M9", 230.500, 25.000], ["M9", 230.500, 31.000], ["M9", 220.500, 119.000], ["M9", 220.500, 125.000], ["M9", 220.500, 131.000], ["M9", 225.500, 119.000], ["M9", 225.500, 125.000], ["M9", 225.500, 131.000], ["M9", 230.500, 119.000], ["M9", 230.500, 125.000], ["M9", 230.500, 131.000], ["M9", 270.500, 69.000], ["M9", 270.500, 75.000], ["M9", 270.500, 81.000], ["M9", 275.500, 69.000], ["M9", 275.500, 75.000], ["M9", 275.500, 81.000], ["M9", 280.500, 69.000], ["M9", 280.500, 75.000], ["M9", 280.500, 81.000], ["M9", 270.500, 169.000], ["M9", 270.500, 175.000], ["M9", 270.500, 181.000], ["M9", 275.500, 169.000], ["M9", 275.500, 175.000], ["M9", 275.500, 181.000], ["M9", 280.500, 169.000], ["M9", 280.500, 175.000], ["M9", 280.500, 181.000], ["M9", 320.500, 19.000], ["M9", 320.500, 25.000], ["M9", 320.500, 31.000], ["M9", 325.500, 19.000], ["M9", 325.500, 25.000], ["M9", 325.500, 31.000], ["M9", 330.500, 19.000], ["M9", 330.500, 25.000], ["M9", 330.500, 31.000], ["M9", 320.500, 119.000], ["M9", 320.500, 125.000], ["M9", 320.500, 131.000], ["M9", 325.500, 119.000], ["M9", 325.500, 125.000], ["M9", 325.500, 131.000], ["M9", 330.500, 119.000], ["M9", 330.500, 125.000], ["M9", 330.500, 131.000]]
+VSS = [["M9", 18.000, 69.000], ["M9", 18.000, 75.000], ["M9", 18.000, 81.000], ["M9", 23.000, 69.000], ["M9", 23.000, 75.000], ["M9", 23.000, 81.000], ["M9", 28.000, 69.000], ["M9", 28.000, 75.000], ["M9", 28.000, 81.000], ["M9", 18.000, 169.000], ["M9", 18.000, 175.000], ["M9", 18.000, 181.000], ["M9", 23.000, 169.000], ["M9", 23.000, 175.000], ["M9", 23.000, 181.000], ["M9", 28.000, 169.000], ["M9", 28.000, 175.000], ["M9", 28.000, 181.000], ["M9", 68.000, 19.000], ["M9", 68.000, 25.000], ["M9", 68.000, 31.000], ["M9", 73.000, 19.000], ["M9", 73.000, 25.000], ["M9", 73.000, 31.000], ["M9", 78.000, 19.000], ["M9", 78.000, 25.000], ["M9", 78.000, 31.000], ["M9", 68.000, 119.000], ["M9", 68.000, 125.000], ["M9", 68.000, 131.000], ["M9", 73.000, 119.000], ["M9", 73.000, 125.000], ["M9", 73.000, 131.000], ["M9", 78.000, 119.000], ["M9", 78.000, 125.000], ["M9", 78.000, 131.000], ["M9", 118.000, 69.000], ["M9", 118.000, 75.000], ["M9", 118.000, 81.000], ["M9", 123.000, 69.000], ["M9", 123.000, 75.000], ["M9", 123.000, 81.000], ["M9", 128.000, 69.000], ["M9", 128.000, 75.000], ["M9", 128.000, 81.000], ["M9", 118.000, 169.000], ["M9", 118.000, 175.000], ["M9", 118.000, 181.000], ["M9", 123.000, 169.000], ["M9", 123.000, 175.000], ["M9", 123.000, 181.000], ["M9", 128.000, 169.000], ["M9", 128.000, 175.000], ["M9", 128.000, 181.000], ["M9", 168.000, 19.000], ["M9", 168.000, 25.000], ["M9", 168.000, 31.000], ["M9", 173.000, 19.000], ["M9", 173.000, 25.000], ["M9", 173.000, 31.000], ["M9", 178.000, 19.000], ["M9", 178.000, 25.000], ["M9", 178.000, 31.000], ["M9", 168.000, 119.000], ["M9", 168.000, 125.000], ["M9", 168.000, 131.000], ["M9", 173.000, 119.000], ["M9", 173.000, 125.000], ["M9", 173.000, 131.000], ["M9", 178.000, 119.000], ["M9", 178.000, 125.000], ["M9", 178.000, 131.000], ["M9", 218.000, 69.000], ["M9", 218.000, 75.000], ["M9", 218.000, 81.000], ["M9", 223.000, 69.000], ["M9", 223.000, 75.000], ["M9", 223.000, 81.000], ["M9", 228.000, 69.000], ["M9", 228.000, 75.000], ["M9", 228.000, 81.000], ["M9", 218.000, 169.000], ["M9", 218.000, 175.000], ["M9", 218.000, 181.000], ["M9", 223.000, 169.000], ["M9", 223.000, 175.000], ["M9", 223.000, 181.000], ["M9", 228.000, 169.000], ["M9", 228.000, 175.000], ["M9", 228.000, 181.000], ["M9", 268.000, 19.000], ["M9", 268.000, 25.000], ["M9", 268.000, 31.000], ["M9", 273.000, 19.000], ["M9", 273.000, 25.000], ["M9", 273.000, 31.000], ["M9", 278.000, 19.000], ["M9", 278.000, 25.000], ["M9", 278.000, 31.000], ["M9", 268.000, 119.000], ["M9", 268.000, 125.000], ["M9", 268.000, 131.000], ["M9", 273.000, 119.000], ["M9", 273.000, 125.000], ["M9", 273.000, 131.000], ["M9", 278.000, 119.000], ["M9", 278.000, 125.000], ["M9", 278.000, 131.000], ["M9", 318.000, 69.000], ["M9", 318.000, 75.000], ["M9", 318.000, 81.000], ["M9", 323.000, 69.000], ["M9", 323.000, 75.000], ["M9", 323.000, 81.000], ["M9", 328.000, 69.000], ["M9", 328.000, 75.000], ["M9", 328.000, 81.000], ["M9", 318.000, 169.000], ["M9", 318.000, 175.000], ["M9", 318.000, 181.000], ["M9", 323.000, 169.000], ["M9", 323.000, 175.000], ["M9", 323.000, 181.000], ["M9", 328.000, 169.000], ["M9", 328.000, 175.000], ["M9", 328.000, 181.000]]

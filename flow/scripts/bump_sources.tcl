@@ -1,5 +1,5 @@
 # Bump feed points for the top's IR analysis, written as a TOML table for its signoff configuration
-# Each bump feeds the nearest M9 strap of its own net at three points, 6 um apart, inside its 16 um pad.
+# Each bump's 16 um pad feeds every M9 strap of its own net that lies under it, at three points 6 um apart.
 # Run on the top's floorplan: make -f flow/Makefile.inc top-bumps
 source $::env(VMU_ROOT)/flow/scripts/top_plan.tcl
 read_db $::env(RESULTS_DIR)/2_floorplan.odb
@@ -25,9 +25,16 @@ foreach net {VDD VSS} {
   foreach x $bump_x column [lsearch -all $bump_x *] {
     foreach y $bump_y row [lsearch -all $bump_y *] {
       if {(($column + $row) % 2 == 0) != ($net eq "VDD")} continue
-      set nearest [lindex [lsort -real -command {apply {{a b} {upvar x x; expr {abs($a - $x) < abs($b - $x) ? -1 : 1}}}} [dict get $straps $net]] 0]
-      foreach dy {-6 0 6} {
-        lappend points [format {["M9", %.3f, %.3f]} $nearest [expr {$y + $dy}]]
+      set under 0
+      foreach strap [lsort -real -unique [dict get $straps $net]] {
+        if {abs($strap - $x) > 8.0 - $strap_width / 2} continue
+        foreach dy {-6 0 6} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
+        }
+        incr under
+      }
+      if {$under == 0} {
+        error "bump_sources: no $net strap under the bump at $x, $y"
       }
     }
   }

@@ -109,11 +109,13 @@ if {$repair_on && $before < $margin * 1e-12} {
     incr changed
     incr touched [vmu_unroute $inst]
   }
-  # Cells beside a new or resized one can lose their pins' access points (DRT-1231 on an untouched net's pin, r11), so
-  # the nets of every cell within 1 um of one are routed again too.
+  # Cells beside a new or resized one can lose their pins' access points (DRT-1231 on an untouched net's pin, bank run
+  # r11), so with ECO_NEIGHBOURS set the nets of every cell within 1 um of one are routed again too. At the top that
+  # freed so many nets that the incremental global route stopped on GRT-0116 (r19), so it is off unless set.
   set near 0
   set boxes {}
-  foreach inst [$block getInsts] {
+  set neighbours [expr {[info exists ::env(ECO_NEIGHBOURS)] && $::env(ECO_NEIGHBOURS) ne "" && $::env(ECO_NEIGHBOURS)}]
+  foreach inst [expr {$neighbours ? [$block getInsts] : {}}] {
     set name [$inst getName]
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
     set box [$inst getBBox]
@@ -133,7 +135,9 @@ if {$repair_on && $before < $margin * 1e-12} {
     }
   }
   puts "eco: $changed cells added or resized, wires of $touched nets removed for rerouting, and of $near nets beside them"
-  global_route -end_incremental
+  # The new wires may pass through tiles that the level's reduced capacity counts as full; the detailed router
+  # resolves those.
+  global_route -end_incremental -allow_congestion
   if {$changed > 0} {
     # Should the router still find a pin without access, every signal wire is removed and the whole block routed
     # again from the global routes.

@@ -4,7 +4,8 @@
 #    nearest the pin, among the leaf nets that the pin's own clock net fans out to through tree buffers (never past a
 #    clock gate), so the macro is clocked with the registers next to it.
 # 2. Every branch whose registers arrive early is delayed (clock_balance.tcl), where VMU_CLOCK_BALANCE is set.
-# 3. At the top, the banks are fed from the clock port with delay buffers to the median of the top's registers.
+# 3. At the top, the banks are fed from the clock port with delay buffers to the median of the top's registers, and so
+#    is the test clock mux's clk input.
 # 4. Port budgets follow the built tree, so the constraints are read again before repair.
 set block [ord::get_db_block]
 
@@ -182,6 +183,81 @@ if {[info exists ::env(VMU_CLOCK_BALANCE)] && $::env(VMU_CLOCK_BALANCE) ne ""} {
   }
 }
 
+# Feeds from the tree
+# A new driver at LOCATION is fed from the ungated tree net, within 80 um of it, whose buffer output arrives latest
+# but no later than TARGET (s, slow corner), with delay buffers for the rest; returns the driver.
+proc vmu_tree_feed {target location name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  lassign $location x y
+  set reach [expr {80 * [$block getDbUnitsPerMicron]}]
+  lassign [vmu_subtree_cells [[$block findBTerm clk] getNet]] cells nets
+  sta::worst_slack_cmd max
+  set best ""
+  foreach net $nets {
+    set driver ""
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { set driver $it }
+    }
+    if {$driver eq ""} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    if {abs($dx - $x) + abs($dy - $y) > $reach} continue
+    set pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times clk slow]} continue
+    set arrival [dict get $times clk slow]
+    if {$arrival > $target} continue
+    if {$best eq "" || $arrival > $best_arrival} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} {
+    error "post_cts: no tree net within 80 um of $location arrives before [expr {$target * 1e12}] ps for $name"
+  }
+  set stages [expr {int(round(($target - $best_arrival) / 24e-12))}]
+  set feed [vmu_delay_chain $best $stages $master $location ${name}_delay]
+  set driver [odb::dbInst_create $block $master $name]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $feed
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  [$driver findITerm Y] connect $out
+  puts [format "post_cts: %s fed from %s (%.0f ps) through %d delay buffers for %.0f ps" $name [$best getName] \
+    [expr {$best_arrival * 1e12}] $stages [expr {$target * 1e12}]]
+  return $driver
+}
+
+# Chain-end lockup latches
+# The latch at each chain's end drives scan_out, so it counts among the port registers, whose skew is held to 5% of
+# the period. In r19 they sat on the leaves nearest the scan ports, 58 ps after the port registers' mean at SS. Each
+# gets a driver of its own, fed from the tree for the mean of all registers less one buffer (25 ps).
+set lockups_out {}
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_*_out [$inst getName]]} { lappend lockups_out $inst }
+}
+if {[llength $lockups_out]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(VMU_SDC)
+  estimate_parasitics -placement
+  set arrivals [vmu_register_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  foreach latch $lockups_out {
+    set driver [vmu_tree_feed [expr {$mean - 25e-12}] [$latch getLocation] [$latch getName]_clk]
+    set clock_pin [$latch findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$driver findITerm Y] getNet]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set arrivals [vmu_register_arrivals]
+  foreach latch $lockups_out {
+    puts [format "post_cts: %s at %.0f ps against the mean %.0f ps" [$latch getName] \
+      [expr {[dict get $arrivals [$latch getName]/CLK] * 1e12}] [expr {$mean * 1e12}]]
+  }
+}
+
 # Bank feed
 # Each bank's clock arrives through its own tree, about 290 ps at SS, so its pin is fed from the clock port ahead of
 # the register tree: one driver at the port, and one buffer above each bank's pin on a trunk along the banks' north
@@ -259,17 +335,98 @@ if {[info exists ::vmu_bank_clocks] && [llength $::vmu_bank_clocks]} {
   detailed_placement
 }
 
+# Test clock feed
+# The test clock mux's clk input (taken off by pre_cts.tcl) goes beside the mux's output cell, the root of the register
+# port's tree, and is fed from the clk tree so that the register port's registers, with test_mode at 1, meet the
+# median of the top's registers at the slow corner. Fed from the port in a first try, its gate left 56 fF of wire
+# to the output cell at 343 ps of slew, and the domain came 134 ps late (r21).
+if {[info exists ::vmu_test_clock_pins] && [llength $::vmu_test_clock_pins]} {
+  lassign [lindex $::vmu_test_clock_pins 0] gate_name pin_name
+  set gate [$block findInst $gate_name]
+  set mux ""
+  foreach it [$gate getITerms] {
+    if {![$it isOutputSignal]} continue
+    foreach load [[$it getNet] getITerms] {
+      if {[$load isInputSignal]} { lappend mux [$load getInst] }
+    }
+  }
+  if {[llength $mux] != 1} {
+    error "post_cts: the test clock gate $gate_name drives [llength $mux] cells, not the mux's output cell alone"
+  }
+  $gate setLocation {*}[$mux getLocation]
+  $gate setPlacementStatus PLACED
+
+  # Measured from a plain feed at the port first: the delay from the gate's pin to the domain's registers
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set probe [odb::dbInst_create $block $master test_clk_probe]
+  $probe setLocation {*}[$gate getLocation]
+  $probe setPlacementStatus PLACED
+  [$probe findITerm A] connect [[$block findBTerm clk] getNet]
+  set probe_net [odb::dbNet_create $block test_clk_probe_net]
+  $probe_net setSigType CLOCK
+  [$probe findITerm Y] connect $probe_net
+  [$gate findITerm $pin_name] connect $probe_net
+
+  proc vmu_test_latencies {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(VMU_SDC)
+    estimate_parasitics -placement
+    set domain {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] reg_clk] {
+      dict set domain [get_full_name $pin] 1
+    }
+    set_case_analysis 1 [get_ports test_mode]
+    set top {}
+    set test {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+      set name [get_full_name $pin]
+      if {[string match u_bank* $name] || ![dict exists $corners slow]} continue
+      if {[dict exists $domain $name]} {
+        lappend test [dict get $corners slow]
+      } else {
+        lappend top [dict get $corners slow]
+      }
+    }
+    if {[llength $test] == 0} {
+      error "post_cts: no register of reg_clk takes clk through the test clock mux"
+    }
+    set top [lsort -real $top]
+    set test [lsort -real $test]
+    return [list [lindex $top [expr {[llength $top] / 2}]] [lindex $test [expr {[llength $test] / 2}]]]
+  }
+
+  lassign [vmu_test_latencies] top_median test_median
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin test_clk_probe/A]
+  set probe_arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk slow]
+  set behind [expr {$test_median - $probe_arrival}]
+  [$gate findITerm $pin_name] disconnect
+  odb::dbInst_destroy $probe
+  odb::dbNet_destroy $probe_net
+  set_case_analysis 0 [get_ports test_mode]
+
+  set driver [vmu_tree_feed [expr {$top_median - $behind}] [$gate getLocation] test_clk]
+  [$gate findITerm $pin_name] connect [[$driver findITerm Y] getNet]
+  global_connect
+  detailed_placement
+  lassign [vmu_test_latencies] top_median test_median
+  puts [format "post_cts: test clock mux fed from the tree, %.0f ps from its pin to the register port's registers, which are at %.0f ps against the top's median %.0f ps" \
+    [expr {$behind * 1e12}] [expr {$test_median * 1e12}] [expr {$top_median * 1e12}]]
+}
+
 # The tree stays as built and balanced. Repair after the tree swapped 21 of r17's tree buffers (clkbal, clkbuf,
 # delaybuf) above the AGU's clock gates to SLVT, which took the gated registers 40 to 70 ps ahead of the balance
 # (element_low at 484 ps at SS against the balance's 526 to 575) and made paths from the register tree into them the
-# worst after the tree (-96 ps). Tree buffers, delay buffers and clock gates are dont_touch from here on.
+# worst after the tree (-96 ps). Tree buffers and delay buffers are dont_touch from here on. Clock gates are left
+# free, because a dont_touch gate stops the repair from buffering its enable or scan enable net (RSZ-3006 in r20's
+# global routing); their cells are all dont_use, so no repair can resize them.
 set tree_cells 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   foreach it [$net getITerms] {
     if {![$it isOutputSignal]} continue
     set inst [$it getInst]
-    if {[regexp {^(BUF|CKINV|INV|ICG)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    if {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       incr tree_cells
     }

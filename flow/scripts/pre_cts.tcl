@@ -23,3 +23,24 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 puts "pre_cts: [llength $::vmu_macro_clocks] SRAM and [llength $::vmu_bank_clocks] bank clock pins taken off the tree"
+
+# The test clock mux's clk input
+# With test_mode at 1 the register port's domain runs on clk through the mux, which synthesis maps to plain gates. The
+# tree builder takes the gate's clk pin for a sink and the balance delays it to the registers' arrival, so the domain's
+# own tree came on top of a full tree (r19: about 0.7 ns late, hold -750 ps in shift and tap mode). The pin comes off
+# here and post_cts.tcl feeds it from the clock port.
+set ::vmu_test_clock_pins {}
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC|ICG|BUF|fakeram|vmu_bank)} $master]} continue
+  lappend ::vmu_test_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  $iterm disconnect
+}
+set expected [expr {[llength $::vmu_bank_clocks] > 0 ? 1 : 0}]
+if {[llength $::vmu_test_clock_pins] != $expected} {
+  error "pre_cts: expected $expected logic gates on clk (the top's test clock mux), found $::vmu_test_clock_pins"
+}
+puts "pre_cts: test clock mux input $::vmu_test_clock_pins taken off the tree"
+

@@ -89,6 +89,19 @@ proc bands_of {flops chains row_pitch gap} {
   return $bands
 }
 
+# A synchroniser's first stage (vmu_sync's sync_meta) may feed its second stage and scan inputs only, never a lockup
+# latch (r19: scan_lockup_7_14 on the register port's acknowledge), so no run of one clock tree and no chain may end on
+# one. Such a flop trades places with the last flop before it that is not one.
+proc end_off_sync {walk} {
+  for {set last [expr {[llength $walk] - 1}]} {$last > 0 && [string match *sync_meta* [[lindex $walk $last] getName]]} {incr last -1} {}
+  if {$last < [llength $walk] - 1} {
+    set end [lindex $walk end]
+    lset walk end [lindex $walk $last]
+    lset walk $last $end
+  }
+  return $walk
+}
+
 set region_gap [expr {[info exists ::env(SCAN_REGION_GAP)] && $::env(SCAN_REGION_GAP) ne "" ? \
   round($::env(SCAN_REGION_GAP) * $dbu) : 0}]
 
@@ -106,7 +119,7 @@ if {"clk" in $order} {
 foreach name $order {
   set chain 0
   foreach band [bands_of [dict get $by_domain $name] $chains [expr {2 * $dbu}] $region_gap] {
-    lset walks $chain [concat [lindex $walks $chain] $band]
+    lset walks $chain [concat [lindex $walks $chain] [end_off_sync $band]]
     incr chain
   }
 }
@@ -163,15 +176,6 @@ if {$top_level} {
 
 for {set chain 0} {$chain < $chains} {incr chain} {
   set walk [lindex $walks $chain]
-
-  # No chain may end on a synchroniser's first stage (vmu_sync's sync_meta), so such a flop trades places with the last
-  # flop before it that is not one.
-  for {set last [expr {[llength $walk] - 1}]} {$last > 0 && [string match *sync_meta* [[lindex $walk $last] getName]]} {incr last -1} {}
-  if {$last < [llength $walk] - 1} {
-    set end [lindex $walk end]
-    lset walk end [lindex $walk $last]
-    lset walk $last $end
-  }
 
   # input buffer
   set input [odb::dbInst_create $block $buffer_master scan_in_buf_$chain]

@@ -34,25 +34,37 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch \
-  -offset [expr {[lindex $bump_y 0] - $strap_shift - $strap_width / 2 - $core_y}]
-add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch \
-  -offset [expr {[lindex $bump_x 0] - $strap_shift - $strap_width / 2 - $core_x}]
+add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset [expr {fmod([lindex $bump_y 0] - $strap_shift - $strap_width / 2 - $core_y, $strap_pitch)}]
+add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset [expr {fmod([lindex $bump_x 0] - $strap_shift - $strap_width / 2 - $core_x, $strap_pitch)}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
 # Default via arrays between M6 and M7 and between M8 and M9 break the deck's cut spacing, so their pitch is set.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+# Every M8 and M9 crossing of a net takes a via array, so each array is kept to 8 x 8 cuts.
 add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114} -max_rows 8 -max_columns 8
 
-# SRAM macros reach their M4 rails through M5 straps of their own
+# SRAM macros reach their M4 rails through M5 straps of their own. A tag macro is 6 um tall and meets one M6 strap of
+# each net, so its current runs along these straps; at 0.12 um every 2.7 um the tags were the worst places of r19
+# (15.8%), so they are as wide and dense as in the bank, and M6 and M7 straps of their own every 2.7 um take the
+# current up to M8.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_64x28} -halo {2 2 2 2}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 1.0
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.8 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M7 M8}
 
-# The banks' M6 supply pins take the top's M7 straps
+# The banks' M6 supply pins take M7 straps of their own, wider and denser than the top's, since each bank draws about
+# 50 mA through them. With the top's straps (0.544 um every 10.8 um) the banks' pins lay 10 mV under the grid around
+# them in an analysis of r21's placement.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells {vmu_bank} -halo {1 1 1 1}
+add_pdn_stripe -grid banks -layer M7 -width 1.2 -spacing 0.8 -pitch 5.4 -offset 0.5
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid banks -layers {M7 M8}

@@ -12,8 +12,10 @@ for {set bank 0} {$bank < 4} {incr bank} {
 set top_width $::env(TOP_WIDTH)
 set top_height $::env(TOP_HEIGHT)
 
-# Bumps: a 50 um checkerboard of VDD and VSS over the die, 25 um in from its corner. Under each column and row of bumps
-# runs a pair of straps (M9 upright, M8 across), one of each net, 1.6 um wide and 0.8 um apart.
+# Bumps: a 50 um checkerboard of VDD and VSS over the die, 25 um in from its corner. M9 (upright) and M8 (across) carry
+# only supply, in pairs of VDD and VSS straps 1.5 um wide and 1 um apart at a 5 um pitch, with a pair centred under
+# each column and row of bumps. Straps only under the bumps (r19: a pair every 50 um) left the current to spread on M7
+# and M6, and the drop reached 5 to 16% (the top's limit is 1.7%).
 set bump_pitch 50.0
 set bump_x {}
 for {set x 25.0} {$x < $top_width} {set x [expr {$x + $bump_pitch}]} {
@@ -23,6 +25,7 @@ set bump_y {}
 for {set y 25.0} {$y < $top_height} {set y [expr {$y + $bump_pitch}]} {
   lappend bump_y $y
 }
-set strap_width 1.6
-set strap_spacing 0.8
+set strap_width 1.5
+set strap_spacing 1.0
+set strap_pitch 5.0
 set strap_shift [expr {($strap_width + $strap_spacing) / 2}]
