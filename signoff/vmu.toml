@@ -48,11 +48,9 @@ sdc = ["constraints/vmu_bist.sdc"]
 name = "tap"
 sdc = ["constraints/vmu_tap.sdc"]
 
-# The banks' data macros lie inside the bank's GDS as empty cells; their pins come from the kit's view.
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/ram/fakeram_256x128.sv"]
-lef = "/opt/orfs/flow/platforms/asap7/lef/fakeram_256x128.lef"
 
 [[macro]]
 name = "fakeram7_64x28"

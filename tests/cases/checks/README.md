@@ -24,3 +24,8 @@ openroad -no_splash -threads 2 -exit scripts/checks/targets.tcl        # with th
 The IR reports name `ir/final_stand_in.txt` with its SHA-256 as the database that they judged, so the script
 takes them as current. In `latency_skewed/` bank 2's clock pin is 80 ps late and the view's clock tree paths are
 60 ps early.
+
+`nested_pins_markers.txt` holds three of r19's `M4.W.3` markers and one at (10, 10) um, off every macro pin. With r19's
+final GDS, `scripts/checks/nested_pins.py` reports `nested_pins: FAIL, 3 of 4 M4.W.3 markers on the M4 supply pins of
+4 fakeram_256x128, 16 fakeram7_64x28` on it, against `PASS, 747 of 747` on the sign-off run's own markers.
+
