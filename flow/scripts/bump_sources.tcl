@@ -1,5 +1,5 @@
 # Bump feed points for the top's IR analysis, written as a TOML table for its signoff configuration
-# Each bump's 16 um pad feeds every M9 strap of its own net that lies under it, at three points 6 um apart.
+# Each bump's 16 um pad feeds every M9 strap of its own net that lies under it, at points 1 um apart along the pad.
 # Run on the top's floorplan: make -f flow/Makefile.inc top-bumps
 source $::env(VMU_ROOT)/flow/scripts/top_plan.tcl
 read_db $::env(RESULTS_DIR)/2_floorplan.odb
@@ -28,7 +28,7 @@ foreach net {VDD VSS} {
       set under 0
       foreach strap [lsort -real -unique [dict get $straps $net]] {
         if {abs($strap - $x) > 8.0 - $strap_width / 2} continue
-        foreach dy {-6 0 6} {
+        for {set dy -7} {$dy <= 7} {incr dy} {
           lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
         }
         incr under
