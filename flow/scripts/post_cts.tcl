@@ -184,13 +184,14 @@ if {[info exists ::env(VMU_CLOCK_BALANCE)] && $::env(VMU_CLOCK_BALANCE) ne ""} {
 }
 
 # Feeds from the tree
-# A new driver at LOCATION is fed from the ungated tree net, within 80 um of it, whose buffer output arrives latest
-# but no later than TARGET (s, slow corner), with delay buffers for the rest; returns the driver.
+# A new driver NAME (clkfeed_*) for a load at LOCATION, fed from the ungated tree net within 100 um whose buffer output
+# arrives latest but no later than TARGET (s, slow corner), or else earliest, with delay buffers for the rest. The driver and its delay buffers sit beside
+# that net's buffer, so the wire to the load hangs on the new driver alone. Returns the driver's output net.
 proc vmu_tree_feed {target location name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   lassign $location x y
-  set reach [expr {80 * [$block getDbUnitsPerMicron]}]
+  set reach [expr {100 * [$block getDbUnitsPerMicron]}]
   lassign [vmu_subtree_cells [[$block findBTerm clk] getNet]] cells nets
   sta::worst_slack_cmd max
   set best ""
@@ -199,26 +200,29 @@ proc vmu_tree_feed {target location name} {
     foreach it [$net getITerms] {
       if {[$it isOutputSignal]} { set driver $it }
     }
-    if {$driver eq ""} continue
+    if {$driver eq "" || [string match clkfeed_* [[$driver getInst] getName]]} continue
     lassign [[$driver getInst] getLocation] dx dy
     if {abs($dx - $x) + abs($dy - $y) > $reach} continue
     set pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     if {![dict exists $times clk slow]} continue
     set arrival [dict get $times clk slow]
-    if {$arrival > $target} continue
-    if {$best eq "" || $arrival > $best_arrival} {
+    set early [expr {$arrival <= $target}]
+    if {$best eq "" || ($early && (!$best_early || $arrival > $best_arrival)) ||
+        (!$early && !$best_early && $arrival < $best_arrival)} {
       set best $net
       set best_arrival $arrival
+      set best_early $early
+      set best_location [list $dx $dy]
     }
   }
   if {$best eq ""} {
-    error "post_cts: no tree net within 80 um of $location arrives before [expr {$target * 1e12}] ps for $name"
+    error "post_cts: no tree net within 100 um of $location for $name"
   }
-  set stages [expr {int(round(($target - $best_arrival) / 24e-12))}]
-  set feed [vmu_delay_chain $best $stages $master $location ${name}_delay]
+  set stages [expr {max(0, int(round(($target - $best_arrival) / 24e-12)))}]
+  set feed [vmu_delay_chain $best $stages $master $best_location ${name}_delay]
   set driver [odb::dbInst_create $block $master $name]
-  $driver setLocation $x $y
+  $driver setLocation {*}$best_location
   $driver setPlacementStatus PLACED
   [$driver findITerm A] connect $feed
   set out [odb::dbNet_create $block ${name}_net]
@@ -226,13 +230,31 @@ proc vmu_tree_feed {target location name} {
   [$driver findITerm Y] connect $out
   puts [format "post_cts: %s fed from %s (%.0f ps) through %d delay buffers for %.0f ps" $name [$best getName] \
     [expr {$best_arrival * 1e12}] $stages [expr {$target * 1e12}]]
-  return $driver
+  return $out
+}
+
+# Takes a feed of vmu_tree_feed out again
+proc vmu_tree_unfeed {name} {
+  set block [ord::get_db_block]
+  set names [list $name]
+  for {set k 0} {[$block findInst ${name}_delay_$k] ne "NULL"} {incr k} { lappend names ${name}_delay_$k }
+  foreach inst_name $names {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL"} { odb::dbInst_destroy $inst }
+  }
+  set names [list ${name}_net]
+  for {set k 0} {[$block findNet ${name}_delay_net_$k] ne "NULL"} {incr k} { lappend names ${name}_delay_net_$k }
+  foreach net_name $names {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  }
 }
 
 # Chain-end lockup latches
 # The latch at each chain's end drives scan_out, so it counts among the port registers, whose skew is held to 5% of
 # the period. In r19 they sat on the leaves nearest the scan ports, 58 ps after the port registers' mean at SS. Each
-# gets a driver of its own, fed from the tree for the mean of all registers less one buffer (25 ps).
+# gets a driver of its own fed from the tree, aimed at the mean of all registers and corrected for the measured
+# arrival in up to three passes.
 set lockups_out {}
 foreach inst [$block getInsts] {
   if {[string match scan_lockup_*_out [$inst getName]]} { lappend lockups_out $inst }
@@ -243,19 +265,30 @@ if {[llength $lockups_out]} {
   estimate_parasitics -placement
   set arrivals [vmu_register_arrivals]
   set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set targets {}
   foreach latch $lockups_out {
-    set driver [vmu_tree_feed [expr {$mean - 25e-12}] [$latch getLocation] [$latch getName]_clk]
-    set clock_pin [$latch findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [[$driver findITerm Y] getNet]
+    dict set targets [$latch getName] [expr {$mean - 25e-12}]
+  }
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    foreach latch $lockups_out {
+      set clock_pin [$latch findITerm CLK]
+      $clock_pin disconnect
+      vmu_tree_unfeed clkfeed_[$latch getName]
+      $clock_pin connect [vmu_tree_feed [dict get $targets [$latch getName]] [$latch getLocation] clkfeed_[$latch getName]]
+    }
+    estimate_parasitics -placement
+    set arrivals [vmu_register_arrivals]
+    set worst 0
+    foreach latch $lockups_out {
+      set error [expr {[dict get $arrivals [$latch getName]/CLK] - $mean}]
+      dict set targets [$latch getName] [expr {[dict get $targets [$latch getName]] - $error}]
+      set worst [expr {max($worst, abs($error))}]
+    }
+    puts [format "post_cts: lockup latch feeds, pass %d: at most %.0f ps from the mean %.0f ps" $pass \
+      [expr {$worst * 1e12}] [expr {$mean * 1e12}]]
+    if {$worst < 8e-12} break
   }
   detailed_placement
-  estimate_parasitics -placement
-  set arrivals [vmu_register_arrivals]
-  foreach latch $lockups_out {
-    puts [format "post_cts: %s at %.0f ps against the mean %.0f ps" [$latch getName] \
-      [expr {[dict get $arrivals [$latch getName]/CLK] * 1e12}] [expr {$mean * 1e12}]]
-  }
 }
 
 # Bank feed
@@ -338,34 +371,74 @@ if {[info exists ::vmu_bank_clocks] && [llength $::vmu_bank_clocks]} {
 # Test clock feed
 # The test clock mux's clk input (taken off by pre_cts.tcl) goes beside the mux's output cell, the root of the register
 # port's tree, and is fed from the clk tree so that the register port's registers, with test_mode at 1, meet the
-# median of the top's registers at the slow corner. Fed from the port in a first try, its gate left 56 fF of wire
-# to the output cell at 343 ps of slew, and the domain came 134 ps late (r21).
+# median of the top's registers at the slow corner. Fed from the port in a first try (r21), its gate left 56 fF of
+# wire to the output cell at 343 ps of slew, and the domain came 134 ps late.
 if {[info exists ::vmu_test_clock_pins] && [llength $::vmu_test_clock_pins]} {
   lassign [lindex $::vmu_test_clock_pins 0] gate_name pin_name
   set gate [$block findInst $gate_name]
-  set mux ""
+
+  # Buffers that repair put between the gate and the output cell go, since the two now sit together.
+  set gate_net ""
   foreach it [$gate getITerms] {
-    if {![$it isOutputSignal]} continue
-    foreach load [[$it getNet] getITerms] {
-      if {[$load isInputSignal]} { lappend mux [$load getInst] }
+    if {[$it isOutputSignal]} { set gate_net [$it getNet] }
+  }
+  set net $gate_net
+  while 1 {
+    set loads {}
+    foreach it [$net getITerms] {
+      if {[$it isInputSignal]} { lappend loads $it }
     }
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set buffer [[lindex $loads 0] getInst]
+      foreach it [$buffer getITerms] {
+        if {[$it isOutputSignal]} { set next [$it getNet] }
+      }
+      odb::dbInst_destroy $buffer
+      if {$net ne $gate_net} { odb::dbNet_destroy $net }
+      set net $next
+      continue
+    }
+    break
   }
-  if {[llength $mux] != 1} {
-    error "post_cts: the test clock gate $gate_name drives [llength $mux] cells, not the mux's output cell alone"
+  # Repair during placement can clone the mux's output cell (clone_1__91093_ in r22); the clone's loads go back on the
+  # original's output.
+  set originals [lmap it $loads {expr {[string match clone* [[$it getInst] getName]] ? [continue] : $it}}]
+  if {[llength $originals] != 1} {
+    error "post_cts: the test clock gate $gate_name reaches [lmap it $loads {[$it getInst] getName}], not one mux cell"
   }
+  set mux_pin [lindex $originals 0]
+  set mux_out ""
+  foreach it [[$mux_pin getInst] getITerms] {
+    if {[$it isOutputSignal]} { set mux_out [$it getNet] }
+  }
+  foreach it $loads {
+    set clone [$it getInst]
+    if {$clone eq [$mux_pin getInst]} continue
+    if {[[$clone getMaster] getName] ne [[[$mux_pin getInst] getMaster] getName]} {
+      error "post_cts: [$clone getName] on the test clock gate's output is no copy of the mux cell"
+    }
+    foreach out [$clone getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+      set clone_net [$out getNet]
+      foreach load [$clone_net getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $mux_out
+        }
+      }
+    }
+    puts "post_cts: [$clone getName] merged into [[$mux_pin getInst] getName]"
+    odb::dbInst_destroy $clone
+    odb::dbNet_destroy $clone_net
+  }
+  if {$net ne $gate_net} {
+    $mux_pin disconnect
+    odb::dbNet_destroy $net
+    $mux_pin connect $gate_net
+  }
+  set mux [$mux_pin getInst]
   $gate setLocation {*}[$mux getLocation]
   $gate setPlacementStatus PLACED
-
-  # Measured from a plain feed at the port first: the delay from the gate's pin to the domain's registers
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-  set probe [odb::dbInst_create $block $master test_clk_probe]
-  $probe setLocation {*}[$gate getLocation]
-  $probe setPlacementStatus PLACED
-  [$probe findITerm A] connect [[$block findBTerm clk] getNet]
-  set probe_net [odb::dbNet_create $block test_clk_probe_net]
-  $probe_net setSigType CLOCK
-  [$probe findITerm Y] connect $probe_net
-  [$gate findITerm $pin_name] connect $probe_net
 
   proc vmu_test_latencies {} {
     set ::clock_tree_built 1
@@ -387,6 +460,7 @@ if {[info exists ::vmu_test_clock_pins] && [llength $::vmu_test_clock_pins]} {
         lappend top [dict get $corners slow]
       }
     }
+    set_case_analysis 0 [get_ports test_mode]
     if {[llength $test] == 0} {
       error "post_cts: no register of reg_clk takes clk through the test clock mux"
     }
@@ -395,23 +469,29 @@ if {[info exists ::vmu_test_clock_pins] && [llength $::vmu_test_clock_pins]} {
     return [list [lindex $top [expr {[llength $top] / 2}]] [lindex $test [expr {[llength $test] / 2}]]]
   }
 
+  # The delay from the gate's pin to the domain's registers, measured on a plain feed from the port first
+  set clock_pin [$gate findITerm $pin_name]
+  $clock_pin connect [[$block findBTerm clk] getNet]
   lassign [vmu_test_latencies] top_median test_median
+  set_case_analysis 1 [get_ports test_mode]
   sta::worst_slack_cmd max
-  set pin [sta::find_pin test_clk_probe/A]
-  set probe_arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk slow]
-  set behind [expr {$test_median - $probe_arrival}]
-  [$gate findITerm $pin_name] disconnect
-  odb::dbInst_destroy $probe
-  odb::dbNet_destroy $probe_net
+  set pin [sta::find_pin [$gate getName]/$pin_name]
+  set port_arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk slow]
   set_case_analysis 0 [get_ports test_mode]
-
-  set driver [vmu_tree_feed [expr {$top_median - $behind}] [$gate getLocation] test_clk]
-  [$gate findITerm $pin_name] connect [[$driver findITerm Y] getNet]
+  set target [expr {$top_median - ($test_median - $port_arrival)}]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    $clock_pin disconnect
+    vmu_tree_unfeed clkfeed_test
+    $clock_pin connect [vmu_tree_feed $target [$gate getLocation] clkfeed_test]
+    lassign [vmu_test_latencies] top_median test_median
+    set error [expr {$test_median - $top_median}]
+    puts [format "post_cts: test clock feed, pass %d: register port's registers at %.0f ps against the top's median %.0f ps" \
+      $pass [expr {$test_median * 1e12}] [expr {$top_median * 1e12}]]
+    if {abs($error) < 10e-12} break
+    set target [expr {$target - $error}]
+  }
   global_connect
   detailed_placement
-  lassign [vmu_test_latencies] top_median test_median
-  puts [format "post_cts: test clock mux fed from the tree, %.0f ps from its pin to the register port's registers, which are at %.0f ps against the top's median %.0f ps" \
-    [expr {$behind * 1e12}] [expr {$test_median * 1e12}] [expr {$top_median * 1e12}]]
 }
 
 # The tree stays as built and balanced. Repair after the tree swapped 21 of r17's tree buffers (clkbal, clkbuf,

@@ -44,3 +44,38 @@ if {[llength $::vmu_test_clock_pins] != $expected} {
 }
 puts "pre_cts: test clock mux input $::vmu_test_clock_pins taken off the tree"
 
+# Lockup latches inside the chains
+# The stitch puts each latch at the first flop of the next clock tree's band, but the latch takes the clock of the band
+# before. The register port's eight latches stood all over the die, and the tree builder spread the register port's
+# small tree to reach them (the domain at 907 ps against the top's median of 534 ps in r22's first tree). Each goes
+# beside the flop that drives its D, among the registers of its own clock.
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match scan_lockup_* [$inst getName]] || [string match *_out [$inst getName]]} continue
+  # Repair can put buffers between the flop and the latch.
+  set net [[$inst findITerm D] getNet]
+  set launch ""
+  while {$launch eq ""} {
+    set driver ""
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { set driver [$it getInst] }
+    }
+    if {$driver eq ""} break
+    if {[regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
+      set launch $driver
+    } elseif {[regexp {^BUF} [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$launch eq ""} {
+    puts "pre_cts: [$inst getName] left in place, no flop found behind its D"
+    continue
+  }
+  $inst setLocation {*}[$launch getLocation]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "pre_cts: $moved lockup latches moved beside their launching flops"
+
