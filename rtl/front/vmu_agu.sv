@@ -4,7 +4,8 @@
 // group are issued in order, at most one per bank, stopping at the first slot whose
 // bank is taken this cycle or not ready, and every issue cycle writes one return record.
 // A store issues one slot per cycle, the rate at which write-through drains, so its
-// data comes through one rotator shared by the four banks.
+// data comes through one rotator shared by the four banks. A unit-stride command
+// runs as a stride of 16 bytes, so its slice addresses come from the element adders.
 module vmu_agu (
   input  logic             clk,
   input  logic             rst_n,
@@ -41,8 +42,6 @@ module vmu_agu (
   output logic [3:0]       record_local,
   output logic [7:0]       record_bank,
   output logic [3:0]       record_complete,
-  output logic [3:0]       record_keep,
-  output logic [3:0]       record_second,
   output logic [2:0]       store_issued,
 
   // Bank requests
@@ -184,25 +183,20 @@ module vmu_agu (
 
   // Unit-stride slices
   logic [10:0]  unit_end;
-  logic [32:0]  line_next;
   logic [12:0]  slice_start [4];
   logic [12:0]  slice_left [4];
   logic [15:0]  unit_mask [4];
-  logic [38:0]  unit_address [4];
   logic [3:0]   unit_complete;
-  logic [3:0]   unit_second;
   logic         unit_data_ok;
   logic [8:0]   next_unit;
 
   assign unit_end = {7'd0, cur_offset} + {1'b0, length};
-  assign line_next = cur_address[38:6] + 33'd1;
   assign next_unit = unit_group(cur_group_next, cur_offset, length);
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic [15:0] first_bytes;
       logic [15:0] last_bytes;
-      logic [1:0]  bank;
 
       slice_start[j] = {cur_group, 2'(j), 4'd0};
       slice_left[j] = {2'd0, unit_end} - slice_start[j];
@@ -218,15 +212,7 @@ module vmu_agu (
       end
       unit_mask[j] = first_bytes & last_bytes;
 
-      bank = cur_address[5:4] + 2'(j);
-      if ({1'b0, cur_address[5:4]} + 3'(j) >= 3'd4) begin
-        unit_address[j] = {line_next, bank, 4'd0};
-      end else begin
-        unit_address[j] = {cur_address[38:6], bank, 4'd0};
-      end
-
       unit_complete[j] = slice_start[j] < {3'd0, length} && (cur_offset == 4'd0 || slice_left[j] <= 13'd16);
-      unit_second[j] = cur_offset != 4'd0 && (cur_group != 7'd0 || j != 0);
     end
   end
 
@@ -240,7 +226,6 @@ module vmu_agu (
   logic [3:0]   element_rotate [4];
   logic [15:0]  element_mask [4];
   logic [3:0]   element_complete;
-  logic [3:0]   element_keep;
   logic [4*39-1:0] index_address;
   logic [38:0]  base_next;
   logic [1:0]   lane_need;
@@ -299,7 +284,6 @@ module vmu_agu (
   vmu_index u_index (
     .clk          (clk),
     .indexed      (indexed_mode),
-    .first        (cur_first),
     .size         (cur_size),
     .index_group  (index_group),
     .index_load   (index_load),
@@ -347,7 +331,6 @@ module vmu_agu (
       element_rotate[j] = low[j][3:0] - element_position[j][3:0];
       element_mask[j] = element_bytes << low[j][3:0];
       element_complete[j] = {1'b0, element_position[j][3:0]} + {1'b0, size_bytes} == 5'd16 || {1'b0, element_index[j]} == cur_vl - 10'd1;
-      element_keep[j] = element_position[j][3:0] != 4'd0;
     end
   end
 
@@ -383,20 +366,17 @@ module vmu_agu (
   logic [15:0]  mask [4];
   logic [3:0]   rotate [4];
   logic [3:0]   complete;
-  logic [3:0]   keep;
-  logic [3:0]   second;
   logic         last;
   logic         data_ok;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
+      address[j] = element_address[j];
       if (unit_mode) begin
-        address[j] = unit_address[j];
         mask[j] = unit_mask[j];
         rotate[j] = cur_offset;
         bank[j] = cur_address[5:4] + 2'(j);
       end else begin
-        address[j] = element_address[j];
         mask[j] = element_mask[j];
         rotate[j] = element_rotate[j];
         bank[j] = low[j][5:4];
@@ -407,16 +387,12 @@ module vmu_agu (
       exists = 4'b0001;
       local_fault = 4'b0001;
       complete = 4'b0000;
-      keep = 4'b0000;
-      second = 4'b0000;
       last = 1'b1;
       data_ok = 1'b1;
     end else if (unit_mode) begin
       exists = unit_exists;
       local_fault = {3'b000, unit_local};
       complete = unit_complete;
-      keep = 4'b0000;
-      second = unit_second;
       last = unit_last;
       data_ok = !cur_store || unit_data_ok;
     end else if (strided_mode) begin
@@ -425,8 +401,6 @@ module vmu_agu (
         local_fault[j] = (low[j][2:0] & size_mask) != 3'd0;
       end
       complete = element_complete;
-      keep = element_keep;
-      second = 4'b0000;
       last = strided_last;
       data_ok = !cur_store || element_data_ok;
     end else begin
@@ -435,8 +409,6 @@ module vmu_agu (
         local_fault[j] = (low[j][2:0] & size_mask) != 3'd0;
       end
       complete = element_complete;
-      keep = element_keep;
-      second = 4'b0000;
       last = strided_last;
       data_ok = element_data_ok;
     end
@@ -662,17 +634,16 @@ module vmu_agu (
       cur_mode <= start_mode;
       cur_size <= start_size;
       cur_offset <= start_base[3:0];
-      cur_stride <= start_stride;
       cur_vl <= start_vl;
       cur_illegal <= start_illegal;
       if (start_mode == MODE_UNIT) begin
         cur_address <= {start_base[38:4], 4'd0};
+        cur_stride <= 39'd16;
       end else begin
         cur_address <= start_base;
+        cur_stride <= start_stride;
       end
-    end else if (advance && unit_mode) begin
-      cur_address <= {line_next, cur_address[5:4], 4'd0};
-    end else if (advance && strided_mode) begin
+    end else if (advance && !indexed_mode) begin
       cur_address <= base_next;
     end
 
@@ -724,8 +695,6 @@ module vmu_agu (
     record_valid = issue;
     record_local = issue & local_fault;
     record_complete = complete;
-    record_keep = keep;
-    record_second = second;
     stores = 3'd0;
     for (int j = 0; j < 4; j++) begin
       record_bank[2*j +: 2] = bank[j];

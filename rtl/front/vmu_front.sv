@@ -171,8 +171,6 @@ module vmu_front (
   logic [3:0]      record_local;
   logic [7:0]      record_bank;
   logic [3:0]      record_complete;
-  logic [3:0]      record_keep;
-  logic [3:0]      record_second;
   logic [2:0]      store_issued;
 
   vmu_agu u_agu (
@@ -205,8 +203,6 @@ module vmu_front (
     .record_local        (record_local),
     .record_bank         (record_bank),
     .record_complete     (record_complete),
-    .record_keep         (record_keep),
-    .record_second       (record_second),
     .store_issued        (store_issued),
     .req_valid           (req_valid),
     .req_ready           (req_ready),
@@ -262,8 +258,6 @@ module vmu_front (
     .record_local    (record_local),
     .record_bank     (record_bank),
     .record_complete (record_complete),
-    .record_keep     (record_keep),
-    .record_second   (record_second),
     .store_issued    (store_issued),
     .record_room     (record_room),
     .ld_valid        (ld_valid),

@@ -1,10 +1,9 @@
-// Element addresses of a strided or indexed group. The four adders
-// are shared: a strided group adds multiples of the stride to the running group
-// base, and an indexed group adds the indices registered from the lane heads.
+// Element addresses of a group. The four adders are shared: a strided or
+// unit-stride group adds multiples of the stride to the running group base, and
+// an indexed group adds the indices registered from the lane heads.
 module vmu_index (
   input  logic             clk,
   input  logic             indexed,
-  input  logic             first,
   input  logic [1:0]       size,
   input  logic [3:0]       index_group,
   input  logic             index_load,
@@ -44,10 +43,9 @@ module vmu_index (
     end
   end
 
-  // Stride multiples. 3s is registered for every group after the first, which forms
-  // element 3 through a carry-save step ahead of its adder instead.
+  // Stride multiples. Element 3 adds base, s and 2s through a carry-save step
+  // ahead of its adder, so 3s needs no adder of its own.
   logic [38:0] stride_twice;
-  logic [38:0] stride_three_q;
   logic [38:0] save_sum;
   logic [38:0] save_carry;
   logic [38:0] left [4];
@@ -58,15 +56,11 @@ module vmu_index (
   assign save_sum = base ^ stride ^ stride_twice;
   assign save_carry = {(base[37:0] & stride[37:0]) | (base[37:0] & stride_twice[37:0]) | (stride[37:0] & stride_twice[37:0]), 1'b0};
 
-  always_ff @(posedge clk) begin
-    stride_three_q <= stride + stride_twice;
-  end
-
   always_comb begin
     for (int j = 0; j < 3; j++) begin
       left[j] = base;
     end
-    left[3] = (first && !indexed) ? save_sum : base;
+    left[3] = indexed ? base : save_sum;
 
     if (indexed) begin
       for (int j = 0; j < 4; j++) begin
@@ -76,7 +70,7 @@ module vmu_index (
       right[0] = '0;
       right[1] = stride;
       right[2] = stride_twice;
-      right[3] = first ? save_carry : stride_three_q;
+      right[3] = save_carry;
     end
   end
 

@@ -26,8 +26,6 @@ module vmu_return
   input  logic [3:0]       record_local,
   input  logic [7:0]       record_bank,
   input  logic [3:0]       record_complete,
-  input  logic [3:0]       record_keep,
-  input  logic [3:0]       record_second,
   input  logic [2:0]       store_issued,
   output logic             record_room,
 
@@ -62,7 +60,7 @@ module vmu_return
   import vmu_pkg::*;
 
   localparam int POINTER_BITS = $clog2(GROUP_DEPTH);
-  localparam int RECORD_BITS = 47;
+  localparam int RECORD_BITS = 39;
 
   // Record FIFO
   logic [RECORD_BITS-1:0]  fifo [GROUP_DEPTH];
@@ -76,7 +74,7 @@ module vmu_return
   logic [RECORD_BITS-1:0]  record_out;
 
   assign record_in = {record_slot, record_store, record_unit, record_size, record_offset, record_group, record_last,
-                      record_valid, record_local, record_bank, record_complete, record_keep, record_second};
+                      record_valid, record_local, record_bank, record_complete};
   assign record_out = fifo[read_pointer];
 
   // The free entry at write_pointer follows the issue stage, so its enable
@@ -130,7 +128,7 @@ module vmu_return
   logic [8:0]  next_element [4];
 
   assign {next_slot, next_store, next_unit, next_size, next_offset, next_group, next_last,
-          next_valid, next_local, next_bank, next_complete, next_keep, next_second} = record_out;
+          next_valid, next_local, next_bank, next_complete} = record_out;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -146,6 +144,9 @@ module vmu_return
       size_bytes = 4'd1 << next_size;
       element_bytes = 16'((17'd1 << size_bytes) - 17'd1);
       next_bank_select[j] = 4'b0001 << next_bank[2*j +: 2];
+      // keep and second follow from the record, so the FIFO does not carry them
+      next_keep[j] = !next_unit && position[3:0] != 4'd0;
+      next_second[j] = next_unit && next_offset != 4'd0 && (next_group != 7'd0 || j != 0);
       if (next_unit) begin
         next_lane_primary[j] = 4'b0001 << j;
         next_mask_primary[j] = 16'hffff >> next_offset;

@@ -16,7 +16,7 @@ mutants=(
   "no_index_hit~vmu_agu.sv~(index_hit || !indexed_mode || cur_illegal)~1'b1"
   "no_stride_advance~vmu_agu.sv~cur_address <= base_next;~cur_address <= cur_address;"
   "no_index_data_beat~vmu_agu.sv~assign lane_need = (indexed_mode && cur_store) ? 2'd2 : 2'd1;~assign lane_need = 2'd1;"
-  "no_carry_save~vmu_index.sv~right[3] = first ? save_carry : stride_three_q;~right[3] = stride_three_q;"
+  "short_carry_save~vmu_index.sv~ | (stride[37:0] & stride_twice[37:0]), 1'b0};~, 1'b0};"
   "no_wait_limit~vmu_cmd_queue.sv~ready_q <= count_next < 4'(SLOTS) && waiting_next < 2'(WAIT_DEPTH);~ready_q <= count_next < 4'(SLOTS);"
   "no_drop~vmu_return.sv~if (fault_before[j] || status[j] != STATUS_DONE) begin~if (status[j] != STATUS_DONE) begin"
   "no_response_taken~vmu_return.sv~ld_ready_last <= ld_ready_q;~ld_ready_last <= 1'b0;"
