@@ -349,6 +349,14 @@ module vmu_mem
     .eligible          (eligible)
   );
 
+  // The TLB writes its fill from the MMU port's registers, so no request may
+  // replace them while a fill is in progress
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(mmu_issue && !tlb_free));
+    end
+  end
+
   vmu_tlb u_tlb (
     .clk         (clk),
     .rst_n       (rst_n),

@@ -46,7 +46,9 @@ module vmu_tlb
   logic [SETS*WAYS-1:0] entry_valid;
   logic [1:0]           replace;
 
-  // Fill is a read of the set, a cycle to choose the way, and a write of the whole word
+  // Fill is a read of the set, a cycle to choose the way, and a write of the whole word.
+  // The MMU port holds the answer and its VPN until the next request, which cannot
+  // be issued before the write, so the word is taken straight from its registers.
   logic                 fill_choose;
   logic                 fill_write_cycle;
   logic [SET_BITS-1:0]  fill_set;
@@ -66,11 +68,10 @@ module vmu_tlb
     end
   end
 
+  assign fill_set = fill_vpn[SET_BITS-1:0];
+  assign fill_word = {fill_vpn[VTAG_BITS-1:SET_BITS], fill_ppn, fill_read, fill_write, 13'd0};
+
   always_ff @(posedge clk) begin
-    if (fill) begin
-      fill_set <= fill_vpn[SET_BITS-1:0];
-      fill_word <= {fill_vpn[VTAG_BITS-1:SET_BITS], fill_ppn, fill_read, fill_write, 13'd0};
-    end
     if (fill_choose) begin
       fill_way <= fill_choice;
     end
@@ -118,10 +119,8 @@ module vmu_tlb
   always_comb begin
     macro_ce = fill | fill_write_cycle | check_read;
     macro_we = fill_write_cycle;
-    if (fill_write_cycle) begin
+    if (fill_write_cycle || fill) begin
       macro_addr = fill_set;
-    end else if (fill) begin
-      macro_addr = fill_vpn[SET_BITS-1:0];
     end else begin
       macro_addr = check_vtag[SET_BITS-1:0];
     end
