@@ -350,13 +350,14 @@ module vmu_write_path
   logic               w_head;
   logic [PA_BITS-6:0] out_addr [0:1];
   logic [127:0]       out_slice [0:1];
-  logic [31:0]        out_strb [0:1];
+  logic [15:0]        out_mask [0:1];
+  logic [1:0]         out_upper;
 
   assign axi_awvalid = out_aw_valid[aw_head];
   assign axi_wvalid = out_w_valid[w_head];
   assign axi_awaddr = {out_addr[aw_head], 5'd0};
   assign axi_wdata = {out_slice[w_head], out_slice[w_head]};
-  assign axi_wstrb = out_strb[w_head];
+  assign axi_wstrb = out_upper[w_head] ? {out_mask[w_head], 16'd0} : {16'd0, out_mask[w_head]};
   assign axi_awid = 4'd0;
   assign axi_awlen = 8'd0;
   assign axi_awsize = 3'd5;
@@ -406,7 +407,8 @@ module vmu_write_path
       if (out_tail == 1'(o) && !out_aw_valid[o] && !out_w_valid[o]) begin
         out_addr[o] <= head_addr[PA_BITS-1:5];
         out_slice[o] <= slot_data[slot_head];
-        out_strb[o] <= head_addr[4] ? {slot_mask[slot_head], 16'd0} : {16'd0, slot_mask[slot_head]};
+        out_mask[o] <= slot_mask[slot_head];
+        out_upper[o] <= head_addr[4];
       end
     end
   end
