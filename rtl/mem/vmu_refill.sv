@@ -53,19 +53,16 @@ module vmu_refill
 );
 
   // Read address
-  // Two address entries are read in order, so that ar_free comes from
-  // flip-flops and axi_arready only moves the head and clears a valid bit.
-  // A read is decided only with both entries empty, because a store drain to
-  // its line could otherwise reach AW while the read waits unraised behind
-  // another, and the fabric would then serve the read after that write.
-  logic [1:0]                   ar_valid;
-  logic                         ar_tail;
-  logic                         ar_head;
-  logic [PPN_BITS+SET_BITS-1:0] ar_line [0:1];
+  // A read is decided only with the address register empty, because a store
+  // drain to its line could otherwise reach AW while the read waits unraised
+  // behind another, and the fabric would then serve the read after that write.
+  // One register is therefore enough, and ar_free comes from its valid flop.
+  logic                         ar_valid;
+  logic [PPN_BITS+SET_BITS-1:0] ar_line;
 
-  assign ar_free = ~|ar_valid;
-  assign axi_arvalid = ar_valid[ar_head];
-  assign axi_araddr = {ar_line[ar_head], 6'd0};
+  assign ar_free = ~ar_valid;
+  assign axi_arvalid = ar_valid;
+  assign axi_araddr = {ar_line, 6'd0};
   assign axi_arid = 4'd0;
   assign axi_arlen = 8'd1;
   assign axi_arsize = 3'd5;
@@ -75,32 +72,25 @@ module vmu_refill
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ar_valid <= '0;
-      ar_tail <= 1'b0;
-      ar_head <= 1'b0;
-    end else begin
-      if (ar_load) begin
-        ar_tail <= ~ar_tail;
-      end
-      if (axi_arready && ar_valid[ar_head]) begin
-        ar_head <= ~ar_head;
-      end
-      for (int a = 0; a < 2; a++) begin
-        if (ar_load && ar_tail == 1'(a)) begin
-          ar_valid[a] <= 1'b1;
-        end else if (axi_arready && ar_head == 1'(a)) begin
-          ar_valid[a] <= 1'b0;
-        end
-      end
+      ar_valid <= 1'b0;
+    end else if (ar_load) begin
+      ar_valid <= 1'b1;
+    end else if (axi_arready) begin
+      ar_valid <= 1'b0;
     end
   end
 
-  // The free entry at the tail follows the miss queue's stage 3 line
+  // A free register follows the miss queue's stage 3 line
   always_ff @(posedge clk) begin
-    for (int a = 0; a < 2; a++) begin
-      if (ar_tail == 1'(a) && !ar_valid[a]) begin
-        ar_line[a] <= {ar_ppn, ar_set};
-      end
+    if (!ar_valid) begin
+      ar_line <= {ar_ppn, ar_set};
+    end
+  end
+
+  // The miss queue loads a read only into the free register
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(ar_load && ar_valid));
     end
   end
 

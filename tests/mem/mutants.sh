@@ -48,7 +48,7 @@ mutants=(
   "capture_way_zero@vmu_write_path.sv@capture_way[w] = (slot_way[capture_slot] == 2'(w));@capture_way[w] = (2'd0 == 2'(w));"
   "check_in_read_cycle@vmu_miss_queue.sv@assign inject_ok = tlb_free & ~install_next & ~read_next & ~write_reserve;@assign inject_ok = tlb_free & ~install_next & ~write_reserve;"
   "check_in_choose_cycle@vmu_miss_queue.sv@assign inject_ok = tlb_free & ~install_next & ~read_next & ~write_reserve;@assign inject_ok = tlb_free & ~read_next & ~write_reserve;"
-  "ar_skid_lost@vmu_refill.sv@assign ar_free = ~|ar_valid;@assign ar_free = 1'b1;"
+  "ar_skid_lost@vmu_refill.sv@assign ar_free = ~ar_valid;@assign ar_free = 1'b1;"
   "tlb_way0_ppn@vmu_tlb.sv@hit_ppn = hit_ppn | ({PPN_BITS{way_hit[w]}} & macro_rdata[w*WORD+PPN_LOW +: PPN_BITS]);@hit_ppn = macro_rdata[PPN_LOW +: PPN_BITS];"
 )
 
