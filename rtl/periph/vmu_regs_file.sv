@@ -52,8 +52,6 @@ module vmu_regs_file (
   logic [2:0]  ev_hits_q;
   logic        ev_miss_q;
   logic        ev_tlb_miss_q;
-  logic        err_valid_q;
-  logic [39:0] err_addr_q;
 
   logic        count_enable;
   logic        count_clear;
@@ -111,8 +109,6 @@ module vmu_regs_file (
       ev_hits_q <= 3'd0;
       ev_miss_q <= 1'b0;
       ev_tlb_miss_q <= 1'b0;
-      err_valid_q <= 1'b0;
-      err_addr_q <= 40'd0;
     end else begin
       stat_idle_q <= stat_idle;
       stat_bist_active_q <= stat_bist_active;
@@ -120,8 +116,6 @@ module vmu_regs_file (
       ev_hits_q <= ev_hits;
       ev_miss_q <= ev_miss;
       ev_tlb_miss_q <= ev_tlb_miss;
-      err_valid_q <= err_valid;
-      err_addr_q <= err_addr;
     end
   end
 
@@ -157,7 +151,8 @@ module vmu_regs_file (
   end
 
   // Error log. A clear takes effect before an error in the same cycle, so that
-  // error counts as the first one.
+  // error counts as the first one. The write path holds the address in a
+  // register of its own from err_valid on, so it is taken here without a copy.
   assign write_error_kept = write_error & ~(write_strobe && op_addr == ERROR && op_wdata[0]);
   assign overflow_kept = overflow & ~(write_strobe && op_addr == ERROR && op_wdata[1]);
 
@@ -167,10 +162,10 @@ module vmu_regs_file (
       overflow <= 1'b0;
       error_addr <= 40'd0;
     end else begin
-      write_error <= write_error_kept | err_valid_q;
-      overflow <= overflow_kept | (err_valid_q & write_error_kept);
-      if (err_valid_q && !write_error_kept) begin
-        error_addr <= err_addr_q;
+      write_error <= write_error_kept | err_valid;
+      overflow <= overflow_kept | (err_valid & write_error_kept);
+      if (err_valid && !write_error_kept) begin
+        error_addr <= err_addr;
       end
     end
   end
