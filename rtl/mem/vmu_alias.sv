@@ -5,10 +5,12 @@ module vmu_alias
   input  logic                      clk,
   input  logic                      rst_n,
 
-  // Miss check, tags read in stage 1 and compared straight from the macros in stage 2
+  // Miss check, set announced in stage 0, tags read in stage 1 and compared
+  // straight from the macros in stage 2
+  input  logic                      next_read,
+  input  logic [SET_BITS-1:0]       next_set,
   input  logic                      check_read,
   input  logic [SET_BITS-1:0]       check_set,
-  input  logic [SETS-1:0]           check_select,
   output logic [WAYS*PPN_BITS-1:0]  check_ppn,
   output logic [WAYS-1:0]           check_valid,
 
@@ -108,12 +110,13 @@ module vmu_alias
   assign check_ppn = macro_rdata;
 
   // Valid bits of one set
-  // The check and the victim choice each read their own row. Both sets arrive
-  // decoded from registers, so a row is an AND-OR next to the valid bits rather
-  // than a mux tree behind a long select wire. No check is in stage 1 during
-  // the read cycle of a broadcast.
-  logic [SETS-1:0] victim_select;
-  logic [WAYS-1:0] check_row;
+  // The check and the victim choice share one row read, because no check is in
+  // stage 1 during the read cycle of a broadcast. The set arrives decoded from a
+  // register, so the row is an AND-OR next to the valid bits rather than a mux
+  // tree behind a long select wire. A check that will be in stage 1 takes the
+  // row, and the broadcast's set fills every other cycle.
+  logic [SETS-1:0] row_select;
+  logic [WAYS-1:0] row;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -123,21 +126,21 @@ module vmu_alias
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SETS; s++) begin
-      victim_select[s] <= (victim_set == SET_BITS'(s));
+      row_select[s] <= next_read ? (next_set == SET_BITS'(s)) : (victim_set == SET_BITS'(s));
     end
   end
 
   always_comb begin
-    check_row = '0;
-    victim_valid = '0;
+    row = '0;
     for (int s = 0; s < SETS; s++) begin
-      check_row = check_row | ({WAYS{check_select[s]}} & line_valid[s*WAYS +: WAYS]);
-      victim_valid = victim_valid | ({WAYS{victim_select[s]}} & line_valid[s*WAYS +: WAYS]);
+      row = row | ({WAYS{row_select[s]}} & line_valid[s*WAYS +: WAYS]);
     end
   end
 
+  assign victim_valid = row;
+
   always_ff @(posedge clk) begin
-    check_valid <= check_row;
+    check_valid <= row;
   end
 
   // Valid copy

@@ -119,9 +119,9 @@ module vmu_mem
   logic                        check_valid;
   logic                        check_read;
   logic [VTAG_BITS-1:0]        check_vtag;
+  logic [SET_BITS-1:0]         check_set;
   logic                        stage1_read;
   logic [SET_BITS-1:0]         stage1_set;
-  logic [SETS-1:0]             stage1_select;
   logic                        field_read;
   logic                        tlb_free;
   logic                        tlb_hit;
@@ -285,13 +285,13 @@ module vmu_mem
     .check_valid       (check_valid),
     .check_read        (check_read),
     .check_vtag        (check_vtag),
+    .check_set         (check_set),
     .tlb_free          (tlb_free),
     .install_next      (install_next),
     .read_next         (fill_hold),
     .write_reserve     (write_reserve),
     .stage1_read       (stage1_read),
     .stage1_set        (stage1_set),
-    .stage1_select     (stage1_select),
     .tlb_hit           (tlb_hit),
     .tlb_ppn           (tlb_ppn),
     .tlb_read          (tlb_read),
@@ -388,9 +388,10 @@ module vmu_mem
   vmu_alias u_alias (
     .clk           (clk),
     .rst_n         (rst_n),
+    .next_read     (check_read),
+    .next_set      (check_set),
     .check_read    (stage1_read),
     .check_set     (stage1_set),
-    .check_select  (stage1_select),
     .check_ppn     (pt_ppn),
     .check_valid   (pt_valid),
     .write_read    (tag_read),

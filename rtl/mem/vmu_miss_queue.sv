@@ -31,6 +31,7 @@ module vmu_miss_queue
   output logic                         check_valid,
   output logic                         check_read,
   output logic [VTAG_BITS-1:0]         check_vtag,
+  output logic [SET_BITS-1:0]          check_set,
   input  logic                         tlb_free,
   input  logic                         install_next,
   input  logic                         read_next,
@@ -39,7 +40,6 @@ module vmu_miss_queue
   // Stage 1 physical tag read
   output logic                         stage1_read,
   output logic [SET_BITS-1:0]          stage1_set,
-  output logic [SETS-1:0]              stage1_select,
 
   // Stage 2 results
   input  logic                         tlb_hit,
@@ -176,18 +176,24 @@ module vmu_miss_queue
   end
 
   // Input register
-  // Each bank's line is registered as it is, and the banks that miss on the
-  // winner's line are found in the next cycle beside the merge compare, so no
-  // compare waits for the bank pins across the die.
+  // Only the winner's line is registered, with one bit for each bank that
+  // misses on the same line. The compares sit behind the winner's select at
+  // the pins, which leaves them most of the cycle.
+  logic [BANKS-1:0]     pin_same;
   logic [BANKS-1:0]     in_valid;
+  logic [BANKS-1:0]     in_same;
   logic [BANKS-1:0]     group;
   logic [QIDX_BITS-1:0] in_qidx [0:BANKS-1];
-  logic                 in_store [0:BANKS-1];
-  logic [VTAG_BITS-1:0] in_vtag [0:BANKS-1];
-  logic [SET_BITS-1:0]  in_set [0:BANKS-1];
   logic                 win_store;
   logic [VTAG_BITS-1:0] win_vtag;
   logic [SET_BITS-1:0]  win_set;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      pin_same[b] = (miss_store[b] == pin_winner_store) & (miss_vtag[b*VTAG_BITS +: VTAG_BITS] == pin_winner_vtag)
+                    & (miss_set[b*SET_BITS +: SET_BITS] == pin_winner_set);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,10 +210,8 @@ module vmu_miss_queue
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       in_qidx[b] <= miss_qidx[b*QIDX_BITS +: QIDX_BITS];
-      in_store[b] <= miss_store[b];
-      in_vtag[b] <= miss_vtag[b*VTAG_BITS +: VTAG_BITS];
-      in_set[b] <= miss_set[b*SET_BITS +: SET_BITS];
     end
+    in_same <= pin_same;
     win_store <= pin_winner_store;
     win_vtag <= pin_winner_vtag;
     win_set <= pin_winner_set;
@@ -216,7 +220,7 @@ module vmu_miss_queue
   // Banks that miss on the winner's line
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      group[b] = in_valid[b] & (in_store[b] == win_store) & (in_vtag[b] == win_vtag) & (in_set[b] == win_set);
+      group[b] = in_valid[b] & in_same[b];
     end
   end
 
@@ -281,8 +285,8 @@ module vmu_miss_queue
   assign taken_entry = take_merge ? merge_index : free_index;
 
   // Recheck candidate
-  // The next entry to look again is picked a cycle ahead, so its set comes from
-  // a register and its tag from one read of the entry table.
+  // The next entry to look again is picked a cycle ahead, so its line comes
+  // from one read of the entry table behind a register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
@@ -291,8 +295,8 @@ module vmu_miss_queue
     end
   end
 
-  // The candidate's line is registered with its number. An entry that waits
-  // for a recheck keeps its line, so the copy stays exact until it is used.
+  // An entry that waits for a recheck keeps its line, so the candidate's line
+  // is read from the table by its registered number.
   logic                 candidate_store;
   logic [VTAG_BITS-1:0] candidate_vtag;
   logic [SET_BITS-1:0]  candidate_set;
@@ -300,11 +304,12 @@ module vmu_miss_queue
   always_ff @(posedge clk) begin
     if (!candidate_valid || inject_old) begin
       candidate_entry <= recheck_index;
-      candidate_store <= entry_store[recheck_index];
-      candidate_vtag <= entry_vtag[recheck_index];
-      candidate_set <= entry_set[recheck_index];
     end
   end
+
+  assign candidate_store = entry_store[candidate_entry];
+  assign candidate_vtag = entry_vtag[candidate_entry];
+  assign candidate_set = entry_set[candidate_entry];
 
   // MMU request
   logic [MISS_ENTRIES-1:0] mmu_vector;
@@ -329,7 +334,6 @@ module vmu_miss_queue
   // it does not wait for the merge compare. A recheck uses the cycles left. The
   // physical tags and valid bits are read a cycle later, so a check starts only
   // when no install, reserved drain read or broadcast read takes that cycle.
-  logic [SET_BITS-1:0] check_set;
   logic                check_store;
 
   assign new_first = input_any & free_any & ~refuse;
@@ -411,9 +415,6 @@ module vmu_miss_queue
     stage1_entry <= new_first ? free_index : candidate_entry;
     stage1_store <= check_store;
     stage1_set <= check_set;
-    for (int s = 0; s < SETS; s++) begin
-      stage1_select[s] <= (check_set == SET_BITS'(s));
-    end
     stage1_stale <= spoiled(check_set);
     stage1_woken <= wake;
   end
@@ -446,16 +447,17 @@ module vmu_miss_queue
 
   // Stage 2 compares
   // A close of a drained store miss sends the check in stage 2 round again, so a
-  // run of store miss drains delays load misses while any entry reads a line. The
-  // close has its own entry address compare, which keeps the TLB's PPN, a long
-  // wire from the east column, off the entry state.
+  // run of store miss drains delays load misses while any entry reads a line.
+  // That check's search is not used, so the close takes the entry address
+  // compare in its cycle.
   logic [PPN_BITS-1:0]     compare_ppn;
   logic                    compare_hit;
   logic                    compare_read;
   logic                    compare_write;
   logic [WAYS-1:0]         compare_tag;
+  logic [PPN_BITS-1:0]     search_ppn;
+  logic [SET_BITS-1:0]     search_set;
   logic [MISS_ENTRIES-1:0] search_hit;
-  logic [MISS_ENTRIES-1:0] close_hit;
   logic [MISS_ENTRIES-1:0] compare_live;
   logic                    compare_ahead;
   logic [MISS_ENTRIES-1:0] drain_close;
@@ -480,6 +482,9 @@ module vmu_miss_queue
   assign compare_write = tlb_write;
   assign compare_hit = tlb_hit;
 
+  assign search_ppn = close_valid ? close_ppn : compare_ppn;
+  assign search_set = close_valid ? close_set : stage2_set;
+
   logic close_search;
 
   always_comb begin
@@ -494,9 +499,8 @@ module vmu_miss_queue
       compare_tag[w] = pt_valid[w] & (pt_ppn[w*PPN_BITS +: PPN_BITS] == compare_ppn);
     end
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      search_hit[e] = entry_pa_known[e] & (entry_ppn[e] == compare_ppn) & (entry_set[e] == stage2_set);
-      close_hit[e] = entry_pa_known[e] & (entry_ppn[e] == close_ppn) & (entry_set[e] == close_set);
-      drain_close[e] = close_valid & close_hit[e];
+      search_hit[e] = entry_pa_known[e] & (entry_ppn[e] == search_ppn) & (entry_set[e] == search_set);
+      drain_close[e] = close_valid & search_hit[e];
       compare_live[e] = search_hit[e];
       if (stage3_valid && compare_ahead && (stage3_entry == ENTRY_BITS'(e))) begin
         compare_live[e] = 1'b1;
