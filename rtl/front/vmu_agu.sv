@@ -36,7 +36,7 @@ module vmu_agu (
   output logic             record_unit,
   output logic [1:0]       record_size,
   output logic [3:0]       record_offset,
-  output logic [6:0]       record_group,
+  output logic             record_group_end,
   output logic             record_last,
   output logic [3:0]       record_valid,
   output logic [3:0]       record_local,
@@ -690,7 +690,7 @@ module vmu_agu (
     record_unit = unit_mode;
     record_size = cur_size;
     record_offset = cur_offset;
-    record_group = cur_group;
+    record_group_end = group_done;
     record_last = (group_done && last) || local_issue;
     record_valid = issue;
     record_local = issue & local_fault;

@@ -165,7 +165,7 @@ module vmu_front (
   logic            record_unit;
   logic [1:0]      record_size;
   logic [3:0]      record_offset;
-  logic [6:0]      record_group;
+  logic            record_group_end;
   logic            record_last;
   logic [3:0]      record_valid;
   logic [3:0]      record_local;
@@ -197,7 +197,7 @@ module vmu_front (
     .record_unit         (record_unit),
     .record_size         (record_size),
     .record_offset       (record_offset),
-    .record_group        (record_group),
+    .record_group_end    (record_group_end),
     .record_last         (record_last),
     .record_valid        (record_valid),
     .record_local        (record_local),
@@ -252,7 +252,7 @@ module vmu_front (
     .record_unit     (record_unit),
     .record_size     (record_size),
     .record_offset   (record_offset),
-    .record_group    (record_group),
+    .record_group_end (record_group_end),
     .record_last     (record_last),
     .record_valid    (record_valid),
     .record_local    (record_local),

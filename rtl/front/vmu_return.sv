@@ -20,7 +20,7 @@ module vmu_return
   input  logic             record_unit,
   input  logic [1:0]       record_size,
   input  logic [3:0]       record_offset,
-  input  logic [6:0]       record_group,
+  input  logic             record_group_end,
   input  logic             record_last,
   input  logic [3:0]       record_valid,
   input  logic [3:0]       record_local,
@@ -60,7 +60,7 @@ module vmu_return
   import vmu_pkg::*;
 
   localparam int POINTER_BITS = $clog2(GROUP_DEPTH);
-  localparam int RECORD_BITS = 39;
+  localparam int RECORD_BITS = 33;
 
   // Record FIFO
   logic [RECORD_BITS-1:0]  fifo [GROUP_DEPTH];
@@ -73,7 +73,7 @@ module vmu_return
   logic [RECORD_BITS-1:0]  record_in;
   logic [RECORD_BITS-1:0]  record_out;
 
-  assign record_in = {record_slot, record_store, record_unit, record_size, record_offset, record_group, record_last,
+  assign record_in = {record_slot, record_store, record_unit, record_size, record_offset, record_group_end, record_last,
                       record_valid, record_local, record_bank, record_complete};
   assign record_out = fifo[read_pointer];
 
@@ -114,6 +114,7 @@ module vmu_return
   logic [1:0]  next_size;
   logic [3:0]  next_offset;
   logic [6:0]  next_group;
+  logic        next_group_end;
   logic        next_last;
   logic [3:0]  next_valid;
   logic [3:0]  next_local;
@@ -127,8 +128,24 @@ module vmu_return
   logic [3:0]  next_lane_second [4];
   logic [8:0]  next_element [4];
 
-  assign {next_slot, next_store, next_unit, next_size, next_offset, next_group, next_last,
+  assign {next_slot, next_store, next_unit, next_size, next_offset, next_group_end, next_last,
           next_valid, next_local, next_bank, next_complete} = record_out;
+
+  // Group count
+  // A command's groups are issued in order, and the record that issues the
+  // last slots of a group marks it, so the group of the next record is counted
+  // here instead of being carried in every record.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_group <= '0;
+    end else if (head_load) begin
+      if (next_last) begin
+        next_group <= '0;
+      end else if (next_group_end) begin
+        next_group <= next_group + 7'd1;
+      end
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
