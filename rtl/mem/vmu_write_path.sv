@@ -4,7 +4,9 @@
 // its way in the cycle it is taken, with the set fetched at the grant, and a
 // store miss brings its PPN and closes the live load entries of its line. The
 // head leaves as one AXI write of a 32-byte beat and stays in the pending-write
-// table until its B response, so that no refill read passes it.
+// table until its B response, so that no refill read passes it. Drains keep
+// their slice in a three-entry ring from the cycle they are taken to their W
+// transfer, since slots, AW and W all keep drain order.
 module vmu_write_path
   import vmu_pkg::*;
 (
@@ -80,8 +82,6 @@ module vmu_write_path
   logic [SET_BITS-1:0] slot_set [0:SLOTS-1];
   logic [1:0]          slot_way [0:SLOTS-1];
   logic [PPN_BITS-1:0] slot_ppn [0:SLOTS-1];
-  logic [15:0]         slot_mask [0:SLOTS-1];
-  logic [127:0]        slot_data [0:SLOTS-1];
   logic [SLOTS-1:0]    slot_known;
   logic [SLOTS-1:0]    slot_reading;
   logic [SLOTS-1:0]    slot_used;
@@ -159,11 +159,29 @@ module vmu_write_path
   // used only in a cycle without a grant.
   assign room = pop | ~(|slot_used) | (~(&slot_used) & ~(|wr_ready));
 
+  // Slice ring
+  // The ring also needs a free entry for the grant. Its count takes the W
+  // transfer of this cycle, so a stream of drains keeps one a cycle with three
+  // entries.
+  localparam int RING = 3;
+
+  logic [127:0] ring_data [0:RING-1];
+  logic [15:0]  ring_mask [0:RING-1];
+  logic [1:0]   ring_tail;
+  logic [1:0]   ring_head;
+  logic [1:0]   ring_count;
+  logic         w_take;
+  logic         ring_room;
+  logic         grant_room;
+
+  assign ring_room = {1'b0, ring_count} + {2'd0, |wr_ready} - {2'd0, w_take} < 3'(RING);
+  assign grant_room = room & ring_room;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_ready <= '0;
       first <= BANKS'(1);
-    end else if (room) begin
+    end else if (grant_room) begin
       wr_ready <= choice;
       if (found) begin
         first <= {pick[BANKS-2:0], pick[BANKS-1]};
@@ -193,7 +211,7 @@ module vmu_write_path
     if (!rst_n) begin
       fetch_granted <= 1'b0;
     end else begin
-      fetch_granted <= room & found;
+      fetch_granted <= grant_room & found;
     end
   end
 
@@ -302,8 +320,6 @@ module vmu_write_path
         slot_set[s] <= accept_set;
         slot_way[s] <= accept_way;
         slot_ppn[s] <= accept_ppn;
-        slot_mask[s] <= accept_mask;
-        slot_data[s] <= accept_data;
         slot_known[s] <= ~accept_hit;
         slot_reading[s] <= 1'b0;
       end
@@ -349,15 +365,13 @@ module vmu_write_path
   logic               aw_head;
   logic               w_head;
   logic [PA_BITS-6:0] out_addr [0:1];
-  logic [127:0]       out_slice [0:1];
-  logic [15:0]        out_mask [0:1];
   logic [1:0]         out_upper;
 
   assign axi_awvalid = out_aw_valid[aw_head];
   assign axi_wvalid = out_w_valid[w_head];
   assign axi_awaddr = {out_addr[aw_head], 5'd0};
-  assign axi_wdata = {out_slice[w_head], out_slice[w_head]};
-  assign axi_wstrb = out_upper[w_head] ? {out_mask[w_head], 16'd0} : {16'd0, out_mask[w_head]};
+  assign axi_wdata = {ring_data[ring_head], ring_data[ring_head]};
+  assign axi_wstrb = out_upper[w_head] ? {ring_mask[ring_head], 16'd0} : {16'd0, ring_mask[ring_head]};
   assign axi_awid = 4'd0;
   assign axi_awlen = 8'd0;
   assign axi_awsize = 3'd5;
@@ -406,10 +420,44 @@ module vmu_write_path
     for (int o = 0; o < 2; o++) begin
       if (out_tail == 1'(o) && !out_aw_valid[o] && !out_w_valid[o]) begin
         out_addr[o] <= head_addr[PA_BITS-1:5];
-        out_slice[o] <= slot_data[slot_head];
-        out_mask[o] <= slot_mask[slot_head];
         out_upper[o] <= head_addr[4];
       end
+    end
+  end
+
+  // Ring pointers. The free entry at the tail follows the selected bank's pins,
+  // like the tail slot, and the head is the slice of the oldest W transfer.
+  assign w_take = axi_wready & out_w_valid[w_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_tail <= '0;
+      ring_head <= '0;
+      ring_count <= '0;
+    end else begin
+      if (accept) begin
+        ring_tail <= (ring_tail == 2'(RING - 1)) ? '0 : ring_tail + 2'd1;
+      end
+      if (w_take) begin
+        ring_head <= (ring_head == 2'(RING - 1)) ? '0 : ring_head + 2'd1;
+      end
+      ring_count <= ring_count + {1'b0, accept} - {1'b0, w_take};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RING; r++) begin
+      if (ring_tail == 2'(r) && ring_count != 2'(RING)) begin
+        ring_data[r] <= accept_data;
+        ring_mask[r] <= accept_mask;
+      end
+    end
+  end
+
+  // A drain is taken only into a free ring entry
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(accept && ring_count == 2'(RING)));
     end
   end
 
