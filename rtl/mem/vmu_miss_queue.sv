@@ -295,21 +295,11 @@ module vmu_miss_queue
     end
   end
 
-  // An entry that waits for a recheck keeps its line, so the candidate's line
-  // is read from the table by its registered number.
-  logic                 candidate_store;
-  logic [VTAG_BITS-1:0] candidate_vtag;
-  logic [SET_BITS-1:0]  candidate_set;
-
   always_ff @(posedge clk) begin
     if (!candidate_valid || inject_old) begin
       candidate_entry <= recheck_index;
     end
   end
-
-  assign candidate_store = entry_store[candidate_entry];
-  assign candidate_vtag = entry_vtag[candidate_entry];
-  assign candidate_set = entry_set[candidate_entry];
 
   // MMU request
   logic [MISS_ENTRIES-1:0] mmu_vector;
@@ -327,7 +317,21 @@ module vmu_miss_queue
 
   assign mmu_issue = mmu_idle & ~mmu_done & (|mmu_vector);
   assign mmu_entry = mmu_index;
-  assign mmu_vpn = entry_vtag[mmu_index];
+
+  // Line read
+  // An entry keeps its line while it waits for a recheck or the MMU, so both
+  // lines are read from the table by number. They share one read port, because
+  // a recheck never starts in the cycle of an MMU request.
+  logic [ENTRY_BITS-1:0] read_entry;
+  logic                  candidate_store;
+  logic [VTAG_BITS-1:0]  candidate_vtag;
+  logic [SET_BITS-1:0]   candidate_set;
+
+  assign read_entry = mmu_issue ? mmu_index : candidate_entry;
+  assign candidate_store = entry_store[read_entry];
+  assign candidate_vtag = entry_vtag[read_entry];
+  assign candidate_set = entry_set[read_entry];
+  assign mmu_vpn = candidate_vtag;
 
   // Check injection
   // The TLB address follows the new miss whenever one could be allocated, so that
