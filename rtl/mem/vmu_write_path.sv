@@ -193,16 +193,16 @@ module vmu_write_path
 
   // Physical tag read for store hits
   // A bank granted from waiting still shows the same drain when it is taken a
-  // cycle later, so every bank's set and hit bit are registered as they are,
-  // and a store hit reads its tag in the cycle it is taken, from flip-flops. A
-  // drain taken on a bank's repeated grant, or one whose read finds the port
-  // busy, reads once it is at the head.
+  // cycle later, so the picked bank's set and hit bit are registered with the
+  // grant, and a store hit reads its tag in the cycle it is taken, from
+  // flip-flops. A drain taken on a bank's repeated grant, or one whose read
+  // finds the port busy, reads once it is at the head.
   logic                 capture;
   logic [SLOT_BITS-1:0] capture_slot;
   logic                 fetch_granted;
-  logic [BANKS-1:0]     fetch_hit;
-  logic [SET_BITS-1:0]  fetch_bank_set [0:BANKS-1];
+  logic                 fetch_hit;
   logic                 fetch_read;
+  logic [SET_BITS-1:0]  pick_set;
   logic [SET_BITS-1:0]  fetch_set;
   logic                 retry_read;
   logic [SLOT_BITS-1:0] read_slot;
@@ -215,21 +215,19 @@ module vmu_write_path
     end
   end
 
-  always_ff @(posedge clk) begin
-    fetch_hit <= wr_hit;
-    for (int b = 0; b < BANKS; b++) begin
-      fetch_bank_set[b] <= wr_set[b*SET_BITS +: SET_BITS];
-    end
-  end
-
   always_comb begin
-    fetch_set = '0;
+    pick_set = '0;
     for (int b = 0; b < BANKS; b++) begin
-      fetch_set = fetch_set | ({SET_BITS{wr_ready[b]}} & fetch_bank_set[b]);
+      pick_set = pick_set | ({SET_BITS{pick[b]}} & wr_set[b*SET_BITS +: SET_BITS]);
     end
   end
 
-  assign fetch_read = fetch_granted & (|(wr_ready & fetch_hit));
+  always_ff @(posedge clk) begin
+    fetch_hit <= |(pick & wr_hit);
+    fetch_set <= pick_set;
+  end
+
+  assign fetch_read = fetch_granted & fetch_hit;
 
   // A fetched grant is always taken
   always_ff @(posedge clk) begin

@@ -43,7 +43,7 @@ mutants=(
   "no_entry_turn@vmu_fill_sched.sv@(~expect_upper | entry_turn)@(~expect_upper)"
   "aw_every_second_cycle@vmu_write_path.sv@assign pop = head_ready & out_free;@assign pop = head_ready & ~(|out_aw_valid) & ~(|out_w_valid);"
   "one_drain_slot@vmu_write_path.sv@assign room = pop | ~(|slot_used) | (~(&slot_used) & ~(|wr_ready));@assign room = ~(|slot_used) & ~(|wr_ready);"
-  "fetch_set_zero@vmu_write_path.sv@fetch_bank_set[b] <= wr_set[b*SET_BITS +: SET_BITS];@fetch_bank_set[b] <= '0;"
+  "fetch_set_zero@vmu_write_path.sv@fetch_set <= pick_set;@fetch_set <= '0;"
   "no_retry_read@vmu_write_path.sv@assign retry_read = slot_used[slot_head] & ~slot_known[slot_head] & ~slot_reading[slot_head];@assign retry_read = 1'b0;"
   "capture_way_zero@vmu_write_path.sv@capture_way[w] = (slot_way[capture_slot] == 2'(w));@capture_way[w] = (2'd0 == 2'(w));"
   "check_in_read_cycle@vmu_miss_queue.sv@assign inject_ok = tlb_free & ~install_next & ~read_next & ~write_reserve;@assign inject_ok = tlb_free & ~install_next & ~write_reserve;"
