@@ -124,8 +124,9 @@ module vmu_tlb
     end else begin
       macro_addr = check_vtag[SET_BITS-1:0];
     end
+    // The spare bits are written as zero in every way, since nothing reads them
     for (int w = 0; w < WAYS; w++) begin
-      macro_wdata[w*WORD +: WORD] = (fill_way == 2'(w)) ? fill_word : macro_rdata[w*WORD +: WORD];
+      macro_wdata[w*WORD +: WORD] = (fill_way == 2'(w)) ? fill_word : {macro_rdata[w*WORD+WRITE_BIT +: WORD-WRITE_BIT], {WRITE_BIT{1'b0}}};
     end
   end
 
