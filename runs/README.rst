@@ -36,4 +36,5 @@ r17    vmu        global route, stopped   -133.2      -9,032       +9.2        1
 r18    vmu        global route, stopped   -284.9      -4,631       -54.1       0         \-     9,053
 r19    vmu        GDS, sign-off run       -141.2      -68,260      -750        0         747    9,859
 r20    vmu        global route, stopped   -22.9       -1,561       -30.9       0         \-     8,996
+r21    vmu        synthesis, size cuts    \-          \-           \-          \-        \-     \-
 =====  =========  ======================  ==========  ===========  ==========  ========  =====  ===========

@@ -36,9 +36,10 @@ listed there too: setup at SS (-141.2 ps on 1,428 endpoints, long wires
 between the lanes' units, since the flow does not repair after global routing),
 hold (-56.0 ps in func mode, since the ECO stage's reroute stopped, and -750 ps
 in shift and tap mode behind the test clock mux), clock skew and slew, slew on
-the unbuffered `test_mode` net, IR drop (15.8%), one scan lockup latch on a
-synchroniser's first stage, and the size. RTL freeze is not declared, since the
-size bar needs structural cuts.
+the unbuffered `test_mode` net, IR drop (15.8%) and one scan lockup latch on a
+synchroniser's first stage. The size cuts of run r21 bring the top to 47,412
+cells after synthesis, under its bar of 48,000, but no layout has been made of
+that RTL yet.
 
 Closed:
 
@@ -109,12 +110,12 @@ Open:
   multiple of the minimum) in the top cell near the banks' south edge; not yet
   examined.
 - The ECO stage, hand-off views and the whole sign-off run of the top with the
-  AGU change (r20 reached global routing only). `main`'s RTL differs from r19's
-  layout in `rtl/front/vmu_agu.sv`, so a whole run of `main`'s top fails
-  equivalence, the RTL match and levels until the top is rebuilt.
-- Size. The top is 50,824 cells after synthesis (buffers and ties aside, r15's
-  RTL) against its bar of 48,000 (`signoff/pending`); both levels hold 192,024
-  placed cells (own target check, r19) against the plan's 112,000.
+  AGU change (r20 reached global routing only) and the size cuts (r21, through
+  synthesis only). `main`'s RTL differs from r19's layout in the front and the
+  memory side, so a whole run of `main`'s top fails equivalence, the RTL match
+  and levels until the top is rebuilt.
+- Placed cells. Both levels hold 192,024 placed cells (own target check, r19)
+  against the plan's 112,000; the count has not been redone since r21's cuts.
 - The bank's ECO stage stays off (`VMU_ECO_REPAIR = 0`): rerouting r11's final
   database with no cell changed left 332 spacing violations that the database
   itself does not have. r13 needed no ECO, so this was not looked at again.
@@ -133,10 +134,10 @@ Open:
 | miss with a TLB hit, command to AR | at most 11 cycles | 10 | bench, run workload |
 | March C- from the TAP, every macro reported | under 5,000 cycles | 3,604 | bench, run bist |
 | bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists | bench, gatesim (r13, r19) |
-| coverage of lines and branches | 90% | top 99.7% and 99.2%, bank 98.7% and 97.1% | coverage, sign-off runs on `4278cb9` |
+| coverage of lines and branches | 90% | top 99.6% and 99.1%, bank 98.7% and 97.1% | coverage, sign-off runs on r21's RTL |
 | cells per bank after synthesis | about 24,000 | 23,316 in Yosys's count, 21,062 in sign-off's, at `REQ_DEPTH` 9 | r13 |
 | bank starting utilization | 56% | 56.4% | own targets, r19 |
-| top cells after synthesis | at most 48,000 | 50,824 (over) | r15, r19 |
+| top cells after synthesis | at most 48,000 | 47,412 | r21 |
 | placed cells, both levels | about 112,000 | 192,024 (over) | own targets, r19 |
 | channels between banks | at most 10 um | 8.21 um | own targets, r19 |
 | SLVT share of cells | at most 32% | bank 16.6%, top 9.3%, both 13.7% | own targets, r19 |
