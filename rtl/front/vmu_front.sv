@@ -165,14 +165,12 @@ module vmu_front (
   logic            record_unit;
   logic [1:0]      record_size;
   logic [3:0]      record_offset;
-  logic [6:0]      record_group;
+  logic            record_group_end;
   logic            record_last;
   logic [3:0]      record_valid;
   logic [3:0]      record_local;
   logic [7:0]      record_bank;
   logic [3:0]      record_complete;
-  logic [3:0]      record_keep;
-  logic [3:0]      record_second;
   logic [2:0]      store_issued;
 
   vmu_agu u_agu (
@@ -199,14 +197,12 @@ module vmu_front (
     .record_unit         (record_unit),
     .record_size         (record_size),
     .record_offset       (record_offset),
-    .record_group        (record_group),
+    .record_group_end    (record_group_end),
     .record_last         (record_last),
     .record_valid        (record_valid),
     .record_local        (record_local),
     .record_bank         (record_bank),
     .record_complete     (record_complete),
-    .record_keep         (record_keep),
-    .record_second       (record_second),
     .store_issued        (store_issued),
     .req_valid           (req_valid),
     .req_ready           (req_ready),
@@ -256,14 +252,12 @@ module vmu_front (
     .record_unit     (record_unit),
     .record_size     (record_size),
     .record_offset   (record_offset),
-    .record_group    (record_group),
+    .record_group_end (record_group_end),
     .record_last     (record_last),
     .record_valid    (record_valid),
     .record_local    (record_local),
     .record_bank     (record_bank),
     .record_complete (record_complete),
-    .record_keep     (record_keep),
-    .record_second   (record_second),
     .store_issued    (store_issued),
     .record_room     (record_room),
     .ld_valid        (ld_valid),

@@ -20,14 +20,12 @@ module vmu_return
   input  logic             record_unit,
   input  logic [1:0]       record_size,
   input  logic [3:0]       record_offset,
-  input  logic [6:0]       record_group,
+  input  logic             record_group_end,
   input  logic             record_last,
   input  logic [3:0]       record_valid,
   input  logic [3:0]       record_local,
   input  logic [7:0]       record_bank,
   input  logic [3:0]       record_complete,
-  input  logic [3:0]       record_keep,
-  input  logic [3:0]       record_second,
   input  logic [2:0]       store_issued,
   output logic             record_room,
 
@@ -62,7 +60,7 @@ module vmu_return
   import vmu_pkg::*;
 
   localparam int POINTER_BITS = $clog2(GROUP_DEPTH);
-  localparam int RECORD_BITS = 47;
+  localparam int RECORD_BITS = 33;
 
   // Record FIFO
   logic [RECORD_BITS-1:0]  fifo [GROUP_DEPTH];
@@ -75,8 +73,8 @@ module vmu_return
   logic [RECORD_BITS-1:0]  record_in;
   logic [RECORD_BITS-1:0]  record_out;
 
-  assign record_in = {record_slot, record_store, record_unit, record_size, record_offset, record_group, record_last,
-                      record_valid, record_local, record_bank, record_complete, record_keep, record_second};
+  assign record_in = {record_slot, record_store, record_unit, record_size, record_offset, record_group_end, record_last,
+                      record_valid, record_local, record_bank, record_complete};
   assign record_out = fifo[read_pointer];
 
   // The free entry at write_pointer follows the issue stage, so its enable
@@ -116,6 +114,7 @@ module vmu_return
   logic [1:0]  next_size;
   logic [3:0]  next_offset;
   logic [6:0]  next_group;
+  logic        next_group_end;
   logic        next_last;
   logic [3:0]  next_valid;
   logic [3:0]  next_local;
@@ -129,8 +128,24 @@ module vmu_return
   logic [3:0]  next_lane_second [4];
   logic [8:0]  next_element [4];
 
-  assign {next_slot, next_store, next_unit, next_size, next_offset, next_group, next_last,
-          next_valid, next_local, next_bank, next_complete, next_keep, next_second} = record_out;
+  assign {next_slot, next_store, next_unit, next_size, next_offset, next_group_end, next_last,
+          next_valid, next_local, next_bank, next_complete} = record_out;
+
+  // Group count
+  // A command's groups are issued in order, and the record that issues the
+  // last slots of a group marks it, so the group of the next record is counted
+  // here instead of being carried in every record.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_group <= '0;
+    end else if (head_load) begin
+      if (next_last) begin
+        next_group <= '0;
+      end else if (next_group_end) begin
+        next_group <= next_group + 7'd1;
+      end
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -146,6 +161,9 @@ module vmu_return
       size_bytes = 4'd1 << next_size;
       element_bytes = 16'((17'd1 << size_bytes) - 17'd1);
       next_bank_select[j] = 4'b0001 << next_bank[2*j +: 2];
+      // keep and second follow from the record, so the FIFO does not carry them
+      next_keep[j] = !next_unit && position[3:0] != 4'd0;
+      next_second[j] = next_unit && next_offset != 4'd0 && (next_group != 7'd0 || j != 0);
       if (next_unit) begin
         next_lane_primary[j] = 4'b0001 << j;
         next_mask_primary[j] = 16'hffff >> next_offset;
