@@ -22,7 +22,10 @@ standard-cell area after global routing    9,964 um2       9,366 um2
 
 On placement parasitics after global routing, the worst endpoints are the AGU's
 128 store data registers (``store_data_q``, -58 to -62 ps) and a clock gate's
-enable (``_86672_/ENA``, the worst of the repair). None of the paths that the size
+enable (``_86672_/ENA``, the worst of the repair). The store data path starts at
+``record_size[1]`` (564.5 ps of clock) and runs through about 40 cells of SLVT
+logic, the store data's alignment by record size, so it needs an RTL stage rather
+than repair. None of the paths that the size
 cuts made longer (the miss compares at the bank pins, the TLB's shared compare,
 the miss queue's shared table read, ``axi_wready`` into the write path's grant)
 is among the twelve worst.
