@@ -1,7 +1,11 @@
-# Setup repair on global-routing parasitics, after the flow's own global route (SKIP_INCREMENTAL_REPAIR = 1)
+# Design and setup repair on global-routing parasitics, after the flow's own global route (SKIP_INCREMENTAL_REPAIR = 1)
 # Hold is left to the ECO stage. In r22 the flow's repair after global routing fixed setup from -141.5 to -93.4 ps in
 # 14 minutes, then spent 45 minutes on hold (-162 ps at the start, 2,496 endpoints) without converging.
 estimate_parasitics -global_routing
+
+# The lockup latches that pre_cts.tcl moves beside their launching flops drive the hop to the next band on their own
+# (r22: up to 115 fF on scan_lockup_6_12/Q against 46 fF), and nothing repairs between the tree and here.
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -skip_gate_cloning -verbose
 
 global_route -start_incremental
