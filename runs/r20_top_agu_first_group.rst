@@ -15,6 +15,10 @@ bench pass, with the load hit still at 10 cycles.
 r20 is that RTL synthesized afresh and taken through global routing with the flow
 of r19 (commit ``391f1b4``) on 4 threads.
 
+Correction (found in r22's sign-off run): r20 was synthesized at 22:38, 92 minutes
+before commit ``4f6ee15``, from a working copy of the change that differs from the
+committed RTL (the RTL match fails on r22, which reused this netlist).
+
 =============================================  =============  =============
 item (func, SS)                                r19            r20
 =============================================  =============  =============

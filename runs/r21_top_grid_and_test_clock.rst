@@ -1,7 +1,7 @@
 r21: the top's supply grid and the test clock
 =============================================
 
-r21 took r20's synthesized netlist (RTL ``4f6ee15``) through floorplan, placement and
+r21 took r20's synthesized netlist (a working copy of the AGU change of ``4f6ee15``) through floorplan, placement and
 the clock tree with the flow of commit ``2728d6f`` on 8 threads. It tried the fixes
 for four of r19's open sign-off items and decided two of them again before r22.
 

@@ -9,37 +9,50 @@ write through. It is built in ASAP7 at 1.066 GHz with 25 SRAM macros, scan, an
 IEEE 1149.1 TAP and a March C- memory BIST, as one top level (`vmu`) with four
 identical hardened bank partitions (`vmu_bank`).
 
-![The top after routing, run r19](runs/pictures/r19_top_routed.png)
+![The top after routing, run r22](runs/pictures/r22_top_routed.png)
 
 ## Status
 
 The bank's figures come from run r13 (RTL of commit `4ed0f93`, flow of commit
-`6c9571f`) and its whole sign-off run again on commit `4278cb9`; the top's from
-run r19 (RTL of commit `f6bc3d8`, flow of commit `391f1b4`, sign-off on commit
-`4278cb9`, the own checks on commit `867ec3e`) and run r20 (RTL of commit
-`4f6ee15`, through global routing). The bench figures come from commit
-`4f6ee15`. The run records in `runs/` name the commit of each run.
+`6c9571f`) and its whole sign-off run again on commit `4278cb9`. The top's come
+from run r22 (flow of commits `2728d6f` to `f483313`, whole sign-off run on
+branch `signoff-r22` at commit `f483313`), from r19 where r22 has no figure (own
+checks on commit `867ec3e`), and from r24 (RTL of the merge `762349c`, through
+global routing). The bench figures come from the merge `762349c`. The run records
+in `runs/` name the commit of each run.
 
 The bank (`vmu_bank`) is signed off: routed on M2 to M5 so that its view leaves
 M6 to the top but for its supply pins, its whole sign-off run ends
 `SIGNOFF PASS` (run r13): setup +0.09 ps and hold +6.2 ps at the worst mode and
 corner, IR drop 0.69%, DRC, LVS and routing clean, 24 of 24 gate-level runs.
 
-The top (`vmu`) went through detailed routing, streaming and a whole sign-off run
-for the first time (run r19). Global routing leaves no overflow since the alias
-checker's tag macros sit above its logic and the clock nets route without the
-tree builder's non-default rule (r18). Detailed routing ends with no violation.
-The whole sign-off run (on commit `4278cb9`) ends `SIGNOFF FAIL` on DRC alone:
-747 markers of rule M4.W.3 in the top cell near the banks' south edge (for
-example 2.2 um inside bank 1), now listed in `signoff/pending`. Everything else that fails is
-listed there too: setup at SS (-141.2 ps on 1,428 endpoints, long wires
-between the lanes' units, since the flow does not repair after global routing),
-hold (-56.0 ps in func mode, since the ECO stage's reroute stopped, and -750 ps
-in shift and tap mode behind the test clock mux), clock skew and slew, slew on
-the unbuffered `test_mode` net, IR drop (15.8%) and one scan lockup latch on a
-synchroniser's first stage. The size cuts of run r23 bring the top to 47,412
-cells after synthesis, under its bar of 48,000, but no layout has been made of
-that RTL yet.
+The top (`vmu`) has been through detailed routing, streaming and a whole sign-off
+run twice (r19, r22). Since r19 its M8 and M9 carry supply only, in pairs every
+5 um fed over each bump's pad, with denser straps over the SRAMs and the banks'
+pins, and the IR drop fell from 15.8% to 2.60% (bar 1.7%, the alias tags on the
+north edge are the worst place). The test clock mux is fed from the clk tree
+beside its output cell, so the register port's domain comes within 33 ps of the
+top's registers with `test_mode` at 1 (r19: 0.7 ns late); `test_mode` is
+buffered; no scan lockup latch follows a synchroniser's first stage any more
+(the crossings check passes but for its now stale pending row); and setup is
+repaired after global routing. r22's whole sign-off run ends `SIGNOFF FAIL`:
+setup -130.8 ps at SS on 1,288 endpoints and hold -209.5 ps on 1,123 (the tree
+is balanced on M5's wire resistance and comes apart under routing parasitics, and
+no ECO stage ran), 6 scan lockup latches over the capacitance limit, the merged
+GDS's clash of one via cell that both levels generate (LVS passes on the GDS with
+the clash undone, a step of the flow since), and the RTL match and one gate-level
+run, since r20's netlist, which r22 reused, was synthesized before the AGU change
+was committed and differs from commit `4f6ee15`. The DRC markers of r19 turned
+out to be the bank's via enclosures on the kit macros' supply pins, which the
+deck leaves empty inside the bank's GDS; a `tool:` row in `signoff/pending` says
+so, and an own check stands in (`scripts/checks/nested_pins.py`).
+
+The size cuts of run r23 bring the top to 47,412 cells after synthesis, under its
+bar of 48,000; r24 took that RTL through global routing (setup -66.9 ps after
+repair, no overflow). Its layout, with the fixes that r22 calls for, the whole
+sign-off run on it and RTL freeze are the next steps. `main`'s RTL is newer than
+r22's layout, so a whole run of `main`'s top fails equivalence, the RTL match and
+levels until the top is rebuilt.
 
 Closed:
 
@@ -78,42 +91,55 @@ Closed:
 - The AGU's first group formed from the command registers (commit `4f6ee15`):
   no path from the command port fails after the tree in r20 (worst -22.9 ps).
 
+- Top supply grid (r22): M8 and M9 in VDD and VSS pairs every 5 um, bump feeds
+  along each 16 um pad, SRAM straps 0.216 um every 1.35 um with M6 and M7 over the
+  SRAMs, and M7 straps of the banks' own; IR drop 2.60% (VSS) and 2.37% (VDD)
+  against r19's 15.8% and 13.2%.
+- Test clock (r22): the mux's clk gate beside its output cell, fed from the clk
+  tree with measured correction, its placement clone merged back, and the
+  register port's mid-chain lockup latches beside their launching flops; the
+  domain at 567 ps against the top's median of 534 ps with `test_mode` at 1.
+- `test_mode` buffered at placement; no gate cloning in any repair; chain-end
+  lockup latches fed for the registers' mean (within 18 ps at SS); no lockup
+  latch after a synchroniser's first stage.
+- Top size after synthesis: 47,412 cells (run r23), under the bar of 48,000.
+- Scan shift through the eight chains of r22's final netlist passes (27,443 scan
+  flops, 3,456 shifts).
+
 Open:
 
-- Top setup after routing: -141.2 ps at SS on 1,428 endpoints (r19's sign-off
-  run), mostly long wires between the lanes' receive, return and lane units. The
-  flow skips repair after global routing (r20b, with it on, stopped with
-  RSZ-3006 on the clock gates' `dont_touch`), and the ECO stage repairs hold only.
-- Top hold: -56.0 ps in func mode on the register file's scan inputs; the ECO
-  stage's incremental global route stopped with GRT-0116 on r19. A try that
-  rerouted only the changed cells' nets passed it with congestion allowed.
-- Test modes: with `test_mode` at 1 the register port's domain is clocked from
-  `clk` through the test clock mux, whose branch arrives about 0.7 ns late, so
-  hold fails by 750 ps in shift and tap mode and port skew by 0.69 ns. The tree
-  builder also cloned the mux cell, and the target check finds five chain
-  crossings onto the clone without a lockup latch.
+- Top setup: -130.8 ps at SS on 1,288 endpoints (r22's sign-off run), from
+  long data paths between the lanes' units and from clock gates hung on long leaf
+  wires. r24, with the size-cut RTL, reaches -66.9 ps after global routing's
+  repair; its worst are the AGU's store data registers, 40 cells from
+  `record_size`, which want an RTL stage.
+- Top hold: -209.5 ps at SS on 1,123 endpoints (r22). The tree is balanced on M5's
+  wire resistance, where its registers lie within 72 ps; under routing parasitics
+  it comes apart. The flow's hold repair after global routing did not converge
+  and the ECO stage was not run on r22. Balancing on global-routing parasitics is
+  the next step.
+- Clock skew and slew (r22's `clocks` items, `signoff/pending`).
+- 6 scan lockup latches over the capacitance limit (115 fF against 46 fF) in
+  r22: the latches moved beside their launching flops drive the hop to the next
+  band unbuffered. Repair after global routing now includes design repair, not
+  yet run.
+- IR drop at the top: 2.60% (VSS) and 2.37% (VDD) at the alias tags, against
+  1.7%. The four tags draw 25 mA on the north edge between bumps 30 to 50 um away;
+  without their current the worst point is 1.2% in an own analysis. They need
+  spreading along the edge, which moves the alias checker's logic.
+- The RTL match and one gate-level run (`stores` on the final netlist) fail in
+  r22's sign-off run: r20's netlist, reused by r22, was synthesized 92 minutes
+  before the AGU change was committed (`4f6ee15`) and differs from it. The next
+  layout starts from a fresh synthesis of `main`.
 - The limits give `reg_clk` and the `reg_` port budgets in shift and tap mode,
-  where the plan runs the register port on `clk` (test_mode at 1). In tap mode
-  `reg_rdata` misses its 1.8 ns budget against `clk` by 1.93 ns; the row in
+  where the plan runs the register port on `clk` (test_mode at 1); the row in
   `signoff/pending` says so.
-- `test_mode` runs unbuffered across the die (1.19 ns of slew), because the
-  flow's constraints hold it constant.
-- IR drop at the top: 15.8% (VSS) and 13.2% (VDD) at the tag macros, 3 to 8%
-  over the north strip, fed at the bumps; the grid was not analysed yet.
-- Scan lockup latch `scan_lockup_7_14` sits on the first stage of the register
-  port's acknowledge synchroniser; the stitch needs to avoid it.
-- Flat timing across the levels (own check, r19): func SS setup -148.7 ps and
-  hold -56.0 ps, tap SS setup -1.91 ns. The banks' registers are 46 to 86 ps
-  later than the top's registers on their pins at SS (bar 47 ps), and the bank's
-  view differs from its tree by 48.3 ps at SS (bar 47 ps).
-- DRC at the top: 747 markers of M4.W.3 (an M4 vertical width that is an even
-  multiple of the minimum) in the top cell near the banks' south edge; not yet
-  examined.
-- The ECO stage, hand-off views and the whole sign-off run of the top with the
-  AGU change (r20 reached global routing only) and the size cuts (r23, through
-  synthesis only). `main`'s RTL differs from r19's layout in the front and the
-  memory side, so a whole run of `main`'s top fails equivalence, the RTL match
-  and levels until the top is rebuilt.
+- DRC at the top: the markers on the kit macros' pins inside the bank (tool row,
+  own check standing in).
+- Flat timing across the levels and the own target check were last run on r19
+  (func SS setup -148.7 ps, banks' registers 46 to 86 ps from the top's on their
+  pins against 47 ps); not run on r22.
+- RTL freeze is not declared: the store data path and the tree call for more.
 - Placed cells. Both levels hold 192,024 placed cells (own target check, r19)
   against the plan's 112,000; the count has not been redone since r23's cuts.
 - The bank's ECO stage stays off (`VMU_ECO_REPAIR = 0`): rerouting r11's final
@@ -146,15 +172,15 @@ Open:
 | bank timing, SS and FF, every mode | 0 ps | setup +0.09 ps, hold +6.2 ps | r13 |
 | bank IR drop | at most 0.7% | 0.69% | r13 |
 | DRC, LVS, routing of the bank | no violation | none; `SIGNOFF PASS` | r13 |
-| top global routing overflow | 0 | 0 | r18, r19, r20 |
-| top detailed routing | no violation | 0 after 8 passes, 53 min on 8 threads | r19 |
-| top setup, func, SS | 0 ps | -141.2 ps, 1,428 of 23,623 endpoints | r19 sign-off |
-| top hold, every mode and corner | 0 ps | -56.0 ps in func, -750 ps in shift and tap | r19 sign-off |
-| top IR drop | IR of both levels at most 2.4% together | 15.8% at the top alone | r19 sign-off |
-| top DRC, LVS, routing | no violation | DRC 747 markers of M4.W.3 near the banks' south edge; LVS and routing pass | r19 sign-off |
+| top global routing overflow | 0 | 0 | r18 to r22, r24 |
+| top detailed routing | no violation | 0, 52 min on 11 threads | r22 |
+| top setup, func, SS | 0 ps | -130.8 ps, 1,288 of 23,648 endpoints | r22 sign-off |
+| top hold, every mode and corner | 0 ps | -209.5 ps at SS in every mode, no ECO stage | r22 sign-off |
+| top IR drop | at most 1.7% at the top (2.4% with the bank) | 2.60% (VSS), 2.37% (VDD) | r22 sign-off |
+| top DRC, LVS, routing | no violation | DRC: markers on the kit macros' pins inside the bank (tool row); LVS passes on the GDS with the via clash undone; routing passes | r19, r22 sign-off |
 | registers on the banks' pins against the banks' port registers, SS | at most 47 ps apart | 46 to 86 ps | own targets, r19 |
 | flat timing across the levels, func, SS | 0 ps | setup -148.7 ps, hold -56.0 ps | own flat timing, r19 |
-| scan shift through every chain of the final netlists | passes | bank 548 shifts, top 3,455 shifts, both pass | own netlist checks, r19 |
+| scan shift through every chain of the final netlists | passes | bank 548 shifts (r13), top 3,456 shifts over 27,443 scan flops, chains 0.15% apart (r22) | own netlist checks |
 
 ## Using the repository
 
