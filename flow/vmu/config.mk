@@ -89,9 +89,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # In r10 (RTL 200 to 440 ps short after placement, registers 460 to 670 ps apart after the tree) setup repair after
 # the tree ran 14 minutes without moving the worst slack, and hold repair stopped at its buffer limit (RSZ-0060, 8,200
 # endpoints). With the RTL's timing changes and the balanced tree, repair after the tree is back on. Without repair
-# after global routing, r19 reached sign-off with -141 ps at SS on long wires between the lanes' units, so it runs
-# there too, and the ECO stage repairs hold on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 0
+# after global routing, r19 reached sign-off with -141 ps at SS on long wires between the lanes' units, so setup is
+# repaired there by flow/scripts/grt_repair.tcl, in place of the flow's own repair, whose hold part did not converge
+# in r22. The ECO stage repairs hold on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(VMU_ROOT)/flow/scripts/grt_repair.tcl
 # Gate cloning copied clock gates and the test clock mux onto clock nets (r15 to r19), so it stays off in every repair.
 export SKIP_GATE_CLONING = 1
 # Global routing keeps back less of M4 to M7 than the platform's quarter (flow/scripts/top_grt_layers.tcl). With the
