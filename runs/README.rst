@@ -37,7 +37,7 @@ r18    vmu        global route, stopped   -284.9      -4,631       -54.1       0
 r19    vmu        GDS, sign-off run       -141.2      -68,260      -750        0         747    9,859
 r20    vmu        global route, stopped   -22.9       -1,561       -30.9       0         \-     8,996
 r21    vmu        tree, stopped           -18.6       -1,116       +10.0       \-        \-     8,974
-r22    vmu        GDS, sign-off run       -130.8      -50,020      -209.5      0         DRCX   9,964
+r22    vmu        GDS, sign-off run       -130.8      -50,020      -209.5      0         758    9,964
 r23    vmu        synthesis, size cuts    \-          \-           \-          \-        \-     \-
 r24    vmu        global route, stopped   -66.9       -13,681      -28.8       0         \-     9,366
 =====  =========  ======================  ==========  ===========  ==========  ========  =====  ===========

@@ -73,6 +73,10 @@ crossings                              lockup on a synchroniser    pass (stale p
 electrical                             test_mode at 1.19 ns slew   6 lockup latch outputs
                                                                    over 46 fF (115 fF worst)
 LVS                                    pass                        via cell clash (below)
+DRC (judged markers)                   747 (M4.W.3)                690 (M4.W.3), 66 (M7.W.2),
+                                                                   2 (M6.AUX.3)
+clock port skew, SS                    58.4 ps func, 0.69 ns tap   54.4 ps func and tap
+verdict                                FAIL (drc)                  FAIL, 18 checks pass
 RTL match, gate-level runs             pass, 24 of 24              fail, 23 of 24 (below)
 =====================================  ==========================  ==========================
 
@@ -89,6 +93,14 @@ which r22 reused, was synthesized at 22:38 on the day before commit ``4f6ee15``
 (00:10), from a working copy of the AGU change that differs from the committed
 one. r20's record names ``4f6ee15`` wrongly. ``equiv`` (synthesized against final
 netlist) passes. The next layout starts from a fresh synthesis.
+
+M7.W.2 comes from the banks' own M7 supply straps, 1.2 um wide against M7's maximum
+of 0.64 um (``Max. horizontal width of M7 : 640nm``); the probe of r21 did not see
+it. The electrical slew failures (341 pins at SS, worst 2.06 ns on a tag's
+``bist_fail`` SI) and the 6 capacitance failures are the scan hops of the lockup
+latches that ``pre_cts.tcl`` moved beside their launching flops, which no repair
+reached after the tree. The levels check failed since the bank's last whole run
+predates the AGU change.
 
 The scan shift through the eight chains of r22's final netlist passes (own check:
 27,443 scan flops, chains of 3,427 to 3,432, 3,456 shifts).

@@ -35,14 +35,17 @@ beside its output cell, so the register port's domain comes within 33 ps of the
 top's registers with `test_mode` at 1 (r19: 0.7 ns late); `test_mode` is
 buffered; no scan lockup latch follows a synchroniser's first stage any more
 (the crossings check passes but for its now stale pending row); and setup is
-repaired after global routing. r22's whole sign-off run ends `SIGNOFF FAIL`:
-setup -130.8 ps at SS on 1,288 endpoints and hold -209.5 ps on 1,123 (the tree
-is balanced on M5's wire resistance and comes apart under routing parasitics, and
-no ECO stage ran), 6 scan lockup latches over the capacitance limit, the merged
-GDS's clash of one via cell that both levels generate (LVS passes on the GDS with
-the clash undone, a step of the flow since), and the RTL match and one gate-level
-run, since r20's netlist, which r22 reused, was synthesized before the AGU change
-was committed and differs from commit `4f6ee15`. The DRC markers of r19 turned
+repaired after global routing. r22's whole sign-off run ends `SIGNOFF FAIL`
+(18 checks pass): setup -130.8 ps at SS on 1,288 endpoints and hold -209.5 ps on
+1,123 (the tree is balanced on M5's wire resistance and comes apart under routing
+parasitics, and no ECO stage ran); slew and capacitance on the scan hops of the
+lockup latches that now sit beside their launching flops; the merged GDS's clash
+of one via cell that both levels generate (LVS passes on the GDS with the clash
+undone, a step of the flow since); 66 DRC markers of M7's maximum width on the
+banks' new 1.2 um M7 supply straps; the RTL match and one gate-level run, since
+r20's netlist, which r22 reused, was synthesized before the AGU change was
+committed and differs from commit `4f6ee15`; and the levels check, since the
+bank's last whole run predates that change. The DRC markers of r19 turned
 out to be the bank's via enclosures on the kit macros' supply pins, which the
 deck leaves empty inside the bank's GDS; a `tool:` row in `signoff/pending` says
 so, and an own check stands in (`scripts/checks/nested_pins.py`).
@@ -118,11 +121,13 @@ Open:
   it comes apart. The flow's hold repair after global routing did not converge
   and the ECO stage was not run on r22. Balancing on global-routing parasitics is
   the next step.
-- Clock skew and slew (r22's `clocks` items, `signoff/pending`).
-- 6 scan lockup latches over the capacitance limit (115 fF against 46 fF) in
-  r22: the latches moved beside their launching flops drive the hop to the next
-  band unbuffered. Repair after global routing now includes design repair, not
-  yet run.
+- Clock port skew 54.4 ps at SS (bar 46.9 ps) at 4 chain-end lockup latches, now
+  early, and clock slew 126.5 ps at TT on 8 pins (r22; r19 had 0.69 ns of port
+  skew in tap mode).
+- Slew and capacitance on the scan hops (341 pins over 320 ps at SS, 6 over the
+  capacitance limit) in r22: the lockup latches moved beside their launching flops
+  drive the hop to the next band unbuffered. Repair after global routing now
+  includes design repair, not yet run.
 - IR drop at the top: 2.60% (VSS) and 2.37% (VDD) at the alias tags, against
   1.7%. The four tags draw 25 mA on the north edge between bumps 30 to 50 um away;
   without their current the worst point is 1.2% in an own analysis. They need
@@ -134,8 +139,11 @@ Open:
 - The limits give `reg_clk` and the `reg_` port budgets in shift and tap mode,
   where the plan runs the register port on `clk` (test_mode at 1); the row in
   `signoff/pending` says so.
-- DRC at the top: the markers on the kit macros' pins inside the bank (tool row,
-  own check standing in).
+- DRC at the top: 66 markers of M7.W.2 (the banks' M7 supply straps are 1.2 um
+  wide, over M7's 0.64 um maximum), 2 of M6.AUX.3 from the via clash, and the
+  markers on the kit macros' pins inside the bank (tool row, own check standing
+  in).
+- The bank's whole run is to be made again on the current RTL (levels check).
 - Flat timing across the levels and the own target check were last run on r19
   (func SS setup -148.7 ps, banks' registers 46 to 86 ps from the top's on their
   pins against 47 ps); not run on r22.
