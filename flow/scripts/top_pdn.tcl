@@ -61,10 +61,11 @@ add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid sram -layers {M7 M8}
 
-# The banks' M6 supply pins take M7 straps of their own, wider and denser than the top's, since each bank draws about
-# 50 mA through them. With the top's straps (0.544 um every 10.8 um) the banks' pins lay 10 mV under the grid around
-# them in an analysis of r21's placement.
+# The banks' M6 supply pins take M7 straps of their own, denser than the top's, since each bank draws about 50 mA
+# through them. With the top's straps (0.544 um every 10.8 um) the banks' pins lay 10 mV under the grid around them in
+# an analysis of r21's placement. M7 is at most 0.64 um wide (M7.W.2, 66 markers on r22's 1.2 um straps), so the
+# straps keep the top's width at a quarter of its pitch.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells {vmu_bank} -halo {1 1 1 1}
-add_pdn_stripe -grid banks -layer M7 -width 1.2 -spacing 0.8 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.8 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid banks -layers {M7 M8}
