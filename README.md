@@ -139,8 +139,9 @@ Open:
 - The limits give `reg_clk` and the `reg_` port budgets in shift and tap mode,
   where the plan runs the register port on `clk` (test_mode at 1); the row in
   `signoff/pending` says so.
-- DRC at the top: 66 markers of M7.W.2 (the banks' M7 supply straps are 1.2 um
-  wide, over M7's 0.64 um maximum), 2 of M6.AUX.3 from the via clash, and the
+- DRC at the top: 66 markers of M7.W.2 (the banks' M7 supply straps were 1.2 um
+  wide, over M7's 0.64 um maximum; now 0.544 um, not yet run), 2 of M6.AUX.3 from
+  the via clash, and the
   markers on the kit macros' pins inside the bank (tool row, own check standing
   in).
 - The bank's whole run is to be made again on the current RTL (levels check).
