@@ -537,7 +537,8 @@ module vmu_agu (
   logic [127:0] store_merged;
   logic [3:0]   store_amount;
   logic [127:0] store_word;
-  logic [127:0] store_data_q;
+  logic [127:0] store_merged_q;
+  logic [3:0]   store_amount_q;
 
   always_comb begin
     if (pending[0]) begin
@@ -575,20 +576,22 @@ module vmu_agu (
     end
   end
 
+  // The rotation follows the store data register, so that the register waits for the chunk select but not for the
+  // rotate amount's fan-out to 128 bits (record_size to the store data, -62 ps at global routing in run r24).
   always_comb begin
     logic [127:0] stage;
 
-    stage = store_merged;
-    if (store_amount[0]) begin
+    stage = store_merged_q;
+    if (store_amount_q[0]) begin
       stage = {stage[119:0], stage[127:120]};
     end
-    if (store_amount[1]) begin
+    if (store_amount_q[1]) begin
       stage = {stage[111:0], stage[127:112]};
     end
-    if (store_amount[2]) begin
+    if (store_amount_q[2]) begin
       stage = {stage[95:0], stage[127:96]};
     end
-    if (store_amount[3]) begin
+    if (store_amount_q[3]) begin
       stage = {stage[63:0], stage[127:64]};
     end
     store_word = stage;
@@ -758,16 +761,18 @@ module vmu_agu (
     end
   end
 
-  // The store data register follows the rotator whenever no bank still has to
-  // take a store from it, so its enable waits for req_ready but not for the issue.
+  // The store data register, the merged chunk and its rotate amount, follows the chunk select whenever no bank still
+  // has to take a store from it, so its enable waits for req_ready but not for the issue. The banks take the rotated
+  // word.
   always_ff @(posedge clk) begin
     if (cur_store && !store_hold) begin
-      store_data_q <= store_word;
+      store_merged_q <= store_merged;
+      store_amount_q <= store_amount;
     end
   end
 
   assign req_valid = req_valid_q;
-  assign req_wdata = {4{store_data_q}};
+  assign req_wdata = {4{store_word}};
 
   // Record room, and no flush in the AGU
   always_ff @(posedge clk) begin
