@@ -33,7 +33,7 @@ vmu_bank,excepted_endpoints,0
 vmu_bank,exceptions,10
 vmu_bank,hold_slack_ns,0.006226
 vmu_bank,period_ns,0.938
-vmu_bank,power_mw,31.2132
+vmu_bank,power_mw,31.2201
 vmu_bank,setup_slack_ns,8.7e-05
 vmu_bank,synth_cells,23316
 vmu_bank,timed_endpoints,27280
