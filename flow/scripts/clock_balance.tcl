@@ -5,7 +5,8 @@
 # of its buffer or clock gate, as high in the tree as the branch allows, so that a gated branch that arrives early
 # has its delay in front of its gate.
 #
-# vmu_balance_clock ROOT_NET PERCENTILE MASTER STEP_PS: returns the number of buffers inserted.
+# vmu_balance_clock ROOT_NET PERCENTILE MASTER STEP_PS [PREFIX]: returns the number of buffers inserted, named PREFIX_n_k
+# (clkbal by default; a second balancing of the same tree needs another prefix).
 # Also sourced for vmu_delay_chain alone.
 
 # A chain of COUNT buffers of MASTER at LOCATION, fed from net FEED, named PREFIX_k and their output nets PREFIX_net_k;
@@ -85,7 +86,7 @@ proc vmu_balance_net {net inserted} {
     if {$count > 0} {
       $it disconnect
       set n [dict get $vmu_balance count]
-      $it connect [vmu_delay_chain $net $count [dict get $vmu_balance master] [$inst getLocation] clkbal_$n]
+      $it connect [vmu_delay_chain $net $count [dict get $vmu_balance master] [$inst getLocation] [dict get $vmu_balance prefix]_$n]
       dict incr vmu_balance count $count
     }
     vmu_balance_net $out [expr {$inserted + max(0, $count) * [dict get $vmu_balance step]}]
@@ -116,7 +117,7 @@ proc vmu_arrival_summary {arrival} {
     [expr {[lindex $values [expr {int(0.98 * ($n - 1))}]] * 1e12}] [expr {[lindex $values end] * 1e12}]]
 }
 
-proc vmu_balance_clock {root_name percentile master_name step_ps} {
+proc vmu_balance_clock {root_name percentile master_name step_ps {prefix clkbal}} {
   global vmu_latest vmu_arrival vmu_balance
   set block [ord::get_db_block]
   set root [$block findNet $root_name]
@@ -132,7 +133,7 @@ proc vmu_balance_clock {root_name percentile master_name step_ps} {
   set target [lindex $values [expr {int($percentile / 100.0 * ([llength $values] - 1))}]]
   puts "clock_balance: before, [vmu_arrival_summary $vmu_arrival]"
   set vmu_latest {}
-  set vmu_balance [dict create target $target step [expr {$step_ps * 1e-12}] master $master count 0]
+  set vmu_balance [dict create target $target step [expr {$step_ps * 1e-12}] master $master count 0 prefix $prefix]
   vmu_balance_net $root 0.0
   set count [dict get $vmu_balance count]
   puts [format "clock_balance: target %.0f ps (%s%% of registers), %d buffers of %s inserted" \
@@ -140,3 +141,96 @@ proc vmu_balance_clock {root_name percentile master_name step_ps} {
   return $count
 }
 
+
+# The mean insertion delay of the bank's slow view (its clock_tree_path tables), in seconds
+proc vmu_bank_view_insertion {} {
+  set insertion {}
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {![string match *vmu_bank_slow.lib $lib]} continue
+    set text [read [open $lib]]
+    foreach {- value} [regexp -all -inline {clock_tree_path;[^v]*values\("([0-9.]+)"\)} $text] {
+      lappend insertion $value
+    }
+  }
+  if {[llength $insertion] == 0} {
+    error "clock_balance: no clock tree path in the bank's slow view"
+  }
+  return [expr {[tcl::mathop::+ {*}$insertion] / [llength $insertion] * 1e-12}]
+}
+
+# The median clock arrivals at the slow corner of the top's registers and of the register port's registers with
+# test_mode at 1, on the given parasitics (placement or global_routing)
+proc vmu_test_latencies {{parasitics placement}} {
+  set ::clock_tree_built 1
+  read_sdc $::env(VMU_SDC)
+  estimate_parasitics -$parasitics
+  set domain {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] reg_clk] {
+    dict set domain [get_full_name $pin] 1
+  }
+  set_case_analysis 1 [get_ports test_mode]
+  set top {}
+  set test {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set name [get_full_name $pin]
+    if {[string match u_bank* $name] || ![dict exists $corners slow]} continue
+    if {[dict exists $domain $name]} {
+      lappend test [dict get $corners slow]
+    } else {
+      lappend top [dict get $corners slow]
+    }
+  }
+  set_case_analysis 0 [get_ports test_mode]
+  if {[llength $test] == 0} {
+    error "clock_balance: no register of reg_clk takes clk through the test clock mux"
+  }
+  set top [lsort -real $top]
+  set test [lsort -real $test]
+  return [list [lindex $top [expr {[llength $top] / 2}]] [lindex $test [expr {[llength $test] / 2}]]]
+}
+
+# A feed (post_cts.tcl) is a driver DRIVER whose input comes through the delay chain PREFIX_0 to PREFIX_n-1
+# (vmu_delay_chain). DELTA buffers are added at the chain's end, beside the driver, or taken from its end. Returns the
+# chain's new length.
+proc vmu_feed_adjust {driver_name prefix delta} {
+  set block [ord::get_db_block]
+  set driver [$block findInst $driver_name]
+  if {$driver eq "NULL"} {
+    error "clock_balance: no feed driver $driver_name"
+  }
+  set input [$driver findITerm A]
+  set length 0
+  while {[$block findInst ${prefix}_$length] ne "NULL"} { incr length }
+  if {$delta > 0} {
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set feed [$input getNet]
+    $input disconnect
+    for {set k $length} {$k < $length + $delta} {incr k} {
+      if {[$block findNet ${prefix}_net_$k] ne "NULL"} {
+        error "clock_balance: net ${prefix}_net_$k exists"
+      }
+      set buffer [odb::dbInst_create $block $master ${prefix}_$k]
+      set next [odb::dbNet_create $block ${prefix}_net_$k]
+      $next setSigType CLOCK
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $next
+      set feed $next
+    }
+    $input connect $feed
+    return [expr {$length + $delta}]
+  }
+  set keep [expr {max(0, $length + $delta)}]
+  for {set k [expr {$length - 1}]} {$k >= $keep} {incr k -1} {
+    set buffer [$block findInst ${prefix}_$k]
+    set feed [[$buffer findITerm A] getNet]
+    set out [[$buffer findITerm Y] getNet]
+    $input disconnect
+    odb::dbInst_destroy $buffer
+    if {$out ne "NULL" && [llength [$out getITerms]] == 0} { odb::dbNet_destroy $out }
+    $input connect $feed
+  }
+  return $keep
+}

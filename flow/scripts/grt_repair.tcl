@@ -1,7 +1,88 @@
-# Design and setup repair on global-routing parasitics, after the flow's own global route (SKIP_INCREMENTAL_REPAIR = 1)
-# Hold is left to the ECO stage. In r22 the flow's repair after global routing fixed setup from -141.5 to -93.4 ps in
-# 14 minutes, then spent 45 minutes on hold (-162 ps at the start, 2,496 endpoints) without converging.
+# Clock balance, design and setup repair on global-routing parasitics, after the flow's own global route
+# (SKIP_INCREMENTAL_REPAIR = 1). Hold is left to the ECO stage. In r22 the flow's repair after global routing fixed setup
+# from -141.5 to -93.4 ps in 14 minutes, then spent 45 minutes on hold (-162 ps at the start, 2,496 endpoints) without
+# converging.
 estimate_parasitics -global_routing
+
+# Clock balance
+# The tree is balanced on M5's wire resistance after the tree (post_cts.tcl), where r24's registers lay between 497
+# and 559 ps at SS. Global routing's wires are longer than that estimate, and unevenly: r24's registers came between
+# 488 and 587 ps on its parasitics (trunk nets of delay buffers 25 to 60% more capacitance), and neither M5's nor the
+# platform's clock wire resistance predicts the difference (16 ps of spread either way). With VMU_GRT_CLOCK_BALANCE
+# set, the early branches are delayed again to that percentile on global-routing parasitics, and the feeds of the
+# banks, the chain-end lockup latches and the test clock gate are moved by whole delay buffers after them.
+if {[info exists ::env(VMU_GRT_CLOCK_BALANCE)] && $::env(VMU_GRT_CLOCK_BALANCE) ne ""} {
+  source $::env(VMU_ROOT)/flow/scripts/clock_balance.tcl
+  set block [ord::get_db_block]
+  set root [[[$block findBTerm clk] getNet] getName]
+  set step 24e-12
+
+  global_route -start_incremental
+  set inserted [vmu_balance_clock $root $::env(VMU_GRT_CLOCK_BALANCE) BUFx12_ASAP7_75t_L 24 grtbal]
+  foreach inst [$block getInsts] {
+    if {[string match grtbal_* [$inst getName]]} { $inst setDoNotTouch 1 }
+  }
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  set arrivals [vmu_register_arrivals]
+  puts "grt_repair: after balancing, [vmu_arrival_summary $arrivals]"
+  set values [lsort -real [dict values $arrivals]]
+  set median [lindex $values [expr {[llength $values] / 2}]]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+
+  # The feeds' moves, measured before any of them changes
+  set moves {}
+  sta::worst_slack_cmd max
+  # banks: the view's insertion delay behind the pin, to the top's median
+  set insertion [vmu_bank_view_insertion]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "vmu_bank"} continue
+    set name [string map {. _} [$inst getName]]
+    if {[$block findInst bank_clk_drv_$name] eq "NULL"} continue
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [[sta::find_pin [$inst getName]/clk] vertices] 0] rise 1] \
+      clk slow]
+    set delta [expr {int(round(($median - $insertion - $arrival) / $step))}]
+    lappend moves [list bank_clk_drv_$name bank_clk_delay_$name $delta]
+    puts [format "grt_repair: %s pin at %.0f ps, view insertion %.0f ps, median %.0f ps: %+d delay buffers" \
+      [$inst getName] [expr {$arrival * 1e12}] [expr {$insertion * 1e12}] [expr {$median * 1e12}] $delta]
+  }
+  # chain-end lockup latches: the registers' mean
+  foreach inst [$block getInsts] {
+    if {![string match scan_lockup_*_out [$inst getName]]} continue
+    set name clkfeed_[$inst getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    if {![dict exists $arrivals [$inst getName]/CLK]} {
+      error "grt_repair: no clock arrival at [$inst getName]/CLK"
+    }
+    set arrival [dict get $arrivals [$inst getName]/CLK]
+    set delta [expr {int(round(($mean - $arrival) / $step))}]
+    lappend moves [list $name ${name}_delay $delta]
+    puts [format "grt_repair: %s at %.0f ps, mean %.0f ps: %+d delay buffers" [$inst getName] \
+      [expr {$arrival * 1e12}] [expr {$mean * 1e12}] $delta]
+  }
+  # test clock gate: the register port's registers with test_mode at 1, to the top's median
+  if {[$block findInst clkfeed_test] ne "NULL"} {
+    lassign [vmu_test_latencies global_routing] top_median test_median
+    set delta [expr {int(round(($top_median - $test_median) / $step))}]
+    lappend moves [list clkfeed_test clkfeed_test_delay $delta]
+    puts [format "grt_repair: register port at %.0f ps, median %.0f ps: %+d delay buffers" \
+      [expr {$test_median * 1e12}] [expr {$top_median * 1e12}] $delta]
+  }
+  global_route -start_incremental
+  set moved 0
+  foreach move $moves {
+    lassign $move driver prefix delta
+    vmu_feed_adjust $driver $prefix $delta
+    incr moved [expr {abs($delta)}]
+  }
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  global_route -end_incremental -allow_congestion
+  set ::clock_tree_built 1
+  read_sdc $::env(VMU_SDC)
+  estimate_parasitics -global_routing
+  puts "grt_repair: $inserted balance buffers, feeds moved by $moved buffers; [vmu_arrival_summary [vmu_register_arrivals]]"
+}
 
 # The lockup latches that pre_cts.tcl moves beside their launching flops drive the hop to the next band on their own
 # (r22: up to 115 fF on scan_lockup_6_12/Q against 46 fF), and nothing repairs between the tree and here.

@@ -168,6 +168,40 @@ if {[info exists ::vmu_macro_clocks]} {
   }
 }
 
+# Clock gates on long wires
+# The tree builder puts a gated branch's first buffer among the branch's registers, which can leave a gate's weak output
+# on a long wire: in r22 the gate _91166_ (ICGx1) lay 27 um from its branch's first buffer, and under routing that wire
+# took 21 fF, 329 ps of slew and 171 ps, the worst hold at sign-off (-209.5 ps at the refill's line registers). A gate
+# with a load more than VMU_GATE_REACH um away (default 10) becomes ICGx3, before the branches are balanced.
+set gate_reach [expr {([info exists ::env(VMU_GATE_REACH)] ? $::env(VMU_GATE_REACH) : 10) * [$block getDbUnitsPerMicron]}]
+set strong_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+if {$strong_gate eq "NULL"} {
+  error "post_cts: no ICGx3_ASAP7_75t_R"
+}
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+  set out [[$inst findITerm GCLK] getNet]
+  if {$out eq "NULL"} continue
+  lassign [$inst getLocation] gx gy
+  set far 0
+  foreach it [$out getITerms] {
+    if {![$it isInputSignal]} continue
+    lassign [[$it getInst] getLocation] x y
+    set far [expr {max($far, abs($x - $gx) + abs($y - $gy))}]
+  }
+  if {$far > $gate_reach} {
+    $inst swapMaster $strong_gate
+    puts [format "post_cts: clock gate %s to ICGx3, its farthest load %.1f um away" [$inst getName] \
+      [expr {double($far) / [$block getDbUnitsPerMicron]}]]
+    incr upsized
+  }
+}
+puts "post_cts: $upsized clock gates upsized"
+if {$upsized} {
+  detailed_placement
+}
+
 # Balance
 # VMU_CLOCK_BALANCE gives the percentile of register arrivals that every earlier branch is delayed to (clock_balance.tcl).
 source $::env(VMU_ROOT)/flow/scripts/clock_balance.tcl
@@ -330,18 +364,7 @@ if {[info exists ::vmu_bank_clocks] && [llength $::vmu_bank_clocks]} {
 
   # The banks' registers sit a view's insertion delay behind the pin. Delay each feed until they meet the median of
   # the top's registers at the slow corner, one buffer of about 24 ps at a time.
-  set insertion {}
-  foreach lib $::env(SLOW_LIB_FILES) {
-    if {![string match *vmu_bank_slow.lib $lib]} continue
-    set text [read [open $lib]]
-    foreach {- value} [regexp -all -inline {clock_tree_path;[^v]*values\("([0-9.]+)"\)} $text] {
-      lappend insertion $value
-    }
-  }
-  if {[llength $insertion] == 0} {
-    error "post_cts: no clock tree path in the bank's slow view"
-  }
-  set insertion [expr {[tcl::mathop::+ {*}$insertion] / [llength $insertion] * 1e-12}]
+  set insertion [vmu_bank_view_insertion]
   set ::clock_tree_built 1
   read_sdc $::env(VMU_SDC)
   estimate_parasitics -placement
@@ -439,35 +462,6 @@ if {[info exists ::vmu_test_clock_pins] && [llength $::vmu_test_clock_pins]} {
   set mux [$mux_pin getInst]
   $gate setLocation {*}[$mux getLocation]
   $gate setPlacementStatus PLACED
-
-  proc vmu_test_latencies {} {
-    set ::clock_tree_built 1
-    read_sdc $::env(VMU_SDC)
-    estimate_parasitics -placement
-    set domain {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies] reg_clk] {
-      dict set domain [get_full_name $pin] 1
-    }
-    set_case_analysis 1 [get_ports test_mode]
-    set top {}
-    set test {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-      set name [get_full_name $pin]
-      if {[string match u_bank* $name] || ![dict exists $corners slow]} continue
-      if {[dict exists $domain $name]} {
-        lappend test [dict get $corners slow]
-      } else {
-        lappend top [dict get $corners slow]
-      }
-    }
-    set_case_analysis 0 [get_ports test_mode]
-    if {[llength $test] == 0} {
-      error "post_cts: no register of reg_clk takes clk through the test clock mux"
-    }
-    set top [lsort -real $top]
-    set test [lsort -real $test]
-    return [list [lindex $top [expr {[llength $top] / 2}]] [lindex $test [expr {[llength $test] / 2}]]]
-  }
 
   # The delay from the gate's pin to the domain's registers, measured on a plain feed from the port first
   set clock_pin [$gate findITerm $pin_name]

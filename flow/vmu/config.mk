@@ -108,6 +108,10 @@ export VMU_UPPER_LAYER_ADJUSTMENT = 0.10
 # percentile in r18), took every register 100 ps later, the banks' feeds to 11 delay buffers and the ports' budgets
 # 5% of that in derate.
 export VMU_CLOCK_BALANCE = 98
+# The balance is done once more on global-routing parasitics, to the same percentile, with the feeds moved after it
+# (flow/scripts/grt_repair.tcl): r24's registers, 497 to 559 ps at SS on M5's estimate, came 488 to 587 ps on global
+# routing's wires.
+export VMU_GRT_CLOCK_BALANCE = 98
 # Hold repair after the tree stopped at its limit of 20% of the instances in one placement (RSZ-0060, 13,282
 # buffers, -70 ps left); the ECO stage takes what is left.
 export VMU_CTS_REPAIR = -max_buffer_percent 30
