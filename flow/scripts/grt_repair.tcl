@@ -16,6 +16,10 @@ if {[info exists ::env(VMU_GRT_CLOCK_BALANCE)] && $::env(VMU_GRT_CLOCK_BALANCE) 
   set block [ord::get_db_block]
   set root [[[$block findBTerm clk] getNet] getName]
   set step 24e-12
+  # The constraints bring the clock arrival procedures (::clock_arrival) with them.
+  set ::clock_tree_built 1
+  read_sdc $::env(VMU_SDC)
+  estimate_parasitics -global_routing
 
   global_route -start_incremental
   set inserted [vmu_balance_clock $root $::env(VMU_GRT_CLOCK_BALANCE) BUFx12_ASAP7_75t_L 24 grtbal]
