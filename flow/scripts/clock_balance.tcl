@@ -84,9 +84,13 @@ proc vmu_balance_net {net inserted} {
     if {$latest eq ""} continue
     set count [expr {int(floor(([dict get $vmu_balance target] - $latest - $inserted) / [dict get $vmu_balance step]))}]
     if {$count > 0} {
+      # A tree cell is dont_touch after the tree (post_cts.tcl), which odb holds against a change of its pins.
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $it disconnect
       set n [dict get $vmu_balance count]
       $it connect [vmu_delay_chain $net $count [dict get $vmu_balance master] [$inst getLocation] [dict get $vmu_balance prefix]_$n]
+      $inst setDoNotTouch $kept
       dict incr vmu_balance count $count
     }
     vmu_balance_net $out [expr {$inserted + max(0, $count) * [dict get $vmu_balance step]}]
@@ -199,6 +203,8 @@ proc vmu_feed_adjust {driver_name prefix delta} {
     error "clock_balance: no feed driver $driver_name"
   }
   set input [$driver findITerm A]
+  set kept [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
   set length 0
   while {[$block findInst ${prefix}_$length] ne "NULL"} { incr length }
   if {$delta > 0} {
@@ -214,12 +220,13 @@ proc vmu_feed_adjust {driver_name prefix delta} {
       $next setSigType CLOCK
       $buffer setLocation {*}[$driver getLocation]
       $buffer setPlacementStatus PLACED
-      $buffer setDoNotTouch 1
       [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $next
+      $buffer setDoNotTouch 1
       set feed $next
     }
     $input connect $feed
+    $driver setDoNotTouch $kept
     return [expr {$length + $delta}]
   }
   set keep [expr {max(0, $length + $delta)}]
@@ -228,9 +235,11 @@ proc vmu_feed_adjust {driver_name prefix delta} {
     set feed [[$buffer findITerm A] getNet]
     set out [[$buffer findITerm Y] getNet]
     $input disconnect
+    $buffer setDoNotTouch 0
     odb::dbInst_destroy $buffer
     if {$out ne "NULL" && [llength [$out getITerms]] == 0} { odb::dbNet_destroy $out }
     $input connect $feed
   }
+  $driver setDoNotTouch $kept
   return $keep
 }
