@@ -84,6 +84,10 @@ if {[info exists ::env(VMU_GRT_CLOCK_BALANCE)] && $::env(VMU_GRT_CLOCK_BALANCE) 
   global_route -end_incremental -allow_congestion
   set ::clock_tree_built 1
   read_sdc $::env(VMU_SDC)
+  # A feed whose chain got shorter leaves destroyed nets among the estimator's invalid ones, and the repair below then
+  # stops on EST-0104 (inconsistent parasitics state); an estimate on placement clears them before the one on global
+  # routing.
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   puts "grt_repair: $inserted balance buffers, feeds moved by $moved buffers; [vmu_arrival_summary [vmu_register_arrivals]]"
 }
