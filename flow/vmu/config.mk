@@ -115,5 +115,8 @@ export VMU_GRT_CLOCK_BALANCE = 98
 # Hold repair after the tree stopped at its limit of 20% of the instances in one placement (RSZ-0060, 13,282
 # buffers, -70 ps left); the ECO stage takes what is left.
 export VMU_CTS_REPAIR = -max_buffer_percent 30
+# The ECO stage's detailed routing: r26's 1,055 new and resized hold cells left 1,026 violations after the first pass
+# and 116 after the second (the stage's default of 2 passes); the full route of r26 reached 0 in its eighth.
+export ECO_ROUTE_PASSES = 10
 # Scan chains are walked region by region where a band's flops leave a gap of 20 um, as over the banks.
 export SCAN_REGION_GAP = 20
