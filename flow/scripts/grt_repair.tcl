@@ -89,6 +89,8 @@ if {[info exists ::env(VMU_GRT_CLOCK_BALANCE)] && $::env(VMU_GRT_CLOCK_BALANCE) 
   # routing.
   estimate_parasitics -placement
   estimate_parasitics -global_routing
+  source $::env(VMU_ROOT)/flow/scripts/supplies.tcl
+  vmu_connect_supplies
   puts "grt_repair: $inserted balance buffers, feeds moved by $moved buffers; [vmu_arrival_summary [vmu_register_arrivals]]"
 }
 
