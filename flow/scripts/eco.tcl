@@ -65,6 +65,8 @@ if {$repair_on && $before < $margin * 1e-12} {
   source_step_tcl PRE GLOBAL_ROUTE
   global_route -start_incremental
   if {$repair_mode ne "patch"} {
+    # Lockup latches stay DLLx1, as the plan has them (grt_repair.tcl).
+    set_dont_use {DLLx2_ASAP7_75t_* DLLx3_ASAP7_75t_*}
     repair_timing -hold -hold_margin $margin -verbose
   }
 

@@ -95,7 +95,10 @@ if {[info exists ::env(VMU_GRT_CLOCK_BALANCE)] && $::env(VMU_GRT_CLOCK_BALANCE) 
 }
 
 # The lockup latches that pre_cts.tcl moves beside their launching flops drive the hop to the next band on their own
-# (r22: up to 115 fF on scan_lockup_6_12/Q against 46 fF), and nothing repairs between the tree and here.
+# (r22: up to 115 fF on scan_lockup_6_12/Q against 46 fF), and nothing repairs between the tree and here. The plan's
+# lockup latch is DLLx1: in r26 this repair sized all eight mid-chain latches up to DLLx2 and DLLx3 (own target check),
+# so the larger latches are kept from it and the hop gets buffers instead.
+set_dont_use {DLLx2_ASAP7_75t_* DLLx3_ASAP7_75t_*}
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -skip_gate_cloning -verbose
 
