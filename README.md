@@ -9,53 +9,42 @@ write through. It is built in ASAP7 at 1.066 GHz with 25 SRAM macros, scan, an
 IEEE 1149.1 TAP and a March C- memory BIST, as one top level (`vmu`) with four
 identical hardened bank partitions (`vmu_bank`).
 
-![The top after routing, run r22](runs/pictures/r22_top_routed.png)
+![The top after routing, run r26](runs/pictures/r26_top_routed.png)
 
 ## Status
 
 The bank's figures come from run r13 (RTL of commit `4ed0f93`, flow of commit
-`6c9571f`) and its whole sign-off run again on commit `4278cb9`. The top's come
-from run r22 (flow of commits `2728d6f` to `f483313`, whole sign-off run on
-branch `signoff-r22` at commit `f483313`), from r19 where r22 has no figure (own
-checks on commit `867ec3e`), and from r24 (RTL of the merge `762349c`, through
-global routing). The bench figures come from the merge `762349c`. The run records
-in `runs/` name the commit of each run.
+`6c9571f`) and its whole sign-off run again on commit `093f81f`. The top's come
+from run r26 (RTL of commit `462ae4b`, flow of commits `336f85d` to `db0bf93`,
+whole sign-off run and own checks on `main` at commit `093f81f`, whose RTL is
+r26's), from r25 (the same flow on the RTL before the AGU change, through global
+routing) and from r22 or r19 where r26 has no figure. The bench figures come from
+commit `093f81f`. The run records in `runs/` name the commit of each run.
 
 The bank (`vmu_bank`) is signed off: routed on M2 to M5 so that its view leaves
 M6 to the top but for its supply pins, its whole sign-off run ends
-`SIGNOFF PASS` (run r13): setup +0.09 ps and hold +6.2 ps at the worst mode and
-corner, IR drop 0.69%, DRC, LVS and routing clean, 24 of 24 gate-level runs.
+`SIGNOFF PASS` (run r13, run again on `093f81f`): setup +0.09 ps and hold +6.2 ps
+at the worst mode and corner, IR drop 0.69%, DRC, LVS and routing clean, 24 of 24
+gate-level runs.
 
 The top (`vmu`) has been through detailed routing, streaming and a whole sign-off
-run twice (r19, r22). Since r19 its M8 and M9 carry supply only, in pairs every
-5 um fed over each bump's pad, with denser straps over the SRAMs and the banks'
-pins, and the IR drop fell from 15.8% to 2.60% (bar 1.7%, the alias tags on the
-north edge are the worst place). The test clock mux is fed from the clk tree
-beside its output cell, so the register port's domain comes within 33 ps of the
-top's registers with `test_mode` at 1 (r19: 0.7 ns late); `test_mode` is
-buffered; no scan lockup latch follows a synchroniser's first stage any more
-(the crossings check passes but for its now stale pending row); and setup is
-repaired after global routing. r22's whole sign-off run ends `SIGNOFF FAIL`
-(18 checks pass): setup -130.8 ps at SS on 1,288 endpoints and hold -209.5 ps on
-1,123 (the tree is balanced on M5's wire resistance and comes apart under routing
-parasitics, and no ECO stage ran); slew and capacitance on the scan hops of the
-lockup latches that now sit beside their launching flops; the merged GDS's clash
-of one via cell that both levels generate (LVS passes on the GDS with the clash
-undone, a step of the flow since); 66 DRC markers of M7's maximum width on the
-banks' new 1.2 um M7 supply straps; the RTL match and one gate-level run, since
-r20's netlist, which r22 reused, was synthesized before the AGU change was
-committed and differs from commit `4f6ee15`; and the levels check, since the
-bank's last whole run predates that change. The DRC markers of r19 turned
-out to be the bank's via enclosures on the kit macros' supply pins, which the
-deck leaves empty inside the bank's GDS; a `tool:` row in `signoff/pending` says
-so, and an own check stands in (`scripts/checks/nested_pins.py`).
-
-The size cuts of run r23 bring the top to 47,412 cells after synthesis, under its
-bar of 48,000; r24 took that RTL through global routing (setup -66.9 ps after
-repair, no overflow). Its layout, with the fixes that r22 calls for, the whole
-sign-off run on it and RTL freeze are the next steps. `main`'s RTL is newer than
-r22's layout, so a whole run of `main`'s top fails equivalence, the RTL match and
-levels until the top is rebuilt.
+run three times (r19, r22, r26). r26 carries the AGU change (the rotation after
+the store data register), the clock balance done again on global-routing
+parasitics with the feeds of the banks, lockup latches and test clock moved after
+it, clock gates on long wires upsized, design repair after global routing, and
+the first ECO stage at the top (hold repair on the routed database with its
+extracted parasitics, 10 routing passes). Its whole run ends `SIGNOFF FAIL` with
+20 checks passing: LVS, routing, grid, clock skew and insertion, the gate-level
+runs, crossings, equivalence and mutants among them. Hold went from -209.5 ps on
+1,123 endpoints (r22) to -41.1 ps on 23 (shift mode) and -4.9 ps on 15 (func);
+the DRC markers of r22's M7 straps and via clash are gone, leaving the tool row.
+What fails or stays open: setup -129.6 ps on 569 endpoints (a bank output into
+clock gate enables, the AGU's chunk select), output setup -43.3 ps on 191 outputs,
+clock slew 191 ps at TT on 44 pins, 169 data pins over the slew limit, IR drop
+2.59% at the alias tags (bar 1.7%), the RTL match (unpartnered registers, below),
+and the levels check, since the bank's whole run was made before the AGU change
+and again only after r26's run. Stale pending rows made LVS, DRC and the
+gate-level check fail in that run; they are removed. RTL freeze is not declared.
 
 Closed:
 
@@ -108,49 +97,72 @@ Closed:
 - Top size after synthesis: 47,412 cells (run r23), under the bar of 48,000.
 - Scan shift through the eight chains of r22's final netlist passes (27,443 scan
   flops, 3,456 shifts).
+- The AGU's store data path (r24: -61.8 ps at global routing from `record_size`):
+  the rotation now follows the store data register, which holds the merged chunk
+  and its rotate amount (commit `462ae4b`); bench, coverage, mutant draws (30 of
+  30, 19 of 20, the known survivor), unit bench and four-state run pass, 47,894
+  cells after synthesis.
+- Clock balance on global-routing parasitics (`grt_repair.tcl`, runs r25 and r26),
+  with the feeds of the banks, chain-end lockup latches and test clock gate moved
+  after it, and clock gates with a load over 10 um away upsized to ICGx3 after the
+  tree (r22's worst hold sat behind such a gate).
+- The ECO stage at the top (r26): hold repair on the routed database, 10 routing
+  passes to 0 violations; hold -209.5 ps on 1,123 endpoints (r22) to -41.1 ps on 23.
+- The top's clock port skew and insertion (r26), the DRC markers of the banks' M7
+  straps and the via clash (r26: only the tool row's M4.W.3 markers are left), the
+  scan hops' capacitance, LVS and the gate-level runs (24 of 24) on the final
+  netlist.
+- Supply pins of dont_touch cells added after the tree are connected
+  (`flow/scripts/supplies.tcl`; r26's grid check found 284 open pins).
+- The bank's whole run made again on the current RTL (commit `093f81f`,
+  `SIGNOFF PASS`, 27 checks).
 
 Open:
 
-- Top setup: -130.8 ps at SS on 1,288 endpoints (r22's sign-off run), from
-  long data paths between the lanes' units and from clock gates hung on long leaf
-  wires. r24, with the size-cut RTL, reaches -66.9 ps after global routing's
-  repair; its worst are the AGU's store data registers, 40 cells from
-  `record_size`, which want an RTL stage.
-- Top hold: -209.5 ps at SS on 1,123 endpoints (r22). The tree is balanced on M5's
-  wire resistance, where its registers lie within 72 ps; under routing parasitics
-  it comes apart. The flow's hold repair after global routing did not converge
-  and the ECO stage was not run on r22. Balancing on global-routing parasitics is
-  the next step.
-- Clock port skew 54.4 ps at SS (bar 46.9 ps) at 4 chain-end lockup latches, now
-  early, and clock slew 126.5 ps at TT on 8 pins (r22; r19 had 0.69 ns of port
-  skew in tap mode).
-- Slew and capacitance on the scan hops (341 pins over 320 ps at SS, 6 over the
-  capacitance limit) in r22: the lockup latches moved beside their launching flops
-  drive the hop to the next band unbuffered. Repair after global routing now
-  includes design repair, not yet run.
-- IR drop at the top: 2.60% (VSS) and 2.37% (VDD) at the alias tags, against
-  1.7%. The four tags draw 25 mA on the north edge between bumps 30 to 50 um away;
-  without their current the worst point is 1.2% in an own analysis. They need
-  spreading along the edge, which moves the alias checker's logic.
-- The RTL match and one gate-level run (`stores` on the final netlist) fail in
-  r22's sign-off run: r20's netlist, reused by r22, was synthesized 92 minutes
-  before the AGU change was committed (`4f6ee15`) and differs from it. The next
-  layout starts from a fresh synthesis of `main`.
+- Top setup: -129.6 ps at SS on 569 endpoints, 13.4 ns in all (r26's sign-off
+  run), worst from `u_bank3/req_ready` into the clock gate `_87719_`, whose
+  enable's last AOI21x1 drives 22 fF; clock gate enables and the AGU's chunk select
+  (`store_merged_q`, `cur_saved`, `cur_illegal`, -27 to -37 ps at global routing)
+  follow. The ECO stage repairs hold only; setup repair on the routed database is
+  the next step. Tap mode: -196.6 ps on a scan hop.
+- Top output setup: -43.3 ps on 191 outputs (`axi_wdata`) in r26 (r22: -20.7 ps on
+  6). In tap mode `reg_rdata` misses the `reg_clk` budget that the limits set,
+  which misstates the plan (row in `signoff/pending`).
+- Top hold after the ECO stage (r26): -4.9 ps on 15 endpoints in func (input ports
+  `lane0_st_data` into lane 0's input entries) and -41.1 ps at FF in shift and tap
+  on 23 (the register port's `xfer_req` into the register file's request
+  synchroniser).
+- Clock slew 191.0 ps at TT on 44 pins (bar 60 ps), worst `top_bist_addr[0]`, and
+  169 data pins over 320 ps of slew at SS (worst 424 ps) in r26.
+- IR drop at the top: 2.59% (VSS) and 2.32% (VDD) at the alias tags (r26), against
+  1.7%. The tags sit on the north edge 25 to 30 um beyond the last row of bumps.
+  Own probes (r25 record): spread along the edge 2.34%, lowered to y 183.6 um
+  2.04%; wider M8 and M9 straps do not fit the spacing rule at the 5 um pitch. No
+  layout that was probed reaches the bar.
+- RTL match (r26): 325 outputs, 3,247 registers' next states and 54 macro inputs
+  differ, with 123 RTL registers and 126 netlist flops (unnamed, such as `_87723_`)
+  without a partner. The netlist comes from committed RTL and passes the bench at
+  gate level, so the unnamed flops are the first suspect; not looked at further.
+- levels: the top's r26 run found the bank's last whole run older than the AGU
+  change; the bank's run has been made again since, so the next whole top run
+  should pass it.
 - The limits give `reg_clk` and the `reg_` port budgets in shift and tap mode,
   where the plan runs the register port on `clk` (test_mode at 1); the row in
   `signoff/pending` says so.
-- DRC at the top: 66 markers of M7.W.2 (the banks' M7 supply straps were 1.2 um
-  wide, over M7's 0.64 um maximum; now 0.544 um, not yet run), 2 of M6.AUX.3 from
-  the via clash, and the
-  markers on the kit macros' pins inside the bank (tool row, own check standing
-  in).
-- The bank's whole run is to be made again on the current RTL (levels check).
-- Flat timing across the levels and the own target check were last run on r19
-  (func SS setup -148.7 ps, banks' registers 46 to 86 ps from the top's on their
-  pins against 47 ps); not run on r22.
-- RTL freeze is not declared: the store data path and the tree call for more.
-- Placed cells. Both levels hold 192,024 placed cells (own target check, r19)
-  against the plan's 112,000; the count has not been redone since r23's cuts.
+- DRC at the top: 747 markers of M4.W.3 on the kit macros' pins inside the bank
+  (tool row; the own check `scripts/checks/nested_pins.py` stands in).
+- RTL freeze is not declared: setup at the clock gate enables and the AGU's chunk
+  select, and the RTL match, call for more.
+- Own checks on r26's final netlists (`make own-checks` on commit `093f81f`): scan
+  shift passes (top 26,758 scan flops in chains of 3,342 to 3,346, 3,370 shifts;
+  bank 548 shifts), the four-state reset run and the DRC tool row's stand-in pass;
+  flat timing fails (func SS setup -154.0 ps, hold +3.1 ps; shift FF hold
+  -41.1 ps; tap SS setup -1,037 ps on the `reg_clk` budget); the targets fail on
+  186,951 placed cells at both levels (plan about 112,000), the eight mid-chain
+  lockup latches, which global routing's repair sized up to DLLx2 and DLLx3
+  (commit after r26: kept at DLLx1, not yet run), the top's registers on the
+  banks' pins 59 to 80 ps from the banks' port registers at SS (bar 47 ps) and
+  the IR shares of the two levels (3.28% against 2.4%).
 - The bank's ECO stage stays off (`VMU_ECO_REPAIR = 0`): rerouting r11's final
   database with no cell changed left 332 spacing violations that the database
   itself does not have. r13 needed no ECO, so this was not looked at again.
@@ -168,28 +180,28 @@ Open:
 | load hit latency, command to lane | at most 10 cycles | 10 | bench, run workload |
 | miss with a TLB hit, command to AR | at most 11 cycles | 10 | bench, run workload |
 | March C- from the TAP, every macro reported | under 5,000 cycles | 3,604 | bench, run bist |
-| bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists | bench, gatesim (r13, r19) |
-| coverage of lines and branches | 90% | top 99.6% and 99.1%, bank 98.7% and 97.1% | coverage, sign-off runs on r23's RTL |
+| bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists | bench, gatesim (r13 and the bank's run on `093f81f`, r26) |
+| coverage of lines and branches | 90% | top 99.6% and 99.1%, bank 98.7% and 97.1% | coverage, sign-off runs on `093f81f` |
 | cells per bank after synthesis | about 24,000 | 23,316 in Yosys's count, 21,062 in sign-off's, at `REQ_DEPTH` 9 | r13 |
-| bank starting utilization | 56% | 56.4% | own targets, r19 |
-| top cells after synthesis | at most 48,000 | 47,412 | r23 |
-| placed cells, both levels | about 112,000 | 192,024 (over) | own targets, r19 |
-| channels between banks | at most 10 um | 8.21 um | own targets, r19 |
-| SLVT share of cells | at most 32% | bank 16.6%, top 9.3%, both 13.7% | own targets, r19 |
-| scan chains | 8 per level, within 2% | bank 523 to 524 flops (0.19%), top 1,333 to 1,335 own flops (0.15%) | own targets, r19 |
-| lockup latches where a chain changes clock tree | every such place | bank all; top 5 places on the cloned test clock mux without one | own targets, r19 |
+| bank starting utilization | 56% | 56.4% | own targets, r26 |
+| top cells after synthesis | at most 48,000 | 47,894 | r26 sign-off (r23: 47,412 before the AGU change) |
+| placed cells, both levels | about 112,000 | 186,951 (over) | own targets, r26 |
+| channels between banks | at most 10 um | 8.21 um | own targets, r26 |
+| SLVT share of cells | at most 32% | bank 16.6%, top 9.6%, both 13.9% | own targets, r26 |
+| scan chains | 8 per level, within 2% | bank 523 to 524 flops (0.19%), top 1,249 to 1,250 own flops (0.08%) | own targets, r26 |
+| lockup latches (DLLx1) where a chain changes clock tree | every such place | bank all; top all 16 placed, but the 8 mid-chain ones sized up to DLLx2 and DLLx3 by global routing's repair | own targets, r26 |
 | bank timing, SS and FF, every mode | 0 ps | setup +0.09 ps, hold +6.2 ps | r13 |
 | bank IR drop | at most 0.7% | 0.69% | r13 |
 | DRC, LVS, routing of the bank | no violation | none; `SIGNOFF PASS` | r13 |
-| top global routing overflow | 0 | 0 | r18 to r22, r24 |
-| top detailed routing | no violation | 0, 52 min on 11 threads | r22 |
-| top setup, func, SS | 0 ps | -130.8 ps, 1,288 of 23,648 endpoints | r22 sign-off |
-| top hold, every mode and corner | 0 ps | -209.5 ps at SS in every mode, no ECO stage | r22 sign-off |
-| top IR drop | at most 1.7% at the top (2.4% with the bank) | 2.60% (VSS), 2.37% (VDD) | r22 sign-off |
-| top DRC, LVS, routing | no violation | DRC: markers on the kit macros' pins inside the bank (tool row); LVS passes on the GDS with the via clash undone; routing passes | r19, r22 sign-off |
-| registers on the banks' pins against the banks' port registers, SS | at most 47 ps apart | 46 to 86 ps | own targets, r19 |
-| flat timing across the levels, func, SS | 0 ps | setup -148.7 ps, hold -56.0 ps | own flat timing, r19 |
-| scan shift through every chain of the final netlists | passes | bank 548 shifts (r13), top 3,456 shifts over 27,443 scan flops, chains 0.15% apart (r22) | own netlist checks |
+| top global routing overflow | 0 | 0 | r18 to r22, r24 to r26 |
+| top detailed routing | no violation | 0, 36.7 min on 12 threads; 0 after the ECO stage's 10 passes | r26 |
+| top setup, func, SS | 0 ps | -129.6 ps, 569 of 22,276 endpoints | r26 sign-off |
+| top hold, every mode and corner | 0 ps | -41.1 ps at FF in shift and tap (23 endpoints), -4.9 ps in func, after the ECO stage | r26 sign-off |
+| top IR drop | at most 1.7% at the top (2.4% with the bank) | 2.59% (VSS), 2.32% (VDD); 3.28% with the bank | r26 sign-off, own targets |
+| top DRC, LVS, routing | no violation | DRC: 747 markers on the kit macros' pins inside the bank (tool row, own stand-in passes); LVS and routing pass | r26 sign-off |
+| registers on the banks' pins against the banks' port registers, SS | at most 47 ps apart | 59 to 80 ps (FF: 40 to 56 ps) | own targets, r26 |
+| flat timing across the levels, func, SS | 0 ps | setup -154.0 ps, hold +3.1 ps (shift FF hold -41.1 ps) | own flat timing, r26 |
+| scan shift through every chain of the final netlists | passes | bank 548 shifts (r13), top 3,370 shifts over 26,758 scan flops, chains 0.12% apart (r26) | own netlist checks |
 
 ## Using the repository
 
