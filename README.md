@@ -144,8 +144,8 @@ Open:
   without a partner. The netlist comes from committed RTL and passes the bench at
   gate level, so the unnamed flops are the first suspect; not looked at further.
 - levels: the top's r26 run found the bank's last whole run older than the AGU
-  change; the bank's run has been made again since, so the next whole top run
-  should pass it.
+  change; the bank's run has been made again since, and `signoff run --only
+  levels` on r26 then passes (a partial run, not a sign-off).
 - The limits give `reg_clk` and the `reg_` port budgets in shift and tap mode,
   where the plan runs the register port on `clk` (test_mode at 1); the row in
   `signoff/pending` says so.
