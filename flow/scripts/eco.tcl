@@ -67,7 +67,7 @@ if {$repair_on && $before < $margin * 1e-12} {
   if {$repair_mode ne "patch"} {
     # Lockup latches stay DLLx1, as the plan has them (grt_repair.tcl).
     set_dont_use {DLLx2_ASAP7_75t_* DLLx3_ASAP7_75t_*}
-    # With VMU_ECO_SETUP set, setup is repaired first by sizing alone: r26's worst path ended in an AOI21x1 driving
+    # With VMU_ECO_SETUP set (the top's config), setup is repaired first by sizing alone: r26's worst path ended in an AOI21x1 driving
     # 22 fF into a clock gate's enable. Pin swaps keep their cell, so the rerouting below would not see them; buffers
     # are left to the hold repair.
     if {[info exists ::env(VMU_ECO_SETUP)] && $::env(VMU_ECO_SETUP) ne "" && $::env(VMU_ECO_SETUP)} {

@@ -118,5 +118,8 @@ export VMU_CTS_REPAIR = -max_buffer_percent 30
 # The ECO stage's detailed routing: r26's 1,055 new and resized hold cells left 1,026 violations after the first pass
 # and 116 after the second (the stage's default of 2 passes); the full route of r26 reached 0 in its eighth.
 export ECO_ROUTE_PASSES = 10
+# The ECO stage sizes for setup before it repairs hold (flow/scripts/eco.tcl): on r26's routed database the failing
+# setup endpoints at sign-off went from 569 to 101 and the output setup failures from 191 to 10 (run r27).
+export VMU_ECO_SETUP = 1
 # Scan chains are walked region by region where a band's flops leave a gap of 20 um, as over the banks.
 export SCAN_REGION_GAP = 20
