@@ -15,9 +15,10 @@ identical hardened bank partitions (`vmu_bank`).
 
 The bank's figures come from run r13 (RTL of commit `4ed0f93`, flow of commit
 `6c9571f`) and its whole sign-off run again on commit `093f81f`. The top's come
-from run r26 (RTL of commit `462ae4b`, flow of commits `336f85d` to `db0bf93`,
-whole sign-off run and own checks on `main` at commit `093f81f`, whose RTL is
-r26's), from r25 (the same flow on the RTL before the AGU change, through global
+from run r27 (r26's routed database through the ECO stage with setup sizing,
+commit `4be1777`, whole sign-off run on `main` at `4be1777`), from r26 (RTL of
+commit `462ae4b`, flow of commits `336f85d` to `db0bf93`, own checks on `main` at
+commit `093f81f`, whose RTL is r26's), from r25 (the same flow on the RTL before the AGU change, through global
 routing) and from r22 or r19 where r26 has no figure. The bench figures come from
 commit `093f81f`. The run records in `runs/` name the commit of each run.
 
@@ -28,23 +29,23 @@ at the worst mode and corner, IR drop 0.69%, DRC, LVS and routing clean, 24 of 2
 gate-level runs.
 
 The top (`vmu`) has been through detailed routing, streaming and a whole sign-off
-run three times (r19, r22, r26). r26 carries the AGU change (the rotation after
+run three times (r19, r22, r26), and r26's routed database once more through
+the ECO stage (r27). r26 carries the AGU change (the rotation after
 the store data register), the clock balance done again on global-routing
 parasitics with the feeds of the banks, lockup latches and test clock moved after
 it, clock gates on long wires upsized, design repair after global routing, and
-the first ECO stage at the top (hold repair on the routed database with its
-extracted parasitics, 10 routing passes). Its whole run ends `SIGNOFF FAIL` with
-20 checks passing: LVS, routing, grid, clock skew and insertion, the gate-level
-runs, crossings, equivalence and mutants among them. Hold went from -209.5 ps on
-1,123 endpoints (r22) to -41.1 ps on 23 (shift mode) and -4.9 ps on 15 (func);
-the DRC markers of r22's M7 straps and via clash are gone, leaving the tool row.
-What fails or stays open: setup -129.6 ps on 569 endpoints (a bank output into
-clock gate enables, the AGU's chunk select), output setup -43.3 ps on 191 outputs,
-clock slew 191 ps at TT on 44 pins, 169 data pins over the slew limit, IR drop
-2.59% at the alias tags (bar 1.7%), the RTL match (unpartnered registers, below),
-and the levels check, since the bank's whole run was made before the AGU change
-and again only after r26's run. Stale pending rows made LVS, DRC and the
-gate-level check fail in that run; they are removed. RTL freeze is not declared.
+the first ECO stage at the top (setup sizing and hold repair on the routed
+database with its extracted parasitics, 10 routing passes). r27's whole run ends
+`SIGNOFF OPEN` with 23 checks passing (r22: `SIGNOFF FAIL`, 18): LVS, routing,
+grid, levels, clock skew and insertion, the gate-level runs, crossings,
+equivalence and mutants among them, and every failure has its row in
+`signoff/pending`. Hold went from -209.5 ps on 1,123 endpoints (r22) to -41.0 ps
+on 26 (shift mode) and -6.2 ps on 19 (func); the DRC markers of r22's M7 straps
+and via clash are gone, leaving the tool row. Open: setup -120.8 ps on 101
+endpoints (a bank output into a clock gate's enable), output setup -9.8 ps on 10
+outputs, clock slew 191 ps at TT on 45 pins, 117 data pins over the slew limit,
+IR drop 2.59% at the alias tags (bar 1.7%), the RTL match (unpartnered registers,
+below) and the DRC tool row. RTL freeze is not declared.
 
 Closed:
 
@@ -108,6 +109,8 @@ Closed:
   tree (r22's worst hold sat behind such a gate).
 - The ECO stage at the top (r26): hold repair on the routed database, 10 routing
   passes to 0 violations; hold -209.5 ps on 1,123 endpoints (r22) to -41.1 ps on 23.
+  With setup sizing first (r27), failing setup endpoints 569 to 101 and output
+  setup failures 191 to 10; levels passes.
 - The top's clock port skew and insertion (r26), the DRC markers of the banks' M7
   straps and the via clash (r26: only the tool row's M4.W.3 markers are left), the
   scan hops' capacitance, LVS and the gate-level runs (24 of 24) on the final
@@ -119,33 +122,30 @@ Closed:
 
 Open:
 
-- Top setup: -129.6 ps at SS on 569 endpoints, 13.4 ns in all (r26's sign-off
-  run), worst from `u_bank3/req_ready` into the clock gate `_87719_`, whose
-  enable's last AOI21x1 drives 22 fF; clock gate enables and the AGU's chunk select
+- Top setup: -120.8 ps at SS on 101 endpoints, 2.5 ns in all (r27's sign-off
+  run; r26 without sizing: -129.6 ps on 569), worst from `u_bank3/req_ready` into
+  the clock gate `_87719_`, whose enable's last AOI21x1 drives 22 fF; the ECO
+  stage sizes but does not buffer. Clock gate enables and the AGU's chunk select
   (`store_merged_q`, `cur_saved`, `cur_illegal`, -27 to -37 ps at global routing)
-  follow. The ECO stage repairs hold only; setup repair on the routed database is
-  the next step. Tap mode: -196.6 ps on a scan hop.
-- Top output setup: -43.3 ps on 191 outputs (`axi_wdata`) in r26 (r22: -20.7 ps on
-  6). In tap mode `reg_rdata` misses the `reg_clk` budget that the limits set,
-  which misstates the plan (row in `signoff/pending`).
-- Top hold after the ECO stage (r26): -4.9 ps on 15 endpoints in func (input ports
-  `lane0_st_data` into lane 0's input entries) and -41.1 ps at FF in shift and tap
-  on 23 (the register port's `xfer_req` into the register file's request
+  follow. Tap mode: -197.3 ps on a scan hop.
+- Top output setup: -9.8 ps on 10 outputs (`lane3_ld_data`) in r27 (r26: -43.3 ps
+  on 191). In tap mode `reg_rdata` misses the `reg_clk` budget that the limits
+  set, which misstates the plan (row in `signoff/pending`).
+- Top hold after the ECO stage (r27): -6.2 ps on 19 endpoints in func (input ports
+  `lane0_st_data` into lane 0's input entries) and -41.0 ps at FF in shift and tap
+  on 26 (the register port's `xfer_req` into the register file's request
   synchroniser).
-- Clock slew 191.0 ps at TT on 44 pins (bar 60 ps), worst `top_bist_addr[0]`, and
-  169 data pins over 320 ps of slew at SS (worst 424 ps) in r26.
-- IR drop at the top: 2.59% (VSS) and 2.32% (VDD) at the alias tags (r26), against
+- Clock slew 191 ps at TT on 45 pins (bar 60 ps), worst `top_bist_addr[0]`, and
+  117 data pins over 320 ps of slew at SS (worst 424 ps) in r27.
+- IR drop at the top: 2.59% (VSS) and 2.32% (VDD) at the alias tags (r27), against
   1.7%. The tags sit on the north edge 25 to 30 um beyond the last row of bumps.
   Own probes (r25 record): spread along the edge 2.34%, lowered to y 183.6 um
   2.04%; wider M8 and M9 straps do not fit the spacing rule at the 5 um pitch. No
   layout that was probed reaches the bar.
-- RTL match (r26): 325 outputs, 3,247 registers' next states and 54 macro inputs
+- RTL match (r26, r27): 325 outputs, 3,247 registers' next states and 54 macro inputs
   differ, with 123 RTL registers and 126 netlist flops (unnamed, such as `_87723_`)
   without a partner. The netlist comes from committed RTL and passes the bench at
   gate level, so the unnamed flops are the first suspect; not looked at further.
-- levels: the top's r26 run found the bank's last whole run older than the AGU
-  change; the bank's run has been made again since, and `signoff run --only
-  levels` on r26 then passes (a partial run, not a sign-off).
 - The limits give `reg_clk` and the `reg_` port budgets in shift and tap mode,
   where the plan runs the register port on `clk` (test_mode at 1); the row in
   `signoff/pending` says so.
@@ -195,10 +195,10 @@ Open:
 | DRC, LVS, routing of the bank | no violation | none; `SIGNOFF PASS` | r13 |
 | top global routing overflow | 0 | 0 | r18 to r22, r24 to r26 |
 | top detailed routing | no violation | 0, 36.7 min on 12 threads; 0 after the ECO stage's 10 passes | r26 |
-| top setup, func, SS | 0 ps | -129.6 ps, 569 of 22,276 endpoints | r26 sign-off |
-| top hold, every mode and corner | 0 ps | -41.1 ps at FF in shift and tap (23 endpoints), -4.9 ps in func, after the ECO stage | r26 sign-off |
-| top IR drop | at most 1.7% at the top (2.4% with the bank) | 2.59% (VSS), 2.32% (VDD); 3.28% with the bank | r26 sign-off, own targets |
-| top DRC, LVS, routing | no violation | DRC: 747 markers on the kit macros' pins inside the bank (tool row, own stand-in passes); LVS and routing pass | r26 sign-off |
+| top setup, func, SS | 0 ps | -120.8 ps, 101 of 22,276 endpoints | r27 sign-off |
+| top hold, every mode and corner | 0 ps | -41.0 ps at FF in shift and tap (26 endpoints), -6.2 ps in func, after the ECO stage | r27 sign-off |
+| top IR drop | at most 1.7% at the top (2.4% with the bank) | 2.59% (VSS), 2.32% (VDD); 3.28% with the bank | r27 sign-off, own targets (r26) |
+| top DRC, LVS, routing | no violation | DRC: 747 markers on the kit macros' pins inside the bank (tool row, own stand-in passes on r26); LVS and routing pass | r26, r27 sign-off |
 | registers on the banks' pins against the banks' port registers, SS | at most 47 ps apart | 59 to 80 ps (FF: 40 to 56 ps) | own targets, r26 |
 | flat timing across the levels, func, SS | 0 ps | setup -154.0 ps, hold +3.1 ps (shift FF hold -41.1 ps) | own flat timing, r26 |
 | scan shift through every chain of the final netlists | passes | bank 548 shifts (r13), top 3,370 shifts over 26,758 scan flops, chains 0.12% apart (r26) | own netlist checks |
