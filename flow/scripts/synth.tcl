@@ -4,7 +4,32 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # coarse and fine
-synth -flatten -run :fine {*}[env_var_or_empty SYNTH_ARGS]
+# With SYNTH_KEEP_REGISTERS at 1 the registers keep the RTL's names and encoding, so that the final netlist can be
+# matched to the RTL register by register: no FSM recoding (it re-encoded four state registers of the top, among them
+# the MMU port's done_entry), and each word of an unpacked array stays its own register (memory_share had merged the
+# eight 4-bit words of the miss queue's entry_state into one 32-bit word named entry_state[0]). The commands are
+# those of the coarse part of Yosys's synth.
+if {[env_var_equals SYNTH_KEEP_REGISTERS 1]} {
+  synth -flatten -run :coarse {*}[env_var_or_empty SYNTH_ARGS]
+  yosys proc
+  check
+  flatten
+  opt_expr
+  opt_clean
+  check
+  opt -nodffe -nosdff
+  opt
+  wreduce
+  peepopt
+  opt_clean
+  alumacc
+  share
+  opt
+  memory -nomap -nowiden
+  opt_clean
+} else {
+  synth -flatten -run :fine {*}[env_var_or_empty SYNTH_ARGS]
+}
 synth -top $::env(DESIGN_NAME) -run fine: {*}[env_var_or_empty SYNTH_ARGS]
 chformal -remove
 delete t:\$print

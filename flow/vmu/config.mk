@@ -44,6 +44,9 @@ export ADDER_MAP_FILE =
 # left 170 ps between gated branches (hold misses on 8,369 scan and data endpoints). From 16 registers up there are 81
 # gates over 7,017 registers, about the bank's count, and 1,732 registers take their enable through a mux.
 export SYNTH_GATE_MIN = 16
+# Registers keep the RTL's names and encoding (flow/scripts/synth.tcl): the RTL match at sign-off failed on r26's
+# netlist, where four state registers were re-encoded and the miss queue's arrays merged into wide words.
+export SYNTH_KEEP_REGISTERS = 1
 
 # floorplan
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
