@@ -12,6 +12,14 @@ set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+# The port budgets of the constraints stand against the mean clock arrival of the built tree, as at sign-off: the
+# SDC written after the tree keeps the budgets of the ideal clock, and r27's ECO stage so missed the hold of
+# lane0_st_data's inputs (-6.2 ps at sign-off, +1.0 ps here before this).
+if {[info exists ::env(VMU_SDC)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(VMU_SDC)
+  set_propagated_clock [all_clocks]
+}
 
 # port names
 # A port whose net has another name is left unconnected by write_verilog. Such nets take the port's name; only names
@@ -55,7 +63,8 @@ set repair_on [expr {$repair_mode ne "0"}]
 if {!$repair_on} {
   puts "eco: repair off (VMU_ECO_REPAIR = 0)"
 }
-if {$repair_on && $before < $margin * 1e-12} {
+# The repairs run whenever the stage is on: setup, design and test-mode hold repair do not depend on the hold found here.
+if {$repair_on} {
   set masters_before [dict create]
   foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -70,13 +79,42 @@ if {$repair_on && $before < $margin * 1e-12} {
     # With VMU_ECO_SETUP set (the top's config), setup is repaired first by sizing alone: r26's worst path ended in an AOI21x1 driving
     # 22 fF into a clock gate's enable. Pin swaps keep their cell, so the rerouting below would not see them; buffers
     # are left to the hold repair.
-    if {[info exists ::env(VMU_ECO_SETUP)] && $::env(VMU_ECO_SETUP) ne "" && $::env(VMU_ECO_SETUP)} {
-      puts [format "eco: worst setup slack %.1f ps before sizing" [expr {[sta::worst_slack_cmd max] * 1e12}]]
-      repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
-        -verbose
-      puts [format "eco: worst setup slack %.1f ps after sizing" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    # With VMU_ECO_DESIGN set, slew and capacitance are repaired first on the extracted wires: r27 had 117 pins over
+    # the 320 ps of the limits at SS, among them a 90-load net of one BUFx10.
+    if {[info exists ::env(VMU_ECO_DESIGN)] && $::env(VMU_ECO_DESIGN) ne "" && $::env(VMU_ECO_DESIGN)} {
+      set slew_margin [expr {[info exists ::env(VMU_ECO_SLEW_MARGIN)] ? $::env(VMU_ECO_SLEW_MARGIN) : 10}]
+      repair_design -slew_margin $slew_margin -verbose
+    }
+    # VMU_ECO_SETUP = buffer also lets it insert buffers: sizing alone left r27's worst path, an AOI21x1 on 22 fF into a
+    # clock gate's enable, at -120.8 ps.
+    set setup_mode [expr {[info exists ::env(VMU_ECO_SETUP)] ? $::env(VMU_ECO_SETUP) : ""}]
+    if {$setup_mode ni {"" 0 1 buffer}} {
+      error "eco: VMU_ECO_SETUP is 0, 1 or buffer, not $setup_mode"
+    }
+    if {$setup_mode in {1 buffer}} {
+      set skips {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+      if {$setup_mode eq "1"} {
+        lappend skips -skip_buffering
+      }
+      puts [format "eco: worst setup slack %.1f ps before repair (%s)" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+        $skips]
+      repair_timing -setup -setup_margin 0 {*}$skips -verbose
+      puts [format "eco: worst setup slack %.1f ps after repair" [expr {[sta::worst_slack_cmd max] * 1e12}]]
     }
     repair_timing -hold -hold_margin $margin -verbose
+    # Shift and tap mode move the register port's domain onto clk through the test clock mux (test_mode at 1), which the
+    # flow's constraints hold at 0: in r27 its request crossed into the request synchroniser 41.0 ps short of hold at
+    # FF. With VMU_ECO_TEST_PORT naming that port, hold is repaired again with it at 1.
+    if {[info exists ::env(VMU_ECO_TEST_PORT)] && $::env(VMU_ECO_TEST_PORT) ne ""} {
+      set test_port [get_ports $::env(VMU_ECO_TEST_PORT)]
+      set_case_analysis 1 $test_port
+      puts [format "eco: worst hold slack %.1f ps with %s at 1" [expr {[sta::worst_slack_cmd min] * 1e12}] \
+        $::env(VMU_ECO_TEST_PORT)]
+      repair_timing -hold -hold_margin $margin -verbose
+      puts [format "eco: worst hold slack %.1f ps with %s at 1 after repair" [expr {[sta::worst_slack_cmd min] * 1e12}] \
+        $::env(VMU_ECO_TEST_PORT)]
+      set_case_analysis 0 $test_port
+    }
   }
 
   # What the repair leaves (an input port straight into a chain's first SI, for example) gets a buffer on the pin.
@@ -149,6 +187,15 @@ if {$repair_on && $before < $margin * 1e-12} {
   # The new wires may pass through tiles that the level's reduced capacity counts as full; the detailed router
   # resolves those.
   global_route -end_incremental -allow_congestion
+  # VMU_ECO_DRY stops before detailed routing, with a report on placement parasitics for the new wires, for trying the
+  # repairs on a routed database without the router's memory.
+  if {[info exists ::env(VMU_ECO_DRY)] && $::env(VMU_ECO_DRY) ne "" && $::env(VMU_ECO_DRY)} {
+    puts [format "eco: dry run, worst setup %.1f ps, worst hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+      [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    report_tns
+    report_check_types -max_slew -max_capacitance -violators
+    exit
+  }
   if {$changed > 0} {
     # Should the router still find a pin without access, every signal wire is removed and the whole block routed
     # again from the global routes.

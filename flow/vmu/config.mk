@@ -124,5 +124,12 @@ export ECO_ROUTE_PASSES = 10
 # The ECO stage sizes for setup before it repairs hold (flow/scripts/eco.tcl): on r26's routed database the failing
 # setup endpoints at sign-off went from 569 to 101 and the output setup failures from 191 to 10 (run r27).
 export VMU_ECO_SETUP = 1
+# Buffering in that repair (VMU_ECO_SETUP = buffer) was tried on r26's routed database without routing (VMU_ECO_DRY):
+# 4 buffers, -122.1 ps as with sizing alone, so it stays off.
+# The ECO stage repairs slew and capacitance on the extracted wires first (r27: 117 pins over 320 ps at sign-off; on
+# r26's routed database 35 buffers and 44 resized cells for 99 violations), and hold again with test_mode at 1 (r27:
+# -41.0 ps at FF in shift and tap; 11 buffers to +1.3 ps on r26's).
+export VMU_ECO_DESIGN = 1
+export VMU_ECO_TEST_PORT = test_mode
 # Scan chains are walked region by region where a band's flops leave a gap of 20 um, as over the banks.
 export SCAN_REGION_GAP = 20
