@@ -106,10 +106,13 @@ foreach clone [$block getInsts] {
       if {[$it isInputSignal] && ![vmu_is_tree_buffer [$it getInst]]} { lappend sinks $it }
     }
   }
+  set moves {}
+  set farthest 0
   foreach sink $sinks {
     lassign [[$sink getInst] getLocation] sx sy
     set best ""
-    set candidates [expr {[string match DLL* [[[$sink getInst] getMaster] getName]] ? $free_leaves : $leaves}]
+    set latch [string match DLL* [[[$sink getInst] getMaster] getName]]
+    set candidates [expr {$latch ? $free_leaves : $leaves}]
     foreach leaf $candidates {
       lassign [vmu_driver_location $leaf] lx ly
       set distance [expr {abs($lx - $sx) + abs($ly - $sy)}]
@@ -118,6 +121,23 @@ foreach clone [$block getInsts] {
         set best_distance $distance
       }
     }
+    lappend moves [list $sink $best $best_distance]
+    if {!$latch} {
+      set farthest [expr {max($farthest, $best_distance)}]
+    }
+  }
+  # A clone whose registers lie far from every leaf of the original stays: in r28 the tree builder cloned the gate of
+  # the AGU's request registers for 53 of them next to bank 3, and moved back onto the original's tree they hung 200
+  # um from its nearest leaf, about 400 ps late (hold -384 ps on their scan inputs before repair).
+  set reach [expr {([info exists ::env(VMU_GATE_CLONE_REACH)] ? $::env(VMU_GATE_CLONE_REACH) : 50) * \
+    [$block getDbUnitsPerMicron]}]
+  if {$farthest > $reach} {
+    puts [format "post_cts: gate clone %s of %s kept, its registers up to %.1f um from the original's leaves" \
+      [$clone getName] [$original getName] [expr {double($farthest) / [$block getDbUnitsPerMicron]}]]
+    continue
+  }
+  foreach move $moves {
+    lassign $move sink best best_distance
     $sink disconnect
     $sink connect $best
     puts [format "post_cts: %s/%s from %s onto %s, driver %.1f um away" [[$sink getInst] getName] \
