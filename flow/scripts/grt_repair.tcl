@@ -82,6 +82,10 @@ if {[info exists ::env(VMU_GRT_CLOCK_BALANCE)] && $::env(VMU_GRT_CLOCK_BALANCE) 
   }
   detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   global_route -end_incremental -allow_congestion
+  # The new cells' supply pins are connected before the estimates below: connected after them, the repair below
+  # stopped on EST-0104 (inconsistent parasitics state) in r28.
+  source $::env(VMU_ROOT)/flow/scripts/supplies.tcl
+  vmu_connect_supplies
   set ::clock_tree_built 1
   read_sdc $::env(VMU_SDC)
   # A feed whose chain got shorter leaves destroyed nets among the estimator's invalid ones, and the repair below then
@@ -89,8 +93,6 @@ if {[info exists ::env(VMU_GRT_CLOCK_BALANCE)] && $::env(VMU_GRT_CLOCK_BALANCE) 
   # routing.
   estimate_parasitics -placement
   estimate_parasitics -global_routing
-  source $::env(VMU_ROOT)/flow/scripts/supplies.tcl
-  vmu_connect_supplies
   puts "grt_repair: $inserted balance buffers, feeds moved by $moved buffers; [vmu_arrival_summary [vmu_register_arrivals]]"
 }
 
