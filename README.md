@@ -9,18 +9,19 @@ write through. It is built in ASAP7 at 1.066 GHz with 25 SRAM macros, scan, an
 IEEE 1149.1 TAP and a March C- memory BIST, as one top level (`vmu`) with four
 identical hardened bank partitions (`vmu_bank`).
 
-![The top after routing, run r26](runs/pictures/r26_top_routed.png)
+![The top after routing, run r28](runs/pictures/r28_top_routed.png)
 
 ## Status
 
 The bank's figures come from run r13 (RTL of commit `4ed0f93`, flow of commit
 `6c9571f`) and its whole sign-off run again on commit `093f81f`. The top's come
-from run r27 (r26's routed database through the ECO stage with setup sizing,
-commit `4be1777`, whole sign-off run on `main` at `4be1777`), from r26 (RTL of
-commit `462ae4b`, flow of commits `336f85d` to `db0bf93`, own checks on `main` at
-commit `093f81f`, whose RTL is r26's), from r25 (the same flow on the RTL before the AGU change, through global
-routing) and from r22 or r19 where r26 has no figure. The bench figures come from
-commit `093f81f`. The run records in `runs/` name the commit of each run.
+from run r28 (RTL of commit `462ae4b`, synthesized again with the registers'
+names kept; flow of commits `408216c` to `6b48c8d`; whole sign-off run on `main`
+at `6b48c8d`, own checks on the same commit), from r27 (r26's routed database
+through the ECO stage with setup sizing, whole sign-off run at `4be1777`), from
+r26 and r25, and from r22 or r19 where none of these has a figure. The bench
+figures come from the sign-off run of r28 (commit `6b48c8d`, whose RTL is
+`462ae4b`'s). The run records in `runs/` name the commit of each run.
 
 The bank (`vmu_bank`) is signed off: routed on M2 to M5 so that its view leaves
 M6 to the top but for its supply pins, its whole sign-off run ends
@@ -28,24 +29,23 @@ M6 to the top but for its supply pins, its whole sign-off run ends
 at the worst mode and corner, IR drop 0.69%, DRC, LVS and routing clean, 24 of 24
 gate-level runs.
 
-The top (`vmu`) has been through detailed routing, streaming and a whole sign-off
-run three times (r19, r22, r26), and r26's routed database once more through
-the ECO stage (r27). r26 carries the AGU change (the rotation after
-the store data register), the clock balance done again on global-routing
-parasitics with the feeds of the banks, lockup latches and test clock moved after
-it, clock gates on long wires upsized, design repair after global routing, and
-the first ECO stage at the top (setup sizing and hold repair on the routed
-database with its extracted parasitics, 10 routing passes). r27's whole run ends
-`SIGNOFF OPEN` with 23 checks passing (r22: `SIGNOFF FAIL`, 18): LVS, routing,
-grid, levels, clock skew and insertion, the gate-level runs, crossings,
-equivalence and mutants among them, and every failure has its row in
-`signoff/pending`. Hold went from -209.5 ps on 1,123 endpoints (r22) to -41.0 ps
-on 26 (shift mode) and -6.2 ps on 19 (func); the DRC markers of r22's M7 straps
-and via clash are gone, leaving the tool row. Open: setup -120.8 ps on 101
-endpoints (a bank output into a clock gate's enable), output setup -9.8 ps on 10
-outputs, clock slew 191 ps at TT on 45 pins, 117 data pins over the slew limit,
-IR drop 2.59% at the alias tags (bar 1.7%), the RTL match (unpartnered registers,
-below) and the DRC tool row. RTL freeze is not declared.
+The top (`vmu`) has been through detailed routing, the ECO stage, streaming and
+a whole sign-off run four times (r19, r22, r26, r28), and r26's routed database
+once more through the ECO stage (r27). r28 was synthesized again so that its
+registers keep the RTL's names and encoding, and its RTL match now passes. Its
+ECO stage repairs slew, setup by sizing, and hold in func mode and with
+`test_mode` at 1, against port budgets measured on the built tree: hold went to
+-3.0 ps at worst (r27: -41.0 ps). But the stage's incremental routing stopped on
+a pin without an access point, and its fallback, which routes every signal net
+again, undid its setup and slew repairs: setup -338.0 ps on 268 endpoints
+(before the stage -68.6 ps in the flow's report; r27: -120.8 ps on 101). r28's
+whole run ended `SIGNOFF FAIL` with 23 checks passing, failed only on the RTL
+match's pending row, which had nothing left to cover; with the rows brought up
+to r28 the run made again on the same database ends `SIGNOFF OPEN` with 25 checks
+passing (r27: 23). Open: setup and
+output setup, hold of a few ps, clock slew 176 ps at TT on 18 pins, 79 data pins
+over the slew limit and 7 over the capacitance limit, IR drop 2.61% at the alias
+tags (bar 1.7%) and the DRC tool row. RTL freeze is not declared.
 
 Closed:
 
@@ -67,7 +67,7 @@ Closed:
 - Constraints by level and mode, with every exception's reason.
 - The designed clock trees (clock wires on M4 and M5 in the bank and on M5 and
   above at the top, the SRAMs on the register tree, early branches delayed to the
-  98th percentile of the registers, the tree builder's gate clones merged back,
+  98th percentile of the registers, the tree builder's gate clones merged back unless their registers lie far,
   the banks fed from the clock port at the top), the ECO stage, and the bank's
   own power grid.
 - The bank partition, signed off (run r13), its views for the top written one
@@ -120,49 +120,72 @@ Closed:
 - The bank's whole run made again on the current RTL (commit `093f81f`,
   `SIGNOFF PASS`, 27 checks).
 
+- The RTL match (r28): the top's synthesis keeps the RTL's registers
+  (`SYNTH_KEEP_REGISTERS`: no FSM re-encoding, no merging of an unpacked array's
+  words into one wide register), and sign-off's RTL match passes on the final
+  netlist (33,486 compare points, 3 on random cycles); it failed on r26 and r27
+  with the miss queue's `entry_state` words merged into one 32-bit register.
+- The ECO stage's port budgets stand against the built tree as at sign-off, it
+  repairs slew on the extracted wires, and it repairs hold again with
+  `test_mode` at 1 (r27's -41.0 ps at FF in shift and tap on the register
+  port's request synchroniser; r28: -0.5 ps at FF).
+- A clock gate clone whose registers lie over 50 um from every leaf of its
+  original stays (r28's first tree had hung 53 AGU request registers 200 um
+  from their nearest leaf, hold -384 ps); the supplies of global routing's new
+  clock buffers are connected before its parasitic estimates (EST-0104 in r28).
+- Lockup latches stay DLLx1 through global routing's repair (commit `6446c7f`,
+  first run in r28; see the own targets below).
 Open:
 
-- Top setup: -120.8 ps at SS on 101 endpoints, 2.5 ns in all (r27's sign-off
-  run; r26 without sizing: -129.6 ps on 569), worst from `u_bank3/req_ready` into
-  the clock gate `_87719_`, whose enable's last AOI21x1 drives 22 fF; the ECO
-  stage sizes but does not buffer. Clock gate enables and the AGU's chunk select
-  (`store_merged_q`, `cur_saved`, `cur_illegal`, -27 to -37 ps at global routing)
-  follow. Tap mode: -197.3 ps on a scan hop.
-- Top output setup: -9.8 ps on 10 outputs (`lane3_ld_data`) in r27 (r26: -43.3 ps
-  on 191). In tap mode `reg_rdata` misses the `reg_clk` budget that the limits
+- The ECO stage's routing (r28): its incremental detailed routing stopped on
+  DRT-1231 (the D pin of `u_front.g_receive[0].u_receive.data_q[1][57]` without
+  an access point), and the fallback routed every signal net again, ending with
+  355 markers of the router that no pass removed (sign-off's routing check and
+  its DRC run on 160 of 798 windows find none of them). The repairs made on the
+  extracted wires do not hold on the new ones. Next: the stage again on its own
+  result, and the cause of the pin without an access point.
+- Top setup: -338.0 ps at SS on 268 endpoints, 9.2 ns in all (r28, after the
+  fallback reroute), worst `u_front.u_agu.record_size[0]` to `req_mask[52]`
+  through `wire29216` on 31.75 fF. Before the ECO stage the flow's report gave
+  -68.6 ps, and the stage's sizing -40.7 ps on the extracted wires. r27 (r26's
+  database, no reroute): -120.8 ps on 101, from `u_bank3/req_ready` into a clock
+  gate's enable; the AGU's issue waits on the banks' `req_ready` in the same
+  cycle (`vmu_agu.sv`, `req_free`), which a registered ready would take off the
+  path (an RTL change not made). Tap mode at TT: -27.6 ps on a scan hop.
+- Top output setup: -7.4 ps on 12 outputs (`axi_wdata`) in r28 (r27: -9.8 ps on
+  10). In tap mode `reg_rdata` misses the `reg_clk` budget that the limits
   set, which misstates the plan (row in `signoff/pending`).
-- Top hold after the ECO stage (r27): -6.2 ps on 19 endpoints in func (input ports
-  `lane0_st_data` into lane 0's input entries) and -41.0 ps at FF in shift and tap
-  on 26 (the register port's `xfer_req` into the register file's request
-  synchroniser).
-- Clock slew 191 ps at TT on 45 pins (bar 60 ps), worst `top_bist_addr[0]`, and
-  117 data pins over 320 ps of slew at SS (worst 424 ps) in r27.
-- IR drop at the top: 2.59% (VSS) and 2.32% (VDD) at the alias tags (r27), against
+- Top hold after the ECO stage (r28): -1.5 ps at SS on 2 endpoints in func
+  (`lane3_st_data[46]`), -3.0 ps in shift and tap, -0.5 ps at FF on a miss queue
+  scan hop (r27: -41.0 ps at FF in shift and tap, -6.2 ps in func).
+- Clock slew 176.3 ps at TT on 18 pins (bar 60 ps), worst
+  `u_front.u_return.finish_slot[1]`, on tree nets where one buffer drives
+  registers far apart; 79 data pins over 320 ps of slew at SS (worst 0.80 ns)
+  and 7 over the capacitance limit, behind the reroute (r28; r27: 117 pins, no
+  capacitance failure).
+- IR drop at the top: 2.61% (VSS) and 2.32% (VDD) at the alias tags (r28), against
   1.7%. The tags sit on the north edge 25 to 30 um beyond the last row of bumps.
   Own probes (r25 record): spread along the edge 2.34%, lowered to y 183.6 um
   2.04%; wider M8 and M9 straps do not fit the spacing rule at the 5 um pitch. No
   layout that was probed reaches the bar.
-- RTL match (r26, r27): 325 outputs, 3,247 registers' next states and 54 macro inputs
-  differ, with 123 RTL registers and 126 netlist flops (unnamed, such as `_87723_`)
-  without a partner. The netlist comes from committed RTL and passes the bench at
-  gate level, so the unnamed flops are the first suspect; not looked at further.
 - The limits give `reg_clk` and the `reg_` port budgets in shift and tap mode,
   where the plan runs the register port on `clk` (test_mode at 1); the row in
   `signoff/pending` says so.
-- DRC at the top: 747 markers of M4.W.3 on the kit macros' pins inside the bank
-  (tool row; the own check `scripts/checks/nested_pins.py` stands in).
-- RTL freeze is not declared: setup at the clock gate enables and the AGU's chunk
-  select, and the RTL match, call for more.
-- Own checks on r26's final netlists (`make own-checks` on commit `093f81f`): scan
-  shift passes (top 26,758 scan flops in chains of 3,342 to 3,346, 3,370 shifts;
-  bank 548 shifts), the four-state reset run and the DRC tool row's stand-in pass;
-  flat timing fails (func SS setup -154.0 ps, hold +3.1 ps; shift FF hold
-  -41.1 ps; tap SS setup -1,037 ps on the `reg_clk` budget); the targets fail on
-  186,951 placed cells at both levels (plan about 112,000), the eight mid-chain
-  lockup latches, which global routing's repair sized up to DLLx2 and DLLx3
-  (commit after r26: kept at DLLx1, not yet run), the top's registers on the
-  banks' pins 59 to 80 ps from the banks' port registers at SS (bar 47 ps) and
-  the IR shares of the two levels (3.28% against 2.4%).
+- DRC at the top: 781 markers of M4.W.3 on the kit macros' pins inside the bank
+  (r28; tool row; the own check `scripts/checks/nested_pins.py` stands in).
+- RTL freeze is not declared: the setup path from the banks' `req_ready` through
+  the AGU's issue calls for an RTL change, not yet made.
+- Own checks on r28's final netlists (`make own-checks` on commit `6b48c8d`):
+  scan shift passes (top 26,750 scan flops in chains of 1,248 to 1,249 own
+  flops, 3,369 shifts; bank 548 shifts), the four-state reset run passes, and the
+  DRC tool row's stand-in passes (781 of 781 markers); flat timing fails (func SS
+  setup -338.0 ps, hold +6.2 ps; func FF hold -4.2 ps; shift FF hold -0.7 ps; tap
+  SS setup -1,079 ps on the `reg_clk` budget); the targets fail on 186,530
+  placed cells at both levels (plan about 112,000; the top alone 69,662 against
+  the plan's 16,000), the top's registers on the banks' pins 60 to 62 ps from the
+  banks' port registers at SS (bar 47 ps; r26: 59 to 80), the bank's slow view
+  48.3 ps from its tree, and the IR shares of the two levels (3.30% against
+  2.4%). The lockup latches target passes: all 16 at the top are DLLx1.
 - The bank's ECO stage stays off (`VMU_ECO_REPAIR = 0`): rerouting r11's final
   database with no cell changed left 332 spacing violations that the database
   itself does not have. r13 needed no ECO, so this was not looked at again.
@@ -180,28 +203,28 @@ Open:
 | load hit latency, command to lane | at most 10 cycles | 10 | bench, run workload |
 | miss with a TLB hit, command to AR | at most 11 cycles | 10 | bench, run workload |
 | March C- from the TAP, every macro reported | under 5,000 cycles | 3,604 | bench, run bist |
-| bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists | bench, gatesim (r13 and the bank's run on `093f81f`, r26) |
-| coverage of lines and branches | 90% | top 99.6% and 99.1%, bank 98.7% and 97.1% | coverage, sign-off runs on `093f81f` |
+| bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists | bench, gatesim (r13 and the bank's run on `093f81f`, r28) |
+| coverage of lines and branches | 90% | top 99.6% and 99.1%, bank 98.7% and 97.1% | coverage, sign-off runs on `6b48c8d` (top) and `093f81f` (bank) |
 | cells per bank after synthesis | about 24,000 | 23,316 in Yosys's count, 21,062 in sign-off's, at `REQ_DEPTH` 9 | r13 |
-| bank starting utilization | 56% | 56.4% | own targets, r26 |
-| top cells after synthesis | at most 48,000 | 47,894 | r26 sign-off (r23: 47,412 before the AGU change) |
-| placed cells, both levels | about 112,000 | 186,951 (over) | own targets, r26 |
-| channels between banks | at most 10 um | 8.21 um | own targets, r26 |
-| SLVT share of cells | at most 32% | bank 16.6%, top 9.6%, both 13.9% | own targets, r26 |
-| scan chains | 8 per level, within 2% | bank 523 to 524 flops (0.19%), top 1,249 to 1,250 own flops (0.08%) | own targets, r26 |
-| lockup latches (DLLx1) where a chain changes clock tree | every such place | bank all; top all 16 placed, but the 8 mid-chain ones sized up to DLLx2 and DLLx3 by global routing's repair | own targets, r26 |
+| bank starting utilization | 56% | 56.4% | own targets, r28 |
+| top cells after synthesis | at most 48,000 | 47,672 | r28 sign-off (r26: 47,894 with FSM re-encoding) |
+| placed cells, both levels | about 112,000 | 186,530 (over) | own targets, r28 |
+| channels between banks | at most 10 um | 8.21 um | own targets, r28 |
+| SLVT share of cells | at most 32% | bank 16.6%, top 9.3%, both 13.9% | own targets, r28 |
+| scan chains | 8 per level, within 2% | bank 523 to 524 flops (0.19%), top 1,248 to 1,249 own flops (0.08%) | own targets, r28 |
+| lockup latches (DLLx1) where a chain changes clock tree | every such place | bank all 8, top all 16, all DLLx1 | own targets, r28 (r26: 8 sized up) |
 | bank timing, SS and FF, every mode | 0 ps | setup +0.09 ps, hold +6.2 ps | r13 |
 | bank IR drop | at most 0.7% | 0.69% | r13 |
 | DRC, LVS, routing of the bank | no violation | none; `SIGNOFF PASS` | r13 |
-| top global routing overflow | 0 | 0 | r18 to r22, r24 to r26 |
-| top detailed routing | no violation | 0, 36.7 min on 12 threads; 0 after the ECO stage's 10 passes | r26 |
-| top setup, func, SS | 0 ps | -120.8 ps, 101 of 22,276 endpoints | r27 sign-off |
-| top hold, every mode and corner | 0 ps | -41.0 ps at FF in shift and tap (26 endpoints), -6.2 ps in func, after the ECO stage | r27 sign-off |
-| top IR drop | at most 1.7% at the top (2.4% with the bank) | 2.59% (VSS), 2.32% (VDD); 3.28% with the bank | r27 sign-off, own targets (r26) |
-| top DRC, LVS, routing | no violation | DRC: 747 markers on the kit macros' pins inside the bank (tool row, own stand-in passes on r26); LVS and routing pass | r26, r27 sign-off |
-| registers on the banks' pins against the banks' port registers, SS | at most 47 ps apart | 59 to 80 ps (FF: 40 to 56 ps) | own targets, r26 |
-| flat timing across the levels, func, SS | 0 ps | setup -154.0 ps, hold +3.1 ps (shift FF hold -41.1 ps) | own flat timing, r26 |
-| scan shift through every chain of the final netlists | passes | bank 548 shifts (r13), top 3,370 shifts over 26,758 scan flops, chains 0.12% apart (r26) | own netlist checks |
+| top global routing overflow | 0 | 0 | r18 to r22, r24 to r26, r28 |
+| top detailed routing | no violation | 0, 38.9 min on 12 threads; after the ECO stage's fallback reroute 355 router markers, none found by sign-off's routing check | r28 (r26: 0 after the ECO stage) |
+| top setup, func, SS | 0 ps | -338.0 ps, 268 of 22,249 endpoints, after the ECO stage's fallback reroute (-120.8 ps on 101 in r27) | r28 sign-off |
+| top hold, every mode and corner | 0 ps | -3.0 ps (shift and tap, SS, 2 endpoints), -1.5 ps in func (r27: -41.0 ps) | r28 sign-off |
+| top IR drop | at most 1.7% at the top (2.4% with the bank) | 2.61% (VSS), 2.32% (VDD); 3.30% with the bank | r28 sign-off, own targets |
+| top DRC, LVS, routing | no violation | DRC: 781 markers on the kit macros' pins inside the bank (tool row, own stand-in passes); LVS and routing pass | r28 sign-off |
+| registers on the banks' pins against the banks' port registers, SS | at most 47 ps apart | 60 to 62 ps (FF: 40 to 57 ps) | own targets, r28 |
+| flat timing across the levels, func, SS | 0 ps | setup -338.0 ps, hold +6.2 ps (func FF hold -4.2 ps) | own flat timing, r28 |
+| scan shift through every chain of the final netlists | passes | bank 548 shifts (r13), top 3,369 shifts over 26,750 scan flops (r28) | own netlist checks |
 
 ## Using the repository
 
