@@ -52,6 +52,126 @@ proc vmu_unroute {inst} {
   return $count
 }
 
+# Clock pins whose slew is over bar_ps: a leaf buffer of the tree can drive registers over 100 um apart (r28: 176 ps at
+# TT on finish_slot[1], whose leaf buffer sat 136 um away; the limits allow 60 ps at TT). The registers of such a net
+# within reach_um of its worst pin get a buffer of their own at their centre, and so on until no pin of the net is over.
+# The slews are those of the extracted wires, at the slowest corner loaded, which is never below the typical one.
+proc vmu_clock_slew_repair {bar_ps reach_um cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew eq "INF" || $slew <= $bar_ps} continue
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+    incr over
+  }
+  puts "eco: $over clock pins over $bar_ps ps on [dict size $nets] nets"
+  set added 0
+  dict for {name net} $nets {
+    set loads {}
+    set worst {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      # Only the clock pins of registers and gates move behind a new buffer, not the tree's own buffers.
+      if {![regexp {/CLK$} [get_full_name $pin]]} continue
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set slew [get_property $pin slew_max]
+      lappend loads [list $pin $x $y]
+      if {$slew ne "" && $slew ne "INF" && $slew > $bar_ps} {
+        lappend worst [list $pin $x $y $slew]
+      }
+    }
+    set worst [lsort -real -decreasing -index 3 $worst]
+    set taken {}
+    foreach seed $worst {
+      lassign $seed seed_pin sx sy
+      if {[lsearch -exact $taken $seed_pin] >= 0} continue
+      set group {}
+      set cx 0.0
+      set cy 0.0
+      foreach load $loads {
+        lassign $load pin x y
+        if {[lsearch -exact $taken $pin] >= 0} continue
+        if {abs($x - $sx) + abs($y - $sy) > $reach_um} continue
+        lappend group $pin
+        lappend taken $pin
+        set cx [expr {$cx + $x}]
+        set cy [expr {$cy + $y}]
+      }
+      set cx [expr {$cx / [llength $group]}]
+      set cy [expr {$cy / [llength $group]}]
+      # A net whose loads all lie together is split halfway along its wire instead, when its driver is far away.
+      if {[llength $group] == [llength $loads]} {
+        set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+        set far 0
+        if {$driver ne ""} {
+          set box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
+          set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+          set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+          set far [expr {abs($dx - $cx) + abs($dy - $cy) > 2 * $reach_um}]
+        }
+        if {!$far} {
+          puts "eco: clock net $name: all [llength $loads] loads within $reach_um um of [get_full_name $seed_pin] and of its driver, left as it is"
+          break
+        }
+        set cx [expr {($cx + $dx) / 2}]
+        set cy [expr {($cy + $dy) / 2}]
+      }
+      insert_buffer -buffer_cell $cell -net $net -load_pins $group -location [list $cx $cy] \
+        -buffer_name eco_clkbuf_$added -net_name eco_clknet_$added
+      puts [format "eco: clock net %s: %d loads around %s (%.0f ps) behind eco_clkbuf_%d at (%.1f, %.1f)" $name \
+        [llength $group] [get_full_name $seed_pin] [lindex $seed 3] $added $cx $cy]
+      incr added
+    }
+  }
+  puts "eco: $added clock buffers added"
+  return $added
+}
+
+# Moves an instance along its row to the nearest spot, up to 8 sites away, where it overlaps no other instance;
+# returns the shift in sites, or 0 where there is none.
+proc vmu_shift_inst {inst} {
+  set block [ord::get_db_block]
+  set site_width [[[$inst getMaster] getSite] getWidth]
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  set core [$block getCoreArea]
+  set row {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set obox [$other getBBox]
+    if {[$obox yMax] <= $y0 || [$obox yMin] >= $y1} continue
+    if {[$obox xMax] <= $x0 - 8 * $site_width || [$obox xMin] >= $x1 + 8 * $site_width} continue
+    lappend row [list [$obox xMin] [$obox xMax]]
+  }
+  foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set nx0 [expr {$x0 + $step * $site_width}]
+    set nx1 [expr {$x1 + $step * $site_width}]
+    if {$nx0 < [$core xMin] || $nx1 > [$core xMax]} continue
+    set free 1
+    foreach span $row {
+      lassign $span ox0 ox1
+      if {$ox1 > $nx0 && $ox0 < $nx1} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $step * $site_width}] $y
+      return $step
+    }
+  }
+  return 0
+}
+
 # hold
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set before [sta::worst_slack_cmd min]
@@ -84,6 +204,11 @@ if {$repair_on} {
     if {[info exists ::env(VMU_ECO_DESIGN)] && $::env(VMU_ECO_DESIGN) ne "" && $::env(VMU_ECO_DESIGN)} {
       set slew_margin [expr {[info exists ::env(VMU_ECO_SLEW_MARGIN)] ? $::env(VMU_ECO_SLEW_MARGIN) : 10}]
       repair_design -slew_margin $slew_margin -verbose
+    }
+    # With VMU_ECO_CLOCK_SLEW set (ps), clock pins over it get buffers near them (vmu_clock_slew_repair), before the
+    # setup and hold repairs, which then see the new clock arrivals.
+    if {[info exists ::env(VMU_ECO_CLOCK_SLEW)] && $::env(VMU_ECO_CLOCK_SLEW) ne ""} {
+      vmu_clock_slew_repair $::env(VMU_ECO_CLOCK_SLEW) 20.0 BUFx4_ASAP7_75t_L
     }
     # VMU_ECO_SETUP = buffer also lets it insert buffers: sizing alone left r27's worst path, an AOI21x1 on 22 fF into a
     # clock gate's enable, at -120.8 ps.
@@ -197,12 +322,83 @@ if {$repair_on} {
     exit
   }
   if {$changed > 0} {
-    # Should the router still find a pin without access, every signal wire is removed and the whole block routed
-    # again from the global routes.
     # In r11 the count of violations stood still from the second pass on, and each pass over the block took 6 minutes.
     set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 2}]
-    if {[catch {detailed_route -droute_end_iter $passes -verbose 1} message]} {
-      puts "eco: detailed routing stopped ($message); routing every signal net again"
+    # The router can stop on a pin without an access point (DRT-1231) of a cell that the stage did not touch: r28's
+    # stopped in its second pass on a flop's D pin, with no new or resized cell within 1 um. The pin's net and the
+    # signal nets of the cells within 0.6 um of the pin's cell are then unrouted, given global routes again, and the
+    # route is tried again, up to ECO_ROUTE_RETRIES times. From the second stop on the same pin, its cell also moves
+    # a few sites along its row, with every net of it unrouted. Only after that is every signal wire removed and the
+    # whole block routed again from the global routes, as r28's stage did at once; its repairs did not hold on the new
+    # wires (setup -40.7 ps after the stage's sizing, -338.0 ps at sign-off).
+    set retries [expr {[info exists ::env(ECO_ROUTE_RETRIES)] ? $::env(ECO_ROUTE_RETRIES) : 3}]
+    set routed 0
+    set stopped_on {}
+    for {set attempt 0} {$attempt <= $retries} {incr attempt} {
+      set drt_log ""
+      if {![catch {tee -variable drt_log [list detailed_route -droute_end_iter $passes -verbose 1]} message]} {
+        set routed 1
+        break
+      }
+      set pins {}
+      foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $drt_log] {
+        lappend pins $pin
+      }
+      set drt_log ""
+      if {$message ne "DRT-1231" || ![llength $pins]} {
+        error "eco: detailed routing stopped ($message), not on a pin without access"
+      }
+      puts "eco: detailed routing stopped on [join $pins {, }] without an access point (attempt [expr {$attempt + 1}])"
+      if {$attempt == $retries} break
+      global_route -start_incremental
+      set freed 0
+      set pad [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+      foreach pin $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+          error "eco: no instance for pin $pin"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+        if {[lsearch -exact $stopped_on $pin] >= 0} {
+          set step [vmu_shift_inst $inst]
+          if {$step == 0} {
+            puts "eco: no free spot beside [$inst getName]"
+          } else {
+            puts "eco: [$inst getName] moved $step sites"
+            incr freed [vmu_unroute $inst]
+          }
+        }
+        lappend stopped_on $pin
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $pad}]
+        set y0 [expr {[$box yMin] - $pad}]
+        set x1 [expr {[$box xMax] + $pad}]
+        set y1 [expr {[$box yMax] + $pad}]
+        foreach other [$block getInsts] {
+          set obox [$other getBBox]
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+          foreach oterm [$other getITerms] {
+            set onet [$oterm getNet]
+            # Clock nets keep their wires: the tree's leaf wires would otherwise change.
+            if {$onet eq "NULL" || [$onet isSpecial] || [$onet getSigType] eq "CLOCK"} continue
+            if {[$onet getWire] ne "NULL"} {
+              odb::dbWire_destroy [$onet getWire]
+              incr freed
+            }
+          }
+        }
+      }
+      puts "eco: wires of $freed nets at those pins removed for rerouting"
+      global_route -end_incremental -allow_congestion
+    }
+    if {!$routed} {
+      puts "eco: detailed routing stopped [expr {$retries + 1}] times; routing every signal net again"
       foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set wire [$net getWire]

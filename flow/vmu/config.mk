@@ -131,5 +131,9 @@ export VMU_ECO_SETUP = 1
 # -41.0 ps at FF in shift and tap; 11 buffers to +1.3 ps on r26's).
 export VMU_ECO_DESIGN = 1
 export VMU_ECO_TEST_PORT = test_mode
+# Clock pins over 50 ps at the slow corner get a buffer near them in the ECO stage (the limits allow 60 ps at TT;
+# r28 had 18 pins over, up to 176 ps behind a leaf buffer 136 um away). On r28's routed database this placed 19
+# buffers on 12 nets, and left 4 nets whose loads and driver lie within 20 um of each other.
+export VMU_ECO_CLOCK_SLEW = 50
 # Scan chains are walked region by region where a band's flops leave a gap of 20 um, as over the banks.
 export SCAN_REGION_GAP = 20
