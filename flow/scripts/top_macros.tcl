@@ -47,18 +47,21 @@ for {set bank 0} {$bank < 3} {incr bank} {
 }
 
 # physical tags
-# A row along the core's north edge, their pins facing west, 8 um apart, starting 16 um in from the west column: over
+# A row in the north strip, their pins facing west, 8 um apart, starting 16 um in from the west column: over
 # the north strip's west part, where the alias checker's logic was placed in r15, r16 and r17 (x 40 to 95 um) wherever
 # its tags stood. In the middle of the strip (r12 to r16) and at x 149 to 226 um on the north edge (r17) their wires
 # crossed the strip: the column under the first tag's pin edge (x 140 to 165 um) held 962 of r17's 1,872 overflow
 # after 20 iterations.
+# The row sits 5 um under the last row of bumps rather than at the north edge: there the tags were the worst places
+# of the top's IR drop (r28: VSS 2.61%, VDD 2.32% at sign-off). An own grid analysis of r28's placement put them at
+# 1.77% and 1.86% so, with the bumps moved as they are now.
 set tags [macros_of $block fakeram7_64x28]
 if {[llength $tags] != 4} {
   error "expected four fakeram7_64x28, found [llength $tags]"
 }
 set tag_width [expr {double([[[lindex $tags 0] getMaster] getWidth]) / $dbu}]
 set tag_height [expr {double([[[lindex $tags 0] getMaster] getHeight]) / $dbu}]
-set tag_y [on_grid [expr {double([$core yMax]) / $dbu - $tag_height}] 2.16]
+set tag_y [on_grid [expr {[lindex $bump_y end] - 5 - $tag_height}] 2.16]
 set tag_x [expr {$::env(WEST_COLUMN) + 16}]
 foreach tag $tags {
   put $tag [on_grid $tag_x 0.432] $tag_y

@@ -12,17 +12,18 @@ for {set bank 0} {$bank < 4} {incr bank} {
 set top_width $::env(TOP_WIDTH)
 set top_height $::env(TOP_HEIGHT)
 
-# Bumps: a 50 um checkerboard of VDD and VSS over the die, 25 um in from its corner. M9 (upright) and M8 (across) carry
+# Bumps: a 50 um checkerboard of VDD and VSS over the die, 12.5 um in from its west edge and 45 um up from its south
+# edge, so that the last row lies 12 um under the north edge, over the physical tags. M9 (upright) and M8 (across) carry
 # only supply, in pairs of VDD and VSS straps 1.5 um wide and 1 um apart at a 5 um pitch, with a pair centred under
 # each column and row of bumps. Straps only under the bumps (r19: a pair every 50 um) left the current to spread on M7
 # and M6, and the drop reached 5 to 16% (the top's limit is 1.7%).
 set bump_pitch 50.0
 set bump_x {}
-for {set x 25.0} {$x < $top_width} {set x [expr {$x + $bump_pitch}]} {
+for {set x 12.5} {$x < $top_width} {set x [expr {$x + $bump_pitch}]} {
   lappend bump_x $x
 }
 set bump_y {}
-for {set y 25.0} {$y < $top_height} {set y [expr {$y + $bump_pitch}]} {
+for {set y 45.0} {$y < $top_height} {set y [expr {$y + $bump_pitch}]} {
   lappend bump_y $y
 }
 set strap_width 1.5
