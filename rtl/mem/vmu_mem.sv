@@ -343,6 +343,8 @@ module vmu_mem
     .hold_set          (hold_set),
     .hold_ways         (entry_hold_ways),
     .choose_entry      (choose_entry),
+    .choose_ppn        (fill_ppn),
+    .choose_set        (fill_set),
     .choose_closed     (choose_closed),
     .choose_users      (choose_users),
     .unpicked          (unpicked),

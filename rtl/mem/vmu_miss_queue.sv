@@ -103,6 +103,8 @@ module vmu_miss_queue
   input  logic [SET_BITS-1:0]          hold_set,
   output logic [WAYS-1:0]              hold_ways,
   input  logic [ENTRY_BITS-1:0]        choose_entry,
+  input  logic [PPN_BITS-1:0]          choose_ppn,
+  input  logic [SET_BITS-1:0]          choose_set,
   output logic                         choose_closed,
   output logic [1:0]                   choose_users,
   output logic [1:0]                   unpicked,
@@ -698,7 +700,14 @@ module vmu_miss_queue
     end
   end
 
-  assign choose_closed = entry_closed[choose_entry] | drain_close[choose_entry];
+  // A line being chosen belongs to an entry that read it, so its PA is known,
+  // and the scheduler holds that entry's PPN and set in its own registers. The
+  // close is compared against those rather than taken from the entry search,
+  // which waits for the search select and then for an entry select.
+  logic choose_drain;
+
+  assign choose_drain = close_valid & (close_ppn == choose_ppn) & (close_set == choose_set);
+  assign choose_closed = entry_closed[choose_entry] | choose_drain;
 
   always_comb begin
     live = 1'b0;

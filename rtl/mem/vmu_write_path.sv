@@ -340,8 +340,9 @@ module vmu_write_path
   end
 
   // Close request for a store miss, the cycle after it is taken
-  logic [SLOT_BITS-1:0] close_slot;
-
+  // The line is kept in its own register rather than read from the slot, so
+  // that the miss queue's close compare starts from a flip-flop and not from a
+  // slot select behind it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close_valid <= 1'b0;
@@ -351,11 +352,9 @@ module vmu_write_path
   end
 
   always_ff @(posedge clk) begin
-    close_slot <= slot_tail;
+    close_ppn <= accept_ppn;
+    close_set <= accept_set;
   end
-
-  assign close_ppn = slot_ppn[close_slot];
-  assign close_set = slot_set[close_slot];
 
   // Write address and data
   // Each channel reads the two output entries in order from its own pointer.
