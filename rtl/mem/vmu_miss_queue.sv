@@ -179,8 +179,10 @@ module vmu_miss_queue
 
   // Input register
   // Only the winner's line is registered, with one bit for each bank that
-  // misses on the same line. The compares sit behind the winner's select at
-  // the pins, which leaves them most of the cycle.
+  // misses on the same line. Every pair of banks is compared straight from the
+  // pins while the winner is chosen, and the winner then picks its row of the
+  // pair compares.
+  logic [BANKS-1:0]     pair_same [0:BANKS-1];
   logic [BANKS-1:0]     pin_same;
   logic [BANKS-1:0]     in_valid;
   logic [BANKS-1:0]     in_same;
@@ -192,8 +194,16 @@ module vmu_miss_queue
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      pin_same[b] = (miss_store[b] == pin_winner_store) & (miss_vtag[b*VTAG_BITS +: VTAG_BITS] == pin_winner_vtag)
-                    & (miss_set[b*SET_BITS +: SET_BITS] == pin_winner_set);
+      pair_same[b][b] = 1'b1;
+      for (int c = b + 1; c < BANKS; c++) begin
+        pair_same[b][c] = (miss_store[b] == miss_store[c])
+                          & (miss_vtag[b*VTAG_BITS +: VTAG_BITS] == miss_vtag[c*VTAG_BITS +: VTAG_BITS])
+                          & (miss_set[b*SET_BITS +: SET_BITS] == miss_set[c*SET_BITS +: SET_BITS]);
+        pair_same[c][b] = pair_same[b][c];
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      pin_same[b] = |(pin_winner & pair_same[b]);
     end
   end
 
