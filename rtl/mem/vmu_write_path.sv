@@ -252,7 +252,6 @@ module vmu_write_path
     way_ppn = '0;
     head_ppn = capture_head ? '0 : slot_ppn[slot_head];
     for (int w = 0; w < WAYS; w++) begin
-      capture_way[w] = (slot_way[capture_slot] == 2'(w));
       way_ppn = way_ppn | ({PPN_BITS{capture_way[w]}} & tag_ppn[w*PPN_BITS +: PPN_BITS]);
       head_ppn = head_ppn | ({PPN_BITS{capture_head & capture_way[w]}} & tag_ppn[w*PPN_BITS +: PPN_BITS]);
     end
@@ -299,9 +298,25 @@ module vmu_write_path
     end
   end
 
+  // The way of the read slot is decoded at the grant, so the tag select in the
+  // capture cycle waits for no slot select. A fetch reads the slot that is
+  // written in the same cycle, whose way is still the accepted drain's.
+  logic [1:0] read_way;
+
+  assign read_way = retry_read ? slot_way[slot_head] : accept_way;
+
   always_ff @(posedge clk) begin
     if (tag_grant) begin
       capture_slot <= read_slot;
+      for (int w = 0; w < WAYS; w++) begin
+        capture_way[w] <= (read_way == 2'(w));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && capture) begin
+      assert (capture_way == WAYS'(1) << slot_way[capture_slot]);
     end
   end
 
