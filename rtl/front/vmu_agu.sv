@@ -530,8 +530,10 @@ module vmu_agu (
   // Its slices issue one per cycle in order, so the chunk before is the one that the
   // last store issue used, kept in cur_saved.
   logic [1:0]   first_slot;
-  logic [1:0]   store_lane;
-  logic         store_entry;
+  logic [3:0]   first_onehot;
+  logic         store_upper;
+  logic [3:0]   store_lanes;
+  logic [3:0]   store_entries;
   logic [7:0]   chunk_select;
   logic [127:0] store_chunk;
   logic [127:0] store_merged;
@@ -540,26 +542,58 @@ module vmu_agu (
   logic [127:0] store_merged_q;
   logic [3:0]   store_amount_q;
 
-  always_comb begin
-    if (pending[0]) begin
-      first_slot = 2'd0;
-    end else if (pending[1]) begin
-      first_slot = 2'd1;
-    end else if (pending[2]) begin
-      first_slot = 2'd2;
-    end else begin
-      first_slot = 2'd3;
+  // First pending slot, one-hot
+  // A first group has either slot 0 pending or none, so in its first cycle slot 0
+  // is taken without waiting for the group's controls, which are formed from the
+  // command registers in that cycle. After it the held controls alone give the
+  // pending slots.
+  logic [3:0] held_pending;
+
+  assign held_pending = (cur_illegal ? 4'b0001 : unit_mode ? unit_exists_q : strided_exists_q) & ~cur_issued;
+  assign first_onehot[0] = cur_first | held_pending[0];
+  assign first_onehot[1] = ~first_onehot[0] & held_pending[1];
+  assign first_onehot[2] = ~first_onehot[0] & ~held_pending[1] & held_pending[2];
+  assign first_onehot[3] = ~first_onehot[0] & ~held_pending[1] & ~held_pending[2];
+  assign first_slot = {first_onehot[3] | first_onehot[2], first_onehot[3] | first_onehot[1]};
+
+  always_ff @(posedge clk) begin
+    if (rst_n && cur_first) begin
+      assert (pending == 4'b0000 || pending[0]);
+    end
+    if (rst_n && !cur_first) begin
+      assert (held_pending == pending);
     end
   end
 
-  // An indexed store has its data beat behind its index beat
-  assign store_lane = unit_mode ? first_slot : element_position[first_slot][5:4];
-  assign store_entry = lane_pointer[store_lane] ^ indexed_mode;
+  // Lane of the store data
+  // A strided or indexed slot lies in the group's low lane, held one-hot in
+  // lane_low_hit, except the upper two slots of a 64-bit group. An indexed store
+  // has its data beat behind its index beat.
+  assign store_upper = cur_size == 2'd3 && (first_onehot[2] || first_onehot[3]);
+  assign store_entries = lane_pointer ^ {4{indexed_mode}};
   assign store_amount = unit_mode ? cur_offset : element_rotate[first_slot];
 
   always_comb begin
-    chunk_select = '0;
-    chunk_select[{store_lane, store_entry}] = 1'b1;
+    if (unit_mode) begin
+      store_lanes = first_onehot;
+    end else if (store_upper) begin
+      store_lanes = cur_group[0] ? 4'b1000 : 4'b0010;
+    end else begin
+      store_lanes = lane_low_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && cur_valid && !unit_mode) begin
+      assert (store_lanes == 4'b0001 << element_position[first_slot][5:4]);
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      chunk_select[2*n] = store_lanes[n] & ~store_entries[n];
+      chunk_select[2*n + 1] = store_lanes[n] & store_entries[n];
+    end
     store_chunk = '0;
     for (int k = 0; k < 8; k++) begin
       store_chunk = store_chunk | ({128{chunk_select[k]}} & lane_entry[128*k +: 128]);
