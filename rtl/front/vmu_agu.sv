@@ -130,10 +130,10 @@ module vmu_agu (
   logic [3:0]   req_free;
   logic         store_hold;
   logic [3:0]   pending;
-  logic [3:0]   issue;
+  (* keep *) logic [3:0] issue;
   logic         go;
-  logic         local_issue;
-  logic         group_done;
+  (* keep *) logic local_issue;
+  (* keep *) logic group_done;
   logic         need_drain;
   logic         drain_step;
   logic         cur_finish;
@@ -429,12 +429,24 @@ module vmu_agu (
   // The group's completion and a local fault's issue are formed the same way
   // from the whole group, rather than from the four issue bits, because the
   // command state, the lane pops and the command queue all wait for them.
+  // Each choice has a mask of the banks that stop it, those it needs and, for a
+  // store, those that still hold the store data, already ANDed with
+  // req_valid_q, so req_ready meets the masks and nothing else. The masks and
+  // the choices are kept as nets: synthesis takes req_ready for an early input
+  // and otherwise folds it deep into the slot logic (r28: 17 gates from the pin).
   logic [3:0] slot_ok;
   logic [3:0] need_all;
   logic [3:0] need_fault;
   logic       fault_ok;
   logic       all_ok;
-  logic       store_ok;
+  logic [3:0] store_wait;
+  logic [3:0] group_store_wait;
+  (* keep *) logic [3:0] issue_wait [4];
+  (* keep *) logic [3:0] fault_wait;
+  (* keep *) logic [3:0] group_wait;
+
+  assign store_wait = cur_store ? req_valid_q & req_store : 4'b0000;
+  assign group_store_wait = pending != 4'b0000 ? store_wait : 4'b0000;
 
   always_comb begin
     logic       early;
@@ -463,7 +475,8 @@ module vmu_agu (
         end
       end
       slot_ok[j] = pending[j] && early && !local_before && !store_before;
-      issue[j] = slot_ok[j] && (need & ~req_free) == 4'b0000 && !(cur_store && store_hold);
+      issue_wait[j] = (req_valid_q & need) | store_wait;
+      issue[j] = slot_ok[j] && (issue_wait[j] & ~req_ready) == 4'b0000;
       if (slot_ok[j] && local_fault[j]) begin
         fault_ok = 1'b1;
         need_fault = need;
@@ -479,9 +492,10 @@ module vmu_agu (
   end
 
   assign all_ok = go && ((pending & ~slot_ok) == 4'b0000);
-  assign store_ok = !(cur_store && store_hold) || pending == 4'b0000;
-  assign local_issue = fault_ok && (need_fault & ~req_free) == 4'b0000 && store_ok;
-  assign group_done = all_ok && (need_all & ~req_free) == 4'b0000 && store_ok;
+  assign fault_wait = (req_valid_q & need_fault) | group_store_wait;
+  assign group_wait = (req_valid_q & need_all) | group_store_wait;
+  assign local_issue = fault_ok && (fault_wait & ~req_ready) == 4'b0000;
+  assign group_done = all_ok && (group_wait & ~req_ready) == 4'b0000;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -493,11 +507,23 @@ module vmu_agu (
     end
   end
 
-  assign need_drain = local_issue && !cur_illegal && (cur_store || indexed_mode);
+  // A group that is done with a fault slot chosen has issued that slot too,
+  // since the fault's banks are among the group's, so the terms below take
+  // fault_ok, which is early, in place of local_issue.
+  logic fault_ends;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(group_done && fault_ok) || local_issue);
+    end
+  end
+
+  assign fault_ends = cur_illegal || !(cur_store || indexed_mode);
+  assign need_drain = local_issue && !fault_ends;
   assign drain_step = cur_valid && cur_drain && data_ok;
-  assign cur_finish = (group_done && last && !local_issue) || (local_issue && !need_drain) || (drain_step && last);
-  assign advance = (group_done && !last && !local_issue) || (drain_step && !last);
-  assign consume = (group_done && !local_issue) || drain_step;
+  assign cur_finish = (group_done && last && !fault_ok) || (local_issue && fault_ends) || (drain_step && last);
+  assign advance = (group_done && !last && !fault_ok) || (drain_step && !last);
+  assign consume = (group_done && !fault_ok) || drain_step;
   // The command registers load whenever the AGU is free to take a command, whether one comes or not, so that their
   // enables do not wait for the command port (whose command reaches here in its acceptance cycle); cur_valid and
   // the state with a reset follow start_take alone, and nothing reads the command registers while cur_valid is low.
