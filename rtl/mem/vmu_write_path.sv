@@ -252,7 +252,6 @@ module vmu_write_path
     way_ppn = '0;
     head_ppn = capture_head ? '0 : slot_ppn[slot_head];
     for (int w = 0; w < WAYS; w++) begin
-      capture_way[w] = (slot_way[capture_slot] == 2'(w));
       way_ppn = way_ppn | ({PPN_BITS{capture_way[w]}} & tag_ppn[w*PPN_BITS +: PPN_BITS]);
       head_ppn = head_ppn | ({PPN_BITS{capture_head & capture_way[w]}} & tag_ppn[w*PPN_BITS +: PPN_BITS]);
     end
@@ -299,9 +298,25 @@ module vmu_write_path
     end
   end
 
+  // The way of the read slot is decoded at the grant, so the tag select in the
+  // capture cycle waits for no slot select. A fetch reads the slot that is
+  // written in the same cycle, whose way is still the accepted drain's.
+  logic [1:0] read_way;
+
+  assign read_way = retry_read ? slot_way[slot_head] : accept_way;
+
   always_ff @(posedge clk) begin
     if (tag_grant) begin
       capture_slot <= read_slot;
+      for (int w = 0; w < WAYS; w++) begin
+        capture_way[w] <= (read_way == 2'(w));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && capture) begin
+      assert (capture_way == WAYS'(1) << slot_way[capture_slot]);
     end
   end
 
@@ -340,8 +355,9 @@ module vmu_write_path
   end
 
   // Close request for a store miss, the cycle after it is taken
-  logic [SLOT_BITS-1:0] close_slot;
-
+  // The line is kept in its own register rather than read from the slot, so
+  // that the miss queue's close compare starts from a flip-flop and not from a
+  // slot select behind it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close_valid <= 1'b0;
@@ -351,11 +367,9 @@ module vmu_write_path
   end
 
   always_ff @(posedge clk) begin
-    close_slot <= slot_tail;
+    close_ppn <= accept_ppn;
+    close_set <= accept_set;
   end
-
-  assign close_ppn = slot_ppn[close_slot];
-  assign close_set = slot_set[close_slot];
 
   // Write address and data
   // Each channel reads the two output entries in order from its own pointer.
