@@ -336,7 +336,7 @@ if {$repair_on} {
     set stopped_on {}
     for {set attempt 0} {$attempt <= $retries} {incr attempt} {
       set drt_log ""
-      if {![catch {tee -variable drt_log [list detailed_route -droute_end_iter $passes -verbose 1]} message]} {
+      if {![catch {tee -variable drt_log [list detailed_route -droute_end_iter $passes -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt]} message]} {
         set routed 1
         break
       }
@@ -404,7 +404,7 @@ if {$repair_on} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
       }
-      detailed_route -droute_end_iter $passes -verbose 1
+      detailed_route -droute_end_iter $passes -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
     }
   }
   filler_placement $::env(FILL_CELLS)
