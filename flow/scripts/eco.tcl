@@ -3,6 +3,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
+# The flow's stages each set the cells that repairs must not use; this run has to as well. Without them r28's and
+# r29's design repair put an HB1xp67 on a 155 um wire into u_front.u_agu.req_mask[52] (0.80 ns of slew, setup -339 ps
+# at sign-off).
+set_dont_use $::env(DONT_USE_CELLS)
 set eco_dir $::env(ECO_RESULTS_DIR)
 file mkdir $eco_dir
 
@@ -312,9 +316,12 @@ if {$repair_on} {
   # The new wires may pass through tiles that the level's reduced capacity counts as full; the detailed router
   # resolves those.
   global_route -end_incremental -allow_congestion
-  # VMU_ECO_DRY stops before detailed routing, with a report on placement parasitics for the new wires, for trying the
+  # VMU_ECO_DRY stops before detailed routing, with a report on global routing's estimates, for trying the
   # repairs on a routed database without the router's memory.
   if {[info exists ::env(VMU_ECO_DRY)] && $::env(VMU_ECO_DRY) ne "" && $::env(VMU_ECO_DRY)} {
+    # Every net takes global routing's estimate here: the new nets have no extracted wires, and timing them as bare
+    # pins hid r28's long HB1xp67 wire.
+    estimate_parasitics -global_routing
     puts [format "eco: dry run, worst setup %.1f ps, worst hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
       [expr {[sta::worst_slack_cmd min] * 1e12}]]
     report_tns
