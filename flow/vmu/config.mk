@@ -119,8 +119,11 @@ export VMU_GRT_CLOCK_BALANCE = 98
 # buffers, -70 ps left); the ECO stage takes what is left.
 export VMU_CTS_REPAIR = -max_buffer_percent 30
 # The ECO stage's detailed routing: r26's 1,055 new and resized hold cells left 1,026 violations after the first pass
-# and 116 after the second (the stage's default of 2 passes); the full route of r26 reached 0 in its eighth.
-export ECO_ROUTE_PASSES = 10
+# and 116 after the second (the stage's default of 2 passes); the full route of r26 reached 0 in its eighth. r28's and
+# r29's stood at 355 and 356 from the fifth pass to the tenth, each of those passes taking seconds, and sign-off's
+# routing check found a short of a signal to VDD on M3 in r29. The passes after the tenth follow the router's own
+# schedule of costs, as in the flow's detailed route (64 passes).
+export ECO_ROUTE_PASSES = 40
 # The ECO stage sizes for setup before it repairs hold (flow/scripts/eco.tcl): on r26's routed database the failing
 # setup endpoints at sign-off went from 569 to 101 and the output setup failures from 191 to 10 (run r27).
 export VMU_ECO_SETUP = 1
