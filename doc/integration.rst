@@ -97,7 +97,9 @@ Power
 
 The block's supply is its grid of M8 and M9 straps. The chip places VDD and VSS
 bumps over the block on a 50 um pitch in a checkerboard, and the IR analysis
-assumes a bump at each of those sites. The block has one supply and no power
+assumes a bump at each of those sites. The block expects the first site 12.5 um
+in from its west edge and 45 um up from its south edge, with VDD there; the M9
+and M8 straps are centred under the bump columns and rows. The block has one supply and no power
 switches.
 
 Peak power is a unit-stride load stream hitting all four banks while refills run

@@ -434,8 +434,10 @@ top         M8, M9         straps fed from the bumps
 ==========  =============  ===============================================================
 
 The bumps sit on a 50 um pitch over the block in a checkerboard of VDD and VSS,
-about 32 sites over 375 x 194 um. The IR analysis is fed at the bump locations,
-not along the top straps.
+32 sites over 375 x 207 um. The first site is 12.5 um in from the west edge and 45
+um up from the south edge, so the last row lies over the physical tags, which are
+the densest load at the top. The IR analysis is fed at the bump locations, not
+along the top straps.
 
 Peak power is a unit-stride load stream hitting all banks while refills run at the
 full fabric rate. The workload run marks that phase with ``FIGURE peak_from_ns``
