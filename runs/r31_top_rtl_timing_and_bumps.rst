@@ -140,6 +140,25 @@ wires yet. The synthesis count is over the bar of 48,000: the merge's kept nets
 and the new registers took it from 47,672 to 50,614 (Yosys's own count 50,623 on
 the branch).
 
+After the run the clocks row was removed and the other rows were brought up to
+r31. The bank's whole run on ``b0ea7a8`` ended ``SIGNOFF PASS`` (27 checks), and
+``signoff run --only levels`` and ``--only clocks`` (38 of 38 items) on r31
+then passed. No second whole run of the top was made.
+
+Own checks
+----------
+
+``make own-checks`` on ``b0ea7a8`` (the targets and ``nested_pins.py`` again once
+the bank's run had written its figures): scan shift through the eight chains
+passes at both levels (top 26,786 scan flops in chains of 1,253 to 1,254 own
+flops, 3,374 shifts), the four-state reset run passes, and ``nested_pins.py``
+passes (868 of 868). Flat timing fails: func SS setup -124.9 ps and hold -8.9
+ps, func FF hold -35.6 ps, tap SS setup -1,079.9 ps on the ``reg_clk`` budget.
+The top's registers on the banks' pins now lie within 43.8 ps of the banks' port
+registers at SS (bar 47 ps; r28: 60 to 62 ps). Failing targets: placed cells of
+both levels 188,014 (plan about 112,000), the bank's slow view 48.3 ps from its
+tree, and the IR of the two levels, 2.55% against 2.4%.
+
 .. image:: pictures/r31_top_routed.png
    :width: 100%
 

@@ -9,43 +9,41 @@ write through. It is built in ASAP7 at 1.066 GHz with 25 SRAM macros, scan, an
 IEEE 1149.1 TAP and a March C- memory BIST, as one top level (`vmu`) with four
 identical hardened bank partitions (`vmu_bank`).
 
-![The top after routing, run r28](runs/pictures/r28_top_routed.png)
+![The top after routing, run r31](runs/pictures/r31_top_routed.png)
 
 ## Status
 
 The bank's figures come from run r13 (RTL of commit `4ed0f93`, flow of commit
-`6c9571f`) and its whole sign-off run again on commit `093f81f`. The top's come
-from run r28 (RTL of commit `462ae4b`, synthesized again with the registers'
-names kept; flow of commits `408216c` to `6b48c8d`; whole sign-off run on `main`
-at `6b48c8d`, own checks on the same commit), from r27 (r26's routed database
-through the ECO stage with setup sizing, whole sign-off run at `4be1777`), from
-r26 and r25, and from r22 or r19 where none of these has a figure. The bench
-figures come from the sign-off run of r28 (commit `6b48c8d`, whose RTL is
-`462ae4b`'s). The run records in `runs/` name the commit of each run.
+`6c9571f`) and its whole sign-off runs again on commits `093f81f` and `b0ea7a8`.
+The top's come from run r31 (RTL of the merge `49ce8f1`, flow of commits
+`35f0c43` to `59acde4`, bump sites of `69bdad0`; whole sign-off run and own
+checks on `main` at `b0ea7a8`), and from r28 or earlier runs where r31 has no
+figure. The bench figures come from r31's sign-off run. The run records in
+`runs/` name the commit of each run.
 
 The bank (`vmu_bank`) is signed off: routed on M2 to M5 so that its view leaves
 M6 to the top but for its supply pins, its whole sign-off run ends
-`SIGNOFF PASS` (run r13, run again on `093f81f`): setup +0.09 ps and hold +6.2 ps
-at the worst mode and corner, IR drop 0.69%, DRC, LVS and routing clean, 24 of 24
-gate-level runs.
+`SIGNOFF PASS` (run r13, run again on `093f81f` and `b0ea7a8`): setup +0.09 ps
+and hold +6.2 ps at the worst mode and corner, IR drop 0.69%, DRC, LVS and
+routing clean, 24 of 24 gate-level runs.
 
 The top (`vmu`) has been through detailed routing, the ECO stage, streaming and
-a whole sign-off run four times (r19, r22, r26, r28), and r26's routed database
-once more through the ECO stage (r27). r28 was synthesized again so that its
-registers keep the RTL's names and encoding, and its RTL match now passes. Its
-ECO stage repairs slew, setup by sizing, and hold in func mode and with
-`test_mode` at 1, against port budgets measured on the built tree: hold went to
--3.0 ps at worst (r27: -41.0 ps). But the stage's incremental routing stopped on
-a pin without an access point, and its fallback, which routes every signal net
-again, undid its setup and slew repairs: setup -338.0 ps on 268 endpoints
-(before the stage -68.6 ps in the flow's report; r27: -120.8 ps on 101). r28's
-whole run ended `SIGNOFF FAIL` with 23 checks passing, failed only on the RTL
-match's pending row, which had nothing left to cover; with the rows brought up
-to r28 the run made again on the same database ends `SIGNOFF OPEN` with 25 checks
-passing (r27: 23). Open: setup and
-output setup, hold of a few ps, clock slew 176 ps at TT on 18 pins, 79 data pins
-over the slew limit and 7 over the capacitance limit, IR drop 2.61% at the alias
-tags (bar 1.7%) and the DRC tool row. RTL freeze is not declared.
+a whole sign-off run five times (r19, r22, r26, r28, r31), and r26's and r28's
+routed databases once more through the ECO stage (r27, r29). r31 carries five
+RTL timing changes (miss queue, write path, AGU), the bumps moved so that their
+last row lies over the alias tags, and an ECO stage that now sets the flow's
+dont-use cells (r28's and r29's -339 ps came from a dont-use buffer that the
+stage's own repair had put on a 155 um wire), retries its route where a pin
+loses its access points, and buffers clock pins over the slew limit. Setup is
+-89.4 ps at SS (r28: -338.0 ps), clock slew passes, IR drop is 1.76% and 1.86%
+against 1.7% (r28: 2.61% and 2.32%), and LVS, routing, the RTL match and the
+gate-level runs pass. r31's whole run ended `SIGNOFF FAIL` with 23 checks
+passing, failed only on the clocks check's pending row, which had nothing left
+to cover, and on the levels check, which needed the bank's whole run made again
+after the RTL merge; both pass in runs of their own since (see Open). Open: setup,
+output setup, hold of up to -35.6 ps at FF behind the ECO stage's clock buffers,
+25 data pins over the slew limit, IR drop and the DRC tool row. RTL freeze is
+not declared.
 
 Closed:
 
@@ -135,57 +133,73 @@ Closed:
   clock buffers are connected before its parasitic estimates (EST-0104 in r28).
 - Lockup latches stay DLLx1 through global routing's repair (commit `6446c7f`,
   first run in r28; see the own targets below).
+- RTL timing changes for r28's worst setup groups (merge `49ce8f1`): the store
+  miss's close in its own registers and compared against the scheduler's PPN
+  and set, the banks' miss lines compared pairwise at the pins, the write path's
+  way decoded at the tag grant, the AGU's store chunk select one-hot, and
+  `req_ready` meeting per-choice masks; by the flow's synthesis timed without
+  wires, 18 to 8 gates on the install path and 29 to 15 into `store_merged_q`.
+  Bench, unit benches, coverage, four-state run and mutant draws pass, and so
+  does the RTL match in r31.
+- The ECO stage (r29, r31): the flow's dont-use cells are set (r28's -338.0 ps
+  came from an HB1xp67 that the stage's design repair put on a 155 um wire), its
+  route retries around a pin without access points instead of routing the block
+  again (r29 stopped on the same pin as r28 and went on), it writes its router
+  markers and runs 40 passes, and clock pins over 50 ps at SS get a buffer near
+  them. r31: route to 0 markers in 5 passes; clock slew passes at sign-off
+  (r28: 176.3 ps at TT on 18 pins); LVS and routing pass.
+- Bumps from (12.5, 45) um with the tags 5 um under the last row: IR drop from
+  2.61% and 2.32% (r28) to 1.76% and 1.86% (r31), global routing still without
+  overflow.
+- The top's registers on the banks' pins within 43.8 ps of the banks' port
+  registers at SS (own target, bar 47 ps; r28: 60 to 62 ps).
+
 Open:
 
-- The ECO stage's routing (r28): its incremental detailed routing stopped on
-  DRT-1231 (the D pin of `u_front.g_receive[0].u_receive.data_q[1][57]` without
-  an access point), and the fallback routed every signal net again, ending with
-  355 markers of the router that no pass removed (sign-off's routing check and
-  its DRC run on 160 of 798 windows find none of them). The repairs made on the
-  extracted wires do not hold on the new ones. Next: the stage again on its own
-  result, and the cause of the pin without an access point.
-- Top setup: -338.0 ps at SS on 268 endpoints, 9.2 ns in all (r28, after the
-  fallback reroute), worst `u_front.u_agu.record_size[0]` to `req_mask[52]`
-  through `wire29216` on 31.75 fF. Before the ECO stage the flow's report gave
-  -68.6 ps, and the stage's sizing -40.7 ps on the extracted wires. r27 (r26's
-  database, no reroute): -120.8 ps on 101, from `u_bank3/req_ready` into a clock
-  gate's enable; the AGU's issue waits on the banks' `req_ready` in the same
-  cycle (`vmu_agu.sv`, `req_free`), which a registered ready would take off the
-  path (an RTL change not made). Tap mode at TT: -27.6 ps on a scan hop.
-- Top output setup: -7.4 ps on 12 outputs (`axi_wdata`) in r28 (r27: -9.8 ps on
-  10). In tap mode `reg_rdata` misses the `reg_clk` budget that the limits
+- Top setup (r31): -89.4 ps at SS on 1,524 of 22,320 endpoints, 34.4 ns in all,
+  worst `u_front.u_agu.cur_first` to `store_merged_q[103]`. The flow's report
+  before the ECO stage gave -75.8 ps; the stage's sizing reached -44.9 ps on the
+  extracted wires with its new nets timed as bare pins, and did not hold after
+  its route. From global routing on, the worst endpoint was the enable of the
+  clock gate over the AGU's `cur_address` registers, whose clock comes 234 ps
+  before theirs. In tap mode a scan hop from `scan_lockup_3_6` misses by 317.4
+  ps at SS (102.9 ps at TT). Next: a second pass of the ECO stage on its own
+  result, and the clock gate's place in the tree.
+- Top hold (r31): -35.6 ps at FF on 53 endpoints, -26.3 ps at TT, -8.9 ps at SS,
+  on registers that the ECO stage's clock slew step put behind buffers of their
+  own (`finish_slot`, `store_amount_q`); the stage repaired hold to +5.0 ps on a
+  view where those clock nets had no wires yet.
+- Top output setup: -12.1 ps on 25 outputs (`axi_wdata`) in r31 (r28: -7.4 ps on
+  12). In tap mode `reg_rdata` misses the `reg_clk` budget that the limits
   set, which misstates the plan (row in `signoff/pending`).
-- Top hold after the ECO stage (r28): -1.5 ps at SS on 2 endpoints in func
-  (`lane3_st_data[46]`), -3.0 ps in shift and tap, -0.5 ps at FF on a miss queue
-  scan hop (r27: -41.0 ps at FF in shift and tap, -6.2 ps in func).
-- Clock slew 176.3 ps at TT on 18 pins (bar 60 ps), worst
-  `u_front.u_return.finish_slot[1]`, on tree nets where one buffer drives
-  registers far apart; 79 data pins over 320 ps of slew at SS (worst 0.80 ns)
-  and 7 over the capacitance limit, behind the reroute (r28; r27: 117 pins, no
-  capacitance failure).
-- IR drop at the top: 2.61% (VSS) and 2.32% (VDD) at the alias tags (r28), against
-  1.7%. The tags sit on the north edge 25 to 30 um beyond the last row of bumps.
-  Own probes (r25 record): spread along the edge 2.34%, lowered to y 183.6 um
-  2.04%; wider M8 and M9 straps do not fit the spacing rule at the 5 um pitch. No
-  layout that was probed reaches the bar.
+- 25 data pins over 320 ps of slew at SS (worst 0.44 ns), none over the
+  capacitance limit (r31; r28: 79 and 7).
+- IR drop at the top: 1.76% (VSS) and 1.86% (VDD) at the alias tags (r31),
+  against 1.7%; the worst point away from the tags is at 1.29%.
+- Top cells after synthesis: 50,614 in sign-off's count (bar 48,000; r28:
+  47,672), after the RTL timing changes and their kept nets.
+- r31's whole run failed on two rows that were not the layout's: the clocks
+  check's pending row (the check passes; row removed), and the levels check,
+  which needed the bank's whole run made again after the merge. The bank's
+  whole run on `b0ea7a8` then ended `SIGNOFF PASS` (27 checks), and on r31
+  `signoff run --only levels` and `--only clocks` (38 of 38 items) pass with the
+  rows brought up to r31. No second whole run of the top was made, so r31 has
+  no whole run that ends `SIGNOFF OPEN`.
 - The limits give `reg_clk` and the `reg_` port budgets in shift and tap mode,
   where the plan runs the register port on `clk` (test_mode at 1); the row in
   `signoff/pending` says so.
-- DRC at the top: 781 markers of M4.W.3 on the kit macros' pins inside the bank
-  (r28; tool row; the own check `scripts/checks/nested_pins.py` stands in).
-- RTL freeze is not declared: the setup path from the banks' `req_ready` through
-  the AGU's issue calls for an RTL change, not yet made.
-- Own checks on r28's final netlists (`make own-checks` on commit `6b48c8d`):
-  scan shift passes (top 26,750 scan flops in chains of 1,248 to 1,249 own
-  flops, 3,369 shifts; bank 548 shifts), the four-state reset run passes, and the
-  DRC tool row's stand-in passes (781 of 781 markers); flat timing fails (func SS
-  setup -338.0 ps, hold +6.2 ps; func FF hold -4.2 ps; shift FF hold -0.7 ps; tap
-  SS setup -1,079 ps on the `reg_clk` budget); the targets fail on 186,530
-  placed cells at both levels (plan about 112,000; the top alone 69,662 against
-  the plan's 16,000), the top's registers on the banks' pins 60 to 62 ps from the
-  banks' port registers at SS (bar 47 ps; r26: 59 to 80), the bank's slow view
-  48.3 ps from its tree, and the IR shares of the two levels (3.30% against
-  2.4%). The lockup latches target passes: all 16 at the top are DLLx1.
+- DRC at the top: 868 markers of M4.W.3 on the kit macros' pins inside the bank
+  (r31; tool row; the own check `scripts/checks/nested_pins.py` stands in and
+  passes, 868 of 868).
+- RTL freeze is not declared: setup is still open, and the return unit's head
+  registers and the AGU's `index_hit` and `cur_mode` paths were not changed.
+- Own checks on r31's final netlists (`make own-checks` on `b0ea7a8`): scan
+  shift passes (top 3,374 shifts; bank 548), the four-state reset run passes,
+  and the DRC tool row's stand-in passes; flat timing fails (func SS setup
+  -124.9 ps, hold -8.9 ps; func FF hold -35.6 ps; tap SS setup -1,079.9 ps on the
+  `reg_clk` budget); the targets fail on 188,014 placed cells at both levels
+  (plan about 112,000), the bank's slow view 48.3 ps from its tree, and the IR
+  shares of the two levels (2.55% against 2.4%).
 - The bank's ECO stage stays off (`VMU_ECO_REPAIR = 0`): rerouting r11's final
   database with no cell changed left 332 spacing violations that the database
   itself does not have. r13 needed no ECO, so this was not looked at again.
@@ -203,28 +217,28 @@ Open:
 | load hit latency, command to lane | at most 10 cycles | 10 | bench, run workload |
 | miss with a TLB hit, command to AR | at most 11 cycles | 10 | bench, run workload |
 | March C- from the TAP, every macro reported | under 5,000 cycles | 3,604 | bench, run bist |
-| bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists | bench, gatesim (r13 and the bank's run on `093f81f`, r28) |
-| coverage of lines and branches | 90% | top 99.6% and 99.1%, bank 98.7% and 97.1% | coverage, sign-off runs on `6b48c8d` (top) and `093f81f` (bank) |
+| bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists | bench, gatesim (r13 and the bank's run on `093f81f`, r31) |
+| coverage of lines and branches | 90% | top 99.6% and 99.2%, bank 98.7% and 97.1% | coverage, sign-off runs on `b0ea7a8` (top) and `093f81f` (bank) |
 | cells per bank after synthesis | about 24,000 | 23,316 in Yosys's count, 21,062 in sign-off's, at `REQ_DEPTH` 9 | r13 |
-| bank starting utilization | 56% | 56.4% | own targets, r28 |
-| top cells after synthesis | at most 48,000 | 47,672 | r28 sign-off (r26: 47,894 with FSM re-encoding) |
-| placed cells, both levels | about 112,000 | 186,530 (over) | own targets, r28 |
-| channels between banks | at most 10 um | 8.21 um | own targets, r28 |
-| SLVT share of cells | at most 32% | bank 16.6%, top 9.3%, both 13.9% | own targets, r28 |
-| scan chains | 8 per level, within 2% | bank 523 to 524 flops (0.19%), top 1,248 to 1,249 own flops (0.08%) | own targets, r28 |
-| lockup latches (DLLx1) where a chain changes clock tree | every such place | bank all 8, top all 16, all DLLx1 | own targets, r28 (r26: 8 sized up) |
+| bank starting utilization | 56% | 56.4% | own targets, r31 |
+| top cells after synthesis | at most 48,000 | 50,614 (over) | r31 sign-off (r28: 47,672, before the RTL timing changes) |
+| placed cells, both levels | about 112,000 | 188,014 (over) | own targets, r31 |
+| channels between banks | at most 10 um | 8.21 um | own targets, r31 |
+| SLVT share of cells | at most 32% | bank 16.6%, top 8.4%, both 13.5% | own targets, r31 |
+| scan chains | 8 per level, within 2% | bank 523 to 524 flops (0.19%), top 1,253 to 1,254 own flops (0.08%) | own targets, r31 |
+| lockup latches (DLLx1) where a chain changes clock tree | every such place | bank all 8, top all 16, all DLLx1 | own targets, r31 |
 | bank timing, SS and FF, every mode | 0 ps | setup +0.09 ps, hold +6.2 ps | r13 |
 | bank IR drop | at most 0.7% | 0.69% | r13 |
 | DRC, LVS, routing of the bank | no violation | none; `SIGNOFF PASS` | r13 |
-| top global routing overflow | 0 | 0 | r18 to r22, r24 to r26, r28 |
-| top detailed routing | no violation | 0, 38.9 min on 12 threads; after the ECO stage's fallback reroute 355 router markers, none found by sign-off's routing check | r28 (r26: 0 after the ECO stage) |
-| top setup, func, SS | 0 ps | -338.0 ps, 268 of 22,249 endpoints, after the ECO stage's fallback reroute (-120.8 ps on 101 in r27) | r28 sign-off |
-| top hold, every mode and corner | 0 ps | -3.0 ps (shift and tap, SS, 2 endpoints), -1.5 ps in func (r27: -41.0 ps) | r28 sign-off |
-| top IR drop | at most 1.7% at the top (2.4% with the bank) | 2.61% (VSS), 2.32% (VDD); 3.30% with the bank | r28 sign-off, own targets |
-| top DRC, LVS, routing | no violation | DRC: 781 markers on the kit macros' pins inside the bank (tool row, own stand-in passes); LVS and routing pass | r28 sign-off |
-| registers on the banks' pins against the banks' port registers, SS | at most 47 ps apart | 60 to 62 ps (FF: 40 to 57 ps) | own targets, r28 |
-| flat timing across the levels, func, SS | 0 ps | setup -338.0 ps, hold +6.2 ps (func FF hold -4.2 ps) | own flat timing, r28 |
-| scan shift through every chain of the final netlists | passes | bank 548 shifts (r13), top 3,369 shifts over 26,750 scan flops (r28) | own netlist checks |
+| top global routing overflow | 0 | 0 | r18 to r22, r24 to r26, r28, r31 |
+| top detailed routing | no violation | 0 in 8 passes, 34.7 min on 12 threads; after the ECO stage 0 in 5 passes | r31 (r29: 356 markers left after the stage, one VDD short found at sign-off) |
+| top setup, func, SS | 0 ps | -89.4 ps, 1,524 of 22,320 endpoints (r28: -338.0 ps on 268, behind a dont-use buffer of the ECO stage) | r31 sign-off |
+| top hold, every mode and corner | 0 ps | -35.6 ps (FF, 53 endpoints behind the ECO stage's clock buffers), -8.9 ps at SS (r28: -3.0 ps) | r31 sign-off |
+| top IR drop | at most 1.7% at the top (2.4% with the bank) | 1.76% (VSS), 1.86% (VDD); 2.55% with the bank (r28: 2.61%, 2.32%, 3.30%) | r31 sign-off, own targets |
+| top DRC, LVS, routing | no violation | DRC: 868 markers on the kit macros' pins inside the bank (tool row, own stand-in passes); LVS and routing pass | r31 sign-off |
+| registers on the banks' pins against the banks' port registers, SS | at most 47 ps apart | 43.8 ps (FF: 34.4 ps) | own targets, r31 |
+| flat timing across the levels, func, SS | 0 ps | setup -124.9 ps, hold -8.9 ps (func FF hold -35.6 ps) | own flat timing, r31 |
+| scan shift through every chain of the final netlists | passes | bank 548 shifts (r13), top 3,374 shifts over 26,786 scan flops (r31) | own netlist checks |
 
 ## Using the repository
 
