@@ -71,8 +71,12 @@ budget $outside 420 cmd_*
 budget $outside 470 mmu_*
 
 # register port
-if {$vmu_mode in {shift tap}} {
+# In shift mode its domain runs on clk at the shift period and keeps the port's 1.8 ns. In tap mode it runs on clk at
+# speed, the host holds its inputs low and nothing samples its outputs, so they are timed with no external budget.
+if {$vmu_mode eq "shift"} {
   budget $outside 1800 {reg_ack reg_rdata[*]}
+} elseif {$vmu_mode eq "tap"} {
+  budget $outside 0 {reg_ack reg_rdata[*]}
 } else {
   budget [at_mean_arrival reg_clk] 1800 {reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}
 }

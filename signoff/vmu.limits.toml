@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 48000
 
 [limits]
 ir_drop_pct = 1.7
@@ -24,9 +24,10 @@ modes = ["func", "bist", "tap"]
 period_ns = 0.938
 uncertainty_ns = [0.008, 0.028]
 
+# register port clock; in shift and tap its domain runs on clk through the test clock mux
 [[timing.clock]]
 name = ["reg_clk"]
-modes = ["func", "shift", "bist", "tap"]
+modes = ["func", "bist"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.028]
 
@@ -72,12 +73,22 @@ output_ns = [0.0, 0.470]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# register port, against reg_clk
+# register port, against reg_clk, and against clk at the shift period
 [[timing.port]]
 name = ["reg_*"]
-modes = ["func", "shift", "bist", "tap"]
+modes = ["func", "shift", "bist"]
 input_ns = [0.0, 1.8]
 output_ns = [0.0, 1.8]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# register port in TAP access: its domain runs on clk at speed, the host holds
+# its inputs low and nothing samples its outputs, so it is timed without a budget
+[[timing.port]]
+name = ["reg_*"]
+modes = ["tap"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -116,3 +127,9 @@ max = 11.0
 [[goal]]
 figure = "bench_max_bist_cycles"
 max = 4999.0
+
+# outline: a 2:1 rectangle (400 x 200 um at most) around four banks at 56%
+# starting utilization in a row, channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 80000.0

@@ -112,6 +112,13 @@ if {$level eq "vmu_bank"} {
       verdict "TLB in the east column" [expr {$column <= $::env(EAST_COLUMN)}] "$column um from the east edge"
     }
   }
+  # The outline is a 2:1 rectangle, within one step of the banks' 2.16 um grid (specification, Floorplan).
+  set die_width [expr {double([$die dx]) / $dbu}]
+  set die_height [expr {double([$die dy]) / $dbu}]
+  set off [expr {abs($die_width - 2 * $die_height)}]
+  verdict outline [expr {$off <= 2.16 + 1e-6}] \
+    [format "%.3f x %.3f um, %.3f:1, width %.3f um from twice the height (at most 2.16)" $die_width $die_height \
+      [expr {$die_width / $die_height}] $off]
   set banks [lsort -integer -index 0 $banks]
   set channels {}
   for {set bank 1} {$bank < [llength $banks]} {incr bank} {
