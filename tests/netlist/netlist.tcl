@@ -220,8 +220,13 @@ proc read_netlist {file} {
       }
     } elseif {[regexp {^(\\\S+|\w+)\s+(\\\S+|\w+)\s*\((.*)\)$} $statement -> cell instance connections]} {
       set pins {}
-      foreach {all pin expression} [regexp -all -inline {\.(\w+)\s*\(((?:[^()\\]|\\\S+\s)*)\)} $connections] {
+      set connection {\.(\w+)\s*\(((?:[^()\\]|\\\S+\s)*)\)}
+      foreach {all pin expression} [regexp -all -inline $connection $connections] {
         dict set pins $pin $expression
+      }
+      # Anything but commas between the named connections (a positional one, a stray word) is refused, not dropped.
+      if {[string trim [regsub -all $connection $connections ""] " \t\n,"] ne ""} {
+        error "$file: cannot parse the connections of [plain_name $instance] in module $module"
       }
       dict set instances [plain_name $instance] [dict create cell [plain_name $cell] pins $pins raw $instance]
     } else {
