@@ -1,4 +1,6 @@
-# Bad inputs for the physical targets
+# Bad inputs for the checks in scripts/checks
+
+## Physical targets
 
 Each input below makes one target of `scripts/checks/targets.tcl` fail, and was run once against the databases
 of both levels as they stood (bank at `5_1_grt`, top at `3_place`). The `.tcl` files edit a level's database in
@@ -25,7 +27,33 @@ The IR reports name `ir/final_stand_in.txt` with its SHA-256 as the database tha
 takes them as current. In `latency_skewed/` bank 2's clock pin is 80 ps late and the view's clock tree paths are
 60 ps early.
 
+## DRC markers on macro pins
+
 `nested_pins_markers.txt` holds three of r19's `M4.W.3` markers and one at (10, 10) um, off every macro pin. With r19's
 final GDS, `scripts/checks/nested_pins.py` reports `nested_pins: FAIL, 3 of 4 M4.W.3 markers on the M4 supply pins of
 4 fakeram_256x128, 16 fakeram7_64x28` on it, against `PASS, 747 of 747` on the sign-off run's own markers.
 
+## Scan structure
+
+`scan_structure_edit.tcl` writes a copy of a final netlist with one fault, named by its first argument, and
+`scripts/checks/scan_structure.tcl` must fail on that copy. Each case was run once on the bank's final netlist (r13) and
+r33's top netlist, with the copies in `build/checks/`. A bank case is checked alone, and a top case with the bank's
+netlist before it.
+
+```
+tclsh tests/cases/checks/scan_structure_edit.tcl CASE build/checks/CASE.v BANK_NETLIST [TOP_NETLIST]
+tclsh scripts/checks/scan_structure.tcl [BANK_NETLIST] build/checks/CASE.v
+```
+
+| case | edit | line seen |
+|---|---|---|
+| `lockup_to_data` | top: D of the scan flop `_86457_` on the output net of `scan_lockup_0_0` | `SCAN_STRUCTURE ERROR vmu: scan_lockup_0_0 reaches _86457_/D (SDFHx1_ASAP7_75t_L)` |
+| `scan_enable_inverted` | bank: SE of one scan flop through a new `INVx1` | `SCAN_STRUCTURE ERROR vmu_bank: u_queue.entry_data[0][9]$_DFFE_PP_/SE (SDFHx1_ASAP7_75t_L) comes from scan_enable_inverter/Y (INVx1_ASAP7_75t_R), not from scan_en through buffers (enable pins behind it: 1)` |
+| `gate_enable_test_mode` | bank: SE of the clock gate `_41327_` on `test_mode` | `SCAN_STRUCTURE ERROR vmu_bank: _41327_/SE (ICGx1_ASAP7_75t_R) comes from port test_mode, ...` |
+| `block_enable_tied` | top: `scan_en` of `u_bank3` on `1'b0` | `SCAN_STRUCTURE ERROR vmu: u_bank3/scan_en (vmu_bank) comes from the constant 1'b0, ...` |
+| `positional_pin` | bank: SI of `_41380_` connected by position | `cannot parse the connections of _41380_ in module vmu_bank` |
+| a truncated netlist | the first 1,000,000 bytes of the bank's netlist | `cannot parse in module vmu_bank: NOR2x1_ASAP7_75t_R _` |
+| a missing netlist | `build/checks/no_such.v` | `cannot read netlist build/checks/no_such.v` |
+
+Every case ends in `SCAN_STRUCTURE FAIL` with exit status 1. The same script gives `SCAN_STRUCTURE PASS` on the two
+netlists as they are.
