@@ -238,6 +238,61 @@ the bad inputs in ``tests/cases/netlist/``):
   from 4 cycles after reset, and one load through a TLB miss and a line miss
   completes. Data outputs fed by flops without reset stay X and are listed.
 
+Scan structure
+~~~~~~~~~~~~~~
+
+In func, bist and tap mode ``scan_en`` is held at 0, so no SI pin captures, yet
+the setup of the SI pins is still timed there. The hops from a lockup latch into
+an SI pin are the ones that fail at SS in tap mode: ``scan_lockup_4_8`` into
+``u_bist.bist_active`` by 320.7 ps in r33, and ``scan_lockup_3_6`` into
+``u_front.u_return.fifo[8][28]`` by 316.6 ps in r32. Those paths can be cut in
+the modes that hold ``scan_en`` at 0 only while the final netlist has the
+structure below, and ``scripts/checks/scan_structure.tcl`` checks it at each
+level with the reader of ``tests/netlist/``. It runs in ``make own-checks``
+(status file ``scan-structure``).
+
+* Every latch is a ``DLLx1`` named ``scan_lockup_*``. The RTL has no latch, so
+  every latch in a final netlist must be a lockup latch that
+  ``flow/scripts/scan_stitch.tcl`` placed.
+* The output of every lockup latch reaches, through buffers (``BUF*``, ``HB*``)
+  alone, at least one scan input and nothing else. A scan input is the SI pin of
+  a scan flop (``SDF*``), the ``scan_in`` pin of a bank at the top, or a
+  ``scan_out`` port. Any other load, such as a D pin, a gate or a clock pin,
+  fails with its instance and pin, and so does a second driver on the way.
+* Every SE pin of a scan flop and of a clock gate (``ICG*``), and at the top the
+  ``scan_en`` pin of each bank, is driven from the ``scan_en`` port through
+  buffers alone. An inverter or other gate, a tie cell, a constant, another port
+  or an undriven net fails.
+
+The clock gates are part of the rule because synthesis ties their SE low and
+``flow/scripts/scan_swap.tcl`` then connects every one of them to ``scan_en``,
+so that gated flops shift (specification, section Test). Flops without scan have
+no SE pin and are not looked at. The check fails on a missing or unreadable
+netlist and on any statement or pin connection that the reader cannot parse.
+It does not look at the lockup latches' D side or clocks, nor at the order of
+the chains, which the scan shift check traces.
+
+The bank's final netlist (r13) and r33's top netlist pass, in about 11 seconds
+for both:
+
+==============================================  ==========  ==========
+item                                            bank (r13)  top (r33)
+==============================================  ==========  ==========
+lockup latches (``DLLx1``)                      8           16
+SI pins that they reach                         0           8
+bank ``scan_in`` pins that they reach           0           0
+``scan_out`` ports that they reach              8           8
+buffers between the latches and those inputs    8           58
+SE pins of scan flops                           4,190       10,040
+SE pins of clock gates                          53          82
+bank ``scan_en`` pins                           0           4
+buffers in the ``scan_en`` tree                 162         251
+==============================================  ==========  ==========
+
+At the top no lockup latch feeds a bank, because every chain passes through the
+banks before the top's own flops. The bad inputs that were seen to fail are in
+``tests/cases/checks/README.md``.
+
 Checks seen failing
 -------------------
 
