@@ -3,6 +3,13 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# units kept whole
+# Only for counting cells by unit (SYNTH_KEEP_UNITS, module names as in the RTL). Nothing is optimized across a kept
+# unit's boundary, so the sum differs a little from the flat netlist, and the flow must not go on from this one.
+foreach unit [env_var_or_empty SYNTH_KEEP_UNITS] {
+  setattr -mod -set keep_hierarchy 1 "$unit\$*"
+}
+
 # coarse and fine
 # With SYNTH_KEEP_REGISTERS at 1 the registers keep the RTL's names and encoding, so that the final netlist can be
 # matched to the RTL register by register: no FSM recoding (it re-encoded four state registers of the top, among them
