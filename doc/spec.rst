@@ -383,7 +383,9 @@ makes a bank about 11,200 um2 (82 x 136 um) and the die about 406 x 203 um. The
 outline is therefore drawn only after the first synthesis has set ``REQ_DEPTH``.
 
 The top's 16,000 cells and 1,907 um2 of macros fill a small share of its
-area, and the spare room holds crossbar wiring and repeaters.
+area, and the spare room holds crossbar wiring and repeaters. This still holds
+at the top's planned 48,000 cells (Cell counts): in run r33 its 72,145 placed
+cells take 9,450 um2, which with the macros is 28% of the die outside the banks.
 
 Figures from the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -442,6 +444,115 @@ top cells after synthesis        50,700; 47,218 without          run r33
 bank outline (um)                74.736 x 125.28
 die (um)                         374.976 x 207.36
 ===============================  ==============================  ==========
+
+Cell counts
+~~~~~~~~~~~
+
+The requirement estimated about 24,000 cells per bank and 16,000 at the top,
+and about 112,000 placed instances in all, which is the four banks and the top
+added up with nothing for placement. The bank kept its estimate as its plan.
+The top's units need nearly three times theirs, so the top is planned at 48,000
+cells after synthesis, the specification's limit for its size. The table keeps
+the estimates beside the plan and the counts of the frozen RTL.
+
+Counts after synthesis leave out the macros and the banks, and are given without
+buffers and ties, with Yosys's own count in parentheses. The bank's plan was set
+in Yosys's count (run r01), and the top's in the count without buffers and ties,
+which is what the size check reads. Placed counts are the cells with a signal
+pin in the final database, as the targets script counts them, so well taps, fill
+and decap are left out. The bank's figures are from run r13 and the top's from
+run r33. The top's units come from a synthesis of the frozen RTL with each unit
+kept whole (``SYNTH_KEEP_UNITS`` in the synthesis script, commit ``9c76c36``).
+Nothing is optimized across a unit's edge there, so the units add up to 47,584
+against 47,218 in the flat netlist. The top is placed flat, so its units have no
+placed count of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 9 9 12 9 40
+
+   * - unit
+     - estimate
+     - planned
+     - planned, placed
+     - after synthesis
+     - placed
+     - reason
+   * - bank, each
+     - 24,000
+     - 24,000
+     - 30,100
+     - 21,062 (23,316)
+     - 29,217
+     - A ``REQ_DEPTH`` of 9 came nearest the estimate (run r01), and the final
+       database adds 5,110 hold buffers, 1,172 cells from repair at placement
+       and 904 clock tree buffers and loads.
+   * - front
+     -
+     - 28,000
+     -
+     - 27,856
+     -
+     - The AGU (9,371) and the four lane output buffers (2,150 each) alone are
+       more than the estimate for the whole top.
+   * - memory side
+     -
+     - 17,700
+     -
+     - 17,614
+     -
+     - The miss queue (6,109), the write path (4,019) and the refill unit with
+       its line and staging registers (3,400, of which 1,620 are flip-flops) make
+       most of it.
+   * - peripherals
+     -
+     - 2,100
+     -
+     - 2,011
+     -
+     - The register port and file with its counters and error log take 1,417,
+       the BIST controller 372 and the TAP 222.
+   * - the rest
+     -
+     - 200
+     -
+     - 103
+     -
+     - Reset synchronizers and copies, and the test clock mux.
+   * - top
+     - 16,000
+     - 48,000
+     - 73,300
+     - 47,218 (50,700)
+     - 72,145
+     - The units above need nearly three times the estimate, and the final
+       database adds 13,070 hold buffers, 6,594 cells from repair at placement and 2,123
+       clock tree buffers and loads.
+   * - both levels
+     - 112,000 placed
+     -
+     - 194,000
+     - 131,466 (143,964)
+     - 189,013
+     - The estimate adds up the synthesis estimates, and the placed plan adds
+       each level's growth in placement.
+
+The top's 48,000 are shared out over its units by their counts after synthesis,
+each rounded up to the next 100, with the remaining 100 given to the front. The
+cells added in the final databases are counted by the names that the tools give
+them (``hold``, ``place``, ``clkbuf`` and ``clkload``). Hold buffers make most of
+the growth at both levels.
+
+The placed plan scales each level's planned count by the growth from synthesis
+to the final database measured on that level, in the count in which the plan
+was set. For the bank this is 29,217 / 23,316 = 1.253 (run r13), so
+24,000 x 1.253 = 30,074 placed cells per bank. For the top it is
+72,145 / 47,218 = 1.528 (run r33), so 48,000 x 1.528 = 73,340. Both levels are
+then planned at 4 x 30,074 + 73,340 = 193,636, which we take as 194,000 placed
+cells. The targets script holds the placed count of both levels within 10% of
+that (174,600 to 213,400) and prints the requirement's estimate beside it. Run
+r33 with the bank of run r13 gives 189,013 (4 x 29,217 + 72,145), 2.6% under the
+plan.
 
 Power grid
 ----------
