@@ -35,9 +35,10 @@ set channel_um [setting CHANNEL_UM 10.0]
 set slvt_pct [setting SLVT_PCT 32.0]
 set scan_chains [setting SCAN_CHAINS 8]
 set scan_balance_pct [setting SCAN_BALANCE_PCT 2.0]
-# "about 112,000", taken as within 10%
-set cells_target [setting CELLS_TARGET 112000]
+# placed plan of both levels (Specification, "Cell counts"), within 10%, and the requirement's estimate beside it
+set cells_target [setting CELLS_TARGET 194000]
 set cells_band_pct [setting CELLS_BAND_PCT 10.0]
+set cells_estimate [setting CELLS_ESTIMATE 112000]
 set clock_levels_ps [setting CLOCK_LEVELS_PS 47.0]
 set ir_pct [setting IR_PCT 2.4]
 
@@ -302,6 +303,7 @@ if {$all_cells eq "" || $all_cells == 0 || $copies == 0} {
 
 set low [expr {round($cells_target * (1 - $cells_band_pct / 100.0))}]
 set high [expr {round($cells_target * (1 + $cells_band_pct / 100.0))}]
+detail "cells: plan $cells_target within $cells_band_pct%, the requirement's estimate about $cells_estimate"
 if {$all_cells eq "" || $all_cells == 0 || $copies == 0} {
   target cells_all_levels none $low..$high 0
 } else {

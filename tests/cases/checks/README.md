@@ -19,6 +19,7 @@ openroad -no_splash -threads 2 -exit scripts/checks/targets.tcl        # with th
 | `ir/vmu_bank_over.json`, `ir/vmu.json` | `BANK_REPORT`, `TOP_REPORT` and `BANK_FINAL`, `TOP_FINAL=tests/cases/checks/ir/final_stand_in.txt` | `TARGET ir_drop_levels 2.600 <=2.4 FAIL`, against 2.300 PASS with `ir/vmu_bank.json` |
 | `ir/vmu_cut.json` | as above, as `TOP_REPORT` | `TARGET ir_drop_levels none <=2.4 FAIL` (the report is not read) |
 | `latency_skewed/` | `CORNERS=slow LATENCY_DIR=tests/cases/checks/latency_skewed BANK_VIEWS=tests/cases/checks/latency_skewed` | `TARGET clock_levels_slow 80.0 <=47.0 FAIL` and `TARGET bank_view_slow 60.0 <=47.0 FAIL`, against 2.0 and 0.0 PASS with `latency_aligned/` |
+| `spare_bank_cells.tcl` | `BANK_EDIT=tests/cases/checks/spare_bank_cells.tcl`, with `BANK_RESULTS` and `TOP_RESULTS` at the ECO results of r13 and r33 | `TARGET cells_all_levels 221013 174600..213400 FAIL`, against 189013 PASS without the edit |
 | a missing top | `TOP_RESULTS=build/checks/no_such_folder` | every target of the top `none ... FAIL` |
 
 The IR reports name `ir/final_stand_in.txt` with its SHA-256 as the database that they judged, so the script
