@@ -92,6 +92,18 @@ if {$vmu_mode eq "flow"} {
 }
 budget [at_mean_arrival tck] 5000 {tms tdi tdo}
 
+# scan hops outside shift mode
+# With scan_en held at 0 no scan flop captures SI, yet the SI pins keep their setup check at the core clock. In tap
+# mode the hops from the register port's lockup latches missed it by about 320 ps at SS (r32, r33). The lockup
+# latches drive nothing but scan inputs through buffers, and every SE pin hangs on scan_en through buffers alone,
+# which scripts/checks/scan_structure.tcl proves on the final netlists, so the latches' outputs are cut in these modes.
+if {$vmu_mode in {func bist tap}} {
+  set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+  if {[llength $lockup_outputs]} {
+    set_false_path -through $lockup_outputs
+  }
+}
+
 # asynchronous inputs
 # rst_n and reg_rst_n assert their domains' resets at once and are released through synchronisers, and trst_n resets
 # the TAP without tck. Each is bounded to one core cycle from the pin, and its hold side is left to the synchronisers.
