@@ -354,6 +354,20 @@ if {$repair_on} {
     }
   }
   puts "eco: $changed cells added or resized, wires of $touched nets removed for rerouting, and of $near nets beside them"
+
+  # kept wires broken inside a pin
+  # A kept wire whose vertex sits on a gcell line inside an M2 pin can stop the route on DRT-1231, and a restart from
+  # 6_eco_pre_route.odb cost 20 to 40 minutes in r32 and r33. Such nets are routed again from scratch instead.
+  set cut_nets [vmu_gcell_cut_nets M2]
+  set cut_pins 0
+  dict for {name pins} $cut_nets {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+    foreach pin $pins {
+      puts "eco: $name has a wire vertex on a gcell line inside $pin"
+      incr cut_pins
+    }
+  }
+  puts "eco: wires of [dict size $cut_nets] nets with a vertex on a gcell line inside $cut_pins M2 pins removed for rerouting"
   # The new wires may pass through tiles that the level's reduced capacity counts as full; the detailed router
   # resolves those.
   global_route -end_incremental -allow_congestion

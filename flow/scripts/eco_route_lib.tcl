@@ -23,6 +23,105 @@ proc vmu_unroute {inst} {
   return $count
 }
 
+# Nets whose kept wire has a vertex on a line of the block's gcell grid inside one of their own pin shapes on the given
+# layer (a via landing on it counts), as a dict of net to pins. The router's worker on the vertex side of the line
+# finds a route end on the pin but none of its access points, which lie across the line, and stops on DRT-1231. Every
+# stop of the ECO route in r32 and r33 was of this kind, on an M2 pin of a scan flop.
+proc vmu_gcell_cut_nets {layer_name} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "eco: the block has no gcell grid"
+  }
+  foreach x [$grid getGridX] {
+    set line_x($x) 1
+  }
+  foreach y [$grid getGridY] {
+    set line_y($y) 1
+  }
+
+  # pin shapes on the layer, by master
+  set shapes [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set rects {}
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ne $layer_name} continue
+            lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+        if {[llength $rects]} {
+          dict set shapes [$master getName] [$mterm getName] $rects
+        }
+      }
+    }
+  }
+
+  # placed pin shapes of routed nets
+  set pins [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![dict exists $shapes [$master getName]]} continue
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} continue
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set box [$inst getBBox]
+    set ox [$box xMin]
+    set oy [$box yMin]
+    dict for {term rects} [dict get $shapes [$master getName]] {
+      set iterm [$inst findITerm $term]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        if {$orient in {MY R180}} {
+          lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+        }
+        if {$orient in {MX R180}} {
+          lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+        }
+        dict lappend pins [$net getName] [list [$inst getName]/$term [expr {$ox + $x0}] [expr {$oy + $y0}] \
+          [expr {$ox + $x1}] [expr {$oy + $y1}]]
+      }
+    }
+  }
+
+  # wire vertices on grid lines
+  set found [dict create]
+  set decoder [odb::dbWireDecoder]
+  dict for {name shapes_of_net} $pins {
+    set net [$block findNet $name]
+    $decoder begin [$net getWire]
+    set point {}
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT \
+          $::odb::dbWireDecoder_JUNCTION]} {
+        set point [$decoder getPoint]
+      } elseif {$opcode ni [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA] || $point eq ""} {
+        continue
+      }
+      if {[[$decoder getLayer] getName] ne $layer_name} continue
+      lassign $point px py
+      if {![info exists line_x($px)] && ![info exists line_y($py)]} continue
+      foreach shape $shapes_of_net {
+        lassign $shape pin x0 y0 x1 y1
+        if {$px < $x0 || $px > $x1 || $py < $y0 || $py > $y1} continue
+        if {![dict exists $found $name] || $pin ni [dict get $found $name]} {
+          dict lappend found $name $pin
+        }
+      }
+    }
+  }
+  $decoder -delete
+  return $found
+}
+
 # Moves a standard cell to the nearest free spot in its own row or up to three rows away, at most reach sites along
 # the row; returns "rows sites" moved, or "" where there is no such spot. r31's stopped pin u_index.index_q[146]/SE
 # had no free site within 8 of its cell in its own row.
