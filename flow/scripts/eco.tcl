@@ -246,8 +246,9 @@ if {$repair_on} {
     # are left to the hold repair.
     # With VMU_ECO_DESIGN set, slew and capacitance are repaired first on the extracted wires: r27 had 117 pins over
     # the 320 ps of the limits at SS, among them a 90-load net of one BUFx10.
-    if {[info exists ::env(VMU_ECO_DESIGN)] && $::env(VMU_ECO_DESIGN) ne "" && $::env(VMU_ECO_DESIGN)} {
-      set slew_margin [expr {[info exists ::env(VMU_ECO_SLEW_MARGIN)] ? $::env(VMU_ECO_SLEW_MARGIN) : 10}]
+    set design_on [expr {[info exists ::env(VMU_ECO_DESIGN)] && $::env(VMU_ECO_DESIGN) ne "" && $::env(VMU_ECO_DESIGN)}]
+    set slew_margin [expr {[info exists ::env(VMU_ECO_SLEW_MARGIN)] ? $::env(VMU_ECO_SLEW_MARGIN) : 10}]
+    if {$design_on} {
       repair_design -slew_margin $slew_margin -verbose
     }
     # With VMU_ECO_CLOCK_SLEW set (ps), clock pins over it get buffers near them (vmu_clock_slew_repair), before the
@@ -270,6 +271,13 @@ if {$repair_on} {
         $skips]
       repair_timing -setup -setup_margin 0 {*}$skips -verbose
       puts [format "eco: worst setup slack %.1f ps after repair" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+
+      # slew after setup sizing
+      # Sizing for setup can load a net past the slew limit, so the design repair runs once more before hold. In r33
+      # the sizing took the loads place16751 and place16764 to BUFx12f and left 18 pins over 320 ps at sign-off.
+      if {$design_on} {
+        repair_design -slew_margin $slew_margin -verbose
+      }
     }
     repair_timing -hold -hold_margin $margin -verbose
     # Shift and tap mode move the register port's domain onto clk through the test clock mux (test_mode at 1), which the
