@@ -363,6 +363,20 @@ proc sv_name {instance} {
   return "\\$instance "
 }
 
+# A SystemVerilog function that returns one value for each index from 0, for a testbench to include
+proc write_case_function {channel type name values default} {
+  puts $channel "\nfunction automatic $type $name\(int index\);"
+  puts $channel "  case (index)"
+  set index 0
+  foreach value $values {
+    puts $channel "    $index: return $value;"
+    incr index
+  }
+  puts $channel "    default: return $default;"
+  puts $channel "  endcase"
+  puts $channel "endfunction"
+}
+
 # Declarations of a module's ports with every input at 0, and the module as dut, for a testbench to include
 proc write_ports {module file} {
   global netlist
@@ -416,13 +430,175 @@ proc module_of {top path} {
   return $module
 }
 
+# The chain elements that one net reaches through buffers and inverters. Every other load is functional.
+proc chain_loads {module net} {
+  global netlist
+  upvar #0 graph_$module graph
+  set found {}
+  set queue [list [list $net 0]]
+  set seen [dict create $net 1]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net inverted
+    if {![dict exists $graph(loads) $net]} continue
+    foreach load [dict get $graph(loads) $net] {
+      lassign $load instance pin
+      if {$instance eq "port"} {
+        if {[string match {scan_out\[*\]} $pin]} {
+          lappend found [list port $pin $inverted]
+        }
+        continue
+      }
+      set cell [cell_of $module $instance]
+      set next ""
+      if {[regexp {^(BUF|HB)} $cell] && $pin eq "A"} {
+        set next [list [pin_net $module $instance Y] $inverted]
+      } elseif {[string match INV* $cell] && $pin eq "A"} {
+        set next [list [pin_net $module $instance Y] [expr {!$inverted}]]
+      } elseif {[string match SDF* $cell] && $pin eq "SI"} {
+        lappend found [list flop $instance $inverted]
+      } elseif {[regexp {^D[HL]L} $cell] && $pin eq "D"} {
+        lappend found [list latch $instance $inverted]
+      } elseif {[dict exists $netlist $cell] && [string match {scan_in\[*\]} $pin]} {
+        lappend found [list block $instance $inverted $pin]
+      }
+      if {$next ne "" && [lindex $next 0] ne "" && ![dict exists $seen [lindex $next 0]]} {
+        dict set seen [lindex $next 0] 1
+        lappend queue $next
+      }
+    }
+  }
+  return $found
+}
+
+# One chain of a module, traced from scan_in to scan_out through SI and QN: a dict with
+#   flops      paths from the module, in shift order
+#   polarity   for each flop, 1 where it holds the inverse of the bit that entered at scan_in
+#   latches    lockup latches as {PATH FLOPS-BEFORE-IT}
+#   inverts    1 where scan_out gives the inverse of scan_in
+#   blocks     {INSTANCE CHAIN FLOPS} for each block segment
+#   error      why the chain is broken, or empty
+proc trace_chain {module chain} {
+  global netlist chain_result
+  if {[info exists chain_result($module,$chain)]} {
+    return $chain_result($module,$chain)
+  }
+  upvar #0 graph_$module graph
+  set result [dict create flops {} polarity {} latches {} inverts 0 blocks {} error ""]
+  set net [find_alias $graph(alias) "scan_in\[$chain\]"]
+  set visited {}
+  while 1 {
+    set found [chain_loads $module $net]
+    if {[llength $found] == 0} {
+      set loads [expr {[dict exists $graph(loads) $net] ? [lrange [dict get $graph(loads) $net] 0 3] : {}}]
+      dict set result error "net $net after [llength [dict get $result flops]] flops reaches no scan flop, lockup latch\
+        or scan_out (loads: [expr {[llength $loads] ? [join [lmap load $loads {join $load /}] {, }] : {none}}])"
+      break
+    }
+    if {[llength $found] > 1} {
+      dict set result error "net $net branches to [join [lmap item $found {lrange $item 0 1}] {, }]"
+      break
+    }
+    lassign [lindex $found 0] kind instance inverted pin
+    dict set result inverts [expr {[dict get $result inverts] ^ $inverted}]
+    if {$kind eq "port"} {
+      if {$instance ne "scan_out\[$chain\]"} {
+        dict set result error "ends at $instance"
+      }
+      break
+    }
+    if {[dict exists $visited $instance]} {
+      dict set result error "returns to $instance, a loop"
+      break
+    }
+    dict set visited $instance 1
+    switch -- $kind {
+      flop {
+        dict lappend result flops $instance
+        dict lappend result polarity [dict get $result inverts]
+        dict set result inverts [expr {![dict get $result inverts]}]
+        set net [pin_net $module $instance QN]
+      }
+      latch {
+        dict lappend result latches [list $instance [llength [dict get $result flops]]]
+        set net [pin_net $module $instance Q]
+      }
+      block {
+        regexp {\[(\d+)\]} $pin -> inner
+        set cell [cell_of $module $instance]
+        set segment [trace_chain $cell $inner]
+        if {[dict get $segment error] ne ""} {
+          dict set result error "enters $instance chain $inner, which is broken"
+          break
+        }
+        set before [llength [dict get $result flops]]
+        foreach {latch position} [concat {*}[dict get $segment latches]] {
+          dict lappend result latches [list "$instance/$latch" [expr {$before + $position}]]
+        }
+        foreach flop [dict get $segment flops] polarity [dict get $segment polarity] {
+          dict lappend result flops "$instance/$flop"
+          dict lappend result polarity [expr {[dict get $result inverts] ^ $polarity}]
+        }
+        dict set result inverts [expr {[dict get $result inverts] ^ [dict get $segment inverts]}]
+        dict lappend result blocks [list $instance $inner [llength [dict get $segment flops]]]
+        set net [pin_net $module $instance "scan_out\[$inner\]"]
+      }
+    }
+    if {$net eq ""} {
+      dict set result error "$instance has no output net"
+      break
+    }
+  }
+  set chain_result($module,$chain) $result
+  return $result
+}
+
+# Instances of a module and of the blocks in it whose cell matches a pattern, as paths
+proc instances_of {module pattern} {
+  global netlist
+  set found {}
+  dict for {instance data} [dict get $netlist $module instances] {
+    set cell [dict get $data cell]
+    if {[string match $pattern $cell]} {
+      lappend found $instance
+    } elseif {[dict exists $netlist $cell]} {
+      foreach inner [instances_of $cell $pattern] {
+        lappend found "$instance/$inner"
+      }
+    }
+  }
+  return $found
+}
+
+# Flops without scan, by cell
+proc plain_flops {module} {
+  global netlist
+  set cells {}
+  dict for {instance data} [dict get $netlist $module instances] {
+    set cell [dict get $data cell]
+    if {[string match DFF* $cell]} {
+      dict incr cells $cell
+    } elseif {[dict exists $netlist $cell]} {
+      dict for {inner count} [plain_flops $cell] {
+        dict incr cells $inner $count
+      }
+    }
+  }
+  return $cells
+}
+
 # Walks back from one output through combinational cells, latches and blocks, and stops at flops, clock gates, macros
 # and the top's inputs. Returns the flops and the macros that it reached.
 proc output_cone {top port} {
+  return [fanin_cone $top [lmap bit [expression_bits $top $port] {list {} $bit}]]
+}
+
+# The same walk from a list of {PATH NET} starting points, where PATH is the list of instances from the top down to
+# the module that holds NET
+proc fanin_cone {top stack} {
   global netlist
   set flops {}
   set macros {}
-  set stack [lmap bit [expression_bits $top $port] {list {} $bit}]
   set seen {}
   while {[llength $stack]} {
     set stack [lassign $stack item]
@@ -471,3 +647,79 @@ proc output_cone {top port} {
   return [list [lsort -unique $flops] [lsort -unique $macros]]
 }
 
+# The flops in the fan-in of some starting points whose own D pin has a macro in its fan-in, as {FLOP MACRO} pairs.
+# Behind a BIST pass bit this is the fail flag of exactly one macro wrapper.
+proc macro_results {top items} {
+  set found {}
+  foreach flop [lindex [fanin_cone $top $items] 0] {
+    set parts [split $flop /]
+    set path [lrange $parts 0 end-1]
+    set net [pin_net [module_of $top $path] [lindex $parts end] D]
+    if {$net eq ""} continue
+    foreach macro [lindex [fanin_cone $top [list [list $path $net]]] 1] {
+      lappend found [list $flop $macro]
+    }
+  }
+  return $found
+}
+
+# Top input ports behind one net of a clock tree, walked back through buffers, inverters, the gates of the test clock
+# mux and blocks, and through clock gates by their CLK pin only
+proc clock_sources {top path net} {
+  global netlist clock_source_cache
+  set module [module_of $top $path]
+  upvar #0 graph_$module graph
+  set net [find_alias $graph(alias) $net]
+  set key [join [concat [list $top] $path [list $net]] /]
+  if {[info exists clock_source_cache($key)]} {
+    return $clock_source_cache($key)
+  }
+  set clock_source_cache($key) {}
+  set sources {}
+  if {[dict exists $graph(drivers) $net]} {
+    foreach driver [dict get $graph(drivers) $net] {
+      lassign $driver instance pin
+      if {$instance eq "port"} {
+        if {[llength $path] == 0} {
+          lappend sources $pin
+        } else {
+          set outer [lrange $path 0 end-1]
+          set outer_net [pin_net [module_of $top $outer] [lindex $path end] $pin]
+          if {$outer_net ne ""} {
+            lappend sources {*}[clock_sources $top $outer $outer_net]
+          }
+        }
+        continue
+      }
+      set cell [cell_of $module $instance]
+      if {[dict exists $netlist $cell]} {
+        lappend sources {*}[clock_sources $top [concat $path [list $instance]] $pin]
+      } elseif {[string match ICG* $cell]} {
+        lappend sources {*}[clock_sources $top $path [pin_net $module $instance CLK]]
+      } elseif {[regexp {^(SDF|DFF|D[HL]L|fakeram)} $cell]} {
+        lappend sources "[join [concat $path [list $instance]] /] (a register)"
+      } else {
+        dict for {input expression} [dict get $netlist $module instances $instance pins] {
+          if {[lindex [cell_pin $cell $input] 0] ne "input"} continue
+          foreach bit [expression_bits $module $expression] {
+            if {[string match 1'b* $bit]} continue
+            lappend sources {*}[clock_sources $top $path $bit]
+          }
+        }
+      }
+    }
+  }
+  set clock_source_cache($key) [lsort -unique $sources]
+  return $clock_source_cache($key)
+}
+
+# The clock ports behind the clock pin of a flop or latch given by its path
+proc register_clock {top register} {
+  set parts [split $register /]
+  set path [lrange $parts 0 end-1]
+  set net [pin_net [module_of $top $path] [lindex $parts end] CLK]
+  if {$net eq ""} {
+    return {}
+  }
+  return [clock_sources $top $path $net]
+}
