@@ -103,13 +103,14 @@ own-checks:
 	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) netlist-scan BANK_NETLIST=$(BANK_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST); echo $$? > $(SIGNOFF_STATUS)/netlist-scan
 	$(MAKE) netlist-xcheck BANK_NETLIST=$(BANK_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST); echo $$? > $(SIGNOFF_STATUS)/netlist-xcheck
+	$(MAKE) netlist-bist BANK_NETLIST=$(BANK_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST); echo $$? > $(SIGNOFF_STATUS)/netlist-bist
 	scripts/checks/flat_sta.sh --top-netlist $(TOP_FINAL_NETLIST) --bank-netlist $(BANK_FINAL_NETLIST) --top-spef $(TOP_ECO)/6_final.spef --bank-spef $(BANK_ECO)/6_final.spef --out $(BUILD)/flat-sta; echo $$? > $(SIGNOFF_STATUS)/flat-sta
 	BANK_FINAL=$(BANK_ECO)/6_final.odb TOP_FINAL=$(TOP_ECO)/6_final.odb scripts/checks/targets.sh; echo $$? > $(SIGNOFF_STATUS)/targets
 	$(PYTHON_EXE) scripts/checks/nested_pins.py $(TOP_ECO)/6_final.gds $(BUILD)/signoff/vmu/drc/violations.txt \
 	  --macro fakeram_256x128 $(KIT_LEF)/fakeram_256x128.lef --macro fakeram7_64x28 $(KIT_LEF)/fakeram7_64x28.lef; \
 	  echo $$? > $(SIGNOFF_STATUS)/nested-pins
-	! grep -qv '^0$$' $(SIGNOFF_STATUS)/netlist-scan $(SIGNOFF_STATUS)/netlist-xcheck $(SIGNOFF_STATUS)/flat-sta $(SIGNOFF_STATUS)/targets \
-	  $(SIGNOFF_STATUS)/nested-pins
+	! grep -qv '^0$$' $(SIGNOFF_STATUS)/netlist-scan $(SIGNOFF_STATUS)/netlist-xcheck $(SIGNOFF_STATUS)/netlist-bist \
+	  $(SIGNOFF_STATUS)/flat-sta $(SIGNOFF_STATUS)/targets $(SIGNOFF_STATUS)/nested-pins
 
 clean:
 	rm -rf $(BUILD)/*

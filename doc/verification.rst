@@ -223,9 +223,9 @@ Netlist checks
 
 The sign-off tool runs every bench run on the synthesized and the final netlist
 of each level, and measures coverage (90% of lines and branches, run in CI).
-The project adds two checks on the final netlists, under ``tests/netlist/``
-(``make netlist-scan``, ``make netlist-xcheck``, and ``make netlist-cases`` for
-the bad inputs in ``tests/cases/netlist/``):
+The project adds three checks on the final netlists, under ``tests/netlist/``
+(``make netlist-scan``, ``make netlist-xcheck``, ``make netlist-bist``, and
+``make netlist-cases`` for the bad inputs in ``tests/cases/netlist/``):
 
 * Scan shift. The chains are traced in the netlists themselves (scan_in to
   scan_out through SI and QN, buffers, inverters and lockup latches), every scan
@@ -237,6 +237,18 @@ the bad inputs in ``tests/cases/netlist/``):
   acknowledge, last, ``cmd_done_*``, ``tdo``) and no flop behind one may be X
   from 4 cycles after reset, and one load through a TLB miss and a line miss
   completes. Data outputs fed by flops without reset stay X and are listed.
+* Memory BIST from the TAP. Each pass bit of the controller is traced in the
+  netlist through one wrapper's fail flag to one macro, which must follow the
+  macro numbers of the Interface chapter, and the netlist must hold 25 macros.
+  Icarus then drives only the TAP pins, ``clk``, ``reg_clk`` and the resets of
+  the top with its banks. It reads IDCODE and measures the length of every data
+  register with ``clk`` stopped, then runs March C- three times: clean, where
+  every pass bit must be 1 within 5,000 ``clk`` cycles from the start
+  instruction to the status read, then with a stuck read bit in the TLB (through
+  ``vmu_ram_fault_pkg``) and in ``u_bank2``'s way 1 tag macro (forced on the
+  model's read data), each of which must be reported at its own macro alone.
+  The bad inputs are a bank that never compares, 24 macros expected, a missing
+  netlist and a time-out.
 
 Checks seen failing
 -------------------

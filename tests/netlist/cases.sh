@@ -27,6 +27,10 @@ if ! NETLIST_BUILD=$build/good "$root/tests/netlist/xcheck.sh" "$bank_netlist" "
   echo "CASES FAIL: the netlists fail their own four-state check, see $build/good_xcheck.log"
   exit 1
 fi
+if ! NETLIST_BUILD=$build/good "$root/tests/netlist/bist.sh" "$bank_netlist" "$top_netlist" > "$build/good_bist.log" 2>&1; then
+  echo "CASES FAIL: the netlists fail their own BIST check, see $build/good_bist.log"
+  exit 1
+fi
 
 # Runs a check that must fail, and looks for the line that says why
 expect_failure() {
@@ -63,6 +67,13 @@ tclsh "$cases/reset_lost.tcl" "$bank_netlist" "$top_netlist" "$build/reset_lost.
 expect_failure reset_lost '^XCHECK ERROR .*(flop .* is X|output .* is)' \
   env NETLIST_BUILD=$build/reset_lost "$root/tests/netlist/xcheck.sh" "$bank_netlist" "$build/reset_lost.v"
 
+# A BIST that compares nothing in the banks, and a macro count that the netlist does not have
+tclsh "$cases/bist_compare_off.tcl" "$bank_netlist" "$build/bist_compare_off.v" || failed=1
+expect_failure bist_compare_off '^BIST ERROR bank fault: bit [0-9]+ .* but its read bit is stuck' \
+  env NETLIST_BUILD=$build/bist_compare_off "$root/tests/netlist/bist.sh" "$build/bist_compare_off.v" "$top_netlist"
+expect_failure bist_macro_count '^ERROR 25 macros in the netlist, 24 expected' \
+  env NETLIST_BUILD=$build/bist_macro_count BIST_MACROS=24 "$root/tests/netlist/bist.sh" "$bank_netlist" "$top_netlist"
+
 # Checks that cannot run
 expect_failure missing_netlist 'cannot read netlist' \
   env NETLIST_BUILD=$build/missing_netlist SCAN_LEVELS=bank "$root/tests/netlist/scan.sh" "$build/none.v"
@@ -71,6 +82,10 @@ expect_failure truncated_netlist 'has no endmodule|cannot parse|does not compile
   env NETLIST_BUILD=$build/truncated_netlist SCAN_LEVELS=bank "$root/tests/netlist/scan.sh" "$build/truncated.v"
 expect_failure time_out 'no result within' \
   env NETLIST_BUILD=$build/time_out SCAN_LEVELS=bank SIM_TIMEOUT=1 "$root/tests/netlist/scan.sh" "$bank_netlist"
+expect_failure bist_missing_netlist 'cannot read netlist' \
+  env NETLIST_BUILD=$build/bist_missing_netlist "$root/tests/netlist/bist.sh" "$bank_netlist" "$build/none.v"
+expect_failure bist_time_out 'no result within' \
+  env NETLIST_BUILD=$build/bist_time_out SIM_TIMEOUT=10 "$root/tests/netlist/bist.sh" "$bank_netlist" "$top_netlist"
 
 if [ $failed -ne 0 ]; then
   echo "CASES FAIL"
