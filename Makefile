@@ -6,7 +6,7 @@ BUILD := build
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all ci ci-function ci-flow bench coverage mutants early early-bank early-top ci-place ci-top-synth lock unit xcheck model docs signoff own-checks clean
+.PHONY: all ci ci-function ci-flow bench coverage mutants early early-bank early-top ci-place ci-top-synth lock unit xcheck model docs signoff own-checks test-description clean
 
 all: ci
 
@@ -111,6 +111,14 @@ own-checks:
 	  echo $$? > $(SIGNOFF_STATUS)/nested-pins
 	! grep -qv '^0$$' $(SIGNOFF_STATUS)/netlist-scan $(SIGNOFF_STATUS)/netlist-xcheck $(SIGNOFF_STATUS)/netlist-bist \
 	  $(SIGNOFF_STATUS)/flat-sta $(SIGNOFF_STATUS)/targets $(SIGNOFF_STATUS)/nested-pins
+
+# Scan and BIST description of both levels, from the final netlists and the BIST run on them
+TEST_DESCRIPTION = $(BUILD)/test-description
+BIST_LOG = $(BUILD)/netlist/bist/bist.log
+
+test-description:
+	test -f $(BIST_LOG) || $(MAKE) netlist-bist BANK_NETLIST=$(BANK_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST)
+	tclsh scripts/test_description.tcl $(TEST_DESCRIPTION) $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(BIST_LOG)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -9,5 +9,6 @@ ASAP7 at 1.066 GHz with four hardened bank partitions and 25 SRAM macros.
 * `Bank partition interface <partition.html>`_
 * `Ordering <ordering.html>`_
 * `Verification <verification.html>`_
+* `Test <test.html>`_
 * `Design review <design_review.html>`_
 * `Integration notes <integration.html>`_

@@ -14,20 +14,20 @@ The block will be handed over as the views below. The bank is built to GDS
 today, but the top stops at global routing, so none of them is built yet, and
 there is no make target for them.
 
-==================================  ===============================================================
-file                                content
-==================================  ===============================================================
-``vmu.gds``                         layout of the block with both levels merged
-``vmu.lef``                         abstract with pins, obstructions and the M9 supply straps
-``vmu_ss.lib``, ``vmu_ff.lib``      timing model in ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-``vmu.v``                           netlist of ``vmu`` and ``vmu_bank``, with the scan chains stitched
-``vmu.spef``, ``vmu_bank.spef``     parasitics of the top and of one bank
-``vmu_func.sdc``                    constraints in functional mode
-``vmu_shift.sdc``                   constraints in scan shift
-``vmu_bist.sdc``                    constraints during a BIST run
-``vmu_tap.sdc``                     constraints for TAP access
-``vmu_scan.txt``                    scan chains, with the order and length of each
-==================================  ===============================================================
+==========================================  ===============================================================
+file                                        content
+==========================================  ===============================================================
+``vmu.gds``                                 layout of the block with both levels merged
+``vmu.lef``                                 abstract with pins, obstructions and the M9 supply straps
+``vmu_ss.lib``, ``vmu_ff.lib``              timing model in ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+``vmu.v``                                   netlist of ``vmu`` and ``vmu_bank``, with the scan chains stitched
+``vmu.spef``, ``vmu_bank.spef``             parasitics of the top and of one bank
+``vmu_func.sdc``                            constraints in functional mode
+``vmu_shift.sdc``                           constraints in scan shift
+``vmu_bist.sdc``                            constraints during a BIST run
+``vmu_tap.sdc``                             constraints for TAP access
+``vmu_test.txt``, ``vmu_scan_order.txt``    scan chains, straps, TAP and BIST, and every flop in shift order (Test chapter)
+==========================================  ===============================================================
 
 The kit has no layout for the fakeram macros, so they are empty cells in
 ``vmu.gds``, and their timing rests on a typical-only view. Figures that depend
@@ -83,14 +83,14 @@ from ``clk`` and lets ``rst_n`` reach the registers directly. The eight chains
 then shift from ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk`` at up to 100 MHz
 with ``scan_en`` at 1. Chain k runs through chain k of bank 0 to bank 3 and then
 through the top's segment k, and the order and length of each chain are given
-in the scan chain file. The TAP is not part of any chain.
+in ``vmu_scan_order.txt``. The TAP is not part of any chain.
 
 The TAP follows IEEE 1149.1 and answers IDCODE 32'h1564_D001 after ``trst_n``. It
 serves this block alone and is not chip boundary scan. The chip can reach it
 through its TAP network or bring it to pins. A memory test is MBIST_START
-followed by MBIST_STATUS, as the Interface chapter describes, and takes about
-3,800 core cycles including the TAP scans. The unit must be idle when
-the test starts, or the start is refused.
+followed by MBIST_STATUS, as the Test chapter describes step by step, and took
+3,658 core cycles including the TAP scans on the r33 netlist. The unit must be
+idle when the test starts, or the start is refused.
 
 Power
 -----

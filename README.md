@@ -257,6 +257,7 @@ Open:
 | registers on the banks' pins against the banks' port registers, SS | at most 47 ps apart | 43.8 ps (FF: 34.4 ps) | own targets, r31 |
 | flat timing across the levels, func, SS | 0 ps | setup -124.9 ps, hold -8.9 ps (func FF hold -35.6 ps) | own flat timing, r31 |
 | scan shift through every chain of the final netlists | passes | bank 548 shifts (r13), top 3,374 shifts over 26,786 scan flops (r31) | own netlist checks |
+| March C- from the TAP on the final netlists, each macro reported by name | under 5,000 cycles, a stuck bit at its own macro alone | 3,658; a stuck bit in the TLB and in a bank tag macro each reported there alone | own netlist BIST, r33 and r13 |
 
 ## Using the repository
 
@@ -264,11 +265,12 @@ Open:
 |---|---|
 | `.ci/run` | the CI test command: `make -j2 ci` |
 | `make ci` | locked limits (`signoff lock`); design, testbench, coverage and mutants of both levels (`signoff run --only`); the unit benches of bank, memory side, front and peripherals; the four-state reset run; the bank from synthesis through global placement with its floorplan, supply and constraint checks (`flow/ci_place.sh`); and `signoff run --early` on the placed bank and on the top's netlist |
-| `make signoff` | both levels from a clean checkout to GDS with their ECO stages, the whole sign-off run of each, and the project's own checks (netlist scan and reset runs, flat timing, targets); it fails at the end if any step failed |
+| `make signoff` | both levels from a clean checkout to GDS with their ECO stages, the whole sign-off run of each, and the project's own checks (netlist scan, reset and BIST runs, flat timing, targets); it fails at the end if any step failed |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-finish`, `bank-eco`, `bank-abstract` | the bank's flow by stage, its ECO stage and its views for the top |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-finish`, `top-eco` | the top's flow by stage |
-| `make netlist-scan`, `netlist-xcheck`, `netlist-cases` | the netlist checks, and their bad inputs |
+| `make netlist-scan`, `netlist-xcheck`, `netlist-bist`, `netlist-cases` | the netlist checks, and their bad inputs |
+| `make test-description` | the scan and BIST description of both levels from their final netlists, in `build/test-description/` |
 | `scripts/congestion_map.py` | an overflow map from a global routing congestion report |
 
 The tools the project needs are the installed `signoff` command, which is the
@@ -281,5 +283,6 @@ and rumur for the protocol models. `build/` holds every result and starts empty.
 The specification is in `doc/`: `spec.rst` (the design, floorplan, clocking and
 budgets), `interface.rst` (every port and register), `partition.rst` (the bank
 edge), `ordering.rst` (ordering rules and the protocol models), `verification.rst`
-(the test plan), `design_review.rst` and `integration.rst`. Run records are in
+(the test plan), `test.rst` (scan and BIST for the integrator), `design_review.rst`
+and `integration.rst`. Run records are in
 `runs/`, with the table of runs in `runs/README.rst`.
