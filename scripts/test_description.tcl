@@ -21,10 +21,10 @@ set bist_text [read $channel]
 close $channel
 if {![regexp -line {^netlists (\S+) (\S+)$} $bist_text -> logged_bank logged_top]
     || [file normalize $logged_bank] ne $bank_netlist || [file normalize $logged_top] ne $top_netlist} {
-  error "$bist_log is not from a run on $bank_netlist and $top_netlist"
+  error "$bist_log is not from a run on $bank_netlist and $top_netlist (make netlist-bist runs it)"
 }
 if {[file mtime $bist_log] < max([file mtime $bank_netlist], [file mtime $top_netlist])} {
-  error "$bist_log is older than the netlists"
+  error "$bist_log is older than the netlists (make netlist-bist runs it again)"
 }
 if {![regexp -line {^BIST PASS \d+ macros} $bist_text]} {
   error "$bist_log has no BIST PASS line"
