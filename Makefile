@@ -6,7 +6,7 @@ BUILD := build
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all ci ci-function ci-flow bench coverage mutants early early-bank early-top ci-place ci-top-synth lock unit xcheck model docs signoff own-checks clean
+.PHONY: all ci ci-function ci-flow bench coverage mutants early early-bank early-top ci-place ci-top-synth lock unit xcheck model docs signoff own-checks test-description clean
 
 all: ci
 
@@ -103,14 +103,23 @@ own-checks:
 	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) netlist-scan BANK_NETLIST=$(BANK_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST); echo $$? > $(SIGNOFF_STATUS)/netlist-scan
 	$(MAKE) netlist-xcheck BANK_NETLIST=$(BANK_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST); echo $$? > $(SIGNOFF_STATUS)/netlist-xcheck
+	$(MAKE) netlist-bist BANK_NETLIST=$(BANK_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST); echo $$? > $(SIGNOFF_STATUS)/netlist-bist
 	tclsh scripts/checks/scan_structure.tcl $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST); echo $$? > $(SIGNOFF_STATUS)/scan-structure
 	scripts/checks/flat_sta.sh --top-netlist $(TOP_FINAL_NETLIST) --bank-netlist $(BANK_FINAL_NETLIST) --top-spef $(TOP_ECO)/6_final.spef --bank-spef $(BANK_ECO)/6_final.spef --out $(BUILD)/flat-sta; echo $$? > $(SIGNOFF_STATUS)/flat-sta
 	BANK_FINAL=$(BANK_ECO)/6_final.odb TOP_FINAL=$(TOP_ECO)/6_final.odb scripts/checks/targets.sh; echo $$? > $(SIGNOFF_STATUS)/targets
 	$(PYTHON_EXE) scripts/checks/nested_pins.py $(TOP_ECO)/6_final.gds $(BUILD)/signoff/vmu/drc/violations.txt \
 	  --macro fakeram_256x128 $(KIT_LEF)/fakeram_256x128.lef --macro fakeram7_64x28 $(KIT_LEF)/fakeram7_64x28.lef; \
 	  echo $$? > $(SIGNOFF_STATUS)/nested-pins
-	! grep -qv '^0$$' $(SIGNOFF_STATUS)/netlist-scan $(SIGNOFF_STATUS)/netlist-xcheck $(SIGNOFF_STATUS)/scan-structure \
-	  $(SIGNOFF_STATUS)/flat-sta $(SIGNOFF_STATUS)/targets $(SIGNOFF_STATUS)/nested-pins
+	! grep -qv '^0$$' $(SIGNOFF_STATUS)/netlist-scan $(SIGNOFF_STATUS)/netlist-xcheck $(SIGNOFF_STATUS)/netlist-bist \
+	  $(SIGNOFF_STATUS)/scan-structure $(SIGNOFF_STATUS)/flat-sta $(SIGNOFF_STATUS)/targets $(SIGNOFF_STATUS)/nested-pins
+
+# Scan and BIST description of both levels, from the final netlists and the BIST run on them
+TEST_DESCRIPTION = $(BUILD)/test-description
+BIST_LOG = $(BUILD)/netlist/bist/bist.log
+
+test-description:
+	test -f $(BIST_LOG) || $(MAKE) netlist-bist BANK_NETLIST=$(BANK_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST)
+	tclsh scripts/test_description.tcl $(TEST_DESCRIPTION) $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(BIST_LOG)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,389 @@
+# Scan and BIST description of both levels, from their final netlists, the mode constraints and the BIST run on them
+# Usage: tclsh scripts/test_description.tcl OUTPUT_DIR BANK_NETLIST TOP_NETLIST BIST_LOG
+set repository [file normalize [file join [file dirname [info script]] ..]]
+source [file join $repository tests/netlist/netlist.tcl]
+
+lassign $argv output bank_netlist top_netlist bist_log
+if {[llength $argv] != 4} {
+  error "usage: tclsh scripts/test_description.tcl OUTPUT_DIR BANK_NETLIST TOP_NETLIST BIST_LOG"
+}
+set bank_netlist [file normalize $bank_netlist]
+set top_netlist [file normalize $top_netlist]
+set bist_log [file normalize $bist_log]
+
+# BIST run
+# The log must come from a passing run on these same netlists, newer than both.
+if {![file readable $bist_log]} {
+  error "cannot read the BIST log $bist_log (make netlist-bist writes it)"
+}
+set channel [open $bist_log]
+set bist_text [read $channel]
+close $channel
+if {![regexp -line {^netlists (\S+) (\S+)$} $bist_text -> logged_bank logged_top]
+    || [file normalize $logged_bank] ne $bank_netlist || [file normalize $logged_top] ne $top_netlist} {
+  error "$bist_log is not from a run on $bank_netlist and $top_netlist (make netlist-bist runs it)"
+}
+if {[file mtime $bist_log] < max([file mtime $bank_netlist], [file mtime $top_netlist])} {
+  error "$bist_log is older than the netlists (make netlist-bist runs it again)"
+}
+if {![regexp -line {^BIST PASS \d+ macros} $bist_text]} {
+  error "$bist_log has no BIST PASS line"
+}
+if {![regexp -line {^BIST CYCLES (\d+)$} $bist_text -> bist_cycles]} {
+  error "$bist_log has no BIST CYCLES line"
+}
+set registers {}
+foreach {all name code length captured} [regexp -all -line -inline \
+    {^TAP (\S+)\s+code ([01]{4})  length (\d+)  captured ([0-9a-f]+)$} $bist_text] {
+  dict set registers $name [list $code $length $captured]
+}
+foreach name {IDCODE BYPASS MBIST_START MBIST_STATUS} {
+  if {![dict exists $registers $name]} {
+    error "$bist_log has no measurement of the $name register"
+  }
+}
+set fault_lines [regexp -all -line -inline {^[^:\n]+ fault: fail reported at .*$} $bist_text]
+
+# Constraints of one mode: its clocks and the constants it holds on ports, read by running the mode file with every
+# other command ignored. Files outside the repository (the sign-off tool's helpers) are not read.
+proc mode_constraints {file} {
+  global repository
+  set reader [interp create]
+  $reader eval {
+    set clocks {}
+    set straps {}
+    set skipped {}
+    rename source tcl_source
+    proc unknown {args} {return ""}
+    proc get_ports {args} {
+      set patterns {}
+      for {set k 0} {$k < [llength $args]} {incr k} {
+        switch -- [lindex $args $k] {
+          -quiet {}
+          -filter {incr k}
+          default {lappend patterns {*}[lindex $args $k]}
+        }
+      }
+      return $patterns
+    }
+    proc create_clock {args} {
+      global clocks
+      set name ""
+      set period ""
+      set ports {}
+      for {set k 0} {$k < [llength $args]} {incr k} {
+        switch -- [lindex $args $k] {
+          -name {set name [lindex $args [incr k]]}
+          -period {set period [lindex $args [incr k]]}
+          default {lappend ports {*}[lindex $args $k]}
+        }
+      }
+      lappend clocks [list $name $period $ports]
+    }
+    proc set_case_analysis {value objects} {
+      global straps
+      foreach object $objects {
+        lappend straps [list $object $value]
+      }
+    }
+  }
+  $reader alias source mode_source $reader
+  set here [pwd]
+  cd $repository
+  try {
+    $reader eval [list tcl_source $file]
+    set result [$reader eval {list $clocks $straps $skipped}]
+  } finally {
+    cd $here
+    interp delete $reader
+  }
+  return $result
+}
+
+proc mode_source {reader file} {
+  global repository
+  if {[string index $file 0] eq "/" && ![string match $repository/* $file]} {
+    $reader eval [list lappend skipped $file]
+    return
+  }
+  $reader eval [list tcl_source $file]
+}
+
+proc format_clocks {clocks} {
+  return [join [lmap clock $clocks {
+    lassign $clock name period ports
+    format "%s %s ns on %s" $name [expr {$period / 1000.0}] [join $ports {, }]
+  }] "; "]
+}
+
+proc format_straps {straps} {
+  return [join [lmap strap $straps {join $strap " = "}] ", "]
+}
+
+# The register's clock ports, with the select ports of the test clock mux named as such
+proc clock_text {sources} {
+  set clocks {}
+  set selects {}
+  foreach source $sources {
+    if {$source in {clk reg_clk tck}} {
+      lappend clocks $source
+    } else {
+      lappend selects $source
+    }
+  }
+  set text [join $clocks " or "]
+  if {[llength $selects]} {
+    append text " (mux on [join $selects {, }])"
+  }
+  return $text
+}
+
+proc cell_of_path {top path} {
+  set parts [split $path /]
+  return [cell_of [module_of $top [lrange $parts 0 end-1]] [lindex $parts end]]
+}
+
+proc header {channel what netlists} {
+  puts $channel "Generated by scripts/test_description.tcl from the final netlists below; edit the generator, not this file."
+  puts $channel $what
+  puts $channel ""
+  foreach netlist $netlists {
+    puts $channel "netlist  $netlist"
+  }
+}
+
+# Chains of one level: the summary and segments into the description, every element into the order listing
+proc describe_chains {top channel order_channel} {
+  global netlist
+  set chains [llength [expression_bits $top scan_in]]
+  if {$chains == 0 || $chains != [llength [expression_bits $top scan_out]]} {
+    error "$top: scan_in and scan_out differ or are missing"
+  }
+  set lengths {}
+  set results {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set result [trace_chain $top $chain]
+    if {[dict get $result error] ne ""} {
+      error "$top chain $chain is broken: [dict get $result error]"
+    }
+    lappend results $result
+    lappend lengths [llength [dict get $result flops]]
+  }
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set scan_count [llength [instances_of $top SDF*]]
+  set in_chains [tcl::mathop::+ {*}$lengths]
+  if {$scan_count != $in_chains} {
+    error "$top: $scan_count scan flops, $in_chains in chains"
+  }
+  set unscanned [plain_flops $top]
+
+  puts $channel ""
+  puts $channel "Chains"
+  puts $channel ""
+  puts $channel [format "%d chains, %d scan flops, %d to %d flops a chain (%.2f%% apart)" $chains $in_chains $shortest \
+    $longest [expr {100.0 * ($longest - $shortest) / $longest}]]
+  puts $channel "Flops without scan: [expr {[dict size $unscanned] ? [join [lmap {cell count} $unscanned {list $count $cell}] {, }] : {none}}]"
+  puts $channel "Inverts 1 means that scan_out gives the inverse of the bit shifted in at scan_in."
+  puts $channel ""
+  puts $channel [format "%-5s  %-11s  %-12s  %6s  %7s  %7s" chain scan-in scan-out length lockups inverts]
+  set chain 0
+  foreach result $results {
+    puts $channel [format "%-5d  %-11s  %-12s  %6d  %7d  %7d" $chain "scan_in\[$chain\]" "scan_out\[$chain\]" \
+      [llength [dict get $result flops]] [llength [dict get $result latches]] [dict get $result inverts]]
+    incr chain
+  }
+
+  # Segments end at the lockup latches. Positions count from scan_in, starting at 1.
+  puts $channel ""
+  puts $channel "Segments"
+  puts $channel ""
+  puts $channel "A segment runs on one clock tree and ends at a lockup latch (DLLx1), clocked like its last flop."
+  puts $channel ""
+  puts $channel [format "%-5s  %-11s  %5s  %-8s  %-32s  %s" chain positions flops owner "clock ports" "lockup latch at the end"]
+  set chain 0
+  foreach result $results {
+    set flops [dict get $result flops]
+    set first 0
+    foreach latch [dict get $result latches] {
+      lassign $latch latch_name last
+      set clocks {}
+      foreach flop [lrange $flops $first [expr {$last - 1}]] {
+        lappend clocks {*}[register_clock $top $flop]
+      }
+      set owner [expr {[string first / [lindex $flops $first]] > 0 ? [lindex [split [lindex $flops $first] /] 0] : $top}]
+      puts $channel [format "%-5d  %-11s  %5d  %-8s  %-32s  %s (%s)" $chain "[expr {$first + 1}]-$last" [expr {$last - $first}] \
+        $owner [clock_text [lsort -unique $clocks]] $latch_name [clock_text [register_clock $top $latch_name]]]
+      set first $last
+    }
+    if {$first != [llength $flops]} {
+      error "$top chain $chain ends without a lockup latch after position $first"
+    }
+    incr chain
+  }
+
+  puts $order_channel ""
+  puts $order_channel "Shift order: position 1 is the first flop after scan_in. Inverted 1 means that the flop holds the"
+  puts $order_channel "inverse of the bit that entered at scan_in. Lockup latches stand where they are in the chain."
+  puts $order_channel ""
+  puts $order_channel [format "%-5s  %8s  %8s  %-22s  %s" chain position inverted cell instance]
+  set chain 0
+  foreach result $results {
+    set latches [dict get $result latches]
+    set position 0
+    foreach flop [dict get $result flops] polarity [dict get $result polarity] {
+      incr position
+      puts $order_channel [format "%-5d  %8d  %8d  %-22s  %s" $chain $position $polarity [cell_of_path $top $flop] $flop]
+      while {[llength $latches] && [lindex $latches 0 1] == $position} {
+        set latch [lindex $latches 0 0]
+        puts $order_channel [format "%-5d  %8s  %8s  %-22s  %s" $chain - - [cell_of_path $top $latch] $latch]
+        set latches [lrange $latches 1 end]
+      }
+    }
+    incr chain
+  }
+  return $longest
+}
+
+proc describe_shift {channel mode_file longest} {
+  lassign [mode_constraints $mode_file] clocks straps skipped
+  puts $channel ""
+  puts $channel "Shift"
+  puts $channel ""
+  puts $channel "Clocks ($mode_file): [format_clocks $clocks]"
+  puts $channel "Held ports ($mode_file): [format_straps $straps]"
+  if {[llength $skipped]} {
+    puts $channel "Not read, outside the repository: [join $skipped {, }]"
+  }
+  puts $channel ""
+  puts $channel "Procedure, as in tests/netlist/scan_tb.sv:"
+  puts $channel "1. Set the held ports with clk stopped, or at least one 10 ns period before the next capture edge."
+  puts $channel "2. Pulse clk at the shift period. Change scan_in 1 ns after the falling edge of clk and strobe scan_out"
+  puts $channel "   1 ns before the rising edge."
+  puts $channel "3. Load and unload take $longest clk pulses, the longest chain. The bit shifted in first comes out at"
+  puts $channel "   scan_out after exactly the chain's length, inverted where the chain inverts."
+}
+
+set started [clock seconds]
+load_design [list $bank_netlist $top_netlist]
+file mkdir $output
+
+# bank
+set channel [open [file join $output vmu_bank_test.txt] w]
+set order_channel [open [file join $output vmu_bank_scan_order.txt] w]
+header $channel "Scan and BIST description of vmu_bank" [list $bank_netlist]
+header $order_channel "Scan chain order of vmu_bank" [list $bank_netlist]
+set longest [describe_chains vmu_bank $channel $order_channel]
+describe_shift $channel constraints/vmu_bank_shift.sdc $longest
+close $order_channel
+
+lassign [mode_constraints constraints/vmu_bank_bist.sdc] clocks straps skipped
+puts $channel ""
+puts $channel "BIST"
+puts $channel ""
+puts $channel "The bank has no BIST controller of its own. The top's controller drives the bist_* inputs, and the bank"
+puts $channel "returns one sticky fail flag for each of its macros on bist_fail, traced below from the port to the wrapper's"
+puts $channel "flag and its macro."
+set bist_inputs [lmap port [dict get $netlist vmu_bank ports] {
+  expr {[string match bist_* $port] && [dict get $netlist vmu_bank direction $port] eq "input" ? $port : [continue]}
+}]
+puts $channel ""
+puts $channel "Inputs from the controller: [join $bist_inputs {, }]"
+puts $channel "Clocks (constraints/vmu_bank_bist.sdc): [format_clocks $clocks]"
+puts $channel "Held ports (constraints/vmu_bank_bist.sdc): [format_straps $straps]"
+puts $channel ""
+puts $channel [format "%-12s  %-36s  %-16s  %s" port macro cell "fail flag"]
+foreach bit [lreverse [expression_bits vmu_bank bist_fail]] {
+  set results [macro_results vmu_bank [list [list {} $bit]]]
+  if {[llength $results] != 1} {
+    error "vmu_bank $bit reaches [llength $results] macro results"
+  }
+  lassign [lindex $results 0] flag macro
+  puts $channel [format "%-12s  %-36s  %-16s  %s" $bit $macro [cell_of_path vmu_bank $macro] $flag]
+}
+close $channel
+
+# top
+set channel [open [file join $output vmu_test.txt] w]
+set order_channel [open [file join $output vmu_scan_order.txt] w]
+header $channel "Scan and BIST description of vmu" [list $bank_netlist $top_netlist]
+header $order_channel "Scan chain order of vmu" [list $bank_netlist $top_netlist]
+set longest [describe_chains vmu $channel $order_channel]
+describe_shift $channel constraints/vmu_shift.sdc $longest
+close $order_channel
+
+puts $channel ""
+puts $channel "TAP"
+puts $channel ""
+puts $channel "The codes come from rtl/periph/vmu_tap.sv. The lengths and captured values were measured through the TAP"
+puts $channel "pins on the netlists above ($bist_log). The instruction register is 4 bits and captures 0001, and"
+puts $channel "trst_n selects IDCODE."
+puts $channel ""
+puts $channel [format "%-12s  %-4s  %9s  %-10s  %s" instruction code "DR length" captured content]
+set contents {
+  IDCODE       "version 1, part 564D, no manufacturer code"
+  MBIST_START  "Update-DR stores the bit; a rising edge starts a run"
+  MBIST_STATUS "per-macro pass bits, done, refused, running"
+  BYPASS       "every code not listed"
+}
+dict for {name content} $contents {
+  lassign [dict get $registers $name] code length captured
+  set captured [string range $captured end-[expr {($length + 3) / 4 - 1}] end]
+  puts $channel [format "%-12s  %-4s  %9d  %-10s  %s" $name $code $length $captured $content]
+}
+
+set macros [instances_of vmu fakeram*]
+set status_length [lindex [dict get $registers MBIST_STATUS] 1]
+puts $channel ""
+puts $channel "MBIST_STATUS"
+puts $channel ""
+puts $channel "Each pass bit is traced on the netlist from the controller's pass register (u_bist.pass) to the wrapper's"
+puts $channel "fail flag and its macro. A pass bit is 1 for a macro that passed and reads 0 until done is set. Done,"
+puts $channel "refused and running are the three bits above them (rtl/periph/vmu_tap.sv). The first bit out of tdo is bit 0."
+puts $channel ""
+puts $channel [format "%-3s  %-7s  %-43s  %s" bit field macro cell]
+set pass_bits 0
+set pass_row {}
+dict for {instance data} [dict get $netlist vmu instances] {
+  if {![regexp {^u_bist\.pass\[(\d+)\]} $instance -> bit]} continue
+  set results [macro_results vmu [list [list {} [pin_net vmu $instance D]]]]
+  if {[llength $results] != 1} {
+    error "vmu pass bit $bit reaches [llength $results] macro results"
+  }
+  dict set pass_row $bit [lindex $results 0 1]
+  incr pass_bits
+}
+if {$pass_bits != [llength $macros] || $status_length != $pass_bits + 3} {
+  error "vmu: $pass_bits pass bits, [llength $macros] macros and a status register of $status_length bits"
+}
+foreach bit [lsort -integer [dict keys $pass_row]] {
+  set macro [dict get $pass_row $bit]
+  puts $channel [format "%3d  %-7s  %-43s  %s" $bit pass $macro [cell_of_path vmu $macro]]
+}
+foreach field {done refused running} {
+  puts $channel [format "%3d  %-7s" $pass_bits $field]
+  incr pass_bits
+}
+
+lassign [mode_constraints constraints/vmu_bist.sdc] clocks straps skipped
+puts $channel ""
+puts $channel "BIST run"
+puts $channel ""
+puts $channel "Clocks (constraints/vmu_bist.sdc): [format_clocks $clocks]"
+puts $channel "Held ports (constraints/vmu_bist.sdc): [format_straps $straps]"
+puts $channel ""
+puts $channel "Sequence, as in tests/netlist/bist_tb.sv, with the unit idle (a start while it is busy is refused):"
+puts $channel "1. Reset the TAP with trst_n low or five tck with tms high, then go to Run-Test/Idle."
+puts $channel "2. Load MBIST_START ([lindex [dict get $registers MBIST_START] 0]), shift 1 into its DR and pass Update-DR."
+puts $channel "3. Load MBIST_STATUS ([lindex [dict get $registers MBIST_STATUS] 0]) and stay 112 tck in Run-Test/Idle."
+puts $channel "4. Shift the $status_length-bit DR out, again until done is 1. Every pass bit must then be 1."
+puts $channel "5. Shift 0 into MBIST_START, so that the next run starts on a new rising edge."
+puts $channel ""
+puts $channel "Steps 2 to 4 took $bist_cycles core cycles on the netlists above, from the first tck of step 2 to the end of"
+puts $channel "the read that showed done, with done at the first read. Runs with one stuck read bit gave:"
+foreach line $fault_lines {
+  puts $channel "  $line"
+}
+close $channel
+
+puts "test description of vmu_bank and vmu written to $output in [expr {[clock seconds] - $started}] s"
