@@ -48,11 +48,9 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114} -max_rows 8 -max_columns 8
 
-# SRAM macros reach their M4 rails through M5 straps of their own. A tag macro is 6 um tall and meets one M6 strap of
-# each net, so its current runs along these straps; at 0.12 um every 2.7 um the tags were the worst places of r19
-# (15.8%), so they are as wide and dense as in the bank, and M6 and M7 straps of their own every 2.7 um take the
-# current up to M8.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_64x28} -halo {2 2 2 2}
+# SRAM macros reach their M4 rails through M5 straps of their own, and M6 and M7 straps of their own every 2.7 um
+# take the current up to M8.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256} -halo {2 2 2 2}
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 1.0
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
 add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.8 -pitch 2.7 -offset 0.5
@@ -60,6 +58,21 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid sram -layers {M7 M8}
+
+# tag macros
+# Each tag macro draws about 4 mW through 8 rails per net on a 6 um tall M4 pin edge, and was the worst place of the
+# top's drop in r31 to r33 (sign-off on r32: VSS 1.76%, VDD 1.86% against 1.7%). In r32's voltage map a tag lay 4 to
+# 5 mV under the cells beside it, so most of that forms between its rails and the grid, in the V4 and V5 cuts and
+# the M5 straps. M5 straps at twice the density and M6 straps at three times took the worst tag from 10.8 to 8.1 mV
+# (VDD) and from 11.0 to 9.3 mV (VSS) in an analysis of the 2:1 floorplan without the cells' current.
+define_pdn_grid -name tags -voltage_domains CORE -macro -cells {fakeram7_64x28} -halo {2 2 2 2}
+add_pdn_stripe -grid tags -layer M5 -width 0.216 -spacing 0.072 -pitch 0.675 -offset 0.3
+add_pdn_stripe -grid tags -layer M6 -width 0.288 -spacing 0.096 -pitch 0.9 -offset 0.5
+add_pdn_stripe -grid tags -layer M7 -width 0.544 -spacing 0.8 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid tags -layers {M4 M5}
+add_pdn_connect -grid tags -layers {M5 M6}
+add_pdn_connect -grid tags -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid tags -layers {M7 M8}
 
 # The banks' M6 supply pins take M7 straps of their own, denser than the top's, since each bank draws about 50 mA
 # through them. With the top's straps (0.544 um every 10.8 um) the banks' pins lay 10 mV under the grid around them in
