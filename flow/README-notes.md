@@ -192,9 +192,11 @@ the banks' M6 pins through a macro grid for `vmu_bank`, and pairs of M8 and M9 s
 pair per 50 um) under the bump rows and columns, with supply pins on M9. M6 to M7 vias use `-cut_pitch 0.078` and M8
 to M9 vias `-cut_pitch 0.114`. These pitches are from the tool notes, and no DRC has been run on them yet.
 
-`make -f flow/Makefile.inc top-bumps` writes `build/flow-top/bump_sources.toml` from the top's floorplan: bumps on a
-50 um checkerboard from (25, 25) um, VDD where column plus row is even, each feeding the nearest M9 strap of its net
-at three points 6 um apart. It is a `[power.sources]` table for `signoff/vmu.toml`.
+`make -f flow/Makefile.inc top-bumps` writes `build/flow-top/bump_sources.toml` from the top's floorplan: the bumps of
+`top_plan.tcl` on a 50 um checkerboard, VDD where column plus row is even, each 16 um pad feeding every M9 strap of its
+net under it at points 1 um apart. It is the `[power.sources]` table of `signoff/vmu_bumps.toml`, which
+`signoff/vmu.toml` includes. `top-bumps-shifted` writes the same with the whole array shifted by 25 um in x and in y,
+for an IR analysis (`signoff run signoff/vmu.toml --only ir -D bumps=FILE`).
 
 ## Scan
 
