@@ -342,6 +342,20 @@ module vmu_tb;
     end
   end
 
+  // Strobed bytes at W for the store stream figure
+  bit store_measure = 0;
+  longint store_bytes = 0;
+  longint store_first = -1;
+  longint store_last = -1;
+
+  always @(posedge clk) begin
+    if (store_measure && rst_n && axi_wvalid && axi_wready) begin
+      if (store_first < 0) store_first = cycle;
+      store_last = cycle;
+      store_bytes += $countones(axi_wstrb);
+    end
+  end
+
   // Watchdog: something must move within stall_limit cycles
   longint progress_cycle = 0;
   longint stall_limit = 20000;

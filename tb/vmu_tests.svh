@@ -108,8 +108,18 @@ task automatic test_workload();
   $display("FIGURE peak_from_ns %0.1f", peak_from);
   $display("FIGURE peak_to_ns %0.1f", peak_to);
 
-  // Sustained mix with random partners
+  // Store stream: the hot lines rewritten in whole slices, counted at W
   quiesce("peak");
+  store_bytes = 0;
+  store_first = -1;
+  store_measure = 1;
+  for (int k = 0; k < 32; k++) issue(make(OP_STORE, MODE_UNIT, 3, window_va(0, 0) + 39'((k % 16) * 512), 64));
+  quiesce("store stream");
+  store_measure = 0;
+  $display("BENCH store stream: %0d bytes at W in %0d cycles", store_bytes, store_last - store_first + 1);
+  $display("FIGURE store_bytes_per_cycle %0.2f", real'(store_bytes) / real'(store_last - store_first + 1));
+
+  // Sustained mix with random partners
   for (int round = 0; round < 3; round++) begin
     partners_random();
     random_traffic(50, 30);
