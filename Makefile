@@ -6,7 +6,7 @@ BUILD := build
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all ci ci-function ci-flow bench coverage mutants early early-bank early-top ci-place ci-top-synth lock unit xcheck model docs signoff own-checks clean
+.PHONY: all ci ci-function ci-flow bench coverage mutants early early-bank early-top ci-place ci-top-synth lock unit xcheck model docs signoff own-checks views clean
 
 all: ci
 
@@ -110,6 +110,51 @@ own-checks:
 	  echo $$? > $(SIGNOFF_STATUS)/nested-pins
 	! grep -qv '^0$$' $(SIGNOFF_STATUS)/netlist-scan $(SIGNOFF_STATUS)/netlist-xcheck $(SIGNOFF_STATUS)/flat-sta $(SIGNOFF_STATUS)/targets \
 	  $(SIGNOFF_STATUS)/nested-pins
+
+# Hand-off views of both levels, written from the final databases into build/views/LEVEL. The sources default to
+# make signoff's results (VIEWS_BANK_SOURCE, VIEWS_TOP_SOURCE). Each corner has a session of its own, because with
+# several corners loaded the fast view gets the slow clock-to-output, and the top's sessions read the bank's views.
+VIEWS = $(ROOT)/$(BUILD)/views
+VIEWS_WORK = $(ROOT)/$(BUILD)/views-work
+VIEWS_BANK_SOURCE = $(BANK_ECO)
+VIEWS_TOP_SOURCE = $(TOP_ECO)
+VIEW_CORNERS = fast typical slow
+BANK_MODES = func shift bist
+TOP_MODES = func shift bist tap
+VIEWS_BANK_RUN = $(MAKE) -f flow/Makefile.inc BANK_WORK=$(VIEWS_WORK)/vmu_bank bank-run VIEWS_DIR=$(VIEWS)/vmu_bank
+VIEWS_TOP_RUN = $(MAKE) -f flow/Makefile.inc TOP_WORK=$(VIEWS_WORK)/vmu BANK_RESULTS=$(VIEWS)/vmu_bank top-run \
+  VIEWS_DIR=$(VIEWS)/vmu VIEWS_SOURCE=$(VIEWS_TOP_SOURCE) RUN_SCRIPT=$(ROOT)/flow/scripts/views.tcl
+VIEW_FILES = $(foreach level,vmu_bank vmu,$(addprefix $(VIEWS)/$(level)/$(level),.gds .lef .v \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))) \
+  $(foreach mode,$(BANK_MODES),$(VIEWS)/vmu_bank/vmu_bank_$(mode).sdc) $(foreach mode,$(TOP_MODES),$(VIEWS)/vmu/vmu_$(mode).sdc)
+
+views:
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	mkdir -p $(VIEWS)/vmu_bank $(VIEWS)/vmu
+	cp $(VIEWS_BANK_SOURCE)/6_final.gds $(VIEWS)/vmu_bank/vmu_bank.gds
+	cp $(VIEWS_BANK_SOURCE)/6_final.v $(VIEWS)/vmu_bank/vmu_bank.v
+	cp $(VIEWS_TOP_SOURCE)/6_final.gds $(VIEWS)/vmu/vmu.gds
+	cp $(VIEWS_TOP_SOURCE)/6_final.v $(VIEWS)/vmu/vmu.v
+	for corner in $(VIEW_CORNERS); do \
+	  $(VIEWS_BANK_RUN) RUN_SCRIPT=$(ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    VIEWS_SOURCE=$(VIEWS_BANK_SOURCE) || exit 1; \
+	  $(VIEWS_BANK_RUN) RUN_SCRIPT=$(ROOT)/flow/scripts/bank_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
+	    ABSTRACT_STAGE=eco ABSTRACT_SOURCE=$(VIEWS_BANK_SOURCE) ABSTRACT_DIR=$(VIEWS)/vmu_bank \
+	    ABSTRACT_SPEF=$(VIEWS)/vmu_bank/vmu_bank_$$corner.spef || exit 1; \
+	done
+	for mode in $(BANK_MODES); do \
+	  $(VIEWS_BANK_RUN) RUN_SCRIPT=$(ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$mode CORNERS=slow \
+	    VIEWS_SOURCE=$(VIEWS_BANK_SOURCE) VIEWS_MODE=$$mode || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	  $(VIEWS_TOP_RUN) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner || exit 1; \
+	done
+	for mode in $(TOP_MODES); do \
+	  $(VIEWS_TOP_RUN) RUN_LOG_NAME_STEM=views_$$mode CORNERS=slow VIEWS_MODE=$$mode || exit 1; \
+	done
+	for file in $(VIEW_FILES); do \
+	  test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; \
+	done
 
 clean:
 	rm -rf $(BUILD)/*

@@ -38,7 +38,12 @@ if {$vmu_mode in {shift tap}} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the clock ports undriven, because write_timing_model would count a driver into every arc.
+if {[info exists vmu_abstract]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # derates
@@ -85,7 +90,7 @@ if {$vmu_mode eq "shift"} {
 # Scan data gets 300 ps each way against clk, which also fits the 938 ps modes. tms, tdi and tdo get 5000 ps against
 # tck (tdo is launched on the falling edge). scan_en is held in every mode and is timed only by the flow, at 300 ps.
 budget $outside 300 {scan_in[*] scan_out[*] scan_en}
-if {$vmu_mode eq "flow"} {
+if {$vmu_mode eq "flow" && ![info exists vmu_abstract]} {
   # Every sign-off mode holds scan_en, so the flow repairs only its hold side. At core speed it cannot reach the banks'
   # scan flops through their own 500 ps budget, and setup repair would only buffer every scan enable.
   set_false_path -setup -from [get_ports scan_en]

@@ -6,8 +6,14 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # and routing from the routed and extracted bank.
 # "eco" names the final database of the ECO variant.
 set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "3_place"}]
+set out_dir $::env(RESULTS_DIR)
 if {$stage eq "eco"} {
   set source_dir [file join [file dirname $::env(RESULTS_DIR)] eco]
+  # The hand-off views (make views) name the final database's folder, the corner's SPEF and their own folder.
+  if {[info exists ::env(ABSTRACT_SOURCE)]} {
+    set source_dir $::env(ABSTRACT_SOURCE)
+    set out_dir $::env(ABSTRACT_DIR)
+  }
   read_db $source_dir/6_final.odb
 } else {
   set source_dir $::env(RESULTS_DIR)
@@ -23,16 +29,18 @@ set vmu_mode flow
 source constraints/vmu_bank.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-if {$stage in {6_final eco}} {
+if {[info exists ::env(ABSTRACT_SPEF)]} {
+  read_spef $::env(ABSTRACT_SPEF)
+} elseif {$stage in {6_final eco}} {
   read_spef $source_dir/6_final.spef
 } else {
   estimate_parasitics -placement
 }
 
 set corner [lindex $::env(CORNERS) 0]
-write_timing_model -scene $corner $::env(RESULTS_DIR)/vmu_bank_$corner.lib
+write_timing_model -scene $corner $out_dir/vmu_bank_$corner.lib
 if {$corner eq "slow"} {
-  set lef_file $::env(RESULTS_DIR)/vmu_bank.lef
+  set lef_file $out_dir/vmu_bank.lef
   write_abstract_lef -bloat_occupied_layers $lef_file
 
   # M6 is left to the top. The bank routes on M2 to M5 (MAX_ROUTING_LAYER), and its only M6 shapes are its supply

@@ -32,6 +32,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(BANK_RESULTS)/vmu_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(BANK_RESULTS)/vmu_bank_fast.lib
+# only for the top's typical view (make views)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(BANK_RESULTS)/vmu_bank_typical.lib
 
 # synthesis
 export SYNTH_SCRIPT = $(VMU_ROOT)/flow/scripts/synth.tcl
