@@ -6,7 +6,7 @@ BUILD := build
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all ci ci-function ci-flow bench coverage mutants early early-bank early-top ci-place ci-top-synth lock unit xcheck model docs signoff own-checks views clean
+.PHONY: all ci ci-function ci-flow bench coverage mutants early early-bank early-top ci-place ci-top-synth lock unit xcheck model docs signoff own-checks views ir-offsets clean
 
 all: ci
 
@@ -110,6 +110,21 @@ own-checks:
 	  echo $$? > $(SIGNOFF_STATUS)/nested-pins
 	! grep -qv '^0$$' $(SIGNOFF_STATUS)/netlist-scan $(SIGNOFF_STATUS)/netlist-xcheck $(SIGNOFF_STATUS)/flat-sta $(SIGNOFF_STATUS)/targets \
 	  $(SIGNOFF_STATUS)/nested-pins
+
+# Static IR drop of the top with the bump array as drawn and shifted by half a pitch in x and in y: an analysis of
+# where the chip's bumps may land, not part of sign-off. Each run prints the drop of both nets (-v). While the drop
+# stands in signoff/pending, a run within the limit fails on that row.
+IR_STATUS = $(BUILD)/signoff/ir-offsets
+IR_RUN = signoff run signoff/vmu.toml --only ir -v -j $(NUM_CORES)
+
+ir-offsets:
+	$(MAKE) top-bumps-shifted
+	mkdir -p $(IR_STATUS)
+	$(IR_RUN) --out $(BUILD)/signoff/ir-bumps; echo $$? > $(IR_STATUS)/bumps
+	$(IR_RUN) -D bumps=$(TOP_WORK)/bump_sources_x25.toml --out $(BUILD)/signoff/ir-bumps-x25; echo $$? > $(IR_STATUS)/bumps-x25
+	$(IR_RUN) -D bumps=$(TOP_WORK)/bump_sources_y25.toml --out $(BUILD)/signoff/ir-bumps-y25; echo $$? > $(IR_STATUS)/bumps-y25
+	grep -H . $(IR_STATUS)/*
+	! grep -qv '^0$$' $(IR_STATUS)/*
 
 # Hand-off views of both levels, written from the final databases into build/views/LEVEL. The sources default to
 # make signoff's results (VIEWS_BANK_SOURCE, VIEWS_TOP_SOURCE). Each corner has a session of its own, because with
