@@ -1,37 +1,73 @@
 Integration notes
 =================
 
-``vmu`` is a hard block in ASAP7 of 374.976 x 194.4 um. It contains the four hardened ``vmu_bank`` partitions and 25
-fakeram macros, runs on the core clock at 1.066 GHz, and is timed in four modes
-(``func``, ``shift``, ``bist`` and ``tap``) at SS and FF. The ports and registers
-are specified in the Interface chapter, and the block's organisation, floorplan
-and budgets in the Specification chapter.
+``vmu`` is a hard block in ASAP7. It contains the four hardened ``vmu_bank``
+partitions and 25 fakeram macros, runs on the core clock at 1.066 GHz, and is
+timed in four modes (``func``, ``shift``, ``bist`` and ``tap``) at SS, TT and FF.
+Its outline is 397.44 x 198.72 um, a 2:1 rectangle. The ports and registers are
+specified in the Interface chapter, and the block's organisation, floorplan and
+budgets in the Specification chapter.
+
+The figures in this chapter come from run r33, whose final databases were built
+from the tree of commit ``14ec81a``, with the bank of run r13. r33 still has the
+earlier outline of 374.976 x 207.36 um, so its views, pins and bump positions
+are those of that outline. We took the figures with the targets and runs named
+in each section, on commits ``36d696e`` to ``6ba40d6``. The final figures will
+come from the release run. Anything that rests on the fakeram
+macros is an estimate, because the kit's macro views are abstract and have one
+typical condition.
 
 Views
 -----
 
-The block will be handed over as the views below. The bank is built to GDS
-today, but the top stops at global routing, so none of them is built yet, and
-there is no make target for them.
+``make views`` writes the hand-off views of both levels into ``build/views/vmu``
+and ``build/views/vmu_bank``. It reads the final databases that ``make signoff``
+leaves in the ECO variant's results (``6_final.odb``, ``.gds`` and ``.v``), and
+``VIEWS_TOP_SOURCE`` and ``VIEWS_BANK_SOURCE`` point it at other result folders.
+Each corner and each mode gets an OpenROAD session of its own, because with
+several corners loaded the fast timing model picks up the slow clock-to-output.
+The target fails if any view is missing or empty. On r33 it took 13 minutes on
+3 threads. Nothing it writes is committed.
 
-==================================  ===============================================================
-file                                content
-==================================  ===============================================================
-``vmu.gds``                         layout of the block with both levels merged
-``vmu.lef``                         abstract with pins, obstructions and the M9 supply straps
-``vmu_ss.lib``, ``vmu_ff.lib``      timing model in ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-``vmu.v``                           netlist of ``vmu`` and ``vmu_bank``, with the scan chains stitched
-``vmu.spef``, ``vmu_bank.spef``     parasitics of the top and of one bank
-``vmu_func.sdc``                    constraints in functional mode
-``vmu_shift.sdc``                   constraints in scan shift
-``vmu_bist.sdc``                    constraints during a BIST run
-``vmu_tap.sdc``                     constraints for TAP access
-``vmu_scan.txt``                    scan chains, with the order and length of each
-==================================  ===============================================================
+=========================================  =============================================  ===============================================
+file (top; the bank's are named alike)     content                                        how it is made
+=========================================  =============================================  ===============================================
+``vmu.gds``                                layout, with the banks' own GDS merged in      the flow's GDS of the final database, copied
+``vmu.lef``                                abstract: pins, supply pins, obstructions      ``write_abstract_lef -bloat_occupied_layers``
+``vmu_slow.lib``, ``vmu_typical.lib``,     timing model at SS (0.63 V, 100 C), TT (0.7    ``write_timing_model`` with the corner's cells
+``vmu_fast.lib``                           V, 25 C) and FF (0.77 V, 0 C)                  and SPEF, see below
+``vmu.v``                                  netlist with the scan chains stitched, banks   the flow's final netlist, without physical-only
+                                           as ``vmu_bank`` instances                      cells, copied
+``vmu_slow.spef``, ``vmu_typical.spef``,   parasitics of the level's own nets             ``extract_parasitics`` with the kit's rules
+``vmu_fast.spef``                                                                         (``rcx_patterns.rules``), one session a corner
+``vmu_func.sdc``, ``vmu_shift.sdc``,       constraints of each sign-off mode (the bank    the mode file read on the final database with
+``vmu_bist.sdc``, ``vmu_tap.sdc``          has ``func``, ``shift`` and ``bist``)          the SS parasitics, and ``write_sdc``
+=========================================  =============================================  ===============================================
 
-The kit has no layout for the fakeram macros, so they are empty cells in
-``vmu.gds``, and their timing rests on a typical-only view. Figures that depend
-on the macros are estimates.
+The timing models are written from the flow's constraints (``test_mode`` at 0,
+``scan_en`` free), so they hold the scan arcs as well as the functional ones,
+with no driving cell on the clock ports. A driver there would be counted into
+every arc, and the chip's own clock buffer goes in its place. The bank's
+timing models and abstract come from ``flow/scripts/bank_abstract.tcl``, the
+script that made the views the top was built with, and on r13 they are equal to
+those. The bank's abstract leaves M6 open but for its supply pins.
+
+The kit's extraction rules hold one process corner, so the three SPEF files of a
+level carry the same values, and on r33 they equal the flow's own final
+extraction, which sign-off uses as well.
+
+The SDC files stand alone. The mode files in ``constraints/`` source the shared
+constraints, which set the port budgets against the register nearest the mean
+clock arrival. ``write_sdc`` gives that register's clock pin as the
+``-reference_pin`` of every port delay, so the files depend on this layout and
+are written at SS. On r33 the ``func`` reference is
+``u_front.g_lane_in[2].u_lane_in.entry[0][4]``, the register that sign-off's own
+run of r33 chose. Times are in ps and capacitances in fF, the units of the kit's
+Liberty.
+
+The kit has no layout for the fakeram macros, so they are empty cells in the
+GDS. The scan chains can be traced from the netlists with ``make
+netlist-scan``, which prints each chain's length and segments.
 
 Pins
 ----
@@ -45,68 +81,230 @@ east     ``mmu_*``, ``reg_*``, ``reg_clk``, ``reg_rst_n``
 west     ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 =======  ==========================================================================
 
-Lane N sits under bank N, so the lane partners should be placed south of the
-block in the same order. The top routes on M1 to M7, and M8 and M9 over the block
-are taken by its power grid.
+The 2,008 signal pins are on M5 along the north and south edges (1,846 pins) and
+on M4 along the east and west edges (162 pins). Lane N sits under bank N, so the
+lane partners should be placed south of the block in the same order. The block
+routes its signals on M2 to M7, and its abstract obstructs M1 to M9 over the
+whole outline, so the chip routes around it.
 
 Clocks
 ------
 
 ``clk`` is the core clock at 1.066 GHz (0.938 ns), the same clock as the memory
-fabric, the MMU, the lanes and the sequencer. The block assumes that they are
-timed together and reset by the same ``rst_n``. The block's port budgets are
-given in the Specification chapter, section Port timing, against the mean clock
-arrival at the block's port registers.
+fabric, the MMU, the lanes and the sequencer, which are timed together with the
+block and reset by the same ``rst_n``. ``reg_clk`` (250 MHz) and ``tck`` (50
+MHz) are asynchronous to ``clk`` and to each other. The crossings inside the
+block go through two-flop synchronisers, so the chip needs no relation between
+the three clocks. In test mode the reg_clk domain runs on ``clk``, and
+``reg_clk`` may then be stopped.
 
-``reg_clk`` (250 MHz) and ``tck`` (50 MHz) are asynchronous to ``clk`` and to each
-other. The crossings inside the block go through two-flop synchronisers, so the
-chip needs no relation between the three clocks. In test mode the reg_clk domain
-runs on ``clk``, and ``reg_clk`` may then be stopped.
+The insertion delay below runs from the clock port, with an ideal edge there, to
+the clock pins of the top's registers, in the same sessions that wrote the
+timing models (``build/views/vmu/reports``). The port budgets are set against
+the mean, so the chip should deliver ``clk`` to the block's port earlier than to
+its partners' registers by about that mean.
+
+======  ===========  =========================  ====================  ====================
+corner  clock        insertion, min / mean /    spread (max - min)    Liberty clock tree
+                     max (ps)                   (ps)                  path, min / max (ps)
+======  ===========  =========================  ====================  ====================
+SS      ``clk``      344.8 / 476.6 / 568.6      223.8                 363.0 / 541.5
+SS      ``reg_clk``  76.6 / 86.3 / 93.3         16.7                  80.6 / 88.9
+SS      ``tck``      106.8 / 118.3 / 130.6      23.8                  112.4 / 124.4
+TT      ``clk``      269.1 / 365.0 / 450.1      180.9                 283.3 / 428.6
+TT      ``reg_clk``  55.4 / 61.8 / 67.1         11.7                  58.3 / 63.9
+TT      ``tck``      80.0 / 87.4 / 95.6         15.6                  84.2 / 91.0
+FF      ``clk``      225.8 / 301.2 / 382.5      156.7                 237.7 / 364.3
+FF      ``reg_clk``  43.6 / 48.2 / 52.3         8.8                   45.8 / 49.8
+FF      ``tck``      64.2 / 70.1 / 76.0         11.9                  67.5 / 72.4
+======  ===========  =========================  ====================  ====================
+
+The figures are for the rising edge. The earliest ``clk`` register is the
+BIST controller's ``bist_we`` in the west column and the latest the AGU's
+``req_store[3]`` in the south strip. The banks' registers sit behind the banks'
+own trees and are balanced against the top's by the feed buffers at each bank's
+clock pin (Specification, Clock trees).
+
+Port timing
+-----------
+
+Each budget is an external delay against the register nearest the mean clock
+arrival, for setup, with 0 ps on the hold side. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs drive 4 fF. The figures are those of
+``constraints/vmu.tcl``.
+
+===========================  ================================  ===========  ============================
+interface                    ports                             clock        budget, in and out
+===========================  ================================  ===========  ============================
+memory fabric, AXI4          ``axi_*``                         ``clk``      470 ps
+lane ports                   ``lane0_*`` to ``lane3_*``        ``clk``      375 ps
+command port                 ``cmd_*``                         ``clk``      420 ps
+MMU miss port                ``mmu_*``                         ``clk``      470 ps
+register port                ``reg_*``                         ``reg_clk``  1.8 ns
+scan data                    ``scan_in``, ``scan_out``         ``clk``      300 ps
+TAP                          ``tms``, ``tdi``, ``tdo``         ``tck``      5 ns
+===========================  ================================  ===========  ============================
+
+In ``shift`` the register port's outputs keep 1.8 ns against ``clk`` at the 10 ns
+shift period, and its inputs are held at 0. In ``tap`` its domain runs on
+``clk`` at speed, the host holds its inputs at 0 and nothing samples its
+outputs, so they are timed without an external budget. ``tdo`` is launched on
+the falling edge of ``tck`` and its budget counts to the next rising edge.
+
+The three resets are asynchronous inputs. Each is bounded to 938 ps from its
+port to its synchroniser or to the TAP registers, and its hold side is left to
+the synchronisers. A reset also forces its domain's valid and ready outputs low
+through one gate, and those paths from the reset ports to the outputs are not
+timed. ``test_mode`` and ``scan_en`` are held in every sign-off mode, and the
+flow times ``scan_en`` with the 300 ps of the scan ports.
 
 Resets
 ------
 
-The three resets (``rst_n``, ``reg_rst_n`` and ``trst_n``) are independent, may be
-asserted and released in any order, and are specified with their minimum lengths
-in the Interface chapter, section Resets. ``rst_n`` and ``reg_rst_n`` are released
-through synchronisers, so ``clk`` and ``reg_clk`` must run while they are
-released. ``trst_n`` works with ``tck`` stopped. At power-up all three are
-asserted together and held until ``clk`` and ``reg_clk`` run. The macro contents
-stay random, and nothing in the block depends on them.
+Each reset is asserted asynchronously and released synchronously to its clock.
+While a reset is low, every valid and ready output of its domain is low, and no
+port accepts a transfer. What each reset clears is given in the Interface
+chapter, section Resets.
+
+=============  ==========================  ================  ===========================================
+reset          domain                      minimum length    release
+=============  ==========================  ================  ===========================================
+``rst_n``      ``clk``: the whole unit     16 ``clk``        through a synchroniser; each unit leaves
+               and its registers           cycles            reset three ``clk`` edges after the rise
+``reg_rst_n``  ``reg_clk``: the register   4 ``reg_clk``     through a synchroniser
+               port's own logic            cycles
+``trst_n``     the TAP                     20 ns             resets the TAP whether ``tck`` runs or not
+=============  ==========================  ================  ===========================================
+
+``clk`` and ``reg_clk`` must run while ``rst_n`` and ``reg_rst_n`` are released.
+After ``rst_n`` ends, ``cmd_ready`` rises within 4 cycles, and a command offered
+in the first cycle after the reset ends is accepted then. The same holds for the
+lane and MMU ports. At power-up all three resets are asserted together and held
+until ``clk`` and ``reg_clk`` run. The macro contents stay random, and nothing in
+the block depends on them.
 
 Test
 ----
 
-In functional use ``test_mode`` and ``scan_en`` are tied to 0 by the chip's test
-controller. For scan, ``test_mode`` is set to 1, which clocks the reg_clk domain
-from ``clk`` and lets ``rst_n`` reach the registers directly. The eight chains
-then shift from ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk`` at up to 100 MHz
-with ``scan_en`` at 1. Chain k runs through chain k of bank 0 to bank 3 and then
-through the top's segment k, and the order and length of each chain are given
-in the scan chain file. The TAP is not part of any chain.
+=======================  ===============  ===========  ==========================================
+mode                     ``test_mode``    ``scan_en``  clocks
+=======================  ===============  ===========  ==========================================
+functional               0                0            ``clk``, ``reg_clk``, ``tck``
+scan shift               1                1            ``clk`` at up to 100 MHz, ``tck``
+memory BIST              0                0            as functional, started from the TAP
+TAP access               1                0            ``clk`` at speed, ``tck``
+=======================  ===============  ===========  ==========================================
 
-The TAP follows IEEE 1149.1 and answers IDCODE 32'h1564_D001 after ``trst_n``. It
-serves this block alone and is not chip boundary scan. The chip can reach it
-through its TAP network or bring it to pins. A memory test is MBIST_START
-followed by MBIST_STATUS, as the Interface chapter describes, and takes about
-3,800 core cycles including the TAP scans. The unit must be idle when
-the test starts, or the start is refused.
+In functional use the chip's test controller ties ``test_mode`` and ``scan_en``
+to 0. With ``test_mode`` at 1 the reg_clk domain is clocked from ``clk`` and the
+reset synchronisers pass their input straight through, so scan controls the
+resets. The tester changes the two straps only with ``clk`` stopped or at least
+one 10 ns period before the next capture edge. The eight chains shift from
+``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk``. Chain k runs through chain k
+of bank 0 to bank 3 and then through the top's segment k. The TAP is not part of
+any chain.
+
+The TAP follows IEEE 1149.1 and answers IDCODE 32'h1564_D001 after ``trst_n``.
+It serves this block alone and is not chip boundary scan, and the chip can reach
+it through its TAP network or bring it to pins. A memory test is MBIST_START
+followed by MBIST_STATUS, as the Interface chapter describes, and the
+testbench's ``bist`` run takes 3,604 core cycles from the first ``tck`` of the
+start to the end of the status read. The unit must be idle when the test starts,
+or the start is refused.
 
 Power
 -----
 
-The block's supply is its grid of M8 and M9 straps. The chip places VDD and VSS
-bumps over the block on a 50 um pitch in a checkerboard, and the IR analysis
-assumes a bump at each of those sites. The block expects the first site 12.5 um
-in from its west edge and 45 um up from its south edge, with VDD there; the M9
-and M8 straps are centred under the bump columns and rows. The block has one supply and no power
-switches.
+The block has one supply and no power switches. Its supply pins are the top's
+M9 straps, which run the full height of the block in pairs of VDD and VSS, 1.5
+um wide and 1 um apart, with a pair every 5 um (75 straps of each net on r33's
+outline). M8 carries pairs of the same size and pitch across the block. The
+chip places VDD and VSS bumps over the block on a 50 um pitch in a
+checkerboard, VDD at the first site, and each bump's 16 um pad feeds the M9
+straps of its net that lie under it.
+
+=============================  =============================  ==========================
+outline (um)                   first bump (VDD), from the     sites
+                               lower left corner (um)
+=============================  =============================  ==========================
+397.44 x 198.72 (now)          (23.72, 36.36)                 8 columns x 4 rows
+374.976 x 207.36 (r33)         (12.5, 45)                     8 columns x 4 rows
+=============================  =============================  ==========================
+
+The array is centred across the block, and its last row lies 12.36 um under the
+north edge, over the alias checker's tag macros, which are the densest load of
+the top. The IR analysis assumes a bump at every site.
 
 Peak power is a unit-stride load stream hitting all four banks while refills run
 at the full fabric rate, with each macro counted as active in each cycle (5 mW
 for each ``fakeram_256x128``, 1 mW for each ``fakeram7_64x28`` and 4 mW for the
-``fakeram7_64x256``, 44 mW in all). The limit for static IR drop is 3% per rail
-at 1.25 times that peak, which is 2.4% at the peak, measured from the bumps.
+``fakeram7_64x256``). On r33 that is about 170 mW at SS, of which 125 mW are the
+four banks at the figure of their own run. The limit for static IR drop is 3%
+per rail at 1.25 times that peak, which is 2.4% at the peak, measured from the
+bumps. The top has 1.7% (10.7 mV) of it and each bank 0.7%.
+
+Bump offset
+~~~~~~~~~~~
+
+The chip's bump array need not land exactly where the block expects it. Because
+the M9 straps of both nets repeat every 5 um, every pad still meets straps of
+its own net wherever it lands, and only the distance from the bumps to the loads
+changes. We ran sign-off's IR check on r33's final database with the array as
+drawn and with the whole array shifted by half a pitch (25 um) in x and in y.
+``make top-bumps-shifted``, with r33's outline given on the command line, wrote
+the shifted tables from r33's floorplan, and each run took its table with ``-D
+bumps=FILE`` (``signoff run signoff/vmu.toml --only ir``, runs
+``build/signoff/ir-r33``, ``ir-r33-x25`` and ``ir-r33-y25``), as ``make
+ir-offsets`` does. Shifted in x the array keeps 7 of its 8 columns on the
+block, and shifted in y a row moves onto the south edge as the north row
+leaves. This is an analysis, not a limit.
+
+=====================  ==================  ==================  ================================
+bump array             VSS                 VDD                 worst place
+=====================  ==================  ==================  ================================
+as drawn               1.77% (11.2 mV)     1.88% (11.8 mV)     tag macros of ways 1 and 3
+shifted 25 um in x     1.86% (11.7 mV)     1.93% (12.1 mV)     tag macros of ways 2 and 0
+shifted 25 um in y     1.96% (12.3 mV)     2.30% (14.5 mV)     tag macros of ways 3 and 1
+=====================  ==================  ==================  ================================
+
+Every worst place is at the alias checker's tag macros under the last bump row.
+A shift in y moves that row 25 um south, away from the macros, and costs the
+most. Even as drawn r33 is over its 1.7%, which stands in ``signoff/pending``.
+
+Store throughput
+----------------
+
+The workload's store stream (32 unit-stride stores of 512 bytes over lines in the
+line buffer, with every partner ready) moves 9.31 bytes per cycle at the fabric,
+16,384 bytes in 1,759 cycles (``signoff run signoff/vmu.toml --only
+lock,design,bench`` on commit ``6845fa1``). The fabric's W channel takes 32
+bytes per cycle. We list this as a known limit. Two of its causes lie in the
+write path, and part of the loss comes before it.
+
+The first is by design. Each drain is one 16-byte slice and leaves as a
+single-beat AXI write, with half of the 256-bit beat strobed, and the write path
+takes at most one drain per cycle. That caps a store stream at 16 bytes per
+cycle (Specification, Throughput), and the memory side's own testbench reaches
+it with drains waiting in all four banks.
+
+The second is the physical tag port. A store hit reads its PPN from the
+physical tags, which give one read per cycle and serve the miss checks first.
+When a drain's read is refused, the drain reads again once it is at the head of
+the write path's two-slot queue. That read takes the port in the cycle in which
+the next drain is taken, so the next drain's own read is lost and it must read
+at the head as well. From then on the queue alternates a read cycle and a cycle
+in which the head leaves, which is one slice every two cycles, until the banks
+run out of drains. The store misses of the measured stream start this pattern
+with their checks.
+
+The bench's ``+trace`` gives the split. Of the 1,023 intervals between W
+transfers, 620 are one cycle, 314 are two cycles (mostly the alternation, 314
+cycles lost), and 89 are longer, with 421 cycles lost. In those longer gaps no
+bank had a drain to offer (seen with a monitor on the write path's inputs in a
+separate build of the same run). They follow pauses of 11 to 23 cycles in the
+lanes' store data, about two in each command, some of them while all four banks
+had drains waiting at the write path. What holds back the rest of those pauses lies
+before the write path and was not traced further.
 
 Assumptions
 -----------
@@ -130,4 +328,4 @@ The block assumes the following of its partners.
 Sign-off status
 ---------------
 
-This block is not signed off yet.
+This block is not signed off yet. Its status and open items are in the README.

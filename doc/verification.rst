@@ -126,7 +126,7 @@ Runs
      - checks beyond the common ones
      - review case
    * - workload
-     - Hot pages loaded, then latency probes, unit-stride and strided hit phases, a peak phase of hits between cold misses, and a sustained random mix.
+     - Hot pages loaded, then latency probes, unit-stride and strided hit phases, a peak phase of hits between cold misses, a store stream, and a sustained random mix.
      - The figures below.
      - B3, B4
    * - loads
@@ -188,6 +188,7 @@ figure                             measured as
 ``miss_address_latency_cycles``    the worst of four single-element loads to cold lines of translated pages on an idle unit, from the handshake cycle to the first cycle of ``axi_arvalid``
 ``bist_cycles``                    clk cycles from the first ``tck`` edge of the IR scan that loads MBIST_START to the end of the MBIST_STATUS read that shows done. The host waits 2,560 clk cycles (10N for the 256-word macros) before it starts polling
 ``peak_from_ns``, ``peak_to_ns``   first and last lane beat of the peak phase in the workload run: 48 unit-stride hit loads of 512 bytes alternating with 48 loads of 512 bytes to cold lines, with a fabric latency of 3 to 5 cycles
+``store_bytes_per_cycle``          32 unit-stride stores of 512 bytes over the lines of the hit phases, after the peak phase, all partners ready: bytes strobed at W divided by the cycles from the first to the last W transfer
 =================================  ====================================================================
 
 Cycles are counted at rising edges of ``clk``, and a handshake seen at edge n

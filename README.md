@@ -221,8 +221,10 @@ Open:
 - The bank's ECO stage stays off (`VMU_ECO_REPAIR = 0`): rerouting r11's final
   database with no cell changed left 332 spacing violations that the database
   itself does not have. r13 needed no ECO, so this was not looked at again.
-- Stores reach 16 bytes per cycle at the fabric, and the bench prints no
-  store-stream figure.
+- Store streams: the workload's store stream moves 9.31 bytes per cycle at
+  the fabric (bench on `6845fa1`), against the write path's cap of 16. Once a
+  store hit's physical tag read is refused, the write path takes one slice
+  every two cycles (Integration notes, Store throughput).
 - The top's north strip is 36 um, not the plan's 22 um, and the die is
   374.976 x 207.36 um, after r10's overflow in the north strip.
 
@@ -268,6 +270,8 @@ Open:
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-finish`, `bank-eco`, `bank-abstract` | the bank's flow by stage, its ECO stage and its views for the top |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-finish`, `top-eco` | the top's flow by stage |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode) into `build/views/`, from `make signoff`'s final databases |
+| `make ir-offsets` | the top's IR check with the bump array as drawn and shifted by half a pitch in x and in y, an analysis |
 | `make netlist-scan`, `netlist-xcheck`, `netlist-cases` | the netlist checks, and their bad inputs |
 | `scripts/congestion_map.py` | an overflow map from a global routing congestion report |
 
