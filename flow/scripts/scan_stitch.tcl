@@ -1,7 +1,8 @@
 # Scan chains in placement order, after global placement
-# Each chain is a horizontal band of flops with equal counts, walked in a serpentine from west to east. A DLLx1 lockup
-# latch, clocked like the flop before it, ends every run of flops that passes into another clock tree and every chain
-# that leaves the level. At the top, chain k runs through chain k of bank 0 to 3 and then the top's own band k.
+# Each chain is a horizontal band of flops with equal counts, walked in a serpentine from west to east, or with
+# SCAN_CLOCK_GROUPS one clock branch after another. A DLLx1 lockup latch, clocked like the flop before it, ends every
+# run of flops that passes into another clock tree and every chain that leaves the level. At the top, chain k runs
+# through chain k of bank 0 to 3 and then the top's own band k.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains $::env(SCAN_CHAINS)
@@ -18,11 +19,13 @@ foreach clock [all_clocks] {
 }
 
 # flops
+# The branch is the net on the clock pin before the tree exists: a clock gate's output, the test clock mux's, or clk.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    set clock_net [[$inst findITerm CLK] getNet]
+    lappend flops [list $inst $x $y [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]]
   }
 }
 if {[llength $flops] < $chains} {
@@ -34,21 +37,61 @@ if {[llength $flops] < $chains} {
 # east and west in turn. Chain k takes band k of every domain, so it changes clock tree at most once per domain.
 # With SCAN_REGION_GAP (um) set, a band is first cut where its flops leave a gap that wide in x, as over the top's
 # banks, and each region is walked on its own, west to east; otherwise every row hop would cross the gap.
-proc walk_rows {flops} {
-  set flops [lsort -integer -index 3 [lsort -integer -index 1 $flops]]
+proc walk_rows {flops pitch} {
+  set rows {}
+  foreach flop $flops {
+    lappend rows [list [lindex $flop 0] [lindex $flop 1] [expr {[lindex $flop 2] / $pitch}]]
+  }
   set walk {}
   set row ""
   set run {}
-  foreach flop $flops {
-    if {[lindex $flop 3] ne $row && [llength $run]} {
+  foreach flop [lsort -integer -index 2 [lsort -integer -index 1 $rows]] {
+    if {[lindex $flop 2] ne $row && [llength $run]} {
       set turn [expr {$row % 2}]
       lappend walk {*}[expr {$turn ? [lreverse $run] : $run}]
       set run {}
     }
-    set row [lindex $flop 3]
+    set row [lindex $flop 2]
     lappend run [lindex $flop 0]
   }
   lappend walk {*}[expr {$row ne "" && $row % 2 ? [lreverse $run] : $run}]
+  return $walk
+}
+
+proc distance {from to} {
+  lassign [$from getLocation] x0 y0
+  lassign [$to getLocation] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+# With SCAN_CLOCK_GROUPS set, a region is walked one clock branch after another, because a hop between two branches
+# took a hold cell far more often than a hop within one (r33). The branches go in order of their mean x, and each is
+# walked from whichever end lies nearer the flop before it.
+# A branch's flops lie among those of other branches, so a sparse branch is walked in taller rows: sqrt(3 A / n) for n
+# flops over a bounding box of area A, the strip height that gives the shortest serpentine through evenly spread points.
+proc walk_groups {flops pitch} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set order {}
+  dict for {branch members} $groups {
+    set xs [lmap flop $members {lindex $flop 1}]
+    set ys [lmap flop $members {lindex $flop 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + $pitch}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + $pitch}]
+    set strip [expr {max($pitch, round(sqrt(3.0 * $width * $height / [llength $members])))}]
+    lappend order [list [expr {double([tcl::mathop::+ {*}$xs]) / [llength $members]}] $members $strip]
+  }
+  set walk {}
+  foreach group [lsort -real -index 0 $order] {
+    lassign $group mean members strip
+    set run [walk_rows $members $strip]
+    if {[llength $walk] && [distance [lindex $walk end] [lindex $run end]] < [distance [lindex $walk end] [lindex $run 0]]} {
+      set run [lreverse $run]
+    }
+    lappend walk {*}$run
+  }
   return $walk
 }
 
@@ -71,18 +114,15 @@ proc regions_of {flops gap} {
   return $regions
 }
 
-proc bands_of {flops chains row_pitch gap} {
+proc bands_of {flops chains row_pitch gap grouped} {
   set flops [lsort -integer -index 2 $flops]
   set per_chain [expr {double([llength $flops]) / $chains}]
   set bands {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set band {}
-    foreach flop [lrange $flops [expr {round($chain * $per_chain)}] [expr {round(($chain + 1) * $per_chain) - 1}]] {
-      lappend band [list {*}$flop [expr {[lindex $flop 2] / $row_pitch}]]
-    }
+    set band [lrange $flops [expr {round($chain * $per_chain)}] [expr {round(($chain + 1) * $per_chain) - 1}]]
     set walk {}
     foreach region [regions_of $band $gap] {
-      lappend walk {*}[walk_rows $region]
+      lappend walk {*}[expr {$grouped ? [walk_groups $region $row_pitch] : [walk_rows $region $row_pitch]}]
     }
     lappend bands $walk
   }
@@ -104,6 +144,7 @@ proc end_off_sync {walk} {
 
 set region_gap [expr {[info exists ::env(SCAN_REGION_GAP)] && $::env(SCAN_REGION_GAP) ne "" ? \
   round($::env(SCAN_REGION_GAP) * $dbu) : 0}]
+set grouped [expr {[info exists ::env(SCAN_CLOCK_GROUPS)] && $::env(SCAN_CLOCK_GROUPS) ne "" && $::env(SCAN_CLOCK_GROUPS)}]
 
 set by_domain {}
 foreach flop $flops {
@@ -118,7 +159,7 @@ if {"clk" in $order} {
 }
 foreach name $order {
   set chain 0
-  foreach band [bands_of [dict get $by_domain $name] $chains [expr {2 * $dbu}] $region_gap] {
+  foreach band [bands_of [dict get $by_domain $name] $chains [expr {2 * $dbu}] $region_gap $grouped] {
     lset walks $chain [concat [lindex $walks $chain] [end_off_sync $band]]
     incr chain
   }

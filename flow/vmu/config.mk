@@ -143,3 +143,6 @@ export VMU_ECO_TEST_PORT = test_mode
 export VMU_ECO_CLOCK_SLEW = 50
 # Scan chains are walked region by region where a band's flops leave a gap of 20 um, as over the banks.
 export SCAN_REGION_GAP = 20
+# Within a region the flops of one clock branch follow each other (flow/scripts/scan_stitch.tcl). In r33, 85% of the
+# scan hops between two clock gates took a hold cell after the tree, and none within one leaf.
+export SCAN_CLOCK_GROUPS = 1
