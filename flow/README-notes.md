@@ -204,7 +204,54 @@ scanned), and joins SE of every clock gate to scan_en. `scan_stitch.tcl` (after 
 chains: each clock domain is cut into eight bands of equal count, walked in a serpentine, and chain k takes band k of
 every domain, with a `DLLx1` lockup latch wherever the clock tree changes and at the end of every chain. At the top,
 chain k runs scan_in[k], banks 0 to 3 (sorted by x), then the top's own bands, then scan_out[k]. A chain never ends on
-a `sync_meta` flop. Each scan port gets a `BUFx2` at its pin.
+a `sync_meta` flop. Each scan port gets a `BUFx2` at its pin. A band is walked region by region where its flops leave
+a gap of `SCAN_REGION_GAP` (20 um at the top, over the banks).
+
+At the top (`SCAN_CLOCK_GROUPS = 1`) each region is walked one clock branch after another. A flop's branch is the net
+on its CLK pin when the stitch runs, before the tree exists: the output of its clock gate, of the test clock mux, or
+clk itself. The flops of a branch are walked as a serpentine, the branches go in order of their mean x, and each is
+entered from the end nearer the flop before it. The bands are cut as before, so chain lengths do not change, and a
+lockup latch still goes only where the clock domain changes, since the branches of one domain share a tree root.
+The reason is hold after the tree. In r33, scan hops between two flops on one leaf net never took a hold cell, while
+85% of the hops between two clock gates and 95% of those between a gated and a free branch did, although these hops
+are only 1 to 2 um long.
+
+A branch's flops lie among those of the others, so a branch walked in the 2 um rows of the plain walk zigzags across
+its whole bounding box. A branch of n flops over a box of area A is therefore walked in rows sqrt(3 A / n) high, but
+at least 2 um, which is the strip height that gives the shortest serpentine through evenly spread points. For
+example, a gate's 90 flops spread over 120 x 10 um are walked in rows of 6.3 um, so the chain crosses the box two or
+three times instead of five or six. On r34's placement the walk gave 59 mm of scan wire with 2 um rows and 48 mm with
+these (computed on the placed database, without stitching). Taking the branches in order of the nearest flop instead
+of mean x saved about 2 mm more in the same kind of trial, and was left out to keep the order simple.
+
+The figures below compare r34 with a run of the same synthesis (r34's netlist and SDC, 2:1 outline) through the tree
+stage on 3 threads with this order. Global placement ended on the same HPWL (676,010 um), so only the chain order
+differs. Hops are counted along the traced chains of the top, hold cells are the instances named `hold*` in
+`4_cts.odb`, and timing is at SS (setup) and FF (hold) with placement parasitics and the clock wires on M5.
+
+| item | r34 | by clock branch |
+|---|---|---|
+| chain lengths (top's own flops) | 8 x 1,255 | 8 x 1,255 |
+| lockup latches | 16 | 16 |
+| scan hops between clock branches at `3_3_place_gp` | 5,305 (482 to 836 per chain) | 216 (15 to 36 per chain) |
+| scan wire, sum of the top's hop distances with its lockup latches (median hop) | 25.4 mm (1.47 um) | 51.1 mm (2.29 um) |
+| hops over 20 um | 78 | 303 |
+| scan hops between leaf nets at `4_cts` | 6,832 | 4,356 |
+| hold-violating endpoints before repair | 8,172 | 3,919 |
+| hold cells in `4_cts.odb`, on scan hops | 12,854, 8,412 | 5,739, 1,320 |
+| hold repair's final line | -39.986 ps, TNS -2,079.9 ps | -16.423 ps, TNS -21.8 ps |
+| setup repair's final line | -87.955 ps, 39 endpoints | -57.188 ps, 215 endpoints |
+| setup at `4_cts` (after hold repair) | -85.7 ps, TNS -3,005.7 ps, 110 endpoints | -59.0 ps, TNS -1,771.0 ps, 157 endpoints |
+| hold at `4_cts` | -40.0 ps, 192 endpoints (all SI) | -16.4 ps, 3 endpoints (all SI) |
+
+The remaining scan hold cells sit mostly within a branch: 924 on hops between two leaves of the clk tree (760 of 1,740
+hops) and 264 between two leaves of one gate (247 of 2,398 hops). The worst hold endpoint, `_86465_/SI`, is the same
+in both runs. Of the failing setup endpoints after hold repair, one is a scan input (-11.3 ps), against none in r34,
+and the rest are D and clock-gate enable pins as before.
+
+The longer scan wire was not taken through global routing, so its cost in congestion is not known. The bank keeps
+the plain walk, because it was not rerun with the new one. The chains of a netlist written from the run's `4_cts.odb` trace with `tests/netlist/chains.tcl` (CHAINS PASS, 26,800
+scan flops on 8 chains of 3,347 to 3,351), but no shift was simulated on it.
 
 Two traps: odb names carry escaped brackets (`tap_dr\[8\]`) and OpenSTA's do not, so domains must be matched through
 `sta::sta_to_db_inst`. A first top run swapped the TAP's shift register and put 24 latches in 8 chains because of this.
