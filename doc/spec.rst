@@ -421,6 +421,13 @@ north-east corner with most of its pin edge facing the north strip. The channels
 keep their rows for the clock tree and repair under soft placement blockages,
 which keep logic out of them (run r12).
 
+From run r34 the outline is 2:1 again, 397.44 x 198.72 um (78,977 um2 against
+the goal of at most 80,000 um2). The height is 92 steps of the banks' 2.16 um
+grid and the width twice that. The added width went to the columns (west 24 um,
+east 50.5 um), and the strips gave back 8.64 um of height (south 38.88 um,
+north 34.56 um). The south strip gave more, because its lane wiring runs mostly
+upright into the banks. Global routing of r34 ended without overflow.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -442,7 +449,8 @@ top cells after synthesis        50,700; 47,218 without          run r33
                                  buffers and ties; 10,111
                                  registers
 bank outline (um)                74.736 x 125.28
-die (um)                         374.976 x 207.36
+die (um)                         374.976 x 207.36; 397.44 x      run r34
+                                 198.72 from run r34
 ===============================  ==============================  ==========
 
 Cell counts
@@ -590,8 +598,10 @@ from the bumps down to M7. Both are analysed at SS.
 Test
 ----
 
-Each level has eight scan chains, stitched in placement order and balanced within
-2%. Top chain k runs from ``scan_in[k]`` through chain k of bank 0, 1, 2 and 3 and
+Each level has eight scan chains, stitched after global placement and balanced
+within 2%. At the top each chain's band is walked one clock branch after another
+(the flops behind one clock gate, or on the free tree), each branch in placement
+order, so that few scan hops cross between branches. Top chain k runs from ``scan_in[k]`` through chain k of bank 0, 1, 2 and 3 and
 then through the top's segment k to ``scan_out[k]``. A lockup latch
 (``DLLx1``) ends each segment that crosses into another clock tree, which is at
 each bank's ``scan_out`` and wherever a top segment changes clock. The lockup

@@ -23,7 +23,8 @@ file in ``build/test-description/``                  content
 Scan chains
 -----------
 
-The chains are stitched in placement order after global placement. Top chain k
+The chains are stitched after global placement, at the top one clock branch
+after another within each chain's band and each branch in placement order. Top chain k
 starts at ``scan_in[k]``, runs through chain k of ``u_bank0`` to ``u_bank3``
 from west to east, then through the top's own flops, and leaves at
 ``scan_out[k]``. The top's own part starts with the few flops of the register
