@@ -72,19 +72,17 @@ module vmu_agu (
 
   // Slices of the first unit-stride group. Only the low six bits of the length
   // are added to the offset, and any longer vector fills the group.
-  function automatic logic [8:0] first_group(logic [3:0] offset, logic [9:0] vl, logic [1:0] size);
-    logic [12:0] shifted;
+  function automatic logic [8:0] first_group(logic [3:0] offset, logic [9:0] length);
     logic        long_vector;
     logic [6:0]  low_end;
     logic [8:0]  result;
-    shifted = {3'd0, vl} << size;
-    long_vector = |shifted[9:6];
-    low_end = {1'b0, shifted[5:0]} + {3'd0, offset};
+    long_vector = |length[9:6];
+    low_end = {1'b0, length[5:0]} + {3'd0, offset};
     for (int j = 0; j < 4; j++) begin
       result[j] = long_vector | (low_end > 7'(16 * j));
-      result[4 + j] = long_vector | (shifted[5:0] > 6'(16 * j));
+      result[4 + j] = long_vector | (length[5:0] > 6'(16 * j));
     end
-    result[8] = (~long_vector & (low_end <= 7'd64)) | (shifted[9:0] == 10'd64 && offset == 4'd0);
+    result[8] = (~long_vector & (low_end <= 7'd64)) | (length == 10'd64 && offset == 4'd0);
     return result;
   endfunction
 
@@ -149,10 +147,6 @@ module vmu_agu (
   logic [2:0]   size_mask;
   logic [15:0]  element_bytes;
 
-  assign unit_mode = cur_mode == MODE_UNIT;
-  assign strided_mode = cur_mode == MODE_STRIDED;
-  assign indexed_mode = cur_mode == MODE_INDEXED;
-  assign length = 10'({3'd0, cur_vl} << cur_size);
   assign size_bytes = 4'd1 << cur_size;
   assign size_mask = 3'(size_bytes - 4'd1);
   assign element_bytes = 16'((17'd1 << size_bytes) - 17'd1);
@@ -171,7 +165,7 @@ module vmu_agu (
   logic [3:0]   strided_exists;
   logic         strided_last;
 
-  assign first_unit = first_group(cur_offset, cur_vl, cur_size);
+  assign first_unit = first_group(cur_offset, length);
   assign first_strided = strided_group(7'd0, cur_vl);
   assign first_local = (cur_offset[2:0] & size_mask) != 3'd0;
   assign unit_exists = cur_first ? first_unit[3:0] : unit_exists_q;
@@ -245,7 +239,11 @@ module vmu_agu (
   // because a group that ends its lane chunk hands over to another lane.
   logic         index_hit;
   logic [3:0]   index_group;
-  logic [1:0]   index_low;
+  logic [1:0]   index_position;
+  logic [3:0]   index_first;
+  logic [3:0]   index_stay;
+  logic [3:0]   index_move;
+  logic [3:0]   lane_filled;
   logic         index_two;
   logic         index_lanes_ok;
   logic         index_load;
@@ -259,11 +257,42 @@ module vmu_agu (
     endcase
   endfunction
 
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      lane_filled[n] = lane_count[2*n +: 2] != 2'd0;
+    end
+  end
+
   assign index_group = index_hit ? cur_group_next[3:0] : cur_group[3:0];
-  assign index_low = group_lane(index_group, cur_size);
   assign index_two = cur_size == 2'd3 && (index_hit ? next_strided[2] : strided_exists[2]);
-  assign index_lanes_ok = lane_count[2*index_low +: 2] != 2'd0 && (!index_two || lane_count[2*{index_group[0], 1'b1} +: 2] != 2'd0);
+  assign index_lanes_ok = (|(index_first & lane_filled)) && (!index_two || lane_filled[{index_position[0], 1'b1}]);
   assign index_load = cur_valid && indexed_mode && (advance || !index_hit);
+
+  // The group whose indices the pick reads, as its low two bits and its first lane one-hot, follows index_hit and
+  // the group counters a cycle ahead. The pick's selects then start at flip-flops rather than behind index_hit, the
+  // size and the lane decode (r33: index_hit to element_low, -83.7 ps at sign-off, the worst path).
+  assign index_stay = (index_hit || (cur_valid && indexed_mode && index_lanes_ok)) ? cur_group_next[3:0] : cur_group[3:0];
+  assign index_move = (index_hit && index_lanes_ok) ? cur_group_next[3:0] + 4'd1 : cur_group_next[3:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_take) begin
+      index_position <= 2'd0;
+      index_first <= 4'b0001;
+    end else if (advance) begin
+      index_position <= index_move[1:0];
+      index_first <= 4'b0001 << group_lane(index_move, cur_size);
+    end else begin
+      index_position <= index_stay[1:0];
+      index_first <= 4'b0001 << group_lane(index_stay, cur_size);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && cur_valid) begin
+      assert (index_position == index_group[1:0]);
+      assert (index_first == 4'b0001 << group_lane(index_group, cur_size));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || start_take) begin
@@ -280,20 +309,22 @@ module vmu_agu (
   logic [5:0]   low [4];
   logic [5:0]   ahead [4];
   logic [4*6-1:0] head_low;
+  logic [5:0]   low_next [4];
 
   vmu_index u_index (
-    .clk          (clk),
-    .indexed      (indexed_mode),
-    .size         (cur_size),
-    .index_group  (index_group),
-    .index_load   (index_load),
-    .base         (cur_address),
-    .stride       (cur_stride),
-    .lane_entry   (lane_entry),
-    .lane_pointer (lane_pointer),
-    .address      (index_address),
-    .head_low     (head_low),
-    .base_next    (base_next)
+    .clk            (clk),
+    .indexed        (indexed_mode),
+    .size           (cur_size),
+    .index_first    (index_first),
+    .index_position (index_position),
+    .index_load     (index_load),
+    .base           (cur_address),
+    .stride         (cur_stride),
+    .lane_entry     (lane_entry),
+    .lane_pointer   (lane_pointer),
+    .address        (index_address),
+    .head_low       (head_low),
+    .base_next      (base_next)
   );
 
   // The low six bits of each element's address (its bank, alignment and byte lanes) are held in flip-flops, so
@@ -308,12 +339,18 @@ module vmu_agu (
     end
   end
 
+  // The adder's operand is chosen by the mode alone, and advance only selects its sum. Synthesis had shared one
+  // adder behind a mux of both operands, so advance reached element_low through the adder.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      low_next[j] = cur_address[5:0] + (strided_mode ? ahead[j] : head_low[6*j +: 6]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      if (advance && strided_mode) begin
-        element_low[j] <= cur_address[5:0] + ahead[j];
-      end else if (index_load) begin
-        element_low[j] <= cur_address[5:0] + head_low[6*j +: 6];
+      if ((advance && strided_mode) || index_load) begin
+        element_low[j] <= low_next[j];
       end else if (cur_first) begin
         element_low[j] <= low[j];
       end
@@ -695,7 +732,11 @@ module vmu_agu (
       cur_slot <= start_slot;
       cur_store <= start_op == OP_STORE;
       cur_mode <= start_mode;
+      unit_mode <= start_mode == MODE_UNIT;
+      strided_mode <= start_mode == MODE_STRIDED;
+      indexed_mode <= start_mode == MODE_INDEXED;
       cur_size <= start_size;
+      length <= 10'({3'd0, start_vl} << start_size);
       cur_offset <= start_base[3:0];
       cur_vl <= start_vl;
       cur_illegal <= start_illegal;
@@ -712,6 +753,18 @@ module vmu_agu (
 
     if (cur_store && unit_mode && (issue & ~local_fault) != 4'b0000) begin
       cur_saved <= store_chunk;
+    end
+  end
+
+  // The mode's decode and the length in bytes load with the command, so that the first group's controls and the
+  // address adders' operand selects start at flip-flops (r33: record_size, which is cur_size, and cur_mode began 51
+  // of the failing paths at sign-off).
+  always_ff @(posedge clk) begin
+    if (rst_n && cur_valid) begin
+      assert (unit_mode == (cur_mode == MODE_UNIT));
+      assert (strided_mode == (cur_mode == MODE_STRIDED));
+      assert (indexed_mode == (cur_mode == MODE_INDEXED));
+      assert (length == 10'({3'd0, cur_vl} << cur_size));
     end
   end
 

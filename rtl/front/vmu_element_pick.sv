@@ -1,16 +1,17 @@
-// Four elements of an aligned group from the lane heads, zero-extended and cut to WIDTH bits
+// Four elements of an aligned group from the lane heads, zero-extended and cut to WIDTH bits. The group comes as
+// its first lane, one-hot, and the low two bits of its number.
 module vmu_element_pick #(
   parameter int WIDTH = 39
 ) (
   input  logic [4*256-1:0]   lane_entry,
   input  logic [3:0]         lane_pointer,
   input  logic [1:0]         size,
-  input  logic [3:0]         group,
+  input  logic [3:0]         first_lane,
+  input  logic [1:0]         position,
   output logic [4*WIDTH-1:0] element
 );
 
-  logic [1:0]   lane_first;
-  logic [1:0]   lane_second;
+  logic [3:0]   second_lane;
   logic [7:0]   first_select;
   logic [7:0]   second_select;
   logic [127:0] word_first;
@@ -18,27 +19,18 @@ module vmu_element_pick #(
   logic [31:0]  bytes;
   logic [63:0]  halves;
 
-  // Lane of the group's first chunk, and the next lane for eight-byte groups
-  always_comb begin
-    case (size)
-      2'd0: lane_first = group[3:2];
-      2'd1: lane_first = group[2:1];
-      2'd2: lane_first = group[1:0];
-      default: lane_first = {group[0], 1'b0};
-    endcase
-  end
+  // Second lane of an eight-byte group
+  assign second_lane = position[0] ? 4'b1000 : 4'b0010;
 
-  // Head entries of the two lanes, one-hot over the eight entries
-  assign lane_second = {group[0], 1'b1};
-
-  // Each entry is picked by its lane's compare and its own read pointer, so the
-  // pointers do not pass through a lane mux first.
+  // Head entries of the two lanes, one-hot over the eight entries. Each entry is
+  // picked by its lane's bit and its own read pointer, so the pointers do not pass
+  // through a lane mux first.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      first_select[2*lane] = (lane_first == 2'(lane)) & ~lane_pointer[lane];
-      first_select[2*lane + 1] = (lane_first == 2'(lane)) & lane_pointer[lane];
-      second_select[2*lane] = (lane_second == 2'(lane)) & ~lane_pointer[lane];
-      second_select[2*lane + 1] = (lane_second == 2'(lane)) & lane_pointer[lane];
+      first_select[2*lane] = first_lane[lane] & ~lane_pointer[lane];
+      first_select[2*lane + 1] = first_lane[lane] & lane_pointer[lane];
+      second_select[2*lane] = second_lane[lane] & ~lane_pointer[lane];
+      second_select[2*lane + 1] = second_lane[lane] & lane_pointer[lane];
     end
     word_first = '0;
     word_second = '0;
@@ -48,8 +40,8 @@ module vmu_element_pick #(
     end
   end
 
-  assign bytes = word_first[32*group[1:0] +: 32];
-  assign halves = word_first[64*group[0] +: 64];
+  assign bytes = word_first[32*position +: 32];
+  assign halves = word_first[64*position[0] +: 64];
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin

@@ -5,7 +5,8 @@ module vmu_index (
   input  logic             clk,
   input  logic             indexed,
   input  logic [1:0]       size,
-  input  logic [3:0]       index_group,
+  input  logic [3:0]       index_first,
+  input  logic [1:0]       index_position,
   input  logic             index_load,
   input  logic [38:0]      base,
   input  logic [38:0]      stride,
@@ -26,7 +27,8 @@ module vmu_index (
     .lane_entry   (lane_entry),
     .lane_pointer (lane_pointer),
     .size         (size),
-    .group        (index_group),
+    .first_lane   (index_first),
+    .position     (index_position),
     .element      (head_index)
   );
 
