@@ -191,6 +191,7 @@ module vmu_return
   logic [3:0]  head_pending;
   logic [3:0]  head_local;
   logic [3:0]  head_bank [4];
+  logic [3:0]  head_source [4];
   logic [3:0]  head_complete;
   logic [3:0]  head_closes [4];
   logic [3:0]  head_keep;
@@ -326,6 +327,14 @@ module vmu_return
   // again in the cycle that takes it, and bytes behind a fault are undefined anyway.
   // A slot writes into the next entry of a lane when a slot ahead of it completes the
   // entry at the write pointer.
+  //
+  // Each byte of a lane belongs to at most one slot of the head, so only the byte
+  // enable takes the slot's pending bit, and the lane ignores the select and entry
+  // choice of a byte whose enable is low. This keeps head_pending's fan-out off the
+  // crossbar select (r33: 92 failing paths at sign-off from head_bank and
+  // head_lane_second into the lanes' entries). The select reads head_source, a copy
+  // of the banks that is zero for a store record, which keeps the crossbar quiet
+  // during stores and keeps synthesis from merging the copy back into head_bank.
   always_comb begin
     lane_write = '0;
     lane_next = '0;
@@ -333,23 +342,55 @@ module vmu_return
     for (int lane = 0; lane < 4; lane++) begin
       logic open;
       logic done_before;
-      logic primary_hit;
-      logic second_hit;
+      logic owns;
 
       open = head_valid && !head_store && lane_room[lane];
       done_before = 1'b0;
       for (int j = 0; j < 4; j++) begin
-        primary_hit = head_pending[j] && head_lane_primary[j][lane];
-        second_hit = head_pending[j] && head_lane_second[j][lane];
         for (int p = 0; p < 16; p++) begin
-          if ((primary_hit && head_mask_primary[j][p]) || (second_hit && !head_mask_primary[j][p])) begin
-            lane_write[16*lane + p] = open;
-            lane_next[16*lane + p] = done_before;
-            lane_source[64*lane + 4*p +: 4] = lane_source[64*lane + 4*p +: 4] | head_bank[j];
-          end
+          owns = head_mask_primary[j][p] ? head_lane_primary[j][lane] : head_lane_second[j][lane];
+          lane_write[16*lane + p] = lane_write[16*lane + p] | (open && owns && head_pending[j]);
+          lane_next[16*lane + p] = lane_next[16*lane + p] | (owns && done_before);
+          lane_source[64*lane + 4*p +: 4] = lane_source[64*lane + 4*p +: 4] | ({4{owns}} & head_source[j]);
         end
         if (head_pending[j] && head_closes[j][lane]) begin
           done_before = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Where a byte is written, its select and entry choice are those of the pending slot
+  always_ff @(posedge clk) begin
+    if (rst_n && head_valid) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int p = 0; p < 16; p++) begin
+          logic       done_before;
+          logic       next_written;
+          logic [3:0] source_written;
+          logic       owners;
+
+          done_before = 1'b0;
+          next_written = 1'b0;
+          source_written = '0;
+          owners = 1'b0;
+          for (int j = 0; j < 4; j++) begin
+            if (head_mask_primary[j][p] ? head_lane_primary[j][lane] : head_lane_second[j][lane]) begin
+              assert (!owners);
+              owners = 1'b1;
+              if (head_pending[j]) begin
+                next_written = done_before;
+                source_written = head_bank[j];
+              end
+            end
+            if (head_pending[j] && head_closes[j][lane]) begin
+              done_before = 1'b1;
+            end
+          end
+          if (lane_write[16*lane + p]) begin
+            assert (lane_next[16*lane + p] == next_written);
+            assert (lane_source[64*lane + 4*p +: 4] == source_written);
+          end
         end
       end
     end
@@ -447,6 +488,7 @@ module vmu_return
       head_second <= next_second;
       for (int j = 0; j < 4; j++) begin
         head_bank[j] <= next_bank_select[j];
+        head_source[j] <= next_store ? 4'b0000 : next_bank_select[j];
         head_lane_primary[j] <= next_lane_primary[j];
         head_mask_primary[j] <= next_mask_primary[j];
         head_lane_second[j] <= next_lane_second[j];
