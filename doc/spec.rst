@@ -422,26 +422,65 @@ which keep logic out of them (run r12).
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``a5581d3``. Its last changes came from the layout
+The RTL is frozen at commit ``3be73e0``. Its last changes came from the layout
 runs' reports: five timing changes after run r28 (miss queue, write path, AGU;
-merged in ``49ce8f1``), and the return unit's ``head_closes`` registers after
-run r31, whose sign-off had 1,135 of its 1,549 failing setup endpoints starting
-at ``head_complete[0]``. A later RTL change needs a reason from a report, a
-review or a failing test, named in its commit, and the bench, coverage, mutant
-and four-state runs before it lands.
+merged in ``49ce8f1``), the return unit's ``head_closes`` registers after run
+r31, whose sign-off had 1,135 of its 1,549 failing setup endpoints starting at
+``head_complete[0]``, and registered selects in the AGU and the return unit
+after run r33 (commits ``59863ae`` and ``3be73e0``). A later RTL change needs a
+reason from a report, a review or a failing test, named in its commit, and the
+bench, coverage, mutant and four-state runs before it lands.
 
-===============================  ==============================  ==========
+Sign-off's timing of r33 at SS failed setup in func and bist on 165 endpoints,
+all of them in the command front:
+
+==================================  =========  ==========  ==============================
+startpoint                          endpoints  worst (ps)  worst endpoint
+==================================  =========  ==========  ==============================
+AGU ``index_hit``                   22         -83.7       ``element_low[2][4]``
+AGU ``record_size`` (``cur_size``)  30         -72.8       ``req_mask[60]``
+AGU ``cur_mode``                    21         -28.8       ``store_merged_q[28]``
+return unit ``head_bank``           71         -27.9       lane 0, ``entry[0][53]``
+return unit ``head_lane_second``    21         -18.7       lane 0, ``entry[2][24]``
+==================================  =========  ==========  ==============================
+
+Each of these paths decoded, in its own cycle, a value that was known a cycle
+earlier or a condition that the path did not need, and gate sizing in two ECO
+passes moved the worst by less than 4 ps. The changes are these:
+
+- The group whose indices the AGU's pick reads is held as its first lane,
+  one-hot, and the low two bits of its number (``index_first`` and
+  ``index_position``). They follow ``index_hit`` and the group counters a cycle
+  ahead, so that the pick's selects start at flip-flops rather than behind the
+  ``index_hit`` mux and the size and lane decode.
+- The AGU loads the mode as three flags and the length in bytes (``vl << size``)
+  with the command. The first unit-stride group's controls no longer wait for
+  the shift.
+- The low bits of the element addresses take one adder whose operand follows the
+  mode, and ``advance`` selects the sum. Synthesis had shared one adder behind a
+  mux of both operands, which put ``advance`` ahead of the adder.
+- A lane byte belongs to at most one slot of the return unit's head, so the
+  byte's crossbar select and entry choice no longer wait for the slot's pending
+  bit, which only the byte enable keeps. The select reads ``head_source``, a copy
+  of the head's banks that is zero for a store record, and ``head_bank`` drives
+  only the response logic.
+
+The ports see the same cycles. Assertions check each new register, and the
+return unit's select and entry choice for every written byte, against the
+expressions that they replace.
+
+===============================  ==============================  ==============
 quantity                         at the freeze                   from
-===============================  ==============================  ==========
+===============================  ==============================  ==============
 ``REQ_DEPTH``                    9
 cells per bank after synthesis   23,316; 21,062 without          run r13
                                  buffers and ties
-top cells after synthesis        50,700; 47,218 without          run r33
-                                 buffers and ties; 10,111
+top cells after synthesis        51,214; 47,680 without          synthesis of
+                                 buffers and ties; 10,144        ``3be73e0``
                                  registers
 bank outline (um)                74.736 x 125.28
 die (um)                         374.976 x 207.36
-===============================  ==============================  ==========
+===============================  ==============================  ==============
 
 Power grid
 ----------
