@@ -77,11 +77,13 @@ budget $outside 470 mmu_*
 
 # register port
 # In shift mode its domain runs on clk at the shift period and keeps the port's 1.8 ns. In tap mode it runs on clk at
-# speed, the host holds its inputs low and nothing samples its outputs, so they are timed with no external budget.
+# speed, the host holds its inputs low and nothing samples its outputs, so they get no external budget. The 5 ps
+# keep the output delay above 0 against the mean clock arrival at every corner, although the reference register's
+# clock sits a little off that mean (a delay of 0 failed the budget check on r33).
 if {$vmu_mode eq "shift"} {
   budget $outside 1800 {reg_ack reg_rdata[*]}
 } elseif {$vmu_mode eq "tap"} {
-  budget $outside 0 {reg_ack reg_rdata[*]}
+  budget $outside 5 {reg_ack reg_rdata[*]}
 } else {
   budget [at_mean_arrival reg_clk] 1800 {reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}
 }
@@ -97,12 +99,13 @@ if {$vmu_mode eq "flow" && ![info exists vmu_abstract]} {
 }
 budget [at_mean_arrival tck] 5000 {tms tdi tdo}
 
-# scan hops outside shift mode
-# With scan_en held at 0 no scan flop captures SI, yet the SI pins keep their setup check at the core clock. In tap
-# mode the hops from the register port's lockup latches missed it by about 320 ps at SS (r32, r33). The lockup
-# latches drive nothing but scan inputs through buffers, and every SE pin hangs on scan_en through buffers alone,
-# which scripts/checks/scan_structure.tcl proves on the final netlists, so the latches' outputs are cut in these modes.
-if {$vmu_mode in {func bist tap}} {
+# scan hops in tap mode
+# With scan_en held at 0 no scan flop captures SI, yet the SI pins keep their setup check. In tap mode the register
+# port's domain runs on clk at speed, and the hops from its lockup latches missed that check by about 320 ps at SS
+# (r32, r33). The lockup latches drive nothing but scan inputs through buffers, and every SE pin hangs on scan_en
+# through buffers alone, which scripts/checks/scan_structure.tcl proves on the final netlists, so the latches' outputs
+# are cut here. In func and bist the same hops cross from reg_clk to clk and keep the crossing's bound, which they meet.
+if {$vmu_mode eq "tap"} {
   set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
   if {[llength $lockup_outputs]} {
     set_false_path -through $lockup_outputs
