@@ -26,6 +26,7 @@ vmu_bank,bench_load_hit_latency_cycles,10
 vmu_bank,bench_miss_address_latency_cycles,10
 vmu_bank,bench_peak_from_ns,1673.9
 vmu_bank,bench_peak_to_ns,3952.3
+vmu_bank,bench_store_bytes_per_cycle,9.31
 vmu_bank,cell_area_um2,3861.47
 vmu_bank,core_area_um2,8935.56
 vmu_bank,die_area_um2,9362.93
