@@ -1,4 +1,4 @@
-# Placement view, power straps hidden, VMU_PICTURE_WIDTH pixels across (800 unless set)
+# Placement view, power straps hidden unless VMU_PICTURE_LAYOUT is set, VMU_PICTURE_WIDTH pixels across (800 unless set)
 set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
 gui::fit
 gui::set_display_controls "*" visible false
@@ -9,6 +9,16 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/Routing/*" visible false
+
+# VMU_PICTURE_LAYOUT shows the layout itself: cells, signal routing and the supply straps.
+if {[info exists ::env(VMU_PICTURE_LAYOUT)]} {
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  # M8 and M9 are supply only and cover the die, so they are left out.
+  foreach layer {M8 V8 M9 V9 Pad} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
+}
 
 # At the top the cells are smaller than a pixel, so the placement density is shown over them.
 if {[info exists ::env(VMU_PICTURE_DENSITY)]} {
