@@ -29,20 +29,6 @@ several corners loaded the fast timing model picks up the slow clock-to-output.
 The target fails if any view is missing or empty. On r33 it took 13 minutes on
 3 threads. Nothing it writes is committed.
 
-file                                        content
-==========================================  ===============================================================
-``vmu.gds``                                 layout of the block with both levels merged
-``vmu.lef``                                 abstract with pins, obstructions and the M9 supply straps
-``vmu_ss.lib``, ``vmu_ff.lib``              timing model in ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-``vmu.v``                                   netlist of ``vmu`` and ``vmu_bank``, with the scan chains stitched
-``vmu.spef``, ``vmu_bank.spef``             parasitics of the top and of one bank
-``vmu_func.sdc``                            constraints in functional mode
-``vmu_shift.sdc``                           constraints in scan shift
-``vmu_bist.sdc``                            constraints during a BIST run
-``vmu_tap.sdc``                             constraints for TAP access
-``vmu_test.txt``, ``vmu_scan_order.txt``    scan chains, straps, TAP and BIST, and every flop in shift order (Test chapter)
-==========================================  ===============================================================
-=======
 =========================================  =============================================  ===============================================
 file (top; the bank's are named alike)     content                                        how it is made
 =========================================  =============================================  ===============================================

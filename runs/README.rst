@@ -7,7 +7,7 @@ setup uncertainty and 5% OCV, from the sign-off run where there is one (r08,
 r09, r11, r13, r19, r22, r26 to r29, r31, r32; hold there is the worst over corners and modes) and from the flow's own reports
 otherwise (r10: after placement; its hold is after the tree, without repair, and
 its overflow after 10 of the router's extra iterations; r12 and r14: after the tree and
-its repair, with the overflow after 25 iterations; r15 to r17: the same with the overflow after 20; r18 and r20: the same with the overflow at the end of global routing; r21: after the tree and its repair; r24: after global routing and its setup repair, with hold from the tree's repair; r25: after global routing and its repair, hold on its parasitics; r26's to r29's, r31's and r32's area is the sign-off run's cell area; r33: timing from sign-off's slack check alone, with no DRC or area figure; r30: after placement). Before the clock tree, clocks are ideal and the
+its repair, with the overflow after 25 iterations; r15 to r17: the same with the overflow after 20; r18 and r20: the same with the overflow at the end of global routing; r21: after the tree and its repair; r24: after global routing and its setup repair, with hold from the tree's repair; r25: after global routing and its repair, hold on its parasitics; r26's to r29's, r31's and r32's area is the sign-off run's cell area; r33: timing from sign-off's slack check alone, with no DRC or area figure; r34's hold is at SS on one input port; r35: after global routing and its repair, hold after the tree's repair; r30: after placement). Before the clock tree, clocks are ideal and the
 parasitics are estimated from placement, so those figures are estimates. Hold
 is shown once clocks are built. Area is the standard-cell area without macros.
 
@@ -51,4 +51,7 @@ r31    vmu        GDS, ECO, sign-off run  -89.4       -34,380      -35.6       0
 r32    vmu        ECO again, sign-off     -47.0       -1,099       +1.5        0         868    9,463
 r33    vmu        GDS, two ECO passes,    -83.7       -3,018       +2.8        0         \-     \-
                   slack and electrical
+r34    vmu        GDS, two ECO passes,    -111.1      -865         -8.2        0         525    9,497
+                  sign-off run
+r35    vmu        global route, stopped   -27.3       -35          +10.0       0         \-     \-
 =====  =========  ======================  ==========  ===========  ==========  ========  =====  ===========

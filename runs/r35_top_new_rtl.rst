@@ -1,5 +1,5 @@
 r35: the top with registered selects, chains by clock branch and the tags' grid
-==============================================================================
+===============================================================================
 
 r35 is the first run of the RTL after the post-freeze change ``3be73e0``
 (registered selects in the AGU and the return unit, for r33's failing
