@@ -294,6 +294,12 @@ also report the unlegalized cells at that stage.
 
 ## Runs
 
+The flow's own make rules list some of the scripts that a stage reads (`PDN_TCL` for the floorplan's grid stage,
+for one), so a change to such a script that lands while a run is at a later stage makes the next `make` of that run
+start again from that stage. In r34 this restarted the grid and placement after the tree; the rest of r34 went on
+through the flow's `do-` targets, which skip the rules. Change flow scripts in a worktree of their own while a run
+uses the checkout.
+
 All runs below are on this machine, 8 threads unless said, from a clean folder. Timing is from
 `flow/scripts/report_placed.tcl` at `3_3_place_gp` (after global placement, scan stitched, no repair yet), in func
 mode at the slow corner with placement parasitics and ideal clocks. Figures that rest on the SRAMs' typical-only
