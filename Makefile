@@ -6,7 +6,7 @@ BUILD := build
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all ci ci-function ci-flow bench coverage mutants early early-bank early-top ci-place ci-top-synth lock unit xcheck model docs signoff own-checks test-description views ir-offsets clean
+.PHONY: all ci ci-function ci-flow bench coverage mutants formal early early-bank early-top ci-place ci-top-synth lock unit xcheck model docs signoff own-checks test-description views ir-offsets clean
 
 all: ci
 
@@ -21,6 +21,7 @@ ci-function:
 	$(MAKE) bench
 	$(MAKE) coverage
 	$(MAKE) mutants
+	$(MAKE) formal
 	$(MAKE) unit
 	$(MAKE) xcheck
 
@@ -42,6 +43,10 @@ coverage:
 mutants:
 	signoff run signoff/vmu_bank.toml --only mutants -j $(MUTANT_CORES) --out $(BUILD)/signoff/ci-bank-mutants
 	signoff run signoff/vmu.toml --only mutants -j $(MUTANT_CORES) --out $(BUILD)/signoff/ci-top-mutants
+
+# The mutants that the draws leave, proved equivalent under the rules of their surroundings
+formal:
+	tests/formal/run.sh
 
 # The bank from synthesis to global placement, with the floorplan, supply and constraint checks
 CI_BANK = $(BUILD)/flow-ci
