@@ -6,7 +6,7 @@ BUILD := build
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all ci ci-function ci-flow bench coverage mutants formal early early-bank early-top ci-place ci-top-synth lock unit xcheck model docs signoff own-checks test-description views ir-offsets clean
+.PHONY: all ci ci-function ci-flow bench coverage mutants formal formal-rules early early-bank early-top ci-place ci-top-synth lock unit xcheck model docs signoff own-checks test-description views ir-offsets clean
 
 all: ci
 
@@ -47,6 +47,10 @@ mutants:
 # The mutants that the draws leave, proved equivalent under the rules of their surroundings
 formal:
 	tests/formal/run.sh
+
+# Those rules checked inside the RTL in every run of the top-level bench, outside CI
+formal-rules:
+	tests/formal/rules.sh
 
 # The bank from synthesis to global placement, with the floorplan, supply and constraint checks
 CI_BANK = $(BUILD)/flow-ci
