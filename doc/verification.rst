@@ -26,6 +26,7 @@ file                       content
 ``tb/vmu_reg_host.sv``     register host on ``reg_clk``
 ``tb/vmu_tap_host.sv``     IEEE 1149.1 host on ``tck``
 ``tests/xcheck/``          four-state reset check in Icarus
+``tests/formal/``          mutant proofs in SymbiYosys, and the rules that they assume checked in the bench runs
 =========================  ==========================================================
 
 The bench is built by Verilator with ``--binary --timing`` together with the RTL
@@ -337,6 +338,139 @@ extra completion pulse             completions
 The four-state check fails with ``+unknown_cmd_valid`` because ``cmd_ready``
 becomes X.
 
+Mutants
+-------
+
+The sign-off tool draws mutants of the RTL and runs the bench on each (``make
+mutants``, in CI). On the frozen RTL the top's draw catches 30 of 30 and 19 of 20
+in control logic, and the bank's 30 of 30 and 18 of 20. Directed cases in run
+``order`` were added for five survivors of earlier draws (run record "r19: the
+top routed, streamed and run through sign-off", section Mutant survivors). The
+three left cannot be reached from the ports, and ``make formal`` proves each of
+them equivalent to the RTL under one rule of the unit's surroundings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 56 30
+
+   * - no.
+     - level
+     - mutant
+     - rule that the proof assumes
+   * - 100
+     - top
+     - ``rtl/front/vmu_cmd_queue.sv:154``: ``rst_n`` stuck at 1 in ``if (!rst_n)`` for ``done_valid_q``, which then takes ``complete`` in reset
+     - the front's reset lasts at least two ``clk`` edges
+   * - 94
+     - bank
+     - ``rtl/bank/vmu_bank_queue.sv:528``: ``entry_store[1]`` stuck at 0 in ``entry_data[i] <= fill_data``, so entry 1 takes the refill data even as a store
+     - no refill broadcast names a miss queue entry that a store waits on
+   * - 102
+     - bank
+     - ``rtl/bank/vmu_bank_queue.sv:531``: ``entry_store[5]`` stuck at 1 in ``entry_store[i] && fill_install`` for ``entry_way``, so entry 5 takes ``fill_way`` even as a load
+     - no store resolve names a miss queue entry that a load waits on
+
+Mutant 100 shows only after a reset of one edge. The first reset edge clears
+``count``, so from the second edge on ``complete`` is 0 and the mutant's
+``done_valid_q`` clears as well. In the cycle between the two edges it may
+still be 1, which ``cmd_done_valid`` masks with ``rst_n`` but ``ev_command``
+does not. The register file takes ``ev_command`` into a register that the same
+reset clears, so its proof covers the command queue together with
+``vmu_regs_file``. Both units take their reset from copies of the synchronised
+core reset that are alike (``u_front_reset``, ``u_regs_reset``), so the miter
+drives one ``rst_n`` into both.
+
+Mutants 94 and 102 change an entry only when a broadcast of the wrong kind names
+the miss queue entry that it waits on. A store miss is answered by a store
+resolve or a fault, and a load miss by a refill, retag, fault or bus error
+(Ordering, replay and errors, sections Misses and replay and Stores). Mutant
+102 needs its rule as well, because ``commit_way`` shows the way of a load's
+answer in every cycle, valid or not.
+
+Proofs
+~~~~~~
+
+``tests/formal/run.sh`` writes each mutant into a copy of its module by a text
+replacement, renames the copy with ``_mutant`` and fails if the text is not
+found exactly once. A miter (``cmd_queue_miter.sv``, ``bank_queue_miter.sv``)
+drives the original and the mutated module from the same inputs and asserts
+that every output is equal in every cycle. It also asserts that every register
+of the two copies is equal (``done_valid_q`` apart in the cycle after a first
+reset edge), so that induction closes, and both copies start from one
+arbitrary state, reset or not. In the bank the queue indexes must also start
+below ``DEPTH``, which they stay from reset on, because an array read past the
+end is undefined and would differ between the copies. The RTL's own assertions
+are removed rather than assumed, so each proof rests on its rule alone. The
+rules are ``assume`` statements in the miters, each with its reason.
+
+Each proof is k-induction with SymbiYosys (``smtbmc`` on z3) over two steps,
+which holds at any depth. Every miter is also run without its rule, asserting
+the outputs alone, and must then fail, which shows that the mutant is applied
+and reaches an output. For mutant
+100 a cover run shows that the two ``done_valid_q`` do differ under the rule.
+``make formal`` runs in CI and fails on any task that ends otherwise, including
+an undecided or timed-out proof (300 s per task):
+
+======================================  ========================  ======  ========
+task                                    expected and seen         steps   time (s)
+======================================  ========================  ======  ========
+``cmd_queue_done_valid_q``              pass, induction           2       1
+``cmd_queue_done_valid_q_open``         fail, a one-edge reset    1       1
+``cmd_queue_done_valid_q_differs``      cover reached             1       1
+``bank_queue_entry_data``               pass, induction           2       9
+``bank_queue_entry_data_open``          fail                      1       7
+``bank_queue_entry_way``                pass, induction           2       9
+``bank_queue_entry_way_open``           fail                      1       6
+``reset_length_functional``             pass, PDR                         1
+``reset_length_test_mode``              fail, a one-edge reset    8       1
+======================================  ========================  ======  ========
+
+Steps are ``clk`` cycles, except in the ``reset_length`` tasks, whose
+multiclock model takes two or more steps for each ``clk`` cycle. The whole target
+takes about 40 seconds on one thread. Yices took about a minute for each step of
+the bank miter, z3 a few seconds.
+
+Where the rules are checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset rule holds by construction in functional mode. ``reset_length.sby``
+proves it for the reset synchroniser and the front's reset copy with
+``test_mode`` at 0, for any waveform on ``rst_n`` including pulses between
+edges (``multiclock on``, so each flip-flop with an asynchronous reset is
+modelled as such, and PDR proves it unbounded). In test mode the synchroniser
+passes ``rst_n`` through, and the rule holds only when ``rst_n`` is low at one
+``clk`` edge at least. The ``test_mode`` task shows the counterexample, a pulse
+between two edges. The specified minimum of 16 cycles (Interface, section
+Resets) is far above it.
+
+The two broadcast rules are properties of the miss queue and the broadcast
+scheduler, which no proof covers. The message and pipeline models stop on
+either case ("store waits on a refill", "load waits on a store resolve"), so
+they hold in the protocol. ``make formal-rules`` checks them on the RTL: it
+builds the top-level bench with ``tests/formal/rules_bind.sv`` bound into every
+``vmu_bank_queue`` and into ``vmu_cmd_queue`` and runs all twelve runs. The
+checks apply in every cycle, reset included, as the proofs assume. It runs
+outside CI in about two minutes, and passes:
+
+==============  ===================================  ==================================
+instance        broadcasts that found a waiting      broadcasts that found a waiting
+                store                                load
+==============  ===================================  ==================================
+``u_bank0``     3,568                                5,429
+``u_bank1``     3,618                                5,584
+``u_bank2``     3,873                                5,468
+``u_bank3``     3,823                                4,774
+==============  ===================================  ==================================
+
+The command queue saw 48 resets end, the shortest 19 edges long (16 cycles of
+``rst_n`` and the three edges of the synchroniser and the copy). The bank rules
+were seen to fail on two altered copies of the RTL that are not kept: with the
+broadcast scheduler sending a refill in place of each store resolve, 11 of the
+12 runs stop on "refill for a waiting store" (run ``loads`` has no stores), and
+with a retag sent as a store resolve, 11 of 12 stop on "store resolve for a
+waiting load". The reset check was not seen failing, because no bench run gives
+a reset shorter than the minimum.
+
 What the bench does not check
 -----------------------------
 
@@ -357,7 +491,9 @@ What the bench does not check
 * The bank's answer to broadcasts that the top never sends. A store miss gets
   only a store resolve or a fault on its miss queue entry, and a load only a
   refill, retag, fault or bus error, so the bank's handling of a refill for a
-  store or of a store resolve for a load cannot be reached from the ports.
+  store or of a store resolve for a load cannot be reached from the ports. The
+  two mutants that only such broadcasts would show are proved equivalent under
+  that rule (section Mutants).
 * ``REQUESTS`` and ``MISSES`` only on directed commands, and ``REQUESTS`` on the
   reading that unit-stride requests count slices while strided and indexed
   requests count elements. The counters are not run to wrap.

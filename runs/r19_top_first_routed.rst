@@ -127,6 +127,15 @@ this is an argument, not a proof:
   ``entry_way[5]`` of a load that receives an installing ``FILL_RESOLVE``, which
   the top never sends, and ``entry_way`` is read only for store hits.
 
+The draws of commit ``e952757`` (RTL as frozen at ``3be73e0``) give the same
+figures and the same three survivors. Each has since been proved equivalent
+under the rule that its argument rests on, with k-induction in SymbiYosys
+(``make formal``, Verification, section Mutants). One part of the last argument
+was wrong: ``entry_way`` of a load also reaches ``commit_way``, which the bank
+queue drives in every cycle, so that mutant too needs the rule that the top never
+sends a store resolve for a load. The rules themselves are checked in every run
+of the bench by ``make formal-rules``.
+
 Two first attempts at the ``next_held`` and ``replay_held`` cases missed their
 mutants and were not kept. While writing them, read misses behind an outstanding
 read were seen to wait about 40 cycles for its data before their own MMU request,

@@ -70,8 +70,10 @@ Closed:
   synthesized and final netlists (24 of 24 at the top in r19's run). Coverage is
   checked in CI against 90%. The top's mutant draw catches 30 of 30 and 19 of 20
   in control logic, the bank's 30 of 30 and 18 of 20, after directed cases in run
-  `order` for five survivors of r15's draws. The three left are argued to be
-  equivalent in `runs/r19_top_first_routed.rst`, from the RTL and not by proof.
+  `order` for five survivors of r15's draws. The three left are proved
+  equivalent by `make formal` (in CI), each under one rule of the unit's
+  surroundings, and `make formal-rules` checks those rules in every bench run
+  (Verification, section Mutants).
 - Constraints by level and mode, with every exception's reason.
 - The designed clock trees (clock wires on M4 and M5 in the bank and on M5 and
   above at the top, the SRAMs on the register tree, early branches delayed to the
@@ -267,9 +269,11 @@ Open:
 | command | what it does |
 |---|---|
 | `.ci/run` | the CI test command: `make -j2 ci` |
-| `make ci` | locked limits (`signoff lock`); design, testbench, coverage and mutants of both levels (`signoff run --only`); the unit benches of bank, memory side, front and peripherals; the four-state reset run; the bank from synthesis through global placement with its floorplan, supply and constraint checks (`flow/ci_place.sh`); and `signoff run --early` on the placed bank and on the top's netlist |
+| `make ci` | locked limits (`signoff lock`); design, testbench, coverage and mutants of both levels (`signoff run --only`); the mutant proofs (`make formal`); the unit benches of bank, memory side, front and peripherals; the four-state reset run; the bank from synthesis through global placement with its floorplan, supply and constraint checks (`flow/ci_place.sh`); and `signoff run --early` on the placed bank and on the top's netlist |
 | `make signoff` | both levels from a clean checkout to GDS with their ECO stages, the whole sign-off run of each, and the project's own checks (netlist scan, reset and BIST runs, scan structure, flat timing, targets); it fails at the end if any step failed |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
+| `make formal` | the equivalence proofs of the three mutants that the draws leave (SymbiYosys with z3, about 40 s) |
+| `make formal-rules` | the top-level bench with the rules that those proofs assume checked inside the RTL, all twelve runs (outside CI, about 2 min) |
 | `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-finish`, `bank-eco`, `bank-abstract` | the bank's flow by stage, its ECO stage and its views for the top |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-finish`, `top-eco` | the top's flow by stage |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode) into `build/views/`, from `make signoff`'s final databases |
@@ -280,8 +284,8 @@ Open:
 
 The tools the project needs are the installed `signoff` command, which is the
 project's sign-off; OpenROAD-flow-scripts with OpenROAD, OpenSTA and Yosys (with
-`read_slang`); KLayout; Verilator; Icarus Verilog; ImageMagick for the pictures;
-and rumur for the protocol models. `build/` holds every result and starts empty.
+`read_slang`); SymbiYosys with z3; KLayout; Verilator; Icarus Verilog;
+ImageMagick for the pictures; and rumur for the protocol models. `build/` holds every result and starts empty.
 
 ## Documents
 
