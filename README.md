@@ -52,6 +52,8 @@ history of earlier runs is in `runs/history.rst` and the records beside it.
   the hand-off views (`make views`) and the integration notes.
 - The size plan per unit in the specification, and the targets script held to
   the placed plan of about 194,000.
+- The three mutants that the draws leave are proved equivalent under stated
+  rules (`make formal`, in CI).
 
 ### Open
 
@@ -84,6 +86,10 @@ history of earlier runs is in `runs/history.rst` and the records beside it.
   integration notes).
 - `make signoff` has not been run from a clean checkout on the current tree,
   and release 1.0 has not been made.
+- The mutant proofs rest on three rules of the units' surroundings. The reset
+  rule is proved in functional mode; the two broadcast rules are checked in every
+  bench run (`make formal-rules`) and asserted in the Murphi models, but not proved
+  on the miss queue's RTL.
 
 ## Targets and measured results
 
@@ -97,7 +103,7 @@ history of earlier runs is in `runs/history.rst` and the records beside it.
 | March C- from the TAP, every macro reported | under 5,000 cycles | 3,604 (bench), 3,658 on r34's final netlist | bench; own netlist BIST on r34 |
 | bench runs passing | every run | 17 of 17, and 24 of 24 gate-level runs | r34 whole run |
 | coverage of lines and branches | 90% | top 99.6% and 99.2%, bank 98.7% and 97.1% | r34 whole run, bank run on `e71d8a2` |
-| mutants | every one caught or shown equivalent | top 30/30 and 19/20, bank 30/30 and 18/20; three survivors argued equivalent, not proved | r34 whole run, bank run on `e71d8a2` |
+| mutants | every one caught or shown equivalent | top 30/30 and 19/20, bank 30/30 and 18/20; the three survivors proved equivalent, each under one stated rule (`make formal`) | r34 whole run, bank run on `e71d8a2`; proofs on `e952757` |
 | cells per bank after synthesis | about 24,000 | 23,316 (21,062 without buffers and ties) | r13 |
 | top cells after synthesis, buffers and ties aside | at most 48,000 | 47,218 (frozen RTL, r34); 47,680 on `3be73e0` (r35) | size check |
 | placed cells, both levels | about 194,000, within 10% (the requirement's estimate: about 112,000) | 188,008 | own targets, r34 and r13 |
@@ -127,8 +133,10 @@ history of earlier runs is in `runs/history.rst` and the records beside it.
 | command | what it does |
 |---|---|
 | `.ci/run` | the CI test command: `make -j2 ci` |
-| `make ci` | locked limits (`signoff lock`); design, testbench, coverage and mutants of both levels (`signoff run --only`); the unit benches of bank, memory side, front and peripherals; the four-state reset run; the bank from synthesis through global placement with its floorplan, supply and constraint checks (`flow/ci_place.sh`); and `signoff run --early` on the placed bank and on the top's netlist |
+| `make ci` | locked limits (`signoff lock`); design, testbench, coverage and mutants of both levels (`signoff run --only`); the mutant proofs (`make formal`); the unit benches of bank, memory side, front and peripherals; the four-state reset run; the bank from synthesis through global placement with its floorplan, supply and constraint checks (`flow/ci_place.sh`); and `signoff run --early` on the placed bank and on the top's netlist |
 | `make signoff` | both levels from a clean checkout to GDS with their ECO stages, the whole sign-off run of each, and the project's own checks (netlist scan, reset and BIST runs, scan structure, flat timing, targets); it fails at the end if any step failed |
+| `make formal` | the equivalence proofs of the three mutants that the draws leave (SymbiYosys with z3, about 40 s) |
+| `make formal-rules` | the top-level bench with the rules that those proofs assume checked inside the RTL, all twelve runs (outside CI, about 2 min) |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-finish`, `bank-eco`, `bank-abstract` | the bank's flow by stage, its ECO stage and its views for the top |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-finish`, `top-eco` | the top's flow by stage |
@@ -140,7 +148,7 @@ history of earlier runs is in `runs/history.rst` and the records beside it.
 
 The tools the project needs are the installed `signoff` command, which is the
 project's sign-off; OpenROAD-flow-scripts with OpenROAD, OpenSTA and Yosys (with
-`read_slang`); KLayout; Verilator; Icarus Verilog; ImageMagick for the pictures;
+`read_slang`); SymbiYosys with z3; KLayout; Verilator; Icarus Verilog; ImageMagick for the pictures;
 and rumur for the protocol models. `build/` holds every result and starts empty.
 
 ## Documents
