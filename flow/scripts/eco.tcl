@@ -145,6 +145,10 @@ proc vmu_clock_slew_repair {bar_ps reach_um cell} {
   puts "eco: $over clock pins over $bar_ps ps on [dict size $nets] nets"
   set added 0
   dict for {name net} $nets {
+    # Every input on the net counts as a load for the split below, the tree's own buffers too: in r34 the register
+    # u_front.u_return.ld_drop[0] sat on the trunk net clknet_5_2_0_clk_regs beside its other buffers, was taken for
+    # the net's only load, and was left with 95 ps of slew at TT.
+    set inputs [llength [get_pins -of_objects $net -filter "direction == input"]]
     set loads {}
     set worst {}
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
@@ -179,7 +183,7 @@ proc vmu_clock_slew_repair {bar_ps reach_um cell} {
       set cx [expr {$cx / [llength $group]}]
       set cy [expr {$cy / [llength $group]}]
       # A net whose loads all lie together is split halfway along its wire instead, when its driver is far away.
-      if {[llength $group] == [llength $loads]} {
+      if {[llength $group] == $inputs} {
         set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
         set far 0
         if {$driver ne ""} {
@@ -189,14 +193,14 @@ proc vmu_clock_slew_repair {bar_ps reach_um cell} {
           set far [expr {abs($dx - $cx) + abs($dy - $cy) > 2 * $reach_um}]
         }
         if {!$far} {
-          puts "eco: clock net $name: all [llength $loads] loads within $reach_um um of [get_full_name $seed_pin] and of its driver, left as it is"
+          puts "eco: clock net $name: all $inputs loads within $reach_um um of [get_full_name $seed_pin] and of its driver, left as it is"
           break
         }
         set cx [expr {($cx + $dx) / 2}]
         set cy [expr {($cy + $dy) / 2}]
       }
       set sibling ""
-      if {[llength $group] < [llength $loads]} {
+      if {[llength $group] < $inputs} {
         set sibling [vmu_clock_sibling $net $group $cx $cy]
       }
       if {$sibling ne ""} {
@@ -215,6 +219,74 @@ proc vmu_clock_slew_repair {bar_ps reach_um cell} {
   }
   puts "eco: $added clock buffers added"
   return $added
+}
+
+# Signal pins whose slew stays over bar_ps after the design repair: the driver of each such net takes the cell of its
+# family and threshold voltage with at least twice the drive, or the largest there is. In r34 the design repair found
+# 48 slew violations on the extracted wires and mended three; ten pins stayed over the 320 ps of the limits at SS,
+# among them place16696 and place16599, BUFx2 cells of placement that drive three bank pins over about 300 um.
+# Clock nets are the clock slew step's. Returns the number of cells resized.
+proc vmu_slew_size_up {bar_ps dont_use} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    # Standard cells' signal pins only: the macros' pins have no limit in their views.
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    if {[[[$iterm getInst] getMaster] getType] ne "CORE"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew eq "INF" || $slew <= $bar_ps} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set dbnet [sta::sta_to_db_net $net]
+    if {[$dbnet getSigType] ne "SIGNAL"} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set dbinst [sta::sta_to_db_inst $inst]
+      if {[$dbinst isDoNotTouch] || [[$dbinst getMaster] getType] ne "CORE"} continue
+      if {![dict exists $drivers [get_full_name $inst]] || [lindex [dict get $drivers [get_full_name $inst]] 0] < $slew} {
+        dict set drivers [get_full_name $inst] [list $slew $inst]
+      }
+    }
+  }
+  set resized 0
+  dict for {name entry} $drivers {
+    lassign $entry slew inst
+    set cell [get_name [get_lib_cells -of_objects $inst]]
+    if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_([A-Z]+)$} $cell -> family drive fast vt]} {
+      puts [format "eco: slew %.0f ps behind %s (%s): no drive strength in its name, left as it is" $slew $name $cell]
+      continue
+    }
+    set best {}
+    # The kit names a cell by function, drive and threshold voltage (AO22x2_ASAP7_75t_R), so the family is found by
+    # name.
+    foreach other [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+      set other_name [get_name $other]
+      if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_([A-Z]+)$} $other_name -> other_family other_drive other_fast other_vt]} continue
+      if {$other_family ne $family || $other_vt ne $vt || $other_drive <= $drive} continue
+      set barred 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $other_name]} {
+          set barred 1
+        }
+      }
+      if {$barred} continue
+      # The smallest with at least twice the drive, else the largest.
+      set rank [expr {$other_drive >= 2 * $drive ? 1000 - $other_drive : $other_drive - 1000}]
+      if {$best eq "" || $rank > [lindex $best 0]} {
+        set best [list $rank $other_name]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco: slew %.0f ps behind %s (%s): no larger cell, left as it is" $slew $name $cell]
+      continue
+    }
+    replace_cell $inst [lindex $best 1]
+    puts [format "eco: slew %.0f ps behind %s: %s to %s" $slew $name $cell [lindex $best 1]]
+    incr resized
+  }
+  puts "eco: $resized drivers sized up for slew over $bar_ps ps"
+  return $resized
 }
 
 # hold
@@ -279,6 +351,12 @@ if {$repair_on} {
         repair_design -slew_margin $slew_margin -verbose
       }
     }
+    # With VMU_ECO_SLEW_SIZE_UP set (ps), the drivers of signal nets still over it are sized up, twice at most.
+    if {[info exists ::env(VMU_ECO_SLEW_SIZE_UP)] && $::env(VMU_ECO_SLEW_SIZE_UP) ne ""} {
+      foreach round {1 2} {
+        if {![vmu_slew_size_up $::env(VMU_ECO_SLEW_SIZE_UP) $::env(DONT_USE_CELLS)]} break
+      }
+    }
     repair_timing -hold -hold_margin $margin -verbose
     # Shift and tap mode move the register port's domain onto clk through the test clock mux (test_mode at 1), which the
     # flow's constraints hold at 0: in r27 its request crossed into the request synchroniser 41.0 ps short of hold at
@@ -296,11 +374,40 @@ if {$repair_on} {
   }
 
   # What the repair leaves (an input port straight into a chain's first SI, for example) gets a buffer on the pin.
+  # Paths from the input ports are held to VMU_ECO_PORT_HOLD_MARGIN (ps), where their setup slack allows: their
+  # budgets stand against the register nearest the mean clock arrival, which sign-off picks over three corners and
+  # this stage over two. In r34 lane3_st_data[80] into a gated register 105 ps after that reference passed here above
+  # the 5 ps margin and missed by 8.2 ps at SS at sign-off; on r34's final wires that path has -4.9 ps here, and
+  # 109 more port paths lie between 5 and 20 ps, where the hold repair stops at its margin on estimated new wires.
+  set port_margin [expr {[info exists ::env(VMU_ECO_PORT_HOLD_MARGIN)] ? $::env(VMU_ECO_PORT_HOLD_MARGIN) : $margin}]
+  # The endpoints are taken from the paths before any other query, which would free the paths (a crash in r34's test).
+  set hold_pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+    lappend hold_pins [get_property $path endpoint]
+  }
+  if {$port_margin > $margin} {
+    set port_ends {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max $port_margin \
+        -group_path_count 2000 -endpoint_path_count 1] {
+      lappend port_ends [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    foreach end $port_ends {
+      lassign $end pin slack
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup eq "INF" || $setup < 60} {
+        puts [format "eco: port hold %.1f ps at %s left, setup slack %s ps" $slack [get_full_name $pin] $setup]
+        continue
+      }
+      puts [format "eco: port hold %.1f ps at %s, setup slack %.1f ps" $slack [get_full_name $pin] $setup]
+      lappend hold_pins $pin
+    }
+  }
   set patched 0
-  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 \
-      -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
+  set buffered {}
+  foreach pin $hold_pins {
     if {[string first / [get_full_name $pin]] < 0} continue
+    if {[lsearch -exact $buffered [get_full_name $pin]] >= 0} continue
+    lappend buffered [get_full_name $pin]
     set net [get_nets -of_objects $pin]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -load_pins $pin -buffer_name eco_hold_$patched \
       -net_name eco_hold_net_$patched
