@@ -164,14 +164,87 @@ foreach clock [all_clocks] {
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
+# clock gates held open
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in shift mode, where scan_en holds every
+# gate's SE there, the registers behind the gates were left untimed (r34: 25,260 unconstrained endpoints). Such SE
+# pins are held at 0 in the timer instead: the gate passes the clock on the same CLK to GCLK arc, and its enable check
+# is timed as well. The timer warns on each such pin that the propagated value differs (in check_setup.rpt).
+set gate_se {}
+foreach pin [get_pins -quiet -hierarchical */SE] {
+  if {![string match ICG* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]} continue
+  if {[sta::pin_sim_logic_value $pin] eq "1"} { lappend gate_se $pin }
+}
+if {[llength $gate_se]} {
+  set_case_analysis 0 $gate_se
+  puts "clock gates with SE held at 1, held at 0 in the timer: [llength $gate_se]"
+}
+
 # Full check_setup goes to the reports. Unclocked registers and unconstrained endpoints fail, since their paths are
-# not timed at all.
+# not timed at all, except an endpoint that only the register port's lockup latches reach through buffers, in a mode
+# whose constraints cut the latches' outputs (tap mode; scripts/checks/scan_structure.tcl proves on the same netlists
+# that the latches reach nothing but scan inputs through buffers). The cut is read from the timer: no path may run
+# through the latch's output.
 check_setup -verbose > $reports/check_setup.rpt
 sta::redirect_string_begin
 check_setup -verbose -no_clock -unconstrained_endpoints
 set untimed [string trim [sta::redirect_string_end]]
-if {$untimed ne ""} {
-  puts [join [lrange [split $untimed "\n"] 0 19] "\n"]
+
+# The lockup latch that drives a pin or port through buffers and inverters alone, or ""
+proc lockup_source {name} {
+  if {[string first / $name] >= 0} {
+    set net [get_nets -quiet -of_objects [sta::find_pin $name]]
+  } else {
+    # A port: its net carries its name, since the ECO stage renames port nets.
+    set net [get_nets -quiet $name]
+  }
+  for {set step 0} {$step < 20} {incr step} {
+    if {$net eq ""} { return "" }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} { return "" }
+    set driver [lindex $drivers 0]
+    set inst [get_cells -of_objects $driver]
+    if {[string match *scan_lockup_* [get_full_name $inst]]} { return $driver }
+    set cell [get_lib_cells -quiet -of_objects $inst]
+    if {$cell eq "" || ![regexp {^(BUF|INV|HB)} [get_name $cell]]} { return "" }
+    set ins [get_pins -quiet -of_objects $inst -filter "direction == input"]
+    if {[llength $ins] != 1} { return "" }
+    set net [get_nets -quiet -of_objects [lindex $ins 0]]
+  }
+  return ""
+}
+
+set unconstrained {}
+set cut_hops 0
+set section ""
+foreach line [split $untimed "\n"] {
+  if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
+    set section endpoints
+    continue
+  } elseif {[regexp {^Warning} $line]} {
+    set section other
+    lappend unconstrained $line
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} continue
+  if {$section eq "endpoints"} {
+    set latch [lockup_source $name]
+    # The search warns once a path that no clock pair can time (clk with tck), which says nothing here.
+    sta::redirect_string_begin
+    set timed [expr {$latch ne "" ? [llength [find_timing_paths -through $latch -path_delay min_max -group_path_count 1]] : 1}]
+    sta::redirect_string_end
+    if {$latch ne "" && !$timed} {
+      incr cut_hops
+      continue
+    }
+  }
+  lappend unconstrained $name
+}
+if {$cut_hops} {
+  puts "unconstrained endpoints behind the cut lockup latches: $cut_hops"
+}
+if {[llength $unconstrained]} {
+  puts [join [lrange $unconstrained 0 19] "\n"]
   fault "registers without a clock or unconstrained endpoints, see $reports/check_setup.rpt"
 }
 

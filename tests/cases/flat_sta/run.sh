@@ -1,5 +1,5 @@
 #!/bin/bash
-# Bad inputs that scripts/checks/flat_sta.sh must refuse, each in one mode at FF
+# Bad inputs that scripts/checks/flat_sta.sh must refuse, each in one mode at FF (func unless named)
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -53,6 +53,13 @@ awk -v cut="$cut" '!done && $2 == cut { sub(/\.A\([^)]*\)/, ".A(flat_sta_open)")
   "$bank_netlist" >"$work/bank_open.v"
 expect_fail open_input "^u_bank0/$cut/A$" \
   --bank-netlist "$work/bank_open.v" --bank-spef "$bank_spef"
+
+# The same cut input in shift mode, where the clock gates' SE pins are held at 0 in the timer, and in tap mode, where
+# the endpoints behind the cut lockup latches are let through: each still has an unconstrained endpoint.
+expect_fail open_input_shift "^fault \(shift FF\): registers without a clock or unconstrained endpoints" \
+  --modes shift --bank-netlist "$work/bank_open.v" --bank-spef "$bank_spef"
+expect_fail open_input_tap "^fault \(tap FF\): registers without a clock or unconstrained endpoints" \
+  --modes tap --bank-netlist "$work/bank_open.v" --bank-spef "$bank_spef"
 
 # a bank SPEF that stops after its first hundred nets
 awk '/^\*D_NET/ { nets++ } nets > 100 { exit } { print }' "$bank_spef" >"$work/bank_short.spef"
