@@ -143,12 +143,11 @@ export VMU_ECO_TEST_PORT = test_mode
 # r28 had 18 pins over, up to 176 ps behind a leaf buffer 136 um away). On r28's routed database this placed 19
 # buffers on 12 nets, and left 4 nets whose loads and driver lie within 20 um of each other.
 export VMU_ECO_CLOCK_SLEW = 50
-# Drivers of signal nets still over 300 ps at the slow corner after the design repair are sized up (r34: ten pins of
-# 321 to 327 ps at SS at sign-off, which the design repair on the extracted wires left).
-export VMU_ECO_SLEW_SIZE_UP = 300
-# Hold on paths from the input ports is repaired to 20 ps where setup allows: sign-off's reference register for the
-# port budgets is picked over three corners, and r34's lane3_st_data[80] passed the stage's 5 ps and missed by 8.2 ps.
-export VMU_ECO_PORT_HOLD_MARGIN = 20
+# The size-up of drivers still over a slew (VMU_ECO_SLEW_SIZE_UP, ps) and the port hold margin (VMU_ECO_PORT_HOLD_MARGIN,
+# ps) stay unset. In r35's first ECO pass, with 300 ps and 20 ps, they sized 51 drivers and buffered 1,189 port
+# endpoints, whose nets were routed again: 5,132 nets in all, against 709 in r34. The incremental route took the
+# long ones around (net1038, input1039 to two flops 105 um away: 26.8 fF extracted before the pass, 56.3 fF after),
+# so that slew pins rose from 110 to 229 and setup from -85.3 to -356.2 ps (the flow's reports before and after).
 # Scan chains are walked region by region where a band's flops leave a gap of 20 um, as over the banks.
 export SCAN_REGION_GAP = 20
 # Within a region the flops of one clock branch follow each other (flow/scripts/scan_stitch.tcl). In r33, 85% of the
