@@ -1,7 +1,8 @@
 # Clock balance, design and setup repair on global-routing parasitics, after the flow's own global route
-# (SKIP_INCREMENTAL_REPAIR = 1). Hold is left to the ECO stage. In r22 the flow's repair after global routing fixed setup
-# from -141.5 to -93.4 ps in 14 minutes, then spent 45 minutes on hold (-162 ps at the start, 2,496 endpoints) without
-# converging.
+# (SKIP_INCREMENTAL_REPAIR = 1). Hold was left to the ECO stage: in r22 the flow's repair after global routing fixed
+# setup from -141.5 to -93.4 ps in 14 minutes, then spent 45 minutes on hold (-162 ps at the start, 2,496 endpoints)
+# without converging. With VMU_GRT_HOLD set, hold is repaired here at the end (r36: 1,196 endpoints from -42.5 ps, in
+# about two minutes).
 estimate_parasitics -global_routing
 
 # Clock balance
@@ -110,6 +111,29 @@ repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -skip_g
 if {[info exists ::env(VMU_GRT_SIZE_ALL)] && $::env(VMU_GRT_SIZE_ALL) ne "" && $::env(VMU_GRT_SIZE_ALL)} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffering \
     -skip_buffer_removal -verbose
+}
+
+# hold at global routing
+# With VMU_GRT_HOLD set, hold is repaired here as well, to HOLD_SLACK_MARGIN, on global-routing parasitics, where the
+# repair's new nets have estimates and the detailed router lays their wires with all others. r35 reached the ECO stage
+# with 473 endpoints short of hold on its extracted wires (221 from input ports, most of them lane3_st_data into its
+# lane's gated registers). The ECO stage's repair there timed its new nets as bare pins and put 1,232 buffers in; it
+# strung five along lane3_st_data[32], which came out at -354.6 ps of setup at SS once routed. With VMU_ECO_TEST_PORT
+# naming the test mode port, hold is repaired again with it at 1, as in the ECO stage.
+if {[info exists ::env(VMU_GRT_HOLD)] && $::env(VMU_GRT_HOLD) ne "" && $::env(VMU_GRT_HOLD)} {
+
+  puts [format "grt_repair: worst hold %.1f ps before repair" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  if {[info exists ::env(VMU_ECO_TEST_PORT)] && $::env(VMU_ECO_TEST_PORT) ne ""} {
+    set test_port [get_ports $::env(VMU_ECO_TEST_PORT)]
+    set_case_analysis 1 $test_port
+    puts [format "grt_repair: worst hold %.1f ps with %s at 1" [expr {[sta::worst_slack_cmd min] * 1e12}] \
+      $::env(VMU_ECO_TEST_PORT)]
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    set_case_analysis 0 $test_port
+  }
+  puts [format "grt_repair: worst hold %.1f ps, worst setup %.1f ps after the hold repair" \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
 }
 
 global_route -start_incremental

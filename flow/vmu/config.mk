@@ -120,6 +120,10 @@ export VMU_GRT_CLOCK_BALANCE = 98
 # After its repair of the worst endpoints, global routing's stage sizes for every failing endpoint
 # (flow/scripts/grt_repair.tcl).
 export VMU_GRT_SIZE_ALL = 1
+# Hold is repaired after global routing too, on its parasitics (flow/scripts/grt_repair.tcl): r35 came to the ECO stage
+# with 473 endpoints short of hold on extracted wires, whose repair there broke setup. On r35's tree (r36) this put
+# 1,189 hold buffers in, from -42.5 ps to the 10 ps margin, with setup unchanged at -27.3 ps.
+export VMU_GRT_HOLD = 1
 # Hold repair after the tree stopped at its limit of 20% of the instances in one placement (RSZ-0060, 13,282
 # buffers, -70 ps left); the ECO stage takes what is left.
 export VMU_CTS_REPAIR = -max_buffer_percent 30
