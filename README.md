@@ -14,7 +14,7 @@ identical hardened bank partitions (`vmu_bank`) on a 397.44 x 198.72 um die.
 ## Status
 
 The design is not signed off. The bank is: its whole sign-off run ends
-`SIGNOFF PASS` (run r13, its whole run again on `e71d8a2`). The top's last
+`SIGNOFF PASS` (run r13, its whole run again on `7ade215`). The top's last
 whole run, of run r34 (the frozen RTL `a5581d3` on the 2:1 outline, on the
 branch `r34-signoff` at `ea0f3a9`, which is `main` at `99baa86` with that RTL),
 ends `SIGNOFF FAIL` with 23 checks passing. Setup, IR, slew and the DRC tool
@@ -27,12 +27,18 @@ Since r34 the RTL has moved to `3be73e0` (specification, "RTL freeze"), with
 registered selects for the startpoints of r33's failing setup paths, and the
 flow has two changes that r34 does not carry: scan chains stitched one clock
 branch after another, and denser supply straps over the tag macros. Run r35
-takes all three from synthesis to global routing: -27.3 ps on 2 endpoints there
-(r34: -40.0 ps on 29) and 7,923 hold buffers after the tree (r34: 12,854). It
-has not been routed; its figures are in `runs/r35_top_new_rtl.rst`.
+takes all three through detailed routing (0 violations; setup -85.3 ps in the
+flow's report). Its ECO stage was tried three times and stopped each time,
+since its hold repair on the extracted wires put in 1,232 buffers, timed its
+new nets as bare pins and strung five on one input lane, and the nets that it
+routes again come out longer (setup -356.2 ps after the first pass). No
+database after r34 has been signed off; `runs/r35_top_new_rtl.rst` has the
+figures and causes. Run r36 repairs hold at global routing instead, on r35's
+tree: the 1,196 endpoints under the margin there met it with 1,189 buffers and
+setup stayed at -27.3 ps (`runs/r36_top_grt_hold.rst`).
 
 Figures below come from r34 (flow of `main` as of `99baa86`; the ECO stage as of
-`9d3f25a`), r35 where said, and the bank's r13 with its run on `e71d8a2`. The
+`9d3f25a`), r35 where said, and the bank's r13 with its run on `7ade215`. The
 history of earlier runs is in `runs/history.rst` and the records beside it.
 
 ### Closed since r33
@@ -54,6 +60,15 @@ history of earlier runs is in `runs/history.rst` and the records beside it.
   the placed plan of about 194,000.
 - The three mutants that the draws leave are proved equivalent under stated
   rules (`make formal`, in CI).
+- Flat timing no longer fails shift and tap mode on endpoints that are timed
+  by design: the clock gates' SE pins, which shift mode holds at 1 and through
+  which OpenSTA then passes no edge (25,260 untimed endpoints on r34), are held
+  at 0 in the timer, and in tap mode the endpoints that only the cut lockup
+  latches reach are let through. On r34's final netlists shift shows sign-off's
+  input port hold and tap only its setup; two more bad inputs fail it.
+- The ECO stage's clock slew step counts every input of a net, so a register on
+  a trunk net gets a copy of its driver beside it (r34's 95 ps pin); it is in
+  the code and ran in r35's ECO tries, not yet on a signed-off database.
 
 ### Open
 
@@ -61,20 +76,28 @@ history of earlier runs is in `runs/history.rst` and the records beside it.
   The worst path runs from the return unit's `head_local[1]` into the enable
   of the clock gate `_86440_`, whose clock comes ahead of its registers by its
   branch's insertion; neither ECO pass's sizing moved it. r35's RTL and chain
-  order give -27.3 ps at global routing, not yet routed.
+  order give -27.3 ps at global routing and -85.3 ps after detailed routing
+  (flow's report; worst `read_pointer` into `g_lane_out[0]`, its launch clock
+  93 ps after its capture clock).
 - Top hold at SS: -8.2 ps on one input port (`lane3_st_data[80]`) in r34, above
-  the ECO stage's margin on its own view. FF passes.
-- One clock pin at 95 ps of slew at TT (limit 60 ps), a one-load leaf net that
-  the ECO stage's clock slew step leaves as it is.
-- 10 data pins over 320 ps of slew at SS (up to 327 ps), outputs of
-  placement's timing-driven buffers.
+  the ECO stage's margin on its own view. FF passes. The stage's hold repair
+  times its new nets as bare pins on the extracted wires; with r35's 473
+  endpoints short of hold after routing (r34: 166) that gave 1,232 buffers and
+  hold chains that broke setup once routed. Hold is now repaired at global
+  routing as well (r36), which is not yet routed.
+- One clock pin at 95 ps of slew at TT (limit 60 ps) in r34, a register on a
+  trunk net; see the clock slew step above.
+- 10 data pins over 320 ps of slew at SS (up to 327 ps) in r34, outputs of
+  placement's timing-driven buffers. A size-up of their drivers in the ECO
+  stage is in the code and off: in r35's first try the nets that it and the
+  port hold margin freed were routed again longer (`net1038`: 26.8 to 56.3 fF).
 - Top IR drop 1.77% (VSS) and 1.78% (VDD) at the alias checker's tag macros
   against 1.7% (r34). Denser straps over the tags are in the floorplan from r35
   on and have been judged only by an own grid analysis.
 - DRC: 525 `M4.W.3` markers on the kit macros' pins inside the bank in r34
   (tool row; `scripts/checks/nested_pins.py` passes, 525 of 525).
 - Own checks on r34: flat timing fails (setup -111.1 ps, hold -3.3 ps at FF,
-  unconstrained endpoints in shift and tap), and the targets fail on the
+  and, before the change above, unconstrained endpoints in shift and tap), and the targets fail on the
   registers at the banks' pins (63.2 ps from the banks' port registers at SS
   against 47 ps) and the bank's slow view (48.3 ps); the IR of both levels was
   not read, since the run's report was not yet written. Scan shift, the four-state run, BIST from the TAP and the scan structure pass.
@@ -102,8 +125,8 @@ history of earlier runs is in `runs/history.rst` and the records beside it.
 | store stream | (fabric 32 bytes per cycle) | 9.31 bytes per cycle | bench, r34 whole run |
 | March C- from the TAP, every macro reported | under 5,000 cycles | 3,604 (bench), 3,658 on r34's final netlist | bench; own netlist BIST on r34 |
 | bench runs passing | every run | 17 of 17, and 24 of 24 gate-level runs | r34 whole run |
-| coverage of lines and branches | 90% | top 99.6% and 99.2%, bank 98.7% and 97.1% | r34 whole run, bank run on `e71d8a2` |
-| mutants | every one caught or shown equivalent | top 30/30 and 19/20, bank 30/30 and 18/20; the three survivors proved equivalent, each under one stated rule (`make formal`) | r34 whole run, bank run on `e71d8a2`; proofs on `e952757` |
+| coverage of lines and branches | 90% | top 99.6% and 99.2%, bank 98.7% and 97.1% | r34 whole run, bank run on `7ade215` |
+| mutants | every one caught or shown equivalent | top 30/30 and 19/20, bank 30/30 and 18/20; the three survivors proved equivalent, each under one stated rule (`make formal`) | r34 whole run, bank run on `7ade215`; proofs on `e952757` |
 | cells per bank after synthesis | about 24,000 | 23,316 (21,062 without buffers and ties) | r13 |
 | top cells after synthesis, buffers and ties aside | at most 48,000 | 47,218 (frozen RTL, r34); 47,680 on `3be73e0` (r35) | size check |
 | placed cells, both levels | about 194,000, within 10% (the requirement's estimate: about 112,000) | 188,008 | own targets, r34 and r13 |
@@ -115,7 +138,7 @@ history of earlier runs is in `runs/history.rst` and the records beside it.
 | lockup latches where a chain changes clock tree | every such place | none missing at either level | own targets, r34 |
 | bank timing, SS and FF, every mode | 0 ps | setup +0.09 ps, hold +6.2 ps | r13 |
 | bank IR drop | at most 0.7% | 0.69% | r13 |
-| bank DRC, LVS, routing | no violation | none; `SIGNOFF PASS` | r13, run on `e71d8a2` |
+| bank DRC, LVS, routing | no violation | none; `SIGNOFF PASS` | r13, run on `7ade215` |
 | top global routing overflow | 0 | 0 | r34, r35 |
 | top detailed routing | no violation | 0 in 53.1 min on 10 threads; both ECO routes 0 without a restart | r34 |
 | top setup, SS | 0 ps | -111.1 ps, 36 of 22,349 endpoints, 0.865 ns in all | r34 whole run |
