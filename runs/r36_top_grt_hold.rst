@@ -30,3 +30,85 @@ stage time                            20.2 min                    22.1 min
 
 The repair took about two minutes; in r22 the flow's own repair at this point
 had not converged in 45 minutes on 2,496 endpoints.
+
+Detailed routing
+----------------
+
+Detailed routing ran from ``e775468`` through the flow's own targets on 12
+threads, as r35's did: 0 violations (29,231 after the first iteration), 45.7
+min, 32.5 GB at peak, 854,572 um of wire and 808,582 vias. The flow's report
+after it, against r35's:
+
+====================================  ==========================  ==========================
+item (flow's report, slow corner)     r35                         r36
+====================================  ==========================  ==========================
+setup                                 -85.3 ps, TNS -17.5 ns      -75.9 ps, TNS -16.6 ns
+worst path                            ``read_pointer`` into       ``head_source[2][0]`` into
+                                      ``g_lane_out[0]``           ``g_lane_out[3]``
+pins over 320 ps of slew              110                         142
+standard-cell area                    9,101.6 um2                 9,188.3 um2
+====================================  ==========================  ==========================
+
+ECO stage
+---------
+
+The ECO stage (settings of ``e775468``: no size-up, no port hold margin, the
+clock slew step counting every input) began its first pass with a worst hold of
+-15.1 ps on the extracted wires (r35: -31.0 ps). After the clock slew step (16
+copies of leaf drivers) and the setup sizing (-74.8 to -47.7 ps), its hold
+repair found 245 endpoints and put in 295 buffers (r35's tries: 891 and 1,232).
+The pass changed 583 cells and routed 1,301 nets again (r35's first try: 2,804
+and 5,132).
+Its route ended with 0 violations in 25.1 min (33.1 GB). The second pass began
+from that result with a worst hold of -50.1 ps, sized setup from -92.5 to
+-75.9 ps, put in 369 hold buffers for 171 endpoints, changed 707 cells and
+routed 1,507 nets again, with 0 violations in 23.6 min. Neither route stopped
+on a pin without an access point.
+
+====================================  ==========================  ==========================
+item (flow's report, slow corner)     after the first pass        after the second pass
+====================================  ==========================  ==========================
+setup                                 -92.5 ps, TNS -13.0 ns      -88.0 ps, TNS -5.6 ns
+pins over 320 ps of slew              10                          6
+standard-cell area                    \-                          9,254.3 um2
+====================================  ==========================  ==========================
+
+The worst path after both passes starts at ``u_front.u_return.head_local[2]``,
+whose clock now comes through ``eco_clksib_6``, a copy of a leaf driver that
+the clock slew step put beside that driver's four registers. The copy hangs
+on the clock gate ``_87418_``'s output, so the ``ICGx1`` now drives a long wire
+to it: 286 ps of slew and 95 ps of wire delay at its input, and the register's
+clock 763 ps into the cycle at the slow corner. The step's copy is right behind a tree buffer, and
+wrong behind a gate; it is the next fix.
+
+.. image:: pictures/r36_top_routed.png
+   :width: 600
+
+r36 after both ECO passes (variant ``eco``).
+
+Sign-off, slack and electrical alone
+------------------------------------
+
+``signoff run signoff/vmu.toml --only slack,clocks,electrical`` with its own
+``--out`` on r36's final database (``main`` at ``e775468`` and later records;
+the RTL is ``3be73e0``, as the netlist's). No whole run was made.
+
+.. code-block:: text
+
+   FAIL  slack        80 of 90 items passed
+         setup/func/SS: -0.087952 ns, u_front.u_return.head_local[2]$_DFFE_PP_/QN to _87448_/D;
+                        274 of 22414 endpoints miss, by 5.566 ns in all
+         output_setup/func/SS: -0.00393 ns, _87447_/QN to axi_wdata[42]; 7 of 966 endpoints miss
+         hold/func/FF: -0.002928 ns, axi_wready to u_mem.u_write_path.ring_count[0]$_SDFF_PN0_/D;
+                        1 of 22392 endpoints miss
+   OPEN  electrical   13 of 25 items passed
+         slew/func/SS: 6 pins over; worst _81764_/B 0.3696 ns (at most 0.32); TT 3 pins, FF 38 pins
+   FAIL  clocks       38 of 39 items passed
+         pending/slew/*: nothing fails under the pending row vmu:clocks:slew/*: remove the row
+
+Against r34's whole run, hold at SS passes and the clock pins' slew is
+within its limit on every pin (the clocks check fails only on its pending row, written for r34's pin), but setup misses on far more endpoints (274 against 36), the
+write data outputs miss by up to 3.9 ps, and slew at FF fails on 38 pins. r36
+is not a better database to sign off than r34. What it shows: hold repaired
+at global routing leaves the ECO stage a third of r35's hold work, and the
+clock slew step's copies must not hang on a clock gate's output.

@@ -35,10 +35,14 @@ routes again come out longer (setup -356.2 ps after the first pass). No
 database after r34 has been signed off; `runs/r35_top_new_rtl.rst` has the
 figures and causes. Run r36 repairs hold at global routing instead, on r35's
 tree: the 1,196 endpoints under the margin there met it with 1,189 buffers and
-setup stayed at -27.3 ps (`runs/r36_top_grt_hold.rst`).
+setup stayed at -27.3 ps. It went through routing and both ECO passes (0
+violations each). Sign-off's slack and electrical checks alone on it give setup
+-88.0 ps on 274 endpoints, hold -2.9 ps at FF on one input, 7 write data
+outputs up to 3.9 ps short and slew at FF on 38 pins; every clock pin is within
+its slew limit. r34 stays the reference (`runs/r36_top_grt_hold.rst`).
 
 Figures below come from r34 (flow of `main` as of `99baa86`; the ECO stage as of
-`9d3f25a`), r35 where said, and the bank's r13 with its run on `7ade215`. The
+`9d3f25a`), r35 and r36 where said, and the bank's r13 with its run on `7ade215`. The
 history of earlier runs is in `runs/history.rst` and the records beside it.
 
 ### Closed since r33
@@ -84,9 +88,15 @@ history of earlier runs is in `runs/history.rst` and the records beside it.
   times its new nets as bare pins on the extracted wires; with r35's 473
   endpoints short of hold after routing (r34: 166) that gave 1,232 buffers and
   hold chains that broke setup once routed. Hold is now repaired at global
-  routing as well (r36), which is not yet routed.
+  routing as well: r36's ECO passes then had 245 and 171 endpoints to repair,
+  and its hold at SS passes (-2.9 ps at FF on `axi_wready`).
+- The ECO stage's clock slew step puts a copy of a leaf driver beside its far
+  registers, fed from the driver's input. Where that input is a clock gate's
+  output, the `ICGx1` then drives a long wire: r36's worst setup path starts at
+  `head_local[2]`, clocked through `eco_clksib_6` with 286 ps of slew at its
+  input.
 - One clock pin at 95 ps of slew at TT (limit 60 ps) in r34, a register on a
-  trunk net; see the clock slew step above.
+  trunk net; see the clock slew step above. On r36 every clock pin passes.
 - 10 data pins over 320 ps of slew at SS (up to 327 ps) in r34, outputs of
   placement's timing-driven buffers. A size-up of their drivers in the ECO
   stage is in the code and off: in r35's first try the nets that it and the
@@ -108,7 +118,10 @@ history of earlier runs is in `runs/history.rst` and the records beside it.
   fabric's 32 and the write path's 16 (a known limit of the write path; see the
   integration notes).
 - `make signoff` has not been run from a clean checkout on the current tree,
-  and release 1.0 has not been made.
+  and release 1.0 has not been made. From the stage logs it takes about an
+  hour for the bank, near four hours for the top (detailed route 46 to 55 min
+  on 12 threads, two ECO passes of about 50 min each) and over an hour of
+  sign-off and own checks, one after another.
 - The mutant proofs rest on three rules of the units' surroundings. The reset
   rule is proved in functional mode; the two broadcast rules are checked in every
   bench run (`make formal-rules`) and asserted in the Murphi models, but not proved
