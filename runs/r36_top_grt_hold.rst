@@ -75,11 +75,13 @@ standard-cell area                    \-                          9,254.3 um2
 
 The worst path after both passes starts at ``u_front.u_return.head_local[2]``,
 whose clock now comes through ``eco_clksib_6``, a copy of a leaf driver that
-the clock slew step put beside that driver's four registers. The copy hangs
-on the clock gate ``_87418_``'s output, so the ``ICGx1`` now drives a long wire
-to it: 286 ps of slew and 95 ps of wire delay at its input, and the register's
-clock 763 ps into the cycle at the slow corner. The step's copy is right behind a tree buffer, and
-wrong behind a gate; it is the next fix.
+the clock slew step put beside that driver's four registers. The copy hangs on
+the driver's input net, the tree's ``clknet_4_5__leaf__46536_``, which the
+stage routed again to reach it: behind a ``BUFx12`` with 43 fF, 282.9 ps of
+slew and 93.9 ps of wire delay at the copy's input, and the register's clock
+761 ps into the cycle at the slow corner. The step's copies lengthen the tree's
+nets that feed them, which the stage's route then lays as it lays the other
+nets that it frees; that is the next fix.
 
 .. image:: pictures/r36_top_routed.png
    :width: 600

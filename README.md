@@ -91,10 +91,9 @@ history of earlier runs is in `runs/history.rst` and the records beside it.
   routing as well: r36's ECO passes then had 245 and 171 endpoints to repair,
   and its hold at SS passes (-2.9 ps at FF on `axi_wready`).
 - The ECO stage's clock slew step puts a copy of a leaf driver beside its far
-  registers, fed from the driver's input. Where that input is a clock gate's
-  output, the `ICGx1` then drives a long wire: r36's worst setup path starts at
-  `head_local[2]`, clocked through `eco_clksib_6` with 286 ps of slew at its
-  input.
+  registers, fed from the driver's input net, which the stage then routes
+  again: r36's worst setup path starts at `head_local[2]`, clocked through
+  `eco_clksib_6` with 282.9 ps of slew and 93.9 ps of wire delay at its input.
 - One clock pin at 95 ps of slew at TT (limit 60 ps) in r34, a register on a
   trunk net; see the clock slew step above. On r36 every clock pin passes.
 - 10 data pins over 320 ps of slew at SS (up to 327 ps) in r34, outputs of
