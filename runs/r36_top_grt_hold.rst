@@ -113,4 +113,4 @@ within its limit on every pin (the clocks check fails only on its pending row, w
 write data outputs miss by up to 3.9 ps, and slew at FF fails on 38 pins. r36
 is not a better database to sign off than r34. What it shows: hold repaired
 at global routing leaves the ECO stage a third of r35's hold work, and the
-clock slew step's copies must not hang on a clock gate's output.
+clock slew step's copies must not lengthen the tree nets that feed them.
