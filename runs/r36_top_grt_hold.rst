@@ -114,3 +114,16 @@ write data outputs miss by up to 3.9 ps, and slew at FF fails on 38 pins. r36
 is not a better database to sign off than r34. What it shows: hold repaired
 at global routing leaves the ECO stage a third of r35's hold work, and the
 clock slew step's copies must not lengthen the tree nets that feed them.
+
+Own checks
+----------
+
+``make own-checks`` on r36's final netlists (with the bank's r13), from
+``d374932``; the flat timing's FF corner and the targets and DRC stand-in were
+still running when this record was written. Passing: scan shift through every
+chain of both levels (bank 548 shifts, top 3,380), the four-state reset run,
+BIST from the TAP (every one of the 25 macros reported by name, 3,658 core
+cycles) and the scan structure. Flat timing at SS: setup -89.4 ps in func,
+bist and tap, hold +15.3 ps; shift mode has no untimed endpoint (294 clock
+gates' SE held at 0 in the timer) and tap lets through its 16 endpoints behind
+the cut lockup latches. At FF so far: hold -1.3 ps in func and shift.

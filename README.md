@@ -39,7 +39,10 @@ setup stayed at -27.3 ps. It went through routing and both ECO passes (0
 violations each). Sign-off's slack and electrical checks alone on it give setup
 -88.0 ps on 274 endpoints, hold -2.9 ps at FF on one input, 7 write data
 outputs up to 3.9 ps short and slew at FF on 38 pins; every clock pin is within
-its slew limit. r34 stays the reference (`runs/r36_top_grt_hold.rst`).
+its slew limit. Its own checks pass scan shift, the four-state run, BIST from
+the TAP and the scan structure; flat timing gives setup -89.4 ps at SS and
+hold -1.3 ps at FF, with no untimed endpoint in shift or tap mode. r34 stays
+the reference (`runs/r36_top_grt_hold.rst`).
 
 Figures below come from r34 (flow of `main` as of `99baa86`; the ECO stage as of
 `9d3f25a`), r35 and r36 where said, and the bank's r13 with its run on `7ade215`. The
