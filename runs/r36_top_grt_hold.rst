@@ -119,8 +119,8 @@ Own checks
 ----------
 
 ``make own-checks`` on r36's final netlists (with the bank's r13), from
-``d374932``; the flat timing's FF corner and the targets and DRC stand-in were
-still running when this record was written. Passing: scan shift through every
+``d374932``; the run was stopped in the flat timing's FF corner (bist and tap
+at FF, the targets and the DRC stand-in did not run). Passing: scan shift through every
 chain of both levels (bank 548 shifts, top 3,380), the four-state reset run,
 BIST from the TAP (every one of the 25 macros reported by name, 3,658 core
 cycles) and the scan structure. Flat timing at SS: setup -89.4 ps in func,
