@@ -33,10 +33,10 @@ since its hold repair on the extracted wires put in 1,232 buffers, timed its
 new nets as bare pins and strung five on one input lane, and the nets that it
 routes again come out longer (setup -356.2 ps after the first pass). No
 database after r34 has been signed off; `runs/r35_top_new_rtl.rst` has the
-figures and causes. Run r36 repairs hold at global routing instead, on r35's
+figures and causes. Run r36 (`e775468`) repairs hold at global routing instead, on r35's
 tree: the 1,196 endpoints under the margin there met it with 1,189 buffers and
 setup stayed at -27.3 ps. It went through routing and both ECO passes (0
-violations each). Sign-off's slack and electrical checks alone on it give setup
+violations each). Sign-off's slack, clocks and electrical checks alone on it give setup
 -88.0 ps on 274 endpoints, hold -2.9 ps at FF on one input, 7 write data
 outputs up to 3.9 ps short and slew at FF on 38 pins; every clock pin is within
 its slew limit. Its own checks pass scan shift, the four-state run, BIST from
