@@ -6,7 +6,7 @@ BUILD := build
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all ci ci-function ci-flow bench coverage mutants formal formal-rules early early-bank early-top ci-place ci-top-synth lock unit xcheck model docs signoff own-checks test-description views ir-offsets clean
+.PHONY: all ci ci-function ci-flow bench coverage mutants formal formal-rules early early-bank early-top ci-place ci-top-synth lock unit xcheck model docs signoff own-checks own-checks-netlist own-checks-layout test-description views ir-offsets clean
 
 all: ci
 
@@ -92,35 +92,56 @@ model:
 -include tests/netlist/netlist.mk
 
 # Both levels from a clean checkout to GDS, the whole sign-off of each, and the project's own checks on the final
-# netlists. Every step runs, and the target fails at the end if any of them failed.
+# netlists. Every step runs, and the target fails at the end if any of them failed. The bank's sign-off run goes beside
+# the top's flow, which reads only the bank's views and GDS, and the own checks of the netlists go beside the top's
+# sign-off run; the targets and the DRC stand-in read that run's reports and come after it. Each step's start and end
+# are written to $(SIGNOFF_STATUS)/times.
 SIGNOFF_STATUS = $(BUILD)/signoff/status
+SIGNOFF_BANK_CORES ?= 3
+SIGNOFF_TOP_CORES ?= 12
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 BANK_FINAL_NETLIST = $(BANK_ECO)/6_final.v
 TOP_FINAL_NETLIST = $(TOP_ECO)/6_final.v
+# $(1): step name, $(2): command; the step's exit code goes to $(SIGNOFF_STATUS)/$(1)
+signoff_step = { echo "$(1) start $$(date -u +%FT%TZ)" >> $(SIGNOFF_STATUS)/times; $(2); echo $$? > $(SIGNOFF_STATUS)/$(1); \
+  echo "$(1) end $$(date -u +%FT%TZ)" >> $(SIGNOFF_STATUS)/times; }
 
 signoff:
+	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) bank-eco bank-abstract; echo $$? > $(SIGNOFF_STATUS)/bank-flow
-	signoff run signoff/vmu_bank.toml --out $(BUILD)/signoff/vmu_bank; echo $$? > $(SIGNOFF_STATUS)/vmu_bank
-	$(MAKE) top-eco; echo $$? > $(SIGNOFF_STATUS)/top-flow
-	signoff run signoff/vmu.toml --out $(BUILD)/signoff/vmu; echo $$? > $(SIGNOFF_STATUS)/vmu
-	$(MAKE) own-checks; echo $$? > $(SIGNOFF_STATUS)/own-checks
+	$(call signoff_step,bank-flow,$(MAKE) bank-eco bank-abstract)
+	$(call signoff_step,vmu_bank,signoff run signoff/vmu_bank.toml -j $(SIGNOFF_BANK_CORES) --out $(BUILD)/signoff/vmu_bank) & \
+	  $(call signoff_step,top-flow,$(MAKE) top-eco); wait
+	$(call signoff_step,vmu,signoff run signoff/vmu.toml -j $(SIGNOFF_TOP_CORES) --out $(BUILD)/signoff/vmu) & \
+	  $(call signoff_step,own-netlist,$(MAKE) own-checks-netlist); wait
+	$(call signoff_step,own-layout,$(MAKE) own-checks-layout)
 	grep -H . $(SIGNOFF_STATUS)/*
-	! grep -qv '^0$$' $(SIGNOFF_STATUS)/*
+	! grep -v -h '^0$$' $(SIGNOFF_STATUS)/* | grep -qv ' \(start\|end\) '
+
+# The own checks: on the final netlists (scan shift, four-state run, BIST from the TAP, scan structure, flat timing),
+# and on the layout and the sign-off reports (targets, the DRC stand-in), which need the top's sign-off run first.
+OWN_NETLIST_STEPS = netlist-scan netlist-xcheck netlist-bist scan-structure flat-sta
+OWN_LAYOUT_STEPS = targets nested-pins
 
 own-checks:
+	$(MAKE) own-checks-netlist; netlist=$$?; $(MAKE) own-checks-layout; layout=$$?; test $$netlist = 0 && test $$layout = 0
+
+own-checks-netlist:
 	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) netlist-scan BANK_NETLIST=$(BANK_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST); echo $$? > $(SIGNOFF_STATUS)/netlist-scan
 	$(MAKE) netlist-xcheck BANK_NETLIST=$(BANK_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST); echo $$? > $(SIGNOFF_STATUS)/netlist-xcheck
 	$(MAKE) netlist-bist BANK_NETLIST=$(BANK_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST); echo $$? > $(SIGNOFF_STATUS)/netlist-bist
 	tclsh scripts/checks/scan_structure.tcl $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST); echo $$? > $(SIGNOFF_STATUS)/scan-structure
 	scripts/checks/flat_sta.sh --top-netlist $(TOP_FINAL_NETLIST) --bank-netlist $(BANK_FINAL_NETLIST) --top-spef $(TOP_ECO)/6_final.spef --bank-spef $(BANK_ECO)/6_final.spef --out $(BUILD)/flat-sta; echo $$? > $(SIGNOFF_STATUS)/flat-sta
+	! grep -qv '^0$$' $(addprefix $(SIGNOFF_STATUS)/,$(OWN_NETLIST_STEPS))
+
+own-checks-layout:
+	mkdir -p $(SIGNOFF_STATUS)
 	BANK_FINAL=$(BANK_ECO)/6_final.odb TOP_FINAL=$(TOP_ECO)/6_final.odb scripts/checks/targets.sh; echo $$? > $(SIGNOFF_STATUS)/targets
 	$(PYTHON_EXE) scripts/checks/nested_pins.py $(TOP_ECO)/6_final.gds $(BUILD)/signoff/vmu/drc/violations.txt \
 	  --macro fakeram_256x128 $(KIT_LEF)/fakeram_256x128.lef --macro fakeram7_64x28 $(KIT_LEF)/fakeram7_64x28.lef; \
 	  echo $$? > $(SIGNOFF_STATUS)/nested-pins
-	! grep -qv '^0$$' $(SIGNOFF_STATUS)/netlist-scan $(SIGNOFF_STATUS)/netlist-xcheck $(SIGNOFF_STATUS)/netlist-bist \
-	  $(SIGNOFF_STATUS)/scan-structure $(SIGNOFF_STATUS)/flat-sta $(SIGNOFF_STATUS)/targets $(SIGNOFF_STATUS)/nested-pins
+	! grep -qv '^0$$' $(addprefix $(SIGNOFF_STATUS)/,$(OWN_LAYOUT_STEPS))
 
 # Scan and BIST description of both levels, from the final netlists and the BIST run on them
 TEST_DESCRIPTION = $(BUILD)/test-description
