@@ -296,11 +296,95 @@ puts [format "eco: worst hold slack %.1f ps, margin %s ps" [expr {$before * 1e12
 # VMU_ECO_REPAIR = 0 leaves the routed database as it is, and "patch" skips the hold repair and only buffers the
 # endpoints by hand.
 set repair_mode [expr {[info exists ::env(VMU_ECO_REPAIR)] ? $::env(VMU_ECO_REPAIR) : "1"}]
-set repair_on [expr {$repair_mode ne "0"}]
-if {!$repair_on} {
+if {$repair_mode ni {0 1 patch vt}} {
+  error "eco: VMU_ECO_REPAIR is 0, 1, patch or vt, not $repair_mode"
+}
+set repair_on [expr {$repair_mode in {1 patch}}]
+if {$repair_mode eq "0"} {
   puts "eco: repair off (VMU_ECO_REPAIR = 0)"
 }
-# The repairs run whenever the stage is on: setup, design and test-mode hold repair do not depend on the hold found here.
+# VMU_ECO_REPAIR = vt repairs setup by threshold swaps alone. The kit's flavours of a cell have one footprint and the
+# same pins (their LEFs differ only in the implant layers), so every wire stays as routed and nothing is routed again;
+# the flow's GDS step then draws the new implants. The bank uses it, since its reroute left M1 and M2 spacing
+# violations that no pass removed (r11, and again on r37's bank with 29 nets freed). The swaps are made on the database
+# itself: repair_timing -sequence vt_swap with the incremental global route started (it stopped on a segmentation
+# fault without) shortened the wires of the swapped cells' nets and of five nets nearby, which sign-off then found open
+# (trial on r37's bank).
+# Each round, the cell with the largest delay on each failing path that has a faster flavour (SLVT) outside the
+# dont-use list takes it, until no endpoint fails, no such cell is left on a failing path, or 20 rounds have passed.
+proc vmu_vt_swap_setup {dont_use} {
+  set db [ord::get_db]
+  set swaps {}
+  for {set round 1} {$round <= 20} {incr round} {
+    set picks {}
+    # The cells are taken from the paths before any swap, which would free the paths.
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      set best ""
+      set best_delay 0
+      set prev ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$prev ne "" && [get_property $pin direction] eq "output"} {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          set master [[$inst getMaster] getName]
+          set delay [expr {$arrival - $prev}]
+          if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt] && $delay > $best_delay} {
+            set target ${base}_ASAP7_75t_SL
+            set barred [expr {[$db findMaster $target] eq "NULL"}]
+            foreach pattern $dont_use {
+              if {[string match $pattern $target]} {
+                set barred 1
+              }
+            }
+            if {!$barred} {
+              set best [list $inst $target]
+              set best_delay $delay
+            }
+          }
+        }
+        set prev $arrival
+      }
+      if {$best ne "" && [lsearch -exact $picks $best] < 0} {
+        lappend picks $best
+      }
+    }
+    if {![llength $picks]} break
+    foreach pick $picks {
+      lassign $pick inst target
+      lappend swaps [list [$inst getName] [[$inst getMaster] getName] $target]
+      $inst swapMaster [$db findMaster $target]
+    }
+  }
+  return $swaps
+}
+
+if {$repair_mode eq "vt"} {
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [$inst getMaster]
+  }
+  puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps before threshold swaps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  foreach swap [vmu_vt_swap_setup $::env(DONT_USE_CELLS)] {
+    puts "eco: [lindex $swap 0] [lindex $swap 1] to [lindex $swap 2]"
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters_before [$inst getName]]} {
+      error "eco: the threshold swaps added [$inst getName]"
+    }
+    set old [dict get $masters_before [$inst getName]]
+    set new [$inst getMaster]
+    if {$old eq $new} continue
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      error "eco: [$inst getName] went from [$old getName] to [$new getName], another footprint"
+    }
+    incr swapped
+  }
+  puts [format "eco: %d threshold swaps, worst setup slack %.1f ps, worst hold slack %.1f ps after them" $swapped \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
 if {$repair_on} {
   set masters_before [dict create]
   foreach inst [$block getInsts] {

@@ -81,5 +81,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # ECO stage
 # Rerouting the bank's final database found 332 M1 and M2 spacing violations that no pass removed, with no cell
 # changed at all, and twice stopped on a pin without access points (run r11); the final database itself passes DRC.
-# Until that is understood the ECO stage changes nothing here, and its hold repair is left undone.
-export VMU_ECO_REPAIR = 0
+# Until that is understood the stage changes no wire here, and its hold repair is left undone. Setup is repaired by
+# threshold swaps alone, which keep every cell's footprint and pins (VMU_ECO_REPAIR = vt): on r37's bank, built from
+# the tree of c231afb, two swaps took setup from -11.8 to +8.5 ps in the stage's own timing.
+export VMU_ECO_REPAIR = vt
