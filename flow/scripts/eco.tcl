@@ -199,14 +199,31 @@ proc vmu_clock_slew_repair {bar_ps reach_um cell} {
         set cx [expr {($cx + $dx) / 2}]
         set cy [expr {($cy + $dy) / 2}]
       }
+      # With VMU_ECO_CLOCK_SIBLING_AT_DRIVER set, the copy of the leaf's driver stands beside that driver rather than
+      # at its group's centre, so that the tree net feeding both keeps its length and the copy's own net carries the
+      # wire to the group. In r36 the copy eco_clksib_6 at its group's centre lengthened the tree net
+      # clknet_4_5__leaf__46536_ (282.9 ps of slew and 93.9 ps of wire delay at the copy's input); the four
+      # head_local registers, behind three such copies, launched 60 to 70 ps after the median register and started
+      # 122 of the 274 failing setup endpoints at sign-off.
+      set at_driver [expr {[info exists ::env(VMU_ECO_CLOCK_SIBLING_AT_DRIVER)] && $::env(VMU_ECO_CLOCK_SIBLING_AT_DRIVER) ne "" && $::env(VMU_ECO_CLOCK_SIBLING_AT_DRIVER)}]
+      set px $cx
+      set py $cy
+      if {$at_driver} {
+        set driver_pin [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+        if {$driver_pin ne ""} {
+          set box [[sta::sta_to_db_inst [get_cells -of_objects $driver_pin]] getBBox]
+          set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+          set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+      }
       set sibling ""
       if {[llength $group] < $inputs} {
-        set sibling [vmu_clock_sibling $net $group $cx $cy]
+        set sibling [vmu_clock_sibling $net $group $px $py]
       }
       if {$sibling ne ""} {
         puts [format "eco: clock net %s: %d loads around %s (%.0f ps) on %s (%s) beside its driver, at (%.1f, %.1f)" \
           $name [llength $group] [get_full_name $seed_pin] [lindex $seed 3] [$sibling getName] \
-          [[$sibling getMaster] getName] $cx $cy]
+          [[$sibling getMaster] getName] $px $py]
       } else {
         set buffer [vmu_free_name eco_clkbuf_]
         insert_buffer -buffer_cell $cell -net $net -load_pins $group -location [list $cx $cy] \
