@@ -127,3 +127,49 @@ cycles) and the scan structure. Flat timing at SS: setup -89.4 ps in func,
 bist and tap, hold +15.3 ps; shift mode has no untimed endpoint (294 clock
 gates' SE held at 0 in the timer) and tap lets through its 16 endpoints behind
 the cut lockup latches. At FF so far: hold -1.3 ps in func and shift.
+
+Whole sign-off run
+------------------
+
+With r34's run no longer the reference to keep, r36 had its whole sign-off run
+on ``c231afb`` (``signoff run signoff/vmu.toml -j 14``, 22 min), after the
+bank's whole run on r13's databases on the same tree (``SIGNOFF PASS``, 28
+checks). The pending rows were those of ``c231afb``: one for the slack check,
+one for the electrical check and the DRC tool row; the IR and clock slew rows
+had gone, since the checks alone had passed them.
+
+::
+
+    SIGNOFF FAIL vmu (not signed off): 26 passed; failed: record; open: drc, slack, electrical
+    PASS  ir           drop 1.50% (9.47 mV), limit 1.7%
+    PASS  clocks       every clock pin within its slew limit (43.0 ps, sign-off's clock slew figure)
+    PASS  levels       the bank's run on the same GDS and RTL says PASS
+    OPEN  slack        setup -88.0 ps at SS (274 of 22,414 endpoints, 5.566 ns);
+                       output setup -3.9 ps (7 axi_wdata); hold -3.0 ps at FF on axi_wready
+    OPEN  electrical   slew 6 pins at SS, 3 at TT, 38 at FF (worst 0.370 ns)
+    OPEN  drc          525 M4.W.3 markers, on the tool row
+    FAIL  record       cell_area_um2 9032.6 against 9497.2, setup_slack_ns -0.087952
+                       against -0.11106, wire_length_um 856,840 against 833,620 (r34's)
+
+Everything that missed stands on a pending row except the record check, which
+compares the run with ``runs/signoff.csv`` and still held r34's figures; a run
+with ``--record`` renews them. Against r34's whole run: setup -88.0 against
+-111.1 ps (on 274 endpoints against 36), hold at SS passes (r34: -8.2 ps) and at
+FF misses by 3.0 ps, IR 1.50% against 1.77% (the denser straps over the tags of
+r35's floorplan), the clock pins pass (r34: one at 95 ps at TT), the levels
+check passes, output setup misses by 3.9 ps (r34 passed), slew at SS 6 pins
+against 10. r36 is the reference from here on.
+
+``make own-checks-layout`` on r36 with r13's bank, after both runs: the DRC
+stand-in passes (525 of 525 markers on the kit macros' M4 supply pins); the
+targets fail on two items and pass the rest (placed cells of both levels
+183,366; SLVT 7.9% at the top, 13.4% in all; IR of both levels 2.19% against
+2.4%):
+
+::
+
+    TARGET clock_levels_slow 59.2 <=47.0 FAIL   (u_bank0: bank port registers 749.5 ps as the
+                                                 top sees them, top registers on its pins 690.3 ps)
+    TARGET bank_view_slow 48.3 <=47.0 FAIL      (the bank's tree at SS 258.0 to 356.1 ps, r13)
+    TARGET clock_levels_fast 45.6 <=47.0 PASS
+    TARGET ir_drop_levels 2.191 <=2.4 PASS
