@@ -8,14 +8,13 @@ Its outline is 397.44 x 198.72 um, a 2:1 rectangle. The ports and registers are
 specified in the Interface chapter, and the block's organisation, floorplan and
 budgets in the Specification chapter.
 
-The figures in this chapter come from run r33, whose final databases were built
-from the tree of commit ``14ec81a``, with the bank of run r13. r33 still has the
-earlier outline of 374.976 x 207.36 um, so its views, pins and bump positions
-are those of that outline. We took the figures with the targets and runs named
-in each section, on commits ``36d696e`` to ``6ba40d6``. The final figures will
-come from the release run. Anything that rests on the fakeram
-macros is an estimate, because the kit's macro views are abstract and have one
-typical condition.
+The figures in this chapter come from run r36 (``e775468``), the best routed
+top, with the bank of run r13, taken with the targets named in each section on
+commit ``deff77c``, except where a section names an earlier run. The design is
+not signed off (README, Status), and no release has been made, so these are
+the figures of a working database, not of a release. Anything that rests on the
+fakeram macros is an estimate, because the kit's macro views are abstract and
+have one typical condition.
 
 Views
 -----
@@ -26,8 +25,8 @@ leaves in the ECO variant's results (``6_final.odb``, ``.gds`` and ``.v``), and
 ``VIEWS_TOP_SOURCE`` and ``VIEWS_BANK_SOURCE`` point it at other result folders.
 Each corner and each mode gets an OpenROAD session of its own, because with
 several corners loaded the fast timing model picks up the slow clock-to-output.
-The target fails if any view is missing or empty. On r33 it took 13 minutes on
-3 threads. Nothing it writes is committed.
+The target fails if any view is missing or empty. On r36 it took about 10
+minutes on 2 threads. Nothing it writes is committed.
 
 =========================================  =============================================  ===============================================
 file (top; the bank's are named alike)     content                                        how it is made
@@ -58,16 +57,16 @@ script that made the views the top was built with, and on r13 they are equal to
 those. The bank's abstract leaves M6 open but for its supply pins.
 
 The kit's extraction rules hold one process corner, so the three SPEF files of a
-level carry the same values, and on r33 they equal the flow's own final
-extraction, which sign-off uses as well.
+level carry the same values, and on r36 they equal the flow's own final
+extraction below their headers, which sign-off uses as well.
 
 The SDC files stand alone. The mode files in ``constraints/`` source the shared
 constraints, which set the port budgets against the register nearest the mean
 clock arrival. ``write_sdc`` gives that register's clock pin as the
 ``-reference_pin`` of every port delay, so the files depend on this layout and
-are written at SS. On r33 the ``func`` reference is
-``u_front.g_lane_in[2].u_lane_in.entry[0][4]``, the register that sign-off's own
-run of r33 chose. Times are in ps and capacitances in fF, the units of the kit's
+are written at SS. On r36 the ``func`` reference for the ``clk`` ports is
+``u_front.u_return.fifo[3][3]``, the register that sign-off's own run of r36
+chose. Times are in ps and capacitances in fF, the units of the kit's
 Liberty.
 
 The kit has no layout for the fakeram macros, so they are empty cells in the
@@ -113,20 +112,22 @@ its partners' registers by about that mean.
 corner  clock        insertion, min / mean /    spread (max - min)    Liberty clock tree
                      max (ps)                   (ps)                  path, min / max (ps)
 ======  ===========  =========================  ====================  ====================
-SS      ``clk``      344.8 / 476.6 / 568.6      223.8                 363.0 / 541.5
-SS      ``reg_clk``  76.6 / 86.3 / 93.3         16.7                  80.6 / 88.9
-SS      ``tck``      106.8 / 118.3 / 130.6      23.8                  112.4 / 124.4
-TT      ``clk``      269.1 / 365.0 / 450.1      180.9                 283.3 / 428.6
-TT      ``reg_clk``  55.4 / 61.8 / 67.1         11.7                  58.3 / 63.9
-TT      ``tck``      80.0 / 87.4 / 95.6         15.6                  84.2 / 91.0
-FF      ``clk``      225.8 / 301.2 / 382.5      156.7                 237.7 / 364.3
-FF      ``reg_clk``  43.6 / 48.2 / 52.3         8.8                   45.8 / 49.8
-FF      ``tck``      64.2 / 70.1 / 76.0         11.9                  67.5 / 72.4
+SS      ``clk``      493.4 / 593.6 / 706.5      213.1                 519.4 / 672.8
+SS      ``reg_clk``  77.9 / 87.9 / 94.8         16.9                  82.1 / 90.3
+SS      ``tck``      156.7 / 173.7 / 189.8      33.1                  165.0 / 180.8
+TT      ``clk``      385.9 / 452.0 / 556.6      170.7                 406.2 / 530.1
+TT      ``reg_clk``  56.4 / 62.9 / 68.2         11.8                  59.3 / 65.0
+TT      ``tck``      121.7 / 134.2 / 145.8      24.1                  128.1 / 138.9
+FF      ``clk``      324.0 / 371.3 / 474.5      150.5                 341.0 / 451.9
+FF      ``reg_clk``  44.3 / 49.0 / 53.3         9.0                   46.6 / 50.8
+FF      ``tck``      101.5 / 111.5 / 120.8      19.3                  106.9 / 115.0
 ======  ===========  =========================  ====================  ====================
 
-The figures are for the rising edge. The earliest ``clk`` register is the
-BIST controller's ``bist_we`` in the west column and the latest the AGU's
-``req_store[3]`` in the south strip. The banks' registers sit behind the banks'
+The figures are for the rising edge (r36, ``make views``). The earliest ``clk``
+sink is the chain-end lockup latch ``scan_lockup_7_out`` and the latest register
+the return unit's ``finish_slot[0]``, which hangs on ``eco_clksib_6``, a copy of
+its leaf driver that the ECO stage's clock slew step put in (README, Open
+items); the mean counts the registers alone. The banks' registers sit behind the banks'
 own trees and are balanced against the top's by the feed buffers at each bank's
 clock pin (Specification, Clock trees).
 
@@ -214,7 +215,7 @@ It serves this block alone and is not chip boundary scan, and the chip can reach
 it through its TAP network or bring it to pins. A memory test is MBIST_START
 followed by MBIST_STATUS, as the Test chapter describes step by step. The
 testbench's ``bist`` run takes 3,604 core cycles from the first ``tck`` of the
-start to the end of the status read, and the run on r33's final netlist 3,658
+start to the end of the status read, and the run on r36's final netlist 3,658
 with its TAP scans. The order and length of each scan chain are listed in
 ``vmu_scan_order.txt``. The unit must be idle when the test starts, or the
 start is refused.
@@ -224,8 +225,7 @@ Power
 
 The block has one supply and no power switches. Its supply pins are the top's
 M9 straps, which run the full height of the block in pairs of VDD and VSS, 1.5
-um wide and 1 um apart, with a pair every 5 um (75 straps of each net on r33's
-outline). M8 carries pairs of the same size and pitch across the block. The
+um wide and 1 um apart, with a pair every 5 um. M8 carries pairs of the same size and pitch across the block. The
 chip places VDD and VSS bumps over the block on a 50 um pitch in a
 checkerboard, VDD at the first site, and each bump's 16 um pad feeds the M9
 straps of its net that lie under it.
@@ -256,27 +256,29 @@ Bump offset
 The chip's bump array need not land exactly where the block expects it. Because
 the M9 straps of both nets repeat every 5 um, every pad still meets straps of
 its own net wherever it lands, and only the distance from the bumps to the loads
-changes. We ran sign-off's IR check on r33's final database with the array as
-drawn and with the whole array shifted by half a pitch (25 um) in x and in y.
-``make top-bumps-shifted``, with r33's outline given on the command line, wrote
-the shifted tables from r33's floorplan, and each run took its table with ``-D
-bumps=FILE`` (``signoff run signoff/vmu.toml --only ir``, runs
-``build/signoff/ir-r33``, ``ir-r33-x25`` and ``ir-r33-y25``), as ``make
-ir-offsets`` does. Shifted in x the array keeps 7 of its 8 columns on the
+changes. We ran sign-off's IR check on r36's final database with the array as
+drawn and with the whole array shifted by half a pitch (25 um) in x and in y
+(``make ir-offsets`` on ``deff77c``: ``make top-bumps-shifted`` writes the
+shifted tables from the floorplan, and each run takes its table with ``-D
+bumps=FILE``; runs ``build/signoff/ir-bumps``, ``ir-bumps-x25`` and
+``ir-bumps-y25``). Shifted in x the array keeps 7 of its 8 columns on the
 block, and shifted in y a row moves onto the south edge as the north row
-leaves. This is an analysis, not a limit.
+leaves. This is an analysis, not a limit; ``make ir-offsets`` fails when a
+shifted run goes over 1.7%, as the shift in y does.
 
 =====================  ==================  ==================  ================================
 bump array             VSS                 VDD                 worst place
 =====================  ==================  ==================  ================================
-as drawn               1.77% (11.2 mV)     1.88% (11.8 mV)     tag macros of ways 1 and 3
-shifted 25 um in x     1.86% (11.7 mV)     1.93% (12.1 mV)     tag macros of ways 2 and 0
-shifted 25 um in y     1.96% (12.3 mV)     2.30% (14.5 mV)     tag macros of ways 3 and 1
+as drawn               1.50% (9.47 mV)     1.35% (8.50 mV)     tag macros of ways 1 and 3
+shifted 25 um in x     1.54% (9.72 mV)     1.52% (9.56 mV)     tag macros of ways 2 and 0
+shifted 25 um in y     1.75% (11.0 mV)     1.83% (11.5 mV)     tag macros of ways 3 and 1
 =====================  ==================  ==================  ================================
 
 Every worst place is at the alias checker's tag macros under the last bump row.
 A shift in y moves that row 25 um south, away from the macros, and costs the
-most. Even as drawn r33 is over its 1.7%, which stands in ``signoff/pending``.
+most: it takes the top over its 1.7%, and with the bank's 0.69% to 2.52%
+against the 2.4% of both levels. As drawn the top is within its limit (r33,
+before the denser straps over the tags: 1.77% and 1.88%).
 
 Store throughput
 ----------------

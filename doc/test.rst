@@ -11,7 +11,8 @@ Everything an integrator or a test engineer needs for a given netlist is written
 by ``make test-description``, which runs ``scripts/test_description.tcl`` on the
 final netlists of both levels and on the log of the BIST simulation
 (``make netlist-bist``). Nothing it writes is kept in the repository. The
-figures in this chapter come from runs r33 (top) and r13 (bank).
+figures in this chapter come from the final netlists of runs r36 (top) and r13
+(bank), and the BIST simulation on them.
 
 ===================================================  ============================================================
 file in ``build/test-description/``                  content
@@ -42,7 +43,7 @@ polarity, and the description says which chains invert end to end.
 level    chains  scan flops         chain length    lockup latches a chain
 =======  ======  =================  ==============  ======================
 bank     8       4,190              523 to 524      1
-top      8       26,800 with banks  3,347 to 3,351  6
+top      8       26,833 with banks  3,351 to 3,356  6
 =======  ======  =================  ==============  ======================
 
 The top's 71 flops without scan are the TAP's 52 registers, the two reset
@@ -97,7 +98,7 @@ BYPASS             4'b1111   1          every code not listed
 
 MBIST_STATUS captures the following bits. A pass bit is 1 when its macro
 passed, and all pass bits read 0 until done is set. The macro behind each bit
-was traced in the r33 netlist from the controller's pass register through the
+was traced in the r36 netlist from the controller's pass register through the
 wrapper's fail flag to the macro, and it follows the macro numbers in the
 Interface chapter, section Test access port.
 
@@ -139,7 +140,7 @@ The sequence from the TAP pins is:
 5. Shift a 0 into MBIST_START before the next run, since only a rising edge
    starts one.
 
-On the r33 top and r13 bank netlists, steps 2 to 4 took 3,658 core cycles
+On the r36 top and r13 bank netlists, steps 2 to 4 took 3,658 core cycles
 (limit 5,000), with done at the first read. The simulation then ran March C-
 twice more, once with read bit 200 of the TLB stuck at 0 through
 ``vmu_ram_fault_pkg`` and once with read bit 0 of ``u_bank2``'s way 1 tag macro

@@ -221,3 +221,95 @@ Open:
   every two cycles (Integration notes, Store throughput).
 - The top's north strip is 36 um, not the plan's 22 um, and the die is
   374.976 x 207.36 um, after r10's overflow in the north strip.
+
+
+Status from r34 to r36
+======================
+
+This is the README's status section as it stood at commit ``006e6a0``, after
+run r36 and before r36's whole sign-off run, kept here as the project's history.
+Its figures name their runs.
+
+Closed between r33 and r36
+--------------------------
+
+- The 2:1 outline (397.44 x 198.72 um), held by the floorplan check; no
+  overflow at global routing in r34 and r35.
+- Tap mode: the register port's outputs timed with no external budget, and the
+  lockup latches' scan hops cut there, backed by the scan structure check on
+  the final netlists. Both pass in r34's whole run.
+- The ECO route no longer stops on a pin without an access point: wires with a
+  vertex on a gcell line inside an M2 pin are cleared before the route (r34:
+  both passes routed without a restart).
+- Hold buffers classed by cause; scan chains by clock branch (r35: 7,923 hold
+  buffers after the tree, against 12,854 in r34 on the old order).
+- BIST from the TAP and the scan structure on the final netlists in
+  ``make own-checks``; the scan and BIST description (``make test-description``),
+  the hand-off views (``make views``) and the integration notes.
+- The size plan per unit in the specification, and the targets script held to
+  the placed plan of about 194,000.
+- The three mutants that the draws leave are proved equivalent under stated
+  rules (``make formal``, in CI).
+- Flat timing no longer fails shift and tap mode on endpoints that are timed
+  by design: the clock gates' SE pins, which shift mode holds at 1 and through
+  which OpenSTA then passes no edge (25,260 untimed endpoints on r34), are held
+  at 0 in the timer, and in tap mode the endpoints that only the cut lockup
+  latches reach are let through. On r34's final netlists shift shows sign-off's
+  input port hold and tap only its setup; two more bad inputs fail it.
+- The ECO stage's clock slew step counts every input of a net, so a register on
+  a trunk net gets a copy of its driver beside it (r34's 95 ps pin); it is in
+  the code and ran in r35's ECO tries, not yet on a signed-off database.
+
+Open after r36
+--------------
+
+- Top setup at SS: -111.1 ps on 36 of 22,349 endpoints (0.865 ns in all), r34.
+  The worst path runs from the return unit's ``head_local[1]`` into the enable
+  of the clock gate ``_86440_``, whose clock comes ahead of its registers by its
+  branch's insertion; neither ECO pass's sizing moved it. r35's RTL and chain
+  order give -27.3 ps at global routing and -85.3 ps after detailed routing
+  (flow's report; worst ``read_pointer`` into ``g_lane_out[0]``, its launch clock
+  93 ps after its capture clock).
+- Top hold at SS: -8.2 ps on one input port (``lane3_st_data[80]``) in r34, above
+  the ECO stage's margin on its own view. FF passes. The stage's hold repair
+  times its new nets as bare pins on the extracted wires; with r35's 473
+  endpoints short of hold after routing (r34: 166) that gave 1,232 buffers and
+  hold chains that broke setup once routed. Hold is now repaired at global
+  routing as well: r36's ECO passes then had 245 and 171 endpoints to repair,
+  and its hold at SS passes (-2.9 ps at FF on ``axi_wready``).
+- The ECO stage's clock slew step puts a copy of a leaf driver beside its far
+  registers, fed from the driver's input net, which the stage then routes
+  again: r36's worst setup path starts at ``head_local[2]``, clocked through
+  ``eco_clksib_6`` with 282.9 ps of slew and 93.9 ps of wire delay at its input.
+- One clock pin at 95 ps of slew at TT (limit 60 ps) in r34, a register on a
+  trunk net; see the clock slew step above. On r36 every clock pin passes.
+- 10 data pins over 320 ps of slew at SS (up to 327 ps) in r34, outputs of
+  placement's timing-driven buffers. A size-up of their drivers in the ECO
+  stage is in the code and off: in r35's first try the nets that it and the
+  port hold margin freed were routed again longer (``net1038``: 26.8 to 56.3 fF).
+- Top IR drop 1.77% (VSS) and 1.78% (VDD) at the alias checker's tag macros
+  against 1.7% (r34). Denser straps over the tags are in the floorplan from r35
+  on and have been judged only by an own grid analysis.
+- DRC: 525 ``M4.W.3`` markers on the kit macros' pins inside the bank in r34
+  (tool row; ``scripts/checks/nested_pins.py`` passes, 525 of 525).
+- Own checks on r34: flat timing fails (setup -111.1 ps, hold -3.3 ps at FF,
+  and, before the change above, unconstrained endpoints in shift and tap), and the targets fail on the
+  registers at the banks' pins (63.2 ps from the banks' port registers at SS
+  against 47 ps) and the bank's slow view (48.3 ps); the IR of both levels was
+  not read, since the run's report was not yet written. Scan shift, the four-state run, BIST from the TAP and the scan structure pass.
+- The tree builder balances the gated branches against the registers' trunk
+  with delay buffers (66 in r34, 79 in r35; 46 in r33), which puts the
+  registers 100 to 150 ps later than in r33.
+- The store stream reaches 9.31 bytes per cycle in the workload run, under the
+  fabric's 32 and the write path's 16 (a known limit of the write path; see the
+  integration notes).
+- ``make signoff`` has not been run from a clean checkout on the current tree,
+  and release 1.0 has not been made. From the stage logs it takes about an
+  hour for the bank, near four hours for the top (detailed route 46 to 55 min
+  on 12 threads, two ECO passes of about 50 min each) and over an hour of
+  sign-off and own checks, one after another.
+- The mutant proofs rest on three rules of the units' surroundings. The reset
+  rule is proved in functional mode; the two broadcast rules are checked in every
+  bench run (``make formal-rules``) and asserted in the Murphi models, but not proved
+  on the miss queue's RTL.
+
