@@ -1,6 +1,12 @@
 r37: make signoff from a clean checkout, stopped in detailed routing
 =====================================================================
 
+.. image:: pictures/r37_top_grt_density.png
+   :width: 100%
+
+The top after global routing and its repair, with the placement density over
+the cells (the run was stopped in detailed routing).
+
 ``make signoff NUM_CORES=14 SIGNOFF_BANK_CORES=2 SIGNOFF_TOP_CORES=12`` ran on a
 fresh clone of commit ``c231afb`` with an empty ``build/``, from 17:42 UTC. The
 commit runs the bank's sign-off beside the top's flow and the netlist checks

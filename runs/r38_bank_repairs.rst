@@ -1,6 +1,9 @@
 r38: the bank's supplies and a setup repair by threshold swaps, on r37's bank
 =============================================================================
 
+.. image:: pictures/r38_bank_routed.png
+   :width: 50%
+
 r37 rebuilt the bank from ``c231afb`` and its whole sign-off run failed on two
 causes (record ``r37_clean_signoff.rst``): 804 tree buffers with their supply
 pins on no net, since the tree's cells are ``dont_touch`` and ``global_connect``

@@ -39,7 +39,7 @@ table of runs.
 
 | item | best figure | cause, and what was tried |
 |---|---|---|
-| top setup, SS | -88.0 ps on 274 of 22,414 endpoints, 5.57 ns in all (r36) | 122 of them start at the four `head_local` registers, which the ECO stage's clock slew step put behind copies of their leaf drivers at the far group's centre; the tree net feeding a copy was routed again longer (282.9 ps of slew at `eco_clksib_6`'s input), and they launch 60 to 70 ps after the median. 89 start at `read_pointer` in the receive units, whose select net fans out to 101 loads across the lane outputs (170 ps through the first gate at the end of its wire). Before the ECO stage: -75.9 ps. Tried: sizing in both ECO passes, RTL registered selects (`3be73e0`), chains by clock branch, hold repair at global routing. Next: the copy beside its driver (`VMU_ECO_CLOCK_SIBLING_AT_DRIVER`, run r39) |
+| top setup, SS | -88.0 ps on 274 of 22,414 endpoints, 5.57 ns in all (r36) | 122 of them start at the four `head_local` registers, which the ECO stage's clock slew step put behind copies of their leaf drivers at the far group's centre; the tree net feeding a copy was routed again longer (282.9 ps of slew at `eco_clksib_6`'s input), and they launch 60 to 70 ps after the median. 89 start at `read_pointer` in the receive units, whose select net fans out to 101 loads across the lane outputs (170 ps through the first gate at the end of its wire). Before the ECO stage: -75.9 ps. Tried: sizing in both ECO passes, RTL registered selects (`3be73e0`), chains by clock branch, hold repair at global routing. The copy beside its driver instead (`VMU_ECO_CLOCK_SIBLING_AT_DRIVER`, run r39) left 16 pins over the step's bar after the first pass and ended at -88.4 ps with -37.0 ps of hold in the flow's report, so it stays off; next, the far registers' slew fixed in the tree before routing |
 | top hold, FF | -3.0 ps on one input port, `axi_wready` into `ring_count[0]` (r36); SS passes | a minimum input delay of 0 against the mean clock arrival; r34's miss was at SS on `lane3_st_data[80]`. The ECO stage's port margin (off) freed nets that were routed again longer in r35 |
 | top output setup, SS | -3.9 ps on 7 of 966 outputs (`axi_wdata`), -4.3 ps on 8 in tap (r36) | r34 passed; the launching registers' clock moved with the tree |
 | top data slew | 6 pins over 320 ps at SS, 3 at TT, 38 at FF, worst 0.370 ns (r36) | long nets left after the ECO stage's design repair; a size-up of their drivers is in the code and off (r35's try) |
