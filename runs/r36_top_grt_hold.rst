@@ -173,3 +173,10 @@ targets fail on two items and pass the rest (placed cells of both levels
     TARGET bank_view_slow 48.3 <=47.0 FAIL      (the bank's tree at SS 258.0 to 356.1 ps, r13)
     TARGET clock_levels_fast 45.6 <=47.0 PASS
     TARGET ir_drop_levels 2.191 <=2.4 PASS
+
+The whole run was made again on ``da42aeb`` with ``--record``, which renews the
+figures in ``runs/signoff.csv``: the same figures, and ``SIGNOFF OPEN vmu (not
+signed off): 26 passed; open: drc, slack, electrical``. The flat timing's FF
+corner, which the own checks' run had not reached in bist and tap, was run
+alone (``flat_sta.sh --modes "bist tap" --corners FF``): hold -1.3 ps in both,
+as in func and shift, and no setup miss.

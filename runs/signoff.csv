@@ -7,19 +7,19 @@ vmu,bench_miss_address_latency_cycles,10
 vmu,bench_peak_from_ns,1673.9
 vmu,bench_peak_to_ns,3952.3
 vmu,bench_store_bytes_per_cycle,9.31
-vmu,cell_area_um2,9497.19
+vmu,cell_area_um2,9032.6
 vmu,core_area_um2,77696.2
 vmu,die_area_um2,78979.3
 vmu,excepted_endpoints,1366
 vmu,exceptions,17
-vmu,hold_slack_ns,-0.008159
+vmu,hold_slack_ns,-0.003005
 vmu,max_delays_ns,0.938
 vmu,period_ns,0.938
-vmu,power_mw,170.442
-vmu,setup_slack_ns,-0.111055
-vmu,synth_cells,50700
-vmu,timed_endpoints,93500
-vmu,wire_length_um,833615
+vmu,power_mw,170.489
+vmu,setup_slack_ns,-0.087952
+vmu,synth_cells,51214
+vmu,timed_endpoints,93760
+vmu,wire_length_um,856836
 vmu_bank,bench_bist_cycles,3604
 vmu_bank,bench_hit_bytes_per_cycle,64
 vmu_bank,bench_hit_elements_per_cycle,4

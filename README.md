@@ -20,10 +20,10 @@ The design is not signed off, and release 1.0 has not been made.
   current flow builds it (r37's bank with the two repairs of `574f3ad`: the tree
   buffers' supplies connected and setup repaired by threshold swaps).
 - **Top: not signed off.** The best database is r36 (`e775468`, built on r13's
-  bank). Its whole sign-off run on `c231afb` passes 26 checks (IR, clocks, LVS,
-  routing, levels among them); slack, electrical and the DRC tool row stay open
-  under their rows in `signoff/pending`, and the record check failed because
-  `runs/signoff.csv` still held r34's figures.
+  bank). Its whole sign-off run on `da42aeb` with `--record` ends `SIGNOFF OPEN`:
+  26 checks pass (IR, clocks, LVS, routing and levels among them), and all that
+  fails is on the rows of `signoff/pending`: slack, electrical and the DRC tool
+  row. The run renewed `runs/signoff.csv`, which still held r34's figures.
 - **`make signoff` from a clean checkout** was run once (r37, on `c231afb`) and
   stopped in the top's detailed routing: the bank it built failed sign-off on
   the two causes that r38 repairs, and the top's tree came out about 170 ps
@@ -45,7 +45,7 @@ table of runs.
 | top data slew | 6 pins over 320 ps at SS, 3 at TT, 38 at FF, worst 0.370 ns (r36) | long nets left after the ECO stage's design repair; a size-up of their drivers is in the code and off (r35's try) |
 | top DRC | 525 `M4.W.3` markers on the kit macros' pins inside the bank (r36) | a `tool:` row: the deck leaves the macros inside the bank's GDS empty; tried again with signoff 1.6d, same markers. `scripts/checks/nested_pins.py` stands in and passes 525 of 525 |
 | own targets | registers at the banks' pins 59.2 ps from the banks' port registers at SS against 47 ps; the bank's slow view 48.3 ps from its tree (r36 with r13's bank) | the banks' pins are fed by balance buffers against the top's median register, and the bank's tree spreads 98 ps at SS |
-| own flat timing | setup -89.4 ps at SS, hold -1.3 ps at FF (r36) | the top's setup and port hold above |
+| own flat timing | setup -89.4 ps at SS, hold -1.3 ps at FF in every mode (r36) | the top's setup and port hold above |
 | the tree's balance | registers 100 to 170 ps later than in r33 | the tree builder balances gated branches against the registers' trunk with delay buffers at the root (81 in r35, 106 in r37); it also makes the top's result depend on small changes ahead of the tree, as r37 showed |
 | store stream | 9.31 bytes per cycle against the fabric's 32 | a known limit of the write path (Integration notes, Store throughput) |
 
@@ -90,7 +90,7 @@ the miss queue's RTL.
 | IR drop of both levels | at most 2.4% | 2.19% | own targets, r36 with r13's bank |
 | top DRC, LVS, routing | no violation | DRC: 525 markers on the kit macros' pins inside the bank (tool row, own stand-in passes); LVS and routing pass | r36 whole run |
 | registers on the banks' pins against the banks' port registers | at most 47 ps apart | 59.2 ps at SS, 45.6 ps at FF | own targets, r36 with r13's bank |
-| flat timing across the levels | 0 ps | setup -89.4 ps at SS, hold -1.3 ps at FF | own flat timing, r36 |
+| flat timing across the levels | 0 ps | setup -89.4 ps at SS, hold -1.3 ps at FF in every mode | own flat timing, r36 |
 | scan shift through every chain of the final netlists | passes | bank 548 shifts, top 3,380 | own netlist checks, r36 |
 
 ## Using the repository
