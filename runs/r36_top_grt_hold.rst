@@ -174,7 +174,7 @@ targets fail on two items and pass the rest (placed cells of both levels
     TARGET clock_levels_fast 45.6 <=47.0 PASS
     TARGET ir_drop_levels 2.191 <=2.4 PASS
 
-The whole run was made again on ``da42aeb`` with ``--record``, which renews the
+The whole run was made again on ``8640c9a`` with ``--record``, which renews the
 figures in ``runs/signoff.csv``: the same figures, and ``SIGNOFF OPEN vmu (not
 signed off): 26 passed; open: drc, slack, electrical``. The flat timing's FF
 corner, which the own checks' run had not reached in bist and tap, was run

@@ -20,7 +20,7 @@ The design is not signed off, and release 1.0 has not been made.
   current flow builds it (r37's bank with the two repairs of `574f3ad`: the tree
   buffers' supplies connected and setup repaired by threshold swaps).
 - **Top: not signed off.** The best database is r36 (`e775468`, built on r13's
-  bank). Its whole sign-off run on `da42aeb` with `--record` ends `SIGNOFF OPEN`:
+  bank). Its whole sign-off run on `8640c9a` with `--record` ends `SIGNOFF OPEN`:
   26 checks pass (IR, clocks, LVS, routing and levels among them), and all that
   fails is on the rows of `signoff/pending`: slack, electrical and the DRC tool
   row. The run renewed `runs/signoff.csv`, which still held r34's figures.
