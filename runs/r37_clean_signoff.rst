@@ -101,10 +101,9 @@ the result depend on small changes ahead of the tree, such as the bank's views.
 The tree builder's log names the step: "Balancing latency for clock clk"
 (CTS-0033) inserted 79 delay buffers in r35 and 104 here, beside 2 for ``tck``.
 A probe of the tree stage on r35's placement with ``-delay_buffer_derate 0`` in
-``CTS_ARGS``, stopped once the tree was built, still got 79: that derate governs
-the balance between macro and register trees, not this balance of the gated
-sub-trees against the registers' trunk, which puts BUFx12 delay buffers at the
-root.
+``CTS_ARGS``, stopped once the tree was built, still got 79, so the derate does
+not reach this balance of the gated sub-trees against the registers' trunk,
+which puts BUFx12 delay buffers at the root.
 
 Decision
 --------
