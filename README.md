@@ -35,18 +35,21 @@ bank's runs r13 and r38, unless a row says otherwise. The history is in
 `runs/history.rst` and the run records beside it; `runs/README.rst` has the
 table of runs.
 
-### Open items (each has its row in `signoff/pending`)
+### Open items
+
+The first five are sign-off items, each with its row in `signoff/pending`; the
+rest are the project's own targets and known limits.
 
 | item | best figure | cause, and what was tried |
 |---|---|---|
 | top setup, SS | -88.0 ps on 274 of 22,414 endpoints, 5.57 ns in all (r36) | 122 of them start at the four `head_local` registers, which the ECO stage's clock slew step put behind copies of their leaf drivers at the far group's centre; the tree net feeding a copy was routed again longer (282.9 ps of slew at `eco_clksib_6`'s input), and they launch 60 to 70 ps after the median. 89 start at `read_pointer` in the receive units, whose select net fans out to 101 loads across the lane outputs (170 ps through the first gate at the end of its wire). Before the ECO stage: -75.9 ps. Tried: sizing in both ECO passes, RTL registered selects (`3be73e0`), chains by clock branch, hold repair at global routing. The copy beside its driver instead (`VMU_ECO_CLOCK_SIBLING_AT_DRIVER`, run r39) left 16 pins over the step's bar after the first pass and ended at -88.4 ps with -37.0 ps of hold in the flow's report, so it stays off; next, the far registers' slew fixed in the tree before routing |
 | top hold, FF | -3.0 ps on one input port, `axi_wready` into `ring_count[0]` (r36); SS passes | a minimum input delay of 0 against the mean clock arrival; r34's miss was at SS on `lane3_st_data[80]`. The ECO stage's port margin (off) freed nets that were routed again longer in r35 |
-| top output setup, SS | -3.9 ps on 7 of 966 outputs (`axi_wdata`), -4.3 ps on 8 in tap (r36) | r34 passed; the launching registers' clock moved with the tree |
+| top output setup, SS | -3.9 ps on 7 of 966 outputs (`axi_wdata`), -4.3 ps on 8 in tap (r36) | not looked into; r34 passed it |
 | top data slew | 6 pins over 320 ps at SS, 3 at TT, 38 at FF, worst 0.370 ns (r36) | long nets left after the ECO stage's design repair; a size-up of their drivers is in the code and off (r35's try) |
 | top DRC | 525 `M4.W.3` markers on the kit macros' pins inside the bank (r36) | a `tool:` row: the deck leaves the macros inside the bank's GDS empty; tried again with signoff 1.6d, same markers. `scripts/checks/nested_pins.py` stands in and passes 525 of 525 |
 | own targets | registers at the banks' pins 59.2 ps from the banks' port registers at SS against 47 ps; the bank's slow view 48.3 ps from its tree (r36 with r13's bank) | the banks' pins are fed by balance buffers against the top's median register, and the bank's tree spreads 98 ps at SS |
 | own flat timing | setup -89.4 ps at SS, hold -1.3 ps at FF in every mode (r36) | the top's setup and port hold above |
-| the tree's balance | registers 100 to 170 ps later than in r33 | the tree builder balances gated branches against the registers' trunk with delay buffers at the root (81 in r35, 106 in r37); it also makes the top's result depend on small changes ahead of the tree, as r37 showed |
+| the tree's balance | r36's registers 100 to 150 ps later than r33's; r37's another 170 ps later | the tree builder balances gated branches against the registers' trunk with delay buffers at the root (81 in r35, 106 in r37); it also makes the top's result depend on small changes ahead of the tree, as r37 showed |
 | store stream | 9.31 bytes per cycle against the fabric's 32 | a known limit of the write path (Integration notes, Store throughput) |
 
 The mutant proofs rest on three rules of the units' surroundings: the reset
