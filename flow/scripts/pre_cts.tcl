@@ -79,3 +79,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "pre_cts: $moved lockup latches moved beside their launching flops"
 
+# Chain-end lockup latches
+# Each chain's last latch takes the clock of the chain's last flop, often a gated branch, and post_cts.tcl gives it a
+# feed of its own from the tree. Left on its gate's net until then, it counts among the gate's sinks for the tree
+# builder, which puts each clock gate at the centre of its sinks: in r37 the latch scan_lockup_1_out, 70 um north of
+# the 172 return-unit registers that the gate _87418_ clocks along the south strip, drew the gate into the channel
+# between the banks (103.0, 85.9 um), so that the gate's clock pin came 448 ps before head_local[2]'s and its enable
+# missed setup by 262 ps after the tree; the tree builder also cloned gates for such latches (five clones in r37,
+# merged back by post_cts.tcl). With VMU_CTS_LOCKUPS_OFF set, the latches come off the tree here.
+set lockups_off 0
+set lockups_on [expr {[info exists ::env(VMU_CTS_LOCKUPS_OFF)] && $::env(VMU_CTS_LOCKUPS_OFF) ne "" && $::env(VMU_CTS_LOCKUPS_OFF)}]
+foreach inst [expr {$lockups_on ? [[ord::get_db_block] getInsts] : {}}] {
+  if {![string match scan_lockup_*_out [$inst getName]]} continue
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "pre_cts: chain-end lockup latch [$inst getName] has no connected CLK pin"
+  }
+  $iterm disconnect
+  incr lockups_off
+}
+puts "pre_cts: $lockups_off chain-end lockup latches taken off the tree"

@@ -89,6 +89,12 @@ export VMU_SDC = $(SDC_FILE)
 # The designed tree, as in the bank: SRAM clock pins on the register tree, clock wires on M5 and above, one strong
 # buffer. The banks stay on the tree builder's macro tree, which balances them by the insertion delay of their views.
 export PRE_CTS_TCL = $(VMU_ROOT)/flow/scripts/pre_cts.tcl
+# The chain-end lockup latches come off their clock gates' nets before the tree (flow/scripts/pre_cts.tcl). Left on,
+# they drew the gates that they hung on to the centre of sinks far apart: on r37's placement the tree builder's balance
+# put in 104 delay buffers and the registers came at 594 to 819 ps at SS before the project's balance, the worst
+# setup after the tree's repairs -262.2 ps (the enable of the gate _87418_). Off on the same placement (run r40): 46
+# delay buffers, 449 to 566 ps, and 491 to 566 ps after the balance.
+export VMU_CTS_LOCKUPS_OFF = 1
 export MIN_CLK_ROUTING_LAYER = M5
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # In r10 (RTL 200 to 440 ps short after placement, registers 460 to 670 ps apart after the tree) setup repair after
