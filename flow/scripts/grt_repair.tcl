@@ -5,6 +5,39 @@
 # about two minutes).
 estimate_parasitics -global_routing
 
+# Clock slew
+# The ECO stage's clock slew step (flow/scripts/clock_slew_lib.tcl) gave the far registers of long leaf nets copies of
+# their leaf drivers on the routed database, whose rerouted tree nets came out longer: in r36 the four head_local
+# registers behind three such copies launched 60 to 70 ps after the median register and started 122 of the 274
+# failing setup endpoints at sign-off. With VMU_GRT_CLOCK_SLEW set (ps), the same step runs here on global-routing
+# parasitics, before the balance below, so that the balance, the repairs and the detailed router see the new buffers.
+# They are kept from later repairs as the tree's own cells are. A group whose driver cannot be copied (a clock gate)
+# is left to the ECO stage.
+if {[info exists ::env(VMU_GRT_CLOCK_SLEW)] && $::env(VMU_GRT_CLOCK_SLEW) ne ""} {
+  set ::vmu_clock_slew_prefix grt_
+  set ::vmu_clock_slew_log grt_repair
+  set ::vmu_clock_slew_siblings_only 1
+  source $::env(VMU_ROOT)/flow/scripts/clock_slew_lib.tcl
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set added [vmu_clock_slew_repair $::env(VMU_GRT_CLOCK_SLEW) 20.0 BUFx4_ASAP7_75t_L]
+  foreach inst [$block getInsts] {
+    if {[string match grt_clk* [$inst getName]]} { $inst setDoNotTouch 1 }
+  }
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  global_route -end_incremental -allow_congestion
+  source $::env(VMU_ROOT)/flow/scripts/supplies.tcl
+  vmu_connect_supplies
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew ne "INF" && $slew > $::env(VMU_GRT_CLOCK_SLEW)} { incr over }
+  }
+  puts "grt_repair: $added clock slew buffers; $over register clock pins over $::env(VMU_GRT_CLOCK_SLEW) ps after them"
+}
+
 # Clock balance
 # The tree is balanced on M5's wire resistance after the tree (post_cts.tcl), where r24's registers lay between 497
 # and 559 ps at SS. Global routing's wires are longer than that estimate, and unevenly: r24's registers came between

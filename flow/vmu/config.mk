@@ -123,6 +123,11 @@ export VMU_CLOCK_BALANCE = 98
 # (flow/scripts/grt_repair.tcl): r24's registers, 497 to 559 ps at SS on M5's estimate, came 488 to 587 ps on global
 # routing's wires.
 export VMU_GRT_CLOCK_BALANCE = 98
+# Clock pins over 50 ps at the slow corner get their buffers after global routing already, before the balance and
+# the repairs (flow/scripts/grt_repair.tcl), as the ECO stage gives them on the routed database (VMU_ECO_CLOCK_SLEW).
+# On r40's tree: 50 pins over on 19 nets, 12 copies of leaf drivers; 12 pins left over, 8 of them the chain-end
+# lockup latches on their own feeds, which the ECO stage takes.
+export VMU_GRT_CLOCK_SLEW = 50
 # After its repair of the worst endpoints, global routing's stage sizes for every failing endpoint
 # (flow/scripts/grt_repair.tcl).
 export VMU_GRT_SIZE_ALL = 1
