@@ -7,19 +7,19 @@ vmu,bench_miss_address_latency_cycles,10
 vmu,bench_peak_from_ns,1673.9
 vmu,bench_peak_to_ns,3952.3
 vmu,bench_store_bytes_per_cycle,9.31
-vmu,cell_area_um2,9032.6
+vmu,cell_area_um2,8774.19
 vmu,core_area_um2,77696.2
 vmu,die_area_um2,78979.3
 vmu,excepted_endpoints,1366
 vmu,exceptions,17
-vmu,hold_slack_ns,-0.003005
+vmu,hold_slack_ns,0.005018
 vmu,max_delays_ns,0.938
 vmu,period_ns,0.938
-vmu,power_mw,170.489
-vmu,setup_slack_ns,-0.087952
+vmu,power_mw,170.322
+vmu,setup_slack_ns,-0.030175
 vmu,synth_cells,51214
 vmu,timed_endpoints,93760
-vmu,wire_length_um,856836
+vmu,wire_length_um,855142
 vmu_bank,bench_bist_cycles,3604
 vmu_bank,bench_hit_bytes_per_cycle,64
 vmu_bank,bench_hit_elements_per_cycle,4
@@ -28,15 +28,15 @@ vmu_bank,bench_miss_address_latency_cycles,10
 vmu_bank,bench_peak_from_ns,1673.9
 vmu_bank,bench_peak_to_ns,3952.3
 vmu_bank,bench_store_bytes_per_cycle,9.31
-vmu_bank,cell_area_um2,3861.47
+vmu_bank,cell_area_um2,3866.7
 vmu_bank,core_area_um2,8935.56
 vmu_bank,die_area_um2,9362.93
 vmu_bank,excepted_endpoints,0
 vmu_bank,exceptions,10
-vmu_bank,hold_slack_ns,0.006226
+vmu_bank,hold_slack_ns,0.006774
 vmu_bank,period_ns,0.938
-vmu_bank,power_mw,31.2201
-vmu_bank,setup_slack_ns,8.7e-05
+vmu_bank,power_mw,31.3082
+vmu_bank,setup_slack_ns,0.008193
 vmu_bank,synth_cells,23316
 vmu_bank,timed_endpoints,27280
-vmu_bank,wire_length_um,199310
+vmu_bank,wire_length_um,199389
