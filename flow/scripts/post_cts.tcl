@@ -238,16 +238,64 @@ if {[info exists ::env(VMU_CLOCK_BALANCE)] && $::env(VMU_CLOCK_BALANCE) ne ""} {
 }
 
 # Feeds from the tree
-# A new driver NAME (clkfeed_*) for a load at LOCATION, fed from the ungated tree net within 100 um whose buffer output
-# arrives latest but no later than TARGET (s, slow corner), or else earliest, with delay buffers for the rest. The driver and its delay buffers sit beside
+# A new driver NAME (clkfeed_*) for a load at LOCATION, fed from the ungated tree net within 30, 100, 200 or 400 um,
+# the nearest reach first, whose buffer output arrives latest but no later than TARGET (s, slow corner), or else
+# earliest, with delay buffers for the rest. The driver and its delay buffers sit beside
 # that net's buffer, so the wire to the load hangs on the new driver alone. Returns the driver's output net.
 proc vmu_tree_feed {target location name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   lassign $location x y
-  set reach [expr {100 * [$block getDbUnitsPerMicron]}]
   lassign [vmu_subtree_cells [[$block findBTerm clk] getNet]] cells nets
   sta::worst_slack_cmd max
+  set best ""
+  # Tree nets within 30 um first, then within 100 um. In r40 the chain-end latches' feeds were taken from tree nets
+  # 85 to 100 um away (none lay nearer to the latches at the west edge), and the wire from the feed's driver to its
+  # latch gave 63 to 103 ps of slew at the latch's clock pin after global routing; the ECO stage's clock slew step put
+  # a buffer behind four of them, which took those latches 96 ps after the port registers' mean at SS (sign-off's
+  # port skew).
+  # A reach that holds no net arriving by the target gives way to the next; with none by the target within 400 um,
+  # the earliest net within 400 um serves. In r40 no tree net within 100 um of the chain-end latches at the west
+  # edge arrived early enough for a feed with a second buffer.
+  foreach reach_um {30 100 200 400} {
+    set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+    vmu_tree_feed_pick $nets $x $y $reach $target best best_arrival best_early best_location
+    if {$best ne "" && $best_early} break
+  }
+  if {$best eq ""} {
+    error "post_cts: no tree net within 400 um of $location for $name"
+  }
+  set stages [expr {max(0, int(round(($target - $best_arrival) / 24e-12)))}]
+  set feed [vmu_delay_chain $best $stages $master $best_location ${name}_delay]
+  set driver [odb::dbInst_create $block $master $name]
+  $driver setLocation {*}$best_location
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $feed
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  [$driver findITerm Y] connect $out
+  # A driver more than 30 um from its load gets a second buffer beside the load, so that the long wire ends on a
+  # buffer's input rather than on the latch's clock pin.
+  lassign $best_location bx by
+  set far [expr {abs($bx - $x) + abs($by - $y) > 30 * [$block getDbUnitsPerMicron]}]
+  if {$far} {
+    set end [odb::dbInst_create $block $master ${name}_end]
+    $end setLocation $x $y
+    $end setPlacementStatus PLACED
+    [$end findITerm A] connect $out
+    set out [odb::dbNet_create $block ${name}_end_net]
+    $out setSigType CLOCK
+    [$end findITerm Y] connect $out
+  }
+  puts [format "post_cts: %s fed from %s (%.0f ps) through %d delay buffers for %.0f ps%s" $name [$best getName] \
+    [expr {$best_arrival * 1e12}] $stages [expr {$target * 1e12}] [expr {$far ? ", with a buffer beside its load" : ""}]]
+  return $out
+}
+
+# The tree net for a feed among nets: the latest that arrives by target, or else the earliest, of those whose driver
+# lies within reach (dbu) of (x, y); sets the caller's best ("" if none), best_arrival, best_early and best_location.
+proc vmu_tree_feed_pick {nets x y reach target best_var arrival_var early_var location_var} {
+  upvar 1 $best_var best $arrival_var best_arrival $early_var best_early $location_var best_location
   set best ""
   foreach net $nets {
     set driver ""
@@ -270,33 +318,18 @@ proc vmu_tree_feed {target location name} {
       set best_location [list $dx $dy]
     }
   }
-  if {$best eq ""} {
-    error "post_cts: no tree net within 100 um of $location for $name"
-  }
-  set stages [expr {max(0, int(round(($target - $best_arrival) / 24e-12)))}]
-  set feed [vmu_delay_chain $best $stages $master $best_location ${name}_delay]
-  set driver [odb::dbInst_create $block $master $name]
-  $driver setLocation {*}$best_location
-  $driver setPlacementStatus PLACED
-  [$driver findITerm A] connect $feed
-  set out [odb::dbNet_create $block ${name}_net]
-  $out setSigType CLOCK
-  [$driver findITerm Y] connect $out
-  puts [format "post_cts: %s fed from %s (%.0f ps) through %d delay buffers for %.0f ps" $name [$best getName] \
-    [expr {$best_arrival * 1e12}] $stages [expr {$target * 1e12}]]
-  return $out
 }
 
 # Takes a feed of vmu_tree_feed out again
 proc vmu_tree_unfeed {name} {
   set block [ord::get_db_block]
-  set names [list $name]
+  set names [list $name ${name}_end]
   for {set k 0} {[$block findInst ${name}_delay_$k] ne "NULL"} {incr k} { lappend names ${name}_delay_$k }
   foreach inst_name $names {
     set inst [$block findInst $inst_name]
     if {$inst ne "NULL"} { odb::dbInst_destroy $inst }
   }
-  set names [list ${name}_net]
+  set names [list ${name}_net ${name}_end_net]
   for {set k 0} {[$block findNet ${name}_delay_net_$k] ne "NULL"} {incr k} { lappend names ${name}_delay_net_$k }
   foreach net_name $names {
     set net [$block findNet $net_name]
@@ -533,6 +566,10 @@ read_sdc $::env(VMU_SDC)
 estimate_parasitics -placement
 # VMU_CTS_REPAIR gives repair_timing's extra arguments, or "none" to leave timing as the tree left it.
 set repair [expr {[info exists ::env(VMU_CTS_REPAIR)] ? $::env(VMU_CTS_REPAIR) : ""}]
+# Lockup latches stay DLLx1, as the plan has them and as the repairs after global routing and in the ECO stage keep
+# them (grt_repair.tcl): in r40 this repair sized the mid-chain latch scan_lockup_0_0 up to DLLx2, which no later
+# stage sized back, and the project's scan structure check failed on it.
+set_dont_use {DLLx2_ASAP7_75t_* DLLx3_ASAP7_75t_*}
 if {$repair ne "none"} {
   repair_timing_helper {*}$repair
   detailed_placement
