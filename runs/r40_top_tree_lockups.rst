@@ -210,4 +210,41 @@ run, ``make own-checks-layout`` after it):
   func, bist and tap from ``u_front.u_agu.store_amount_q[0]`` into
   ``u_bank3/in_wdata[93]`` (the top's run, which times the bank by its views,
   does not report this path among its misses; which view or extraction differs
-  was not found in this run), hold -1.0 ps at FF.
+  was not found in this run), hold -1.0 ps at FF. On that path the top's net
+  from ``place12490`` (BUFx5) to the bank's pin takes 157.1 ps of wire delay, and
+  the bank's hold buffer behind the pin (``hold9282``, BUFx2) 99.3 ps.
+
+After the run: the chain-end latches' feeds
+-------------------------------------------
+
+``f738251`` changes the feeds in ``post_cts.tcl``: a feed takes the nearest
+reach (30, 100, 200 or 400 um) that holds a tree net arriving by its target, and
+a feed driver more than 30 um from its latch gets a second buffer beside the
+latch. The tree stage's repair also no longer sizes lockup latches to DLLx2 or
+DLLx3. Probes of the tree stage and global routing on r37's placement (p7 for
+the top, 6 and 8 threads; p8 for the bank's tree on r38's placement, 3 threads),
+not taken further:
+
+=======================================  ==================  ==================
+item                                     r40                 p7
+=======================================  ==================  ==================
+chain-end latches after the feed         up to 76 ps from    up to 23 ps
+passes, against the registers' mean      the mean (drivers
+                                         85-100 um away)
+registers after the tree's balance       491 / 548 / 563 /   491 / 548 / 563 /
+                                         566 ps              566 ps
+hold buffers of the tree stage           2,246 (4 threads)   4,871 (6 threads)
+``scan_lockup_0_0`` after the tree       DLLx2_ASAP7_75t_SL  DLLx1_ASAP7_75t_SL
+clock pins over 50 ps after global       50 on 19 nets, 8    41 on 10 nets,
+routing                                  of them latches     no latch
+pins over 50 ps after its copies         12                  4
+chain-end latches after global           up to 66 ps from    up to 25 ps from
+routing's feed moves                     the mean            the mean
+setup after global routing's repair      -13.6 ps, 18        -25.2 ps, 1
+                                         endpoints           endpoint
+=======================================  ==================  ==================
+
+The bank's feeds on p8 came within 19 ps of the mean after three passes (r38:
+17 ps), each with a buffer beside its latch. The tree stage's hold buffers
+differ between r40 and p7, whose thread counts differ as well; which of the two
+changes that is was not separated.
