@@ -123,7 +123,8 @@ set_false_path -from [get_ports {rst_n reg_rst_n trst_n}] -to [all_outputs]
 
 # clock crossings
 # The register port and the TAP meet clk only through two-flop synchronisers on a request and its acknowledge, with
-# the data held stable for the whole handshake. Each crossing is bounded to one core cycle and its hold is not timed.
+# the data held stable for the whole handshake, and through the TAP's start level. Each crossing is bounded to one core
+# cycle from its launch edge, also the start level's falling tck edge, and its hold is not timed.
 if {$vmu_mode ni {shift tap}} {
   set_max_delay 938 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -247,6 +247,8 @@ module vmu
   // BIST
   logic                mbist_start;
   logic [27:0]         mbist_status;
+  logic                mbist_status_req;
+  logic                mbist_status_ack;
   logic                bist_active;
   logic                bist_clear_state;
   logic                bist_sel;
@@ -735,14 +737,16 @@ module vmu
 
   // TAP and memory BIST
   vmu_tap u_tap (
-    .tck          (tck),
-    .trst_n       (trst_n),
-    .tms          (tms),
-    .tdi          (tdi),
-    .tdo          (tdo),
-    .tdo_enable   (tdo_enable),
-    .mbist_start  (mbist_start),
-    .mbist_status (mbist_status)
+    .tck              (tck),
+    .trst_n           (trst_n),
+    .tms              (tms),
+    .tdi              (tdi),
+    .tdo              (tdo),
+    .tdo_enable       (tdo_enable),
+    .mbist_start      (mbist_start),
+    .mbist_status     (mbist_status),
+    .mbist_status_req (mbist_status_req),
+    .mbist_status_ack (mbist_status_ack)
   );
 
   vmu_bist u_bist (
@@ -761,7 +765,9 @@ module vmu
     .bist_expect      (bist_expect),
     .bist_clear       (bist_clear),
     .bist_fail        (bist_fail),
-    .status           (mbist_status)
+    .status           (mbist_status),
+    .status_req       (mbist_status_req),
+    .status_ack       (mbist_status_ack)
   );
 
   // The banks register every bist_ input once at their edge, so the top's

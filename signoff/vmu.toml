@@ -92,8 +92,8 @@ reason = "every AXI ID is 0 and responses come in order, so IDs are not compared
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist.done", "u_bist.refused", "u_bist.running", "u_tap.mbist_start", "u_regs.u_port.xfer_req", "u_regs.u_file.xfer_ack"]
-reason = "two-flop synchronisers: the BIST status into tck, the TAP's start into clk, and the register port's request into clk and its acknowledge into reg_clk"
+from = ["u_bist.status_ack", "u_tap.status_req", "u_tap.mbist_start", "u_regs.u_port.xfer_req", "u_regs.u_file.xfer_ack"]
+reason = "two-flop synchronisers: the BIST status handshake's acknowledge into tck and its request into clk, the TAP's start into clk, and the register port's request into clk and its acknowledge into reg_clk"
 
 [[crossing]]
 scheme = "qualified"
@@ -107,20 +107,20 @@ reason = "held by the clk side from the cycle it raises xfer_ack; the register p
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist.pass"]
-reason = "the BIST results settle before done rises and are held through the next run; the TAP takes them only while its synchronised done bit is high"
+from = ["u_bist.status_hold"]
+reason = "the BIST controller's status word, held while the TAP's synchronised request is high; the TAP loads it on its synchronised acknowledge, so every bit comes from one clk cycle"
 
 # Resets
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-to = ["u_tap.dr_shift", "u_tap.instruction", "u_tap.ir_shift", "u_tap.mbist_start", "u_tap.state", "u_tap.tdo"]
+to = ["u_tap.dr_shift", "u_tap.instruction", "u_tap.ir_shift", "u_tap.mbist_start", "u_tap.state", "u_tap.status_req", "u_tap.status_word", "u_tap.tdo"]
 reason = "the TAP's registers take trst_n as an asynchronous reset, so the TAP resets with tck stopped (IEEE 1149.1)"
 
 [[crossing]]
 scheme = "reset"
 from = ["trst_n"]
-reason = "the TAP's status synchroniser takes trst_n as its reset"
+reason = "the TAP's synchroniser of the status acknowledge takes trst_n as its reset"
 
 [[crossing]]
 scheme = "reset"

@@ -3,7 +3,9 @@
 // is refused otherwise. The run holds the core off, drains it, switches the macro
 // muxes with chip enables low and steps through 256 addresses, one operation
 // per cycle. At the end it hands the macros back, asks the core to clear its
-// valid bits and the TLB, and latches one pass bit per macro.
+// valid bits and the TLB, and latches one pass bit per macro. The TAP reads the
+// status word through a four-phase handshake, and we hold the word still while
+// its request is high.
 
 module vmu_bist (
   input  logic        clk,
@@ -24,7 +26,9 @@ module vmu_bist (
   output logic        bist_clear,
   input  logic [24:0] bist_fail,
 
-  output logic [27:0] status
+  output logic [27:0] status,
+  input  logic        status_req,
+  output logic        status_ack
 );
 
   localparam logic [2:0] IDLE = 3'd0;
@@ -64,6 +68,8 @@ module vmu_bist (
   logic        refused;
   logic        done;
   logic [24:0] pass;
+  logic        status_req_level;
+  logic [27:0] status_hold;
 
   // Start request from the tck domain. The synchroniser is kept out of reset:
   // a reset would show a false low afterwards, and a start level still held
@@ -233,6 +239,24 @@ module vmu_bist (
     end
   end
 
-  assign status = {running, refused, done, pass};
+  // Status word for the TAP
+  // The word and its acknowledge have no reset, so an rst_n in mid-handshake
+  // cannot change the word while the TAP loads it. They take known values from
+  // the request, which the TAP resets, and from the status registers.
+  vmu_sync u_status_req_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (status_req),
+    .q     (status_req_level)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!status_req_level) begin
+      status_hold <= {running, refused, done, done ? pass : 25'b0};
+    end
+    status_ack <= status_req_level;
+  end
+
+  assign status = status_hold;
 
 endmodule

@@ -1,8 +1,9 @@
 // IEEE 1149.1 test access port with IDCODE, BYPASS and the two BIST registers.
-// MBIST_START copies its one-bit data register into a start request at
-// Update-DR, and the BIST controller looks for a rising edge of that level.
-// MBIST_STATUS captures the controller's status word, with the pass bits shown
-// only once the synchronised done bit says that they are settled.
+// The update stages (the instruction and the MBIST_START bit) load on the
+// falling edge of tck in Update-IR and Update-DR, and the BIST controller looks
+// for a rising edge of the start level. MBIST_STATUS captures a copy of the
+// controller's status word that we fetch through a four-phase handshake, so
+// every capture is one whole state of the controller.
 
 module vmu_tap (
   input  logic        tck,
@@ -13,7 +14,9 @@ module vmu_tap (
   output logic        tdo_enable,
 
   output logic        mbist_start,
-  input  logic [27:0] mbist_status
+  input  logic [27:0] mbist_status,
+  output logic        mbist_status_req,
+  input  logic        mbist_status_ack
 );
 
   // Controller states, coded as in the standard
@@ -51,11 +54,9 @@ module vmu_tap (
   logic        start_request;
   logic        tdo_q;
   logic        tdo_enable_q;
-  logic [2:0]  status_sync;
-  logic        status_done;
-  logic        status_refused;
-  logic        status_running;
-  logic [24:0] status_pass;
+  logic        status_req;
+  logic        status_ack;
+  logic [27:0] status_word;
 
   // State transitions
   always_comb begin
@@ -98,7 +99,7 @@ module vmu_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -109,29 +110,35 @@ module vmu_tap (
   end
 
   // BIST status from the clk domain
-  vmu_sync #(
-    .WIDTH (3)
-  ) u_status_sync (
+  // The controller holds its status word while our request is high. We raise the
+  // request, load the word once the acknowledge has crossed back, and drop the
+  // request again, so a capture never mixes bits of two states.
+  vmu_sync u_status_sync (
     .clk   (tck),
     .rst_n (trst_n),
-    .d     ({mbist_status[27], mbist_status[26], mbist_status[25]}),
-    .q     (status_sync)
+    .d     (mbist_status_ack),
+    .q     (status_ack)
   );
 
-  assign status_running = status_sync[2];
-  assign status_refused = status_sync[1];
-  assign status_done = status_sync[0];
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_req <= 1'b0;
+      status_word <= 28'b0;
+    end else if (status_req == status_ack) begin
+      if (status_req) begin
+        status_word <= mbist_status;
+      end
+      status_req <= ~status_req;
+    end
+  end
 
-  // The controller changes the pass bits only in the cycle in which it sets
-  // done, and keeps them through the next run. We take them only while the
-  // synchronised done bit is high, so they have settled long before capture.
-  assign status_pass = status_done ? mbist_status[24:0] : 25'b0;
+  assign mbist_status_req = status_req;
 
   always_comb begin
     case (instruction)
       IDCODE:       dr_capture = IDCODE_VALUE;
       MBIST_START:  dr_capture = {31'b0, start_request};
-      MBIST_STATUS: dr_capture = {4'b0, status_running, status_refused, status_done, status_pass};
+      MBIST_STATUS: dr_capture = {4'b0, status_word};
       default:      dr_capture = 32'b0;
     endcase
   end
@@ -152,7 +159,7 @@ module vmu_tap (
   end
 
   // Start request
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_request <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin

@@ -29,7 +29,7 @@ module bist_tb;
   // Run settings, and the bank macro that gets a stuck read bit
   string bank_fault_macro = "u_bank2/u_tag.g_way[1].u_tag.u_macro";
   int    cycle_limit = 5000;
-  int    wait_tck = 112;
+  int    wait_tck = 118;
   int    poll_limit = 8;
 
   bit     clk_running = 0;

@@ -38,6 +38,8 @@ module bist_tb;
   // TAP and controller
   logic        mbist_start;
   logic [27:0] status;
+  logic        status_req;
+  logic        status_ack;
   logic        bist_active;
   logic        bist_clear_state;
   logic        bist_sel;
@@ -57,8 +59,10 @@ module bist_tb;
     .tdi          (tdi),
     .tdo          (tdo),
     .tdo_enable   (tdo_enable),
-    .mbist_start  (mbist_start),
-    .mbist_status (status)
+    .mbist_start      (mbist_start),
+    .mbist_status     (status),
+    .mbist_status_req (status_req),
+    .mbist_status_ack (status_ack)
   );
 
   vmu_bist u_bist (
@@ -77,7 +81,9 @@ module bist_tb;
     .bist_expect      (bist_expect),
     .bist_clear       (bist_clear),
     .bist_fail        (bist_fail),
-    .status           (status)
+    .status           (status),
+    .status_req       (status_req),
+    .status_ack       (status_ack)
   );
 
   // Input register of the banks and of the top's own wrappers
@@ -267,8 +273,8 @@ module bist_tb;
     write_start(1'b0);
     write_start(1'b1);
     instruction(4'b0101);
-    wait (status[25] == 1'b1);
-    repeat (3) move(0);
+    wait (u_bist.done);
+    repeat (8) move(0);
     scan_dr(28, 32'd0, data);
     value = data[27:0];
     check(value == {3'b001, pass_expected}, $sformatf("%s: status %h, expected %h", what, value, {3'b001, pass_expected}));
@@ -300,7 +306,7 @@ module bist_tb;
     first_cycle = cycle;
     write_start(1'b1);
     instruction(4'b0101);
-    repeat (112) move(0);
+    repeat (118) move(0);
     scan_dr(28, 32'd0, data);
     last_cycle = cycle;
     check(data[27:0] == {3'b001, 25'h1FF_FFFF}, $sformatf("timed run: status %h", data[27:0]));
@@ -330,17 +336,22 @@ module bist_tb;
     run("start after a refused one", 25'h1FF_FFFF);
 
     // The unit turns busy just after the start edge: the muxes wait for idle
+    // The start is taken at the falling edge in Update-DR, before the scan ends
     write_start(1'b0);
-    write_start(1'b1);
-    wait (bist_active);
-    core_idle = 1'b0;
+    fork
+      write_start(1'b1);
+      begin
+        wait (bist_active);
+        core_idle = 1'b0;
+      end
+    join
     repeat (60) begin
       @(posedge clk);
       check(!bist_sel, "muxes switched while the unit was busy");
     end
     core_idle = 1'b1;
-    wait (status[25]);
-    check(status[24:0] == 25'h1FF_FFFF, "run after a drain");
+    wait (u_bist.done);
+    check(u_bist.pass == 25'h1FF_FFFF, "run after a drain");
 
     // A second start during a run is refused, and the run completes
     write_start(1'b0);
@@ -350,8 +361,8 @@ module bist_tb;
     write_start(1'b1);
     read_status(value);
     check(value[27] && value[26] && !value[25], $sformatf("start during a run: status %h", value));
-    wait (status[25]);
-    repeat (3) move(0);
+    wait (u_bist.done);
+    repeat (8) move(0);
     read_status(value);
     check(value == {3'b011, 25'h1FF_FFFF}, $sformatf("start during a run, at the end: status %h", value));
 
@@ -368,7 +379,7 @@ module bist_tb;
     rst_n = 1'b1;
     check(mbist_start, "start level dropped");
     repeat (2) @(posedge clk);
-    check(status == 28'd0 && !bist_sel && !bist_active, "state after rst_n");
+    check({u_bist.running, u_bist.refused, u_bist.done} == 3'd0 && !bist_sel && !bist_active, "state after rst_n");
     repeat (200) begin
       @(posedge clk);
       check(!bist_active, "held start level started a run after rst_n");

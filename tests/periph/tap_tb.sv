@@ -12,6 +12,8 @@ module tap_tb;
   logic        tdo_enable;
   logic        mbist_start;
   logic [27:0] mbist_status = 28'd0;
+  logic        mbist_status_req;
+  logic        mbist_status_ack = 1'b0;
   int          errors = 0;
 
   always #10 tck = tck_run ? ~tck : 1'b0;
@@ -36,9 +38,14 @@ module tap_tb;
     .tdi          (tdi),
     .tdo          (tdo),
     .tdo_enable   (tdo_enable),
-    .mbist_start  (mbist_start),
-    .mbist_status (mbist_status)
+    .mbist_start      (mbist_start),
+    .mbist_status     (mbist_status),
+    .mbist_status_req (mbist_status_req),
+    .mbist_status_ack (mbist_status_ack)
   );
+
+  // Controller side of the status handshake, a few ns behind the request
+  always @(mbist_status_req) mbist_status_ack <= #3 mbist_status_req;
 
   // tdo may change only just after a falling edge of tck
   always @(tdo) begin
@@ -151,16 +158,19 @@ module tap_tb;
     scan_dr(1, 64'd1, data);
     check(data[0] == 1'b0 && mbist_start, "start request second write");
 
-    // MBIST_STATUS: pass bits only once done is seen
+    // MBIST_STATUS: the controller's word as it stands
     pass_bits = 25'h15A_5A5A;
-    mbist_status = {1'b1, 1'b0, 1'b0, pass_bits};
+    mbist_status = {1'b1, 1'b0, 1'b0, 25'd0};
     instruction(4'b0101);
+    repeat (8) move(0);
     scan_dr(28, 64'd0, data);
     check(data[27:0] == {1'b1, 1'b0, 1'b0, 25'd0}, $sformatf("status while running %h", data[27:0]));
     mbist_status = {1'b0, 1'b0, 1'b1, pass_bits};
+    repeat (8) move(0);
     scan_dr(28, 64'd0, data);
     check(data[27:0] == {1'b0, 1'b0, 1'b1, pass_bits}, $sformatf("status when done %h", data[27:0]));
     mbist_status = {1'b0, 1'b1, 1'b1, ~pass_bits};
+    repeat (8) move(0);
     scan_dr(28, 64'd0, data);
     check(data[27:0] == {1'b0, 1'b1, 1'b1, ~pass_bits}, $sformatf("status with refused %h", data[27:0]));
 
