@@ -189,7 +189,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
 instruction      code      DR      content
 ===============  ========  ======  ===============================================
 IDCODE           4'b0001   32      32'h1564_D001
-MBIST_START      4'b0100   1       Update-DR stores the bit; a rising edge starts a BIST run
+MBIST_START      4'b0100   1       stored at the falling ``tck`` edge in Update-DR; a rising edge starts a BIST run
 MBIST_STATUS     4'b0101   28      [24:0] pass per macro, [25] done, [26] refused, [27] running
 BYPASS           4'b1111   1       every other code as well
 ===============  ========  ======  ===============================================

@@ -431,12 +431,15 @@ upright into the banks. Global routing of r34 ended without overflow.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``3be73e0``. Its last changes came from the layout
+The RTL is frozen at commit ``8462822``. Its last changes came from the layout
 runs' reports: five timing changes after run r28 (miss queue, write path, AGU;
 merged in ``49ce8f1``), the return unit's ``head_closes`` registers after run
 r31, whose sign-off had 1,135 of its 1,549 failing setup endpoints starting at
 ``head_complete[0]``, and registered selects in the AGU and the return unit
-after run r33 (commits ``59863ae`` and ``3be73e0``). A later RTL change needs a
+after run r33 (commits ``59863ae`` and ``3be73e0``). The last change, in the
+TAP and the BIST controller (``8462822``), came from two failing bench tests
+(``bist_start_edge`` and ``bist_status_reset``): the MBIST_START bit is stored
+on the falling ``tck`` edge, and MBIST_STATUS is read through a handshake. A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and the
 bench, coverage, mutant and four-state runs before it lands.
 

@@ -91,13 +91,16 @@ final netlist by ``make netlist-bist``.
 instruction        code      DR length  content
 =================  ========  =========  ===================================================
 IDCODE             4'b0001   32         32'h1564_D001 (version 1, part 16'h564D, no manufacturer code)
-MBIST_START        4'b0100   1          Update-DR stores the bit, and a rising edge of it starts a run
+MBIST_START        4'b0100   1          stored at the falling ``tck`` edge in Update-DR, and a rising edge of it starts a run
 MBIST_STATUS       4'b0101   28         pass bits, done, refused and running (below)
 BYPASS             4'b1111   1          every code not listed
 =================  ========  =========  ===================================================
 
 MBIST_STATUS captures the following bits. A pass bit is 1 when its macro
-passed, and all pass bits read 0 until done is set. The macro behind each bit
+passed, and all pass bits read 0 until done is set. The TAP fetches the
+controller's whole status word through a request and acknowledge handshake, so
+each capture shows one state of the controller (running, the finished run or
+cleared), a few ``tck`` cycles old. The macro behind each bit
 was traced in the r36 netlist from the controller's pass register through the
 wrapper's fail flag to the macro, and it follows the macro numbers in the
 Interface chapter, section Test access port.
@@ -131,10 +134,11 @@ The sequence from the TAP pins is:
 
 1. Reset the TAP with ``trst_n`` low or five ``tck`` cycles with ``tms`` high,
    and go to Run-Test/Idle.
-2. Load MBIST_START and shift a 1 through its DR to Update-DR. The start request
-   crosses into the ``clk`` domain, and the run begins about six ``clk`` cycles
-   later.
-3. Load MBIST_STATUS and wait 112 ``tck`` cycles in Run-Test/Idle.
+2. Load MBIST_START and shift a 1 through its DR to Update-DR. The bit is stored
+   at the falling ``tck`` edge in Update-DR, the start request crosses into the
+   ``clk`` domain, and the run begins about six ``clk`` cycles after that edge,
+   also with ``tck`` stopped low.
+3. Load MBIST_STATUS and wait 118 ``tck`` cycles in Run-Test/Idle.
 4. Shift the 28-bit DR out. If done (bit 25) is 0, shift it again. With done at
    1, every pass bit must be 1, and refused and running must be 0.
 5. Shift a 0 into MBIST_START before the next run, since only a rising edge
