@@ -167,27 +167,23 @@ flow times ``scan_en`` with the 300 ps of the scan ports.
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously to its clock.
-While a reset is low, every valid and ready output of its domain is low, and no
-port accepts a transfer. What each reset clears is given in the Interface
+The block has three resets, one for each clock. What each clears, its minimum
+length, and the ports' behaviour during and after it are given in the Interface
 chapter, section Resets.
 
-=============  ==========================  ================  ===========================================
-reset          domain                      minimum length    release
-=============  ==========================  ================  ===========================================
-``rst_n``      ``clk``: the whole unit     16 ``clk``        through a synchroniser; each unit leaves
-               and its registers           cycles            reset three ``clk`` edges after the rise
-``reg_rst_n``  ``reg_clk``: the register   4 ``reg_clk``     through a synchroniser
-               port's own logic            cycles
-``trst_n``     the TAP                     20 ns             resets the TAP whether ``tck`` runs or not
-=============  ==========================  ================  ===========================================
+=============  ============================================  ===========================================
+reset          domain                                        release
+=============  ============================================  ===========================================
+``rst_n``      ``clk``: the whole unit and its registers     through a synchroniser; each unit leaves
+                                                             reset three ``clk`` edges after the rise
+``reg_rst_n``  ``reg_clk``: the register port's own logic    through a synchroniser
+``trst_n``     the TAP                                       asynchronous
+=============  ============================================  ===========================================
 
 ``clk`` and ``reg_clk`` must run while ``rst_n`` and ``reg_rst_n`` are released.
-After ``rst_n`` ends, ``cmd_ready`` rises within 4 cycles, and a command offered
-in the first cycle after the reset ends is accepted then. The same holds for the
-lane and MMU ports. At power-up all three resets are asserted together and held
-until ``clk`` and ``reg_clk`` run. The macro contents stay random, and nothing in
-the block depends on them.
+At power-up all three resets are asserted together and held until ``clk`` and
+``reg_clk`` run. The macro contents stay random, and nothing in the block
+depends on them.
 
 Test
 ----
@@ -217,8 +213,8 @@ followed by MBIST_STATUS, as the Test chapter describes step by step. The
 testbench's ``bist`` run takes 3,604 core cycles from the first ``tck`` of the
 start to the end of the status read, and the run on r36's final netlist 3,658
 with its TAP scans. The order and length of each scan chain are listed in
-``vmu_scan_order.txt``. The unit must be idle when the test starts, or the
-start is refused.
+``vmu_scan_order.txt``. When a start is taken or refused is given in the
+Interface chapter, section Test access port.
 
 Power
 -----
@@ -284,11 +280,13 @@ Store throughput
 ----------------
 
 The workload's store stream (32 unit-stride stores of 512 bytes over lines in the
-line buffer, with every partner ready) moves 9.31 bytes per cycle at the fabric,
-16,384 bytes in 1,759 cycles (``signoff run signoff/vmu.toml --only
-lock,design,bench`` on commit ``6845fa1``). The fabric's W channel takes 32
-bytes per cycle. We list this as a known limit. Two of its causes lie in the
-write path, and part of the loss comes before it.
+line buffer, with every partner ready) moves 9.31 bytes per cycle at the fabric.
+The bench counts the 16,384 strobed bytes of its W transfers over 1,759 cycles,
+from the cycle of the first W transfer to that of the last, both included
+(``signoff run signoff/vmu.toml --only lock,design,bench`` on commit
+``6845fa1``). The fabric's W channel takes 32 bytes per cycle. We list this as a
+known limit. Two of its causes lie in the write path, and part of the loss comes
+before it.
 
 The first is by design. Each drain is one 16-byte slice and leaves as a
 single-beat AXI write, with half of the 256-bit beat strobed, and the write path
@@ -322,15 +320,16 @@ The block assumes the following of its partners.
 
 * The memory fabric accepts AXI4 with one ID (0) on reads and writes, returns the
   two beats of each read in order and without interleaving, and may have up to eight
-  reads in flight. The block never reads a line while a write to it waits for its
-  B response, so the fabric needs no ordering between reads and writes.
+  reads in flight. The block holds back a read of a line behind its writes
+  (Interface, Memory fabric), so the fabric needs no ordering between reads and
+  writes.
 * The MMU answers each request, with one request outstanding at a time. It does
   not need to be fast, but a missing answer stalls the commands that miss the
   TLB. Faults are not kept, so a page that faults is asked for again.
 * Each lane sink takes its load beats in order, and each lane source offers the
-  store data and index beats of each store and indexed command in full, even
-  after a fault. A lane that withholds beats stalls the unit once its buffers are
-  full.
+  store data and index beats of each legal store and indexed command in full,
+  even after a fault. A lane that withholds beats stalls the unit once its
+  buffers are full.
 * The sequencer waits for ``cmd_ready`` and accepts a ``cmd_done_valid`` pulse in
   any cycle, since that output has no ready.
 

@@ -74,14 +74,17 @@ takes effect in memory after every earlier command. A load or store moves
 ``cmd_vl`` elements of ``2^cmd_size`` bytes. Element i has the address
 
 * base + i * 2^size for unit-stride,
-* base + i * stride for strided (the sum is taken modulo 2^39),
+* base + i * stride for strided,
 * base + index[i] for indexed, where index[i] is element i of the index vector,
   an unsigned byte offset of the same size as the data elements.
 
-A command is illegal, and completes with status 3, index 0 and no access, when
-``cmd_op`` or ``cmd_mode`` is 3, when ``cmd_vl`` is 0, or when ``cmd_vl`` times
-the element size exceeds 512 bytes. An element whose address is not a multiple
-of its size is misaligned, and is reported as a fault with status 3 at its index.
+Every element address is taken modulo 2^39. An element whose address is not a
+multiple of its size is misaligned, and is reported as a fault with status 3 at
+its index.
+
+A command with ``cmd_op`` 3, and a load or store with ``cmd_mode`` 3, with
+``cmd_vl`` 0 or with more than 512 bytes to move, is illegal. It completes with
+status 3, index 0 and no access, and takes no store data or index beats.
 
 A flush waits until every earlier command has completed and every write has its
 B response, then clears the TLB and every line of the line buffer, then
@@ -92,11 +95,12 @@ Faults. The lowest element index at which an element faults gives the status and
 ``cmd_done_index``. A page fault is a TLB miss that the MMU answers with
 ``mmu_rsp_fault``, a load from a page without R, or a store to a page without W.
 A bus error is a read response with ``rresp`` other than OKAY for the line of an
-element. A load delivers every lane beat that holds an element below the faulting
-one (bytes of the faulting and later elements in such a beat are undefined) and
-no later beat. No store element at or above the faulting one is written to the
-line buffer or the fabric. Every store data and index beat of the command is
-consumed, faulted or not.
+element. A misaligned element reports status 3 even when its page faults. A load
+delivers every lane beat that holds an element below the faulting one (bytes of
+the faulting and later elements in such a beat are undefined) and no later beat.
+No store element at or above the faulting one is written to the line buffer or
+the fabric. Every store data and index beat of a legal command is consumed,
+faulted or not.
 
 Lane data
 ---------
@@ -130,16 +134,16 @@ field                  value
 ``araddr``             PA of the line, 64-byte aligned
 ``arlen``, ``arsize``  1 and 5: two 32-byte beats, lower half of the line first
 ``awaddr``             PA of the slice rounded down to 32 bytes
-``awlen``, ``awsize``  0 and 5: one beat, ``wstrb`` marks the slice's bytes
+``awlen``, ``awsize``  0 and 5: one beat, ``wstrb`` marks the bytes of the slice that stores wrote
 ``arburst``            INCR, as is ``awburst``
 ``arcache``            4'b0011, as is ``awcache``
 ``arprot``             3'b000, as is ``awprot``
 =====================  ======================================================
 
-At most eight reads are outstanding. A read of a line is not issued while a
-write to that line waits for its B response. A B response other than OKAY sets
-the sticky ERROR register and records the ``awaddr`` of the first such write. It
-does not change the completion of any command.
+At most eight reads are outstanding. A read of a line is not issued from the cycle
+in which a write to that line raises ``awvalid`` until its B response. A B
+response other than OKAY sets WRITE_ERROR in the ERROR register and does not
+change the completion of any command.
 
 MMU port
 --------
@@ -167,23 +171,25 @@ address  name                access  content
 0x04     CONTROL             RW      [0] COUNT_ENABLE, reset 1; [1] COUNT_CLEAR, writing 1 clears the four counters, reads 0
 0x08     STATUS              RO      [0] IDLE, [1] BIST_ACTIVE
 0x0C     ERROR               RW1C    [0] WRITE_ERROR, sticky; [1] OVERFLOW, another write error while WRITE_ERROR was set
-0x10     ERROR_ADDR_LO       RO      PA[31:0] of the first write error
-0x14     ERROR_ADDR_HI       RO      [7:0] PA[39:32] of the first write error
+0x10     ERROR_ADDR_LO       RO      ``awaddr[31:0]`` of the first write error while WRITE_ERROR was 0 (0 after reset)
+0x14     ERROR_ADDR_HI       RO      [7:0] ``awaddr[39:32]`` of that write error
 0x20     COMMANDS            RO      completed commands
-0x24     REQUESTS            RO      bank requests answered (slices or elements)
-0x28     MISSES              RO      miss queue allocations
+0x24     REQUESTS            RO      bank answers taken by the top: one for each 16-byte slice that a unit-stride command touches and one for each element of a strided or indexed command below its first misaligned element, page faults and bus errors included; none for illegal commands, flushes and misaligned unit-stride commands
+0x28     MISSES              RO      miss queue entries allocated, store misses included (a miss that merges into a live entry adds none)
 0x2C     TLB_MISSES          RO      requests to the MMU
 =======  ==================  ======  =============================================
 
-Other addresses read 0 and ignore writes. The counters wrap, and count only while
-COUNT_ENABLE is 1. IDLE is 1 when no command is in flight, no write waits for its
-B response and no BIST runs.
+Other addresses, and bits that the table does not name, read 0 and ignore writes.
+The counters wrap, and count only while COUNT_ENABLE is 1. IDLE is 1 when no
+command is in flight, no store's write waits to be sent or for its B response,
+and no BIST runs.
 
 Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
-4'b0001 and resets to IDCODE.
+4'b0001. Test-Logic-Reset, by ``trst_n`` or by ``tms``, selects IDCODE and clears
+the MBIST_START bit.
 
 ===============  ========  ======  ===============================================
 instruction      code      DR      content
@@ -194,13 +200,16 @@ MBIST_STATUS     4'b0101   28      [24:0] pass per macro, [25] done, [26] refuse
 BYPASS           4'b1111   1       every other code as well
 ===============  ========  ======  ===============================================
 
-A BIST run starts only when the unit is idle. Otherwise the start is refused and
-the refused bit is set. During a run ``cmd_ready`` is low, and every macro is
-tested with March C- at core speed. At its end every valid bit of the line buffer
-and of the TLB is cleared, done is set and each pass bit says whether its macro
-passed. Macro numbers: 0 to 3 are the data macros of banks 0 to 3, 4 + 4b + w
-the tag macro of bank b and way w, 20 + w the physical tag macro of way w, and 24
-the TLB.
+A start is taken only when the unit is idle, as the IDLE bit defines it, and is
+otherwise refused with the refused bit set. From the cycle after a start is taken,
+running is set and ``cmd_ready`` is low until the run ends. A command accepted in
+the cycle in which the start is taken is served first, and March C- begins once
+that command has completed and every write has its B response. Every macro is
+tested with March C- at core speed. At the end of the run every valid bit of the
+line buffer and of the TLB is cleared, done is set and each pass bit says whether
+its macro passed. Macro numbers: 0 to 3 are the data macros of banks 0 to 3,
+4 + 4b + w the tag macro of bank b and way w, 20 + w the physical tag macro of
+way w, and 24 the TLB.
 
 Resets
 ------
@@ -213,30 +222,28 @@ port accepts a transfer.
 without completion, the line buffer, the TLB and the miss queue are emptied, and
 the registers return to their reset values. The sequencer, the lanes, the fabric
 and the MMU are in the same domain and are reset by the same signal, so the
-transfers in flight on those ports are abandoned on both sides. A register access
-that the ``clk`` side has not yet served when ``rst_n`` is asserted waits and
-completes after ``rst_n`` ends. One that it has already served completes with the
-value it read, possibly while ``rst_n`` is still low, at most three ``reg_clk``
-cycles and one ``clk`` cycle after the assertion, because the register port sees
-the ``clk`` side only through a synchroniser. A write that ``rst_n`` interrupts
-before the ``clk`` side acknowledges it is served again after the reset, so the
-host must only issue writes that are safe to repeat. A BIST run stops and its
-status clears. The minimum length is 16 ``clk`` cycles, which is more than three
-``reg_clk`` cycles, so that the register port sees the ``clk`` side return to
-idle.
+transfers in flight on those ports are abandoned on both sides. A register
+access in flight when ``rst_n`` is asserted either completes with the value it
+read before the reset, at most three ``reg_clk`` cycles and one ``clk`` cycle
+after the assertion, or is served after ``rst_n`` ends, on the reset values. The
+host must therefore only issue writes that are safe to repeat. A BIST run stops
+and its status clears. The minimum length is 16 ``clk`` cycles, which is more
+than three ``reg_clk`` cycles, so that the register port sees the ``clk`` side
+return to idle.
 
-``reg_rst_n`` clears only the register port's own logic. An access in flight is
-abandoned without ``reg_ack``. The registers themselves are in the ``clk`` domain
-and keep their contents. The minimum length is 4 ``reg_clk`` cycles.
+``reg_rst_n`` clears only the register port's own logic. The registers themselves
+are in the ``clk`` domain and keep their contents. An access in flight is
+abandoned without ``reg_ack``, and an abandoned write may or may not take effect.
+The host lowers ``reg_req`` while ``reg_rst_n`` is low and repeats the access
+afterwards. The minimum length is 4 ``reg_clk`` cycles.
 
-``trst_n`` returns the TAP to Test-Logic-Reset with IDCODE in the instruction
-register and the MBIST_START bit clear, whether ``tck`` runs or not. A BIST run in
-progress continues, and its status can be read afterwards. The minimum length is
-20 ns.
+``trst_n`` puts the TAP in Test-Logic-Reset whether ``tck`` runs or not. A BIST
+run in progress continues, and its status can be read afterwards. The minimum
+length is 20 ns.
 
-After ``rst_n`` ends, ``cmd_ready`` rises within 4 cycles, and a command offered
-in the first cycle after the reset ends is accepted then. The same holds for the
-lane and MMU ports.
+``cmd_ready`` rises at the latest just after the fourth rising ``clk`` edge after
+``rst_n`` rises, and a command offered from the first cycle after the rise is
+accepted by the fifth edge. ``laneN_st_ready`` follows the same timing.
 
 Test mode
 ---------

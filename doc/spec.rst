@@ -109,9 +109,16 @@ Pipeline
 
 Cycle 0 is the command handshake. The cycle of each step of a load hit and of a
 miss with a TLB hit is given in the Bank partition interface chapter, section
-Cycles at the edge. On an empty unit a load hit is at its lane port in cycle 10
-and a miss with a TLB hit raises ``axi_arvalid`` in cycle 10, against limits of 10
-and 11 cycles from command acceptance.
+Cycles at the edge. On an empty unit a miss with a TLB hit raises
+``axi_arvalid`` in cycle 10, against a limit of 11 cycles from command
+acceptance. A load hit has its first lane beat at the lane port in cycle 10,
+against a limit of 10, when the elements of that beat are looked up in one
+cycle. This holds for every unit-stride load, and for up to four elements in
+different banks. Each further cycle of lookups for that beat adds one cycle,
+because a bank takes one element per cycle. For example, a strided load from a
+16-byte aligned base with the stride equal to the element size has every element
+of its first beat in bank 0, so that beat arrives in cycle 11, 13, 17 or 25 for
+8-, 4-, 2- or 1-byte elements.
 
 A macro samples its address at the clock edge and drives its read data about
 240 ps later in the next cycle. The tag macros therefore get their address at the
@@ -205,9 +212,17 @@ matches this and issues at most one store slice per cycle, through one shared
 rotator and one store data register for the four banks.
 
 Once a stream misses, the miss, translate and refill loop sets the rate. At most
-eight reads are outstanding, so a stream of misses moves about 8 x 64 = 512 bytes
-per fabric round trip. For example, a round trip of 100 cycles gives about 5 bytes
-per cycle.
+eight reads are outstanding, so a stream of misses moves at most 8 x 64 = 512
+bytes per round trip. The round trip is the fabric's read latency, from AR to the
+first R beat, plus about 15 cycles that the unit adds before the next read takes
+the place of the one returned. For example, with 100 cycles from AR to the first
+R beat, a stream of 8-byte unit-stride load misses (56 commands of 512 bytes to
+cold lines, TLB warm) moves 4.4 bytes per cycle at the lane ports, counted from
+the first command's acceptance to the last completion. We measured this with the
+top-level testbench on ``e0151b6`` and its fabric model's read latency held
+fixed, in a run that is not one of the bench's own. Its round trip, from an AR to
+the AR eight reads later, was 115 cycles, and 67 and 214 cycles at read
+latencies of 50 and 200.
 
 In the peak-power phase the refills run at the fabric's full rate of one line
 every second cycle, and each broadcast takes a slot in all four banks, so that phase

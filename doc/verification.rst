@@ -164,7 +164,7 @@ Runs
      - L3, L5
    * - reset
      - A test-mode section (``test_mode`` changed only while ``rst_n`` and ``reg_rst_n`` are low, register accesses and commands with the register host on ``clk``), random inputs while every reset is low, each reset alone in mid-traffic, ``trst_n`` in Shift-IR and with ``tck`` stopped, ``rst_n`` and ``reg_rst_n`` in every clk cycle of a register access, all three together.
-     - No transfer during a reset, accesses in flight over ``rst_n`` complete, accesses over ``reg_rst_n`` are abandoned, an access on each port in the first cycle after each reset, state cleared by ``rst_n`` and kept over ``reg_rst_n``, a command accepted within 4 cycles of ``rst_n``.
+     - No transfer during a reset, ID reads in flight over ``rst_n`` complete with the right value (served before or after the reset), accesses over ``reg_rst_n`` are abandoned, an access on each port in the first cycle after each reset, state cleared by ``rst_n`` and kept over ``reg_rst_n``, a command offered during ``rst_n`` accepted at most 4 cycles after the cycle in which the bench releases it.
      - L4, L5
    * - random
      - Loads, stores and flushes of every kind with faults, misaligned elements, poisoned lines and random partners. An even seed makes the partners slower.

@@ -76,7 +76,9 @@ module vmu_regs_file (
 
   // Each request is taken once, in the first cycle in which it is seen. Its
   // fields are registered before any decode, so that only flip-flops receive
-  // the reg_clk side's held request, and it is served in the next cycle.
+  // the reg_clk side's held request, and it is served in the next cycle. rst_n
+  // clears ack_q, so a request served in the cycle or two before rst_n may not
+  // reach the reg_clk side, which then keeps it and has it served again.
   assign access = req_sync & ~op_valid & ~ack_q;
 
   always_ff @(posedge clk) begin
@@ -187,8 +189,8 @@ module vmu_regs_file (
     endcase
   end
 
-  // No reset here: an access served just before rst_n is still acknowledged
-  // on the reg_clk side, and it must return the value it read.
+  // No reset here. The reg_clk side may still take the acknowledge of an
+  // access served just before rst_n, and it must return the value it read.
   always_ff @(posedge clk) begin
     if (op_valid) begin
       rdata_q <= read_value;

@@ -1,8 +1,9 @@
 // reg_clk side of the register port. It takes one host request at a time,
 // holds it for the clk domain behind a four-phase handshake and returns reg_ack
 // for one cycle. reg_ack sees the clk domain only through the synchronised
-// acknowledge. An access that the clk side served before its reset still
-// completes, and any other waits until that reset has ended.
+// acknowledge. An access in flight when the clk side is reset either completes
+// with the value read before the reset or is served after it, because the reset
+// clears the acknowledge, possibly before we have seen it.
 
 module vmu_regs_port (
   input  logic        reg_clk,

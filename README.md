@@ -72,7 +72,7 @@ the miss queue's RTL.
 | hit elements per cycle, no bank conflicts | at least 4 | 4 | bench, r40 whole run |
 | load hit latency, command to lane | at most 10 cycles | 10 | bench, r40 whole run |
 | miss with a TLB hit, command to AR | at most 11 cycles | 10 | bench, r40 whole run |
-| store stream | (fabric 32 bytes per cycle) | 9.31 bytes per cycle | bench, r40 whole run |
+| store stream | (fabric 32 bytes per cycle) | 9.31 bytes per cycle, strobed bytes from the first W transfer to the last | bench, r40 whole run |
 | March C- from the TAP, every macro reported | under 5,000 cycles | 3,604 (bench), 3,658 on r40's final netlist | bench; own netlist BIST on r40 |
 | bench runs passing | every run | 17 of 17, and 24 of 24 gate-level runs | r40 whole run |
 | coverage of lines and branches | 90% | top 99.6% and 99.2%, bank 98.7% and 97.1% | r40 whole run, bank r38 |
