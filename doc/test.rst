@@ -136,7 +136,7 @@ The sequence from the TAP pins is:
    and go to Run-Test/Idle.
 2. Load MBIST_START and shift a 1 through its DR to Update-DR. The bit is stored
    at the falling ``tck`` edge in Update-DR, the start request crosses into the
-   ``clk`` domain, and the run begins about six ``clk`` cycles after that edge,
+   ``clk`` domain, and the run begins about three ``clk`` cycles after that edge,
    also with ``tck`` stopped low.
 3. Load MBIST_STATUS and wait 118 ``tck`` cycles in Run-Test/Idle.
 4. Shift the 28-bit DR out. If done (bit 25) is 0, shift it again. With done at

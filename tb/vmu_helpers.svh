@@ -242,11 +242,15 @@ endtask
 // Resets
 int requests_at_reset [bit [26:0]];
 
-// rst_n falls at a random point of a clk cycle, and the bench forgets
-// what the clk domain had in flight
+// rst_n falls at a random point of a clk cycle
 task automatic enter_rst_n();
   @(posedge clk);
   #(period_ns * (0.1 + 0.8 * real'(random_range(0, 100)) / 100.0));
+  assert_rst_n();
+endtask
+
+// rst_n falls now, and the bench forgets what the clk domain had in flight
+function automatic void assert_rst_n();
   rst_n = 0;
   u_seq.drop();
   abandon_clk_domain();
@@ -255,7 +259,7 @@ task automatic enter_rst_n();
   counters_reset();
   u_axi.write_error = 0;
   u_axi.write_overflow = 0;
-endtask
+endfunction
 
 task automatic pulse_rst_n(int cycles = 16);
   enter_rst_n();

@@ -32,6 +32,20 @@ module vmu_tap_host
     end
   end
 
+  // A new period takes effect after the next edge of tck
+  function automatic void set_period(realtime period);
+    half_period = period / 2.0;
+  endfunction
+
+  // tck stays low until restart, from its next falling edge if it is high
+  function automatic void stop();
+    running = 0;
+  endfunction
+
+  function automatic void restart();
+    running = 1;
+  endfunction
+
   always @(negedge tck) begin
     if (scramble) begin
       tms = 1'(random32());

@@ -376,6 +376,59 @@ module vmu_tb;
 
   always @(posedge u_tap.tck) if (u_tap.job_pending) progress_cycle = cycle;
 
+  // TAP controller state as the pins drive it
+  typedef enum bit [3:0] {
+    TAP_RESET,
+    TAP_IDLE,
+    TAP_SELECT_DR,
+    TAP_CAPTURE_DR,
+    TAP_SHIFT_DR,
+    TAP_EXIT1_DR,
+    TAP_PAUSE_DR,
+    TAP_EXIT2_DR,
+    TAP_UPDATE_DR,
+    TAP_SELECT_IR,
+    TAP_CAPTURE_IR,
+    TAP_SHIFT_IR,
+    TAP_EXIT1_IR,
+    TAP_PAUSE_IR,
+    TAP_EXIT2_IR,
+    TAP_UPDATE_IR
+  } tap_state_t;
+
+  function automatic tap_state_t tap_next(tap_state_t state, bit tms_value);
+    case (state)
+      TAP_RESET: return tms_value ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR: return tms_value ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR: return tms_value ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR: return tms_value ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR: return tms_value ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR: return tms_value ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR: return tms_value ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR: return tms_value ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR: return tms_value ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      TAP_UPDATE_IR: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  tap_state_t tap_state = TAP_RESET;
+  realtime capture_dr_left_ns = 0;
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tap_state <= TAP_RESET;
+    end else begin
+      if (tap_state == TAP_CAPTURE_DR) capture_dr_left_ns <= $realtime;
+      tap_state <= tap_next(tap_state, tms);
+    end
+  end
+
   // Transaction trace with +trace
   bit trace = 0;
   initial begin
@@ -442,6 +495,8 @@ module vmu_tb;
   initial begin
     longint time_limit_ns = 400000;
     void'($value$plusargs("test=%s", test_name));
+    // The status sweep repeats a whole BIST run at every offset
+    if (test_name == "bist") time_limit_ns = 1400000;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("time_limit_ns=%d", time_limit_ns));
     $timeformat(-9, 1, " ns", 0);
@@ -469,7 +524,11 @@ module vmu_tb;
       "order": test_order();
       "flush": test_flush();
       "regs": test_regs();
-      "bist": test_bist();
+      "bist": begin
+        test_bist();
+        test_bist_start_edge();
+        test_bist_status_reset();
+      end
       "reset": test_reset();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));

@@ -1312,7 +1312,7 @@ task automatic bist_run_checked(string what, bit [24:0] expected_pass, output lo
   fork
     begin
       u_tap.instruction(u_tap.MBIST_STATUS);
-      while (cycle < start + 2560) u_tap.move(0);
+      repeat (118) u_tap.move(0);
     end
     begin
       wait_cycles(40);
@@ -1516,6 +1516,186 @@ task automatic test_bist();
 
   quiesce("bist");
   check_counters("bist");
+endtask
+
+// -------------------------------------------------------------------------
+// bist_start_edge: the run starts a fixed number of clk cycles after the
+// falling edge of tck in Update-DR, whatever the period of tck
+localparam int START_CYCLES_MAX = 8;
+localparam int START_TIMEOUT = 200;
+
+// Counts clk cycles from the falling edge of tck in Update-DR to the fall of
+// cmd_ready, or gives -1 after the time-out
+task automatic bist_start_delay(bit stop_tck, output int delay);
+  int waited = 0;
+
+  do @(negedge tck); while (tap_state != TAP_UPDATE_DR);
+  if (stop_tck) u_tap.stop();
+  if (!cmd_ready) fail("cmd_ready is low before the start bit is updated");
+
+  while (cmd_ready && waited < START_TIMEOUT) begin
+    @(posedge clk);
+    #(period_ns / 4.0);
+    waited++;
+  end
+  delay = cmd_ready ? -1 : waited;
+  if (stop_tck) u_tap.restart();
+endtask
+
+task automatic test_bist_start_edge();
+  realtime periods [3] = '{20.0, 60.0, 20.0};
+  string names [3] = '{"tck at 20 ns", "tck at 60 ns", "tck stopped low"};
+  int delays [3];
+  int fastest = START_TIMEOUT;
+  int slowest = 0;
+  bit [63:0] ignored;
+  bit [27:0] status;
+
+  start_up();
+  u_tap.reset_by_tms();
+
+  for (int trial = 0; trial < 3; trial++) begin
+    u_tap.set_period(periods[trial]);
+    u_tap.instruction(u_tap.MBIST_START);
+    tap_dr(1, 0, ignored);
+    fork
+      tap_dr(1, 1, ignored);
+      bist_start_delay(trial == 2, delays[trial]);
+    join
+
+    if (delays[trial] < 0) begin
+      fail($sformatf("%s: no BIST run within %0d clk cycles of the falling edge of tck in Update-DR", names[trial],
+                     START_TIMEOUT));
+    end else begin
+      $display("BENCH %s: cmd_ready fell %0d clk cycles after the falling edge of tck in Update-DR", names[trial],
+               delays[trial]);
+      fastest = delays[trial] < fastest ? delays[trial] : fastest;
+      slowest = delays[trial] > slowest ? delays[trial] : slowest;
+    end
+
+    // Let the run end, so the next trial starts from an idle unit
+    u_tap.instruction(u_tap.MBIST_STATUS);
+    bist_wait_done(status);
+    if (status != 28'h3FF_FFFF) fail($sformatf("%s: MBIST_STATUS %h after the run, expected 3ffffff", names[trial], status));
+  end
+  u_tap.set_period(20.0);
+
+  if (slowest > START_CYCLES_MAX) begin
+    fail($sformatf("BIST run started %0d clk cycles after Update-DR, more than %0d", slowest, START_CYCLES_MAX));
+  end
+  if (slowest - fastest > 2) begin
+    fail($sformatf("BIST start delay follows tck: %0d, %0d and %0d clk cycles", delays[0], delays[1], delays[2]));
+  end
+
+  for (int page = 0; page < 2; page++) issue(make(OP_LOAD, MODE_UNIT, 3, window_va(page, 0), 64));
+  quiesce("bist_start_edge");
+  check_counters("bist_start_edge");
+endtask
+
+// -------------------------------------------------------------------------
+// bist_status_reset: rst_n falls around the capture of a finished
+// MBIST_STATUS, and the capture holds either the whole status or none of it
+localparam bit [27:0] STATUS_PASSED = 28'h3FF_FFFF;
+
+// A March C- run from Run-Test/Idle to its end, with MBIST_STATUS left in the IR
+task automatic bist_run_to_end(string where);
+  bit [63:0] ignored;
+  int waited = 0;
+
+  u_tap.instruction(u_tap.MBIST_START);
+  tap_dr(1, 1, ignored);
+  // The start bit returns to 0 during the run, so the next 1 is a rising edge
+  tap_dr(1, 0, ignored);
+  u_tap.instruction(u_tap.MBIST_STATUS);
+
+  if (cmd_ready) fail($sformatf("%s: cmd_ready high after the start, so no BIST run", where));
+  while (!cmd_ready && waited < 5000) begin
+    @(posedge clk);
+    waited++;
+  end
+  if (!cmd_ready) fail($sformatf("%s: the BIST run held cmd_ready low for 5000 cycles", where));
+
+  // The status seen at the TAP lags the controller by a few tck cycles, so we
+  // wait ten before the next capture
+  u_tap.idle(10);
+endtask
+
+// Shifts MBIST_STATUS out while rst_n falls offset ns from the rising edge of
+// tck that leaves Capture-DR. rst_n is held for 20 cycles.
+task automatic status_under_reset(realtime offset, output bit [27:0] captured);
+  bit [63:0] data;
+  realtime fall_ns;
+
+  // After ten tck cycles in Run-Test/Idle, the scan leaves Capture-DR on the
+  // thirteenth rising edge after this one
+  @(posedge tck);
+  fork
+    begin
+      u_tap.idle(10);
+      tap_dr(28, 0, data);
+    end
+    begin
+      #(26.0 * u_tap.half_period + offset);
+      fall_ns = $realtime;
+      assert_rst_n();
+      #(period_ns * 20);
+      @(negedge clk);
+      rst_n = 1;
+
+      repeat (4) @(posedge clk);
+      #(period_ns / 4.0);
+      if (!cmd_ready) fail($sformatf("rst_n at %0.1f ns: cmd_ready low 4 cycles after the reset", offset));
+    end
+  join
+  captured = data[27:0];
+
+  if (fall_ns - capture_dr_left_ns - offset > 0.001 || fall_ns - capture_dr_left_ns - offset < -0.001) begin
+    fail($sformatf("rst_n fell %0.3f ns from the edge leaving Capture-DR, %0.3f ns planned",
+                   fall_ns - capture_dr_left_ns, offset));
+  end
+endtask
+
+task automatic test_bist_status_reset();
+  int offsets = 116;
+  int kept = 0;
+  int cleared = 0;
+  bit [27:0] status;
+  bit [27:0] captured;
+
+  start_up();
+  u_tap.reset_by_tms();
+
+  bist_run_to_end("first run");
+  bist_wait_done(status);
+  if (status != STATUS_PASSED) fail($sformatf("MBIST_STATUS %h after the first run, expected 3ffffff", status));
+
+  // Every bad offset is reported, not only the first twenty
+  error_limit = offsets + 20;
+
+  // Each offset gets a run of its own. The end of the run is taken from
+  // cmd_ready, since a status read at every offset would add a fifth to the
+  // sweep's time. Offsets go in 1 ns steps from three tck periods before the
+  // capture to one after, and in 4 ns steps from 200 ns before, where the
+  // status that the TAP fetched turns from the finished run to cleared.
+  for (int step = 0; step < offsets; step++) begin
+    realtime offset = step < 35 ? -200.0 + 4.0 * step : -60.0 + 1.0 * (step - 35);
+    string where = $sformatf("rst_n at %0.1f ns", offset);
+
+    bist_run_to_end(where);
+    status_under_reset(offset, captured);
+    if (captured == STATUS_PASSED) kept++;
+    else if (captured == 0) cleared++;
+    else fail($sformatf("%s from the edge leaving Capture-DR: MBIST_STATUS captured %h", where, captured));
+  end
+  $display("BENCH %0d captures before the clear, %0d after it, %0d neither", kept, cleared, offsets - kept - cleared);
+
+  // The last reset came after its capture, and the status must now read cleared
+  bist_status(status);
+  if (status != 0) fail($sformatf("MBIST_STATUS %h after the last reset, expected 0", status));
+
+  for (int page = 0; page < 2; page++) issue(make(OP_LOAD, MODE_UNIT, 3, window_va(page, 0), 64));
+  quiesce("bist_status_reset");
+  check_counters("bist_status_reset");
 endtask
 
 // -------------------------------------------------------------------------
