@@ -98,6 +98,8 @@ model:
 # are written to $(SIGNOFF_STATUS)/times.
 SIGNOFF_STATUS = $(BUILD)/signoff/status
 SIGNOFF_BANK_CORES ?= 3
+# SIGNOFF_RECORD=--record has both runs write their figures into runs/signoff.csv, for a release run whose figures moved
+SIGNOFF_RECORD ?=
 SIGNOFF_TOP_CORES ?= 12
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 BANK_FINAL_NETLIST = $(BANK_ECO)/6_final.v
@@ -110,9 +112,9 @@ signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
 	$(call signoff_step,bank-flow,$(MAKE) bank-eco bank-abstract)
-	$(call signoff_step,vmu_bank,signoff run signoff/vmu_bank.toml -j $(SIGNOFF_BANK_CORES) --out $(BUILD)/signoff/vmu_bank) & \
+	$(call signoff_step,vmu_bank,signoff run signoff/vmu_bank.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_BANK_CORES) --out $(BUILD)/signoff/vmu_bank) & \
 	  $(call signoff_step,top-flow,$(MAKE) top-eco); wait
-	$(call signoff_step,vmu,signoff run signoff/vmu.toml -j $(SIGNOFF_TOP_CORES) --out $(BUILD)/signoff/vmu) & \
+	$(call signoff_step,vmu,signoff run signoff/vmu.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_TOP_CORES) --out $(BUILD)/signoff/vmu) & \
 	  $(call signoff_step,own-netlist,$(MAKE) own-checks-netlist); wait
 	$(call signoff_step,own-layout,$(MAKE) own-checks-layout)
 	grep -H . $(SIGNOFF_STATUS)/*
