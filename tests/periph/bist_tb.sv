@@ -187,6 +187,25 @@ module bist_tb;
     if (watching && (bist_active || bist_sel)) active_cycles++;
   end
 
+  // Status handshake at the controller: the acknowledge is the request through
+  // two flops and one more cycle, and the word holds still while the
+  // synchronised request is high
+  logic [2:0] request_delay = 3'b000;
+  int         handshake_errors = 0;
+
+  always @(posedge clk) begin
+    logic [27:0] word;
+    logic        held;
+    word = status;
+    held = request_delay[1];
+    request_delay <= {request_delay[1:0], status_req};
+    #0.1;
+    if (rst_n && trst_n && !$isunknown({request_delay, status_ack})) begin
+      if (status_ack !== request_delay[2]) handshake_errors++;
+      if (held === 1'b1 && status !== word) handshake_errors++;
+    end
+  end
+
   task automatic build_march();
     expected_ops.delete();
     for (int a = 0; a < 256; a++) expected_ops.push_back('{1'b1, 8'(a), 1'b0});
@@ -386,6 +405,7 @@ module bist_tb;
     end
     run("run after rst_n", 25'h1FF_FFFF);
     check(sel_without_active == 0, "bist_sel high without bist_active");
+    check(handshake_errors == 0, $sformatf("%0d cycles against the status handshake", handshake_errors));
 
     if (errors != 0) begin
       $display("BENCH FAIL: %0d errors", errors);
