@@ -342,11 +342,16 @@ Mutants
 -------
 
 The sign-off tool draws mutants of the RTL and runs the bench on each (``make
-mutants``, in CI). On the frozen RTL the top's draw catches 30 of 30 and 19 of 20
-in control logic, and the bank's 30 of 30 and 18 of 20. Directed cases in run
+mutants``, in CI). On the frozen RTL the top's draw catches 29 of 30 and 19 of 20
+in control logic (on ``d6d0db6``), and the bank's 30 of 30 and 18 of 20 (run
+r41). The top's survivor 18, the BIST controller's synchronised status request
+inverted, leaves the handshake running as a free oscillator, so the TAP's copy
+of the status is only fresher and the pins show no difference. The BIST unit
+bench (``tests/periph/bist_tb.sv``) checks the handshake cycle by cycle and fails
+on it (tried on a scratch copy of the RTL). Directed cases in run
 ``order`` were added for five survivors of earlier draws (run record "r19: the
 top routed, streamed and run through sign-off", section Mutant survivors). The
-three left cannot be reached from the ports, and ``make formal`` proves each of
+three below cannot be reached from the ports, and ``make formal`` proves each of
 them equivalent to the RTL under one rule of the unit's surroundings:
 
 .. list-table::
