@@ -20,7 +20,7 @@ vmu,setup_slack_ns,-0.030175
 vmu,synth_cells,51214
 vmu,timed_endpoints,93760
 vmu,wire_length_um,855142
-vmu_bank,bench_bist_cycles,3604
+vmu_bank,bench_bist_cycles,3753
 vmu_bank,bench_hit_bytes_per_cycle,64
 vmu_bank,bench_hit_elements_per_cycle,4
 vmu_bank,bench_load_hit_latency_cycles,10
@@ -28,15 +28,15 @@ vmu_bank,bench_miss_address_latency_cycles,10
 vmu_bank,bench_peak_from_ns,1673.9
 vmu_bank,bench_peak_to_ns,3952.3
 vmu_bank,bench_store_bytes_per_cycle,9.31
-vmu_bank,cell_area_um2,3866.7
+vmu_bank,cell_area_um2,3866.53
 vmu_bank,core_area_um2,8935.56
 vmu_bank,die_area_um2,9362.93
 vmu_bank,excepted_endpoints,0
 vmu_bank,exceptions,10
-vmu_bank,hold_slack_ns,0.006774
+vmu_bank,hold_slack_ns,0.007327
 vmu_bank,period_ns,0.938
-vmu_bank,power_mw,31.3082
-vmu_bank,setup_slack_ns,0.008193
+vmu_bank,power_mw,31.3608
+vmu_bank,setup_slack_ns,0.005984
 vmu_bank,synth_cells,23316
 vmu_bank,timed_endpoints,27280
-vmu_bank,wire_length_um,199389
+vmu_bank,wire_length_um,199834

@@ -15,48 +15,58 @@ identical hardened bank partitions (`vmu_bank`) on a 397.44 x 198.72 um die.
 
 The design is not signed off, and release 1.0 has not been made.
 
-- **Bank: signed off.** Its whole sign-off run ends `SIGNOFF PASS` on r38, the
-  bank as the current flow builds it (r37's bank with the two repairs of
-  `574f3ad`), run again on `6533a2b` with `--record` (27 checks; setup +8.2 ps,
-  hold +6.8 ps, IR 0.688%), and on r13's databases (on `c231afb`).
-- **Top: not signed off.** The newest database is r40 (r37's placement with the
-  tree of `fb783a0` and the clock slew step after global routing of `6533a2b`,
-  on r38's bank). Its whole sign-off run on `6533a2b` with `--record` ends
-  `SIGNOFF FAIL`: 25 checks pass (IR, LVS, routing, levels and goals among
-  them); slack (setup -29.4 ps, against r36's -88.0 ps; hold passes), electrical
-  and the DRC tool row are open on their rows; the clocks check failed on the
-  chain-end lockup latches' clock feeds, and now has its row in
-  `signoff/pending`, with a fix (`f738251`) that has been probed to global
-  routing and not yet been through a whole run. r36 (`e775468`, on r13's bank) is the last top whose whole run ended
-  `SIGNOFF OPEN` (setup -88.0 ps, hold -3.0 ps).
-- **`make signoff` from a clean checkout** was run once (r37, on `c231afb`) and
-  stopped in the top's detailed routing, with a tree 170 ps late (-217.4 ps at
-  global routing). r40 found the cause (the chain-end lockup latches drew their
-  clock gates away from their registers in the tree builder) and built the top
-  that a clean build now makes, from r37's own placement, to a whole sign-off run.
-  A clean `make signoff` on the current commit has not been run, so there is no
-  release.
+- **RTL.** Frozen at `8462822`, which stores the TAP's MBIST_START bit and its
+  instruction on the falling `tck` edge in their update states and has the TAP
+  fetch the BIST controller's status word whole, through a request and
+  acknowledge handshake. The bench's `bist` run checks both (the start at two
+  `tck` periods and with `tck` stopped low; MBIST_STATUS captured at 116
+  offsets of `rst_n` around Capture-DR). Bench, coverage, mutants, the mutant
+  proofs, the unit benches and the four-state reset run pass on `d6d0db6`.
+- **Bank: signed off.** Run r41 is `make signoff` from a clean clone (see
+  below). Its bank's whole sign-off run with `--record` ends `SIGNOFF PASS`
+  (27 checks; setup +6.0 ps, hold +7.3 ps, IR 0.688%).
+- **Top: not signed off.** The last whole sign-off run of the top is r40's, on
+  the RTL before `8462822`: `SIGNOFF FAIL` on the clocks check (port skew of the
+  chain-end lockup latches), with setup -29.4 ps, output setup -30.2 ps, slew and
+  the DRC tool row on their rows; hold passed. Its databases are gone with the
+  build machine's cache, and `signoff/pending` names r40's failing items one by
+  one. r41 built the top on `8462822` through the tree (setup -125.8 ps after its
+  repair) and global routing (no overflow; setup -51.8 ps on 6 endpoints after
+  its repair, worst the enable of the return unit's clock gate `_87893_`; hold
+  repaired), and was stopped in detailed routing for this stop. So the TAP and
+  BIST change has no finished layout yet, and the BIST run from the TAP and the
+  four-state run have not been made on a final netlist that contains it.
+- **`make signoff` from a clean checkout** (r41): a clone of `1be8f61` built the
+  bank (`make bank-eco bank-abstract NUM_CORES=14`, 1 h 55 min, 83 min of it in
+  detailed routing); the clone was then brought to `23d337f`, whose changes
+  touch none of the bank's inputs, and `make signoff NUM_CORES=14
+  SIGNOFF_BANK_CORES=2 SIGNOFF_TOP_CORES=12 SIGNOFF_RECORD=--record` started at
+  17:59 UTC, found the bank up to date, and ran the bank's sign-off (1 h 15 min
+  on 2 threads beside the top's flow) and the top's flow, which was stopped in
+  detailed routing at 21:16 UTC, after 77 min and three iterations (4,067
+  violations left). There is no release.
 
 Figures below come from r40's whole sign-off run and its own checks on
-`6533a2b`, and from the bank's run r38, unless a row says otherwise. The history is in
-`runs/history.rst` and the run records beside it; `runs/README.rst` has the
-table of runs.
+`6533a2b` for the top, and from r41's whole run for the bank, unless a row says
+otherwise. The history is in `runs/history.rst` and the run records beside it;
+`runs/README.rst` has the table of runs.
 
 ### Open items
 
-The first five are sign-off items, each with its row in `signoff/pending`; the
+The first five are sign-off items, each with its rows in `signoff/pending`; the
 rest are the project's own checks and targets, and a known limit.
 
 | item | best figure | cause, and what was tried |
 |---|---|---|
-| top setup, SS | -29.4 ps on 60 of 22,414 endpoints, 0.70 ns in all (r40) | worst `head_local[1]` to `next_group[1]` in the return unit. r36 had -88.0 ps on 274, behind the ECO stage's clock copies and the receive units' 101-load `read_pointer` net; r40's tree (chain-end latches off the gates' nets, `fb783a0`) and the clock slew step after global routing (`6533a2b`) took global routing's repair to -13.6 ps and the ECO stage's sizing to -31.0 ps on its view |
-| top output setup, SS | -30.2 ps on 4 of 966 outputs, `scan_out[5]` (r40); r36: -3.9 ps on 7 `axi_wdata` | `scan_out[5]` comes from the chain-end latch `scan_lockup_5_out`, whose clock the ECO stage delayed (next row) |
-| top clocks, port skew | chain-end lockup latches up to 96.4 ps after the port registers' mean at SS, 63.4 ps at TT (r40); r36 passed | their feeds' drivers stood 85 to 100 um away, and the ECO stage's clock slew step put a buffer behind four of them. Since `f738251` a feed reaches farther for an early enough tree net and puts a second buffer beside a far latch: on r37's placement (probe p7, record r40) the latches came within 25 ps of the mean after global routing's feed moves, with none over 50 ps of slew; not yet through a whole run |
-| top data slew | 42 pins over 320 ps at SS, 23 at TT, 31 at FF, worst 0.349 ns (r40); r36: 6, 3 and 38, worst 0.370 ns | long nets left after the ECO stage's design repair; a size-up of their drivers is in the code and off (r35's try) |
+| top setup, SS | -29.4 ps on 60 of 22,414 endpoints in func, bist and tap, 0.70 ns in all (r40); r41 after global routing: -51.8 ps on 6 | r40's worst is `head_local[1]` to `next_group[1]` in the return unit. r41's worst after global routing is the enable of the clock gate `_87893_` (r37's `_87418_`), which clocks 172 registers of the return unit through seven tree levels, so its clock comes 370 ps before that of `g_receive[1].u_receive.count[0]`, which launches its enable (own probe on the tree stage's database, -190.1 ps there); a split of the gate's registers was not tried |
+| top output setup, SS | -30.2 ps on 4 of 966 outputs in func and bist, `scan_out[5]` (r40) | `scan_out[5]` comes from the chain-end latch `scan_lockup_5_out`, whose clock the ECO stage delayed (next row) |
+| top clocks, port skew | chain-end lockup latches up to 96.4 ps after the port registers' mean at SS, 63.4 ps at TT, in func and bist (r40) | their feeds' drivers stood 85 to 100 um away, and the ECO stage's clock slew step put a buffer behind four of them. Since `f738251` a feed reaches farther for an early enough tree net and puts a second buffer beside a far latch: in r41 the eight latches came within 18 ps of the mean after the tree and within 9 ps after global routing's moves (532 to 549 ps against 540 ps); not yet through routing and sign-off |
+| top data slew | 42 pins over 320 ps at SS, 23 at TT, 31 at FF, worst 0.349 ns (r40) | long nets left after the ECO stage's design repair; a size-up of their drivers is in the code and off (r35's try) |
 | top DRC | 535 `M4.W.3` markers on the kit macros' pins inside the bank (r40) | a `tool:` row: the deck leaves the macros inside the bank's GDS empty; tried again with signoff 1.6d, same kind of markers. `scripts/checks/nested_pins.py` stands in and passes 535 of 535 |
-| own scan structure | the mid-chain lockup latch `scan_lockup_0_0` is a `DLLx2` (r40); the plan has `DLLx1` | the tree stage's repair sized it up; since `f738251` that repair keeps latches from resizing, as the later stages do (p7: `DLLx1`) |
-| own targets | the bank's slow view 47.1 ps from its tree against 47 (r40 with r38's bank); the registers at the banks' pins pass at 44.5 ps (r36: 59.2) | the bank's latest clock sink is its own chain-end latch `scan_lockup_4_out`, 9 ps after its latest register; its feed stands 36.5 um away, which `f738251` also takes (probe p8: the bank's latches within 19 ps of its mean after the tree; r38: 17 ps) |
+| own scan structure | the mid-chain lockup latch `scan_lockup_0_0` is a `DLLx2` (r40); the plan has `DLLx1` | the tree stage's repair sized it up; since `f738251` that repair keeps latches from resizing, as the later stages do; not yet through a whole run |
+| own targets | the bank's slow view 47.1 ps from its tree against 47 (r40 with r38's bank); the registers at the banks' pins pass at 44.5 ps (r36: 59.2) | the bank's latest clock sink was its own chain-end latch `scan_lockup_4_out`; `f738251` also moves the bank's feeds, and r41's bank is built with it; its views have not yet been through the targets |
 | own flat timing | setup -92.0 ps at SS in func, bist and tap, hold -1.0 ps at FF (r40) | the worst path runs from `u_front.u_agu.store_amount_q[0]` into `u_bank3/in_wdata[93]`, which the top's run, timing the bank by its views, does not report among its misses; which view or extraction differs was not found |
+| BIST status handshake | no sign-off or bench check of the handshake at the pins beyond the captured words | the top draw's mutant 18 (the controller's synchronised request inverted) survives the top-level bench, since it only makes the TAP's copy fresher; the BIST unit bench checks the handshake cycle by cycle and catches it |
 | store stream | 9.31 bytes per cycle against the fabric's 32 | a known limit of the write path (Integration notes, Store throughput) |
 
 The mutant proofs rest on three rules of the units' surroundings: the reset
@@ -68,16 +78,16 @@ the miss queue's RTL.
 
 | target | bar | measured | from |
 |---|---|---|---|
-| hit throughput, unit-stride loads | at least 64 bytes per cycle | 64 | bench, r40 whole run |
-| hit elements per cycle, no bank conflicts | at least 4 | 4 | bench, r40 whole run |
-| load hit latency, command to lane | at most 10 cycles | 10 | bench, r40 whole run |
-| miss with a TLB hit, command to AR | at most 11 cycles | 10 | bench, r40 whole run |
-| store stream | (fabric 32 bytes per cycle) | 9.31 bytes per cycle, strobed bytes from the first W transfer to the last | bench, r40 whole run |
-| March C- from the TAP, every macro reported | under 5,000 cycles | 3,604 (bench), 3,658 on r40's final netlist | bench; own netlist BIST on r40 |
-| bench runs passing | every run | 17 of 17, and 24 of 24 gate-level runs | r40 whole run |
-| coverage of lines and branches | 90% | top 99.6% and 99.2%, bank 98.7% and 97.1% | r40 whole run, bank r38 |
-| mutants | every one caught or shown equivalent | top 100% and 95% of the control mutants, bank 100% and 90%; the three survivors proved equivalent, each under one stated rule (`make formal`) | r40 whole run, bank r38; proofs on `e952757` |
-| cells per bank after synthesis | about 24,000 | 23,316 (21,062 without buffers and ties) | r38 |
+| hit throughput, unit-stride loads | at least 64 bytes per cycle | 64 | bench, r41's bank run |
+| hit elements per cycle, no bank conflicts | at least 4 | 4 | bench, r41's bank run |
+| load hit latency, command to lane | at most 10 cycles | 10, for a first beat looked up in one cycle (Specification, Pipeline) | bench, r41's bank run |
+| miss with a TLB hit, command to AR | at most 11 cycles | 10 | bench, r41's bank run |
+| store stream | (fabric 32 bytes per cycle) | 9.31 bytes per cycle, strobed bytes from the first W transfer to the last | bench, r41's bank run |
+| March C- from the TAP, every macro reported | under 5,000 cycles | 3,753 (bench, waiting the documented 118 `tck`); 3,658 on r40's final netlist, before `8462822` | bench on `d6d0db6`; own netlist BIST on r40 |
+| bench runs passing | every run | 17 of 17 on the RTL; gate-level runs: every one in r41's bank run, 24 of 24 in r40's top run (before `8462822`) | `d6d0db6`, r41 bank, r40 |
+| coverage of lines and branches | 90% | top 99.6% and 99.1%, bank 98.7% and 97.1% | top on `d6d0db6`, bank r41 |
+| mutants | every one caught or shown equivalent | top 96.7% (29 of 30) and 95% of the control mutants, bank 100% and 90%; survivors 100 (top), 94 and 102 (bank) proved equivalent, each under one stated rule (`make formal`); the top's survivor 18 is caught by the BIST unit bench, not by the top-level bench | top on `d6d0db6`, bank r41; proofs in CI on `d6d0db6` |
+| cells per bank after synthesis | about 24,000 | 23,316 (21,062 without buffers and ties) | r41 |
 | top cells after synthesis, buffers and ties aside | at most 48,000 | 47,680 | r40 whole run |
 | placed cells, both levels | about 194,000, within 10% (the requirement's estimate: about 112,000) | 180,336 | own targets, r40 with r38's bank |
 | die | 2:1, at most 80,000 um2 | 397.44 x 198.72 um, 78,979 um2 | goals, r40 whole run |
@@ -86,9 +96,9 @@ the miss queue's RTL.
 | SLVT share of cells | at most 32% | bank 16.6%, top 8.1%, both 13.6% | own targets, r40 with r38's bank |
 | scan chains | 8 per level, within 2% | bank 0.19%, top 0.08% apart | own targets, r40 |
 | lockup latches where a chain changes clock tree | every such place | bank: none missing; top: one not counted, `scan_lockup_0_0`, which the tree stage sized up to `DLLx2` | own targets, r40 |
-| bank timing, SS and FF, every mode | 0 ps | setup +8.2 ps, hold +6.8 ps (r13: +0.09 ps, +6.2 ps) | r38 whole run |
-| bank IR drop | at most 0.7% | 0.688% | r38 whole run (r13: 0.69%) |
-| bank DRC, LVS, routing | no violation | none; `SIGNOFF PASS` | r38, run again on `6533a2b` |
+| bank timing, SS and FF, every mode | 0 ps | setup +6.0 ps, hold +7.3 ps (r38: +8.2 ps, +6.8 ps) | r41 whole run |
+| bank IR drop | at most 0.7% | 0.688% | r41 whole run |
+| bank DRC, LVS, routing | no violation | none; `SIGNOFF PASS` | r41 whole run |
 | top global routing overflow | 0 | 0 | r40 |
 | top detailed routing | no violation | 0 in 36.1 min on 12 threads; both ECO routes 0 without a restart | r40 |
 | top setup, SS | 0 ps | -29.4 ps, 60 of 22,414 endpoints, 0.70 ns in all (r36: -88.0 ps, 274) | r40 whole run |
@@ -110,7 +120,7 @@ the miss queue's RTL.
 |---|---|
 | `.ci/run` | the CI test command: `make -j2 ci` |
 | `make ci` | locked limits (`signoff lock`); design, testbench, coverage and mutants of both levels (`signoff run --only`); the mutant proofs (`make formal`); the unit benches of bank, memory side, front and peripherals; the four-state reset run; the bank from synthesis through global placement with its floorplan, supply and constraint checks (`flow/ci_place.sh`); and `signoff run --early` on the placed bank and on the top's netlist |
-| `make signoff` | both levels from a clean checkout to GDS with their ECO stages, the whole sign-off run of each, and the project's own checks (netlist scan, reset and BIST runs, scan structure, flat timing, targets, the DRC stand-in); the bank's sign-off goes beside the top's flow and the netlist checks beside the top's sign-off, each step's times go to `build/signoff/status/times`, and it fails at the end if any step failed. r37 ran it with `NUM_CORES=14 SIGNOFF_BANK_CORES=2 SIGNOFF_TOP_CORES=12`: 42 min for the bank's flow, 28 min for its sign-off, about 33 min for the top to its tree and 31 min for its global routing before it was stopped |
+| `make signoff` | both levels from a clean checkout to GDS with their ECO stages, the whole sign-off run of each, and the project's own checks (netlist scan, reset and BIST runs, scan structure, flat timing, targets, the DRC stand-in); the bank's sign-off goes beside the top's flow and the netlist checks beside the top's sign-off, each step's times go to `build/signoff/status/times`, and it fails at the end if any step failed. `SIGNOFF_RECORD=--record` has both sign-off runs record their figures in `runs/signoff.csv`. r41 ran it with `NUM_CORES=14 SIGNOFF_BANK_CORES=2 SIGNOFF_TOP_CORES=12`, with other work on the machine: 1 h 55 min for the bank's flow, 1 h 15 min for its sign-off, 39 min for the top to placement, 37 min for its tree, 43 min for its global routing, and 77 min of detailed routing before it was stopped |
 | `make own-checks`, `own-checks-netlist`, `own-checks-layout` | the own checks on `make signoff`'s final databases: those of the netlists, and those that read the layout and the sign-off reports |
 | `make formal` | the equivalence proofs of the three mutants that the draws leave (SymbiYosys with z3, about 40 s) |
 | `make formal-rules` | the top-level bench with the rules that those proofs assume checked inside the RTL, all twelve runs (outside CI, about 2 min) |
