@@ -88,7 +88,12 @@ export PRE_FINAL_REPORT_TCL = $(VMU_ROOT)/flow/scripts/upper_layer_rc.tcl
 export VMU_SDC = $(SDC_FILE)
 # The designed tree, as in the bank: SRAM clock pins on the register tree, clock wires on M5 and above, one strong
 # buffer. The banks stay on the tree builder's macro tree, which balances them by the insertion delay of their views.
-export PRE_CTS_TCL = $(VMU_ROOT)/flow/scripts/pre_cts.tcl
+export PRE_CTS_TCL = $(VMU_ROOT)/flow/scripts/top_pre_cts.tcl
+# Clock gates whose registers span more than 100 um are split by location before the tree (flow/scripts/gate_split.tcl).
+# On r42's placement 11 of 85 gates span more: _87893_ (r41's worst setup endpoint, its enable) 172 registers over
+# 292.9 um of the south strip, and up to 516 registers over 196 um. The bank's gates span up to 95 um and its tree
+# passes sign-off with them whole.
+export VMU_GATE_SPLIT_SPAN = 100
 # The chain-end lockup latches come off their clock gates' nets before the tree (flow/scripts/pre_cts.tcl). Left on,
 # they drew the gates that they hung on to the centre of sinks far apart: on r37's placement the tree builder's balance
 # put in 104 delay buffers and the registers came at 594 to 819 ps at SS before the project's balance, the worst
