@@ -315,9 +315,18 @@ registers at SS. For example, in run r10 the bank pins arrived at 151 to 177 ps,
 and 5 or 6 buffers of about 24 ps brought the banks' registers to the top's
 median of 550 ps.
 
-The clock gates are left to the tree builder, which balances each gated branch
-against the free ones with delay buffers. That is coarse at the top, where about
-300 gates each drive 30 registers on average: the run records give the spread.
+Synthesis gives one clock gate to each enable of 16 registers or more at the
+top and of 4 or more in the bank. At the top, a gate whose registers span more
+than 100 um in x or in y is split before the tree is built: its registers are
+cut in two at the median of the longer side until each group spans at most
+100 um (or would fall under 32 registers), and each group gets its own copy of
+the gate at its centre, with the same clock, enable and test enable. This keeps
+the tree below each gate short, so that the gate is clocked less far ahead of
+its registers and its enable has more of the cycle. The bank's gates span up to
+95 um and stay whole. The tree builder balances each gated branch against the
+free ones with delay buffers, and the flow then delays early branches to the
+98th percentile of the registers' arrivals at the top and to the latest
+register in the bank; the run records give the spread.
 
 Resets
 ------

@@ -22,32 +22,33 @@ The design is not signed off, and release 1.0 has not been made.
   `tck` periods and with `tck` stopped low; MBIST_STATUS captured at 116
   offsets of `rst_n` around Capture-DR). Bench, coverage, mutants, the mutant
   proofs, the unit benches and the four-state reset run pass on `d6d0db6`.
-- **Bank: signed off.** Run r41 is `make signoff` from a clean clone (see
-  below). Its bank's whole sign-off run with `--record` ends `SIGNOFF PASS`
-  (27 checks; setup +6.0 ps, hold +7.3 ps, IR 0.688%).
+- **Bank: signed off.** Runs r41 and r42 each built the bank, and the top as
+  far as global routing, from a clean clone. r42's bank, built on `7d908b3` (the RTL of `8462822`), ends its whole
+  sign-off run with `--record` in `SIGNOFF PASS` (27 checks; setup +6.0 ps,
+  hold +7.3 ps, IR 0.69%), the same figures as r41's.
 - **Top: not signed off.** The last whole sign-off run of the top is r40's, on
   the RTL before `8462822`: `SIGNOFF FAIL` on the clocks check (port skew of the
   chain-end lockup latches), with setup -29.4 ps, output setup -30.2 ps, slew and
   the DRC tool row on their rows; hold passed. Its databases are gone with the
   build machine's cache, and `signoff/pending` names r40's failing items one by
-  one. r41 built the top on `8462822` through the tree (setup -125.8 ps after its
-  repair) and global routing (no overflow; setup -51.8 ps on 6 endpoints after
-  its repair, worst the enable of the return unit's clock gate `_87893_`; hold
-  repaired), and was stopped in detailed routing for this stop. So the TAP and
-  BIST change has no finished layout yet, and the BIST run from the TAP and the
-  four-state run have not been made on a final netlist that contains it.
-- **`make signoff` from a clean checkout** (r41): a clone of `1be8f61` built the
-  bank (`make bank-eco bank-abstract NUM_CORES=14`, 1 h 55 min, 83 min of it in
-  detailed routing); the clone was then brought to `23d337f`, whose changes
-  touch none of the bank's inputs, and `make signoff NUM_CORES=14
-  SIGNOFF_BANK_CORES=2 SIGNOFF_TOP_CORES=12 SIGNOFF_RECORD=--record` started at
-  17:59 UTC, found the bank up to date, and ran the bank's sign-off (1 h 15 min
-  on 2 threads beside the top's flow) and the top's flow, which was stopped in
-  detailed routing at 21:16 UTC, after 77 min and three iterations (4,067
-  violations left). There is no release.
+  one. Since `2cd5613` the top's clock gates whose registers span more than
+  100 um are split by location before the tree (Specification, Clock trees).
+  r42 built the top on `8462822` with it through the tree (setup -74.6 ps after
+  its repair; r41 without the split: -125.8 ps) and global routing (no
+  overflow; setup -43.5 ps on 4 endpoints after its repair, worst the enable of
+  `_87893__split3`, a copy of the return unit's gate; r41: -51.8 ps on 6; hold
+  repaired), and stopped there for this stop. So the TAP and BIST change has no
+  finished layout yet, and the BIST run from the TAP and the four-state run have
+  not been made on a final netlist that contains it.
+- **`make signoff` from a clean checkout:** r41 ran it on `23d337f` (record
+  r41) and was stopped in the top's detailed routing; r42 ran its first steps
+  one by one (the bank's flow, 1 h 57 min on 14 threads; its sign-off run, 1 h
+  16 min on 2 threads beside the top's placement, 38.5 min), then the top's
+  tree (24.7 min) and global routing (38.7 min) on `2cd5613`. There is no
+  release.
 
 Figures below come from r40's whole sign-off run and its own checks on
-`6533a2b` for the top, and from r41's whole run for the bank, unless a row says
+`6533a2b` for the top, and from r41's whole run for the bank (r42's gave the same figures), unless a row says
 otherwise. The history is in `runs/history.rst` and the run records beside it;
 `runs/README.rst` has the table of runs.
 
@@ -58,9 +59,9 @@ rest are the project's own checks and targets, and a known limit.
 
 | item | best figure | cause, and what was tried |
 |---|---|---|
-| top setup, SS | -29.4 ps on 60 of 22,414 endpoints in func, bist and tap, 0.70 ns in all (r40); r41 after global routing: -51.8 ps on 6 | r40's worst is `head_local[1]` to `next_group[1]` in the return unit. r41's worst after global routing is the enable of the clock gate `_87893_` (r37's `_87418_`), which clocks 172 registers of the return unit through seven tree levels, so its clock comes 370 ps before that of `g_receive[1].u_receive.count[0]`, which launches its enable (own probe on the tree stage's database, -190.1 ps there); a split of the gate's registers was not tried |
+| top setup, SS | -29.4 ps on 60 of 22,414 endpoints in func, bist and tap, 0.70 ns in all (r40); r42 after global routing: -43.5 ps on 4 | r40's worst is `head_local[1]` to `next_group[1]` in the return unit. In r41 the worst after global routing (-51.8 ps) was the enable of the clock gate `_87893_`, which clocked 172 registers over 293 um of the south strip through seven tree levels, so its clock came 370 ps before that of the register launching its enable. Since `2cd5613` such gates are split by location: in r42 `_87893_`'s enable has -17.1 ps after the tree (own probe; r41 -190.1 ps), and its largest copy `_87893__split3` (86 registers) ends the worst path after global routing; the gates of `u_agu.cur_first` and `cur_stride[2]` come next after the tree (-42.7 and -30.7 ps) |
 | top output setup, SS | -30.2 ps on 4 of 966 outputs in func and bist, `scan_out[5]` (r40) | `scan_out[5]` comes from the chain-end latch `scan_lockup_5_out`, whose clock the ECO stage delayed (next row) |
-| top clocks, port skew | chain-end lockup latches up to 96.4 ps after the port registers' mean at SS, 63.4 ps at TT, in func and bist (r40) | their feeds' drivers stood 85 to 100 um away, and the ECO stage's clock slew step put a buffer behind four of them. Since `f738251` a feed reaches farther for an early enough tree net and puts a second buffer beside a far latch: in r41 the eight latches came within 18 ps of the mean after the tree and within 9 ps after global routing's moves (532 to 549 ps against 540 ps); not yet through routing and sign-off |
+| top clocks, port skew | chain-end lockup latches up to 96.4 ps after the port registers' mean at SS, 63.4 ps at TT, in func and bist (r40) | their feeds' drivers stood 85 to 100 um away, and the ECO stage's clock slew step put a buffer behind four of them. Since `f738251` a feed reaches farther for an early enough tree net and puts a second buffer beside a far latch: in r41 the eight latches came within 18 ps of the mean after the tree and within 9 ps after global routing's moves (532 to 549 ps against 540 ps); in r42 within 11 ps after the tree and 522 to 575 ps against 530 ps after global routing; not yet through routing and sign-off |
 | top data slew | 42 pins over 320 ps at SS, 23 at TT, 31 at FF, worst 0.349 ns (r40) | long nets left after the ECO stage's design repair; a size-up of their drivers is in the code and off (r35's try) |
 | top DRC | 535 `M4.W.3` markers on the kit macros' pins inside the bank (r40) | a `tool:` row: the deck leaves the macros inside the bank's GDS empty; tried again with signoff 1.6d, same kind of markers. `scripts/checks/nested_pins.py` stands in and passes 535 of 535 |
 | own scan structure | the mid-chain lockup latch `scan_lockup_0_0` is a `DLLx2` (r40); the plan has `DLLx1` | the tree stage's repair sized it up; since `f738251` that repair keeps latches from resizing, as the later stages do; not yet through a whole run |
