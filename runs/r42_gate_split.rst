@@ -16,8 +16,9 @@ by one so that the top's tree could start from a new commit. The clone was then
 brought to ``2cd5613``, which splits the top's widest clock gates before the tree
 (``flow/scripts/gate_split.tcl``, ``VMU_GATE_SPLIT_SPAN = 100``) and touches no
 input of the bank or of the top's synthesis and placement, and ran ``make top-cts
-top-grt NUM_CORES=14``. The run stopped after global routing for the session's
-stop: no detailed routing, ECO pass, top sign-off run or own check ran on r42.
+top-grt NUM_CORES=14``, then ``make top-route NUM_CORES=14`` from 03:03 UTC, which
+was stopped inside its first iteration for the session's stop. No ECO pass, top
+sign-off run or own check ran on r42.
 A clean-clone ``.ci/run`` ran beside the bank's flow (``nice -n 19``) on
 ``7d908b3`` and passed (60 min 29 s).
 
@@ -39,6 +40,9 @@ top synthesis to placement            38.5 min (global placement 19.5 min,
                                       ``place_repair.tcl`` 2.8 min)
 top tree stage                        24.7 min
 top global routing and its repair     38.7 min (``grt_repair.tcl`` 29.5 min)
+top detailed routing (14 threads)     stopped at 03:29 UTC after 25 min, inside
+                                      iteration 0 (17,414 violations at 80% of
+                                      it)
 ====================================  ===========================================
 
 The top's placement ended at 00:41 UTC and its tree started at 01:57 UTC; the
@@ -152,7 +156,7 @@ ps after the balance was not traced.
 Not run or not judged
 ---------------------
 
-* The top's detailed routing, ECO passes and GDS, its whole sign-off run, the
+* The top's detailed routing (stopped), ECO passes and GDS, its whole sign-off run, the
   own checks (netlist scan, four-state and BIST runs, scan structure, flat
   timing, targets, the DRC stand-in) and ``make views`` did not run on r42.
 * The gate enables after global routing were read only from the repair's summary

@@ -37,7 +37,8 @@ The design is not signed off, and release 1.0 has not been made.
   its repair; r41 without the split: -125.8 ps) and global routing (no
   overflow; setup -43.5 ps on 4 endpoints after its repair, worst the enable of
   `_87893__split3`, a copy of the return unit's gate; r41: -51.8 ps on 6; hold
-  repaired), and stopped there for this stop. So the TAP and BIST change has no
+  repaired); its detailed routing was stopped in its first iteration for this
+  stop. So the TAP and BIST change has no
   finished layout yet, and the BIST run from the TAP and the four-state run have
   not been made on a final netlist that contains it.
 - **`make signoff` from a clean checkout:** r41 ran it on `23d337f` (record
