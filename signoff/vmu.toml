@@ -90,9 +90,11 @@ names = ["axi_rid[*]", "axi_bid[*]", "axi_rlast", "reg_addr[0]", "reg_addr[1]", 
 reason = "every AXI ID is 0 and responses come in order, so IDs are not compared, and the two read beats are counted; the register port ignores address bits 1:0, and only CONTROL bits 1:0 are writable"
 
 # Clock-domain crossings
+# Registers are named as in the synthesised netlist, where a register that drives
+# a module output takes the output's name (u_tap.mbist_status_req, u_bist.status).
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist.status_ack", "u_tap.status_req", "u_tap.mbist_start", "u_regs.u_port.xfer_req", "u_regs.u_file.xfer_ack"]
+from = ["u_bist.status_ack", "u_tap.mbist_status_req", "u_tap.mbist_start", "u_regs.u_port.xfer_req", "u_regs.u_file.xfer_ack"]
 reason = "two-flop synchronisers: the BIST status handshake's acknowledge into tck and its request into clk, the TAP's start into clk, and the register port's request into clk and its acknowledge into reg_clk"
 
 [[crossing]]
@@ -107,14 +109,14 @@ reason = "held by the clk side from the cycle it raises xfer_ack; the register p
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist.status_hold"]
+from = ["u_bist.status"]
 reason = "the BIST controller's status word, held while the TAP's synchronised request is high; the TAP loads it on its synchronised acknowledge, so every bit comes from one clk cycle"
 
 # Resets
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-to = ["u_tap.dr_shift", "u_tap.instruction", "u_tap.ir_shift", "u_tap.mbist_start", "u_tap.state", "u_tap.status_req", "u_tap.status_word", "u_tap.tdo"]
+to = ["u_tap.dr_shift", "u_tap.instruction", "u_tap.ir_shift", "u_tap.mbist_start", "u_tap.state", "u_tap.mbist_status_req", "u_tap.status_word", "u_tap.tdo"]
 reason = "the TAP's registers take trst_n as an asynchronous reset, so the TAP resets with tck stopped (IEEE 1149.1)"
 
 [[crossing]]
