@@ -210,9 +210,11 @@ The TAP follows IEEE 1149.1 and answers IDCODE 32'h1564_D001 after ``trst_n``.
 It serves this block alone and is not chip boundary scan, and the chip can reach
 it through its TAP network or bring it to pins. A memory test is MBIST_START
 followed by MBIST_STATUS, as the Test chapter describes step by step. The
-testbench's ``bist`` run takes 3,604 core cycles from the first ``tck`` of the
-start to the end of the status read, and the run on r36's final netlist 3,658
-with its TAP scans. The order and length of each scan chain are listed in
+testbench's ``bist`` run takes 3,753 core cycles from the first ``tck`` of the
+start to the end of the status read, waiting the 118 ``tck`` cycles of the Test
+chapter's step 3 (the bench figure ``bist_cycles`` of r42's whole sign-off run,
+on the RTL of ``8462822``). The run on the final netlist is given in the Test
+chapter, section Memory BIST. The order and length of each scan chain are listed in
 ``vmu_scan_order.txt``. When a start is taken or refused is given in the
 Interface chapter, section Test access port.
 
@@ -279,39 +281,67 @@ before the denser straps over the tags: 1.77% and 1.88%).
 Store throughput
 ----------------
 
-The workload's store stream (32 unit-stride stores of 512 bytes over lines in the
-line buffer, with every partner ready) moves 9.31 bytes per cycle at the fabric.
-The bench counts the 16,384 strobed bytes of its W transfers over 1,759 cycles,
-from the cycle of the first W transfer to that of the last, both included
-(``signoff run signoff/vmu.toml --only lock,design,bench`` on commit
-``6845fa1``). The fabric's W channel takes 32 bytes per cycle. We list this as a
-known limit. Two of its causes lie in the write path, and part of the loss comes
-before it.
+A store stream's rate at the fabric depends on which of its lines are in the
+line buffer and on how soon the fabric answers each write with B. Each figure
+below is the strobed bytes of the stream's W transfers over the cycles from the
+first W transfer to the last, both included, in the top-level bench on the RTL
+of ``8462822``, with every lane offering each store beat at once and ``awready``
+and ``wready`` always high. The stream is the workload's: 32 unit-stride stores
+of 64 8-byte elements over the 16 blocks of 512 bytes of two pages, each block
+stored twice in turn, 16,384 bytes in 1,024 W transfers.
 
-The first is by design. Each drain is one 16-byte slice and leaves as a
+==============================================  ============  ==================
+lines of the stream in the line buffer          B after W     bytes per cycle
+==============================================  ============  ==================
+all 128                                         1 cycle       15.97 (1,026
+                                                              cycles)
+all 128                                         4 to 6        13.27 (1,235)
+                                                cycles
+none (flushed before the stream)                4 to 6        8.36 (1,960)
+                                                cycles
+72 of 128 (the workload's own stream, right     4 to 6        9.31 (1,759)
+after its peak phase of cold refills)           cycles
+==============================================  ============  ==================
+
+The first three rows come from the store stream probe
+(``tests/cases/store_stream/run.sh``), which loads the 16 blocks, flushes for
+the third row, and then runs the stream. The last row is the bench's own figure
+``store_bytes_per_cycle`` (r42's whole sign-off run), and the probe counts the
+56 lines that its stream finds missing. So with every line resident, every
+partner ready and B one cycle after W, a store stream moves 15.97 bytes per
+cycle, one drain per cycle. The fabric's W channel takes 32 bytes per cycle. We
+list this as a known limit. Its cap lies in the write path, and B latency and
+store misses lower the rate below the cap.
+
+The cap is by design. Each drain is one 16-byte slice and leaves as a
 single-beat AXI write, with half of the 256-bit beat strobed, and the write path
 takes at most one drain per cycle. That caps a store stream at 16 bytes per
-cycle (Specification, Throughput), and the memory side's own testbench reaches
-it with drains waiting in all four banks.
+cycle (Specification, Throughput), which the first row reaches.
 
-The second is the physical tag port. A store hit reads its PPN from the
-physical tags, which give one read per cycle and serve the miss checks first.
-When a drain's read is refused, the drain reads again once it is at the head of
-the write path's two-slot queue. That read takes the port in the cycle in which
-the next drain is taken, so the next drain's own read is lost and it must read
-at the head as well. From then on the queue alternates a read cycle and a cycle
-in which the head leaves, which is one slice every two cycles, until the banks
-run out of drains. The store misses of the measured stream start this pattern
-with their checks.
+Each write holds one of the write path's eight pending-write entries from the
+cycle it leaves until its B response, and the write path sends no drain while
+all eight are held. This is the only place where the write path waits for B, so
+the loss of the second row against the first comes from these entries.
 
-The bench's ``+trace`` gives the split. Of the 1,023 intervals between W
-transfers, 620 are one cycle, 314 are two cycles (mostly the alternation, 314
-cycles lost), and 89 are longer, with 421 cycles lost. In those longer gaps no
-bank had a drain to offer (seen with a monitor on the write path's inputs in a
-separate build of the same run). They follow pauses of 11 to 23 cycles in the
-lanes' store data, about two in each command, some of them while all four banks
-had drains waiting at the write path. What holds back the rest of those pauses lies
-before the write path and was not traced further.
+A store miss takes the physical tag port for its checks. A store hit reads its
+PPN from the physical tags, which give one read per cycle and serve the miss
+checks first. When a drain's read is refused, the drain reads again once it is
+at the head of the write path's two-slot queue. That read takes the port in the
+cycle in which the next drain is taken, so the next drain's own read is lost and
+it must read at the head as well. From then on the queue alternates a read
+cycle and a cycle in which the head leaves, which is one slice every two
+cycles, until the banks run out of drains.
+
+The bench's ``+trace`` (r42's bench build) gives the split of the workload's
+stream (last row). Of
+its 1,023 intervals between W transfers, 620 are one cycle, 314 are two cycles
+(mostly the alternation, 314 cycles lost), and 89 are longer, with 421 cycles
+lost. In those longer gaps no bank had a drain to offer, as a monitor on the
+write path's inputs showed in a separate build of the same run on ``6845fa1``,
+which gave the same 1,759 cycles and the same split. They follow pauses of 11 to
+23 cycles in the lanes' store data, about two in each command, some of them
+while all four banks had drains waiting at the write path. What holds back the
+rest of those pauses lies before the write path and was not traced further.
 
 Assumptions
 -----------

@@ -69,7 +69,7 @@ rest are the project's own checks and targets, and a known limit.
 | own targets | the bank's slow view 47.1 ps from its tree against 47 (r40 with r38's bank); the registers at the banks' pins pass at 44.5 ps (r36: 59.2) | the bank's latest clock sink was its own chain-end latch `scan_lockup_4_out`; `f738251` also moves the bank's feeds, and r41's bank is built with it; its views have not yet been through the targets |
 | own flat timing | setup -92.0 ps at SS in func, bist and tap, hold -1.0 ps at FF (r40) | the worst path runs from `u_front.u_agu.store_amount_q[0]` into `u_bank3/in_wdata[93]`, which the top's run, timing the bank by its views, does not report among its misses; which view or extraction differs was not found |
 | BIST status handshake | no sign-off or bench check of the handshake at the pins beyond the captured words | the top draw's mutant 18 (the controller's synchronised request inverted) survives the top-level bench, since it only makes the TAP's copy fresher; the BIST unit bench checks the handshake cycle by cycle and catches it |
-| store stream | 9.31 bytes per cycle against the fabric's 32 | a known limit of the write path (Integration notes, Store throughput) |
+| store stream | 15.97 bytes per cycle with every line resident, every partner ready and B one cycle after W, against the fabric's 32 | a known limit of the write path, which takes one 16-byte drain per cycle; B latency and store misses lower the rate further (Integration notes, Store throughput) |
 
 The mutant proofs rest on three rules of the units' surroundings: the reset
 rule is proved in functional mode; the two broadcast rules are checked in every
@@ -84,8 +84,8 @@ the miss queue's RTL.
 | hit elements per cycle, no bank conflicts | at least 4 | 4 | bench, r41's bank run |
 | load hit latency, command to lane | at most 10 cycles | 10, for a first beat looked up in one cycle (Specification, Pipeline) | bench, r41's bank run |
 | miss with a TLB hit, command to AR | at most 11 cycles | 10 | bench, r41's bank run |
-| store stream | (fabric 32 bytes per cycle) | 9.31 bytes per cycle, strobed bytes from the first W transfer to the last | bench, r41's bank run |
-| March C- from the TAP, every macro reported | under 5,000 cycles | 3,753 (bench, waiting the documented 118 `tck`); 3,658 on r40's final netlist, before `8462822` | bench on `d6d0db6`; own netlist BIST on r40 |
+| store stream | (fabric 32 bytes per cycle) | 15.97 bytes per cycle with every line resident, every partner ready and B one cycle after W, strobed bytes from the first W transfer to the last; under other conditions in Integration notes, Store throughput | store stream probe (`tests/cases/store_stream/run.sh`) on the RTL of `8462822` |
+| March C- from the TAP, every macro reported | under 5,000 cycles | met in the bench (Integration notes, Test) and on r42's final netlists (Test, Memory BIST) | bench in r42's whole sign-off run; own netlist BIST on r42 |
 | bench runs passing | every run | 17 of 17 on the RTL; gate-level runs: every one in r41's bank run, 24 of 24 in r40's top run (before `8462822`) | `d6d0db6`, r41 bank, r40 |
 | coverage of lines and branches | 90% | top 99.6% and 99.1%, bank 98.7% and 97.1% | top on `d6d0db6`, bank r41 |
 | mutants | every one caught or shown equivalent | top 96.7% (29 of 30) and 95% of the control mutants, bank 100% and 90%; survivors 100 (top), 94 and 102 (bank) proved equivalent, each under one stated rule (`make formal`); the top's survivor 18 is caught by the BIST unit bench, not by the top-level bench | top on `d6d0db6`, bank r41; proofs in CI on `d6d0db6` |
