@@ -117,7 +117,7 @@ cycle. This holds for every unit-stride load, and for up to four elements in
 different banks. Each further cycle of lookups for that beat adds one cycle,
 because a bank takes one element per cycle. For example, a strided load from a
 16-byte aligned base with the stride equal to the element size has every element
-of its first beat in bank 0, so that beat arrives in cycle 11, 13, 17 or 25 for
+of its first beat in one bank, so that beat arrives in cycle 11, 13, 17 or 25 for
 8-, 4-, 2- or 1-byte elements.
 
 A macro samples its address at the clock edge and drives its read data about
