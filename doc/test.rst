@@ -10,9 +10,11 @@ The TAP is not on any chain, and the BIST needs no scan.
 Everything an integrator or a test engineer needs for a given netlist is written
 by ``make test-description``, which runs ``scripts/test_description.tcl`` on the
 final netlists of both levels and on the log of the BIST simulation
-(``make netlist-bist``). Nothing it writes is kept in the repository. The
+(``make netlist-bist``). Nothing it writes is kept in the repository. The scan
 figures in this chapter come from the final netlists of runs r36 (top) and r13
-(bank), and the BIST simulation on them.
+(bank). The macro map and the BIST figures come from run r42's final netlists
+(the top laid out on ``2cd5613`` and its bank), the first laid out with the TAP
+and BIST controller of ``8462822``, and the BIST simulation on them.
 
 ===================================================  ============================================================
 file in ``build/test-description/``                  content
@@ -101,7 +103,7 @@ passed, and all pass bits read 0 until done is set. The TAP fetches the
 controller's whole status word through a request and acknowledge handshake, so
 each capture shows one state of the controller (running, the finished run or
 cleared), a few ``tck`` cycles old. The macro behind each bit
-was traced in the r36 netlist from the controller's pass register through the
+was traced in r42's netlists from the controller's pass register through the
 wrapper's fail flag to the macro, and it follows the macro numbers in the
 Interface chapter, section Test access port.
 
@@ -144,11 +146,11 @@ The sequence from the TAP pins is:
 5. Shift a 0 into MBIST_START before the next run, since only a rising edge
    starts one.
 
-On the r36 top and r13 bank netlists, steps 2 to 4 took 3,658 core cycles
+On r42's top and bank netlists, steps 2 to 4 took 3,786 core cycles
 (limit 5,000), with done at the first read. The simulation then ran March C-
 twice more, once with read bit 200 of the TLB stuck at 0 through
 ``vmu_ram_fault_pkg`` and once with read bit 0 of ``u_bank2``'s way 1 tag macro
 forced to 0. Each fault was reported at bit 24 and bit 13 alone. The whole check
-(tracing, compile and three runs) took 315 s. It runs at zero cell
+(tracing, compile and three runs) took 521 s. It runs at zero cell
 delay, so timing at core speed rests on the ``bist`` mode sign-off, and a
 refused start is checked only in the RTL bench.
