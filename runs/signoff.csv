@@ -1,5 +1,5 @@
 name,figure,value
-vmu,bench_bist_cycles,3604
+vmu,bench_bist_cycles,3753
 vmu,bench_hit_bytes_per_cycle,64
 vmu,bench_hit_elements_per_cycle,4
 vmu,bench_load_hit_latency_cycles,10
@@ -7,19 +7,19 @@ vmu,bench_miss_address_latency_cycles,10
 vmu,bench_peak_from_ns,1673.9
 vmu,bench_peak_to_ns,3952.3
 vmu,bench_store_bytes_per_cycle,9.31
-vmu,cell_area_um2,8774.19
+vmu,cell_area_um2,8891.92
 vmu,core_area_um2,77696.2
 vmu,die_area_um2,78979.3
-vmu,excepted_endpoints,1366
+vmu,excepted_endpoints,1582
 vmu,exceptions,17
-vmu,hold_slack_ns,0.005018
+vmu,hold_slack_ns,-0.007323
 vmu,max_delays_ns,0.938
 vmu,period_ns,0.938
-vmu,power_mw,170.322
-vmu,setup_slack_ns,-0.030175
-vmu,synth_cells,51214
-vmu,timed_endpoints,93760
-vmu,wire_length_um,855142
+vmu,power_mw,170.761
+vmu,setup_slack_ns,-0.185144
+vmu,synth_cells,51497
+vmu,timed_endpoints,94300
+vmu,wire_length_um,864595
 vmu_bank,bench_bist_cycles,3753
 vmu_bank,bench_hit_bytes_per_cycle,64
 vmu_bank,bench_hit_elements_per_cycle,4
