@@ -9,7 +9,7 @@ write through. It is built in ASAP7 at 1.066 GHz with 25 SRAM macros, scan, an
 IEEE 1149.1 TAP and a March C- memory BIST, as one top level (`vmu`) with four
 identical hardened bank partitions (`vmu_bank`) on a 397.44 x 198.72 um die.
 
-![The top after routing and its ECO passes, run r40](runs/pictures/r40_top_routed.png)
+![The top after routing and its ECO passes, run r42](runs/pictures/r42_top_routed.png)
 
 ## Status
 
@@ -22,53 +22,47 @@ The design is not signed off, and release 1.0 has not been made.
   `tck` periods and with `tck` stopped low; MBIST_STATUS captured at 116
   offsets of `rst_n` around Capture-DR). Bench, coverage, mutants, the mutant
   proofs, the unit benches and the four-state reset run pass on `d6d0db6`.
-- **Bank: signed off.** Runs r41 and r42 each built the bank, and the top as
-  far as global routing, from a clean clone. r42's bank, built on `7d908b3` (the RTL of `8462822`), ends its whole
+- **Bank: signed off.** Runs r41 and r42 each built the bank from a clean clone.
+  r42's bank, built on `7d908b3` (the RTL of `8462822`), ends its whole
   sign-off run with `--record` in `SIGNOFF PASS` (27 checks; setup +6.0 ps,
   hold +7.3 ps, IR 0.69%), the same figures as r41's.
-- **Top: not signed off.** The last whole sign-off run of the top is r40's, on
-  the RTL before `8462822`: `SIGNOFF FAIL` on the clocks check (port skew of the
-  chain-end lockup latches), with setup -29.4 ps, output setup -30.2 ps, slew and
-  the DRC tool row on their rows; hold passed. Its databases are gone with the
-  build machine's cache, and `signoff/pending` names r40's failing items one by
-  one. Since `2cd5613` the top's clock gates whose registers span more than
-  100 um are split by location before the tree (Specification, Clock trees).
-  r42 built the top on `8462822` with it through the tree (setup -74.6 ps after
-  its repair; r41 without the split: -125.8 ps) and global routing (no
-  overflow; setup -43.5 ps on 4 endpoints after its repair, worst the enable of
-  `_87893__split3`, a copy of the return unit's gate; r41: -51.8 ps on 6; hold
-  repaired); its detailed routing was stopped in its first iteration for this
-  stop. So the TAP and BIST change has no
-  finished layout yet, and the BIST run from the TAP and the four-state run have
-  not been made on a final netlist that contains it.
-- **`make signoff` from a clean checkout:** r41 ran it on `23d337f` (record
-  r41) and was stopped in the top's detailed routing; r42 ran its first steps
-  one by one (the bank's flow, 1 h 57 min on 14 threads; its sign-off run, 1 h
-  16 min on 2 threads beside the top's placement, 38.5 min), then the top's
-  tree (24.7 min) and global routing (38.7 min) on `2cd5613`. There is no
-  release.
+- **Top: not signed off.** r42 is the first layout of the top with the TAP and
+  BIST change: built from a clean clone on `2cd5613`, which splits the widest
+  clock gates by location before the tree (Specification, Clock trees), through
+  detailed routing (0 violations), two ECO passes and GDS. Its whole sign-off
+  run on `1420554` ends in `SIGNOFF OPEN`: every item that fails is on its row
+  in `signoff/pending`. Setup misses by -185.1 ps on 234 endpoints, behind the
+  split gate `_87893__split3` (Open items); one scan endpoint misses hold by
+  -7.3 ps at FF; 6 pins are over the slew limit; DRC keeps its `tool:` row.
+  Crossings, clocks (the chain-end latches' port skew, r40's miss), output
+  setup, LVS, IR, power, the gate-level runs and the other checks pass. On
+  r42's final netlists the BIST run from the TAP, the four-state reset run and
+  the scan runs pass.
+- **`make signoff` from a clean checkout:** r41 ran it on `23d337f` and was
+  stopped in the top's detailed routing; r42 ran its steps one by one (record
+  r42). There is no release.
 
-Figures below come from r40's whole sign-off run and its own checks on
-`6533a2b` for the top, and from r41's whole run for the bank (r42's gave the same figures), unless a row says
-otherwise. The history is in `runs/history.rst` and the run records beside it;
-`runs/README.rst` has the table of runs.
+Figures below come from r42's whole sign-off run on `1420554` (the layout of
+`2cd5613`) and its own checks for the top, and from r41's whole run for the
+bank (r42's gave the same figures), unless a row says otherwise. The history is
+in `runs/history.rst` and the run records beside it; `runs/README.rst` has the
+table of runs.
 
 ### Open items
 
-The first five are sign-off items, each with its rows in `signoff/pending`; the
+The first four are sign-off items, each with its rows in `signoff/pending`; the
 rest are the project's own checks and targets, and a known limit.
 
 | item | best figure | cause, and what was tried |
 |---|---|---|
-| top setup, SS | -29.4 ps on 60 of 22,414 endpoints in func, bist and tap, 0.70 ns in all (r40); r42 after global routing: -43.5 ps on 4 | r40's worst is `head_local[1]` to `next_group[1]` in the return unit. In r41 the worst after global routing (-51.8 ps) was the enable of the clock gate `_87893_`, which clocked 172 registers over 293 um of the south strip through seven tree levels, so its clock came 370 ps before that of the register launching its enable. Since `2cd5613` such gates are split by location: in r42 `_87893_`'s enable has -17.1 ps after the tree (own probe; r41 -190.1 ps), and its largest copy `_87893__split3` (86 registers) ends the worst path after global routing; the gates of `u_agu.cur_first` and `cur_stride[2]` come next after the tree (-42.7 and -30.7 ps) |
-| top output setup, SS | -30.2 ps on 4 of 966 outputs in func and bist, `scan_out[5]` (r40) | `scan_out[5]` comes from the chain-end latch `scan_lockup_5_out`, whose clock the ECO stage delayed (next row) |
-| top clocks, port skew | chain-end lockup latches up to 96.4 ps after the port registers' mean at SS, 63.4 ps at TT, in func and bist (r40) | their feeds' drivers stood 85 to 100 um away, and the ECO stage's clock slew step put a buffer behind four of them. Since `f738251` a feed reaches farther for an early enough tree net and puts a second buffer beside a far latch: in r41 the eight latches came within 18 ps of the mean after the tree and within 9 ps after global routing's moves (532 to 549 ps against 540 ps); in r42 within 11 ps after the tree and 522 to 575 ps against 530 ps after global routing; not yet through routing and sign-off |
-| top data slew | 42 pins over 320 ps at SS, 23 at TT, 31 at FF, worst 0.349 ns (r40) | long nets left after the ECO stage's design repair; a size-up of their drivers is in the code and off (r35's try) |
-| top DRC | 535 `M4.W.3` markers on the kit macros' pins inside the bank (r40) | a `tool:` row: the deck leaves the macros inside the bank's GDS empty; tried again with signoff 1.6d, same kind of markers. `scripts/checks/nested_pins.py` stands in and passes 535 of 535 |
-| own scan structure | the mid-chain lockup latch `scan_lockup_0_0` is a `DLLx2` (r40); the plan has `DLLx1` | the tree stage's repair sized it up; since `f738251` that repair keeps latches from resizing, as the later stages do; not yet through a whole run |
-| own targets | the bank's slow view 47.1 ps from its tree against 47 (r40 with r38's bank); the registers at the banks' pins pass at 44.5 ps (r36: 59.2) | the bank's latest clock sink was its own chain-end latch `scan_lockup_4_out`; `f738251` also moves the bank's feeds, and r41's bank is built with it; its views have not yet been through the targets |
-| own flat timing | setup -92.0 ps at SS in func, bist and tap, hold -1.0 ps at FF (r40) | the worst path runs from `u_front.u_agu.store_amount_q[0]` into `u_bank3/in_wdata[93]`, which the top's run, timing the bank by its views, does not report among its misses; which view or extraction differs was not found |
+| top setup, SS | -185.1 ps on 234 of 22,520 endpoints in func, bist and tap, 8.54 ns in all (r42); r40, without the gate split and before `8462822`: -29.4 ps on 60 | the worst path runs from the return unit's `head_bank[0][1]` to the clock gating check of `_87893__split3`, a copy that the split (`2cd5613`) made of the gate `_87893_`. The split leaves groups of fewer than twice 16 registers whole, so the original gate kept far return unit registers (`finish_slot[0..2]` at x = 14 um, 689 ps after global routing's balance; `head_*` near 594 ps) that launch the copy's enable, while the copy's clock pin is early. The ECO stage's clock slew buffers on that branch delayed them further (-111 ps after its first pass, -174 ps after its second). Mending it needs a new tree, which was not run (record r42) |
+| top hold | -7.3 ps at FF and -0.8 ps at TT on one endpoint in every mode (r42) | the scan path from `head_bank[0][0]` to `head_bank[0][1]/SI`, which the ECO stage's last hold repair timed at +5.1 ps with its own parasitics; the difference was not traced |
+| top data slew | 6 pins over 320 ps at SS, worst 0.330 ns (r42; r40: 42 pins) | long nets left after the ECO stage's design repair; a size-up of their drivers is in the code and off (r35's try) |
+| top DRC | 525 `M4.W.3` markers on the kit macros' pins inside the bank (r42) | a `tool:` row: the deck leaves the macros inside the bank's GDS empty; tried again on r42's GDS with signoff 1.6d, same kind of markers. `scripts/checks/nested_pins.py` stands in and passes 525 of 525 |
+| own targets | the bank's slow view and the bank's tree differ by 47.7 ps at their latest sinks, against 47 ps (r42: the view 237.1 to 306.5 ps, the tree at its final stage 253.5 to 354.2 ps, latest sink `u_queue.entry_data[2][41]`); the registers at the banks' pins pass at 41.3 ps | not mended; the fast view is within 20.6 ps |
+| own flat timing | setup -185.1 ps at SS in func, bist and tap, hold -7.3 ps at FF (r42) | the same worst paths as the sign-off run's; r40's gap between flat and sign-off setup (-92.0 against -29.4 ps) is not seen on r42 |
 | BIST status handshake | no sign-off or bench check of the handshake at the pins beyond the captured words | the top draw's mutant 18 (the controller's synchronised request inverted) survives the top-level bench, since it only makes the TAP's copy fresher; the BIST unit bench checks the handshake cycle by cycle and catches it |
+| top mutant 29 | survives in r42's whole run: the reset of `u_bank1`'s data wrapper fail flag held inactive (`rtl/lib/vmu_sram_256x128.sv`, line 57) | no test catches it and no proof covers it. Reading the RTL, every BIST run clears the fail flags (`bist_clear`, in DRAIN) before the controller loads its pass bits, and the pass bits read 0 until done, so the flag's reset may not be visible at the ports; that is not proved. The mutants run on `d6d0db6` left only survivor 18 of this draw; why 29 survives now was not traced |
 | store stream | 15.97 bytes per cycle with every line resident, every partner ready and B one cycle after W, against the fabric's 32 | a known limit of the write path, which takes one 16-byte drain per cycle; B latency and store misses lower the rate further (Integration notes, Store throughput) |
 
 The mutant proofs rest on three rules of the units' surroundings: the reset
@@ -86,35 +80,35 @@ the miss queue's RTL.
 | miss with a TLB hit, command to AR | at most 11 cycles | 10 | bench, r41's bank run |
 | store stream | (fabric 32 bytes per cycle) | 15.97 bytes per cycle with every line resident, every partner ready and B one cycle after W, strobed bytes from the first W transfer to the last; under other conditions in Integration notes, Store throughput | store stream probe (`tests/cases/store_stream/run.sh`) on the RTL of `8462822` |
 | March C- from the TAP, every macro reported | under 5,000 cycles | met in the bench (Integration notes, Test) and on r42's final netlists (Test, Memory BIST) | bench in r42's whole sign-off run; own netlist BIST on r42 |
-| bench runs passing | every run | 17 of 17 on the RTL; gate-level runs: every one in r41's bank run, 24 of 24 in r40's top run (before `8462822`) | `d6d0db6`, r41 bank, r40 |
-| coverage of lines and branches | 90% | top 99.6% and 99.1%, bank 98.7% and 97.1% | top on `d6d0db6`, bank r41 |
-| mutants | every one caught or shown equivalent | top 96.7% (29 of 30) and 95% of the control mutants, bank 100% and 90%; survivors 100 (top), 94 and 102 (bank) proved equivalent, each under one stated rule (`make formal`); the top's survivor 18 is caught by the BIST unit bench, not by the top-level bench | top on `d6d0db6`, bank r41; proofs in CI on `d6d0db6` |
+| bench runs passing | every run | 17 of 17 on the RTL; gate-level runs: every one in r41's bank run, 24 of 24 in r42's top run | `d6d0db6`, r41 bank, r42 whole run |
+| coverage of lines and branches | 90% | top 99.6% and 99.1%, bank 98.7% and 97.1% | top r42 whole run, bank r41 |
+| mutants | every one caught or shown equivalent | top 93.3% (28 of 30, and 1 that the check proved equivalent) and 95% of the control mutants, bank 100% and 90%; survivors 100 (top), 94 and 102 (bank) proved equivalent, each under one stated rule (`make formal`); the top's survivor 18 is caught by the BIST unit bench, not by the top-level bench; the top's survivor 29 has neither a test nor a proof (Open items) | top r42 whole run, bank r41; proofs in CI on `d6d0db6` |
 | cells per bank after synthesis | about 24,000 | 23,316 (21,062 without buffers and ties) | r41 |
-| top cells after synthesis, buffers and ties aside | at most 48,000 | 47,680 | r40 whole run |
-| placed cells, both levels | about 194,000, within 10% (the requirement's estimate: about 112,000) | 180,336 | own targets, r40 with r38's bank |
-| die | 2:1, at most 80,000 um2 | 397.44 x 198.72 um, 78,979 um2 | goals, r40 whole run |
-| channels between banks | at most 10 um | 8.208 um | own targets, r40 |
-| bank starting utilization | 56% | 56.4% | own targets, r40 |
-| SLVT share of cells | at most 32% | bank 16.6%, top 8.1%, both 13.6% | own targets, r40 with r38's bank |
-| scan chains | 8 per level, within 2% | bank 0.19%, top 0.08% apart | own targets, r40 |
-| lockup latches where a chain changes clock tree | every such place | bank: none missing; top: one not counted, `scan_lockup_0_0`, which the tree stage sized up to `DLLx2` | own targets, r40 |
+| top cells after synthesis, buffers and ties aside | at most 48,000 | 47,916 | r42 whole run |
+| placed cells, both levels | about 194,000, within 10% (the requirement's estimate: about 112,000) | 180,907 | own targets, r42 |
+| die | 2:1, at most 80,000 um2 | 397.44 x 198.72 um, 78,979 um2 | goals, r42 whole run |
+| channels between banks | at most 10 um | 8.208 um | own targets, r42 |
+| bank starting utilization | 56% | 56.4% | own targets, r42 |
+| SLVT share of cells | at most 32% | bank 16.5%, top 7.6%, both 13.3% | own targets, r42 |
+| scan chains | 8 per level, within 2% | bank 0.19%, top 0.00% apart | own targets, r42 |
+| lockup latches where a chain changes clock tree | every such place | none missing at either level; every lockup latch a `DLLx1` | own targets and scan structure, r42 |
 | bank timing, SS and FF, every mode | 0 ps | setup +6.0 ps, hold +7.3 ps (r38: +8.2 ps, +6.8 ps) | r41 whole run |
 | bank IR drop | at most 0.7% | 0.688% | r41 whole run |
 | bank DRC, LVS, routing | no violation | none; `SIGNOFF PASS` | r41 whole run |
-| top global routing overflow | 0 | 0 | r40 |
-| top detailed routing | no violation | 0 in 36.1 min on 12 threads; both ECO routes 0 without a restart | r40 |
-| top setup, SS | 0 ps | -29.4 ps, 60 of 22,414 endpoints, 0.70 ns in all (r36: -88.0 ps, 274) | r40 whole run |
-| top hold, every mode and corner | 0 ps | passes, +5.0 ps at FF (r36: -3.0 ps) | r40 whole run |
-| top output setup | 0 ps | -30.2 ps on 4, `scan_out[5]` (r36: -3.9 ps on 7) | r40 whole run |
-| top clock port skew | at most 46.9 ps | 96.4 ps at SS, the chain-end lockup latches (r36 passed) | r40 whole run |
-| top clock pin slew at TT | at most 60 ps | within the limit on every pin (44.3 ps, sign-off's clock slew figure) | r40 whole run |
-| top data slew | at most 320 ps | 42 pins over at SS, 31 at FF, up to 349 ps | r40 whole run |
-| top IR drop | at most 1.7% | 1.50% (9.48 mV) | r40 whole run |
-| IR drop of both levels | at most 2.4% | 2.19% | own targets, r40 with r38's bank |
-| top DRC, LVS, routing | no violation | DRC: 535 markers on the kit macros' pins inside the bank (tool row, own stand-in passes); LVS and routing pass | r40 whole run |
-| registers on the banks' pins against the banks' port registers | at most 47 ps apart | 44.5 ps at SS, 34.1 ps at FF | own targets, r40 with r38's bank |
-| flat timing across the levels | 0 ps | setup -92.0 ps at SS in func, bist and tap, hold -1.0 ps at FF | own flat timing, r40 |
-| scan shift through every chain of the final netlists | passes | bank 548 shifts, top 3,380 | own netlist checks, r40 |
+| top global routing overflow | 0 | 0 | r42 |
+| top detailed routing | no violation | 0 after 7 iterations in 82.6 min on 14 threads; both ECO routes 0 | r42 |
+| top setup, SS | 0 ps | -185.1 ps, 234 of 22,520 endpoints, 8.54 ns in all (r40: -29.4 ps, 60) | r42 whole run |
+| top hold, every mode and corner | 0 ps | -7.3 ps at FF on one endpoint (r40: +5.0 ps) | r42 whole run |
+| top output setup | 0 ps | passes (r40: -30.2 ps on 4) | r42 whole run |
+| top clock port skew | at most 46.9 ps | 36.9 ps at SS, `scan_lockup_3_out` (r40: 96.4 ps) | r42 whole run |
+| top clock pin slew at TT | at most 60 ps | within the limit on every pin (44.2 ps, sign-off's clock slew figure) | r42 whole run |
+| top data slew | at most 320 ps | 6 pins over at SS, up to 330 ps | r42 whole run |
+| top IR drop | at most 1.7% | 1.50% (9.46 mV) | r42 whole run |
+| IR drop of both levels | at most 2.4% | 2.19% | own targets, r42 |
+| top DRC, LVS, routing | no violation | DRC: 525 markers on the kit macros' pins inside the bank (tool row, own stand-in passes); LVS and routing pass | r42 whole run |
+| registers on the banks' pins against the banks' port registers | at most 47 ps apart | 41.3 ps at SS, 25.5 ps at FF | own targets, r42 |
+| flat timing across the levels | 0 ps | setup -185.1 ps at SS in func, bist and tap, hold -7.3 ps at FF | own flat timing, r42 |
+| scan shift through every chain of the final netlists | passes | bank 548 shifts, top 3,383 | own netlist checks, r42 |
 
 ## Using the repository
 
