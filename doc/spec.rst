@@ -511,9 +511,8 @@ quantity                         at the freeze                   from
 ``REQ_DEPTH``                    9
 cells per bank after synthesis   23,316; 21,062 without          run r13
                                  buffers and ties
-top cells after synthesis        51,214; 47,680 without          synthesis of
-                                 buffers and ties; 10,144        ``3be73e0``
-                                 registers
+top cells after synthesis        51,497; 47,916 without          run r42's
+                                 buffers and ties                sign-off
 bank outline (um)                74.736 x 125.28
 die (um)                         374.976 x 207.36; 397.44 x      run r34
                                  198.72 from run r34
