@@ -350,10 +350,10 @@ of the status is only fresher and the pins show no difference. The BIST unit
 bench (``tests/periph/bist_tb.sv``) checks the handshake cycle by cycle and fails
 on it (tried on a scratch copy of the RTL). In r42's whole sign-off run on
 ``1420554`` (the same RTL and bench) the top's draw caught 28 of 30, with one
-more proved equivalent by the check, and survivor 29, the reset of ``u_bank1``'s
-data wrapper fail flag held inactive, was left with neither a test nor a proof.
-The run on ``d6d0db6`` reported only survivor 18 of this draw; why 29 survives
-here was not traced. Directed cases in run
+more proved equivalent by the check: its own proof of mutant 29, the reset of
+``u_bank1``'s data wrapper fail flag held inactive, wrote an empty log under its
+20 s CPU limit, so that run counted 29 as a survivor. The clean-clone CI run on
+``f56bbab`` proved 29 equivalent with the same check. Directed cases in run
 ``order`` were added for five survivors of earlier draws (run record "r19: the
 top routed, streamed and run through sign-off", section Mutant survivors). The
 three below cannot be reached from the ports, and ``make formal`` proves each of

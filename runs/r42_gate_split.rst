@@ -225,7 +225,10 @@ Crossings pass 14 of 14 and clocks 38 of 38. The mutants check passes (93.3% of
 the draw caught, 28 of 30 with 1 proved equivalent by the check; 95% of the
 control draw); survivors 18 (the BIST controller's synchronised status request
 inverted), 29 (the reset of ``u_bank1``'s data wrapper fail flag held inactive)
-and 100 (control). Its recorded figures are in ``runs/signoff.csv``.
+and 100 (control). The check's own equivalence proof of mutant 29 wrote an empty
+log under its 20 s CPU limit in this run; the clean-clone CI run on ``f56bbab``
+(the same RTL) proved it equivalent. Its recorded figures are in
+``runs/signoff.csv``.
 
 =========================================  =======================================
 item                                       r42
@@ -288,7 +291,5 @@ Not run or not judged
   and its worst endpoints.
 * Whether the split changed the scan hops' hold buffers was not separated: the
   stitch at global placement sees each gate whole.
-* Mutant 29, which survives the second run's mutants check, was neither given a
-  test nor proved equivalent.
 * Why the ECO stage's hold repair timed the hold endpoint at +5.1 ps while
   sign-off and the flat timing give -7.3 ps was not traced.

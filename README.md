@@ -62,7 +62,6 @@ rest are the project's own checks and targets, and a known limit.
 | own targets | the bank's slow view and the bank's tree differ by 47.7 ps at their latest sinks, against 47 ps (r42: the view 237.1 to 306.5 ps, the tree at its final stage 253.5 to 354.2 ps, latest sink `u_queue.entry_data[2][41]`); the registers at the banks' pins pass at 41.3 ps | not mended; the fast view is within 20.6 ps |
 | own flat timing | setup -185.1 ps at SS in func, bist and tap, hold -7.3 ps at FF (r42) | the same worst paths as the sign-off run's; r40's gap between flat and sign-off setup (-92.0 against -29.4 ps) is not seen on r42 |
 | BIST status handshake | no sign-off or bench check of the handshake at the pins beyond the captured words | the top draw's mutant 18 (the controller's synchronised request inverted) survives the top-level bench, since it only makes the TAP's copy fresher; the BIST unit bench checks the handshake cycle by cycle and catches it |
-| top mutant 29 | survives in r42's whole run: the reset of `u_bank1`'s data wrapper fail flag held inactive (`rtl/lib/vmu_sram_256x128.sv`, line 57) | no test catches it and no proof covers it. Reading the RTL, every BIST run clears the fail flags (`bist_clear`, in DRAIN) before the controller loads its pass bits, and the pass bits read 0 until done, so the flag's reset may not be visible at the ports; that is not proved. The mutants run on `d6d0db6` left only survivor 18 of this draw; why 29 survives now was not traced |
 | store stream | 15.97 bytes per cycle with every line resident, every partner ready and B one cycle after W, against the fabric's 32 | a known limit of the write path, which takes one 16-byte drain per cycle; B latency and store misses lower the rate further (Integration notes, Store throughput) |
 
 The mutant proofs rest on three rules of the units' surroundings: the reset
@@ -82,7 +81,7 @@ the miss queue's RTL.
 | March C- from the TAP, every macro reported | under 5,000 cycles | met in the bench (Integration notes, Test) and on r42's final netlists (Test, Memory BIST) | bench in r42's whole sign-off run; own netlist BIST on r42 |
 | bench runs passing | every run | 17 of 17 on the RTL; gate-level runs: every one in r41's bank run, 24 of 24 in r42's top run | `d6d0db6`, r41 bank, r42 whole run |
 | coverage of lines and branches | 90% | top 99.6% and 99.1%, bank 98.7% and 97.1% | top r42 whole run, bank r41 |
-| mutants | every one caught or shown equivalent | top 93.3% (28 of 30, and 1 that the check proved equivalent) and 95% of the control mutants, bank 100% and 90%; survivors 100 (top), 94 and 102 (bank) proved equivalent, each under one stated rule (`make formal`); the top's survivor 18 is caught by the BIST unit bench, not by the top-level bench; the top's survivor 29 has neither a test nor a proof (Open items) | top r42 whole run, bank r41; proofs in CI on `d6d0db6` |
+| mutants | every one caught or shown equivalent | top 96.7% (29 of 30, and 2 that the check proved equivalent) and 95% of the control mutants, bank 100% and 90%; survivors 100 (top), 94 and 102 (bank) proved equivalent, each under one stated rule (`make formal`); the top's survivor 18 is caught by the BIST unit bench, not by the top-level bench. In r42's whole run the check's own proof of mutant 29 (the reset of `u_bank1`'s data wrapper fail flag held inactive) wrote an empty log under its 20 s CPU limit, so that run counted 29 as a survivor (93.3%) | top in the clean-clone CI run on `f56bbab` and r42 whole run, bank r41; proofs in CI on `f56bbab` |
 | cells per bank after synthesis | about 24,000 | 23,316 (21,062 without buffers and ties) | r41 |
 | top cells after synthesis, buffers and ties aside | at most 48,000 | 47,916 | r42 whole run |
 | placed cells, both levels | about 194,000, within 10% (the requirement's estimate: about 112,000) | 180,907 | own targets, r42 |
