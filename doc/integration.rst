@@ -282,36 +282,50 @@ Store throughput
 ----------------
 
 A store stream's rate at the fabric depends on which of its lines are in the
-line buffer and on how soon the fabric answers each write with B. Each figure
-below is the strobed bytes of the stream's W transfers over the cycles from the
-first W transfer to the last, both included, in the top-level bench on the RTL
-of ``8462822``, with every lane offering each store beat at once and ``awready``
+line buffer, on how soon the fabric answers each write with B and, for lines
+that miss after a flush, on how soon the MMU answers. Each figure below is the
+strobed bytes of the stream's W transfers over the cycles from the first W
+transfer to the last, both included, in the top-level bench on the RTL of
+``8462822``, with every lane offering each store beat at once and ``awready``
 and ``wready`` always high. The stream is the workload's: 32 unit-stride stores
 of 64 8-byte elements over the 16 blocks of 512 bytes of two pages, each block
-stored twice in turn, 16,384 bytes in 1,024 W transfers.
+stored twice in turn, 16,384 bytes in 1,024 W transfers. B is counted from the
+W handshake to the B handshake, and the MMU from the request handshake to the
+response handshake. The bench's fabric and MMU models raise their response in
+the cycle after the one that their latency setting counts to, so a setting of 4
+to 6 gives B 5 to 7 cycles after W, and an MMU setting of 4 answers 5 cycles
+after the request.
 
 ==============================================  ============  ==================
 lines of the stream in the line buffer          B after W     bytes per cycle
 ==============================================  ============  ==================
-all 128                                         1 cycle       15.97 (1,026
-                                                              cycles)
-all 128                                         4 to 6        13.27 (1,235)
+all 128                                         1 or 2        15.97 (1,026
+                                                cycles        cycles)
+all 128                                         5 to 7        13.27 (1,235)
                                                 cycles
-none (flushed before the stream)                4 to 6        8.36 (1,960)
-                                                cycles
-72 of 128 (the workload's own stream, right     4 to 6        9.31 (1,759)
-after its peak phase of cold refills)           cycles
+none (flushed before the stream, which also     5 to 7        8.36 (1,960)
+clears the TLB; MMU response 5 cycles after     cycles
+each request)
+72 of 128 (the workload's own stream, right     5 to 7        9.31 (1,759)
+after its peak phase of cold refills; MMU       cycles
+response 5 cycles after each request)
 ==============================================  ============  ==================
 
 The first three rows come from the store stream probe
-(``tests/cases/store_stream/run.sh``), which loads the 16 blocks, flushes for
-the third row, and then runs the stream. The last row is the bench's own figure
-``store_bytes_per_cycle`` (r42's whole sign-off run), and the probe counts the
-56 lines that its stream finds missing. So with every line resident, every
-partner ready and B one cycle after W, a store stream moves 15.97 bytes per
-cycle, one drain per cycle. The fabric's W channel takes 32 bytes per cycle. We
-list this as a known limit. Its cap lies in the write path, and B latency and
-store misses lower the rate below the cap.
+(``tests/cases/store_stream/run.sh``, B 2 cycles after W in the first row),
+which loads the 16 blocks, flushes for the third row, and then runs the stream.
+The last row is the bench's own figure ``store_bytes_per_cycle`` (r42's whole
+sign-off run), and the probe counts the 56 lines that its stream finds missing.
+The flushed stream's rate depends on the MMU's latency: the same stream after a
+flush, with the MMU answering 1, 2, 3, 4, 6, 8 or 12 cycles after each request,
+took 2,328 to 2,348 cycles, about 7.0 bytes per cycle; only at 5 cycles did it
+reach 8.36. These figures and B 1 cycle after W in the first row come from a
+copy of the probe with the MMU's latency set, run on the RTL of ``8462822``
+and not kept. So with every line resident, every partner ready and B one or
+two cycles after W, a store stream moves 15.97 bytes per cycle, one drain per
+cycle. The fabric's W channel takes 32 bytes per cycle. We list this as a known
+limit. Its cap lies in the write path, and B latency and store misses lower the
+rate below the cap.
 
 The cap is by design. Each drain is one 16-byte slice and leaves as a
 single-beat AXI write, with half of the 256-bit beat strobed, and the write path
