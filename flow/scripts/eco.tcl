@@ -210,14 +210,18 @@ if {$repair_mode eq "vt"} {
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 if {$repair_on} {
-  set masters_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-  }
-  remove_fillers
   # The incremental route keeps to the level's own routing capacity, which its global-route hook sets.
-  source_step_tcl PRE GLOBAL_ROUTE
-  global_route -start_incremental
+  set masters_before [vmu_eco_start]
+  # With VMU_ECO_REGROUP set, late registers of a split clock gate move onto the copy beside them first, and gates whose
+  # enable misses setup take it straight from its logic (flow/scripts/gate_regroup.tcl), so that the repairs below
+  # see the new clock arrivals and wires.
+  if {[info exists ::env(VMU_ECO_REGROUP)] && $::env(VMU_ECO_REGROUP) ne "" && $::env(VMU_ECO_REGROUP)} {
+    source $::env(VMU_ROOT)/flow/scripts/gate_regroup.tcl
+    vmu_gate_regroup
+    vmu_enable_feed
+    puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps after the regroup" \
+      [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  }
   if {$repair_mode ne "patch"} {
     # Lockup latches stay DLLx1, as the plan has them (grt_repair.tcl).
     set_dont_use {DLLx2_ASAP7_75t_* DLLx3_ASAP7_75t_*}
@@ -323,34 +327,9 @@ if {$repair_on} {
   }
   puts "eco: $patched hold endpoints buffered by hand"
 
-  # Only new and resized cells may move in legalisation.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-  # New cells take their supplies before routing: with their rails on no net, the router found 123 M1 and 209 M2
-  # spacing violations that no pass removed, and a flop beside one lost its pin's access points (r11).
-  global_connect
-
-  # The router redoes every net whose pins were added, resized or moved.
-  set changed 0
-  set touched 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq $master} continue
-    incr changed
-    incr touched [vmu_unroute $inst]
-  }
+  # Only new and resized cells move in legalisation, and the router redoes every net whose pins were added, resized
+  # or moved.
+  lassign [vmu_eco_place_changed $masters_before] changed touched
   # Cells beside a new or resized one can lose their pins' access points (DRT-1231 on an untouched net's pin, bank run
   # r11), so with ECO_NEIGHBOURS set the nets of every cell within 1 um of one are routed again too. At the top that
   # freed so many nets that the incremental global route stopped on GRT-0116 (r19), so it is off unless set.
@@ -420,6 +399,7 @@ if {$repair_on} {
     orfs_write_sdc $eco_dir/6_1_fill.sdc
     orfs_write_db $eco_dir/6_eco_pre_route.odb
     vmu_eco_route $eco_dir
+    vmu_eco_hold_rounds $eco_dir
   }
   filler_placement $::env(FILL_CELLS)
   global_connect

@@ -18,4 +18,13 @@ puts "eco_route: [llength $pins] pins without access so far: [join $pins {, }]"
 source_step_tcl PRE GLOBAL_ROUTE
 vmu_free_pins $pins
 vmu_eco_route $eco_dir
+if {[info exists ::env(VMU_ECO_HOLD_ROUNDS)] && $::env(VMU_ECO_HOLD_ROUNDS) ne "" && $::env(VMU_ECO_HOLD_ROUNDS) > 0} {
+  # the hold rounds repair as eco.tcl does, with its cells and constraints
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_dont_use {DLLx2_ASAP7_75t_* DLLx3_ASAP7_75t_*}
+  set ::clock_tree_built 1
+  read_sdc $::env(VMU_SDC)
+  set_propagated_clock [all_clocks]
+  vmu_eco_hold_rounds $eco_dir
+}
 vmu_eco_finish $eco_dir

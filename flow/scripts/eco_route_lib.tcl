@@ -261,3 +261,140 @@ proc vmu_eco_finish {eco_dir} {
   global_connect
   orfs_write_db $eco_dir/6_1_fill.odb
 }
+
+# The start of a round of changes on the routed database: fillers out, the level's routing capacity (its global-route
+# hook) and the incremental global route started. Returns a dict of instance name to master name from before the
+# changes, for vmu_eco_place_changed.
+proc vmu_eco_start {} {
+  set masters_before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  source_step_tcl PRE GLOBAL_ROUTE
+  global_route -start_incremental
+  return $masters_before
+}
+
+# Legalisation in which only new and resized cells may move (the others are LOCKED around it and PLACED again), their
+# supplies, and the removal of the wires of every net whose pins were added, resized or moved. masters_before: a dict
+# of instance name to master name from before the changes. Returns {cells-changed nets-unrouted}.
+proc vmu_eco_place_changed {masters_before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  # New cells take their supplies before routing: with their rails on no net, the router found 123 M1 and 209 M2
+  # spacing violations that no pass removed, and a flop beside one lost its pin's access points (r11).
+  global_connect
+  set changed 0
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
+    incr changed
+    incr touched [vmu_unroute $inst]
+  }
+  return [list $changed $touched]
+}
+
+# Hold on the stage's own extraction, after its route. The repairs time the nets that they add or change on estimates
+# of their wires: r42's second pass timed u_front.u_return.head_bank[0][1]/SI at +5.1 ps, and its routed and extracted
+# wires at -7.2 ps at FF (the flow's final report; -7.3 ps at sign-off), behind a clock slew buffer that the pass had
+# added. With VMU_ECO_HOLD_ROUNDS set, the routed database is extracted as the flow's final report does it, each corner
+# reads that extraction, every endpoint is timed in both modes of the test port (VMU_ECO_TEST_PORT), and hold is
+# repaired again where it misses VMU_ECO_HOLD_MARGIN (ps) and routed, until it is met or the rounds are used up.
+proc vmu_eco_extract {eco_dir} {
+  if {![info exists ::vmu_eco_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::vmu_eco_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $eco_dir/6_eco_check.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $eco_dir/6_eco_check.spef
+  }
+}
+
+# Endpoints short of hold by the margin (ps), in the functional case and with the test port at 1.
+proc vmu_eco_hold_misses {margin_ps} {
+  set ends {}
+  set cases {{}}
+  if {[info exists ::env(VMU_ECO_TEST_PORT)] && $::env(VMU_ECO_TEST_PORT) ne ""} {
+    lappend cases $::env(VMU_ECO_TEST_PORT)
+  }
+  set worst ""
+  foreach port $cases {
+    if {$port ne ""} {
+      set_case_analysis 1 [get_ports $port]
+    }
+    foreach path [find_timing_paths -path_delay min -slack_max [expr {$margin_ps * 1e-12}] -group_path_count 100000 \
+        -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      lappend ends [list [get_full_name [get_property $path endpoint]] $slack [expr {$port eq "" ? "func" : "$port=1"}]]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$port ne ""} {
+      set_case_analysis 0 [get_ports $port]
+    }
+  }
+  return [list $worst $ends]
+}
+
+proc vmu_eco_hold_rounds {eco_dir} {
+  set rounds [expr {[info exists ::env(VMU_ECO_HOLD_ROUNDS)] && $::env(VMU_ECO_HOLD_ROUNDS) ne "" ? \
+    $::env(VMU_ECO_HOLD_ROUNDS) : 0}]
+  if {$rounds <= 0} return
+  set margin [expr {[info exists ::env(VMU_ECO_HOLD_MARGIN)] && $::env(VMU_ECO_HOLD_MARGIN) ne "" ? \
+    $::env(VMU_ECO_HOLD_MARGIN) : 2}]
+  set block [ord::get_db_block]
+  for {set round 1} {1} {incr round} {
+    vmu_eco_extract $eco_dir
+    lassign [vmu_eco_hold_misses $margin] worst ends
+    puts [format "eco: hold check %d on the stage's extraction: worst setup %.1f ps, worst hold %.1f ps, %d endpoints under %s ps" \
+      $round [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] [llength $ends] $margin]
+    foreach end [lrange $ends 0 49] {
+      lassign $end pin slack mode
+      puts [format "eco: hold check %d: %s %.1f ps (%s)" $round $pin [expr {$slack * 1e12}] $mode]
+    }
+    if {![llength $ends]} {
+      puts "eco: hold check $round: met with $margin ps to spare at every endpoint on the stage's extraction"
+      return
+    }
+    if {$round > $rounds} {
+      puts "eco: hold check: [llength $ends] endpoints still under $margin ps after $rounds rounds"
+      return
+    }
+    set masters_before [vmu_eco_start]
+    repair_timing -hold -hold_margin $margin -verbose
+    if {[info exists ::env(VMU_ECO_TEST_PORT)] && $::env(VMU_ECO_TEST_PORT) ne ""} {
+      set_case_analysis 1 [get_ports $::env(VMU_ECO_TEST_PORT)]
+      repair_timing -hold -hold_margin $margin -verbose
+      set_case_analysis 0 [get_ports $::env(VMU_ECO_TEST_PORT)]
+    }
+    lassign [vmu_eco_place_changed $masters_before] changed touched
+    set cut_nets [vmu_gcell_cut_nets M2]
+    dict for {name pins} $cut_nets {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    puts "eco: hold check $round: $changed cells added or resized, wires of $touched nets and of [dict size $cut_nets] cut nets removed"
+    global_route -end_incremental -allow_congestion
+    if {$changed == 0} {
+      puts "eco: hold check $round: the repair changed nothing, [llength $ends] endpoints stay under $margin ps"
+      return
+    }
+    vmu_eco_route $eco_dir
+  }
+}

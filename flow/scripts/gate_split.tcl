@@ -11,7 +11,8 @@
 # twice VMU_GATE_SPLIT_MIN registers. The group whose centre lies nearest the gate stays on it, and the gate moves to
 # that centre; each other group gets a copy of the gate (same clock, enable and test enable nets) at its own centre.
 # Pins on a gate's output that are not register clock pins stay on the original gate. With VMU_GATE_SPLIT_SPAN unset
-# or empty nothing is split.
+# or empty nothing is split. A group below twice VMU_GATE_SPLIT_MIN registers stays whole however far it spreads; the
+# top's last ECO pass moves its late registers onto the copy beside them (flow/scripts/gate_regroup.tcl).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
