@@ -253,7 +253,11 @@ if {$repair_on} {
       }
       puts [format "eco: worst setup slack %.1f ps before repair (%s)" [expr {[sta::worst_slack_cmd max] * 1e12}] \
         $skips]
-      repair_timing -setup -setup_margin 0 {*}$skips -verbose
+      # VMU_ECO_SETUP_MARGIN (ps, 0 unless set) covers the wires that this stage adds and times as estimates: the top's
+      # third pass sized to 0 ps there and came out at -8.1 ps on its routed wires, outside the enables that it feeds.
+      set setup_margin [expr {[info exists ::env(VMU_ECO_SETUP_MARGIN)] && $::env(VMU_ECO_SETUP_MARGIN) ne "" ? \
+        $::env(VMU_ECO_SETUP_MARGIN) : 0}]
+      repair_timing -setup -setup_margin $setup_margin {*}$skips -verbose
       puts [format "eco: worst setup slack %.1f ps after repair" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 
       # slew after setup sizing

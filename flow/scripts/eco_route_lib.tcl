@@ -338,7 +338,8 @@ proc vmu_eco_hold_misses {margin_ps} {
     if {$port ne ""} {
       set_case_analysis 1 [get_ports $port]
     }
-    foreach path [find_timing_paths -path_delay min -slack_max [expr {$margin_ps * 1e-12}] -group_path_count 100000 \
+    # slack_max and the paths' slack are in the constraints' unit, ps
+    foreach path [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 100000 \
         -endpoint_path_count 1] {
       set slack [get_property $path slack]
       lappend ends [list [get_full_name [get_property $path endpoint]] $slack [expr {$port eq "" ? "func" : "$port=1"}]]
@@ -364,10 +365,11 @@ proc vmu_eco_hold_rounds {eco_dir} {
     vmu_eco_extract $eco_dir
     lassign [vmu_eco_hold_misses $margin] worst ends
     puts [format "eco: hold check %d on the stage's extraction: worst setup %.1f ps, worst hold %.1f ps, %d endpoints under %s ps" \
-      $round [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] [llength $ends] $margin]
+      $round [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {$worst eq "" ? [sta::worst_slack_cmd min] * 1e12 : $worst}] \
+      [llength $ends] $margin]
     foreach end [lrange $ends 0 49] {
       lassign $end pin slack mode
-      puts [format "eco: hold check %d: %s %.1f ps (%s)" $round $pin [expr {$slack * 1e12}] $mode]
+      puts [format "eco: hold check %d: %s %.1f ps (%s)" $round $pin $slack $mode]
     }
     if {![llength $ends]} {
       puts "eco: hold check $round: met with $margin ps to spare at every endpoint on the stage's extraction"

@@ -124,7 +124,10 @@ proc vmu_unroute_nets {names} {
 # rebuffer17958 to the copies at x = 250 to 285 um (-58.3 ps on _87893__split3 once its launching registers had moved,
 # rebuffering left it as it was). Here each gate with a negative slack at ENA gets its enable from a new buffer beside
 # the last cell on its worst path that is not a buffer (an inverter counts as logic); gates further than 40 um from that
-# cell are fed through a second buffer at the centre of each cluster of them within 60 um. Enables that come from a port
+# cell are fed through a chain of buffers at most 45 um apart, the last at the centre of each cluster of them within 60
+# um. A single buffer there put 160 um of wire behind the first one in this pass's first run (enafeed_1 to enafeed_2:
+# 159 ps of wire delay and 479 ps of slew at SS on the routed wires, -69.0 ps on _87893__split3), since the repairs
+# time the nets made here as bare pins. Enables that come from a port
 # or a block's pin are left to the repairs. Buffers left without a load are removed. Returns the number of gates fed
 # anew.
 proc vmu_enable_feed {} {
@@ -207,16 +210,25 @@ proc vmu_enable_feed {} {
     }
     foreach cluster $clusters {
       lassign [vmu_entries_centre $cluster] cx cy
-      lassign [vmu_new_buffer $master enafeed_ $feed_net $cx $cy] buffer net
-      set name [$buffer getName]
+      # repeaters at most 45 um apart on the way from the first buffer to the cluster's
+      set steps [expr {int(ceil((abs($cx - $sx) + abs($cy - $sy)) / (45.0 * $dbu)))}]
+      set net $feed_net
+      set chain {}
+      for {set k 1} {$k <= $steps} {incr k} {
+        set x [expr {round($sx + ($cx - $sx) * $k / double($steps))}]
+        set y [expr {round($sy + ($cy - $sy) * $k / double($steps))}]
+        lassign [vmu_new_buffer $master enafeed_ $net $x $y] buffer net
+        lappend chain [$buffer getName]
+      }
+      set name [join $chain ", "]
       foreach entry $cluster {
         lassign $entry gate slack
         set it [$gate findITerm ENA]
         dict set touched_nets [[$it getNet] getName] 1
         $it disconnect
         $it connect $net
-        puts [format "gate_regroup: enable of %s (%.1f ps) from %s through %s and %s at (%.1f, %.1f) um" [$gate getName] \
-          $slack $source_name $feed_name $name [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+        puts [format "gate_regroup: enable of %s (%.1f ps) from %s through %s and %s, the last at (%.1f, %.1f) um" \
+          [$gate getName] $slack $source_name $feed_name $name [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
         incr fed
       }
     }
