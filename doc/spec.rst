@@ -322,8 +322,15 @@ cut in two at the median of the longer side until each group spans at most
 100 um (or would fall under 32 registers), and each group gets its own copy of
 the gate at its centre, with the same clock, enable and test enable. This keeps
 the tree below each gate short, so that the gate is clocked less far ahead of
-its registers and its enable has more of the cycle. The bank's gates span up to
-95 um and stay whole. The tree builder balances each gated branch against the
+its registers and its enable has more of the cycle. A group left with the original gate can lie
+far from it, beside one of its copies, and be clocked later than that copy, so
+it launches the copy's enable late. The top's last ECO pass therefore moves
+registers of an original gate that lie nearer one of its copies than half their
+distance to the original, and are clocked more than 20 ps after that copy's
+latest register, onto a new buffer fed from the copy, and gives gates whose
+enable misses setup a buffer beside the enable's logic
+(``flow/scripts/gate_regroup.tcl``). The bank's gates span up to 95 um and stay
+whole. The tree builder balances each gated branch against the
 free ones with delay buffers, and the flow then delays early branches to the
 98th percentile of the registers' arrivals at the top and to the latest
 register in the bank; the run records give the spread.

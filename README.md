@@ -37,7 +37,18 @@ The design is not signed off, and release 1.0 has not been made.
   Crossings, clocks (the chain-end latches' port skew, r40's miss), output
   setup, LVS, IR, power, the gate-level runs and the other checks pass. On
   r42's final netlists the BIST run from the TAP, the four-state reset run and
-  the scan runs pass.
+  the scan runs pass. Hold has no row in `signoff/pending` any more, so a whole
+  sign-off run on r42's layout now ends in `SIGNOFF FAIL` on hold at FF and TT.
+- **Top: the ECO stage's third pass.** Since `381d06e` the top's ECO stage
+  runs a third pass (`make top-eco`): it moves the late registers of split
+  clock gates onto the copy beside them, feeds failing gate enables from their
+  logic, and after its route repairs hold on its own extraction, read at each
+  corner (Specification, Clock trees; `flow/Makefile.inc`). Run r43 put it on
+  r42's routed database: its first run's final report gave setup -69.0 ps at
+  SS, and its second run (`68f0652`) was lost with the build machine before
+  its final report (record r43). No layout from the current flow has a
+  sign-off run yet; a rebuild from a clean build folder is under way
+  (record r43).
 - **`make signoff` from a clean checkout:** r41 ran it on `23d337f` and was
   stopped in the top's detailed routing; r42 ran its steps one by one (record
   r42). There is no release.
@@ -50,13 +61,15 @@ table of runs.
 
 ### Open items
 
-The first four are sign-off items, each with its rows in `signoff/pending`; the
-rest are the project's own checks and targets, and a known limit.
+The first four are sign-off items: setup, slew and DRC have their rows in
+`signoff/pending`, and hold has none, so that it fails the top's sign-off run
+until a layout meets it. The rest are the project's own checks and targets, and
+a known limit.
 
 | item | best figure | cause, and what was tried |
 |---|---|---|
-| top setup, SS | -185.1 ps on 234 of 22,520 endpoints in func, bist and tap, 8.54 ns in all (r42); r40, without the gate split and before `8462822`: -29.4 ps on 60 | the worst path runs from the return unit's `head_bank[0][1]` to the clock gating check of `_87893__split3`, a copy that the split (`2cd5613`) made of the gate `_87893_`. The split leaves groups of fewer than twice 16 registers whole, so the original gate kept far return unit registers (`finish_slot[0..2]` at x = 14 um, 689 ps after global routing's balance; `head_*` near 594 ps) that launch the copy's enable, while the copy's clock pin is early. The ECO stage's clock slew buffers on that branch delayed them further (-111 ps after its first pass, -174 ps after its second). Mending it needs a new tree, which was not run (record r42) |
-| top hold | -7.3 ps at FF and -0.8 ps at TT on one endpoint in every mode (r42) | the scan path from `head_bank[0][0]` to `head_bank[0][1]/SI`, which the ECO stage's last hold repair timed at +5.1 ps with its own parasitics; the difference was not traced |
+| top setup, SS | -185.1 ps on 234 of 22,520 endpoints in func, bist and tap, 8.54 ns in all (r42); r40, without the gate split and before `8462822`: -29.4 ps on 60 | the worst path runs from the return unit's `head_bank[0][1]` to the clock gating check of `_87893__split3`, a copy that the split (`2cd5613`) made of the gate `_87893_`. The split leaves groups of fewer than twice 16 registers whole, so the original gate kept far return unit registers (`finish_slot[0..2]` at x = 14 um, 689 ps after global routing's balance; `head_*` near 594 ps) that launch the copy's enable, while the copy's clock pin is early. The ECO stage's clock slew buffers on that branch delayed them further (-111 ps after its first pass, -174 ps after its second). The ECO stage's third pass moves such registers onto the copy and feeds failing enables from their logic (`flow/scripts/gate_regroup.tcl`); on r42's database its first run's final report gave -69.0 ps, with the enable feed's repeaters too far apart, and the second run, with repeaters every 45 um, read -5.7 ps on its own extraction before it was lost (record r43) |
+| top hold | -7.3 ps at FF and -0.8 ps at TT on one endpoint in every mode (r42) | the scan path from `head_bank[0][0]` to `head_bank[0][1]/SI`, which the ECO stage's last hold repair timed at +5.1 ps before its route, with the parasitics it had then; the third pass extracts its routed wires, reads them at each corner and repairs hold until 2 ps is left (+0.9 ps at FF in r43's first run), but no sign-off run has yet compared the two. No pending row: sign-off fails on it |
 | top data slew | 6 pins over 320 ps at SS, worst 0.330 ns (r42; r40: 42 pins) | long nets left after the ECO stage's design repair; a size-up of their drivers is in the code and off (r35's try) |
 | top DRC | 525 `M4.W.3` markers on the kit macros' pins inside the bank (r42) | a `tool:` row: the deck leaves the macros inside the bank's GDS empty; tried again on r42's GDS with signoff 1.6d, same kind of markers. `scripts/checks/nested_pins.py` stands in and passes 525 of 525 |
 | own targets | the bank's slow view and the bank's tree differ by 47.7 ps at their latest sinks, against 47 ps (r42: the view 237.1 to 306.5 ps, the tree at its final stage 253.5 to 354.2 ps, latest sink `u_queue.entry_data[2][41]`); the registers at the banks' pins pass at 41.3 ps | not mended; the fast view is within 20.6 ps |
