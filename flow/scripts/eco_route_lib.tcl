@@ -354,6 +354,36 @@ proc vmu_eco_hold_misses {margin_ps} {
   return [list $worst $ends]
 }
 
+# The pins of every signal net that has wires, as a dict of net name to its sorted pin names.
+proc vmu_net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Removes the wires of every net that still has them and whose pins differ from pins_before (from vmu_net_pins), or
+# that is new. The repair's changes are found by their cells too (vmu_eco_place_changed), but the first hold round of
+# r43's second run added a buffer and removed the wires of no net. Returns the number of nets.
+proc vmu_unroute_changed_nets {pins_before} {
+  set count 0
+  dict for {name pins} [vmu_net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
+    incr count
+  }
+  return $count
+}
+
 proc vmu_eco_hold_rounds {eco_dir} {
   set rounds [expr {[info exists ::env(VMU_ECO_HOLD_ROUNDS)] && $::env(VMU_ECO_HOLD_ROUNDS) ne "" ? \
     $::env(VMU_ECO_HOLD_ROUNDS) : 0}]
@@ -379,6 +409,7 @@ proc vmu_eco_hold_rounds {eco_dir} {
       puts "eco: hold check: [llength $ends] endpoints still under $margin ps after $rounds rounds"
       return
     }
+    set pins_before [vmu_net_pins]
     set masters_before [vmu_eco_start]
     repair_timing -hold -hold_margin $margin -verbose
     if {[info exists ::env(VMU_ECO_TEST_PORT)] && $::env(VMU_ECO_TEST_PORT) ne ""} {
@@ -387,11 +418,13 @@ proc vmu_eco_hold_rounds {eco_dir} {
       set_case_analysis 0 [get_ports $::env(VMU_ECO_TEST_PORT)]
     }
     lassign [vmu_eco_place_changed $masters_before] changed touched
+    set stale [vmu_unroute_changed_nets $pins_before]
     set cut_nets [vmu_gcell_cut_nets M2]
     dict for {name pins} $cut_nets {
       odb::dbWire_destroy [[$block findNet $name] getWire]
     }
-    puts "eco: hold check $round: $changed cells added or resized, wires of $touched nets and of [dict size $cut_nets] cut nets removed"
+    puts "eco: hold check $round: $changed cells added or resized, wires of $touched nets at their pins, of $stale\
+      further nets whose pins changed and of [dict size $cut_nets] cut nets removed"
     global_route -end_incremental -allow_congestion
     if {$changed == 0} {
       puts "eco: hold check $round: the repair changed nothing, [llength $ends] endpoints stay under $margin ps"
