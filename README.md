@@ -47,7 +47,11 @@ The design is not signed off, and release 1.0 has not been made.
   r42's routed database: its first run's final report gave setup -69.0 ps at
   SS, and its second run (`68f0652`) was lost with the build machine before
   its final report (record r43). No layout from the current flow has a
-  sign-off run yet; a rebuild from a clean build folder is under way
+  sign-off run yet. On a new build machine, with an empty build folder, the
+  flow at `68f0652` rebuilt the bank (its whole sign-off run on the rebuild
+  passes with r42's figures) and the top through detailed routing (0
+  violations; the flow's final report before the ECO stage: setup -128.1 ps);
+  the top's ECO passes, its sign-off run and the own checks have not run on it
   (record r43).
 - **`make signoff` from a clean checkout:** r41 ran it on `23d337f` and was
   stopped in the top's detailed routing; r42 ran its steps one by one (record
