@@ -89,8 +89,10 @@ after about 44 minutes. The first hold round on the pass's own extraction read
 setup -5.7 ps at SS and hold +0.8 ps at FF (``u_front.u_return.head_bank[3][2]/SI``),
 under the 2 ps margin, and its repair added one buffer. The repair's log line
 said that it removed the wires of 0 nets, where the new buffer's nets should
-have lost theirs; this was not traced. The round's route stood at 17
-violations at 21:08 UTC when the build machine was replaced. Its cache, with
+have lost theirs; this was not traced, and ``1e40d9f`` has the rounds also
+remove the wires of every net whose pins the repair changed. The round's
+route stood at 17 violations at 21:08 UTC, the last reading before the build
+machine was replaced. Its cache, with
 r42's and r43's databases, reports and logs, did not come back, so the
 figures of this run are those read off its log while it ran, and the run has
 no final report, GDS or sign-off run.
@@ -120,8 +122,10 @@ third pass, which had not started.
   had 20,140 after iteration 0 and took 82.6 min: from the same global route,
   the router did not repeat r42's route. The flow's final report of the routed
   top (variant ``base``) gives setup -128.1 ps at SS and a TNS of -22,226 ps.
-* The first ECO pass started at 02:09 UTC and was stopped before its route,
-  when the work on the machine stopped. The routed database
+* The first ECO pass started at 02:09 UTC and was stopped at 02:15 UTC,
+  before its route, since it could not end before the work on the machine
+  stopped; the machine then ran a clean-clone ``.ci/run``. Its folders were
+  removed. The routed database
   (``base/6_final.odb``) is on the machine's cache; ``make top-eco
   NUM_CORES=14`` goes on from it. The three ECO passes, the top's whole
   sign-off run and the own checks have not run on this rebuild.
