@@ -124,8 +124,8 @@ third pass, which had not started.
   top (variant ``base``) gives setup -128.1 ps at SS and a TNS of -22,226 ps.
 * The first ECO pass started at 02:09 UTC and was stopped at 02:15 UTC,
   before its route, since it could not end before the work on the machine
-  stopped; the machine then ran a clean-clone ``.ci/run``. Its folders were
-  removed. The routed database
+  stopped; the machine then ran a clean-clone ``.ci/run`` on ``49f8267``, which
+  passed in 26 min 36 s. The pass's folders were removed. The routed database
   (``base/6_final.odb``) is on the machine's cache; ``make top-eco
   NUM_CORES=14`` goes on from it. The three ECO passes, the top's whole
   sign-off run and the own checks have not run on this rebuild.
