@@ -6,7 +6,7 @@ BUILD := build
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all ci ci-function ci-flow bench coverage mutants formal formal-rules early early-bank early-top ci-place ci-top-synth lock unit xcheck model docs signoff own-checks own-checks-netlist own-checks-layout test-description views ir-offsets clean
+.PHONY: all ci ci-function ci-flow bench coverage mutants formal formal-rules early early-bank early-top ci-place ci-top-synth lock unit xcheck model docs signoff own-checks own-checks-netlist own-checks-layout test-description views ir-offsets hold-compare clean
 
 all: ci
 
@@ -144,6 +144,17 @@ own-checks-layout:
 	  --macro fakeram_256x128 $(KIT_LEF)/fakeram_256x128.lef --macro fakeram7_64x28 $(KIT_LEF)/fakeram7_64x28.lef; \
 	  echo $$? > $(SIGNOFF_STATUS)/nested-pins
 	! grep -qv '^0$$' $(addprefix $(SIGNOFF_STATUS)/,$(OWN_LAYOUT_STEPS))
+
+# Hold slack by endpoint, the ECO stage's own timing on its last extraction beside the top's sign-off run: a report
+# for the run records (scripts/flow/hold_compare.py), after the top's whole sign-off run.
+HOLD_COMPARE_BAR ?= 20
+
+hold-compare:
+	$(MAKE) -f flow/Makefile.inc top-run FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/scripts/hold_endpoints.tcl \
+	  RUN_LOG_NAME_STEM=6_hold_endpoints HOLD_ENDPOINTS_BAR=$(HOLD_COMPARE_BAR) \
+	  HOLD_ENDPOINTS_FILE=$(TOP_ECO)/6_hold_endpoints.tsv
+	set -o pipefail; python3 scripts/flow/hold_compare.py $(TOP_ECO)/6_hold_endpoints.tsv $(BUILD)/signoff/vmu/timing $(HOLD_COMPARE_BAR) \
+	  | tee $(BUILD)/signoff/hold_compare.txt
 
 # Scan and BIST description of both levels, from the final netlists and the BIST run on them
 TEST_DESCRIPTION = $(BUILD)/test-description
