@@ -127,8 +127,76 @@ third pass, which had not started.
   stopped; the machine then ran a clean-clone ``.ci/run`` on ``49f8267``, which
   passed in 26 min 36 s. The pass's folders were removed. The routed database
   (``base/6_final.odb``) is on the machine's cache; ``make top-eco
-  NUM_CORES=14`` goes on from it. The three ECO passes, the top's whole
-  sign-off run and the own checks have not run on this rebuild.
+  NUM_CORES=14`` went on from it in the next session (below).
+
+ECO passes of the rebuild
+-------------------------
+
+``make top-eco NUM_CORES=14`` in the clone at ``1e40d9f`` and later (the
+commits beside it touch no input of the flow), from 03:25 UTC on 2026-12-30:
+
+* First pass: route 0 violations; the flow's final report gives setup
+  -165.8 ps at SS (TNS -12,151 ps), on r42's path from ``head_bank[0][1]``
+  through ``eco_clkbuf_023792`` to ``_87893__split3``.
+* Second pass: -185.1 ps, TNS -8,538 ps, the figures of r42's sign-off run.
+* Third pass: the regroup and the enable feeds as in the second run above
+  (9 gate enables, ``enafeed_0`` to ``enafeed_16``), setup -37.4 ps after
+  them and -0.6 ps after the sizing on the pass's own timing, 200 cells
+  changed, 454 nets routed (0 violations). Hold check 1 on the pass's
+  extraction: setup -5.7 ps, hold +0.8 ps at ``u_front.u_return.head_bank[3][2]/SI``;
+  one buffer added (the log again says wires of 0 nets at its pins and 0
+  further nets whose pins changed; 5 cut nets were unrouted), routed with 0
+  violations. Hold check 2: setup -5.7 ps, hold +3.5 ps, met with 2 ps to
+  spare at every endpoint. The flow's final report: setup -5.75 ps (TNS
+  -10.4 ps, 6 endpoints, worst ``u_front.u_agu.store_amount_q[1]`` to
+  ``u_bank3/req_wdata[50]``), no hold violation, 8 slew violations.
+
+The top's whole sign-off run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/vmu.toml --record -j 11 --out build/signoff/vmu`` on
+``bc7ffa3``, from 07:25 UTC, beside ``make own-checks-netlist``; 2,852 s for
+its longest check (drc). It ends in ``SIGNOFF FAIL``: 24 checks pass; routing,
+drc and lvs fail; slack and electrical are open on their rows.
+
+* Slack: hold passes in every mode at every corner (worst +3.5 ps at FF on
+  ``u_front.u_return.head_bank[2][3]/SI``, +6.1 ps at TT, +5.6 ps at SS).
+  Setup at SS misses by -5.7 ps on 6 of 22,520 endpoints in func, bist and
+  tap (10.4 ps in all), on the path of the final report.
+* Electrical: 8 pins over the slew limit at SS in every mode, worst
+  ``_65328_/B`` and ``_64944_/A`` at 0.336 ns.
+* Routing: 31,693 ``Min_Area`` markers on M2 and 2,371 on M3, corner spacing
+  on M2 to M6 (715, 5,845, 1,843, 226, 8) and a few end-of-line markers;
+  sign-off notes that no wire has a patch, since ``extract_parasitics`` drops
+  them. DRC: 31,821 ``V1.M2.EN.2``, 3,322 ``M3.S.6``, 487 ``M2.S.6`` and
+  others, and the 525 ``M4.W.3`` markers of the tool row. LVS: 3 wires of
+  the database missing from the GDS, on M2 at 3 nm wire ends of the nets
+  ``_08365_``, ``net17494`` and ``_04862_``, which the pass's gcell cut had
+  unrouted and the router had laid again.
+* Cause, as read: the hold rounds (``vmu_eco_extract`` in
+  ``flow/scripts/eco_route_lib.tcl``) run ``extract_parasitics`` on the routed
+  database in the session that then writes it, so the final database lost
+  the router's patches. The first two passes run no hold round, and r42's
+  layout passed routing, DRC (but for the tool row) and LVS. The mend, an
+  extraction apart from the database that is written, has not been made.
+  The 3 LVS wire ends were not traced further.
+
+``make hold-compare`` (the pass's own timing on its last extraction beside
+sign-off's, every endpoint under 20 ps): at FF, in every mode, no endpoint is
+1 ps or more worse at sign-off than in the pass (8,783 under 20 ps in func);
+at SS 26 of 47 are, by up to 1.2 ps; TT has no corner in the pass.
+
+Own netlist checks on the final netlists (``make own-checks-netlist``): scan
+shift through every chain (bank 548 shifts, top 3,383), the four-state reset
+run, the BIST run from the TAP (every macro reported) and the scan structure
+check pass; the flat timing fails with setup -76.8 ps at SS in func, bist and
+tap and hold met (+3.5 ps at FF); its paths were not read. The own layout
+checks were not run.
+
+.. image:: pictures/r43_top_routed.png
+   :width: 100%
+
+The top after the ECO stage's third pass (``eco/6_final.odb``).
 
 .. image:: pictures/r43_top_rebuilt_routed.png
    :width: 100%
@@ -148,4 +216,10 @@ top global routing and its repair               37 min (to 00:42 UTC; ``grt_repa
 top detailed routing (14 threads)               1 h 15 min (00:43 to 01:58 UTC; 32 GB at
                                                 most)
 top final report and GDS                        11 min (to 02:09 UTC)
+top ECO pass 1 (14 threads)                     65 min (03:25 to 04:30 UTC, route to 04:20)
+top ECO pass 2                                  64 min (to 05:34 UTC)
+top ECO pass 3, with one hold round             1 h 51 min (to 07:25 UTC; first route
+                                                05:40 to about 06:40, the hold round's
+                                                route to 07:14)
+top whole sign-off run (11 threads)             48 min (07:25 to about 08:13 UTC)
 ==============================================  ==========================================

@@ -7,19 +7,19 @@ vmu,bench_miss_address_latency_cycles,10
 vmu,bench_peak_from_ns,1673.9
 vmu,bench_peak_to_ns,3952.3
 vmu,bench_store_bytes_per_cycle,9.31
-vmu,cell_area_um2,8891.92
+vmu,cell_area_um2,8898.77
 vmu,core_area_um2,77696.2
 vmu,die_area_um2,78979.3
 vmu,excepted_endpoints,1582
 vmu,exceptions,17
-vmu,hold_slack_ns,-0.007323
+vmu,hold_slack_ns,0.003456
 vmu,max_delays_ns,0.938
 vmu,period_ns,0.938
-vmu,power_mw,170.761
-vmu,setup_slack_ns,-0.185144
+vmu,power_mw,170.783
+vmu,setup_slack_ns,-0.005748
 vmu,synth_cells,51497
 vmu,timed_endpoints,94300
-vmu,wire_length_um,864595
+vmu,wire_length_um,864328
 vmu_bank,bench_bist_cycles,3753
 vmu_bank,bench_hit_bytes_per_cycle,64
 vmu_bank,bench_hit_elements_per_cycle,4

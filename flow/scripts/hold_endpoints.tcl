@@ -4,7 +4,7 @@
 # HOLD_ENDPOINTS_SPEF names another extraction. Writes HOLD_ENDPOINTS_FILE: corner, case, endpoint and slack (ps) of every endpoint under HOLD_ENDPOINTS_BAR ps.
 # scripts/flow/hold_compare.py sets these times beside sign-off's.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 6_final.odb 6_1_fill.sdc
 set spef [expr {[info exists ::env(HOLD_ENDPOINTS_SPEF)] ? $::env(HOLD_ENDPOINTS_SPEF) : "$::env(RESULTS_DIR)/6_eco_check.spef"}]
 if {![file exists $spef]} {
   error "hold_endpoints: no $spef (the variant's ECO pass ran no hold check)"

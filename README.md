@@ -9,7 +9,7 @@ write through. It is built in ASAP7 at 1.066 GHz with 25 SRAM macros, scan, an
 IEEE 1149.1 TAP and a March C- memory BIST, as one top level (`vmu`) with four
 identical hardened bank partitions (`vmu_bank`) on a 397.44 x 198.72 um die.
 
-![The top after routing and its ECO passes, run r42](runs/pictures/r42_top_routed.png)
+![The top after routing and its three ECO passes, run r43](runs/pictures/r43_top_routed.png)
 
 ## Status
 
@@ -26,58 +26,51 @@ The design is not signed off, and release 1.0 has not been made.
   r42's bank, built on `7d908b3` (the RTL of `8462822`), ends its whole
   sign-off run with `--record` in `SIGNOFF PASS` (27 checks; setup +6.0 ps,
   hold +7.3 ps, IR 0.69%), the same figures as r41's.
-- **Top: not signed off.** r42 is the first layout of the top with the TAP and
-  BIST change: built from a clean clone on `2cd5613`, which splits the widest
-  clock gates by location before the tree (Specification, Clock trees), through
-  detailed routing (0 violations), two ECO passes and GDS. Its whole sign-off
-  run on `1420554` ends in `SIGNOFF OPEN`: every item that fails is on its row
-  in `signoff/pending`. Setup misses by -185.1 ps on 234 endpoints, behind the
-  split gate `_87893__split3` (Open items); one scan endpoint misses hold by
-  -7.3 ps at FF; 6 pins are over the slew limit; DRC keeps its `tool:` row.
-  Crossings, clocks (the chain-end latches' port skew, r40's miss), output
-  setup, LVS, IR, power, the gate-level runs and the other checks pass. On
-  r42's final netlists the BIST run from the TAP, the four-state reset run and
-  the scan runs pass. Hold has no row in `signoff/pending` any more, so a whole
-  sign-off run on r42's layout now ends in `SIGNOFF FAIL` on hold at FF and TT.
-- **Top: the ECO stage's third pass.** Since `381d06e` the top's ECO stage
-  runs a third pass (`make top-eco`): it moves the late registers of split
-  clock gates onto the copy beside them, feeds failing gate enables from their
-  logic, and after its route repairs hold on its own extraction, read at each
-  corner (Specification, Clock trees; `flow/Makefile.inc`). Run r43 put it on
-  r42's routed database: its first run's final report gave setup -69.0 ps at
-  SS, and its second run (`68f0652`) was lost with the build machine before
-  its final report (record r43). No layout from the current flow has a
-  sign-off run yet. On a new build machine, with an empty build folder, the
-  flow at `68f0652` rebuilt the bank (its whole sign-off run on the rebuild
-  passes with r42's figures) and the top through detailed routing (0
-  violations; the flow's final report before the ECO stage: setup -128.1 ps);
-  the top's ECO passes, its sign-off run and the own checks have not run on it
-  (record r43).
+- **Top: not signed off.** Run r43 is the current layout of the top: the flow
+  at `68f0652` rebuilt it from an empty build folder on the RTL of `8462822`,
+  through detailed routing (0 violations) and the ECO stage's three passes
+  (`make top-eco`; the third moves the late registers of split clock gates onto
+  the copy beside them, feeds failing gate enables from their logic, and
+  repairs hold on its own extraction after its route; Specification, Clock
+  trees). Its whole sign-off run on `bc7ffa3` ends in `SIGNOFF FAIL`
+  (record r43). Hold is met in every mode at every corner (+3.5 ps at FF, no
+  pending row), and setup misses by -5.7 ps on 6 endpoints at SS (r40:
+  -29.4 ps, r42: -185.1 ps); slew is over on 8 pins. Routing, DRC and LVS
+  fail: the hold rounds extract the routed database in the session that then
+  writes it, and the extraction drops the router's patches, so sign-off finds
+  31,693 M2 minimum-area and 31,821 V1 enclosure markers in it, and 3
+  short wire ends on M2 that the GDS does not show. That layout is not usable;
+  the fix (the hold rounds' extraction apart from the database that is
+  written) is not made yet. On its final netlists the BIST run from the TAP,
+  the four-state reset run, the scan runs and the scan structure check pass;
+  the own flat timing fails (setup -76.8 ps at SS).
 - **`make signoff` from a clean checkout:** r41 ran it on `23d337f` and was
   stopped in the top's detailed routing; r42 ran its steps one by one (record
   r42). There is no release.
 
 Figures below come from r42's whole sign-off run on `1420554` (the layout of
 `2cd5613`) and its own checks for the top, and from r41's whole run for the
-bank (r42's gave the same figures), unless a row says otherwise. The history is
+bank (r42's gave the same figures), unless a row names r43 (whole sign-off run
+on `bc7ffa3`, own netlist checks on the same layout). The history is
 in `runs/history.rst` and the run records beside it; `runs/README.rst` has the
 table of runs.
 
 ### Open items
 
-The first four are sign-off items: setup, slew and DRC have their rows in
-`signoff/pending`, and hold has none, so that it fails the top's sign-off run
-until a layout meets it. The rest are the project's own checks and targets, and
+The first five are sign-off items: setup, slew and the DRC rule of the kit's
+macros have their rows in `signoff/pending`; routing, DRC and LVS of r43's
+layout have none and fail its sign-off run; hold has none and passes. The rest are the project's own checks and targets, and
 a known limit.
 
 | item | best figure | cause, and what was tried |
 |---|---|---|
-| top setup, SS | -185.1 ps on 234 of 22,520 endpoints in func, bist and tap, 8.54 ns in all (r42); r40, without the gate split and before `8462822`: -29.4 ps on 60 | the worst path runs from the return unit's `head_bank[0][1]` to the clock gating check of `_87893__split3`, a copy that the split (`2cd5613`) made of the gate `_87893_`. The split leaves groups of fewer than twice 16 registers whole, so the original gate kept far return unit registers (`finish_slot[0..2]` at x = 14 um, 689 ps after global routing's balance; `head_*` near 594 ps) that launch the copy's enable, while the copy's clock pin is early. The ECO stage's clock slew buffers on that branch delayed them further (-111 ps after its first pass, -174 ps after its second). The ECO stage's third pass moves such registers onto the copy and feeds failing enables from their logic (`flow/scripts/gate_regroup.tcl`); on r42's database its first run's final report gave -69.0 ps, with the enable feed's repeaters too far apart, and the second run, with repeaters every 45 um, read -5.7 ps on its own extraction before it was lost (record r43) |
-| top hold | -7.3 ps at FF and -0.8 ps at TT on one endpoint in every mode (r42) | the scan path from `head_bank[0][0]` to `head_bank[0][1]/SI`, which the ECO stage's last hold repair timed at +5.1 ps before its route, with the parasitics it had then; the third pass extracts its routed wires, reads them at each corner and repairs hold until 2 ps is left (+0.9 ps at FF in r43's first run), but no sign-off run has yet compared the two. No pending row: sign-off fails on it |
-| top data slew | 6 pins over 320 ps at SS, worst 0.330 ns (r42; r40: 42 pins) | long nets left after the ECO stage's design repair; a size-up of their drivers is in the code and off (r35's try) |
-| top DRC | 525 `M4.W.3` markers on the kit macros' pins inside the bank (r42) | a `tool:` row: the deck leaves the macros inside the bank's GDS empty; tried again on r42's GDS with signoff 1.6d, same kind of markers. `scripts/checks/nested_pins.py` stands in and passes 525 of 525 |
+| top setup, SS | -5.7 ps on 6 of 22,520 endpoints in func, bist and tap, 10.4 ps in all (r43); r40: -29.4 ps on 60; r42: -185.1 ps on 234 | r42's worst paths, from the return unit's registers to the split gate `_87893__split3`, are mended by the third ECO pass (record r43). The worst path now runs from `u_front.u_agu.store_amount_q[1]` to `u_bank3/req_wdata[50]`, through a placement buffer (`place12848`, BUFx3) that drives 36 fF over a long wire |
+| top hold | met: +3.5 ps at FF on `u_front.u_return.head_bank[2][3]/SI`, +6.1 ps at TT, +5.6 ps at SS (r43) | the third pass repairs hold on its own extraction of the routed wires, read at each corner. `make hold-compare` sets its timing of every endpoint under 20 ps beside sign-off's: at FF none is 1 ps or more worse at sign-off, at SS 26 are, by up to 1.2 ps; the pass has no TT corner |
+| top routing, DRC and LVS | routing: 31,693 `Min_Area` on M2, 2,371 on M3, corner spacing on M2 to M6; DRC: 31,821 `V1.M2.EN.2`, 3,322 `M3.S.6` and others; LVS: 3 wires of the database missing from the GDS (r43) | the hold rounds run `extract_parasitics` on the routed database and then write it; the extraction drops the router's patches (sign-off's note). r42's layout, whose passes ran no such extraction, passed all three. Not mended |
+| top data slew | 8 pins over 320 ps at SS, worst 0.336 ns (r43; r42: 6 pins) | long nets left after the ECO stage's design repair; a size-up of their drivers is in the code and off (r35's try) |
+| top DRC, kit macros | 525 `M4.W.3` markers on the kit macros' pins inside the bank (r43) | a `tool:` row: the deck leaves the macros inside the bank's GDS empty; tried again on r43's GDS, same markers. `scripts/checks/nested_pins.py` stands in; it was not run on r43 |
 | own targets | the bank's slow view and the bank's tree differ by 47.7 ps at their latest sinks, against 47 ps (r42: the view 237.1 to 306.5 ps, the tree at its final stage 253.5 to 354.2 ps, latest sink `u_queue.entry_data[2][41]`); the registers at the banks' pins pass at 41.3 ps | not mended; the fast view is within 20.6 ps |
-| own flat timing | setup -185.1 ps at SS in func, bist and tap, hold -7.3 ps at FF (r42) | the same worst paths as the sign-off run's; r40's gap between flat and sign-off setup (-92.0 against -29.4 ps) is not seen on r42 |
+| own flat timing | setup -76.8 ps at SS in func, bist and tap, hold met (+3.5 ps at FF; r43) | against -5.7 ps at sign-off, which times the banks by their views; the paths were not read |
 | BIST status handshake | no sign-off or bench check of the handshake at the pins beyond the captured words | the top draw's mutant 18 (the controller's synchronised request inverted) survives the top-level bench, since it only makes the TAP's copy fresher; the BIST unit bench checks the handshake cycle by cycle and catches it |
 | store stream | 15.97 bytes per cycle with every line resident, every partner ready and B one cycle after W, against the fabric's 32 | a known limit of the write path, which takes one 16-byte drain per cycle; B latency and store misses lower the rate further (Integration notes, Store throughput) |
 
@@ -113,17 +106,17 @@ the miss queue's RTL.
 | bank DRC, LVS, routing | no violation | none; `SIGNOFF PASS` | r41 whole run |
 | top global routing overflow | 0 | 0 | r42 |
 | top detailed routing | no violation | 0 after 7 iterations in 82.6 min on 14 threads; both ECO routes 0 | r42 |
-| top setup, SS | 0 ps | -185.1 ps, 234 of 22,520 endpoints, 8.54 ns in all (r40: -29.4 ps, 60) | r42 whole run |
-| top hold, every mode and corner | 0 ps | -7.3 ps at FF on one endpoint (r40: +5.0 ps) | r42 whole run |
+| top setup, SS | 0 ps | -5.7 ps, 6 of 22,520 endpoints, 10.4 ps in all (r40: -29.4 ps, 60; r42: -185.1 ps) | r43 whole run |
+| top hold, every mode and corner | 0 ps | +3.5 ps at FF (r42: -7.3 ps) | r43 whole run |
 | top output setup | 0 ps | passes (r40: -30.2 ps on 4) | r42 whole run |
 | top clock port skew | at most 46.9 ps | 36.9 ps at SS, `scan_lockup_3_out` (r40: 96.4 ps) | r42 whole run |
 | top clock pin slew at TT | at most 60 ps | within the limit on every pin (44.2 ps, sign-off's clock slew figure) | r42 whole run |
-| top data slew | at most 320 ps | 6 pins over at SS, up to 330 ps | r42 whole run |
+| top data slew | at most 320 ps | 8 pins over at SS, up to 336 ps | r43 whole run |
 | top IR drop | at most 1.7% | 1.50% (9.46 mV) | r42 whole run |
 | IR drop of both levels | at most 2.4% | 2.19% | own targets, r42 |
-| top DRC, LVS, routing | no violation | DRC: 525 markers on the kit macros' pins inside the bank (tool row, own stand-in passes); LVS and routing pass | r42 whole run |
+| top DRC, LVS, routing | no violation | fail: the router's patches are missing (Open items); r42's layout passed LVS and routing, with 525 DRC markers on the kit macros' pins inside the bank | r43 whole run |
 | registers on the banks' pins against the banks' port registers | at most 47 ps apart | 41.3 ps at SS, 25.5 ps at FF | own targets, r42 |
-| flat timing across the levels | 0 ps | setup -185.1 ps at SS in func, bist and tap, hold -7.3 ps at FF | own flat timing, r42 |
+| flat timing across the levels | 0 ps | setup -76.8 ps at SS in func, bist and tap, hold met | own flat timing, r43 |
 | scan shift through every chain of the final netlists | passes | bank 548 shifts, top 3,383 | own netlist checks, r42 |
 
 ## Using the repository
@@ -141,6 +134,7 @@ the miss queue's RTL.
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-finish`, `top-eco` | the top's flow by stage |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode) into `build/views/`, from `make signoff`'s final databases |
 | `make ir-offsets` | the top's IR check with the bump array as drawn and shifted by half a pitch in x and in y, an analysis |
+| `make hold-compare` | after the top's whole sign-off run: the ECO stage's hold slack of every endpoint on its last extraction beside sign-off's, by mode and corner, into `build/signoff/hold_compare.txt` (a report for the run records) |
 | `make netlist-scan`, `netlist-xcheck`, `netlist-bist`, `netlist-cases` | the netlist checks, and their bad inputs |
 | `make test-description` | the scan and BIST description of both levels from their final netlists, in `build/test-description/` |
 | `scripts/congestion_map.py` | an overflow map from a global routing congestion report |
