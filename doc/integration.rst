@@ -301,8 +301,7 @@ lines of the stream in the line buffer          B after W     bytes per cycle
 ==============================================  ============  ==================
 all 128                                         1 or 2        15.97 (1,026
                                                 cycles        cycles)
-all 128                                         5 to 7        13.27 (1,235)
-                                                cycles
+all 128                                         7 cycles      12.82 (1,278)
 none (flushed before the stream, which also     5 to 7        8.36 (1,960)
 clears the TLB; MMU response 5 cycles after     cycles
 each request)
@@ -314,6 +313,11 @@ response 5 cycles after each request)
 The first three rows come from the store stream probe
 (``tests/cases/store_stream/run.sh``, B 2 cycles after W in the first row),
 which loads the 16 blocks, flushes for the third row, and then runs the stream.
+In the second row B comes 7 cycles after every W, the latest answer within
+the 5 to 7 cycles of the last two rows. In the same probe run the stream took
+1,151 cycles (14.23 bytes per cycle) with B 6 cycles after every W, the 1,026
+of the first row with B 5 after every W, and 1,235 (13.27) with B drawn from
+5 to 7 for each write (the bench's seed 1, as in the third row).
 The last row is the bench's own figure ``store_bytes_per_cycle`` (r42's whole
 sign-off run), and the probe counts the 56 lines that its stream finds missing.
 The flushed stream's rate depends on the MMU's latency: the same stream after a

@@ -2,7 +2,10 @@
 # Store stream probe: the top-level bench with probe.patch applied to a copy of
 # tb/, run for the workload (its stream's missing lines counted) and for the
 # stream of 32 unit-stride stores over the 16 resident 512-byte blocks of two
-# pages, with B 1 cycle after W, with B 4 to 6 cycles after W, and after a flush.
+# pages, with the fabric's B latency setting at 1, drawn from 4 to 6 for each
+# write, and at 4, 5 and 6 (B 2, 5 to 7, 5, 6 and 7 cycles after W: the model
+# answers in the cycle after the one that its setting counts to), and after a
+# flush.
 # It prints one PROBE line per run and fails if a build or run fails.
 set -uo pipefail
 
@@ -35,7 +38,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 fi
 
 failures=0
-for test in workload probe_b1 probe_b46 probe_flush; do
+for test in workload probe_b1 probe_b46 probe_b4 probe_b5 probe_b6 probe_flush; do
   log="$work/$test.log"
   "$work/obj/bench" +verilator+seed+1 +test=$test +period_ns=0.938 > "$log" 2>&1
   if grep -q "^BENCH PASS" "$log" && grep -q "^PROBE" "$log"; then
