@@ -392,14 +392,7 @@ if {$repair_on} {
   if {$changed > 0} {
     # The route's database is written first, for a route that stops on a pin without access to start again from
     # (flow/scripts/eco_route_lib.tcl).
-    set to_route 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-        incr to_route
-      }
-    }
-    puts "eco: detailed routing of $to_route nets without wires"
+    puts "eco: detailed routing of [vmu_nets_to_route] nets without wires"
     orfs_write_sdc $eco_dir/6_1_fill.sdc
     orfs_write_db $eco_dir/6_eco_pre_route.odb
     vmu_eco_route $eco_dir

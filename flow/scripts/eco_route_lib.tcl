@@ -255,6 +255,18 @@ proc vmu_eco_route {eco_dir} {
     6_eco_pre_route.odb (flow/scripts/eco_route.tcl)"
 }
 
+# The signal nets of two or more pins that have no wires, for the router to lay.
+proc vmu_nets_to_route {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Fillers and supplies after the route, and the variant's 6_1_fill database.
 proc vmu_eco_finish {eco_dir} {
   filler_placement $::env(FILL_CELLS)
@@ -314,15 +326,42 @@ proc vmu_eco_place_changed {masters_before} {
 # added. With VMU_ECO_HOLD_ROUNDS set, the routed database is extracted as the flow's final report does it, each corner
 # reads that extraction, every endpoint is timed in both modes of the test port (VMU_ECO_TEST_PORT), and hold is
 # repaired again where it misses VMU_ECO_HOLD_MARGIN (ps) and routed, until it is met or the rounds are used up.
-proc vmu_eco_extract {eco_dir} {
-  if {![info exists ::vmu_eco_corner_defined]} {
-    define_process_corner -ext_model_index 0 X
-    set ::vmu_eco_corner_defined 1
+#
+# extract_parasitics rewrites every wire of the database in memory and leaves out the router's patches (the RECT
+# shapes of the wires), so a session that extracts writes no database or GDS after it. The extraction runs in an
+# openroad session of its own, on a copy of the database written for it (vmu_eco_extract_apart), and this session
+# reads only the SPEF that it writes (tests/cases/extract_patches/run.sh counts the patches through it).
+
+# Writes the block to $eco_dir/6_eco_check.odb, extracts it in a child openroad session and writes
+# $eco_dir/6_eco_check.spef; the copy is removed after. Returns the SPEF's path.
+proc vmu_eco_extract_apart {eco_dir} {
+  set odb $eco_dir/6_eco_check.odb
+  set spef $eco_dir/6_eco_check.spef
+  set script $eco_dir/6_eco_check_extract.tcl
+  set log $eco_dir/6_eco_check_extract.log
+  file delete -force $spef $log
+  write_db $odb
+  set f [open $script w]
+  puts $f [list read_db $odb]
+  puts $f {define_process_corner -ext_model_index 0 X}
+  puts $f [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $f [list write_spef $spef]
+  close $f
+  set exe [expr {[info exists ::env(OPENROAD_EXE)] && $::env(OPENROAD_EXE) ne "" ? $::env(OPENROAD_EXE) : "openroad"}]
+  if {[catch {exec $exe -no_init -no_splash -exit $script >& $log} message]} {
+    error "eco: the extraction session failed ($message); see $log"
   }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $eco_dir/6_eco_check.spef
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "eco: the extraction session wrote no SPEF; see $log"
+  }
+  file delete -force $odb
+  return $spef
+}
+
+proc vmu_eco_extract {eco_dir} {
+  set spef [vmu_eco_extract_apart $eco_dir]
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $eco_dir/6_eco_check.spef
+    read_spef -corner $corner $spef
   }
 }
 
@@ -423,9 +462,13 @@ proc vmu_eco_hold_rounds {eco_dir} {
     dict for {name pins} $cut_nets {
       odb::dbWire_destroy [[$block findNet $name] getWire]
     }
+    # Inside the incremental global route, repair_timing takes the wires off the nets that it works on, more than
+    # those whose pins it changes in the end, so the two counts before the cut nets find only nets that it left
+    # with wires; the route lays every net without wires.
     puts "eco: hold check $round: $changed cells added or resized, wires of $touched nets at their pins, of $stale\
       further nets whose pins changed and of [dict size $cut_nets] cut nets removed"
     global_route -end_incremental -allow_congestion
+    puts "eco: hold check $round: detailed routing of [vmu_nets_to_route] nets without wires"
     if {$changed == 0} {
       puts "eco: hold check $round: the repair changed nothing, [llength $ends] endpoints stay under $margin ps"
       return

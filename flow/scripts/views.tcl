@@ -18,6 +18,10 @@ if {[info exists ::env(VIEWS_MODE)]} {
   read_sdc constraints/${design}_$::env(VIEWS_MODE).sdc
   write_sdc -no_timestamp $views/${design}_$::env(VIEWS_MODE).sdc
 } else {
+  # The abstract is written before the extraction, which takes the router's patches out of the database in memory.
+  if {$design eq "vmu" && $corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  }
   # The kit's extraction rules hold one process corner, so every corner's SPEF is extracted with the same model.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -38,8 +42,5 @@ if {[info exists ::env(VIEWS_MODE)]} {
     }
     close $report
     write_timing_model -scene $corner $views/${design}_$corner.lib
-    if {$corner eq "slow"} {
-      write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    }
   }
 }
