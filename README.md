@@ -138,6 +138,8 @@ the miss queue's RTL.
 | `make netlist-scan`, `netlist-xcheck`, `netlist-bist`, `netlist-cases` | the netlist checks, and their bad inputs |
 | `make test-description` | the scan and BIST description of both levels from their final netlists, in `build/test-description/` |
 | `scripts/congestion_map.py` | an overflow map from a global routing congestion report |
+| `scripts/flow/stamp_sources.py` | dates each tracked file by its last commit, so that `make` in a new checkout beside a kept `build/` redoes only the stages whose inputs were committed since they ran, or are changed and not committed |
+| `tests/cases/extract_patches/run.sh ODB` | counts the router's patches of a routed database through the ECO stage's extraction and in the database written after it; fails where they are lost (`--inline` extracts as the hold rounds once did) |
 
 The tools the project needs are the installed `signoff` command, which is the
 project's sign-off; OpenROAD-flow-scripts with OpenROAD, OpenSTA and Yosys (with
