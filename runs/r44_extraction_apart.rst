@@ -1,0 +1,68 @@
+r44: the ECO hold rounds' extraction apart from the database that is written, and a new layout of both levels
+==============================================================================================================
+
+r43's top met hold in every mode at every corner and missed setup by 5.7 ps at
+SS, but its routing, DRC and LVS failed: its final database had no router
+patch (record ``r43_top_regroup.rst``). r44 mends the cause and lays both
+levels out again on the RTL of ``8462822``. The machine that held r43's build
+folder was replaced before this run, so r43's databases, reports and logs
+are gone and the new layout starts from an empty build folder.
+
+The cause and its mend
+----------------------
+
+``extract_parasitics`` rewrites every wire of the database in memory: the
+router's patches (the ``RECT`` shapes of the wires) are left out and short
+segments are merged. The third ECO pass's hold rounds (``vmu_eco_extract`` in
+``flow/scripts/eco_route_lib.tcl``) extracted in the session that then wrote
+``6_1_fill.odb``, so r43's final database had lost every patch.
+
+Shown on ORFS's ``gcd`` for asap7, routed on this machine with the flow as
+installed (``6_final.odb``: 507 patches on 290 nets):
+
+* ``tests/cases/extract_patches/run.sh`` with ``--inline`` (the extraction as
+  the hold rounds ran it): 507 patches as read, 0 after the extraction, 0 in
+  the database written after it: ``FAIL``.
+* The same probe on the mended code (``731cf97``), which writes the database
+  to ``6_eco_check.odb``, extracts it in an ``openroad`` session of its own
+  and reads back only its SPEF: 507, 507 and 507: ``PASS``. Both ways give
+  the same SPEF, but for its date line. Run in the flow's own environment
+  (``make run`` on gcd), the child session ran and the parent read its SPEF.
+* On the new layout's routed bank (``base/6_final.odb`` below): 46,137
+  patches on 18,496 nets as read, after the extraction and in the written
+  database: ``PASS`` in 25 s; with ``--inline``, 46,137, 0 and 0: ``FAIL``.
+* On a database without wires (gcd's floorplan) and on a missing file the
+  probe fails.
+* The DEF of gcd's database written after the in-session extraction has
+  1,635 lines in its nets section against 6,109 before, no ``RECT`` (507
+  before), and none of the router's 36 segments of 10 nm or less.
+
+Every other step that extracts was read: the flow's final report writes its
+database, DEF and netlist before it extracts, ``hold_endpoints.tcl`` reads a
+SPEF and writes no database, and ``views.tcl`` writes no database or GDS;
+it now writes the top's abstract LEF before its extraction.
+
+The hold round's log said that it removed the wires of 0 nets at the pins of
+the buffer that it added and of 0 further nets whose pins changed. Traced on
+gcd (its routed database, the round's own procedures, ``repair_timing -hold
+-hold_margin 150`` inside ``global_route -start_incremental``): the repair
+inserted one buffer, and 135 nets that had wires before it had none after
+it; no net kept a wire with other pins. So the repair takes the wires off the
+nets that it works on itself, and the round's counts find only nets that it
+left with wires. The round now also logs the number of nets that its route
+lays.
+
+The three LVS wire ends of r43 (3 nm on M2, written ``( x * ) ( x-3 * 0 )``
+in the DEF, on nets that the pass's gcell cut had unrouted and the router had
+laid again) could not be traced further: r43's database is gone, and gcd's
+rewritten wires show no such segment. They lay on wires that the extraction
+had rewritten; the new layout's LVS shows whether they come back.
+
+New layout
+----------
+
+A clone of the project at ``a8f37a8`` (``build/`` on the machine's cache,
+empty) ran ``make bank-eco bank-abstract NUM_CORES=14`` from 02:23 UTC on
+2026-12-31, then ``make top-eco NUM_CORES=14``. The commits made beside it
+touch the ECO stage's scripts and the views script, which it reads when it
+reaches them, and no input of the stages before.
