@@ -7,7 +7,7 @@ setup uncertainty and 5% OCV, from the sign-off run where there is one (r08,
 r09, r11, r13, r19, r22, r26 to r29, r31, r32; hold there is the worst over corners and modes) and from the flow's own reports
 otherwise (r10: after placement; its hold is after the tree, without repair, and
 its overflow after 10 of the router's extra iterations; r12 and r14: after the tree and
-its repair, with the overflow after 25 iterations; r15 to r17: the same with the overflow after 20; r18 and r20: the same with the overflow at the end of global routing; r21: after the tree and its repair; r24: after global routing and its setup repair, with hold from the tree's repair; r25: after global routing and its repair, hold on its parasitics; r26's to r29's, r31's and r32's area is the sign-off run's cell area; r33: timing from sign-off's slack check alone, with no DRC or area figure; r34's hold is at SS on one input port; r35: after detailed routing, from the flow's report, hold on the extracted wires at the flow's corners (an own probe; at global routing r35 had -27.3 ps and a TNS of -35 ps, its record); r36 (r35's tree, hold repaired at global routing): its whole sign-off run on c231afb, hold at FF on one input port; r37: make signoff from a clean checkout on 14 threads, the bank from its sign-off run and the top after global routing and its repair (hold on its parasitics, area from the stage's report), stopped in detailed routing; r38: r37's bank through the ECO stage again, with its sign-off run; r39: r36's routed top through both ECO passes again, from the flow's final report, hold at the flow's corners; r40: r37's placement with a new tree, its whole sign-off run on 6533a2b, hold at FF; r41: make signoff from a clean checkout on the RTL of 8462822 (14 threads), the bank from its sign-off run and the top after global routing and its repair (hold on its parasitics, TNS over the endpoints), with no area figure; r42: the same from a clean clone, the top's tree on 2cd5613 with its widest clock gates split, then its routing and ECO passes and its whole sign-off runs on aee1972 and 1420554 (the same layout), hold at FF; r43: r42's final database through the ECO stage's third pass, from its first run's final report (hold at FF on the pass's own extraction, with no area figure), and the rebuild of both levels on a new machine, the top from its routed final report (before the ECO stage), then through its three ECO passes with its whole sign-off run on bc7ffa3 (hold at FF; DRC fails on the router's missing patches, record r43); r30: after placement). Before the clock tree, clocks are ideal and the
+its repair, with the overflow after 25 iterations; r15 to r17: the same with the overflow after 20; r18 and r20: the same with the overflow at the end of global routing; r21: after the tree and its repair; r24: after global routing and its setup repair, with hold from the tree's repair; r25: after global routing and its repair, hold on its parasitics; r26's to r29's, r31's and r32's area is the sign-off run's cell area; r33: timing from sign-off's slack check alone, with no DRC or area figure; r34's hold is at SS on one input port; r35: after detailed routing, from the flow's report, hold on the extracted wires at the flow's corners (an own probe; at global routing r35 had -27.3 ps and a TNS of -35 ps, its record); r36 (r35's tree, hold repaired at global routing): its whole sign-off run on c231afb, hold at FF on one input port; r37: make signoff from a clean checkout on 14 threads, the bank from its sign-off run and the top after global routing and its repair (hold on its parasitics, area from the stage's report), stopped in detailed routing; r38: r37's bank through the ECO stage again, with its sign-off run; r39: r36's routed top through both ECO passes again, from the flow's final report, hold at the flow's corners; r40: r37's placement with a new tree, its whole sign-off run on 6533a2b, hold at FF; r41: make signoff from a clean checkout on the RTL of 8462822 (14 threads), the bank from its sign-off run and the top after global routing and its repair (hold on its parasitics, TNS over the endpoints), with no area figure; r42: the same from a clean clone, the top's tree on 2cd5613 with its widest clock gates split, then its routing and ECO passes and its whole sign-off runs on aee1972 and 1420554 (the same layout), hold at FF; r43: r42's final database through the ECO stage's third pass, from its first run's final report (hold at FF on the pass's own extraction, with no area figure), and the rebuild of both levels on a new machine, the top from its routed final report (before the ECO stage), then through its three ECO passes with its whole sign-off run on bc7ffa3 (hold at FF; DRC fails on the router's missing patches, record r43); r44: both levels again from an empty build folder, the bank from its sign-off run and the top from its routed final report (before the ECO stage, with no hold or area figure), stopped in the first ECO pass; r30: after placement). Before the clock tree, clocks are ideal and the
 parasitics are estimated from placement, so those figures are estimates. Hold
 is shown once clocks are built. Area is the standard-cell area without macros.
 
@@ -85,4 +85,9 @@ r43    vmu        rebuild: detailed       -128.1      -22,226      \-          0
                   stage
 r43    vmu        rebuild: three ECO      -5.7        -10          +3.5        0         fails  8,899
                   passes, sign-off run
+r44    vmu_bank   rebuild: GDS, sign-off  +6.0        0            +7.3        0         0      3,867
+                  run
+r44    vmu        rebuild: detailed       -128.1      -22,226      \-          0         \-     \-
+                  route; stopped in the
+                  first ECO pass
 =====  =========  ======================  ==========  ===========  ==========  ========  =====  ===========

@@ -66,3 +66,32 @@ empty) ran ``make bank-eco bank-abstract NUM_CORES=14`` from 02:23 UTC on
 2026-12-31, then ``make top-eco NUM_CORES=14``. The commits made beside it
 touch the ECO stage's scripts and the views script, which it reads when it
 reaches them, and no input of the stages before.
+
+* The bank (``make bank-eco bank-abstract``) ended at 04:11 UTC, in 1 h 48 min.
+  Its whole sign-off run (``signoff run signoff/vmu_bank.toml -j 2``, under
+  ``nice`` beside the top's flow and a clean-clone CI run, without
+  ``--record``), from 04:21 to 05:29 UTC, ends in ``SIGNOFF PASS`` (28 checks)
+  with r42's figures: setup +6.0 ps at SS, hold +7.3 ps at FF, 23,316 cells
+  after synthesis, 3,866.5 um2 of cells, 199,830 um of wire.
+* The top: placement took 28 min and the tree 28 min (with the CI run beside
+  it). Global routing and its repair (39 min, to 05:52 UTC) gave r42's and
+  r43's figures: hold -94.2 ps before its repair (786 endpoints, 841 buffers,
+  13 more with ``test_mode`` at 1) and +10.0 ps after it, setup -43.5 ps.
+* Detailed routing (80.7 min, to 07:22 UTC) ended with 0 violations after 7
+  iterations, with r43's count after each (25,710, 4,804, 3,493, 155, 12, 1
+  and 0), and the flow's final report of the routed top (variant ``base``)
+  gives r43's setup -128.1 ps at SS and TNS -22,226 ps: from the same global
+  route, this time the router repeated r43's route.
+* The first ECO pass started at 07:24 UTC. It was stopped when the work on
+  the machine stopped, at about 07:50 UTC, before its route. The bank's
+  results and the top's routed database (``base/6_final.odb``) are on the
+  machine's cache; in a new checkout, ``scripts/flow/stamp_sources.py`` and
+  then ``make top-eco NUM_CORES=14`` go on from them. The second and third
+  passes, the whole sign-off run of the top and the own checks have not run,
+  so r44 has no figure of the mended layout.
+
+.. image:: pictures/r44_top_grt.png
+   :width: 100%
+
+The top after global routing and its repair (``base/5_1_grt.odb``), with the
+placement density over the cells.

@@ -26,24 +26,36 @@ The design is not signed off, and release 1.0 has not been made.
   r42's bank, built on `7d908b3` (the RTL of `8462822`), ends its whole
   sign-off run with `--record` in `SIGNOFF PASS` (27 checks; setup +6.0 ps,
   hold +7.3 ps, IR 0.69%), the same figures as r41's.
-- **Top: not signed off.** Run r43 is the current layout of the top: the flow
-  at `68f0652` rebuilt it from an empty build folder on the RTL of `8462822`,
-  through detailed routing (0 violations) and the ECO stage's three passes
-  (`make top-eco`; the third moves the late registers of split clock gates onto
-  the copy beside them, feeds failing gate enables from their logic, and
-  repairs hold on its own extraction after its route; Specification, Clock
-  trees). Its whole sign-off run on `bc7ffa3` ends in `SIGNOFF FAIL`
+- **Top: not signed off.** Run r43 is the last layout of the top that
+  finished: the flow at `68f0652` rebuilt it from an empty build folder on the
+  RTL of `8462822`, through detailed routing (0 violations) and the ECO stage's
+  three passes (`make top-eco`; the third moves the late registers of split
+  clock gates onto the copy beside them, feeds failing gate enables from their
+  logic, and repairs hold on its own extraction after its route; Specification,
+  Clock trees). Its whole sign-off run on `bc7ffa3` ends in `SIGNOFF FAIL`
   (record r43). Hold is met in every mode at every corner (+3.5 ps at FF, no
   pending row), and setup misses by -5.7 ps on 6 endpoints at SS (r40:
   -29.4 ps, r42: -185.1 ps); slew is over on 8 pins. Routing, DRC and LVS
-  fail: the hold rounds extract the routed database in the session that then
-  writes it, and the extraction drops the router's patches, so sign-off finds
-  31,693 M2 minimum-area and 31,821 V1 enclosure markers in it, and 3
-  short wire ends on M2 that the GDS does not show. That layout is not usable;
-  the fix (the hold rounds' extraction apart from the database that is
-  written) is not made yet. On its final netlists the BIST run from the TAP,
-  the four-state reset run, the scan runs and the scan structure check pass;
-  the own flat timing fails (setup -76.8 ps at SS).
+  fail: the hold rounds extracted the routed database in the session that then
+  wrote it, and the extraction drops the router's patches, so sign-off finds
+  31,693 M2 minimum-area and 31,821 V1 enclosure markers in it, and 3 short
+  wire ends on M2 that the GDS does not show. That layout is not usable. On
+  its final netlists the BIST run from the TAP, the four-state reset run, the
+  scan runs and the scan structure check pass; the own flat timing fails
+  (setup -76.8 ps at SS).
+- **Top: the new layout, r44.** The hold rounds now extract in a session of
+  their own and read back only the SPEF (`731cf97`); on the new routed bank the
+  patch probe keeps all 46,137 patches, where the extraction in the session
+  left none (record r44). r43's build folder was lost with its machine, so
+  r44 starts both levels from an empty build folder on the RTL of `8462822`:
+  the bank was rebuilt through its ECO stage and views (1 h 48 min on 14
+  threads), and its whole sign-off run ends in `SIGNOFF PASS` with r42's
+  figures; the top was placed, clocked and routed with 0 violations, with
+  r43's figures before the ECO stage (setup -128.1 ps, TNS -22,226 ps), and
+  was stopped in its first ECO pass, before that pass's route. The new
+  layout has no sign-off run yet; `make top-eco NUM_CORES=14` goes on from the
+  build folder that it left, after `scripts/flow/stamp_sources.py` in a new
+  checkout.
 - **`make signoff` from a clean checkout:** r41 ran it on `23d337f` and was
   stopped in the top's detailed routing; r42 ran its steps one by one (record
   r42). There is no release.
@@ -66,7 +78,7 @@ a known limit.
 |---|---|---|
 | top setup, SS | -5.7 ps on 6 of 22,520 endpoints in func, bist and tap, 10.4 ps in all (r43); r40: -29.4 ps on 60; r42: -185.1 ps on 234 | r42's worst paths, from the return unit's registers to the split gate `_87893__split3`, are mended by the third ECO pass (record r43). The worst path now runs from `u_front.u_agu.store_amount_q[1]` to `u_bank3/req_wdata[50]`, through a placement buffer (`place12848`, BUFx3) that drives 36 fF over a long wire |
 | top hold | met: +3.5 ps at FF on `u_front.u_return.head_bank[2][3]/SI`, +6.1 ps at TT, +5.6 ps at SS (r43) | the third pass repairs hold on its own extraction of the routed wires, read at each corner. `make hold-compare` sets its timing of every endpoint under 20 ps beside sign-off's: at FF none is 1 ps or more worse at sign-off, at SS 26 are, by up to 1.2 ps; the pass has no TT corner |
-| top routing, DRC and LVS | routing: 31,693 `Min_Area` on M2, 2,371 on M3, corner spacing on M2 to M6; DRC: 31,821 `V1.M2.EN.2`, 3,322 `M3.S.6` and others; LVS: 3 wires of the database missing from the GDS (r43) | the hold rounds run `extract_parasitics` on the routed database and then write it; the extraction drops the router's patches (sign-off's note). r42's layout, whose passes ran no such extraction, passed all three. Not mended |
+| top routing, DRC and LVS | routing: 31,693 `Min_Area` on M2, 2,371 on M3, corner spacing on M2 to M6; DRC: 31,821 `V1.M2.EN.2`, 3,322 `M3.S.6` and others; LVS: 3 wires of the database missing from the GDS (r43) | r43's hold rounds ran `extract_parasitics` on the routed database and then wrote it; the extraction drops the router's patches (sign-off's note). r42's layout, whose passes ran no such extraction, passed all three. Mended in `731cf97` (the extraction in a session of its own, `tests/cases/extract_patches/run.sh`), not yet on a finished layout; the 3 LVS wire ends, on wires that the extraction had rewritten, were not traced further (r43's database is gone) |
 | top data slew | 8 pins over 320 ps at SS, worst 0.336 ns (r43; r42: 6 pins) | long nets left after the ECO stage's design repair; a size-up of their drivers is in the code and off (r35's try) |
 | top DRC, kit macros | 525 `M4.W.3` markers on the kit macros' pins inside the bank (r43) | a `tool:` row: the deck leaves the macros inside the bank's GDS empty; tried again on r43's GDS, same markers. `scripts/checks/nested_pins.py` stands in; it was not run on r43 |
 | own targets | the bank's slow view and the bank's tree differ by 47.7 ps at their latest sinks, against 47 ps (r42: the view 237.1 to 306.5 ps, the tree at its final stage 253.5 to 354.2 ps, latest sink `u_queue.entry_data[2][41]`); the registers at the banks' pins pass at 41.3 ps | not mended; the fast view is within 20.6 ps |
@@ -114,7 +126,7 @@ the miss queue's RTL.
 | top data slew | at most 320 ps | 8 pins over at SS, up to 336 ps | r43 whole run |
 | top IR drop | at most 1.7% | 1.50% (9.46 mV) | r42 whole run |
 | IR drop of both levels | at most 2.4% | 2.19% | own targets, r42 |
-| top DRC, LVS, routing | no violation | fail: the router's patches are missing (Open items); r42's layout passed LVS and routing, with 525 DRC markers on the kit macros' pins inside the bank | r43 whole run |
+| top DRC, LVS, routing | no violation | fail: the router's patches are missing (Open items; mended in `731cf97`, not yet on a finished layout); r42's layout passed LVS and routing, with 525 DRC markers on the kit macros' pins inside the bank | r43 whole run |
 | registers on the banks' pins against the banks' port registers | at most 47 ps apart | 41.3 ps at SS, 25.5 ps at FF | own targets, r42 |
 | flat timing across the levels | 0 ps | setup -76.8 ps at SS in func, bist and tap, hold met | own flat timing, r43 |
 | scan shift through every chain of the final netlists | passes | bank 548 shifts, top 3,383 | own netlist checks, r42 |
