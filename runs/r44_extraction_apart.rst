@@ -83,7 +83,7 @@ reaches them, and no input of the stages before.
   gives r43's setup -128.1 ps at SS and TNS -22,226 ps: from the same global
   route, this time the router repeated r43's route.
 * The first ECO pass started at 07:24 UTC. It was stopped when the work on
-  the machine stopped, at about 07:50 UTC, before its route. The bank's
+  the machine stopped, at about 08:25 UTC, in its route (1,922 nets). The bank's
   results and the top's routed database (``base/6_final.odb``) are on the
   machine's cache; in a new checkout, ``scripts/flow/stamp_sources.py`` and
   then ``make top-eco NUM_CORES=14`` go on from them. The second and third

@@ -52,7 +52,7 @@ The design is not signed off, and release 1.0 has not been made.
   threads), and its whole sign-off run ends in `SIGNOFF PASS` with r42's
   figures; the top was placed, clocked and routed with 0 violations, with
   r43's figures before the ECO stage (setup -128.1 ps, TNS -22,226 ps), and
-  was stopped in its first ECO pass, before that pass's route. The new
+  was stopped in its first ECO pass, in that pass's route. The new
   layout has no sign-off run yet; `make top-eco NUM_CORES=14` goes on from the
   build folder that it left, after `scripts/flow/stamp_sources.py` in a new
   checkout.
